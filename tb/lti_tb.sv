@@ -1,0 +1,1266 @@
+`timescale 1ns/1ps
+
+module lti_tb;
+  import lti_pkg::*;
+
+  // BENCH LIMITS
+  localparam int BLOCK_BEATS_MAX = 65536;
+  localparam int EXPECT_BEATS_MAX = 65536;
+  localparam int CONFIG_LINES_MAX = 256;
+  localparam int BLOCKS_MAX = 4096;
+  localparam int RX_BEATS_MAX = 1024;
+  localparam int ERRORS_MAX = 12;
+  localparam int HANG_CYCLES = 30000;
+  localparam real REG_PERIOD_NS = 4.0;
+  localparam int CORE_RESET_CORE_CYCLES = 16;
+  localparam int CORE_RESET_REG_CYCLES = 4;
+  localparam int REG_RESET_CORE_CYCLES = 4;
+  localparam int REG_RESET_REG_CYCLES = 4;
+
+  // Register port read-back masks for the defined fields
+  localparam logic [31:0] CTRL_MASK = 32'h0000_00F1;
+  localparam logic [31:0] STATUS_MASK = 32'h0000_00F3;
+  localparam logic [31:0] TSFMT_MASK = 32'h0000_0003;
+
+  // BLOCK STATES
+  localparam int BLOCK_WAITING = 0;
+  localparam int BLOCK_SENDING = 1;
+  localparam int BLOCK_SENT = 2;
+  localparam int BLOCK_CUT = 3;
+
+  // SINK MODES
+  localparam int SINK_ALWAYS = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_PATTERN = 2;
+
+  // DUT PORTS
+  logic         core_clk = 1'b0;
+  logic         core_rst_n;
+  logic         reg_clk = 1'b0;
+  logic         reg_rst_n;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [127:0] s_axis_tdata;
+  logic         s_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [255:0] m_axis_tdata;
+  logic         m_axis_tlast;
+  logic         csr_req;
+  logic         csr_we;
+  logic [15:0]  csr_addr;
+  logic [31:0]  csr_wdata;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [21:0]  scan_in;
+  logic [21:0]  scan_out;
+
+  lti_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .csr_req       (csr_req),
+    .csr_we        (csr_we),
+    .csr_addr      (csr_addr),
+    .csr_wdata     (csr_wdata),
+    .csr_ack       (csr_ack),
+    .csr_rdata     (csr_rdata),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  real   core_period_ns = 0.943;
+  int    seed = 1;
+  int    error_count = 0;
+  bit    checker_on = 1'b0;
+  bit    preamble = 1'b0;
+
+  // CASE DATA
+  logic [31:0]  case_sizes [0:2];
+  logic [47:0]  config_mem [0:CONFIG_LINES_MAX-1];
+  logic [131:0] block_mem [0:BLOCK_BEATS_MAX-1];
+  logic [259:0] expect_mem [0:EXPECT_BEATS_MAX-1];
+  int block_count;
+  int config_count;
+  int block_start [BLOCKS_MAX];
+  int block_beats [BLOCKS_MAX];
+  int packet_start [BLOCKS_MAX];
+  int packet_beats [BLOCKS_MAX];
+  int id_to_block [logic [31:0]];
+  bit config_is_default;
+
+  // BLOCK TRACKING
+  int      block_state [BLOCKS_MAX];
+  bit      block_received [BLOCKS_MAX];
+  bit      block_relaxed [BLOCKS_MAX];
+  logic [3:0] block_lane_mask [BLOCKS_MAX];
+  int      block_lane_required [BLOCKS_MAX];  // lowest enabled lane, or -1 when any is allowed
+  longint  header_cycle [BLOCKS_MAX];
+  longint  last_in_cycle [BLOCKS_MAX];
+  longint  first_out_cycle [BLOCKS_MAX];
+  longint  out_end_cycles [$];
+
+  // COUNTS SINCE THE LAST CORE RESET
+  int blocks_in_count = 0;
+  int blocks_out_count = 0;
+  int block_error_count = 0;
+  int dropped_count = 0;
+  int dropped_total = 0;
+  int bank_load [BANKS];
+
+  // SHADOW REGISTERS
+  logic [31:0] shadow_ctrl = CTRL_RESET;
+  logic [31:0] shadow_tsfmt = {30'd0, TSFMT_RESET};
+  logic [31:0] shadow_delim [8];
+  bit          shadow_config_error = 1'b0;
+
+  // SENDER STATE
+  int  send_block = 0;
+  int  send_beat = 0;
+  int  send_limit = 0;
+  int  valid_percent = 100;
+  int  outstanding = 0;
+
+  // SINK STATE
+  int  sink_mode = SINK_ALWAYS;
+  int  ready_percent = 100;
+  int  sink_low_cycles = 0;
+  int  sink_high_cycles = 0;
+  int  sink_phase = 0;
+  bit  sink_hold = 1'b0;
+
+  // RECEIVER STATE
+  logic [255:0] rx_data [RX_BEATS_MAX];
+  int      rx_count = 0;
+  int      rx_block = -1;
+  int      rx_expected_beats = 0;
+  bit      m_hold_pending = 1'b0;
+  logic [255:0] m_prev_data;
+  logic    m_prev_last;
+  longint  cycle = 0;
+  longint  progress_cycle = 0;
+
+  // REGISTER PORT MONITOR STATE
+  longint reg_edges = 0;
+  int     reg_reset_count = 0;
+  int     core_reset_count = 0;
+  int     core_reset_reg_edges = 0;
+  bit     req_sampled = 1'b0;
+  bit     ack_sampled = 1'b0;
+  bit     we_at_request = 1'b0;
+  logic [31:0] rdata_sampled;
+  bit     reg_reset_seen_high_req = 1'b0;
+  bit     req_new_in_core_reset = 1'b0;
+  bit     reg_rst_recent = 1'b0;
+  longint ack_rise_edge = 0;
+
+  // FAILURE REPORTING
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL test=%s t=%0.3f ns: %s", test_name, $realtime, message);
+    if (error_count >= ERRORS_MAX) begin
+      $display("BENCH FAIL test=%s: stopped after %0d errors", test_name, error_count);
+      $finish;
+    end
+  endfunction
+
+  // CLOCKS
+  initial begin
+    int high_ps;
+    int low_ps;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    high_ps = $rtoi(core_period_ns * 500.0 + 0.5);
+    low_ps = $rtoi(core_period_ns * 1000.0 + 0.5) - high_ps;
+    forever begin
+      #(high_ps / 1000.0) core_clk = 1'b1;
+      #(low_ps / 1000.0) core_clk = 1'b0;
+    end
+  end
+
+  // The register clock starts at an odd phase so that its edges walk across the core clock.
+  initial begin
+    #1.317;
+    forever begin
+      #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+    end
+  end
+
+  // CASE LOADING
+  function automatic bit file_exists(string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string folder;
+    int expect_lines;
+    int block_lines;
+    int beat;
+    int index;
+    int packets;
+
+    folder = {case_root, "/", test_name, "/"};
+    if (!file_exists({folder, "sizes.hex"})) begin
+      $display("BENCH FAIL test=%s: no case at %s", test_name, folder);
+      $finish;
+    end
+    $readmemh({folder, "sizes.hex"}, case_sizes);
+    block_lines = int'(case_sizes[0]);
+    expect_lines = int'(case_sizes[1]);
+    config_count = int'(case_sizes[2]);
+    if (block_lines > BLOCK_BEATS_MAX || expect_lines > EXPECT_BEATS_MAX || config_count > CONFIG_LINES_MAX || config_count < 1) begin
+      $display("BENCH FAIL test=%s: case sizes %0d %0d %0d out of the bench's range", test_name, block_lines, expect_lines, config_count);
+      $finish;
+    end
+    $readmemh({folder, "config.hex"}, config_mem, 0, config_count - 1);
+    $readmemh({folder, "blocks.hex"}, block_mem, 0, block_lines - 1);
+    $readmemh({folder, "expect.hex"}, expect_mem, 0, expect_lines - 1);
+
+    // Block boundaries
+    block_count = 0;
+    beat = 0;
+    for (index = 0; index < block_lines; index++) begin
+      if (beat == 0) begin
+        block_start[block_count] = index;
+      end
+      beat++;
+      if (block_mem[index][128]) begin
+        block_beats[block_count] = beat;
+        block_count++;
+        beat = 0;
+      end
+    end
+    if (beat != 0 || block_count == 0 || block_count > BLOCKS_MAX) begin
+      $display("BENCH FAIL test=%s: blocks.hex does not end on tlast or holds %0d blocks", test_name, block_count);
+      $finish;
+    end
+
+    // Packet boundaries
+    packets = 0;
+    beat = 0;
+    for (index = 0; index < expect_lines; index++) begin
+      if (beat == 0) begin
+        packet_start[packets] = index;
+      end
+      beat++;
+      if (expect_mem[index][256]) begin
+        packet_beats[packets] = beat;
+        packets++;
+        beat = 0;
+      end
+    end
+    if (beat != 0 || packets != block_count) begin
+      $display("BENCH FAIL test=%s: expect.hex holds %0d packets for %0d blocks", test_name, packets, block_count);
+      $finish;
+    end
+
+    for (index = 0; index < block_count; index++) begin
+      logic [31:0] block_id;
+      block_id = block_mem[block_start[index]][31:0];
+      if (expect_mem[packet_start[index]][31:0] != block_id || id_to_block.exists(block_id)) begin
+        $display("BENCH FAIL test=%s: block %0d id %08h has no unique expected packet", test_name, index, block_id);
+        $finish;
+      end
+      id_to_block[block_id] = index;
+      block_state[index] = BLOCK_WAITING;
+      block_received[index] = 1'b0;
+      block_relaxed[index] = 1'b0;
+    end
+
+    config_is_default = 1'b1;
+    for (index = 0; index < config_count; index++) begin
+      if (!register_is_reset_value(config_mem[index][47:32], config_mem[index][31:0])) begin
+        config_is_default = 1'b0;
+      end
+    end
+    $display("INFO test=%s: %0d blocks, %0d input beats, %0d expected beats, %0d register writes", test_name, block_count, block_lines, expect_lines, config_count);
+  endtask
+
+  // REGISTER SHADOW
+  function automatic logic [31:0] delim_reset_word(int index);
+    return DELIM_RESET[32*index +: 32];
+  endfunction
+
+  function automatic bit register_is_reset_value(logic [15:0] address, logic [31:0] data);
+    logic [15:0] word;
+    word = {address[15:2], 2'b00};
+    if (word == REG_CTRL) begin
+      return (data & CTRL_MASK) == CTRL_RESET;
+    end
+    if (word == REG_TSFMT) begin
+      return (data & TSFMT_MASK) == {30'd0, TSFMT_RESET};
+    end
+    if (word >= REG_DELIM0 && word < REG_DELIM0 + 16'd32) begin
+      return data == delim_reset_word(int'((word - REG_DELIM0) >> 2));
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void shadow_reset();
+    shadow_ctrl = CTRL_RESET;
+    shadow_tsfmt = {30'd0, TSFMT_RESET};
+    for (int index = 0; index < 8; index++) begin
+      shadow_delim[index] = delim_reset_word(index);
+    end
+    shadow_config_error = 1'b0;
+  endfunction
+
+  // Writes to the configuration registers land only while the engine is disabled and idle, which the caller states.
+  function automatic void shadow_write(logic [15:0] address, logic [31:0] data, bit config_allowed);
+    logic [15:0] word;
+    word = {address[15:2], 2'b00};
+    if (word == REG_CTRL) begin
+      shadow_ctrl = data & CTRL_MASK;
+    end else if (word == REG_STATUS) begin
+      if (data[1]) begin
+        shadow_config_error = 1'b0;
+      end
+    end else if (word == REG_TSFMT || (word >= REG_DELIM0 && word < REG_DELIM0 + 16'd32)) begin
+      if (!config_allowed) begin
+        shadow_config_error = 1'b1;
+      end else if (word == REG_TSFMT) begin
+        shadow_tsfmt = data & TSFMT_MASK;
+      end else begin
+        shadow_delim[int'((word - REG_DELIM0) >> 2)] = data;
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] register_mask(logic [15:0] address);
+    logic [15:0] word;
+    word = {address[15:2], 2'b00};
+    if (word == REG_CTRL) return CTRL_MASK;
+    if (word == REG_STATUS) return STATUS_MASK;
+    if (word == REG_TSFMT) return TSFMT_MASK;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic logic [31:0] shadow_value(logic [15:0] address);
+    logic [15:0] word;
+    word = {address[15:2], 2'b00};
+    if (word == REG_ID) return ID_VALUE;
+    if (word == REG_CTRL) return shadow_ctrl;
+    if (word == REG_TSFMT) return shadow_tsfmt;
+    if (word >= REG_DELIM0 && word < REG_DELIM0 + 16'd32) return shadow_delim[int'((word - REG_DELIM0) >> 2)];
+    return 32'd0;
+  endfunction
+
+  // SUMMARY FIELDS
+  function automatic int kept_in_bank(logic [255:0] summary, int bank);
+    return int'(summary[16*bank+96 +: 16]);
+  endfunction
+
+  function automatic int kept_total(logic [255:0] summary);
+    int total;
+    total = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      total += kept_in_bank(summary, bank);
+    end
+    return total;
+  endfunction
+
+  function automatic int posting_words(logic [255:0] summary);
+    int words;
+    words = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      words += (kept_in_bank(summary, bank) + 1) / 2;
+    end
+    return words;
+  endfunction
+
+  function automatic string summary_field_name(int bit_index);
+    if (bit_index < 32) return "block_id";
+    if (bit_index < 48) return "R";
+    if (bit_index < 64) return "C";
+    if (bit_index < 68) return "error code";
+    if (bit_index < 70) return "lane";
+    if (bit_index < 80) return "zero bits 79:70";
+    if (bit_index < 96) return "dropped";
+    if (bit_index < 224) return $sformatf("kept in logical bank %0d", (bit_index - 96) / 16);
+    if (bit_index < 240) return "P";
+    return "zero bits 255:240";
+  endfunction
+
+  function automatic string record_text(logic [31:0] record);
+    return $sformatf("%08h (hash[31:15] %05h split %0d kind %0d offset %0d)", record, record[31:15], record[14], record[13:12], record[11:0]);
+  endfunction
+
+  // PACKET CHECK
+  function automatic void check_packet(int block, int beats);
+    logic [255:0] got;
+    logic [255:0] want;
+    logic [255:0] lane_mask;
+    logic [31:0]  got_records [$];
+    logic [31:0]  want_records [$];
+    int start;
+    int got_p;
+    int words_used;
+    int words_empty;
+    int lane;
+    string prefix;
+
+    start = packet_start[block];
+    got = rx_data[0];
+    want = expect_mem[start][255:0];
+    lane = int'(got[69:68]);
+    prefix = $sformatf("block %0d id %08h", block, got[31:0]);
+    lane_mask = '0;
+    lane_mask[69:68] = 2'b11;
+
+    // Lane
+    if (!block_lane_mask[block][lane]) begin
+      fail($sformatf("%s beat 0 lane %0d is not among the enabled lanes %04b", prefix, lane, block_lane_mask[block]));
+    end
+    if (block_lane_required[block] >= 0 && lane != block_lane_required[block]) begin
+      fail($sformatf("%s beat 0 lane %0d, but the engine was idle and lane %0d is the lowest enabled", prefix, lane, block_lane_required[block]));
+    end
+
+    // Summary beat
+    if (!block_relaxed[block]) begin
+      if ((got & ~lane_mask) != (want & ~lane_mask)) begin
+        for (int index = 0; index < 256; index++) begin
+          if (index != 68 && index != 69 && got[index] != want[index]) begin
+            fail($sformatf("%s beat 0 field %s: got summary %064h, expected %064h", prefix, summary_field_name(index), got, want));
+            break;
+          end
+        end
+      end
+    end else begin
+      if (got[67:0] != want[67:0] || got[79:70] != 10'd0 || got[255:240] != 16'd0) begin
+        fail($sformatf("%s beat 0 id, lengths, error or zero fields: got %064h, expected %064h", prefix, got, want));
+      end
+      if (kept_total(got) + int'(got[95:80]) != kept_total(want) + int'(want[95:80])) begin
+        fail($sformatf("%s kept %0d + dropped %0d differs from the token count %0d", prefix, kept_total(got), int'(got[95:80]), kept_total(want) + int'(want[95:80])));
+      end
+    end
+
+    // Error blocks carry the summary alone
+    if (got[67:64] != ERR_NONE) begin
+      if (beats != 1) begin
+        fail($sformatf("%s error code %0d but %0d beats", prefix, got[67:64], beats));
+      end
+      return;
+    end
+
+    got_p = int'(got[239:224]);
+    if (got_p != (posting_words(got) + 3) / 4) begin
+      fail($sformatf("%s P %0d does not match kept counts that need %0d words", prefix, got_p, posting_words(got)));
+    end
+    if (beats != 17 + got_p) begin
+      fail($sformatf("%s has %0d beats, the summary gives P %0d", prefix, beats, got_p));
+      return;
+    end
+
+    // Bloom beats
+    if (!block_relaxed[block]) begin
+      for (int beat = 1; beat <= 16; beat++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (rx_data[beat][64*slot +: 64] != expect_mem[start + beat][64*slot +: 64]) begin
+            fail($sformatf("%s beat %0d Bloom word %0d of logical bank %0d: got %016h, expected %016h", prefix, beat, (beat - 1) / 2,
+                           4 * ((beat - 1) % 2) + slot, rx_data[beat][64*slot +: 64], expect_mem[start + beat][64*slot +: 64]));
+            return;
+          end
+        end
+      end
+    end
+
+    // Posting words
+    words_used = 0;
+    words_empty = 0;
+    for (int beat = 17; beat < beats; beat++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        logic [63:0] word;
+        word = rx_data[beat][64*slot +: 64];
+        if (word == {EMPTY_RECORD, EMPTY_RECORD}) begin
+          words_empty++;
+          if (beat != beats - 1) begin
+            fail($sformatf("%s beat %0d word %0d is padding before the last beat", prefix, beat, slot));
+          end
+        end else begin
+          words_used++;
+          if (word[31:0] == EMPTY_RECORD) begin
+            fail($sformatf("%s beat %0d word %0d has an empty low record under %08h", prefix, beat, slot, word[63:32]));
+          end
+          got_records.push_back(word[31:0]);
+          if (word[63:32] != EMPTY_RECORD) begin
+            got_records.push_back(word[63:32]);
+          end
+        end
+      end
+    end
+    if (words_used != posting_words(got)) begin
+      fail($sformatf("%s carries %0d posting words, its kept counts need %0d", prefix, words_used, posting_words(got)));
+    end
+    if (got_records.size() != kept_total(got)) begin
+      fail($sformatf("%s carries %0d records, its kept counts sum to %0d", prefix, got_records.size(), kept_total(got)));
+    end
+
+    for (int beat = 17; beat < packet_beats[block]; beat++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (expect_mem[start + beat][32*slot +: 32] != EMPTY_RECORD) begin
+          want_records.push_back(expect_mem[start + beat][32*slot +: 32]);
+        end
+      end
+    end
+    got_records.sort();
+    want_records.sort();
+    if (!block_relaxed[block]) begin
+      compare_records(prefix, got_records, want_records, 1'b1);
+    end else begin
+      compare_records(prefix, got_records, want_records, 1'b0);
+    end
+  endfunction
+
+  // Sorted multisets; with exact cleared, the received records need only be contained in the expected ones.
+  function automatic void compare_records(string prefix, logic [31:0] got[$], logic [31:0] want[$], bit exact);
+    int got_index;
+    int want_index;
+    got_index = 0;
+    want_index = 0;
+    while (got_index < got.size()) begin
+      if (want_index >= want.size() || got[got_index] < want[want_index]) begin
+        fail($sformatf("%s posting record %s is not expected", prefix, record_text(got[got_index])));
+        return;
+      end
+      if (got[got_index] == want[want_index]) begin
+        got_index++;
+        want_index++;
+      end else begin
+        if (exact) begin
+          fail($sformatf("%s expected posting record %s is missing", prefix, record_text(want[want_index])));
+          return;
+        end
+        want_index++;
+      end
+    end
+    if (exact && want_index < want.size()) begin
+      fail($sformatf("%s expected posting record %s is missing", prefix, record_text(want[want_index])));
+    end
+  endfunction
+
+  // CORE CLOCK SIDE
+  // Sender, output checks and receiver share one process so that they agree on the cycle count.
+  always @(posedge core_clk) begin
+    cycle++;
+
+    // Ports held while in reset
+    if (!core_rst_n && checker_on) begin
+      if (s_axis_tready) begin
+        fail("s_axis_tready is high during a core reset");
+      end
+      if (m_axis_tvalid) begin
+        fail("m_axis_tvalid is high during a core reset");
+      end
+    end
+
+    sender_step();
+    receiver_step();
+
+    if (checker_on && (outstanding > 0 || send_block < send_limit && send_block < block_count) && cycle - progress_cycle > longint'(HANG_CYCLES) && !sink_hold) begin
+      fail($sformatf("no beat moved for %0d cycles with %0d blocks outstanding (next block to send %0d)", HANG_CYCLES, outstanding, send_block));
+      progress_cycle = cycle;
+    end
+  end
+
+  task automatic sender_step();
+    bit present;
+
+    if (preamble) begin
+      s_axis_tvalid <= 1'($urandom);
+      s_axis_tlast <= 1'($urandom);
+      s_axis_tdata <= {$urandom, $urandom, $urandom, $urandom};
+      return;
+    end
+
+    // Beat taken at this edge
+    if (core_rst_n && s_axis_tvalid && s_axis_tready) begin
+      progress_cycle = cycle;
+      if (send_beat == 0) begin
+        block_state[send_block] = BLOCK_SENDING;
+        header_cycle[send_block] = cycle;
+        block_lane_mask[send_block] = shadow_ctrl[7:4];
+        block_lane_required[send_block] = (outstanding == 0) ? lowest_lane(shadow_ctrl[7:4]) : -1;
+        outstanding++;
+      end
+      if (send_beat == block_beats[send_block] - 1) begin
+        if (block_state[send_block] == BLOCK_SENDING) begin
+          block_state[send_block] = BLOCK_SENT;
+        end
+        last_in_cycle[send_block] = cycle;
+        blocks_in_count++;
+        send_block++;
+        send_beat = 0;
+      end else begin
+        send_beat++;
+      end
+    end
+
+    // A reset abandons the packet in progress
+    if (!core_rst_n && send_beat != 0) begin
+      send_block++;
+      send_beat = 0;
+    end
+
+    // Next beat
+    if (core_rst_n && s_axis_tvalid && !s_axis_tready) begin
+      return;
+    end
+    present = send_block < send_limit && send_block < block_count;
+    if (present && core_rst_n && valid_percent < 100) begin
+      present = $urandom_range(99) < valid_percent;
+    end
+    if (present) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= block_mem[block_start[send_block] + send_beat][127:0];
+      s_axis_tlast <= block_mem[block_start[send_block] + send_beat][128];
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata <= {$urandom, $urandom, $urandom, $urandom};
+      s_axis_tlast <= 1'($urandom);
+    end
+  endtask
+
+  function automatic int lowest_lane(logic [3:0] mask);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (mask[lane]) return lane;
+    end
+    return -1;
+  endfunction
+
+  task automatic receiver_step();
+    bit ready;
+
+    if (preamble) begin
+      m_axis_tready <= 1'($urandom);
+      return;
+    end
+
+    if (!core_rst_n) begin
+      rx_count = 0;
+      rx_block = -1;
+      m_hold_pending = 1'b0;
+    end else if (checker_on) begin
+      // Output held until taken
+      if (m_hold_pending && (!m_axis_tvalid || m_axis_tdata != m_prev_data || m_axis_tlast != m_prev_last)) begin
+        fail($sformatf("m_axis changed before tready: tvalid %0d, tlast %0d->%0d, tdata %064h -> %064h",
+                       m_axis_tvalid, m_prev_last, m_axis_tlast, m_prev_data, m_axis_tdata));
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        take_beat();
+      end
+      m_hold_pending = m_axis_tvalid && !m_axis_tready;
+      m_prev_data = m_axis_tdata;
+      m_prev_last = m_axis_tlast;
+    end
+
+    // Ready for the next edge
+    case (sink_mode)
+      SINK_RANDOM: ready = $urandom_range(99) < ready_percent;
+      SINK_PATTERN: begin
+        sink_phase = (sink_phase + 1) % (sink_low_cycles + sink_high_cycles);
+        ready = sink_phase >= sink_low_cycles;
+      end
+      default: ready = 1'b1;
+    endcase
+    if (sink_hold) begin
+      ready = 1'b0;
+    end
+    m_axis_tready <= ready;
+  endtask
+
+  task automatic take_beat();
+    logic [31:0] block_id;
+    int block;
+
+    progress_cycle = cycle;
+    if (rx_count == 0) begin
+      block_id = m_axis_tdata[31:0];
+      rx_block = -1;
+      if (!id_to_block.exists(block_id)) begin
+        fail($sformatf("unexpected packet, block_id %08h, beat 0 %064h", block_id, m_axis_tdata));
+      end else begin
+        block = id_to_block[block_id];
+        if (block_received[block]) begin
+          fail($sformatf("second packet for block %0d id %08h", block, block_id));
+        end else if (block_state[block] == BLOCK_CUT) begin
+          fail($sformatf("packet for block %0d id %08h, which a core reset cleared", block, block_id));
+        end else if (block_state[block] == BLOCK_WAITING) begin
+          fail($sformatf("packet for block %0d id %08h before its header was sent", block, block_id));
+        end else begin
+          rx_block = block;
+          first_out_cycle[block] = cycle;
+          if (block_relaxed[block]) begin
+            rx_expected_beats = (m_axis_tdata[67:64] != ERR_NONE) ? 1 : 17 + int'(m_axis_tdata[239:224]);
+          end else begin
+            rx_expected_beats = packet_beats[block];
+          end
+        end
+      end
+    end
+
+    if (rx_count < RX_BEATS_MAX) begin
+      rx_data[rx_count] = m_axis_tdata;
+    end
+    rx_count++;
+
+    if (rx_block >= 0) begin
+      if (m_axis_tlast && rx_count != rx_expected_beats) begin
+        fail($sformatf("block %0d id %08h: tlast on beat %0d, expected on beat %0d", rx_block, rx_data[0][31:0], rx_count - 1, rx_expected_beats - 1));
+        rx_block = -1;
+      end else if (!m_axis_tlast && rx_count == rx_expected_beats) begin
+        fail($sformatf("block %0d id %08h: no tlast on beat %0d", rx_block, rx_data[0][31:0], rx_count - 1));
+        rx_block = -1;
+      end
+    end else if (rx_count > RX_BEATS_MAX) begin
+      fail("a packet runs past the longest possible length without tlast");
+      rx_count = 0;
+    end
+
+    if (m_axis_tlast) begin
+      if (rx_block >= 0) begin
+        check_packet(rx_block, rx_count);
+        packet_done(rx_block);
+      end
+      rx_count = 0;
+      rx_block = -1;
+    end
+  endtask
+
+  function automatic void packet_done(int block);
+    logic [255:0] summary;
+    int lane;
+    summary = rx_data[0];
+    lane = int'(summary[69:68]);
+    block_received[block] = 1'b1;
+    outstanding--;
+    blocks_out_count++;
+    if (summary[67:64] != ERR_NONE) begin
+      block_error_count++;
+    end
+    dropped_count += int'(summary[95:80]);
+    dropped_total += int'(summary[95:80]);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_load[bank ^ lane] += kept_in_bank(summary, bank);
+    end
+    out_end_cycles.push_back(cycle);
+  endfunction
+
+  // RESET EVENTS
+  always @(negedge core_rst_n) begin
+    if (checker_on) begin
+      core_reset_count++;
+      for (int block = 0; block < block_count; block++) begin
+        if ((block_state[block] == BLOCK_SENDING || block_state[block] == BLOCK_SENT) && !block_received[block]) begin
+          block_state[block] = BLOCK_CUT;
+        end
+      end
+      outstanding = 0;
+      blocks_in_count = 0;
+      blocks_out_count = 0;
+      block_error_count = 0;
+      dropped_count = 0;
+      shadow_reset();
+    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    reg_reset_count++;
+  end
+
+  // REGISTER PORT MONITOR
+  // Values are sampled just before each reg_clk edge, so an acknowledge set at one edge is seen at the next.
+  always @(posedge reg_clk) begin
+    bit ack_now;
+    bit req_now;
+    reg_edges++;
+    ack_now = csr_ack;
+    req_now = csr_req;
+
+    if (!core_rst_n) begin
+      core_reset_reg_edges++;
+    end else begin
+      core_reset_reg_edges = 0;
+      req_new_in_core_reset = 1'b0;
+    end
+
+    if (checker_on && !preamble) begin
+      if (!reg_rst_n || reg_rst_recent) begin
+        if (ack_now && !ack_sampled && !reg_rst_n) begin
+          fail("csr_ack rises during a register port reset");
+        end
+      end else begin
+        // Acknowledge rises only for a request
+        if (ack_now && !ack_sampled) begin
+          ack_rise_edge = reg_edges;
+          we_at_request = csr_we;
+          if (!req_sampled) begin
+            fail("csr_ack rises without csr_req");
+          end
+          if (reg_reset_seen_high_req) begin
+            fail("csr_ack rises for a request that met a register port reset before csr_req was seen low");
+          end
+          if (!core_rst_n && (core_reset_reg_edges > 3 || req_new_in_core_reset)) begin
+            fail($sformatf("csr_ack rises %0d reg_clk edges into a core reset", core_reset_reg_edges));
+          end
+        end
+
+        // Acknowledge falls only after the request
+        if (!ack_now && ack_sampled && req_sampled) begin
+          fail("csr_ack falls while csr_req is high");
+        end
+
+        // Read data held with the acknowledge
+        if (ack_now && ack_sampled && !we_at_request && csr_rdata != rdata_sampled) begin
+          fail($sformatf("csr_rdata changes from %08h to %08h while csr_ack is high", rdata_sampled, csr_rdata));
+        end
+      end
+    end
+
+    if (!core_rst_n && req_now && !req_sampled) begin
+      req_new_in_core_reset = 1'b1;
+    end
+    if (!reg_rst_n && req_now) begin
+      reg_reset_seen_high_req = 1'b1;
+    end
+    if (!req_now) begin
+      reg_reset_seen_high_req = 1'b0;
+    end
+    reg_rst_recent = !reg_rst_n;
+    ack_sampled = ack_now;
+    req_sampled = req_now;
+    rdata_sampled = csr_rdata;
+  end
+
+  // REGISTER ACCESS
+  // Requests change 0.1 ns after a reg_clk edge, and the acknowledge is read there too.
+  task automatic reg_edge();
+    @(posedge reg_clk);
+    #0.1;
+  endtask
+
+  task automatic csr_raise(bit write, logic [15:0] address, logic [31:0] data);
+    csr_we = write;
+    csr_addr = address;
+    csr_wdata = data;
+    csr_req = 1'b1;
+  endtask
+
+  // Waits for the acknowledge; a request that meets a register port reset is reported as lost.
+  task automatic csr_wait_ack(output logic [31:0] read_data, output bit lost);
+    int resets_at_start;
+    int waited;
+    resets_at_start = reg_reset_count;
+    lost = 1'b0;
+    read_data = '0;
+    waited = 0;
+    forever begin
+      reg_edge();
+      if (reg_reset_count != resets_at_start) begin
+        while (!reg_rst_n) begin
+          reg_edge();
+        end
+        repeat (8) reg_edge();
+        lost = 1'b1;
+        return;
+      end
+      if (csr_ack) begin
+        read_data = csr_rdata;
+        return;
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("no csr_ack for a request to %04h within 4000 reg_clk cycles", csr_addr));
+        lost = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Address and data are scrambled once acknowledged, because the port must not read them after that.
+  task automatic csr_drop();
+    int waited;
+    csr_req = 1'b0;
+    csr_addr = 16'($urandom);
+    csr_wdata = $urandom;
+    csr_we = 1'($urandom);
+    waited = 0;
+    while (csr_ack) begin
+      reg_edge();
+      waited++;
+      if (waited > 4000) begin
+        fail("csr_ack stays high after csr_req fell");
+        return;
+      end
+    end
+  endtask
+
+  task automatic csr_access(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] read_data, output bit lost,
+                            input bit at_once = 1'b0);
+    if (!at_once) begin
+      reg_edge();
+    end
+    csr_raise(write, address, data);
+    csr_wait_ack(read_data, lost);
+    csr_drop();
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data, bit config_allowed = 1'b0);
+    logic [31:0] unused;
+    bit lost;
+    csr_access(1'b1, address, data, unused, lost);
+    if (lost) begin
+      fail($sformatf("write of %08h to %04h was lost", data, address));
+    end
+    shadow_write(address, data, config_allowed);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    bit lost;
+    csr_access(1'b0, address, 32'($urandom), data, lost);
+    if (lost) begin
+      fail($sformatf("read of %04h was lost", address));
+    end
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask)) begin
+      fail($sformatf("register %04h (%s) reads %08h, expected %08h under mask %08h", address, what, data, value, mask));
+    end
+  endtask
+
+  task automatic expect_shadow(logic [15:0] address, string what);
+    reg_expect(address, register_mask(address), shadow_value(address), what);
+  endtask
+
+  task automatic expect_status(bit idle, string what);
+    reg_expect(REG_STATUS, STATUS_MASK, {24'd0, 4'd0, 2'd0, shadow_config_error, idle}, what);
+  endtask
+
+  task automatic wait_idle(string what);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[0]) begin
+        return;
+      end
+      tries++;
+      if (tries > 2000) begin
+        fail($sformatf("STATUS never shows idle (%s), last %08h", what, status));
+        return;
+      end
+    end
+  endtask
+
+  // RESETS
+  // Each reset is held for its minimum length, counted in edges of both clocks, then released off the edges.
+  task automatic core_reset_pulse();
+    core_rst_n = 1'b0;
+    fork
+      repeat (CORE_RESET_CORE_CYCLES) @(posedge core_clk);
+      repeat (CORE_RESET_REG_CYCLES) @(posedge reg_clk);
+    join
+    #0.13;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse();
+    reg_rst_n = 1'b0;
+    fork
+      repeat (REG_RESET_CORE_CYCLES) @(posedge core_clk);
+      repeat (REG_RESET_REG_CYCLES) @(posedge reg_clk);
+    join
+    #0.13;
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets_pulse();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    fork
+      repeat (CORE_RESET_CORE_CYCLES) @(posedge core_clk);
+      repeat (CORE_RESET_REG_CYCLES) @(posedge reg_clk);
+    join
+    #0.13;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // CONFIGURATION
+  task automatic configure();
+    logic [15:0] address;
+    reg_write(REG_CTRL, 32'd0);
+    wait_idle("before configuration");
+    for (int index = 0; index < config_count; index++) begin
+      address = config_mem[index][47:32];
+      reg_write(address, config_mem[index][31:0], 1'b1);
+    end
+    for (int index = 0; index < config_count; index++) begin
+      address = config_mem[index][47:32];
+      expect_shadow(address, "configuration read-back");
+    end
+  endtask
+
+  // TRAFFIC CONTROL
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic send_until(int limit);
+    send_limit = limit;
+    while (send_block < limit && send_block < block_count) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_between_packets();
+    while (send_beat != 0 || s_axis_tvalid) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_drained(string what);
+    longint start;
+    start = cycle;
+    while (outstanding > 0 || send_beat != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > 400000) begin
+        fail($sformatf("%0d blocks still outstanding after 400000 cycles (%s)", outstanding, what));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int steady_cycles_per_block();
+    int packets;
+    packets = out_end_cycles.size();
+    if (packets <= LANES + 1) begin
+      return -1;
+    end
+    return int'(((out_end_cycles[packets - 1] - out_end_cycles[LANES - 1]) * LANES + (packets - LANES) / 2) / (packets - LANES));
+  endfunction
+
+  // END OF RUN
+  task automatic finish_run();
+    int missing;
+    wait_drained("end of run");
+    send_limit = send_block;
+    sink_hold = 1'b0;
+    core_cycles(300);
+
+    missing = 0;
+    for (int block = 0; block < block_count; block++) begin
+      if (block_state[block] == BLOCK_SENT && !block_received[block]) begin
+        missing++;
+        if (missing <= 4) begin
+          fail($sformatf("no packet for block %0d id %08h", block, block_mem[block_start[block]][31:0]));
+        end
+      end
+    end
+
+    expect_status(1'b1, "end of run");
+    reg_expect(REG_BLOCKS_IN, 32'hFFFF_FFFF, blocks_in_count, "BLOCKS_IN");
+    reg_expect(REG_BLOCKS_OUT, 32'hFFFF_FFFF, blocks_out_count, "BLOCKS_OUT");
+    reg_expect(REG_BLOCK_ERRORS, 32'hFFFF_FFFF, block_error_count, "BLOCK_ERRORS");
+    reg_expect(REG_DROPPED, 32'hFFFF_FFFF, dropped_count, "DROPPED");
+
+    $display("INFO test=%s: %0d packets checked, %0d core cycles, %0d core resets, %0d register port resets", test_name,
+             out_end_cycles.size(), cycle, core_reset_count, reg_reset_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s: %0d errors", test_name, error_count);
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    real limit_ns;
+    limit_ns = 3.0e6;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    $display("BENCH FAIL test=%s: watchdog at %0.0f ns, %0d blocks outstanding, next block to send %0d", test_name, limit_ns, outstanding, send_block);
+    $finish;
+  end
+
+  // MAIN SEQUENCE
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($urandom(seed));
+    shadow_reset();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_load[bank] = 0;
+    end
+
+    // Mission mode with idle inputs
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    csr_req = 1'b0;
+    csr_we = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
+
+    load_case();
+
+    // Random inputs before the first reset
+    preamble = 1'b1;
+    repeat (24) begin
+      reg_edge();
+      csr_req = 1'($urandom);
+      csr_we = 1'($urandom);
+      csr_addr = 16'($urandom);
+      csr_wdata = $urandom;
+    end
+    csr_req = 1'b0;
+    #0.37;
+    preamble = 1'b0;
+    checker_on = 1'b1;
+    both_resets_pulse();
+
+    case (test_name)
+      "registers": run_registers();
+      "resets": run_resets();
+      default: run_traffic();
+    endcase
+  end
+
+  // TRAFFIC RUNS
+  task automatic run_traffic();
+    configure();
+    case (test_name)
+      "backpressure": begin
+        sink_mode = SINK_PATTERN;
+        sink_low_cycles = 1500;
+        sink_high_cycles = 700;
+      end
+      "pagepool": begin
+        sink_mode = SINK_PATTERN;
+        sink_low_cycles = 900;
+        sink_high_cycles = 300;
+      end
+      "errors", "timestamps": begin
+        sink_mode = SINK_RANDOM;
+        ready_percent = 70;
+        valid_percent = 80;
+      end
+      default: sink_mode = SINK_ALWAYS;
+    endcase
+    if (test_name == "bigbank") begin
+      for (int block = 2; block < block_count; block++) begin
+        block_relaxed[block] = 1'b1;
+      end
+    end
+
+    if (test_name == "backpressure" && block_count > 5) begin
+      send_until(block_count - 5);
+      wait_drained("before the page-wait blocks");
+      sink_mode = SINK_ALWAYS;
+      sink_hold = 1'b1;
+      send_until(block_count);
+      wait_between_packets();
+      core_cycles(3000);
+      sink_hold = 1'b0;
+    end else begin
+      send_until(block_count);
+    end
+
+    finish_traffic_figures();
+  endtask
+
+  task automatic finish_traffic_figures();
+    longint link_cycles;
+    longint rate_sum;
+    int rate_blocks;
+
+    wait_drained("end of traffic");
+    case (test_name)
+      "workload": begin
+        $display("FIGURE cycles_per_block %0d", steady_cycles_per_block());
+        $display("FIGURE dropped_postings %0d", dropped_total);
+      end
+      "literals": $display("FIGURE literals_cycles_per_block %0d", steady_cycles_per_block());
+      "ratio3": begin
+        link_cycles = 0;
+        for (int block = 0; block < block_count; block++) begin
+          link_cycles += last_in_cycle[block] - header_cycle[block] + 1;
+        end
+        $display("FIGURE ratio3_link_busy_cycles_per_block %0d", int'(link_cycles / block_count));
+        $display("FIGURE ratio3_cycles_per_block %0d", steady_cycles_per_block());
+      end
+      "hotbank": begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          $display("FIGURE hotbank_bank_load_%0d %0d", bank, bank_load[bank]);
+        end
+        $display("FIGURE hotbank_cycles_per_block %0d", steady_cycles_per_block());
+      end
+      "repeat": begin
+        // Records into the block's busiest bank over the cycles from its header to its summary
+        rate_sum = 0;
+        rate_blocks = 0;
+        for (int block = 0; block < block_count; block++) begin
+          logic [255:0] summary;
+          int busiest;
+          summary = expect_mem[packet_start[block]][255:0];
+          busiest = 0;
+          for (int bank = 0; bank < BANKS; bank++) begin
+            if (kept_in_bank(summary, bank) > busiest) busiest = kept_in_bank(summary, bank);
+          end
+          if (block_received[block] && first_out_cycle[block] > header_cycle[block]) begin
+            rate_sum += (longint'(busiest + int'(summary[95:80])) * 1000) / (first_out_cycle[block] - header_cycle[block]);
+            rate_blocks++;
+          end
+        end
+        $display("FIGURE bank_rate_milli %0d", rate_blocks > 0 ? int'(rate_sum / rate_blocks) : 0);
+      end
+      default: ;
+    endcase
+    finish_run();
+  endtask
+
+  // REGISTER RUN
+  task automatic run_registers();
+    $display("INFO test=registers: not written yet");
+    run_traffic();
+  endtask
+
+  // RESET RUN
+  task automatic run_resets();
+    $display("INFO test=resets: not written yet");
+    run_traffic();
+  endtask
+
+endmodule
