@@ -1,0 +1,717 @@
+Sibia-LTI specification
+=======================
+
+Sibia-LTI is the ingest engine of the log-management accelerator, and the chip holds two of them.
+It takes independent LZ4 blocks of log text on a 128-bit AXI4-Stream, decodes and tokenizes them
+in four lanes, and sends one token index per block (a Bloom filter and a posting list) on a
+256-bit AXI4-Stream. Everything seen at the ports and registers is defined in the interface
+specification. This note covers how the engine is built, and derives its sizes, margins and
+budgets.
+
+We build it in ASAP7 with OpenROAD-flow-scripts as three levels. The lane is hardened once and
+placed four times, the index is hardened once, and the top holds the dispatcher, the token
+crossbar and the register port.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - Lane
+     - ``lti_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 22,000
+     - 4 x ``fakeregfile_128x64``
+   * - Index
+     - ``lti_index``
+     - ``u_index``
+     - 21,000
+     - 8 x ``fakeram_256x64``, 8 x ``fakeregfile_64x64``
+   * - Top
+     - ``lti_top``
+     -
+     - 10,000
+     - none of its own
+
+Every size is a constant of ``lti_pkg``, and the partitions are instantiated without parameter
+overrides, so the four lane instances share one netlist and one database.
+
+Data flow
+---------
+
+Every partition port is registered on the inside and every top port is registered in the top.
+A boundary path is therefore one flop, one wire and one flop.
+
+* **Dispatcher (top).** A two-entry skid buffer takes ``s_axis``. The header's lengths are
+  checked before anything is written. The dispatcher gives the packet to the lowest-numbered lane
+  that is enabled, not busy and holds a slot credit, and forwards it at one beat per cycle on that
+  lane's ``cin`` port against the lane's input credits.
+* **Lane fill.** The lane writes the compressed block into its history so that it ends at byte
+  4,160, word aligned. The decoder writes output from byte 0 upwards and reads compressed bytes
+  ahead of it (LZ4 in-place decoding). A two-beat fill buffer keeps the link at 16 bytes per
+  cycle while the decoder runs.
+* **Decoder.** It parses one sequence header per cycle, one sequence ahead of the output, and
+  produces eight output bytes per cycle through the output aligner. Matches with an offset below
+  8 replicate the last output word, and source bytes still in the write pipeline are bypassed.
+* **Tokenizer.** It classifies eight bytes per cycle against the 256-bit delimiter map, keeps
+  ISO-8601 and epoch timestamps whole with a 36-byte look-ahead, and splits other tokens longer
+  than ``MAX_TOKEN_BYTES``. At most two tokens complete per cycle, and a third stalls the decoder
+  for one cycle.
+* **Token aligner and hash.** Two units per lane align a completed token into a
+  ``MAX_TOKEN_BYTES`` buffer and compute its CRC-32C. A timestamp longer than the buffer takes a
+  second pass that carries the CRC state and still gives one descriptor.
+* **Descriptor buffers.** One small FIFO per logical bank (``hash[2:0]``). The lane sends up to
+  two descriptors per cycle on ``dsc0`` and ``dsc1``. Two for one bank in one cycle go on ``dsc0``
+  first, so every bank sees a lane's tokens in token order, then the block's end marker.
+* **Crossbar (top).** Lane ``l``'s logical bank ``b`` goes to physical bank ``b ^ l`` on the low
+  two bits. Consecutive blocks of one log stream repeat the same frequent tokens, and the XOR
+  spreads them over four physical banks instead of one. Each pair of lane and physical bank has a
+  two-entry staging buffer, and each physical bank has a round-robin arbiter over the four lanes
+  that forwards one descriptor per cycle to the index.
+* **Index bank.** Eight banks, each with an insert queue of one FIFO per lane, a masked 64x64
+  Bloom macro and a 256x64 posting macro. The index holds eight block slots, two per lane, used
+  alternately.
+* **Emitter.** It streams each finished block as a summary beat, 16 Bloom beats and the posting
+  beats, and then returns the lane's slot credit.
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor is 48 bits (``DSC_BITS``). A block's end marker goes to all eight logical banks. One
+48-bit word cannot hold every summary field, so the markers to different banks carry different
+fields.
+
+.. list-table:: Descriptor format
+   :header-rows: 1
+
+   * - Bits
+     - Token
+     - End marker
+   * - 47
+     - 0
+     - 1
+   * - 46:45
+     - kind
+     - logical bank ``b`` in 46:44
+   * - 44
+     - split flag
+     -
+   * - 43:32
+     - byte offset
+     - bank 1: error code in 35:32, otherwise 0
+   * - 31:0
+     - CRC-32C hash
+     - bank 0: ``block_id``. Bank 1: C in 31:16 and R in 15:0. Other banks: 0.
+
+R and C are carried in 16 bits because a block with a header error reports them as received,
+and such values can lie outside 1 to 4,096 and 1 to 4,128. The index recovers the logical bank
+of an arriving descriptor as ``p ^ lane``, from the physical bank ``p`` and the lane number that
+travels beside the data on ``ins_lane``.
+
+History and in-place margin
+---------------------------
+
+The history is 4,096 bytes (``HIST_BYTES``) in four 128x64 1R1W macros, followed by a 64-byte
+tail register (``TAIL_BYTES``), 4,160 bytes in all. Word ``w`` of eight bytes sits in macro
+``w mod 4`` at row ``w >> 2``, so any two consecutive words are in different macros.
+
+The compressed block is placed so that it ends at ``HIST_END`` = 4,160 on a word boundary, from
+``base = 4160 - 8 * ceil(C / 8)``. The largest compressed length is 4,128 bytes (``MAX_COMP_LEN``),
+which is the LZ4 bound for a 4,096-byte block (4,096 + 4,096 / 255 + 16). We size the tail as
+follows.
+
+* LZ4 in-place decoding needs a margin of ``(C >> 8) + 32`` bytes between the end of the output
+  and the end of the compressed input. At C = 4,128 that is 48 bytes.
+* Rounding the block to whole words leaves up to 7 unused bytes at the end, so the input ends at
+  or above byte 4,153.
+* The output ends at byte 4,096 at most, so the gap is at least 57 bytes. The margin takes 48 and
+  leaves 9, which covers the one output word (8 bytes) that is in flight between the aligner and
+  the macro write.
+
+A block from a conforming compressor therefore never overruns its input. A stream that would
+(a malformed block, or one whose output write would reach a compressed byte not yet read) ends
+with the overrun error. The check compares the output position rounded up to a word with the
+read position, because output is written in whole words.
+
+Each cycle the history can take two reads for a match, two reads for the compressed stream, one
+output write and two fill writes. A conflict on one macro port gives priority to the match read
+and to the output write. The fill buffer holds two beats (four words) and writes any two of them
+whose macros differ from the output word's, so the fill keeps 16 bytes per cycle. With one word
+per cycle instead, the link would be held C / 8 cycles per block, and at 3:1 four blocks would
+need 683 cycles of link time in every 560.
+
+Output aligner
+--------------
+
+The aligner builds exactly eight output bytes per cycle from up to three pieces: the tail of a
+match, a literal run and the head of the next match. Consecutive log lines often differ in a
+digit or two, so LZ4 gives literal runs of 1 to 4 bytes between two long matches. With two pieces
+about 70 of 512 words need a second cycle at a ratio of 3.8:1, which alone gives 582 cycles per
+block.
+
+Three pieces need two match sources in one cycle. We read the current match's next source word a
+cycle ahead and parse the next sequence one ahead, so the three-piece case needs no extra read
+port. A fourth piece would need a complete match inside one word, and LZ4's minimum match is 4
+bytes, so it needs a literal run, a match of 4 to 6 bytes and another literal run within 8
+bytes. Log text rarely gives that, and such a word takes a second cycle.
+
+Credit loops
+------------
+
+Every loop between levels runs on credits, and every credit count is a constant of ``lti_pkg``.
+A loop with N credits and a round trip of T cycles carries at most N / T transfers per cycle. The
+round trips below follow from the registered boundaries and are planned figures. The exact values
+will be measured on the RTL (``bank_rate_milli`` from the repeat run).
+
+.. list-table:: Credit loops
+   :header-rows: 1
+
+   * - Loop
+     - Credits
+     - Held by
+     - Round trip (cycles)
+     - Rate
+   * - Input beats, top to lane
+     - ``CIN_CREDITS`` = 4 per lane
+     - Lane input buffer
+     - 4
+     - 1 beat per cycle (16 bytes)
+   * - Staging, lane to top
+     - ``DSC_CREDITS`` = 2 per lane and bank
+     - Top staging buffer
+     - about 4
+     - 0.5 descriptors per cycle
+   * - Insert queue, top to index
+     - ``INS_CREDITS`` = 2 per bank and lane
+     - Index insert queue
+     - about 4
+     - 0.5 per lane, 2 offered per bank
+   * - Block slots, top to index
+     - ``SLOT_CREDITS`` = 2 per lane
+     - Index block slot
+     - one block and its packet
+     - one block decoding while one is sent
+
+The input loop has four edges when the lane's buffer drains at once: the top's fill register,
+the lane's input flop, the buffer read with its credit flop, and the top's credit counter. Four
+credits keep one beat per cycle, which is the link's full rate.
+
+The staging loop runs from the lane's output flop through the staging buffer to the top's output
+flop, and back through a credit flop to the lane's counter. Two entries over about four cycles
+give one lane at most 0.5 descriptors per cycle into one bank. A lane produces about 570 tokens
+in 560 cycles, and its busiest bank takes about 26% of them on log text, which is about 0.26 per
+cycle. One more entry for all 32 pairs would cost about 1,500 flops of 48-bit staging, so we keep
+two.
+
+The insert loop has two entries per pair of bank and lane, so a lane that waits for a page holds
+only its own queue and never blocks another lane in that bank. Four lanes offer up to two
+descriptors per cycle to a bank that takes one, so this loop does not lower the rate below the
+staging loop's.
+
+A lane needs a slot credit to take a block, and the emitter returns it after the block's last
+beat. Output back-pressure therefore reaches ``s_axis_tready``, and no block can start in a slot
+that still holds an unsent block. Two slots let a lane decode one block while the other is sent.
+
+Descriptor path
+---------------
+
+Without contention a descriptor reaches its posting and Bloom writes six cycles after it leaves
+the lane's output flop. The lane's credit buffers are sized on this.
+
+.. list-table:: Uncontended descriptor path
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Level
+   * - 0
+     - Lane output flop
+     - Lane
+   * - 1
+     - Staging buffer
+     - Top
+   * - 2
+     - Output flop to the index (``ins``)
+     - Top
+   * - 3
+     - Input flop
+     - Index
+   * - 4
+     - Insert queue
+     - Index
+   * - 5
+     - Bank pipeline register (macro address and write data)
+     - Index
+   * - 6
+     - Posting and Bloom macro writes
+     - Index
+
+The top's RTL asserts the first two edges and the index's RTL asserts the last three after its
+input flop. Contention here means another lane's descriptor for the same bank, a full queue, a
+page wait or an emitter read on the posting port.
+
+Index bank
+----------
+
+Bloom filter
+~~~~~~~~~~~~
+
+Each bank's Bloom macro holds eight 64-bit words per slot at row ``slot * 8 + hash[5:3]``, 4,096
+bits per block over the eight banks. A token sets four bits in one word with one masked write. A
+valid bit per row clears a slot lazily: the first write to a row after the slot opens writes the
+whole word with the other bits zero, and later writes use the four-bit mask.
+
+Posting store
+~~~~~~~~~~~~~
+
+Each bank's 256x64 posting macro holds two 32-bit records per word and is shared by the eight
+slots as 32 pages (``PAGES``) of eight words (``PAGE_WORDS``), 16 records per page. Pages are taken
+from a free list and returned by the emitter after the block's last beat.
+
+Fixed slots of 64 records would not work. A block of 480 tokens puts 60 records in a bank on
+average with a spread of about 7, so 98% of blocks would drop records, about 11 each. A shared
+pool lets a heavy bank of one block borrow pages that the other blocks do not need.
+
+The single port is shared by inserts and emitter reads. A record is written on arrival with the
+empty record in the high half when the port is free, and the word is written again with both
+records when the partner arrives. The first record of an open word is kept in a register, so no
+read is needed. When an emitter read holds the port, the record waits while its Bloom write goes
+ahead, and it is written with its partner in one access. This keeps the six-cycle write in the
+normal case and lowers the cost of a record from 1.5 accesses (one write and half a read) to one
+under load. The busiest bank on the hot-bank workload needs 156 accesses in the 140 cycles that
+one block takes at four lanes and 560 cycles per block, which is 104 records and 52 reads. At one
+access per record the same load needs 104.
+
+The empty record is 0xFFFFFFFF. It decodes as an epoch timestamp (kind 3) at offset 4,095, and an
+epoch timestamp needs at least 10 bytes, so no real record can equal it.
+
+Page pool rule
+~~~~~~~~~~~~~~
+
+The pool must give every block the pages it needs, must not deadlock across banks, and must not
+drop records because the output is held. We use the following rules.
+
+#. A slot is open from its first descriptor in any bank until its packet is sent. Open slots
+   have an age order, earlier first and ties by the lower slot number. A slot is finished once all
+   eight banks hold its end marker and have written its records.
+#. A block's shortfall in a bank is ``max(0, 8 - pages it holds in that bank)`` (``STALL_PAGES``
+   = 8). In a bank, a block may take a free page only if the free pages left after the take are at
+   least the shortfall of each older unfinished block.
+#. A block that needs a page and may not take one waits while it holds fewer than eight pages in
+   that bank. With eight or more it waits while any finished block holds pages in that bank, and
+   only otherwise drops the record and counts it.
+#. A waiting record stays at the head of its lane's FIFO in the insert queue, and the bank's
+   arbiter passes over that FIFO. Credits are per bank and lane (``ins_credit[4 * bank + lane]``),
+   so the wait stalls only that lane in that bank.
+
+Dropping therefore needs more than 128 records of one block in one bank. A block alone can take
+all 32 pages and keeps up to 512 records in a bank.
+
+The rules cannot deadlock, for the following reasons.
+
+* Pages held by finished blocks are released by the emitter, which depends on nothing but
+  ``m_axis_tready``.
+* Let B be the oldest unfinished block. Every block older than B is finished. A younger block
+  can take a page only if B's shortfall stays covered, B's own takes lower its shortfall by as much
+  as the free count, and releases only add pages. So the free pages plus the pages of finished
+  blocks always cover B's shortfall, and B reaches eight pages in every bank once the emitter has
+  run.
+* Beyond eight pages B either takes a page, waits for a finished block's pages, or drops. None of
+  these waits on a younger block. B's descriptors travel on its own lane's credits, and its lane
+  sends the next block's descriptors to a bank only after B's marker. So B finishes, and the next
+  block becomes the oldest.
+
+Output back-pressure alone never drops a record, because a block with eight pages or more waits
+while finished blocks hold pages in that bank. For example, with ``m_axis_tready`` low, four
+finished blocks holding 24 pages of one bank and a block with 160 records there, the block takes
+its eighth page, then waits instead of dropping 32 records, and finishes when the output resumes.
+
+An earlier form of rule 2 let any block take any free page. Two blocks on lanes 0 and 1, each
+with 600 copies of one token (lane 0's in physical bank ``p``, lane 1's in ``p ^ 1``), then took
+all pages of the bank that the other one needed for its last token, and both waited for ever. The
+reservation for older blocks removes this case.
+
+Emitter
+~~~~~~~
+
+Blocks leave in the order in which they finish. A good block gives a summary beat, 16 Bloom beats
+and P posting beats, and an error block gives its summary beat alone and frees its pages. Each
+Bloom beat reads one row from four banks in parallel and puts the words back in logical bank
+order, so the filter does not depend on the lane. Each posting beat takes four words from
+whichever banks still hold the block's words, so a heavy bank does not set the pace.
+
+A block of 570 tokens has at most 289 posting words (one per two records, plus one odd word per
+bank), so P is about 72 and the packet is about 1 + 16 + 72 = 89 beats. Four blocks use about 360
+of the 560 cycles in which four lanes finish them.
+
+Throughput
+----------
+
+.. list-table:: Throughput targets
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Derivation
+   * - Cycles per 4 KB block, per lane
+     - at most 560
+     - 512 cycles at 8 bytes per cycle, 48 left for sequence boundaries, macro conflicts, the first
+       fill beats and crossbar back-pressure
+   * - Input link
+     - 16 bytes per cycle
+     - four lanes need 4C / 560 bytes per cycle, so the input keeps up while C is below 2,240 bytes
+       (a ratio above 1.83). Log blocks compress 3 to 5 times.
+   * - Descriptors offered
+     - 3.4 to 4.1 per cycle
+     - 480 to 570 tokens per block, to eight banks that take one each
+   * - One lane into one bank
+     - 0.5 per cycle
+     - staging loop, against about 0.26 needed
+   * - Output
+     - about 360 of 560 cycles
+     - 89 beats per block of 570 tokens
+
+The bench reports ``cycles_per_block`` from the sustained workload as cycles x 4 / blocks in
+steady state, with the input always valid and the output always ready. It has not been measured
+yet.
+
+Without the XOR mapping, a stream whose frequent tokens share a logical bank (``req``, ``200`` and
+``INFO`` have ``hash[2:0]`` = 3) sends 26% of all tokens to one bank, which holds every lane above
+580 cycles per block.
+
+Token length
+------------
+
+``MAX_TOKEN_BYTES`` = 32 is the parameter that moves size most. It sets the aligner buffers and
+the depth of the CRC tree. Values from 24 to 48 are accepted after trial synthesis, and only the
+split point and the second CRC pass change.
+
+* The timestamp look-ahead is 36 bytes whatever the setting, because the longest ISO form is 35
+  bytes.
+* A timestamp longer than the buffer (33 to 35 bytes at 32, 25 to 35 bytes at 24) takes the
+  second pass and is never split.
+* Other tokens are split into pieces of ``MAX_TOKEN_BYTES``. A split token gives one descriptor per
+  piece, so longer tokens cost records, not cycles.
+
+Timing and clocks
+-----------------
+
+``core_clk`` runs at 943 ps (1.06 GHz) and clocks every flop outside the register port.
+``reg_clk`` runs at 4.0 ns, asynchronous to it, and clocks only the register port's own side. In
+shift mode both clocks run at 10 ns with ``scan_en`` = 1.
+
+.. list-table:: Timing budgets
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Note
+   * - Period
+     - 943 ps
+     - SS, 0.63 V, 100 C. Hold is also signed at FF.
+   * - Uncertainty
+     - 28 ps setup, 8 ps hold
+     - 915 ps left for a setup path
+   * - Derates
+     - 5% early and late
+     - cells and nets
+   * - Macro derate
+     - 10%
+     - the macro views are typical only. 218 ps clock-to-output becomes 240 ps, and 50 ps setup
+       and hold become 55 ps.
+   * - Insertion delay
+     - at most 590 ps
+     - top ``core_clk`` port to any flop
+   * - Insertion inside a partition
+     - at most 350 ps
+     - we plan 300 ps
+   * - Insertion from the port to the partition clock pins
+     - 230 ps planned
+     - 530 ps in all, 60 ps under the limit
+   * - Skew
+     - at most 100 ps
+     - across the hierarchy
+
+The logic budget is about 12 to 16 simple gate levels between flops. The design follows these
+rules so that it can meet them.
+
+* Every macro read lands in a flop before any logic. The derated clock-to-output alone takes a
+  quarter of the cycle.
+* Macro addresses and write data leave flops.
+* The CRC tree over ``MAX_TOKEN_BYTES`` and the tokenizer's prefix logic are pipelined.
+* A crossbar wire from an outer lane to the farthest bank is about 300 um and gets a cycle of its
+  own in the staging stations, which sit in the band above the index ports.
+
+The top's own flops are balanced to the partitions' flops, so a path between two levels sees the
+same latency at both ends. Only the tree above the partition clock pins is shared by such a path,
+so the 5% derates cost about 5% of 300 ps on each side, about 30 ps. Macro clock pins hang on the
+register tree, not on a separate macro tree, to avoid an early macro clock and the hold buffers
+that it brings.
+
+Port budgets for the partitions are derived from this floorplan and are given with the
+constraints. They are rebudgeted once from flat timing with extracted parasitics.
+
+Floorplan
+---------
+
+The outlines below are estimates at 0.13 um2 per cell and the macro sizes. First synthesis fixes
+them, and the region densities are checked then.
+
+.. list-table:: Outlines (estimates)
+   :header-rows: 1
+
+   * - Level
+     - Size (um)
+     - Area (um2)
+     - Cells + macros (um2)
+     - Utilization
+     - Routing
+   * - Lane
+     - 72 x 103
+     - 7,416
+     - 2,860 + 1,124
+     - 54%
+     - M1 to M5
+   * - Index
+     - 320 x 61
+     - 19,520
+     - 2,730 + 7,490
+     - 52%
+     - M1 to M6
+   * - Top
+     - 330 x 205 (1.6:1)
+     - 67,650
+     - 1,300 of its own
+     -
+     - M1 to M7
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Level
+     - Count
+     - Size (um)
+   * - ``lti_ram_1r1w_128x64``
+     - ``fakeregfile_128x64``
+     - Lane
+     - 16
+     - 8.36 x 33.60
+   * - ``lti_ram_1rw_256x64``
+     - ``fakeram_256x64``
+     - Index
+     - 8
+     - 16.72 x 42.00
+   * - ``lti_ram_1r1w_64x64m``
+     - ``fakeregfile_64x64``
+     - Index
+     - 8
+     - 8.36 x 28.00
+
+Every macro has its pins on the west edge on M4.
+
+Lane
+~~~~
+
+* The four macros stand in two columns of two, flush with the west and east core edges, and take
+  the north 70 um (two macros need 67.2 um). The west column is mirrored so that all pins face the
+  55 um centre channel.
+* The fill, decoder and history port logic sit in the north of the channel, with the tokenizer
+  and hash units below them.
+* Only the descriptor buffers and the south port registers sit in the south band. The band alone
+  is too small for the tokenizer, which would reach about 80% there.
+* ``cin`` pins are on the north edge. ``dsc``, credit, ``cfg``, status and scan pins are on the
+  south edge.
+
+Index
+~~~~~
+
+* Eight bank columns of 40 um each hold a posting macro and a Bloom macro side by side, with pins
+  toward the bank logic.
+* Each bank's ``ins`` port is on the north edge directly above its column, so the 384 descriptor
+  bits do not converge on one spot between the 16 macros.
+* The insert queues and bank pipelines are in the north band, and the emitter is in the south
+  band with the ``m_axis`` pins centred on the south edge.
+
+Top
+~~~
+
+.. list-table:: Top, north to south (estimates)
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - North strip
+     - 8
+     - ``s_axis`` pins centred on the north edge, skid buffer, per-lane fill registers
+   * - Lanes
+     - 103
+     - ``u_lane0`` and ``u_lane1`` in R0, ``u_lane2`` and ``u_lane3`` in MY, channels of at most
+       10 um (4 x 72 + 3 x 10 = 318 um wide)
+   * - Crossbar band
+     - 20
+     - per-bank staging stations above their index ports. Register port, reset synchronizers and
+       scan at its west end.
+   * - Index
+     - 61
+     - ``u_index``
+   * - South strip
+     - 6
+     - output skid slice, ``m_axis`` pins
+
+The remaining 7 um of height goes to the channels between the bands. ``csr``, ``reg_clk``, reset
+and scan pins are on the west edge. ``core_clk`` enters on the north edge at the centre and runs
+down the central channel to the root in the crossbar band.
+
+Mirroring reverses the order of a lane's south pins, and the outer lanes are about one lane width
+farther from the far banks than the inner ones. One lane constraint set covers all four
+placements with the worst case of both.
+
+The split between lane and top follows from the cut. Keeping the per-bank FIFOs in the lane cuts
+2 x 48 descriptor bits per lane instead of 8 x 48 (Gottesbüren et al., "Advanced Flow-Based
+Multilevel Hypergraph Partitioning", SEA 2020, frames this choice as a hypergraph cut).
+
+Power
+-----
+
+M8 and M9 carry power at the top. The lane's straps end on M5 and the index's on M6, with their
+supply pins there, and the top reaches them with straps on the next layer up. M5 straps cross the
+macros' M4 supply pins inside the partitions.
+
+Static IR drop is at most 2.5% per rail in all. The drops of the two levels add, so we share the
+limit as 0.5% inside each partition and 2.0% in the top's grid. The top is fed at bump positions
+on M9.
+
+.. list-table:: Macro power (estimates)
+   :header-rows: 1
+
+   * - Macro
+     - Each (mW)
+     - Count
+     - Total (mW)
+   * - 128x64 (lane)
+     - 2.4
+     - 16
+     - 38.4
+   * - 256x64 (index)
+     - 2.0
+     - 8
+     - 16.0
+   * - 64x64 (index)
+     - 1.5
+     - 8
+     - 12.0
+   * - All
+     -
+     - 32
+     - 66.4
+
+The macros alone give a lane 9.6 mW on 7,416 um2 (1.3 W/mm2) and the index 28 mW on 19,520 um2
+(1.4 W/mm2). The top's grid and bump feed are sized region by region on macro and logic power,
+with the lanes as the densest case. Logic power will be measured from the sustained workload's
+activity.
+
+SLVT is at most 28% of the cells at each level.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` assert asynchronously and are released through synchronizers in
+the top (``lti_reset_sync``). The core reset is then registered into one synchronous active-high
+``core_rst`` per partition and one for the top's logic. Every other flop resets synchronously or
+not at all, because ASAP7 has no scan flop with an asynchronous reset. Only control state is
+reset, not data paths.
+
+A second synchronizer gives the register port a ``reg_clk`` copy of the core reset. While a
+domain is in reset its ports accept nothing. The effect and minimum length of each reset are
+given in the interface specification, and they follow from this structure.
+
+* A core reset must clear the two registered stages to the partitions and be seen there for one
+  more ``core_clk`` edge, and it must pass the two ``reg_clk`` flops of the register port's copy
+  and be seen for one more ``reg_clk`` edge. The ``reg_clk`` term sets the length in practice
+  (4 cycles are 16 ns, against 15.1 ns for 16 ``core_clk`` cycles).
+* A register port reset must clear the request synchronizer on the ``core_clk`` side and the
+  acknowledge synchronizer on the ``reg_clk`` side, two flops each.
+
+Every partition's ``core_rst`` flop has the same depth as the top's, so each credit counter and
+the buffer that it counts are reset in the same cycle, and no credit is lost or doubled across a
+core reset.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``reg_clk``. The request crosses to
+``core_clk`` through a two-flop synchronizer (``lti_sync``), and the requester holds the address
+and data until the acknowledge. The acknowledge returns through two ``reg_clk`` flops, and
+``csr_ack`` and ``csr_rdata`` leave ``reg_clk`` flops. Read data waits in a core register that
+the core reset does not clear.
+
+Configuration registers live in the ``core_clk`` domain and reach the lanes on the ``cfg`` write
+bus. The delimiter map and the timestamp forms can be written only while the engine is disabled
+and idle, so a configuration write never meets a block in flight.
+
+Across a core reset the port follows two rules.
+
+* The ``reg_clk`` copy of the core reset withholds ``csr_ack`` and keeps an unacknowledged
+  request pending, so it runs once after the reset ends.
+* An acknowledged request keeps ``csr_ack`` high through a core reset until ``csr_req`` falls, and
+  it is hidden from the core side until then. Without this, a requester that holds ``csr_req``
+  high after ``csr_ack`` would see its write run again after the reset, with whatever data it then
+  drives.
+
+Scan
+----
+
+There are 22 chains: four in each lane, four in the index, and two in the top (one per clock
+domain). Chains stay within one clock domain and never end on a synchronizer's first stage. Clock
+gates (``lti_clock_gate`` on ``ICGx1``) take ``scan_en`` on their test enable, and ``scan_mode``
+holds the synchronized resets inactive. Chains are stitched after placement, and their lengths
+will be measured then.
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from the interface
+specification. The testbench runs the cases below, and the RTL asserts the six-cycle path in the
+top and the index.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - workload
+     - 32 blocks of log text, ``cycles_per_block`` at most 560, no dropped records
+   * - literals
+     - short literal runs between matches, cycles per block
+   * - ratio3
+     - compression about 3:1, link busy cycles per block
+   * - hotbank
+     - frequent tokens in one logical bank, load per physical bank
+   * - bigbank
+     - 600 copies of one token (512 kept, 88 dropped), and the two-lane cross-bank case without a
+       hang
+   * - backpressure
+     - 200 small blocks with ``m_axis_tready`` held low for 1,500 cycles at a time, and the
+       160-record block against 24 held pages, no drop
+   * - errors
+     - each error code, followed by a good block on the same lane
+   * - timestamps
+     - every timestamp form at every byte offset and across the block end, tokens of 32, 33, 64
+       and 65 bytes
+   * - repeat
+     - one repeated token, rate into one bank
+   * - registers
+     - reads, writes, W1C, the configuration write rule, core reset in each phase of an access
+   * - resets
+     - each reset alone and both together at the minimum length, mid-traffic, and an access in the
+       first cycle after each reset
+   * - pagepool
+     - page waits across banks and under back-pressure
+
+None of these figures has been measured yet. They will be recorded with the runs.
