@@ -1,0 +1,157 @@
+Sibia-LTI design review
+=======================
+
+The plan was reviewed from the requirements and the plan alone. Each finding below is a concrete
+case worked through the plan step by step, and the plan was fixed before design work began. A
+second reading of the fixed plan gave R2-1 to R2-6. Bench runs are named by their case, and
+placement and IR runs are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Consecutive log lines give literal runs of 1 to 4 bytes between two matches, so many output
+       words hold a match tail, a literal run and a match head. A two-piece aligner takes a second
+       cycle for about 70 of 512 words at 3.8:1, which is 582 cycles per block.
+     - Serious
+     - The aligner takes three pieces, the next sequence is parsed one ahead and the match's next
+       source word is read a cycle ahead.
+     - workload (``cycles_per_block``), literals
+   * - DR-2
+     - With the output write winning every macro conflict, the fill's pair of words locks behind
+       the output and writes one word per cycle. At 3:1 four blocks hold the link for 683 cycles
+       in every 560.
+     - Serious
+     - A two-beat fill buffer writes any two words whose macros differ from the output word's, so
+       the fill keeps 16 bytes per cycle.
+     - ratio3 (link busy cycles, ``cycles_per_block``)
+   * - DR-3
+     - ``req``, ``200`` and ``INFO`` share logical bank 3. Four lanes on consecutive blocks of one
+       stream send 26% of all tokens to that bank, and every lane needs at least 585 cycles per
+       block.
+     - Serious
+     - Physical bank is logical bank XOR lane on the low two bits. The emitter puts Bloom words
+       back in logical order.
+     - hotbank
+   * - DR-4
+     - Fixed slots of 64 records overflow on 98% of blocks of 480 tokens, about 11 records each,
+       and a skewed block of 567 tokens dropped 168.
+     - Serious
+     - Each bank's store is a pool of 32 pages of 16 records shared by the open blocks, under the
+       page pool rule of the specification. Records leave in any order with per-bank counts.
+     - workload (no drops), bigbank, backpressure
+   * - DR-5
+     - The first record of a pair waited in a register for the next record of its bank and block,
+       9 to 45 cycles, and an odd last record waited for the end marker. The six-cycle write bound
+       failed.
+     - Serious
+     - A record is written on arrival with an empty partner, and the word is written again when
+       the partner arrives.
+     - RTL assertions of the six-cycle path in the top and the index
+   * - DR-6
+     - Small blocks (R = 64, C = 60) every 5 cycles, or ``m_axis_tready`` low for 1,200 cycles,
+       let a lane start a block in a slot whose last block was not yet sent. That block was
+       corrupted or two banks deadlocked.
+     - Serious
+     - Two slot credits per lane, returned by the emitter after a block's last beat. A block goes
+       only to a lane with a credit.
+     - backpressure
+   * - DR-7
+     - A header with C = 15 and R = 4,096 and one 14-byte literal run used up the input without a
+       named error. The lane hung, or wrapped and indexed the previous block's text under the new
+       ``block_id``.
+     - Serious
+     - Errors for input short, leftover input and header lengths. A lane is free after an error,
+       and every block sends its end markers.
+     - errors
+   * - DR-8
+     - A 33-byte ISO timestamp with a seven-digit fraction and zone, and a 35-byte nanosecond form,
+       were cut at 32 bytes (at 25 bytes with ``MAX_TOKEN_BYTES`` = 24).
+     - Serious
+     - Forms are bounded at 35 bytes with a 36-byte look-ahead. A recognized timestamp is never
+       split, and one longer than the buffer takes a second CRC pass.
+     - timestamps
+   * - DR-9
+     - ``csr_ack`` and ``csr_rdata`` left ``core_clk`` flops but were budgeted on ``reg_clk``, so
+       33 outputs were unconstrained. A core reset during an acknowledge gave a pulse shorter than a
+       ``reg_clk`` period, and ``csr_ack`` fell under a high ``csr_req``.
+     - Serious
+     - The acknowledge returns through two ``reg_clk`` flops and both outputs leave ``reg_clk``
+       flops. Read data waits in a core register that core reset does not clear. A ``reg_clk`` copy
+       of the core reset withholds the acknowledge, and the request runs once after the reset.
+     - registers, resets, the top's early sign-off run
+   * - DR-10
+     - Two stacked 33.6 um macros need 67.2 um, against 51.5 um for the north half of a 103 um
+       lane. The logic left for the south half would have been about 80% dense against 54%.
+     - Serious
+     - The macro columns take the north 70 um, decoder and tokenizer share the 55 um centre
+       channel, and only descriptor buffers and port registers sit in the south band.
+     - Lane placement run (region density, congestion map)
+   * - DR-11
+     - The staging credit loop is about four cycles, so two entries let one lane send at most 0.5
+       descriptors per cycle into one bank, not one.
+     - Minor
+     - None. A lane's busiest bank needs about 0.26 per cycle, and a third entry for all 32 pairs
+       costs about 1,500 flops. The specification states the rate.
+     - repeat (``bank_rate_milli``), workload
+   * - DR-12
+     - The macro power total was given as 38 mW, while 16 x 2.4 + 8 x 2.0 + 8 x 1.5 = 66.4 mW.
+       The macros alone give 1.3 to 1.4 W/mm2 in the partitions.
+     - Minor
+     - Total corrected. The top's grid and bump feed are sized region by region.
+     - IR runs at each level
+   * - DR-13
+     - An end marker holding a flag, ``block_id``, R, C and an error code needs more than 48 bits.
+     - Minor
+     - The markers to different banks carry different fields (``block_id`` in bank 0, R, C and the
+       error code in bank 1).
+     - Summary fields compared on every block of every run, errors
+   * - R2-1
+     - Lanes 0 and 1 each send 600 copies of token x (physical banks p and p ^ 1), then a token y
+       whose logical bank is x's XOR 1. Each block holds every page of the bank that the other
+       needs, and both wait for ever.
+     - Serious
+     - A block may take a page only if the pages left still cover the shortfall of each older
+       unfinished block, so the oldest block always reaches eight pages.
+     - bigbank
+   * - R2-2
+     - Insert credits without a lane number let a lane that waits for a page hold the bank's
+       credits, which stops every other lane in that bank.
+     - Serious
+     - Credits are per bank and lane (``ins_credit[31:0]``), and a waiting record stalls only its
+       own lane's FIFO.
+     - pagepool
+   * - R2-3
+     - With ``m_axis_tready`` low, finished blocks hold 24 pages of a bank, and a block with 160
+       records there dropped 32 of them. Back-pressure alone lost data.
+     - Serious
+     - A block with eight pages or more waits while any finished block holds pages in that bank,
+       and drops only otherwise.
+     - backpressure
+   * - R2-4
+     - The empty record code was zero, which is also a valid record (a word at offset 0 whose hash
+       has its top 17 bits zero). Such a record was taken for padding.
+     - Serious
+     - The empty record is 0xFFFFFFFF, which is an epoch timestamp at offset 4,095 and cannot
+       occur.
+     - Model self-check, record comparison in every bench run
+   * - R2-5
+     - A core reset after ``csr_ack`` rose, with ``csr_req`` still high, ran the acknowledged
+       write again after the reset with the data then on the bus.
+     - Serious
+     - An acknowledged request keeps ``csr_ack`` high through a core reset until ``csr_req``
+       falls, and is not run again.
+     - registers
+   * - R2-6
+     - The busiest posting bank needed 156 accesses (104 record writes and 52 emitter reads) in the
+       140 cycles available per block at 560 cycles per block.
+     - Serious
+     - A record is written at once when the port is free. When an emitter read holds the port it
+       waits, its Bloom write goes ahead, and it is written with its partner in one access.
+     - hotbank, workload (``cycles_per_block``)
