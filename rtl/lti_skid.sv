@@ -1,0 +1,59 @@
+// Two-entry stream buffer with a registered ready and registered outputs.
+module lti_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_allow,   // ready may rise in the next cycle
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             accept;
+  logic             out_load;
+  logic             spare_valid_next;
+
+  assign accept = in_valid & in_ready;
+  assign out_load = out_ready | ~out_valid;
+
+  // HANDSHAKE STATE
+  always_comb begin
+    spare_valid_next = spare_valid;
+    if (out_load) begin
+      spare_valid_next = 1'b0;
+    end else if (accept) begin
+      spare_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_valid <= spare_valid | accept;
+      end
+      spare_valid <= spare_valid_next;
+      in_ready <= ~spare_valid_next & in_allow;
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
+    if (~spare_valid) begin
+      spare_data <= in_data;
+    end
+  end
+
+endmodule
