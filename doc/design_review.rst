@@ -96,7 +96,7 @@ placement and IR runs are recorded in runs/.
    * - DR-11
      - The staging credit loop is about four cycles, so two entries let one lane send at most 0.5
        descriptors per cycle into one bank, not one.
-     - Minor
+     - Minor (serious in one reading)
      - None. A lane's busiest bank needs about 0.26 per cycle, and a third entry for all 32 pairs
        costs about 1,500 flops. The specification states the rate.
      - repeat (``bank_rate_milli``), workload

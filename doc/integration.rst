@@ -1,0 +1,182 @@
+Sibia-LTI integration notes
+===========================
+
+Sibia-LTI is delivered as one hardened block, ``lti_top``, which holds four placements of one lane
+database and one index database. The chip holds two instances, and both use the same views. The
+block has two clocks, two resets, two AXI4-Stream ports, a register port and scan. Its ports,
+registers and reset behaviour are defined in the interface specification, and its structure and
+budgets in the Sibia-LTI specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in mission mode
+     - Period in shift mode
+     - Pin edge
+     - Serves
+   * - ``core_clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - North, centre
+     - Both streams and all engine logic
+   * - ``reg_clk``
+     - 4.0 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - West
+     - Register port
+
+The insertion delay from the ``core_clk`` port to any flop is at most 590 ps, to match the ingest
+DMA and the NoC bridge on either side. The chip's clock tree should be balanced to the block's
+measured latency, which will be given in the Liberty view. Skew across the block's hierarchy is
+within 100 ps.
+
+Resets
+------
+
+Both resets are active low and may be asserted asynchronously. Their release is synchronized
+inside the block, so the integrator needs no synchronizer of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles and 4 ``reg_clk`` cycles
+     - Blocks in flight, lanes, index, counters and registers
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles and 4 ``core_clk`` cycles
+     - Register port handshake state only
+
+Both clocks must run during a reset for the minimum length to hold. A reset of one domain alone
+is allowed, and its effect on the register port is given in the interface specification.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Neighbour
+   * - Block input
+     - ``s_axis_*``
+     - North, centred
+     - ``core_clk``
+     - NoC bridge, adjacent
+   * - Index output
+     - ``m_axis_*``
+     - South, centred
+     - ``core_clk``
+     - Segment writer, across the die
+   * - Register port
+     - ``csr_*``
+     - West
+     - ``reg_clk``
+     - Register requester
+   * - Scan
+     - ``scan_en``, ``scan_mode``, ``scan_in[21:0]``, ``scan_out[21:0]``
+     - West
+     - Shift mode
+     - Test controller
+   * - Clocks and resets
+     - ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``
+     - North, west
+     -
+     -
+
+The input and output delays of each interface, with the assumed driver and load, are given in the
+constraint notes. The chip must keep its side of each path within what is left of the period.
+``csr_ack`` and ``csr_rdata`` leave ``reg_clk`` flops, and the register port expects a four-phase
+requester that holds address and data until the acknowledge.
+
+Scan
+----
+
+The block has 22 scan chains, each within one clock domain. Chains 0 to 15 are in the lanes, 16
+to 19 in the index, 20 in the top's ``core_clk`` logic and 21 in its ``reg_clk`` logic. In shift
+mode both clocks run at 10 ns (100 MHz) with ``scan_en`` = 1. ``scan_mode`` = 1 holds the
+synchronized resets inactive and must stay at 1 during shift and capture. In mission mode both are
+0.
+
+The chains are stitched after placement. Until then ``scan_out[21:20]`` are tied low and the
+chain lengths are not known.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Supplies
+     - ``VDD`` and ``VSS``, one domain
+   * - Block supply pins
+     - M9, at the bump positions of the block's grid
+   * - Layers used by the block
+     - M1 to M7 for signals, M8 and M9 for power
+   * - Static IR drop inside the block
+     - at most 2.5% per rail (2.0% in the top grid, 0.5% in each partition)
+   * - Macro power (estimate)
+     - 66.4 mW for the 32 macros
+   * - Total power
+     - to be measured from the sustained workload's activity
+
+The block's IR budget is counted from its M9 pins. The drop of the chip's grid above those pins
+is not part of it and must be budgeted at chip level. The lanes are the densest region (about
+1.3 W/mm2 from their macros alone), so the chip's bumps over the north half of the block carry
+the larger share.
+
+Hand-off views
+--------------
+
+The views below are built by the Makefile from a clean checkout. None of them has been produced
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Status
+   * - GDS
+     - Block layout, lane and index included
+     - Not yet produced
+   * - LEF
+     - Abstract with pins, obstructions and supply pins
+     - Not yet produced
+   * - Liberty
+     - Slow (SS, 0.63 V, 100 C), fast (FF) and typical corners
+     - Not yet produced
+   * - Netlist
+     - Verilog, after routing, with scan stitched
+     - Not yet produced
+   * - SPEF
+     - Extracted parasitics of the routed block
+     - Not yet produced
+   * - SDC
+     - One per mode (``func`` and ``shift``)
+     - Written. Port budgets are rebudgeted once from flat timing.
+
+The Liberty timing rests on the macros' typical-only views with a 10% derate, so its figures are
+estimates until those macros have corner views.
+
+Open items
+----------
+
+* The block is not signed off. No placement, routing, timing or IR run has been completed.
+* The outlines (about 330 x 205 um for the block) are estimates and will be fixed by first
+  synthesis.
+* Clock insertion delay, total power, scan chain lengths and cycles per block are to be measured.
+* The port budgets will change once, at the rebudget from flat timing with extracted parasitics.
+* The supply pin names and bump positions are set by the power grid scripts and are to be
+  confirmed in the LEF.
