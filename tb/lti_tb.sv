@@ -169,6 +169,7 @@ module lti_tb;
   bit     req_new_in_core_reset = 1'b0;
   bit     reg_rst_recent = 1'b0;
   longint ack_rise_edge = 0;
+  int     raise_reset_count = 0;
 
   // FAILURE REPORTING
   function automatic void fail(string message);
@@ -806,7 +807,8 @@ module lti_tb;
 
     if (checker_on && !preamble) begin
       if (!reg_rst_n || reg_rst_recent) begin
-        if (ack_now && !ack_sampled && !reg_rst_n) begin
+        // Set at the previous edge, which the reset already held
+        if (ack_now && !ack_sampled && reg_rst_recent) begin
           fail("csr_ack rises during a register port reset");
         end
       end else begin
@@ -860,6 +862,7 @@ module lti_tb;
   endtask
 
   task automatic csr_raise(bit write, logic [15:0] address, logic [31:0] data);
+    raise_reset_count = reg_rst_n ? reg_reset_count : reg_reset_count - 1;
     csr_we = write;
     csr_addr = address;
     csr_wdata = data;
@@ -868,15 +871,13 @@ module lti_tb;
 
   // Waits for the acknowledge; a request that meets a register port reset is reported as lost.
   task automatic csr_wait_ack(output logic [31:0] read_data, output bit lost);
-    int resets_at_start;
     int waited;
-    resets_at_start = reg_reset_count;
     lost = 1'b0;
     read_data = '0;
     waited = 0;
     forever begin
       reg_edge();
-      if (reg_reset_count != resets_at_start) begin
+      if (reg_reset_count != raise_reset_count) begin
         while (!reg_rst_n) begin
           reg_edge();
         end
@@ -1150,6 +1151,14 @@ module lti_tb;
     preamble = 1'b0;
     checker_on = 1'b1;
     both_resets_pulse();
+    if (test_name == "resets") begin
+      logic [31:0] data;
+      bit lost;
+      csr_access(1'b0, REG_ID, 32'($urandom), data, lost, 1'b1);
+      if (lost || data != ID_VALUE) begin
+        fail($sformatf("read of ID in the first cycle after the first reset returns %08h", data));
+      end
+    end
 
     case (test_name)
       "registers": run_registers();
@@ -1253,14 +1262,387 @@ module lti_tb;
 
   // REGISTER RUN
   task automatic run_registers();
-    $display("INFO test=registers: not written yet");
-    run_traffic();
+    check_reset_values();
+    check_address_decode();
+    check_configuration_rules();
+    core_reset_sweep();
+    held_ack_across_core_reset();
+    reg_reset_sweep();
+    registers_traffic();
+  endtask
+
+  task automatic check_reset_values();
+    expect_shadow(REG_ID, "ID");
+    expect_shadow(REG_CTRL, "CTRL after reset");
+    expect_shadow(REG_TSFMT, "TSFMT after reset");
+    for (int index = 0; index < 8; index++) begin
+      expect_shadow(REG_DELIM0 + 16'(4 * index), $sformatf("DELIM%0d after reset", index));
+    end
+    expect_status(1'b1, "STATUS after reset");
+    reg_expect(REG_BLOCKS_IN, 32'hFFFF_FFFF, 32'd0, "BLOCKS_IN after reset");
+    reg_expect(REG_BLOCKS_OUT, 32'hFFFF_FFFF, 32'd0, "BLOCKS_OUT after reset");
+    reg_expect(REG_BLOCK_ERRORS, 32'hFFFF_FFFF, 32'd0, "BLOCK_ERRORS after reset");
+    reg_expect(REG_DROPPED, 32'hFFFF_FFFF, 32'd0, "DROPPED after reset");
+  endtask
+
+  task automatic check_address_decode();
+    // Low address bits
+    reg_expect(16'h0001, 32'hFFFF_FFFF, ID_VALUE, "ID at byte address 1");
+    reg_expect(16'h0003, 32'hFFFF_FFFF, ID_VALUE, "ID at byte address 3");
+    reg_expect(16'h0006, CTRL_MASK, shadow_ctrl, "CTRL at byte address 6");
+    reg_expect(16'h0013, 32'hFFFF_FFFF, shadow_delim[0], "DELIM0 at byte address 0x13");
+
+    // Unmapped reads
+    reg_expect(16'h0040, 32'hFFFF_FFFF, 32'd0, "unmapped 0x0040");
+    reg_expect(16'h0100, 32'hFFFF_FFFF, 32'd0, "unmapped 0x0100");
+    reg_expect(16'h8004, 32'hFFFF_FFFF, 32'd0, "unmapped 0x8004");
+    reg_expect(16'hFFFC, 32'hFFFF_FFFF, 32'd0, "unmapped 0xFFFC");
+
+    // Writes without effect
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_BLOCKS_IN, 32'h1234_5678);
+    reg_write(REG_DROPPED, 32'hFFFF_FFFF);
+    reg_write(16'h0040, 32'hFFFF_FFFF);
+    reg_write(16'h8004, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFD);
+    expect_shadow(REG_ID, "ID after a write");
+    reg_expect(REG_BLOCKS_IN, 32'hFFFF_FFFF, 32'd0, "BLOCKS_IN after a write");
+    reg_expect(REG_DROPPED, 32'hFFFF_FFFF, 32'd0, "DROPPED after a write");
+    reg_expect(16'h0040, 32'hFFFF_FFFF, 32'd0, "unmapped 0x0040 after a write");
+    expect_status(1'b1, "STATUS after a write without bit 1");
+    expect_shadow(REG_CTRL, "CTRL after writes elsewhere");
+  endtask
+
+  task automatic check_configuration_rules();
+    logic [31:0] saved_delim;
+    // Dropped while enabled, then W1C
+    reg_write(REG_TSFMT, 32'h0);
+    expect_shadow(REG_TSFMT, "TSFMT write while enabled is dropped");
+    expect_status(1'b1, "configuration error after a dropped write");
+    reg_write(REG_STATUS, 32'h0);
+    expect_status(1'b1, "configuration error kept by a write of 0");
+    reg_write(REG_STATUS, 32'h2);
+    expect_status(1'b1, "configuration error cleared by W1C");
+    reg_write(REG_DELIM0 + 16'd20, 32'h5555_AAAA);
+    expect_shadow(REG_DELIM0 + 16'd20, "DELIM5 write while enabled is dropped");
+    expect_status(1'b1, "configuration error after a dropped DELIM write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_status(1'b1, "configuration error cleared by W1C of all ones");
+
+    // Accepted while disabled and idle
+    reg_write(REG_CTRL, 32'h0000_00F0);
+    wait_idle("disabled");
+    reg_write(REG_TSFMT, 32'hFFFF_FFFE, 1'b1);
+    expect_shadow(REG_TSFMT, "TSFMT written while disabled");
+    saved_delim = shadow_delim[7];
+    reg_write(REG_DELIM0 + 16'd28, 32'h8000_0001, 1'b1);
+    expect_shadow(REG_DELIM0 + 16'd28, "DELIM7 written while disabled");
+    expect_status(1'b1, "no configuration error after allowed writes");
+    reg_write(REG_TSFMT, {30'd0, TSFMT_RESET}, 1'b1);
+    reg_write(REG_DELIM0 + 16'd28, saved_delim, 1'b1);
+    reg_write(REG_CTRL, CTRL_RESET);
+    expect_shadow(REG_CTRL, "CTRL enabled again");
+  endtask
+
+  // Distinct CTRL values that never equal the reset value
+  function automatic logic [31:0] ctrl_probe(int step);
+    logic [3:0] lanes;
+    lanes = 4'((step + 40) % 15);
+    return {24'd0, lanes, 3'd0, 1'(step)};
+  endfunction
+
+  // A write to CTRL meets a core reset at every offset from 6 ns before the request to past its acknowledge.
+  // The reset clears CTRL, so reading it back shows whether the write ran before the reset, after it, or not at all.
+  task automatic core_reset_sweep();
+    for (int step = -6; step <= 48; step++) begin
+      logic [31:0] value;
+      logic [31:0] unused;
+      logic [31:0] expected;
+      longint ack_edge;
+      longint assert_edge;
+      longint release_edge;
+      bit lost;
+
+      value = ctrl_probe(step);
+      reg_edge();
+      fork
+        begin
+          if (step > 0) #(step * 1.0);
+          assert_edge = reg_edges;
+          core_reset_pulse();
+          release_edge = reg_edges;
+        end
+        begin
+          if (step < 0) #(-step * 1.0);
+          csr_raise(1'b1, REG_CTRL, value);
+          csr_wait_ack(unused, lost);
+          ack_edge = reg_edges;
+          csr_drop();
+        end
+      join
+      if (lost) begin
+        fail($sformatf("write of CTRL at reset offset %0d ns was lost", step));
+      end
+      if (ack_edge > release_edge) begin
+        expected = value;
+      end else if (ack_edge <= assert_edge + 3) begin
+        expected = CTRL_RESET;
+      end else begin
+        expected = 32'hFFFF_FFFF;
+      end
+      reg_expect(REG_CTRL, CTRL_MASK, expected,
+                 $sformatf("CTRL write acknowledged at reg_clk edge %0d of a core reset held over edges %0d to %0d (offset %0d ns)",
+                           ack_edge - assert_edge, 1, release_edge - assert_edge, step));
+      shadow_ctrl = expected & CTRL_MASK;
+    end
+
+    // Reads across a core reset return the identification
+    for (int step = 0; step <= 40; step += 4) begin
+      logic [31:0] data;
+      bit lost;
+      reg_edge();
+      fork
+        begin
+          #(step * 1.0 + 0.4);
+          core_reset_pulse();
+        end
+        csr_access(1'b0, REG_ID, 32'($urandom), data, lost, 1'b1);
+      join
+      if (lost || data != ID_VALUE) begin
+        fail($sformatf("read of ID across a core reset at offset %0d ns returns %08h", step, data));
+      end
+    end
+    reg_write(REG_CTRL, CTRL_RESET);
+  endtask
+
+  // An acknowledged write with csr_req still high must keep csr_ack through a core reset and must not run again.
+  task automatic held_ack_across_core_reset();
+    logic [31:0] unused;
+    bit lost;
+    reg_edge();
+    csr_raise(1'b1, REG_CTRL, 32'h0000_0051);
+    csr_wait_ack(unused, lost);
+    csr_wdata = 32'h0000_00A1;
+    repeat (2) reg_edge();
+    core_reset_pulse();
+    repeat (12) begin
+      reg_edge();
+      if (!csr_ack) begin
+        fail("csr_ack fell through a core reset while csr_req was high");
+      end
+    end
+    csr_drop();
+    reg_expect(REG_CTRL, CTRL_MASK, CTRL_RESET, "acknowledged CTRL write is not run again after a core reset");
+    shadow_ctrl = CTRL_RESET;
+
+    // The same with the request still waiting when the reset starts, so it runs once afterwards
+    reg_edge();
+    fork
+      begin
+        csr_raise(1'b1, REG_CTRL, 32'h0000_0031);
+        csr_wait_ack(unused, lost);
+        csr_drop();
+      end
+      begin
+        #0.5;
+        core_reset_pulse();
+      end
+    join
+    reg_expect(REG_CTRL, CTRL_MASK, 32'h0000_0031, "CTRL write pending across a core reset runs after it");
+    reg_write(REG_CTRL, CTRL_RESET);
+  endtask
+
+  // A write to CTRL meets a register port reset at every offset; a lost write may or may not have run.
+  task automatic reg_reset_sweep();
+    for (int step = -2; step <= 44; step++) begin
+      logic [31:0] value;
+      logic [31:0] previous;
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit lost;
+
+      value = ctrl_probe(step + 7);
+      previous = shadow_ctrl;
+      reg_edge();
+      fork
+        begin
+          if (step > 0) #(step * 1.0);
+          reg_reset_pulse();
+        end
+        begin
+          if (step < 0) #(-step * 1.0);
+          csr_raise(1'b1, REG_CTRL, value);
+          csr_wait_ack(unused, lost);
+          csr_drop();
+        end
+      join
+      reg_read(REG_CTRL, data);
+      if (!lost && (data & CTRL_MASK) != value) begin
+        fail($sformatf("acknowledged CTRL write of %08h reads %08h after a register port reset at offset %0d ns", value, data, step));
+      end
+      if (lost && (data & CTRL_MASK) != value && (data & CTRL_MASK) != previous) begin
+        fail($sformatf("CTRL reads %08h after a lost write of %08h over %08h (offset %0d ns)", data, value, previous, step));
+      end
+      shadow_ctrl = data & CTRL_MASK;
+    end
+    reg_write(REG_CTRL, CTRL_RESET);
+    expect_status(1'b1, "STATUS after the register port resets");
+  endtask
+
+  task automatic registers_traffic();
+    logic [31:0] unused;
+    bit lost;
+    int third;
+    int taken;
+
+    configure();
+    sink_mode = SINK_RANDOM;
+    ready_percent = 80;
+    valid_percent = 90;
+    third = (block_count + 2) / 3;
+
+    // Configuration writes while enabled are dropped
+    send_until(third);
+    reg_write(REG_TSFMT, ~shadow_tsfmt);
+    expect_shadow(REG_TSFMT, "TSFMT write during traffic is dropped");
+    reg_write(REG_DELIM0 + 16'd12, ~shadow_delim[3]);
+    expect_shadow(REG_DELIM0 + 16'd12, "DELIM3 write during traffic is dropped");
+    reg_expect(REG_STATUS, 32'h2, 32'h2, "configuration error during traffic");
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, 32'h2, 32'h2, "configuration error kept by a write of 0");
+    reg_write(REG_STATUS, 32'h2);
+    reg_expect(REG_STATUS, 32'h2, 32'h0, "configuration error cleared by W1C");
+
+    // Disabled with blocks held, then a header waits
+    wait_between_packets();
+    sink_hold = 1'b1;
+    reg_write(REG_CTRL, shadow_ctrl & ~32'h1);
+    if (outstanding > 0) begin
+      reg_write(REG_TSFMT, ~shadow_tsfmt);
+      if (outstanding > 0) begin
+        expect_shadow(REG_TSFMT, "TSFMT write while disabled but busy is dropped");
+        reg_expect(REG_STATUS, 32'h3, 32'h2, "busy and configuration error while disabled");
+        reg_write(REG_STATUS, 32'h2);
+      end else begin
+        $display("INFO test=registers: the engine emptied before the busy write landed, so that check was skipped");
+        shadow_tsfmt = ~shadow_tsfmt & TSFMT_MASK;
+      end
+    end
+    sink_hold = 1'b0;
+    taken = send_block;
+    send_limit = send_block + 1;
+    core_cycles(400);
+    if (send_block != taken || send_beat != 0 || block_state[taken] != BLOCK_WAITING) begin
+      fail($sformatf("block %0d was taken while CTRL[0] is 0", taken));
+    end
+    wait_drained("engine disabled");
+    wait_idle("engine disabled");
+    expect_status(1'b1, "idle while disabled");
+
+    // Lane 2 alone, set before the waiting header is released
+    shadow_ctrl = 32'h0000_0041;
+    csr_access(1'b1, REG_CTRL, 32'h0000_0041, unused, lost);
+    send_until(send_block + 4);
+    wait_between_packets();
+    wait_drained("lane 2 alone");
+    reg_write(REG_CTRL, 32'h0000_00A1);
+    send_until(send_block + 4);
+    wait_between_packets();
+    wait_drained("lanes 1 and 3");
+    reg_write(REG_CTRL, config_mem[config_count - 1][31:0]);
+
+    send_until(block_count);
+    finish_traffic_figures();
   endtask
 
   // RESET RUN
   task automatic run_resets();
-    $display("INFO test=resets: not written yet");
-    run_traffic();
+    int fifth;
+    configure();
+    sink_mode = SINK_RANDOM;
+    ready_percent = 85;
+    fifth = (block_count + 4) / 5;
+
+    // Core reset alone, with a packet leaving
+    send_until(fifth);
+    wait_output_beat();
+    reset_in_traffic(1'b1, 1'b0);
+
+    // Register port reset alone, once idle and once with a request waiting
+    send_until(2 * fifth);
+    reset_in_traffic(1'b0, 1'b1);
+    reg_reset_with_request();
+
+    // Both together, with a packet leaving
+    send_until(3 * fifth);
+    wait_output_beat();
+    reset_in_traffic(1'b1, 1'b1);
+
+    // Core reset alone, with a packet arriving
+    send_until(4 * fifth);
+    wait_input_mid_packet();
+    reset_in_traffic(1'b1, 1'b0);
+
+    send_until(block_count);
+    finish_traffic_figures();
+  endtask
+
+  task automatic wait_output_beat();
+    int waited;
+    waited = 0;
+    while (rx_count == 0 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    #(0.05 + 0.8 * ($urandom_range(1000) / 1000.0));
+  endtask
+
+  task automatic wait_input_mid_packet();
+    int waited;
+    waited = 0;
+    while (send_beat == 0 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    #(0.05 + 0.8 * ($urandom_range(1000) / 1000.0));
+  endtask
+
+  // The sender keeps the next header valid through a core reset, so a beat is offered in the first cycle after it.
+  // A register request is raised at the release too. With a configuration of its own the case must be set up again first.
+  task automatic reset_in_traffic(bit core, bit port);
+    logic [31:0] data;
+    bit lost;
+    if (core && !config_is_default) begin
+      send_limit = send_block;
+    end
+    if (core && port) begin
+      both_resets_pulse();
+    end else if (core) begin
+      core_reset_pulse();
+    end else begin
+      reg_reset_pulse();
+    end
+    csr_access(1'b0, REG_ID, 32'($urandom), data, lost, 1'b1);
+    if (lost || data != ID_VALUE) begin
+      fail($sformatf("read of ID in the first cycle after a reset returns %08h", data));
+    end
+    if (core && !config_is_default) begin
+      configure();
+    end
+  endtask
+
+  task automatic reg_reset_with_request();
+    logic [31:0] data;
+    bit lost;
+    reg_edge();
+    fork
+      csr_access(1'b0, REG_BLOCKS_IN, 32'($urandom), data, lost);
+      begin
+        #2.1;
+        reg_reset_pulse();
+      end
+    join
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a register port reset");
   endtask
 
 endmodule
