@@ -42,7 +42,7 @@ overrides, so the four lane instances share one netlist and one database.
 Data flow
 ---------
 
-Every partition port is registered on the inside and every top port is registered in the top.
+Partition ports are registered on the inside, and top ports are registered in the top.
 A boundary path is therefore one flop, one wire and one flop.
 
 * **Dispatcher (top).** A two-entry skid buffer takes ``s_axis``. The header's lengths are
@@ -161,7 +161,7 @@ bytes. Log text rarely gives that, and such a word takes a second cycle.
 Credit loops
 ------------
 
-Every loop between levels runs on credits, and every credit count is a constant of ``lti_pkg``.
+Each loop between levels runs on credits, and the credit counts are constants of ``lti_pkg``.
 A loop with N credits and a round trip of T cycles carries at most N / T transfers per cycle. The
 round trips below follow from the registered boundaries and are planned figures. The exact values
 will be measured on the RTL (``bank_rate_milli`` from the repeat run).
@@ -320,7 +320,7 @@ The rules cannot deadlock, for the following reasons.
   blocks always cover B's shortfall, and B reaches eight pages in every bank once the emitter has
   run.
 * Beyond eight pages B either takes a page, waits for a finished block's pages, or drops. None of
-  these waits on a younger block. B's descriptors travel on its own lane's credits, and its lane
+  these waits on a younger block. B's descriptors travel on its lane's credits, and its lane
   sends the next block's descriptors to a bank only after B's marker. So B finishes, and the next
   block becomes the oldest.
 
@@ -399,7 +399,7 @@ split point and the second CRC pass change.
 Timing and clocks
 -----------------
 
-``core_clk`` runs at 943 ps (1.06 GHz) and clocks every flop outside the register port.
+``core_clk`` runs at 943 ps (1.06 GHz) and clocks all flops outside the register port.
 ``reg_clk`` runs at 4.0 ns, asynchronous to it, and clocks only the register port's own side. In
 shift mode both clocks run at 10 ns with ``scan_en`` = 1.
 
