@@ -27,4 +27,217 @@ module lti_index
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out
 );
+
+  localparam int Slots = LANES * SLOT_CREDITS;
+
+  // INPUT REGISTERS
+  logic [BANKS-1:0]    ins_valid_q;
+  logic [2*BANKS-1:0]  ins_lane_q;
+  logic [48*BANKS-1:0] ins_data_q;
+
+  always_ff @(posedge core_clk) begin
+    ins_valid_q <= ins_valid;
+    ins_lane_q <= ins_lane;
+    ins_data_q <= ins_data;
+    if (core_rst) begin
+      ins_valid_q <= '0;
+    end
+  end
+
+  // BANKS
+  logic [2:0]         bank_slot [BANKS];
+  logic [7:0]         bank_done [BANKS];
+  logic [BANKS-1:0]   bank_drop;
+  logic [2:0]         bank_drop_slot [BANKS];
+  logic [10*BANKS-1:0] emit_kept;
+  logic [64*BANKS-1:0] read_word;
+  logic [63:0]        reserve_mask;
+  logic [Slots-1:0]   first_hold_q;
+  logic [Slots-1:0]   finished_q;
+  logic [2:0]         emit_slot;
+  logic               walk_start;
+  logic [BANKS-1:0]   bloom_read;
+  logic [5:0]         bloom_row;
+  logic [BANKS-1:0]   post_read;
+  logic               release_valid;
+  logic [2:0]         release_slot;
+
+  for (genvar p = 0; p < BANKS; p++) begin : g_bank
+    lti_index_bank u_bank (
+      .clk           (core_clk),
+      .rst           (core_rst),
+      .ins_valid     (ins_valid_q[p]),
+      .ins_lane      (ins_lane_q[2*p +: 2]),
+      .ins_data      (ins_data_q[48*p+3 +: 45]),
+      .ins_slot      (bank_slot[p]),
+      .ins_credit    (ins_credit[4*p +: 4]),
+      .reserve_mask  (reserve_mask),
+      .first_hold    (first_hold_q),
+      .finished      (finished_q),
+      .done          (bank_done[p]),
+      .drop          (bank_drop[p]),
+      .drop_slot     (bank_drop_slot[p]),
+      .emit_slot     (emit_slot),
+      .emit_kept     (emit_kept[10*p +: 10]),
+      .walk_start    (walk_start),
+      .bloom_read    (bloom_read[p]),
+      .bloom_row     (bloom_row),
+      .post_read     (post_read[p]),
+      .read_word     (read_word[64*p +: 64]),
+      .release_valid (release_valid),
+      .release_slot  (release_slot)
+    );
+  end
+
+  assign sts_drop = bank_drop;
+
+  // SLOT OPENING AND AGE
+  // A slot opens with its first descriptor in any bank. Slots that open in the
+  // same cycle are ordered by slot number.
+  logic [Slots-1:0] open_q;
+  logic [Slots-1:0] opening;
+  logic [Slots-1:0] released;
+  logic [Slots-1:0] older_q [Slots];   // [a][b], a < b: a opened first
+
+  always_comb begin
+    opening = '0;
+    released = '0;
+    for (int p = 0; p < BANKS; p++) begin
+      if (ins_valid_q[p] && !open_q[bank_slot[p]]) begin
+        opening[bank_slot[p]] = 1'b1;
+      end
+    end
+    if (release_valid) begin
+      released[release_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int a = 0; a < Slots; a++) begin
+      for (int b = a + 1; b < Slots; b++) begin
+        if (opening[b]) begin
+          older_q[a][b] <= 1'b1;
+        end else if (opening[a]) begin
+          older_q[a][b] <= 1'b0;
+        end
+      end
+    end
+    for (int s = 0; s < Slots; s++) begin
+      first_hold_q[s] <= opening[s] && (opening & ((Slots'(1) << s) - Slots'(1))) != '0;
+    end
+    open_q <= (open_q | opening) & ~released;
+    sts_idle <= (open_q | opening) == '0;
+    if (core_rst) begin
+      open_q <= '0;
+      first_hold_q <= '0;
+      sts_idle <= 1'b1;
+    end
+  end
+
+  // PAGE RESERVE MASK
+  // Bit 8s+j is set when slot j counts against slot s: j is open, unfinished
+  // and older. For a slot not yet open, every open slot counts.
+  always_comb begin
+    reserve_mask = '0;
+    for (int s = 0; s < Slots; s++) begin
+      for (int j = 0; j < Slots; j++) begin
+        logic older;
+        older = j < s ? older_q[j][s] : !older_q[s][j];
+        if (j != s && open_q[j] && !finished_q[j] && (!open_q[s] || older)) begin
+          reserve_mask[8*s+j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // FINISHED SLOTS
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < Slots; s++) begin
+      logic all_done;
+      all_done = 1'b1;
+      for (int p = 0; p < BANKS; p++) begin
+        all_done = all_done && bank_done[p][s];
+      end
+      finished_q[s] <= all_done && !released[s];
+    end
+    if (core_rst) begin
+      finished_q <= '0;
+    end
+  end
+
+  // BLOCK FIELDS FROM THE END MARKERS
+  logic [31:0] block_id_q [Slots];
+  logic [15:0] raw_length_q [Slots];
+  logic [15:0] comp_length_q [Slots];
+  logic [3:0]  error_q [Slots];
+  logic [15:0] dropped_q [Slots];
+
+  // Lane l's logical bank 0 lands on physical bank l and logical bank 1 on
+  // physical bank l ^ 1, so each field of a slot has one source bank.
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < Slots; s++) begin
+      logic [47:0] id_marker;
+      logic [47:0] length_marker;
+      logic        id_hit;
+      logic        length_hit;
+      id_marker = ins_data_q[48*(s/2) +: 48];
+      length_marker = ins_data_q[48*((s/2)^1) +: 48];
+      id_hit = ins_valid_q[s/2] && bank_slot[s/2] == 3'(s) && id_marker[47]
+               && id_marker[46:44] == 3'd0;
+      length_hit = ins_valid_q[(s/2)^1] && bank_slot[(s/2)^1] == 3'(s) && length_marker[47]
+                   && length_marker[46:44] == 3'd1;
+      if (id_hit) begin
+        block_id_q[s] <= id_marker[31:0];
+      end
+      if (length_hit) begin
+        raw_length_q[s] <= length_marker[15:0];
+        comp_length_q[s] <= length_marker[31:16];
+        error_q[s] <= length_marker[35:32];
+      end
+    end
+    for (int s = 0; s < Slots; s++) begin
+      logic [3:0] drops;
+      drops = '0;
+      for (int p = 0; p < BANKS; p++) begin
+        if (bank_drop[p] && bank_drop_slot[p] == 3'(s)) begin
+          drops = drops + 4'd1;
+        end
+      end
+      dropped_q[s] <= released[s] ? 16'd0 : dropped_q[s] + {12'd0, drops};
+      if (core_rst) begin
+        dropped_q[s] <= 16'd0;
+      end
+    end
+  end
+
+  // EMITTER
+  lti_emitter u_emitter (
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .finished      (finished_q),
+    .slot          (emit_slot),
+    .block_id      (block_id_q[emit_slot]),
+    .raw_length    (raw_length_q[emit_slot]),
+    .comp_length   (comp_length_q[emit_slot]),
+    .error         (error_q[emit_slot]),
+    .dropped       (dropped_q[emit_slot]),
+    .kept          (emit_kept),
+    .walk_start    (walk_start),
+    .bloom_read    (bloom_read),
+    .bloom_row     (bloom_row),
+    .post_read     (post_read),
+    .bank_word     (read_word),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .release_valid (release_valid),
+    .release_slot  (release_slot),
+    .slot_free     (sts_slot_free)
+  );
+
+  // SCAN
+  // The chains are stitched at synthesis, so the RTL leaves them open.
+  assign scan_out = '0;
+
 endmodule

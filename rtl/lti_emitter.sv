@@ -1,0 +1,413 @@
+// Index stream emitter: sends each finished block as summary, Bloom and posting beats.
+module lti_emitter
+  import lti_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  // BLOCK SELECTION
+  input  logic [7:0]   finished,
+  output logic [2:0]   slot,                 // block being sent
+  input  logic [31:0]  block_id,             // fields of that block
+  input  logic [15:0]  raw_length,
+  input  logic [15:0]  comp_length,
+  input  logic [3:0]   error,
+  input  logic [15:0]  dropped,
+  input  logic [79:0]  kept,                 // records per physical bank
+
+  // BANK READS
+  output logic         walk_start,
+  output logic [7:0]   bloom_read,
+  output logic [5:0]   bloom_row,
+  output logic [7:0]   post_read,
+  input  logic [511:0] bank_word,            // read words, three cycles after the request
+
+  // INDEX STREAM
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic [255:0] m_axis_tdata,
+  output logic         m_axis_tlast,
+
+  // RELEASE
+  output logic         release_valid,
+  output logic [2:0]   release_slot,
+  output logic [3:0]   slot_free
+);
+
+  localparam int Slots = LANES * SLOT_CREDITS;
+  localparam int Depth = 5;                  // beats from a plan to the FIFO, plus one
+  localparam logic [63:0] EmptyWord = {EMPTY_RECORD, EMPTY_RECORD};
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD,
+    TOTAL,
+    SUMMARY,
+    BLOOM,
+    POST
+  } state_t;
+
+  typedef struct packed {
+    logic       push;                        // the beat is complete
+    logic       summary;
+    logic       last;
+    logic [2:0] slot;
+    logic [3:0] load;                        // word j comes from a bank this cycle
+    logic [3:0] pad;                         // word j is empty
+    logic [11:0] source;                     // bank of word j, three bits each
+  } plan_t;
+
+  state_t           state_q;
+  logic [2:0]       slot_q;
+  logic [Slots-1:0] known_q;
+  logic [Slots-1:0] started_q;
+  logic [Slots-1:0] before_q [Slots];        // [a][b], a < b: a finished first
+  logic [9:0]       kept_q [BANKS];
+  logic [8:0]       remaining_q [BANKS];
+  logic [11:0]      total_q;
+  logic [11:0]      words_left_q;
+  logic [9:0]       beats_q;
+  logic             error_q;
+  logic [3:0]       beat_q;
+  logic [1:0]       fill_q;
+  logic [2:0]       turn_q;
+  logic [2:0]       credit_q;
+  plan_t            plan;
+  plan_t            plan_q;
+  plan_t            delay1_q;
+  plan_t            delay2_q;
+  plan_t            delay3_q;
+  logic             pop;
+  logic             can_plan;
+
+  assign slot = slot_q;
+
+  // FINISH ORDER
+  logic [Slots-1:0] arrive;
+  logic [Slots-1:0] candidate;
+  logic [Slots-1:0] first;
+  logic             pick_valid;
+  logic [2:0]       pick;
+  logic             summary_busy;
+
+  always_comb begin
+    arrive = finished & ~known_q;
+    candidate = known_q & ~started_q;
+    pick_valid = 1'b0;
+    pick = '0;
+    for (int s = 0; s < Slots; s++) begin
+      first[s] = candidate[s];
+      for (int j = 0; j < Slots; j++) begin
+        if (j < s && candidate[j] && before_q[j][s]) begin
+          first[s] = 1'b0;
+        end
+        if (j > s && candidate[j] && !before_q[s][j]) begin
+          first[s] = 1'b0;
+        end
+      end
+      if (first[s]) begin
+        pick_valid = 1'b1;
+        pick = 3'(s);
+      end
+    end
+    summary_busy = plan_q.summary || delay1_q.summary || delay2_q.summary || delay3_q.summary;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < Slots; a++) begin
+      for (int b = a + 1; b < Slots; b++) begin
+        if (arrive[b]) begin
+          before_q[a][b] <= 1'b1;
+        end else if (arrive[a]) begin
+          before_q[a][b] <= 1'b0;
+        end
+      end
+    end
+    known_q <= known_q | arrive;
+    if (state_q == IDLE && pick_valid && !summary_busy) begin
+      started_q[pick] <= 1'b1;
+    end
+    if (release_valid) begin
+      known_q[release_slot] <= 1'b0;
+      started_q[release_slot] <= 1'b0;
+    end
+    if (rst) begin
+      known_q <= '0;
+      started_q <= '0;
+    end
+  end
+
+  // POSTING WORD SELECTION
+  // Up to four banks are read a cycle, starting at a rotating bank, and each
+  // word goes to the next free position of the beat being filled.
+  logic [BANKS-1:0] take;
+  logic [2:0]       taken;
+  logic [2:0]       next_turn;
+  logic [3:0]       post_load;
+  logic [11:0]      post_source;
+
+  always_comb begin
+    logic [2:0] need;
+    logic [1:0] position;
+    need = 3'd4 - {1'b0, fill_q};
+    position = fill_q;
+    taken = 3'd0;
+    next_turn = turn_q;
+    take = '0;
+    post_load = '0;
+    post_source = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      logic [2:0] bank;
+      bank = turn_q + 3'(k);
+      if (remaining_q[bank] != 9'd0 && taken < need) begin
+        take[bank] = 1'b1;
+        position = fill_q + taken[1:0];
+        post_load[position] = 1'b1;
+        post_source[3*position +: 3] = bank;
+        taken = taken + 3'd1;
+        next_turn = bank + 3'd1;
+      end
+    end
+  end
+
+  // PLAN
+  logic [1:0] lane;
+
+  assign lane = slot_q[2:1];
+  assign pop = m_axis_tvalid && m_axis_tready;
+  assign can_plan = credit_q != 3'd0 || pop;
+
+  always_comb begin
+    logic [11:0] words_after;
+    logic [2:0]  filled;
+    plan = '0;
+    plan.slot = slot_q;
+    words_after = words_left_q - {9'd0, taken};
+    filled = {1'b0, fill_q} + taken;
+    if (can_plan) begin
+      case (state_q)
+        SUMMARY: begin
+          plan.push = 1'b1;
+          plan.summary = 1'b1;
+          plan.last = error_q;
+        end
+        BLOOM: begin
+          plan.push = 1'b1;
+          plan.last = beat_q == 4'd15 && total_q == 12'd0;
+          plan.load = 4'b1111;
+          for (int j = 0; j < 4; j++) begin
+            plan.source[3*j +: 3] = {beat_q[0], 2'(j) ^ lane};
+          end
+        end
+        POST: begin
+          plan.last = words_after == 12'd0;
+          plan.push = plan.last || filled == 3'd4;
+          plan.load = post_load;
+          plan.source = post_source;
+          for (int j = 0; j < 4; j++) begin
+            plan.pad[j] = plan.last && 3'(j) >= filled;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // CONTROL
+  logic [11:0] word_total;   // posting words of the block
+
+  always_comb begin
+    word_total = '0;
+    for (int p = 0; p < BANKS; p++) begin
+      word_total = word_total + {3'd0, remaining_q[p]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_start <= state_q == LOAD;
+    bloom_read <= '0;
+    post_read <= '0;
+    bloom_row <= {slot_q, beat_q[3:1]};
+
+    case (state_q)
+      IDLE: begin
+        if (pick_valid && !summary_busy) begin
+          slot_q <= pick;
+          state_q <= LOAD;
+        end
+      end
+      LOAD: begin
+        for (int p = 0; p < BANKS; p++) begin
+          kept_q[p] <= kept[10*p +: 10];
+          remaining_q[p] <= kept[10*p+1 +: 9] + {8'd0, kept[10*p]};
+        end
+        error_q <= error != ERR_NONE;
+        state_q <= TOTAL;
+      end
+      TOTAL: begin
+        total_q <= word_total;
+        state_q <= SUMMARY;
+      end
+      SUMMARY: begin
+        words_left_q <= error_q ? 12'd0 : total_q;
+        beats_q <= 10'((total_q + 12'd3) >> 2);
+        beat_q <= 4'd0;
+        fill_q <= 2'd0;
+        if (can_plan) begin
+          state_q <= error_q ? IDLE : BLOOM;
+        end
+      end
+      BLOOM: begin
+        if (can_plan) begin
+          for (int p = 0; p < BANKS; p++) begin
+            bloom_read[p] <= p[2] == beat_q[0];
+          end
+          beat_q <= beat_q + 4'd1;
+          if (beat_q == 4'd15) begin
+            state_q <= total_q == 12'd0 ? IDLE : POST;
+          end
+        end
+      end
+      POST: begin
+        if (can_plan) begin
+          post_read <= take;
+          for (int p = 0; p < BANKS; p++) begin
+            remaining_q[p] <= remaining_q[p] - {8'd0, take[p]};
+          end
+          words_left_q <= words_left_q - {9'd0, taken};
+          fill_q <= plan.push ? 2'd0 : fill_q + taken[1:0];
+          turn_q <= next_turn;
+          if (plan.last) begin
+            state_q <= IDLE;
+          end
+        end
+      end
+      default: begin
+        state_q <= IDLE;
+      end
+    endcase
+
+    if (rst) begin
+      state_q <= IDLE;
+      walk_start <= 1'b0;
+      bloom_read <= '0;
+      post_read <= '0;
+      turn_q <= '0;
+    end
+  end
+
+  // PIPELINE TO THE READ DATA
+  always_ff @(posedge clk) begin
+    plan_q <= plan;
+    delay1_q <= plan_q;
+    delay2_q <= delay1_q;
+    delay3_q <= delay2_q;
+    if (rst) begin
+      plan_q <= '0;
+      delay1_q <= '0;
+      delay2_q <= '0;
+      delay3_q <= '0;
+    end
+  end
+
+  // BEAT ASSEMBLY
+  logic [63:0]  gather_q [4];
+  logic [63:0]  gathered [4];
+  logic [255:0] summary_beat;
+  logic [255:0] beat;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (delay3_q.pad[j]) begin
+        gathered[j] = EmptyWord;
+      end else if (delay3_q.load[j]) begin
+        gathered[j] = bank_word[64*delay3_q.source[3*j +: 3] +: 64];
+      end else begin
+        gathered[j] = gather_q[j];
+      end
+    end
+
+    summary_beat = '0;
+    summary_beat[31:0] = block_id;
+    summary_beat[47:32] = raw_length;
+    summary_beat[63:48] = comp_length;
+    summary_beat[67:64] = error;
+    summary_beat[69:68] = lane;
+    if (!error_q) begin
+      summary_beat[95:80] = dropped;
+      for (int b = 0; b < BANKS; b++) begin
+        summary_beat[16*b+96 +: 16] = {6'd0, kept_q[{b[2], b[1:0] ^ lane}]};
+      end
+      summary_beat[239:224] = {6'd0, beats_q};
+    end
+
+    beat = delay3_q.summary ? summary_beat : {gathered[3], gathered[2], gathered[1], gathered[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (delay3_q.load[j]) begin
+        gather_q[j] <= gathered[j];
+      end
+    end
+  end
+
+  // OUTPUT FIFO
+  // Entry 0 drives the stream. A plan takes a credit, so the FIFO always has
+  // room for the beats still in the read pipeline.
+  logic [Depth-1:0] out_valid_q;
+  logic [255:0]     out_data_q [Depth];
+  logic             out_last_q [Depth];
+  logic [2:0]       out_slot_q [Depth];
+  logic [Depth:0]   valid_above;
+  logic [Depth:0]   valid_below;
+
+  assign valid_above = {1'b0, out_valid_q};
+  assign valid_below = {out_valid_q, 1'b1};
+  assign m_axis_tvalid = out_valid_q[0];
+  assign m_axis_tdata = out_data_q[0];
+  assign m_axis_tlast = out_last_q[0];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < Depth; i++) begin
+      logic write;
+      if (pop) begin
+        out_valid_q[i] <= valid_above[i+1];
+        if (i < Depth - 1) begin
+          out_data_q[i] <= out_data_q[i+1];
+          out_last_q[i] <= out_last_q[i+1];
+          out_slot_q[i] <= out_slot_q[i+1];
+        end
+      end
+      write = delay3_q.push && (pop ? out_valid_q[i] && !valid_above[i+1]
+                                    : !out_valid_q[i] && valid_below[i]);
+      if (write) begin
+        out_valid_q[i] <= 1'b1;
+        out_data_q[i] <= beat;
+        out_last_q[i] <= delay3_q.last;
+        out_slot_q[i] <= delay3_q.slot;
+      end
+    end
+    credit_q <= credit_q + {2'd0, pop} - {2'd0, plan.push};
+    if (rst) begin
+      out_valid_q <= '0;
+      credit_q <= 3'(Depth);
+    end
+  end
+
+  // RELEASE
+  always_ff @(posedge clk) begin
+    release_valid <= pop && m_axis_tlast;
+    release_slot <= out_slot_q[0];
+    slot_free <= '0;
+    if (pop && m_axis_tlast) begin
+      slot_free[out_slot_q[0][2:1]] <= 1'b1;
+    end
+    if (rst) begin
+      release_valid <= 1'b0;
+      slot_free <= '0;
+    end
+  end
+
+endmodule

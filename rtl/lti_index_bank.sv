@@ -1,0 +1,403 @@
+// One index bank: lane insert queues, page rules, Bloom and posting macros.
+module lti_index_bank
+  import lti_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // INSERTS
+  input  logic        ins_valid,
+  input  logic [1:0]  ins_lane,
+  input  logic [47:3] ins_data,
+  output logic [2:0]  ins_slot,            // slot of the descriptor now at the input
+  output logic [3:0]  ins_credit,
+
+  // SLOT STATE
+  input  logic [63:0] reserve_mask,        // bit 8s+j: slot j is older than slot s and unfinished
+  input  logic [7:0]  first_hold,          // slot opened together with a lower slot last cycle
+  input  logic [7:0]  finished,
+  output logic [7:0]  done,                // end marker seen and every record written
+  output logic        drop,
+  output logic [2:0]  drop_slot,
+
+  // EMITTER
+  input  logic [2:0]  emit_slot,
+  output logic [9:0]  emit_kept,
+  input  logic        walk_start,
+  input  logic        bloom_read,
+  input  logic [5:0]  bloom_row,
+  input  logic        post_read,
+  output logic [63:0] read_word,           // Bloom or posting word, three cycles after the request
+  input  logic        release_valid,
+  input  logic [2:0]  release_slot
+);
+
+  localparam int Slots = LANES * SLOT_CREDITS;
+
+  // SLOT OF EACH ARRIVAL
+  // A marker moves the lane to its other slot for the descriptors behind it.
+  logic [LANES-1:0] current_q;
+
+  assign ins_slot = {ins_lane, current_q[ins_lane]};
+
+  always_ff @(posedge clk) begin
+    if (ins_valid && ins_data[47]) begin
+      current_q[ins_lane] <= !current_q[ins_lane];
+    end
+    if (rst) begin
+      current_q <= '0;
+    end
+  end
+
+  // LANE QUEUES
+  logic [45:0]      arrival_entry;
+  logic [LANES-1:0] head_valid;
+  logic [45:0]      head_entry [LANES];
+  logic [LANES-1:0] grant;
+
+  assign arrival_entry = {ins_data[47], current_q[ins_lane], ins_data[31:3], ins_data[44], ins_data[46:45], ins_data[43:32]};
+
+  for (genvar l = 0; l < LANES; l++) begin : g_queue
+    lti_insert_queue u_queue (
+      .clk        (clk),
+      .rst        (rst),
+      .push       (ins_valid && ins_lane == l),
+      .push_entry (arrival_entry),
+      .pop        (grant[l]),
+      .head_valid (head_valid[l]),
+      .head_entry (head_entry[l])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    ins_credit <= grant;
+    if (rst) begin
+      ins_credit <= '0;
+    end
+  end
+
+  // PAGE POOL
+  logic        alloc;
+  logic [2:0]  alloc_slot;
+  logic [4:0]  alloc_page;
+  logic [5:0]  free_count;
+  logic [47:0] held_flat;
+  logic [39:0] tail_flat;
+  logic [7:0]  walk_address;
+
+  lti_page_pool u_pool (
+    .clk           (clk),
+    .rst           (rst),
+    .alloc         (alloc),
+    .alloc_slot    (alloc_slot),
+    .alloc_page    (alloc_page),
+    .free_count    (free_count),
+    .held          (held_flat),
+    .tail          (tail_flat),
+    .release_valid (release_valid),
+    .release_slot  (release_slot),
+    .walk_start    (walk_start),
+    .walk_slot     (emit_slot),
+    .walk_step     (post_read),
+    .walk_address  (walk_address)
+  );
+
+  // RESERVE FOR OLDER BLOCKS
+  // Sum of the page shortfalls of every older unfinished slot, registered. The
+  // value is one cycle old, which only overstates it, except for a slot that
+  // opened last cycle, which first_hold covers.
+  logic [5:0] held [Slots];
+  logic [3:0] shortfall [Slots];
+  logic [5:0] reserve_q [Slots];
+  logic       finished_holds;
+
+  always_comb begin
+    finished_holds = 1'b0;
+    for (int s = 0; s < Slots; s++) begin
+      held[s] = held_flat[6*s +: 6];
+      shortfall[s] = held[s] >= 6'(STALL_PAGES) ? 4'd0 : 4'(STALL_PAGES - held[s]);
+      if (finished[s] && held[s] != 6'd0) begin
+        finished_holds = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < Slots; s++) begin
+      logic [5:0] sum;
+      sum = 6'd0;
+      for (int j = 0; j < Slots; j++) begin
+        if (reserve_mask[8*s+j]) begin
+          sum = sum + {2'd0, shortfall[j]};
+        end
+      end
+      reserve_q[s] <= sum;
+    end
+  end
+
+  // HEAD DECISIONS
+  logic [9:0]  kept_q [Slots];
+  logic [31:0] first_record_q [LANES];
+  logic        pend_valid_q;
+  logic [2:0]  pend_slot_q;
+  logic [7:0]  pend_address_q;
+  logic [63:0] pend_word_q;
+
+  logic [2:0]       head_slot [LANES];
+  logic [LANES-1:0] head_marker;
+  logic [LANES-1:0] need_page;
+  logic [LANES-1:0] may_take;
+  logic [LANES-1:0] page_hold;
+  logic [LANES-1:0] head_drop;
+  logic [LANES-1:0] head_store;
+  logic [LANES-1:0] head_merge;
+  logic [LANES-1:0] ready;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [3:0] head_kept;
+      logic       big;
+      head_slot[l] = {2'(l), head_entry[l][44]};
+      head_marker[l] = head_entry[l][45];
+      head_kept = kept_q[head_slot[l]][3:0];
+      big = held[head_slot[l]] >= 6'(STALL_PAGES);
+      need_page[l] = head_kept == 4'd0;
+      may_take[l] = free_count > reserve_q[head_slot[l]] && !first_hold[head_slot[l]];
+      page_hold[l] = need_page[l] && !may_take[l];
+      head_drop[l] = page_hold[l] && big && !finished_holds;
+      head_store[l] = !page_hold[l];
+      head_merge[l] = pend_valid_q && pend_slot_q == head_slot[l] && head_kept[0];
+      ready[l] = head_valid[l] && (head_marker[l] || head_drop[l]
+                 || (head_store[l] && (!post_read || !pend_valid_q || head_merge[l])));
+    end
+  end
+
+  // ROUND ROBIN
+  logic [1:0] turn_q;
+  logic       granted;
+  logic [1:0] lane;
+
+  always_comb begin
+    granted = 1'b0;
+    lane = turn_q;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      if (ready[2'(turn_q + 2'(k))]) begin
+        granted = 1'b1;
+        lane = 2'(turn_q + 2'(k));
+      end
+    end
+    grant = '0;
+    grant[lane] = granted;
+  end
+
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      turn_q <= lane + 2'd1;
+    end
+    if (rst) begin
+      turn_q <= '0;
+    end
+  end
+
+  // GRANTED DESCRIPTOR
+  logic [2:0]  slot;
+  logic [43:0] payload;
+  logic        is_token;
+  logic        store;
+  logic        merge;
+  logic        partner;
+  logic [9:0]  kept;
+  logic [31:0] record;
+  logic [63:0] word;
+  logic [7:0]  address;
+  logic [5:0]  row;
+  logic [63:0] bloom_bits;
+
+  always_comb begin
+    slot = head_slot[lane];
+    payload = head_entry[lane][43:0];
+    is_token = granted && !head_marker[lane];
+    store = is_token && head_store[lane];
+    merge = head_merge[lane];
+    kept = kept_q[slot];
+    partner = kept[0];
+    record = {payload[43:27], payload[14:0]};
+    word = partner ? {record, first_record_q[lane]} : {EMPTY_RECORD, record};
+    address = {need_page[lane] ? alloc_page : tail_flat[5*slot +: 5], kept[3:1]};
+    row = {slot, payload[17:15]};
+    bloom_bits = '0;
+    bloom_bits[payload[23:18]] = 1'b1;
+    bloom_bits[payload[29:24]] = 1'b1;
+    bloom_bits[payload[35:30]] = 1'b1;
+    bloom_bits[payload[41:36]] = 1'b1;
+    alloc = store && need_page[lane];
+    alloc_slot = slot;
+  end
+
+  // RECORD COUNTS AND MARKERS
+  logic [Slots-1:0] marker_q;
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      kept_q[slot] <= kept + 10'd1;
+      if (!partner) begin
+        first_record_q[lane] <= record;
+      end
+    end
+    if (granted && head_marker[lane]) begin
+      marker_q[slot] <= 1'b1;
+    end
+    if (release_valid) begin
+      kept_q[release_slot] <= 10'd0;
+      marker_q[release_slot] <= 1'b0;
+    end
+    drop <= is_token && head_drop[lane];
+    drop_slot <= slot;
+    if (rst) begin
+      for (int s = 0; s < Slots; s++) begin
+        kept_q[s] <= 10'd0;
+      end
+      marker_q <= '0;
+      drop <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < Slots; s++) begin
+      done[s] = marker_q[s] && !(pend_valid_q && pend_slot_q == 3'(s));
+    end
+  end
+
+  assign emit_kept = kept_q[emit_slot];
+
+  // POSTING PORT
+  // An emitter read takes the port. A record that meets it waits in the pending
+  // register, where its partner can join it, and is written when the port is free.
+  logic        post_enable_q;
+  logic        post_write_q;
+  logic [7:0]  post_address_q;
+  logic [63:0] post_data_q;
+  logic        flush;
+
+  assign flush = pend_valid_q && !post_read && !(store && merge);
+
+  always_ff @(posedge clk) begin
+    post_enable_q <= post_read || pend_valid_q || store;
+    post_write_q <= !post_read;
+    if (post_read) begin
+      post_address_q <= walk_address;
+    end else if (flush) begin
+      post_address_q <= pend_address_q;
+      post_data_q <= pend_word_q;
+    end else begin
+      post_address_q <= address;
+      post_data_q <= word;
+    end
+
+    if (post_read) begin
+      if (store) begin
+        pend_valid_q <= 1'b1;
+        pend_slot_q <= slot;
+        pend_address_q <= address;
+        pend_word_q <= word;
+      end
+    end else if (flush && store) begin
+      pend_slot_q <= slot;
+      pend_address_q <= address;
+      pend_word_q <= word;
+    end else begin
+      pend_valid_q <= 1'b0;
+    end
+
+    if (rst) begin
+      post_enable_q <= 1'b0;
+      pend_valid_q <= 1'b0;
+    end
+  end
+
+  logic [63:0] post_out;
+
+  lti_ram_1rw_256x64 u_post (
+    .clk     (clk),
+    .en      (post_enable_q),
+    .we      (post_write_q),
+    .addr    (post_address_q),
+    .wr_data (post_data_q),
+    .rd_data (post_out)
+  );
+
+  // BLOOM PORTS
+  // A row is cleared lazily: its first write after the slot is released writes
+  // the whole word, and the row's valid bit hides stale data until then.
+  logic [63:0] row_valid_q;
+  logic        bloom_write_q;
+  logic [5:0]  bloom_write_row_q;
+  logic [63:0] bloom_mask_q;
+  logic [63:0] bloom_data_q;
+  logic        bloom_read_q;
+  logic [5:0]  bloom_read_row_q;
+
+  always_ff @(posedge clk) begin
+    bloom_write_q <= is_token;
+    bloom_write_row_q <= row;
+    bloom_mask_q <= row_valid_q[row] ? bloom_bits : '1;
+    bloom_data_q <= bloom_bits;
+    if (is_token) begin
+      row_valid_q[row] <= 1'b1;
+    end
+    if (release_valid) begin
+      row_valid_q[{release_slot, 3'd0} +: 8] <= 8'd0;
+    end
+    bloom_read_q <= bloom_read;
+    bloom_read_row_q <= bloom_row;
+    if (rst) begin
+      bloom_write_q <= 1'b0;
+      bloom_read_q <= 1'b0;
+      row_valid_q <= '0;
+    end
+  end
+
+  logic [63:0] bloom_out;
+
+  lti_ram_1r1w_64x64m u_bloom (
+    .clk     (clk),
+    .rd_en   (bloom_read_q),
+    .rd_addr (bloom_read_row_q),
+    .rd_data (bloom_out),
+    .wr_en   (bloom_write_q),
+    .wr_addr (bloom_write_row_q),
+    .wr_mask (bloom_mask_q),
+    .wr_data (bloom_data_q)
+  );
+
+  // READ DATA
+  logic        out_bloom_q;
+  logic        out_valid_q;
+  logic        word_bloom_q;
+  logic        word_valid_q;
+  logic [63:0] bloom_word_q;
+  logic [63:0] post_word_q;
+
+  always_ff @(posedge clk) begin
+    out_bloom_q <= bloom_read_q;
+    out_valid_q <= row_valid_q[bloom_read_row_q];
+    word_bloom_q <= out_bloom_q;
+    word_valid_q <= out_valid_q;
+    bloom_word_q <= bloom_out;
+    post_word_q <= post_out;
+  end
+
+  assign read_word = word_bloom_q ? (word_valid_q ? bloom_word_q : 64'd0) : post_word_q;
+
+  // CHECKS
+  // Without contention a descriptor is written on the third edge after the
+  // index input flop: queue, port registers, macro write.
+  logic uncontended;
+
+  assign uncontended = ins_valid && !ins_data[47] && head_valid == '0 && !pend_valid_q;
+
+  assert property (@(posedge clk) disable iff (rst)
+    !($past(uncontended, 2) && $past(!post_read && !page_hold[$past(ins_lane)]))
+    || (bloom_write_q && post_enable_q && post_write_q));
+
+endmodule
