@@ -117,8 +117,8 @@ placement and IR runs are recorded in runs/.
        whose logical bank is x's XOR 1. Each block holds every page of the bank that the other
        needs, and both wait for ever.
      - Serious
-     - A block may take a page only if the pages left still cover the shortfall of each older
-       unfinished block, so the oldest block always reaches eight pages.
+     - A block may take a page only if the pages left still cover the summed shortfalls of the
+       older unfinished blocks, so the oldest block always reaches eight pages.
      - bigbank
    * - R2-2
      - Insert credits without a lane number let a lane that waits for a page hold the bank's

@@ -299,7 +299,7 @@ drop records because the output is held. We use the following rules.
    eight banks hold its end marker and have written its records.
 #. A block's shortfall in a bank is ``max(0, 8 - pages it holds in that bank)`` (``STALL_PAGES``
    = 8). In a bank, a block may take a free page only if the free pages left after the take are at
-   least the shortfall of each older unfinished block.
+   least the sum of the shortfalls of all older unfinished blocks.
 #. A block that needs a page and may not take one waits while it holds fewer than eight pages in
    that bank. With eight or more it waits while any finished block holds pages in that bank, and
    only otherwise drops the record and counts it.
@@ -315,14 +315,17 @@ The rules cannot deadlock, for the following reasons.
 * Pages held by finished blocks are released by the emitter, which depends on nothing but
   ``m_axis_tready``.
 * Let B be the oldest unfinished block. Every block older than B is finished. A younger block
-  can take a page only if B's shortfall stays covered, B's own takes lower its shortfall by as much
-  as the free count, and releases only add pages. So the free pages plus the pages of finished
+  can take a page only if the older shortfalls, B's among them, stay covered. B's own takes
+  lower its shortfall by as much as the free count, and releases only add pages. So the free pages plus the pages of finished
   blocks always cover B's shortfall, and B reaches eight pages in every bank once the emitter has
   run.
 * Beyond eight pages B either takes a page, waits for a finished block's pages, or drops. None of
   these waits on a younger block. B's descriptors travel on its lane's credits, and its lane
   sends the next block's descriptors to a bank only after B's marker. So B finishes, and the next
   block becomes the oldest.
+
+The argument needs only the oldest block's shortfall to be covered. Reserving the sum is stricter,
+and it keeps younger blocks from taking the pages that any older block still needs.
 
 Output back-pressure alone never drops a record, because a block with eight pages or more waits
 while finished blocks hold pages in that bank. For example, with ``m_axis_tready`` low, four
