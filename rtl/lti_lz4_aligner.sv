@@ -1,0 +1,318 @@
+// Output aligner: assembles each planned slice into the output word and queues the decoded text.
+module lti_lz4_aligner
+  import lti_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         core_rst,
+
+  // SLICE FROM THE PLANNER
+  input  logic         slice_valid,
+  input  logic         slice_last,
+  input  logic [9:0]   slice_word,
+  input  logic [2:0]   slice_start,
+  input  logic [3:0]   slice_end,
+  input  logic [2:0]   lit_lane,
+  input  logic [3:0]   lit_len,
+  input  logic [5:0]   lit_rot,
+  input  logic [1:0][2:0] match_lane,
+  input  logic [1:0][3:0] match_len,
+  input  logic [1:0]   match_rep,
+  input  logic [1:0][2:0] match_dist,
+  input  logic [1:0]   match_started,
+  input  logic [1:0][2:0] match_rot,
+  input  logic [1:0][2:0] match_src_lo,
+  input  logic [1:0][2:0] match_src_hi,
+  output logic         text_space,
+
+  // SOURCES
+  input  logic [511:0] stream_buf,
+  input  logic [255:0] landing,         // read data of the four history macros
+
+  // HISTORY WRITE
+  output logic         out_write,       // valid from a register, early in the cycle
+  output logic [1:0]   out_macro,
+  output logic [6:0]   out_row,
+  output logic [63:0]  out_data,
+
+  // TEXT
+  output logic         text_valid,
+  input  logic         text_ready,
+  output logic [63:0]  text_data,
+  output logic [3:0]   text_bytes,
+  output logic         text_last,
+  output logic         text_pop_last    // the last word of the block leaves
+);
+
+  localparam int TEXT_DEPTH = 6;
+  localparam logic [1:0] LANE_KEEP = 2'd0;
+  localparam logic [1:0] LANE_LIT = 2'd1;
+  localparam logic [1:0] LANE_MATCH0 = 2'd2;
+  localparam logic [1:0] LANE_MATCH1 = 2'd3;
+
+  // STAGE 1 SLICE REGISTERS
+  logic         s1_valid;
+  logic         s1_last;
+  logic [9:0]   s1_word;
+  logic [2:0]   s1_start;
+  logic [3:0]   s1_end;
+  logic [2:0]   s1_lit_lane;
+  logic [3:0]   s1_lit_len;
+  logic [5:0]   s1_lit_rot;
+  logic [1:0][2:0] s1_match_lane;
+  logic [1:0][3:0] s1_match_len;
+  logic [1:0]   s1_match_rep;
+  logic [1:0][2:0] s1_match_dist;
+  logic [1:0]   s1_match_started;
+  logic [1:0][2:0] s1_match_rot;
+  logic [1:0][2:0] s1_src_lo;
+  logic [1:0][2:0] s1_src_hi;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= slice_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s1_last <= slice_last;
+    s1_word <= slice_word;
+    s1_start <= slice_start;
+    s1_end <= slice_end;
+    s1_lit_lane <= lit_lane;
+    s1_lit_len <= lit_len;
+    s1_lit_rot <= lit_rot;
+    s1_match_lane <= match_lane;
+    s1_match_len <= match_len;
+    s1_match_rep <= match_rep;
+    s1_match_dist <= match_dist;
+    s1_match_started <= match_started;
+    s1_match_rot <= match_rot;
+    s1_src_lo <= match_src_lo;
+    s1_src_hi <= match_src_hi;
+  end
+
+  // LANE DECODE
+  // A replicating lane points into {this word, previous word}: index 8 + ref, with ref below 0
+  // in the previous word. A second match that replicates lanes of a replicating first match takes
+  // that lane's own pointer, so every pointer ends on a lane that needs no replication.
+  logic [1:0] kind [8];
+  logic [3:0] index [8];
+  logic [3:0] index0 [8];
+  logic [4:0] origin;
+  logic [4:0] ref_lane;
+  logic [3:0] phase;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      kind[b] = LANE_KEEP;
+      if (4'(b) >= {1'b0, s1_start} && 4'(b) < s1_end) begin
+        if (4'(b) >= {1'b0, s1_lit_lane} && 4'(b) < 4'(s1_lit_lane) + s1_lit_len) begin
+          kind[b] = LANE_LIT;
+        end else if (4'(b) >= {1'b0, s1_match_lane[0]} && 4'(b) < 4'(s1_match_lane[0]) + s1_match_len[0]) begin
+          kind[b] = LANE_MATCH0;
+        end else if (4'(b) >= {1'b0, s1_match_lane[1]} && 4'(b) < 4'(s1_match_lane[1]) + s1_match_len[1]) begin
+          kind[b] = LANE_MATCH1;
+        end
+      end
+    end
+
+    origin = '0;
+    ref_lane = '0;
+    phase = '0;
+    for (int b = 0; b < 8; b++) begin
+      origin = s1_match_started[0] ? 5'd0 : {2'b00, s1_match_lane[0]};
+      phase = (4'(b) - origin[3:0]) % {1'b0, s1_match_dist[0]};
+      ref_lane = origin - 5'(s1_match_dist[0]) + 5'(phase);
+      index0[b] = 4'd8 + ref_lane[3:0];
+    end
+
+    for (int b = 0; b < 8; b++) begin
+      index[b] = 4'(8 + b);
+      if (kind[b] == LANE_MATCH0 && s1_match_rep[0]) begin
+        index[b] = index0[b];
+      end else if (kind[b] == LANE_MATCH1 && s1_match_rep[1]) begin
+        origin = s1_match_started[1] ? 5'd0 : {2'b00, s1_match_lane[1]};
+        phase = (4'(b) - origin[3:0]) % {1'b0, s1_match_dist[1]};
+        ref_lane = origin - 5'(s1_match_dist[1]) + 5'(phase);
+        index[b] = 4'd8 + ref_lane[3:0];
+        for (int r = 0; r < 8; r++) begin
+          if (!ref_lane[4] && ref_lane[2:0] == 3'(r) && kind[r] == LANE_MATCH0 && s1_match_rep[0]) begin
+            index[b] = index0[r];
+          end
+        end
+      end
+    end
+  end
+
+  // STAGE 2 REGISTERS
+  logic         s2_valid;
+  logic         s2_last;
+  logic [9:0]   s2_word;
+  logic [3:0]   s2_end;
+  logic [5:0]   s2_lit_rot;
+  logic [1:0]   s2_kind [8];
+  logic [3:0]   s2_index [8];
+  logic [1:0][2:0] s2_match_rot;
+  logic [1:0][2:0] s2_src_lo;
+  logic [1:0][2:0] s2_src_hi;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s2_last <= s1_last;
+    s2_word <= s1_word;
+    s2_end <= s1_end;
+    s2_lit_rot <= s1_lit_rot;
+    s2_kind <= kind;
+    s2_index <= index;
+    s2_match_rot <= s1_match_rot;
+    s2_src_lo <= s1_src_lo;
+    s2_src_hi <= s1_src_hi;
+  end
+
+  // LITERAL EXTRACTION
+  logic [7:0] literal [8];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      literal[b] = stream_buf[8*(s2_lit_rot + 6'(b)) +: 8];
+    end
+  end
+
+  // STAGE 3 REGISTERS
+  logic         s3_valid;
+  logic         s3_last;
+  logic [9:0]   s3_word;
+  logic [3:0]   s3_end;
+  logic [1:0]   s3_kind [8];
+  logic [3:0]   s3_index [8];
+  logic [7:0]   s3_literal [8];
+  logic [1:0][2:0] s3_match_rot;
+  logic [1:0][2:0] s3_src_lo;
+  logic [1:0][2:0] s3_src_hi;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s3_last <= s2_last;
+    s3_word <= s2_word;
+    s3_end <= s2_end;
+    s3_kind <= s2_kind;
+    s3_index <= s2_index;
+    s3_literal <= literal;
+    s3_match_rot <= s2_match_rot;
+    s3_src_lo <= s2_src_lo;
+    s3_src_hi <= s2_src_hi;
+  end
+
+  // WORD ASSEMBLY
+  logic [63:0]  current;
+  logic [63:0]  previous;
+  logic [63:0]  recent [3];
+  logic [63:0]  source [7];
+  logic [127:0] window [2];
+  logic [7:0]   match_byte [2][8];
+  logic [7:0]   base [8];
+  logic [127:0] pair;
+  logic [63:0]  assembled;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      source[m] = landing[64*m +: 64];
+    end
+    for (int k = 0; k < 3; k++) begin
+      source[4 + k] = recent[k];
+    end
+    for (int p = 0; p < 2; p++) begin
+      window[p] = {source[s3_src_hi[p]], source[s3_src_lo[p]]};
+      for (int b = 0; b < 8; b++) begin
+        match_byte[p][b] = window[p][8*(4'(s3_match_rot[p]) + 4'(b)) +: 8];
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      case (s3_kind[b])
+        LANE_LIT: base[b] = s3_literal[b];
+        LANE_MATCH0: base[b] = match_byte[0][b];
+        LANE_MATCH1: base[b] = match_byte[1][b];
+        default: base[b] = current[8*b +: 8];
+      endcase
+    end
+    for (int b = 0; b < 8; b++) begin
+      pair[64 +: 64] = {base[7], base[6], base[5], base[4], base[3], base[2], base[1], base[0]};
+      pair[0 +: 64] = previous;
+      assembled[8*b +: 8] = pair[8*s3_index[b] +: 8];
+    end
+  end
+
+  logic complete;
+  assign complete = s3_end == 4'd8;
+
+  always_ff @(posedge core_clk) begin
+    if (s3_valid) begin
+      current <= assembled;
+      if (complete) begin
+        previous <= assembled;
+      end
+    end
+    recent[0] <= assembled;
+    recent[1] <= recent[0];
+    recent[2] <= recent[1];
+  end
+
+  assign out_write = s3_valid && complete;
+  assign out_macro = s3_word[1:0];
+  assign out_row = s3_word[8:2];
+  assign out_data = assembled;
+
+  // TEXT QUEUE
+  logic [68:0] text_entry [TEXT_DEPTH];
+  logic [2:0]  text_head;
+  logic [2:0]  text_tail;
+  logic [2:0]  text_count;
+  logic        text_push;
+  logic        text_pop;
+
+  assign text_push = s3_valid && (complete || s3_last);
+  assign text_pop = text_valid && text_ready;
+  assign text_valid = text_count != 0;
+  assign {text_last, text_bytes, text_data} = text_entry[text_head];
+  assign text_pop_last = text_pop && text_last;
+  assign text_space = (4'(text_count) + 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid)) < 4'(TEXT_DEPTH);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      text_head <= '0;
+      text_tail <= '0;
+      text_count <= '0;
+    end else begin
+      if (text_push) begin
+        text_tail <= (text_tail == 3'(TEXT_DEPTH - 1)) ? 3'd0 : text_tail + 3'd1;
+      end
+      if (text_pop) begin
+        text_head <= (text_head == 3'(TEXT_DEPTH - 1)) ? 3'd0 : text_head + 3'd1;
+      end
+      text_count <= text_count + 3'(text_push) - 3'(text_pop);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (text_push) begin
+      text_entry[text_tail] <= {s3_last, s3_end, assembled};
+    end
+  end
+
+endmodule

@@ -1,0 +1,228 @@
+// Block error checks over parsed sequences, and the command queue to the planner.
+module lti_lz4_checker
+  import lti_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         core_rst,
+
+  // BLOCK
+  input  logic         block_start,
+  input  logic [12:0]  comp_len,
+  input  logic [12:0]  raw_len,
+  input  logic [9:0]   base_word,
+  output logic         decode_error,     // a decoder error has been found
+  output logic [3:0]   decode_code,
+
+  // RECORDS
+  output logic         rec_ready,
+  input  logic         rec_valid,
+  input  logic         rec_lit,
+  input  logic [13:0]  rec_lit_len,
+  input  logic [12:0]  rec_lit_pos,
+  input  logic         rec_match,
+  input  logic [15:0]  rec_offset,
+  input  logic [13:0]  rec_match_len,
+  input  logic [12:0]  rec_match_pos,
+  input  logic         rec_match_short,
+  input  logic         rec_short,
+
+  // COMMANDS
+  output logic         cmd0_valid,
+  output logic [56:0]  cmd0,
+  output logic         cmd1_valid,
+  output logic [56:0]  cmd1,
+  input  logic [1:0]   cmd_pop
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  // RUNNING OUTPUT COUNT
+  logic        check_valid;
+  logic        check_lit;
+  logic [13:0] check_lit_len;
+  logic [12:0] check_lit_pos;
+  logic        check_match;
+  logic [15:0] check_offset;
+  logic [13:0] check_match_len;
+  logic [12:0] check_match_pos;
+  logic        check_match_short;
+  logic        check_short;
+  logic [15:0] out_before;          // n before the literals
+  logic [15:0] out_after_lit;       // n after the literals
+  logic [15:0] out_count;
+  logic [15:0] out_count_next;
+  logic [15:0] lit_add;
+  logic [15:0] match_add;
+
+  assign lit_add = rec_lit ? 16'(rec_lit_len) : 16'd0;
+  assign match_add = rec_match ? 16'(rec_match_len) : 16'd0;
+  assign out_count_next = out_count + lit_add + match_add;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || block_start) begin
+      out_count <= '0;
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= rec_valid;
+      if (rec_valid) begin
+        // Counts saturate far above R, which is enough for every comparison below.
+        out_count <= out_count_next[15] ? 16'h7FFF : out_count_next;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rec_valid) begin
+      check_lit <= rec_lit;
+      check_lit_len <= rec_lit_len;
+      check_lit_pos <= rec_lit_pos;
+      check_match <= rec_match;
+      check_offset <= rec_offset;
+      check_match_len <= rec_match_len;
+      check_match_pos <= rec_match_pos;
+      check_match_short <= rec_match_short;
+      check_short <= rec_short;
+      out_before <= out_count;
+      out_after_lit <= out_count + lit_add;
+    end
+  end
+
+  // RULES IN SPECIFICATION ORDER
+  logic [15:0] stream_end;
+  logic [15:0] lit_stop;
+  logic [15:0] lit_out_end;
+  logic [15:0] match_out_end;
+  logic [15:0] base_pos;
+  logic [3:0]  lit_code;
+  logic [3:0]  match_code;
+  logic        lit_last;
+  logic        stopped;
+
+  assign stream_end = 16'(comp_len);
+  assign base_pos = {3'b000, base_word, 3'b000};
+  assign lit_stop = 16'(check_lit_pos) + 16'(check_lit_len);
+  assign lit_out_end = out_before + 16'(check_lit_len);
+  assign match_out_end = out_after_lit + 16'(check_match_len);
+
+  always_comb begin
+    lit_code = ERR_NONE;
+    lit_last = 1'b0;
+    if (check_lit) begin
+      if (lit_stop > stream_end) begin
+        lit_code = ERR_SHORT;
+      end else if (lit_out_end > 16'(raw_len)) begin
+        lit_code = ERR_LENGTH;
+      end else if (((lit_out_end + 16'd7) & 16'hFFF8) > base_pos + lit_stop) begin
+        lit_code = ERR_OVERRUN;
+      end else if (lit_stop == stream_end) begin
+        lit_last = 1'b1;
+        lit_code = (lit_out_end == 16'(raw_len)) ? ERR_NONE : ERR_SHORT;
+      end else if (lit_out_end == 16'(raw_len)) begin
+        lit_code = ERR_LEFTOVER;
+      end
+    end
+  end
+
+  always_comb begin
+    match_code = ERR_NONE;
+    if (check_match) begin
+      if ((check_offset == 16'd0) || (check_offset > out_after_lit)) begin
+        match_code = ERR_OFFSET;
+      end else if (check_match_short) begin
+        match_code = ERR_SHORT;
+      end else if (match_out_end > 16'(raw_len)) begin
+        match_code = ERR_LENGTH;
+      end else if (((match_out_end + 16'd7) & 16'hFFF8) > base_pos + 16'(check_match_pos)) begin
+        match_code = ERR_OVERRUN;
+      end
+    end
+  end
+
+  // COMMAND BUILD
+  logic        push;
+  logic        cmd_end;
+  logic [3:0]  cmd_code;
+  logic [12:0] cmd_lit_len;
+  logic [12:0] cmd_match_len;
+  logic [56:0] cmd_new;
+  logic [15:0] offset_up;
+
+  assign offset_up = check_offset + 16'd7;
+
+  always_comb begin
+    cmd_end = 1'b0;
+    cmd_code = ERR_NONE;
+    cmd_lit_len = check_lit ? check_lit_len[12:0] : 13'd0;
+    cmd_match_len = check_match ? check_match_len[12:0] : 13'd0;
+    if (check_short) begin
+      cmd_end = 1'b1;
+      cmd_code = ERR_SHORT;
+      cmd_lit_len = '0;
+      cmd_match_len = '0;
+    end else if (lit_code != ERR_NONE || lit_last) begin
+      cmd_end = 1'b1;
+      cmd_code = lit_code;
+      cmd_match_len = '0;
+      if (lit_code != ERR_NONE) begin
+        cmd_lit_len = '0;
+      end
+    end else if (match_code != ERR_NONE) begin
+      cmd_end = 1'b1;
+      cmd_code = match_code;
+      cmd_match_len = '0;
+    end
+    push = check_valid && !stopped && (cmd_end || cmd_lit_len != 0 || cmd_match_len != 0);
+    // Fields: end, literal length and position, match length, replicate flag, distance, words back, rotation.
+    cmd_new = {cmd_end,
+               cmd_lit_len,
+               check_lit_pos,
+               cmd_match_len,
+               check_offset < 16'd8,
+               check_offset[2:0],
+               offset_up[12:3],
+               3'(16'd0 - check_offset)};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || block_start) begin
+      stopped <= 1'b0;
+      decode_error <= 1'b0;
+      decode_code <= ERR_NONE;
+    end else if (push && cmd_end) begin
+      stopped <= 1'b1;
+      decode_error <= cmd_code != ERR_NONE;
+      decode_code <= cmd_code;
+    end
+  end
+
+  // COMMAND QUEUE
+  logic [56:0] entry [QUEUE_DEPTH];
+  logic [1:0]  head;
+  logic [1:0]  tail;
+  logic [2:0]  count;
+
+  assign rec_ready = (count + 3'(check_valid)) < 3'(QUEUE_DEPTH);
+  assign cmd0_valid = count != 0;
+  assign cmd1_valid = count > 1;
+  assign cmd0 = entry[head];
+  assign cmd1 = entry[head + 2'd1];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || block_start) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      head <= head + 2'(cmd_pop);
+      tail <= tail + 2'(push);
+      count <= count + 3'(push) - 3'(cmd_pop);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (push) begin
+      entry[tail] <= cmd_new;
+    end
+  end
+
+endmodule
