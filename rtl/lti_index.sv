@@ -52,7 +52,10 @@ module lti_index
   logic [10*BANKS-1:0] emit_kept;
   logic [64*BANKS-1:0] read_word;
   logic [63:0]        reserve_mask;
-  logic [Slots-1:0]   first_hold_q;
+  logic [23:0]        opening_rank;
+  logic [3:0]         opening_count;
+  logic               finish_valid;
+  logic [2:0]         finish_slot;
   logic [Slots-1:0]   finished_q;
   logic [2:0]         emit_slot;
   logic               walk_start;
@@ -72,7 +75,11 @@ module lti_index
       .ins_slot      (bank_slot[p]),
       .ins_credit    (ins_credit[4*p +: 4]),
       .reserve_mask  (reserve_mask),
-      .first_hold    (first_hold_q),
+      .opening       (opening),
+      .opening_rank  (opening_rank),
+      .opening_count (opening_count),
+      .finish_valid  (finish_valid),
+      .finish_slot   (finish_slot),
       .finished      (finished_q),
       .done          (bank_done[p]),
       .drop          (bank_drop[p]),
@@ -110,6 +117,11 @@ module lti_index
     if (release_valid) begin
       released[release_slot] = 1'b1;
     end
+    opening_count = '0;
+    for (int s = 0; s < Slots; s++) begin
+      opening_rank[3*s +: 3] = opening_count[2:0];
+      opening_count = opening_count + {3'd0, opening[s]};
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -122,14 +134,10 @@ module lti_index
         end
       end
     end
-    for (int s = 0; s < Slots; s++) begin
-      first_hold_q[s] <= opening[s] && (opening & ((Slots'(1) << s) - Slots'(1))) != '0;
-    end
     open_q <= (open_q | opening) & ~released;
     sts_idle <= (open_q | opening) == '0;
     if (core_rst) begin
       open_q <= '0;
-      first_hold_q <= '0;
       sts_idle <= 1'b1;
     end
   end
@@ -151,6 +159,21 @@ module lti_index
   end
 
   // FINISHED SLOTS
+  // One slot finishes per cycle, so each bank's page reserve sees one finish
+  // at a time.
+  logic [Slots-1:0] all_done_q;
+
+  always_comb begin
+    finish_valid = 1'b0;
+    finish_slot = '0;
+    for (int s = Slots - 1; s >= 0; s--) begin
+      if (all_done_q[s] && !finished_q[s]) begin
+        finish_valid = 1'b1;
+        finish_slot = 3'(s);
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < Slots; s++) begin
       logic all_done;
@@ -158,9 +181,16 @@ module lti_index
       for (int p = 0; p < BANKS; p++) begin
         all_done = all_done && bank_done[p][s];
       end
-      finished_q[s] <= all_done && !released[s];
+      all_done_q[s] <= all_done && !released[s];
+    end
+    if (finish_valid) begin
+      finished_q[finish_slot] <= 1'b1;
+    end
+    if (release_valid) begin
+      finished_q[release_slot] <= 1'b0;
     end
     if (core_rst) begin
+      all_done_q <= '0;
       finished_q <= '0;
     end
   end

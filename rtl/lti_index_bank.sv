@@ -14,7 +14,11 @@ module lti_index_bank
 
   // SLOT STATE
   input  logic [63:0] reserve_mask,        // bit 8s+j: slot j is older than slot s and unfinished
-  input  logic [7:0]  first_hold,          // slot opened together with a lower slot last cycle
+  input  logic [7:0]  opening,             // slots whose first descriptor is at the input
+  input  logic [23:0] opening_rank,        // lower slots opening in the same cycle, three bits each
+  input  logic [3:0]  opening_count,
+  input  logic        finish_valid,
+  input  logic [2:0]  finish_slot,
   input  logic [7:0]  finished,
   output logic [7:0]  done,                // end marker seen and every record written
   output logic        drop,
@@ -103,13 +107,17 @@ module lti_index_bank
   );
 
   // RESERVE FOR OLDER BLOCKS
-  // Sum of the page shortfalls of every older unfinished slot, registered. The
-  // value is one cycle old, which only overstates it, except for a slot that
-  // opened last cycle, which first_hold covers.
+  // reserve_q[s] is the sum of the shortfalls of the unfinished slots older than
+  // s, and total_q the sum over every open unfinished slot. Both are kept exact
+  // by events, because a page take, a finish and an opening each change one slot.
   logic [5:0] held [Slots];
   logic [3:0] shortfall [Slots];
   logic [5:0] reserve_q [Slots];
+  logic [6:0] total_q;
   logic       finished_holds;
+  logic       take_lowers;
+  logic [3:0] finish_shortfall;
+  logic [6:0] total_after;
 
   always_comb begin
     finished_holds = 1'b0;
@@ -122,16 +130,25 @@ module lti_index_bank
     end
   end
 
+  always_comb begin
+    take_lowers = alloc && held[alloc_slot] < 6'(STALL_PAGES);
+    finish_shortfall = finish_valid ? shortfall[finish_slot] : 4'd0;
+    total_after = total_q - {6'd0, take_lowers} - {3'd0, finish_shortfall};
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < Slots; s++) begin
-      logic [5:0] sum;
-      sum = 6'd0;
-      for (int j = 0; j < Slots; j++) begin
-        if (reserve_mask[8*s+j]) begin
-          sum = sum + {2'd0, shortfall[j]};
-        end
+      if (opening[s]) begin
+        reserve_q[s] <= 6'(total_after + {1'b0, opening_rank[3*s +: 3], 3'd0});
+      end else begin
+        reserve_q[s] <= reserve_q[s]
+                        - {5'd0, take_lowers && reserve_mask[{3'(s), alloc_slot}]}
+                        - (reserve_mask[{3'(s), finish_slot}] ? {2'd0, finish_shortfall} : 6'd0);
       end
-      reserve_q[s] <= sum;
+    end
+    total_q <= total_after + {opening_count, 3'd0};
+    if (rst) begin
+      total_q <= '0;
     end
   end
 
@@ -162,7 +179,7 @@ module lti_index_bank
       head_kept = kept_q[head_slot[l]][3:0];
       big = held[head_slot[l]] >= 6'(STALL_PAGES);
       need_page[l] = head_kept == 4'd0;
-      may_take[l] = free_count > reserve_q[head_slot[l]] && !first_hold[head_slot[l]];
+      may_take[l] = free_count > reserve_q[head_slot[l]];
       page_hold[l] = need_page[l] && !may_take[l];
       head_drop[l] = page_hold[l] && big && !finished_holds;
       head_store[l] = !page_hold[l];
