@@ -24,8 +24,8 @@ module lti_reg_port (
 
   logic request_seen;
   logic done_seen;
-  logic stale;
   logic wait_low;
+  logic reset_previous;
 
   // REQUEST CAPTURE
   // The requester holds address and data until csr_ack, so they are taken on the
@@ -47,27 +47,29 @@ module lti_reg_port (
   );
 
   // HANDSHAKE
+  // Only a request already raised when the reset starts must be seen low again,
+  // so a request raised in the first cycle after the reset ends is served.
   // core_request falls when csr_ack rises, so the core side never sees an
   // acknowledged request again, even across a core reset. A core reset while the
-  // request is pending marks the core's done as stale, and the request then waits
-  // for done to fall and rise again after the reset.
+  // request is pending withdraws it, and it is raised again once the reset has
+  // ended and the core's done has fallen, so a done from before the reset is
+  // never taken as the acknowledge.
+  always_ff @(posedge reg_clk) begin
+    reset_previous <= reg_rst;
+  end
+
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       core_request <= 1'b0;
       csr_ack <= 1'b0;
-      stale <= 1'b0;
-      wait_low <= 1'b1;
+      wait_low <= request_seen & (wait_low | ~reset_previous);
     end else if (wait_low) begin
       if (~request_seen) begin
         wait_low <= 1'b0;
       end
     end else if (core_request) begin
       if (core_in_reset) begin
-        stale <= 1'b1;
-      end else if (stale) begin
-        if (~done_seen) begin
-          stale <= 1'b0;
-        end
+        core_request <= 1'b0;
       end else if (done_seen) begin
         core_request <= 1'b0;
         csr_ack <= 1'b1;
@@ -76,13 +78,13 @@ module lti_reg_port (
       if (~request_seen) begin
         csr_ack <= 1'b0;
       end
-    end else if (request_seen & ~done_seen) begin
+    end else if (request_seen & ~done_seen & ~core_in_reset) begin
       core_request <= 1'b1;
     end
   end
 
   always_ff @(posedge reg_clk) begin
-    if (core_request & ~core_in_reset & ~stale & done_seen) begin
+    if (core_request & ~core_in_reset & done_seen) begin
       csr_rdata <= core_rdata;
     end
   end
