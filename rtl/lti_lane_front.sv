@@ -231,6 +231,8 @@ module lti_lane_front
   logic [1:0][2:0] match_rot;
   logic [1:0][2:0] match_src_lo;
   logic [1:0][2:0] match_src_hi;
+  logic [1:0]   match_ahead;
+  logic [1:0][2:0] match_src_ahead;
   logic [255:0] landing;
 
   lti_lz4_planner u_planner (
@@ -268,7 +270,9 @@ module lti_lane_front
     .match_started (match_started),
     .match_rot     (match_rot),
     .match_src_lo  (match_src_lo),
-    .match_src_hi  (match_src_hi)
+    .match_src_hi  (match_src_hi),
+    .match_ahead   (match_ahead),
+    .match_src_ahead (match_src_ahead)
   );
 
   lti_lz4_aligner u_aligner (
@@ -290,6 +294,8 @@ module lti_lane_front
     .match_rot     (match_rot),
     .match_src_lo  (match_src_lo),
     .match_src_hi  (match_src_hi),
+    .match_ahead   (match_ahead),
+    .match_src_ahead (match_src_ahead),
     .text_space    (text_space),
     .stream_buf    (stream_buf),
     .landing       (landing),

@@ -22,6 +22,8 @@ module lti_lz4_aligner
   input  logic [1:0][2:0] match_rot,
   input  logic [1:0][2:0] match_src_lo,
   input  logic [1:0][2:0] match_src_hi,
+  input  logic [1:0]   match_ahead,
+  input  logic [1:0][2:0] match_src_ahead,
   output logic         text_space,
 
   // SOURCES
@@ -66,6 +68,8 @@ module lti_lz4_aligner
   logic [1:0][2:0] s1_match_rot;
   logic [1:0][2:0] s1_src_lo;
   logic [1:0][2:0] s1_src_hi;
+  logic [1:0]   s1_ahead;
+  logic [1:0][2:0] s1_src_ahead;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -91,6 +95,8 @@ module lti_lz4_aligner
     s1_match_rot <= match_rot;
     s1_src_lo <= match_src_lo;
     s1_src_hi <= match_src_hi;
+    s1_ahead <= match_ahead;
+    s1_src_ahead <= match_src_ahead;
   end
 
   // LANE DECODE
@@ -157,6 +163,8 @@ module lti_lz4_aligner
   logic [1:0][2:0] s2_match_rot;
   logic [1:0][2:0] s2_src_lo;
   logic [1:0][2:0] s2_src_hi;
+  logic [1:0]   s2_ahead;
+  logic [1:0][2:0] s2_src_ahead;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -176,6 +184,8 @@ module lti_lz4_aligner
     s2_match_rot <= s1_match_rot;
     s2_src_lo <= s1_src_lo;
     s2_src_hi <= s1_src_hi;
+    s2_ahead <= s1_ahead;
+    s2_src_ahead <= s1_src_ahead;
   end
 
   // LITERAL EXTRACTION
@@ -198,6 +208,8 @@ module lti_lz4_aligner
   logic [1:0][2:0] s3_match_rot;
   logic [1:0][2:0] s3_src_lo;
   logic [1:0][2:0] s3_src_hi;
+  logic [1:0]   s3_ahead;
+  logic [1:0][2:0] s3_src_ahead;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -217,13 +229,18 @@ module lti_lz4_aligner
     s3_match_rot <= s2_match_rot;
     s3_src_lo <= s2_src_lo;
     s3_src_hi <= s2_src_hi;
+    s3_ahead <= s2_ahead;
+    s3_src_ahead <= s2_src_ahead;
   end
 
   // WORD ASSEMBLY
   logic [63:0]  current;
   logic [63:0]  previous;
   logic [63:0]  recent [3];
-  logic [63:0]  source [7];
+  logic [63:0]  source [8];
+  logic [63:0]  carry [2];
+  logic [63:0]  word_lo [2];
+  logic [63:0]  word_hi [2];
   logic [127:0] window [2];
   logic [7:0]   match_byte [2][8];
   logic [7:0]   base [8];
@@ -237,8 +254,11 @@ module lti_lz4_aligner
     for (int k = 0; k < 3; k++) begin
       source[4 + k] = recent[k];
     end
+    source[7] = carry[1];
     for (int p = 0; p < 2; p++) begin
-      window[p] = {source[s3_src_hi[p]], source[s3_src_lo[p]]};
+      word_lo[p] = (s3_src_lo[p] == 3'd7) ? carry[0] : source[s3_src_lo[p]];
+      word_hi[p] = source[s3_src_hi[p]];
+      window[p] = {word_hi[p], word_lo[p]};
       for (int b = 0; b < 8; b++) begin
         match_byte[p][b] = window[p][8*(4'(s3_match_rot[p]) + 4'(b)) +: 8];
       end
@@ -266,6 +286,16 @@ module lti_lz4_aligner
       current <= assembled;
       if (complete) begin
         previous <= assembled;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (s3_valid && s3_ahead[p]) begin
+        if (s3_match_rot[p] != 0) begin
+          carry[0] <= word_hi[p];
+          carry[1] <= source[s3_src_ahead[p]];
+        end else begin
+          carry[0] <= source[s3_src_ahead[p]];
+        end
       end
     end
     recent[0] <= assembled;

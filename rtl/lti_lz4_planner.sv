@@ -45,8 +45,10 @@ module lti_lz4_planner
   output logic [1:0][2:0] match_dist,
   output logic [1:0]   match_started,
   output logic [1:0][2:0] match_rot,
-  output logic [1:0][2:0] match_src_lo,  // 0 to 3 landing register, 4 to 6 bypass
-  output logic [1:0][2:0] match_src_hi
+  output logic [1:0][2:0] match_src_lo,  // 0 to 3 landing register, 4 to 6 bypass, 7 carried
+  output logic [1:0][2:0] match_src_hi,
+  output logic [1:0]   match_ahead,       // next word's new source word read, to be carried
+  output logic [1:0][2:0] match_src_ahead
 );
 
   // COMMAND FIELDS
@@ -90,6 +92,7 @@ module lti_lz4_planner
   logic [12:0] lit_pos;
   logic        started;
   logic [12:0] keep;
+  logic        carry_ok;
   logic [3:0]  tag_valid;
   logic [9:0]  tag_word [4];
   logic [2:0]  recent_valid;      // words completed one, two and three cycles ago
@@ -184,9 +187,11 @@ module lti_lz4_planner
   logic [3:0]  take;
   logic        sel;
   logic [10:0] base_word;
-  logic        need [2];
-  logic [9:0]  need_word [2];
-  logic [2:0]  src [2];
+  logic        need [3];
+  logic [9:0]  need_word [3];
+  logic [2:0]  src [3];
+  logic        from_carry;
+  logic        ahead;
   logic        conflict;
   logic [3:0]  claimed_try;
   logic [9:0]  claim_word_try [4];
@@ -235,7 +240,11 @@ module lti_lz4_planner
       claim_word_try[m] = '0;
       rows_try[m] = '0;
     end
-    for (int h = 0; h < 2; h++) begin
+    from_carry = 1'b0;
+    ahead = 1'b0;
+    match_ahead = '0;
+    match_src_ahead = '0;
+    for (int h = 0; h < 3; h++) begin
       need[h] = 1'b0;
       need_word[h] = '0;
       src[h] = '0;
@@ -271,20 +280,27 @@ module lti_lz4_planner
         end else if (match_count == 2'd2) begin
           stop = 1'b1;
         end else begin
-          // Source words of this piece and where each one comes from.
+          // Source words of this piece and where each one comes from. A match that goes on into
+          // the next word also reads that word's new source word now, and the aligner carries
+          // both, so the continuing match claims no port in its next slice.
           sel = ph_second[s];
           base_word = 11'(word) - 11'(cmd_back[sel]);
-          need[0] = !cmd_rep[sel] && (lane + 4'(cmd_rot[sel]) < 4'd8);
-          need[1] = !cmd_rep[sel] && (5'(lane) + 5'(want) + 5'(cmd_rot[sel]) > 5'd8);
+          from_carry = ph_started[s] && carry_ok;
+          need[0] = !cmd_rep[sel] && !from_carry && (lane + 4'(cmd_rot[sel]) < 4'd8);
+          need[1] = !cmd_rep[sel] && !from_carry && (5'(lane) + 5'(want) + 5'(cmd_rot[sel]) > 5'd8);
           need_word[0] = base_word[9:0];
           need_word[1] = base_word[9:0] + 10'd1;
+          need_word[2] = base_word[9:0] + ((cmd_rot[sel] != 0) ? 10'd2 : 10'd1);
+          need[2] = !cmd_rep[sel] && (lane + want == 4'd8) && (13'(want) != ph_len[s])
+                    && (need_word[2] < word);
           conflict = 1'b0;
+          ahead = 1'b0;
           claimed_try = claimed;
           reading_try = reading;
           claim_word_try = claim_word;
           rows_try = rows;
-          for (int h = 0; h < 2; h++) begin
-            src[h] = '0;
+          for (int h = 0; h < 3; h++) begin
+            src[h] = from_carry ? 3'd7 : 3'd0;
             if (need[h]) begin
               hit = 1'b0;
               for (int k = 0; k < 3; k++) begin
@@ -293,11 +309,18 @@ module lti_lz4_planner
                   src[h] = 3'(4 + k);
                 end
               end
+              if (h == 2) begin
+                ahead = 1'b1;
+              end
               if (!hit) begin
                 macro = need_word[h][1:0];
                 src[h] = {1'b0, macro};
                 if (claimed_try[macro] && claim_word_try[macro] != need_word[h]) begin
-                  conflict = 1'b1;
+                  if (h == 2) begin
+                    ahead = 1'b0;
+                  end else begin
+                    conflict = 1'b1;
+                  end
                 end else begin
                   claimed_try[macro] = 1'b1;
                   claim_word_try[macro] = need_word[h];
@@ -324,6 +347,8 @@ module lti_lz4_planner
             match_rot[match_count[0]] = cmd_rot[sel];
             match_src_lo[match_count[0]] = src[0];
             match_src_hi[match_count[0]] = src[1];
+            match_ahead[match_count[0]] = ahead;
+            match_src_ahead[match_count[0]] = src[2];
             taken[s] = want;
             lane = lane + want;
             pieces = pieces + 2'd1;
@@ -425,7 +450,9 @@ module lti_lz4_planner
       fill <= '0;
       fresh <= 1'b1;
       keep <= '0;
+      carry_ok <= 1'b0;
     end else if (go) begin
+      carry_ok <= |match_ahead;
       word <= word + 10'(complete);
       fill <= lane[2:0];
       if (!c0_done) begin
