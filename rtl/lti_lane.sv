@@ -32,4 +32,258 @@ module lti_lane
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out
 );
+
+  localparam int TOKEN_BITS = MAX_TOKEN_BYTES * 8;
+  localparam int BLOCKS_HELD = 4;
+
+  // CONFIGURATION REGISTERS
+  // Writes come only while the lane is idle.
+  logic         cfg_we_q;
+  logic [3:0]   cfg_addr_q;
+  logic [31:0]  cfg_wdata_q;
+  logic [255:0] delim_map;
+  logic [1:0]   tsfmt;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cfg_we_q <= 1'b0;
+    end else begin
+      cfg_we_q <= cfg_we;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    cfg_addr_q <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      delim_map <= DELIM_RESET;
+      tsfmt <= TSFMT_RESET;
+    end else if (cfg_we_q) begin
+      for (int w = 0; w < 8; w++) begin
+        if (cfg_addr_q == CFG_DELIM0 + 4'(w)) begin
+          delim_map[32*w +: 32] <= cfg_wdata_q;
+        end
+      end
+      if (cfg_addr_q == CFG_TSFMT) begin
+        tsfmt <= cfg_wdata_q[1:0];
+      end
+    end
+  end
+
+  // FRONT: FILL, HISTORY AND DECODER
+  logic        text_valid;
+  logic        text_ready;
+  logic [63:0] text_data;
+  logic [3:0]  text_bytes;
+  logic        text_last;
+  logic [31:0] text_block_id;
+  logic [15:0] text_raw_len;
+  logic [15:0] text_comp_len;
+  logic [3:0]  text_error;
+  logic        front_idle;
+
+  lti_lane_front u_front (
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .cin_valid     (cin_valid),
+    .cin_data      (cin_data),
+    .cin_last      (cin_last),
+    .cin_credit    (cin_credit),
+    .text_valid    (text_valid),
+    .text_ready    (text_ready),
+    .text_data     (text_data),
+    .text_bytes    (text_bytes),
+    .text_last     (text_last),
+    .text_block_id (text_block_id),
+    .text_raw_len  (text_raw_len),
+    .text_comp_len (text_comp_len),
+    .text_error    (text_error),
+    .sts_done      (sts_done),
+    .sts_error     (sts_error),
+    .front_idle    (front_idle)
+  );
+
+  // BLOCK SUMMARIES
+  // Each block's end marker fields wait here until its markers are pushed.
+  logic [1:0]  held_write;
+  logic [1:0]  held_read;
+  logic [2:0]  held_count;
+  logic [67:0] held [BLOCKS_HELD];
+  logic        held_full;
+  logic        held_take;
+  logic        held_release;
+  logic        tokenizer_ready;
+
+  assign held_full = (held_count == 3'(BLOCKS_HELD));
+  assign text_ready = tokenizer_ready & ~held_full;
+  assign held_take = text_valid & text_ready & text_last;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      held_write <= '0;
+      held_read <= '0;
+      held_count <= '0;
+    end else begin
+      held_count <= held_count + 3'(held_take) - 3'(held_release);
+      if (held_take) begin
+        held_write <= held_write + 2'd1;
+      end
+      if (held_release) begin
+        held_read <= held_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (held_take) begin
+      held[held_write] <= {text_error, text_comp_len, text_raw_len, text_block_id};
+    end
+  end
+
+  // TOKENIZER AND ALIGNERS
+  logic                       stall;
+  logic [1:0]                 token_valid;
+  logic                       token_part;
+  logic                       token_chain;
+  logic [1:0][TOKEN_BITS-1:0] token_data;
+  logic [1:0][5:0]            token_length;
+  logic [1:0][1:0]            token_kind;
+  logic [1:0]                 token_split;
+  logic [1:0][11:0]           token_offset;
+  logic                       token_end;
+  logic                       tokenizer_idle;
+
+  lti_tokenizer u_tokenizer (
+    .core_clk     (core_clk),
+    .core_rst     (core_rst),
+    .delim_map    (delim_map),
+    .tsfmt        (tsfmt),
+    .text_valid   (text_valid & ~held_full),
+    .text_ready   (tokenizer_ready),
+    .text_data    (text_data),
+    .text_bytes   (text_bytes),
+    .text_last    (text_last),
+    .stall        (stall),
+    .token_valid  (token_valid),
+    .token_part   (token_part),
+    .token_chain  (token_chain),
+    .token_data   (token_data),
+    .token_length (token_length),
+    .token_kind   (token_kind),
+    .token_split  (token_split),
+    .token_offset (token_offset),
+    .token_end    (token_end),
+    .idle         (tokenizer_idle)
+  );
+
+  // HASH UNITS
+  logic [1:0][31:0] link;
+  logic [1:0][31:0] hash;
+
+  lti_crc32c u_crc0 (
+    .core_clk (core_clk),
+    .enable   (~stall),
+    .data     (token_data[0]),
+    .length   (token_length[0]),
+    .chain    (1'b0),
+    .link_in  (32'd0),
+    .link_out (link[0]),
+    .hash     (hash[0])
+  );
+
+  lti_crc32c u_crc1 (
+    .core_clk (core_clk),
+    .enable   (~stall),
+    .data     (token_data[1]),
+    .length   (token_length[1]),
+    .chain    (token_chain),
+    .link_in  (link[0]),
+    .link_out (link[1]),
+    .hash     (hash[1])
+  );
+
+  // Token fields alongside the two hash stages
+  logic [1:0]       h1_valid;
+  logic             h1_part;
+  logic             h1_end;
+  logic [1:0][14:0] h1_fields;
+  logic [1:0]       h2_valid;
+  logic             h2_part;
+  logic             h2_end;
+  logic [1:0][14:0] h2_fields;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      h1_valid <= '0;
+      h1_end <= 1'b0;
+      h2_valid <= '0;
+      h2_end <= 1'b0;
+    end else if (!stall) begin
+      h1_valid <= token_valid;
+      h1_end <= token_end;
+      h2_valid <= h1_valid;
+      h2_end <= h1_end;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!stall) begin
+      h1_part <= token_part;
+      h2_part <= h1_part;
+      for (int u = 0; u < 2; u++) begin
+        h1_fields[u] <= {token_kind[u], token_split[u], token_offset[u]};
+      end
+      h2_fields <= h1_fields;
+    end
+  end
+
+  // DESCRIPTOR BUFFERS
+  logic [1:0]               push_valid;
+  logic [1:0][DSC_BITS-1:0] push_data;
+  logic                     push_ready;
+  logic                     buffer_idle;
+  logic [67:0]              summary;
+
+  assign push_valid = {h2_valid[1], h2_valid[0] & ~h2_part};
+  assign push_data[0] = {1'b0, h2_fields[0], hash[0]};
+  assign push_data[1] = {1'b0, h2_fields[1], hash[1]};
+  assign stall = ((|push_valid) | h2_end) & ~push_ready;
+  assign held_release = h2_end & push_ready;
+  assign summary = held[held_read];
+
+  lti_dsc_buffer u_dsc_buffer (
+    .core_clk     (core_clk),
+    .core_rst     (core_rst),
+    .push_valid   (push_valid),
+    .push_data    (push_data),
+    .push_end     (h2_end),
+    .end_block_id (summary[31:0]),
+    .end_raw_len  (summary[47:32]),
+    .end_comp_len (summary[63:48]),
+    .end_error    (summary[67:64]),
+    .push_ready   (push_ready),
+    .dsc_valid    (dsc_valid),
+    .dsc_bank     (dsc_bank),
+    .dsc_data     (dsc_data),
+    .dsc_credit   (dsc_credit),
+    .idle         (buffer_idle)
+  );
+
+  // STATUS
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      sts_idle <= 1'b1;
+    end else begin
+      sts_idle <= front_idle & tokenizer_idle & ~(|h1_valid) & ~h1_end & ~(|h2_valid) & ~h2_end
+                & buffer_idle & (held_count == 3'd0);
+    end
+  end
+
+  // SCAN
+  // Chains are stitched after placement.
+  assign scan_out = '0;
+
 endmodule

@@ -1,0 +1,29 @@
+// Token aligner: places the bytes ending at one position of the history window at the top of a buffer.
+module lti_token_align
+  import lti_pkg::*;
+#(
+  localparam int TIMESTAMP_BYTES = 35,
+  localparam int LONGEST = (MAX_TOKEN_BYTES > TIMESTAMP_BYTES) ? MAX_TOKEN_BYTES : TIMESTAMP_BYTES,
+  localparam int WINDOW_BYTES = 8 * ((LONGEST + 6) / 8 + 1),
+  localparam int LOW_BYTE = WINDOW_BYTES - 8 - (MAX_TOKEN_BYTES - 1),
+  localparam int SPAN_BYTES = MAX_TOKEN_BYTES + 7
+)
+(
+  input  logic [WINDOW_BYTES*8-1:0]    window,   // newest word in the top bytes
+  input  logic [2:0]                   index,    // last byte of the token in the newest word
+  input  logic                         head,     // end MAX_TOKEN_BYTES earlier, for a long timestamp's head
+  output logic [MAX_TOKEN_BYTES*8-1:0] data
+);
+
+  // Zeros below the window stand for bytes before it, which the head pass masks off anyway.
+  logic [(WINDOW_BYTES+MAX_TOKEN_BYTES)*8-1:0] extended;
+  logic [SPAN_BYTES*8-1:0]                      span;
+  logic [SPAN_BYTES*8-1:0]                      shifted;
+
+  assign extended = {window, {MAX_TOKEN_BYTES*8{1'b0}}};
+  assign span = head ? extended[LOW_BYTE*8 +: SPAN_BYTES*8]
+                     : extended[(LOW_BYTE+MAX_TOKEN_BYTES)*8 +: SPAN_BYTES*8];
+  assign shifted = span >> {index, 3'b000};
+  assign data = shifted[MAX_TOKEN_BYTES*8-1:0];
+
+endmodule

@@ -1,0 +1,688 @@
+// Tokenizer: classifies text, keeps timestamps whole, splits long tokens and aligns them for hashing.
+module lti_tokenizer
+  import lti_pkg::*;
+#(
+  localparam int TOKEN_BITS = MAX_TOKEN_BYTES * 8
+)
+(
+  input  logic                       core_clk,
+  input  logic                       core_rst,
+
+  // CONFIGURATION
+  input  logic [255:0]               delim_map,
+  input  logic [1:0]                 tsfmt,
+
+  // TEXT
+  input  logic                       text_valid,
+  output logic                       text_ready,
+  input  logic [63:0]                text_data,
+  input  logic [3:0]                 text_bytes,
+  input  logic                       text_last,
+
+  // ALIGNED TOKENS
+  input  logic                       stall,            // hash output blocked, hold every stage
+  output logic [1:0]                 token_valid,
+  output logic                       token_part,       // unit 0 holds the head of a long timestamp
+  output logic                       token_chain,      // unit 1 continues unit 0's CRC
+  output logic [1:0][TOKEN_BITS-1:0] token_data,       // right aligned, bytes ahead of the token undefined
+  output logic [1:0][5:0]            token_length,     // bytes in this pass
+  output logic [1:0][1:0]            token_kind,
+  output logic [1:0]                 token_split,
+  output logic [1:0][11:0]           token_offset,
+  output logic                       token_end,        // block end, after these tokens
+  output logic                       idle
+);
+
+  localparam int LOOKAHEAD_WORDS = 6;
+  localparam int TIMESTAMP_BYTES = 35;
+  localparam int LONGEST = (MAX_TOKEN_BYTES > TIMESTAMP_BYTES) ? MAX_TOKEN_BYTES : TIMESTAMP_BYTES;
+  localparam int HISTORY_WORDS = (LONGEST + 6) / 8 + 1;  // words a token can span, ending in any byte
+  localparam int WINDOW_BYTES = 8 * HISTORY_WORDS;
+  localparam int PAD_BYTES = MAX_TOKEN_BYTES;            // zeros below the window for the head pass
+  localparam int LOW_BYTE = WINDOW_BYTES - 8 - (MAX_TOKEN_BYTES - 1);
+  localparam logic [5:0] MAX_LENGTH = 6'(MAX_TOKEN_BYTES);
+
+  logic shift;   // every word stage moves one step
+  logic in_take;
+
+  // INPUT SKID
+  logic [1:0]  skid_count;
+  logic        skid_head;
+  logic [63:0] skid_data [2];
+  logic [3:0]  skid_bytes [2];
+  logic        skid_last [2];
+  logic        text_take;
+  logic        skid_tail;
+
+  assign text_ready = (skid_count != 2'd2);
+  assign text_take = text_valid & text_ready;
+  assign skid_tail = skid_head ^ (skid_count != 2'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      skid_count <= '0;
+      skid_head <= 1'b0;
+    end else begin
+      skid_count <= skid_count + 2'(text_take) - 2'(in_take);
+      if (in_take) begin
+        skid_head <= ~skid_head;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (text_take) begin
+      skid_data[skid_tail] <= text_data;
+      skid_bytes[skid_tail] <= text_bytes;
+      skid_last[skid_tail] <= text_last;
+    end
+  end
+
+  logic        in_valid;
+  logic [63:0] in_data;
+  logic [3:0]  in_bytes;
+  logic        in_last;
+
+  assign in_valid = (skid_count != 2'd0);
+  assign in_data = skid_data[skid_head];
+  assign in_bytes = skid_bytes[skid_head];
+  assign in_last = skid_last[skid_head];
+  assign in_take = shift & in_valid;
+
+  // BYTE CLASSES
+  logic [7:0] c_stop;
+  logic [7:0] c_delim;
+  logic [7:0] c_digit;
+  logic [7:0] c_dash;
+  logic [7:0] c_colon;
+  logic [7:0] c_tee;
+  logic [7:0] c_dot;
+  logic [7:0] c_zee;
+  logic [7:0] c_sign;
+  logic [7:0] c_start;
+  logic       previous_stop;   // byte before the next word ends a token
+
+  always_comb begin
+    logic [7:0] value;
+    logic       present;
+    for (int k = 0; k < 8; k++) begin
+      value = in_data[8*k +: 8];
+      present = (4'(k) < in_bytes);
+      c_delim[k] = delim_map[value];
+      c_stop[k] = c_delim[k] | ~present;
+      c_digit[k] = present & (value >= 8'h30) & (value <= 8'h39);
+      c_dash[k] = present & (value == 8'h2D);
+      c_colon[k] = present & (value == 8'h3A);
+      c_tee[k] = present & (value == 8'h54);
+      c_dot[k] = present & (value == 8'h2E);
+      c_zee[k] = present & (value == 8'h5A);
+      c_sign[k] = present & ((value == 8'h2B) | (value == 8'h2D));
+    end
+    c_start[0] = ~c_stop[0] & previous_stop;
+    for (int k = 1; k < 8; k++) begin
+      c_start[k] = ~c_stop[k] & c_stop[k-1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      previous_stop <= 1'b1;
+    end else if (in_take) begin
+      previous_stop <= in_last | c_stop[7];
+    end
+  end
+
+  // LOOK-AHEAD WINDOW
+  // Stage 0 is the oldest word. A bubble only ever follows a block's last word, so the words
+  // above a stage are always the text that follows it in its block.
+  logic [LOOKAHEAD_WORDS:0]       p_valid;
+  logic [LOOKAHEAD_WORDS:0]       p_last;
+  logic [LOOKAHEAD_WORDS:0][63:0] p_data;
+  logic [LOOKAHEAD_WORDS:0][7:0]  p_stop;
+  logic [LOOKAHEAD_WORDS:0][7:0]  p_digit;
+  logic [LOOKAHEAD_WORDS:1][7:0]  p_dash;
+  logic [LOOKAHEAD_WORDS:1][7:0]  p_colon;
+  logic [LOOKAHEAD_WORDS:1][7:0]  p_tee;
+  logic [LOOKAHEAD_WORDS:1][7:0]  p_dot;
+  logic [LOOKAHEAD_WORDS:1][7:0]  p_zee;
+  logic [LOOKAHEAD_WORDS:1][7:0]  p_sign;
+  logic [LOOKAHEAD_WORDS:1][7:0]  p_start;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      p_valid <= '0;
+    end else if (shift) begin
+      p_valid <= {in_valid, p_valid[LOOKAHEAD_WORDS:1]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (shift) begin
+      p_last <= {in_valid & in_last, p_last[LOOKAHEAD_WORDS:1]};
+      p_data <= {in_data, p_data[LOOKAHEAD_WORDS:1]};
+      p_stop <= {c_stop, p_stop[LOOKAHEAD_WORDS:1]};
+      p_digit <= {c_digit, p_digit[LOOKAHEAD_WORDS:1]};
+      p_dash <= {c_dash, p_dash[LOOKAHEAD_WORDS:2]};
+      p_colon <= {c_colon, p_colon[LOOKAHEAD_WORDS:2]};
+      p_tee <= {c_tee, p_tee[LOOKAHEAD_WORDS:2]};
+      p_dot <= {c_dot, p_dot[LOOKAHEAD_WORDS:2]};
+      p_zee <= {c_zee, p_zee[LOOKAHEAD_WORDS:2]};
+      p_sign <= {c_sign, p_sign[LOOKAHEAD_WORDS:2]};
+      p_start <= {c_start, p_start[LOOKAHEAD_WORDS:2]};
+    end
+  end
+
+  // TIMESTAMP RECOGNITION
+  // Words after a block's last word belong to the next block, so they read as stops here.
+  localparam int SPAN = 8 * LOOKAHEAD_WORDS;
+
+  logic [SPAN-1:0] w_stop;
+  logic [SPAN-1:0] w_digit;
+  logic [SPAN-1:0] w_dash;
+  logic [SPAN-1:0] w_colon;
+  logic [SPAN-1:0] w_tee;
+  logic [SPAN-1:0] w_dot;
+  logic [SPAN-1:0] w_zee;
+  logic [SPAN-1:0] w_sign;
+
+  always_comb begin
+    logic beyond;
+    beyond = 1'b0;
+    for (int w = 1; w <= LOOKAHEAD_WORDS; w++) begin
+      w_stop[8*(w-1) +: 8] = p_stop[w] | {8{beyond}};
+      w_digit[8*(w-1) +: 8] = p_digit[w] & ~{8{beyond}};
+      w_dash[8*(w-1) +: 8] = p_dash[w] & ~{8{beyond}};
+      w_colon[8*(w-1) +: 8] = p_colon[w] & ~{8{beyond}};
+      w_tee[8*(w-1) +: 8] = p_tee[w] & ~{8{beyond}};
+      w_dot[8*(w-1) +: 8] = p_dot[w] & ~{8{beyond}};
+      w_zee[8*(w-1) +: 8] = p_zee[w] & ~{8{beyond}};
+      w_sign[8*(w-1) +: 8] = p_sign[w] & ~{8{beyond}};
+      beyond = beyond | p_last[w];
+    end
+  end
+
+  logic [7:0][5:0] ts_length;
+  logic [7:0]      ts_epoch;
+
+  for (genvar i = 0; i < 8; i++) begin : g_recognizer
+    lti_timestamp u_timestamp (
+      .start  (p_start[1][i]),
+      .tsfmt  (tsfmt),
+      .digit  (w_digit[i +: 36]),
+      .dash   (w_dash[i +: 36]),
+      .colon  (w_colon[i +: 36]),
+      .tee    (w_tee[i +: 36]),
+      .dot    (w_dot[i +: 36]),
+      .zee    (w_zee[i +: 36]),
+      .sign   (w_sign[i +: 36]),
+      .stop   (w_stop[i +: 36]),
+      .length (ts_length[i]),
+      .epoch  (ts_epoch[i])
+    );
+  end
+
+  // Timestamps found in the word at stage 0
+  logic [7:0][5:0] s0_ts_length;
+  logic [7:0][5:0] s0_ts_rest;   // bytes beyond this word
+  logic [7:0]      s0_ts_epoch;
+
+  always_ff @(posedge core_clk) begin
+    if (shift) begin
+      for (int i = 0; i < 8; i++) begin
+        s0_ts_length[i] <= ts_length[i];
+        s0_ts_rest[i] <= ts_length[i] - 6'(8 - i);
+        s0_ts_epoch[i] <= ts_epoch[i];
+      end
+    end
+  end
+
+  // COVERAGE AND RUN CARRY (stage 0)
+  logic [5:0] carry_cover;        // leading bytes of this word inside an earlier timestamp
+  logic [5:0] carry_ts_length;
+  logic       carry_ts_epoch;
+  logic       carry_continue;     // an ordinary token runs on into this word
+  logic [5:0] carry_run;          // bytes of its current piece so far
+  logic       carry_split;
+  logic       carry_digits;
+  logic [8:0] carry_word;         // word index within the block
+
+  logic       s0_next_stop;
+  logic [7:0] s0_new_ts;          // one-hot start of the timestamp opening in this word
+  logic [7:0] s0_cover;
+  logic [7:0] s0_ts_end;
+  logic [5:0] next_cover;
+  logic [5:0] next_ts_length;
+  logic       next_ts_epoch;
+  logic       next_continue;
+  logic [5:0] next_run;
+  logic       next_split;
+  logic       next_digits;
+
+  assign s0_next_stop = p_last[0] | ~p_valid[1] | p_stop[1][0];
+
+  always_comb begin
+    logic       found;
+    logic       opened;
+    logic [3:0] tail_run;      // trailing non-stop bytes
+    logic [3:0] tail_digits;   // trailing digits
+    logic [6:0] total;
+    logic [5:0] remainder;
+    found = 1'b0;
+    s0_new_ts = '0;
+    next_ts_length = carry_ts_length;
+    next_ts_epoch = carry_ts_epoch;
+    next_cover = (carry_cover > 6'd8) ? carry_cover - 6'd8 : 6'd0;
+    for (int i = 0; i < 8; i++) begin
+      s0_ts_end[i] = (carry_cover == 6'(i + 1));
+      if (!found && s0_ts_length[i] != 6'd0 && carry_cover <= 6'(i)) begin
+        found = 1'b1;
+        s0_new_ts[i] = 1'b1;
+        next_cover = s0_ts_rest[i];
+        next_ts_length = s0_ts_length[i];
+        next_ts_epoch = s0_ts_epoch[i];
+      end
+    end
+    opened = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      opened = opened | s0_new_ts[j];
+      s0_cover[j] = (carry_cover > 6'(j)) | opened;
+    end
+
+    tail_run = 4'd8;
+    tail_digits = 4'd8;
+    for (int j = 0; j < 8; j++) begin
+      if (p_stop[0][j]) begin
+        tail_run = 4'(7 - j);
+      end
+      if (!p_digit[0][j]) begin
+        tail_digits = 4'(7 - j);
+      end
+    end
+
+    if (tail_run == 4'd8 && carry_continue) begin
+      total = 7'(carry_run) + 7'd8;
+    end else begin
+      total = 7'(tail_run);
+    end
+    remainder = 6'(total - 7'(MAX_TOKEN_BYTES));
+
+    next_continue = ~s0_cover[7] & ~p_stop[0][7] & ~s0_next_stop;
+    next_run = (total >= 7'(MAX_TOKEN_BYTES)) ? remainder : 6'(total);
+    next_split = (tail_run == 4'd8) & carry_continue & (carry_split | (total >= 7'(MAX_TOKEN_BYTES)));
+    if (total >= 7'(MAX_TOKEN_BYTES)) begin
+      next_digits = (6'(tail_digits) >= remainder);
+    end else if (tail_run == 4'd8 && carry_continue) begin
+      next_digits = carry_digits & (tail_digits == 4'd8);
+    end else begin
+      next_digits = (tail_digits >= tail_run);
+    end
+  end
+
+  logic s0_advance;
+
+  assign s0_advance = shift & p_valid[0];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      carry_cover <= '0;
+      carry_continue <= 1'b0;
+      carry_run <= '0;
+      carry_split <= 1'b0;
+      carry_digits <= 1'b1;
+      carry_word <= '0;
+    end else if (s0_advance) begin
+      if (p_last[0]) begin
+        carry_cover <= '0;
+        carry_continue <= 1'b0;
+        carry_run <= '0;
+        carry_split <= 1'b0;
+        carry_digits <= 1'b1;
+        carry_word <= '0;
+      end else begin
+        carry_cover <= next_cover;
+        carry_continue <= next_continue;
+        carry_run <= next_continue ? next_run : 6'd0;
+        carry_split <= next_continue & next_split;
+        carry_digits <= ~next_continue | next_digits;
+        carry_word <= carry_word + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s0_advance) begin
+      carry_ts_length <= next_ts_length;
+      carry_ts_epoch <= next_ts_epoch;
+    end
+  end
+
+  // Stage 0 context for the completion stage
+  logic       q_valid;
+  logic       q_last;
+  logic [7:0] q_stop;
+  logic [7:0] q_digit;
+  logic       q_next_stop;
+  logic [7:0] q_cover;
+  logic [7:0] q_ts_end;
+  logic [5:0] q_ts_length;
+  logic       q_ts_epoch;
+  logic       q_continue;
+  logic [5:0] q_run;
+  logic       q_split;
+  logic       q_digits;
+  logic [8:0] q_word;
+  logic [63:0] q_data;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      q_valid <= 1'b0;
+    end else if (shift) begin
+      q_valid <= p_valid[0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (shift) begin
+      q_last <= p_last[0];
+      q_stop <= p_stop[0];
+      q_digit <= p_digit[0];
+      q_next_stop <= s0_next_stop;
+      q_cover <= s0_cover;
+      q_ts_end <= s0_ts_end;
+      q_ts_length <= carry_ts_length;
+      q_ts_epoch <= carry_ts_epoch;
+      q_continue <= carry_continue;
+      q_run <= carry_run;
+      q_split <= carry_split;
+      q_digits <= carry_digits;
+      q_word <= carry_word;
+      q_data <= p_data[0];
+    end
+  end
+
+  // TOKEN COMPLETIONS (stage Q)
+  logic [7:0]      q_done;
+  logic [7:0][5:0] q_length;
+  logic [7:0][1:0] q_kind;
+  logic [7:0]      q_piece_split;
+  logic [7:0]      q_long;
+
+  always_comb begin
+    logic [7:0] ordinary;
+    logic [7:0] follows;      // next byte belongs to the same token
+    logic       carried;      // run from the previous word still open
+    logic [2:0] run_start;
+    logic [3:0] nondigit;     // last non-digit at or before j, 8 for none
+    logic [6:0] total;
+    logic       digits;
+    ordinary = ~q_cover & ~q_stop;
+    for (int j = 0; j < 7; j++) begin
+      follows[j] = ordinary[j+1];
+    end
+    follows[7] = ~q_next_stop;
+    carried = q_continue;
+    run_start = 3'd0;
+    nondigit = 4'd8;
+    for (int j = 0; j < 8; j++) begin
+      if (!ordinary[j]) begin
+        carried = 1'b0;
+      end
+      if (ordinary[j] && (j == 0 || !ordinary[j-1])) begin
+        run_start = 3'(j);
+      end
+      if (!q_digit[j]) begin
+        nondigit = 4'(j);
+      end
+      if (carried) begin
+        total = 7'(q_run) + 7'(j + 1);
+      end else begin
+        total = 7'(j + 1) - 7'(run_start);
+      end
+
+      if (carried && total > 7'(MAX_TOKEN_BYTES)) begin
+        q_length[j] = 6'(total - 7'(MAX_TOKEN_BYTES));
+        q_piece_split[j] = 1'b1;
+        digits = (nondigit == 4'd8) || (7'(nondigit) < 7'(MAX_TOKEN_BYTES) - 7'(q_run));
+      end else if (carried) begin
+        q_length[j] = 6'(total);
+        q_piece_split[j] = q_split | ((total == 7'(MAX_TOKEN_BYTES)) & follows[j]);
+        digits = q_digits & (nondigit == 4'd8);
+      end else begin
+        q_length[j] = 6'(total);
+        q_piece_split[j] = 1'b0;
+        digits = (nondigit == 4'd8) || (nondigit < {1'b0, run_start});
+      end
+
+      q_done[j] = q_ts_end[j] | (ordinary[j] & (~follows[j] | (total == 7'(MAX_TOKEN_BYTES))));
+      q_kind[j] = digits ? KIND_NUMBER : KIND_WORD;
+      q_long[j] = 1'b0;
+      if (q_ts_end[j]) begin
+        q_length[j] = q_ts_length;
+        q_piece_split[j] = 1'b0;
+        q_kind[j] = q_ts_epoch ? KIND_EPOCH : KIND_ISO;
+        q_long[j] = (q_ts_length > MAX_LENGTH);
+      end
+    end
+  end
+
+  // TOKEN SELECTION (stage R)
+  // At most two tokens leave a word per cycle, so a third holds the word one more cycle.
+  logic            r_busy;
+  logic            r_last;
+  logic            r_marked;
+  logic [7:0]      r_pending;
+  logic [7:0][5:0] r_length;
+  logic [7:0][1:0] r_kind;
+  logic [7:0]      r_split;
+  logic [7:0]      r_long;
+  logic [8:0]      r_word;
+
+  logic [7:0] first;
+  logic [7:0] second;
+  logic       first_long;
+  logic       second_long;
+  logic       two_tokens;
+  logic [7:0] issued;
+  logic [7:0] rest;
+  logic       mark_now;
+  logic       r_done;
+  logic       r_free;
+
+  always_comb begin
+    first = '0;
+    second = '0;
+    for (int j = 7; j >= 0; j--) begin
+      if (r_pending[j]) begin
+        second = first;
+        first = '0;
+        first[j] = 1'b1;
+      end
+    end
+  end
+
+  assign first_long = |(first & r_long);
+  assign second_long = |(second & r_long);
+  assign two_tokens = ~first_long & (|second) & ~second_long;
+  assign issued = first | (two_tokens ? second : 8'd0);
+  assign rest = r_pending & ~issued;
+  assign mark_now = r_busy & r_last & ~r_marked & (rest == 8'd0) & ~two_tokens;
+  assign r_done = r_busy & (rest == 8'd0) & (~r_last | r_marked | mark_now);
+  assign r_free = ~r_busy | r_done;
+
+  // ADVANCE
+  // Without new text, the window still moves while a block's last word is waiting in it.
+  logic flush;
+
+  assign flush = (~p_valid[LOOKAHEAD_WORDS] | p_last[LOOKAHEAD_WORDS]) & ((|p_valid) | q_valid);
+  assign shift = ~stall & r_free & (in_valid | flush);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      r_busy <= 1'b0;
+      r_pending <= '0;
+      r_marked <= 1'b0;
+    end else if (!stall) begin
+      if (shift) begin
+        r_busy <= q_valid;
+        r_pending <= q_valid ? q_done : 8'd0;
+        r_marked <= 1'b0;
+      end else if (r_done) begin
+        r_busy <= 1'b0;
+        r_pending <= '0;
+      end else begin
+        r_pending <= rest;
+        r_marked <= r_marked | mark_now;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (shift) begin
+      r_last <= q_last;
+      r_length <= q_length;
+      r_kind <= q_kind;
+      r_split <= q_piece_split;
+      r_long <= q_long;
+      r_word <= q_word;
+    end
+  end
+
+  // HISTORY
+  // history[0] is the word at stage R.
+  logic [HISTORY_WORDS:0][63:0] history;
+
+  always_ff @(posedge core_clk) begin
+    if (shift) begin
+      history <= {history[HISTORY_WORDS-1:0], q_data};
+    end
+  end
+
+  // SELECTED TOKENS
+  logic [2:0]      first_index;
+  logic [2:0]      second_index;
+  logic [5:0]      first_length;
+  logic [5:0]      second_length;
+  logic [1:0]      first_kind;
+  logic [1:0]      second_kind;
+  logic            first_split;
+  logic            second_split;
+
+  always_comb begin
+    first_index = '0;
+    second_index = '0;
+    first_length = '0;
+    second_length = '0;
+    first_kind = '0;
+    second_kind = '0;
+    first_split = 1'b0;
+    second_split = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      if (first[j]) begin
+        first_index = first_index | 3'(j);
+        first_length = first_length | r_length[j];
+        first_kind = first_kind | r_kind[j];
+        first_split = first_split | r_split[j];
+      end
+      if (second[j]) begin
+        second_index = second_index | 3'(j);
+        second_length = second_length | r_length[j];
+        second_kind = second_kind | r_kind[j];
+        second_split = second_split | r_split[j];
+      end
+    end
+  end
+
+  logic [1:0]      a_valid;
+  logic            a_part;
+  logic            a_chain;
+  logic            a_shifted;   // the window moved after selection
+  logic            a_end;
+  logic [1:0][2:0] a_index;
+  logic [1:0][5:0] a_length;
+  logic [1:0][5:0] a_token_length;
+  logic [1:0][1:0] a_kind;
+  logic [1:0]      a_split;
+  logic [8:0]      a_word;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      a_valid <= '0;
+      a_end <= 1'b0;
+    end else if (!stall) begin
+      a_valid <= {r_busy & (first_long | two_tokens), r_busy & (|first)};
+      a_end <= mark_now;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!stall) begin
+      a_part <= first_long;
+      a_chain <= first_long;
+      a_shifted <= shift;
+      a_index[0] <= first_index;
+      a_index[1] <= first_long ? first_index : second_index;
+      a_length[0] <= first_long ? first_length - MAX_LENGTH : first_length;
+      a_length[1] <= first_long ? MAX_LENGTH : second_length;
+      a_token_length[0] <= first_length;
+      a_token_length[1] <= first_long ? first_length : second_length;
+      a_kind[0] <= first_kind;
+      a_kind[1] <= first_long ? first_kind : second_kind;
+      a_split[0] <= first_split;
+      a_split[1] <= first_long ? first_split : second_split;
+      a_word <= r_word;
+    end
+  end
+
+  // ALIGNMENT (stage A)
+  logic [WINDOW_BYTES*8-1:0] window;
+
+  always_comb begin
+    for (int w = 0; w < HISTORY_WORDS; w++) begin
+      window[64*(HISTORY_WORDS-1-w) +: 64] = a_shifted ? history[w+1] : history[w];
+    end
+  end
+
+  logic [1:0][TOKEN_BITS-1:0] aligned;
+
+  lti_token_align u_align0 (
+    .window (window),
+    .index  (a_index[0]),
+    .head   (a_part),
+    .data   (aligned[0])
+  );
+
+  lti_token_align u_align1 (
+    .window (window),
+    .index  (a_index[1]),
+    .head   (1'b0),
+    .data   (aligned[1])
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      token_valid <= '0;
+      token_end <= 1'b0;
+    end else if (!stall) begin
+      token_valid <= a_valid;
+      token_end <= a_end;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!stall) begin
+      token_part <= a_part;
+      token_chain <= a_chain;
+      token_data <= aligned;
+      token_length <= a_length;
+      token_kind <= a_kind;
+      token_split <= a_split;
+      for (int u = 0; u < 2; u++) begin
+        token_offset[u] <= {a_word, a_index[u]} + 12'd1 - 12'(a_token_length[u]);
+      end
+    end
+  end
+
+  assign idle = (skid_count == 2'd0) & ~(|p_valid) & ~q_valid & ~r_busy & ~(|a_valid) & ~a_end
+              & ~(|token_valid) & ~token_end;
+
+endmodule
