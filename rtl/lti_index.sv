@@ -52,6 +52,9 @@ module lti_index
   logic [10*BANKS-1:0] emit_kept;
   logic [64*BANKS-1:0] read_word;
   logic [63:0]        reserve_mask;
+  logic [Slots-1:0]   open_q;
+  logic [Slots-1:0]   opening;
+  logic [Slots-1:0]   released;
   logic [23:0]        opening_rank;
   logic [3:0]         opening_count;
   logic               finish_valid;
@@ -101,9 +104,6 @@ module lti_index
   // SLOT OPENING AND AGE
   // A slot opens with its first descriptor in any bank. Slots that open in the
   // same cycle are ordered by slot number.
-  logic [Slots-1:0] open_q;
-  logic [Slots-1:0] opening;
-  logic [Slots-1:0] released;
   logic [Slots-1:0] older_q [Slots];   // [a][b], a < b: a opened first
 
   always_comb begin
