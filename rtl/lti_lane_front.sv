@@ -152,6 +152,8 @@ module lti_lane_front
   logic [56:0]  cmd0;
   logic         cmd1_valid;
   logic [56:0]  cmd1;
+  logic         cmd2_valid;
+  logic [56:0]  cmd2;
   logic [1:0]   cmd_pop;
 
   lti_lz4_parser u_parser (
@@ -206,6 +208,8 @@ module lti_lane_front
     .cmd0            (cmd0),
     .cmd1_valid      (cmd1_valid),
     .cmd1            (cmd1),
+    .cmd2_valid      (cmd2_valid),
+    .cmd2            (cmd2),
     .cmd_pop         (cmd_pop)
   );
 
@@ -247,6 +251,8 @@ module lti_lane_front
     .cmd0          (cmd0),
     .cmd1_valid    (cmd1_valid),
     .cmd1          (cmd1),
+    .cmd2_valid    (cmd2_valid),
+    .cmd2          (cmd2),
     .cmd_pop       (cmd_pop),
     .stream_bytes  (stream_bytes),
     .keep_pos      (keep_pos),

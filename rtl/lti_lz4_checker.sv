@@ -31,6 +31,8 @@ module lti_lz4_checker
   output logic [56:0]  cmd0,
   output logic         cmd1_valid,
   output logic [56:0]  cmd1,
+  output logic         cmd2_valid,
+  output logic [56:0]  cmd2,
   input  logic [1:0]   cmd_pop
 );
 
@@ -206,6 +208,8 @@ module lti_lz4_checker
   assign cmd1_valid = count > 1;
   assign cmd0 = entry[head];
   assign cmd1 = entry[head + 2'd1];
+  assign cmd2_valid = count > 2;
+  assign cmd2 = entry[head + 2'd2];
 
   always_ff @(posedge core_clk) begin
     if (core_rst || block_start) begin

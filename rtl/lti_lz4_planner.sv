@@ -17,6 +17,8 @@ module lti_lz4_planner
   input  logic [56:0]  cmd0,
   input  logic         cmd1_valid,
   input  logic [56:0]  cmd1,
+  input  logic         cmd2_valid,
+  input  logic [56:0]  cmd2,
   output logic [1:0]   cmd_pop,
 
   // STREAM BUFFER
@@ -52,31 +54,41 @@ module lti_lz4_planner
 );
 
   // COMMAND FIELDS
-  logic        c0_end;
-  logic [12:0] c0_lit_len;
-  logic [12:0] c0_lit_pos;
-  logic [12:0] c0_match_len;
-  logic        c1_end;
-  logic [12:0] c1_lit_len;
-  logic [12:0] c1_lit_pos;
-  logic [12:0] c1_match_len;
-  logic [1:0]  cmd_rep;
-  logic [1:0][2:0] cmd_dist;
-  logic [1:0][9:0] cmd_back;
-  logic [1:0][2:0] cmd_rot;
+  logic [56:0]     cmd [3];
+  logic [2:0]      cmd_end;
+  logic [2:0][12:0] cmd_lit_len;
+  logic [2:0][12:0] cmd_lit_pos;
+  logic [2:0][12:0] cmd_match_len;
+  logic [2:0]      cmd_rep;
+  logic [2:0][2:0] cmd_dist;
+  logic [2:0][9:0] cmd_back;
+  logic [2:0][2:0] cmd_rot;
+  logic [12:0]     c0_lit_len;
+  logic [12:0]     c0_lit_pos;
+  logic [12:0]     c0_match_len;
+  logic            c0_end;
 
-  assign c0_end = cmd0[56];
-  assign c0_lit_len = cmd0[55:43];
-  assign c0_lit_pos = cmd0[42:30];
-  assign c0_match_len = cmd0[29:17];
-  assign c1_end = cmd1[56];
-  assign c1_lit_len = cmd1[55:43];
-  assign c1_lit_pos = cmd1[42:30];
-  assign c1_match_len = cmd1[29:17];
-  assign cmd_rep = {cmd1[16], cmd0[16]};
-  assign cmd_dist = {cmd1[15:13], cmd0[15:13]};
-  assign cmd_back = {cmd1[12:3], cmd0[12:3]};
-  assign cmd_rot = {cmd1[2:0], cmd0[2:0]};
+  assign cmd[0] = cmd0;
+  assign cmd[1] = cmd1;
+  assign cmd[2] = cmd2;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      cmd_end[i] = cmd[i][56];
+      cmd_lit_len[i] = cmd[i][55:43];
+      cmd_lit_pos[i] = cmd[i][42:30];
+      cmd_match_len[i] = cmd[i][29:17];
+      cmd_rep[i] = cmd[i][16];
+      cmd_dist[i] = cmd[i][15:13];
+      cmd_back[i] = cmd[i][12:3];
+      cmd_rot[i] = cmd[i][2:0];
+    end
+  end
+
+  assign c0_lit_len = cmd_lit_len[0];
+  assign c0_lit_pos = cmd_lit_pos[0];
+  assign c0_match_len = cmd_match_len[0];
+  assign c0_end = cmd_end[0];
 
   // PLANNER STATE
   localparam logic [1:0] PL_IDLE = 2'd0;
@@ -121,23 +133,25 @@ module lti_lz4_planner
   end
 
   // PHASE SLOTS
-  // Slot 0 is the head command where it stands, the rest follow in stream order over two commands.
-  logic        next_ok;
-  logic [3:0]  ph_valid;
-  logic [3:0]  ph_lit;
-  logic [3:0][12:0] ph_len;
-  logic [3:0][12:0] ph_pos;
-  logic [3:0]  ph_second;
-  logic [3:0]  ph_started;
+  // Slot 0 is the head command where it stands, the rest follow in stream order over three commands.
+  logic [2:0]  cmd_ok;
+  logic [5:0]  ph_valid;
+  logic [5:0]  ph_lit;
+  logic [5:0][12:0] ph_len;
+  logic [5:0][12:0] ph_pos;
+  logic [5:0][1:0] ph_cmd;
+  logic [5:0]  ph_started;
 
-  assign next_ok = cmd1_valid && !c0_end && !c1_end;
+  assign cmd_ok[0] = cmd0_valid;
+  assign cmd_ok[1] = cmd0_valid && cmd1_valid && !cmd_end[0] && !cmd_end[1];
+  assign cmd_ok[2] = cmd_ok[1] && cmd2_valid && !cmd_end[2];
 
   always_comb begin
     ph_valid = '0;
     ph_lit = '0;
     ph_len = '0;
     ph_pos = '0;
-    ph_second = '0;
+    ph_cmd = '0;
     ph_started = '0;
 
     ph_valid[0] = cmd0_valid;
@@ -146,26 +160,33 @@ module lti_lz4_planner
     ph_pos[0] = head_pos;
     ph_started[0] = head_started;
 
+    for (int i = 1; i < 3; i++) begin
+      ph_valid[2*i - 1] = cmd_ok[i];
+      ph_lit[2*i - 1] = 1'b1;
+      ph_len[2*i - 1] = cmd_lit_len[i];
+      ph_pos[2*i - 1] = cmd_lit_pos[i];
+      ph_cmd[2*i - 1] = 2'(i);
+      ph_valid[2*i] = cmd_ok[i];
+      ph_len[2*i] = cmd_match_len[i];
+      ph_cmd[2*i] = 2'(i);
+    end
+
+    // A head still in its literals has its own match in slot 1 and the rest one slot later.
     if (head_lit) begin
+      for (int k = 5; k > 1; k--) begin
+        ph_valid[k] = ph_valid[k - 1];
+        ph_lit[k] = ph_lit[k - 1];
+        ph_len[k] = ph_len[k - 1];
+        ph_pos[k] = ph_pos[k - 1];
+        ph_cmd[k] = ph_cmd[k - 1];
+      end
       ph_valid[1] = cmd0_valid;
+      ph_lit[1] = 1'b0;
       ph_len[1] = c0_match_len;
-      ph_valid[2] = next_ok;
-      ph_lit[2] = 1'b1;
-      ph_len[2] = c1_lit_len;
-      ph_pos[2] = c1_lit_pos;
-      ph_second[2] = 1'b1;
-      ph_valid[3] = next_ok;
-      ph_len[3] = c1_match_len;
-      ph_second[3] = 1'b1;
+      ph_pos[1] = '0;
+      ph_cmd[1] = 2'd0;
     end else begin
-      ph_valid[1] = next_ok;
-      ph_lit[1] = 1'b1;
-      ph_len[1] = c1_lit_len;
-      ph_pos[1] = c1_lit_pos;
-      ph_second[1] = 1'b1;
-      ph_valid[2] = next_ok;
-      ph_len[2] = c1_match_len;
-      ph_second[2] = 1'b1;
+      ph_valid[5] = 1'b0;
     end
   end
 
@@ -179,13 +200,13 @@ module lti_lz4_planner
   logic [9:0]  claim_word [4];
   logic [3:0]  reading;
   logic [6:0]  rows [4];
-  logic [3:0][3:0] taken;
+  logic [5:0][3:0] taken;
   logic [3:0]  room;
   logic [3:0]  want;
   logic [12:0] lit_avail;
   logic [12:0] lit_src;
   logic [3:0]  take;
-  logic        sel;
+  logic [1:0]  sel;
   logic [10:0] base_word;
   logic        need [3];
   logic [9:0]  need_word [3];
@@ -250,7 +271,7 @@ module lti_lz4_planner
       src[h] = '0;
     end
 
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 6; s++) begin
       if (!stop && !ph_valid[s]) begin
         stop = 1'b1;
       end
@@ -283,7 +304,7 @@ module lti_lz4_planner
           // Source words of this piece and where each one comes from. A match that goes on into
           // the next word also reads that word's new source word now, and the aligner carries
           // both, so the continuing match claims no port in its next slice.
-          sel = ph_second[s];
+          sel = ph_cmd[s];
           base_word = 11'(word) - 11'(cmd_back[sel]);
           from_carry = ph_started[s] && carry_ok;
           need[0] = !cmd_rep[sel] && !from_carry && (lane + 4'(cmd_rot[sel]) < 4'd8);
@@ -362,37 +383,49 @@ module lti_lz4_planner
     end
   end
 
-  // PROGRESS OF BOTH COMMANDS
+  // PROGRESS OF THE COMMANDS
   logic [12:0] c0_lit_left;
   logic [12:0] c0_match_left;
   logic        c0_done;
-  logic [12:0] c1_lit_taken;
-  logic [12:0] c1_match_taken;
-  logic [12:0] c1_lit_left;
-  logic [12:0] c1_match_left;
-  logic        c1_touched;
-  logic        c1_done;
+  logic [2:0][12:0] lit_taken;
+  logic [2:0][12:0] match_taken;
+  logic [2:0][12:0] lit_left;
+  logic [2:0][12:0] match_left;
+  logic [2:0]  touched;
+  logic [2:0]  finished;
   logic        final_slice;
   logic        go;
   logic        complete;
 
   always_comb begin
+    lit_taken = '0;
+    match_taken = '0;
     if (head_lit) begin
       c0_lit_left = head_remain - 13'(taken[0]);
       c0_match_left = c0_match_len - 13'(taken[1]);
-      c1_lit_taken = 13'(taken[2]);
-      c1_match_taken = 13'(taken[3]);
+      for (int i = 1; i < 3; i++) begin
+        lit_taken[i] = 13'(taken[2*i]);
+        match_taken[i] = 13'(taken[2*i + 1]);
+      end
     end else begin
       c0_lit_left = '0;
       c0_match_left = head_remain - 13'(taken[0]);
-      c1_lit_taken = 13'(taken[1]);
-      c1_match_taken = 13'(taken[2]);
+      for (int i = 1; i < 3; i++) begin
+        lit_taken[i] = 13'(taken[2*i - 1]);
+        match_taken[i] = 13'(taken[2*i]);
+      end
     end
     c0_done = cmd0_valid && c0_lit_left == 0 && c0_match_left == 0;
-    c1_lit_left = c1_lit_len - c1_lit_taken;
-    c1_match_left = c1_match_len - c1_match_taken;
-    c1_touched = next_ok && (c1_lit_taken != 0 || c1_match_taken != 0);
-    c1_done = c1_touched && c1_lit_left == 0 && c1_match_left == 0;
+    lit_left[0] = c0_lit_left;
+    match_left[0] = c0_match_left;
+    touched[0] = 1'b1;
+    finished[0] = c0_done;
+    for (int i = 1; i < 3; i++) begin
+      lit_left[i] = cmd_lit_len[i] - lit_taken[i];
+      match_left[i] = cmd_match_len[i] - match_taken[i];
+      touched[i] = cmd_ok[i] && (lit_taken[i] != 0 || match_taken[i] != 0);
+      finished[i] = touched[i] && lit_left[i] == 0 && match_left[i] == 0;
+    end
     complete = lane == 4'd8;
   end
 
@@ -424,7 +457,7 @@ module lti_lz4_planner
       read_row[7*m +: 7] = rows[m];
     end
     if (go) begin
-      cmd_pop = !c0_done ? 2'd0 : c1_done ? 2'd2 : 2'd1;
+      cmd_pop = !finished[0] ? 2'd0 : !finished[1] ? 2'd1 : !finished[2] ? 2'd2 : 2'd3;
     end else begin
       cmd_pop = 2'd0;
     end
@@ -449,7 +482,6 @@ module lti_lz4_planner
       word <= '0;
       fill <= '0;
       fresh <= 1'b1;
-      keep <= '0;
       carry_ok <= 1'b0;
     end else if (go) begin
       carry_ok <= |match_ahead;
@@ -461,22 +493,31 @@ module lti_lz4_planner
         remain <= (c0_lit_left != 0) ? c0_lit_left : c0_match_left;
         lit_pos <= head_pos + (head_lit ? 13'(taken[0]) : 13'd0);
         started <= (c0_lit_left == 0) && (head_lit ? taken[1] != 0 : (head_started || taken[0] != 0));
-      end else if (c1_touched && !c1_done) begin
+      end else if (touched[1] && !finished[1]) begin
         fresh <= 1'b0;
-        in_lit <= c1_lit_left != 0;
-        remain <= (c1_lit_left != 0) ? c1_lit_left : c1_match_left;
-        lit_pos <= c1_lit_pos + c1_lit_taken;
-        started <= (c1_lit_left == 0) && c1_match_taken != 0;
+        in_lit <= lit_left[1] != 0;
+        remain <= (lit_left[1] != 0) ? lit_left[1] : match_left[1];
+        lit_pos <= cmd_lit_pos[1] + lit_taken[1];
+        started <= (lit_left[1] == 0) && match_taken[1] != 0;
+      end else if (finished[1] && touched[2] && !finished[2]) begin
+        fresh <= 1'b0;
+        in_lit <= lit_left[2] != 0;
+        remain <= (lit_left[2] != 0) ? lit_left[2] : match_left[2];
+        lit_pos <= cmd_lit_pos[2] + lit_taken[2];
+        started <= (lit_left[2] == 0) && match_taken[2] != 0;
       end else begin
         fresh <= 1'b1;
       end
     end
-    if (!(core_rst || block_start)) begin
-      if (go && lit_len != 0) begin
-        keep <= lit_src + 13'(lit_len);
-      end else if (cmd0_valid) begin
-        keep <= head_pos;
-      end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || block_start) begin
+      keep <= '0;
+    end else if (go && lit_len != 0) begin
+      keep <= lit_src + 13'(lit_len);
+    end else if (cmd0_valid) begin
+      keep <= head_pos;
     end
   end
 
