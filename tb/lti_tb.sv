@@ -170,6 +170,11 @@ module lti_tb;
   bit     reg_rst_recent = 1'b0;
   longint ack_rise_edge = 0;
   int     raise_reset_count = 0;
+  real    raise_time = 0.0;
+  real    core_reset_time = 0.0;
+  real    reg_reset_time = 0.0;
+  real    reg_release_time = 0.0;
+  int     core_reset_core_edges = 0;
 
   // FAILURE REPORTING
   function automatic void fail(string message);
@@ -566,12 +571,19 @@ module lti_tb;
     cycle++;
 
     // Ports held while in reset
+    if (!core_rst_n) begin
+      core_reset_core_edges++;
+    end else begin
+      core_reset_core_edges = 0;
+    end
     if (!core_rst_n && checker_on) begin
       if (s_axis_tready) begin
-        fail("s_axis_tready is high during a core reset");
+        fail($sformatf("s_axis_tready is high at core_clk edge %0d of a core reset asserted at %0.3f ns (s_axis_tvalid %0d)",
+                       core_reset_core_edges, core_reset_time, s_axis_tvalid));
       end
       if (m_axis_tvalid) begin
-        fail("m_axis_tvalid is high during a core reset");
+        fail($sformatf("m_axis_tvalid is high at core_clk edge %0d of a core reset asserted at %0.3f ns (m_axis_tready %0d)",
+                       core_reset_core_edges, core_reset_time, m_axis_tready));
       end
     end
 
@@ -769,6 +781,7 @@ module lti_tb;
 
   // RESET EVENTS
   always @(negedge core_rst_n) begin
+    core_reset_time = $realtime;
     if (checker_on) begin
       core_reset_count++;
       for (int block = 0; block < block_count; block++) begin
@@ -787,6 +800,11 @@ module lti_tb;
 
   always @(negedge reg_rst_n) begin
     reg_reset_count++;
+    reg_reset_time = $realtime;
+  end
+
+  always @(posedge reg_rst_n) begin
+    reg_release_time = $realtime;
   end
 
   // REGISTER PORT MONITOR
@@ -820,7 +838,8 @@ module lti_tb;
             fail("csr_ack rises without csr_req");
           end
           if (reg_reset_seen_high_req) begin
-            fail("csr_ack rises for a request that met a register port reset before csr_req was seen low");
+            fail($sformatf("csr_ack rises for a request (raised at %0.3f ns, %s) that met the register port reset of %0.3f to %0.3f ns, before csr_req was seen low",
+                           raise_time, raise_time > reg_reset_time ? "during the reset" : "before the reset", reg_reset_time, reg_release_time));
           end
           if (!core_rst_n && (core_reset_reg_edges > 3 || req_new_in_core_reset)) begin
             fail($sformatf("csr_ack rises %0d reg_clk edges into a core reset", core_reset_reg_edges));
@@ -863,6 +882,7 @@ module lti_tb;
 
   task automatic csr_raise(bit write, logic [15:0] address, logic [31:0] data);
     raise_reset_count = reg_rst_n ? reg_reset_count : reg_reset_count - 1;
+    raise_time = $realtime;
     csr_we = write;
     csr_addr = address;
     csr_wdata = data;
@@ -890,8 +910,8 @@ module lti_tb;
         return;
       end
       waited++;
-      if (waited > 4000) begin
-        fail($sformatf("no csr_ack for a request to %04h within 4000 reg_clk cycles", csr_addr));
+      if (waited > 1000) begin
+        fail($sformatf("no csr_ack for a request to %04h raised at %0.3f ns within 1000 reg_clk cycles", csr_addr, raise_time));
         lost = 1'b1;
         return;
       end
@@ -1351,10 +1371,10 @@ module lti_tb;
     return {24'd0, lanes, 3'd0, 1'(step)};
   endfunction
 
-  // A write to CTRL meets a core reset at every offset from 6 ns before the request to past its acknowledge.
+  // A write to CTRL meets a core reset at every offset from 14 ns before the request to past its acknowledge.
   // The reset clears CTRL, so reading it back shows whether the write ran before the reset, after it, or not at all.
   task automatic core_reset_sweep();
-    for (int step = -6; step <= 48; step++) begin
+    for (int step = -14; step <= 48; step++) begin
       logic [31:0] value;
       logic [31:0] unused;
       logic [31:0] expected;
@@ -1382,18 +1402,20 @@ module lti_tb;
       join
       if (lost) begin
         fail($sformatf("write of CTRL at reset offset %0d ns was lost", step));
-      end
-      if (ack_edge > release_edge) begin
+        expected = 32'hFFFF_FFFF;
+      end else if (ack_edge > release_edge) begin
         expected = value;
       end else if (ack_edge <= assert_edge + 3) begin
         expected = CTRL_RESET;
       end else begin
         expected = 32'hFFFF_FFFF;
       end
-      reg_expect(REG_CTRL, CTRL_MASK, expected,
-                 $sformatf("CTRL write acknowledged at reg_clk edge %0d of a core reset held over edges %0d to %0d (offset %0d ns)",
-                           ack_edge - assert_edge, 1, release_edge - assert_edge, step));
-      shadow_ctrl = expected & CTRL_MASK;
+      if (!lost) begin
+        reg_expect(REG_CTRL, CTRL_MASK, expected,
+                   $sformatf("CTRL write acknowledged at reg_clk edge %0d of a core reset held over edges 1 to %0d (offset %0d ns)",
+                             ack_edge - assert_edge, release_edge - assert_edge, step));
+      end
+      shadow_ctrl = lost ? CTRL_RESET : expected & CTRL_MASK;
     end
 
     // Reads across a core reset return the identification
@@ -1454,7 +1476,7 @@ module lti_tb;
 
   // A write to CTRL meets a register port reset at every offset; a lost write may or may not have run.
   task automatic reg_reset_sweep();
-    for (int step = -2; step <= 44; step++) begin
+    for (int step = -14; step <= 44; step++) begin
       logic [31:0] value;
       logic [31:0] previous;
       logic [31:0] data;
@@ -1636,7 +1658,7 @@ module lti_tb;
     bit lost;
     reg_edge();
     fork
-      csr_access(1'b0, REG_BLOCKS_IN, 32'($urandom), data, lost);
+      csr_access(1'b0, REG_BLOCKS_IN, 32'($urandom), data, lost, 1'b1);
       begin
         #2.1;
         reg_reset_pulse();
