@@ -42,9 +42,9 @@ module lti_top
   logic             core_rst_sync_n;
   logic             reg_rst_sync_n;
   logic             core_rst_reg_sync_n;
-  (* keep *) logic [LANES-1:0] lane_rst;
-  (* keep *) logic  index_rst;
-  (* keep *) logic  top_rst;
+  logic [LANES-1:0] lane_rst;
+  logic             index_rst;
+  logic             top_rst;
   logic             reg_rst;
   logic             core_in_reset;
 
@@ -69,12 +69,15 @@ module lti_top
     .rst_sync_n (core_rst_reg_sync_n)
   );
 
-  // One reset flop per partition and one for the top, each placed near its loads.
-  always_ff @(posedge core_clk) begin
-    lane_rst <= {LANES{~core_rst_sync_n}};
-    index_rst <= ~core_rst_sync_n;
-    top_rst <= ~core_rst_sync_n;
+  // Each partition and the top get a reset flop of their own, placed near their
+  // loads. The keep attribute stops synthesis from merging these equal flops.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset
+    (* keep *) always_ff @(posedge core_clk) lane_rst[lane] <= ~core_rst_sync_n;
   end
+
+  (* keep *) always_ff @(posedge core_clk) index_rst <= ~core_rst_sync_n;
+
+  (* keep *) always_ff @(posedge core_clk) top_rst <= ~core_rst_sync_n;
 
   always_ff @(posedge reg_clk) begin
     reg_rst <= ~reg_rst_sync_n;

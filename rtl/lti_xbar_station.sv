@@ -152,15 +152,16 @@ module lti_xbar_station
   end
 
   // BOUNDS
-  // Credits keep every staging buffer within its entries, and a descriptor that
-  // enters an empty buffer and meets no other request leaves on ins two edges
-  // after it leaves the lane.
+  // Credits keep every staging buffer within its entries. A descriptor that
+  // enters an empty buffer, finds an insert credit and meets no request from
+  // another lane leaves on ins two edges after it leaves the lane.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_bound
     staging_bound : assert property (@(posedge core_clk) disable iff (core_rst)
       int'(stage_count[lane]) + int'(hit0[lane]) + int'(hit1[lane]) - int'(grant[lane]) <= DSC_CREDITS);
 
     transit_bound : assert property (@(posedge core_clk) disable iff (core_rst)
-      !($past((hit0[lane] | hit1[lane]) & (stage_count[lane] == '0), 2) & $past(request == LANES'(1 << lane)))
+      !($past((hit0[lane] | hit1[lane]) & (stage_count[lane] == '0), 2)
+        & $past((ins_count[lane] != '0) & ((request & ~LANES'(1 << lane)) == '0)))
       | (ins_valid & (ins_lane == 2'(lane))));
   end
 
