@@ -163,7 +163,7 @@ module lti_lane_front
     .block_active    (decode_active),
     .comp_len        (comp_len),
     .fill_words      (fill_words),
-    .keep_pos        (keep_pos),
+    .keep_word       (keep_pos[12:3]),
     .stream_req      (stream_req),
     .stream_word     (stream_word),
     .stream_grant    (stream_grant),

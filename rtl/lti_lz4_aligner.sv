@@ -191,16 +191,21 @@ module lti_lz4_aligner
   // LITERAL EXTRACTION
   logic [7:0] literal [8];
 
+  logic [127:0] literal_words;
+
   always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      literal_words[64*w +: 64] = stream_buf[64*3'(s2_lit_rot[5:3] + 3'(w)) +: 64];
+    end
     for (int b = 0; b < 8; b++) begin
-      literal[b] = stream_buf[8*(s2_lit_rot + 6'(b)) +: 8];
+      literal[b] = literal_words[8*(4'(s2_lit_rot[2:0]) + 4'(b)) +: 8];
     end
   end
 
   // STAGE 3 REGISTERS
   logic         s3_valid;
   logic         s3_last;
-  logic [9:0]   s3_word;
+  logic [8:0]   s3_word;
   logic [3:0]   s3_end;
   logic [1:0]   s3_kind [8];
   logic [3:0]   s3_index [8];
@@ -221,7 +226,7 @@ module lti_lz4_aligner
 
   always_ff @(posedge core_clk) begin
     s3_last <= s2_last;
-    s3_word <= s2_word;
+    s3_word <= s2_word[8:0];
     s3_end <= s2_end;
     s3_kind <= s2_kind;
     s3_index <= s2_index;

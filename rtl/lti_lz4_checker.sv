@@ -147,9 +147,9 @@ module lti_lz4_checker
   logic [12:0] cmd_lit_len;
   logic [12:0] cmd_match_len;
   logic [56:0] cmd_new;
-  logic [15:0] offset_up;
+  logic [12:0] offset_up;
 
-  assign offset_up = check_offset + 16'd7;
+  assign offset_up = check_offset[12:0] + 13'd7;
 
   always_comb begin
     cmd_end = 1'b0;

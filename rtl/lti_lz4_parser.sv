@@ -12,7 +12,7 @@ module lti_lz4_parser
 
   // STREAM READS
   input  logic [9:0]   fill_words,      // stream words already in the history
-  input  logic [12:0]  keep_pos,        // lowest stream byte still needed
+  input  logic [9:0]   keep_word,       // lowest stream word still needed
   output logic [1:0]   stream_req,      // words stream_word and stream_word + 1
   output logic [9:0]   stream_word,
   input  logic [1:0]   stream_grant,    // bit 1 only with bit 0
@@ -48,10 +48,8 @@ module lti_lz4_parser
   logic [9:0]  buf_words;
   logic [9:0]  next_word;
   logic [9:0]  total_words;
-  logic [9:0]  keep_word;
 
   assign total_words = 10'((comp_len + 13'd7) >> 3);
-  assign keep_word = keep_pos[12:3];
   assign stream_word = next_word;
   assign stream_bytes = {buf_words, 3'b000};
 
@@ -100,9 +98,15 @@ module lti_lz4_parser
   logic [12:0] held;
   logic [12:0] avail;
 
+  // Three whole words first, then the byte shift, which is far smaller than a 64-byte rotation.
+  logic [191:0] window_words;
+
   always_comb begin
+    for (int w = 0; w < 3; w++) begin
+      window_words[64*w +: 64] = slot[pos[5:3] + 3'(w)];
+    end
     for (int i = 0; i < 16; i++) begin
-      window[i] = stream_buf[8*(6'(pos) + 6'(i)) +: 8];
+      window[i] = window_words[8*(5'(pos[2:0]) + 5'(i)) +: 8];
     end
   end
 

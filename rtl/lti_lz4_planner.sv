@@ -207,7 +207,7 @@ module lti_lz4_planner
   logic [12:0] lit_src;
   logic [3:0]  take;
   logic [1:0]  sel;
-  logic [10:0] base_word;
+  logic [9:0]  base_word;
   logic        need [3];
   logic [9:0]  need_word [3];
   logic [2:0]  src [3];
@@ -250,7 +250,7 @@ module lti_lz4_planner
     lit_avail = '0;
     lit_src = '0;
     take = '0;
-    sel = 1'b0;
+    sel = '0;
     base_word = '0;
     conflict = 1'b0;
     hit = 1'b0;
@@ -305,13 +305,13 @@ module lti_lz4_planner
           // the next word also reads that word's new source word now, and the aligner carries
           // both, so the continuing match claims no port in its next slice.
           sel = ph_cmd[s];
-          base_word = 11'(word) - 11'(cmd_back[sel]);
+          base_word = word - cmd_back[sel];
           from_carry = ph_started[s] && carry_ok;
           need[0] = !cmd_rep[sel] && !from_carry && (lane + 4'(cmd_rot[sel]) < 4'd8);
           need[1] = !cmd_rep[sel] && !from_carry && (5'(lane) + 5'(want) + 5'(cmd_rot[sel]) > 5'd8);
-          need_word[0] = base_word[9:0];
-          need_word[1] = base_word[9:0] + 10'd1;
-          need_word[2] = base_word[9:0] + ((cmd_rot[sel] != 0) ? 10'd2 : 10'd1);
+          need_word[0] = base_word;
+          need_word[1] = base_word + 10'd1;
+          need_word[2] = base_word + ((cmd_rot[sel] != 0) ? 10'd2 : 10'd1);
           need[2] = !cmd_rep[sel] && (lane + want == 4'd8) && (13'(want) != ph_len[s])
                     && (need_word[2] < word);
           conflict = 1'b0;
@@ -530,7 +530,7 @@ module lti_lz4_planner
       for (int m = 0; m < 4; m++) begin
         if (read_en[m]) begin
           tag_valid[m] <= 1'b1;
-          tag_word[m] <= {rows[m], 2'(m)};
+          tag_word[m] <= {1'b0, rows[m], 2'(m)};
         end else if (stream_read[m]) begin
           tag_valid[m] <= 1'b0;
         end
