@@ -25,9 +25,9 @@ module lti_dsc_buffer
 );
 
   localparam int DEPTH = 4;
-  localparam logic [2:0] CREDITS = 3'(DSC_CREDITS);
 
-  logic [BANKS-1:0][2:0] count;
+  // Fill levels and credits are thermometer coded: bit k is set while more than k are held.
+  logic [BANKS-1:0][DEPTH-1:0] level;
   logic [BANKS-1:0][1:0] read_pointer;
   logic [BANKS-1:0][1:0] write_pointer;
   logic [DSC_BITS-1:0]   entry [BANKS][DEPTH];
@@ -43,7 +43,6 @@ module lti_dsc_buffer
   logic [BANKS-1:0][1:0]          writes;
   logic [BANKS-1:0][DSC_BITS-1:0] write_first;
   logic [BANKS-1:0][DSC_BITS-1:0] write_second;
-  logic [BANKS-1:0]               room;
 
   always_comb begin
     logic [DSC_BITS-1:0] marker;
@@ -65,137 +64,142 @@ module lti_dsc_buffer
       writes[b] = 2'(hit0) + 2'(hit1) + 2'(push_end);
       write_first[b] = hit0 ? push_data[0] : (hit1 ? push_data[1] : marker);
       write_second[b] = (hit0 & hit1) ? push_data[1] : marker;
-      room[b] = (3'(DEPTH) - count[b]) >= {1'b0, writes[b]};
     end
   end
 
-  assign push_ready = &room;
-
+  logic [BANKS-1:0] blocked;
   logic [BANKS-1:0] write_enable;
 
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      blocked[b] = ((writes[b] == 2'd2) & level[b][DEPTH-2]) | ((writes[b] == 2'd1) & level[b][DEPTH-1]);
+    end
+  end
+
+  assign push_ready = ~(|blocked);
   assign write_enable = push_ready ? {BANKS{1'b1}} : {BANKS{1'b0}};
 
   // CREDITS
-  logic [BANKS-1:0][2:0] credit;
+  logic [BANKS-1:0][DSC_CREDITS-1:0] credit;
   logic [BANKS-1:0]      credit_return;
 
   // SEND SELECTION
-  // Banks are served round robin from the bank after the last one sent.
-  logic [BANKS-1:0] ready_one;
-  logic [BANKS-1:0] ready_two;
+  // Banks are served round robin from the bank after the last one sent, one descriptor per bank
+  // and cycle. Two entries per bank over the credit round trip already limit a bank to less.
+  logic [BANKS-1:0] ready;
   logic [2:0]       next_bank;
-  logic [BANKS-1:0] upper;
   logic [BANKS-1:0] pick_first;
   logic [BANKS-1:0] pick_second;
-  logic             same_bank;
 
   function automatic logic [BANKS-1:0] lowest(logic [BANKS-1:0] request);
-    logic [BANKS-1:0] grant;
-    logic             seen;
-    grant = '0;
-    seen = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
-      grant[b] = request[b] & ~seen;
-      seen = seen | request[b];
+    logic [BANKS-1:0] below;
+    below[0] = 1'b0;
+    for (int b = 1; b < BANKS; b++) begin
+      below[b] = below[b-1] | request[b-1];
     end
-    return grant;
+    return request & ~below;
   endfunction
 
   always_comb begin
-    logic [BANKS-1:0] request_upper;
+    logic [BANKS-1:0] upper;
     logic [BANKS-1:0] rest;
-    logic [BANKS-1:0] rest_upper;
     for (int b = 0; b < BANKS; b++) begin
-      ready_one[b] = (count[b] != 3'd0) & (credit[b] != 3'd0);
-      ready_two[b] = (count[b] >= 3'd2) & (credit[b] >= 3'd2);
+      ready[b] = level[b][0] & credit[b][0];
       upper[b] = (3'(b) >= next_bank);
     end
-    request_upper = ready_one & upper;
-    pick_first = (|request_upper) ? lowest(request_upper) : lowest(ready_one);
-    rest = ready_one & ~pick_first;
-    rest_upper = rest & upper;
-    pick_second = (|rest_upper) ? lowest(rest_upper) : lowest(rest);
-    same_bank = ~(|pick_second) & (|(pick_first & ready_two));
+    pick_first = (|(ready & upper)) ? lowest(ready & upper) : lowest(ready);
+    rest = ready & ~pick_first;
+    pick_second = (|(rest & upper)) ? lowest(rest & upper) : lowest(rest);
   end
 
-  logic [BANKS-1:0][DSC_BITS-1:0] head_first;
-  logic [BANKS-1:0][DSC_BITS-1:0] head_second;
-  logic [DSC_BITS-1:0]            send_first;
-  logic [DSC_BITS-1:0]            send_second;
-  logic [2:0]                     bank_first;
-  logic [2:0]                     bank_second;
+  logic [BANKS-1:0]      sent;
+  logic [DSC_BITS-1:0]   send_first;
+  logic [DSC_BITS-1:0]   send_second;
+  logic [2:0]            bank_first;
+  logic [2:0]            bank_second;
+
+  assign sent = pick_first | pick_second;
 
   always_comb begin
+    logic [DSC_BITS-1:0] head;
     send_first = '0;
     send_second = '0;
     bank_first = '0;
     bank_second = '0;
     for (int b = 0; b < BANKS; b++) begin
-      head_first[b] = entry[b][read_pointer[b]];
-      head_second[b] = entry[b][read_pointer[b] + 2'd1];
+      head = entry[b][read_pointer[b]];
       if (pick_first[b]) begin
-        send_first = send_first | head_first[b];
+        send_first = send_first | head;
         bank_first = bank_first | 3'(b);
       end
       if (pick_second[b]) begin
-        send_second = send_second | head_first[b];
+        send_second = send_second | head;
         bank_second = bank_second | 3'(b);
       end
-    end
-    if (same_bank) begin
-      send_second = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        if (pick_first[b]) begin
-          send_second = send_second | head_second[b];
-        end
-      end
-      bank_second = bank_first;
-    end
-  end
-
-  logic [BANKS-1:0][1:0] reads;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      reads[b] = 2'(pick_first[b]) + 2'(pick_second[b]) + 2'(pick_first[b] & same_bank);
     end
   end
 
   // STATE
+  // Both outcomes of the send are prepared from the writes, so the pick only selects one.
+  logic [BANKS-1:0][DEPTH-1:0] level_kept;
+  logic [BANKS-1:0][DEPTH-1:0] level_sent;
+
+  always_comb begin
+    logic [DEPTH-1:0] grown;
+    for (int b = 0; b < BANKS; b++) begin
+      grown = level[b];
+      if (write_enable[b] && writes[b] != 2'd0) begin
+        grown = {level[b][DEPTH-2:0], 1'b1};
+      end
+      if (write_enable[b] && writes[b] == 2'd2) begin
+        grown = {level[b][DEPTH-3:0], 2'b11};
+      end
+      level_kept[b] = grown;
+      level_sent[b] = (write_enable[b] && writes[b] != 2'd0) ? {1'b0, grown[DEPTH-1:1]} : {1'b0, level[b][DEPTH-1:1]};
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      count <= '0;
+      level <= '0;
       read_pointer <= '0;
       write_pointer <= '0;
-      credit <= {BANKS{CREDITS}};
+      credit <= '1;
       credit_return <= '0;
       next_bank <= '0;
       dsc_valid <= '0;
     end else begin
       credit_return <= dsc_credit;
       for (int b = 0; b < BANKS; b++) begin
-        count[b] <= count[b] + (write_enable[b] ? 3'(writes[b]) : 3'd0) - 3'(reads[b]);
-        read_pointer[b] <= read_pointer[b] + reads[b];
+        level[b] <= sent[b] ? level_sent[b] : level_kept[b];
+        if (sent[b]) begin
+          read_pointer[b] <= read_pointer[b] + 2'd1;
+        end
         if (write_enable[b]) begin
           write_pointer[b] <= write_pointer[b] + writes[b];
         end
-        credit[b] <= credit[b] - 3'(reads[b]) + 3'(credit_return[b]);
+        if (sent[b] && !credit_return[b]) begin
+          credit[b] <= {1'b0, credit[b][DSC_CREDITS-1:1]};
+        end else if (!sent[b] && credit_return[b]) begin
+          credit[b] <= {credit[b][DSC_CREDITS-2:0], 1'b1};
+        end
       end
       if (|pick_second) begin
         next_bank <= bank_second + 3'd1;
       end else if (|pick_first) begin
         next_bank <= bank_first + 3'd1;
       end
-      dsc_valid <= {(|pick_second) | same_bank, |pick_first};
+      dsc_valid <= {|pick_second, |pick_first};
     end
   end
 
+  // A free slot is written whether or not the push goes ahead, so the data does not wait for it.
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (write_enable[b] && writes[b] != 2'd0) begin
+      if (writes[b] != 2'd0 && !level[b][DEPTH-1]) begin
         entry[b][write_pointer[b]] <= write_first[b];
       end
-      if (write_enable[b] && writes[b] == 2'd2) begin
+      if (writes[b] == 2'd2 && !level[b][DEPTH-2]) begin
         entry[b][write_pointer[b] + 2'd1] <= write_second[b];
       end
     end
@@ -209,7 +213,7 @@ module lti_dsc_buffer
   always_comb begin
     idle = ~(|dsc_valid);
     for (int b = 0; b < BANKS; b++) begin
-      idle = idle & (count[b] == 3'd0);
+      idle = idle & ~level[b][0];
     end
   end
 
