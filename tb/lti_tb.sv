@@ -88,6 +88,8 @@ module lti_tb;
   real   core_period_ns = 0.943;
   int    seed = 1;
   int    error_count = 0;
+  int    printed_count = 0;
+  bit    stopping = 1'b0;
   bit    checker_on = 1'b0;
   bit    preamble = 1'b0;
 
@@ -177,10 +179,33 @@ module lti_tb;
   int     core_reset_core_edges = 0;
 
   // FAILURE REPORTING
-  function automatic void fail(string message);
+  int repeat_count [string];
+
+  // Checks made at every edge report the first few of a kind, so that one fault cannot hide the others.
+  function automatic void fail_repeated(string kind, string message);
+    if (!repeat_count.exists(kind)) begin
+      repeat_count[kind] = 0;
+    end
+    repeat_count[kind]++;
+    if (repeat_count[kind] <= 3) begin
+      fail(message);
+      error_count--;
+    end
     error_count++;
+    if (repeat_count[kind] == 3) begin
+      $display("BENCH FAIL test=%s: further failures of the kind '%s' are counted without a message", test_name, kind);
+    end
+  endfunction
+
+  function automatic void fail(string message);
+    if (stopping) begin
+      return;
+    end
+    error_count++;
+    printed_count++;
     $display("BENCH FAIL test=%s t=%0.3f ns: %s", test_name, $realtime, message);
-    if (error_count >= ERRORS_MAX) begin
+    if (printed_count >= ERRORS_MAX) begin
+      stopping = 1'b1;
       $display("BENCH FAIL test=%s: stopped after %0d errors", test_name, error_count);
       $finish;
     end
@@ -532,35 +557,51 @@ module lti_tb;
     got_records.sort();
     want_records.sort();
     if (!block_relaxed[block]) begin
-      compare_records(prefix, got_records, want_records, 1'b1);
+      compare_records(prefix, got_records, want_records);
     end else begin
-      compare_records(prefix, got_records, want_records, 1'b0);
+      compare_tokens(prefix, got_records, want_records, int'(got[47:32]));
     end
   endfunction
 
-  // Sorted multisets; with exact cleared, the received records need only be contained in the expected ones.
-  function automatic void compare_records(string prefix, logic [31:0] got[$], logic [31:0] want[$], bit exact);
+  // Blocks that share a bank with a neighbour may keep other copies of a token than the block alone would,
+  // so each record needs only an expected hash, split flag and kind, an offset inside the block, and no twin.
+  function automatic void compare_tokens(string prefix, logic [31:0] got[$], logic [31:0] want[$], int raw_length);
+    bit tokens [logic [19:0]];
+    foreach (want[index]) begin
+      tokens[want[index][31:12]] = 1'b1;
+    end
+    foreach (got[index]) begin
+      if (!tokens.exists(got[index][31:12])) begin
+        fail($sformatf("%s posting record %s is not a token of the block", prefix, record_text(got[index])));
+        return;
+      end
+      if (int'(got[index][11:0]) >= raw_length) begin
+        fail($sformatf("%s posting record %s lies past R %0d", prefix, record_text(got[index]), raw_length));
+        return;
+      end
+      if (index > 0 && got[index] == got[index - 1]) begin
+        fail($sformatf("%s posting record %s appears twice", prefix, record_text(got[index])));
+        return;
+      end
+    end
+  endfunction
+
+  // Sorted multisets
+  function automatic void compare_records(string prefix, logic [31:0] got[$], logic [31:0] want[$]);
     int got_index;
     int want_index;
     got_index = 0;
     want_index = 0;
-    while (got_index < got.size()) begin
-      if (want_index >= want.size() || got[got_index] < want[want_index]) begin
-        fail($sformatf("%s posting record %s is not expected", prefix, record_text(got[got_index])));
-        return;
-      end
-      if (got[got_index] == want[want_index]) begin
-        got_index++;
-        want_index++;
-      end else begin
-        if (exact) begin
-          fail($sformatf("%s expected posting record %s is missing", prefix, record_text(want[want_index])));
-          return;
-        end
-        want_index++;
-      end
+    while (got_index < got.size() && want_index < want.size() && got[got_index] == want[want_index]) begin
+      got_index++;
+      want_index++;
     end
-    if (exact && want_index < want.size()) begin
+    if (got_index == got.size() && want_index == want.size()) begin
+      return;
+    end
+    if (want_index == want.size() || (got_index < got.size() && got[got_index] < want[want_index])) begin
+      fail($sformatf("%s posting record %s is not expected", prefix, record_text(got[got_index])));
+    end else begin
       fail($sformatf("%s expected posting record %s is missing", prefix, record_text(want[want_index])));
     end
   endfunction
@@ -578,11 +619,11 @@ module lti_tb;
     end
     if (!core_rst_n && checker_on) begin
       if (s_axis_tready) begin
-        fail($sformatf("s_axis_tready is high at core_clk edge %0d of a core reset asserted at %0.3f ns (s_axis_tvalid %0d)",
+        fail_repeated("s_axis_tready in core reset", $sformatf("s_axis_tready is high at core_clk edge %0d of a core reset asserted at %0.3f ns (s_axis_tvalid %0d)",
                        core_reset_core_edges, core_reset_time, s_axis_tvalid));
       end
       if (m_axis_tvalid) begin
-        fail($sformatf("m_axis_tvalid is high at core_clk edge %0d of a core reset asserted at %0.3f ns (m_axis_tready %0d)",
+        fail_repeated("m_axis_tvalid in core reset", $sformatf("m_axis_tvalid is high at core_clk edge %0d of a core reset asserted at %0.3f ns (m_axis_tready %0d)",
                        core_reset_core_edges, core_reset_time, m_axis_tready));
       end
     end
@@ -591,10 +632,24 @@ module lti_tb;
     receiver_step();
 
     if (checker_on && (outstanding > 0 || send_block < send_limit && send_block < block_count) && cycle - progress_cycle > longint'(HANG_CYCLES) && !sink_hold) begin
-      fail($sformatf("no beat moved for %0d cycles with %0d blocks outstanding (next block to send %0d)", HANG_CYCLES, outstanding, send_block));
-      progress_cycle = cycle;
+      report_hang();
     end
   end
+
+  function automatic void report_hang();
+    string waiting;
+    waiting = "";
+    for (int block = 0; block < block_count; block++) begin
+      if ((block_state[block] == BLOCK_SENDING || block_state[block] == BLOCK_SENT) && !block_received[block]) begin
+        waiting = {waiting, $sformatf(" %0d (id %08h, header taken at cycle %0d)", block, block_mem[block_start[block]][31:0], header_cycle[block])};
+      end
+    end
+    fail($sformatf("hang: no beat moved for %0d cycles, %0d blocks outstanding:%s; next block to send %0d, s_axis_tready %0d, m_axis_tvalid %0d",
+                   HANG_CYCLES, outstanding, waiting, send_block, s_axis_tready, m_axis_tvalid));
+    $display("BENCH FAIL test=%s: stopped at a hang", test_name);
+    stopping = 1'b1;
+    $finish;
+  endfunction
 
   task automatic sender_step();
     bit present;
@@ -737,17 +792,18 @@ module lti_tb;
     end
     rx_count++;
 
+    // The packet is compared at its tlast wherever that falls, so a length fault also reports its first wrong field
     if (rx_block >= 0) begin
       if (m_axis_tlast && rx_count != rx_expected_beats) begin
         fail($sformatf("block %0d id %08h: tlast on beat %0d, expected on beat %0d", rx_block, rx_data[0][31:0], rx_count - 1, rx_expected_beats - 1));
-        rx_block = -1;
       end else if (!m_axis_tlast && rx_count == rx_expected_beats) begin
         fail($sformatf("block %0d id %08h: no tlast on beat %0d", rx_block, rx_data[0][31:0], rx_count - 1));
-        rx_block = -1;
       end
-    end else if (rx_count > RX_BEATS_MAX) begin
+    end
+    if (rx_count > RX_BEATS_MAX) begin
       fail("a packet runs past the longest possible length without tlast");
       rx_count = 0;
+      rx_block = -1;
     end
 
     if (m_axis_tlast) begin
@@ -838,7 +894,7 @@ module lti_tb;
             fail("csr_ack rises without csr_req");
           end
           if (reg_reset_seen_high_req) begin
-            fail($sformatf("csr_ack rises for a request (raised at %0.3f ns, %s) that met the register port reset of %0.3f to %0.3f ns, before csr_req was seen low",
+            fail_repeated("csr_ack after a port reset", $sformatf("csr_ack rises for a request (raised at %0.3f ns, %s) that met the register port reset of %0.3f to %0.3f ns, before csr_req was seen low",
                            raise_time, raise_time > reg_reset_time ? "during the reset" : "before the reset", reg_reset_time, reg_release_time));
           end
           if (!core_rst_n && (core_reset_reg_edges > 3 || req_new_in_core_reset)) begin
