@@ -158,8 +158,11 @@ def encode_sequence(literals, offset=None, match=0):
     return bytes(out)
 
 
-def compress(data, window=65535, min_match=MIN_MATCH, chain=64):
-    """Greedy hash-chain LZ4 block compressor; a smaller window or a longer minimum match lowers the ratio."""
+def compress(data, window=65535, min_match=MIN_MATCH, chain=64, lazy=False):
+    """Greedy hash-chain LZ4 block compressor; a smaller window or a longer minimum match lowers the ratio.
+
+    With lazy set, a match is put off by a byte while the next position holds a longer or nearer one.
+    """
     data = bytes(data)
     size = len(data)
     out = bytearray()
@@ -176,28 +179,40 @@ def compress(data, window=65535, min_match=MIN_MATCH, chain=64):
             previous[index] = heads.get(key, -1)
             heads[key] = index
 
-    while position <= match_limit:
+    def find(index):
         best_length = 0
         best_offset = 0
-        candidate = heads.get(data[position:position + MIN_MATCH], -1)
+        candidate = heads.get(data[index:index + MIN_MATCH], -1)
         steps = 0
-        while candidate >= 0 and position - candidate <= window and steps < chain:
+        while candidate >= 0 and index - candidate <= window and steps < chain:
             length = 0
-            while position + length < end_limit and data[candidate + length] == data[position + length]:
+            while index + length < end_limit and data[candidate + length] == data[index + length]:
                 length += 1
             if length > best_length:
                 best_length = length
-                best_offset = position - candidate
+                best_offset = index - candidate
             candidate = previous[candidate]
             steps += 1
+        return best_length, best_offset
+
+    inserted = 0
+    while position <= match_limit:
+        while inserted < position:
+            insert(inserted)
+            inserted += 1
+        best_length, best_offset = find(position)
+        if lazy and best_length >= min_match and position + 1 <= match_limit:
+            insert(position)
+            inserted = position + 1
+            next_length, next_offset = find(position + 1)
+            if next_length > best_length or (next_length == best_length and next_offset < best_offset):
+                position += 1
+                continue
         if best_length >= max(min_match, MIN_MATCH):
             out += encode_sequence(data[anchor:position], best_offset, best_length)
-            for index in range(position, position + best_length):
-                insert(index)
             position += best_length
             anchor = position
         else:
-            insert(position)
             position += 1
     out += encode_sequence(data[anchor:])
     return bytes(out)
