@@ -257,9 +257,11 @@ def literal_texts(worker, verb, unit, sequence_start, count=8):
 
 # RATIO 3
 def case_ratio3():
-    writer = LogWriter(seed=17, rare=0.3, variety=10)
-    texts = log_blocks(writer, 16, 4096, 2.8, 3.2)
-    return [good_block(0x03000000 + index, text) for index, text in enumerate(texts)], Config(), []
+    writer = LogWriter(seed=17, rare=0.1, variety=5)
+    texts = log_blocks(writer, 16, 4096, 3.2, 5.0)
+    blocks = [good_block(0x03000000 + index, text, lz4_block.compress_to_ratio(text, 3.0))
+              for index, text in enumerate(texts)]
+    return blocks, Config(), []
 
 
 # HOT BANK

@@ -219,16 +219,14 @@ def compress(data, window=65535, min_match=MIN_MATCH, chain=64, lazy=False):
 
 
 def compress_to_ratio(data, target):
-    """Compress with the setting whose ratio lies closest to the target."""
+    """Compress with the setting whose ratio lies closest to the target, weakening the matcher step by step."""
     best = None
-    for window in (65535, 1024, 512, 256, 160, 128, 96, 64, 48, 32, 24, 16):
-        for min_match in (4, 6, 8, 12, 16):
+    for window in (65535, 1024, 512, 256, 128, 64, 32, 16):
+        for min_match in (4, 8, 16):
             comp = compress(data, window=window, min_match=min_match)
             error = abs(len(data) / len(comp) - target)
             if best is None or error < best[0]:
                 best = (error, comp)
             if len(data) / len(comp) < target:
-                break
-        if len(data) / len(compress(data, window=window)) < target - 0.5:
-            break
+                return best[1]
     return best[1]
