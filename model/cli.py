@@ -2,6 +2,7 @@ import argparse
 import os
 import sys
 
+from index import physical_bank
 from lti_model import Block, Config, run_block
 from lz4_block import ERROR_NAMES
 
@@ -39,6 +40,7 @@ def main():
     parser.add_argument("--config", help="config.hex with the register writes before traffic")
     parser.add_argument("--tokens", action="store_true", help="list every token")
     parser.add_argument("--write", help="write the expected beats to this file")
+    parser.add_argument("--lane", type=int, help="also list the records per physical bank for a block on this lane")
     arguments = parser.parse_args()
 
     blocks_path = arguments.blocks
@@ -59,6 +61,11 @@ def main():
         if result.index:
             line += f" tokens {len(result.index.tokens)} kept {result.index.kept} dropped {result.index.dropped}"
         print(line)
+        if arguments.lane is not None and result.index:
+            loads = [0] * 8
+            for bank, count in enumerate(result.index.kept):
+                loads[physical_bank(bank, arguments.lane)] = count
+            print(f"  physical banks on lane {arguments.lane}: {loads}")
         if arguments.tokens and result.index:
             for token in result.index.tokens:
                 print(f"  {token.offset:4d} bank {token.bank} kind {token.kind} split {token.split} "

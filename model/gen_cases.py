@@ -80,6 +80,14 @@ def case_errors():
          "input left after R bytes"),
     ]
 
+    # Good blocks at the edges: the largest C, no token at all, and R = 1
+    edge_texts = {
+        0: bytes(rng.randrange(256) for _ in range(4096)),
+        1: b" \n\t,;" * 60,
+        2: b"Z",
+        3: b"7",
+    }
+
     blocks = []
     notes = []
     for number, (fields, note) in enumerate(malformed):
@@ -92,7 +100,8 @@ def case_errors():
             block = Block(block_id, pad_seed=number, header_spare=0x5A5A_0000_0000_0001, **fields)
         blocks.append(block)
         notes.append(f"block {block_id:08x} error {run_block(block).error}: {note}")
-        blocks.append(good_block(block_id + 1, writer.text(rng.randrange(300, 1500)), pad_seed=100 + number))
+        follower = edge_texts.get(number) or writer.text(rng.randrange(300, 1500))
+        blocks.append(good_block(block_id + 1, follower, pad_seed=100 + number))
     return blocks, Config(), notes
 
 

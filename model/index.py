@@ -10,6 +10,10 @@ EMPTY_RECORD = 0xFFFFFFFF
 EMPTY_WORD = 0xFFFFFFFFFFFFFFFF
 
 
+def physical_bank(logical_bank, lane):
+    return logical_bank ^ (lane & 3)
+
+
 def record(token):
     return (token.hash >> 15) << 15 | token.split << 14 | token.kind << 12 | token.offset
 
