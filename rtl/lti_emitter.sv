@@ -147,25 +147,31 @@ module lti_emitter
   logic [11:0]      post_source;
 
   always_comb begin
-    logic [2:0] need;
-    logic [1:0] position;
+    logic [2:0]       need;
+    logic [BANKS-1:0] holding;
+    logic [2:0]       rank;
+    logic [1:0]       position;
     need = 3'd4 - {1'b0, fill_q};
-    position = fill_q;
     taken = 3'd0;
     next_turn = turn_q;
     take = '0;
     post_load = '0;
     post_source = '0;
     for (int k = 0; k < BANKS; k++) begin
-      logic [2:0] bank;
-      bank = turn_q + 3'(k);
-      if (remaining_q[bank] != 9'd0 && taken < need) begin
-        take[bank] = 1'b1;
-        position = fill_q + taken[1:0];
+      holding[k] = remaining_q[3'(turn_q + 3'(k))] != 9'd0;
+    end
+    for (int k = 0; k < BANKS; k++) begin
+      rank = '0;
+      for (int i = 0; i < k; i++) begin
+        rank = rank + {2'd0, holding[i]};
+      end
+      position = fill_q + rank[1:0];
+      if (holding[k] && rank < need) begin
+        take[3'(turn_q + 3'(k))] = 1'b1;
         post_load[position] = 1'b1;
-        post_source[3*position +: 3] = bank;
-        taken = taken + 3'd1;
-        next_turn = bank + 3'd1;
+        post_source[3*position +: 3] = 3'(turn_q + 3'(k));
+        taken = rank + 3'd1;
+        next_turn = 3'(turn_q + 3'(k + 1));
       end
     end
   end

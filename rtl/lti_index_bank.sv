@@ -114,7 +114,7 @@ module lti_index_bank
   logic [3:0] shortfall [Slots];
   logic [5:0] reserve_q [Slots];
   logic [6:0] total_q;
-  logic       finished_holds;
+  logic       finished_holds;            // next cycle: a finished slot holds pages
   logic       take_lowers;
   logic [3:0] finish_shortfall;
   logic [6:0] total_after;
@@ -124,66 +124,79 @@ module lti_index_bank
     for (int s = 0; s < Slots; s++) begin
       held[s] = held_flat[6*s +: 6];
       shortfall[s] = held[s] >= 6'(STALL_PAGES) ? 4'd0 : 4'(STALL_PAGES - held[s]);
-      if (finished[s] && held[s] != 6'd0) begin
+      if ((finished[s] || (finish_valid && finish_slot == 3'(s))) && held[s] != 6'd0
+          && !(release_valid && release_slot == 3'(s))) begin
         finished_holds = 1'b1;
       end
     end
   end
 
   always_comb begin
-    take_lowers = alloc && held[alloc_slot] < 6'(STALL_PAGES);
     finish_shortfall = finish_valid ? shortfall[finish_slot] : 4'd0;
-    total_after = total_q - {6'd0, take_lowers} - {3'd0, finish_shortfall};
+    total_after = total_q - {3'd0, finish_shortfall} - {6'd0, take_lowers};
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < Slots; s++) begin
+      logic [5:0] base;
+      logic [6:0] limit;
+      logic       lower;
+      base = reserve_q[s] - (reserve_mask[{3'(s), finish_slot}] ? {2'd0, finish_shortfall} : 6'd0);
+      lower = take_lowers && reserve_mask[{3'(s), alloc_slot}];
       if (opening[s]) begin
         reserve_q[s] <= 6'(total_after + {1'b0, opening_rank[3*s +: 3], 3'd0});
       end else begin
-        reserve_q[s] <= reserve_q[s]
-                        - {5'd0, take_lowers && reserve_mask[{3'(s), alloc_slot}]}
-                        - (reserve_mask[{3'(s), finish_slot}] ? {2'd0, finish_shortfall} : 6'd0);
+        reserve_q[s] <= lower ? base - 6'd1 : base;
       end
+
+      // A take this cycle may remove one more free page, so the next cycle's
+      // permission keeps one page of margin then. The reserve only shrinks
+      // meanwhile, except at an opening, which uses the larger total.
+      limit = opening[s] ? total_q + {1'b0, opening_rank[3*s +: 3], 3'd0} : {1'b0, reserve_q[s]};
+      allow_q[s] <= alloc ? {1'b0, free_count} > limit + 7'd1 : {1'b0, free_count} > limit;
     end
     total_q <= total_after + {opening_count, 3'd0};
     if (rst) begin
       total_q <= '0;
+      allow_q <= '0;
     end
   end
 
   // HEAD DECISIONS
-  logic [9:0]  kept_q [Slots];
-  logic [31:0] first_record_q [LANES];
-  logic        pend_valid_q;
-  logic [2:0]  pend_slot_q;
-  logic [7:0]  pend_address_q;
-  logic [63:0] pend_word_q;
+  // Every term of a head's decision comes from a flop or a two-way choice
+  // between flops, so the lane grant is settled early in the cycle.
+  logic [9:0]       kept_q [Slots];
+  logic [Slots-1:0] boundary_q;            // the slot's next record starts a page
+  logic [Slots-1:0] allow_q;               // the slot may take a page this cycle
+  logic             finished_holds_q;
+  logic [31:0]      first_record_q [LANES];
+  logic             pend_valid_q;
+  logic [2:0]       pend_slot_q;
+  logic [7:0]       pend_address_q;
+  logic [63:0]      pend_word_q;
 
   logic [2:0]       head_slot [LANES];
   logic [LANES-1:0] head_marker;
   logic [LANES-1:0] need_page;
-  logic [LANES-1:0] may_take;
   logic [LANES-1:0] page_hold;
   logic [LANES-1:0] head_drop;
   logic [LANES-1:0] head_store;
   logic [LANES-1:0] head_merge;
+  logic [LANES-1:0] head_lowers;           // a page take shrinks the slot's shortfall
   logic [LANES-1:0] ready;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [3:0] head_kept;
-      logic       big;
+      logic big;
       head_slot[l] = {2'(l), head_entry[l][44]};
       head_marker[l] = head_entry[l][45];
-      head_kept = kept_q[head_slot[l]][3:0];
       big = held[head_slot[l]] >= 6'(STALL_PAGES);
-      need_page[l] = head_kept == 4'd0;
-      may_take[l] = free_count > reserve_q[head_slot[l]];
-      page_hold[l] = need_page[l] && !may_take[l];
-      head_drop[l] = page_hold[l] && big && !finished_holds;
+      need_page[l] = boundary_q[head_slot[l]];
+      page_hold[l] = need_page[l] && !allow_q[head_slot[l]];
+      head_drop[l] = page_hold[l] && big && !finished_holds_q;
       head_store[l] = !page_hold[l];
-      head_merge[l] = pend_valid_q && pend_slot_q == head_slot[l] && head_kept[0];
+      head_merge[l] = pend_valid_q && pend_slot_q == head_slot[l] && kept_q[head_slot[l]][0];
+      head_lowers[l] = need_page[l] && !big;
       ready[l] = head_valid[l] && (head_marker[l] || head_drop[l]
                  || (head_store[l] && (!post_read || !pend_valid_q || head_merge[l])));
     end
@@ -216,38 +229,77 @@ module lti_index_bank
     end
   end
 
+  // HEAD RECORDS
+  // Each lane's word, address and Bloom row are formed before the grant, which
+  // then only selects one of four.
+  logic [63:0] lane_word [LANES];
+  logic [7:0]  lane_address [LANES];
+  logic [5:0]  lane_row [LANES];
+  logic [23:0] lane_bits [LANES];
+  logic [31:0] lane_record [LANES];
+  logic [LANES-1:0] lane_partner;
+  logic [LANES-1:0] lane_row_valid;
+  logic [63:0]      row_valid_q;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [43:0] head_payload;
+      logic [3:0]  head_kept;
+      head_payload = head_entry[l][43:0];
+      head_kept = kept_q[head_slot[l]][3:0];
+      lane_partner[l] = head_kept[0];
+      lane_record[l] = {head_payload[43:27], head_payload[14:0]};
+      lane_word[l] = lane_partner[l] ? {lane_record[l], first_record_q[l]} : {EMPTY_RECORD, lane_record[l]};
+      lane_address[l] = {need_page[l] ? alloc_page : tail_flat[5*head_slot[l] +: 5], head_kept[3:1]};
+      lane_row[l] = {head_slot[l], head_payload[17:15]};
+      lane_bits[l] = head_payload[41:18];
+      lane_row_valid[l] = row_valid_q[lane_row[l]];
+    end
+  end
+
   // GRANTED DESCRIPTOR
   logic [2:0]  slot;
-  logic [43:0] payload;
   logic        is_token;
   logic        store;
   logic        merge;
-  logic        partner;
-  logic [9:0]  kept;
-  logic [31:0] record;
+  logic        row_full;
   logic [63:0] word;
   logic [7:0]  address;
   logic [5:0]  row;
+  logic [23:0] bit_index;
   logic [63:0] bloom_bits;
 
   always_comb begin
-    slot = head_slot[lane];
-    payload = head_entry[lane][43:0];
-    is_token = granted && !head_marker[lane];
-    store = is_token && head_store[lane];
-    merge = head_merge[lane];
-    kept = kept_q[slot];
-    partner = kept[0];
-    record = {payload[43:27], payload[14:0]};
-    word = partner ? {record, first_record_q[lane]} : {EMPTY_RECORD, record};
-    address = {need_page[lane] ? alloc_page : tail_flat[5*slot +: 5], kept[3:1]};
-    row = {slot, payload[17:15]};
+    slot = '0;
+    is_token = 1'b0;
+    store = 1'b0;
+    merge = 1'b0;
+    row_full = 1'b0;
+    word = '0;
+    address = '0;
+    row = '0;
+    bit_index = '0;
+    alloc = 1'b0;
+    take_lowers = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (grant[l]) begin
+        slot = slot | head_slot[l];
+        is_token = is_token | !head_marker[l];
+        store = store | (!head_marker[l] && head_store[l]);
+        merge = merge | head_merge[l];
+        row_full = row_full | lane_row_valid[l];
+        word = word | lane_word[l];
+        address = address | lane_address[l];
+        row = row | lane_row[l];
+        bit_index = bit_index | lane_bits[l];
+        alloc = alloc | (!head_marker[l] && head_store[l] && need_page[l]);
+        take_lowers = take_lowers | (!head_marker[l] && head_store[l] && head_lowers[l]);
+      end
+    end
     bloom_bits = '0;
-    bloom_bits[payload[23:18]] = 1'b1;
-    bloom_bits[payload[29:24]] = 1'b1;
-    bloom_bits[payload[35:30]] = 1'b1;
-    bloom_bits[payload[41:36]] = 1'b1;
-    alloc = store && need_page[lane];
+    for (int k = 0; k < 4; k++) begin
+      bloom_bits[bit_index[6*k +: 6]] = 1'b1;
+    end
     alloc_slot = slot;
   end
 
@@ -255,27 +307,36 @@ module lti_index_bank
   logic [Slots-1:0] marker_q;
 
   always_ff @(posedge clk) begin
-    if (store) begin
-      kept_q[slot] <= kept + 10'd1;
-      if (!partner) begin
-        first_record_q[lane] <= record;
+    for (int s = 0; s < Slots; s++) begin
+      if (store && slot == 3'(s)) begin
+        kept_q[s] <= kept_q[s] + 10'd1;
+        boundary_q[s] <= kept_q[s][3:0] == 4'd15;
       end
     end
-    if (granted && head_marker[lane]) begin
-      marker_q[slot] <= 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      if (grant[l] && !head_marker[l] && head_store[l] && !lane_partner[l]) begin
+        first_record_q[l] <= lane_record[l];
+      end
+      if (grant[l] && head_marker[l]) begin
+        marker_q[head_slot[l]] <= 1'b1;
+      end
     end
     if (release_valid) begin
       kept_q[release_slot] <= 10'd0;
+      boundary_q[release_slot] <= 1'b1;
       marker_q[release_slot] <= 1'b0;
     end
     drop <= is_token && head_drop[lane];
     drop_slot <= slot;
+    finished_holds_q <= finished_holds;
     if (rst) begin
       for (int s = 0; s < Slots; s++) begin
         kept_q[s] <= 10'd0;
       end
+      boundary_q <= '1;
       marker_q <= '0;
       drop <= 1'b0;
+      finished_holds_q <= 1'b0;
     end
   end
 
@@ -346,7 +407,6 @@ module lti_index_bank
   // BLOOM PORTS
   // A row is cleared lazily: its first write after the slot is released writes
   // the whole word, and the row's valid bit hides stale data until then.
-  logic [63:0] row_valid_q;
   logic        bloom_write_q;
   logic [5:0]  bloom_write_row_q;
   logic [63:0] bloom_mask_q;
@@ -357,7 +417,7 @@ module lti_index_bank
   always_ff @(posedge clk) begin
     bloom_write_q <= is_token;
     bloom_write_row_q <= row;
-    bloom_mask_q <= row_valid_q[row] ? bloom_bits : '1;
+    bloom_mask_q <= row_full ? bloom_bits : '1;
     bloom_data_q <= bloom_bits;
     if (is_token) begin
       row_valid_q[row] <= 1'b1;
