@@ -194,9 +194,7 @@ def case_timestamps():
             line += form + bytes([rng.choice(after)])
             pieces.append(bytes(line))
     rng.shuffle(pieces)
-    texts = []
-    for text in pack_blocks(pieces):
-        texts.append(text)
+    texts = pack_blocks(pieces)
 
     # Look-alikes and long tokens
     pieces = []

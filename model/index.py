@@ -1,5 +1,3 @@
-from tokenizer import tokenize, DELIM_RESET, TSFMT_RESET
-
 BANKS = 8
 PAGES = 32
 PAGE_RECORDS = 16
@@ -77,6 +75,3 @@ class BlockIndex:
             beats.append(sum(word << (64 * slot) for slot, word in enumerate(words[index:index + 4])))
         return beats
 
-
-def index_text(text, delimiters=DELIM_RESET, tsfmt=TSFMT_RESET):
-    return BlockIndex(tokenize(text, delimiters, tsfmt))

@@ -5,13 +5,10 @@ import lz4_block
 from index import BlockIndex, summary_beat
 from tokenizer import tokenize, DELIM_RESET, TSFMT_RESET
 
-REG_ID = 0x0000
 REG_CTRL = 0x0004
-REG_STATUS = 0x0008
 REG_TSFMT = 0x000C
 REG_DELIM0 = 0x0010
 CTRL_RESET = 0x000000F1
-ID_VALUE = 0x4C544901
 
 
 @dataclass
@@ -107,9 +104,3 @@ def run_block(block, config=None):
         return Result(error, text)
     return Result(0, text, BlockIndex(tokenize(text, config.delimiters, config.tsfmt)))
 
-
-def expected_beats(blocks, config=None):
-    beats = []
-    for block in blocks:
-        beats += run_block(block, config).beats(block)
-    return beats

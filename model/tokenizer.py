@@ -14,7 +14,6 @@ TSFMT_RESET = 3
 DELIMITER_BYTES = bytes(range(0x21)) + b"\x7f" + b"!\"&'(),/:;<=>?[\\]{|}"
 DELIM_RESET = sum(1 << value for value in DELIMITER_BYTES)
 
-ISO_MAX_BYTES = 35
 FRACTION_MAX_DIGITS = 9
 
 
