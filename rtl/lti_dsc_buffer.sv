@@ -24,12 +24,13 @@ module lti_dsc_buffer
   output logic                     idle
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
+  localparam int POINTER_BITS = $clog2(DEPTH);
 
   // Fill levels and credits are thermometer coded: bit k is set while more than k are held.
   logic [BANKS-1:0][DEPTH-1:0] level;
-  logic [BANKS-1:0][1:0] read_pointer;
-  logic [BANKS-1:0][1:0] write_pointer;
+  logic [BANKS-1:0][POINTER_BITS-1:0] read_pointer;
+  logic [BANKS-1:0][POINTER_BITS-1:0] write_pointer;
   logic [DSC_BITS-1:0]   entry [BANKS][DEPTH];
 
   // BANK OF EACH PUSH
@@ -173,10 +174,10 @@ module lti_dsc_buffer
       for (int b = 0; b < BANKS; b++) begin
         level[b] <= sent[b] ? level_sent[b] : level_kept[b];
         if (sent[b]) begin
-          read_pointer[b] <= read_pointer[b] + 2'd1;
+          read_pointer[b] <= read_pointer[b] + POINTER_BITS'(1);
         end
         if (write_enable[b]) begin
-          write_pointer[b] <= write_pointer[b] + writes[b];
+          write_pointer[b] <= write_pointer[b] + POINTER_BITS'(writes[b]);
         end
         if (sent[b] && !credit_return[b]) begin
           credit[b] <= {1'b0, credit[b][DSC_CREDITS-1:1]};
@@ -200,7 +201,7 @@ module lti_dsc_buffer
         entry[b][write_pointer[b]] <= write_first[b];
       end
       if (writes[b] == 2'd2 && !level[b][DEPTH-2]) begin
-        entry[b][write_pointer[b] + 2'd1] <= write_second[b];
+        entry[b][write_pointer[b] + POINTER_BITS'(1)] <= write_second[b];
       end
     end
   end

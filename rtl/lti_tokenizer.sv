@@ -466,33 +466,38 @@ module lti_tokenizer
   end
 
   // TOKEN SELECTION (stage R)
-  // At most two tokens leave a word per cycle, so a third holds the word one more cycle.
-  logic            r_busy;
-  logic            r_last;
-  logic            r_marked;
-  logic [7:0]      r_pending;
-  logic [7:0][5:0] r_length;
-  logic [7:0][1:0] r_kind;
-  logic [7:0]      r_split;
-  logic [7:0]      r_long;
-  logic [8:0]      r_word;
+  // Two tokens leave per cycle. Slot 0 holds the older word and slot 1 the next one, so a third
+  // token in a word goes out beside the next word's first instead of holding the text.
+  logic [1:0]            r_busy;
+  logic [1:0]            r_last;
+  logic                  r_marked;
+  logic [1:0][7:0]       r_pending;
+  logic [1:0][7:0][5:0]  r_length;
+  logic [1:0][7:0][1:0]  r_kind;
+  logic [1:0][7:0]       r_split;
+  logic [1:0][7:0]       r_long;
+  logic [1:0][8:0]       r_word;
 
-  logic [7:0] first;
-  logic [7:0] second;
-  logic       first_long;
-  logic       second_long;
-  logic       two_tokens;
-  logic [7:0] issued;
-  logic [7:0] rest;
-  logic       mark_now;
-  logic       r_done;
-  logic       r_free;
+  logic [15:0] offered;
+  logic [15:0] first;
+  logic [15:0] second;
+  logic        first_long;
+  logic        second_long;
+  logic        two_tokens;
+  logic [15:0] issued;
+  logic [15:0] rest;
+  logic        mark_now;
+  logic        r_done;
+  logic        r_free;
+
+  // The next word waits while the older one still owes its block's end markers.
+  assign offered = {(r_busy[0] & r_last[0]) ? 8'd0 : r_pending[1], r_pending[0]};
 
   always_comb begin
     first = '0;
     second = '0;
-    for (int j = 7; j >= 0; j--) begin
-      if (r_pending[j]) begin
+    for (int j = 15; j >= 0; j--) begin
+      if (offered[j]) begin
         second = first;
         first = '0;
         first[j] = 1'b1;
@@ -500,36 +505,34 @@ module lti_tokenizer
     end
   end
 
-  assign first_long = |(first & r_long);
-  assign second_long = |(second & r_long);
+  assign first_long = |(first & {r_long[1], r_long[0]});
+  assign second_long = |(second & {r_long[1], r_long[0]});
   assign two_tokens = ~first_long & (|second) & ~second_long;
-  assign issued = first | (two_tokens ? second : 8'd0);
-  assign rest = r_pending & ~issued;
-  assign mark_now = r_busy & r_last & ~r_marked & (rest == 8'd0) & ~two_tokens;
-  assign r_done = r_busy & (rest == 8'd0) & (~r_last | r_marked | mark_now);
-  assign r_free = ~r_busy | r_done;
+  assign issued = first | (two_tokens ? second : 16'd0);
+  assign rest = {r_pending[1], r_pending[0]} & ~issued;
+  assign mark_now = r_busy[0] & r_last[0] & ~r_marked & (rest[7:0] == 8'd0) & ~two_tokens;
+  assign r_done = r_busy[0] & (rest[7:0] == 8'd0) & (~r_last[0] | r_marked | mark_now);
+  assign r_free = ~r_busy[0] | r_done;
 
   // ADVANCE
   // Without new text, the window still moves while a block's last word is waiting in it.
   logic flush;
 
-  assign flush = (~p_valid[LOOKAHEAD_WORDS] | p_last[LOOKAHEAD_WORDS]) & ((|p_valid) | q_valid);
+  assign flush = (~p_valid[LOOKAHEAD_WORDS] | p_last[LOOKAHEAD_WORDS]) & ((|p_valid) | q_valid | r_busy[1]);
   assign shift = ~stall & r_free & (in_valid | flush);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      r_busy <= 1'b0;
+      r_busy <= '0;
       r_pending <= '0;
       r_marked <= 1'b0;
     end else if (!stall) begin
       if (shift) begin
-        r_busy <= q_valid;
-        r_pending <= q_valid ? q_done : 8'd0;
+        r_busy <= {q_valid, r_busy[1]};
+        r_pending <= {q_valid ? q_done : 8'd0, rest[15:8]};
         r_marked <= 1'b0;
-      end else if (r_done) begin
-        r_busy <= 1'b0;
-        r_pending <= '0;
       end else begin
+        r_busy[0] <= r_busy[0] & ~r_done;
         r_pending <= rest;
         r_marked <= r_marked | mark_now;
       end
@@ -538,34 +541,36 @@ module lti_tokenizer
 
   always_ff @(posedge core_clk) begin
     if (shift) begin
-      r_last <= q_last;
-      r_length <= q_length;
-      r_kind <= q_kind;
-      r_split <= q_piece_split;
-      r_long <= q_long;
-      r_word <= q_word;
+      r_last <= {q_last, r_last[1]};
+      r_length <= {q_length, r_length[1]};
+      r_kind <= {q_kind, r_kind[1]};
+      r_split <= {q_piece_split, r_split[1]};
+      r_long <= {q_long, r_long[1]};
+      r_word <= {q_word, r_word[1]};
     end
   end
 
   // HISTORY
-  // history[0] is the word at stage R.
-  logic [HISTORY_WORDS:0][63:0] history;
+  // history[0] is the word in slot 1 and history[1] the word in slot 0.
+  logic [HISTORY_WORDS+2:0][63:0] history;
 
   always_ff @(posedge core_clk) begin
     if (shift) begin
-      history <= {history[HISTORY_WORDS-1:0], q_data};
+      history <= {history[HISTORY_WORDS+1:0], q_data};
     end
   end
 
   // SELECTED TOKENS
-  logic [2:0]      first_index;
-  logic [2:0]      second_index;
-  logic [5:0]      first_length;
-  logic [5:0]      second_length;
-  logic [1:0]      first_kind;
-  logic [1:0]      second_kind;
-  logic            first_split;
-  logic            second_split;
+  logic [3:0] first_index;
+  logic [3:0] second_index;
+  logic [5:0] first_length;
+  logic [5:0] second_length;
+  logic [1:0] first_kind;
+  logic [1:0] second_kind;
+  logic       first_split;
+  logic       second_split;
+  logic [8:0] first_word;
+  logic [8:0] second_word;
 
   always_comb begin
     first_index = '0;
@@ -576,20 +581,22 @@ module lti_tokenizer
     second_kind = '0;
     first_split = 1'b0;
     second_split = 1'b0;
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < 16; j++) begin
       if (first[j]) begin
-        first_index = first_index | 3'(j);
-        first_length = first_length | r_length[j];
-        first_kind = first_kind | r_kind[j];
-        first_split = first_split | r_split[j];
+        first_index = first_index | 4'(j);
+        first_length = first_length | r_length[j/8][j%8];
+        first_kind = first_kind | r_kind[j/8][j%8];
+        first_split = first_split | r_split[j/8][j%8];
       end
       if (second[j]) begin
-        second_index = second_index | 3'(j);
-        second_length = second_length | r_length[j];
-        second_kind = second_kind | r_kind[j];
-        second_split = second_split | r_split[j];
+        second_index = second_index | 4'(j);
+        second_length = second_length | r_length[j/8][j%8];
+        second_kind = second_kind | r_kind[j/8][j%8];
+        second_split = second_split | r_split[j/8][j%8];
       end
     end
+    first_word = r_word[first_index[3]];
+    second_word = r_word[second_index[3]];
   end
 
   logic [1:0]      a_valid;
@@ -597,19 +604,19 @@ module lti_tokenizer
   logic            a_chain;
   logic            a_shifted;   // the window moved after selection
   logic            a_end;
-  logic [1:0][2:0] a_index;
+  logic [1:0][3:0] a_index;     // slot and last byte
   logic [1:0][5:0] a_length;
   logic [1:0][5:0] a_token_length;
   logic [1:0][1:0] a_kind;
   logic [1:0]      a_split;
-  logic [8:0]      a_word;
+  logic [1:0][8:0] a_word;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       a_valid <= '0;
       a_end <= 1'b0;
     end else if (!stall) begin
-      a_valid <= {r_busy & (first_long | two_tokens), r_busy & (|first)};
+      a_valid <= {first_long | two_tokens, |first};
       a_end <= mark_now;
     end
   end
@@ -629,31 +636,41 @@ module lti_tokenizer
       a_kind[1] <= first_long ? first_kind : second_kind;
       a_split[0] <= first_split;
       a_split[1] <= first_long ? first_split : second_split;
-      a_word <= r_word;
+      a_word[0] <= first_word;
+      a_word[1] <= first_long ? first_word : second_word;
     end
   end
 
   // ALIGNMENT (stage A)
-  logic [WINDOW_BYTES*8-1:0] window;
+  // A token's newest word sits one word deeper for slot 0 and one more once the window has moved.
+  logic [1:0][WINDOW_BYTES*8-1:0] window;
 
   always_comb begin
-    for (int w = 0; w < HISTORY_WORDS; w++) begin
-      window[64*(HISTORY_WORDS-1-w) +: 64] = a_shifted ? history[w+1] : history[w];
+    logic [1:0] depth;
+    for (int u = 0; u < 2; u++) begin
+      depth = (a_index[u][3] ? 2'd0 : 2'd1) + (a_shifted ? 2'd1 : 2'd0);
+      for (int w = 0; w < HISTORY_WORDS; w++) begin
+        case (depth)
+          2'd0: window[u][64*(HISTORY_WORDS-1-w) +: 64] = history[w];
+          2'd1: window[u][64*(HISTORY_WORDS-1-w) +: 64] = history[w+1];
+          default: window[u][64*(HISTORY_WORDS-1-w) +: 64] = history[w+2];
+        endcase
+      end
     end
   end
 
   logic [1:0][TOKEN_BITS-1:0] aligned;
 
   lti_token_align u_align0 (
-    .window (window),
-    .index  (a_index[0]),
+    .window (window[0]),
+    .index  (a_index[0][2:0]),
     .head   (a_part),
     .data   (aligned[0])
   );
 
   lti_token_align u_align1 (
-    .window (window),
-    .index  (a_index[1]),
+    .window (window[1]),
+    .index  (a_index[1][2:0]),
     .head   (1'b0),
     .data   (aligned[1])
   );
@@ -677,12 +694,12 @@ module lti_tokenizer
       token_kind <= a_kind;
       token_split <= a_split;
       for (int u = 0; u < 2; u++) begin
-        token_offset[u] <= {a_word, a_index[u]} + 12'd1 - 12'(a_token_length[u]);
+        token_offset[u] <= {a_word[u], a_index[u][2:0]} + 12'd1 - 12'(a_token_length[u]);
       end
     end
   end
 
-  assign idle = (skid_count == 2'd0) & ~(|p_valid) & ~q_valid & ~r_busy & ~(|a_valid) & ~a_end
+  assign idle = (skid_count == 2'd0) & ~(|p_valid) & ~q_valid & ~(|r_busy) & ~(|a_valid) & ~a_end
               & ~(|token_valid) & ~token_end;
 
 endmodule
