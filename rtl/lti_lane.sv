@@ -180,7 +180,7 @@ module lti_lane
   );
 
   // HASH UNITS
-  logic [1:0][31:0] link;
+  logic [31:0]      link;
   logic [1:0][31:0] hash;
 
   lti_crc32c u_crc0 (
@@ -190,7 +190,7 @@ module lti_lane
     .length   (token_length[0]),
     .chain    (1'b0),
     .link_in  (32'd0),
-    .link_out (link[0]),
+    .link_out (link),
     .hash     (hash[0])
   );
 
@@ -200,8 +200,8 @@ module lti_lane
     .data     (token_data[1]),
     .length   (token_length[1]),
     .chain    (token_chain),
-    .link_in  (link[0]),
-    .link_out (link[1]),
+    .link_in  (link),
+    .link_out (),
     .hash     (hash[1])
   );
 

@@ -4,6 +4,7 @@ module lti_timestamp
 (
   input  logic        start,     // byte 0 is a token start
   input  logic [1:0]  tsfmt,     // [0] ISO-8601, [1] epoch
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [35:0] digit,
   input  logic [35:0] dash,
   input  logic [35:0] colon,
@@ -12,6 +13,7 @@ module lti_timestamp
   input  logic [35:0] zee,
   input  logic [35:0] sign,
   input  logic [35:0] stop,      // delimiter or end of block
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [5:0]  length,    // 0 when no form matches
   output logic        epoch
 );
@@ -27,10 +29,12 @@ module lti_timestamp
   logic [35:0] iso_hit;      // a form ends right before a stop at this length
 
   always_comb begin
+    logic run;
+    run = dot[19];
     fraction_ok[0] = 1'b1;
-    fraction_ok[1] = dot[19] & digit[20];
-    for (int k = 2; k <= 9; k++) begin
-      fraction_ok[k] = fraction_ok[k-1] & digit[19+k];
+    for (int k = 1; k <= 9; k++) begin
+      run = run & digit[19+k];
+      fraction_ok[k] = run;
     end
   end
 

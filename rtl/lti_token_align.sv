@@ -18,12 +18,10 @@ module lti_token_align
   // Zeros below the window stand for bytes before it, which the head pass masks off anyway.
   logic [(WINDOW_BYTES+MAX_TOKEN_BYTES)*8-1:0] extended;
   logic [SPAN_BYTES*8-1:0]                      span;
-  logic [SPAN_BYTES*8-1:0]                      shifted;
 
   assign extended = {window, {MAX_TOKEN_BYTES*8{1'b0}}};
   assign span = head ? extended[LOW_BYTE*8 +: SPAN_BYTES*8]
                      : extended[(LOW_BYTE+MAX_TOKEN_BYTES)*8 +: SPAN_BYTES*8];
-  assign shifted = span >> {index, 3'b000};
-  assign data = shifted[MAX_TOKEN_BYTES*8-1:0];
+  assign data = span[{6'd0, index, 3'b000} +: MAX_TOKEN_BYTES*8];
 
 endmodule

@@ -38,8 +38,6 @@ module lti_tokenizer
   localparam int LONGEST = (MAX_TOKEN_BYTES > TIMESTAMP_BYTES) ? MAX_TOKEN_BYTES : TIMESTAMP_BYTES;
   localparam int HISTORY_WORDS = (LONGEST + 6) / 8 + 1;  // words a token can span, ending in any byte
   localparam int WINDOW_BYTES = 8 * HISTORY_WORDS;
-  localparam int PAD_BYTES = MAX_TOKEN_BYTES;            // zeros below the window for the head pass
-  localparam int LOW_BYTE = WINDOW_BYTES - 8 - (MAX_TOKEN_BYTES - 1);
   localparam logic [5:0] MAX_LENGTH = 6'(MAX_TOKEN_BYTES);
 
   logic shift;   // every word stage moves one step
@@ -174,7 +172,7 @@ module lti_tokenizer
 
   // TIMESTAMP RECOGNITION
   // Words after a block's last word belong to the next block, so they read as stops here.
-  localparam int SPAN = 8 * LOOKAHEAD_WORDS;
+  localparam int SPAN = 7 + 36;   // from the last start through its look-ahead
 
   logic [SPAN-1:0] w_stop;
   logic [SPAN-1:0] w_digit;
@@ -187,16 +185,22 @@ module lti_tokenizer
 
   always_comb begin
     logic beyond;
+    int   byte_index;
     beyond = 1'b0;
     for (int w = 1; w <= LOOKAHEAD_WORDS; w++) begin
-      w_stop[8*(w-1) +: 8] = p_stop[w] | {8{beyond}};
-      w_digit[8*(w-1) +: 8] = p_digit[w] & ~{8{beyond}};
-      w_dash[8*(w-1) +: 8] = p_dash[w] & ~{8{beyond}};
-      w_colon[8*(w-1) +: 8] = p_colon[w] & ~{8{beyond}};
-      w_tee[8*(w-1) +: 8] = p_tee[w] & ~{8{beyond}};
-      w_dot[8*(w-1) +: 8] = p_dot[w] & ~{8{beyond}};
-      w_zee[8*(w-1) +: 8] = p_zee[w] & ~{8{beyond}};
-      w_sign[8*(w-1) +: 8] = p_sign[w] & ~{8{beyond}};
+      for (int k = 0; k < 8; k++) begin
+        byte_index = 8 * (w - 1) + k;
+        if (byte_index < SPAN) begin
+          w_stop[byte_index] = p_stop[w][k] | beyond;
+          w_digit[byte_index] = p_digit[w][k] & ~beyond;
+          w_dash[byte_index] = p_dash[w][k] & ~beyond;
+          w_colon[byte_index] = p_colon[w][k] & ~beyond;
+          w_tee[byte_index] = p_tee[w][k] & ~beyond;
+          w_dot[byte_index] = p_dot[w][k] & ~beyond;
+          w_zee[byte_index] = p_zee[w][k] & ~beyond;
+          w_sign[byte_index] = p_sign[w][k] & ~beyond;
+        end
+      end
       beyond = beyond | p_last[w];
     end
   end
