@@ -20,6 +20,7 @@ module lti_emitter
   output logic [7:0]   bloom_read,
   output logic [5:0]   bloom_row,
   output logic [7:0]   post_read,
+  input  logic [7:0]   post_wanted,          // bank has a record waiting for its port
   input  logic [511:0] bank_word,            // read words, three cycles after the request
 
   // INDEX STREAM
@@ -138,11 +139,12 @@ module lti_emitter
   end
 
   // POSTING WORD SELECTION
-  // Up to four banks are read a cycle, starting at a rotating bank, and each
-  // word goes to the next free position of the beat being filled.
+  // Up to four banks are read a cycle, starting at the bank that held the most
+  // words last cycle, so a heavy bank is drained from the start of the block.
+  // Each word goes to the next free position of the beat being filled.
   logic [BANKS-1:0] take;
   logic [2:0]       taken;
-  logic [2:0]       next_turn;
+  logic [2:0]       heaviest;
   logic [3:0]       post_load;
   logic [11:0]      post_source;
 
@@ -153,12 +155,11 @@ module lti_emitter
     logic [1:0]       position;
     need = 3'd4 - {1'b0, fill_q};
     taken = 3'd0;
-    next_turn = turn_q;
     take = '0;
     post_load = '0;
     post_source = '0;
     for (int k = 0; k < BANKS; k++) begin
-      holding[k] = remaining_q[3'(turn_q + 3'(k))] != 9'd0;
+      holding[k] = remaining_q[3'(turn_q + 3'(k))] != 9'd0 && !post_wanted[3'(turn_q + 3'(k))];
     end
     for (int k = 0; k < BANKS; k++) begin
       rank = '0;
@@ -171,7 +172,18 @@ module lti_emitter
         post_load[position] = 1'b1;
         post_source[3*position +: 3] = 3'(turn_q + 3'(k));
         taken = rank + 3'd1;
-        next_turn = 3'(turn_q + 3'(k + 1));
+      end
+    end
+  end
+
+  always_comb begin
+    logic [6:0] most;
+    heaviest = '0;
+    most = remaining_q[0][8:2];
+    for (int p = 1; p < BANKS; p++) begin
+      if (remaining_q[p][8:2] > most) begin
+        heaviest = 3'(p);
+        most = remaining_q[p][8:2];
       end
     end
   end
@@ -283,7 +295,7 @@ module lti_emitter
           end
           words_left_q <= words_left_q - {9'd0, taken};
           fill_q <= plan.push ? 2'd0 : fill_q + taken[1:0];
-          turn_q <= next_turn;
+          turn_q <= heaviest;
           if (plan.last) begin
             state_q <= IDLE;
           end

@@ -65,6 +65,7 @@ module lti_index
   logic [BANKS-1:0]   bloom_read;
   logic [5:0]         bloom_row;
   logic [BANKS-1:0]   post_read;
+  logic [BANKS-1:0]   post_wanted;
   logic               release_valid;
   logic [2:0]         release_slot;
 
@@ -93,6 +94,7 @@ module lti_index
       .bloom_read    (bloom_read[p]),
       .bloom_row     (bloom_row),
       .post_read     (post_read[p]),
+      .post_wanted   (post_wanted[p]),
       .read_word     (read_word[64*p +: 64]),
       .release_valid (release_valid),
       .release_slot  (release_slot)
@@ -160,14 +162,20 @@ module lti_index
 
   // FINISHED SLOTS
   // One slot finishes per cycle, so each bank's page reserve sees one finish
-  // at a time.
+  // at a time. A slot also waits for the older slot of its lane: a bank can
+  // pass the newer block's end marker while the older block's last record
+  // still waits for the posting port, and the lane's next block reuses the
+  // slot that is released first.
   logic [Slots-1:0] all_done_q;
 
   always_comb begin
     finish_valid = 1'b0;
     finish_slot = '0;
     for (int s = Slots - 1; s >= 0; s--) begin
-      if (all_done_q[s] && !finished_q[s]) begin
+      logic sibling_older;
+      sibling_older = s % 2 == 0 ? !older_q[s][s+1] : older_q[s-1][s];
+      if (all_done_q[s] && !finished_q[s]
+          && !(open_q[s^1] && !finished_q[s^1] && sibling_older)) begin
         finish_valid = 1'b1;
         finish_slot = 3'(s);
       end
@@ -206,23 +214,21 @@ module lti_index
   // physical bank l ^ 1, so each field of a slot has one source bank.
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < Slots; s++) begin
-      logic [47:0] id_marker;
-      logic [47:0] length_marker;
-      logic        id_hit;
-      logic        length_hit;
-      id_marker = ins_data_q[48*(s/2) +: 48];
-      length_marker = ins_data_q[48*((s/2)^1) +: 48];
-      id_hit = ins_valid_q[s/2] && bank_slot[s/2] == 3'(s) && id_marker[47]
-               && id_marker[46:44] == 3'd0;
-      length_hit = ins_valid_q[(s/2)^1] && bank_slot[(s/2)^1] == 3'(s) && length_marker[47]
-                   && length_marker[46:44] == 3'd1;
-      if (id_hit) begin
-        block_id_q[s] <= id_marker[31:0];
+      logic [3:0]  id_head;
+      logic [31:0] id_value;
+      logic [3:0]  length_head;
+      logic [35:0] length_value;
+      id_head = ins_data_q[48*(s/2)+44 +: 4];
+      id_value = ins_data_q[48*(s/2) +: 32];
+      length_head = ins_data_q[48*((s/2)^1)+44 +: 4];
+      length_value = ins_data_q[48*((s/2)^1) +: 36];
+      if (ins_valid_q[s/2] && bank_slot[s/2] == 3'(s) && id_head == 4'b1000) begin
+        block_id_q[s] <= id_value;
       end
-      if (length_hit) begin
-        raw_length_q[s] <= length_marker[15:0];
-        comp_length_q[s] <= length_marker[31:16];
-        error_q[s] <= length_marker[35:32];
+      if (ins_valid_q[(s/2)^1] && bank_slot[(s/2)^1] == 3'(s) && length_head == 4'b1001) begin
+        raw_length_q[s] <= length_value[15:0];
+        comp_length_q[s] <= length_value[31:16];
+        error_q[s] <= length_value[35:32];
       end
     end
     for (int s = 0; s < Slots; s++) begin
@@ -256,6 +262,7 @@ module lti_index
     .bloom_read    (bloom_read),
     .bloom_row     (bloom_row),
     .post_read     (post_read),
+    .post_wanted   (post_wanted),
     .bank_word     (read_word),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),

@@ -31,6 +31,7 @@ module lti_index_bank
   input  logic        bloom_read,
   input  logic [5:0]  bloom_row,
   input  logic        post_read,
+  output logic        post_wanted,         // a record waits for the posting port
   output logic [63:0] read_word,           // Bloom or posting word, three cycles after the request
   input  logic        release_valid,
   input  logic [2:0]  release_slot
@@ -199,6 +200,15 @@ module lti_index_bank
       head_lowers[l] = need_page[l] && !big;
       ready[l] = head_valid[l] && (head_marker[l] || head_drop[l]
                  || (head_store[l] && (!post_read || !pend_valid_q || head_merge[l])));
+    end
+  end
+
+  // A record that waits behind an emitter read asks the emitter to skip this
+  // bank next cycle, so a long run of reads cannot stall the lanes.
+  always_ff @(posedge clk) begin
+    post_wanted <= |(head_valid & ~head_marker & head_store & ~head_merge) && post_read && pend_valid_q;
+    if (rst) begin
+      post_wanted <= 1'b0;
     end
   end
 
