@@ -115,6 +115,7 @@ module lti_index_bank
   logic [3:0] shortfall [Slots];
   logic [5:0] reserve_q [Slots];
   logic [6:0] total_q;
+  logic [Slots-1:0] allow_q;         // the slot may take a page this cycle
   logic       finished_holds;            // next cycle: a finished slot holds pages
   logic       take_lowers;
   logic [3:0] finish_shortfall;
@@ -168,7 +169,6 @@ module lti_index_bank
   // between flops, so the lane grant is settled early in the cycle.
   logic [9:0]       kept_q [Slots];
   logic [Slots-1:0] boundary_q;            // the slot's next record starts a page
-  logic [Slots-1:0] allow_q;               // the slot may take a page this cycle
   logic             finished_holds_q;
   logic [31:0]      first_record_q [LANES];
   logic             pend_valid_q;
