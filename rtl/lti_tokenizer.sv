@@ -497,25 +497,45 @@ module lti_tokenizer
   // The next word waits while the older one still owes its block's end markers.
   assign offered = {(r_busy[0] & r_last[0]) ? 8'd0 : r_pending[1], r_pending[0]};
 
-  always_comb begin
-    first = '0;
-    second = '0;
-    for (int j = 15; j >= 0; j--) begin
-      if (offered[j]) begin
-        second = first;
-        first = '0;
-        first[j] = 1'b1;
-      end
+  function automatic logic [15:0] lowest(logic [15:0] request);
+    logic [15:0] below;
+    below[0] = 1'b0;
+    for (int j = 1; j < 16; j++) begin
+      below[j] = below[j-1] | request[j-1];
     end
-  end
+    return request & ~below;
+  endfunction
+
+  assign first = lowest(offered);
+  assign second = lowest(offered & ~first);
 
   assign first_long = |(first & {r_long[1], r_long[0]});
   assign second_long = |(second & {r_long[1], r_long[0]});
   assign two_tokens = ~first_long & (|second) & ~second_long;
   assign issued = first | (two_tokens ? second : 16'd0);
   assign rest = {r_pending[1], r_pending[0]} & ~issued;
-  assign mark_now = r_busy[0] & r_last[0] & ~r_marked & (rest[7:0] == 8'd0) & ~two_tokens;
-  assign r_done = r_busy[0] & (rest[7:0] == 8'd0) & (~r_last[0] | r_marked | mark_now);
+
+  // Slot 0 empties when it holds one token, or two short ones, so the advance does not wait
+  // for the pick itself.
+  logic at_most_one;
+  logic exactly_two;
+  logic any_long;
+
+  always_comb begin
+    logic [1:0] seen;
+    seen = 2'd0;
+    for (int j = 0; j < 8; j++) begin
+      if (r_pending[0][j]) begin
+        seen = (seen == 2'd0) ? 2'd1 : ((seen == 2'd1) ? 2'd2 : 2'd3);
+      end
+    end
+    at_most_one = (seen <= 2'd1);
+    exactly_two = (seen == 2'd2);
+  end
+
+  assign any_long = |(r_pending[0] & r_long[0]);
+  assign mark_now = r_busy[0] & r_last[0] & ~r_marked & at_most_one;
+  assign r_done = r_busy[0] & (r_last[0] ? (r_marked | at_most_one) : (at_most_one | (exactly_two & ~any_long)));
   assign r_free = ~r_busy[0] | r_done;
 
   // ADVANCE
