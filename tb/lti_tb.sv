@@ -1132,6 +1132,8 @@ module lti_tb;
     end
   endtask
 
+  // Steady window from the end of packet LANES to the end of the last packet, so that the first block of
+  // each lane, which starts in an empty engine, is left out: cycles x LANES / (packets - LANES).
   function automatic int steady_cycles_per_block();
     int packets;
     packets = out_end_cycles.size();
