@@ -2,7 +2,7 @@
 module lti_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst,          // synchronous, active high
-  input  logic        reg_rst_sync_n,   // for the acknowledge synchronizer
+  input  logic        reg_rst_sync_n,   // reset synchronizer output
   input  logic        core_in_reset,    // reg_clk copy of the core reset
 
   // REQUESTER
@@ -24,14 +24,15 @@ module lti_reg_port (
 
   logic request_seen;
   logic done_seen;
+  logic request_previous;
   logic wait_low;
-  logic reset_previous;
 
   // REQUEST CAPTURE
   // The requester holds address and data until csr_ack, so they are taken on the
   // edge that first sees csr_req and then kept for the core side.
   always_ff @(posedge reg_clk) begin
     request_seen <= csr_req;
+    request_previous <= request_seen;
     if (~request_seen) begin
       core_we <= csr_we;
       core_word <= csr_addr[15:2];
@@ -46,27 +47,29 @@ module lti_reg_port (
     .q     (done_seen)
   );
 
+  // REQUESTS MET BY A PORT RESET
+  // A request that is high at an edge while reg_rst_n is low must be seen low
+  // before it is served. The synchronizer releases two edges after reg_rst_n, so
+  // it is compared with the request of two edges before. A request raised in the
+  // first cycle after the reset ends is then served.
+  always_ff @(posedge reg_clk) begin
+    if (request_previous & ~reg_rst_sync_n) begin
+      wait_low <= 1'b1;
+    end else if (~request_seen) begin
+      wait_low <= 1'b0;
+    end
+  end
+
   // HANDSHAKE
-  // Only a request already raised when the reset starts must be seen low again,
-  // so a request raised in the first cycle after the reset ends is served.
   // core_request falls when csr_ack rises, so the core side never sees an
   // acknowledged request again, even across a core reset. A core reset while the
   // request is pending withdraws it, and it is raised again once the reset has
   // ended and the core's done has fallen, so a done from before the reset is
   // never taken as the acknowledge.
   always_ff @(posedge reg_clk) begin
-    reset_previous <= reg_rst;
-  end
-
-  always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       core_request <= 1'b0;
       csr_ack <= 1'b0;
-      wait_low <= request_seen & (wait_low | ~reset_previous);
-    end else if (wait_low) begin
-      if (~request_seen) begin
-        wait_low <= 1'b0;
-      end
     end else if (core_request) begin
       if (core_in_reset) begin
         core_request <= 1'b0;
@@ -78,7 +81,7 @@ module lti_reg_port (
       if (~request_seen) begin
         csr_ack <= 1'b0;
       end
-    end else if (request_seen & ~done_seen & ~core_in_reset) begin
+    end else if (request_seen & ~wait_low & ~done_seen & ~core_in_reset) begin
       core_request <= 1'b1;
     end
   end

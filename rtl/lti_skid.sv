@@ -4,6 +4,7 @@ module lti_skid #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             port_enable,  // low holds both handshakes off
   input  logic             in_allow,   // ready may rise in the next cycle
   input  logic             in_valid,
   output logic             in_ready,
@@ -13,14 +14,20 @@ module lti_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
+  logic             held_valid;
+  logic             ready_flop;
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             accept;
   logic             out_load;
   logic             spare_valid_next;
 
+  // The reset synchronizer's output gates both handshakes, so they fall as soon
+  // as a reset asserts and not two edges later when the reset flop acts.
+  assign in_ready = ready_flop & port_enable;
+  assign out_valid = held_valid & port_enable;
   assign accept = in_valid & in_ready;
-  assign out_load = out_ready | ~out_valid;
+  assign out_load = (out_ready & port_enable) | ~held_valid;
 
   // HANDSHAKE STATE
   always_comb begin
@@ -34,15 +41,15 @@ module lti_skid #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      held_valid <= 1'b0;
       spare_valid <= 1'b0;
-      in_ready <= 1'b0;
+      ready_flop <= 1'b0;
     end else begin
       if (out_load) begin
-        out_valid <= spare_valid | accept;
+        held_valid <= spare_valid | accept;
       end
       spare_valid <= spare_valid_next;
-      in_ready <= ~spare_valid_next & in_allow;
+      ready_flop <= ~spare_valid_next & in_allow;
     end
   end
 

@@ -108,7 +108,8 @@ module lti_top
     .WIDTH (129)
   ) u_input_skid (
     .clk       (core_clk),
-    .rst       (top_rst),
+    .rst         (top_rst),
+    .port_enable (core_rst_sync_n),
     .in_allow  (input_allow),
     .in_valid  (s_axis_tvalid),
     .in_ready  (s_axis_tready),
@@ -417,7 +418,8 @@ module lti_top
     .WIDTH (257)
   ) u_output_skid (
     .clk       (core_clk),
-    .rst       (top_rst),
+    .rst         (top_rst),
+    .port_enable (core_rst_sync_n),
     .in_allow  (1'b1),
     .in_valid  (index_valid),
     .in_ready  (index_ready),
