@@ -22,32 +22,31 @@ module lti_crc32c
   // CRC MATRICES
   // Leading zero bytes leave a zero state unchanged, so the buffer's CRC from a zero state plus a
   // constant for the token length gives the CRC of the token alone.
-  typedef logic [TOKEN_BITS-1:0] row_t;
 
   function automatic logic [31:0] zero_step(logic [31:0] state);
     return state[0] ? (state >> 1) ^ POLY : state >> 1;
   endfunction
 
-  function automatic row_t [31:0] data_matrix();
-    row_t [31:0] rows;
+  function automatic logic [32*TOKEN_BITS-1:0] data_matrix();
+    logic [32*TOKEN_BITS-1:0] rows;
     logic [31:0] column;
     rows = '0;
     column = POLY;
     for (int i = TOKEN_BITS - 1; i >= 0; i--) begin
       for (int o = 0; o < 32; o++) begin
-        rows[o][i] = column[o];
+        rows[o*TOKEN_BITS+i] = column[o];
       end
       column = zero_step(column);
     end
     return rows;
   endfunction
 
-  function automatic logic [MAX_TOKEN_BYTES:0][31:0] length_constants();
-    logic [MAX_TOKEN_BYTES:0][31:0] table_value;
+  function automatic logic [32*MAX_TOKEN_BYTES+31:0] length_constants();
+    logic [32*MAX_TOKEN_BYTES+31:0] table_value;
     logic [31:0] state;
     state = 32'hFFFF_FFFF;
     for (int n = 0; n <= MAX_TOKEN_BYTES; n++) begin
-      table_value[n] = state ^ 32'hFFFF_FFFF;
+      table_value[32*n +: 32] = state ^ 32'hFFFF_FFFF;
       for (int b = 0; b < 8; b++) begin
         state = zero_step(state);
       end
@@ -55,8 +54,8 @@ module lti_crc32c
     return table_value;
   endfunction
 
-  function automatic logic [31:0][31:0] carry_matrix();
-    logic [31:0][31:0] rows;
+  function automatic logic [1023:0] carry_matrix();
+    logic [1023:0] rows;
     logic [31:0] column;
     rows = '0;
     for (int k = 0; k < 32; k++) begin
@@ -65,15 +64,16 @@ module lti_crc32c
         column = zero_step(column);
       end
       for (int o = 0; o < 32; o++) begin
-        rows[o][k] = column[o];
+        rows[32*o+k] = column[o];
       end
     end
     return rows;
   endfunction
 
-  localparam row_t [31:0] DATA_ROWS = data_matrix();
-  localparam logic [MAX_TOKEN_BYTES:0][31:0] LENGTH_CONSTANTS = length_constants();
-  localparam logic [31:0][31:0] CARRY_ROWS = carry_matrix();
+  // Flat vectors, because Icarus reads no packed-array parameter
+  localparam logic [32*TOKEN_BITS-1:0] DATA_ROWS = data_matrix();
+  localparam logic [32*MAX_TOKEN_BYTES+31:0] LENGTH_CONSTANTS = length_constants();
+  localparam logic [1023:0] CARRY_ROWS = carry_matrix();
 
   // STAGE 1: LENGTH MASK AND PARTIAL SUMS
   logic [TOKEN_BITS-1:0]        masked;
@@ -84,10 +84,10 @@ module lti_crc32c
     for (int k = 0; k < MAX_TOKEN_BYTES; k++) begin
       masked[8*k +: 8] = (6'(k) + length >= 6'(MAX_TOKEN_BYTES)) ? data[8*k +: 8] : 8'd0;
     end
-    length_constant = LENGTH_CONSTANTS[length];
+    length_constant = LENGTH_CONSTANTS[32*length +: 32];
     for (int g = 0; g < GROUPS; g++) begin
       for (int o = 0; o < 32; o++) begin
-        partial[g][o] = ^(masked[g*GROUP_BITS +: GROUP_BITS] & DATA_ROWS[o][g*GROUP_BITS +: GROUP_BITS]);
+        partial[g][o] = ^(masked[g*GROUP_BITS +: GROUP_BITS] & DATA_ROWS[o*TOKEN_BITS + g*GROUP_BITS +: GROUP_BITS]);
       end
     end
     partial[0] = partial[0] ^ length_constant;
@@ -112,7 +112,7 @@ module lti_crc32c
       link_out = link_out ^ partial_q[g];
     end
     for (int o = 0; o < 32; o++) begin
-      carried[o] = chain_q & (^(link_in & CARRY_ROWS[o]));
+      carried[o] = chain_q & (^(link_in & CARRY_ROWS[32*o +: 32]));
     end
   end
 

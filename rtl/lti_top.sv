@@ -414,6 +414,9 @@ module lti_top
   );
 
   // INDEX OUTPUT
+  // The held beat's data has no reset, so tlast is qualified to stay known outside a beat.
+  logic output_last;
+
   lti_skid #(
     .WIDTH (257)
   ) u_output_skid (
@@ -426,8 +429,10 @@ module lti_top
     .in_data   ({index_last, index_data}),
     .out_valid (m_axis_tvalid),
     .out_ready (m_axis_tready),
-    .out_data  ({m_axis_tlast, m_axis_tdata})
+    .out_data  ({output_last, m_axis_tdata})
   );
+
+  assign m_axis_tlast = output_last & m_axis_tvalid;
 
   // REGISTER PORT
   logic                        core_request;

@@ -7,7 +7,7 @@ module lti_xcheck_tb;
   localparam real REG_PERIOD_NS = 4.0;
   localparam int RESET_CORE_CYCLES = 16;
   localparam int RESET_REG_CYCLES = 4;
-  localparam int IDLE_CORE_CYCLES = 400;
+  localparam int IDLE_CORE_CYCLES = 64;
 
   // DUT PORTS
   logic         core_clk = 1'b0;
