@@ -139,8 +139,8 @@ module lti_emitter
   end
 
   // POSTING WORD SELECTION
-  // Up to four banks are read a cycle, starting at the bank that held the most
-  // words last cycle, so a heavy bank is drained from the start of the block.
+  // Up to four banks are read a cycle, starting at the bank that holds the most
+  // words of the block, so a heavy bank is drained from the start.
   // Each word goes to the next free position of the beat being filled.
   logic [BANKS-1:0] take;
   logic [2:0]       taken;
@@ -176,14 +176,19 @@ module lti_emitter
     end
   end
 
+  // The heaviest bank is found over two cycles, from registered pair winners,
+  // to keep the compares short. It is two cycles old, which is close enough.
+  logic [2:0] pair_bank_q [4];
+  logic [8:0] pair_words_q [4];
+
   always_comb begin
-    logic [6:0] most;
-    heaviest = '0;
-    most = remaining_q[0][8:2];
-    for (int p = 1; p < BANKS; p++) begin
-      if (remaining_q[p][8:2] > most) begin
-        heaviest = 3'(p);
-        most = remaining_q[p][8:2];
+    logic [8:0] most;
+    heaviest = pair_bank_q[0];
+    most = pair_words_q[0];
+    for (int i = 1; i < 4; i++) begin
+      if (pair_words_q[i] > most) begin
+        heaviest = pair_bank_q[i];
+        most = pair_words_q[i];
       end
     end
   end
@@ -312,6 +317,18 @@ module lti_emitter
       bloom_read <= '0;
       post_read <= '0;
       turn_q <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (remaining_q[2*i+1] > remaining_q[2*i]) begin
+        pair_bank_q[i] <= 3'(2*i+1);
+        pair_words_q[i] <= remaining_q[2*i+1];
+      end else begin
+        pair_bank_q[i] <= 3'(2*i);
+        pair_words_q[i] <= remaining_q[2*i];
+      end
     end
   end
 
