@@ -149,11 +149,14 @@ module lti_lane_front
   logic         rec_match_short;
   logic         rec_short;
   logic         cmd0_valid;
-  logic [56:0]  cmd0;
+  logic [78:0]  cmd0;
   logic         cmd1_valid;
-  logic [56:0]  cmd1;
+  logic [78:0]  cmd1;
   logic         cmd2_valid;
-  logic [56:0]  cmd2;
+  logic [78:0]  cmd2;
+  logic [2:0]   cmd_ready;
+  logic [2:0]   cmd_ready8;
+  logic [2:0]   cmd_ready16;
   logic [1:0]   cmd_pop;
 
   lti_lz4_parser u_parser (
@@ -191,6 +194,7 @@ module lti_lane_front
     .comp_len        (comp_len),
     .raw_len         (raw_len),
     .base_word       (base_word),
+    .stream_bytes    (stream_bytes),
     .decode_error    (decode_error),
     .decode_code     (decode_code),
     .rec_ready       (rec_ready),
@@ -210,14 +214,17 @@ module lti_lane_front
     .cmd1            (cmd1),
     .cmd2_valid      (cmd2_valid),
     .cmd2            (cmd2),
+    .cmd_ready       (cmd_ready),
+    .cmd_ready8      (cmd_ready8),
+    .cmd_ready16     (cmd_ready16),
     .cmd_pop         (cmd_pop)
   );
 
   // PLANNER AND ALIGNER
   logic [3:0]   read_en;
   logic [27:0]  read_row;
-  logic [3:0]   claim;
   logic [3:0]   stream_read;
+  logic         plan_pending;
   logic         text_space;
   logic         slice_valid;
   logic         slice_last;
@@ -253,13 +260,15 @@ module lti_lane_front
     .cmd1          (cmd1),
     .cmd2_valid    (cmd2_valid),
     .cmd2          (cmd2),
+    .cmd_ready     (cmd_ready),
+    .cmd_ready8    (cmd_ready8),
+    .cmd_ready16   (cmd_ready16),
     .cmd_pop       (cmd_pop),
     .stream_bytes  (stream_bytes),
     .keep_pos      (keep_pos),
     .read_en       (read_en),
     .read_row      (read_row),
-    .claim         (claim),
-    .stream_read   (stream_read),
+    .plan_pending  (plan_pending),
     .text_space    (text_space),
     .slice_valid   (slice_valid),
     .slice_last    (slice_last),
@@ -302,6 +311,7 @@ module lti_lane_front
     .match_src_hi  (match_src_hi),
     .match_ahead   (match_ahead),
     .match_src_ahead (match_src_ahead),
+    .plan_pending  (plan_pending),
     .text_space    (text_space),
     .stream_buf    (stream_buf),
     .landing       (landing),
@@ -327,8 +337,8 @@ module lti_lane_front
     stream_addr[1] = stream_addr[0] + 10'd1;
     stream_tail[0] = stream_addr[0] >= 10'(HIST_BYTES / 8);
     stream_tail[1] = stream_addr[1] >= 10'(HIST_BYTES / 8);
-    stream_grant[0] = stream_req[0] && (stream_tail[0] || !claim[stream_addr[0][1:0]]);
-    stream_grant[1] = stream_grant[0] && stream_req[1] && (stream_tail[1] || !claim[stream_addr[1][1:0]]);
+    stream_grant[0] = stream_req[0] && (stream_tail[0] || !read_en[stream_addr[0][1:0]]);
+    stream_grant[1] = stream_grant[0] && stream_req[1] && (stream_tail[1] || !read_en[stream_addr[1][1:0]]);
     stream_read = '0;
     for (int i = 0; i < 2; i++) begin
       if (stream_grant[i] && !stream_tail[i]) begin

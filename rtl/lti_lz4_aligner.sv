@@ -24,6 +24,7 @@ module lti_lz4_aligner
   input  logic [1:0][2:0] match_src_hi,
   input  logic [1:0]   match_ahead,
   input  logic [1:0][2:0] match_src_ahead,
+  input  logic         plan_pending,    // a slice waits in the planner's issue stage
   output logic         text_space,
 
   // SOURCES
@@ -326,7 +327,7 @@ module lti_lz4_aligner
   assign text_valid = text_count != 0;
   assign {text_last, text_bytes, text_data} = text_entry[text_head];
   assign text_pop_last = text_pop && text_last;
-  assign text_space = (4'(text_count) + 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid)) < 4'(TEXT_DEPTH);
+  assign text_space = (4'(text_count) + 4'(plan_pending) + 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid)) < 4'(TEXT_DEPTH);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

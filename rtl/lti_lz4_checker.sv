@@ -10,6 +10,7 @@ module lti_lz4_checker
   input  logic [12:0]  comp_len,
   input  logic [12:0]  raw_len,
   input  logic [9:0]   base_word,
+  input  logic [12:0]  stream_bytes,
   output logic         decode_error,     // a decoder error has been found
   output logic [3:0]   decode_code,
 
@@ -28,11 +29,14 @@ module lti_lz4_checker
 
   // COMMANDS
   output logic         cmd0_valid,
-  output logic [56:0]  cmd0,
+  output logic [78:0]  cmd0,
   output logic         cmd1_valid,
-  output logic [56:0]  cmd1,
+  output logic [78:0]  cmd1,
   output logic         cmd2_valid,
-  output logic [56:0]  cmd2,
+  output logic [78:0]  cmd2,
+  output logic [2:0]   cmd_ready,        // whole literal held in the stream buffer
+  output logic [2:0]   cmd_ready8,       // eight literal bytes held
+  output logic [2:0]   cmd_ready16,      // sixteen literal bytes held
   input  logic [1:0]   cmd_pop
 );
 
@@ -146,10 +150,15 @@ module lti_lz4_checker
   logic [3:0]  cmd_code;
   logic [12:0] cmd_lit_len;
   logic [12:0] cmd_match_len;
-  logic [56:0] cmd_new;
+  logic [78:0] cmd_new;
   logic [12:0] offset_up;
+  logic [2:0]  rot;
+  logic        ahead_ok;
+  logic [12:0] lit_end;
 
   assign offset_up = check_offset[12:0] + 13'd7;
+  assign rot = 3'(16'd0 - check_offset);
+  assign ahead_ok = offset_up[12:3] > ((rot != 0) ? 10'd2 : 10'd1);
 
   always_comb begin
     cmd_end = 1'b0;
@@ -174,7 +183,9 @@ module lti_lz4_checker
       cmd_match_len = '0;
     end
     push = check_valid && !stopped && (cmd_end || cmd_lit_len != 0 || cmd_match_len != 0);
-    // Fields: end, literal length and position, match length, replicate flag, distance, words back, rotation.
+    lit_end = check_lit_pos + cmd_lit_len;
+    // Fields: end, literal length and position, match length, replicate flag, distance, words back,
+    // rotation, next source word readable a word early, both lengths capped at 9, literal end.
     cmd_new = {cmd_end,
                cmd_lit_len,
                check_lit_pos,
@@ -182,7 +193,11 @@ module lti_lz4_checker
                check_offset < 16'd8,
                check_offset[2:0],
                offset_up[12:3],
-               3'(16'd0 - check_offset)};
+               rot,
+               ahead_ok,
+               (cmd_lit_len > 13'd9) ? 4'd9 : cmd_lit_len[3:0],
+               (cmd_match_len > 13'd9) ? 4'd9 : cmd_match_len[3:0],
+               lit_end};
   end
 
   always_ff @(posedge core_clk) begin
@@ -198,7 +213,10 @@ module lti_lz4_checker
   end
 
   // COMMAND QUEUE
-  logic [56:0] entry [QUEUE_DEPTH];
+  logic [78:0] entry [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] ready;
+  logic [QUEUE_DEPTH-1:0] ready8;
+  logic [QUEUE_DEPTH-1:0] ready16;
   logic [1:0]  head;
   logic [1:0]  tail;
   logic [2:0]  count;
@@ -210,6 +228,14 @@ module lti_lz4_checker
   assign cmd1 = entry[head + 2'd1];
   assign cmd2_valid = count > 2;
   assign cmd2 = entry[head + 2'd2];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      cmd_ready[i] = ready[head + 2'(i)];
+      cmd_ready8[i] = ready8[head + 2'(i)];
+      cmd_ready16[i] = ready16[head + 2'(i)];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst || block_start) begin
@@ -226,6 +252,23 @@ module lti_lz4_checker
   always_ff @(posedge core_clk) begin
     if (push) begin
       entry[tail] <= cmd_new;
+    end
+  end
+
+  // LITERAL AVAILABILITY
+  // Worked out a cycle late from the stored positions, which is safe because the stream buffer
+  // only grows within a block. A new entry reads as not ready for its first cycle.
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (push && tail == 2'(i)) begin
+        ready[i] <= 1'b0;
+        ready8[i] <= 1'b0;
+        ready16[i] <= 1'b0;
+      end else begin
+        ready[i] <= stream_bytes >= entry[i][12:0];
+        ready8[i] <= {1'b0, stream_bytes} >= {1'b0, entry[i][64:52]} + 14'd8;
+        ready16[i] <= {1'b0, stream_bytes} >= {1'b0, entry[i][64:52]} + 14'd16;
+      end
     end
   end
 

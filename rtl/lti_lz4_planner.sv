@@ -14,11 +14,14 @@ module lti_lz4_planner
 
   // COMMANDS
   input  logic         cmd0_valid,
-  input  logic [56:0]  cmd0,
+  input  logic [78:0]  cmd0,
   input  logic         cmd1_valid,
-  input  logic [56:0]  cmd1,
+  input  logic [78:0]  cmd1,
   input  logic         cmd2_valid,
-  input  logic [56:0]  cmd2,
+  input  logic [78:0]  cmd2,
+  input  logic [2:0]   cmd_ready,        // whole literal held in the stream buffer
+  input  logic [2:0]   cmd_ready8,       // eight literal bytes held
+  input  logic [2:0]   cmd_ready16,      // sixteen literal bytes held
   output logic [1:0]   cmd_pop,
 
   // STREAM BUFFER
@@ -28,8 +31,7 @@ module lti_lz4_planner
   // MATCH READS
   output logic [3:0]   read_en,
   output logic [27:0]  read_row,         // 7 bits a macro
-  output logic [3:0]   claim,            // macro read port and landing register taken
-  input  logic [3:0]   stream_read,      // stream reads granted this cycle
+  output logic         plan_pending,     // a slice waits in the issue stage
 
   // SLICE
   input  logic         text_space,
@@ -54,19 +56,19 @@ module lti_lz4_planner
 );
 
   // COMMAND FIELDS
-  logic [56:0]     cmd [3];
-  logic [2:0]      cmd_end;
+  logic [78:0]      cmd [3];
+  logic [2:0]       cmd_end;
   logic [2:0][12:0] cmd_lit_len;
   logic [2:0][12:0] cmd_lit_pos;
   logic [2:0][12:0] cmd_match_len;
-  logic [2:0]      cmd_rep;
-  logic [2:0][2:0] cmd_dist;
-  logic [2:0][9:0] cmd_back;
-  logic [2:0][2:0] cmd_rot;
-  logic [12:0]     c0_lit_len;
-  logic [12:0]     c0_lit_pos;
-  logic [12:0]     c0_match_len;
-  logic            c0_end;
+  logic [2:0]       cmd_rep;
+  logic [2:0][2:0]  cmd_dist;
+  logic [2:0][9:0]  cmd_back;
+  logic [2:0][2:0]  cmd_rot;
+  logic [2:0]       cmd_ahead_ok;
+  logic [2:0][3:0]  cmd_lit_cap;
+  logic [2:0][3:0]  cmd_match_cap;
+  logic [2:0][12:0] cmd_lit_end;
 
   assign cmd[0] = cmd0;
   assign cmd[1] = cmd1;
@@ -74,23 +76,22 @@ module lti_lz4_planner
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      cmd_end[i] = cmd[i][56];
-      cmd_lit_len[i] = cmd[i][55:43];
-      cmd_lit_pos[i] = cmd[i][42:30];
-      cmd_match_len[i] = cmd[i][29:17];
-      cmd_rep[i] = cmd[i][16];
-      cmd_dist[i] = cmd[i][15:13];
-      cmd_back[i] = cmd[i][12:3];
-      cmd_rot[i] = cmd[i][2:0];
+      cmd_end[i] = cmd[i][78];
+      cmd_lit_len[i] = cmd[i][77:65];
+      cmd_lit_pos[i] = cmd[i][64:52];
+      cmd_match_len[i] = cmd[i][51:39];
+      cmd_rep[i] = cmd[i][38];
+      cmd_dist[i] = cmd[i][37:35];
+      cmd_back[i] = cmd[i][34:25];
+      cmd_rot[i] = cmd[i][24:22];
+      cmd_ahead_ok[i] = cmd[i][21];
+      cmd_lit_cap[i] = cmd[i][20:17];
+      cmd_match_cap[i] = cmd[i][16:13];
+      cmd_lit_end[i] = cmd[i][12:0];
     end
   end
 
-  assign c0_lit_len = cmd_lit_len[0];
-  assign c0_lit_pos = cmd_lit_pos[0];
-  assign c0_match_len = cmd_match_len[0];
-  assign c0_end = cmd_end[0];
-
-  // PLANNER STATE
+  // PLAN STATE
   localparam logic [1:0] PL_IDLE = 2'd0;
   localparam logic [1:0] PL_RUN = 2'd1;
   localparam logic [1:0] PL_FLUSH = 2'd2;
@@ -103,330 +104,262 @@ module lti_lz4_planner
   logic [12:0] remain;
   logic [12:0] lit_pos;
   logic        started;
-  logic [12:0] keep;
   logic        carry_ok;
-  logic [3:0]  tag_valid;
-  logic [9:0]  tag_word [4];
-  logic [2:0]  recent_valid;      // words completed one, two and three cycles ago
-  logic [9:0]  recent_word [3];
+  logic        head_ready8;       // eight bytes of the head literal held
+  logic [12:0] keep;
 
   assign keep_pos = keep;
 
   // HEAD COMMAND AS IT STANDS
   logic        head_lit;
-  logic [12:0] head_remain;
+  logic [12:0] head_len;
+  logic [3:0]  head_cap;
   logic [12:0] head_pos;
   logic        head_started;
+  logic        head_avail;
 
   always_comb begin
     if (fresh) begin
-      head_lit = c0_lit_len != 0;
-      head_remain = (c0_lit_len != 0) ? c0_lit_len : c0_match_len;
-      head_pos = c0_lit_pos;
+      head_lit = cmd_lit_cap[0] != 0;
+      head_len = head_lit ? cmd_lit_len[0] : cmd_match_len[0];
+      head_cap = head_lit ? cmd_lit_cap[0] : cmd_match_cap[0];
+      head_pos = cmd_lit_pos[0];
       head_started = 1'b0;
+      head_avail = cmd_ready[0] || cmd_ready8[0];
     end else begin
       head_lit = in_lit;
-      head_remain = remain;
+      head_len = remain;
+      head_cap = (remain > 13'd9) ? 4'd9 : remain[3:0];
       head_pos = lit_pos;
       head_started = started;
+      head_avail = cmd_ready[0] || head_ready8;
     end
   end
 
-  // PHASE SLOTS
-  // Slot 0 is the head command where it stands, the rest follow in stream order over three commands.
+  // PHASES
+  // Phase 0 is the head where it stands. The rest follow in stream order: the head's own match
+  // while the head is still in its literals, then the literals and matches of the next commands.
   logic [2:0]  cmd_ok;
-  logic [5:0]  ph_valid;
-  logic [5:0]  ph_lit;
-  logic [5:0][12:0] ph_len;
-  logic [5:0][12:0] ph_pos;
-  logic [5:0][1:0] ph_cmd;
-  logic [5:0]  ph_started;
+  logic [4:0]  ph_valid;
+  logic [4:0]  ph_lit;
+  logic [4:0][3:0] ph_cap;
+  logic [4:0]  ph_read;           // a match that reads the history
+  logic [4:0]  ph_avail;
+  logic [4:0][1:0] ph_cmd;
+  logic [4:0]  ph_nonzero;
 
   assign cmd_ok[0] = cmd0_valid;
   assign cmd_ok[1] = cmd0_valid && cmd1_valid && !cmd_end[0] && !cmd_end[1];
   assign cmd_ok[2] = cmd_ok[1] && cmd2_valid && !cmd_end[2];
 
   always_comb begin
-    ph_valid = '0;
-    ph_lit = '0;
-    ph_len = '0;
-    ph_pos = '0;
-    ph_cmd = '0;
-    ph_started = '0;
-
-    ph_valid[0] = cmd0_valid;
+    ph_valid[0] = cmd_ok[0];
     ph_lit[0] = head_lit;
-    ph_len[0] = head_remain;
-    ph_pos[0] = head_pos;
-    ph_started[0] = head_started;
-
-    for (int i = 1; i < 3; i++) begin
-      ph_valid[2*i - 1] = cmd_ok[i];
-      ph_lit[2*i - 1] = 1'b1;
-      ph_len[2*i - 1] = cmd_lit_len[i];
-      ph_pos[2*i - 1] = cmd_lit_pos[i];
-      ph_cmd[2*i - 1] = 2'(i);
-      ph_valid[2*i] = cmd_ok[i];
-      ph_len[2*i] = cmd_match_len[i];
-      ph_cmd[2*i] = 2'(i);
-    end
-
-    // A head still in its literals has its own match in slot 1 and the rest one slot later.
+    ph_cap[0] = head_cap;
+    ph_read[0] = !head_lit && !cmd_rep[0] && !(head_started && carry_ok);
+    ph_avail[0] = head_avail;
+    ph_cmd[0] = 2'd0;
     if (head_lit) begin
-      for (int k = 5; k > 1; k--) begin
-        ph_valid[k] = ph_valid[k - 1];
-        ph_lit[k] = ph_lit[k - 1];
-        ph_len[k] = ph_len[k - 1];
-        ph_pos[k] = ph_pos[k - 1];
-        ph_cmd[k] = ph_cmd[k - 1];
-      end
-      ph_valid[1] = cmd0_valid;
+      ph_valid[1] = cmd_ok[0];
       ph_lit[1] = 1'b0;
-      ph_len[1] = c0_match_len;
-      ph_pos[1] = '0;
+      ph_cap[1] = cmd_match_cap[0];
+      ph_read[1] = !cmd_rep[0];
+      ph_avail[1] = 1'b1;
       ph_cmd[1] = 2'd0;
+      for (int k = 2; k < 5; k++) begin
+        ph_valid[k] = cmd_ok[k / 2];
+        ph_lit[k] = k % 2 == 0;
+        ph_cap[k] = (k % 2 == 0) ? cmd_lit_cap[k / 2] : cmd_match_cap[k / 2];
+        ph_read[k] = k % 2 == 1 && !cmd_rep[k / 2];
+        ph_avail[k] = cmd_ready[k / 2] || cmd_ready8[k / 2];
+        ph_cmd[k] = 2'(k / 2);
+      end
     end else begin
-      ph_valid[5] = 1'b0;
+      for (int k = 1; k < 5; k++) begin
+        ph_valid[k] = cmd_ok[(k + 1) / 2];
+        ph_lit[k] = k % 2 == 1;
+        ph_cap[k] = (k % 2 == 1) ? cmd_lit_cap[(k + 1) / 2] : cmd_match_cap[(k + 1) / 2];
+        ph_read[k] = k % 2 == 0 && !cmd_rep[(k + 1) / 2];
+        ph_avail[k] = cmd_ready[(k + 1) / 2] || cmd_ready8[(k + 1) / 2];
+        ph_cmd[k] = 2'((k + 1) / 2);
+      end
+    end
+    for (int k = 0; k < 5; k++) begin
+      ph_nonzero[k] = ph_cap[k] != 0;
     end
   end
 
-  // SLICE BUILD
-  logic [3:0]  lane;
-  logic        stop;
-  logic [1:0]  pieces;
-  logic        lit_used;
-  logic [1:0]  match_count;
-  logic [3:0]  claimed;
-  logic [9:0]  claim_word [4];
-  logic [3:0]  reading;
-  logic [6:0]  rows [4];
-  logic [5:0][3:0] taken;
-  logic [3:0]  room;
-  logic [3:0]  want;
-  logic [12:0] lit_avail;
-  logic [12:0] lit_src;
-  logic [3:0]  take;
-  logic [1:0]  sel;
-  logic [9:0]  base_word;
-  logic        need [3];
-  logic [9:0]  need_word [3];
-  logic [2:0]  src [3];
-  logic        from_carry;
-  logic        ahead;
-  logic        conflict;
-  logic [3:0]  claimed_try;
-  logic [9:0]  claim_word_try [4];
-  logic [3:0]  reading_try;
-  logic [6:0]  rows_try [4];
-  logic        hit;
-  logic [1:0]  macro;
+  // PIECE LIMITS
+  // At most three pieces, one literal run and two matches a slice, and only one match that reads
+  // the history, so the reads of a slice never meet on a macro.
+  logic [4:0] ph_allowed;
 
   always_comb begin
-    lane = {1'b0, fill};
-    stop = 1'b0;
-    pieces = '0;
-    lit_used = 1'b0;
-    match_count = '0;
-    claimed = '0;
-    reading = '0;
-    taken = '0;
-    for (int m = 0; m < 4; m++) begin
-      claim_word[m] = '0;
-      rows[m] = '0;
-    end
-    lit_lane = '0;
-    lit_len = '0;
-    lit_rot = '0;
-    match_lane = '0;
-    match_len = '0;
-    match_rep = '0;
-    match_dist = '0;
-    match_started = '0;
-    match_rot = '0;
-    match_src_lo = '0;
-    match_src_hi = '0;
-    room = '0;
-    want = '0;
-    lit_avail = '0;
-    lit_src = '0;
-    take = '0;
-    sel = '0;
-    base_word = '0;
-    conflict = 1'b0;
-    hit = 1'b0;
-    macro = '0;
-    claimed_try = '0;
-    reading_try = '0;
-    for (int m = 0; m < 4; m++) begin
-      claim_word_try[m] = '0;
-      rows_try[m] = '0;
-    end
-    from_carry = 1'b0;
-    ahead = 1'b0;
-    match_ahead = '0;
-    match_src_ahead = '0;
-    for (int h = 0; h < 3; h++) begin
-      need[h] = 1'b0;
-      need_word[h] = '0;
-      src[h] = '0;
-    end
-
-    for (int s = 0; s < 6; s++) begin
-      if (!stop && !ph_valid[s]) begin
-        stop = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      logic [2:0] pieces_before;
+      logic       lit_before;
+      logic [1:0] matches_before;
+      logic       read_before;
+      pieces_before = '0;
+      lit_before = 1'b0;
+      matches_before = '0;
+      read_before = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        pieces_before = pieces_before + 3'(ph_nonzero[j]);
+        lit_before = lit_before || (ph_nonzero[j] && ph_lit[j]);
+        matches_before = matches_before + 2'(ph_nonzero[j] && !ph_lit[j]);
+        read_before = read_before || (ph_nonzero[j] && ph_read[j]);
       end
-      if (!stop && ph_len[s] != 0) begin
-        room = 4'd8 - lane;
-        want = (ph_len[s] < 13'(room)) ? ph_len[s][3:0] : room;
-        if (room == 0 || pieces == 2'd3) begin
-          stop = 1'b1;
-        end else if (ph_lit[s]) begin
-          lit_avail = (stream_bytes > ph_pos[s]) ? stream_bytes - ph_pos[s] : 13'd0;
-          take = (lit_avail < 13'(want)) ? lit_avail[3:0] : want;
-          if (lit_used || take == 0) begin
-            stop = 1'b1;
-          end else begin
-            lit_lane = lane[2:0];
-            lit_len = take;
-            lit_rot = ph_pos[s][5:0] - {3'b000, lane[2:0]};
-            lit_src = ph_pos[s];
-            taken[s] = take;
-            lane = lane + take;
-            pieces = pieces + 2'd1;
-            lit_used = 1'b1;
-            if (13'(take) != ph_len[s]) begin
-              stop = 1'b1;
-            end
-          end
-        end else if (match_count == 2'd2) begin
-          stop = 1'b1;
+      if (pieces_before >= 3'd3) begin
+        ph_allowed[k] = 1'b0;
+      end else if (ph_lit[k]) begin
+        ph_allowed[k] = !lit_before && ph_avail[k];
+      end else begin
+        ph_allowed[k] = matches_before < 2'd2 && !(ph_read[k] && read_before);
+      end
+    end
+  end
+
+  // LANE SUMS
+  // Lengths are capped at 9, so a sum above 8 still means the phase does not fit.
+  logic [5:0][5:0] lane_sum;
+  logic [4:0] fits;
+  logic [4:0] pass;
+  logic [5:0] reach;
+  logic [4:0] taken;
+  logic [4:0] partial;
+  logic [4:0][3:0] take;
+
+  always_comb begin
+    lane_sum[0] = 6'(fill);
+    for (int k = 0; k < 5; k++) begin
+      lane_sum[k + 1] = lane_sum[k] + 6'(ph_cap[k]);
+    end
+    reach[0] = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      fits[k] = lane_sum[k + 1] <= 6'd8;
+      pass[k] = ph_valid[k] && (!ph_nonzero[k] || (ph_allowed[k] && fits[k]));
+      reach[k + 1] = reach[k] && pass[k];
+      taken[k] = reach[k] && ph_valid[k] && ph_nonzero[k] && ph_allowed[k] && lane_sum[k] < 6'd8;
+      partial[k] = taken[k] && !fits[k];
+      take[k] = partial[k] ? 4'd8 - lane_sum[k][3:0] : ph_cap[k];
+    end
+  end
+
+  // SLICE PIECES
+  logic [3:0]  lane_end;
+  logic        any_piece;
+  logic        lit_taken;
+  logic [2:0]  a_lit_lane;
+  logic [3:0]  a_lit_len;
+  logic [12:0] a_lit_pos;
+  logic [1:0]  a_match_valid;
+  logic [1:0][2:0] a_match_lane;
+  logic [1:0][3:0] a_match_len;
+  logic [1:0][1:0] a_match_cmd;
+  logic [1:0]  a_match_started;
+  logic [1:0]  a_match_ahead;
+  logic [1:0]  a_match_carry;
+  logic [1:0]  slot;
+
+  always_comb begin
+    lane_end = {1'b0, fill};
+    any_piece = 1'b0;
+    lit_taken = 1'b0;
+    a_lit_lane = '0;
+    a_lit_len = '0;
+    a_lit_pos = '0;
+    a_match_valid = '0;
+    a_match_lane = '0;
+    a_match_len = '0;
+    a_match_cmd = '0;
+    a_match_started = '0;
+    a_match_ahead = '0;
+    a_match_carry = '0;
+    slot = '0;
+    for (int k = 0; k < 5; k++) begin
+      if (taken[k]) begin
+        lane_end = partial[k] ? 4'd8 : lane_sum[k + 1][3:0];
+        any_piece = 1'b1;
+        if (ph_lit[k]) begin
+          lit_taken = 1'b1;
+          a_lit_lane = lane_sum[k][2:0];
+          a_lit_len = take[k];
+          a_lit_pos = (k == 0) ? head_pos : cmd_lit_pos[ph_cmd[k]];
         end else begin
-          // Source words of this piece and where each one comes from. A match that goes on into
-          // the next word also reads that word's new source word now, and the aligner carries
-          // both, so the continuing match claims no port in its next slice.
-          sel = ph_cmd[s];
-          base_word = word - cmd_back[sel];
-          from_carry = ph_started[s] && carry_ok;
-          need[0] = !cmd_rep[sel] && !from_carry && (lane + 4'(cmd_rot[sel]) < 4'd8);
-          need[1] = !cmd_rep[sel] && !from_carry && (5'(lane) + 5'(want) + 5'(cmd_rot[sel]) > 5'd8);
-          need_word[0] = base_word;
-          need_word[1] = base_word + 10'd1;
-          need_word[2] = base_word + ((cmd_rot[sel] != 0) ? 10'd2 : 10'd1);
-          need[2] = !cmd_rep[sel] && (lane + want == 4'd8) && (13'(want) != ph_len[s])
-                    && (need_word[2] < word);
-          conflict = 1'b0;
-          ahead = 1'b0;
-          claimed_try = claimed;
-          reading_try = reading;
-          claim_word_try = claim_word;
-          rows_try = rows;
-          for (int h = 0; h < 3; h++) begin
-            src[h] = from_carry ? 3'd7 : 3'd0;
-            if (need[h]) begin
-              hit = 1'b0;
-              for (int k = 0; k < 3; k++) begin
-                if (recent_valid[k] && recent_word[k] == need_word[h]) begin
-                  hit = 1'b1;
-                  src[h] = 3'(4 + k);
-                end
-              end
-              if (h == 2) begin
-                ahead = 1'b1;
-              end
-              if (!hit) begin
-                macro = need_word[h][1:0];
-                src[h] = {1'b0, macro};
-                if (claimed_try[macro] && claim_word_try[macro] != need_word[h]) begin
-                  if (h == 2) begin
-                    ahead = 1'b0;
-                  end else begin
-                    conflict = 1'b1;
-                  end
-                end else begin
-                  claimed_try[macro] = 1'b1;
-                  claim_word_try[macro] = need_word[h];
-                  if (!(tag_valid[macro] && tag_word[macro] == need_word[h])) begin
-                    reading_try[macro] = 1'b1;
-                    rows_try[macro] = need_word[h][8:2];
-                  end
-                end
-              end
-            end
-          end
-          if (conflict) begin
-            stop = 1'b1;
-          end else begin
-            claimed = claimed_try;
-            claim_word = claim_word_try;
-            reading = reading_try;
-            rows = rows_try;
-            match_lane[match_count[0]] = lane[2:0];
-            match_len[match_count[0]] = want;
-            match_rep[match_count[0]] = cmd_rep[sel];
-            match_dist[match_count[0]] = cmd_dist[sel];
-            match_started[match_count[0]] = ph_started[s];
-            match_rot[match_count[0]] = cmd_rot[sel];
-            match_src_lo[match_count[0]] = src[0];
-            match_src_hi[match_count[0]] = src[1];
-            match_ahead[match_count[0]] = ahead;
-            match_src_ahead[match_count[0]] = src[2];
-            taken[s] = want;
-            lane = lane + want;
-            pieces = pieces + 2'd1;
-            match_count = match_count + 2'd1;
-            if (13'(want) != ph_len[s]) begin
-              stop = 1'b1;
-            end
-          end
+          a_match_valid[slot[0]] = 1'b1;
+          a_match_lane[slot[0]] = lane_sum[k][2:0];
+          a_match_len[slot[0]] = take[k];
+          a_match_cmd[slot[0]] = ph_cmd[k];
+          a_match_started[slot[0]] = (k == 0) && head_started;
+          a_match_carry[slot[0]] = (k == 0) && head_started && carry_ok;
+          a_match_ahead[slot[0]] = partial[k] && !cmd_rep[ph_cmd[k]] && cmd_ahead_ok[ph_cmd[k]];
+          slot = slot + 2'd1;
         end
       end
     end
   end
 
-  // PROGRESS OF THE COMMANDS
-  logic [12:0] c0_lit_left;
-  logic [12:0] c0_match_left;
-  logic        c0_done;
-  logic [2:0][12:0] lit_taken;
-  logic [2:0][12:0] match_taken;
-  logic [2:0][12:0] lit_left;
-  logic [2:0][12:0] match_left;
-  logic [2:0]  touched;
+  // COMMAND PROGRESS
+  // A command is finished once all its phases have passed. The first unfinished one becomes the
+  // head, in its literal or its match.
   logic [2:0]  finished;
-  logic        final_slice;
+  logic [2:0]  lit_phase;         // phase of each command's literal run, 5 for none
+  logic [2:0]  match_phase;
   logic        go;
-  logic        complete;
+  logic        final_slice;
+  logic [1:0]  next_cmd;
+  logic        next_fresh;
+  logic        next_in_lit;
+  logic [12:0] next_base;
+  logic [3:0]  next_take;
+  logic [12:0] next_pos;
+  logic        next_started;
+  logic        next_ready8;
 
   always_comb begin
-    lit_taken = '0;
-    match_taken = '0;
-    if (head_lit) begin
-      c0_lit_left = head_remain - 13'(taken[0]);
-      c0_match_left = c0_match_len - 13'(taken[1]);
-      for (int i = 1; i < 3; i++) begin
-        lit_taken[i] = 13'(taken[2*i]);
-        match_taken[i] = 13'(taken[2*i + 1]);
-      end
+    finished[0] = head_lit ? reach[2] : reach[1];
+    finished[1] = head_lit ? reach[4] : reach[3];
+    finished[2] = reach[5] && (!head_lit || cmd_match_cap[2] == 0);
+
+    next_cmd = !finished[0] ? 2'd0 : !finished[1] ? 2'd1 : 2'd2;
+    if (next_cmd == 2'd0) begin
+      lit_phase = head_lit ? 3'd0 : 3'd5;
+      match_phase = head_lit ? 3'd1 : 3'd0;
+    end else if (next_cmd == 2'd1) begin
+      lit_phase = head_lit ? 3'd2 : 3'd1;
+      match_phase = head_lit ? 3'd3 : 3'd2;
     end else begin
-      c0_lit_left = '0;
-      c0_match_left = head_remain - 13'(taken[0]);
-      for (int i = 1; i < 3; i++) begin
-        lit_taken[i] = 13'(taken[2*i - 1]);
-        match_taken[i] = 13'(taken[2*i]);
-      end
+      lit_phase = head_lit ? 3'd4 : 3'd3;
+      match_phase = head_lit ? 3'd5 : 3'd4;
     end
-    c0_done = cmd0_valid && c0_lit_left == 0 && c0_match_left == 0;
-    lit_left[0] = c0_lit_left;
-    match_left[0] = c0_match_left;
-    touched[0] = 1'b1;
-    finished[0] = c0_done;
-    for (int i = 1; i < 3; i++) begin
-      lit_left[i] = cmd_lit_len[i] - lit_taken[i];
-      match_left[i] = cmd_match_len[i] - match_taken[i];
-      touched[i] = cmd_ok[i] && (lit_taken[i] != 0 || match_taken[i] != 0);
-      finished[i] = touched[i] && lit_left[i] == 0 && match_left[i] == 0;
+
+    next_fresh = 1'b0;
+    next_in_lit = 1'b0;
+    next_base = '0;
+    next_take = '0;
+    next_pos = head_pos;
+    next_started = 1'b0;
+    next_ready8 = 1'b0;
+    if (next_cmd == 2'd2 && finished[2]) begin
+      next_fresh = 1'b1;
+    end else if (lit_phase != 3'd5 && partial[lit_phase]) begin
+      next_in_lit = 1'b1;
+      next_base = (next_cmd == 2'd0) ? head_len : cmd_lit_len[next_cmd];
+      next_take = take[lit_phase];
+      next_pos = ((next_cmd == 2'd0) ? head_pos : cmd_lit_pos[next_cmd]) + 13'(take[lit_phase]);
+      next_ready8 = (next_cmd == 2'd0) ? ({1'b0, stream_bytes} >= {1'b0, head_pos} + 14'd16) : cmd_ready16[next_cmd];
+    end else if (match_phase != 3'd5 && partial[match_phase]) begin
+      next_base = (next_cmd == 2'd0 && !head_lit) ? head_len : cmd_match_len[next_cmd];
+      next_take = take[match_phase];
+      next_pos = cmd_lit_end[next_cmd];
+      next_started = 1'b1;
+    end else if (lit_phase != 3'd5 && taken[lit_phase]) begin
+      next_base = cmd_match_len[next_cmd];
+      next_pos = cmd_lit_end[next_cmd];
+    end else begin
+      next_fresh = 1'b1;
     end
-    complete = lane == 4'd8;
   end
 
   always_comb begin
@@ -435,42 +368,29 @@ module lti_lz4_planner
     if (text_space) begin
       if (mode == PL_FLUSH) begin
         final_slice = packet_done;
-      end else if (mode == PL_RUN) begin
-        if (abort) begin
-          final_slice = 1'b0;
-        end else if (c0_done && c0_end) begin
+      end else if (mode == PL_RUN && !abort) begin
+        if (finished[0] && cmd_end[0]) begin
           final_slice = packet_done;
           go = packet_done;
         end else begin
-          go = pieces != 0;
+          go = any_piece;
         end
       end
-    end
-    slice_valid = go || final_slice;
-    slice_last = final_slice;
-    slice_word = word;
-    slice_start = fill;
-    slice_end = (mode == PL_FLUSH) ? {1'b0, fill} : lane;
-    read_en = go ? reading : 4'd0;
-    claim = go ? claimed : 4'd0;
-    for (int m = 0; m < 4; m++) begin
-      read_row[7*m +: 7] = rows[m];
     end
     if (go) begin
       cmd_pop = !finished[0] ? 2'd0 : !finished[1] ? 2'd1 : !finished[2] ? 2'd2 : 2'd3;
     end else begin
       cmd_pop = 2'd0;
     end
-    decode_end = slice_valid && slice_last;
   end
 
-  // STATE UPDATE
+  // PLAN STATE UPDATE
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       mode <= PL_IDLE;
     end else if (block_start) begin
       mode <= block_skip ? PL_FLUSH : PL_RUN;
-    end else if (decode_end) begin
+    end else if (final_slice) begin
       mode <= PL_IDLE;
     end else if (mode == PL_RUN && abort) begin
       mode <= PL_FLUSH;
@@ -484,62 +404,165 @@ module lti_lz4_planner
       fresh <= 1'b1;
       carry_ok <= 1'b0;
     end else if (go) begin
-      carry_ok <= |match_ahead;
-      word <= word + 10'(complete);
-      fill <= lane[2:0];
-      if (!c0_done) begin
-        fresh <= 1'b0;
-        in_lit <= c0_lit_left != 0;
-        remain <= (c0_lit_left != 0) ? c0_lit_left : c0_match_left;
-        lit_pos <= head_pos + (head_lit ? 13'(taken[0]) : 13'd0);
-        started <= (c0_lit_left == 0) && (head_lit ? taken[1] != 0 : (head_started || taken[0] != 0));
-      end else if (touched[1] && !finished[1]) begin
-        fresh <= 1'b0;
-        in_lit <= lit_left[1] != 0;
-        remain <= (lit_left[1] != 0) ? lit_left[1] : match_left[1];
-        lit_pos <= cmd_lit_pos[1] + lit_taken[1];
-        started <= (lit_left[1] == 0) && match_taken[1] != 0;
-      end else if (finished[1] && touched[2] && !finished[2]) begin
-        fresh <= 1'b0;
-        in_lit <= lit_left[2] != 0;
-        remain <= (lit_left[2] != 0) ? lit_left[2] : match_left[2];
-        lit_pos <= cmd_lit_pos[2] + lit_taken[2];
-        started <= (lit_left[2] == 0) && match_taken[2] != 0;
-      end else begin
-        fresh <= 1'b1;
-      end
+      word <= word + 10'(lane_end == 4'd8);
+      fill <= lane_end[2:0];
+      carry_ok <= |a_match_ahead;
+      fresh <= next_fresh;
+      in_lit <= next_in_lit;
+      remain <= next_base - 13'(next_take);
+      lit_pos <= next_pos;
+      started <= next_started;
+    end
+  end
+
+  // The head literal's availability is worked out a cycle ahead. It only grows while the head
+  // waits, because the stream buffer never loses bytes at or after the head.
+  always_ff @(posedge core_clk) begin
+    if (go) begin
+      head_ready8 <= next_ready8;
+    end else begin
+      head_ready8 <= {1'b0, stream_bytes} >= {1'b0, lit_pos} + 14'd8;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst || block_start) begin
       keep <= '0;
-    end else if (go && lit_len != 0) begin
-      keep <= lit_src + 13'(lit_len);
     end else if (cmd0_valid) begin
       keep <= head_pos;
     end
   end
 
-  // LANDING REGISTER TAGS AND RECENT WORDS
+  // ISSUE STAGE REGISTERS
+  logic        b_valid;
+  logic        b_last;
+  logic [9:0]  b_word;
+  logic [2:0]  b_start;
+  logic [3:0]  b_end;
+  logic [2:0]  b_lit_lane;
+  logic [3:0]  b_lit_len;
+  logic [5:0]  b_lit_pos;
+  logic [1:0]  b_match_valid;
+  logic [1:0][2:0] b_match_lane;
+  logic [1:0][3:0] b_match_len;
+  logic [1:0]  b_match_rep;
+  logic [1:0][2:0] b_match_dist;
+  logic [1:0]  b_match_started;
+  logic [1:0][2:0] b_match_rot;
+  logic [1:0][9:0] b_match_base;  // word of the source window's first byte
+  logic [1:0]  b_match_carry;
+  logic [1:0]  b_match_ahead;
+
   always_ff @(posedge core_clk) begin
-    if (core_rst || block_start) begin
-      tag_valid <= '0;
-      recent_valid <= '0;
+    if (core_rst) begin
+      b_valid <= 1'b0;
     end else begin
-      for (int m = 0; m < 4; m++) begin
-        if (read_en[m]) begin
-          tag_valid[m] <= 1'b1;
-          tag_word[m] <= {1'b0, rows[m], 2'(m)};
-        end else if (stream_read[m]) begin
-          tag_valid[m] <= 1'b0;
+      b_valid <= go || final_slice;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    b_last <= final_slice;
+    b_word <= word;
+    b_start <= fill;
+    b_end <= (mode == PL_FLUSH) ? {1'b0, fill} : lane_end;
+    b_lit_lane <= a_lit_lane;
+    b_lit_len <= (go && lit_taken) ? a_lit_len : 4'd0;
+    b_lit_pos <= a_lit_pos[5:0];
+    b_match_valid <= go ? a_match_valid : 2'b00;
+    for (int p = 0; p < 2; p++) begin
+      b_match_lane[p] <= a_match_lane[p];
+      b_match_len[p] <= (go && a_match_valid[p]) ? a_match_len[p] : 4'd0;
+      b_match_rep[p] <= cmd_rep[a_match_cmd[p]];
+      b_match_dist[p] <= cmd_dist[a_match_cmd[p]];
+      b_match_started[p] <= a_match_started[p];
+      b_match_rot[p] <= cmd_rot[a_match_cmd[p]];
+      b_match_base[p] <= word - cmd_back[a_match_cmd[p]];
+      b_match_carry[p] <= a_match_carry[p];
+      b_match_ahead[p] <= go && a_match_ahead[p];
+    end
+  end
+
+  // MATCH READS
+  // Source words still in the write pipeline come from the aligner's recent words instead.
+  logic [2:0]  recent_valid;      // words completed one, two and three cycles ago
+  logic [9:0]  recent_word [3];
+  logic [1:0][2:0] need;
+  logic [1:0][2:0][9:0] need_word;
+  logic [1:0][2:0][2:0] src;
+  logic [6:0]  rows [4];
+
+  always_comb begin
+    read_en = '0;
+    for (int m = 0; m < 4; m++) begin
+      rows[m] = '0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      need[p][0] = b_match_valid[p] && !b_match_rep[p] && !b_match_carry[p]
+                   && ({1'b0, b_match_lane[p]} + {1'b0, b_match_rot[p]} < 4'd8);
+      need[p][1] = b_match_valid[p] && !b_match_rep[p] && !b_match_carry[p]
+                   && (5'(b_match_lane[p]) + 5'(b_match_len[p]) + 5'(b_match_rot[p]) > 5'd8);
+      need[p][2] = b_match_ahead[p];
+      need_word[p][0] = b_match_base[p];
+      need_word[p][1] = b_match_base[p] + 10'd1;
+      need_word[p][2] = b_match_base[p] + ((b_match_rot[p] != 0) ? 10'd2 : 10'd1);
+      for (int h = 0; h < 3; h++) begin
+        logic hit;
+        hit = 1'b0;
+        src[p][h] = b_match_carry[p] ? 3'd7 : 3'd0;
+        for (int k = 0; k < 3; k++) begin
+          if (recent_valid[k] && recent_word[k] == need_word[p][h]) begin
+            hit = 1'b1;
+            src[p][h] = 3'(4 + k);
+          end
+        end
+        if (need[p][h] && !hit) begin
+          src[p][h] = {1'b0, need_word[p][h][1:0]};
+          read_en[need_word[p][h][1:0]] = b_valid;
+          rows[need_word[p][h][1:0]] = need_word[p][h][8:2];
         end
       end
-      recent_valid <= {recent_valid[1:0], go && complete};
+    end
+    for (int m = 0; m < 4; m++) begin
+      read_row[7*m +: 7] = rows[m];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || block_start) begin
+      recent_valid <= '0;
+    end else begin
+      recent_valid <= {recent_valid[1:0], b_valid && b_end == 4'd8};
       recent_word[2] <= recent_word[1];
       recent_word[1] <= recent_word[0];
-      recent_word[0] <= word;
+      recent_word[0] <= b_word;
     end
+  end
+
+  // SLICE TO THE ALIGNER
+  always_comb begin
+    slice_valid = b_valid;
+    slice_last = b_last;
+    slice_word = b_word;
+    slice_start = b_start;
+    slice_end = b_end;
+    lit_lane = b_lit_lane;
+    lit_len = b_lit_len;
+    lit_rot = b_lit_pos - {3'b000, b_lit_lane};
+    for (int p = 0; p < 2; p++) begin
+      match_lane[p] = b_match_lane[p];
+      match_len[p] = b_match_len[p];
+      match_rep[p] = b_match_rep[p];
+      match_dist[p] = b_match_dist[p];
+      match_started[p] = b_match_started[p];
+      match_rot[p] = b_match_rot[p];
+      match_src_lo[p] = src[p][0];
+      match_src_hi[p] = src[p][1];
+      match_ahead[p] = b_match_ahead[p];
+      match_src_ahead[p] = src[p][2];
+    end
+    decode_end = b_valid && b_last;
+    plan_pending = b_valid;
   end
 
 endmodule
