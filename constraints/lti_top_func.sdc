@@ -1,0 +1,77 @@
+source /opt/signoff/sdc.tcl
+
+# CORE CLOCK
+create_clock -name core_clk -period 943 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# REGISTER PORT CLOCK
+create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+set_clock_uncertainty -setup 28 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# CLOCK DOMAIN CROSSINGS
+# The request crosses to core_clk through a two-flop synchronizer while the requester holds address and data,
+# so these paths need only settle within one core_clk period, ahead of the synchronized request.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The two clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The acknowledge returns through two reg_clk flops while the read data waits in a held core register,
+# so these paths need only settle within one core_clk period, well inside a reg_clk period.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# The two clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# ASYNCHRONOUS RESETS
+# The engine reset asserts asynchronously at the reset synchronizers, and its release is timed from their last stage.
+set_max_delay -ignore_clock_latency 943 -from [get_ports core_rst_n]
+# The engine reset has no clock of its own, so it has no hold check.
+set_false_path -hold -from [get_ports core_rst_n]
+# The register port reset asserts asynchronously at its reset synchronizer, and its release is timed from the last stage.
+set_max_delay -ignore_clock_latency 4000 -from [get_ports reg_rst_n]
+# The register port reset has no clock of its own, so it has no hold check.
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# MODE
+# Mission mode holds the scan enable and test mode low.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode low lets the synchronized resets through.
+set_case_analysis 0 [get_ports scan_mode]
+
+# BOUNDARY
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# BLOCK INPUT FROM THE NOC BRIDGE
+set_input_delay {*}$core_outside -max 380 [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast}]
+set_input_delay {*}$core_outside -min 0 [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast}]
+set_output_delay {*}$core_outside -max 380 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
+
+# INDEX OUTPUT TO THE SEGMENT WRITER
+set_input_delay {*}$core_outside -max 470 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$core_outside -max 470 [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
+set_output_delay {*}$core_outside -min 0 [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
+
+# REGISTER PORT
+set_input_delay {*}$reg_outside -max 2000 [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
+set_output_delay {*}$reg_outside -max 2000 [get_ports {csr_ack csr_rdata[*]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {csr_ack csr_rdata[*]}]
+
+# SCAN PORTS
+set_input_delay {*}$core_outside -max 470 [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,73 @@
+# PHYSICAL FLOW
+# OpenROAD-flow-scripts runs once per level, with its results under build/flow/LEVEL.
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+FLOW_BUILD := $(CURDIR)/build/flow
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/lti_$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/lti_$(1) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+flow_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/base
+
+# STAGES PER LEVEL
+define flow_level
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-image
+$(1)-synth:
+	$$(call flow_make,$(1)) synth
+$(1)-floorplan:
+	$$(call flow_make,$(1)) floorplan
+$(1)-place:
+	$$(call flow_make,$(1)) place
+$(1)-cts:
+	$$(call flow_make,$(1)) cts
+$(1)-route:
+	$$(call flow_make,$(1)) route
+$(1)-final:
+	$$(call flow_make,$(1)) finish
+$(1)-check:
+	$$(call flow_make,$(1)) run LTI_STAGE=3_5_place_dp LTI_MODES="func shift flow" \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+$(1)-image:
+	QT_QPA_PLATFORM=offscreen LTI_ODB=$$(call flow_results,$(1))/$$(or $$(STAGE),3_place).odb \
+	  LTI_PNG=$(CURDIR)/runs/lti_$(1)_$$(or $$(STAGE),3_place).png LTI_WIDTH=$$(or $$(WIDTH),600) \
+	  openroad -no_splash -no_settings -gui $(CURDIR)/flow/scripts/layout_image.tcl
+endef
+$(foreach level,lane index top,$(eval $(call flow_level,$(level))))
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, because with both corners loaded
+# the fast view takes the slow clock-to-output.
+.PHONY: lane-views index-views
+lane-views index-views: %-views:
+	mkdir -p build/views/lti_$*
+	$(call flow_make,$*) do-generate_abstract CORNERS=slow
+	cp $(call flow_results,$*)/lti_$*_slow.lib build/views/lti_$*/lti_$*_slow.lib
+	$(call flow_make,$*) do-generate_abstract CORNERS=fast
+	cp $(call flow_results,$*)/lti_$*_fast.lib build/views/lti_$*/lti_$*_fast.lib
+	cp $(call flow_results,$*)/lti_$*.lef build/views/lti_$*/lti_$*.lef
+
+# CONTINUOUS INTEGRATION
+# The lane runs through global placement and is then held to its constraints, macros and supplies.
+.PHONY: ci-flow print-lane-placed print-index-synth print-top-synth check-floorplan
+ci-flow:
+	$(call flow_make,lane) $(call flow_results,lane)/3_3_place_gp.odb
+	$(call flow_make,lane) run LTI_STAGE=3_3_place_gp LTI_MODES="func shift flow" \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+
+print-lane-placed:
+	@echo $(call flow_results,lane)/3_3_place_gp.odb
+
+print-index-synth:
+	@$(call flow_make,index) synth > build/flow/index-synth.log 2>&1
+	@echo $(call flow_results,index)/1_2_yosys.v
+
+print-top-synth:
+	@$(call flow_make,top) synth > build/flow/top-synth.log 2>&1
+	@echo $(call flow_results,top)/1_2_yosys.v
+
+check-floorplan:
+	openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_3_place_gp.odb

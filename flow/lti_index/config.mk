@@ -1,0 +1,56 @@
+export LTI_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export LTI_SCRIPTS = $(LTI_ROOT)/flow/scripts
+
+# DESIGN
+export DESIGN_NAME = lti_index
+export DESIGN_NICKNAME = lti_index
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(LTI_ROOT)/rtl/lti_pkg.sv $(filter-out %/lti_pkg.sv,$(sort $(wildcard $(LTI_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(LTI_ROOT)/constraints/lti_index_flow.sdc
+export LTI_SDC = $(SDC_FILE)
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+export DIE_AREA = 0 0 511.056 73.17
+export CORE_AREA = 0.54 0.54 510.516 72.63
+export MACRO_PLACEMENT_TCL = $(LTI_SCRIPTS)/lti_index_macros.tcl
+export MACRO_PLACE_HALO = 2.16 1.08
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(LTI_SCRIPTS)/lti_index_pins.tcl
+export PDN_TCL = $(LTI_SCRIPTS)/lti_index_pdn.tcl
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LTI_SCRIPTS)/post_cts.tcl
+export PRE_CTS_TCL = $(LTI_SCRIPTS)/pre_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,131 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(LTI_STAGE).odb 2_floorplan.sdc
+set block [ord::get_db_block]
+set failures 0
+
+# CONSTRAINTS THAT MATCH NOTHING
+# Every query of an SDC is wrapped so that an empty result counts as a failure.
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $query lti_original_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set found [lti_original_QUERY {*}$args]
+    if {![llength $found]} {
+      incr ::failures
+      puts "FAIL QUERY $args matches nothing"
+    }
+    return $found
+  }]
+}
+foreach mode $::env(LTI_MODES) {
+  puts "reading $mode"
+  read_sdc $::env(LTI_ROOT)/constraints/$::env(DESIGN_NAME)_$mode.sdc
+}
+
+# UNCONSTRAINED ENDPOINTS
+# The flow's own constraints are read last. Endpoints driven by a tie cell carry no path and are left out.
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $query {}
+  rename lti_original_$query $query
+}
+read_sdc $::env(LTI_SDC)
+estimate_parasitics -placement
+set endpoints {}
+foreach port [all_outputs] {
+  lappend endpoints [list $port [get_nets -quiet [get_full_name $port]]]
+}
+set data_pins [all_registers -data_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {![sta::is_clock $pin]} {
+        lappend data_pins $pin
+      }
+    }
+  }
+}
+foreach pin $data_pins {
+  lappend endpoints [list $pin [get_nets -quiet -of_objects $pin]]
+}
+set unconstrained 0
+foreach entry $endpoints {
+  lassign $entry endpoint net
+  if {[get_property $endpoint slack_max] ne "INF"} continue
+  set tied 0
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set tied 1
+    }
+  }
+  if {$tied} continue
+  incr unconstrained
+  if {$unconstrained <= 20} {
+    puts "FAIL unconstrained endpoint [get_full_name $endpoint]"
+  }
+}
+incr failures $unconstrained
+puts "unconstrained endpoints: $unconstrained"
+
+# MACROS
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    incr failures
+    puts "FAIL macro [$inst getName] is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr failures
+    puts "FAIL macro [$inst getName] leaves the core"
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      incr failures
+      puts "FAIL macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+puts "macros: [llength $macros]"
+
+# SUPPLIES
+# Cells added since the grid was built take their supplies from the stored connection rules first.
+global_connect
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    set type [[$term getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unpowered
+      if {$unpowered <= 20} {
+        puts "FAIL [$inst getName]/[[$term getMTerm] getName] has no supply"
+      }
+    }
+  }
+}
+incr failures $unpowered
+# Before legalization no cell sits on a rail, so only the grid itself and the macros are traced.
+set grid_args {}
+if {[string match 3_3* $::env(LTI_STAGE)]} {
+  set grid_args -floorplanning
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net {*}$grid_args} message]} {
+    incr failures
+    puts "FAIL $net grid: $message"
+  }
+}
+
+if {$failures} {
+  puts "check_placed: $failures failures"
+  exit 1
+}
+puts "check_placed: clean"

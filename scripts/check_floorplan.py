@@ -1,0 +1,179 @@
+import os
+import re
+import sys
+
+import odb
+
+# FLOORPLAN TARGETS
+# Utilization counts placed cells and macros over the core, taps and end caps aside.
+# It may sit 2 points under the target and 8 over, which covers port buffers and early repair.
+TARGETS = {
+    "lane": {
+        "utilization": 0.54,
+        "top_layer": "M5",
+        "supply_layer": "M5",
+        "macros": {"fakeregfile_128x64": 4},
+        "keep_out": (2.16, 1.08),
+        "north_band": 70.0,
+        "pins": [
+            (r"^cin_", "north"),
+            (r"^(core_clk|core_rst|dsc_|cfg_|sts_|scan_)", "south"),
+        ],
+        "scan_chains": 4,
+    },
+    "index": {
+        "utilization": 0.52,
+        "top_layer": "M6",
+        "supply_layer": "M6",
+        "macros": {"fakeram_256x64": 8, "fakeregfile_64x64": 8},
+        "keep_out": (2.16, 1.08),
+        "pins": [
+            (r"^(ins_|core_clk|core_rst|sts_|scan_)", "north"),
+            (r"^m_axis_", "south"),
+        ],
+        "scan_chains": 4,
+    },
+}
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+
+def settings(path):
+    values = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)$", line)
+            if match:
+                values[match.group(1)] = match.group(2).strip()
+    return values
+
+
+def edge_of(box, die):
+    if box.yMax() >= die.yMax():
+        return "north"
+    if box.yMin() <= die.yMin():
+        return "south"
+    if box.xMin() <= die.xMin():
+        return "west"
+    if box.xMax() >= die.xMax():
+        return "east"
+    return "inside"
+
+
+def main():
+    level, odb_path = sys.argv[1], sys.argv[2]
+    config_path = sys.argv[3] if len(sys.argv) > 3 else os.path.join("flow", "lti_" + level, "config.mk")
+    target = TARGETS[level]
+    failures = []
+
+    # FLOW SETTINGS
+    flow = settings(config_path)
+    if flow.get("MAX_ROUTING_LAYER") != target["top_layer"]:
+        failures.append("MAX_ROUTING_LAYER is %s, not %s" % (flow.get("MAX_ROUTING_LAYER"), target["top_layer"]))
+    halo_x = float(flow.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(flow.get("MACRO_ROWS_HALO_Y", "0"))
+    if (halo_x, halo_y) != target["keep_out"]:
+        failures.append("macro keep-out is %s x %s um, not %s x %s um" % (halo_x, halo_y, *target["keep_out"]))
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, odb_path)
+    block = db.getChip().getBlock()
+    micron = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / micron ** 2
+
+    # MACROS
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    counts = {}
+    for inst in macros:
+        name = inst.getMaster().getName()
+        counts[name] = counts.get(name, 0) + 1
+    if counts != target["macros"]:
+        failures.append("macros %s, expected %s" % (counts, target["macros"]))
+    centre = (core.xMin() + core.xMax()) / 2
+    for inst in macros:
+        box = inst.getBBox()
+        orientation = inst.getOrient()
+        middle = (box.xMin() + box.xMax()) / 2
+        # Every macro pin is on the master's west edge, so the macros west of their channel are mirrored.
+        if level == "lane":
+            west = middle < centre
+            wanted = "MY" if west else "R0"
+            flush = box.xMin() == core.xMin() if west else box.xMax() == core.xMax()
+            if not flush:
+                failures.append("%s is not flush with the %s core edge" % (inst.getName(), "west" if west else "east"))
+            if box.yMin() < core.yMax() - target["north_band"] * micron:
+                failures.append("%s reaches below the north %g um" % (inst.getName(), target["north_band"]))
+        else:
+            wanted = "MY" if inst.getMaster().getName() == "fakeram_256x64" else "R0"
+        if orientation != wanted:
+            failures.append("%s is %s, not %s" % (inst.getName(), orientation, wanted))
+        if not inst.isFixed():
+            failures.append("%s is not fixed" % inst.getName())
+
+    # KEEP-OUTS AND UTILIZATION
+    keep_x = int(round(target["keep_out"][0] * micron))
+    keep_y = int(round(target["keep_out"][1] * micron))
+    zones = [(m.getBBox().xMin() - keep_x, m.getBBox().yMin() - keep_y,
+              m.getBBox().xMax() + keep_x, m.getBBox().yMax() + keep_y) for m in macros]
+    cell_area = 0.0
+    intruders = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            cell_area += master.getWidth() * master.getHeight() / micron ** 2
+            continue
+        if master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER") or master.getName().startswith("TAPCELL"):
+            continue
+        cell_area += master.getWidth() * master.getHeight() / micron ** 2
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2
+        y = (box.yMin() + box.yMax()) / 2
+        if any(z[0] < x < z[2] and z[1] < y < z[3] for z in zones):
+            intruders += 1
+    if intruders:
+        failures.append("%d cells sit inside a macro keep-out" % intruders)
+    utilization = cell_area / core_area
+    if not target["utilization"] - 0.02 <= utilization <= target["utilization"] + 0.08:
+        failures.append("utilization %.3f, target %.2f" % (utilization, target["utilization"]))
+
+    # PINS AND LAYERS
+    top_index = LAYERS.index(target["top_layer"])
+    misplaced = []
+    for term in block.getBTerms():
+        name = term.getName()
+        for pin in term.getBPins():
+            for box in pin.getBoxes():
+                layer = box.getTechLayer().getName()
+                if term.getSigType() in ("POWER", "GROUND"):
+                    if layer != target["supply_layer"]:
+                        failures.append("supply pin %s on %s, not %s" % (name, layer, target["supply_layer"]))
+                    continue
+                if layer in LAYERS and LAYERS.index(layer) > top_index:
+                    failures.append("pin %s on %s, above %s" % (name, layer, target["top_layer"]))
+                for pattern, side in target["pins"]:
+                    if re.search(pattern, name):
+                        if edge_of(box, die) != side:
+                            misplaced.append("%s on the %s edge, not %s" % (name, edge_of(box, die), side))
+                        break
+                else:
+                    failures.append("pin %s has no side in the floorplan" % name)
+    failures.extend(misplaced[:20])
+    if len(misplaced) > 20:
+        failures.append("%d more pins on the wrong edge" % (len(misplaced) - 20))
+
+    # SCAN PORTS
+    # The chains are stitched after placement, so only their ports are held here.
+    scan_in = [t for t in block.getBTerms() if re.match(r"^scan_in\[\d+\]$", t.getName())]
+    if len(scan_in) != target["scan_chains"]:
+        failures.append("%d scan inputs, expected %d chains" % (len(scan_in), target["scan_chains"]))
+
+    print("%s: core %.1f x %.1f um, utilization %.3f, %d macros" % (
+        level, core.dx() / micron, core.dy() / micron, utilization, len(macros)))
+    for failure in failures:
+        print("FAIL " + failure)
+    print("check_floorplan: %s" % ("clean" if not failures else "%d failures" % len(failures)))
+    sys.exit(1 if failures else 0)
+
+
+main()
