@@ -132,7 +132,7 @@ placement and IR runs are recorded in runs/.
        records there dropped 32 of them. Back-pressure alone lost data.
      - Serious
      - A block with eight pages or more waits while any finished block holds pages in that bank,
-       and drops only otherwise.
+       and drops only from an empty pool.
      - backpressure
    * - R2-4
      - The empty record code was zero, which is also a valid record (a word at offset 0 whose hash

@@ -292,8 +292,8 @@ a real one, because it has kind 3 at offset 4,095, and an epoch timestamp needs 
 
 **Dropped records.** Each bank stores a block's records in pages of 16 records, from a pool of 32
 pages that the live blocks share. A record that finds no page it may take is dropped and counted
-only when its block already holds eight pages in that bank and no finished block holds pages
-there. Otherwise its block waits. Dropping needs more than 128 records of one block in one bank,
+only when its block already holds eight pages in that bank, the bank has no free page and no
+finished block holds pages there. Otherwise its block waits. Dropping needs more than 128 records of one block in one bank,
 and output back-pressure alone never causes it.
 
 Register port

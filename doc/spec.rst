@@ -301,8 +301,9 @@ drop records because the output is held. We use the following rules.
    = 8). In a bank, a block may take a free page only if the free pages left after the take are at
    least the sum of the shortfalls of all older unfinished blocks.
 #. A block that needs a page and may not take one waits while it holds fewer than eight pages in
-   that bank. With eight or more it waits while any finished block holds pages in that bank, and
-   only otherwise drops the record and counts it.
+   that bank. With eight or more it waits while any finished block holds pages in that bank or
+   while free pages are held back for older blocks. It drops the record and counts it only when
+   the bank has no free page and no finished block holds pages there.
 #. A waiting record stays at the head of its lane's FIFO in the insert queue, and the bank's
    arbiter passes over that FIFO. Credits are per bank and lane (``ins_credit[4 * bank + lane]``),
    so the wait stalls only that lane in that bank.
@@ -319,8 +320,9 @@ The rules cannot deadlock, for the following reasons.
   lower its shortfall by as much as the free count, and releases only add pages. So the free pages plus the pages of finished
   blocks always cover B's shortfall, and B reaches eight pages in every bank once the emitter has
   run.
-* Beyond eight pages B either takes a page, waits for a finished block's pages, or drops. None of
-  these waits on a younger block. B's descriptors travel on its lane's credits, and its lane
+* Beyond eight pages B either takes a page, waits for a finished block's pages, or drops. Nothing
+  is held back for B's sake beyond eight pages, since no block is older. None of these waits on a
+  younger block, and a younger block that waits for pages held back waits only on older blocks. B's descriptors travel on its lane's credits, and its lane
   sends the next block's descriptors to a bank only after B's marker. So B finishes, and the next
   block becomes the oldest.
 
@@ -328,7 +330,10 @@ The argument needs only the oldest block's shortfall to be covered. Reserving th
 and it keeps younger blocks from taking the pages that any older block still needs.
 
 Output back-pressure alone never drops a record, because a block with eight pages or more waits
-while finished blocks hold pages in that bank. For example, with ``m_axis_tready`` low, four
+while finished blocks hold pages in that bank. Concurrent large blocks in other banks never make a
+block drop either, because pages held back for them make it wait rather than drop. An earlier
+form of rule 3 dropped in that case, and the bench's repeat run (blocks of 512 records, one bank
+per lane) lost 128 to 384 records a block until the rule was changed. For example, with ``m_axis_tready`` low, four
 finished blocks holding 24 pages of one bank and a block with 160 records there, the block takes
 its eighth page, then waits instead of dropping 32 records, and finishes when the output resumes.
 

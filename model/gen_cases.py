@@ -322,11 +322,13 @@ def bank_text(rng, words, counts):
 def case_bigbank():
     rng = random.Random(23)
     word = bank_words(rng, range(8), 1)
-    first = b"alpha"
+    # The first block's physical bank (lane 0) differs from those of the pair on lanes 2 and 3,
+    # and the good block is short, so the first block meets no other block in its bank.
+    first = b"bravo"
     second = word[(crc32c(b"omega") & 7) ^ 1][0].encode()
     texts = [
         b" ".join([first] * 600),
-        LogWriter(seed=23, rare=0.1).text(4096),
+        LogWriter(seed=23, rare=0.1).text(256),
         b" ".join([b"omega"] * 600) + b" " + second,
         b" ".join([b"omega"] * 600) + b" " + second,
     ]

@@ -170,6 +170,7 @@ module lti_index_bank
   logic [9:0]       kept_q [Slots];
   logic [Slots-1:0] boundary_q;            // the slot's next record starts a page
   logic             finished_holds_q;
+  logic             pool_empty_q;          // no free page at all, reserved or not
   logic [31:0]      first_record_q [LANES];
   logic             pend_valid_q;
   logic [2:0]       pend_slot_q;
@@ -194,7 +195,9 @@ module lti_index_bank
       big = held[head_slot[l]] >= 6'(STALL_PAGES);
       need_page[l] = boundary_q[head_slot[l]];
       page_hold[l] = need_page[l] && !allow_q[head_slot[l]];
-      head_drop[l] = page_hold[l] && big && !finished_holds_q;
+      // A large block that is refused a page still waits while free pages are only held back for
+      // older blocks, because those blocks finish without it, and drops only from an empty pool.
+      head_drop[l] = page_hold[l] && big && !finished_holds_q && pool_empty_q;
       head_store[l] = !page_hold[l];
       head_merge[l] = pend_valid_q && pend_slot_q == head_slot[l] && kept_q[head_slot[l]][0];
       head_lowers[l] = need_page[l] && !big;
@@ -339,6 +342,7 @@ module lti_index_bank
     drop <= is_token && head_drop[lane];
     drop_slot <= slot;
     finished_holds_q <= finished_holds;
+    pool_empty_q <= free_count == 6'd0;
     if (rst) begin
       for (int s = 0; s < Slots; s++) begin
         kept_q[s] <= 10'd0;
