@@ -102,13 +102,23 @@ module lti_lz4_planner
   logic        fresh;             // head command not started
   logic        in_lit;
   logic [12:0] remain;
+  logic [12:0] remain_base;
+  logic [3:0]  remain_taken;
+  logic [3:0]  remain_cap;
   logic [12:0] lit_pos;
+  logic [12:0] lit_pos_base;
+  logic [3:0]  lit_pos_taken;
   logic        started;
   logic        carry_ok;
   logic        head_ready8;       // eight bytes of the head literal held
   logic [12:0] keep;
 
   assign keep_pos = keep;
+
+  // The head's remaining length and literal position are stored as a base and the bytes just
+  // taken, so the wide subtraction and addition fall at the start of the next cycle.
+  assign remain = remain_base - 13'(remain_taken);
+  assign lit_pos = lit_pos_base + 13'(lit_pos_taken);
 
   // HEAD COMMAND AS IT STANDS
   logic        head_lit;
@@ -129,7 +139,7 @@ module lti_lz4_planner
     end else begin
       head_lit = in_lit;
       head_len = remain;
-      head_cap = (remain > 13'd9) ? 4'd9 : remain[3:0];
+      head_cap = remain_cap;
       head_pos = lit_pos;
       head_started = started;
       head_avail = cmd_ready[0] || head_ready8;
@@ -193,6 +203,7 @@ module lti_lz4_planner
   // At most three pieces, one literal run and two matches a slice, and only one match that reads
   // the history, so the reads of a slice never meet on a macro.
   logic [4:0] ph_allowed;
+  logic [4:0] ph_slot;            // second match of the slice
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
@@ -217,12 +228,15 @@ module lti_lz4_planner
       end else begin
         ph_allowed[k] = matches_before < 2'd2 && !(ph_read[k] && read_before);
       end
+      ph_slot[k] = matches_before != 2'd0;
     end
   end
 
   // LANE SUMS
   // Lengths are capped at 9, so a sum above 8 still means the phase does not fit.
   logic [5:0][5:0] lane_sum;
+  logic [3:0][4:0] pair_sum;
+  logic [4:0][3:0] cut_take;      // bytes taken by a phase cut at the word end
   logic [4:0] fits;
   logic [4:0] pass;
   logic [5:0] reach;
@@ -231,10 +245,16 @@ module lti_lz4_planner
   logic [4:0][3:0] take;
 
   always_comb begin
+    pair_sum[0] = 5'(ph_cap[0]) + 5'(ph_cap[1]);
+    pair_sum[1] = 5'(ph_cap[1]) + 5'(ph_cap[2]);
+    pair_sum[2] = 5'(ph_cap[2]) + 5'(ph_cap[3]);
+    pair_sum[3] = 5'(ph_cap[3]) + 5'(ph_cap[4]);
     lane_sum[0] = 6'(fill);
-    for (int k = 0; k < 5; k++) begin
-      lane_sum[k + 1] = lane_sum[k] + 6'(ph_cap[k]);
-    end
+    lane_sum[1] = 6'(fill) + 6'(ph_cap[0]);
+    lane_sum[2] = 6'(fill) + 6'(pair_sum[0]);
+    lane_sum[3] = lane_sum[1] + 6'(pair_sum[1]);
+    lane_sum[4] = lane_sum[2] + 6'(pair_sum[2]);
+    lane_sum[5] = lane_sum[3] + 6'(pair_sum[3]);
     reach[0] = 1'b1;
     for (int k = 0; k < 5; k++) begin
       fits[k] = lane_sum[k + 1] <= 6'd8;
@@ -242,11 +262,13 @@ module lti_lz4_planner
       reach[k + 1] = reach[k] && pass[k];
       taken[k] = reach[k] && ph_valid[k] && ph_nonzero[k] && ph_allowed[k] && lane_sum[k] < 6'd8;
       partial[k] = taken[k] && !fits[k];
-      take[k] = partial[k] ? 4'd8 - lane_sum[k][3:0] : ph_cap[k];
+      cut_take[k] = 4'd8 - lane_sum[k][3:0];
+      take[k] = partial[k] ? cut_take[k] : ph_cap[k];
     end
   end
 
   // SLICE PIECES
+  // Each match phase has a fixed slot, the count of nonzero matches before it.
   logic [3:0]  lane_end;
   logic        any_piece;
   logic        lit_taken;
@@ -256,110 +278,160 @@ module lti_lz4_planner
   logic [1:0]  a_match_valid;
   logic [1:0][2:0] a_match_lane;
   logic [1:0][3:0] a_match_len;
-  logic [1:0][1:0] a_match_cmd;
+  logic [1:0]  a_match_rep;
+  logic [1:0][2:0] a_match_dist;
+  logic [1:0][2:0] a_match_rot;
+  logic [1:0][9:0] a_match_base;
   logic [1:0]  a_match_started;
   logic [1:0]  a_match_ahead;
   logic [1:0]  a_match_carry;
-  logic [1:0]  slot;
+  logic [2:0][9:0] cmd_base;
+  logic [4:0][1:0] ph_take_slot;
+  logic [5:0]  stop_at;
 
   always_comb begin
-    lane_end = {1'b0, fill};
-    any_piece = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      cmd_base[i] = word - cmd_back[i];
+    end
+    for (int k = 0; k < 5; k++) begin
+      stop_at[k] = reach[k] && !pass[k];
+      ph_take_slot[k][0] = taken[k] && !ph_lit[k] && !ph_slot[k];
+      ph_take_slot[k][1] = taken[k] && !ph_lit[k] && ph_slot[k];
+    end
+    stop_at[5] = reach[5];
+
+    lane_end = {4{stop_at[5]}} & lane_sum[5][3:0];
+    for (int k = 0; k < 5; k++) begin
+      lane_end = lane_end | ({4{stop_at[k]}} & (partial[k] ? 4'd8 : lane_sum[k][3:0]));
+    end
+    any_piece = |taken;
+
     lit_taken = 1'b0;
     a_lit_lane = '0;
     a_lit_len = '0;
     a_lit_pos = '0;
-    a_match_valid = '0;
-    a_match_lane = '0;
-    a_match_len = '0;
-    a_match_cmd = '0;
-    a_match_started = '0;
-    a_match_ahead = '0;
-    a_match_carry = '0;
-    slot = '0;
     for (int k = 0; k < 5; k++) begin
-      if (taken[k]) begin
-        lane_end = partial[k] ? 4'd8 : lane_sum[k + 1][3:0];
-        any_piece = 1'b1;
-        if (ph_lit[k]) begin
-          lit_taken = 1'b1;
-          a_lit_lane = lane_sum[k][2:0];
-          a_lit_len = take[k];
-          a_lit_pos = (k == 0) ? head_pos : cmd_lit_pos[ph_cmd[k]];
-        end else begin
-          a_match_valid[slot[0]] = 1'b1;
-          a_match_lane[slot[0]] = lane_sum[k][2:0];
-          a_match_len[slot[0]] = take[k];
-          a_match_cmd[slot[0]] = ph_cmd[k];
-          a_match_started[slot[0]] = (k == 0) && head_started;
-          a_match_carry[slot[0]] = (k == 0) && head_started && carry_ok;
-          a_match_ahead[slot[0]] = partial[k] && !cmd_rep[ph_cmd[k]] && cmd_ahead_ok[ph_cmd[k]];
-          slot = slot + 2'd1;
-        end
+      if (ph_lit[k]) begin
+        lit_taken = lit_taken || taken[k];
+        a_lit_lane = a_lit_lane | ({3{taken[k]}} & lane_sum[k][2:0]);
+        a_lit_len = a_lit_len | ({4{taken[k]}} & take[k]);
+        a_lit_pos = a_lit_pos | ({13{taken[k]}} & ((k == 0) ? head_pos : cmd_lit_pos[ph_cmd[k]]));
       end
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      a_match_valid[p] = 1'b0;
+      a_match_lane[p] = '0;
+      a_match_len[p] = '0;
+      a_match_rep[p] = 1'b0;
+      a_match_dist[p] = '0;
+      a_match_rot[p] = '0;
+      a_match_base[p] = '0;
+      a_match_started[p] = 1'b0;
+      a_match_carry[p] = 1'b0;
+      a_match_ahead[p] = 1'b0;
+      for (int k = 0; k < 5; k++) begin
+        a_match_valid[p] = a_match_valid[p] || ph_take_slot[k][p];
+        a_match_lane[p] = a_match_lane[p] | ({3{ph_take_slot[k][p]}} & lane_sum[k][2:0]);
+        a_match_len[p] = a_match_len[p] | ({4{ph_take_slot[k][p]}} & take[k]);
+        a_match_rep[p] = a_match_rep[p] || (ph_take_slot[k][p] && cmd_rep[ph_cmd[k]]);
+        a_match_dist[p] = a_match_dist[p] | ({3{ph_take_slot[k][p]}} & cmd_dist[ph_cmd[k]]);
+        a_match_rot[p] = a_match_rot[p] | ({3{ph_take_slot[k][p]}} & cmd_rot[ph_cmd[k]]);
+        a_match_base[p] = a_match_base[p] | ({10{ph_take_slot[k][p]}} & cmd_base[ph_cmd[k]]);
+        a_match_ahead[p] = a_match_ahead[p]
+                           || (ph_take_slot[k][p] && partial[k] && !cmd_rep[ph_cmd[k]] && cmd_ahead_ok[ph_cmd[k]]);
+      end
+      a_match_started[p] = ph_take_slot[0][p] && head_started;
+      a_match_carry[p] = ph_take_slot[0][p] && head_started && carry_ok;
     end
   end
 
   // COMMAND PROGRESS
-  // A command is finished once all its phases have passed. The first unfinished one becomes the
-  // head, in its literal or its match.
+  // A command is finished once all its phases have passed. At most one phase is cut, and then its
+  // command becomes the head. Otherwise the first phase that stops decides: a match whose literals
+  // were all taken stays as the head, anything else leaves a fresh head.
   logic [2:0]  finished;
-  logic [2:0]  lit_phase;         // phase of each command's literal run, 5 for none
-  logic [2:0]  match_phase;
   logic        go;
   logic        final_slice;
-  logic [1:0]  next_cmd;
+  logic [4:0][12:0] ph_len;
+  logic [4:0][12:0] ph_pos;
+  logic [4:0]  ph_ready16;
+  logic [4:0]  ph_lit_done;       // a match phase whose command's literals were taken here
+  logic [4:0][3:0] cut_cap;
+  logic [5:0]  hold;              // head after the slice taken from this phase
   logic        next_fresh;
   logic        next_in_lit;
   logic [12:0] next_base;
   logic [3:0]  next_take;
   logic [12:0] next_pos;
+  logic [3:0]  next_pos_take;
+  logic [3:0]  next_cap;
   logic        next_started;
   logic        next_ready8;
 
   always_comb begin
+    ph_len[0] = head_len;
+    ph_pos[0] = head_lit ? head_pos : cmd_lit_end[0];
+    ph_ready16[0] = {1'b0, stream_bytes} >= {1'b0, head_pos} + 14'd16;
+    ph_lit_done[0] = 1'b0;
+    if (head_lit) begin
+      ph_len[1] = cmd_match_len[0];
+      ph_pos[1] = cmd_lit_end[0];
+      ph_ready16[1] = 1'b0;
+      ph_lit_done[1] = 1'b1;
+      for (int k = 2; k < 5; k++) begin
+        ph_len[k] = (k % 2 == 0) ? cmd_lit_len[k / 2] : cmd_match_len[k / 2];
+        ph_pos[k] = (k % 2 == 0) ? cmd_lit_pos[k / 2] : cmd_lit_end[k / 2];
+        ph_ready16[k] = cmd_ready16[k / 2];
+        ph_lit_done[k] = k % 2 == 1 && cmd_lit_cap[k / 2] != 0;
+      end
+    end else begin
+      for (int k = 1; k < 5; k++) begin
+        ph_len[k] = (k % 2 == 1) ? cmd_lit_len[(k + 1) / 2] : cmd_match_len[(k + 1) / 2];
+        ph_pos[k] = (k % 2 == 1) ? cmd_lit_pos[(k + 1) / 2] : cmd_lit_end[(k + 1) / 2];
+        ph_ready16[k] = cmd_ready16[(k + 1) / 2];
+        ph_lit_done[k] = k % 2 == 0 && cmd_lit_cap[(k + 1) / 2] != 0;
+      end
+    end
+
+    // The capped remainder needs only the low five bits unless the length is 18 or more.
+    for (int k = 0; k < 5; k++) begin
+      logic [4:0] short_len;
+      short_len = ph_len[k][4:0] - 5'd8 + 5'(lane_sum[k][3:0]);
+      cut_cap[k] = (ph_len[k] > 13'd17 || short_len > 5'd9) ? 4'd9 : short_len[3:0];
+    end
+
     finished[0] = head_lit ? reach[2] : reach[1];
     finished[1] = head_lit ? reach[4] : reach[3];
     finished[2] = reach[5] && (!head_lit || cmd_match_cap[2] == 0);
 
-    next_cmd = !finished[0] ? 2'd0 : !finished[1] ? 2'd1 : 2'd2;
-    if (next_cmd == 2'd0) begin
-      lit_phase = head_lit ? 3'd0 : 3'd5;
-      match_phase = head_lit ? 3'd1 : 3'd0;
-    end else if (next_cmd == 2'd1) begin
-      lit_phase = head_lit ? 3'd2 : 3'd1;
-      match_phase = head_lit ? 3'd3 : 3'd2;
-    end else begin
-      lit_phase = head_lit ? 3'd4 : 3'd3;
-      match_phase = head_lit ? 3'd5 : 3'd4;
+    for (int k = 0; k < 5; k++) begin
+      hold[k] = partial[k] || (reach[k] && !pass[k] && !ph_lit[k] && ph_lit_done[k]);
     end
+    hold[5] = reach[5] && head_lit && cmd_match_cap[2] != 0 && cmd_lit_cap[2] != 0;
+    next_fresh = !(|hold);
 
-    next_fresh = 1'b0;
     next_in_lit = 1'b0;
     next_base = '0;
     next_take = '0;
-    next_pos = head_pos;
+    next_pos = '0;
+    next_pos_take = '0;
+    next_cap = '0;
     next_started = 1'b0;
     next_ready8 = 1'b0;
-    if (next_cmd == 2'd2 && finished[2]) begin
-      next_fresh = 1'b1;
-    end else if (lit_phase != 3'd5 && partial[lit_phase]) begin
-      next_in_lit = 1'b1;
-      next_base = (next_cmd == 2'd0) ? head_len : cmd_lit_len[next_cmd];
-      next_take = take[lit_phase];
-      next_pos = ((next_cmd == 2'd0) ? head_pos : cmd_lit_pos[next_cmd]) + 13'(take[lit_phase]);
-      next_ready8 = (next_cmd == 2'd0) ? ({1'b0, stream_bytes} >= {1'b0, head_pos} + 14'd16) : cmd_ready16[next_cmd];
-    end else if (match_phase != 3'd5 && partial[match_phase]) begin
-      next_base = (next_cmd == 2'd0 && !head_lit) ? head_len : cmd_match_len[next_cmd];
-      next_take = take[match_phase];
-      next_pos = cmd_lit_end[next_cmd];
-      next_started = 1'b1;
-    end else if (lit_phase != 3'd5 && taken[lit_phase]) begin
-      next_base = cmd_match_len[next_cmd];
-      next_pos = cmd_lit_end[next_cmd];
-    end else begin
-      next_fresh = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      next_in_lit = next_in_lit || (partial[k] && ph_lit[k]);
+      next_started = next_started || (partial[k] && !ph_lit[k]);
+      next_ready8 = next_ready8 || (partial[k] && ph_lit[k] && ph_ready16[k]);
+      next_base = next_base | ({13{hold[k]}} & ph_len[k]);
+      next_take = next_take | ({4{partial[k]}} & cut_take[k]);
+      next_pos = next_pos | ({13{hold[k]}} & ph_pos[k]);
+      next_pos_take = next_pos_take | ({4{partial[k] && ph_lit[k]}} & cut_take[k]);
+      next_cap = next_cap | ({4{hold[k]}} & (partial[k] ? cut_cap[k] : ph_cap[k]));
     end
+    next_base = next_base | ({13{hold[5]}} & cmd_match_len[2]);
+    next_pos = next_pos | ({13{hold[5]}} & cmd_lit_end[2]);
+    next_cap = next_cap | ({4{hold[5]}} & cmd_match_cap[2]);
   end
 
   always_comb begin
@@ -409,8 +481,11 @@ module lti_lz4_planner
       carry_ok <= |a_match_ahead;
       fresh <= next_fresh;
       in_lit <= next_in_lit;
-      remain <= next_base - 13'(next_take);
-      lit_pos <= next_pos;
+      remain_base <= next_base;
+      remain_taken <= next_take;
+      remain_cap <= next_cap;
+      lit_pos_base <= next_pos;
+      lit_pos_taken <= next_pos_take;
       started <= next_started;
     end
   end
@@ -473,11 +548,11 @@ module lti_lz4_planner
     for (int p = 0; p < 2; p++) begin
       b_match_lane[p] <= a_match_lane[p];
       b_match_len[p] <= (go && a_match_valid[p]) ? a_match_len[p] : 4'd0;
-      b_match_rep[p] <= cmd_rep[a_match_cmd[p]];
-      b_match_dist[p] <= cmd_dist[a_match_cmd[p]];
+      b_match_rep[p] <= a_match_rep[p];
+      b_match_dist[p] <= a_match_dist[p];
       b_match_started[p] <= a_match_started[p];
-      b_match_rot[p] <= cmd_rot[a_match_cmd[p]];
-      b_match_base[p] <= word - cmd_back[a_match_cmd[p]];
+      b_match_rot[p] <= a_match_rot[p];
+      b_match_base[p] <= a_match_base[p];
       b_match_carry[p] <= a_match_carry[p];
       b_match_ahead[p] <= go && a_match_ahead[p];
     end
