@@ -49,11 +49,16 @@ module lti_lz4_checker
   logic [12:0] check_lit_pos;
   logic        check_match;
   logic [15:0] check_offset;
+  logic [3:0]  check_lit_cap;
+  logic [3:0]  check_match_cap;
+  logic [9:0]  check_back;
+  logic [2:0]  check_rot;
+  logic        check_ahead_ok;
+  logic [12:0] offset_up;
   logic [13:0] check_match_len;
   logic [12:0] check_match_pos;
   logic        check_match_short;
   logic        check_short;
-  logic [15:0] out_before;          // n before the literals
   logic [15:0] out_after_lit;       // n after the literals
   logic [15:0] out_count;
   logic [15:0] out_count_next;
@@ -84,11 +89,15 @@ module lti_lz4_checker
       check_lit_pos <= rec_lit_pos;
       check_match <= rec_match;
       check_offset <= rec_offset;
+      check_lit_cap <= (rec_lit_len > 14'd9) ? 4'd9 : rec_lit_len[3:0];
+      check_match_cap <= (rec_match_len > 14'd9) ? 4'd9 : rec_match_len[3:0];
+      check_back <= offset_up[12:3];
+      check_rot <= 3'(16'd0 - rec_offset);
+      check_ahead_ok <= offset_up[12:3] > ((rec_offset[2:0] != 0) ? 10'd2 : 10'd1);
       check_match_len <= rec_match_len;
       check_match_pos <= rec_match_pos;
       check_match_short <= rec_match_short;
       check_short <= rec_short;
-      out_before <= out_count;
       out_after_lit <= out_count + lit_add;
     end
   end
@@ -107,7 +116,7 @@ module lti_lz4_checker
   assign stream_end = 16'(comp_len);
   assign base_pos = {3'b000, base_word, 3'b000};
   assign lit_stop = 16'(check_lit_pos) + 16'(check_lit_len);
-  assign lit_out_end = out_before + 16'(check_lit_len);
+  assign lit_out_end = out_after_lit;
   assign match_out_end = out_after_lit + 16'(check_match_len);
 
   always_comb begin
@@ -151,14 +160,12 @@ module lti_lz4_checker
   logic [12:0] cmd_lit_len;
   logic [12:0] cmd_match_len;
   logic [78:0] cmd_new;
-  logic [12:0] offset_up;
-  logic [2:0]  rot;
-  logic        ahead_ok;
+  logic        lit_kept;
+  logic        match_kept;
   logic [12:0] lit_end;
 
-  assign offset_up = check_offset[12:0] + 13'd7;
-  assign rot = 3'(16'd0 - check_offset);
-  assign ahead_ok = offset_up[12:3] > ((rot != 0) ? 10'd2 : 10'd1);
+  // Source word distance and rotation of the offset, ready with the record
+  assign offset_up = rec_offset[12:0] + 13'd7;
 
   always_comb begin
     cmd_end = 1'b0;
@@ -183,7 +190,9 @@ module lti_lz4_checker
       cmd_match_len = '0;
     end
     push = check_valid && !stopped && (cmd_end || cmd_lit_len != 0 || cmd_match_len != 0);
-    lit_end = check_lit_pos + cmd_lit_len;
+    lit_kept = check_lit && !check_short && lit_code == ERR_NONE;
+    match_kept = check_match && !check_short && lit_code == ERR_NONE && !lit_last && match_code == ERR_NONE;
+    lit_end = lit_kept ? lit_stop[12:0] : check_lit_pos;
     // Fields: end, literal length and position, match length, replicate flag, distance, words back,
     // rotation, next source word readable a word early, both lengths capped at 9, literal end.
     cmd_new = {cmd_end,
@@ -192,11 +201,11 @@ module lti_lz4_checker
                cmd_match_len,
                check_offset < 16'd8,
                check_offset[2:0],
-               offset_up[12:3],
-               rot,
-               ahead_ok,
-               (cmd_lit_len > 13'd9) ? 4'd9 : cmd_lit_len[3:0],
-               (cmd_match_len > 13'd9) ? 4'd9 : cmd_match_len[3:0],
+               check_back,
+               check_rot,
+               check_ahead_ok,
+               lit_kept ? check_lit_cap : 4'd0,
+               match_kept ? check_match_cap : 4'd0,
                lit_end};
   end
 
