@@ -21,7 +21,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set_case_analysis 0 [get_ports scan_en]
 
 # BOUNDARY
-set_input_transition 30 [all_inputs]
+# The abstract views are written without a driving cell, because the top times its own drivers.
+if {![info exists ::lti_abstract]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set outside [at_mean_arrival core_clk]
 

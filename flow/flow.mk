@@ -29,7 +29,7 @@ $(1)-route:
 $(1)-final:
 	$$(call flow_make,$(1)) finish
 $(1)-check:
-	$$(call flow_make,$(1)) run LTI_STAGE=3_5_place_dp LTI_MODES="func shift flow" \
+	$$(call flow_make,$(1)) run LTI_STAGE=3_place LTI_MODES="func shift flow" \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 $(1)-image:
 	QT_QPA_PLATFORM=offscreen LTI_ODB=$$(call flow_results,$(1))/$$(or $$(STAGE),3_place).odb \
@@ -44,22 +44,21 @@ $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 .PHONY: lane-views index-views
 lane-views index-views: %-views:
 	mkdir -p build/views/lti_$*
-	$(call flow_make,$*) do-generate_abstract CORNERS=slow
-	cp $(call flow_results,$*)/lti_$*_slow.lib build/views/lti_$*/lti_$*_slow.lib
-	$(call flow_make,$*) do-generate_abstract CORNERS=fast
-	cp $(call flow_results,$*)/lti_$*_fast.lib build/views/lti_$*/lti_$*_fast.lib
-	cp $(call flow_results,$*)/lti_$*.lef build/views/lti_$*/lti_$*.lef
+	for corner in slow fast; do \
+	  $(call flow_make,$*) run CORNERS=$$corner LTI_VIEWS=$(CURDIR)/build/views/lti_$* \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
 
 # CONTINUOUS INTEGRATION
-# The lane runs through global placement and is then held to its constraints, macros and supplies.
+# The lane runs through placement and is then held to its constraints, macros and supplies.
 .PHONY: ci-flow print-lane-placed print-index-synth print-top-synth check-floorplan
 ci-flow:
-	$(call flow_make,lane) $(call flow_results,lane)/3_3_place_gp.odb
-	$(call flow_make,lane) run LTI_STAGE=3_3_place_gp LTI_MODES="func shift flow" \
+	$(call flow_make,lane) $(call flow_results,lane)/3_place.odb
+	$(call flow_make,lane) run LTI_STAGE=3_place LTI_MODES="func shift flow" \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 
 print-lane-placed:
-	@echo $(call flow_results,lane)/3_3_place_gp.odb
+	@echo $(call flow_results,lane)/3_place.odb
 
 print-index-synth:
 	@$(call flow_make,index) synth > build/flow/index-synth.log 2>&1
@@ -70,4 +69,4 @@ print-top-synth:
 	@echo $(call flow_results,top)/1_2_yosys.v
 
 check-floorplan:
-	openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_3_place_gp.odb
+	openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_place.odb

@@ -48,7 +48,6 @@ export GPL_TIMING_DRIVEN = 1
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LTI_SCRIPTS)/post_cts.tcl
-export PRE_CTS_TCL = $(LTI_SCRIPTS)/pre_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

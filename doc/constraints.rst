@@ -1,0 +1,196 @@
+Constraints and port budgets
+============================
+
+Every level is constrained in two modes. Mode ``func`` runs ``core_clk`` at 943 ps and, at the top,
+``reg_clk`` at 4,000 ps. Mode ``shift`` runs both clocks at 10,000 ps with ``scan_en`` held at 1.
+The files are in ``constraints/``, one per level and mode, all in ps and fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mission mode
+     - Shift mode
+     - Flow only
+   * - lane
+     - ``lti_lane_func.sdc``
+     - ``lti_lane_shift.sdc``
+     - ``lti_lane_flow.sdc``, ``lti_lane_views.sdc``
+   * - index
+     - ``lti_index_func.sdc``
+     - ``lti_index_shift.sdc``
+     - ``lti_index_flow.sdc``, ``lti_index_views.sdc``
+   * - top
+     - ``lti_top_func.sdc``
+     - ``lti_top_shift.sdc``
+     - ``lti_top_flow.sdc``
+
+The flow SDC is the mission SDC with the scan enable (and at the top the test mode) left free, so that
+placement and repair also see the shift paths. The views SDC is the mission SDC without driving cells,
+because the top times its own drivers and a driving cell would be counted into every arc of the
+abstract.
+
+Common settings
+---------------
+
+* Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
+* Cells and nets carry 5% early and late derates. The SRAM macros have only a typical view, so their
+  cell delays carry 10%.
+* Port delays count from the registers' mean clock arrival (``at_mean_arrival``). Before the tree this
+  is the ideal clock edge. The flow reads the SDC again after clock tree synthesis, so the budgets then
+  follow the tree.
+* Partition inputs are driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF, as at the top.
+* Hold budgets are 0 at the ports of every level, so each side fixes its own hold.
+
+Partition budgets
+-----------------
+
+We keep every partition port registered on the inside and every top port registered in the top, so
+each boundary path is one flop, one wire and one flop. The budget of such a path is set from its wire
+length in the top's floorplan, and the time left over is split evenly between the two levels, so that
+each side keeps the same margin for detours and repair.
+
+The terms below were measured in OpenSTA at SS (0.63 V, 100 C) with the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Basis
+   * - available time
+     - 915 ps
+     - 943 ps less 28 ps setup uncertainty
+   * - clock to output, t_cq
+     - 100 ps
+     - ``DFFHQNx2_ASAP7_75t_L`` into 11 fF
+   * - setup, t_su
+     - 20 ps
+     - flop setup plus the last repeater's output slew
+   * - wire inside the partition, t_in
+     - 20 ps
+     - port flop within about 20 um of its pin
+   * - repeated top wire
+     - 45 ps per 100 um
+     - ``BUFx12f_ASAP7_75t_L`` every 100 um of M6 or M7 (31 ps a stage plus wire RC)
+   * - skew allowance
+     - 50 ps
+     - half of the 100 ps skew limit across the hierarchy
+
+For a top wire of W ps the need is t_cq + t_in + W + t_su + skew, and the spare is 915 ps less that
+need. The partition's input delay is t_cq + W + skew plus half the spare, which reduces to
+(1,025 + W) / 2 ps. Its output delay is W + t_su + skew plus half the spare, or (915 + W) / 2 - 25 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Longest top wire
+     - W (ps)
+     - Input delay (ps)
+     - Output delay (ps)
+   * - lane
+     - ``cin_*`` (north)
+     - 150 um, from an outer lane to the dispatcher at the centre of the north strip
+     - 68
+     - 550
+     - 470
+   * - lane
+     - ``dsc_*``, ``cfg_*``, ``sts_*``, ``core_rst``, ``scan_*`` (south)
+     - 300 um, from an outer lane to the farthest bank station, or from the register block to the far lane
+     - 135
+     - 580
+     - 500
+   * - index
+     - ``ins_*`` (north), ``m_axis_*`` (south)
+     - 50 um, from a bank station down to its column, or to the output registers
+     - 23
+     - 520
+     - 440
+   * - index
+     - ``sts_*``, ``core_rst``, ``scan_*``
+     - 400 um, from the index to the dispatcher or the register block
+     - 180
+     - 600
+     - 520
+
+One lane SDC serves all four placements. Mirroring only reverses the order of a lane's pins along its
+edges, and the 300 um case is the outer lane against the farthest bank, so the inner lanes and the
+mirrored ones have shorter wires than the budget assumes.
+
+In shift mode the scan ports of both partitions get 3,500 ps each way. This is the top's 3,000 ps scan
+budget plus up to 400 um of top wire (180 ps) and the skew allowance, rounded up. The other ports keep
+their mission-mode figures, which are far inside the 10 ns period.
+
+The budgets are an estimate from the floorplan. They are to be measured again from flat timing with
+extracted parasitics once both levels are routed, and rebudgeted once.
+
+Top budgets
+-----------
+
+The top's port budgets are the specification's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_axis_*``
+     - ``core_clk``
+     - 380 ps
+     - 380 ps
+   * - ``m_axis_*``
+     - ``core_clk``
+     - 470 ps
+     - 470 ps
+   * - ``csr_*``
+     - ``reg_clk``
+     - 2,000 ps
+     - 2,000 ps
+   * - ``scan_*`` in shift mode
+     - ``core_clk``, ``reg_clk`` for chain 21
+     - 3,000 ps
+     - 3,000 ps
+
+In mission mode the scan ports are held to the ``m_axis`` figure on ``core_clk``, because the last flop
+of a chain drives ``scan_out`` in that mode too. Chains 0 to 20 shift on ``core_clk`` and chain 21 on
+``reg_clk``.
+
+Exceptions
+----------
+
+Every exception stands in the SDC with its reason above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_case_analysis 0 scan_en`` (and ``scan_mode`` at the top)
+     - func
+     - Mission mode holds the scan enable low, and test mode low lets the synchronized resets through.
+   * - ``set_case_analysis 1 scan_en`` (and ``scan_mode`` at the top)
+     - shift
+     - Every chain shifts, and test mode holds the synchronized resets released.
+   * - ``set_max_delay -ignore_clock_latency 943`` between ``reg_clk`` and ``core_clk``, both ways
+     - func, shift
+     - The request crosses through a two-flop synchronizer while address and data are held, and the
+       acknowledge returns through two ``reg_clk`` flops while the read data waits in a held register.
+       The data must settle within one ``core_clk`` period, ahead of the synchronized handshake.
+   * - ``set_false_path -hold`` between ``reg_clk`` and ``core_clk``, both ways
+     - func, shift
+     - The clocks are asynchronous, so a hold check between them has no meaning.
+   * - ``set_max_delay -ignore_clock_latency`` from ``core_rst_n`` (943 ps) and ``reg_rst_n`` (4,000 ps)
+     - func, shift
+     - The resets assert asynchronously at the reset synchronizers, and the release is timed from their
+       last stage. The bound is one period of the clock that the reset serves.
+   * - ``set_false_path -hold`` from ``core_rst_n`` and ``reg_rst_n``
+     - func, shift
+     - The reset ports have no clock of their own.
+   * - ``unset_case_analysis`` on ``scan_en`` (and ``scan_mode``)
+     - flow SDC only
+     - Placement and repair see the shift paths, so that scan hold is repaired in the flow.

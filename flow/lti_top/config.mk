@@ -1,0 +1,58 @@
+export LTI_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export LTI_SCRIPTS = $(LTI_ROOT)/flow/scripts
+export LTI_VIEWS = $(LTI_ROOT)/build/views
+
+# DESIGN
+export DESIGN_NAME = lti_top
+export DESIGN_NICKNAME = lti_top
+export PLATFORM = asap7
+# The macro models only complete the partitions' sources, which the top keeps as black boxes.
+export VERILOG_FILES ?= $(LTI_ROOT)/rtl/lti_pkg.sv $(filter-out %/lti_pkg.sv,$(sort $(wildcard $(LTI_ROOT)/rtl/*.sv))) $(sort $(wildcard $(LTI_ROOT)/tb/macros/*.v))
+export SDC_FILE = $(LTI_ROOT)/constraints/lti_top_flow.sdc
+export LTI_SDC = $(SDC_FILE)
+
+# PARTITIONS
+# The lane abstract serves all four lanes, and the index abstract the index.
+export SYNTH_BLACKBOXES = lti_lane lti_index
+export ADDITIONAL_LEFS = $(wildcard $(LTI_VIEWS)/lti_lane/lti_lane.lef $(LTI_VIEWS)/lti_index/lti_index.lef)
+export GDS_ALLOW_EMPTY = fake.* lti_lane lti_index
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(LTI_VIEWS)/lti_lane/lti_lane_slow.lib $(LTI_VIEWS)/lti_index/lti_index_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(LTI_VIEWS)/lti_lane/lti_lane_fast.lib $(LTI_VIEWS)/lti_index/lti_index_fast.lib)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+# North strip 8 um, lanes 191.16 um, channel 8 um, crossbar band 20 um, index 73.17 um, south strip 6 um.
+export DIE_AREA = 0 0 524.88 308.88
+export CORE_AREA = 1.08 1.08 523.8 307.8
+export MACRO_PLACEMENT_TCL = $(LTI_SCRIPTS)/lti_top_macros.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(LTI_SCRIPTS)/lti_top_pins.tcl
+export PDN_TCL = $(LTI_SCRIPTS)/lti_top_pdn.tcl
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LTI_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,37 @@
+# SUPPLY NETS
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# CELL RAILS AND MESH UP TO M9
+# M8 and M9 carry power only. The M6 to M7 and M8 to M9 vias take wider cut pitches,
+# because the default arrays break the kit's via spacing rules.
+define_pdn_grid -name {core} -voltage_domains {CORE}
+add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.952} -offset {1.488}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.128} -pitch {21.6} -offset {2.0}
+add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {0.8} -pitch {21.6} -offset {4.0}
+add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {0.8} -pitch {21.6} -offset {4.0}
+add_pdn_connect -grid {core} -layers {M1 M2}
+add_pdn_connect -grid {core} -layers {M2 M5}
+add_pdn_connect -grid {core} -layers {M5 M6}
+add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {core} -layers {M7 M8}
+add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# LANES
+# Each lane's supply pins are its M5 straps, reached by M6 straps of the top.
+define_pdn_grid -name {lanes} -voltage_domains {CORE} -macro -cells {lti_lane} -grid_over_boundary
+add_pdn_stripe -grid {lanes} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_connect -grid {lanes} -layers {M5 M6}
+add_pdn_connect -grid {lanes} -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# INDEX
+# The index's supply pins are its M6 straps, reached by M7 straps of the top.
+define_pdn_grid -name {index} -voltage_domains {CORE} -macro -cells {lti_index} -grid_over_boundary
+add_pdn_stripe -grid {index} -layer {M7} -width {0.544} -spacing {0.128} -pitch {10.8} -offset {2.0}
+add_pdn_connect -grid {index} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {index} -layers {M7 M8}

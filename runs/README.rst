@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one flow run on the SS corner with 5% derates and 28 ps of setup uncertainty. Slack
+before the clock tree is taken with ideal clocks and placement parasitics, and hold is the worst
+over the slow and fast corners. Overflow is the global placer's routing overflow estimate. No run has
+reached detailed routing, so there is no DRC count yet. Area is the standard cell area, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`lti_lane_place_1`
+     - lane
+     - detailed placement
+     - 99,237
+     - -235.3
+     - -244.7
+     - -16.5
+     - 28.9
+     - not routed
+     - 11,932
+   * - :doc:`lti_index_place_1`
+     - index
+     - detailed placement
+     - 95,923
+     - -138.5
+     - -185.1
+     - -16.6
+     - 58.9
+     - not routed
+     - 12,061
+
+First synthesis
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan (cells)
+     - Synthesized (cells)
+     - Flops
+     - SLVT share
+     - Cell area with macros (um2)
+   * - lane
+     - 22,000
+     - 95,003
+     - 9,163
+     - 12.9%
+     - 12,198
+   * - index
+     - 21,000
+     - 94,170
+     - 14,745
+     - about 11%
+     - 19,011
+   * - top (partitions as black boxes)
+     - 10,000
+     - 34,669
+     - 5,558
+     - 27.2%
+     - 4,377
+
+The counts include the buffers that ABC inserts, about 9,300 in the lane and 9,000 in the index.
+SLVT is within the 28% limit at every level, though the top is close to it.
