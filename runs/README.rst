@@ -39,6 +39,19 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - 58.9
      - not routed
      - 12,061
+   * - index, second placement (no record yet)
+     - index
+     - detailed placement
+     - 97,752 at synthesis
+     - -308.8
+     - -675.3
+     - not read
+     - not read
+     - not routed
+     - not read
+
+The second index run used the 510 x 72 um core and newer RTL. Its worst paths start at ``ins_lane_q``
+(in ``lti_index``, fanning out to every bank) and at ``core_rst``, both longer across the wider core.
 
 First synthesis
 ---------------
