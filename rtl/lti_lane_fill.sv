@@ -46,9 +46,11 @@ module lti_lane_fill
   logic [128:0] head_beat;
   logic [128:0] next_beat;
   logic [1:0]   pops;
+  logic [1:0]   next_ptr;
 
+  assign next_ptr = rd_ptr + 2'd1;
   assign head_beat = beat[rd_ptr];
-  assign next_beat = beat[rd_ptr + 2'd1];
+  assign next_beat = beat[next_ptr];
   assign buffer_empty = count == 0;
 
   always_ff @(posedge core_clk) begin
@@ -97,11 +99,19 @@ module lti_lane_fill
   assign header = head_beat[63:0];
   assign packet_done = state == FL_DONE;
 
+  // The rounding sums are 13-bit signals of their own, because Yosys sized the sum inside a
+  // 10-bit cast to 10 bits and lost its top bits.
+  logic [12:0] comp_words_sum;
+  logic [12:0] comp_beats_sum;
+
+  assign comp_words_sum = head_comp[12:0] + 13'd7;
+  assign comp_beats_sum = head_comp[12:0] + 13'd15;
+
   always_ff @(posedge core_clk) begin
     if (header_take) begin
       comp_len <= head_comp[12:0];
-      base_word <= 10'd520 - 10'((head_comp[12:0] + 13'd7) >> 3);
-      beats <= 9'((head_comp[12:0] + 13'd15) >> 4);
+      base_word <= 10'd520 - comp_words_sum[12:3];
+      beats <= comp_beats_sum[12:4];
     end
   end
 
@@ -117,6 +127,7 @@ module lti_lane_fill
   logic [3:0]  used;
   logic [1:0]  writes;
   logic [1:0]  macro;
+  logic [3:0]  chosen;                // word c takes its macro's port this cycle
 
   assign head_final = head_beat[128] || beat_index == beats - 9'd1;
 
@@ -140,6 +151,7 @@ module lti_lane_fill
     fill_en = '0;
     fill_row = '0;
     fill_data = '0;
+    chosen = '0;
     for (int c = 0; c < 4; c++) begin
       if (present[c] && !done[c]) begin
         if (word_addr[c] >= 10'(HIST_BYTES / 8)) begin
@@ -150,19 +162,32 @@ module lti_lane_fill
             used[macro] = 1'b1;
             writes = writes + 2'd1;
             done_next[c] = 1'b1;
-            fill_en[macro] = 1'b1;
-            fill_row[7*macro +: 7] = word_addr[c][8:2];
-            fill_data[64*macro +: 64] = word_data[c];
+            chosen[c] = 1'b1;
           end
+        end
+      end
+    end
+
+    // Port fields are set per macro with constant selects, because Yosys kept only one of
+    // two part-selects written through a variable index in this loop.
+    for (int m = 0; m < 4; m++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (chosen[c] && word_addr[c][1:0] == 2'(m)) begin
+          fill_en[m] = 1'b1;
+          fill_row[7*m +: 7] = word_addr[c][8:2];
+          fill_data[64*m +: 64] = word_data[c];
         end
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (present[c] && !done[c] && word_addr[c] >= 10'(HIST_BYTES / 8) && word_addr[c] < 10'(HIST_END / 8)) begin
-        tail[64*word_addr[c][2:0] +: 64] <= word_data[c];
+    for (int t = 0; t < TAIL_BYTES / 8; t++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (present[c] && !done[c] && word_addr[c] >= 10'(HIST_BYTES / 8) && word_addr[c] < 10'(HIST_END / 8)
+            && word_addr[c][2:0] == 3'(t)) begin
+          tail[64*t +: 64] <= word_data[c];
+        end
       end
     end
   end
