@@ -51,6 +51,12 @@ lane-views index-views: %-views:
 
 # CONTINUOUS INTEGRATION
 # The lane runs through placement and is then held to its constraints, macros and supplies.
+.PHONY: top-stubs
+top-stubs:
+	python3 scripts/partition_stub.py rtl/lti_lane.sv build/flow/stubs/lti_lane.sv
+	python3 scripts/partition_stub.py rtl/lti_index.sv build/flow/stubs/lti_index.sv
+top-synth: top-stubs
+
 .PHONY: ci-flow print-lane-placed print-index-synth print-top-synth check-floorplan
 ci-flow:
 	$(call flow_make,lane) $(call flow_results,lane)/3_place.odb
@@ -64,8 +70,9 @@ print-index-synth:
 	@$(call flow_make,index) synth > build/flow/index-synth.log 2>&1
 	@echo $(call flow_results,index)/1_2_yosys.v
 
-print-top-synth:
-	@$(call flow_make,top) synth > build/flow/top-synth.log 2>&1
+# The top's database needs the partitions' abstracts, so CI stops at its netlist.
+print-top-synth: top-stubs
+	@$(call flow_make,top) $(call flow_results,top)/1_2_yosys.v > build/flow/top-synth.log 2>&1
 	@echo $(call flow_results,top)/1_2_yosys.v
 
 check-floorplan:

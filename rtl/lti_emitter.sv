@@ -153,8 +153,12 @@ module lti_emitter
     logic [BANKS-1:0] holding;
     logic [2:0]       rank;
     logic [1:0]       position;
+    logic [BANKS-1:0] chosen;
+    logic [2*BANKS-1:0] chosen_position;
     need = 3'd4 - {1'b0, fill_q};
     taken = 3'd0;
+    chosen = '0;
+    chosen_position = '0;
     take = '0;
     post_load = '0;
     post_source = '0;
@@ -168,10 +172,27 @@ module lti_emitter
       end
       position = fill_q + rank[1:0];
       if (holding[k] && rank < need) begin
-        take[3'(turn_q + 3'(k))] = 1'b1;
-        post_load[position] = 1'b1;
-        post_source[3*position +: 3] = 3'(turn_q + 3'(k));
+        chosen[k] = 1'b1;
+        chosen_position[2*k +: 2] = position;
         taken = rank + 3'd1;
+      end
+    end
+
+    // Outputs are set through constant selects, because Yosys kept only one of several
+    // writes through a variable index in the loop above.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        if (chosen[k] && 3'(turn_q + 3'(k)) == 3'(b)) begin
+          take[b] = 1'b1;
+        end
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        if (chosen[k] && chosen_position[2*k +: 2] == 2'(q)) begin
+          post_load[q] = 1'b1;
+          post_source[3*q +: 3] = 3'(turn_q + 3'(k));
+        end
       end
     end
   end

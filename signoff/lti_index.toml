@@ -32,3 +32,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the ports stand in the RTL with their outputs tied low"
+
+# Partition port budgets, derived in the constraint notes
+
+[[timing.port]]
+name = "ins_*"
+modes = ["func"]
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.52]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -55,3 +55,21 @@ reason = "asynchronous resets, released through the reset synchronizers"
 scheme = "synchroniser"
 from = ["csr_req"]
 reason = "the register port's request is asynchronous to core_clk"
+
+# Ports that the specification's budgets leave out: scan ports in mission mode, clocks and
+# resets, and the functional ports while shifting.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -6,8 +6,10 @@ export LTI_VIEWS = $(LTI_ROOT)/build/views
 export DESIGN_NAME = lti_top
 export DESIGN_NICKNAME = lti_top
 export PLATFORM = asap7
-# The macro models only complete the partitions' sources, which the top keeps as black boxes.
-export VERILOG_FILES ?= $(LTI_ROOT)/rtl/lti_pkg.sv $(filter-out %/lti_pkg.sv,$(sort $(wildcard $(LTI_ROOT)/rtl/*.sv))) $(sort $(wildcard $(LTI_ROOT)/tb/macros/*.v))
+# The partitions enter as port-only stubs, written by scripts/partition_stub.py.
+export LTI_TOP_RTL = lti_top lti_dispatcher lti_xbar_station lti_csr lti_reg_port lti_skid lti_sync lti_reset_sync
+export VERILOG_FILES ?= $(LTI_ROOT)/rtl/lti_pkg.sv $(foreach unit,$(LTI_TOP_RTL),$(LTI_ROOT)/rtl/$(unit).sv) \
+  $(LTI_ROOT)/build/flow/stubs/lti_lane.sv $(LTI_ROOT)/build/flow/stubs/lti_index.sv
 export SDC_FILE = $(LTI_ROOT)/constraints/lti_top_flow.sdc
 export LTI_SDC = $(SDC_FILE)
 
