@@ -78,6 +78,10 @@ module lti_csr
   end
 
   // CONFIGURATION WRITE RULE
+  logic [13:0] delim_offset;
+
+  assign delim_offset = word - REG_DELIM0[15:2];
+
   always_comb begin
     config_word = 1'b0;
     config_addr = CFG_TSFMT;
@@ -85,12 +89,10 @@ module lti_csr
     if (word == REG_TSFMT[15:2]) begin
       config_word = 1'b1;
     end
-    for (int index = 0; index < 8; index++) begin
-      if (word == REG_DELIM0[15:2] + 14'(index)) begin
-        config_word = 1'b1;
-        config_addr = CFG_DELIM0 + 4'(index);
-        config_data = request_wdata;
-      end
+    if (delim_offset < 14'd8) begin
+      config_word = 1'b1;
+      config_addr = CFG_DELIM0 + {1'b0, delim_offset[2:0]};
+      config_data = request_wdata;
     end
   end
 
@@ -119,7 +121,11 @@ module lti_csr
         if (config_addr == CFG_TSFMT) begin
           tsfmt <= request_wdata[1:0];
         end else begin
-          delim[32*config_addr[2:0] +: 32] <= request_wdata;
+          for (int index = 0; index < 8; index++) begin
+            if (config_addr[2:0] == 3'(index)) begin
+              delim[32*index +: 32] <= request_wdata;
+            end
+          end
         end
       end
     end
@@ -195,8 +201,11 @@ module lti_csr
       REG_BLOCK_ERRORS[15:2]: read_value = block_errors;
       REG_DROPPED[15:2]:      read_value = dropped;
       default: begin
-        if (config_word) begin
-          read_value = delim[32*config_addr[2:0] +: 32];
+        // Constant selects, because Yosys read the variable part-select here as zero.
+        for (int index = 0; index < 8; index++) begin
+          if (config_word && config_addr[2:0] == 3'(index)) begin
+            read_value = delim[32*index +: 32];
+          end
         end
       end
     endcase
