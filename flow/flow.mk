@@ -67,11 +67,13 @@ print-lane-placed:
 	@echo $(call flow_results,lane)/3_place.odb
 
 print-index-synth:
+	@mkdir -p build/flow
 	@$(call flow_make,index) synth > build/flow/index-synth.log 2>&1
 	@echo $(call flow_results,index)/1_2_yosys.v
 
 # The top's database needs the partitions' abstracts, so CI stops at its netlist.
 print-top-synth: top-stubs
+	@mkdir -p build/flow
 	@$(call flow_make,top) $(call flow_results,top)/1_2_yosys.v > build/flow/top-synth.log 2>&1
 	@echo $(call flow_results,top)/1_2_yosys.v
 
