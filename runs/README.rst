@@ -86,3 +86,5 @@ First synthesis
 
 The counts include the buffers that ABC inserts, about 9,300 in the lane and 9,000 in the index.
 SLVT is within the 28% limit at every level, though the top is close to it.
+
+The token buffer size was tried at 24, 32 and 48 bytes in :doc:`max_token_bytes`.

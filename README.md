@@ -75,8 +75,8 @@ mostly in the lane's synthesis and placement.
 
 - Size. Every level is three to four times its estimate. The largest units are the decoder's
   output aligner, slice planner and fill, the tokenizer's look-ahead, and the index's insert
-  queues and slot tables. `MAX_TOKEN_BYTES` stays at 32, since the token buffers are a small part
-  of the lane.
+  queues and slot tables. `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only 1.6% smaller
+  ([trial](runs/max_token_bytes.rst)).
 - Timing. The decoder's parser-to-checker path is 32 cells deep and the slice planner 39 levels;
   both need another pipeline stage. The index's paths from `core_rst` and `ins_lane_q` need a
   registered reset and a fanout stage.
