@@ -88,3 +88,5 @@ The counts include the buffers that ABC inserts, about 9,300 in the lane and 9,0
 SLVT is within the 28% limit at every level, though the top is close to it.
 
 The token buffer size was tried at 24, 32 and 48 bytes in :doc:`max_token_bytes`.
+
+The differences between the Yosys and Verilator readings of the RTL are in :doc:`yosys_reading`.

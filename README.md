@@ -43,8 +43,9 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the model
 checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench` at every level (mutants too at the top), the four-state simulation, the lane
 through placement with its constraint, macro and supply checks, `signoff run --early` at every
-level and the floorplan check. It takes about 35 minutes on this machine, longer than the aimed 20,
-mostly in the lane's synthesis and placement.
+level and the floorplan check. It takes about 25 to 30 minutes on this machine, longer than the
+aimed 20, mostly in the lane's synthesis and placement (19 minutes) and the mutants (14 minutes),
+which run side by side.
 
 | Target | What it does |
 |---|---|
@@ -88,5 +89,6 @@ mostly in the lane's synthesis and placement.
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
 - Yosys reads some variable-index part-selects differently from Verilator. Three cases that the
-  mutant run exposed (lane fill, emitter, register port) were rewritten with constant selects.
-  Others may remain, and the gate-level simulation has not run yet.
+  mutant run exposed (lane fill, emitter, register port) were rewritten with constant selects
+  ([record](runs/yosys_reading.rst)). Others may remain, and the gate-level simulation has not run
+  yet. Eight mutants survive, within the bars, and still need better tests.
