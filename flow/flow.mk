@@ -15,7 +15,7 @@ flow_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/base
 
 # STAGES PER LEVEL
 define flow_level
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-image
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-report $(1)-image
 $(1)-synth:
 	$$(call flow_make,$(1)) synth
 $(1)-floorplan:
@@ -31,6 +31,9 @@ $(1)-final:
 $(1)-check:
 	$$(call flow_make,$(1)) run LTI_STAGE=3_place LTI_MODES="func shift flow" \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+$(1)-report:
+	$$(call flow_make,$(1)) run LTI_STAGE=$$(or $$(STAGE),3_place) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_$$(or $$(STAGE),3_place)
 $(1)-image:
 	QT_QPA_PLATFORM=offscreen LTI_ODB=$$(call flow_results,$(1))/$$(or $$(STAGE),3_place).odb \
 	  LTI_PNG=$(CURDIR)/runs/lti_$(1)_$$(or $$(STAGE),3_place).png LTI_WIDTH=$$(or $$(WIDTH),600) \
