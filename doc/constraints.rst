@@ -194,3 +194,8 @@ Every exception stands in the SDC with its reason above it.
    * - ``unset_case_analysis`` on ``scan_en`` (and ``scan_mode``)
      - flow SDC only
      - Placement and repair see the shift paths, so that scan hold is repaired in the flow.
+   * - ``set_multicycle_path -setup 10`` (and ``-hold 9``) from ``scan_en``, lane and index
+     - flow SDC only
+     - The scan enable is a shift-mode signal. Mission mode holds it low, and shift runs at 100 MHz,
+       so the flow buffers its tree to ten core periods instead of one. Neither sign-off mode times
+       the enable's transition, since both hold it constant.

@@ -80,5 +80,10 @@ print-top-synth: top-stubs
 	@$(call flow_make,top) $(call flow_results,top)/1_2_yosys.v > build/flow/top-synth.log 2>&1
 	@echo $(call flow_results,top)/1_2_yosys.v
 
+# The check must also fail on settings that break the floorplan.
 check-floorplan:
 	openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_place.odb
+	! openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_place.odb \
+	  tests/cases/floorplan/lane_bad_settings.mk > build/flow/check_floorplan_bad.log 2>&1
+	grep -q "FAIL MAX_ROUTING_LAYER is M7" build/flow/check_floorplan_bad.log
+	grep -q "FAIL macro keep-out is 1.08 x 1.08 um" build/flow/check_floorplan_bad.log

@@ -59,6 +59,46 @@ def edge_of(box, die):
     return "inside"
 
 
+def driver_of(net):
+    """The flop or input port that drives a net, looking back through buffers and inverters."""
+    while net is not None:
+        for term in net.getBTerms():
+            if term.getIoType() == "INPUT":
+                return term
+        source = None
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("SDFH"):
+                return inst
+            if re.match(r"^(BUF|INV|HB)", master):
+                for other in inst.getITerms():
+                    if other.isInputSignal():
+                        source = other.getNet()
+        net = source
+    return None
+
+
+def trace_chain(end):
+    """Follow a chain back from a scan output port; return its flops, their clock nets and its start."""
+    flops = []
+    clocks = set()
+    seen = set()
+    node = driver_of(end.getNet())
+    while node is not None and hasattr(node, "getMaster"):
+        if node.getName() in seen:
+            return flops, clocks, "a loop at " + node.getName()
+        seen.add(node.getName())
+        flops.append(node)
+        clock = node.findITerm("CLK").getNet()
+        clocks.add(clock.getName() if clock else "none")
+        node = driver_of(node.findITerm("SI").getNet())
+    start = node.getName() if node is not None else "nothing"
+    return flops, clocks, start
+
+
 def main():
     level, odb_path = sys.argv[1], sys.argv[2]
     config_path = sys.argv[3] if len(sys.argv) > 3 else os.path.join("flow", "lti_" + level, "config.mk")
@@ -162,11 +202,35 @@ def main():
     if len(misplaced) > 20:
         failures.append("%d more pins on the wrong edge" % (len(misplaced) - 20))
 
-    # SCAN PORTS
-    # The chains are stitched after placement, so only their ports are held here.
-    scan_in = [t for t in block.getBTerms() if re.match(r"^scan_in\[\d+\]$", t.getName())]
-    if len(scan_in) != target["scan_chains"]:
-        failures.append("%d scan inputs, expected %d chains" % (len(scan_in), target["scan_chains"]))
+    # SCAN CHAINS
+    # Each chain runs back from scan_out[k] through QN and SI of its flops, and through any repair buffers or
+    # inverters, to scan_in[k]. Every scan flop sits on exactly one chain, and a chain keeps one clock net.
+    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    plain_flops = [inst for inst in block.getInsts() if re.match(r"^DFFH", inst.getMaster().getName())]
+    if plain_flops:
+        failures.append("%d flops without scan, first %s" % (len(plain_flops), plain_flops[0].getName()))
+    on_chain = set()
+    chains = 0
+    for term in block.getBTerms():
+        match = re.match(r"^scan_out\[(\d+)\]$", term.getName())
+        if not match:
+            continue
+        chains += 1
+        flops, clocks, start = trace_chain(term)
+        for inst in flops:
+            if inst.getName() in on_chain:
+                failures.append("scan flop %s on two chains" % inst.getName())
+            on_chain.add(inst.getName())
+        if start != "scan_in[%s]" % match.group(1):
+            failures.append("chain to %s starts at %s" % (term.getName(), start))
+        if len(clocks) != 1:
+            failures.append("chain to %s crosses clock nets %s" % (term.getName(), sorted(clocks)))
+        print("%s: %d flops, clock %s, from %s" % (term.getName(), len(flops), ",".join(sorted(clocks)), start))
+    if chains != target["scan_chains"]:
+        failures.append("%d scan chains, expected %d" % (chains, target["scan_chains"]))
+    missing = [inst.getName() for inst in scan_flops if inst.getName() not in on_chain]
+    if missing:
+        failures.append("%d scan flops on no chain, first %s" % (len(missing), missing[0]))
 
     print("%s: core %.1f x %.1f um, utilization %.3f, %d macros" % (
         level, core.dx() / micron, core.dy() / micron, utilization, len(macros)))

@@ -28,14 +28,21 @@ export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-export DIE_AREA = 0 0 119.88 191.16
-export CORE_AREA = 0.54 0.54 119.34 190.62
+export DIE_AREA = 0 0 128.52 204.93
+export CORE_AREA = 0.54 0.54 127.98 204.39
 export MACRO_PLACEMENT_TCL = $(LTI_SCRIPTS)/lti_lane_macros.tcl
 export MACRO_PLACE_HALO = 2.16 1.08
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(LTI_SCRIPTS)/lti_lane_pins.tcl
 export PDN_TCL = $(LTI_SCRIPTS)/lti_lane_pdn.tcl
+
+# SCAN
+# Flops become scan flops after the floorplan, and four chains are stitched by location after the first
+# global placement.
+export POST_FLOORPLAN_TCL = $(LTI_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LTI_SCRIPTS)/scan_stitch.tcl
+export LTI_SCAN_DOMAINS = core_clk 4 0
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -46,6 +53,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(LTI_SCRIPTS)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LTI_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

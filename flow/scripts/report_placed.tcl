@@ -21,7 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock] || [string match TAPCELL* $name]} continue
   incr cells
   if {[string match *_SL $name]} { incr slvt }
-  if {[string match DFF* $name]} { incr flops }
+  if {[string match DFF* $name] || [string match SDF* $name]} { incr flops }
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 puts "cells $cells flops $flops slvt [format %.1f [expr {100.0 * $slvt / $cells}]]% area [format %.0f $area] um2"

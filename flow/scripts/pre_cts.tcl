@@ -1,0 +1,28 @@
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 at about 19.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a branch of their own, clocked well before the registers. Their clock
+# pins leave the clock net here, and post_cts.tcl hangs each on the leaf net of the nearest register.
+set block [ord::get_db_block]
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm != "NULL" && [$bterm getNet] != "NULL"} {
+      lappend clock_nets [[$bterm getNet] getName]
+    }
+  }
+}
+set ::lti_macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getName] ni $clock_nets} continue
+    lappend ::lti_macro_clock_pins [list $inst [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 221 "[llength $::lti_macro_clock_pins] macro clock pins taken off the tree"
