@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(LTI_STAGE).odb 3_place.sdc
+set sdc $::env(LTI_STAGE).sdc
+if {![file exists $::env(RESULTS_DIR)/$sdc]} {
+  set sdc 2_floorplan.sdc
+}
+load_design $::env(LTI_STAGE).odb $sdc
 estimate_parasitics -placement
 
 # SLACK
