@@ -29,7 +29,7 @@ module lti_lane_fill
   output logic [3:0]   fill_en,
   output logic [27:0]  fill_row,         // 7 bits a macro
   output logic [255:0] fill_data,
-  output logic [9:0]   fill_words,       // stream words written, from word 0
+  output logic [9:0]   fill_words,       // stream words written, from word 0, a cycle late
   output logic [511:0] tail
 );
 
@@ -279,19 +279,31 @@ module lti_lane_fill
   end
 
   // STREAM FRONTIER
+  // The count of written words is registered, a cycle behind the writes, to keep the fill's
+  // arithmetic out of the decoder's stream request.
+  logic [9:0] written_words;
+
   always_comb begin
-    fill_words = {beat_index, 1'b0};
+    written_words = {beat_index, 1'b0};
     if (state == FL_PAYLOAD && done[0]) begin
-      fill_words = fill_words + 10'd1;
+      written_words = written_words + 10'd1;
       if (done[1]) begin
-        fill_words = fill_words + 10'd1;
+        written_words = written_words + 10'd1;
         if (done[2]) begin
-          fill_words = fill_words + 10'd1;
+          written_words = written_words + 10'd1;
           if (done[3]) begin
-            fill_words = fill_words + 10'd1;
+            written_words = written_words + 10'd1;
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || header_take) begin
+      fill_words <= '0;
+    end else begin
+      fill_words <= written_words;
     end
   end
 

@@ -51,14 +51,20 @@ module lti_lane_front
   assign front_idle = !block_busy && buffer_empty;
   assign sts_error = text_error != ERR_NONE;
 
+  // The block is reported done once its final slice issues, so the next packet's dispatch overlaps
+  // the aligner's drain. The front takes the next header only after the last text word has left.
+  logic         block_clear;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       block_busy <= 1'b0;
       decode_active <= 1'b0;
+      sts_done <= 1'b0;
     end else begin
+      sts_done <= decode_end;
       if (header_take) begin
         block_busy <= 1'b1;
-      end else if (sts_done) begin
+      end else if (block_clear) begin
         block_busy <= 1'b0;
       end
       if (header_take) begin
@@ -115,7 +121,7 @@ module lti_lane_front
     .header       (header),
     .comp_len     (comp_len),
     .base_word    (base_word),
-    .block_clear  (sts_done),
+    .block_clear  (block_clear),
     .packet_done  (packet_done),
     .last_error   (last_error),
     .buffer_empty (buffer_empty),
@@ -157,7 +163,7 @@ module lti_lane_front
   logic [2:0]   cmd_ready;
   logic [2:0]   cmd_ready8;
   logic [2:0]   cmd_ready16;
-  logic [1:0]   cmd_pop;
+  logic [3:0]   cmd_pop;
 
   lti_lz4_parser u_parser (
     .core_clk        (core_clk),
@@ -324,7 +330,7 @@ module lti_lane_front
     .text_data     (text_data),
     .text_bytes    (text_bytes),
     .text_last     (text_last),
-    .text_pop_last (sts_done)
+    .text_pop_last (block_clear)
   );
 
   // STREAM READ ARBITRATION

@@ -46,7 +46,6 @@ module lti_lz4_aligner
   output logic         text_pop_last    // the last word of the block leaves
 );
 
-  localparam int TEXT_DEPTH = 6;
   localparam logic [1:0] LANE_KEEP = 2'd0;
   localparam logic [1:0] LANE_LIT = 2'd1;
   localparam logic [1:0] LANE_MATCH0 = 2'd2;
@@ -208,12 +207,13 @@ module lti_lz4_aligner
   logic         s3_last;
   logic [8:0]   s3_word;
   logic [3:0]   s3_end;
-  logic [1:0]   s3_kind [8];
-  logic [3:0]   s3_index [8];
+  logic [3:0]   s3_kind [8];       // one-hot: keep, literal, first match, second match
+  logic [15:0]  s3_index [8];      // one-hot byte of {this word, previous word}
   logic [7:0]   s3_literal [8];
   logic [1:0][2:0] s3_match_rot;
-  logic [1:0][2:0] s3_src_lo;
-  logic [1:0][2:0] s3_src_hi;
+  logic [1:0][7:0] s3_rot;         // one-hot rotation
+  logic [1:0][7:0] s3_src_lo;      // one-hot source words
+  logic [1:0][7:0] s3_src_hi;
   logic [1:0]   s3_ahead;
   logic [1:0][2:0] s3_src_ahead;
 
@@ -229,12 +229,25 @@ module lti_lz4_aligner
     s3_last <= s2_last;
     s3_word <= s2_word[8:0];
     s3_end <= s2_end;
-    s3_kind <= s2_kind;
-    s3_index <= s2_index;
+    // Every select of the assembly stage is registered one-hot, so the assembly is and-or
+    // logic without decoders behind the landing registers.
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        s3_kind[b][k] <= s2_kind[b] == 2'(k);
+      end
+      for (int j = 0; j < 16; j++) begin
+        s3_index[b][j] <= s2_index[b] == 4'(j);
+      end
+    end
     s3_literal <= literal;
     s3_match_rot <= s2_match_rot;
-    s3_src_lo <= s2_src_lo;
-    s3_src_hi <= s2_src_hi;
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        s3_rot[p][k] <= s2_match_rot[p] == 3'(k);
+        s3_src_lo[p][k] <= s2_src_lo[p] == 3'(k);
+        s3_src_hi[p][k] <= s2_src_hi[p] == 3'(k);
+      end
+    end
     s3_ahead <= s2_ahead;
     s3_src_ahead <= s2_src_ahead;
   end
@@ -242,7 +255,7 @@ module lti_lz4_aligner
   // WORD ASSEMBLY
   logic [63:0]  current;
   logic [63:0]  previous;
-  logic [63:0]  recent [3];
+  logic [63:0]  recent [2];        // words completed two and three cycles ago
   logic [63:0]  source [8];
   logic [63:0]  carry [2];
   logic [63:0]  word_lo [2];
@@ -257,30 +270,41 @@ module lti_lz4_aligner
     for (int m = 0; m < 4; m++) begin
       source[m] = landing[64*m +: 64];
     end
-    for (int k = 0; k < 3; k++) begin
-      source[4 + k] = recent[k];
-    end
+    // The word completed a cycle ago is still the current word.
+    source[4] = current;
+    source[5] = recent[0];
+    source[6] = recent[1];
     source[7] = carry[1];
     for (int p = 0; p < 2; p++) begin
-      word_lo[p] = (s3_src_lo[p] == 3'd7) ? carry[0] : source[s3_src_lo[p]];
-      word_hi[p] = source[s3_src_hi[p]];
+      word_lo[p] = {64{s3_src_lo[p][7]}} & carry[0];
+      word_hi[p] = '0;
+      for (int k = 0; k < 7; k++) begin
+        word_lo[p] = word_lo[p] | ({64{s3_src_lo[p][k]}} & source[k]);
+      end
+      for (int k = 0; k < 8; k++) begin
+        word_hi[p] = word_hi[p] | ({64{s3_src_hi[p][k]}} & source[k]);
+      end
       window[p] = {word_hi[p], word_lo[p]};
       for (int b = 0; b < 8; b++) begin
-        match_byte[p][b] = window[p][8*(4'(s3_match_rot[p]) + 4'(b)) +: 8];
+        match_byte[p][b] = '0;
+        for (int r = 0; r < 8; r++) begin
+          match_byte[p][b] = match_byte[p][b] | ({8{s3_rot[p][r]}} & window[p][8*(r + b) +: 8]);
+        end
       end
     end
     for (int b = 0; b < 8; b++) begin
-      case (s3_kind[b])
-        LANE_LIT: base[b] = s3_literal[b];
-        LANE_MATCH0: base[b] = match_byte[0][b];
-        LANE_MATCH1: base[b] = match_byte[1][b];
-        default: base[b] = current[8*b +: 8];
-      endcase
+      base[b] = ({8{s3_kind[b][LANE_KEEP]}} & current[8*b +: 8])
+                | ({8{s3_kind[b][LANE_LIT]}} & s3_literal[b])
+                | ({8{s3_kind[b][LANE_MATCH0]}} & match_byte[0][b])
+                | ({8{s3_kind[b][LANE_MATCH1]}} & match_byte[1][b]);
     end
+    pair[64 +: 64] = {base[7], base[6], base[5], base[4], base[3], base[2], base[1], base[0]};
+    pair[0 +: 64] = previous;
     for (int b = 0; b < 8; b++) begin
-      pair[64 +: 64] = {base[7], base[6], base[5], base[4], base[3], base[2], base[1], base[0]};
-      pair[0 +: 64] = previous;
-      assembled[8*b +: 8] = pair[8*s3_index[b] +: 8];
+      assembled[8*b +: 8] = '0;
+      for (int j = 0; j < 16; j++) begin
+        assembled[8*b +: 8] = assembled[8*b +: 8] | ({8{s3_index[b][j]}} & pair[8*j +: 8]);
+      end
     end
   end
 
@@ -304,9 +328,8 @@ module lti_lz4_aligner
         end
       end
     end
-    recent[0] <= assembled;
+    recent[0] <= current;
     recent[1] <= recent[0];
-    recent[2] <= recent[1];
   end
 
   assign out_write = s3_valid && complete;
@@ -315,19 +338,40 @@ module lti_lz4_aligner
   assign out_data = assembled;
 
   // TEXT QUEUE
+  // The queue is written a cycle after assembly from the current word, to keep the assembled
+  // word's fanout small.
+  localparam int TEXT_DEPTH = 7;
+
   logic [68:0] text_entry [TEXT_DEPTH];
   logic [2:0]  text_head;
   logic [2:0]  text_tail;
   logic [2:0]  text_count;
   logic        text_push;
   logic        text_pop;
+  logic        s4_push;
+  logic        s4_last;
+  logic [3:0]  s4_end;
 
-  assign text_push = s3_valid && (complete || s3_last);
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s4_push <= 1'b0;
+    end else begin
+      s4_push <= s3_valid && (complete || s3_last);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s4_last <= s3_last;
+    s4_end <= s3_end;
+  end
+
+  assign text_push = s4_push;
   assign text_pop = text_valid && text_ready;
   assign text_valid = text_count != 0;
   assign {text_last, text_bytes, text_data} = text_entry[text_head];
   assign text_pop_last = text_pop && text_last;
-  assign text_space = (4'(text_count) + 4'(plan_pending) + 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid)) < 4'(TEXT_DEPTH);
+  assign text_space = (4'(text_count) + 4'(plan_pending) + 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid)
+                       + 4'(s4_push)) < 4'(TEXT_DEPTH);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -347,7 +391,7 @@ module lti_lz4_aligner
 
   always_ff @(posedge core_clk) begin
     if (text_push) begin
-      text_entry[text_tail] <= {s3_last, s3_end, assembled};
+      text_entry[text_tail] <= {s4_last, s4_end, current};
     end
   end
 

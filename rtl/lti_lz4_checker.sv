@@ -37,10 +37,45 @@ module lti_lz4_checker
   output logic [2:0]   cmd_ready,        // whole literal held in the stream buffer
   output logic [2:0]   cmd_ready8,       // eight literal bytes held
   output logic [2:0]   cmd_ready16,      // sixteen literal bytes held
-  input  logic [1:0]   cmd_pop
+  input  logic [3:0]   cmd_pop           // one-hot count of commands taken
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 5;
+
+  // RECORD REGISTER
+  // The parser's record is registered before any arithmetic, so the running count starts from flops.
+  logic        in_valid;
+  logic        in_lit;
+  logic [13:0] in_lit_len;
+  logic [12:0] in_lit_pos;
+  logic        in_match;
+  logic [15:0] in_offset;
+  logic [13:0] in_match_len;
+  logic [12:0] in_match_pos;
+  logic        in_match_short;
+  logic        in_short;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || block_start) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= rec_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rec_valid) begin
+      in_lit <= rec_lit;
+      in_lit_len <= rec_lit_len;
+      in_lit_pos <= rec_lit_pos;
+      in_match <= rec_match;
+      in_offset <= rec_offset;
+      in_match_len <= rec_match_len;
+      in_match_pos <= rec_match_pos;
+      in_match_short <= rec_match_short;
+      in_short <= rec_short;
+    end
+  end
 
   // RUNNING OUTPUT COUNT
   logic        check_valid;
@@ -65,8 +100,8 @@ module lti_lz4_checker
   logic [15:0] lit_add;
   logic [15:0] match_add;
 
-  assign lit_add = rec_lit ? 16'(rec_lit_len) : 16'd0;
-  assign match_add = rec_match ? 16'(rec_match_len) : 16'd0;
+  assign lit_add = in_lit ? 16'(in_lit_len) : 16'd0;
+  assign match_add = in_match ? 16'(in_match_len) : 16'd0;
   assign out_count_next = out_count + lit_add + match_add;
 
   always_ff @(posedge core_clk) begin
@@ -74,8 +109,8 @@ module lti_lz4_checker
       out_count <= '0;
       check_valid <= 1'b0;
     end else begin
-      check_valid <= rec_valid;
-      if (rec_valid) begin
+      check_valid <= in_valid;
+      if (in_valid) begin
         // Counts saturate far above R, which is enough for every comparison below.
         out_count <= out_count_next[15] ? 16'h7FFF : out_count_next;
       end
@@ -83,21 +118,21 @@ module lti_lz4_checker
   end
 
   always_ff @(posedge core_clk) begin
-    if (rec_valid) begin
-      check_lit <= rec_lit;
-      check_lit_len <= rec_lit_len;
-      check_lit_pos <= rec_lit_pos;
-      check_match <= rec_match;
-      check_offset <= rec_offset;
-      check_lit_cap <= (rec_lit_len > 14'd9) ? 4'd9 : rec_lit_len[3:0];
-      check_match_cap <= (rec_match_len > 14'd9) ? 4'd9 : rec_match_len[3:0];
+    if (in_valid) begin
+      check_lit <= in_lit;
+      check_lit_len <= in_lit_len;
+      check_lit_pos <= in_lit_pos;
+      check_match <= in_match;
+      check_offset <= in_offset;
+      check_lit_cap <= (in_lit_len > 14'd9) ? 4'd9 : in_lit_len[3:0];
+      check_match_cap <= (in_match_len > 14'd9) ? 4'd9 : in_match_len[3:0];
       check_back <= offset_up[12:3];
-      check_rot <= 3'(16'd0 - rec_offset);
-      check_ahead_ok <= offset_up[12:3] > ((rec_offset[2:0] != 0) ? 10'd2 : 10'd1);
-      check_match_len <= rec_match_len;
-      check_match_pos <= rec_match_pos;
-      check_match_short <= rec_match_short;
-      check_short <= rec_short;
+      check_rot <= 3'(16'd0 - in_offset);
+      check_ahead_ok <= offset_up[12:3] > ((in_offset[2:0] != 0) ? 10'd2 : 10'd1);
+      check_match_len <= in_match_len;
+      check_match_pos <= in_match_pos;
+      check_match_short <= in_match_short;
+      check_short <= in_short;
       out_after_lit <= out_count + lit_add;
     end
   end
@@ -165,7 +200,7 @@ module lti_lz4_checker
   logic [12:0] lit_end;
 
   // Source word distance and rotation of the offset, ready with the record
-  assign offset_up = rec_offset[12:0] + 13'd7;
+  assign offset_up = in_offset[12:0] + 13'd7;
 
   always_comb begin
     cmd_end = 1'b0;
@@ -222,62 +257,92 @@ module lti_lz4_checker
   end
 
   // COMMAND QUEUE
+  // The queue shifts toward entry 0, so the planner reads its three head commands straight from
+  // flops. The pop count arrives late, so each entry's two candidates are chosen from the count first.
   logic [78:0] entry [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] ready;
   logic [QUEUE_DEPTH-1:0] ready8;
   logic [QUEUE_DEPTH-1:0] ready16;
-  logic [1:0]  head;
-  logic [1:0]  tail;
   logic [2:0]  count;
+  logic [2:0]  count_after [4];
+  logic [2:0]  count_push [4];
+  logic [78:0] shift_entry [QUEUE_DEPTH][4];
+  logic [2:0]  shift_ready [QUEUE_DEPTH][4];
 
-  assign rec_ready = (count + 3'(check_valid)) < 3'(QUEUE_DEPTH);
+  assign rec_ready = (count + 3'(check_valid) + 3'(in_valid)) < 3'(QUEUE_DEPTH);
   assign cmd0_valid = count != 0;
   assign cmd1_valid = count > 1;
-  assign cmd0 = entry[head];
-  assign cmd1 = entry[head + 2'd1];
   assign cmd2_valid = count > 2;
-  assign cmd2 = entry[head + 2'd2];
+  assign cmd0 = entry[0];
+  assign cmd1 = entry[1];
+  assign cmd2 = entry[2];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      cmd_ready[i] = ready[head + 2'(i)];
-      cmd_ready8[i] = ready8[head + 2'(i)];
-      cmd_ready16[i] = ready16[head + 2'(i)];
+      cmd_ready[i] = ready[i];
+      cmd_ready8[i] = ready8[i];
+      cmd_ready16[i] = ready16[i];
+    end
+  end
+
+  // Literal availability is worked out a cycle late from the stored positions, which is safe
+  // because the stream buffer only grows within a block. A new entry takes its flags from the
+  // record's whole literal, which can only read late for a command that ends with an error.
+  logic [2:0]  new_ready;
+
+  assign new_ready = {{3'b000, stream_bytes} >= 16'(check_lit_pos) + 16'd16,
+                      {3'b000, stream_bytes} >= 16'(check_lit_pos) + 16'd8,
+                      {3'b000, stream_bytes} >= lit_stop};
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      count_after[p] = count - 3'(p);
+      count_push[p] = count - 3'(p) + 3'd1;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (i + p >= QUEUE_DEPTH || 3'(i + p) >= count) begin
+          shift_entry[i][p] = cmd_new;
+          shift_ready[i][p] = new_ready;
+        end else begin
+          shift_entry[i][p] = entry[i + p];
+          shift_ready[i][p] = {{1'b0, stream_bytes} >= {1'b0, entry[i + p][64:52]} + 14'd16,
+                               {1'b0, stream_bytes} >= {1'b0, entry[i + p][64:52]} + 14'd8,
+                               stream_bytes >= entry[i + p][12:0]};
+        end
+      end
+    end
+  end
+
+  logic [2:0]  count_next;
+  logic [78:0] entry_next [QUEUE_DEPTH];
+  logic [2:0]  ready_next [QUEUE_DEPTH];
+
+  always_comb begin
+    count_next = '0;
+    for (int p = 0; p < 4; p++) begin
+      count_next = count_next | ({3{cmd_pop[p]}} & (push ? count_push[p] : count_after[p]));
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry_next[i] = '0;
+      ready_next[i] = '0;
+      for (int p = 0; p < 4; p++) begin
+        entry_next[i] = entry_next[i] | ({79{cmd_pop[p]}} & shift_entry[i][p]);
+        ready_next[i] = ready_next[i] | ({3{cmd_pop[p]}} & shift_ready[i][p]);
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst || block_start) begin
-      head <= '0;
-      tail <= '0;
       count <= '0;
     end else begin
-      head <= head + 2'(cmd_pop);
-      tail <= tail + 2'(push);
-      count <= count + 3'(push) - 3'(cmd_pop);
+      count <= count_next;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (push) begin
-      entry[tail] <= cmd_new;
-    end
-  end
-
-  // LITERAL AVAILABILITY
-  // Worked out a cycle late from the stored positions, which is safe because the stream buffer
-  // only grows within a block. A new entry reads as not ready for its first cycle.
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push && tail == 2'(i)) begin
-        ready[i] <= 1'b0;
-        ready8[i] <= 1'b0;
-        ready16[i] <= 1'b0;
-      end else begin
-        ready[i] <= stream_bytes >= entry[i][12:0];
-        ready8[i] <= {1'b0, stream_bytes} >= {1'b0, entry[i][64:52]} + 14'd8;
-        ready16[i] <= {1'b0, stream_bytes} >= {1'b0, entry[i][64:52]} + 14'd16;
-      end
+      entry[i] <= entry_next[i];
+      {ready16[i], ready8[i], ready[i]} <= ready_next[i];
     end
   end
 

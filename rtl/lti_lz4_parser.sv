@@ -47,27 +47,45 @@ module lti_lz4_parser
   logic [63:0] slot [8];
   logic [9:0]  buf_words;
   logic [9:0]  next_word;
+  logic [9:0]  word_now;
+  logic [9:0]  word_now_1;
+  logic [1:0]  granted;
   logic [9:0]  total_words;
 
   assign total_words = 10'((comp_len + 13'd7) >> 3);
-  assign stream_word = next_word;
+  // The grant comes late from the read arbitration, so it is registered and added to the word
+  // count a cycle later, when it is an early signal.
+  assign word_now = next_word + 10'(granted[0]) + 10'(granted[1]);
+  assign word_now_1 = word_now + 10'd1;
+  assign stream_word = word_now;
   assign stream_bytes = {buf_words, 3'b000};
 
   always_comb begin
-    stream_req[0] = block_active && (next_word < total_words) && (next_word < fill_words)
-                    && (next_word < keep_word + 10'd8);
-    stream_req[1] = stream_req[0] && (next_word + 10'd1 < total_words) && (next_word + 10'd1 < fill_words)
-                    && (next_word + 10'd1 < keep_word + 10'd8);
+    stream_req[0] = block_active && (word_now < total_words) && (word_now < fill_words)
+                    && (word_now < keep_word + 10'd8);
+    stream_req[1] = stream_req[0] && (word_now_1 < total_words) && (word_now_1 < fill_words)
+                    && (word_now_1 < keep_word + 10'd8);
   end
+
+  logic [9:0]  buf_words_next;
+  logic [12:0] buf_bytes_next;
+  logic [12:0] held;
+
+  assign buf_words_next = buf_words + 10'(land_valid[0]) + 10'(land_valid[1]);
+  assign buf_bytes_next = {buf_words_next, 3'b000};
 
   always_ff @(posedge core_clk) begin
     if (core_rst || block_start) begin
       next_word <= '0;
+      granted <= '0;
       buf_words <= '0;
+      held <= '0;
     end else begin
-      next_word <= next_word + 10'(stream_grant[0]) + 10'(stream_grant[1]);
+      next_word <= word_now;
+      granted <= stream_grant;
       if (block_active) begin
-        buf_words <= buf_words + 10'(land_valid[0]) + 10'(land_valid[1]);
+        buf_words <= buf_words_next;
+        held <= (buf_bytes_next < comp_len) ? buf_bytes_next : comp_len;
       end
     end
   end
@@ -95,7 +113,6 @@ module lti_lz4_parser
   logic [15:0] offset;
   logic [3:0]  match_nibble;
   logic [7:0]  window [16];
-  logic [12:0] held;
   logic [12:0] avail;
 
   // Three whole words first, then the byte shift, which is far smaller than a 64-byte rotation.
@@ -110,14 +127,12 @@ module lti_lz4_parser
     end
   end
 
-  assign held = (stream_bytes < comp_len) ? stream_bytes : comp_len;
   assign avail = (held > pos) ? held - pos : 13'd0;
 
   // SEQUENCE STEP
   logic [3:0]  token_lit;
   logic [13:0] lit_sum;
   logic [13:0] match_sum;
-  logic [14:0] lit_end;
   logic        fast;
   logic [7:0]  fast_lo;
   logic [7:0]  fast_hi;
@@ -128,7 +143,42 @@ module lti_lz4_parser
   logic [15:0] offset_next;
   logic [3:0]  nibble_next;
 
+  // ARITHMETIC FROM THE REGISTERS
+  // Every sum and limit that does not need the window is formed from the registers alone, so
+  // the window bytes meet only a short add or compare on the way back to the position.
+  logic [13:0] rest;                // comp_len - pos, nonpositive at the end of the input
+  logic [14:0] lext_limit;          // the extension byte that ends the literals at the input end
+  logic [12:0] lext_base;           // pos + lit_len + 1, low part of the literal end
+  logic        lext_base_over;
+  logic [4:0]  pos_high_inc;
+  logic [4:0]  lext_high_inc;
+  logic [8:0]  fast_low;
+  logic [8:0]  lit_low;
+  logic [8:0]  lext_low;
+  logic [12:0] pos_fast;            // pos + token_lit + 3
+  logic [12:0] pos_lit;             // pos + token_lit + 1
+  logic [12:0] pos_lext;            // pos + lit_sum + 1
+  logic        token_ends;
+  logic        lext_ends;
+  logic [14:0] lext_sum;
+
+  assign rest = {1'b0, comp_len} - {1'b0, pos};
+  assign lext_sum = 15'(pos) + 15'(lit_len) + 15'd1;
+  assign lext_base = lext_sum[12:0];
+  assign lext_base_over = lext_sum[14:13] != 0;
+  assign lext_limit = 15'(rest) - 15'(lit_len) - 15'd1;
+  assign pos_high_inc = pos[12:8] + 5'd1;
+  assign lext_high_inc = lext_base[12:8] + 5'd1;
+
   assign token_lit = window[0][7:4];
+  assign fast_low = {1'b0, pos[7:0]} + 9'(token_lit) + 9'd3;
+  assign lit_low = {1'b0, pos[7:0]} + 9'(token_lit) + 9'd1;
+  assign lext_low = {1'b0, lext_base[7:0]} + 9'(window[0]);
+  assign pos_fast = {fast_low[8] ? pos_high_inc : pos[12:8], fast_low[7:0]};
+  assign pos_lit = {lit_low[8] ? pos_high_inc : pos[12:8], lit_low[7:0]};
+  assign pos_lext = {lext_low[8] ? lext_high_inc : lext_base[12:8], lext_low[7:0]};
+  assign token_ends = 14'(token_lit) + 14'd1 >= rest;
+  assign lext_ends = lext_base_over || $signed(lext_limit) <= $signed({7'b0, window[0]});
   assign lit_sum = (lit_len + 14'(window[0]) < lit_len) ? 14'h3FFF : lit_len + 14'(window[0]);
   assign match_sum = (match_len + 14'(window[0]) < match_len) ? 14'h3FFF : match_len + 14'(window[0]);
   assign fast = (token_lit < 4'd14) && (avail >= 13'(token_lit) + 13'd3);
@@ -161,12 +211,11 @@ module lti_lz4_parser
     rec_match_pos = pos;
     rec_match_short = 1'b0;
     rec_short = 1'b0;
-    lit_end = '0;
 
     if (block_active && rec_ready) begin
       case (state)
         ST_TOKEN: begin
-          if (pos >= comp_len) begin
+          if ($signed(rest) <= 0) begin
             rec_valid = 1'b1;
             rec_short = 1'b1;
             state_next = ST_DONE;
@@ -178,7 +227,7 @@ module lti_lz4_parser
             rec_lit_pos = pos + 13'd1;
             offset_next = {fast_hi, fast_lo};
             nibble_next = window[0][3:0];
-            pos_next = pos + 13'(token_lit) + 13'd3;
+            pos_next = pos_fast;
             if (window[0][3:0] == 4'hF) begin
               match_len_next = 14'd19;
               state_next = ST_MEXT;
@@ -186,7 +235,7 @@ module lti_lz4_parser
               rec_match = 1'b1;
               rec_offset = {fast_hi, fast_lo};
               rec_match_len = 14'(window[0][3:0]) + 14'd4;
-              rec_match_pos = pos + 13'(token_lit) + 13'd3;
+              rec_match_pos = pos_fast;
             end
           end else if (avail != 0) begin
             nibble_next = window[0][3:0];
@@ -199,15 +248,14 @@ module lti_lz4_parser
               rec_lit = 1'b1;
               rec_lit_len = 14'(token_lit);
               rec_lit_pos = pos + 13'd1;
-              lit_end = 15'(pos) + 15'(token_lit) + 15'd1;
-              pos_next = lit_end[12:0];
-              state_next = (lit_end >= 15'(comp_len)) ? ST_DONE : ST_OFFSET;
+              pos_next = pos_lit;
+              state_next = token_ends ? ST_DONE : ST_OFFSET;
             end
           end
         end
 
         ST_LEXT: begin
-          if (pos >= comp_len) begin
+          if ($signed(rest) <= 0) begin
             rec_valid = 1'b1;
             rec_short = 1'b1;
             state_next = ST_DONE;
@@ -219,15 +267,14 @@ module lti_lz4_parser
               rec_lit = 1'b1;
               rec_lit_len = lit_sum;
               rec_lit_pos = pos + 13'd1;
-              lit_end = 15'(pos) + 15'(lit_sum) + 15'd1;
-              pos_next = lit_end[12:0];
-              state_next = (lit_end >= 15'(comp_len)) ? ST_DONE : ST_OFFSET;
+              pos_next = pos_lext;
+              state_next = lext_ends ? ST_DONE : ST_OFFSET;
             end
           end
         end
 
         ST_OFFSET: begin
-          if (pos + 13'd2 > comp_len) begin
+          if ($signed(rest) < 2) begin
             rec_valid = 1'b1;
             rec_short = 1'b1;
             state_next = ST_DONE;
@@ -249,7 +296,7 @@ module lti_lz4_parser
         end
 
         ST_MEXT: begin
-          if (pos >= comp_len) begin
+          if ($signed(rest) <= 0) begin
             rec_valid = 1'b1;
             rec_match = 1'b1;
             rec_match_short = 1'b1;

@@ -22,7 +22,7 @@ module lti_lz4_planner
   input  logic [2:0]   cmd_ready,        // whole literal held in the stream buffer
   input  logic [2:0]   cmd_ready8,       // eight literal bytes held
   input  logic [2:0]   cmd_ready16,      // sixteen literal bytes held
-  output logic [1:0]   cmd_pop,
+  output logic [3:0]   cmd_pop,          // one-hot count of commands taken
 
   // STREAM BUFFER
   input  logic [12:0]  stream_bytes,
@@ -282,16 +282,22 @@ module lti_lz4_planner
   logic [1:0][2:0] a_match_dist;
   logic [1:0][2:0] a_match_rot;
   logic [1:0][9:0] a_match_base;
+  logic [1:0][9:0] a_match_base1;
+  logic [1:0][9:0] a_match_base2;
   logic [1:0]  a_match_started;
   logic [1:0]  a_match_ahead;
   logic [1:0]  a_match_carry;
   logic [2:0][9:0] cmd_base;
+  logic [2:0][9:0] cmd_base1;       // the source window's second and third words
+  logic [2:0][9:0] cmd_base2;
   logic [4:0][1:0] ph_take_slot;
   logic [5:0]  stop_at;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       cmd_base[i] = word - cmd_back[i];
+      cmd_base1[i] = word + 10'd1 - cmd_back[i];
+      cmd_base2[i] = word + 10'd2 - cmd_back[i];
     end
     for (int k = 0; k < 5; k++) begin
       stop_at[k] = reach[k] && !pass[k];
@@ -327,6 +333,8 @@ module lti_lz4_planner
       a_match_dist[p] = '0;
       a_match_rot[p] = '0;
       a_match_base[p] = '0;
+      a_match_base1[p] = '0;
+      a_match_base2[p] = '0;
       a_match_started[p] = 1'b0;
       a_match_carry[p] = 1'b0;
       a_match_ahead[p] = 1'b0;
@@ -338,6 +346,8 @@ module lti_lz4_planner
         a_match_dist[p] = a_match_dist[p] | ({3{ph_take_slot[k][p]}} & cmd_dist[ph_cmd[k]]);
         a_match_rot[p] = a_match_rot[p] | ({3{ph_take_slot[k][p]}} & cmd_rot[ph_cmd[k]]);
         a_match_base[p] = a_match_base[p] | ({10{ph_take_slot[k][p]}} & cmd_base[ph_cmd[k]]);
+        a_match_base1[p] = a_match_base1[p] | ({10{ph_take_slot[k][p]}} & cmd_base1[ph_cmd[k]]);
+        a_match_base2[p] = a_match_base2[p] | ({10{ph_take_slot[k][p]}} & cmd_base2[ph_cmd[k]]);
         a_match_ahead[p] = a_match_ahead[p]
                            || (ph_take_slot[k][p] && partial[k] && !cmd_rep[ph_cmd[k]] && cmd_ahead_ok[ph_cmd[k]]);
       end
@@ -449,11 +459,10 @@ module lti_lz4_planner
         end
       end
     end
-    if (go) begin
-      cmd_pop = !finished[0] ? 2'd0 : !finished[1] ? 2'd1 : !finished[2] ? 2'd2 : 2'd3;
-    end else begin
-      cmd_pop = 2'd0;
-    end
+    cmd_pop[0] = !go || !finished[0];
+    cmd_pop[1] = go && finished[0] && !finished[1];
+    cmd_pop[2] = go && finished[0] && finished[1] && !finished[2];
+    cmd_pop[3] = go && finished[0] && finished[1] && finished[2];
   end
 
   // PLAN STATE UPDATE
@@ -525,6 +534,8 @@ module lti_lz4_planner
   logic [1:0]  b_match_started;
   logic [1:0][2:0] b_match_rot;
   logic [1:0][9:0] b_match_base;  // word of the source window's first byte
+  logic [1:0][9:0] b_match_base1;
+  logic [1:0][9:0] b_match_base2;
   logic [1:0]  b_match_carry;
   logic [1:0]  b_match_ahead;
 
@@ -553,6 +564,8 @@ module lti_lz4_planner
       b_match_started[p] <= a_match_started[p];
       b_match_rot[p] <= a_match_rot[p];
       b_match_base[p] <= a_match_base[p];
+      b_match_base1[p] <= a_match_base1[p];
+      b_match_base2[p] <= a_match_base2[p];
       b_match_carry[p] <= a_match_carry[p];
       b_match_ahead[p] <= go && a_match_ahead[p];
     end
@@ -579,8 +592,8 @@ module lti_lz4_planner
                    && (5'(b_match_lane[p]) + 5'(b_match_len[p]) + 5'(b_match_rot[p]) > 5'd8);
       need[p][2] = b_match_ahead[p];
       need_word[p][0] = b_match_base[p];
-      need_word[p][1] = b_match_base[p] + 10'd1;
-      need_word[p][2] = b_match_base[p] + ((b_match_rot[p] != 0) ? 10'd2 : 10'd1);
+      need_word[p][1] = b_match_base1[p];
+      need_word[p][2] = (b_match_rot[p] != 0) ? b_match_base2[p] : b_match_base1[p];
       for (int h = 0; h < 3; h++) begin
         logic hit;
         hit = 1'b0;
