@@ -107,6 +107,20 @@ module lti_lz4_aligner
   logic [3:0] index [8];
   logic [3:0] index0 [8];
   logic [4:0] origin;
+
+  // Lane distance from the match's first lane modulo the offset, for distances of 0 to 7, which
+  // is all a replicating lane can have. A table per offset is far smaller than a divider.
+  function automatic logic [3:0] lane_phase(input logic [3:0] distance, input logic [2:0] offset);
+    case (offset)
+      3'd2: lane_phase = {3'b000, distance[0]};
+      3'd3: lane_phase = (distance >= 4'd6) ? distance - 4'd6 : (distance >= 4'd3) ? distance - 4'd3 : distance;
+      3'd4: lane_phase = {2'b00, distance[1:0]};
+      3'd5: lane_phase = (distance >= 4'd5) ? distance - 4'd5 : distance;
+      3'd6: lane_phase = (distance >= 4'd6) ? distance - 4'd6 : distance;
+      3'd7: lane_phase = (distance >= 4'd7) ? distance - 4'd7 : distance;
+      default: lane_phase = 4'd0;
+    endcase
+  endfunction
   logic [4:0] ref_lane;
   logic [3:0] phase;
 
@@ -129,7 +143,7 @@ module lti_lz4_aligner
     phase = '0;
     for (int b = 0; b < 8; b++) begin
       origin = s1_match_started[0] ? 5'd0 : {2'b00, s1_match_lane[0]};
-      phase = (4'(b) - origin[3:0]) % {1'b0, s1_match_dist[0]};
+      phase = lane_phase(4'(b) - origin[3:0], s1_match_dist[0]);
       ref_lane = origin - 5'(s1_match_dist[0]) + 5'(phase);
       index0[b] = 4'd8 + ref_lane[3:0];
     end
@@ -140,7 +154,7 @@ module lti_lz4_aligner
         index[b] = index0[b];
       end else if (kind[b] == LANE_MATCH1 && s1_match_rep[1]) begin
         origin = s1_match_started[1] ? 5'd0 : {2'b00, s1_match_lane[1]};
-        phase = (4'(b) - origin[3:0]) % {1'b0, s1_match_dist[1]};
+        phase = lane_phase(4'(b) - origin[3:0], s1_match_dist[1]);
         ref_lane = origin - 5'(s1_match_dist[1]) + 5'(phase);
         index[b] = 4'd8 + ref_lane[3:0];
         for (int r = 0; r < 8; r++) begin
