@@ -36,6 +36,22 @@ module lti_lane
   localparam int TOKEN_BITS = MAX_TOKEN_BYTES * 8;
   localparam int BLOCKS_HELD = 4;
 
+  // RESET DISTRIBUTION
+  // The port flop sits by the pin and feeds one flop per region, so the reset net never crosses
+  // the lane in the cycle that it enters. Every unit leaves reset two edges after the port, in the
+  // same cycle. Keep stops synthesis from merging the region flops into one.
+  logic rst_port;
+  logic rst_front;
+  logic rst_tokenizer;
+  logic rst_buffer;
+  logic rst_local;    // configuration, summaries, hash stages and status
+
+  (* keep *) always_ff @(posedge core_clk) rst_port <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) rst_front <= rst_port;
+  (* keep *) always_ff @(posedge core_clk) rst_tokenizer <= rst_port;
+  (* keep *) always_ff @(posedge core_clk) rst_buffer <= rst_port;
+  (* keep *) always_ff @(posedge core_clk) rst_local <= rst_port;
+
   // CONFIGURATION REGISTERS
   // Writes come only while the lane is idle.
   logic         cfg_we_q;
@@ -45,7 +61,7 @@ module lti_lane
   logic [1:0]   tsfmt;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       cfg_we_q <= 1'b0;
     end else begin
       cfg_we_q <= cfg_we;
@@ -58,7 +74,7 @@ module lti_lane
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       delim_map <= DELIM_RESET;
       tsfmt <= TSFMT_RESET;
     end else if (cfg_we_q) begin
@@ -87,7 +103,7 @@ module lti_lane
 
   lti_lane_front u_front (
     .core_clk      (core_clk),
-    .core_rst      (core_rst),
+    .core_rst      (rst_front),
     .cin_valid     (cin_valid),
     .cin_data      (cin_data),
     .cin_last      (cin_last),
@@ -122,7 +138,7 @@ module lti_lane
   assign held_take = text_valid & text_ready & text_last;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       held_write <= '0;
       held_read <= '0;
       held_count <= '0;
@@ -158,7 +174,7 @@ module lti_lane
 
   lti_tokenizer u_tokenizer (
     .core_clk     (core_clk),
-    .core_rst     (core_rst),
+    .core_rst     (rst_tokenizer),
     .delim_map    (delim_map),
     .tsfmt        (tsfmt),
     .text_valid   (text_valid & ~held_full),
@@ -216,7 +232,7 @@ module lti_lane
   logic [1:0][14:0] h2_fields;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       h1_valid <= '0;
       h1_end <= 1'b0;
       h2_valid <= '0;
@@ -240,26 +256,61 @@ module lti_lane
     end
   end
 
+  // PUSH SKID
+  // A push that the buffers refuse moves into the skid, and every stage above holds from the next
+  // cycle on. The stall then leaves a flop and does not follow the hash through the bank decode
+  // into several thousand enables.
+  logic [1:0]               h2_push;
+  logic [1:0][DSC_BITS-2:0] h2_data;
+  logic                     skid_full;
+  logic [1:0]               skid_push;
+  logic                     skid_end;
+  logic [1:0][DSC_BITS-2:0] skid_data;
+  logic                     push_ready;
+
+  assign h2_push = {h2_valid[1], h2_valid[0] & ~h2_part};
+  assign h2_data[0] = {h2_fields[0], hash[0]};
+  assign h2_data[1] = {h2_fields[1], hash[1]};
+  assign stall = skid_full;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_local) begin
+      skid_full <= 1'b0;
+    end else if (skid_full) begin
+      skid_full <= ~push_ready;
+    end else begin
+      skid_full <= ((|h2_push) | h2_end) & ~push_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!skid_full) begin
+      skid_push <= h2_push;
+      skid_end <= h2_end;
+      skid_data <= h2_data;
+    end
+  end
+
   // DESCRIPTOR BUFFERS
   logic [1:0]               push_valid;
+  logic                     push_end;
   logic [1:0][DSC_BITS-1:0] push_data;
-  logic                     push_ready;
   logic                     buffer_idle;
   logic [67:0]              summary;
 
-  assign push_valid = {h2_valid[1], h2_valid[0] & ~h2_part};
-  assign push_data[0] = {1'b0, h2_fields[0], hash[0]};
-  assign push_data[1] = {1'b0, h2_fields[1], hash[1]};
-  assign stall = ((|push_valid) | h2_end) & ~push_ready;
-  assign held_release = h2_end & push_ready;
+  assign push_valid = skid_full ? skid_push : h2_push;
+  assign push_end = skid_full ? skid_end : h2_end;
+  assign push_data[0] = {1'b0, skid_full ? skid_data[0] : h2_data[0]};
+  assign push_data[1] = {1'b0, skid_full ? skid_data[1] : h2_data[1]};
+  assign held_release = push_end & push_ready;
   assign summary = held[held_read];
 
   lti_dsc_buffer u_dsc_buffer (
     .core_clk     (core_clk),
-    .core_rst     (core_rst),
+    .core_rst     (rst_buffer),
     .push_valid   (push_valid),
     .push_data    (push_data),
-    .push_end     (h2_end),
+    .push_end     (push_end),
     .end_block_id (summary[31:0]),
     .end_raw_len  (summary[47:32]),
     .end_comp_len (summary[63:48]),
@@ -274,11 +325,11 @@ module lti_lane
 
   // STATUS
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (rst_local) begin
       sts_idle <= 1'b1;
     end else begin
       sts_idle <= front_idle & tokenizer_idle & ~(|h1_valid) & ~h1_end & ~(|h2_valid) & ~h2_end
-                & buffer_idle & (held_count == 3'd0);
+                & ~skid_full & buffer_idle & (held_count == 3'd0);
     end
   end
 
