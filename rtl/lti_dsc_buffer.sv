@@ -68,17 +68,40 @@ module lti_dsc_buffer
     end
   end
 
-  logic [BANKS-1:0] blocked;
-  logic [BANKS-1:0] write_enable;
+  // READY
+  // Each push looks up the room in its own bank, so the bank bits only steer two small selects.
+  // A push needs two free entries when its bank also takes the other token or the marker.
+  logic [BANKS-1:0] full;
+  logic [BANKS-1:0] nearly_full;
+  logic             same_bank;
+  logic [1:0]       need_two;
+  logic [1:0]       refused;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      blocked[b] = ((writes[b] == 2'd2) & level[b][DEPTH-2]) | ((writes[b] == 2'd1) & level[b][DEPTH-1]);
+      full[b] = level[b][DEPTH-1];
+      nearly_full[b] = level[b][DEPTH-2];
     end
   end
 
-  assign push_ready = ~(|blocked);
-  assign write_enable = push_ready ? {BANKS{1'b1}} : {BANKS{1'b0}};
+  assign same_bank = (push_bank[0] == push_bank[1]);
+  assign need_two[0] = push_end | (push_valid[1] & same_bank);
+  assign need_two[1] = push_end | (push_valid[0] & same_bank);
+
+  always_comb begin
+    logic short_room;
+    for (int u = 0; u < 2; u++) begin
+      short_room = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (push_bank[u] == 3'(b)) begin
+          short_room = need_two[u] ? nearly_full[b] : full[b];
+        end
+      end
+      refused[u] = push_valid[u] & short_room;
+    end
+  end
+
+  assign push_ready = ~(|refused) & ~(push_end & (|full));
 
   // CREDITS
   logic [BANKS-1:0][DSC_CREDITS-1:0] credit;
@@ -141,22 +164,22 @@ module lti_dsc_buffer
   end
 
   // STATE
-  // Both outcomes of the send are prepared from the writes, so the pick only selects one.
-  logic [BANKS-1:0][DEPTH-1:0] level_kept;
-  logic [BANKS-1:0][DEPTH-1:0] level_sent;
+  // Every outcome of the writes and the send is prepared, so the ready and the pick only select.
+  logic [BANKS-1:0][DEPTH-1:0] level_taken;
+  logic [BANKS-1:0][DEPTH-1:0] level_refused;
 
   always_comb begin
     logic [DEPTH-1:0] grown;
     for (int b = 0; b < BANKS; b++) begin
       grown = level[b];
-      if (write_enable[b] && writes[b] != 2'd0) begin
+      if (writes[b] == 2'd1) begin
         grown = {level[b][DEPTH-2:0], 1'b1};
       end
-      if (write_enable[b] && writes[b] == 2'd2) begin
+      if (writes[b] == 2'd2) begin
         grown = {level[b][DEPTH-3:0], 2'b11};
       end
-      level_kept[b] = grown;
-      level_sent[b] = (write_enable[b] && writes[b] != 2'd0) ? {1'b0, grown[DEPTH-1:1]} : {1'b0, level[b][DEPTH-1:1]};
+      level_taken[b] = sent[b] ? {1'b0, grown[DEPTH-1:1]} : grown;
+      level_refused[b] = sent[b] ? {1'b0, level[b][DEPTH-1:1]} : level[b];
     end
   end
 
@@ -172,11 +195,11 @@ module lti_dsc_buffer
     end else begin
       credit_return <= dsc_credit;
       for (int b = 0; b < BANKS; b++) begin
-        level[b] <= sent[b] ? level_sent[b] : level_kept[b];
+        level[b] <= push_ready ? level_taken[b] : level_refused[b];
         if (sent[b]) begin
           read_pointer[b] <= read_pointer[b] + POINTER_BITS'(1);
         end
-        if (write_enable[b]) begin
+        if (push_ready) begin
           write_pointer[b] <= write_pointer[b] + POINTER_BITS'(writes[b]);
         end
         if (sent[b] && !credit_return[b]) begin

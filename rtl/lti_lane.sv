@@ -143,7 +143,12 @@ module lti_lane
       held_read <= '0;
       held_count <= '0;
     end else begin
-      held_count <= held_count + 3'(held_take) - 3'(held_release);
+      // Take and release arrive late, so they only select among prepared counts.
+      if (held_take && !held_release) begin
+        held_count <= held_count + 3'd1;
+      end else if (!held_take && held_release) begin
+        held_count <= held_count - 3'd1;
+      end
       if (held_take) begin
         held_write <= held_write + 2'd1;
       end
@@ -273,13 +278,25 @@ module lti_lane
   assign h2_data[1] = {h2_fields[1], hash[1]};
   assign stall = skid_full;
 
+  // The select keeps a flop of its own, so the stall tree does not load the push path.
+  logic skid_full_next;
+  logic skid_select;
+
+  assign skid_full_next = (skid_full | (|h2_push) | h2_end) & ~push_ready;
+
   always_ff @(posedge core_clk) begin
     if (rst_local) begin
       skid_full <= 1'b0;
-    end else if (skid_full) begin
-      skid_full <= ~push_ready;
     end else begin
-      skid_full <= ((|h2_push) | h2_end) & ~push_ready;
+      skid_full <= skid_full_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (rst_local) begin
+      skid_select <= 1'b0;
+    end else begin
+      skid_select <= skid_full_next;
     end
   end
 
@@ -298,10 +315,10 @@ module lti_lane
   logic                     buffer_idle;
   logic [67:0]              summary;
 
-  assign push_valid = skid_full ? skid_push : h2_push;
-  assign push_end = skid_full ? skid_end : h2_end;
-  assign push_data[0] = {1'b0, skid_full ? skid_data[0] : h2_data[0]};
-  assign push_data[1] = {1'b0, skid_full ? skid_data[1] : h2_data[1]};
+  assign push_valid = skid_select ? skid_push : h2_push;
+  assign push_end = skid_select ? skid_end : h2_end;
+  assign push_data[0] = {1'b0, skid_select ? skid_data[0] : h2_data[0]};
+  assign push_data[1] = {1'b0, skid_select ? skid_data[1] : h2_data[1]};
   assign held_release = push_end & push_ready;
   assign summary = held[held_read];
 

@@ -1,6 +1,9 @@
 // Timestamp recognizer for one token start, looking 36 bytes ahead.
 module lti_timestamp
   import lti_pkg::*;
+#(
+  parameter int HEAD_BYTES = 8   // bytes from the start to the end of its word
+)
 (
   input  logic        start,     // byte 0 is a token start
   input  logic [1:0]  tsfmt,     // [0] ISO-8601, [1] epoch
@@ -15,6 +18,7 @@ module lti_timestamp
   input  logic [35:0] stop,      // delimiter or end of block
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [5:0]  length,    // 0 when no form matches
+  output logic [5:0]  rest,      // length beyond the start's word
   output logic        epoch
 );
 
@@ -73,23 +77,31 @@ module lti_timestamp
   end
 
   // LONGEST FORM
+  // The rest is encoded beside the length instead of subtracted from it, to keep it off the
+  // recognizer's path.
   logic [5:0] iso_length;
+  logic [5:0] iso_rest;
   logic [5:0] epoch_length;
+  logic [5:0] epoch_rest;
 
   always_comb begin
     iso_length = '0;
+    iso_rest = '0;
     for (int l = 19; l <= 35; l++) begin
       if (iso_hit[l]) begin
         iso_length = 6'(l);
+        iso_rest = 6'(l - HEAD_BYTES);
       end
     end
   end
 
   always_comb begin
     epoch_length = '0;
+    epoch_rest = '0;
     for (int l = 10; l <= 23; l++) begin
       if (epoch_hit[l]) begin
         epoch_length = 6'(l);
+        epoch_rest = 6'(l - HEAD_BYTES);
       end
     end
   end
@@ -102,11 +114,14 @@ module lti_timestamp
 
   always_comb begin
     length = '0;
+    rest = '0;
     epoch = 1'b0;
     if (iso_found) begin
       length = iso_length;
+      rest = iso_rest;
     end else if (epoch_found) begin
       length = epoch_length;
+      rest = epoch_rest;
       epoch = 1'b1;
     end
   end

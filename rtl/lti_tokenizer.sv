@@ -206,10 +206,13 @@ module lti_tokenizer
   end
 
   logic [7:0][5:0] ts_length;
+  logic [7:0][5:0] ts_rest;
   logic [7:0]      ts_epoch;
 
   for (genvar i = 0; i < 8; i++) begin : g_recognizer
-    lti_timestamp u_timestamp (
+    lti_timestamp #(
+      .HEAD_BYTES (8 - i)
+    ) u_timestamp (
       .start  (p_start[1][i]),
       .tsfmt  (tsfmt),
       .digit  (w_digit[i +: 36]),
@@ -221,6 +224,7 @@ module lti_tokenizer
       .sign   (w_sign[i +: 36]),
       .stop   (w_stop[i +: 36]),
       .length (ts_length[i]),
+      .rest   (ts_rest[i]),
       .epoch  (ts_epoch[i])
     );
   end
@@ -234,7 +238,7 @@ module lti_tokenizer
     if (shift) begin
       for (int i = 0; i < 8; i++) begin
         s0_ts_length[i] <= ts_length[i];
-        s0_ts_rest[i] <= ts_length[i] - 6'(8 - i);
+        s0_ts_rest[i] <= ts_rest[i];
         s0_ts_epoch[i] <= ts_epoch[i];
       end
     end
