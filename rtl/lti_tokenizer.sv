@@ -97,8 +97,6 @@ module lti_tokenizer
   logic [7:0] c_dot;
   logic [7:0] c_zee;
   logic [7:0] c_sign;
-  logic [7:0] c_start;
-  logic       previous_stop;   // byte before the next word ends a token
 
   always_comb begin
     logic [7:0] value;
@@ -116,18 +114,6 @@ module lti_tokenizer
       c_zee[k] = present & (value == 8'h5A);
       c_sign[k] = present & ((value == 8'h2B) | (value == 8'h2D));
     end
-    c_start[0] = ~c_stop[0] & previous_stop;
-    for (int k = 1; k < 8; k++) begin
-      c_start[k] = ~c_stop[k] & c_stop[k-1];
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      previous_stop <= 1'b1;
-    end else if (in_take) begin
-      previous_stop <= in_last | c_stop[7];
-    end
   end
 
   // LOOK-AHEAD WINDOW
@@ -144,7 +130,6 @@ module lti_tokenizer
   logic [LOOKAHEAD_WORDS:1][7:0]  p_dot;
   logic [LOOKAHEAD_WORDS:1][7:0]  p_zee;
   logic [LOOKAHEAD_WORDS:1][7:0]  p_sign;
-  logic [LOOKAHEAD_WORDS:1][7:0]  p_start;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -166,7 +151,6 @@ module lti_tokenizer
       p_dot <= {c_dot, p_dot[LOOKAHEAD_WORDS:2]};
       p_zee <= {c_zee, p_zee[LOOKAHEAD_WORDS:2]};
       p_sign <= {c_sign, p_sign[LOOKAHEAD_WORDS:2]};
-      p_start <= {c_start, p_start[LOOKAHEAD_WORDS:2]};
     end
   end
 
@@ -205,6 +189,17 @@ module lti_tokenizer
     end
   end
 
+  // Token starts in the word at stage 1. The word below it ends with a stop, ends its block, or
+  // is a bubble, which only ever follows a block's last word.
+  logic [7:0] start;
+
+  always_comb begin
+    start[0] = ~p_stop[1][0] & (~p_valid[0] | p_last[0] | p_stop[0][7]);
+    for (int k = 1; k < 8; k++) begin
+      start[k] = ~p_stop[1][k] & p_stop[1][k-1];
+    end
+  end
+
   logic [7:0][5:0] ts_length;
   logic [7:0][5:0] ts_rest;
   logic [7:0]      ts_epoch;
@@ -213,7 +208,7 @@ module lti_tokenizer
     lti_timestamp #(
       .HEAD_BYTES (8 - i)
     ) u_timestamp (
-      .start  (p_start[1][i]),
+      .start  (start[i]),
       .tsfmt  (tsfmt),
       .digit  (w_digit[i +: 36]),
       .dash   (w_dash[i +: 36]),
