@@ -35,6 +35,7 @@ module lti_lane
 
   localparam int TOKEN_BITS = MAX_TOKEN_BYTES * 8;
   localparam int BLOCKS_HELD = 4;
+  localparam int HELD_BITS = $clog2(BLOCKS_HELD);
 
   // RESET DISTRIBUTION
   // The port flop sits by the pin and feeds one flop per region, so the reset net never crosses
@@ -124,16 +125,16 @@ module lti_lane
 
   // BLOCK SUMMARIES
   // Each block's end marker fields wait here until its markers are pushed.
-  logic [1:0]  held_write;
-  logic [1:0]  held_read;
-  logic [2:0]  held_count;
+  logic [HELD_BITS:0] held_write;   // entry index and a wrap bit
+  logic [HELD_BITS:0] held_read;
   logic [67:0] held [BLOCKS_HELD];
   logic        held_full;
   logic        held_take;
   logic        held_release;
   logic        tokenizer_ready;
 
-  assign held_full = (held_count == 3'(BLOCKS_HELD));
+  assign held_full = (held_write[HELD_BITS-1:0] == held_read[HELD_BITS-1:0])
+                   & (held_write[HELD_BITS] != held_read[HELD_BITS]);
   assign text_ready = tokenizer_ready & ~held_full;
   assign held_take = text_valid & text_ready & text_last;
 
@@ -141,26 +142,19 @@ module lti_lane
     if (rst_local) begin
       held_write <= '0;
       held_read <= '0;
-      held_count <= '0;
     end else begin
-      // Take and release arrive late, so they only select among prepared counts.
-      if (held_take && !held_release) begin
-        held_count <= held_count + 3'd1;
-      end else if (!held_take && held_release) begin
-        held_count <= held_count - 3'd1;
-      end
       if (held_take) begin
-        held_write <= held_write + 2'd1;
+        held_write <= held_write + 1'b1;
       end
       if (held_release) begin
-        held_read <= held_read + 2'd1;
+        held_read <= held_read + 1'b1;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (held_take) begin
-      held[held_write] <= {text_error, text_comp_len, text_raw_len, text_block_id};
+      held[held_write[HELD_BITS-1:0]] <= {text_error, text_comp_len, text_raw_len, text_block_id};
     end
   end
 
@@ -278,13 +272,15 @@ module lti_lane
   assign h2_data[1] = {h2_fields[1], hash[1]};
   assign stall = skid_full;
 
-  // The select keeps a flop of its own, so the stall tree does not load the push path.
+  // The selects keep flops of their own, so the stall tree does not load the push path and the
+  // wide data select does not load the bank decode.
   logic skid_full_next;
-  logic skid_select;
+  logic skid_select;        // valid, end and bank bits
+  logic skid_select_data;
 
   assign skid_full_next = (skid_full | (|h2_push) | h2_end) & ~push_ready;
 
-  always_ff @(posedge core_clk) begin
+  (* keep *) always_ff @(posedge core_clk) begin
     if (rst_local) begin
       skid_full <= 1'b0;
     end else begin
@@ -297,6 +293,14 @@ module lti_lane
       skid_select <= 1'b0;
     end else begin
       skid_select <= skid_full_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (rst_local) begin
+      skid_select_data <= 1'b0;
+    end else begin
+      skid_select_data <= skid_full_next;
     end
   end
 
@@ -317,10 +321,13 @@ module lti_lane
 
   assign push_valid = skid_select ? skid_push : h2_push;
   assign push_end = skid_select ? skid_end : h2_end;
-  assign push_data[0] = {1'b0, skid_select ? skid_data[0] : h2_data[0]};
-  assign push_data[1] = {1'b0, skid_select ? skid_data[1] : h2_data[1]};
+  for (genvar u = 0; u < 2; u++) begin : g_push_data
+    assign push_data[u][DSC_BITS-1] = 1'b0;
+    assign push_data[u][DSC_BITS-2:3] = skid_select_data ? skid_data[u][DSC_BITS-2:3] : h2_data[u][DSC_BITS-2:3];
+    assign push_data[u][2:0] = skid_select ? skid_data[u][2:0] : h2_data[u][2:0];
+  end
   assign held_release = push_end & push_ready;
-  assign summary = held[held_read];
+  assign summary = held[held_read[HELD_BITS-1:0]];
 
   lti_dsc_buffer u_dsc_buffer (
     .core_clk     (core_clk),
@@ -346,7 +353,7 @@ module lti_lane
       sts_idle <= 1'b1;
     end else begin
       sts_idle <= front_idle & tokenizer_idle & ~(|h1_valid) & ~h1_end & ~(|h2_valid) & ~h2_end
-                & ~skid_full & buffer_idle & (held_count == 3'd0);
+                & ~skid_full & buffer_idle & (held_write == held_read);
     end
   end
 

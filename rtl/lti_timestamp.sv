@@ -17,6 +17,7 @@ module lti_timestamp
   input  logic [35:0] sign,
   input  logic [35:0] stop,      // delimiter or end of block
   /* verilator lint_on UNUSEDSIGNAL */
+  output logic        found,
   output logic [5:0]  length,    // 0 when no form matches
   output logic [5:0]  rest,      // length beyond the start's word
   output logic        epoch
@@ -111,6 +112,7 @@ module lti_timestamp
 
   assign iso_found = start & tsfmt[0] & iso_base & (|iso_hit[35:19]);
   assign epoch_found = start & tsfmt[1] & (|epoch_hit[23:10]);
+  assign found = iso_found | epoch_found;
 
   always_comb begin
     length = '0;

@@ -200,6 +200,7 @@ module lti_tokenizer
     end
   end
 
+  logic [7:0]      ts_found;
   logic [7:0][5:0] ts_length;
   logic [7:0][5:0] ts_rest;
   logic [7:0]      ts_epoch;
@@ -218,6 +219,7 @@ module lti_tokenizer
       .zee    (w_zee[i +: 36]),
       .sign   (w_sign[i +: 36]),
       .stop   (w_stop[i +: 36]),
+      .found  (ts_found[i]),
       .length (ts_length[i]),
       .rest   (ts_rest[i]),
       .epoch  (ts_epoch[i])
@@ -225,6 +227,7 @@ module lti_tokenizer
   end
 
   // Timestamps found in the word at stage 0
+  logic [7:0]      s0_ts_found;
   logic [7:0][5:0] s0_ts_length;
   logic [7:0][5:0] s0_ts_rest;   // bytes beyond this word
   logic [7:0]      s0_ts_epoch;
@@ -232,6 +235,7 @@ module lti_tokenizer
   always_ff @(posedge core_clk) begin
     if (shift) begin
       for (int i = 0; i < 8; i++) begin
+        s0_ts_found[i] <= ts_found[i];
         s0_ts_length[i] <= ts_length[i];
         s0_ts_rest[i] <= ts_rest[i];
         s0_ts_epoch[i] <= ts_epoch[i];
@@ -277,7 +281,7 @@ module lti_tokenizer
     next_cover = (carry_cover > 6'd8) ? carry_cover - 6'd8 : 6'd0;
     for (int i = 0; i < 8; i++) begin
       s0_ts_end[i] = (carry_cover == 6'(i + 1));
-      if (!found && s0_ts_length[i] != 6'd0 && carry_cover <= 6'(i)) begin
+      if (!found && s0_ts_found[i] && carry_cover <= 6'(i)) begin
         found = 1'b1;
         s0_new_ts[i] = 1'b1;
         next_cover = s0_ts_rest[i];
