@@ -27,11 +27,15 @@ module lti_dsc_buffer
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
+  // An entry leaves out the three bits that name its own bank: hash[2:0] of a token, and bits 46:44
+  // of a marker. They are put back from the bank number as the entry is sent.
+  localparam int ENTRY_BITS = DSC_BITS - 3;
+
   // Fill levels and credits are thermometer coded: bit k is set while more than k are held.
   logic [BANKS-1:0][DEPTH-1:0] level;
   logic [BANKS-1:0][POINTER_BITS-1:0] read_pointer;
   logic [BANKS-1:0][POINTER_BITS-1:0] write_pointer;
-  logic [DSC_BITS-1:0]   entry [BANKS][DEPTH];
+  logic [ENTRY_BITS-1:0] entry [BANKS][DEPTH];
 
   // BANK OF EACH PUSH
   logic [1:0][2:0] push_bank;
@@ -42,17 +46,20 @@ module lti_dsc_buffer
   // WRITES
   // A bank takes at most two writes a cycle: two tokens, or one token and its marker.
   logic [BANKS-1:0][1:0]          writes;
-  logic [BANKS-1:0][DSC_BITS-1:0] write_first;
-  logic [BANKS-1:0][DSC_BITS-1:0] write_second;
+  logic [BANKS-1:0][ENTRY_BITS-1:0] write_first;
+  logic [BANKS-1:0][ENTRY_BITS-1:0] write_second;
+  logic [1:0][ENTRY_BITS-1:0]       token_entry;
+
+  assign token_entry[0] = {1'b0, push_data[0][DSC_BITS-2:3]};
+  assign token_entry[1] = {1'b0, push_data[1][DSC_BITS-2:3]};
 
   always_comb begin
-    logic [DSC_BITS-1:0] marker;
+    logic [ENTRY_BITS-1:0] marker;
     logic                hit0;
     logic                hit1;
     for (int b = 0; b < BANKS; b++) begin
       marker = '0;
-      marker[47] = 1'b1;
-      marker[46:44] = 3'(b);
+      marker[ENTRY_BITS-1] = 1'b1;
       if (b == 0) begin
         marker[31:0] = end_block_id;
       end else if (b == 1) begin
@@ -63,8 +70,8 @@ module lti_dsc_buffer
       hit0 = push_valid[0] & (push_bank[0] == 3'(b));
       hit1 = push_valid[1] & (push_bank[1] == 3'(b));
       writes[b] = 2'(hit0) + 2'(hit1) + 2'(push_end);
-      write_first[b] = hit0 ? push_data[0] : (hit1 ? push_data[1] : marker);
-      write_second[b] = (hit0 & hit1) ? push_data[1] : marker;
+      write_first[b] = hit0 ? token_entry[0] : (hit1 ? token_entry[1] : marker);
+      write_second[b] = (hit0 & hit1) ? token_entry[1] : marker;
     end
   end
 
@@ -137,15 +144,15 @@ module lti_dsc_buffer
   end
 
   logic [BANKS-1:0]      sent;
-  logic [DSC_BITS-1:0]   send_first;
-  logic [DSC_BITS-1:0]   send_second;
+  logic [ENTRY_BITS-1:0] send_first;
+  logic [ENTRY_BITS-1:0] send_second;
   logic [2:0]            bank_first;
   logic [2:0]            bank_second;
 
   assign sent = pick_first | pick_second;
 
   always_comb begin
-    logic [DSC_BITS-1:0] head;
+    logic [ENTRY_BITS-1:0] head;
     send_first = '0;
     send_second = '0;
     bank_first = '0;
@@ -229,8 +236,15 @@ module lti_dsc_buffer
     end
   end
 
+  function automatic logic [DSC_BITS-1:0] expand(logic [ENTRY_BITS-1:0] stored, logic [2:0] bank);
+    if (stored[ENTRY_BITS-1]) begin
+      return {1'b1, bank, stored[ENTRY_BITS-2:0]};
+    end
+    return {1'b0, stored[ENTRY_BITS-2:0], bank};
+  endfunction
+
   always_ff @(posedge core_clk) begin
-    dsc_data <= {send_second, send_first};
+    dsc_data <= {expand(send_second, bank_second), expand(send_first, bank_first)};
     dsc_bank <= {bank_second, bank_first};
   end
 
