@@ -27,11 +27,15 @@ module lti_dsc_buffer
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
+  // An entry leaves out the three bits that name its own bank: hash[2:0] of a token, and bits 46:44
+  // of a marker. They are put back from the bank number as the entry is sent.
+  localparam int ENTRY_BITS = DSC_BITS - 3;
+
   // Fill levels and credits are thermometer coded: bit k is set while more than k are held.
   logic [BANKS-1:0][DEPTH-1:0] level;
   logic [BANKS-1:0][POINTER_BITS-1:0] read_pointer;
   logic [BANKS-1:0][POINTER_BITS-1:0] write_pointer;
-  logic [DSC_BITS-1:0]   entry [BANKS][DEPTH];
+  logic [ENTRY_BITS-1:0] entry [BANKS][DEPTH];
 
   // BANK OF EACH PUSH
   logic [1:0][2:0] push_bank;
@@ -42,17 +46,20 @@ module lti_dsc_buffer
   // WRITES
   // A bank takes at most two writes a cycle: two tokens, or one token and its marker.
   logic [BANKS-1:0][1:0]          writes;
-  logic [BANKS-1:0][DSC_BITS-1:0] write_first;
-  logic [BANKS-1:0][DSC_BITS-1:0] write_second;
+  logic [BANKS-1:0][ENTRY_BITS-1:0] write_first;
+  logic [BANKS-1:0][ENTRY_BITS-1:0] write_second;
+  logic [1:0][ENTRY_BITS-1:0]       token_entry;
+
+  assign token_entry[0] = {1'b0, push_data[0][DSC_BITS-2:3]};
+  assign token_entry[1] = {1'b0, push_data[1][DSC_BITS-2:3]};
 
   always_comb begin
-    logic [DSC_BITS-1:0] marker;
+    logic [ENTRY_BITS-1:0] marker;
     logic                hit0;
     logic                hit1;
     for (int b = 0; b < BANKS; b++) begin
       marker = '0;
-      marker[47] = 1'b1;
-      marker[46:44] = 3'(b);
+      marker[ENTRY_BITS-1] = 1'b1;
       if (b == 0) begin
         marker[31:0] = end_block_id;
       end else if (b == 1) begin
@@ -63,22 +70,45 @@ module lti_dsc_buffer
       hit0 = push_valid[0] & (push_bank[0] == 3'(b));
       hit1 = push_valid[1] & (push_bank[1] == 3'(b));
       writes[b] = 2'(hit0) + 2'(hit1) + 2'(push_end);
-      write_first[b] = hit0 ? push_data[0] : (hit1 ? push_data[1] : marker);
-      write_second[b] = (hit0 & hit1) ? push_data[1] : marker;
+      write_first[b] = hit0 ? token_entry[0] : (hit1 ? token_entry[1] : marker);
+      write_second[b] = (hit0 & hit1) ? token_entry[1] : marker;
     end
   end
 
-  logic [BANKS-1:0] blocked;
-  logic [BANKS-1:0] write_enable;
+  // READY
+  // Each push looks up the room in its own bank, so the bank bits only steer two small selects.
+  // A push needs two free entries when its bank also takes the other token or the marker.
+  logic [BANKS-1:0] full;
+  logic [BANKS-1:0] nearly_full;
+  logic             same_bank;
+  logic [1:0]       need_two;
+  logic [1:0]       refused;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      blocked[b] = ((writes[b] == 2'd2) & level[b][DEPTH-2]) | ((writes[b] == 2'd1) & level[b][DEPTH-1]);
+      full[b] = level[b][DEPTH-1];
+      nearly_full[b] = level[b][DEPTH-2];
     end
   end
 
-  assign push_ready = ~(|blocked);
-  assign write_enable = push_ready ? {BANKS{1'b1}} : {BANKS{1'b0}};
+  assign same_bank = (push_bank[0] == push_bank[1]);
+  assign need_two[0] = push_end | (push_valid[1] & same_bank);
+  assign need_two[1] = push_end | (push_valid[0] & same_bank);
+
+  always_comb begin
+    logic short_room;
+    for (int u = 0; u < 2; u++) begin
+      short_room = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (push_bank[u] == 3'(b)) begin
+          short_room = need_two[u] ? nearly_full[b] : full[b];
+        end
+      end
+      refused[u] = push_valid[u] & short_room;
+    end
+  end
+
+  assign push_ready = ~(|refused) & ~(push_end & (|full));
 
   // CREDITS
   logic [BANKS-1:0][DSC_CREDITS-1:0] credit;
@@ -114,15 +144,15 @@ module lti_dsc_buffer
   end
 
   logic [BANKS-1:0]      sent;
-  logic [DSC_BITS-1:0]   send_first;
-  logic [DSC_BITS-1:0]   send_second;
+  logic [ENTRY_BITS-1:0] send_first;
+  logic [ENTRY_BITS-1:0] send_second;
   logic [2:0]            bank_first;
   logic [2:0]            bank_second;
 
   assign sent = pick_first | pick_second;
 
   always_comb begin
-    logic [DSC_BITS-1:0] head;
+    logic [ENTRY_BITS-1:0] head;
     send_first = '0;
     send_second = '0;
     bank_first = '0;
@@ -141,22 +171,22 @@ module lti_dsc_buffer
   end
 
   // STATE
-  // Both outcomes of the send are prepared from the writes, so the pick only selects one.
-  logic [BANKS-1:0][DEPTH-1:0] level_kept;
-  logic [BANKS-1:0][DEPTH-1:0] level_sent;
+  // Every outcome of the writes and the send is prepared, so the ready and the pick only select.
+  logic [BANKS-1:0][DEPTH-1:0] level_taken;
+  logic [BANKS-1:0][DEPTH-1:0] level_refused;
 
   always_comb begin
     logic [DEPTH-1:0] grown;
     for (int b = 0; b < BANKS; b++) begin
       grown = level[b];
-      if (write_enable[b] && writes[b] != 2'd0) begin
+      if (writes[b] == 2'd1) begin
         grown = {level[b][DEPTH-2:0], 1'b1};
       end
-      if (write_enable[b] && writes[b] == 2'd2) begin
+      if (writes[b] == 2'd2) begin
         grown = {level[b][DEPTH-3:0], 2'b11};
       end
-      level_kept[b] = grown;
-      level_sent[b] = (write_enable[b] && writes[b] != 2'd0) ? {1'b0, grown[DEPTH-1:1]} : {1'b0, level[b][DEPTH-1:1]};
+      level_taken[b] = sent[b] ? {1'b0, grown[DEPTH-1:1]} : grown;
+      level_refused[b] = sent[b] ? {1'b0, level[b][DEPTH-1:1]} : level[b];
     end
   end
 
@@ -172,11 +202,11 @@ module lti_dsc_buffer
     end else begin
       credit_return <= dsc_credit;
       for (int b = 0; b < BANKS; b++) begin
-        level[b] <= sent[b] ? level_sent[b] : level_kept[b];
+        level[b] <= push_ready ? level_taken[b] : level_refused[b];
         if (sent[b]) begin
           read_pointer[b] <= read_pointer[b] + POINTER_BITS'(1);
         end
-        if (write_enable[b]) begin
+        if (push_ready) begin
           write_pointer[b] <= write_pointer[b] + POINTER_BITS'(writes[b]);
         end
         if (sent[b] && !credit_return[b]) begin
@@ -206,8 +236,15 @@ module lti_dsc_buffer
     end
   end
 
+  function automatic logic [DSC_BITS-1:0] expand(logic [ENTRY_BITS-1:0] stored, logic [2:0] bank);
+    if (stored[ENTRY_BITS-1]) begin
+      return {1'b1, bank, stored[ENTRY_BITS-2:0]};
+    end
+    return {1'b0, stored[ENTRY_BITS-2:0], bank};
+  endfunction
+
   always_ff @(posedge core_clk) begin
-    dsc_data <= {send_second, send_first};
+    dsc_data <= {expand(send_second, bank_second), expand(send_first, bank_first)};
     dsc_bank <= {bank_second, bank_first};
   end
 
