@@ -53,8 +53,8 @@
       "errors": "+test=errors",
       "timestamps": "+test=timestamps",
       "repeat": "+test=repeat",
-      "registers": "+test=registers",
-      "resets": "+test=resets",
+      "registers": "+test=registers +verilator+rand+reset+2",
+      "resets": "+test=resets +verilator+rand+reset+2",
       "pagepool": "+test=pagepool"
     }
   },

@@ -16,6 +16,8 @@ module lti_tb;
   localparam int CORE_RESET_REG_CYCLES = 4;
   localparam int REG_RESET_CORE_CYCLES = 4;
   localparam int REG_RESET_REG_CYCLES = 4;
+  localparam int BLOCK_CYCLES_MAX = 560;                 // per lane and 4 KB block
+  localparam int LINK_CYCLES_MAX = BLOCK_CYCLES_MAX / 4; // input link per block, four lanes
 
   // Register port read-back masks for the defined fields
   localparam logic [31:0] CTRL_MASK = 32'h0000_00F1;
@@ -116,6 +118,7 @@ module lti_tb;
   longint  header_cycle [BLOCKS_MAX];
   longint  last_in_cycle [BLOCKS_MAX];
   longint  first_out_cycle [BLOCKS_MAX];
+  int      block_lane_out [BLOCKS_MAX];
   longint  out_end_cycles [$];
 
   // COUNTS SINCE THE LAST CORE RESET
@@ -822,6 +825,7 @@ module lti_tb;
     summary = rx_data[0];
     lane = int'(summary[69:68]);
     block_received[block] = 1'b1;
+    block_lane_out[block] = lane;
     outstanding--;
     blocks_out_count++;
     if (summary[67:64] != ERR_NONE) begin
@@ -1216,6 +1220,9 @@ module lti_tb;
     load_case();
 
     // Random inputs before the first reset
+    // The RTL's assertions are held off until the first reset has ended, because a run may start
+    // from random flop values.
+    $assertoff;
     preamble = 1'b1;
     repeat (24) begin
       reg_edge();
@@ -1229,6 +1236,7 @@ module lti_tb;
     preamble = 1'b0;
     checker_on = 1'b1;
     both_resets_pulse();
+    $asserton;
     if (test_name == "resets") begin
       logic [31:0] data;
       bit lost;
@@ -1259,10 +1267,17 @@ module lti_tb;
         sink_low_cycles = 900;
         sink_high_cycles = 300;
       end
-      "errors", "timestamps": begin
+      "errors": begin
         sink_mode = SINK_RANDOM;
         ready_percent = 70;
         valid_percent = 80;
+      end
+      // Input at a third of the link's rate, below the decoder's 8 bytes a cycle, so literal runs
+      // wait for bytes still arriving
+      "timestamps": begin
+        sink_mode = SINK_RANDOM;
+        ready_percent = 70;
+        valid_percent = 30;
       end
       default: sink_mode = SINK_ALWAYS;
     endcase
@@ -1272,7 +1287,14 @@ module lti_tb;
       end
     end
 
-    if (test_name == "backpressure" && block_count > 5) begin
+    if (test_name == "errors") begin
+      // Each malformed block and the good block after it share one lane
+      send_by_lane(2, 4);
+    end else if (test_name == "timestamps") begin
+      send_by_lane(1, 5);
+    end else if (test_name == "bigbank" && block_count == 4) begin
+      bigbank_pair();
+    end else if (test_name == "backpressure" && block_count > 5) begin
       send_until(block_count - 5);
       wait_drained("before the page-wait blocks");
       sink_mode = SINK_ALWAYS;
@@ -1288,6 +1310,40 @@ module lti_tb;
     finish_traffic_figures();
   endtask
 
+  // Small blocks go to the lowest free lane, so most of them would meet lane 0. Groups of blocks are
+  // sent with one lane enabled at a time, lanes 0 to 3 in turn, and with five steps the fifth group
+  // goes to all four. Each change waits for the sender to stop between packets.
+  task automatic send_by_lane(int group, int steps);
+    logic [3:0] lanes;
+    int step;
+    step = 0;
+    while (send_block < block_count) begin
+      lanes = (step % steps == 4) ? 4'hF : 4'(1 << (step % steps % 4));
+      reg_write(REG_CTRL, {24'd0, lanes, 4'h1});
+      send_until(send_block + group);
+      step++;
+    end
+    reg_write(REG_CTRL, CTRL_RESET);
+  endtask
+
+  // The two blocks of 600 copies run together on lanes 0 and 1, so that each holds the pages of the
+  // bank that the other needs for its last token. The first two blocks are done by then.
+  task automatic bigbank_pair();
+    send_until(2);
+    wait_drained("before the cross-bank pair");
+    reg_write(REG_CTRL, 32'h0000_0031);
+    send_until(4);
+    wait_drained("cross-bank pair");
+    if (!block_received[2] || !block_received[3]) begin
+      return;
+    end
+    if (block_lane_out[2] == block_lane_out[3] || header_cycle[3] > first_out_cycle[2]) begin
+      fail($sformatf("the cross-bank pair did not run together: lanes %0d and %0d, second header at cycle %0d, first summary at cycle %0d",
+                     block_lane_out[2], block_lane_out[3], header_cycle[3], first_out_cycle[2]));
+    end
+    reg_write(REG_CTRL, CTRL_RESET);
+  endtask
+
   task automatic finish_traffic_figures();
     longint link_cycles;
     longint rate_sum;
@@ -1299,7 +1355,15 @@ module lti_tb;
         $display("FIGURE cycles_per_block %0d", steady_cycles_per_block());
         $display("FIGURE dropped_postings %0d", dropped_total);
       end
-      "literals": $display("FIGURE literals_cycles_per_block %0d", steady_cycles_per_block());
+      // Short literal runs between matches need three pieces in a word, and the throughput target
+      // holds on them
+      "literals": begin
+        $display("FIGURE literals_cycles_per_block %0d", steady_cycles_per_block());
+        if (steady_cycles_per_block() > BLOCK_CYCLES_MAX) begin
+          fail($sformatf("literals take %0d cycles per block, more than %0d", steady_cycles_per_block(), BLOCK_CYCLES_MAX));
+        end
+      end
+      // At 3:1 four blocks must pass the link in the time that four lanes take for them
       "ratio3": begin
         link_cycles = 0;
         for (int block = 0; block < block_count; block++) begin
@@ -1307,6 +1371,9 @@ module lti_tb;
         end
         $display("FIGURE ratio3_link_busy_cycles_per_block %0d", int'(link_cycles / block_count));
         $display("FIGURE ratio3_cycles_per_block %0d", steady_cycles_per_block());
+        if (link_cycles > longint'(LINK_CYCLES_MAX) * block_count) begin
+          fail($sformatf("the link is busy %0d cycles per block at 3:1, more than %0d", int'(link_cycles / block_count), LINK_CYCLES_MAX));
+        end
       end
       "hotbank": begin
         for (int bank = 0; bank < BANKS; bank++) begin
@@ -1346,6 +1413,7 @@ module lti_tb;
     core_reset_sweep();
     held_ack_across_core_reset();
     reg_reset_sweep();
+    both_resets_sweep();
     registers_traffic();
   endtask
 
@@ -1567,6 +1635,56 @@ module lti_tb;
     end
     reg_write(REG_CTRL, CTRL_RESET);
     expect_status(1'b1, "STATUS after the register port resets");
+  endtask
+
+  // A write to CTRL meets both resets together at every offset. The core reset clears CTRL, so the
+  // write shows only when it is acknowledged after the release. A lost write may have run before it.
+  task automatic both_resets_sweep();
+    for (int step = -14; step <= 44; step++) begin
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [31:0] unused;
+      longint ack_edge;
+      longint assert_edge;
+      longint release_edge;
+      bit lost;
+
+      value = ctrl_probe(step + 3);
+      reg_edge();
+      fork
+        begin
+          if (step > 0) #(step * 1.0);
+          assert_edge = reg_edges;
+          both_resets_pulse();
+          release_edge = reg_edges;
+        end
+        begin
+          if (step < 0) #(-step * 1.0);
+          csr_raise(1'b1, REG_CTRL, value);
+          csr_wait_ack(unused, lost);
+          ack_edge = reg_edges;
+          csr_drop();
+        end
+      join
+      reg_read(REG_CTRL, data);
+      data = data & CTRL_MASK;
+      if (lost && data != CTRL_RESET && data != value) begin
+        fail($sformatf("CTRL reads %08h after a lost write of %08h across both resets (offset %0d ns)", data, value, step));
+      end
+      if (!lost && ack_edge > release_edge && data != value) begin
+        fail($sformatf("CTRL write of %08h acknowledged after both resets reads %08h (offset %0d ns)", value, data, step));
+      end
+      if (!lost && ack_edge <= assert_edge && data != CTRL_RESET) begin
+        fail($sformatf("CTRL write of %08h acknowledged before both resets reads %08h, not the reset value (offset %0d ns)", value, data, step));
+      end
+      if (!lost && ack_edge > assert_edge && ack_edge <= release_edge) begin
+        fail($sformatf("CTRL write acknowledged at reg_clk edge %0d of both resets held over edges 1 to %0d (offset %0d ns)",
+                       ack_edge - assert_edge, release_edge - assert_edge, step));
+      end
+      shadow_ctrl = data;
+    end
+    reg_write(REG_CTRL, CTRL_RESET);
+    expect_status(1'b1, "STATUS after both resets");
   endtask
 
   task automatic registers_traffic();
