@@ -213,13 +213,14 @@ def case_timestamps():
             pieces.append(bytes(line))
     for length in (31, 32, 33, 63, 64, 65, 96, 97):
         for offset in range(8):
-            for alphabet in (b"abcdefghijklmnopqrstuvwxyz0123456789_.-", b"0123456789"):
+            for alphabet in (b"abcdefghijklmnopqrstuvwxyz0123456789_.-", b"ABCDEFGHIJKLMNOPQRSTUVWXYZ_@", b"0123456789"):
                 line = bytearray()
                 fill_to(line, offset, rng)
                 line += bytes(rng.choice(alphabet) for _ in range(length)) + b" "
                 pieces.append(bytes(line))
+    # Short blocks, so that these tokens reach every lane
     rng.shuffle(pieces)
-    texts += pack_blocks(pieces)
+    texts += pack_blocks(pieces, 1024)
 
     # Forms that end the block, and forms cut by the block end with the rest opening the next block.
     # That block ends in four short tokens within its last word.
