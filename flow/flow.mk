@@ -43,14 +43,30 @@ $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, because with both corners loaded
-# the fast view takes the slow clock-to-output.
+# the fast view takes the slow clock-to-output. VIEW_STAGE picks the database (2_floorplan,
+# 3_place, 6_final), and views from before 6_final are estimates.
+VIEW_STAGE ?= 6_final
+
 .PHONY: lane-views index-views
 lane-views index-views: %-views:
+	$(call flow_make,$*) $(call flow_results,$*)/$(VIEW_STAGE).odb
 	mkdir -p build/views/lti_$*
 	for corner in slow fast; do \
-	  $(call flow_make,$*) run CORNERS=$$corner LTI_VIEWS=$(CURDIR)/build/views/lti_$* \
+	  $(call flow_make,$*) run CORNERS=$$corner LTI_STAGE=$(VIEW_STAGE) LTI_VIEWS=$(CURDIR)/build/views/lti_$* \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+
+# TOP WITH PARTITION ABSTRACTS
+# The top reads each partition as its LEF and Liberty, so every stage from the netlist's database on needs them.
+TOP_VIEWS := $(foreach level,lane index,$(foreach view,.lef _slow.lib _fast.lib,build/views/lti_$(level)/lti_$(level)$(view)))
+
+.PHONY: top-views-present
+top-views-present:
+	@for view in $(TOP_VIEWS); do \
+	  test -f $$view || { echo "$$view is missing: run make lane-views index-views VIEW_STAGE=..."; exit 1; }; \
+	done
+	@echo "partition views from $$(cat build/views/lti_lane/lti_lane.stage) (lane) and $$(cat build/views/lti_index/lti_index.stage) (index)"
+top-synth top-floorplan top-place top-cts top-route top-final: top-stubs top-views-present
 
 # CONTINUOUS INTEGRATION
 # The lane runs through placement and is then held to its constraints, macros and supplies.
@@ -58,7 +74,6 @@ lane-views index-views: %-views:
 top-stubs:
 	python3 scripts/partition_stub.py rtl/lti_lane.sv build/flow/stubs/lti_lane.sv
 	python3 scripts/partition_stub.py rtl/lti_index.sv build/flow/stubs/lti_index.sv
-top-synth: top-stubs
 
 .PHONY: ci-flow print-lane-placed print-index-synth print-top-synth check-floorplan
 ci-flow:
@@ -80,5 +95,9 @@ print-top-synth: top-stubs
 	@$(call flow_make,top) $(call flow_results,top)/1_2_yosys.v > build/flow/top-synth.log 2>&1
 	@echo $(call flow_results,top)/1_2_yosys.v
 
+# CI holds the lane, and FLOORPLAN_LEVELS="lane top" adds the placed top.
+FLOORPLAN_LEVELS ?= lane
 check-floorplan:
-	openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_place.odb
+	for level in $(FLOORPLAN_LEVELS); do \
+	  openroad -no_splash -exit -python scripts/check_floorplan.py $$level $(FLOW_BUILD)/lti_$$level/results/asap7/lti_$$level/base/3_place.odb || exit 1; \
+	done

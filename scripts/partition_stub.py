@@ -9,6 +9,9 @@ text = source.read_text()
 header = re.search(r"^module\s+\w+.*?^\);", text, re.M | re.S)
 if header is None:
     sys.exit(f"{source}: no module header ending in a line ');'")
-target.parent.mkdir(parents=True, exist_ok=True)
-target.write_text(f"// Port-only stub of {source.name}, written by scripts/partition_stub.py.\n"
-                  f"(* blackbox *)\n{header.group(0)}\nendmodule\n")
+stub = f"// Port-only stub of {source.name}, written by scripts/partition_stub.py.\n(* blackbox *)\n{header.group(0)}\nendmodule\n"
+
+# An unchanged stub keeps its time stamp, so make does not synthesize the top again.
+if not target.exists() or target.read_text() != stub:
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(stub)

@@ -33,9 +33,10 @@ export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-# North strip 8 um, lanes 191.16 um, channel 8 um, crossbar band 20 um, index 73.17 um, south strip 6 um.
-export DIE_AREA = 0 0 524.88 308.88
-export CORE_AREA = 1.08 1.08 523.8 307.8
+# 516.24 x 322.92 um (1.60:1). North strip 8.1 um, lanes 191.16 um, crossbar band about 41 um,
+# index 73.17 um, south strip 6.2 um. The index's width sets the die's width.
+export DIE_AREA = 0 0 516.24 322.92
+export CORE_AREA = 1.08 1.08 515.16 321.84
 export MACRO_PLACEMENT_TCL = $(LTI_SCRIPTS)/lti_top_macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
@@ -43,6 +44,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(LTI_SCRIPTS)/lti_top_pins.tcl
 export PDN_TCL = $(LTI_SCRIPTS)/lti_top_pdn.tcl
 export MAX_ROUTING_LAYER = M7
+# The platform gives M8 and M9 no resistance, which stops the drop analysis on the top's power straps.
+export LAYER_PARASITICS_FILE = $(LTI_SCRIPTS)/lti_top_rc.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

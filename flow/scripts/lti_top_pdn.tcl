@@ -5,9 +5,9 @@ global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # CELL RAILS AND MESH UP TO M9
-# M8 and M9 carry power only. The M6 to M7 and M8 to M9 vias take wider cut pitches,
-# because the default arrays break the kit's via spacing rules.
-define_pdn_grid -name {core} -voltage_domains {CORE}
+# M8 and M9 carry power only, and the M9 straps are the block's supply pins. The M6 to M7 and
+# M8 to M9 vias take wider cut pitches, because the default arrays break the kit's via spacing rules.
+define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.952} -offset {1.488}
