@@ -34,12 +34,31 @@ foreach port [all_outputs] {
   lappend endpoints [list $port [get_nets -quiet [get_full_name $port]]]
 }
 set data_pins [all_registers -data_pins]
+# A partition's timing model leaves out the pins that nothing inside it times, such as unread
+# inputs and outputs tied inside. Its own check covers those, so here they are counted apart.
+set arc_pins {}
+set inside 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-      if {![sta::is_clock $pin]} {
-        lappend data_pins $pin
+    set master [[$inst getMaster] getName]
+    if {![dict exists $arc_pins $master]} {
+      set names {}
+      foreach arc_set [[lindex [get_lib_cells */$master] 0] timing_arc_sets] {
+        foreach port [list [$arc_set from] [$arc_set to]] {
+          if {$port ne "NULL"} {
+            dict set names [$port name] 1
+          }
+        }
       }
+      dict set arc_pins $master $names
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[sta::is_clock $pin]} continue
+      if {![dict exists [dict get $arc_pins $master] [[$pin liberty_port] name]]} {
+        incr inside
+        continue
+      }
+      lappend data_pins $pin
     }
   }
 }
@@ -51,12 +70,29 @@ foreach entry $endpoints {
   lassign $entry endpoint net
   if {[get_property $endpoint slack_max] ne "INF"} continue
   set tied 0
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+  set untimed_block 0
+  # Port buffers are passed, so that a port is traced to the cell that drives it.
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  for {set step 0} {$step < 8 && [llength $drivers] == 1} {incr step} {
+    set cell [get_cells -of_objects $drivers]
+    if {![string match BUF* [get_property $cell ref_name]]} break
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]] -filter "direction == output"]
+  }
+  foreach driver $drivers {
+    set cell [get_cells -of_objects $driver]
+    if {[string match TIE* [get_property $cell ref_name]]} {
       set tied 1
+    }
+    if {[dict exists $arc_pins [get_property $cell ref_name]]
+        && ![dict exists [dict get $arc_pins [get_property $cell ref_name]] [[$driver liberty_port] name]]} {
+      set untimed_block 1
     }
   }
   if {$tied} continue
+  if {$untimed_block} {
+    incr inside
+    continue
+  }
   incr unconstrained
   if {$unconstrained <= 20} {
     puts "FAIL unconstrained endpoint [get_full_name $endpoint]"
@@ -64,6 +100,7 @@ foreach entry $endpoints {
 }
 incr failures $unconstrained
 puts "unconstrained endpoints: $unconstrained"
+puts "partition pins without timing arcs: $inside"
 
 # MACROS
 set core [$block getCoreArea]
