@@ -34,6 +34,19 @@ TARGETS = {
         "scan_chains": 4,
     },
 }
+# The top holds the partitions, so it is held to its outline, lane row and channels instead.
+TOP = {
+    "ratio": (1.55, 1.65),
+    "top_layer": "M7",
+    "keep_out": (1.08, 1.08),
+    "lanes": {"u_lane0": "R0", "u_lane1": "R0", "u_lane2": "MY", "u_lane3": "MY"},
+    "channel": 10.0,
+    "pins": [
+        (r"^(s_axis_|core_clk$)", "north"),
+        (r"^m_axis_", "south"),
+        (r"^(csr_|reg_|core_rst_n$|scan_)", "west"),
+    ],
+}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -59,9 +72,91 @@ def edge_of(box, die):
     return "inside"
 
 
+def check_top(block, flow, failures):
+    micron = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    core = block.getCoreArea()
+
+    # OUTLINE AND SETTINGS
+    ratio = die.dx() / die.dy()
+    if not TOP["ratio"][0] <= ratio <= TOP["ratio"][1]:
+        failures.append("outline %.1f x %.1f um is %.2f:1, not about 1.6:1" % (die.dx() / micron, die.dy() / micron, ratio))
+    if flow.get("MAX_ROUTING_LAYER") != TOP["top_layer"]:
+        failures.append("MAX_ROUTING_LAYER is %s, not %s" % (flow.get("MAX_ROUTING_LAYER"), TOP["top_layer"]))
+    halo = (float(flow.get("MACRO_ROWS_HALO_X", "0")), float(flow.get("MACRO_ROWS_HALO_Y", "0")))
+    if halo != TOP["keep_out"]:
+        failures.append("partition keep-out is %s x %s um, not %s x %s um" % (*halo, *TOP["keep_out"]))
+
+    # LANE ROW
+    lanes = {}
+    index = None
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if master == "lti_lane":
+            lanes[inst.getName()] = inst
+        elif master == "lti_index":
+            index = inst
+    if sorted(lanes) != sorted(TOP["lanes"]) or index is None:
+        failures.append("partitions %s and index %s, expected %s and u_index" % (
+            sorted(lanes), index and index.getName(), sorted(TOP["lanes"])))
+        return
+    for name, wanted in TOP["lanes"].items():
+        inst = lanes[name]
+        if inst.getOrient() != wanted:
+            failures.append("%s is %s, not %s" % (name, inst.getOrient(), wanted))
+        if not inst.isFixed():
+            failures.append("%s is not fixed" % name)
+    row = [lanes[name].getBBox() for name in TOP["lanes"]]
+    if len({box.yMin() for box in row}) != 1:
+        failures.append("the lanes are not in one row")
+    for west, east in zip(row, row[1:]):
+        channel = (east.xMin() - west.xMax()) / micron
+        if not 0 < channel <= TOP["channel"]:
+            failures.append("channel of %.2f um between lanes at x = %.1f um" % (channel, west.xMax() / micron))
+    index_box = index.getBBox()
+    if not index.isFixed():
+        failures.append("u_index is not fixed")
+    if index_box.yMax() >= min(box.yMin() for box in row):
+        failures.append("u_index is not south of the lanes")
+    if (index_box.yMin() - core.yMin()) / micron > 10.0:
+        failures.append("u_index is %.1f um above the core's south edge" % ((index_box.yMin() - core.yMin()) / micron))
+    if (core.yMax() - row[0].yMax()) / micron > 10.0:
+        failures.append("the lanes are %.1f um below the core's north edge" % ((core.yMax() - row[0].yMax()) / micron))
+
+    # PINS
+    top_index = LAYERS.index(TOP["top_layer"])
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = term.getName()
+        for pin in term.getBPins():
+            for box in pin.getBoxes():
+                layer = box.getTechLayer().getName()
+                if layer in LAYERS and LAYERS.index(layer) > top_index:
+                    failures.append("pin %s on %s, above %s" % (name, layer, TOP["top_layer"]))
+                for pattern, side in TOP["pins"]:
+                    if re.search(pattern, name):
+                        if edge_of(box, die) != side:
+                            failures.append("%s on the %s edge, not %s" % (name, edge_of(box, die), side))
+                        break
+                else:
+                    failures.append("pin %s has no side in the floorplan" % name)
+    print("top: die %.2f x %.2f um (%.2f:1), lanes %s" % (
+        die.dx() / micron, die.dy() / micron, ratio, " ".join(lanes[n].getOrient() for n in TOP["lanes"])))
+
+
 def main():
     level, odb_path = sys.argv[1], sys.argv[2]
     config_path = sys.argv[3] if len(sys.argv) > 3 else os.path.join("flow", "lti_" + level, "config.mk")
+    if level == "top":
+        failures = []
+        db = odb.dbDatabase.create()
+        odb.read_db(db, odb_path)
+        check_top(db.getChip().getBlock(), settings(config_path), failures)
+        for failure in failures[:40]:
+            print("FAIL " + failure)
+        print("check_floorplan: %s" % ("clean" if not failures else "%d failures" % len(failures)))
+        sys.exit(1 if failures else 0)
     target = TARGETS[level]
     failures = []
 
