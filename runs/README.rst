@@ -49,6 +49,20 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - not read
      - not routed
      - not read
+   * - :doc:`lti_top_place_1`
+     - top
+     - detailed placement
+     - 32,188
+     - 36.8
+     - 0.0
+     - -5.7
+     - 252.2
+     - not routed
+     - 4,094
+
+The top's run times the partitions through their placed abstracts, so its figures are estimates
+until the abstracts come from routed partitions. Its overflow counts the tiles over the partitions,
+whose abstracts block their own layers.
 
 The second index run used the 510 x 72 um core and newer RTL. Its worst paths start at ``ins_lane_q``
 (in ``lti_index``, fanning out to every bank) and at ``core_rst``, both longer across the wider core.
