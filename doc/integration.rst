@@ -2,10 +2,10 @@ Sibia-LTI integration notes
 ===========================
 
 Sibia-LTI is delivered as one hardened block, ``lti_top``, which holds four placements of one lane
-database and one index database. The chip holds two instances, and both use the same views. The
-block has two clocks, two resets, two AXI4-Stream ports, a register port and scan. Its ports,
-registers and reset behaviour are defined in the interface specification, and its structure and
-budgets in the Sibia-LTI specification.
+database and one index database, in an outline of 516.24 x 322.92 um. The chip holds two
+instances, and both use the same views. The block has two clocks, two resets, two AXI4-Stream
+ports, a register port and scan. Its ports, registers and reset behaviour are defined in the
+interface specification, and its structure and budgets in the Sibia-LTI specification.
 
 Clocks
 ------
@@ -139,8 +139,8 @@ the larger share.
 Hand-off views
 --------------
 
-The views below are built by the Makefile from a clean checkout. None of them has been produced
-yet.
+The views below are built by the Makefile from a clean checkout. Only the partitions' abstracts have
+been produced so far.
 
 .. list-table::
    :header-rows: 1
@@ -152,11 +152,11 @@ yet.
      - Block layout, lane and index included
      - Not yet produced
    * - LEF
-     - Abstract with pins, obstructions and supply pins
-     - Not yet produced
+     - Abstract with pins, obstructions and supply pins (M9)
+     - Not yet produced for the block. The partitions' abstracts are written from placement.
    * - Liberty
-     - Slow (SS, 0.63 V, 100 C), fast (FF) and typical corners
-     - Not yet produced
+     - Slow (SS, 0.63 V, 100 C) and fast (FF) corners
+     - Not yet produced for the block. The partitions' views are written from placement.
    * - Netlist
      - Verilog, after routing, with scan stitched
      - Not yet produced
@@ -170,13 +170,39 @@ yet.
 The Liberty timing rests on the macros' typical-only views with a 10% derate, so its figures are
 estimates until those macros have corner views.
 
+Partition abstracts
+~~~~~~~~~~~~~~~~~~~
+
+The top is floorplanned and placed on abstracts of its partitions, one LEF and one Liberty per
+corner each. They are written by the targets below, from the database of the stage that
+``VIEW_STAGE`` names (``3_place``, ``4_cts``, ``5_route`` or ``6_final``, default ``6_final``).
+A floorplan database cannot serve, because the pins are placed with the global placement, and the
+script stops on a database with unplaced pins.
+
+::
+
+    make lane-views index-views VIEW_STAGE=3_place
+    make top-place
+    make top-report top-check
+    make check-floorplan FLOORPLAN_LEVELS="lane top"
+
+* Each corner is written in an OpenROAD session of its own. With both corners loaded, the fast view
+  takes the slow clock-to-output and hides hold at the top.
+* The views are written from ``constraints/lti_lane_views.sdc`` and ``lti_index_views.sdc``, which
+  leave out the driving cells, because the top times its own drivers.
+* Views from before ``6_final`` are estimates. Before the clock tree the partition's clock is ideal,
+  so its arcs carry no insertion delay, and before routing its wires are estimated from placement.
+  The stage is written beside the views (``build/views/lti_LEVEL/lti_LEVEL.stage``), and the top's
+  flow prints it.
+* A pin that nothing inside the partition times has no arc in its model (scan ports before the chains
+  are stitched, and the index's unread ``ins_data`` bits). The top's placed check counts these apart.
+
 Open items
 ----------
 
-* The block is not signed off. No placement, routing, timing or IR run has been completed.
-* The outlines (about 330 x 205 um for the block) are estimates and will be fixed by first
-  synthesis.
+* The block is not signed off. It has been placed on placement-stage abstracts of its partitions,
+  with no clock tree, routing or IR run yet.
 * Clock insertion delay, total power, scan chain lengths and cycles per block are to be measured.
 * The port budgets will change once, at the rebudget from flat timing with extracted parasitics.
-* The supply pin names and bump positions are set by the power grid scripts and are to be
-  confirmed in the LEF.
+* The supply pins are the M9 straps of the block's grid (1.6 um wide at a 21.6 um pitch). The bump
+  positions are to be confirmed in the LEF.

@@ -451,7 +451,7 @@ rules so that it can meet them.
 * Macro addresses and write data leave flops.
 * The CRC tree over ``MAX_TOKEN_BYTES`` and the tokenizer's prefix logic are pipelined.
 * A crossbar wire from an outer lane to the farthest bank is about 300 um and gets a cycle of its
-  own in the staging stations, which sit in the band above the index ports.
+  own in the staging stations, which sit in the crossbar band.
 
 The top's own flops are balanced to the partitions' flops, so a path between two levels sees the
 same latency at both ends. Only the tree above the partition clock pins is shared by such a path,
@@ -465,36 +465,29 @@ constraints. They are rebudgeted once from flat timing with extracted parasitics
 Floorplan
 ---------
 
-The outlines below are estimates at 0.13 um2 per cell and the macro sizes. First synthesis fixes
-them, and the region densities are checked then.
+The plan sized the outlines at 0.13 um2 per cell and the macro sizes. First synthesis came out
+three to four times larger, and the outlines below follow from it. The lane and the index are sized
+on their utilization targets, and the top on the partitions and its aspect ratio.
 
-.. list-table:: Outlines (estimates)
+.. list-table:: Outlines
    :header-rows: 1
 
    * - Level
-     - Size (um)
-     - Area (um2)
-     - Cells + macros (um2)
-     - Utilization
+     - Planned (um)
+     - Die (um)
      - Routing
    * - Lane
      - 72 x 103
-     - 7,416
-     - 2,860 + 1,124
-     - 54%
+     - 119.88 x 191.16
      - M1 to M5
    * - Index
      - 320 x 61
-     - 19,520
-     - 2,730 + 7,490
-     - 52%
+     - 511.056 x 73.17
      - M1 to M6
    * - Top
-     - 330 x 205 (1.6:1)
-     - 67,650
-     - 1,300 of its own
-     -
-     - M1 to M7
+     - 330 x 205
+     - 516.24 x 322.92 (1.60:1)
+     - M1 to M7, M8 and M9 for power
 
 .. list-table:: Macros
    :header-rows: 1
@@ -548,33 +541,45 @@ Index
 Top
 ~~~
 
-.. list-table:: Top, north to south (estimates)
+.. list-table:: Top, north to south
    :header-rows: 1
 
    * - Band
      - Height (um)
      - Contents
    * - North strip
-     - 8
+     - 8.37
      - ``s_axis`` pins centred on the north edge, skid buffer, per-lane fill registers
    * - Lanes
-     - 103
-     - ``u_lane0`` and ``u_lane1`` in R0, ``u_lane2`` and ``u_lane3`` in MY, channels of at most
-       10 um (4 x 72 + 3 x 10 = 318 um wide)
+     - 191.16
+     - ``u_lane0`` and ``u_lane1`` in R0, ``u_lane2`` and ``u_lane3`` in MY, a centred row with
+       channels of 8.64 um (4 x 119.88 + 3 x 8.64 = 505.44 um wide)
    * - Crossbar band
-     - 20
-     - per-bank staging stations above their index ports. Register port, reset synchronizers and
-       scan at its west end.
+     - 41.85
+     - staging stations, register port, reset synchronizers and the configuration registers
    * - Index
-     - 61
+     - 73.17
      - ``u_index``
    * - South strip
-     - 6
-     - output skid slice, ``m_axis`` pins
+     - 6.21
+     - output skid buffer, ``m_axis`` pins
 
-The remaining 7 um of height goes to the channels between the bands. ``csr``, ``reg_clk``, reset
-and scan pins are on the west edge. ``core_clk`` enters on the north edge at the centre and runs
-down the central channel to the root in the crossbar band.
+The index sets the width. It leaves 1.51 um at each side of a 514.08 um core, which is more than the
+1.08 um keep-out, and the core edge is 1.08 um inside the die. The lane row is 8.6 um narrower than
+the core, and the rest goes to the two ends, so no lane channel is wider than 10 um. The height
+follows from the ratio. 516.24 / 1.6 = 322.65 um, rounded up to 322.92 um, which gives 1,188 rows
+of 0.27 um in the core. What the partitions and strips leave goes to the crossbar band, about twice
+what its logic needs. The top's own cells (4,094 um2 after placement) fill about 11% of the area
+between the partitions.
+
+The placer puts the eight crossbar stations in the middle of the band rather than above their index
+ports. Each station reads the descriptor ports of all four lanes (384 bits) and drives 48 bits to
+its bank, so the middle gives the shorter wires, and the station's output flop has a full cycle for
+the run to the bank's port. Eight control nets between the band and the south strip must cross the
+index, and only M7 is free there.
+
+``csr``, ``reg_clk``, reset and scan pins are on the west edge. ``core_clk`` enters on the north edge
+at the centre and runs down the central channel to the root in the crossbar band.
 
 Mirroring reverses the order of a lane's south pins, and the outer lanes are about one lane width
 farther from the far banks than the inner ones. One lane constraint set covers all four
