@@ -161,4 +161,7 @@ Not done or not checked
   while M7 there is almost unused. This must be solved before detailed routing.
 * The partitions' views are placement estimates with ideal clocks. The top's timing against them moves
   once the views come from the final databases with their clock latency.
-* Shift mode was not reported, and the top's own views were not written.
+* The top's own views were not written. Shift mode was read once on the placed database
+  (``lti_top_shift.sdc``): its worst slack is 211.7 ps, on the 943 ps crossing into the
+  configuration registers, and the shift clocks have over 6 ns to spare. Mission mode alone gives the
+  same +36.8 ps as the flow SDC.
