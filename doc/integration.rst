@@ -177,7 +177,9 @@ The top is floorplanned and placed on abstracts of its partitions, one LEF and o
 corner each. They are written by the targets below, from the database of the stage that
 ``VIEW_STAGE`` names (``3_place``, ``4_cts``, ``5_route`` or ``6_final``, default ``6_final``).
 A floorplan database cannot serve, because the pins are placed with the global placement, and the
-script stops on a database with unplaced pins.
+script stops on a database with unplaced pins. The earliest database with its pins is
+``3_2_place_iop``, a few minutes into placement, which gives the final outline and pins with rough
+timing.
 
 ::
 

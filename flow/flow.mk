@@ -43,8 +43,8 @@ $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, because with both corners loaded
-# the fast view takes the slow clock-to-output. VIEW_STAGE picks the database (2_floorplan,
-# 3_place, 6_final), and views from before 6_final are estimates.
+# the fast view takes the slow clock-to-output. VIEW_STAGE picks the database (3_2_place_iop,
+# the first with pins, 3_place, 4_cts or 6_final), and views from before 6_final are estimates.
 VIEW_STAGE ?= 6_final
 
 .PHONY: lane-views index-views
