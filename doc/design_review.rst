@@ -22,7 +22,7 @@ placement and IR runs are recorded in runs/.
      - Serious
      - The aligner takes three pieces, the next sequence is parsed one ahead and the match's next
        source word is read a cycle ahead.
-     - workload (``cycles_per_block``), literals
+     - literals (at most 560 cycles per block), workload (``cycles_per_block``)
    * - DR-2
      - With the output write winning every macro conflict, the fill's pair of words locks behind
        the output and writes one word per cycle. At 3:1 four blocks hold the link for 683 cycles
@@ -30,7 +30,7 @@ placement and IR runs are recorded in runs/.
      - Serious
      - A two-beat fill buffer writes any two words whose macros differ from the output word's, so
        the fill keeps 16 bytes per cycle.
-     - ratio3 (link busy cycles, ``cycles_per_block``)
+     - ratio3 (link busy at most 140 cycles per block)
    * - DR-3
      - ``req``, ``200`` and ``INFO`` share logical bank 3. Four lanes on consecutive blocks of one
        stream send 26% of all tokens to that bank, and every lane needs at least 585 cycles per
@@ -119,7 +119,7 @@ placement and IR runs are recorded in runs/.
      - Serious
      - A block may take a page only if the pages left still cover the summed shortfalls of the
        older unfinished blocks, so the oldest block always reaches eight pages.
-     - bigbank
+     - bigbank (the pair runs together on lanes 0 and 1)
    * - R2-2
      - Insert credits without a lane number let a lane that waits for a page hold the bank's
        credits, which stops every other lane in that bank.
@@ -140,7 +140,8 @@ placement and IR runs are recorded in runs/.
      - Serious
      - The empty record is 0xFFFFFFFF, which is an epoch timestamp at offset 4,095 and cannot
        occur.
-     - Model self-check, record comparison in every bench run
+     - Model self-check, errors (good block with two records equal to zero), record comparison
+       in every bench run
    * - R2-5
      - A core reset after ``csr_ack`` rose, with ``csr_req`` still high, ran the acknowledged
        write again after the reset with the data then on the bus.
@@ -155,3 +156,58 @@ placement and IR runs are recorded in runs/.
      - A record is written at once when the port is free. When an emitter read holds the port it
        waits, its Bloom write goes ahead, and it is written with its partner in one access.
      - hotbank, workload (``cycles_per_block``)
+
+Test notes
+----------
+
+The mutant check (``signoff run signoff/lti_top.toml --only lock,design,bench,mutants``) left 3 of
+30 survivors in the draw over all modules and 5 of 20 in control logic at commit 54f5780, and 1 of
+30 and 4 of 20 after the bench changes below (commit 663d57a). Each mutant sits in one lane or bank
+instance, so a stimulus must reach that instance.
+
+* Small blocks of the ``errors`` and ``timestamps`` runs go to each lane in turn, because the
+  dispatcher would give most of them to lane 0.
+* The ``timestamps`` input runs at 30% of cycles, below the decoder's rate.
+* ``literals`` and ``ratio3`` judge their throughput figures against 560 and 140 cycles.
+
+.. list-table:: Mutant survivors
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Effect at the ports
+     - Fate
+   * - Aligner ``text_space``, bit 2 of the partial sum inverted (lane 2)
+     - Lane 2's planner stops issuing while two slices are in flight. The workload takes 784
+       and literals 613 cycles per block.
+     - Killed by the literals throughput check
+   * - Tokenizer ``at_most_one`` stuck at 1 in ``mark_now`` (lane 2)
+     - The end marker leaves before the last tokens of the block's last word. With a two-pass
+       timestamp there, one token is lost and the others land in the next block.
+     - Killed by timestamps (long timestamp and three one-byte tokens in the last word)
+   * - Planner ``next_ready8`` stuck at 1 (lane 3)
+     - A literal run is taken as 8 bytes ready before its bytes arrive, when the input is slower
+       than the decoder.
+     - Killed by timestamps at 30% input
+   * - Parser ``total_words[0]`` stuck at 1 (lane 0)
+     - None. The extra stream word lies past the compressed input, and it is never requested,
+       because the fill never writes more than ceil(C / 8) words (a late ``tlast`` drains the
+       surplus beats).
+     - Equivalent
+   * - Insert queue ``valid_q[1]`` stuck at 0 where entry 1 is written (index bank 0, lane 0)
+     - None. Entry 1 would be overwritten by a push into a full queue, which the top's two insert
+       credits per bank and lane never allow.
+     - Equivalent
+   * - Front ``decode_active`` not cleared at the decode end (lane 2)
+     - None. The parser keeps fetching and parsing stream words of a block that is already
+       finished. The planner has left the block and takes nothing more, and the next header resets
+       parser, checker and planner.
+     - Equivalent
+   * - Planner ``cmd_rep[0]`` stuck at 0 in ``ph_read[0]`` (lane 1)
+     - A replicated head match is counted as a history read, so a slice with another reading
+       match stops one piece early. No figure of any run moves.
+     - Survives. Performance only, with no function to check.
+   * - Fill ``used[macro]`` inverted where a word is chosen (lane 1)
+     - The fourth word of a beat pair is written a cycle later, with the same data. The ratio3
+       link figure rises from 99 to 108 cycles per block, under the limit of 140.
+     - Survives. Performance only, within every stated limit.

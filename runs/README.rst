@@ -90,3 +90,4 @@ SLVT is within the 28% limit at every level, though the top is close to it.
 The token buffer size was tried at 24, 32 and 48 bytes in :doc:`max_token_bytes`.
 
 The differences between the Yosys and Verilator readings of the RTL are in :doc:`yosys_reading`.
+The bench changes for the mutant survivors are in :doc:`mutant_survivors`.
