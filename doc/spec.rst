@@ -158,6 +158,72 @@ port. A fourth piece would need a complete match inside one word, and LZ4's mini
 bytes, so it needs a literal run, a match of 4 to 6 bytes and another literal run within 8
 bytes. Log text rarely gives that, and such a word takes a second cycle.
 
+Decoder pipeline
+----------------
+
+The decoder is a chain of units, each with its own short loops: the parser's position, the
+running output count, the planner's head command and the aligner's current word. Sums that do
+not need a loop's new value are formed from registers, and a signal that crosses from one unit
+to the next either leaves a register or meets only a select before the next register. No path
+therefore runs through two units' arithmetic.
+
+.. list-table:: Decoder stages
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - Parse
+     - parser
+     - one sequence step from a 16-byte window at the stream position
+   * - Record
+     - checker
+     - the parsed record is registered
+   * - Check
+     - checker
+     - running output count, capped lengths, word distance and rotation
+   * - Push
+     - checker
+     - error rules, command into the queue with its literal flags
+   * - Plan
+     - planner
+     - pieces of one output word from the first three commands
+   * - Issue
+     - planner
+     - match reads, bypass sources, read requests to the macros
+   * - Lanes
+     - aligner
+     - lane kinds and replication pointers
+   * - Literals
+     - aligner
+     - literal bytes from the stream buffer, selects decoded to one-hot
+   * - Assemble
+     - aligner
+     - output word from landed reads, bypass words and literals, history write
+   * - Text
+     - aligner
+     - text queue written from the current word
+
+The parser keeps every sum that does not need the window in a form that the window only
+finishes: the bytes held, the distance to the end of the input, and both halves of the next
+position, so that a window byte meets one short add or compare on its way back to the
+position. The command queue holds five commands and shifts toward its head, so the planner
+reads its three commands from flops. A new command takes its literal flags from its record, and
+these can only read late for a command that ends the block with an error. The planner hands
+one-hot command pops to the queue, and the queue picks each entry's two candidates from its
+count before the pop arrives.
+
+The stream read arbitration grants macro ports that the match reads leave free. The grant is
+registered and added to the parser's word count a cycle later, so the match read enables do not
+reach the parser's counter. The fill reports the words it has written a cycle late for the same
+reason, which delays a block's first stream read by a cycle.
+
+The decoder reports a block done (``sts_done``) one cycle after its final slice issues, which is
+after every error code of the block is known. The dispatcher's round trip then overlaps the
+aligner's drain. The lane takes the next header only once the last text word of the block has
+left the text queue. The workload run gives 558 cycles per block with this pipeline
+(``FIGURE cycles_per_block``, bench run ``workload``).
+
 Credit loops
 ------------
 
