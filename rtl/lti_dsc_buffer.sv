@@ -116,9 +116,11 @@ module lti_dsc_buffer
 
   // SEND SELECTION
   // Banks are served round robin from the bank after the last one sent, one descriptor per bank
-  // and cycle. Two entries per bank over the credit round trip already limit a bank to less.
+  // and cycle. Two entries per bank over the credit round trip already limit a bank to less. The
+  // round's start is kept as a mask of the banks at or after it, so both picks are made side by
+  // side from the requests above and below it.
   logic [BANKS-1:0] ready;
-  logic [2:0]       next_bank;
+  logic [BANKS-1:0] upper;
   logic [BANKS-1:0] pick_first;
   logic [BANKS-1:0] pick_second;
 
@@ -131,16 +133,47 @@ module lti_dsc_buffer
     return request & ~below;
   endfunction
 
+  function automatic logic [BANKS-1:0] second_lowest(logic [BANKS-1:0] request);
+    logic [BANKS-1:0] below_one;
+    logic [BANKS-1:0] below_two;
+    below_one[0] = 1'b0;
+    below_two[0] = 1'b0;
+    for (int b = 1; b < BANKS; b++) begin
+      below_one[b] = below_one[b-1] | request[b-1];
+      below_two[b] = below_two[b-1] | (below_one[b-1] & request[b-1]);
+    end
+    return request & below_one & ~below_two;
+  endfunction
+
+  function automatic logic [BANKS-1:0] after(logic [BANKS-1:0] sent_bank);
+    logic [BANKS-1:0] mask;
+    mask[0] = 1'b0;
+    for (int b = 1; b < BANKS; b++) begin
+      mask[b] = mask[b-1] | sent_bank[b-1];
+    end
+    return mask;
+  endfunction
+
   always_comb begin
-    logic [BANKS-1:0] upper;
-    logic [BANKS-1:0] rest;
+    logic [BANKS-1:0] high;
+    logic [BANKS-1:0] low;
+    logic             high_any;
+    logic             high_two;
     for (int b = 0; b < BANKS; b++) begin
       ready[b] = level[b][0] & credit[b][0];
-      upper[b] = (3'(b) >= next_bank);
     end
-    pick_first = (|(ready & upper)) ? lowest(ready & upper) : lowest(ready);
-    rest = ready & ~pick_first;
-    pick_second = (|(rest & upper)) ? lowest(rest & upper) : lowest(rest);
+    high = ready & upper;
+    low = ready & ~upper;
+    high_any = |high;
+    high_two = |second_lowest(high);
+    pick_first = high_any ? lowest(high) : lowest(low);
+    if (high_two) begin
+      pick_second = second_lowest(high);
+    end else if (high_any) begin
+      pick_second = lowest(low);
+    end else begin
+      pick_second = second_lowest(low);
+    end
   end
 
   logic [BANKS-1:0]      sent;
@@ -197,7 +230,7 @@ module lti_dsc_buffer
       write_pointer <= '0;
       credit <= '1;
       credit_return <= '0;
-      next_bank <= '0;
+      upper <= '1;
       dsc_valid <= '0;
     end else begin
       credit_return <= dsc_credit;
@@ -216,9 +249,9 @@ module lti_dsc_buffer
         end
       end
       if (|pick_second) begin
-        next_bank <= bank_second + 3'd1;
+        upper <= after(pick_second);
       end else if (|pick_first) begin
-        next_bank <= bank_first + 3'd1;
+        upper <= after(pick_first);
       end
       dsc_valid <= {|pick_second, |pick_first};
     end

@@ -524,16 +524,22 @@ module lti_tokenizer
   logic exactly_two;
   logic any_long;
 
+  // Counted as prefix flags rather than a running count, because the advance fans out widely.
   always_comb begin
-    logic [1:0] seen;
-    seen = 2'd0;
-    for (int j = 0; j < 8; j++) begin
-      if (r_pending[0][j]) begin
-        seen = (seen == 2'd0) ? 2'd1 : ((seen == 2'd1) ? 2'd2 : 2'd3);
-      end
+    logic [7:0] one_below;
+    logic [7:0] two_below;
+    logic       two;
+    logic       three;
+    one_below[0] = 1'b0;
+    two_below[0] = 1'b0;
+    for (int j = 1; j < 8; j++) begin
+      one_below[j] = one_below[j-1] | r_pending[0][j-1];
+      two_below[j] = two_below[j-1] | (one_below[j-1] & r_pending[0][j-1]);
     end
-    at_most_one = (seen <= 2'd1);
-    exactly_two = (seen == 2'd2);
+    two = |(r_pending[0] & one_below);
+    three = |(r_pending[0] & two_below);
+    at_most_one = ~two;
+    exactly_two = two & ~three;
   end
 
   assign any_long = |(r_pending[0] & r_long[0]);
