@@ -158,6 +158,79 @@ port. A fourth piece would need a complete match inside one word, and LZ4's mini
 bytes, so it needs a literal run, a match of 4 to 6 bytes and another literal run within 8
 bytes. Log text rarely gives that, and such a word takes a second cycle.
 
+Tokenizer, hash and descriptor pipeline
+---------------------------------------
+
+The back end of a lane takes one text word of eight bytes per cycle from the decoder and ends in
+the descriptor buffers. Every stage from the input skid to the second hash stage holds while the
+stall is asserted.
+
+.. list-table:: Back-end stages
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Work
+   * - Input skid
+     - two words
+     - keeps ``text_ready`` on a flop, apart from the stall
+   * - Look-ahead
+     - seven words, with the byte classes of each
+     - bytes classed against the delimiter map. Eight timestamp recognizers look 36 bytes ahead of
+       each token start in word 1, and each also encodes the length beyond its word.
+   * - Stage 0
+     - coverage and run carry
+     - opens the timestamp found in the word, and carries an ordinary token's length, split state
+       and digits across words
+   * - Q
+     - the word with its context
+     - token ends, lengths, kinds and split pieces at each byte
+   * - R
+     - the pending ends of two words
+     - up to two tokens per cycle, oldest first
+   * - A
+     - selected end positions
+     - each token right-aligned in a ``MAX_TOKEN_BYTES`` buffer
+   * - Hash 1
+     - four partial sums per unit
+     - length mask and partial CRC sums
+   * - Hash 2
+     - the hashes
+     - sum, and the carried state of a long timestamp's head
+   * - Push
+     - one-entry skid
+     - see below
+   * - Buffers
+     - eight entries of 45 bits per logical bank
+     - two reads per cycle from different banks, round robin
+   * - Output
+     - ``dsc_*``
+     - the lane's output flop
+
+A push goes into the buffers when every bank that it writes has room: one free entry for each
+write, so two when a bank takes both tokens, or a token and its block's end marker. The bank is
+``hash[2:0]``, which leaves the second hash stage, so this decision settles late in the cycle. A
+refused push therefore moves into a one-entry skid, and the stall is the skid's full flag. It
+holds every stage above from the next cycle on, while the skid offers its push ahead of the hash
+stage. A refusal costs the same cycle as when the stall was taken from the decision itself, and no
+bench figure got worse (the workload stays at 561 cycles per block). The stall reaches about 3,500
+flop enables, and it now starts at a flop. The skid's two selects, one for the valid and bank bits
+and one for the data, have flops of their own, so that neither the stall's buffer tree nor the
+wide data select loads the bank lookup.
+
+An entry leaves out the three bits that equal its own bank number, ``hash[2:0]`` of a token and
+bits 46:44 of a marker, and they are restored from the bank as the entry is sent. This saves 192
+flops. The round robin keeps its start as a mask of the banks at or after it, and both picks are
+made side by side from the ready banks above and below the start, so the output flop is not
+behind two priority chains in a row.
+
+We tried two cheaper rules and kept neither.
+
+* A ready taken from the fill levels alone, with room for two writes in every bank, gives 564
+  cycles per block on the workload instead of 561, because a full bank then holds pushes to the
+  others.
+* Four entries per bank instead of eight give 574 cycles per block.
+
 Credit loops
 ------------
 
@@ -646,9 +719,21 @@ given in the interface specification, and they follow from this structure.
 * A register port reset must clear the request synchronizer on the ``core_clk`` side and the
   acknowledge synchronizer on the ``reg_clk`` side, two flops each.
 
-Every partition's ``core_rst`` flop has the same depth as the top's, so each credit counter and
-the buffer that it counts are reset in the same cycle, and no credit is lost or doubled across a
-core reset.
+Every partition's ``core_rst`` flop has the same depth as the top's. Inside a lane the port is
+registered once more beside its pin and fanned out through one flop per region (decoder front,
+tokenizer, descriptor buffers, and the lane's own control), so no reset net crosses the lane in
+the cycle in which it enters. Every reset flop of a lane leaves reset in the same cycle, two cycles
+after the top's and the index's. No credit is lost or doubled across a core reset, for these reasons.
+
+* While the top is in reset and a lane not yet, the lane's outputs reach only counters and buffers
+  that are held in reset. This needs a core reset of three cycles, far below its minimum.
+* After the release, a lane's outputs keep their reset values until its units leave reset. The
+  top's first beat reaches a lane's input flop on the fourth edge after the release (skid ready
+  flop, skid output, fill register, lane input flop), one edge after the lane leaves reset. The
+  configuration bus can carry a write only after a register access, which takes longer.
+
+The index's ``core_rst`` still has the top's depth, so each credit counter between the top and
+the index and the buffer that it counts are reset in the same cycle.
 
 Register port
 -------------
