@@ -115,6 +115,10 @@ need. The partition's input delay is t_cq + W + skew plus half the spare, which 
      - 600
      - 520
 
+The index's ``core_rst`` lands in a single flop beside its pin, like its other ports, and reaches the
+units through a second stage of one flop per unit. The 600 ps budget therefore covers one short wire,
+not the reset fan-out.
+
 One lane SDC serves all four placements. Mirroring only reverses the order of a lane's pins along its
 edges, and the 300 um case is the outer lane against the farthest bank, so the inner lanes and the
 mirrored ones have shorter wires than the budget assumes.

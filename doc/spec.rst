@@ -355,6 +355,35 @@ A block of 570 tokens has at most 289 posting words (one per two records, plus o
 bank), so P is about 72 and the packet is about 1 + 16 + 72 = 89 beats. Four blocks use about 360
 of the 560 cycles in which four lanes finish them.
 
+A packet starts with a select cycle, in which each bank registers the block's record count and the
+index registers the block's end-marker fields, so both reach the emitter from flops. The stream
+leaves an output register, and beats that find it taken wait in a five-entry buffer. A beat is
+always written at the buffer's write pointer, and the pointer moves only when the beat stays there,
+so ``m_axis_tready`` reaches only the output register's enable and the buffer pointers. A plan takes
+one of six credits and its beat frees it when it leaves. The loop is six cycles long (four cycles of
+reads and beat assembly, the output register and the credit register), so six credits keep one beat
+per cycle without using ``m_axis_tready`` in the same cycle.
+
+Index timing
+~~~~~~~~~~~~
+
+The index is 510 um wide, and a path that crosses it once takes about a quarter of the cycle in
+wire. No path between units crosses it twice in one cycle, and the signals that reach every bank
+leave flops.
+
+* Each bank follows the current slot of every lane at its port, so an arrival's slot is registered
+  with the descriptor, as one-hot bits for the slot opening.
+* An opening slot's reserve and page permission are formed in every bank for every rank before the
+  opening vector arrives, and the vector only selects one at the end of the cycle.
+* The reserve mask is registered from the next slot state, so it holds the same value as before and
+  leaves a flop.
+* The finish of a slot is chosen a cycle before it takes effect, and the index and the banks apply
+  it at the same edge.
+* A page taken by a slot that already holds pages is linked behind the slot's old tail a cycle
+  later. The link is in the slot's own chain, which is read only after the block has finished.
+
+None of these adds a cycle to the uncontended descriptor path.
+
 Throughput
 ----------
 
@@ -639,8 +668,8 @@ A second synchronizer gives the register port a ``reg_clk`` copy of the core res
 domain is in reset its ports accept nothing. The effect and minimum length of each reset are
 given in the interface specification, and they follow from this structure.
 
-* A core reset must clear the two registered stages to the partitions and be seen there for one
-  more ``core_clk`` edge, and it must pass the two ``reg_clk`` flops of the register port's copy
+* A core reset must clear the two registered stages to the partitions (four to the units of the
+  index) and be seen there for one more ``core_clk`` edge, and it must pass the two ``reg_clk`` flops of the register port's copy
   and be seen for one more ``reg_clk`` edge. The ``reg_clk`` term sets the length in practice
   (4 cycles are 16 ns, against 15.1 ns for 16 ``core_clk`` cycles).
 * A register port reset must clear the request synchronizer on the ``core_clk`` side and the
@@ -649,6 +678,17 @@ given in the interface specification, and they follow from this structure.
 Every partition's ``core_rst`` flop has the same depth as the top's, so each credit counter and
 the buffer that it counts are reset in the same cycle, and no credit is lost or doubled across a
 core reset.
+
+The index registers its ``core_rst`` port once more beside the pin and then in one flop per unit
+(one per bank, one for the slot logic and one for the emitter), because the port alone fed about
+3,000 flops across the 510 um core. The index therefore enters and leaves reset two cycles after
+the top and the lanes. No credit is lost or doubled by this.
+
+* While the index still runs after the top has entered reset, the credits and slot returns that it
+  sends meet counters held in reset.
+* While the index is still in reset after the top has left it, its credit and status outputs are
+  held low, and no descriptor can reach it. The first descriptor needs a block on ``s_axis`` and
+  several registered stages in a lane and in the top.
 
 Register port
 -------------

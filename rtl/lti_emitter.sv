@@ -8,12 +8,12 @@ module lti_emitter
   // BLOCK SELECTION
   input  logic [7:0]   finished,
   output logic [2:0]   slot,                 // block being sent
-  input  logic [31:0]  block_id,             // fields of that block
+  input  logic [31:0]  block_id,             // fields of that block, registered a cycle after slot
   input  logic [15:0]  raw_length,
   input  logic [15:0]  comp_length,
   input  logic [3:0]   error,
   input  logic [15:0]  dropped,
-  input  logic [79:0]  kept,                 // records per physical bank
+  input  logic [79:0]  kept,                 // records per physical bank, registered a cycle after slot
 
   // BANK READS
   output logic         walk_start,
@@ -36,11 +36,12 @@ module lti_emitter
 );
 
   localparam int Slots = LANES * SLOT_CREDITS;
-  localparam int Depth = 5;                  // beats from a plan to the FIFO, plus one
+  localparam int Depth = 6;                  // beats from a plan to the output register, plus two
   localparam logic [63:0] EmptyWord = {EMPTY_RECORD, EMPTY_RECORD};
 
   typedef enum logic [2:0] {
     IDLE,
+    SELECT,
     LOAD,
     TOTAL,
     SUMMARY,
@@ -219,7 +220,7 @@ module lti_emitter
 
   assign lane = slot_q[2:1];
   assign pop = m_axis_tvalid && m_axis_tready;
-  assign can_plan = credit_q != 3'd0 || pop;
+  assign can_plan = credit_q != 3'd0;
 
   always_comb begin
     logic [11:0] words_after;
@@ -278,8 +279,11 @@ module lti_emitter
       IDLE: begin
         if (pick_valid && !summary_busy) begin
           slot_q <= pick;
-          state_q <= LOAD;
+          state_q <= SELECT;
         end
+      end
+      SELECT: begin
+        state_q <= LOAD;
       end
       LOAD: begin
         for (int p = 0; p < BANKS; p++) begin
@@ -317,7 +321,9 @@ module lti_emitter
         if (can_plan) begin
           post_read <= take;
           for (int p = 0; p < BANKS; p++) begin
-            remaining_q[p] <= remaining_q[p] - {8'd0, take[p]};
+            if (take[p]) begin
+              remaining_q[p] <= remaining_q[p] - 9'd1;
+            end
           end
           words_left_q <= words_left_q - {9'd0, taken};
           fill_q <= plan.push ? 2'd0 : fill_q + taken[1:0];
@@ -409,45 +415,69 @@ module lti_emitter
     end
   end
 
-  // OUTPUT FIFO
-  // Entry 0 drives the stream. A plan takes a credit, so the FIFO always has
-  // room for the beats still in the read pipeline.
-  logic [Depth-1:0] out_valid_q;
-  logic [255:0]     out_data_q [Depth];
-  logic             out_last_q [Depth];
-  logic [2:0]       out_slot_q [Depth];
-  logic [Depth:0]   valid_above;
-  logic [Depth:0]   valid_below;
+  // OUTPUT REGISTER AND BUFFER
+  // The stream leaves the output register, and beats that find it taken wait in the buffer. A
+  // beat is always written at the buffer's write pointer, which moves only when the beat stays
+  // there, so m_axis_tready reaches only the output register's enable and the pointers. A plan
+  // takes a credit, so the two always have room for the beats still in the read pipeline.
+  localparam int Buffer = Depth - 1;
 
-  assign valid_above = {1'b0, out_valid_q};
-  assign valid_below = {out_valid_q, 1'b1};
-  assign m_axis_tvalid = out_valid_q[0];
-  assign m_axis_tdata = out_data_q[0];
-  assign m_axis_tlast = out_last_q[0];
+  logic             out_valid_q;
+  logic [255:0]     out_data_q;
+  logic             out_last_q;
+  logic [2:0]       out_slot_q;
+  logic [255:0]     buffer_data_q [Buffer];
+  logic             buffer_last_q [Buffer];
+  logic [2:0]       buffer_slot_q [Buffer];
+  logic [2:0]       write_pointer_q;
+  logic [2:0]       read_pointer_q;
+  logic [2:0]       buffered_q;
+  logic             out_load;
+  logic             from_buffer;
+  logic             to_buffer;
+
+  assign m_axis_tvalid = out_valid_q;
+  assign m_axis_tdata = out_data_q;
+  assign m_axis_tlast = out_last_q;
+  assign out_load = !out_valid_q || pop;
+  assign from_buffer = buffered_q != 3'd0;
+  assign to_buffer = delay3_q.push && (from_buffer || !out_load);
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < Depth; i++) begin
-      logic write;
-      if (pop) begin
-        out_valid_q[i] <= valid_above[i+1];
-        if (i < Depth - 1) begin
-          out_data_q[i] <= out_data_q[i+1];
-          out_last_q[i] <= out_last_q[i+1];
-          out_slot_q[i] <= out_slot_q[i+1];
-        end
-      end
-      write = delay3_q.push && (pop ? out_valid_q[i] && !valid_above[i+1]
-                                    : !out_valid_q[i] && valid_below[i]);
-      if (write) begin
-        out_valid_q[i] <= 1'b1;
-        out_data_q[i] <= beat;
-        out_last_q[i] <= delay3_q.last;
-        out_slot_q[i] <= delay3_q.slot;
+    for (int i = 0; i < Buffer; i++) begin
+      if (delay3_q.push && write_pointer_q == 3'(i)) begin
+        buffer_data_q[i] <= beat;
+        buffer_last_q[i] <= delay3_q.last;
+        buffer_slot_q[i] <= delay3_q.slot;
       end
     end
+
+    if (out_load) begin
+      out_valid_q <= from_buffer || delay3_q.push;
+      if (from_buffer) begin
+        out_data_q <= buffer_data_q[read_pointer_q];
+        out_last_q <= buffer_last_q[read_pointer_q];
+        out_slot_q <= buffer_slot_q[read_pointer_q];
+      end else begin
+        out_data_q <= beat;
+        out_last_q <= delay3_q.last;
+        out_slot_q <= delay3_q.slot;
+      end
+    end
+    if (to_buffer) begin
+      write_pointer_q <= write_pointer_q == 3'(Buffer - 1) ? 3'd0 : write_pointer_q + 3'd1;
+    end
+    if (out_load && from_buffer) begin
+      read_pointer_q <= read_pointer_q == 3'(Buffer - 1) ? 3'd0 : read_pointer_q + 3'd1;
+    end
+    buffered_q <= buffered_q + {2'd0, to_buffer} - {2'd0, out_load && from_buffer};
+
     credit_q <= credit_q + {2'd0, pop} - {2'd0, plan.push};
     if (rst) begin
-      out_valid_q <= '0;
+      out_valid_q <= 1'b0;
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      buffered_q <= '0;
       credit_q <= 3'(Depth);
     end
   end
@@ -455,10 +485,10 @@ module lti_emitter
   // RELEASE
   always_ff @(posedge clk) begin
     release_valid <= pop && m_axis_tlast;
-    release_slot <= out_slot_q[0];
+    release_slot <= out_slot_q;
     slot_free <= '0;
     if (pop && m_axis_tlast) begin
-      slot_free[out_slot_q[0][2:1]] <= 1'b1;
+      slot_free[out_slot_q[2:1]] <= 1'b1;
     end
     if (rst) begin
       release_valid <= 1'b0;

@@ -30,22 +30,61 @@ module lti_index
 
   localparam int Slots = LANES * SLOT_CREDITS;
 
+  // RESET TREE
+  // The port lands in one flop beside its pin and reaches the units through one flop per unit,
+  // so every unit leaves reset in the same cycle, two edges after core_rst falls.
+  logic             reset_port_q;
+  logic [BANKS-1:0] bank_rst;
+  logic             slot_rst;
+  logic             emit_rst;
+
+  always_ff @(posedge core_clk) begin
+    reset_port_q <= core_rst;
+  end
+
+  for (genvar p = 0; p < BANKS; p++) begin : g_bank_reset
+    (* keep *) always_ff @(posedge core_clk) bank_rst[p] <= reset_port_q;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) slot_rst <= reset_port_q;
+  (* keep *) always_ff @(posedge core_clk) emit_rst <= reset_port_q;
+
   // INPUT REGISTERS
+  // Each bank follows the slot of every lane at its port, so the slot of an arrival leaves a
+  // flop with the descriptor. A marker moves the lane to its other slot for the descriptors
+  // behind it.
   logic [BANKS-1:0]    ins_valid_q;
   logic [2*BANKS-1:0]  ins_lane_q;
   logic [48*BANKS-1:0] ins_data_q;
+  logic [LANES-1:0]    port_current_q [BANKS];
+  logic [2:0]          bank_slot [BANKS];
+  logic [Slots-1:0]    arrival_q [BANKS];   // one-hot slot of a valid arrival
 
   always_ff @(posedge core_clk) begin
     ins_valid_q <= ins_valid;
     ins_lane_q <= ins_lane;
     ins_data_q <= ins_data;
-    if (core_rst) begin
-      ins_valid_q <= '0;
+    for (int p = 0; p < BANKS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (ins_lane[2*p +: 2] == 2'(l)) begin
+          bank_slot[p] <= {2'(l), port_current_q[p][l]};
+          arrival_q[p] <= '0;
+          arrival_q[p][2*l] <= ins_valid[p] && !port_current_q[p][l];
+          arrival_q[p][2*l+1] <= ins_valid[p] && port_current_q[p][l];
+          if (ins_valid[p] && ins_data[48*p+47]) begin
+            port_current_q[p][l] <= !port_current_q[p][l];
+          end
+        end
+      end
+      if (bank_rst[p]) begin
+        ins_valid_q[p] <= 1'b0;
+        port_current_q[p] <= '0;
+        arrival_q[p] <= '0;
+      end
     end
   end
 
   // BANKS
-  logic [2:0]         bank_slot [BANKS];
   logic [7:0]         bank_done [BANKS];
   logic [BANKS-1:0]   bank_drop;
   logic [2:0]         bank_drop_slot [BANKS];
@@ -72,7 +111,7 @@ module lti_index
   for (genvar p = 0; p < BANKS; p++) begin : g_bank
     lti_index_bank u_bank (
       .clk           (core_clk),
-      .rst           (core_rst),
+      .rst           (bank_rst[p]),
       .ins_valid     (ins_valid_q[p]),
       .ins_lane      (ins_lane_q[2*p +: 2]),
       .ins_data      (ins_data_q[48*p+3 +: 45]),
@@ -111,10 +150,11 @@ module lti_index
   always_comb begin
     opening = '0;
     released = '0;
-    for (int p = 0; p < BANKS; p++) begin
-      if (ins_valid_q[p] && !open_q[bank_slot[p]]) begin
-        opening[bank_slot[p]] = 1'b1;
+    for (int s = 0; s < Slots; s++) begin
+      for (int p = 0; p < BANKS; p++) begin
+        opening[s] = opening[s] | arrival_q[p][s];
       end
+      opening[s] = opening[s] && !open_q[s];
     end
     if (release_valid) begin
       released[release_slot] = 1'b1;
@@ -126,63 +166,81 @@ module lti_index
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int a = 0; a < Slots; a++) begin
-      for (int b = a + 1; b < Slots; b++) begin
-        if (opening[b]) begin
-          older_q[a][b] <= 1'b1;
-        end else if (opening[a]) begin
-          older_q[a][b] <= 1'b0;
-        end
-      end
-    end
-    open_q <= (open_q | opening) & ~released;
-    sts_idle <= (open_q | opening) == '0;
-    if (core_rst) begin
-      open_q <= '0;
-      sts_idle <= 1'b1;
-    end
-  end
-
-  // PAGE RESERVE MASK
-  // Bit 8s+j is set when slot j counts against slot s: j is open, unfinished
-  // and older. For a slot not yet open, every open slot counts.
-  always_comb begin
-    reserve_mask = '0;
-    for (int s = 0; s < Slots; s++) begin
-      for (int j = 0; j < Slots; j++) begin
-        logic older;
-        older = j < s ? older_q[j][s] : !older_q[s][j];
-        if (j != s && open_q[j] && !finished_q[j] && (!open_q[s] || older)) begin
-          reserve_mask[8*s+j] = 1'b1;
-        end
-      end
-    end
-  end
-
   // FINISHED SLOTS
   // One slot finishes per cycle, so each bank's page reserve sees one finish
   // at a time. A slot also waits for the older slot of its lane: a bank can
   // pass the newer block's end marker while the older block's last record
   // still waits for the posting port, and the lane's next block reuses the
-  // slot that is released first.
+  // slot that is released first. The finish is chosen a cycle ahead and takes
+  // effect here and in the banks at the same edge.
   logic [Slots-1:0] all_done_q;
+  logic             finish_pick;
+  logic [2:0]       finish_pick_slot;
 
   always_comb begin
-    finish_valid = 1'b0;
-    finish_slot = '0;
+    finish_pick = 1'b0;
+    finish_pick_slot = '0;
     for (int s = Slots - 1; s >= 0; s--) begin
       logic sibling_older;
+      logic pending;
       sibling_older = s % 2 == 0 ? !older_q[s][s+1] : older_q[s-1][s];
-      if (all_done_q[s] && !finished_q[s]
+      pending = finish_valid && finish_slot == 3'(s);
+      if (all_done_q[s] && !finished_q[s] && !pending
           && !(open_q[s^1] && !finished_q[s^1] && sibling_older)) begin
-        finish_valid = 1'b1;
-        finish_slot = 3'(s);
+        finish_pick = 1'b1;
+        finish_pick_slot = 3'(s);
       end
     end
   end
 
+  // NEXT SLOT STATE
+  logic [Slots-1:0] open_next;
+  logic [Slots-1:0] finished_next;
+  logic [Slots-1:0] older_next [Slots];
+
+  always_comb begin
+    open_next = (open_q | opening) & ~released;
+    for (int s = 0; s < Slots; s++) begin
+      finished_next[s] = (finished_q[s] || (finish_valid && finish_slot == 3'(s))) && !released[s];
+    end
+    for (int a = 0; a < Slots; a++) begin
+      older_next[a] = older_q[a];
+      for (int b = a + 1; b < Slots; b++) begin
+        if (opening[b]) begin
+          older_next[a][b] = 1'b1;
+        end else if (opening[a]) begin
+          older_next[a][b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // PAGE RESERVE MASK
+  // Bit 8s+j is set when slot j counts against slot s: j is open, unfinished
+  // and older. For a slot not yet open, every open slot counts. The mask is
+  // registered from the next slot state, so the banks get it from a flop.
   always_ff @(posedge core_clk) begin
+    for (int s = 0; s < Slots; s++) begin
+      for (int j = 0; j < Slots; j++) begin
+        logic older;
+        older = j < s ? older_next[j][s] : !older_next[s][j];
+        reserve_mask[8*s+j] <= j != s && open_next[j] && !finished_next[j] && (!open_next[s] || older);
+      end
+    end
+    if (slot_rst) begin
+      reserve_mask <= '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int a = 0; a < Slots; a++) begin
+      older_q[a] <= older_next[a];
+    end
+    open_q <= open_next;
+    sts_idle <= (open_q | opening) == '0;
+    finished_q <= finished_next;
+    finish_valid <= finish_pick;
+    finish_slot <= finish_pick_slot;
     for (int s = 0; s < Slots; s++) begin
       logic all_done;
       all_done = 1'b1;
@@ -191,15 +249,12 @@ module lti_index
       end
       all_done_q[s] <= all_done && !released[s];
     end
-    if (finish_valid) begin
-      finished_q[finish_slot] <= 1'b1;
-    end
-    if (release_valid) begin
-      finished_q[release_slot] <= 1'b0;
-    end
-    if (core_rst) begin
+    if (slot_rst) begin
+      open_q <= '0;
+      sts_idle <= 1'b1;
       all_done_q <= '0;
       finished_q <= '0;
+      finish_valid <= 1'b0;
     end
   end
 
@@ -222,10 +277,10 @@ module lti_index
       id_value = ins_data_q[48*(s/2) +: 32];
       length_head = ins_data_q[48*((s/2)^1)+44 +: 4];
       length_value = ins_data_q[48*((s/2)^1) +: 36];
-      if (ins_valid_q[s/2] && bank_slot[s/2] == 3'(s) && id_head == 4'b1000) begin
+      if (arrival_q[s/2][s] && id_head == 4'b1000) begin
         block_id_q[s] <= id_value;
       end
-      if (ins_valid_q[(s/2)^1] && bank_slot[(s/2)^1] == 3'(s) && length_head == 4'b1001) begin
+      if (arrival_q[(s/2)^1][s] && length_head == 4'b1001) begin
         raw_length_q[s] <= length_value[15:0];
         comp_length_q[s] <= length_value[31:16];
         error_q[s] <= length_value[35:32];
@@ -240,23 +295,38 @@ module lti_index
         end
       end
       dropped_q[s] <= released[s] ? 16'd0 : dropped_q[s] + {12'd0, drops};
-      if (core_rst) begin
+      if (slot_rst) begin
         dropped_q[s] <= 16'd0;
       end
     end
   end
 
   // EMITTER
+  // The fields of the selected slot are registered here, a cycle before the emitter loads them.
+  logic [31:0] emit_block_id_q;
+  logic [15:0] emit_raw_length_q;
+  logic [15:0] emit_comp_length_q;
+  logic [3:0]  emit_error_q;
+  logic [15:0] emit_dropped_q;
+
+  always_ff @(posedge core_clk) begin
+    emit_block_id_q <= block_id_q[emit_slot];
+    emit_raw_length_q <= raw_length_q[emit_slot];
+    emit_comp_length_q <= comp_length_q[emit_slot];
+    emit_error_q <= error_q[emit_slot];
+    emit_dropped_q <= dropped_q[emit_slot];
+  end
+
   lti_emitter u_emitter (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (emit_rst),
     .finished      (finished_q),
     .slot          (emit_slot),
-    .block_id      (block_id_q[emit_slot]),
-    .raw_length    (raw_length_q[emit_slot]),
-    .comp_length   (comp_length_q[emit_slot]),
-    .error         (error_q[emit_slot]),
-    .dropped       (dropped_q[emit_slot]),
+    .block_id      (emit_block_id_q),
+    .raw_length    (emit_raw_length_q),
+    .comp_length   (emit_comp_length_q),
+    .error         (emit_error_q),
+    .dropped       (emit_dropped_q),
     .kept          (emit_kept),
     .walk_start    (walk_start),
     .bloom_read    (bloom_read),

@@ -9,7 +9,7 @@ module lti_index_bank
   input  logic        ins_valid,
   input  logic [1:0]  ins_lane,
   input  logic [47:3] ins_data,
-  output logic [2:0]  ins_slot,            // slot of the descriptor now at the input
+  input  logic [2:0]  ins_slot,            // slot of the descriptor now at the input
   output logic [3:0]  ins_credit,
 
   // SLOT STATE
@@ -39,28 +39,13 @@ module lti_index_bank
 
   localparam int Slots = LANES * SLOT_CREDITS;
 
-  // SLOT OF EACH ARRIVAL
-  // A marker moves the lane to its other slot for the descriptors behind it.
-  logic [LANES-1:0] current_q;
-
-  assign ins_slot = {ins_lane, current_q[ins_lane]};
-
-  always_ff @(posedge clk) begin
-    if (ins_valid && ins_data[47]) begin
-      current_q[ins_lane] <= !current_q[ins_lane];
-    end
-    if (rst) begin
-      current_q <= '0;
-    end
-  end
-
   // LANE QUEUES
   logic [45:0]      arrival_entry;
   logic [LANES-1:0] head_valid;
   logic [45:0]      head_entry [LANES];
   logic [LANES-1:0] grant;
 
-  assign arrival_entry = {ins_data[47], current_q[ins_lane], ins_data[31:3], ins_data[44], ins_data[46:45], ins_data[43:32]};
+  assign arrival_entry = {ins_data[47], ins_slot[0], ins_data[31:3], ins_data[44], ins_data[46:45], ins_data[43:32]};
 
   for (genvar l = 0; l < LANES; l++) begin : g_queue
     lti_insert_queue u_queue (
@@ -83,7 +68,7 @@ module lti_index_bank
 
   // PAGE POOL
   logic        alloc;
-  logic [2:0]  alloc_slot;
+  logic [7:0]  alloc_slots;                // one-hot slot of this cycle's page take
   logic [4:0]  alloc_page;
   logic [5:0]  free_count;
   logic [47:0] held_flat;
@@ -93,8 +78,7 @@ module lti_index_bank
   lti_page_pool u_pool (
     .clk           (clk),
     .rst           (rst),
-    .alloc         (alloc),
-    .alloc_slot    (alloc_slot),
+    .alloc_slots   (alloc_slots),
     .alloc_page    (alloc_page),
     .free_count    (free_count),
     .held          (held_flat),
@@ -111,15 +95,15 @@ module lti_index_bank
   // reserve_q[s] is the sum of the shortfalls of the unfinished slots older than
   // s, and total_q the sum over every open unfinished slot. Both are kept exact
   // by events, because a page take, a finish and an opening each change one slot.
-  logic [5:0] held [Slots];
-  logic [3:0] shortfall [Slots];
-  logic [5:0] reserve_q [Slots];
-  logic [6:0] total_q;
-  logic [Slots-1:0] allow_q;         // the slot may take a page this cycle
-  logic       finished_holds;            // next cycle: a finished slot holds pages
-  logic       take_lowers;
-  logic [3:0] finish_shortfall;
-  logic [6:0] total_after;
+  logic [5:0]       held [Slots];
+  logic [3:0]       shortfall [Slots];
+  logic [5:0]       reserve_q [Slots];
+  logic [6:0]       total_q;
+  logic [Slots-1:0] allow_q;               // the slot may take a page this cycle
+  logic             finished_holds;        // next cycle: a finished slot holds pages
+  logic             take_lowers;
+  logic [Slots-1:0] lower;                 // the take shrinks the reserve of slot s
+  logic [3:0]       finish_shortfall;
 
   always_comb begin
     finished_holds = 1'b0;
@@ -131,33 +115,56 @@ module lti_index_bank
         finished_holds = 1'b1;
       end
     end
+    finish_shortfall = finish_valid ? shortfall[finish_slot] : 4'd0;
   end
+
+  // Every value is formed with and without this cycle's take, and the take, which the lane grant
+  // settles late in the cycle, only selects one as a last gate. The selects are written as sums of
+  // terms, because Yosys moves a select between two compares or between a sum and its operand in
+  // front of the arithmetic. An opening slot's values are formed for every rank, and the opening
+  // vector, which comes from all eight banks, selects one as well.
+  logic [5:0]       open_base [Slots];
+  logic [5:0]       open_less [Slots];
+  logic [Slots-1:0] open_allow;
+  logic [5:0]       keep_base [Slots];
+  logic [5:0]       keep_less [Slots];
+  logic [Slots-1:0] keep_allow;
+  logic [6:0]       total_base;
+  logic [6:0]       total_less;
 
   always_comb begin
-    finish_shortfall = finish_valid ? shortfall[finish_slot] : 4'd0;
-    total_after = total_q - {3'd0, finish_shortfall} - {6'd0, take_lowers};
+    for (int r = 0; r < Slots; r++) begin
+      logic [6:0] limit;
+      limit = total_q + {1'b0, 3'(r), 3'd0};
+      open_base[r] = 6'(limit - {3'd0, finish_shortfall});
+      open_less[r] = open_base[r] - 6'd1;
+      open_allow[r] = {1'b0, free_count} > limit + 7'd1 || (!alloc && {1'b0, free_count} > limit);
+    end
+    for (int s = 0; s < Slots; s++) begin
+      keep_base[s] = reserve_q[s] - (reserve_mask[8*s+finish_slot] ? {2'd0, finish_shortfall} : 6'd0);
+      keep_less[s] = keep_base[s] - 6'd1;
+      keep_allow[s] = {1'b0, free_count} > {1'b0, reserve_q[s]} + 7'd1 || (!alloc && free_count > reserve_q[s]);
+    end
+    total_base = total_q - {3'd0, finish_shortfall} + {opening_count, 3'd0};
+    total_less = total_base - 7'd1;
   end
 
+  // A take this cycle may remove one more free page, so the next cycle's
+  // permission keeps one page of margin then. The reserve only shrinks
+  // meanwhile, except at an opening, which uses the larger total.
   always_ff @(posedge clk) begin
     for (int s = 0; s < Slots; s++) begin
-      logic [5:0] base;
-      logic [6:0] limit;
-      logic       lower;
-      base = reserve_q[s] - (reserve_mask[{3'(s), finish_slot}] ? {2'd0, finish_shortfall} : 6'd0);
-      lower = take_lowers && reserve_mask[{3'(s), alloc_slot}];
+      logic [2:0] rank;
+      rank = opening_rank[3*s +: 3];
       if (opening[s]) begin
-        reserve_q[s] <= 6'(total_after + {1'b0, opening_rank[3*s +: 3], 3'd0});
+        reserve_q[s] <= ({6{take_lowers}} & open_less[rank]) | ({6{!take_lowers}} & open_base[rank]);
+        allow_q[s] <= open_allow[rank];
       end else begin
-        reserve_q[s] <= lower ? base - 6'd1 : base;
+        reserve_q[s] <= ({6{lower[s]}} & keep_less[s]) | ({6{!lower[s]}} & keep_base[s]);
+        allow_q[s] <= keep_allow[s];
       end
-
-      // A take this cycle may remove one more free page, so the next cycle's
-      // permission keeps one page of margin then. The reserve only shrinks
-      // meanwhile, except at an opening, which uses the larger total.
-      limit = opening[s] ? total_q + {1'b0, opening_rank[3*s +: 3], 3'd0} : {1'b0, reserve_q[s]};
-      allow_q[s] <= alloc ? {1'b0, free_count} > limit + 7'd1 : {1'b0, free_count} > limit;
     end
-    total_q <= total_after + {opening_count, 3'd0};
+    total_q <= ({7{take_lowers}} & total_less) | ({7{!take_lowers}} & total_base);
     if (rst) begin
       total_q <= '0;
       allow_q <= '0;
@@ -165,8 +172,8 @@ module lti_index_bank
   end
 
   // HEAD DECISIONS
-  // Every term of a head's decision comes from a flop or a two-way choice
-  // between flops, so the lane grant is settled early in the cycle.
+  // Each slot's decision is formed from flops, and a lane's head then picks one
+  // of its two slots, so the lane grant is settled early in the cycle.
   logic [9:0]       kept_q [Slots];
   logic [Slots-1:0] boundary_q;            // the slot's next record starts a page
   logic             finished_holds_q;
@@ -177,32 +184,55 @@ module lti_index_bank
   logic [7:0]       pend_address_q;
   logic [63:0]      pend_word_q;
 
+  logic [Slots-1:0] slot_big;
+  logic [Slots-1:0] slot_hold;
+  logic [Slots-1:0] slot_drop;
+  logic [Slots-1:0] slot_merge;
+  logic [Slots-1:0] slot_ready;
+
+  always_comb begin
+    for (int s = 0; s < Slots; s++) begin
+      slot_big[s] = held[s] >= 6'(STALL_PAGES);
+      slot_hold[s] = boundary_q[s] && !allow_q[s];
+      // A large block that is refused a page still waits while free pages are only held back for
+      // older blocks, because those blocks finish without it, and drops only from an empty pool.
+      slot_drop[s] = slot_hold[s] && slot_big[s] && !finished_holds_q && pool_empty_q;
+      slot_merge[s] = pend_valid_q && pend_slot_q == 3'(s) && kept_q[s][0];
+      slot_ready[s] = slot_drop[s] || (!slot_hold[s] && (!post_read || !pend_valid_q || slot_merge[s]));
+    end
+  end
+
   logic [2:0]       head_slot [LANES];
+  logic [LANES-1:0] head_side;             // the head's slot within its lane
   logic [LANES-1:0] head_marker;
   logic [LANES-1:0] need_page;
   logic [LANES-1:0] page_hold;
+  logic [LANES-1:0] head_big;
   logic [LANES-1:0] head_drop;
   logic [LANES-1:0] head_store;
   logic [LANES-1:0] head_merge;
-  logic [LANES-1:0] head_lowers;           // a page take shrinks the slot's shortfall
   logic [LANES-1:0] ready;
+  logic [LANES-1:0] lane_alloc;            // a grant takes a page
+  logic [LANES-1:0] lane_take;             // a grant takes a page and shrinks the slot's shortfall
+  logic [Slots-1:0] lane_lowers [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic big;
-      head_slot[l] = {2'(l), head_entry[l][44]};
+      head_side[l] = head_entry[l][44];
+      head_slot[l] = {2'(l), head_side[l]};
       head_marker[l] = head_entry[l][45];
-      big = held[head_slot[l]] >= 6'(STALL_PAGES);
-      need_page[l] = boundary_q[head_slot[l]];
-      page_hold[l] = need_page[l] && !allow_q[head_slot[l]];
-      // A large block that is refused a page still waits while free pages are only held back for
-      // older blocks, because those blocks finish without it, and drops only from an empty pool.
-      head_drop[l] = page_hold[l] && big && !finished_holds_q && pool_empty_q;
+      need_page[l] = head_side[l] ? boundary_q[2*l+1] : boundary_q[2*l];
+      page_hold[l] = head_side[l] ? slot_hold[2*l+1] : slot_hold[2*l];
+      head_big[l] = head_side[l] ? slot_big[2*l+1] : slot_big[2*l];
+      head_drop[l] = head_side[l] ? slot_drop[2*l+1] : slot_drop[2*l];
+      head_merge[l] = head_side[l] ? slot_merge[2*l+1] : slot_merge[2*l];
       head_store[l] = !page_hold[l];
-      head_merge[l] = pend_valid_q && pend_slot_q == head_slot[l] && kept_q[head_slot[l]][0];
-      head_lowers[l] = need_page[l] && !big;
-      ready[l] = head_valid[l] && (head_marker[l] || head_drop[l]
-                 || (head_store[l] && (!post_read || !pend_valid_q || head_merge[l])));
+      ready[l] = head_valid[l] && (head_marker[l] || (head_side[l] ? slot_ready[2*l+1] : slot_ready[2*l]));
+      lane_alloc[l] = !head_marker[l] && head_store[l] && need_page[l];
+      lane_take[l] = lane_alloc[l] && !head_big[l];
+      for (int s = 0; s < Slots; s++) begin
+        lane_lowers[l][s] = lane_take[l] && (head_side[l] ? reserve_mask[8*s+2*l+1] : reserve_mask[8*s+2*l]);
+      end
     end
   end
 
@@ -216,21 +246,27 @@ module lti_index_bank
   end
 
   // ROUND ROBIN
+  // Each turn has a fixed priority order, and the turn register picks one.
   logic [1:0] turn_q;
   logic       granted;
   logic [1:0] lane;
 
   always_comb begin
-    granted = 1'b0;
-    lane = turn_q;
-    for (int k = LANES - 1; k >= 0; k--) begin
-      if (ready[2'(turn_q + 2'(k))]) begin
-        granted = 1'b1;
-        lane = 2'(turn_q + 2'(k));
+    grant = '0;
+    for (int t = 0; t < LANES; t++) begin
+      if (turn_q == 2'(t)) begin
+        for (int k = 0; k < LANES; k++) begin
+          logic ahead;
+          ahead = 1'b0;
+          for (int i = 0; i < k; i++) begin
+            ahead = ahead || ready[(t + i) % LANES];
+          end
+          grant[(t + k) % LANES] = ready[(t + k) % LANES] && !ahead;
+        end
       end
     end
-    grant = '0;
-    grant[lane] = granted;
+    granted = |ready;
+    lane = {grant[3] || grant[2], grant[3] || grant[1]};
   end
 
   always_ff @(posedge clk) begin
@@ -239,6 +275,19 @@ module lti_index_bank
     end
     if (rst) begin
       turn_q <= '0;
+    end
+  end
+
+  // GRANT EFFECTS ON THE PAGE RESERVE
+  always_comb begin
+    alloc = |(grant & lane_alloc);
+    take_lowers = |(grant & lane_take);
+    for (int s = 0; s < Slots; s++) begin
+      alloc_slots[s] = grant[s/2] && lane_alloc[s/2] && head_side[s/2] == 1'(s % 2);
+      lower[s] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        lower[s] = lower[s] || (grant[l] && lane_lowers[l][s]);
+      end
     end
   end
 
@@ -292,8 +341,6 @@ module lti_index_bank
     address = '0;
     row = '0;
     bit_index = '0;
-    alloc = 1'b0;
-    take_lowers = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       if (grant[l]) begin
         slot = slot | head_slot[l];
@@ -305,15 +352,12 @@ module lti_index_bank
         address = address | lane_address[l];
         row = row | lane_row[l];
         bit_index = bit_index | lane_bits[l];
-        alloc = alloc | (!head_marker[l] && head_store[l] && need_page[l]);
-        take_lowers = take_lowers | (!head_marker[l] && head_store[l] && head_lowers[l]);
       end
     end
     bloom_bits = '0;
     for (int k = 0; k < 4; k++) begin
       bloom_bits[bit_index[6*k +: 6]] = 1'b1;
     end
-    alloc_slot = slot;
   end
 
   // RECORD COUNTS AND MARKERS
@@ -360,7 +404,11 @@ module lti_index_bank
     end
   end
 
-  assign emit_kept = kept_q[emit_slot];
+  // The emitter selects a slot a cycle before it loads the counts, so the count crosses the
+  // partition from a flop.
+  always_ff @(posedge clk) begin
+    emit_kept <= kept_q[emit_slot];
+  end
 
   // POSTING PORT
   // An emitter read takes the port. A record that meets it waits in the pending

@@ -19,7 +19,9 @@ module lti_insert_queue
   assign head_entry = entry_q[0];
 
   // SHIFT FIFO
-  // The head sits in entry 0, so the bank reads it straight from flops.
+  // The head sits in entry 0, so the bank reads it straight from flops. Each entry's next value
+  // is formed for a pop and for no pop, and the pop, which the bank's grant settles late in the
+  // cycle, only selects between them.
   logic [INS_CREDITS:0] valid_above;   // valid bit of the next entry up
   logic [INS_CREDITS:0] valid_below;   // valid bit of the next entry down
 
@@ -28,19 +30,23 @@ module lti_insert_queue
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < INS_CREDITS; i++) begin
-      if (pop) begin
-        valid_q[i] <= valid_above[i+1];
-        if (i < INS_CREDITS - 1) begin
-          entry_q[i] <= entry_q[i+1];
+      logic        pop_valid;
+      logic [45:0] pop_entry;
+      logic        hold_valid;
+      logic        hold_load;
+      pop_valid = valid_above[i+1] || (push && valid_q[i]);
+      pop_entry = push_entry;
+      if (i < INS_CREDITS - 1) begin
+        if (valid_above[i+1]) begin
+          pop_entry = entry_q[i+1];
         end
       end
-      if (push && pop && valid_q[i] && !valid_above[i+1]) begin
-        valid_q[i] <= 1'b1;
-        entry_q[i] <= push_entry;
-      end
-      if (push && !pop && !valid_q[i] && valid_below[i]) begin
-        valid_q[i] <= 1'b1;
-        entry_q[i] <= push_entry;
+      hold_load = push && !valid_q[i] && valid_below[i];
+      hold_valid = valid_q[i] || hold_load;
+
+      valid_q[i] <= (pop && pop_valid) || (!pop && hold_valid);
+      if (pop || hold_load) begin
+        entry_q[i] <= ({46{pop}} & pop_entry) | ({46{!pop}} & push_entry);
       end
     end
     if (rst) begin

@@ -6,9 +6,8 @@ module lti_page_pool
   input  logic        rst,
 
   // ALLOCATION
-  input  logic        alloc,
-  input  logic [2:0]  alloc_slot,
-  output logic [4:0]  alloc_page,          // page taken by alloc
+  input  logic [7:0]  alloc_slots,         // one-hot slot that takes a page, or none
+  output logic [4:0]  alloc_page,          // page taken this cycle
   output logic [5:0]  free_count,
   output logic [47:0] held,                // pages per slot, six bits each
   output logic [39:0] tail,                // newest page per slot, five bits each
@@ -50,38 +49,66 @@ module lti_page_pool
   // FREE LIST AND CHAINS
   // A released slot's chain is spliced onto the free list whole, so a release
   // takes one cycle whatever the number of pages.
+  logic       alloc;
   logic       splice;
-  logic [5:0] left_after_alloc;
+  logic       left_after_alloc;        // the free list keeps a page after this cycle's take
+  logic [5:0] count_after_splice;
+  logic [5:0] count_less;
 
+  assign alloc = |alloc_slots;
   assign splice = release_valid && held_q[release_slot] != 6'd0;
-  assign left_after_alloc = free_count_q - {5'd0, alloc};
+  assign left_after_alloc = (alloc && free_count_q != 6'd1) || (!alloc && free_count_q != 6'd0);
+  assign count_after_splice = free_count_q + (splice ? held_q[release_slot] : 6'd0);
+  assign count_less = count_after_splice - 6'd1;
+
+  // A page taken by a slot that already holds pages is linked behind the slot's old tail a cycle
+  // later, from registers, because the take is settled late in the cycle. The link belongs to the
+  // slot's own chain, which is read only after the block has finished.
+  logic                link_valid_q;
+  logic [PageBits-1:0] link_from_q;
+  logic [PageBits-1:0] link_to_q;
 
   always_ff @(posedge clk) begin
-    if (alloc) begin
-      if (held_q[alloc_slot] == 6'd0) begin
-        head_q[alloc_slot] <= free_head_q;
-      end else begin
-        next_q[tail_q[alloc_slot]] <= free_head_q;
+    for (int s = 0; s < 8; s++) begin
+      if (alloc_slots[s]) begin
+        if (held_q[s] == 6'd0) begin
+          head_q[s] <= free_head_q;
+        end
+        tail_q[s] <= free_head_q;
+        held_q[s] <= held_q[s] + 6'd1;
       end
-      tail_q[alloc_slot] <= free_head_q;
-      held_q[alloc_slot] <= held_q[alloc_slot] + 6'd1;
+      if (release_valid && release_slot == 3'(s)) begin
+        held_q[s] <= 6'd0;
+      end
     end
 
-    if (alloc && left_after_alloc != 6'd0) begin
+    link_valid_q <= 1'b0;
+    link_from_q <= '0;
+    for (int s = 0; s < 8; s++) begin
+      if (alloc_slots[s]) begin
+        link_valid_q <= held_q[s] != 6'd0;
+        link_from_q <= tail_q[s];
+      end
+    end
+    link_to_q <= free_head_q;
+    for (int p = 0; p < PAGES; p++) begin
+      if (link_valid_q && link_from_q == PageBits'(p)) begin
+        next_q[p] <= link_to_q;
+      end
+      if (splice && left_after_alloc && free_tail_q == PageBits'(p)) begin
+        next_q[p] <= head_q[release_slot];
+      end
+    end
+
+    if (alloc && left_after_alloc) begin
       free_head_q <= next_q[free_head_q];
-    end else if (left_after_alloc == 6'd0 && splice) begin
+    end else if (!left_after_alloc && splice) begin
       free_head_q <= head_q[release_slot];
     end
     if (splice) begin
-      if (left_after_alloc != 6'd0) begin
-        next_q[free_tail_q] <= head_q[release_slot];
-      end
       free_tail_q <= tail_q[release_slot];
     end
-    if (release_valid) begin
-      held_q[release_slot] <= 6'd0;
-    end
-    free_count_q <= left_after_alloc + (splice ? held_q[release_slot] : 6'd0);
+    free_count_q <= ({6{alloc}} & count_less) | ({6{!alloc}} & count_after_splice);
 
     if (rst) begin
       for (int p = 0; p < PAGES; p++) begin
@@ -90,6 +117,7 @@ module lti_page_pool
       for (int s = 0; s < 8; s++) begin
         held_q[s] <= 6'd0;
       end
+      link_valid_q <= 1'b0;
       free_head_q <= '0;
       free_tail_q <= PageBits'(PAGES - 1);
       free_count_q <= 6'(PAGES);
@@ -112,6 +140,7 @@ module lti_page_pool
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) !alloc || free_count_q != 6'd0);
-  assert property (@(posedge clk) disable iff (rst) !(release_valid && alloc && alloc_slot == release_slot));
+  assert property (@(posedge clk) disable iff (rst) !(release_valid && alloc_slots[release_slot]));
+  assert property (@(posedge clk) disable iff (rst) (alloc_slots & (alloc_slots - 8'd1)) == 8'd0);
 
 endmodule
