@@ -374,13 +374,23 @@ leave flops.
 * Each bank follows the current slot of every lane at its port, so an arrival's slot is registered
   with the descriptor, as one-hot bits for the slot opening.
 * An opening slot's reserve and page permission are formed in every bank for every rank before the
-  opening vector arrives, and the vector only selects one at the end of the cycle.
+  opening vector arrives, and the vector only selects one at the end of the cycle. A lane opens at
+  most one of its two slots in a cycle, because its newer slot gets descriptors in a bank only
+  behind the older slot's end marker there, and that marker has opened the older slot. Ranks are
+  therefore 0 to 3, and each bank adds the openings into its total a cycle later, counting them
+  separately meanwhile. The bank's RTL asserts the one opening per lane.
+* Every value that a page take changes is formed with and without the take, and the take, which
+  the lane grant settles late in the cycle, selects between them.
 * The reserve mask is registered from the next slot state, so it holds the same value as before and
   leaves a flop.
 * The finish of a slot is chosen a cycle before it takes effect, and the index and the banks apply
   it at the same edge.
 * A page taken by a slot that already holds pages is linked behind the slot's old tail a cycle
   later. The link is in the slot's own chain, which is read only after the block has finished.
+* Every bank and the slot logic take the emitter's release through a flop of their own, a cycle
+  after it leaves the emitter, and the emitter clears its own slot state at the same edge. The
+  slot credit goes back to the lane without this delay, which is safe because a new block's first
+  descriptor reaches the index several cycles after the credit.
 
 None of these adds a cycle to the uncontended descriptor path.
 

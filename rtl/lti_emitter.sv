@@ -85,6 +85,19 @@ module lti_emitter
   assign slot = slot_q;
 
   // FINISH ORDER
+  // The slot logic and the banks see a release a cycle after it leaves here, and the finished
+  // vector clears then, so the slot's own state here clears at the same edge.
+  logic             release_late_q;
+  logic [2:0]       release_late_slot_q;
+
+  always_ff @(posedge clk) begin
+    release_late_q <= release_valid;
+    release_late_slot_q <= release_slot;
+    if (rst) begin
+      release_late_q <= 1'b0;
+    end
+  end
+
   logic [Slots-1:0] arrive;
   logic [Slots-1:0] candidate;
   logic [Slots-1:0] first;
@@ -129,9 +142,9 @@ module lti_emitter
     if (state_q == IDLE && pick_valid && !summary_busy) begin
       started_q[pick] <= 1'b1;
     end
-    if (release_valid) begin
-      known_q[release_slot] <= 1'b0;
-      started_q[release_slot] <= 1'b0;
+    if (release_late_q) begin
+      known_q[release_late_slot_q] <= 1'b0;
+      started_q[release_late_slot_q] <= 1'b0;
     end
     if (rst) begin
       known_q <= '0;

@@ -84,6 +84,29 @@ module lti_index
     end
   end
 
+  // RELEASE COPIES
+  // Every bank and the slot logic take the emitter's release through a flop of their own, so the
+  // wire across the core has a cycle to itself. The emitter clears its own slot state a cycle
+  // late to match.
+  logic               release_valid;
+  logic [2:0]         release_slot;
+  logic [BANKS-1:0]   bank_release_valid;
+  logic [2:0]         bank_release_slot [BANKS];
+  logic               slot_release_valid;
+  logic [2:0]         slot_release_slot;
+
+  for (genvar p = 0; p < BANKS; p++) begin : g_bank_release
+    (* keep *) always_ff @(posedge core_clk) begin
+      bank_release_valid[p] <= release_valid && !bank_rst[p];
+      bank_release_slot[p] <= release_slot;
+    end
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    slot_release_valid <= release_valid && !slot_rst;
+    slot_release_slot <= release_slot;
+  end
+
   // BANKS
   logic [7:0]         bank_done [BANKS];
   logic [BANKS-1:0]   bank_drop;
@@ -94,8 +117,6 @@ module lti_index
   logic [Slots-1:0]   open_q;
   logic [Slots-1:0]   opening;
   logic [Slots-1:0]   released;
-  logic [23:0]        opening_rank;
-  logic [3:0]         opening_count;
   logic               finish_valid;
   logic [2:0]         finish_slot;
   logic [Slots-1:0]   finished_q;
@@ -105,8 +126,6 @@ module lti_index
   logic [5:0]         bloom_row;
   logic [BANKS-1:0]   post_read;
   logic [BANKS-1:0]   post_wanted;
-  logic               release_valid;
-  logic [2:0]         release_slot;
 
   for (genvar p = 0; p < BANKS; p++) begin : g_bank
     lti_index_bank u_bank (
@@ -119,8 +138,6 @@ module lti_index
       .ins_credit    (ins_credit[4*p +: 4]),
       .reserve_mask  (reserve_mask),
       .opening       (opening),
-      .opening_rank  (opening_rank),
-      .opening_count (opening_count),
       .finish_valid  (finish_valid),
       .finish_slot   (finish_slot),
       .finished      (finished_q),
@@ -135,8 +152,8 @@ module lti_index
       .post_read     (post_read[p]),
       .post_wanted   (post_wanted[p]),
       .read_word     (read_word[64*p +: 64]),
-      .release_valid (release_valid),
-      .release_slot  (release_slot)
+      .release_valid (bank_release_valid[p]),
+      .release_slot  (bank_release_slot[p])
     );
   end
 
@@ -156,13 +173,8 @@ module lti_index
       end
       opening[s] = opening[s] && !open_q[s];
     end
-    if (release_valid) begin
-      released[release_slot] = 1'b1;
-    end
-    opening_count = '0;
-    for (int s = 0; s < Slots; s++) begin
-      opening_rank[3*s +: 3] = opening_count[2:0];
-      opening_count = opening_count + {3'd0, opening[s]};
+    if (slot_release_valid) begin
+      released[slot_release_slot] = 1'b1;
     end
   end
 

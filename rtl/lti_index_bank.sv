@@ -15,8 +15,6 @@ module lti_index_bank
   // SLOT STATE
   input  logic [63:0] reserve_mask,        // bit 8s+j: slot j is older than slot s and unfinished
   input  logic [7:0]  opening,             // slots whose first descriptor is at the input
-  input  logic [23:0] opening_rank,        // lower slots opening in the same cycle, three bits each
-  input  logic [3:0]  opening_count,
   input  logic        finish_valid,
   input  logic [2:0]  finish_slot,
   input  logic [7:0]  finished,
@@ -93,7 +91,7 @@ module lti_index_bank
 
   // RESERVE FOR OLDER BLOCKS
   // reserve_q[s] is the sum of the shortfalls of the unfinished slots older than
-  // s, and total_q the sum over every open unfinished slot. Both are kept exact
+  // s, and total_effective the sum over every open unfinished slot. Both are kept exact
   // by events, because a page take, a finish and an opening each change one slot.
   logic [5:0]       held [Slots];
   logic [3:0]       shortfall [Slots];
@@ -118,14 +116,42 @@ module lti_index_bank
     finish_shortfall = finish_valid ? shortfall[finish_slot] : 4'd0;
   end
 
+  // OPENINGS
+  // A lane opens at most one of its two slots in a cycle. Its newer slot gets descriptors in a
+  // bank only behind the older slot's end marker there, and that marker opened the older slot if
+  // nothing did before, so the older slot is still open. An opening slot's rank, the number of
+  // lower slots opening with it, is therefore 0 to 3 and counts lower lanes. The openings are
+  // added to the total a cycle later, and total_effective counts them meanwhile.
+  logic [LANES-1:0] lane_opening;
+  logic [1:0]       opening_rank [Slots];
+  logic [2:0]       opening_count;
+  logic [2:0]       pending_q;             // slots that opened in the last cycle
+  logic [6:0]       total_effective;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_opening[l] = opening[2*l] || opening[2*l+1];
+    end
+    for (int s = 0; s < Slots; s++) begin
+      logic [1:0] lower_lanes;
+      lower_lanes = 2'd0;
+      for (int l = 0; l < s / 2; l++) begin
+        lower_lanes = lower_lanes + 2'(lane_opening[l]);
+      end
+      opening_rank[s] = lower_lanes;
+    end
+    opening_count = 3'(lane_opening[0]) + 3'(lane_opening[1]) + 3'(lane_opening[2]) + 3'(lane_opening[3]);
+    total_effective = total_q + {1'b0, pending_q, 3'd0};
+  end
+
   // Every value is formed with and without this cycle's take, and the take, which the lane grant
   // settles late in the cycle, only selects one as a last gate. The selects are written as sums of
   // terms, because Yosys moves a select between two compares or between a sum and its operand in
   // front of the arithmetic. An opening slot's values are formed for every rank, and the opening
   // vector, which comes from all eight banks, selects one as well.
-  logic [5:0]       open_base [Slots];
-  logic [5:0]       open_less [Slots];
-  logic [Slots-1:0] open_allow;
+  logic [5:0]       open_base [LANES];
+  logic [5:0]       open_less [LANES];
+  logic [LANES-1:0] open_allow;
   logic [5:0]       keep_base [Slots];
   logic [5:0]       keep_less [Slots];
   logic [Slots-1:0] keep_allow;
@@ -133,9 +159,9 @@ module lti_index_bank
   logic [6:0]       total_less;
 
   always_comb begin
-    for (int r = 0; r < Slots; r++) begin
+    for (int r = 0; r < LANES; r++) begin
       logic [6:0] limit;
-      limit = total_q + {1'b0, 3'(r), 3'd0};
+      limit = total_effective + {2'd0, 2'(r), 3'd0};
       open_base[r] = 6'(limit - {3'd0, finish_shortfall});
       open_less[r] = open_base[r] - 6'd1;
       open_allow[r] = {1'b0, free_count} > limit + 7'd1 || (!alloc && {1'b0, free_count} > limit);
@@ -145,7 +171,7 @@ module lti_index_bank
       keep_less[s] = keep_base[s] - 6'd1;
       keep_allow[s] = {1'b0, free_count} > {1'b0, reserve_q[s]} + 7'd1 || (!alloc && free_count > reserve_q[s]);
     end
-    total_base = total_q - {3'd0, finish_shortfall} + {opening_count, 3'd0};
+    total_base = total_effective - {3'd0, finish_shortfall};
     total_less = total_base - 7'd1;
   end
 
@@ -154,8 +180,8 @@ module lti_index_bank
   // meanwhile, except at an opening, which uses the larger total.
   always_ff @(posedge clk) begin
     for (int s = 0; s < Slots; s++) begin
-      logic [2:0] rank;
-      rank = opening_rank[3*s +: 3];
+      logic [1:0] rank;
+      rank = opening_rank[s];
       if (opening[s]) begin
         reserve_q[s] <= ({6{take_lowers}} & open_less[rank]) | ({6{!take_lowers}} & open_base[rank]);
         allow_q[s] <= open_allow[rank];
@@ -165,8 +191,10 @@ module lti_index_bank
       end
     end
     total_q <= ({7{take_lowers}} & total_less) | ({7{!take_lowers}} & total_base);
+    pending_q <= opening_count;
     if (rst) begin
       total_q <= '0;
+      pending_q <= '0;
       allow_q <= '0;
     end
   end
@@ -529,6 +557,8 @@ module lti_index_bank
   assign read_word = word_bloom_q ? (word_valid_q ? bloom_word_q : 64'd0) : post_word_q;
 
   // CHECKS
+  assert property (@(posedge clk) disable iff (rst) (opening & (opening >> 1) & 8'h55) == 8'd0);
+
   // Without contention a descriptor is written on the third edge after the
   // index input flop: queue, port registers, macro write.
   logic uncontended;

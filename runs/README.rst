@@ -39,7 +39,7 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - 58.9
      - not routed
      - 12,061
-   * - index, second placement (no record yet)
+   * - :doc:`lti_index_place_2` (second)
      - index
      - detailed placement
      - 97,752 at synthesis
@@ -49,9 +49,50 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - not read
      - not routed
      - not read
+   * - :doc:`lti_index_place_2` (third)
+     - index
+     - detailed placement
+     - 99,199
+     - -130.8
+     - -130.4
+     - -16.6
+     - 549 (5.8%)
+     - not routed
+     - 12,458
+   * - :doc:`lti_index_place_3` (fourth)
+     - index
+     - detailed placement
+     - 99,538
+     - -137.8
+     - -72.7
+     - -16.6
+     - 460 (4.8%)
+     - not routed
+     - 12,575
+   * - :doc:`lti_index_place_3` (fifth)
+     - index
+     - detailed placement
+     - 99,314
+     - -127.2
+     - -52.8
+     - -16.6
+     - 489 (5.4%)
+     - not routed
+     - 12,553
+   * - :doc:`lti_index_place_4` (sixth)
+     - index
+     - detailed placement
+     - 97,641
+     - -24.8
+     - -1.3
+     - -16.6
+     - 539 (5.7%)
+     - not routed
+     - 12,366
 
-The second index run used the 510 x 72 um core and newer RTL. Its worst paths start at ``ins_lane_q``
-(in ``lti_index``, fanning out to every bank) and at ``core_rst``, both longer across the wider core.
+The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
+gives the global placer's last total routing overflow and its share of overflowed tiles, and the
+cells are counted after placement with its buffers.
 
 First synthesis
 ---------------
