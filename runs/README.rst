@@ -29,6 +29,26 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - 28.9
      - not routed
      - 11,932
+   * - :doc:`lti_lane_place_2`
+     - lane
+     - detailed placement
+     - 101,554
+     - -266.8
+     - -198.3
+     - -12.5
+     - 16.4 (4.2%)
+     - not routed
+     - 12,904
+   * - :doc:`lti_lane_place_3`
+     - lane
+     - detailed placement
+     - 95,528
+     - 1.6
+     - 0.0
+     - -12.0
+     - 37.4 (4.0%)
+     - not routed
+     - 12,614
    * - :doc:`lti_index_place_1`
      - index
      - detailed placement
@@ -39,7 +59,7 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - 58.9
      - not routed
      - 12,061
-   * - index, second placement (no record yet)
+   * - :doc:`lti_index_place_2` (second)
      - index
      - detailed placement
      - 97,752 at synthesis
@@ -49,6 +69,46 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - not read
      - not routed
      - not read
+   * - :doc:`lti_index_place_2` (third)
+     - index
+     - detailed placement
+     - 99,199
+     - -130.8
+     - -130.4
+     - -16.6
+     - 549 (5.8%)
+     - not routed
+     - 12,458
+   * - :doc:`lti_index_place_3` (fourth)
+     - index
+     - detailed placement
+     - 99,538
+     - -137.8
+     - -72.7
+     - -16.6
+     - 460 (4.8%)
+     - not routed
+     - 12,575
+   * - :doc:`lti_index_place_3` (fifth)
+     - index
+     - detailed placement
+     - 99,314
+     - -127.2
+     - -52.8
+     - -16.6
+     - 489 (5.4%)
+     - not routed
+     - 12,553
+   * - :doc:`lti_index_place_4` (sixth)
+     - index
+     - detailed placement
+     - 97,641
+     - -24.8
+     - -1.3
+     - -16.6
+     - 539 (5.7%)
+     - not routed
+     - 12,366
    * - :doc:`lti_top_place_1`
      - top
      - detailed placement
@@ -60,12 +120,13 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - not routed
      - 4,094
 
+The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
+gives the global placer's last total routing overflow and its share of overflowed tiles, and the
+cells are counted after placement with its buffers.
+
 The top's run times the partitions through their placed abstracts, so its figures are estimates
 until the abstracts come from routed partitions. Its overflow counts the tiles over the partitions,
 whose abstracts block their own layers.
-
-The second index run used the 510 x 72 um core and newer RTL. Its worst paths start at ``ins_lane_q``
-(in ``lti_index``, fanning out to every bank) and at ``core_rst``, both longer across the wider core.
 
 First synthesis
 ---------------
