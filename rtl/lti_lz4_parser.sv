@@ -14,8 +14,9 @@ module lti_lz4_parser
   input  logic [9:0]   fill_words,      // stream words already in the history
   input  logic [9:0]   keep_word,       // lowest stream word still needed
   output logic [1:0]   stream_req,      // words stream_word and stream_word + 1
+  output logic [1:0]   stream_want,     // as stream_req, whether or not the fill has written them
   output logic [9:0]   stream_word,
-  input  logic [1:0]   stream_grant,    // bit 1 only with bit 0
+  input  logic [1:0]   stream_grant,    // read or taken from the fill, bit 1 only with bit 0
   input  logic [1:0]   land_valid,      // bit 1 only with bit 0
   input  logic [127:0] land_data,
 
@@ -52,7 +53,16 @@ module lti_lz4_parser
   logic [1:0]  granted;
   logic [9:0]  total_words;
 
-  assign total_words = 10'((comp_len + 13'd7) >> 3);
+  logic [12:0] total_sum;
+
+  // The word count of the block is registered. It reads stale only in the cycle after the
+  // header, when the fill has written nothing yet.
+  assign total_sum = comp_len + 13'd7;
+
+  always_ff @(posedge core_clk) begin
+    total_words <= total_sum[12:3];
+  end
+
   // The grant comes late from the read arbitration, so it is registered and added to the word
   // count a cycle later, when it is an early signal.
   assign word_now = next_word + 10'(granted[0]) + 10'(granted[1]);
@@ -61,10 +71,10 @@ module lti_lz4_parser
   assign stream_bytes = {buf_words, 3'b000};
 
   always_comb begin
-    stream_req[0] = block_active && (word_now < total_words) && (word_now < fill_words)
-                    && (word_now < keep_word + 10'd8);
-    stream_req[1] = stream_req[0] && (word_now_1 < total_words) && (word_now_1 < fill_words)
-                    && (word_now_1 < keep_word + 10'd8);
+    stream_want[0] = block_active && (word_now < total_words) && (word_now < keep_word + 10'd8);
+    stream_want[1] = stream_want[0] && (word_now_1 < total_words) && (word_now_1 < keep_word + 10'd8);
+    stream_req[0] = stream_want[0] && (word_now < fill_words);
+    stream_req[1] = stream_req[0] && stream_want[1] && (word_now_1 < fill_words);
   end
 
   logic [9:0]  buf_words_next;
