@@ -117,6 +117,8 @@ module lti_lz4_parser
 
   // PARSE WINDOW
   logic [12:0] pos;
+  logic [5:0]  window_pos;
+  logic [5:0]  window_pos_n;
   logic [2:0]  state;
   logic [13:0] lit_len;
   logic [13:0] match_len;
@@ -126,14 +128,18 @@ module lti_lz4_parser
   logic [12:0] avail;
 
   // Three whole words first, then the byte shift, which is far smaller than a 64-byte rotation.
+  // The window has its own inverted copy of the position's low bits, which Yosys keeps apart
+  // from the position, so the select fanout does not load the position's arithmetic.
+  assign window_pos = ~window_pos_n;
+
   logic [191:0] window_words;
 
   always_comb begin
     for (int w = 0; w < 3; w++) begin
-      window_words[64*w +: 64] = slot[pos[5:3] + 3'(w)];
+      window_words[64*w +: 64] = slot[window_pos[5:3] + 3'(w)];
     end
     for (int i = 0; i < 16; i++) begin
-      window[i] = window_words[8*(5'(pos[2:0]) + 5'(i)) +: 8];
+      window[i] = window_words[8*(5'(window_pos[2:0]) + 5'(i)) +: 8];
     end
   end
 
@@ -334,9 +340,11 @@ module lti_lz4_parser
     if (core_rst || block_start) begin
       state <= ST_TOKEN;
       pos <= '0;
+      window_pos_n <= '1;
     end else begin
       state <= state_next;
       pos <= pos_next;
+      window_pos_n <= ~pos_next[5:0];
     end
   end
 
