@@ -137,12 +137,6 @@ module lti_lane_front
   // PARSER AND CHECKER
   logic [12:0]  keep_pos;
   logic [1:0]   stream_req;
-  logic [1:0]   stream_want;
-  logic [1:0]   stream_taken;       // read or loaded straight from the fill
-  logic [1:0]   direct;
-  logic [1:0]   direct_hit;
-  logic [3:0]   direct_load;
-  logic [3:0]   wr_fill;            // the write register holds a fill word
   logic [9:0]   stream_word;
   logic [1:0]   stream_grant;
   logic [1:0]   land_valid;
@@ -180,9 +174,8 @@ module lti_lane_front
     .fill_words      (fill_words),
     .keep_word       (keep_pos[12:3]),
     .stream_req      (stream_req),
-    .stream_want     (stream_want),
     .stream_word     (stream_word),
-    .stream_grant    (stream_taken),
+    .stream_grant    (stream_grant),
     .land_valid      (land_valid),
     .land_data       (land_data),
     .stream_buf      (stream_buf),
@@ -350,7 +343,7 @@ module lti_lane_front
     stream_addr[1] = stream_addr[0] + 10'd1;
     stream_tail[0] = stream_addr[0] >= 10'(HIST_BYTES / 8);
     stream_tail[1] = stream_addr[1] >= 10'(HIST_BYTES / 8);
-    stream_grant[0] = stream_req[0] && !direct[0] && (stream_tail[0] || !read_en[stream_addr[0][1:0]]);
+    stream_grant[0] = stream_req[0] && (stream_tail[0] || !read_en[stream_addr[0][1:0]]);
     stream_grant[1] = stream_grant[0] && stream_req[1] && (stream_tail[1] || !read_en[stream_addr[1][1:0]]);
     stream_read = '0;
     for (int i = 0; i < 2; i++) begin
@@ -375,13 +368,11 @@ module lti_lane_front
       rd_en <= '0;
       rd_done <= '0;
       wr_en <= '0;
-      wr_fill <= '0;
     end else begin
       rd_en <= read_en | stream_read;
       rd_done <= rd_en;
       for (int m = 0; m < 4; m++) begin
         wr_en[m] <= (out_write && out_macro == 2'(m)) || fill_en[m];
-        wr_fill[m] <= fill_en[m] && !(out_write && out_macro == 2'(m));
       end
     end
   end
@@ -402,8 +393,6 @@ module lti_lane_front
       end
       if (rd_done[m]) begin
         land[m] <= rd_data[m];
-      end else if (direct_load[m]) begin
-        land[m] <= wr_data[m];
       end
     end
   end
@@ -469,7 +458,7 @@ module lti_lane_front
     end else begin
       stream_valid[0] <= stream_grant;
       stream_valid[1] <= stream_valid[0];
-      stream_valid[2] <= stream_valid[1] | direct;
+      stream_valid[2] <= stream_valid[1];
     end
   end
 
@@ -479,16 +468,9 @@ module lti_lane_front
       stream_select[0][i] <= stream_tail[i] ? stream_addr[i][2:0] : {1'b0, stream_addr[i][1:0]};
     end
     stream_from_tail[1] <= stream_from_tail[0];
+    stream_from_tail[2] <= stream_from_tail[1];
     stream_select[1] <= stream_select[0];
-    for (int i = 0; i < 2; i++) begin
-      if (direct[0]) begin
-        stream_from_tail[2][i] <= 1'b0;
-        stream_select[2][i] <= {1'b0, stream_addr[i][1:0]};
-      end else begin
-        stream_from_tail[2][i] <= stream_from_tail[1][i];
-        stream_select[2][i] <= stream_select[1][i];
-      end
-    end
+    stream_select[2] <= stream_select[1];
   end
 
   assign stream_pending = {stream_valid[2][0], stream_valid[1][0], stream_valid[0][0]};
@@ -503,27 +485,5 @@ module lti_lane_front
       end
     end
   end
-
-  // DIRECT STREAM LANDING
-  // A stream word that sits in a fill write register is loaded into its landing register at
-  // once, when no read is on its way there, so a block's first words skip the macro round trip.
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      direct_hit[i] = 1'b0;
-      for (int m = 0; m < 4; m++) begin
-        if (wr_fill[m] && stream_addr[i][1:0] == 2'(m) && wr_addr[m] == stream_addr[i][8:2]) begin
-          direct_hit[i] = 1'b1;
-        end
-      end
-    end
-    direct[0] = stream_want[0] && !stream_tail[0] && direct_hit[0] && rd_done == '0
-                && !stream_valid[0][0] && !stream_valid[1][0];
-    direct[1] = direct[0] && stream_want[1] && !stream_tail[1] && direct_hit[1];
-    for (int m = 0; m < 4; m++) begin
-      direct_load[m] = (direct[0] && stream_addr[0][1:0] == 2'(m)) || (direct[1] && stream_addr[1][1:0] == 2'(m));
-    end
-  end
-
-  assign stream_taken = stream_grant | direct;
 
 endmodule

@@ -14,9 +14,8 @@ module lti_lz4_parser
   input  logic [9:0]   fill_words,      // stream words already in the history
   input  logic [9:0]   keep_word,       // lowest stream word still needed
   output logic [1:0]   stream_req,      // words stream_word and stream_word + 1
-  output logic [1:0]   stream_want,     // as stream_req, whether or not the fill has written them
   output logic [9:0]   stream_word,
-  input  logic [1:0]   stream_grant,    // read or taken from the fill, bit 1 only with bit 0
+  input  logic [1:0]   stream_grant,    // bit 1 only with bit 0
   input  logic [1:0]   land_valid,      // bit 1 only with bit 0
   input  logic [127:0] land_data,
 
@@ -53,16 +52,7 @@ module lti_lz4_parser
   logic [1:0]  granted;
   logic [9:0]  total_words;
 
-  logic [12:0] total_sum;
-
-  // The word count of the block is registered. It reads stale only in the cycle after the
-  // header, when the fill has written nothing yet.
-  assign total_sum = comp_len + 13'd7;
-
-  always_ff @(posedge core_clk) begin
-    total_words <= total_sum[12:3];
-  end
-
+  assign total_words = 10'((comp_len + 13'd7) >> 3);
   // The grant comes late from the read arbitration, so it is registered and added to the word
   // count a cycle later, when it is an early signal.
   assign word_now = next_word + 10'(granted[0]) + 10'(granted[1]);
@@ -71,10 +61,10 @@ module lti_lz4_parser
   assign stream_bytes = {buf_words, 3'b000};
 
   always_comb begin
-    stream_want[0] = block_active && (word_now < total_words) && (word_now < keep_word + 10'd8);
-    stream_want[1] = stream_want[0] && (word_now_1 < total_words) && (word_now_1 < keep_word + 10'd8);
-    stream_req[0] = stream_want[0] && (word_now < fill_words);
-    stream_req[1] = stream_req[0] && stream_want[1] && (word_now_1 < fill_words);
+    stream_req[0] = block_active && (word_now < total_words) && (word_now < fill_words)
+                    && (word_now < keep_word + 10'd8);
+    stream_req[1] = stream_req[0] && (word_now_1 < total_words) && (word_now_1 < fill_words)
+                    && (word_now_1 < keep_word + 10'd8);
   end
 
   logic [9:0]  buf_words_next;
@@ -117,8 +107,6 @@ module lti_lz4_parser
 
   // PARSE WINDOW
   logic [12:0] pos;
-  logic [5:0]  window_pos;
-  logic [5:0]  window_pos_n;
   logic [2:0]  state;
   logic [13:0] lit_len;
   logic [13:0] match_len;
@@ -128,18 +116,14 @@ module lti_lz4_parser
   logic [12:0] avail;
 
   // Three whole words first, then the byte shift, which is far smaller than a 64-byte rotation.
-  // The window has its own inverted copy of the position's low bits, which Yosys keeps apart
-  // from the position, so the select fanout does not load the position's arithmetic.
-  assign window_pos = ~window_pos_n;
-
   logic [191:0] window_words;
 
   always_comb begin
     for (int w = 0; w < 3; w++) begin
-      window_words[64*w +: 64] = slot[window_pos[5:3] + 3'(w)];
+      window_words[64*w +: 64] = slot[pos[5:3] + 3'(w)];
     end
     for (int i = 0; i < 16; i++) begin
-      window[i] = window_words[8*(5'(window_pos[2:0]) + 5'(i)) +: 8];
+      window[i] = window_words[8*(5'(pos[2:0]) + 5'(i)) +: 8];
     end
   end
 
@@ -340,11 +324,9 @@ module lti_lz4_parser
     if (core_rst || block_start) begin
       state <= ST_TOKEN;
       pos <= '0;
-      window_pos_n <= '1;
     end else begin
       state <= state_next;
       pos <= pos_next;
-      window_pos_n <= ~pos_next[5:0];
     end
   end
 
