@@ -71,7 +71,7 @@ All 12 bench runs pass (``signoff run signoff/lti_top.toml --only lock,design,be
 Placement
 ---------
 
-The lane ran through placement at ``FLOW_THREADS=4`` twice, from commit ``9d31860`` and from
+The lane ran through placement at ``FLOW_THREADS=4`` from commit ``9d31860`` and from
 ``2595ad9``, which differs only in the aligner's replication table (``make lane-place``, then
 ``make lane-report``). The second run prints::
 
@@ -180,6 +180,23 @@ synthesis 399 cells (0.4%) larger. Small RTL changes move the flat count by abou
 here: the synthesis of ``9d31860``, without the replication table, gave 99,698. The lane stays more than
 four times its 22,000-cell estimate.
 
+Later attempts
+--------------
+
+Two more changes were placed and then taken back in ``6a531fb``, which returns the lane front and
+the parser to the RTL of ``2595ad9``.
+
+* ``c02dc56`` loaded a block's first stream words straight from the fill's write registers into
+  the landing registers and registered the block's word count. The first text word left three
+  cycles earlier and the workload gave 556 cycles per block. Its placement read -92.3 ps WNS and
+  -12.5 ns TNS, with 59 parser and 98 checker endpoints failing from one parser register of
+  about 70 loads. The change did not touch that loop, so its placement moves by about 100 ps
+  from one run to the next.
+* ``7ffb671`` gave the parser's window select its own inverted copy of the position's low bits,
+  to take the select fanout off the position's arithmetic. Placement put the new register's
+  fanout on the same loop, and the parser and checker failed by 184.8 and 204.6 ps from
+  ``u_front.u_parser.window_pos_n[3]``.
+
 Not done
 --------
 
@@ -187,8 +204,11 @@ Not done
   misses the -47 ps aim for this stage.
 * No clock tree or routing was run. The decoder's 5 to 20 ps of register slack leaves little room
   for them, and the planner's pop into the command queue is the first path to watch.
-* The text gaps inside a block (about 20 cycles) and the one-cycle start added by the registered
-  record and written-word count were not attacked. Taking the next header before the last text
+* The parser's position loop is the decoder's weakest path. It met by 17 ps in the placement of
+  ``2595ad9`` and failed by 92 ps in the next one, so a clock tree and routing may well undo it.
+  The next step is a registered window that the position only shifts.
+* The text gaps inside a block (about 20 cycles) and the two cycles that the registered record,
+  the written-word count and the text stage add to a block's start were not attacked. Taking the next header before the last text
   word leaves would save a few more cycles per block and needs the block's summary fields held
   past the header.
 * The workload's lane 0 replicates only at offsets 1 and 3, so the replication table is checked
