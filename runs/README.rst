@@ -89,6 +89,16 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - 539 (5.7%)
      - not routed
      - 12,366
+   * - :doc:`lti_index_place_4` (seventh)
+     - index
+     - detailed placement
+     - 100,339
+     - -55.4
+     - -4.0
+     - -16.6
+     - 499 (4.7%)
+     - not routed
+     - 12,623
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the

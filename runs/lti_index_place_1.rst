@@ -6,7 +6,7 @@ flops, most of them in the banks (6,092), the insert queues (3,008), the page po
 emitter (1,942). Cells and macros took 19,011 um2, so this run used a 320 x 114 um core at 52%, with
 the eight bank columns of the plan and a 14 um south band for the emitter.
 
-.. image:: lti_index_placed.png
+.. image:: lti_index_place_1.png
    :width: 480
 
 Timing at SS before the tree:

@@ -65,3 +65,80 @@ The global placer ended with a total routing overflow of 539 and 5.7% of its til
 The worst path is now inside one bank: the pending record's slot decides whether a head may merge,
 the lane grant follows, and the granted lane's four Bloom bit indices are selected and decoded into
 the 64-bit write mask (``bloom_mask_q``).
+
+.. image:: lti_index_placed.png
+   :width: 600
+
+Seventh placement
+-----------------
+
+We then decoded each lane's Bloom bit indices by halves before the grant, so that one gate of decode
+was left after it. The 12 bench runs and the four-state check passed, but the placement, which took
+27 minutes on a loaded machine, came out worse:
+
+::
+
+    worst slack max -55.4
+    tns max -4035.0
+    cells 100339 flops 15672 slvt 6.2% area 12623 um2
+    failing    241    -55.4 ps  g_bank.u_bank                            from finish_slot[0]$_SDFF_PP0_/QN
+    failing      8    -27.7 ps  u_emitter                                from u_emitter.turn_q[1]$_SDFFE_PP0P_/QN
+    failing     34    -16.2 ps  g_bank.u_bank.u_pool                     from slot_release_slot[1]$_DFF_P_/QN
+
+The Bloom mask paths were gone, but the finish slot from the slot logic now reached every bank's
+reserve subtractors 55 ps late, a path that the sixth placement had met. The change added about
+2,700 placed cells and was not kept.
+
+What was not checked
+--------------------
+
+* The finish event still crosses the core and then selects and subtracts a shortfall in every bank.
+  Taking it through a flop per bank, as the release now is, is the next step, and the seventh
+  placement shows that the sixth one met it with little margin.
+* Hold was not repaired (-16.6 ps at every placement), and no run went past placement.
+* The slack figures vary between placements of nearly the same netlist by tens of picoseconds, so
+  the sixth placement's -24.8 ps is one sample, not a bound.
+
+Cells per unit
+--------------
+
+The counts below come from the flow's synthesis with the hierarchy kept (``SYNTH_HIERARCHICAL=1``),
+once on commit ``54f5780`` and once on the RTL of the sixth placement. They add up to a little
+more than a flat synthesis, which shares logic across the units. A bank includes its four insert
+queues and its page pool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells before
+     - Cells after
+     - Flops before
+     - Flops after
+   * - bank (each of 8)
+     - 9,981
+     - 9,860
+     - 1,488
+     - 1,508
+   * - emitter
+     - 15,195
+     - 16,343
+     - 1,987
+     - 2,260
+   * - slot logic and block fields
+     - 5,735
+     - 6,488
+     - 1,121
+     - 1,408
+   * - index
+     - 100,778
+     - 101,711
+     - 15,012
+     - 15,732
+
+The timing work added 0.9% of cells. The emitter grew by its sixth credit (one more 256-bit beat
+register) and the slot logic by the registered reserve mask, the block fields of the selected slot
+and the arrival bits. We found no structure that was both simpler and faster in this pass, so the
+index stays about five times the planned 21,000 cells. Most of it is 64-bit datapath per bank
+(pending word, posting and Bloom write registers, the four lanes' head words and the first-record
+registers) and the emitter's 256-bit beat registers.
