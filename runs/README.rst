@@ -109,6 +109,16 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - 539 (5.7%)
      - not routed
      - 12,366
+   * - :doc:`lti_index_place_4` (seventh)
+     - index
+     - detailed placement
+     - 100,339
+     - -55.4
+     - -4.0
+     - -16.6
+     - 499 (4.7%)
+     - not routed
+     - 12,623
    * - :doc:`lti_top_place_1`
      - top
      - detailed placement
