@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 BENCH := $(sort $(wildcard tb/lti_tb*.sv))
 BENCH_BIN := build/bench/obj/Vlti_tb
 
-.PHONY: all ci cases model-test bench xcheck lock signoff-quick clean
+.PHONY: all ci cases model-test bench xcheck scan-shift lock signoff-quick clean
 
 all: bench
 
@@ -34,6 +34,21 @@ bench: $(BENCH_BIN)
 
 xcheck:
 	bash scripts/xcheck.sh
+
+# SCAN SHIFT
+# NETLIST is a database or a gate-level netlist of LEVEL, by default the level's placed database.
+# The second run cuts chain 0 in a copy and must fail.
+LEVEL ?= lane
+SCAN_OUT := build/scan/lti_$(LEVEL)
+scan_design = $(or $(NETLIST),build/flow/lti_$(LEVEL)/results/asap7/lti_$(LEVEL)/base/3_place.odb)
+scan_lengths = $(foreach length,$(SCAN_LENGTH),--length $(length))
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(LEVEL) $(scan_design) --out $(SCAN_OUT) --threads $(THREADS) $(scan_lengths)
+	! $(PYTHON) scripts/scan_shift.py $(LEVEL) $(scan_design) --out $(SCAN_OUT)_cut --threads $(THREADS) \
+	  --cut-link > $(SCAN_OUT)_cut.log 2>&1
+	grep -q "^FAIL scan_out\[0\]: pattern not seen" $(SCAN_OUT)_cut.log
+	@echo "scan_shift: the cut chain failed as it must"
 
 # SIGN-OFF
 lock:
