@@ -72,6 +72,7 @@ step early_top signoff run signoff/lti_top.toml --early build/flow/lti_top/resul
 collect flow_lane
 step early_lane signoff run signoff/lti_lane.toml --early build/flow/lti_lane/results/asap7/lti_lane/base/3_place.odb --out build/signoff/lti_lane.early
 step floorplan make check-floorplan
+step scan_shift make scan-shift LEVEL=lane
 collect xcheck
 
 echo "ci: $passed passed, $failed failed"

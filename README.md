@@ -43,9 +43,10 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the model
 checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench` at every level (mutants too at the top), the four-state simulation, the lane
 through placement with its constraint, macro and supply checks, `signoff run --early` at every
-level and the floorplan check. It takes about 25 to 30 minutes on this machine, longer than the
-aimed 20, mostly in the lane's synthesis and placement (19 minutes) and the mutants (14 minutes),
-which run side by side.
+level, the floorplan check and the lane's scan shift simulation. It takes about 25 to 30 minutes
+on this machine, longer than the aimed 20, mostly in the lane's synthesis and placement (19
+minutes) and the mutants (14 minutes), which run side by side. The scan shift adds about 3.5
+minutes after the lane's placement.
 
 | Target | What it does |
 |---|---|
@@ -53,6 +54,7 @@ which run side by side.
 | `make model-test` | the model's self-checks |
 | `make bench BENCH_RUNS="workload errors"` | builds the testbench in Verilator and runs the named runs |
 | `make xcheck` | four-state simulation of the elaborated RTL in Icarus |
+| `make scan-shift LEVEL=lane` | shifts a pattern through every scan chain of a level's netlist (`NETLIST=`, default its placed database) |
 | `make lane-place`, `index-place` | the flow of a level through placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, `-check`, `-image`) |
 | `make ci` | everything CI runs |
 
@@ -84,7 +86,10 @@ which run side by side.
 - Throughput. 561 cycles per block against 560, limited by gaps in the decoder's text output.
 - Physical design. No clock tree, routing, GDS, views, flat timing, IR drop or rebudget yet. The
   top has been synthesized but not floorplanned.
-- Scan. The chains are not stitched. The ports stand in the RTL with their outputs tied low.
+- Scan. The lane and the index are stitched into four chains each after global placement. On the
+  placed lane every chain (4 of 2,773 flops) shifts in exactly its length
+  ([record](runs/scan_shift_1.rst)). The index and the top have not been simulated, and the top's
+  own two chains are not stitched.
 - Coverage is not collected yet.
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
