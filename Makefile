@@ -36,17 +36,18 @@ xcheck:
 	bash scripts/xcheck.sh
 
 # SCAN SHIFT
-# NETLIST is a database or a gate-level netlist of LEVEL, by default the level's placed database.
-# The second run cuts chain 0 in a copy and must fail.
+# NETLIST is a database or a gate-level netlist of LEVEL, by default the level's placed database. At the
+# top, PARTITIONS names the lane and index databases or netlists. The second run cuts chain 0 in a copy
+# and must fail.
 LEVEL ?= lane
 SCAN_OUT := build/scan/lti_$(LEVEL)
 scan_design = $(or $(NETLIST),build/flow/lti_$(LEVEL)/results/asap7/lti_$(LEVEL)/base/3_place.odb)
-scan_lengths = $(foreach length,$(SCAN_LENGTH),--length $(length))
+scan_options = $(foreach length,$(SCAN_LENGTH),--length $(length)) $(foreach part,$(PARTITIONS),--partition $(part))
 
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(LEVEL) $(scan_design) --out $(SCAN_OUT) --threads $(THREADS) $(scan_lengths)
+	$(PYTHON) scripts/scan_shift.py $(LEVEL) $(scan_design) --out $(SCAN_OUT) --threads $(THREADS) $(scan_options)
 	! $(PYTHON) scripts/scan_shift.py $(LEVEL) $(scan_design) --out $(SCAN_OUT)_cut --threads $(THREADS) \
-	  --cut-link > $(SCAN_OUT)_cut.log 2>&1
+	  $(scan_options) --cut-link > $(SCAN_OUT)_cut.log 2>&1
 	grep -q "^FAIL scan_out\[0\]: pattern not seen" $(SCAN_OUT)_cut.log
 	@echo "scan_shift: the cut chain failed as it must"
 

@@ -729,13 +729,14 @@ Scan shift simulation
 
 The chains are checked on the gate-level netlist with ``make scan-shift LEVEL=lane``. ``NETLIST``
 names a database or a Verilog netlist, and the level's placed database is taken by default. For a
-database, OpenROAD writes the netlist first. ``SCAN_LENGTH`` can give the expected flops per chain.
+database, OpenROAD writes the netlist first. At the top, ``PARTITIONS`` names the lane and index
+databases or netlists. ``SCAN_LENGTH`` can give the expected flops per chain.
 
 We trace each chain in the netlist from its ``scan_out`` bit back through QN and SI, passing
-buffers and inverters, and count its flops and inversions. Every SDFH link inverts, so a chain
-without inverters comes out inverted when its length is odd. The trace must end on ``scan_in`` of
-the same index, and every scan flop must sit on exactly one chain. The lane and the index have four
-chains and the top 22.
+buffers, inverters and partition ports, and count its flops and inversions. Every SDFH link
+inverts, so a chain without inverters comes out inverted when its length is odd. The trace must end
+on ``scan_in`` of the same index, and every scan flop must sit on exactly one chain. The lane and
+the index have four chains and the top 22.
 
 The netlist is then simulated in Verilator until every pattern has come out in full.
 
@@ -744,8 +745,9 @@ The netlist is then simulated in Verilator until every pattern has come out in f
 * Flops use a model of their own with a non-blocking update. Verilator evaluates the kit's UDP
   flops one after another within an edge, so a chain of them moves several flops per clock.
 * Macros are empty modules with the ports of their Liberty views. Their outputs float.
-* ``scan_en`` (and ``scan_mode`` at the top) is held at 1. Every clock port runs at 10 ns, and each
-  ``scan_in`` gets its own pseudo-random sequence, 256 bits longer than the longest chain.
+* ``scan_en`` (and ``scan_mode`` at the top) is held at 1 and every other input at 0. Every clock
+  port runs at 10 ns, and each ``scan_in`` gets its own pseudo-random sequence, 256 bits longer
+  than the longest chain.
 
 Each ``scan_out`` must show its sequence after exactly the traced number of cycles, with the
 traced polarity. Verilator has two states, so unknown values are found by running twice from

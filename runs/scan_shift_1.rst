@@ -73,12 +73,24 @@ update (``QN <= ~(SE ? SI : D)``). Sampled every 500 cycles, the Icarus run with
 and a Verilator build with this model gave the same ``scan_out`` values on the same stimulus, unknown
 up to cycle 2,773 in Icarus and equal from cycle 3,000 on. The two were not compared cycle by cycle.
 
+Partitions
+----------
+
+The trace and the simulation follow chains through partition ports, so that the top can be run
+with the lane and index netlists. We tried this on a scratch netlist, not kept, that chains two
+instances of the same lane netlist with an inverter between them on chain 0. Chain 0 came out
+inverted after 5,546 cycles and the others true, as their inversion counts (5,547 and 5,546) say:
+
+::
+
+    scan_out[0]: 5546 flops, 5547 inversions (inverted), shift 5546 cycles, PASS
+    scan_out[1]: 5546 flops, 5546 inversions (true), shift 5546 cycles, PASS
+
 Not checked
 -----------
 
-* The index and the top were not run: no placed index database with chains is at hand, the top's
-  own chains are not stitched, and the script reads one flat module, so the top with its
-  partitions is not handled yet.
+* The index and the top were not run. No placed index database with chains was at hand, and the
+  top's own chains are not stitched.
 * The netlist is from placement. Routed netlists, with the clock tree and hold buffers on the
   links, do not exist yet.
 * The simulation has no delays, so it says nothing about shift-mode hold or the 100 MHz shift

@@ -22,8 +22,10 @@ SEEDS = (1, 2)
 # Sequential cells get models of their own, because Verilator evaluates the kit's UDP flops in
 # order within one edge, so a chain of them shifts through several flops per clock.
 FLOP_MODELS = {
-    r"SDFHx\d_ASAP7_75t_R": ("QN, D, SE, SI, CLK", "input D, SE, SI, CLK;", "QN <= ~(SE ? SI : D);"),
-    r"DFFHQNx\d_ASAP7_75t_R": ("QN, D, CLK", "input D, CLK;", "QN <= ~D;"),
+    r"SDFHx\d_ASAP7_75t_R": ("D, SE, SI, CLK", "posedge CLK", "QN <= ~(SE ? SI : D);"),
+    r"DFFHQNx\d_ASAP7_75t_R": ("D, CLK", "posedge CLK", "QN <= ~D;"),
+    r"DFFASRHQNx1_ASAP7_75t_R": ("D, RESETN, SETN, CLK", "posedge CLK or negedge RESETN or negedge SETN",
+                                 "QN <= !SETN ? 1'b0 : !RESETN ? 1'b1 : ~D;"),
 }
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhd][0-9a-fA-FxzXZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
@@ -72,67 +74,89 @@ def read_bits(stream, token, widths):
     return [name], token
 
 
-def read_netlist(path):
-    """Ports and cell instances of the one module in a flat netlist."""
+def read_modules(path):
+    """Ports, cell and partition instances of every module in a netlist."""
     with open(path) as source:
         stream = tokens(source.read())
-    module = {"ports": {}, "instances": [], "assigns": []}
-    widths = {}
-    token = next(stream)
-    while token != "module":
-        token = next(stream)
-    module["name"] = next(stream)
-    while next(stream) != ";":
-        pass
+    modules = {}
     for token in stream:
-        if token == "endmodule":
-            break
-        if token in ("input", "output", "inout", "wire"):
-            kind = token
-            width = None
-            token = next(stream)
-            if token == "[":
-                high = int(next(stream))
-                next(stream)
-                low = int(next(stream))
-                next(stream)
-                width = (high, low)
-                token = next(stream)
-            while True:
-                if width:
-                    widths[token] = width
-                if kind != "wire":
-                    module["ports"][token] = (kind, width)
-                token = next(stream)
-                if token == ";":
-                    break
-                token = next(stream)
+        if token != "module":
             continue
-        if token == "assign":
-            left, token = read_bits(stream, next(stream), widths)
-            right, token = read_bits(stream, next(stream), widths)
-            module["assigns"].extend(zip(left, right))
-            continue
-        master = token
-        name = next(stream)
-        pins = {}
-        next(stream)
-        token = next(stream)
-        while token != ")":
-            if token == ",":
+        module = {"name": next(stream), "file": path, "ports": {}, "instances": [], "assigns": []}
+        modules[module["name"]] = module
+        widths = {}
+        while next(stream) != ";":
+            pass
+        for token in stream:
+            if token == "endmodule":
+                break
+            if token in ("input", "output", "inout", "wire"):
+                kind = token
+                width = None
                 token = next(stream)
+                if token == "[":
+                    high = int(next(stream))
+                    next(stream)
+                    low = int(next(stream))
+                    next(stream)
+                    width = (high, low)
+                    token = next(stream)
+                while True:
+                    if width:
+                        widths[token] = width
+                    if kind != "wire":
+                        module["ports"][token] = (kind, width)
+                    token = next(stream)
+                    if token == ";":
+                        break
+                    token = next(stream)
                 continue
-            pin = next(stream)
+            if token == "assign":
+                left, token = read_bits(stream, next(stream), widths)
+                right, token = read_bits(stream, next(stream), widths)
+                module["assigns"].extend(zip(left, right))
+                continue
+            master = token
+            name = next(stream)
+            pins = {}
             next(stream)
             token = next(stream)
-            bits = []
-            if token != ")":
-                bits, token = read_bits(stream, token, widths)
-            pins[pin] = bits
-            token = next(stream)
-        next(stream)
-        module["instances"].append((master, name, pins))
-    return module
+            while token != ")":
+                if token == ",":
+                    token = next(stream)
+                    continue
+                pin = next(stream)
+                next(stream)
+                token = next(stream)
+                bits = []
+                if token != ")":
+                    bits, token = read_bits(stream, token, widths)
+                pins[pin] = bits
+                token = next(stream)
+            next(stream)
+            module["instances"].append((master, name, pins))
+    return modules
+
+
+def port_bit(module, bit):
+    """The port, its direction and the place in a connection list of one bit of a module's port."""
+    match = re.fullmatch(r"(.+)\[(\d+)\]", bit)
+    name, index = (match.group(1), int(match.group(2))) if match else (bit, None)
+    if name not in module["ports"]:
+        return None
+    kind, width = module["ports"][name]
+    if width is None:
+        return (name, kind, 0) if index is None else None
+    high, low = width
+    return name, kind, high - index if high >= low else index - high
+
+
+def bit_name(module, port, place):
+    width = module["ports"][port][1]
+    if width is None:
+        return port
+    high, low = width
+    return "%s[%d]" % (port, high - place if high >= low else high + place)
 
 
 def kit_cells():
@@ -189,9 +213,9 @@ def write_models(masters, cells, path):
             continue
         flop = [model for pattern, model in FLOP_MODELS.items() if re.fullmatch(pattern, master)]
         if flop:
-            ports, inputs, update = flop[0]
-            text.append("module %s (%s);\n  output reg QN;\n  %s\n  always @(posedge CLK) %s\nendmodule\n"
-                        % (master, ports, inputs, update))
+            inputs, events, update = flop[0]
+            text.append("module %s (QN, %s);\n  output reg QN;\n  input %s;\n  always @(%s) %s\nendmodule\n"
+                        % (master, inputs, inputs, events, update))
             continue
         stub = liberty_stub(master)
         if stub:
@@ -204,51 +228,80 @@ def write_models(masters, cells, path):
 
 
 # STRUCTURAL TRACE
-def trace_chains(module, cells):
-    """Each chain back from scan_out[k] through QN and SI, and through buffers and inverters."""
+def driver_map(modules, name, cells):
     drivers = {}
-    for master, name, pins in module["instances"]:
-        master = normal_vt(master)
-        outputs = ["QN"] if master.startswith(("SDFH", "DFFHQN")) else cells.get(master, [])
+    for master, instance, pins in modules[name]["instances"]:
+        if master in modules:
+            outputs = [port for port, (kind, _) in modules[master]["ports"].items() if kind == "output"]
+        else:
+            master = normal_vt(master)
+            outputs = ["QN"] if re.match(r"^(SDFH|DFFHQN|DFFASRHQN)", master) else cells.get(master, [])
         for pin in outputs:
-            for bit in pins.get(pin, []):
-                drivers[bit] = (master, name, pins)
-    for left, right in module["assigns"]:
-        drivers[left] = ("assign", right, {"A": [right]})
+            for place, bit in enumerate(pins.get(pin, [])):
+                drivers[bit] = (master, instance, pins, pin, place)
+    for left, right in modules[name]["assigns"]:
+        drivers[left] = ("assign", "assign", {"A": [right]}, None, 0)
+    return drivers
 
+
+def trace_chains(modules, top, cells):
+    """Each chain back from scan_out[k] through QN and SI, through buffers and inverters, and across
+    partition ports."""
+    drivers = {}
     chains = {}
-    for port, (kind, width) in module["ports"].items():
-        if port != "scan_out":
-            continue
-        high, low = width or (0, 0)
-        for index in range(min(high, low), max(high, low) + 1):
-            bit = "scan_out[%d]" % index if width else "scan_out"
-            flops, inversions, start, seen = [], 0, None, set()
-            while True:
-                if bit.startswith("scan_in["):
+    _, width = modules[top]["ports"].get("scan_out", (None, None))
+    indices = range(min(width), max(width) + 1) if width else []
+    for index in indices:
+        module = top
+        bit = "scan_out[%d]" % index
+        stack = []
+        flops, inversions, start, seen = [], 0, None, set()
+        while True:
+            port = port_bit(modules[module], bit)
+            if port and port[1] == "input":
+                if not stack:
                     start = bit
                     break
-                driver = drivers.get(bit)
-                if driver is None:
-                    start = "nothing (%s)" % bit
+                module, instance, pins = stack.pop()
+                bit = pins[port[0]][port[2]]
+                continue
+            if module not in drivers:
+                drivers[module] = driver_map(modules, module, cells)
+            driver = drivers[module].get(bit)
+            if driver is None:
+                start = "nothing (%s)" % bit
+                break
+            master, instance, pins, pin, place = driver
+            if master in modules:
+                stack.append((module, instance, pins))
+                module = master
+                bit = bit_name(modules[master], pin, place)
+                continue
+            path = "/".join([entry[1] for entry in stack] + [instance])
+            if master.startswith("SDFH"):
+                if path in seen:
+                    start = "a loop at " + path
                     break
-                master, name, pins = driver
-                if master.startswith("SDFH"):
-                    if name in seen:
-                        start = "a loop at " + name
-                        break
-                    seen.add(name)
-                    flops.append(name)
-                    inversions += 1
-                    bit = pins["SI"][0]
-                elif re.match(r"^(BUF|HB|INV)", master) or master == "assign":
-                    inversions += master.startswith("INV")
-                    bit = pins["A"][0]
-                else:
-                    start = "%s (%s)" % (name, master)
-                    break
-            chains[index] = {"flops": flops, "inversions": inversions, "start": start}
+                seen.add(path)
+                flops.append((path, module, instance))
+                inversions += 1
+                bit = pins["SI"][0]
+            elif re.match(r"^(BUF|HB|INV)", master) or master == "assign":
+                inversions += master.startswith("INV")
+                bit = pins["A"][0]
+            else:
+                start = "%s (%s)" % (path, master)
+                break
+        chains[index] = {"flops": flops, "inversions": inversions, "start": start}
     return chains
+
+
+def all_scan_flops(modules, name, prefix=""):
+    for master, instance, _ in modules[name]["instances"]:
+        if master in modules:
+            yield from all_scan_flops(modules, master, prefix + instance + "/")
+        elif master.startswith("SDFH"):
+            yield prefix + instance
 
 
 # TESTBENCH
@@ -299,16 +352,24 @@ def write_bench(module, cycles, path):
 
 # LINK CUT
 def cut_link(netlist, flop, path):
-    """Copy the netlist with the scan input of one flop on a net that nothing drives."""
+    """Copy a netlist with the scan input of one flop on a net that nothing drives."""
     with open(netlist) as source:
         text = source.read()
     escaped = re.escape(flop) if re.fullmatch(r"\w+", flop) else re.escape("\\" + flop + " ")
-    match = re.search(escaped + r"\s*\((.*?)\);", text, re.S)
+    match = re.search(r"\s" + escaped + r"\s*\((.*?)\);", text, re.S)
     body = re.sub(r"\.SI\((.*?)\)", ".SI(scan_cut)", match.group(1))
     text = text[:match.start(1)] + body + text[match.end(1):]
     text = re.sub(r"(\n wire )", r"\n wire scan_cut;\1", text, count=1)
     with open(path, "w") as out:
         out.write(text)
+
+
+def write_netlist(design, path, threads):
+    script = path[:-2] + "_write.tcl"
+    with open(script, "w") as tcl:
+        tcl.write("read_db %s\nwrite_verilog %s\n" % (os.path.abspath(design), os.path.abspath(path)))
+    if run(["openroad", "-no_splash", "-exit", "-threads", str(threads), script], path[:-2] + "_write.log"):
+        sys.exit("FAIL openroad could not write the netlist of %s" % design)
 
 
 def run(command, log):
@@ -320,6 +381,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(CHAINS))
     parser.add_argument("design", help="placed or routed database (.odb) or gate-level netlist (.v)")
+    parser.add_argument("--partition", action="append", default=[],
+                        help="database or netlist of a partition that the design instantiates")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cut-link", action="store_true", help="cut chain 0 in its middle first")
     parser.add_argument("--length", type=int, action="append", default=[],
@@ -329,59 +392,65 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     failures = []
 
-    # NETLIST FROM THE DATABASE
-    netlist = args.design
-    if netlist.endswith(".odb"):
-        netlist = os.path.join(args.out, "lti_%s.v" % args.level)
-        script = os.path.join(args.out, "write_netlist.tcl")
-        with open(script, "w") as out:
-            out.write("read_db %s\nwrite_verilog %s\n" % (os.path.abspath(args.design), os.path.abspath(netlist)))
-        if run(["openroad", "-no_splash", "-exit", "-threads", str(args.threads), script],
-               os.path.join(args.out, "write_netlist.log")):
-            sys.exit("FAIL openroad could not write the netlist of %s" % args.design)
-
+    # NETLISTS
+    netlists = []
+    for number, design in enumerate([args.design] + args.partition):
+        if design.endswith(".odb"):
+            netlist = os.path.join(args.out, "netlist_%d.v" % number)
+            write_netlist(design, netlist, args.threads)
+            design = netlist
+        netlists.append(design)
     cells = kit_cells()
-    module = read_netlist(netlist)
-    chains = trace_chains(module, cells)
+    modules = {}
+    for netlist in netlists:
+        modules.update(read_modules(netlist))
+    used = {master for module in modules.values() for master, _, _ in module["instances"]}
+    tops = [name for name, module in modules.items() if module["file"] == netlists[0] and name not in used]
+    if len(tops) != 1:
+        sys.exit("FAIL the design holds %d top modules, not one" % len(tops))
+    top = modules[tops[0]]
+    chains = trace_chains(modules, top["name"], cells)
 
     # BROKEN LINK
-    # The cut goes into a copy, after the trace, so the trace of the good netlist names the flop.
-    if args.cut_link:
+    # The cut goes into a copy, after the trace, so the trace of the good netlist names the flop. A cut in
+    # a partition breaks that chain in every instance of it.
+    if args.cut_link and chains.get(0, {}).get("flops"):
         flops = chains[0]["flops"]
-        victim = flops[len(flops) // 2]
-        cut = os.path.join(args.out, "lti_%s_cut.v" % args.level)
-        cut_link(netlist, victim, cut)
-        print("scan input of %s cut, %d flops from scan_out[0]" % (victim, len(flops) // 2 + 1))
-        netlist = cut
-        module = read_netlist(netlist)
-        chains = trace_chains(module, cells)
+        path, module, instance = flops[len(flops) // 2]
+        source = modules[module]["file"]
+        cut = os.path.join(args.out, "cut_" + os.path.basename(source))
+        cut_link(source, instance, cut)
+        print("scan input of %s cut, %d flops from scan_out[0]" % (path, len(flops) // 2 + 1))
+        netlists[netlists.index(source)] = cut
+        modules.update(read_modules(cut))
+        chains = trace_chains(modules, top["name"], cells)
 
     # STRUCTURE
-    scan_flops = {name for master, name, _ in module["instances"] if master.startswith("SDFH")}
+    scan_flops = set(all_scan_flops(modules, top["name"]))
     on_chain = set()
     for index, chain in sorted(chains.items()):
         if chain["start"] != "scan_in[%d]" % index:
             failures.append("scan_out[%d] traces back to %s, not scan_in[%d]" % (index, chain["start"], index))
-        for flop in chain["flops"]:
-            if flop in on_chain:
-                failures.append("%s is on two chains" % flop)
-            on_chain.add(flop)
+        for path, _, _ in chain["flops"]:
+            if path in on_chain:
+                failures.append("%s is on two chains" % path)
+            on_chain.add(path)
     if len(chains) != CHAINS[args.level]:
         failures.append("%d chains, expected %d" % (len(chains), CHAINS[args.level]))
     if scan_flops - on_chain:
         failures.append("%d scan flops on no chain, first %s" % (len(scan_flops - on_chain), sorted(scan_flops - on_chain)[0]))
-    if args.length:
-        lengths = args.length * len(chains) if len(args.length) == 1 else args.length
-        for index, length in enumerate(lengths):
-            if index in chains and len(chains[index]["flops"]) != length:
-                failures.append("scan_out[%d] has %d flops, expected %d" % (index, len(chains[index]["flops"]), length))
+    expected = dict(enumerate(args.length * len(chains) if len(args.length) == 1 else args.length))
+    if top["ports"].get("scan_in", (None, None))[1] != top["ports"].get("scan_out", (None, None))[1]:
+        sys.exit("FAIL scan_in and scan_out of %s differ in width" % top["name"])
 
-    # MODELS AND BENCH
-    simple = os.path.join(args.out, "netlist_rvt.v")
-    with open(netlist) as source, open(simple, "w") as out:
-        for line in source:
-            out.write(re.sub(r"^( \w+_ASAP7_75t_)(L|SL) ", r"\1R ", line))
-    masters = {normal_vt(master) for master, _, _ in module["instances"]}
+    # MODELS
+    sources = []
+    for number, netlist in enumerate(netlists):
+        sources.append(os.path.join(args.out, "rvt_%d.v" % number))
+        with open(netlist) as source, open(sources[-1], "w") as out:
+            for line in source:
+                out.write(re.sub(r"^( \w+_ASAP7_75t_)(L|SL) ", r"\1R ", line))
+    masters = {normal_vt(master) for master in used if master not in modules}
     models = os.path.join(args.out, "models.v")
     missing = write_models(masters, cells, models)
     if missing:
@@ -400,9 +469,9 @@ def main():
             out.write("".join(str(stimulus[bit][cycle]) for bit in reversed(range(width))) + "\n")
 
     bench = os.path.join(args.out, "lti_scan_tb.sv")
-    clocks = write_bench(module, cycles, bench)
-    print("%s: %d cells, %d scan flops, clocks %s, %d shift cycles" % (
-        module["name"], len(module["instances"]), len(scan_flops), " ".join(clocks), cycles))
+    clocks = write_bench(top, cycles, bench)
+    print("%s: %d modules, %d scan flops, clocks %s, %d shift cycles" % (
+        top["name"], len(modules), len(scan_flops), " ".join(clocks), cycles))
 
     # BUILD AND SHIFT
     build = os.path.join(args.out, "obj")
@@ -411,7 +480,7 @@ def main():
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTITOP",
                "--x-assign", "unique", "--x-initial", "unique",
-               "--top-module", "lti_scan_tb", "-Mdir", build, bench, simple, models]
+               "--top-module", "lti_scan_tb", "-Mdir", build, bench, models] + sources
     for name in CELL_MODELS:
         command += ["-v", os.path.join(KIT, "verilog", "stdcell", name)]
     if run(command, os.path.join(args.out, "verilator.log")):
@@ -457,6 +526,8 @@ def main():
                                                          "inverted" if expected_inverted else "true"))
         if chain["start"] != "scan_in[%d]" % index:
             problems.append("broken chain")
+        if index in expected and length != expected[index]:
+            problems.append("%d flops, expected %d" % (length, expected[index]))
         verdict = "PASS" if not problems else "FAIL " + ", ".join(problems)
         print("scan_out[%d]: %d flops, %d inversions (%s), shift %s cycles, %s" % (
             index, length, chain["inversions"], "inverted" if expected_inverted else "true",
