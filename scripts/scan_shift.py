@@ -410,6 +410,8 @@ def main():
         sys.exit("FAIL the design holds %d top modules, not one" % len(tops))
     top = modules[tops[0]]
     chains = trace_chains(modules, top["name"], cells)
+    if not chains:
+        sys.exit("FAIL %s has no scan_out port" % top["name"])
 
     # BROKEN LINK
     # The cut goes into a copy, after the trace, so the trace of the good netlist names the flop. A cut in
