@@ -1,5 +1,5 @@
-Scan shift, first run on the placed lane
-========================================
+Scan shift, first runs on the placed lane and index
+===================================================
 
 The lane's flops become SDFH after the floorplan and are stitched into four chains after the first
 global placement. We ran the scan shift simulation on a placed lane database with stitched chains
@@ -36,6 +36,51 @@ after the shift.
      - 2,773
      - 2,773 cycles
      - inverted
+     - pass
+
+Index
+-----
+
+No placed index database with chains was at hand, so we placed the index at ``7194e4b`` with
+``make index-place FLOW_THREADS=4`` (flow and RTL as on that commit). The flow replaced 14,953 flops
+and stitched chains of 3,738, 3,738, 3,738 and 3,739 flops. We then ran, at ``6146deb``:
+
+::
+
+    make scan-shift LEVEL=index
+
+::
+
+    lti_index: 1 modules, 14953 scan flops, clocks core_clk, 7750 shift cycles
+    scan_out[0]: 3738 flops, 3738 inversions (true), shift 3738 cycles, PASS
+    scan_out[1]: 3738 flops, 3738 inversions (true), shift 3738 cycles, PASS
+    scan_out[2]: 3738 flops, 3738 inversions (true), shift 3738 cycles, PASS
+    scan_out[3]: 3739 flops, 3739 inversions (inverted), shift 3739 cycles, PASS
+    scan_shift: pass
+
+The even chains come out true and the odd one inverted, as counted. The cut of chain 0
+(``g_bank[2].u_bank.g_queue[3].u_queue.entry_q[0][22]$_DFFE_PP_``, 1,870 flops from
+``scan_out[0]``) failed with ``pattern not seen``. The target took 3 min 41 s. The index's eight
+256x64 and eight 64x64 macros were simulated as empty modules. The floorplan check traces the same
+lengths on both databases, and it was clean on the index database too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops per chain
+     - Polarity
+     - Result
+   * - lane (seed placement)
+     - 4
+     - 2,773 each
+     - inverted
+     - pass
+   * - index (``7194e4b`` placement)
+     - 4
+     - 3,738, 3,738, 3,738, 3,739
+     - true, true, true, inverted
      - pass
 
 Failing cases
@@ -89,8 +134,8 @@ inverted after 5,546 cycles and the others true, as their inversion counts (5,54
 Not checked
 -----------
 
-* The index and the top were not run. No placed index database with chains was at hand, and the
-  top's own chains are not stitched.
+* The top was not run. Its own two chains are not stitched and it has no database yet.
+* The index database was built for this run only. Its timing was not read.
 * The netlist is from placement. Routed netlists, with the clock tree and hold buffers on the
   links, do not exist yet.
 * The simulation has no delays, so it says nothing about shift-mode hold or the 100 MHz shift

@@ -87,9 +87,9 @@ minutes after the lane's placement.
 - Physical design. No clock tree, routing, GDS, views, flat timing, IR drop or rebudget yet. The
   top has been synthesized but not floorplanned.
 - Scan. The lane and the index are stitched into four chains each after global placement. On the
-  placed lane every chain (4 of 2,773 flops) shifts in exactly its length
-  ([record](runs/scan_shift_1.rst)). The index and the top have not been simulated, and the top's
-  own two chains are not stitched.
+  placed lane (4 chains of 2,773 flops) and index (3,738 to 3,739) every chain shifts in exactly its
+  length ([record](runs/scan_shift_1.rst)). The top's own two chains are not stitched, so the top
+  has not been simulated.
 - Coverage is not collected yet.
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
