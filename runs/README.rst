@@ -91,4 +91,4 @@ The token buffer size was tried at 24, 32 and 48 bytes in :doc:`max_token_bytes`
 
 The differences between the Yosys and Verilator readings of the RTL are in :doc:`yosys_reading`.
 
-The scan chains of the placed lane were shifted in simulation in :doc:`scan_shift_1`.
+The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.

@@ -31,6 +31,7 @@ Figures come from commit `7eae422` or later, as each row says.
 | Placed WNS at SS, index | no worse than -47 ps at this stage | -138.5 ps, then -308.8 ps on the wider outline (missed) | [index placement 1](runs/lti_index_place_1.rst), runs table |
 | Lane utilization | 54% | 57.8% after port buffering | lane placement 1 |
 | SLVT share | at most 28% per level | lane 12.9%, index about 11%, top 27.2% | first synthesis of each level |
+| Scan shift through every chain | each chain exactly its traced length | lane 4 x 2,773 and index 3,738 to 3,739 pass at placement; top not run | [scan shift](runs/scan_shift_1.rst), `make scan-shift` |
 | Insertion delay, skew, IR drop, DRC, LVS | 590 ps, 100 ps, 2.5% | not measured (no clock tree or routing yet) | |
 
 ## Using the repository
