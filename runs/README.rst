@@ -49,6 +49,16 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - 37.4 (4.0%)
      - not routed
      - 12,614
+   * - :doc:`lti_lane_place_4`
+     - lane
+     - detailed placement
+     - 96,906
+     - -17.4
+     - -0.3
+     - -12.2
+     - 37.8 (4.1%)
+     - not routed
+     - 12,726
    * - :doc:`lti_index_place_1`
      - index
      - detailed placement
