@@ -8,31 +8,37 @@ delimiters, the timestamp forms and the enables. The design is SystemVerilog, bu
 1.06 GHz with OpenROAD-flow-scripts in three levels: the lane (hardened once, placed four times),
 the index and the top.
 
-![Placed lane, 118.8 x 190.1 um, history macros in the north corners](runs/lti_lane_placed.png)
+![Placed lane, 127.4 x 203.8 um core, history macros in the north corners](runs/lti_lane_placed.png)
 
-**The design is not signed off.** The RTL passes every bench run, but the first synthesis came out
-about four times the planned size, placed timing misses the clock by 235 ps in the lane and by
-139 to 309 ps in the index, and no level has been taken past placement. Every open item stands in
-`signoff/pending`.
+**The design is not signed off.** The RTL passes every bench run at 559 cycles per block, and
+every level has been placed with scan flops. Placed timing before the clock tree is within the
+allowed -47 ps in the lane and at the top, but not yet in the index. Every level is about four
+times its cell estimate, and no level has reached GDS or a whole sign-off run. Every open item
+stands in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures come from commit `7eae422` or later, as each row says.
+Each row names the run that gave its figure. Placed slack is at SS with 5% derates and 28 ps of
+setup uncertainty, with ideal clocks and placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per 4 KB block, sustained log workload | at most 560 | 561 (missed) | bench run `workload`, `signoff run signoff/lti_top.toml --only bench` |
+| Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload` at commit `bd05d4c` |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
-| Bench runs passing | 12 of 12 | 12 of 12 | `signoff run signoff/lti_top.toml --only bench` |
-| Lane cells | 22,000 planned, 66,000 allowed | 95,003 (missed) | first lane synthesis, [runs](runs/README.rst) |
-| Index cells | 21,000 planned, 63,000 allowed | 97,752 (missed) | second index synthesis, [runs](runs/README.rst) |
-| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 34,669 (missed) | first top synthesis, [runs](runs/README.rst) |
-| Placed WNS at SS, lane | no worse than -47 ps at this stage | -235.3 ps (missed) | [lane placement 1](runs/lti_lane_place_1.rst) |
-| Placed WNS at SS, index | no worse than -47 ps at this stage | -138.5 ps, then -308.8 ps on the wider outline (missed) | [index placement 1](runs/lti_index_place_1.rst), runs table |
-| Lane utilization | 54% | 57.8% after port buffering | lane placement 1 |
-| SLVT share | at most 28% per level | lane 12.9%, index about 11%, top 27.2% | first synthesis of each level |
-| Scan shift through every chain | each chain exactly its traced length | lane 4 x 2,773 and index 3,738 to 3,739 pass at placement; top not run | [scan shift](runs/scan_shift_1.rst), `make scan-shift` |
-| Insertion delay, skew, IR drop, DRC, LVS | 590 ps, 100 ps, 2.5% | not measured (no clock tree or routing yet) | |
+| Bench runs passing | 12 of 12 | 12 of 12 | `signoff run signoff/lti_top.toml --only lock,design,bench` |
+| Mutants | within the bars | 1 of 30 and 4 of 20 survive | [mutant survivors](runs/mutant_survivors.rst) |
+| Lane cells | 22,000 planned, 66,000 allowed | 99,702 at synthesis (missed) | lane synthesis at `bd05d4c` |
+| Index cells | 21,000 planned, 63,000 allowed | 98,810 at synthesis (missed) | index synthesis at `bd05d4c` |
+| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 34,669 at synthesis (missed) | first top synthesis, [runs](runs/README.rst) |
+| Placed WNS at SS, lane | no worse than -47 ps at this stage | -17.4 ps | [lane placement 4](runs/lti_lane_place_4.rst) |
+| Placed WNS at SS, index | no worse than -47 ps at this stage | -79.3 ps with scan flops (missed); -24.8 ps without | runs table, [index placement 4](runs/lti_index_place_4.rst) |
+| Placed WNS at SS, top | no worse than -47 ps at this stage | +36.8 ps on placed partition abstracts (estimate) | [top placement 1](runs/lti_top_place_1.rst) |
+| Lane utilization | 54% | 53.3% | lane placement 4 |
+| Index utilization | 52% | 57.6% with scan flops (missed) | runs table |
+| Top outline | about 1.6:1, channels at most 10 um | 1.61:1, 8.64 um channels | top configuration |
+| SLVT share | at most 28% per level | lane 9.3%, index 6.3%, top 21.6% | lane placement 4, index and top placements |
+| Scan chains | 4 per partition | 4 in the lane and 4 in the index, each shifted in simulation | [scan shift](runs/scan_shift_1.rst) |
+| Insertion delay, skew, IR drop, DRC, LVS | 350 and 590 ps, 100 ps, 2.5% | not measured at sign-off | |
 
 ## Using the repository
 
@@ -77,16 +83,18 @@ minutes after the lane's placement.
 
 ## Open items
 
-- Size. Every level is three to four times its estimate. The largest units are the decoder's
-  output aligner, slice planner and fill, the tokenizer's look-ahead, and the index's insert
-  queues and slot tables. `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only 1.6% smaller
-  ([trial](runs/max_token_bytes.rst)).
-- Timing. The decoder's parser-to-checker path is 32 cells deep and the slice planner 39 levels;
-  both need another pipeline stage. The index's paths from `core_rst` and `ins_lane_q` need a
-  registered reset and a fanout stage.
-- Throughput. 561 cycles per block against 560, limited by gaps in the decoder's text output.
-- Physical design. No clock tree, routing, GDS, views, flat timing, IR drop or rebudget yet. The
-  top has been synthesized but not floorplanned.
+- Size. Every level is about four times its estimate. The largest units are the decoder (48,000
+  cells in the lane), the tokenizer and descriptor buffers (43,000), and the index's banks with
+  their queues and page pools (9,900 each). `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only
+  1.6% smaller ([trial](runs/max_token_bytes.rst)).
+- Timing. The lane's checker and parser loop meet with little margin, and their slack moves by up
+  to 100 ps between placements ([decoder record](runs/lane_decoder_timing.rst)). The index misses
+  by 79 ps once its flops are scan flops, on the emitter's read into each bank's page pool.
+- Physical design. The lane has been taken through the clock tree and global routing on the RTL of
+  [lane placement 3](runs/lti_lane_place_3.rst); detailed routing, GDS, views, flat timing, IR
+  drop and the rebudget are not done. The top's placement rests on placed partition views, and its
+  global route crosses the index on eight control nets ([record](runs/lti_top_place_1.rst)).
+- Clock gates. The `lti_clock_gate` wrapper exists, but no register bank is gated yet.
 - Scan. The lane and the index are stitched into four chains each after global placement. On the
   placed lane (4 chains of 2,773 flops) and index (3,738 to 3,739) every chain shifts in exactly its
   length ([record](runs/scan_shift_1.rst)). The top's own two chains are not stitched, so the top
@@ -97,4 +105,5 @@ minutes after the lane's placement.
 - Yosys reads some variable-index part-selects differently from Verilator. Three cases that the
   mutant run exposed (lane fill, emitter, register port) were rewritten with constant selects
   ([record](runs/yosys_reading.rst)). Others may remain, and the gate-level simulation has not run
-  yet. Eight mutants survive, within the bars, and still need better tests.
+  yet. Five mutants survive, within the bars; three are judged equivalent and two change only
+  throughput ([record](runs/mutant_survivors.rst)).
