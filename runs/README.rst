@@ -139,6 +139,16 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - 252.2
      - not routed
      - 4,094
+   * - :doc:`lti_top_place_2`
+     - top
+     - detailed placement
+     - 32,339
+     - -190.7
+     - -0.9
+     - -5.7
+     - 248.6 (21.0%)
+     - not routed
+     - 4,132
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the
