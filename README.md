@@ -51,10 +51,10 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the model
 checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench` at every level (mutants too at the top), the four-state simulation, the lane
 through placement with its constraint, macro and supply checks, `signoff run --early` at every
-level, the floorplan check and the lane's scan shift simulation. It takes about 25 to 30 minutes
-on this machine, longer than the aimed 20, mostly in the lane's synthesis and placement (19
-minutes) and the mutants (14 minutes), which run side by side. The scan shift adds about 3.5
-minutes after the lane's placement.
+level, the floorplan check and the lane's scan shift simulation. It took 31 minutes on this
+machine in its last run, longer than the aimed 20: the lane's synthesis and placement take 21
+minutes, the mutants 16 and the four-state simulation 16, side by side, and the scan shift adds
+3.5 minutes after the placement.
 
 | Target | What it does |
 |---|---|
