@@ -3,8 +3,9 @@ Runs
 
 Each row is one flow run on the SS corner with 5% derates and 28 ps of setup uncertainty. Slack
 before the clock tree is taken with ideal clocks and placement parasitics, and hold is the worst
-over the slow and fast corners. Overflow is the global placer's routing overflow estimate. No run has
-reached detailed routing, so there is no DRC count yet. Area is the standard cell area, macros aside.
+over the slow and fast corners. Overflow is the global placer's routing overflow estimate. Only the
+lane's first full pass reached detailed routing, and its figures come from the sign-off run with
+extracted parasitics. Area is the standard cell area, macros aside.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +60,16 @@ reached detailed routing, so there is no DRC count yet. Area is the standard cel
      - 37.8 (4.1%)
      - not routed
      - 12,726
+   * - :doc:`lti_lane_route_1`
+     - lane
+     - GDS and whole sign-off run
+     - 98,695 after the tree
+     - -36.0 (sign-off, extracted)
+     - -0.84
+     - 0.8
+     - 0 (global route)
+     - 0 (router); sign-off DRC passes
+     - 13,008
    * - :doc:`lti_index_place_1`
      - index
      - detailed placement

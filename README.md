@@ -14,8 +14,10 @@ the index and the top.
 every level has been placed with scan flops. Placed timing before the clock tree is within the
 allowed -47 ps in the lane, but not yet in the index, and at the top only the scan outputs miss
 in mission mode. Every level is about four
-times its cell estimate, and no level has reached GDS or a whole sign-off run. Every open item
-stands in `signoff/pending`.
+times its cell estimate. The lane has been taken once to GDS and through a whole sign-off run, on
+a slightly earlier RTL, which failed on setup (-36 ps), clock and data slew, a grid cut at its west
+edge, two supply opens and its own mutant draw. The index and the top stop at placement. Every
+open item stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -39,7 +41,11 @@ setup uncertainty, with ideal clocks and placement parasitics.
 | Top outline | about 1.6:1, channels at most 10 um | 1.61:1, 8.64 um channels | top configuration |
 | SLVT share | at most 28% per level | lane 9.3%, index 6.3%, top 21.5% | lane placement 4, index placement with scan flops, top placement 2 |
 | Scan chains | 4 per partition | 4 in the lane and 4 in the index, each shifted in simulation | [scan shift](runs/scan_shift_1.rst) |
-| Insertion delay, skew, IR drop, DRC, LVS | 350 and 590 ps, 100 ps, 2.5% | not measured at sign-off | |
+| Routed setup and hold, lane | 0 | setup -36.0 ps at SS, hold +0.8 ps (missed) | [lane full pass](runs/lti_lane_route_1.rst), RTL of `6226b0a` |
+| Insertion delay and skew, lane | at most 350 ps inside a partition, 100 ps skew | 237 ps mean arrival at SS, 37 ps skew | lane full pass |
+| DRC and LVS, lane | no class of error beyond a stock block's | DRC passes; LVS finds VDD and VSS of one macro open (missed) | lane full pass |
+| IR drop | 2.5% per rail | not computed, the lane's grid is cut at its west edge | lane full pass |
+| Insertion delay from the top's port, skew across the hierarchy | 590 ps, 100 ps | not measured (the top has no clock tree) | |
 
 ## Using the repository
 
@@ -91,9 +97,10 @@ minutes, the mutants 16 and the four-state simulation 16, side by side, and the 
 - Timing. The lane's checker and parser loop meet with little margin, and their slack moves by up
   to 100 ps between placements ([decoder record](runs/lane_decoder_timing.rst)). The index misses
   by 79 ps once its flops are scan flops, on the emitter's read into each bank's page pool.
-- Physical design. The lane has been taken through the clock tree and global routing on the RTL of
-  [lane placement 3](runs/lti_lane_place_3.rst); detailed routing, GDS, views, flat timing, IR
-  drop and the rebudget are not done. The top's placement rests on placed partition views, and its
+- Physical design. The lane has been routed once, to GDS, on the RTL of
+  [lane placement 3](runs/lti_lane_place_3.rst), and its whole sign-off run is recorded in
+  [lane full pass](runs/lti_lane_route_1.rst). The index and top stop at placement, and the
+  partitions' final views, flat timing, the top's IR drop and the rebudget are not done. The top's placement rests on placed partition views, and its
   global route crosses the index on eight control nets ([record](runs/lti_top_place_1.rst)).
 - Clock gates. The `lti_clock_gate` wrapper exists, but no register bank is gated yet.
 - Scan. The lane and the index are stitched into four chains each after global placement. On the
