@@ -405,8 +405,11 @@ Register access across a core reset:
   has been seen low. A write already passed to the core side may have taken effect.
 
 The minimum lengths follow from the synchronizers. A core reset must reach the register port's
-copy through two ``reg_clk`` flops and be seen there for at least one more edge, and the engine's
-registered resets take two ``core_clk`` edges to reach the partitions.
+copy through two ``reg_clk`` flops and be seen there for at least one more edge. On the core
+side the synchronized reset takes two ``core_clk`` edges to reach the partitions, and two more
+inside each of them (a flop beside its port and one per unit), so the lanes and the index leave
+reset two edges after the top's own logic. Sixteen cycles cover these six edges with room for the
+pipelines that a reset must empty.
 
 Scan
 ----
