@@ -1,7 +1,7 @@
 Lane, fourth placement: the merged RTL
 ======================================
 
-This run placed the lane from the RTL at commit ``bd05d4c``, which joins the decoder pipeline of
+This run placed the lane from the RTL at commit ``1b5e468``, which joins the decoder pipeline of
 :doc:`lane_decoder_timing` (returned to its best placed version) with the later tokenizer and
 descriptor buffer changes of :doc:`lane_tokenizer_timing`. The flow and outline are those of
 :doc:`lti_lane_place_3`, on four threads.

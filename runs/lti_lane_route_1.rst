@@ -1,7 +1,7 @@
 Lane, first full pass: clock tree, routing, GDS and a whole sign-off run
 =========================================================================
 
-This run took the lane of :doc:`lti_lane_place_3` (RTL of commit ``6226b0a``, scan flops, 54%
+This run took the lane of :doc:`lti_lane_place_3` (RTL of commit ``a6014c3``, scan flops, 54%
 outline) through the clock tree, global and detailed routing, fill and GDS on eight threads, and
 then ran ``signoff run signoff/lti_lane.toml`` whole. The decoder and back end have changed a
 little since (the later descriptor buffer and tokenizer commits), so this is the lane's first full

@@ -1,7 +1,7 @@
 Top, second placement: the 54% lane with stitched chains
 =========================================================
 
-This run placed the top at commit ``bd05d4c`` on views written from the placed lane and index of
+This run placed the top at commit ``1b5e468`` on views written from the placed lane and index of
 the same commit (``make lane-views index-views VIEW_STAGE=3_place``), so its figures are estimates
 until the views come from routed partitions. The lane is now 128.52 x 204.93 um with scan flops,
 so the die grew to 543.24 x 336.69 um (1.61:1). The lane row is 540 um wide with 8.64 um channels,

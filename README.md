@@ -26,12 +26,12 @@ setup uncertainty, with ideal clocks and placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload` at commit `bd05d4c` |
+| Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload` at commit `1b5e468` |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | 12 of 12 | 12 of 12 | `signoff run signoff/lti_top.toml --only lock,design,bench` |
 | Mutants | within the bars | 1 of 30 and 4 of 20 survive | [mutant survivors](runs/mutant_survivors.rst) |
-| Lane cells | 22,000 planned, 66,000 allowed | 99,702 at synthesis (missed) | lane synthesis at `bd05d4c` |
-| Index cells | 21,000 planned, 63,000 allowed | 98,810 at synthesis (missed) | index synthesis at `bd05d4c` |
+| Lane cells | 22,000 planned, 66,000 allowed | 99,702 at synthesis (missed) | lane synthesis at `1b5e468` |
+| Index cells | 21,000 planned, 63,000 allowed | 98,810 at synthesis (missed) | index synthesis at `1b5e468` |
 | Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 34,669 at synthesis (missed) | first top synthesis, [runs](runs/README.rst) |
 | Placed WNS at SS, lane | no worse than -47 ps at this stage | -17.4 ps | [lane placement 4](runs/lti_lane_place_4.rst) |
 | Placed WNS at SS, index | no worse than -47 ps at this stage | -79.3 ps with scan flops (missed); -24.8 ps without | runs table, [index placement 4](runs/lti_index_place_4.rst) |
@@ -41,7 +41,7 @@ setup uncertainty, with ideal clocks and placement parasitics.
 | Top outline | about 1.6:1, channels at most 10 um | 1.61:1, 8.64 um channels | top configuration |
 | SLVT share | at most 28% per level | lane 9.3%, index 6.3%, top 21.5% | lane placement 4, index placement with scan flops, top placement 2 |
 | Scan chains | 4 per partition | 4 in the lane and 4 in the index, each shifted in simulation | [scan shift](runs/scan_shift_1.rst) |
-| Routed setup and hold, lane | 0 | setup -36.0 ps at SS, hold +0.8 ps (missed) | [lane full pass](runs/lti_lane_route_1.rst), RTL of `6226b0a` |
+| Routed setup and hold, lane | 0 | setup -36.0 ps at SS, hold +0.8 ps (missed) | [lane full pass](runs/lti_lane_route_1.rst), RTL of `a6014c3` |
 | Insertion delay and skew, lane | at most 350 ps inside a partition, 100 ps skew | 237 ps mean arrival at SS, 37 ps skew | lane full pass |
 | DRC and LVS, lane | no class of error beyond a stock block's | DRC passes; LVS finds VDD and VSS of one macro open (missed) | lane full pass |
 | IR drop | 2.5% per rail | not computed, the lane's grid is cut at its west edge | lane full pass |
