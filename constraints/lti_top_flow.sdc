@@ -4,3 +4,8 @@ source $::env(LTI_ROOT)/constraints/lti_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 # Test mode stays low. It is constant in every mode, and left free it only adds paths from the
 # port through the reset synchronizers' bypass to s_axis_tready and m_axis_tvalid, which no mode has.
+
+# Scan enable and scan inputs reach a register only in shift mode, which runs at 100 MHz, so the flow
+# gives their paths ten core periods of setup instead of one.
+set_multicycle_path -setup 10 -from [get_ports {scan_en scan_in[*]}]
+set_multicycle_path -hold 9 -from [get_ports {scan_en scan_in[*]}]

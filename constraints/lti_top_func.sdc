@@ -73,5 +73,7 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {csr_ack csr_rdata[*]}]
 # SCAN PORTS
 set_input_delay {*}$core_outside -max 470 [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
+# A scan output carries nothing in mission mode, where it only shows the last flop of a chain. It
+# keeps a 100 ps budget so that its path stays timed, and the shift SDC holds it to the tester's.
+set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

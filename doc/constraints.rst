@@ -198,6 +198,15 @@ Every exception stands in the SDC with its reason above it.
    * - ``unset_case_analysis`` on ``scan_en`` (and ``scan_mode``)
      - flow SDC only
      - Placement and repair see the shift paths, so that scan hold is repaired in the flow.
+   * - ``set_multicycle_path -setup 10`` (and ``-hold 9``) from ``scan_en`` and ``scan_in``, top
+     - flow SDC only
+     - At the top the scan inputs cross the die to the lanes. They reach a register only in shift
+       mode, which runs at 100 MHz, so the flow gives them ten core periods, as for the enable.
+   * - ``scan_out`` output delay of 100 ps instead of 470 ps, top
+     - func
+     - A scan output shows only the last flop of a chain in mission mode and is read only while
+       shifting, where the shift SDC gives it 3 ns. The small budget keeps the path timed. The
+       ``*`` port entry of ``signoff/lti_top.toml`` in ``func`` states the same 0.1 ns.
    * - ``set_multicycle_path -setup 10`` (and ``-hold 9``) from ``scan_en``, lane and index
      - flow SDC only
      - The scan enable is a shift-mode signal. Mission mode holds it low, and shift runs at 100 MHz,

@@ -62,7 +62,7 @@ reason = "the register port's request is asynchronous to core_clk"
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
