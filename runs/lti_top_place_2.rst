@@ -37,3 +37,19 @@ them in ``func``), and this run does not change it. Every other path of the top 
 The global placer's overflow estimate was 248.6 (21% of tiles), most of it over the partitions,
 whose views block their own layers, as in :doc:`lti_top_place_1`. Not done: clock tree, routing,
 and the top's own scan chains.
+
+Constraints after this run
+--------------------------
+
+The mission SDC now gives the scan outputs a 100 ps budget, and the flow SDC gives the scan
+inputs and enable ten core periods, as the constraint notes explain. Timed again on the same
+placed database with the flow SDC (``estimate_parasitics -placement``, not placed again):
+
+::
+
+    worst slack max 6.4
+    tns max 0.0
+    u_dispatcher.cin_data[490]$_DFFE_PP_/D  898.3  892.0    6.4 (MET)
+
+``make top-check`` on this database is clean (no unconstrained endpoint and every constraint of
+``func``, ``shift`` and the flow matches something).

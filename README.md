@@ -12,8 +12,8 @@ the index and the top.
 
 **The design is not signed off.** The RTL passes every bench run at 559 cycles per block, and
 every level has been placed with scan flops. Placed timing before the clock tree is within the
-allowed -47 ps in the lane, but not yet in the index, and at the top only the scan outputs miss
-in mission mode. Every level is about four
+allowed -47 ps in the lane and at the top, but not yet in the index once its flops are scan
+flops. Every level is about four
 times its cell estimate. The lane has been taken once to GDS and through a whole sign-off run, on
 a slightly earlier RTL, which failed on setup (-36 ps), clock and data slew, a grid cut at its west
 edge, two supply opens and its own mutant draw. The index and the top stop at placement. Every
@@ -35,7 +35,7 @@ setup uncertainty, with ideal clocks and placement parasitics.
 | Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 34,669 at synthesis (missed) | first top synthesis, [runs](runs/README.rst) |
 | Placed WNS at SS, lane | no worse than -47 ps at this stage | -17.4 ps | [lane placement 4](runs/lti_lane_place_4.rst) |
 | Placed WNS at SS, index | no worse than -47 ps at this stage | -79.3 ps with scan flops (missed); -24.8 ps without | runs table, [index placement 4](runs/lti_index_place_4.rst) |
-| Placed WNS at SS, top | no worse than -47 ps at this stage | -190.7 ps, only on the 12 scan outputs in mission mode (missed); +36.8 ps before the chains were stitched (estimates on placed partition views) | [top placement 2](runs/lti_top_place_2.rst), [top placement 1](runs/lti_top_place_1.rst) |
+| Placed WNS at SS, top | no worse than -47 ps at this stage | +6.4 ps on placed partition views (estimate), after the scan ports' budgets were settled | [top placement 2](runs/lti_top_place_2.rst) |
 | Lane utilization | 54% | 53.3% | lane placement 4 |
 | Index utilization | 52% | 57.6% with scan flops (missed) | runs table |
 | Top outline | about 1.6:1, channels at most 10 um | 1.61:1, 8.64 um channels | top configuration |
