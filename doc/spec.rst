@@ -747,10 +747,24 @@ Scan
 ----
 
 There are 22 chains: four in each lane, four in the index, and two in the top (one per clock
-domain). Chains stay within one clock domain and never end on a synchronizer's first stage. Clock
-gates (``lti_clock_gate`` on ``ICGx1``) take ``scan_en`` on their test enable, and ``scan_mode``
-holds the synchronized resets inactive. Chains are stitched after placement, and their lengths
-will be measured then.
+domain). Chains stay within one clock domain, and the synchronizers, whose flops have an
+asynchronous reset and no scan twin, stay off them, so no chain ends on a synchronizer's first
+stage. Clock gates (``lti_clock_gate`` on ``ICGx1``) take ``scan_en`` on their test enable, and
+``scan_mode`` holds the synchronized resets inactive.
+
+Scan is inserted by the flow, not the RTL, which only declares the ports:
+
+* After the floorplan, ``flow/scripts/scan_replace.tcl`` replaces every DFFHQN flop by the SDFH
+  of the same drive and threshold and ties its SE pin to ``scan_en``.
+* After the first global placement, ``flow/scripts/scan_stitch.tcl`` sorts each clock domain's
+  flops by x into one vertical strip per chain and links each strip in a serpentine through
+  10.8 um bands of rows. The RTL's tie on ``scan_out`` is removed.
+* SDFH has only QN, so every link inverts. A chain of n flops passes its input through
+  inverted when n is odd.
+
+The placed lane holds four chains of 2,833 flops (run record ``runs/lti_lane_place_3.rst``). The floorplan
+check (``make check-floorplan``) traces every chain from ``scan_out`` back to ``scan_in`` and fails
+on a flop that is on no chain or on two, or on a chain that crosses clock nets.
 
 Verification
 ------------
