@@ -102,8 +102,8 @@ and the bank then adds up the lower lanes' openings into a rank and selects by i
           997.4 v g_bank[7].u_bank.reserve_q[1][17]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
 
 The core is 29 um wider than before, which lengthens this wire, and the placements of one netlist
-vary by tens of picoseconds (:doc:`lti_index_place_4`). :doc:`lti_index_place_6` takes the rank
-adder off this path.
+vary by tens of picoseconds (:doc:`lti_index_place_4`). :doc:`lti_index_place_6` tried to take the
+rank adder off this path.
 
 What was not checked
 --------------------
