@@ -51,12 +51,13 @@ The opening still reaches bank 7 at 537 ps, after 225 ps in an AND4x1 and 111 ps
 drive the wire across the core. The decode then fans out to 27 loads and is followed by an AO222
 select and the take select, so it saved nothing. The release slot into the page pools and the
 Bloom valid bit into the emitter also got worse, which shows how much the placements of nearly
-the same netlist differ. The change was not kept.
+the same netlist differ. The change was not kept. The ninth placement was then run again on its
+own commit and gave the same figures to the tenth of a picosecond, so the flow is repeatable and the
+difference comes from the netlist.
 
 What was not checked
 --------------------
 
-* The build folder holds this placement, not one of the committed RTL.
 * The opening path needs a cycle of its own or drivers sized for the wire, and neither was tried.
   The placement step repairs slew and capacitance but not timing, so the weak drivers stay.
 * Hold was not repaired (-11.8 ps), and no run went past placement.
