@@ -506,7 +506,7 @@ per cycle without using ``m_axis_tready`` in the same cycle.
 Index timing
 ~~~~~~~~~~~~
 
-The index is 539 um wide, and a path that crosses it once takes about a quarter of the cycle in
+The index is 510 um wide, and a path that crosses it once takes about a quarter of the cycle in
 wire. No path between units crosses it twice in one cycle, and the signals that reach every bank
 leave flops.
 
@@ -526,15 +526,6 @@ leave flops.
   it at the same edge.
 * A page taken by a slot that already holds pages is linked behind the slot's old tail a cycle
   later. The link is in the slot's own chain, which is read only after the block has finished.
-* A released chain is linked behind the free tail even when a take empties the list in the same
-  cycle, so the links do not wait for the grant. The free tail is then the newest page of a slot,
-  and its link is written again before any page follows it.
-* The bank's grant is formed for a free and for a busy posting port, and the emitter's read
-  (``post_read``) selects one at the end. The pending record's slot is held one-hot, so the
-  partner test needs no compare.
-* The Bloom mask and data are decoded in front of the macro from the registered bit numbers, so
-  the decode is off the grant's cycle.
-* The output register loads on ``m_axis_tready`` or when it is empty, one gate from the port.
 * Every bank and the slot logic take the emitter's release through a flop of their own, a cycle
   after it leaves the emitter, and the emitter clears its own slot state at the same edge. The
   slot credit goes back to the lane without this delay, which is safe because a new block's first

@@ -208,7 +208,7 @@ module lti_index_bank
   logic             pool_empty_q;          // no free page at all, reserved or not
   logic [31:0]      first_record_q [LANES];
   logic             pend_valid_q;
-  logic [Slots-1:0] pend_hit_q;            // one-hot slot of a valid pending record
+  logic [2:0]       pend_slot_q;
   logic [7:0]       pend_address_q;
   logic [63:0]      pend_word_q;
 
@@ -216,8 +216,7 @@ module lti_index_bank
   logic [Slots-1:0] slot_hold;
   logic [Slots-1:0] slot_drop;
   logic [Slots-1:0] slot_merge;
-  logic [Slots-1:0] slot_ready_free;       // the posting port is free this cycle
-  logic [Slots-1:0] slot_ready_busy;       // an emitter read takes the port
+  logic [Slots-1:0] slot_ready;
 
   always_comb begin
     for (int s = 0; s < Slots; s++) begin
@@ -226,9 +225,8 @@ module lti_index_bank
       // A large block that is refused a page still waits while free pages are only held back for
       // older blocks, because those blocks finish without it, and drops only from an empty pool.
       slot_drop[s] = slot_hold[s] && slot_big[s] && !finished_holds_q && pool_empty_q;
-      slot_merge[s] = pend_hit_q[s] && kept_q[s][0];
-      slot_ready_free[s] = slot_drop[s] || !slot_hold[s];
-      slot_ready_busy[s] = slot_drop[s] || (!slot_hold[s] && (!pend_valid_q || slot_merge[s]));
+      slot_merge[s] = pend_valid_q && pend_slot_q == 3'(s) && kept_q[s][0];
+      slot_ready[s] = slot_drop[s] || (!slot_hold[s] && (!post_read || !pend_valid_q || slot_merge[s]));
     end
   end
 
@@ -241,8 +239,7 @@ module lti_index_bank
   logic [LANES-1:0] head_drop;
   logic [LANES-1:0] head_store;
   logic [LANES-1:0] head_merge;
-  logic [LANES-1:0] ready_free;
-  logic [LANES-1:0] ready_busy;
+  logic [LANES-1:0] ready;
   logic [LANES-1:0] lane_alloc;            // a grant takes a page
   logic [LANES-1:0] lane_take;             // a grant takes a page and shrinks the slot's shortfall
   logic [Slots-1:0] lane_lowers [LANES];
@@ -258,8 +255,7 @@ module lti_index_bank
       head_drop[l] = head_side[l] ? slot_drop[2*l+1] : slot_drop[2*l];
       head_merge[l] = head_side[l] ? slot_merge[2*l+1] : slot_merge[2*l];
       head_store[l] = !page_hold[l];
-      ready_free[l] = head_valid[l] && (head_marker[l] || (head_side[l] ? slot_ready_free[2*l+1] : slot_ready_free[2*l]));
-      ready_busy[l] = head_valid[l] && (head_marker[l] || (head_side[l] ? slot_ready_busy[2*l+1] : slot_ready_busy[2*l]));
+      ready[l] = head_valid[l] && (head_marker[l] || (head_side[l] ? slot_ready[2*l+1] : slot_ready[2*l]));
       lane_alloc[l] = !head_marker[l] && head_store[l] && need_page[l];
       lane_take[l] = lane_alloc[l] && !head_big[l];
       for (int s = 0; s < Slots; s++) begin
@@ -278,36 +274,26 @@ module lti_index_bank
   end
 
   // ROUND ROBIN
-  // Each turn has a fixed priority order, and the turn register picks one. The grant is formed
-  // for a free and for a busy posting port, and post_read only selects one as a last gate,
-  // because it comes from a flop in the emitter and the page pool hangs on the grant.
-  logic [1:0]       turn_q;
-  logic [LANES-1:0] grant_free;
-  logic [LANES-1:0] grant_busy;
-  logic             granted;
-  logic [1:0]       lane;
+  // Each turn has a fixed priority order, and the turn register picks one.
+  logic [1:0] turn_q;
+  logic       granted;
+  logic [1:0] lane;
 
   always_comb begin
-    grant_free = '0;
-    grant_busy = '0;
+    grant = '0;
     for (int t = 0; t < LANES; t++) begin
       if (turn_q == 2'(t)) begin
         for (int k = 0; k < LANES; k++) begin
-          logic ahead_free;
-          logic ahead_busy;
-          ahead_free = 1'b0;
-          ahead_busy = 1'b0;
+          logic ahead;
+          ahead = 1'b0;
           for (int i = 0; i < k; i++) begin
-            ahead_free = ahead_free || ready_free[(t + i) % LANES];
-            ahead_busy = ahead_busy || ready_busy[(t + i) % LANES];
+            ahead = ahead || ready[(t + i) % LANES];
           end
-          grant_free[(t + k) % LANES] = ready_free[(t + k) % LANES] && !ahead_free;
-          grant_busy[(t + k) % LANES] = ready_busy[(t + k) % LANES] && !ahead_busy;
+          grant[(t + k) % LANES] = ready[(t + k) % LANES] && !ahead;
         end
       end
     end
-    grant = ({LANES{post_read}} & grant_busy) | ({LANES{!post_read}} & grant_free);
-    granted = |grant;
+    granted = |ready;
     lane = {grant[3] || grant[2], grant[3] || grant[1]};
   end
 
@@ -363,7 +349,6 @@ module lti_index_bank
 
   // GRANTED DESCRIPTOR
   logic [2:0]  slot;
-  logic [Slots-1:0] slot_onehot;
   logic        is_token;
   logic        store;
   logic        merge;
@@ -372,6 +357,7 @@ module lti_index_bank
   logic [7:0]  address;
   logic [5:0]  row;
   logic [23:0] bit_index;
+  logic [63:0] bloom_bits;
 
   always_comb begin
     slot = '0;
@@ -396,8 +382,9 @@ module lti_index_bank
         bit_index = bit_index | lane_bits[l];
       end
     end
-    for (int s = 0; s < Slots; s++) begin
-      slot_onehot[s] = grant[s/2] && head_side[s/2] == 1'(s % 2);
+    bloom_bits = '0;
+    for (int k = 0; k < 4; k++) begin
+      bloom_bits[bit_index[6*k +: 6]] = 1'b1;
     end
   end
 
@@ -441,7 +428,7 @@ module lti_index_bank
 
   always_comb begin
     for (int s = 0; s < Slots; s++) begin
-      done[s] = marker_q[s] && !pend_hit_q[s];
+      done[s] = marker_q[s] && !(pend_valid_q && pend_slot_q == 3'(s));
     end
   end
 
@@ -478,23 +465,21 @@ module lti_index_bank
     if (post_read) begin
       if (store) begin
         pend_valid_q <= 1'b1;
-        pend_hit_q <= slot_onehot;
+        pend_slot_q <= slot;
         pend_address_q <= address;
         pend_word_q <= word;
       end
     end else if (flush && store) begin
-      pend_hit_q <= slot_onehot;
+      pend_slot_q <= slot;
       pend_address_q <= address;
       pend_word_q <= word;
     end else begin
       pend_valid_q <= 1'b0;
-      pend_hit_q <= '0;
     end
 
     if (rst) begin
       post_enable_q <= 1'b0;
       pend_valid_q <= 1'b0;
-      pend_hit_q <= '0;
     end
   end
 
@@ -512,22 +497,18 @@ module lti_index_bank
   // BLOOM PORTS
   // A row is cleared lazily: its first write after the slot is released writes
   // the whole word, and the row's valid bit hides stale data until then.
-  // The four bit numbers are registered and decoded in front of the macro, because
-  // the grant settles too late for the decode before the port flops.
   logic        bloom_write_q;
   logic [5:0]  bloom_write_row_q;
-  logic [23:0] bloom_index_q;
-  logic        bloom_full_q;
-  logic [63:0] bloom_bits;
-  logic [63:0] bloom_mask;
+  logic [63:0] bloom_mask_q;
+  logic [63:0] bloom_data_q;
   logic        bloom_read_q;
   logic [5:0]  bloom_read_row_q;
 
   always_ff @(posedge clk) begin
     bloom_write_q <= is_token;
     bloom_write_row_q <= row;
-    bloom_index_q <= bit_index;
-    bloom_full_q <= row_full;
+    bloom_mask_q <= row_full ? bloom_bits : '1;
+    bloom_data_q <= bloom_bits;
     if (is_token) begin
       row_valid_q[row] <= 1'b1;
     end
@@ -543,14 +524,6 @@ module lti_index_bank
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < 64; b++) begin
-      bloom_bits[b] = bloom_index_q[5:0] == 6'(b) || bloom_index_q[11:6] == 6'(b)
-                      || bloom_index_q[17:12] == 6'(b) || bloom_index_q[23:18] == 6'(b);
-    end
-    bloom_mask = bloom_full_q ? bloom_bits : '1;
-  end
-
   logic [63:0] bloom_out;
 
   lti_ram_1r1w_64x64m u_bloom (
@@ -560,8 +533,8 @@ module lti_index_bank
     .rd_data (bloom_out),
     .wr_en   (bloom_write_q),
     .wr_addr (bloom_write_row_q),
-    .wr_mask (bloom_mask),
-    .wr_data (bloom_bits)
+    .wr_mask (bloom_mask_q),
+    .wr_data (bloom_data_q)
   );
 
   // READ DATA

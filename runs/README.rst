@@ -140,6 +140,36 @@ extracted parasitics. Area is the standard cell area, macros aside.
      - 499 (4.7%)
      - not routed
      - 12,623
+   * - :doc:`lti_index_place_5` (eighth, scan flops)
+     - index
+     - detailed placement
+     - 99,344
+     - -79.3
+     - -14.0
+     - -12.3
+     - not read
+     - not routed
+     - 13,670
+   * - :doc:`lti_index_place_5` (ninth, not kept)
+     - index
+     - detailed placement
+     - 97,962
+     - -105.8
+     - -4.6
+     - -12.1
+     - 601 (6.3%)
+     - not routed
+     - 13,400
+   * - :doc:`lti_index_place_6` (tenth, not kept)
+     - index
+     - detailed placement
+     - 97,610
+     - -139.5
+     - -18.3
+     - -11.8
+     - 577 (6.5%)
+     - not routed
+     - 13,360
    * - :doc:`lti_top_place_1`
      - top
      - detailed placement

@@ -5,7 +5,7 @@ The flow now replaces every flop of the index by a scan flop after the floorplan
 chains after the first global placement. The scan flop (SDFHx1) is larger and slower than the
 plain flop, so the placement of the sixth run's netlist (:doc:`lti_index_place_4`) came out at
 57.6% utilization on the 510 x 72 um core and lost 55 ps of slack. This is the eighth placement,
-made on commit ``bd05d4c``:
+made on commit ``1b5e468``:
 
 ::
 
@@ -115,3 +115,12 @@ What was not checked
   ``bank_release_slot`` flop, so Yosys merged the per-bank copies of the release slot with the slot
   logic's copy despite the ``keep`` attribute, because their inputs are the same. Only the valid
   bits, whose resets differ, stay separate. This costs 9.8 ps here and is not fixed.
+
+Outcome
+-------
+
+The ninth placement is worse than the eighth on WNS, although it has far fewer failing endpoints,
+so its RTL and outline (commits ``aed9947`` and ``9fbb545``) were taken back out of the design
+after they were joined. The index stands at the RTL and 510 x 72 um outline of the eighth placement,
+with -79.3 ps and 57.6% utilization as its listed misses. The opening vector, a cycle for it, and
+stronger drivers across the core are the next step.

@@ -34,10 +34,10 @@ setup uncertainty, with ideal clocks and placement parasitics.
 | Index cells | 21,000 planned, 63,000 allowed | 98,810 at synthesis (missed) | index synthesis at `1b5e468` |
 | Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 34,669 at synthesis (missed) | first top synthesis, [runs](runs/README.rst) |
 | Placed WNS at SS, lane | no worse than -47 ps at this stage | -17.4 ps | [lane placement 4](runs/lti_lane_place_4.rst) |
-| Placed WNS at SS, index | no worse than -47 ps at this stage | -79.3 ps with scan flops (missed); -24.8 ps without | runs table, [index placement 4](runs/lti_index_place_4.rst) |
+| Placed WNS at SS, index | no worse than -47 ps at this stage | -79.3 ps with scan flops (missed); -24.8 ps without | [index placements with scan flops](runs/lti_index_place_5.rst), [index placement 4](runs/lti_index_place_4.rst) |
 | Placed WNS at SS, top | no worse than -47 ps at this stage | +6.4 ps on placed partition views (estimate), after the scan ports' budgets were settled | [top placement 2](runs/lti_top_place_2.rst) |
 | Lane utilization | 54% | 53.3% | lane placement 4 |
-| Index utilization | 52% | 57.6% with scan flops (missed) | runs table |
+| Index utilization | 52% | 57.6% with scan flops (missed); 51.3% on a wider outline whose run was not kept | [index placements with scan flops](runs/lti_index_place_5.rst) |
 | Top outline | about 1.6:1, channels at most 10 um | 1.61:1, 8.64 um channels | top configuration |
 | SLVT share | at most 28% per level | lane 9.3%, index 6.3%, top 21.5% | lane placement 4, index placement with scan flops, top placement 2 |
 | Scan chains | 4 per partition | 4 in the lane and 4 in the index, each shifted in simulation | [scan shift](runs/scan_shift_1.rst) |
