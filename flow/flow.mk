@@ -8,9 +8,9 @@ FLOW_BUILD := $(CURDIR)/build/flow
 # DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/lti_$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/lti_$(1) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+# scripts/flow.sh redoes a stage when the content of its inputs changed (scripts/flow_stamp.py), not their dates,
+# so that a build folder kept from an earlier checkout is reused where it still holds.
+flow_make = FLOW_HOME=$(FLOW_HOME) LTI_DONT_USE="$(FLOW_DONT_USE)" bash scripts/flow.sh $(1) NUM_CORES=$(FLOW_THREADS)
 flow_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/base
 
 # STAGES PER LEVEL

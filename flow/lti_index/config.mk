@@ -52,6 +52,11 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
+# REPAIR
+# Slews grow from the global route's estimate to the extracted layout, so repair aims 20% under the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 # CLOCK TREE
 export PRE_CTS_TCL = $(LTI_SCRIPTS)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L

@@ -36,6 +36,7 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(LTI_SCRIPTS)/lti_lane_pins.tcl
 export PDN_TCL = $(LTI_SCRIPTS)/lti_lane_pdn.tcl
+export POST_PDN_TCL = $(LTI_SCRIPTS)/pdn_bridge.tcl
 
 # SCAN
 # Flops become scan flops after the floorplan, and four chains are stitched by location after the first
@@ -51,6 +52,11 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+
+# REPAIR
+# Slews grow from the global route's estimate to the extracted layout, so repair aims 20% under the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(LTI_SCRIPTS)/pre_cts.tcl

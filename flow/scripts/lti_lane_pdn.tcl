@@ -14,7 +14,19 @@ add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 
 # HISTORY MACROS
-# M5 straps cross the macros' M4 supply stripes, so each macro is fed along its whole height.
-define_pdn_grid -name {history} -voltage_domains {CORE} -macro -cells {fakeregfile_128x64} -grid_over_boundary
-add_pdn_stripe -grid {history} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.976} -offset {1.0}
-add_pdn_connect -grid {history} -layers {M4 M5}
+# Each macro gets M5 straps on the core grid's columns, crossing its M4 supply stripes along its whole height.
+# pdn_bridge.tcl then joins them end to end with the core straps below, which stop short of the macros.
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set core_x [expr {[[$block getCoreArea] xMin] / $micron}]
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set name [$inst getName]
+  set grid "history$count"
+  incr count
+  set offset [expr {fmod($core_x + 1.488 - [[$inst getBBox] xMin] / $micron + 100 * 2.976, 2.976)}]
+  define_pdn_grid -name $grid -voltage_domains {CORE} -macro -instances $name -grid_over_boundary
+  add_pdn_stripe -grid $grid -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.976} -offset $offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+}

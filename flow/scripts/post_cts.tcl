@@ -1,4 +1,6 @@
 # MACRO CLOCK PINS ON THE REGISTER TREE
+# Each macro clock pin gets a buffer of its own, driven from the net above the nearest register's leaf buffer, so
+# that it sits at the leaves' depth without loading a leaf net with the wire to the macro.
 set block [ord::get_db_block]
 if {[info exists ::lti_macro_clock_pins]} {
   set sinks {}
@@ -8,6 +10,8 @@ if {[info exists ::lti_macro_clock_pins]} {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     lappend sinks [list {*}[$inst getLocation] [$clock getNet]]
   }
+  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set count 0
   foreach entry $::lti_macro_clock_pins {
     lassign $entry macro pin root
     set iterm [$macro findITerm $pin]
@@ -22,8 +26,27 @@ if {[info exists ::lti_macro_clock_pins]} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    utl::info FLW 222 "[$macro getName]/$pin on [$best getName]"
+
+    set parent $best
+    foreach term [$best getITerms] {
+      if {![$term isOutputSignal]} continue
+      set input [[$term getInst] findITerm A]
+      if {$input != "NULL" && [$input getNet] != "NULL"} {
+        set parent [$input getNet]
+      }
+    }
+
+    set name "lti_macro_clkbuf_$count"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "lti_macro_clk_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+    utl::info FLW 222 "[$macro getName]/$pin on $name from [$parent getName]"
   }
 }
 

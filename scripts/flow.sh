@@ -1,0 +1,15 @@
+#!/usr/bin/env bash
+# Runs one level's OpenROAD flow, redoing only the stages whose inputs changed in content.
+# usage: flow.sh LEVEL MAKE-ARGUMENTS...
+set -u
+cd "$(dirname "$0")/.."
+level=$1
+shift
+
+python3 scripts/flow_stamp.py check "$level" || exit 1
+make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
+  DESIGN_CONFIG="$PWD/flow/lti_$level/config.mk" WORK_HOME="$PWD/build/flow/lti_$level" \
+  DONT_USE_CELLS="$LTI_DONT_USE" "$@"
+status=$?
+python3 scripts/flow_stamp.py record "$level"
+exit $status

@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+"""Keeps a level's flow results in step with the content of their inputs, not their dates."""
+
+import argparse
+import glob
+import hashlib
+import json
+import os
+import re
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+
+# Stage, prefix of its results, the file that shows it finished, and the config sections that feed it
+STAGES = [
+    ("synth", "1_", "1_2_yosys.v", {"DESIGN", "PARTITIONS", "MACROS", "CORNERS", "SYNTHESIS"}),
+    ("floorplan", "2_", "2_floorplan.odb", {"FLOORPLAN", "SCAN"}),
+    ("place", "3_", "3_place.odb", {"PLACEMENT", "REPAIR"}),
+    ("cts", "4_", "4_cts.odb", {"CLOCK TREE"}),
+    ("route", "5_", "5_route.odb", {"ROUTING"}),
+    ("final", "6_", "6_final.odb", {"REPORTS", "FINAL"}),
+]
+SYNTH_EXTRAS = ("clock_period.txt", "mem.json")
+
+
+def config_sections(level):
+    """Splits the level's config.mk into its capitalised sections."""
+    sections = {}
+    current = "DESIGN"
+    path = os.path.join(ROOT, "flow", f"lti_{level}", "config.mk")
+    with open(path) as handle:
+        for line in handle:
+            heading = re.match(r"#\s+([A-Z][A-Z ]+)$", line.rstrip())
+            if heading:
+                current = heading.group(1).strip()
+                continue
+            if line.startswith("#") or not line.strip():
+                continue
+            known = {name for stage in STAGES for name in stage[3]}
+            sections.setdefault(current if current in known else "DESIGN", []).append(line)
+    return sections
+
+
+def stage_files(level, stage, lines):
+    files = []
+    for line in lines:
+        for script in re.findall(r"\$\(LTI_SCRIPTS\)/([\w.]+)", line):
+            files.append(os.path.join(ROOT, "flow", "scripts", script))
+    if stage == "synth":
+        files += sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
+        files += sorted(glob.glob(os.path.join(ROOT, "constraints", f"lti_{level}_*.sdc")))
+        if level == "top":
+            files += sorted(glob.glob(os.path.join(ROOT, "build", "views", "lti_*", "lti_*.lef")))
+            files += sorted(glob.glob(os.path.join(ROOT, "build", "views", "lti_*", "lti_*_*.lib")))
+    return files
+
+
+def stage_hashes(level):
+    sections = config_sections(level)
+    chain = hashlib.sha256(" ".join(os.environ.get("LTI_DONT_USE", "").split()).encode()).hexdigest()
+    hashes = {}
+    for stage, _, _, names in STAGES:
+        digest = hashlib.sha256(chain.encode())
+        lines = [line for name in sorted(names) for line in sections.get(name, [])]
+        digest.update("".join(lines).encode())
+        for path in stage_files(level, stage, lines):
+            digest.update(os.path.relpath(path, ROOT).encode())
+            with open(path, "rb") as handle:
+                digest.update(handle.read())
+        chain = digest.hexdigest()
+        hashes[stage] = chain
+    return hashes
+
+
+def results_dir(level):
+    return os.path.join(ROOT, "build", "flow", f"lti_{level}", "results", "asap7", f"lti_{level}", "base")
+
+
+def stage_outputs(folder, stage, prefix):
+    names = [name for name in os.listdir(folder) if name.startswith(prefix)]
+    if stage == "synth":
+        names += [name for name in SYNTH_EXTRAS if os.path.exists(os.path.join(folder, name))]
+    return sorted(names)
+
+
+def check(level):
+    folder = results_dir(level)
+    stamp_path = os.path.join(folder, ".lti_stamps.json")
+    if not os.path.isdir(folder):
+        return
+    stamps = {}
+    if os.path.exists(stamp_path):
+        with open(stamp_path) as handle:
+            stamps = json.load(handle)
+    hashes = stage_hashes(level)
+
+    # Results that still match their inputs are made newer than every source, in stage order
+    valid = True
+    moment = time.time()
+    for stage, prefix, finished, _ in STAGES:
+        outputs = stage_outputs(folder, stage, prefix)
+        if valid and stamps.get(stage) == hashes[stage] and finished in outputs:
+            for name in outputs:
+                moment += 0.01
+                os.utime(os.path.join(folder, name), (moment, moment))
+            print(f"flow_stamp: lti_{level} {stage} unchanged")
+            continue
+        if valid and outputs:
+            print(f"flow_stamp: lti_{level} {stage} and later stages are redone")
+        valid = False
+        stamps.pop(stage, None)
+        for name in outputs:
+            os.remove(os.path.join(folder, name))
+    with open(stamp_path, "w") as handle:
+        json.dump(stamps, handle, indent=1)
+
+
+def record(level):
+    folder = results_dir(level)
+    if not os.path.isdir(folder):
+        return
+    hashes = stage_hashes(level)
+    stamps = {}
+    for stage, prefix, finished, _ in STAGES:
+        if not os.path.exists(os.path.join(folder, finished)):
+            break
+        stamps[stage] = hashes[stage]
+    with open(os.path.join(folder, ".lti_stamps.json"), "w") as handle:
+        json.dump(stamps, handle, indent=1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["check", "record", "show"])
+    parser.add_argument("level", choices=["lane", "index", "top"])
+    options = parser.parse_args()
+    if options.action == "check":
+        check(options.level)
+    elif options.action == "record":
+        record(options.level)
+    else:
+        json.dump(stage_hashes(options.level), sys.stdout, indent=1)
+        print()
+
+
+if __name__ == "__main__":
+    main()
