@@ -96,13 +96,14 @@ print-top-synth: top-stubs
 	@echo $(call flow_results,top)/1_2_yosys.v
 
 # CI holds the lane, and FLOORPLAN_LEVELS="lane top" adds the placed top.
-# The check must also fail on settings that break the floorplan.
+# The check must also fail on settings that break the floorplan, and on an SLVT limit set too low.
 FLOORPLAN_LEVELS ?= lane
 check-floorplan:
 	for level in $(FLOORPLAN_LEVELS); do \
 	  openroad -no_splash -exit -python scripts/check_floorplan.py $$level $(FLOW_BUILD)/lti_$$level/results/asap7/lti_$$level/base/3_place.odb || exit 1; \
 	done
-	! openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_place.odb \
+	! LTI_SLVT_LIMIT=0.05 openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_place.odb \
 	  tests/cases/floorplan/lane_bad_settings.mk > build/flow/check_floorplan_bad.log 2>&1
 	grep -q "FAIL MAX_ROUTING_LAYER is M7" build/flow/check_floorplan_bad.log
 	grep -q "FAIL macro keep-out is 1.08 x 1.08 um" build/flow/check_floorplan_bad.log
+	grep -q "FAIL SLVT share" build/flow/check_floorplan_bad.log

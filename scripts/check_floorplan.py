@@ -47,6 +47,7 @@ TOP = {
         (r"^(csr_|reg_|core_rst_n$|scan_)", "west"),
     ],
 }
+SLVT_LIMIT = float(os.environ.get("LTI_SLVT_LIMIT", "0.28"))
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -105,11 +106,32 @@ def trace_chain(end):
             return flops, clocks, "a loop at " + node.getName()
         seen.add(node.getName())
         flops.append(node)
+        # After the tree each flop hangs on a leaf net, so the chain's clock is the port that the leaf comes from
         clock = node.findITerm("CLK").getNet()
-        clocks.add(clock.getName() if clock else "none")
+        root = driver_of(clock) if clock else None
+        clocks.add(root.getName() if root is not None else "none")
         node = driver_of(node.findITerm("SI").getNet())
     start = node.getName() if node is not None else "nothing"
     return flops, clocks, start
+
+
+def slvt_share(block, failures):
+    """Share of standard cells in SLVT, fill, taps and end caps aside; at most 28% at every level."""
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
+            continue
+        if re.match(r"^(TAPCELL|FILLER|DECAP)", master.getName()):
+            continue
+        cells += 1
+        if master.getName().endswith("_SL"):
+            slvt += 1
+    share = slvt / cells if cells else 1.0
+    print("SLVT %d of %d cells, %.1f%%" % (slvt, cells, 100 * share))
+    if share > SLVT_LIMIT:
+        failures.append("SLVT share %.1f%%, at most %.0f%%" % (100 * share, 100 * SLVT_LIMIT))
 
 
 def check_top(block, flow, failures):
@@ -193,6 +215,7 @@ def main():
         db = odb.dbDatabase.create()
         odb.read_db(db, odb_path)
         check_top(db.getChip().getBlock(), settings(config_path), failures)
+        slvt_share(db.getChip().getBlock(), failures)
         for failure in failures[:40]:
             print("FAIL " + failure)
         print("check_floorplan: %s" % ("clean" if not failures else "%d failures" % len(failures)))
@@ -327,6 +350,7 @@ def main():
     if missing:
         failures.append("%d scan flops on no chain, first %s" % (len(missing), missing[0]))
 
+    slvt_share(block, failures)
     print("%s: core %.1f x %.1f um, utilization %.3f, %d macros" % (
         level, core.dx() / micron, core.dy() / micron, utilization, len(macros)))
     for failure in failures:
