@@ -98,12 +98,35 @@ print-top-synth: top-stubs
 # CI holds the lane, and FLOORPLAN_LEVELS="lane top" adds the placed top.
 # The check must also fail on settings that break the floorplan, and on an SLVT limit set too low.
 FLOORPLAN_LEVELS ?= lane
+FLOORPLAN_STAGE ?= 3_place
 check-floorplan:
 	for level in $(FLOORPLAN_LEVELS); do \
-	  openroad -no_splash -exit -python scripts/check_floorplan.py $$level $(FLOW_BUILD)/lti_$$level/results/asap7/lti_$$level/base/3_place.odb || exit 1; \
+	  openroad -no_splash -exit -python scripts/check_floorplan.py $$level $(FLOW_BUILD)/lti_$$level/results/asap7/lti_$$level/base/$(FLOORPLAN_STAGE).odb || exit 1; \
 	done
 	! LTI_SLVT_LIMIT=0.05 openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_place.odb \
 	  tests/cases/floorplan/lane_bad_settings.mk > build/flow/check_floorplan_bad.log 2>&1
 	grep -q "FAIL MAX_ROUTING_LAYER is M7" build/flow/check_floorplan_bad.log
 	grep -q "FAIL macro keep-out is 1.08 x 1.08 um" build/flow/check_floorplan_bad.log
 	grep -q "FAIL SLVT share" build/flow/check_floorplan_bad.log
+
+# FULL SIGN-OFF
+# Every level is rebuilt from its sources to GDS, the partitions' views are written from their final databases
+# and the top is built on them. Then the sign-off runs at every level, followed by the project's own scripts.
+# It takes hours and runs outside CI. Every step runs even after a failure, and the target fails at the end.
+.PHONY: signoff
+signoff:
+	$(MAKE) lane-final index-final
+	$(MAKE) lane-views index-views VIEW_STAGE=6_final
+	$(MAKE) top-final
+	status=0; \
+	for level in lane index top; do \
+	  signoff run signoff/lti_$$level.toml --out build/signoff/lti_$$level.full || status=1; \
+	done; \
+	$(MAKE) check-floorplan FLOORPLAN_LEVELS="lane index top" FLOORPLAN_STAGE=6_final || status=1; \
+	for level in lane index; do \
+	  $(MAKE) scan-shift LEVEL=$$level NETLIST=$(FLOW_BUILD)/lti_$$level/results/asap7/lti_$$level/base/6_final.odb || status=1; \
+	done; \
+	$(MAKE) scan-shift LEVEL=top NETLIST=$(call flow_results,top)/6_final.odb \
+	  PARTITIONS="$(call flow_results,lane)/6_final.odb $(call flow_results,index)/6_final.odb" || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
