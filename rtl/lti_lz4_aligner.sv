@@ -225,9 +225,9 @@ module lti_lz4_aligner
   logic [15:0]  s3_index [8];      // one-hot byte of {this word, previous word}
   logic [7:0]   s3_literal [8];
   logic [1:0][2:0] s3_match_rot;
-  logic [1:0][7:0] s3_rot;         // one-hot rotation
-  logic [1:0][7:0] s3_src_lo;      // one-hot source words
-  logic [1:0][7:0] s3_src_hi;
+  logic [1:0][7:0] s3_rot [8];     // one-hot rotation, a copy per output byte
+  logic [1:0][7:0] s3_src_lo [8];  // one-hot source words, a copy per byte of the word
+  logic [1:0][7:0] s3_src_hi [8];
   logic [1:0]   s3_ahead;
   logic [1:0][2:0] s3_src_ahead;
 
@@ -255,15 +255,23 @@ module lti_lz4_aligner
     end
     s3_literal <= literal;
     s3_match_rot <= s2_match_rot;
-    for (int p = 0; p < 2; p++) begin
-      for (int k = 0; k < 8; k++) begin
-        s3_rot[p][k] <= s2_match_rot[p] == 3'(k);
-        s3_src_lo[p][k] <= s2_src_lo[p] == 3'(k);
-        s3_src_hi[p][k] <= s2_src_hi[p] == 3'(k);
-      end
-    end
     s3_ahead <= s2_ahead;
     s3_src_ahead <= s2_src_ahead;
+  end
+
+  // The source and rotation selects are held once per byte and kept apart in synthesis. A single
+  // flop for all 64 bits needed a buffer tree of 150 ps after routing, on the path into the
+  // history write data.
+  (* keep *) always_ff @(posedge core_clk) begin
+    for (int q = 0; q < 8; q++) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int k = 0; k < 8; k++) begin
+          s3_rot[q][p][k] <= s2_match_rot[p] == 3'(k);
+          s3_src_lo[q][p][k] <= s2_src_lo[p] == 3'(k);
+          s3_src_hi[q][p][k] <= s2_src_hi[p] == 3'(k);
+        end
+      end
+    end
   end
 
   // WORD ASSEMBLY
@@ -290,19 +298,21 @@ module lti_lz4_aligner
     source[6] = recent[1];
     source[7] = carry[1];
     for (int p = 0; p < 2; p++) begin
-      word_lo[p] = {64{s3_src_lo[p][7]}} & carry[0];
-      word_hi[p] = '0;
-      for (int k = 0; k < 7; k++) begin
-        word_lo[p] = word_lo[p] | ({64{s3_src_lo[p][k]}} & source[k]);
-      end
-      for (int k = 0; k < 8; k++) begin
-        word_hi[p] = word_hi[p] | ({64{s3_src_hi[p][k]}} & source[k]);
+      for (int q = 0; q < 8; q++) begin
+        word_lo[p][8*q +: 8] = {8{s3_src_lo[q][p][7]}} & carry[0][8*q +: 8];
+        word_hi[p][8*q +: 8] = '0;
+        for (int k = 0; k < 7; k++) begin
+          word_lo[p][8*q +: 8] = word_lo[p][8*q +: 8] | ({8{s3_src_lo[q][p][k]}} & source[k][8*q +: 8]);
+        end
+        for (int k = 0; k < 8; k++) begin
+          word_hi[p][8*q +: 8] = word_hi[p][8*q +: 8] | ({8{s3_src_hi[q][p][k]}} & source[k][8*q +: 8]);
+        end
       end
       window[p] = {word_hi[p], word_lo[p]};
       for (int b = 0; b < 8; b++) begin
         match_byte[p][b] = '0;
         for (int r = 0; r < 8; r++) begin
-          match_byte[p][b] = match_byte[p][b] | ({8{s3_rot[p][r]}} & window[p][8*(r + b) +: 8]);
+          match_byte[p][b] = match_byte[p][b] | ({8{s3_rot[b][p][r]}} & window[p][8*(r + b) +: 8]);
         end
       end
     end
