@@ -225,9 +225,9 @@ module lti_lz4_aligner
   logic [15:0]  s3_index [8];      // one-hot byte of {this word, previous word}
   logic [7:0]   s3_literal [8];
   logic [1:0][2:0] s3_match_rot;
-  logic [1:0][7:0] s3_rot [8];     // one-hot rotation, a copy per output byte
-  logic [1:0][7:0] s3_src_lo [8];  // one-hot source words, a copy per byte of the word
-  logic [1:0][7:0] s3_src_hi [8];
+  logic [7:0][1:0][7:0] s3_rot;    // one-hot rotation, a copy per output byte
+  logic [7:0][1:0][7:0] s3_src_lo; // one-hot source words, a copy per byte of the word
+  logic [7:0][1:0][7:0] s3_src_hi;
   logic [1:0]   s3_ahead;
   logic [1:0][2:0] s3_src_ahead;
 
@@ -261,7 +261,8 @@ module lti_lz4_aligner
 
   // The source and rotation selects are held once per byte and kept apart in synthesis. A single
   // flop for all 64 bits needed a buffer tree of 150 ps after routing, on the path into the
-  // history write data.
+  // history write data. The copies are packed vectors, because Yosys reads an unpacked array as a
+  // memory and merges its equal words.
   (* keep *) always_ff @(posedge core_clk) begin
     for (int q = 0; q < 8; q++) begin
       for (int p = 0; p < 2; p++) begin
