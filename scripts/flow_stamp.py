@@ -42,13 +42,35 @@ def config_sections(level):
     return sections
 
 
+def level_sources(level):
+    """The RTL files that the level's top module reaches; at the top, a partition counts only by its ports."""
+    files = {}
+    for path in glob.glob(os.path.join(ROOT, "rtl", "*.sv")):
+        with open(path) as handle:
+            text = handle.read()
+        for name in re.findall(r"^\s*module\s+(\w+)", text, re.M):
+            files[name] = (path, set(re.findall(r"\b(\w+)\b", text)))
+    reached = set()
+    pending = [f"lti_{level}"]
+    while pending:
+        name = pending.pop()
+        if name in reached or name not in files:
+            continue
+        reached.add(name)
+        if level == "top" and name in ("lti_lane", "lti_index"):
+            continue
+        pending.extend(word for word in files[name][1] if word in files and word != name)
+    paths = {files[name][0] for name in reached} | {os.path.join(ROOT, "rtl", "lti_pkg.sv")}
+    return sorted(paths)
+
+
 def stage_files(level, stage, lines):
     files = []
     for line in lines:
         for script in re.findall(r"\$\(LTI_SCRIPTS\)/([\w.]+)", line):
             files.append(os.path.join(ROOT, "flow", "scripts", script))
     if stage == "synth":
-        files += sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
+        files += level_sources(level)
         files += sorted(glob.glob(os.path.join(ROOT, "constraints", f"lti_{level}_*.sdc")))
         if level == "top":
             files += sorted(glob.glob(os.path.join(ROOT, "build", "views", "lti_*", "lti_*.lef")))
