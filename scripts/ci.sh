@@ -60,9 +60,9 @@ step model python3 -m unittest discover -s model
 step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
 # FUNCTION AT EVERY LEVEL
-step signoff_top signoff run signoff/lti_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/lti_top.ci
-step signoff_lane signoff run signoff/lti_lane.toml --only lock,design,bench -j 4 --out build/signoff/lti_lane.ci
-step signoff_index signoff run signoff/lti_index.toml --only lock,design,bench -j 4 --out build/signoff/lti_index.ci
+step signoff_top signoff run signoff/lti_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/lti_top.ci
+step signoff_lane signoff run signoff/lti_lane.toml --only lock,design,bench,coverage -j 4 --out build/signoff/lti_lane.ci
+step signoff_index signoff run signoff/lti_index.toml --only lock,design,bench,coverage -j 4 --out build/signoff/lti_index.ci
 
 # EARLY SIGN-OFF AND FLOORPLAN
 collect synth_index
