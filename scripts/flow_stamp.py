@@ -143,12 +143,22 @@ def record(level):
     if not os.path.isdir(folder):
         return
     hashes = stage_hashes(level)
+    stamp_path = os.path.join(folder, ".lti_stamps.json")
+    recorded = {}
+    if os.path.exists(stamp_path):
+        with open(stamp_path) as handle:
+            recorded = json.load(handle)
+
+    # A stage is stamped only while every stage before it still matches, so that a source edited during a
+    # long run never vouches for results made from its older content.
     stamps = {}
     for stage, prefix, finished, _ in STAGES:
         if not os.path.exists(os.path.join(folder, finished)):
             break
+        if stage in recorded and recorded[stage] != hashes[stage]:
+            break
         stamps[stage] = hashes[stage]
-    with open(os.path.join(folder, ".lti_stamps.json"), "w") as handle:
+    with open(stamp_path, "w") as handle:
         json.dump(stamps, handle, indent=1)
 
 
