@@ -84,6 +84,9 @@ def case_errors():
         # leftover
         (dict(payload=lz4_block.compress(b"z" * 64) + lz4_block.encode_sequence(b"more"), raw_len=64),
          "input left after R bytes"),
+        # header with the top length bits set, which the summary must return as sent
+        (dict(payload=pad[:40], raw_len=0x8000, comp_len=0xFFFF, payload_beats=3), "C = 0xFFFF, R = 0x8000"),
+        (dict(payload=pad[:40], raw_len=0xFFFF, comp_len=0x4000, payload_beats=3), "C = 0x4000, R = 0xFFFF"),
     ]
 
     # Good blocks at the edges: the largest C, no token at all, R = 1, and records equal to zero
