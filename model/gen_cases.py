@@ -167,6 +167,26 @@ def near_misses(rng):
     ]
 
 
+def zone_misses(rng):
+    """ISO forms with every fraction length whose zone has one wrong byte, at every offset in a word."""
+    pieces = []
+    for offset in range(8):
+        for fraction in range(10):
+            for wrong in (1, 2, 3, 4, 5):
+                stamp = "".join(rng.choice("0123456789") for _ in range(14))
+                text = f"{stamp[:4]}-{stamp[4:6]}-{stamp[6:8]}T{stamp[8:10]}:{stamp[10:12]}:{stamp[12:14]}"
+                if fraction:
+                    text += "." + "".join(rng.choice("0123456789") for _ in range(fraction))
+                zone = bytearray(f"{rng.choice('+-')}{rng.randrange(15):02d}:{rng.choice([0, 30, 45]):02d}".encode())
+                zone[wrong] = rng.choice(b"7.-x") if wrong == 3 else rng.choice(b"x.Z+")
+                line = bytearray()
+                fill_to(line, offset, rng)
+                line += text.encode() + zone + b" "
+                pieces.append(bytes(line))
+    rng.shuffle(pieces)
+    return pieces
+
+
 def fill_to(out, offset, rng, delimiters=b" =[,;(|"):
     """Pad with a short word and a delimiter so that the next byte lands at the given offset within a word."""
     filler = bytearray(rng.choice([b"at", b"t", b"ts", b"time", b"x"]))
@@ -247,6 +267,7 @@ def case_timestamps():
     texts.append(bytes(rng.choice(b"abcdef0123456789") for _ in range(4096)))
     texts.append(bytes(rng.choice(b"abcdef0123456789") for _ in range(32)))
     texts.append(b"2024-03-11T08:15:42.123456789+05:30")
+    texts += pack_blocks(zone_misses(random.Random(12)), 1024)
 
     blocks = [good_block(0x08000000 + index, text, pad_seed=index) for index, text in enumerate(texts)]
     return blocks, Config(), []
