@@ -931,7 +931,8 @@ Inputs are random before the first reset, which is both resets at their minimum 
      - Stimulus and checks
    * - workload
      - 32 blocks of log text at 3:1 to 5:1, input always valid and output always ready.
-       ``cycles_per_block`` and ``dropped_postings`` are reported.
+       ``cycles_per_block`` and ``dropped_postings`` are reported. Fails above 560 cycles per
+       block.
    * - literals
      - 8 blocks of log lines with literal runs of 1 to 4 bytes between matches. Fails above 560
        cycles per block.
@@ -1016,8 +1017,7 @@ The twelve runs take 5 to 9 s of wall time together, depending on the machine's 
 
 The following are not covered, or only in part.
 
-* The workload's throughput is reported but not judged while it misses 560 by one cycle, and the
-  hot-bank figure and ``bank_rate_milli`` have no pass limit.
+* The hot-bank figure and ``bank_rate_milli`` have no pass limit.
 * The XOR mapping of logical to physical banks is not visible at the ports. The hot-bank loads per
   physical bank are worked out by the bench from the lane field.
 * A wait for pages that stalls only its own lane (R2-2) is checked only as the absence of a hang

@@ -1354,6 +1354,9 @@ module lti_tb;
       "workload": begin
         $display("FIGURE cycles_per_block %0d", steady_cycles_per_block());
         $display("FIGURE dropped_postings %0d", dropped_total);
+        if (steady_cycles_per_block() > BLOCK_CYCLES_MAX || steady_cycles_per_block() < 0) begin
+          fail($sformatf("the workload takes %0d cycles per block, against at most %0d", steady_cycles_per_block(), BLOCK_CYCLES_MAX));
+        end
       end
       // Short literal runs between matches need three pieces in a word, and the throughput target
       // holds on them
