@@ -87,6 +87,9 @@ def case_errors():
         # header with the top length bits set, which the summary must return as sent
         (dict(payload=pad[:40], raw_len=0x8000, comp_len=0xFFFF, payload_beats=3), "C = 0xFFFF, R = 0x8000"),
         (dict(payload=pad[:40], raw_len=0xFFFF, comp_len=0x4000, payload_beats=3), "C = 0x4000, R = 0xFFFF"),
+        # match length on the last input byte, so the length check comes before the missing token
+        (dict(payload=sequence(eight, 8, 300), raw_len=100), "match passes R, its last extension byte ends the input"),
+        (dict(payload=sequence(eight, 8, 300)[:-1], raw_len=100), "match extension cut after 255"),
     ]
 
     # Good blocks at the edges: the largest C, no token at all, R = 1, and records equal to zero
