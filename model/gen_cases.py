@@ -115,6 +115,14 @@ def case_errors():
         notes.append(f"block {block_id:08x} error {run_block(block).error}: {note}")
         follower = edge_texts.get(number) or writer.text(rng.randrange(300, 1500))
         blocks.append(good_block(block_id + 1, follower, pad_seed=100 + number))
+
+    # Pairs on one lane: a block of 120 copies of one token holds the tokenizer on its bank after
+    # the decoder is done, so the small block behind it waits whole in the lane's input buffer
+    for number, length in enumerate((12, 20, 30, 44, 60)):
+        burst = b" ".join([b"abcdefg"] * 120)
+        text = bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(length))
+        blocks.append(good_block(0x07000100 + 2 * number, burst))
+        blocks.append(good_block(0x07000101 + 2 * number, text, pad_seed=200 + number))
     return blocks, Config(), notes
 
 
