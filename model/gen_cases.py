@@ -123,7 +123,34 @@ def case_errors():
         text = bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(length))
         blocks.append(good_block(0x07000100 + 2 * number, burst))
         blocks.append(good_block(0x07000101 + 2 * number, text, pad_seed=200 + number))
+
+    # Replicating matches that meet in one output word, as one pair
+    for number, (text, comp) in enumerate(overlap_blocks(random.Random(9))):
+        blocks.append(good_block(0x07000200 + number, text, comp))
     return blocks, Config(), notes
+
+
+def overlap_blocks(rng, limit=3500):
+    """Blocks of back-to-back matches with offsets below 8, so that two replicating matches meet in one word."""
+    units = [(first, second, between) for first in range(1, 8) for second in range(1, 8) for between in range(3)] * 2
+    rng.shuffle(units)
+    letters = b"abcdefghij klmnop"
+    blocks = []
+    comp = bytearray()
+    size = 0
+    for index, (first, second, between) in enumerate(units):
+        lead = bytes(rng.choice(letters) for _ in range(rng.randrange(8, 16) if size == 0 else rng.randrange(1, 9)))
+        gap = bytes(rng.choice(letters) for _ in range(between))
+        first_len = rng.randrange(4, 14)
+        second_len = rng.randrange(4, 14)
+        comp += sequence(lead, first, first_len) + sequence(gap, second, second_len)
+        size += len(lead) + first_len + between + second_len
+        if size > limit or index == len(units) - 1:
+            comp += lz4_block.encode_sequence(b" end")
+            blocks.append((lz4_block.decompress(bytes(comp)), bytes(comp)))
+            comp = bytearray()
+            size = 0
+    return blocks
 
 
 def overrun_by_literals():
