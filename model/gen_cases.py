@@ -127,6 +127,13 @@ def case_errors():
     # Replicating matches that meet in one output word, as one pair
     for number, (text, comp) in enumerate(overlap_blocks(random.Random(9))):
         blocks.append(good_block(0x07000200 + number, text, comp))
+
+    # Blocks that end in a run of one-byte tokens, so the tokenizer still owes tokens of the
+    # second last word when the last one arrives
+    for number in range(8):
+        head = writer.text(rng.randrange(100, 400)) + b" "
+        head += b"k" * (-len(head) % 8) + b" a b c d e f g h i j k l m n o p"
+        blocks.append(good_block(0x07000300 + number, head + b" q r s t"[:8 - number] + b"x" * number, pad_seed=300 + number))
     return blocks, Config(), notes
 
 
