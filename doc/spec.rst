@@ -951,12 +951,16 @@ Inputs are random before the first reset, which is both resets at their minimum 
        blocks of 6 pages in each of banks 0 to 3 held with the output stopped for 3,000 cycles
        and a block of 160 records per bank that must wait and drop nothing.
    * - errors
-     - each of the 16 malformed blocks, covering all seven error codes, followed by a good block
-       on the same lane (one lane enabled per pair). Good blocks at the edges: C = 4,114, no
-       token, R = 1, and records equal to zero.
+     - each of the 20 malformed blocks, covering all seven error codes, followed by a good block
+       on the same lane (one lane enabled per pair). Header errors with C and R above 0x3FFF, and
+       a match length extension that ends or is cut by the end of the input. Good blocks at the
+       edges: C = 4,114, no token, R = 1, and records equal to zero. Small blocks queued whole
+       behind a block of 120 copies of one token, two blocks of back-to-back matches with offsets
+       below 8, and blocks that end in a run of one-byte tokens.
    * - timestamps
      - every ISO and epoch form at every byte offset in a word, at the block end, and cut by the
-       block end with the rest opening the next block. Look-alikes, and tokens of 31, 32, 33, 63,
+       block end with the rest opening the next block. Look-alikes, ISO forms with one wrong byte
+       in the zone at every offset and fraction length, and tokens of 31, 32, 33, 63,
        64, 65, 96 and 97 bytes at every offset in blocks of about 1 KB. A timestamp longer than
        ``MAX_TOKEN_BYTES`` with three one-byte tokens in the block's last word. Input valid 30% of cycles, so literal runs wait for
        bytes. The blocks go to lanes 0 to 3 in turn and to all four every fifth block.
@@ -979,7 +983,7 @@ Inputs are random before the first reset, which is both resets at their minimum 
 
 The twelve runs take 5 to 9 s of wall time together, depending on the machine's load.
 
-.. list-table:: Measured figures (commit 2713d2c, ``signoff run signoff/lti_top.toml --only bench``)
+.. list-table:: Measured figures (commit dd6e318, ``signoff run signoff/lti_top.toml --only lock,design,bench --out build/signoff/q``)
    :header-rows: 1
 
    * - Figure
@@ -988,15 +992,15 @@ The twelve runs take 5 to 9 s of wall time together, depending on the machine's 
      - Limit
    * - ``cycles_per_block``
      - workload
-     - 561
-     - 560, a listed miss, so reported and not judged by the bench
+     - 559
+     - 560
    * - ``dropped_postings``
      - workload
      - 0
      - 0
    * - ``literals_cycles_per_block``
      - literals
-     - 510
+     - 513
      - 560
    * - ``ratio3_link_busy_cycles_per_block``
      - ratio3
@@ -1004,15 +1008,15 @@ The twelve runs take 5 to 9 s of wall time together, depending on the machine's 
      - 140
    * - ``ratio3_cycles_per_block``
      - ratio3
-     - 570
+     - 577
      - reported
    * - ``hotbank_cycles_per_block``
      - hotbank
-     - 561
+     - 558
      - reported
    * - ``bank_rate_milli``
      - repeat
-     - 301
+     - 298
      - reported, against about 260 needed
 
 The following are not covered, or only in part.
@@ -1028,7 +1032,7 @@ The following are not covered, or only in part.
   local copy, both fired within the first 300 ns of the workload run, so the uncontended case is
   reached, but how often is not measured until coverage is collected.
 * Scan shift and the four-state check run in their own scripts, outside this bench.
-* Five mutant survivors remain. The design review's test notes give each one's cause.
+* Mutant survivors and their causes are listed in the run record "Mutant survivors and the bench".
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~

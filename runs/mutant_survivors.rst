@@ -50,3 +50,101 @@ All three runs were ``signoff run signoff/lti_top.toml --only lock,design,bench,
 The bars are 26 of 30 and 14 of 20 caught. Of the five left, three change nothing at the ports and
 two only the cycle counts, within every stated limit. The design review's test notes give each
 one's cause. Coverage and gate-level simulation were not run.
+
+Lane-level draw
+---------------
+
+The lane's own draw (``signoff/lti_lane.toml``) takes its mutants from the lane's RTL alone. The
+mutated lane replaces all four lane instances, and the top-level bench runs against it. At commit
+99419af it caught 24 of 30 and 13 of 20, below the bars of 26 and 14.
+
+.. code-block:: text
+
+   OPEN  mutants      0 of 2 items passed, 609 s
+           fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent)
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+Most survivors needed a stimulus that the cases never gave, and four of them only cost cycles. We
+changed only the bench and the cases, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change in the lane
+     - Answer
+   * - 32
+     - C bit 14 of the held summary stuck at 0
+     - two header errors with C and R above 0x3FFF, whose summaries return both as sent
+   * - 15
+     - a zone digit of the ISO recognizer taken as valid
+     - ISO forms with one wrong zone byte, every fraction length at every word offset
+   * - 17, 95, 100, 101
+     - planner look-ahead and fill word selection; text stays correct
+     - the workload run now fails above 560 cycles per block (565, 567, 567 and 563 with the
+       mutants, 559 without)
+   * - 108
+     - match extension's end-of-input test off by one
+     - a match whose last extension byte ends the input, and one cut after a 255 byte
+   * - 91
+     - fill state stays in payload when two last beats leave together
+     - small blocks queued whole behind a block of 120 copies of one token on the same lane
+   * - 23, 33
+     - lane pointers of two replicating matches in one word
+     - two blocks of back-to-back matches with offsets below 8
+   * - 96
+     - the second token slot's busy flag follows stage Q between shifts
+     - blocks that end in a run of one-byte tokens, so the last word waits in the second slot
+       while the word before still owes tokens
+   * - 5
+     - bit 0 of ``k + length`` inverted in the CRC length mask
+     - equivalent, see below
+   * - 92
+     - a timestamp opening at byte 6 no longer covers bytes 6 and 7
+     - equivalent, see below
+
+The bound of 560 cycles per block on the workload is the specification's throughput limit. The
+bench only reported the figure while the design missed it, and it now passes at 559. The new blocks all sit in the
+``errors`` and ``timestamps`` cases and leave every earlier block as it was, so no earlier catch
+moved.
+
+Two survivors cannot change an output, although the draw's proof did not finish within its time.
+
+* Mutant 5. The mask keeps byte ``k`` when ``k + length >= 32``. Inverting bit 0 of the sum moves
+  it between 2m and 2m + 1, and both lie on the same side of 32, so the mask never changes.
+* Mutant 92. A timestamp found at byte 6 is at least 10 bytes long, so bytes 6 and 7 are digits,
+  the next word is valid and its byte 0 is a digit. Bytes 6 and 7 then count as an ordinary run
+  that does not end in the word, and the run carried into the next word is dropped at its byte 0,
+  which the timestamp covers. No token completes from it and the carry state is cleared one word
+  later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Caught, all modules
+     - Caught, control logic
+   * - ``--out build/signoff/lm0``
+     - 99419af
+     - 24 of 30 (80%)
+     - 13 of 20 (65%)
+   * - ``--out build/signoff/lm1``
+     - 4991654
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+   * - ``--out build/signoff/lm2``
+     - 53bf6c1
+     - 29 of 30 (97%)
+     - 18 of 20 (90%)
+   * - ``--out build/signoff/lm3``
+     - dd6e318
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+
+Every run was ``signoff run signoff/lti_lane.toml --only lock,design,bench,mutants -j 3``. The
+twelve runs take 6.7 s together in ``lm3``, and the whole bench passes at the top
+(``signoff run signoff/lti_top.toml --only lock,design,bench --out build/signoff/q`` at dd6e318).
+Both items of the check pass from ``lm1`` on. The check itself still fails, because its open row
+``lti_lane:mutants`` in ``signoff/pending`` no longer covers a failure and has to be removed.
+Only the default draw was run, coverage and gate-level simulation were not.
