@@ -90,6 +90,8 @@ def case_errors():
         # match length on the last input byte, so the length check comes before the missing token
         (dict(payload=sequence(eight, 8, 300), raw_len=100), "match passes R, its last extension byte ends the input"),
         (dict(payload=sequence(eight, 8, 300)[:-1], raw_len=100), "match extension cut after 255"),
+        # literal run of 8,200 whose low 13 bits alone would fit the input and R
+        (dict(payload=bytes([0xF0]) + b"\xff" * 32 + bytes([25]) + eight, raw_len=8), "literals of 8,200 in C = 42"),
     ]
 
     # Good blocks at the edges: the largest C, no token at all, R = 1, and records equal to zero
