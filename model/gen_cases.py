@@ -465,15 +465,16 @@ def case_registers():
     delimiters = DELIM_RESET
     for byte in b":/=":
         delimiters &= ~(1 << byte)
-    for byte in b"_@":
+    for byte in b"_@\x85\xa7\xd7\xf7":
         delimiters |= 1 << byte
     config = Config(delimiters=delimiters, tsfmt=2, ctrl=0xB1)
     writer = LogWriter(seed=31, rare=0.2)
     texts = log_blocks(writer, 6, 4096, 2.5, 6.0, config)
     texts.append(b"at=2024-03-11T08:15:42.123456789+05:30 user_name@host ts=1710144942.123 path=/var/log/a_b "
-                 b"1710144942.123 2024-03-11T08:15:42.123456789+05:30 2024-03-11T08:15:42Z 1710144942123_5")
+                 b"1710144942.123 2024-03-11T08:15:42.123456789+05:30 2024-03-11T08:15:42Z 1710144942123_5 "
+                 b"4\xd78 width\xd7height a\xf7b 1710144942\xf7 line\x85next \xa712 part\xa7two")
     blocks = [good_block(0x0A000000 + index, text) for index, text in enumerate(texts)]
-    return blocks, config, ["delimiters without : / = and with _ @, epoch recognition only, lanes 0, 1 and 3"]
+    return blocks, config, ["delimiters without : / = and with _ @ 0x85 0xA7 0xD7 0xF7, epoch recognition only, lanes 0, 1 and 3"]
 
 
 # RESETS

@@ -20,8 +20,10 @@ class Config:
     def writes(self):
         """Register writes that set this configuration after CTRL = 0, ending with the CTRL write."""
         writes = []
+        # Highest word first, so that a write that also lands on a lower word is not hidden by
+        # that word's own write
         if self.delimiters != DELIM_RESET:
-            for word in range(8):
+            for word in reversed(range(8)):
                 writes.append((REG_DELIM0 + 4 * word, (self.delimiters >> (32 * word)) & 0xFFFFFFFF))
         if self.tsfmt != TSFMT_RESET:
             writes.append((REG_TSFMT, self.tsfmt))
