@@ -951,9 +951,10 @@ Inputs are random before the first reset, which is both resets at their minimum 
        blocks of 6 pages in each of banks 0 to 3 held with the output stopped for 3,000 cycles
        and a block of 160 records per bank that must wait and drop nothing.
    * - errors
-     - each of the 20 malformed blocks, covering all seven error codes, followed by a good block
-       on the same lane (one lane enabled per pair). Header errors with C and R above 0x3FFF, and
-       a match length extension that ends or is cut by the end of the input. Good blocks at the
+     - each of the 21 malformed blocks, covering all seven error codes, followed by a good block
+       on the same lane (one lane enabled per pair). Header errors with C and R above 0x3FFF, a
+       match length extension that ends or is cut by the end of the input, and a literal run of
+       8,200 bytes. Good blocks at the
        edges: C = 4,114, no token, R = 1, and records equal to zero. Small blocks queued whole
        behind a block of 120 copies of one token, two blocks of back-to-back matches with offsets
        below 8, and blocks that end in a run of one-byte tokens.
@@ -972,7 +973,9 @@ Inputs are random before the first reset, which is both resets at their minimum 
        and in traffic, a header held while disabled, and lane enables. A ``CTRL`` write meets a core
        reset, a register port reset and both together, in 1 ns steps from before the request to
        after its acknowledge, so every cycle of the transfer is hit. An acknowledged write held
-       across a core reset is not run again, and a pending one runs once.
+       across a core reset is not run again, and a pending one runs once. The case's own
+       delimiter map (written from ``DELIM7`` down) holds bytes in every ``DELIM`` word, 0x85 to
+       0xF7 among them, and its text uses them.
    * - resets
      - each reset alone and both together at the minimum length in traffic, with a packet leaving
        and with one arriving. After every release a register read is raised in the first
@@ -983,7 +986,7 @@ Inputs are random before the first reset, which is both resets at their minimum 
 
 The twelve runs take 5 to 9 s of wall time together, depending on the machine's load.
 
-.. list-table:: Measured figures (commit dd6e318, ``signoff run signoff/lti_top.toml --only lock,design,bench --out build/signoff/q``)
+.. list-table:: Measured figures (commit 6359de7, ``signoff run signoff/lti_top.toml --only lock,design,bench --out build/signoff/q2``)
    :header-rows: 1
 
    * - Figure

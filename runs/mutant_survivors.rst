@@ -104,9 +104,9 @@ changed only the bench and the cases, as listed below.
      - equivalent, see below
 
 The bound of 560 cycles per block on the workload is the specification's throughput limit. The
-bench only reported the figure while the design missed it, and it now passes at 559. The new blocks all sit in the
-``errors`` and ``timestamps`` cases and leave every earlier block as it was, so no earlier catch
-moved.
+bench only reported the figure while the design missed it, and it now passes at 559. The new
+blocks sit at the ends of the ``errors`` and ``timestamps`` cases. We ran every mutant that
+these two runs caught in ``lm3`` again on the final cases, and each still fails them.
 
 Two survivors cannot change an output, although the draw's proof did not finish within its time.
 
@@ -141,10 +141,61 @@ Two survivors cannot change an output, although the draw's proof did not finish 
      - dd6e318
      - 29 of 30 (97%)
      - 19 of 20 (95%)
+   * - ``--out build/signoff/lm4``
+     - 6359de7
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
 
 Every run was ``signoff run signoff/lti_lane.toml --only lock,design,bench,mutants -j 3``. The
-twelve runs take 6.7 s together in ``lm3``, and the whole bench passes at the top
-(``signoff run signoff/lti_top.toml --only lock,design,bench --out build/signoff/q`` at dd6e318).
+twelve runs take 6.2 s together in ``lm4``, and the whole bench passes at the top
+(``signoff run signoff/lti_top.toml --only lock,design,bench --out build/signoff/q2`` at 6359de7).
 Both items of the check pass from ``lm1`` on. The check itself still fails, because its open row
 ``lti_lane:mutants`` in ``signoff/pending`` no longer covers a failure and has to be removed.
-Only the default draw was run, coverage and gate-level simulation were not.
+
+The top-level draw still passes at dd6e318 with 29 of 30 and 16 of 20 (``signoff run
+signoff/lti_top.toml --only lock,design,bench,mutants -j 3 --out build/signoff/qm``), the same
+counts as before.
+
+Second draw
+~~~~~~~~~~~
+
+To see how much the answers depend on the draw, we ran the lane with ``--seed 2``. At dd6e318 it
+caught 26 of 30 and 16 of 20 (``lms2``), just above the bars. Two of its survivors were then
+answered in the cases, and at 6359de7 it catches 28 of 30 and 16 of 20 (``lms2b``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (seed 2)
+     - Change in the lane
+     - Answer or cause
+   * - 5
+     - bit 13 of the literal length lost in the checker
+     - a literal run of 8,200 bytes in a 42-byte block must end input short (``errors``)
+   * - 10
+     - ``DELIM4`` or ``DELIM5`` never written
+     - delimiters 0x85, 0xA7, 0xD7 and 0xF7 in the ``registers`` case, whose text uses them. The
+       words are now written from ``DELIM7`` down, so a write that also lands two words up shows.
+   * - 93
+     - ``any_long`` held at 0
+     - equivalent as far as we can see: a timestamp past 32 bytes covers the whole word before its
+       last one, so it is always issued from the newer slot and never waits in the older one
+   * - 98
+     - the checker's short-match flag taken without ``in_valid``
+     - equivalent: the record register only changes with a new record, so the flag only differs
+       in cycles whose check result is not used
+   * - 25
+     - bit 12 inverted in the parser's literal-sum overflow test
+     - equivalent: the sum is only wrong once the length before an extension byte reaches
+       4,096, which means a run of at least 4,350 bytes. That exceeds the largest C, and the
+       block ends input short either way.
+   * - 92
+     - the aligner's previous word written in idle cycles
+     - survivor. It needs an idle cycle after a complete word that replicates from the word before,
+       then a match that reads that word. Blocks of back-to-back short-offset matches at 30% input
+       did not give it.
+   * - 11, 103
+     - a byte of the head piece of a long token, and the planner's started flag
+     - not analysed
+
+Only the default draw and seed 2 were run. Coverage and gate-level simulation were not.
