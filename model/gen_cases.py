@@ -84,6 +84,14 @@ def case_errors():
         # leftover
         (dict(payload=lz4_block.compress(b"z" * 64) + lz4_block.encode_sequence(b"more"), raw_len=64),
          "input left after R bytes"),
+        # header with the top length bits set, which the summary must return as sent
+        (dict(payload=pad[:40], raw_len=0x8000, comp_len=0xFFFF, payload_beats=3), "C = 0xFFFF, R = 0x8000"),
+        (dict(payload=pad[:40], raw_len=0xFFFF, comp_len=0x4000, payload_beats=3), "C = 0x4000, R = 0xFFFF"),
+        # match length on the last input byte, so the length check comes before the missing token
+        (dict(payload=sequence(eight, 8, 300), raw_len=100), "match passes R, its last extension byte ends the input"),
+        (dict(payload=sequence(eight, 8, 300)[:-1], raw_len=100), "match extension cut after 255"),
+        # literal run of 8,200 whose low 13 bits alone would fit the input and R
+        (dict(payload=bytes([0xF0]) + b"\xff" * 32 + bytes([25]) + eight, raw_len=8), "literals of 8,200 in C = 42"),
     ]
 
     # Good blocks at the edges: the largest C, no token at all, R = 1, and records equal to zero
@@ -109,7 +117,49 @@ def case_errors():
         notes.append(f"block {block_id:08x} error {run_block(block).error}: {note}")
         follower = edge_texts.get(number) or writer.text(rng.randrange(300, 1500))
         blocks.append(good_block(block_id + 1, follower, pad_seed=100 + number))
+
+    # Pairs on one lane: a block of 120 copies of one token holds the tokenizer on its bank after
+    # the decoder is done, so the small block behind it waits whole in the lane's input buffer
+    for number, length in enumerate((12, 20, 30, 44, 60)):
+        burst = b" ".join([b"abcdefg"] * 120)
+        text = bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(length))
+        blocks.append(good_block(0x07000100 + 2 * number, burst))
+        blocks.append(good_block(0x07000101 + 2 * number, text, pad_seed=200 + number))
+
+    # Replicating matches that meet in one output word, as one pair
+    for number, (text, comp) in enumerate(overlap_blocks(random.Random(9))):
+        blocks.append(good_block(0x07000200 + number, text, comp))
+
+    # Blocks that end in a run of one-byte tokens, so the tokenizer still owes tokens of the
+    # second last word when the last one arrives
+    for number in range(8):
+        head = writer.text(rng.randrange(100, 400)) + b" "
+        head += b"k" * (-len(head) % 8) + b" a b c d e f g h i j k l m n o p"
+        blocks.append(good_block(0x07000300 + number, head + b" q r s t"[:8 - number] + b"x" * number, pad_seed=300 + number))
     return blocks, Config(), notes
+
+
+def overlap_blocks(rng, limit=3500):
+    """Blocks of back-to-back matches with offsets below 8, so that two replicating matches meet in one word."""
+    units = [(first, second, between) for first in range(1, 8) for second in range(1, 8) for between in range(3)] * 2
+    rng.shuffle(units)
+    letters = b"abcdefghij klmnop"
+    blocks = []
+    comp = bytearray()
+    size = 0
+    for index, (first, second, between) in enumerate(units):
+        lead = bytes(rng.choice(letters) for _ in range(rng.randrange(8, 16) if size == 0 else rng.randrange(1, 9)))
+        gap = bytes(rng.choice(letters) for _ in range(between))
+        first_len = rng.randrange(4, 14)
+        second_len = rng.randrange(4, 14)
+        comp += sequence(lead, first, first_len) + sequence(gap, second, second_len)
+        size += len(lead) + first_len + between + second_len
+        if size > limit or index == len(units) - 1:
+            comp += lz4_block.encode_sequence(b" end")
+            blocks.append((lz4_block.decompress(bytes(comp)), bytes(comp)))
+            comp = bytearray()
+            size = 0
+    return blocks
 
 
 def overrun_by_literals():
@@ -162,6 +212,26 @@ def near_misses(rng):
         b"171014494", b"17101449421", b"171014494212", b"17101449421234", b"1710144942.", b"1710144942.1234567890",
         b"1710144942x", b"1710144942123.", b"1710144942-5",
     ]
+
+
+def zone_misses(rng):
+    """ISO forms with every fraction length whose zone has one wrong byte, at every offset in a word."""
+    pieces = []
+    for offset in range(8):
+        for fraction in range(10):
+            for wrong in (1, 2, 3, 4, 5):
+                stamp = "".join(rng.choice("0123456789") for _ in range(14))
+                text = f"{stamp[:4]}-{stamp[4:6]}-{stamp[6:8]}T{stamp[8:10]}:{stamp[10:12]}:{stamp[12:14]}"
+                if fraction:
+                    text += "." + "".join(rng.choice("0123456789") for _ in range(fraction))
+                zone = bytearray(f"{rng.choice('+-')}{rng.randrange(15):02d}:{rng.choice([0, 30, 45]):02d}".encode())
+                zone[wrong] = rng.choice(b"7.-x") if wrong == 3 else rng.choice(b"x.Z+")
+                line = bytearray()
+                fill_to(line, offset, rng)
+                line += text.encode() + zone + b" "
+                pieces.append(bytes(line))
+    rng.shuffle(pieces)
+    return pieces
 
 
 def fill_to(out, offset, rng, delimiters=b" =[,;(|"):
@@ -244,6 +314,7 @@ def case_timestamps():
     texts.append(bytes(rng.choice(b"abcdef0123456789") for _ in range(4096)))
     texts.append(bytes(rng.choice(b"abcdef0123456789") for _ in range(32)))
     texts.append(b"2024-03-11T08:15:42.123456789+05:30")
+    texts += pack_blocks(zone_misses(random.Random(12)), 1024)
 
     blocks = [good_block(0x08000000 + index, text, pad_seed=index) for index, text in enumerate(texts)]
     return blocks, Config(), []
@@ -394,15 +465,16 @@ def case_registers():
     delimiters = DELIM_RESET
     for byte in b":/=":
         delimiters &= ~(1 << byte)
-    for byte in b"_@":
+    for byte in b"_@\x85\xa7\xd7\xf7":
         delimiters |= 1 << byte
     config = Config(delimiters=delimiters, tsfmt=2, ctrl=0xB1)
     writer = LogWriter(seed=31, rare=0.2)
     texts = log_blocks(writer, 6, 4096, 2.5, 6.0, config)
     texts.append(b"at=2024-03-11T08:15:42.123456789+05:30 user_name@host ts=1710144942.123 path=/var/log/a_b "
-                 b"1710144942.123 2024-03-11T08:15:42.123456789+05:30 2024-03-11T08:15:42Z 1710144942123_5")
+                 b"1710144942.123 2024-03-11T08:15:42.123456789+05:30 2024-03-11T08:15:42Z 1710144942123_5 "
+                 b"4\xd78 width\xd7height a\xf7b 1710144942\xf7 line\x85next \xa712 part\xa7two")
     blocks = [good_block(0x0A000000 + index, text) for index, text in enumerate(texts)]
-    return blocks, config, ["delimiters without : / = and with _ @, epoch recognition only, lanes 0, 1 and 3"]
+    return blocks, config, ["delimiters without : / = and with _ @ 0x85 0xA7 0xD7 0xF7, epoch recognition only, lanes 0, 1 and 3"]
 
 
 # RESETS

@@ -50,3 +50,152 @@ All three runs were ``signoff run signoff/lti_top.toml --only lock,design,bench,
 The bars are 26 of 30 and 14 of 20 caught. Of the five left, three change nothing at the ports and
 two only the cycle counts, within every stated limit. The design review's test notes give each
 one's cause. Coverage and gate-level simulation were not run.
+
+Lane-level draw
+---------------
+
+The lane's own draw (``signoff/lti_lane.toml``) takes its mutants from the lane's RTL alone. The
+mutated lane replaces all four lane instances, and the top-level bench runs against it. At commit
+99419af it caught 24 of 30 and 13 of 20, below the bars of 26 and 14.
+
+.. code-block:: text
+
+   OPEN  mutants      0 of 2 items passed, 609 s
+           fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent)
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+Most survivors needed a stimulus that the cases never gave, and four of them only cost cycles. We
+changed only the bench and the cases, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change in the lane
+     - Answer
+   * - 32
+     - C bit 14 of the held summary stuck at 0
+     - two header errors with C and R above 0x3FFF, whose summaries return both as sent
+   * - 15
+     - a zone digit of the ISO recognizer taken as valid
+     - ISO forms with one wrong zone byte, every fraction length at every word offset
+   * - 17, 95, 100, 101
+     - planner look-ahead and fill word selection; text stays correct
+     - the workload run now fails above 560 cycles per block (565, 567, 567 and 563 with the
+       mutants, 559 without)
+   * - 108
+     - match extension's end-of-input test off by one
+     - a match whose last extension byte ends the input, and one cut after a 255 byte
+   * - 91
+     - fill state stays in payload when two last beats leave together
+     - small blocks queued whole behind a block of 120 copies of one token on the same lane
+   * - 23, 33
+     - lane pointers of two replicating matches in one word
+     - two blocks of back-to-back matches with offsets below 8
+   * - 96
+     - the second token slot's busy flag follows stage Q between shifts
+     - blocks that end in a run of one-byte tokens, so the last word waits in the second slot
+       while the word before still owes tokens
+   * - 5
+     - bit 0 of ``k + length`` inverted in the CRC length mask
+     - equivalent, see below
+   * - 92
+     - a timestamp opening at byte 6 no longer covers bytes 6 and 7
+     - equivalent, see below
+
+The bound of 560 cycles per block on the workload is the specification's throughput limit. The
+bench only reported the figure while the design missed it, and it now passes at 559. The new
+blocks sit at the ends of the ``errors`` and ``timestamps`` cases. We ran every mutant that
+these two runs caught in ``lm3`` again on the final cases, and each still fails them.
+
+Two survivors cannot change an output, although the draw's proof did not finish within its time.
+
+* Mutant 5. The mask keeps byte ``k`` when ``k + length >= 32``. Inverting bit 0 of the sum moves
+  it between 2m and 2m + 1, and both lie on the same side of 32, so the mask never changes.
+* Mutant 92. A timestamp found at byte 6 is at least 10 bytes long, so bytes 6 and 7 are digits,
+  the next word is valid and its byte 0 is a digit. Bytes 6 and 7 then count as an ordinary run
+  that does not end in the word, and the run carried into the next word is dropped at its byte 0,
+  which the timestamp covers. No token completes from it and the carry state is cleared one word
+  later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Caught, all modules
+     - Caught, control logic
+   * - ``--out build/signoff/lm0``
+     - 99419af
+     - 24 of 30 (80%)
+     - 13 of 20 (65%)
+   * - ``--out build/signoff/lm1``
+     - 4991654
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+   * - ``--out build/signoff/lm2``
+     - 53bf6c1
+     - 29 of 30 (97%)
+     - 18 of 20 (90%)
+   * - ``--out build/signoff/lm3``
+     - dd6e318
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+   * - ``--out build/signoff/lm4``
+     - 6359de7
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+
+Every run was ``signoff run signoff/lti_lane.toml --only lock,design,bench,mutants -j 3``. The
+twelve runs take 6.2 s together in ``lm4``, and the whole bench passes at the top
+(``signoff run signoff/lti_top.toml --only lock,design,bench --out build/signoff/q2`` at 6359de7).
+Both items of the check pass from ``lm1`` on. The check itself still fails, because its open row
+``lti_lane:mutants`` in ``signoff/pending`` no longer covers a failure and has to be removed.
+
+The top-level draw still passes at dd6e318 with 29 of 30 and 16 of 20 (``signoff run
+signoff/lti_top.toml --only lock,design,bench,mutants -j 3 --out build/signoff/qm``), the same
+counts as before.
+
+Second draw
+~~~~~~~~~~~
+
+To see how much the answers depend on the draw, we ran the lane with ``--seed 2``. At dd6e318 it
+caught 26 of 30 and 16 of 20 (``lms2``), just above the bars. Two of its survivors were then
+answered in the cases, and at 6359de7 it catches 28 of 30 and 16 of 20 (``lms2b``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (seed 2)
+     - Change in the lane
+     - Answer or cause
+   * - 5
+     - bit 13 of the literal length lost in the checker
+     - a literal run of 8,200 bytes in a 42-byte block must end input short (``errors``)
+   * - 10
+     - ``DELIM4`` or ``DELIM5`` never written
+     - delimiters 0x85, 0xA7, 0xD7 and 0xF7 in the ``registers`` case, whose text uses them. The
+       words are now written from ``DELIM7`` down, so a write that also lands two words up shows.
+   * - 93
+     - ``any_long`` held at 0
+     - equivalent as far as we can see: a timestamp past 32 bytes covers the whole word before its
+       last one, so it is always issued from the newer slot and never waits in the older one
+   * - 98
+     - the checker's short-match flag taken without ``in_valid``
+     - equivalent: the record register only changes with a new record, so the flag only differs
+       in cycles whose check result is not used
+   * - 25
+     - bit 12 inverted in the parser's literal-sum overflow test
+     - equivalent: the sum is only wrong once the length before an extension byte reaches
+       4,096, which means a run of at least 4,350 bytes. That exceeds the largest C, and the
+       block ends input short either way.
+   * - 92
+     - the aligner's previous word written in idle cycles
+     - survivor. It needs an idle cycle after a complete word that replicates from the word before,
+       then a match that reads that word. Blocks of back-to-back short-offset matches at 30% input
+       did not give it.
+   * - 11, 103
+     - a byte of the head piece of a long token, and the planner's started flag
+     - not analysed
+
+Only the default draw and seed 2 were run. Coverage and gate-level simulation were not.
