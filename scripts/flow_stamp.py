@@ -71,7 +71,7 @@ def stage_files(level, stage, lines):
             files.append(os.path.join(ROOT, "flow", "scripts", script))
     if stage == "synth":
         files += level_sources(level)
-        files += sorted(glob.glob(os.path.join(ROOT, "constraints", f"lti_{level}_*.sdc")))
+        files.append(os.path.join(ROOT, "constraints", f"lti_{level}_flow.sdc"))
         if level == "top":
             files += sorted(glob.glob(os.path.join(ROOT, "build", "views", "lti_*", "lti_*.lef")))
             files += sorted(glob.glob(os.path.join(ROOT, "build", "views", "lti_*", "lti_*_*.lib")))
