@@ -45,16 +45,30 @@ $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 # Each corner's Liberty is written in a session of its own, because with both corners loaded
 # the fast view takes the slow clock-to-output. VIEW_STAGE picks the database (3_2_place_iop,
 # the first with pins, 3_place, 4_cts or 6_final), and views from before 6_final are estimates.
+# The database must already exist, so that a copied or older database is never rebuilt here.
 VIEW_STAGE ?= 6_final
+VIEW_CORNERS := slow typical fast
+
+view_database = test -f $(call flow_results,$(1))/$(VIEW_STAGE).odb || \
+  { echo "$(call flow_results,$(1))/$(VIEW_STAGE).odb is missing: run the flow of lti_$(1) to $(VIEW_STAGE)"; exit 1; }
 
 .PHONY: lane-views index-views
 lane-views index-views: %-views:
-	$(call flow_make,$*) $(call flow_results,$*)/$(VIEW_STAGE).odb
+	@$(call view_database,$*)
 	mkdir -p build/views/lti_$*
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	  $(call flow_make,$*) run CORNERS=$$corner LTI_STAGE=$(VIEW_STAGE) LTI_VIEWS=$(CURDIR)/build/views/lti_$* \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+
+# Netlist, SPEF per corner and the SDC of each mode, beside the views. The top's are written
+# the same way, for flat timing.
+.PHONY: lane-handoff index-handoff top-handoff
+lane-handoff index-handoff top-handoff: %-handoff:
+	@$(call view_database,$*)
+	mkdir -p build/views/lti_$*
+	$(call flow_make,$*) run CORNERS=slow LTI_STAGE=$(VIEW_STAGE) LTI_HANDOFF=$(CURDIR)/build/views/lti_$* \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff.tcl RUN_LOG_NAME_STEM=handoff
 
 # TOP WITH PARTITION ABSTRACTS
 # The top reads each partition as its LEF and Liberty, so every stage from the netlist's database on needs them.
@@ -106,3 +120,4 @@ check-floorplan:
 	  tests/cases/floorplan/lane_bad_settings.mk > build/flow/check_floorplan_bad.log 2>&1
 	grep -q "FAIL MAX_ROUTING_LAYER is M7" build/flow/check_floorplan_bad.log
 	grep -q "FAIL macro keep-out is 1.08 x 1.08 um" build/flow/check_floorplan_bad.log
+

@@ -24,6 +24,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(LTI_VIEWS)/lti_lane/lti_lane_slow.lib $(LTI_VIEWS)/lti_index/lti_index_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(LTI_VIEWS)/lti_lane/lti_lane_fast.lib $(LTI_VIEWS)/lti_index/lti_index_fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(wildcard $(LTI_VIEWS)/lti_lane/lti_lane_typical.lib $(LTI_VIEWS)/lti_index/lti_index_typical.lib)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS
