@@ -121,3 +121,73 @@ check-floorplan:
 	grep -q "FAIL MAX_ROUTING_LAYER is M7" build/flow/check_floorplan_bad.log
 	grep -q "FAIL macro keep-out is 1.08 x 1.08 um" build/flow/check_floorplan_bad.log
 
+# FLAT TIMING
+# The whole design is timed in one OpenSTA session per mode and corner, from the hand-off folders
+# of the three levels. FLAT_FINAL=0 also accepts parasitics estimated on placed databases.
+FLAT_TOP ?= build/views/lti_top
+FLAT_LANE ?= build/views/lti_lane
+FLAT_INDEX ?= build/views/lti_index
+FLAT_CONSTRAINTS ?= constraints/lti_top
+FLAT_FINAL ?= 1
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow typical fast
+FLAT_OUT ?= build/flat
+
+# The specification's clock limits, which a tighter value on the command line must fail.
+CLOCK_INSERTION_PS ?= 590
+CLOCK_PARTITION_PS ?= 350
+CLOCK_SKEW_PS ?= 100
+
+flat_env = FLAT_ROOT=$(CURDIR) FLAT_TOP=$(FLAT_TOP) FLAT_LANE=$(FLAT_LANE) FLAT_INDEX=$(FLAT_INDEX) \
+  FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) FLAT_FINAL=$(FLAT_FINAL) \
+  CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) CLOCK_PARTITION_PS=$(CLOCK_PARTITION_PS) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS)
+
+# One target a session, so that make -j 2 runs two at once. A session prints its figures and then
+# fails if its script did.
+flat_session = $(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS=$(FLAT_OUT)/libraries_$(2).txt \
+  sta -no_splash -exit scripts/$(3).tcl > $(FLAT_OUT)/$(4).log 2>&1; status=$$?; \
+  grep -h "^FLAT\|^SPEF\|^CLOCK" $(FLAT_OUT)/$(4).log; exit $$status
+
+flat_timing_runs := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing.$(mode).$(corner)))
+flat_clock_runs := $(foreach corner,$(FLAT_CORNERS),flat-clocks.$(corner))
+
+.PHONY: flat-libraries flat-timing flat-clocks flat-check $(flat_timing_runs) $(flat_clock_runs)
+flat-libraries:
+	@mkdir -p $(FLAT_OUT)
+	@for corner in slow typical fast; do \
+	  variable=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
+	  for level in lane index; do \
+	    $(call flow_make,$$level) print-$$variable | sed -n "s/^$$variable: //p" | tr ' ' '\n'; \
+	  done | grep . | sort -u > $(FLAT_OUT)/libraries_$$corner.txt; \
+	done
+
+$(flat_timing_runs): flat-timing.%: flat-libraries
+	@$(call flat_session,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),flat_timing,timing_$(subst .,_,$*))
+
+flat-timing: $(flat_timing_runs)
+
+# Clock figures are taken in mission mode, which has both clocks at their own periods.
+$(flat_clock_runs): flat-clocks.%: flat-libraries
+	@$(call flat_session,func,$*,flat_clocks,clocks_$*)
+
+flat-clocks: $(flat_clock_runs)
+
+# Both scripts on a small three-level case: they must pass on it, and fail on a missing SPEF, on a
+# SPEF of another netlist, on a partition that no path leaves and on a tightened clock limit.
+FLAT_CASE := $(FLAT_OUT)/case
+flat_case = $(MAKE) --no-print-directory FLAT_OUT=$(FLAT_OUT)/case_$(1) FLAT_TOP=$(FLAT_CASE)/top \
+  FLAT_LANE=$(FLAT_CASE)/lane FLAT_INDEX=$(FLAT_CASE)/$(2) FLAT_CONSTRAINTS=tests/cases/flat/case \
+  FLAT_MODES=func FLAT_CORNERS=slow
+
+flat-check:
+	$(PYTHON) tests/cases/flat/make_case.py $(FLAT_CASE)
+	$(call flat_case,good,index) flat-timing flat-clocks
+	! $(call flat_case,missing,index_missing) flat-timing > $(FLAT_OUT)/case_missing.log 2>&1
+	grep -q "^FLAT ERROR missing .*/index_missing/lti_index_slow.spef" $(FLAT_OUT)/case_missing.log
+	! $(call flat_case,foreign,index_foreign) flat-timing > $(FLAT_OUT)/case_foreign.log 2>&1
+	grep -q "^FLAT ERROR .* loaded drivers without parasitics at SS" $(FLAT_OUT)/case_foreign.log
+	! $(call flat_case,tied,index_tied) flat-timing > $(FLAT_OUT)/case_tied.log 2>&1
+	grep -q "^FLAT func SS setup u_index -> top none" $(FLAT_OUT)/case_tied.log
+	! $(call flat_case,tight,index) flat-clocks CLOCK_PARTITION_PS=10 > $(FLAT_OUT)/case_tight.log 2>&1
+	grep -q "^CLOCK SS core_clk partition u_lane0 .* limit 10 FAIL" $(FLAT_OUT)/case_tight.log
+	@echo "flat_check: both scripts passed the good case and failed the four bad ones"
