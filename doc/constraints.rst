@@ -26,7 +26,7 @@ The files are in ``constraints/``, one per level and mode, all in ps and fF.
      - ``lti_top_flow.sdc``
 
 The flow SDC is the mission SDC with the scan enable (and at the top the test mode) left free, so that
-placement and repair also see the shift paths. The views SDC is the mission SDC without driving cells,
+placement and repair also see the shift paths. The views SDC is the flow SDC without driving cells,
 because the top times its own drivers and a driving cell would be counted into every arc of the
 abstract.
 

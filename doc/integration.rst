@@ -174,8 +174,9 @@ Partition abstracts
 ~~~~~~~~~~~~~~~~~~~
 
 The top is floorplanned and placed on abstracts of its partitions, one LEF and one Liberty per
-corner each. They are written by the targets below, from the database of the stage that
-``VIEW_STAGE`` names (``3_place``, ``4_cts``, ``5_route`` or ``6_final``, default ``6_final``).
+corner (slow, typical and fast) each. They are written by the targets below, from the database of
+the stage that ``VIEW_STAGE`` names (``3_place``, ``4_cts``, ``5_route`` or ``6_final``, default
+``6_final``). The database must exist already, because the targets never run the flow themselves.
 A floorplan database cannot serve, because the pins are placed with the global placement, and the
 script stops on a database with unplaced pins. The earliest database with its pins is
 ``3_2_place_iop``, a few minutes into placement, which gives the final outline and pins with rough
@@ -190,14 +191,95 @@ timing.
 
 * Each corner is written in an OpenROAD session of its own. With both corners loaded, the fast view
   takes the slow clock-to-output and hides hold at the top.
-* The views are written from ``constraints/lti_lane_views.sdc`` and ``lti_index_views.sdc``, which
-  leave out the driving cells, because the top times its own drivers.
+* The views are written from ``constraints/lti_lane_views.sdc`` and ``lti_index_views.sdc``. These
+  read the flow SDC without its driving cells, because ``write_timing_model`` would count the clock
+  port's driver into every arc, and the top times its own drivers. The flow SDC leaves the scan
+  enable free, so the views also carry the scan enable's arcs for the top's shift mode.
 * Views from before ``6_final`` are estimates. Before the clock tree the partition's clock is ideal,
   so its arcs carry no insertion delay, and before routing its wires are estimated from placement.
   The stage is written beside the views (``build/views/lti_LEVEL/lti_LEVEL.stage``), and the top's
   flow prints it.
 * A pin that nothing inside the partition times has no arc in its model (scan ports before the chains
   are stitched, and the index's unread ``ins_data`` bits). The top's placed check counts these apart.
+
+The netlist, a SPEF for each corner and the SDC of each mode are written beside the views by
+``make lane-handoff index-handoff``, from the same ``VIEW_STAGE``. ``make top-handoff`` writes the
+top's own, for flat timing. ASAP7 has one extraction rule set, so the three SPEFs of a level are
+copies of one extraction. Before routing they are estimated from the placement, and
+``lti_LEVEL.handoff`` records the stage and whether the SPEF was extracted or estimated.
+
+::
+
+    make lane-handoff index-handoff top-handoff VIEW_STAGE=6_final
+
+Flat timing
+-----------
+
+``signoff`` times one level at a time, and reads each partition by its Liberty view. The paths
+that cross a partition's edge and the clock tree through both levels are timed by two scripts of
+our own, ``scripts/flat_timing.tcl`` and ``scripts/flat_clocks.tcl``, in OpenSTA. Both share
+``scripts/flat_read.tcl``, which reads the ASAP7 Liberty of one corner, the three netlists, links
+``lti_top``, reads the top's SPEF and each partition's SPEF once for every placement
+(``read_spef -path u_lane0`` and so on), and then the top's SDC of the mode. The SRAM macros get
+the same 10% derate as in the partitions' own SDCs.
+
+::
+
+    make -j 2 flat-timing flat-clocks
+    make -j 2 flat-timing FLAT_FINAL=0 FLAT_LANE=... FLAT_INDEX=...
+
+The inputs are the hand-off folders ``build/views/lti_LEVEL`` (``FLAT_TOP``, ``FLAT_LANE``,
+``FLAT_INDEX``). Each session runs one mode and corner and prints the SPEF it read for every
+instance, with its stage and origin. The default needs extracted parasitics at every level, and
+``FLAT_FINAL=0`` also accepts estimates from placed databases. Clocks are propagated only when every
+level has its clock tree, and ideal before.
+
+Each figure is one line. The slack lines are worst setup and hold for each mode (``func``,
+``shift``) and corner (SS, TT, FF), with the start and end point on the two lines after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Paths
+   * - ``FLAT func SS setup whole -104.1 ps``
+     - every path
+   * - ``FLAT func SS setup top -> u_lane2 -22.7 ps``
+     - paths through an input of the partition
+   * - ``FLAT func SS setup u_lane2 -> top 183.9 ps``
+     - paths through an output of the partition, to the top or on to the index
+   * - ``FLAT func SS setup u_lane2 inside -13.4 ps``
+     - register to register inside one partition, or inside the top
+
+The clock lines are taken in mission mode at every corner, from the late arrival at every
+register and macro clock pin, and each is judged against the specification's limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Figure
+     - Limit
+   * - ``CLOCK SS core_clk insertion u_lane2 ...``
+     - latest arrival from the top's clock port, per level
+     - 590 ps (``CLOCK_INSERTION_PS``)
+   * - ``CLOCK SS core_clk partition u_lane2 ...``
+     - latest arrival inside the partition, from the first cell on its clock net
+     - 350 ps (``CLOCK_PARTITION_PS``)
+   * - ``CLOCK SS core_clk skew top+u_lane2 ...``
+     - spread of arrivals over the top's registers and one partition's, and over all (``all``)
+     - 100 ps (``CLOCK_SKEW_PS``)
+
+``reg_clk`` is measured the same way, on the top's registers. A partition's own insertion is
+counted from its first cell, because the boundary pin is no timing node in a flat netlist, so the
+wire from the pin to that cell is left out.
+
+A script fails when an input is missing, when a driver with a load has no parasitics (a SPEF of
+another netlist), when a boundary or level holds no path, and, for the clock figures, on any FAIL.
+``make flat-check`` runs both on a small three-level case that ``tests/cases/flat/make_case.py``
+writes. They must pass on it, and fail on a missing SPEF, on the lane's SPEF in place of the
+index's, on an index that no path leaves and on a partition limit of 10 ps. It takes under a
+minute.
 
 Open items
 ----------
