@@ -232,7 +232,8 @@ The inputs are the hand-off folders ``build/views/lti_LEVEL`` (``FLAT_TOP``, ``F
 ``FLAT_INDEX``). Each session runs one mode and corner and prints the SPEF it read for every
 instance, with its stage and origin. The default needs extracted parasitics at every level, and
 ``FLAT_FINAL=0`` also accepts estimates from placed databases. Clocks are propagated only when every
-level has its clock tree, and ideal before.
+level has its clock tree, and ideal before. A session takes about 5 minutes and 4.7 GB with ideal
+clocks, and about 20 minutes and 8.4 GB with propagated clocks, so ``-j 2`` needs 17 GB free.
 
 Each figure is one line. The slack lines are worst setup and hold for each mode (``func``,
 ``shift``) and corner (SS, TT, FF), with the start and end point on the two lines after it:
@@ -270,7 +271,9 @@ register and macro clock pin, and each is judged against the specification's lim
      - spread of arrivals over the top's registers and one partition's, and over all (``all``)
      - 100 ps (``CLOCK_SKEW_PS``)
 
-``reg_clk`` is measured the same way, on the top's registers. A partition's own insertion is
+Each level's earliest arrival is printed beside its latest (``earliest``), and each partition's
+first arrival on its clock net (``entry``). ``reg_clk`` is measured the same way, on the top's
+registers. A partition's own insertion is
 counted from its first cell, because the boundary pin is no timing node in a flat netlist, so the
 wire from the pin to that cell is left out.
 

@@ -39,6 +39,7 @@ foreach clock {core_clk reg_clk} {
   set every {}
   dict for {scope values} $arrivals {
     set values [lsort -real $values]
+    puts [format "CLOCK %s %s earliest %s %.1f ps" $corner_name $clock $scope [lindex $values 0]]
     judge "CLOCK $corner_name $clock insertion $scope" [lindex $values end] $insertion_limit
     set every [concat $every $values]
   }
