@@ -234,6 +234,7 @@ instance, with its stage and origin. The default needs extracted parasitics at e
 ``FLAT_FINAL=0`` also accepts estimates from placed databases. Clocks are propagated only when every
 level has its clock tree, and ideal before. A session takes about 5 minutes and 4.7 GB with ideal
 clocks, and about 20 minutes and 8.4 GB with propagated clocks, so ``-j 2`` needs 17 GB free.
+Next to a partition's detailed route (about 36 GB) on this machine, a session must wait.
 
 Each figure is one line. The slack lines are worst setup and hold for each mode (``func``,
 ``shift``) and corner (SS, TT, FF), with the start and end point on the two lines after it:
