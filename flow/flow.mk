@@ -11,6 +11,9 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # scripts/flow.sh redoes a stage when the content of its inputs changed (scripts/flow_stamp.py), not their dates,
 # so that a build folder kept from an earlier checkout is reused where it still holds.
 flow_make = FLOW_HOME=$(FLOW_HOME) LTI_DONT_USE="$(FLOW_DONT_USE)" bash scripts/flow.sh $(1) NUM_CORES=$(FLOW_THREADS)
+# Printing the flow's variables leaves the results alone, so it bypasses the stage check.
+flow_print = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lti_$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/lti_$(1)
 flow_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/base
 
 # STAGES PER LEVEL
@@ -45,16 +48,30 @@ $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 # Each corner's Liberty is written in a session of its own, because with both corners loaded
 # the fast view takes the slow clock-to-output. VIEW_STAGE picks the database (3_2_place_iop,
 # the first with pins, 3_place, 4_cts or 6_final), and views from before 6_final are estimates.
+# The database must already exist, so that a copied or older database is never rebuilt here.
 VIEW_STAGE ?= 6_final
+VIEW_CORNERS := slow typical fast
+
+view_database = test -f $(call flow_results,$(1))/$(VIEW_STAGE).odb || \
+  { echo "$(call flow_results,$(1))/$(VIEW_STAGE).odb is missing: run the flow of lti_$(1) to $(VIEW_STAGE)"; exit 1; }
 
 .PHONY: lane-views index-views
 lane-views index-views: %-views:
-	$(call flow_make,$*) $(call flow_results,$*)/$(VIEW_STAGE).odb
+	@$(call view_database,$*)
 	mkdir -p build/views/lti_$*
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	  $(call flow_make,$*) run CORNERS=$$corner LTI_STAGE=$(VIEW_STAGE) LTI_VIEWS=$(CURDIR)/build/views/lti_$* \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+
+# Netlist, SPEF per corner and the SDC of each mode, beside the views. The top's are written
+# the same way, for flat timing.
+.PHONY: lane-handoff index-handoff top-handoff
+lane-handoff index-handoff top-handoff: %-handoff:
+	@$(call view_database,$*)
+	mkdir -p build/views/lti_$*
+	$(call flow_make,$*) run CORNERS=slow LTI_STAGE=$(VIEW_STAGE) LTI_HANDOFF=$(CURDIR)/build/views/lti_$* \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff.tcl RUN_LOG_NAME_STEM=handoff
 
 # TOP WITH PARTITION ABSTRACTS
 # The top reads each partition as its LEF and Liberty, so every stage from the netlist's database on needs them.
@@ -130,3 +147,74 @@ signoff:
 	  PARTITIONS="$(call flow_results,lane)/6_final.odb $(call flow_results,index)/6_final.odb" || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
+
+# FLAT TIMING
+# The whole design is timed in one OpenSTA session per mode and corner, from the hand-off folders
+# of the three levels. FLAT_FINAL=0 also accepts parasitics estimated on placed databases.
+FLAT_TOP ?= build/views/lti_top
+FLAT_LANE ?= build/views/lti_lane
+FLAT_INDEX ?= build/views/lti_index
+FLAT_CONSTRAINTS ?= constraints/lti_top
+FLAT_FINAL ?= 1
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow typical fast
+FLAT_OUT ?= build/flat
+
+# The specification's clock limits, which a tighter value on the command line must fail.
+CLOCK_INSERTION_PS ?= 590
+CLOCK_PARTITION_PS ?= 350
+CLOCK_SKEW_PS ?= 100
+
+flat_env = FLAT_ROOT=$(CURDIR) FLAT_TOP=$(FLAT_TOP) FLAT_LANE=$(FLAT_LANE) FLAT_INDEX=$(FLAT_INDEX) \
+  FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) FLAT_FINAL=$(FLAT_FINAL) \
+  CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) CLOCK_PARTITION_PS=$(CLOCK_PARTITION_PS) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS)
+
+# One target a session, so that make -j 2 runs two at once. A session prints its figures and then
+# fails if its script did.
+flat_session = $(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS=$(FLAT_OUT)/libraries_$(2).txt \
+  sta -no_splash -exit scripts/$(3).tcl > $(FLAT_OUT)/$(4).log 2>&1; status=$$?; \
+  grep -h "^FLAT\|^SPEF\|^CLOCK" $(FLAT_OUT)/$(4).log; exit $$status
+
+flat_timing_runs := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing.$(mode).$(corner)))
+flat_clock_runs := $(foreach corner,$(FLAT_CORNERS),flat-clocks.$(corner))
+
+.PHONY: flat-libraries flat-timing flat-clocks flat-check $(flat_timing_runs) $(flat_clock_runs)
+flat-libraries:
+	@mkdir -p $(FLAT_OUT)
+	@for corner in slow typical fast; do \
+	  variable=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
+	  for level in lane index; do \
+	    $(call flow_print,$$level) print-$$variable | sed -n "s/^$$variable: //p" | tr ' ' '\n'; \
+	  done | grep . | sort -u > $(FLAT_OUT)/libraries_$$corner.txt; \
+	done
+
+$(flat_timing_runs): flat-timing.%: flat-libraries
+	@$(call flat_session,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),flat_timing,timing_$(subst .,_,$*))
+
+flat-timing: $(flat_timing_runs)
+
+# Clock figures are taken in mission mode, which has both clocks at their own periods.
+$(flat_clock_runs): flat-clocks.%: flat-libraries
+	@$(call flat_session,func,$*,flat_clocks,clocks_$*)
+
+flat-clocks: $(flat_clock_runs)
+
+# Both scripts on a small three-level case: they must pass on it, and fail on a missing SPEF, on a
+# SPEF of another netlist, on a partition that no path leaves and on a tightened clock limit.
+FLAT_CASE := $(FLAT_OUT)/case
+flat_case = $(MAKE) --no-print-directory FLAT_OUT=$(FLAT_OUT)/case_$(1) FLAT_TOP=$(FLAT_CASE)/top \
+  FLAT_LANE=$(FLAT_CASE)/lane FLAT_INDEX=$(FLAT_CASE)/$(2) FLAT_CONSTRAINTS=tests/cases/flat/case \
+  FLAT_MODES=func FLAT_CORNERS=slow
+
+flat-check:
+	$(PYTHON) tests/cases/flat/make_case.py $(FLAT_CASE)
+	$(call flat_case,good,index) flat-timing flat-clocks
+	! $(call flat_case,missing,index_missing) flat-timing > $(FLAT_OUT)/case_missing.log 2>&1
+	grep -q "^FLAT ERROR missing .*/index_missing/lti_index_slow.spef" $(FLAT_OUT)/case_missing.log
+	! $(call flat_case,foreign,index_foreign) flat-timing > $(FLAT_OUT)/case_foreign.log 2>&1
+	grep -q "^FLAT ERROR .* loaded drivers without parasitics at SS" $(FLAT_OUT)/case_foreign.log
+	! $(call flat_case,tied,index_tied) flat-timing > $(FLAT_OUT)/case_tied.log 2>&1
+	grep -q "^FLAT func SS setup u_index -> top none" $(FLAT_OUT)/case_tied.log
+	! $(call flat_case,tight,index) flat-clocks CLOCK_PARTITION_PS=10 > $(FLAT_OUT)/case_tight.log 2>&1
+	grep -q "^CLOCK SS core_clk partition u_lane0 .* limit 10 FAIL" $(FLAT_OUT)/case_tight.log
+	@echo "flat_check: both scripts passed the good case and failed the four bad ones"

@@ -6,10 +6,16 @@ cd "$(dirname "$0")/.."
 level=$1
 shift
 
-python3 scripts/flow_stamp.py check "$level" || exit 1
+# A run of a script on existing results (make ... run) reads them only, so it neither checks nor stamps.
+readonly_run=0
+for argument in "$@"; do
+  [ "$argument" = run ] && readonly_run=1
+done
+
+[ $readonly_run = 1 ] || python3 scripts/flow_stamp.py check "$level" || exit 1
 make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
   DESIGN_CONFIG="$PWD/flow/lti_$level/config.mk" WORK_HOME="$PWD/build/flow/lti_$level" \
   DONT_USE_CELLS="$LTI_DONT_USE" "$@"
 status=$?
-python3 scripts/flow_stamp.py record "$level"
+[ $readonly_run = 1 ] || python3 scripts/flow_stamp.py record "$level"
 exit $status
