@@ -216,16 +216,52 @@ module lti_lz4_aligner
     end
   end
 
+  // BYTE PICKS
+  // Each output byte's index, kind and rotation are folded into one one-hot pick among the previous
+  // word, the current word, the literals and both match windows, so the assembly is a single and-or
+  // level behind the source select.
+  logic [7:0][7:0]       pick_previous;  // [output byte][byte]
+  logic [7:0][7:0]       pick_current;
+  logic [7:0][7:0]       pick_literal;
+  logic [7:0][1:0][14:0] pick_window;    // [output byte][match][window byte]
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      pick_previous[b] = '0;
+      pick_current[b] = '0;
+      pick_literal[b] = '0;
+      pick_window[b] = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (s2_index[b] == 4'(j)) begin
+          pick_previous[b][j] = 1'b1;
+        end
+        if (s2_index[b] == 4'(8 + j)) begin
+          pick_current[b][j] = s2_kind[j] == LANE_KEEP;
+          pick_literal[b][j] = s2_kind[j] == LANE_LIT;
+          for (int r = 0; r < 8; r++) begin
+            if (s2_match_rot[0] == 3'(r) && s2_kind[j] == LANE_MATCH0) begin
+              pick_window[b][0][r + j] = 1'b1;
+            end
+            if (s2_match_rot[1] == 3'(r) && s2_kind[j] == LANE_MATCH1) begin
+              pick_window[b][1][r + j] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
   // STAGE 3 REGISTERS
   logic         s3_valid;
   logic         s3_last;
   logic [8:0]   s3_word;
   logic [3:0]   s3_end;
-  logic [3:0]   s3_kind [8];       // one-hot: keep, literal, first match, second match
-  logic [15:0]  s3_index [8];      // one-hot byte of {this word, previous word}
+  logic [7:0][7:0]       s3_pick_previous;
+  logic [7:0][7:0]       s3_pick_current;
+  logic [7:0][7:0]       s3_pick_literal;
+  logic [7:0][1:0][14:0] s3_pick_window;
   logic [7:0]   s3_literal [8];
   logic [1:0][2:0] s3_match_rot;
-  logic [7:0][1:0][7:0] s3_rot;    // one-hot rotation, a copy per output byte
   logic [7:0][1:0][7:0] s3_src_lo; // one-hot source words, a copy per byte of the word
   logic [7:0][1:0][7:0] s3_src_hi;
   logic [1:0]   s3_ahead;
@@ -243,23 +279,17 @@ module lti_lz4_aligner
     s3_last <= s2_last;
     s3_word <= s2_word[8:0];
     s3_end <= s2_end;
-    // Every select of the assembly stage is registered one-hot, so the assembly is and-or
-    // logic without decoders behind the landing registers.
-    for (int b = 0; b < 8; b++) begin
-      for (int k = 0; k < 4; k++) begin
-        s3_kind[b][k] <= s2_kind[b] == 2'(k);
-      end
-      for (int j = 0; j < 16; j++) begin
-        s3_index[b][j] <= s2_index[b] == 4'(j);
-      end
-    end
+    s3_pick_previous <= pick_previous;
+    s3_pick_current <= pick_current;
+    s3_pick_literal <= pick_literal;
+    s3_pick_window <= pick_window;
     s3_literal <= literal;
     s3_match_rot <= s2_match_rot;
     s3_ahead <= s2_ahead;
     s3_src_ahead <= s2_src_ahead;
   end
 
-  // The source and rotation selects are held once per byte and kept apart in synthesis. A single
+  // The source selects are held once per byte and kept apart in synthesis. A single
   // flop for all 64 bits needed a buffer tree of 150 ps after routing, on the path into the
   // history write data. The copies are packed vectors, because Yosys reads an unpacked array as a
   // memory and merges its equal words.
@@ -267,7 +297,6 @@ module lti_lz4_aligner
     for (int q = 0; q < 8; q++) begin
       for (int p = 0; p < 2; p++) begin
         for (int k = 0; k < 8; k++) begin
-          s3_rot[q][p][k] <= s2_match_rot[p] == 3'(k);
           s3_src_lo[q][p][k] <= s2_src_lo[p] == 3'(k);
           s3_src_hi[q][p][k] <= s2_src_hi[p] == 3'(k);
         end
@@ -284,9 +313,6 @@ module lti_lz4_aligner
   logic [63:0]  word_lo [2];
   logic [63:0]  word_hi [2];
   logic [127:0] window [2];
-  logic [7:0]   match_byte [2][8];
-  logic [7:0]   base [8];
-  logic [127:0] pair;
   logic [63:0]  assembled;
 
   always_comb begin
@@ -310,25 +336,19 @@ module lti_lz4_aligner
         end
       end
       window[p] = {word_hi[p], word_lo[p]};
-      for (int b = 0; b < 8; b++) begin
-        match_byte[p][b] = '0;
-        for (int r = 0; r < 8; r++) begin
-          match_byte[p][b] = match_byte[p][b] | ({8{s3_rot[b][p][r]}} & window[p][8*(r + b) +: 8]);
-        end
-      end
     end
-    for (int b = 0; b < 8; b++) begin
-      base[b] = ({8{s3_kind[b][LANE_KEEP]}} & current[8*b +: 8])
-                | ({8{s3_kind[b][LANE_LIT]}} & s3_literal[b])
-                | ({8{s3_kind[b][LANE_MATCH0]}} & match_byte[0][b])
-                | ({8{s3_kind[b][LANE_MATCH1]}} & match_byte[1][b]);
-    end
-    pair[64 +: 64] = {base[7], base[6], base[5], base[4], base[3], base[2], base[1], base[0]};
-    pair[0 +: 64] = previous;
     for (int b = 0; b < 8; b++) begin
       assembled[8*b +: 8] = '0;
-      for (int j = 0; j < 16; j++) begin
-        assembled[8*b +: 8] = assembled[8*b +: 8] | ({8{s3_index[b][j]}} & pair[8*j +: 8]);
+      for (int j = 0; j < 8; j++) begin
+        assembled[8*b +: 8] = assembled[8*b +: 8]
+                              | ({8{s3_pick_previous[b][j]}} & previous[8*j +: 8])
+                              | ({8{s3_pick_current[b][j]}} & current[8*j +: 8])
+                              | ({8{s3_pick_literal[b][j]}} & s3_literal[j]);
+      end
+      for (int p = 0; p < 2; p++) begin
+        for (int q = 0; q < 15; q++) begin
+          assembled[8*b +: 8] = assembled[8*b +: 8] | ({8{s3_pick_window[b][p][q]}} & window[p][8*q +: 8]);
+        end
       end
     end
   end
