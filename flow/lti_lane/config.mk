@@ -23,7 +23,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS = -noabc
+# Register arrays become flops before synth, state machines keep their encoding and no flop moves
+# into a table's read port, so every flop keeps the RTL's name and contents for the comparison
+# with the RTL (runs/lane_rtl_check.rst).
+export SYNTH_CANONICALIZE_TCL = $(LTI_SCRIPTS)/synth_memories.tcl
+export SYNTH_ARGS = -noabc -nofsm -nordff
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 
