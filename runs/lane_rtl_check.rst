@@ -102,34 +102,39 @@ keeping the one-hot recoding and listing the three state registers and the CRC s
 Timing
 ------
 
-The new synthesis does not cost timing. We placed the lane from it (RTL ``6f82d2b``, ``make
-lane-place`` flow on four threads) and compare it with the placement of the same RTL under the old
-synthesis in :doc:`lti_lane_place_5`. Placement parasitics, SS.
+The new synthesis does not cost timing. We placed the lane from it (RTL ``6f82d2b``, the
+``make lane-place`` flow on four threads), built its clock tree and global routes, and compare it
+with the same RTL under the old synthesis in :doc:`lti_lane_place_5`. SS, placement parasitics for
+the placed figures and global-route parasitics after the flow's repair for the others.
 
 .. list-table::
    :header-rows: 1
 
    * - Synthesis
-     - Cells
+     - Cells placed
      - Area (um2)
-     - WNS (ps)
-     - TNS (ns)
-     - Failing
+     - Placed WNS (ps)
+     - Placed TNS (ns)
+     - Global route WNS (ps)
+     - Aligner to write data (ps)
    * - as it was
      - 98,924
      - 13,068
-     - -44.8
+     - -44.8 (97 failing)
      - -1.05
-     - 97
+     - -0.1 (1 failing)
+     - +147.6
    * - arrays mapped, ``-nofsm -nordff``
      - 97,141
      - 12,927
-     - -31.4
+     - -31.4 (18 failing)
      - -0.36
-     - 18
+     - -0.1 (1 failing)
+     - +131.6
 
-Both placements fail in the checker and the planner, whose RTL and synthesis are the same in both,
-so the difference is within the spread of earlier placements.
+Both placements fail in the checker and the planner, and both global-route databases keep a
+single endpoint at -0.1 ps (the planner's ``word[7]`` before, the fill's ``beat[3][16]`` now). The
+differences are within the spread of earlier placements of one RTL (:doc:`lti_lane_place_4`).
 
 Not done
 --------
