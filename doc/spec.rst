@@ -196,10 +196,13 @@ therefore runs through two units' arithmetic.
      - lane kinds and replication pointers
    * - Literals
      - aligner
-     - literal bytes from the stream buffer, selects decoded to one-hot
+     - literal bytes from the stream buffer, source selects decoded to one-hot (a copy per
+       byte), and one one-hot pick per output byte among the previous word, the current word, the
+       literals and both match windows
    * - Assemble
      - aligner
-     - output word from landed reads, bypass words and literals, history write
+     - match windows from landed reads and bypass words, output word in one and-or level from
+       the picks, history write
    * - Text
      - aligner
      - text queue written from the current word
