@@ -95,7 +95,8 @@ copy of ``signoff/lti_lane.toml`` (not committed) whose ``files.odb`` names the 
      - pass
 
 The last run passes every item of the check. 37 of 36,062 compare points (CRC partial sums) rest on
-its random runs, and its only failure is the pending row, which it asks to remove. We also tried
+its random runs, and its only failure is the pending row, which it asks to remove. The gate-level
+bench passed on the same netlist (``signoff run ... --only gatesim``, 24 of 24 items). We also tried
 keeping the one-hot recoding and listing the three state registers and the CRC sums under
 ``[[retimed]]``: 1,909 registers still differed, so that route was dropped.
 
