@@ -506,18 +506,25 @@ per cycle without using ``m_axis_tready`` in the same cycle.
 Index timing
 ~~~~~~~~~~~~
 
-The index is 510 um wide, and a path that crosses it once takes about a quarter of the cycle in
+The index is 539 um wide, and a path that crosses it once takes about a quarter of the cycle in
 wire. No path between units crosses it twice in one cycle, and the signals that reach every bank
 leave flops.
 
 * Each bank follows the current slot of every lane at its port, so an arrival's slot is registered
   with the descriptor, as one-hot bits for the slot opening.
-* An opening slot's reserve and page permission are formed in every bank for every rank before the
-  opening vector arrives, and the vector only selects one at the end of the cycle. A lane opens at
+* The opening vector is an OR over the arrivals of all eight banks, so it crosses the core and
+  every bank takes it only into flops of its own. An arrival that opens a slot in a bank is seen
+  there at once from the bank's input flop, and the slot's first permission is formed from the
+  total alone. A slot that opened in another bank is seen a cycle later, and the bank then forms
+  its reserve from the total and the lower lanes that opened in the same cycle. That value equals
+  the reserve that the slot would have held since its opening, and the bank cannot hold a record
+  of the slot before then, because its own arrival would have opened it there. A lane opens at
   most one of its two slots in a cycle, because its newer slot gets descriptors in a bank only
-  behind the older slot's end marker there, and that marker has opened the older slot. Ranks are
-  therefore 0 to 3, and each bank adds the openings into its total a cycle later, counting them
-  separately meanwhile. The bank's RTL asserts the one opening per lane.
+  behind the older slot's end marker there, and that marker has opened the older slot. The bank's
+  RTL asserts the one opening per lane.
+* A slot that opens in a bank in the same cycle as a lower lane's slot in another bank waits one
+  cycle for its first page, because its first permission did not count the lower lane's reserve.
+  This is a page wait, so the uncontended descriptor path keeps its six cycles.
 * Every value that a page take changes is formed with and without the take, and the take, which
   the lane grant settles late in the cycle, selects between them.
 * The reserve mask is registered from the next slot state, so it holds the same value as before and
@@ -526,10 +533,21 @@ leave flops.
   it at the same edge.
 * A page taken by a slot that already holds pages is linked behind the slot's old tail a cycle
   later. The link is in the slot's own chain, which is read only after the block has finished.
+* A released chain is linked behind the free tail even when a take empties the list in the same
+  cycle, so the links do not wait for the grant. The free tail is then the newest page of a slot,
+  and its link is written again before any page follows it.
+* The bank's grant is formed for a free and for a busy posting port, and the emitter's read
+  (``post_read``) selects one at the end. The pending record's slot is held one-hot, so the
+  partner test needs no compare.
+* The Bloom mask and data are decoded in front of the macro from the registered bit numbers, so
+  the decode is off the grant's cycle.
+* The output register loads on ``m_axis_tready`` or when it is empty, one gate from the port.
 * Every bank and the slot logic take the emitter's release through a flop of their own, a cycle
   after it leaves the emitter, and the emitter clears its own slot state at the same edge. The
   slot credit goes back to the lane without this delay, which is safe because a new block's first
-  descriptor reaches the index several cycles after the credit.
+  descriptor reaches the index several cycles after the credit. The bank copies of the release
+  slot load only with a release and clear with their bank's reset. Synthesis merged plain copies
+  into one flop, which then drove all eight banks, and a keep attribute did not prevent it.
 
 None of these adds a cycle to the uncontended descriptor path.
 

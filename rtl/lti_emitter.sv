@@ -452,7 +452,7 @@ module lti_emitter
   assign m_axis_tvalid = out_valid_q;
   assign m_axis_tdata = out_data_q;
   assign m_axis_tlast = out_last_q;
-  assign out_load = !out_valid_q || pop;
+  assign out_load = !out_valid_q || m_axis_tready;
   assign from_buffer = buffered_q != 3'd0;
   assign to_buffer = delay3_q.push && (from_buffer || !out_load);
 

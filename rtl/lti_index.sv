@@ -87,7 +87,8 @@ module lti_index
   // RELEASE COPIES
   // Every bank and the slot logic take the emitter's release through a flop of their own, so the
   // wire across the core has a cycle to itself. The emitter clears its own slot state a cycle
-  // late to match.
+  // late to match. The bank copies of the slot load only with a release and clear with the bank's
+  // reset, because synthesis merged plain copies into one flop despite the keep attribute.
   logic               release_valid;
   logic [2:0]         release_slot;
   logic [BANKS-1:0]   bank_release_valid;
@@ -98,7 +99,12 @@ module lti_index
   for (genvar p = 0; p < BANKS; p++) begin : g_bank_release
     (* keep *) always_ff @(posedge core_clk) begin
       bank_release_valid[p] <= release_valid && !bank_rst[p];
-      bank_release_slot[p] <= release_slot;
+      if (release_valid) begin
+        bank_release_slot[p] <= release_slot;
+      end
+      if (bank_rst[p]) begin
+        bank_release_slot[p] <= '0;
+      end
     end
   end
 
@@ -137,6 +143,7 @@ module lti_index
       .ins_slot      (bank_slot[p]),
       .ins_credit    (ins_credit[4*p +: 4]),
       .reserve_mask  (reserve_mask),
+      .arrival       (arrival_q[p]),
       .opening       (opening),
       .finish_valid  (finish_valid),
       .finish_slot   (finish_slot),

@@ -14,7 +14,8 @@ module lti_index_bank
 
   // SLOT STATE
   input  logic [63:0] reserve_mask,        // bit 8s+j: slot j is older than slot s and unfinished
-  input  logic [7:0]  opening,             // slots whose first descriptor is at the input
+  input  logic [7:0]  arrival,             // one-hot slot of this bank's arrival
+  input  logic [7:0]  opening,             // slots whose first descriptor is at an input, registered only
   input  logic        finish_valid,
   input  logic [2:0]  finish_slot,
   input  logic [7:0]  finished,
@@ -117,41 +118,66 @@ module lti_index_bank
   end
 
   // OPENINGS
+  // The opening vector is an OR over all eight banks, so it crosses the core and reaches the bank
+  // only through flops. An arrival that opens a slot here is seen at once from this bank's own
+  // input flop. The bank learns of an opening in another bank a cycle later (opened_q), and the
+  // slot's reserve is then formed from the total and the lower lanes that opened with it, which
+  // equals the reserve it would have held since the opening. The bank has no record of that slot
+  // before then, because its own arrival would have opened it here.
+  //
   // A lane opens at most one of its two slots in a cycle. Its newer slot gets descriptors in a
   // bank only behind the older slot's end marker there, and that marker opened the older slot if
-  // nothing did before, so the older slot is still open. An opening slot's rank, the number of
-  // lower slots opening with it, is therefore 0 to 3 and counts lower lanes. The openings are
-  // added to the total a cycle later, and total_effective counts them meanwhile.
+  // nothing did before, so the older slot is still open. Openings in one cycle are ranked by lane.
+  logic [Slots-1:0] own_opening;
+  logic [Slots-1:0] open_q;                // copy of the index's open slots
+  logic [Slots-1:0] opened_q;              // slots that opened in the last cycle, in any bank
   logic [LANES-1:0] lane_opening;
-  logic [1:0]       opening_rank [Slots];
   logic [2:0]       opening_count;
   logic [2:0]       pending_q;             // slots that opened in the last cycle
+  logic [LANES-1:0] lane_opened;
+  logic [5:0]       opened_reserve [LANES];
+  logic [LANES-1:0] lower_opened;          // a lower lane opened a slot in the last cycle
   logic [6:0]       total_effective;
 
   always_comb begin
+    own_opening = arrival & ~open_q;
     for (int l = 0; l < LANES; l++) begin
       lane_opening[l] = opening[2*l] || opening[2*l+1];
-    end
-    for (int s = 0; s < Slots; s++) begin
-      logic [1:0] lower_lanes;
-      lower_lanes = 2'd0;
-      for (int l = 0; l < s / 2; l++) begin
-        lower_lanes = lower_lanes + 2'(lane_opening[l]);
-      end
-      opening_rank[s] = lower_lanes;
+      lane_opened[l] = opened_q[2*l] || opened_q[2*l+1];
     end
     opening_count = 3'(lane_opening[0]) + 3'(lane_opening[1]) + 3'(lane_opening[2]) + 3'(lane_opening[3]);
+    for (int l = 0; l < LANES; l++) begin
+      logic [1:0] rank;
+      rank = 2'd0;
+      for (int k = 0; k < l; k++) begin
+        rank = rank + 2'(lane_opened[k]);
+      end
+      opened_reserve[l] = 6'(total_q + {2'd0, rank, 3'd0});
+      lower_opened[l] = rank != 2'd0;
+    end
     total_effective = total_q + {1'b0, pending_q, 3'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    open_q <= open_q | opening;
+    if (release_valid) begin
+      open_q[release_slot] <= 1'b0;
+    end
+    opened_q <= opening;
+    pending_q <= opening_count;
+    if (rst) begin
+      open_q <= '0;
+      opened_q <= '0;
+      pending_q <= '0;
+    end
   end
 
   // Every value is formed with and without this cycle's take, and the take, which the lane grant
   // settles late in the cycle, only selects one as a last gate. The selects are written as sums of
   // terms, because Yosys moves a select between two compares or between a sum and its operand in
-  // front of the arithmetic. An opening slot's values are formed for every rank, and the opening
-  // vector, which comes from all eight banks, selects one as well.
-  logic [5:0]       open_base [LANES];
-  logic [5:0]       open_less [LANES];
-  logic [LANES-1:0] open_allow;
+  // front of the arithmetic.
+  logic             open_allow;
+  logic [5:0]       reserve [Slots];
   logic [5:0]       keep_base [Slots];
   logic [5:0]       keep_less [Slots];
   logic [Slots-1:0] keep_allow;
@@ -159,17 +185,12 @@ module lti_index_bank
   logic [6:0]       total_less;
 
   always_comb begin
-    for (int r = 0; r < LANES; r++) begin
-      logic [6:0] limit;
-      limit = total_effective + {2'd0, 2'(r), 3'd0};
-      open_base[r] = 6'(limit - {3'd0, finish_shortfall});
-      open_less[r] = open_base[r] - 6'd1;
-      open_allow[r] = {1'b0, free_count} > limit + 7'd1 || (!alloc && {1'b0, free_count} > limit);
-    end
+    open_allow = {1'b0, free_count} > total_effective + 7'd1 || (!alloc && {1'b0, free_count} > total_effective);
     for (int s = 0; s < Slots; s++) begin
-      keep_base[s] = reserve_q[s] - (reserve_mask[8*s+finish_slot] ? {2'd0, finish_shortfall} : 6'd0);
+      reserve[s] = opened_q[s] ? opened_reserve[s/2] : reserve_q[s];
+      keep_base[s] = reserve[s] - (reserve_mask[8*s+finish_slot] ? {2'd0, finish_shortfall} : 6'd0);
       keep_less[s] = keep_base[s] - 6'd1;
-      keep_allow[s] = {1'b0, free_count} > {1'b0, reserve_q[s]} + 7'd1 || (!alloc && free_count > reserve_q[s]);
+      keep_allow[s] = {1'b0, free_count} > {1'b0, reserve[s]} + 7'd1 || (!alloc && free_count > reserve[s]);
     end
     total_base = total_effective - {3'd0, finish_shortfall};
     total_less = total_base - 7'd1;
@@ -177,24 +198,16 @@ module lti_index_bank
 
   // A take this cycle may remove one more free page, so the next cycle's
   // permission keeps one page of margin then. The reserve only shrinks
-  // meanwhile, except at an opening, which uses the larger total.
+  // meanwhile. A slot that opens here gets its permission from the total
+  // alone, and its reserve is formed again a cycle later.
   always_ff @(posedge clk) begin
     for (int s = 0; s < Slots; s++) begin
-      logic [1:0] rank;
-      rank = opening_rank[s];
-      if (opening[s]) begin
-        reserve_q[s] <= ({6{take_lowers}} & open_less[rank]) | ({6{!take_lowers}} & open_base[rank]);
-        allow_q[s] <= open_allow[rank];
-      end else begin
-        reserve_q[s] <= ({6{lower[s]}} & keep_less[s]) | ({6{!lower[s]}} & keep_base[s]);
-        allow_q[s] <= keep_allow[s];
-      end
+      reserve_q[s] <= ({6{lower[s]}} & keep_less[s]) | ({6{!lower[s]}} & keep_base[s]);
+      allow_q[s] <= own_opening[s] ? open_allow : keep_allow[s];
     end
     total_q <= ({7{take_lowers}} & total_less) | ({7{!take_lowers}} & total_base);
-    pending_q <= opening_count;
     if (rst) begin
       total_q <= '0;
-      pending_q <= '0;
       allow_q <= '0;
     end
   end
@@ -208,7 +221,7 @@ module lti_index_bank
   logic             pool_empty_q;          // no free page at all, reserved or not
   logic [31:0]      first_record_q [LANES];
   logic             pend_valid_q;
-  logic [2:0]       pend_slot_q;
+  logic [Slots-1:0] pend_hit_q;            // one-hot slot of a valid pending record
   logic [7:0]       pend_address_q;
   logic [63:0]      pend_word_q;
 
@@ -216,17 +229,22 @@ module lti_index_bank
   logic [Slots-1:0] slot_hold;
   logic [Slots-1:0] slot_drop;
   logic [Slots-1:0] slot_merge;
-  logic [Slots-1:0] slot_ready;
+  logic [Slots-1:0] slot_ready_free;       // the posting port is free this cycle
+  logic [Slots-1:0] slot_ready_busy;       // an emitter read takes the port
 
   always_comb begin
     for (int s = 0; s < Slots; s++) begin
       slot_big[s] = held[s] >= 6'(STALL_PAGES);
-      slot_hold[s] = boundary_q[s] && !allow_q[s];
+      // A slot that opened in the last cycle waits a cycle when a lower lane opened with it. Only
+      // a slot that opened here can have a record here, and its permission did not count that
+      // lane's reserve.
+      slot_hold[s] = boundary_q[s] && (!allow_q[s] || (opened_q[s] && lower_opened[s/2]));
       // A large block that is refused a page still waits while free pages are only held back for
       // older blocks, because those blocks finish without it, and drops only from an empty pool.
       slot_drop[s] = slot_hold[s] && slot_big[s] && !finished_holds_q && pool_empty_q;
-      slot_merge[s] = pend_valid_q && pend_slot_q == 3'(s) && kept_q[s][0];
-      slot_ready[s] = slot_drop[s] || (!slot_hold[s] && (!post_read || !pend_valid_q || slot_merge[s]));
+      slot_merge[s] = pend_hit_q[s] && kept_q[s][0];
+      slot_ready_free[s] = slot_drop[s] || !slot_hold[s];
+      slot_ready_busy[s] = slot_drop[s] || (!slot_hold[s] && (!pend_valid_q || slot_merge[s]));
     end
   end
 
@@ -239,7 +257,8 @@ module lti_index_bank
   logic [LANES-1:0] head_drop;
   logic [LANES-1:0] head_store;
   logic [LANES-1:0] head_merge;
-  logic [LANES-1:0] ready;
+  logic [LANES-1:0] ready_free;
+  logic [LANES-1:0] ready_busy;
   logic [LANES-1:0] lane_alloc;            // a grant takes a page
   logic [LANES-1:0] lane_take;             // a grant takes a page and shrinks the slot's shortfall
   logic [Slots-1:0] lane_lowers [LANES];
@@ -255,7 +274,8 @@ module lti_index_bank
       head_drop[l] = head_side[l] ? slot_drop[2*l+1] : slot_drop[2*l];
       head_merge[l] = head_side[l] ? slot_merge[2*l+1] : slot_merge[2*l];
       head_store[l] = !page_hold[l];
-      ready[l] = head_valid[l] && (head_marker[l] || (head_side[l] ? slot_ready[2*l+1] : slot_ready[2*l]));
+      ready_free[l] = head_valid[l] && (head_marker[l] || (head_side[l] ? slot_ready_free[2*l+1] : slot_ready_free[2*l]));
+      ready_busy[l] = head_valid[l] && (head_marker[l] || (head_side[l] ? slot_ready_busy[2*l+1] : slot_ready_busy[2*l]));
       lane_alloc[l] = !head_marker[l] && head_store[l] && need_page[l];
       lane_take[l] = lane_alloc[l] && !head_big[l];
       for (int s = 0; s < Slots; s++) begin
@@ -274,26 +294,36 @@ module lti_index_bank
   end
 
   // ROUND ROBIN
-  // Each turn has a fixed priority order, and the turn register picks one.
-  logic [1:0] turn_q;
-  logic       granted;
-  logic [1:0] lane;
+  // Each turn has a fixed priority order, and the turn register picks one. The grant is formed
+  // for a free and for a busy posting port, and post_read only selects one as a last gate,
+  // because it comes from a flop in the emitter and the page pool hangs on the grant.
+  logic [1:0]       turn_q;
+  logic [LANES-1:0] grant_free;
+  logic [LANES-1:0] grant_busy;
+  logic             granted;
+  logic [1:0]       lane;
 
   always_comb begin
-    grant = '0;
+    grant_free = '0;
+    grant_busy = '0;
     for (int t = 0; t < LANES; t++) begin
       if (turn_q == 2'(t)) begin
         for (int k = 0; k < LANES; k++) begin
-          logic ahead;
-          ahead = 1'b0;
+          logic ahead_free;
+          logic ahead_busy;
+          ahead_free = 1'b0;
+          ahead_busy = 1'b0;
           for (int i = 0; i < k; i++) begin
-            ahead = ahead || ready[(t + i) % LANES];
+            ahead_free = ahead_free || ready_free[(t + i) % LANES];
+            ahead_busy = ahead_busy || ready_busy[(t + i) % LANES];
           end
-          grant[(t + k) % LANES] = ready[(t + k) % LANES] && !ahead;
+          grant_free[(t + k) % LANES] = ready_free[(t + k) % LANES] && !ahead_free;
+          grant_busy[(t + k) % LANES] = ready_busy[(t + k) % LANES] && !ahead_busy;
         end
       end
     end
-    granted = |ready;
+    grant = ({LANES{post_read}} & grant_busy) | ({LANES{!post_read}} & grant_free);
+    granted = |grant;
     lane = {grant[3] || grant[2], grant[3] || grant[1]};
   end
 
@@ -349,6 +379,7 @@ module lti_index_bank
 
   // GRANTED DESCRIPTOR
   logic [2:0]  slot;
+  logic [Slots-1:0] slot_onehot;
   logic        is_token;
   logic        store;
   logic        merge;
@@ -357,7 +388,6 @@ module lti_index_bank
   logic [7:0]  address;
   logic [5:0]  row;
   logic [23:0] bit_index;
-  logic [63:0] bloom_bits;
 
   always_comb begin
     slot = '0;
@@ -382,9 +412,8 @@ module lti_index_bank
         bit_index = bit_index | lane_bits[l];
       end
     end
-    bloom_bits = '0;
-    for (int k = 0; k < 4; k++) begin
-      bloom_bits[bit_index[6*k +: 6]] = 1'b1;
+    for (int s = 0; s < Slots; s++) begin
+      slot_onehot[s] = grant[s/2] && head_side[s/2] == 1'(s % 2);
     end
   end
 
@@ -428,7 +457,7 @@ module lti_index_bank
 
   always_comb begin
     for (int s = 0; s < Slots; s++) begin
-      done[s] = marker_q[s] && !(pend_valid_q && pend_slot_q == 3'(s));
+      done[s] = marker_q[s] && !pend_hit_q[s];
     end
   end
 
@@ -465,21 +494,23 @@ module lti_index_bank
     if (post_read) begin
       if (store) begin
         pend_valid_q <= 1'b1;
-        pend_slot_q <= slot;
+        pend_hit_q <= slot_onehot;
         pend_address_q <= address;
         pend_word_q <= word;
       end
     end else if (flush && store) begin
-      pend_slot_q <= slot;
+      pend_hit_q <= slot_onehot;
       pend_address_q <= address;
       pend_word_q <= word;
     end else begin
       pend_valid_q <= 1'b0;
+      pend_hit_q <= '0;
     end
 
     if (rst) begin
       post_enable_q <= 1'b0;
       pend_valid_q <= 1'b0;
+      pend_hit_q <= '0;
     end
   end
 
@@ -497,18 +528,22 @@ module lti_index_bank
   // BLOOM PORTS
   // A row is cleared lazily: its first write after the slot is released writes
   // the whole word, and the row's valid bit hides stale data until then.
+  // The four bit numbers are registered and decoded in front of the macro, because
+  // the grant settles too late for the decode before the port flops.
   logic        bloom_write_q;
   logic [5:0]  bloom_write_row_q;
-  logic [63:0] bloom_mask_q;
-  logic [63:0] bloom_data_q;
+  logic [23:0] bloom_index_q;
+  logic        bloom_full_q;
+  logic [63:0] bloom_bits;
+  logic [63:0] bloom_mask;
   logic        bloom_read_q;
   logic [5:0]  bloom_read_row_q;
 
   always_ff @(posedge clk) begin
     bloom_write_q <= is_token;
     bloom_write_row_q <= row;
-    bloom_mask_q <= row_full ? bloom_bits : '1;
-    bloom_data_q <= bloom_bits;
+    bloom_index_q <= bit_index;
+    bloom_full_q <= row_full;
     if (is_token) begin
       row_valid_q[row] <= 1'b1;
     end
@@ -524,6 +559,14 @@ module lti_index_bank
     end
   end
 
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      bloom_bits[b] = bloom_index_q[5:0] == 6'(b) || bloom_index_q[11:6] == 6'(b)
+                      || bloom_index_q[17:12] == 6'(b) || bloom_index_q[23:18] == 6'(b);
+    end
+    bloom_mask = bloom_full_q ? bloom_bits : '1;
+  end
+
   logic [63:0] bloom_out;
 
   lti_ram_1r1w_64x64m u_bloom (
@@ -533,8 +576,8 @@ module lti_index_bank
     .rd_data (bloom_out),
     .wr_en   (bloom_write_q),
     .wr_addr (bloom_write_row_q),
-    .wr_mask (bloom_mask_q),
-    .wr_data (bloom_data_q)
+    .wr_mask (bloom_mask),
+    .wr_data (bloom_bits)
   );
 
   // READ DATA

@@ -91,11 +91,15 @@ module lti_page_pool
       end
     end
     link_to_q <= free_head_q;
+
+    // The splice writes behind the free tail even when this cycle's take empties the list, because
+    // the take is settled late. The tail is then the newest page of some slot, and its link is
+    // written again before anything follows it.
     for (int p = 0; p < PAGES; p++) begin
       if (link_valid_q && link_from_q == PageBits'(p)) begin
         next_q[p] <= link_to_q;
       end
-      if (splice && left_after_alloc && free_tail_q == PageBits'(p)) begin
+      if (splice && free_tail_q == PageBits'(p)) begin
         next_q[p] <= head_q[release_slot];
       end
     end
