@@ -20,7 +20,7 @@ module lti_emitter
   output logic [7:0]   bloom_read,
   output logic [5:0]   bloom_row,
   output logic [7:0]   post_read,
-  input  logic [7:0]   post_wanted,          // bank has a record waiting for its port
+  input  logic [7:0]   post_waiting,         // bank has a record waiting for its port
   input  logic [511:0] bank_word,            // read words, three cycles after the request
 
   // INDEX STREAM
@@ -152,6 +152,18 @@ module lti_emitter
     end
   end
 
+  // SKIP REQUESTS
+  // A bank whose record waited behind this cycle's read is skipped next cycle. The request is
+  // registered here rather than in the bank, so the selection below starts from a local flop.
+  logic [BANKS-1:0] post_wanted_q;
+
+  always_ff @(posedge clk) begin
+    post_wanted_q <= post_waiting & post_read;
+    if (rst) begin
+      post_wanted_q <= '0;
+    end
+  end
+
   // POSTING WORD SELECTION
   // Up to four banks are read a cycle, starting at the bank that holds the most
   // words of the block, so a heavy bank is drained from the start.
@@ -177,7 +189,7 @@ module lti_emitter
     post_load = '0;
     post_source = '0;
     for (int k = 0; k < BANKS; k++) begin
-      holding[k] = remaining_q[3'(turn_q + 3'(k))] != 9'd0 && !post_wanted[3'(turn_q + 3'(k))];
+      holding[k] = remaining_q[3'(turn_q + 3'(k))] != 9'd0 && !post_wanted_q[3'(turn_q + 3'(k))];
     end
     for (int k = 0; k < BANKS; k++) begin
       rank = '0;

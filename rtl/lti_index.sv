@@ -60,14 +60,26 @@ module lti_index
   logic [2:0]          bank_slot [BANKS];
   logic [Slots-1:0]    arrival_q [BANKS];   // one-hot slot of a valid arrival
 
+  logic [BANKS-1:0]    port_side;            // current slot of the arriving lane
+  // The side is an AND-OR of the four lanes, so the port reaches the slot flop through one
+  // select and the flop needs no enable.
+  always_comb begin
+    for (int p = 0; p < BANKS; p++) begin
+      port_side[p] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        port_side[p] = port_side[p] || (ins_lane[2*p +: 2] == 2'(l) && port_current_q[p][l]);
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     ins_valid_q <= ins_valid;
     ins_lane_q <= ins_lane;
     ins_data_q <= ins_data;
     for (int p = 0; p < BANKS; p++) begin
+      bank_slot[p] <= {ins_lane[2*p +: 2], port_side[p]};
       for (int l = 0; l < LANES; l++) begin
         if (ins_lane[2*p +: 2] == 2'(l)) begin
-          bank_slot[p] <= {2'(l), port_current_q[p][l]};
           arrival_q[p] <= '0;
           arrival_q[p][2*l] <= ins_valid[p] && !port_current_q[p][l];
           arrival_q[p][2*l+1] <= ins_valid[p] && port_current_q[p][l];
@@ -131,7 +143,7 @@ module lti_index
   logic [BANKS-1:0]   bloom_read;
   logic [5:0]         bloom_row;
   logic [BANKS-1:0]   post_read;
-  logic [BANKS-1:0]   post_wanted;
+  logic [BANKS-1:0]   post_waiting;
 
   for (genvar p = 0; p < BANKS; p++) begin : g_bank
     lti_index_bank u_bank (
@@ -157,7 +169,7 @@ module lti_index
       .bloom_read    (bloom_read[p]),
       .bloom_row     (bloom_row),
       .post_read     (post_read[p]),
-      .post_wanted   (post_wanted[p]),
+      .post_waiting  (post_waiting[p]),
       .read_word     (read_word[64*p +: 64]),
       .release_valid (bank_release_valid[p]),
       .release_slot  (bank_release_slot[p])
@@ -351,7 +363,7 @@ module lti_index
     .bloom_read    (bloom_read),
     .bloom_row     (bloom_row),
     .post_read     (post_read),
-    .post_wanted   (post_wanted),
+    .post_waiting  (post_waiting),
     .bank_word     (read_word),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),

@@ -30,7 +30,7 @@ module lti_index_bank
   input  logic        bloom_read,
   input  logic [5:0]  bloom_row,
   input  logic        post_read,
-  output logic        post_wanted,         // a record waits for the posting port
+  output logic        post_waiting,        // a record waits for the posting port
   output logic [63:0] read_word,           // Bloom or posting word, three cycles after the request
   input  logic        release_valid,
   input  logic [2:0]  release_slot
@@ -136,7 +136,7 @@ module lti_index_bank
   logic [2:0]       pending_q;             // slots that opened in the last cycle
   logic [LANES-1:0] lane_opened;
   logic [5:0]       opened_reserve [LANES];
-  logic [LANES-1:0] lower_opened;          // a lower lane opened a slot in the last cycle
+  logic [LANES-1:0] lower_opening;         // a lower lane opens a slot in any bank
   logic [6:0]       total_effective;
 
   always_comb begin
@@ -153,7 +153,10 @@ module lti_index_bank
         rank = rank + 2'(lane_opened[k]);
       end
       opened_reserve[l] = 6'(total_q + {2'd0, rank, 3'd0});
-      lower_opened[l] = rank != 2'd0;
+    end
+    lower_opening[0] = 1'b0;
+    for (int l = 1; l < LANES; l++) begin
+      lower_opening[l] = lower_opening[l-1] || lane_opening[l-1];
     end
     total_effective = total_q + {1'b0, pending_q, 3'd0};
   end
@@ -199,11 +202,13 @@ module lti_index_bank
   // A take this cycle may remove one more free page, so the next cycle's
   // permission keeps one page of margin then. The reserve only shrinks
   // meanwhile. A slot that opens here gets its permission from the total
-  // alone, and its reserve is formed again a cycle later.
+  // alone, and its reserve is formed again a cycle later. The permission is
+  // refused when a lower lane opens in the same cycle, because the total
+  // misses that lane's reserve. The opening vector enters only this last gate.
   always_ff @(posedge clk) begin
     for (int s = 0; s < Slots; s++) begin
       reserve_q[s] <= ({6{lower[s]}} & keep_less[s]) | ({6{!lower[s]}} & keep_base[s]);
-      allow_q[s] <= own_opening[s] ? open_allow : keep_allow[s];
+      allow_q[s] <= own_opening[s] ? open_allow && !lower_opening[s/2] : keep_allow[s];
     end
     total_q <= ({7{take_lowers}} & total_less) | ({7{!take_lowers}} & total_base);
     if (rst) begin
@@ -235,10 +240,7 @@ module lti_index_bank
   always_comb begin
     for (int s = 0; s < Slots; s++) begin
       slot_big[s] = held[s] >= 6'(STALL_PAGES);
-      // A slot that opened in the last cycle waits a cycle when a lower lane opened with it. Only
-      // a slot that opened here can have a record here, and its permission did not count that
-      // lane's reserve.
-      slot_hold[s] = boundary_q[s] && (!allow_q[s] || (opened_q[s] && lower_opened[s/2]));
+      slot_hold[s] = boundary_q[s] && !allow_q[s];
       // A large block that is refused a page still waits while free pages are only held back for
       // older blocks, because those blocks finish without it, and drops only from an empty pool.
       slot_drop[s] = slot_hold[s] && slot_big[s] && !finished_holds_q && pool_empty_q;
@@ -285,13 +287,9 @@ module lti_index_bank
   end
 
   // A record that waits behind an emitter read asks the emitter to skip this
-  // bank next cycle, so a long run of reads cannot stall the lanes.
-  always_ff @(posedge clk) begin
-    post_wanted <= |(head_valid & ~head_marker & head_store & ~head_merge) && post_read && pend_valid_q;
-    if (rst) begin
-      post_wanted <= 1'b0;
-    end
-  end
+  // bank next cycle, so a long run of reads cannot stall the lanes. The emitter
+  // registers the request with its own read.
+  assign post_waiting = |(head_valid & ~head_marker & head_store & ~head_merge) && pend_valid_q;
 
   // ROUND ROBIN
   // Each turn has a fixed priority order, and the turn register picks one. The grant is formed
