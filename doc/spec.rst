@@ -522,15 +522,17 @@ leave flops.
   most one of its two slots in a cycle, because its newer slot gets descriptors in a bank only
   behind the older slot's end marker there, and that marker has opened the older slot. The bank's
   RTL asserts the one opening per lane.
-* A slot that opens in a bank in the same cycle as a lower lane's slot in another bank waits one
-  cycle for its first page, because its first permission did not count the lower lane's reserve.
-  This is a page wait, so the uncontended descriptor path keeps its six cycles.
+* A slot that opens in a bank in the same cycle as a lower lane's slot in any other bank is
+  refused its first page for one cycle, because its first permission does not count the lower
+  lane's reserve. The opening vector enters the permission flop only at this last gate. The wait
+  is a page wait, so the uncontended descriptor path keeps its six cycles.
 * Every value that a page take changes is formed with and without the take, and the take, which
   the lane grant settles late in the cycle, selects between them.
 * The reserve mask is registered from the next slot state, so it holds the same value as before and
   leaves a flop.
 * The finish of a slot is chosen a cycle before it takes effect, and the index and the banks apply
-  it at the same edge.
+  it at the same edge. Every bank registers the choice as one-hot bits of its own, so the shortfall
+  select in the bank needs no decode from across the core.
 * A page taken by a slot that already holds pages is linked behind the slot's old tail a cycle
   later. The link is in the slot's own chain, which is read only after the block has finished.
 * A released chain is linked behind the free tail even when a take empties the list in the same
@@ -542,6 +544,9 @@ leave flops.
 * The Bloom mask and data are decoded in front of the macro from the registered bit numbers, so
   the decode is off the grant's cycle.
 * The output register loads on ``m_axis_tready`` or when it is empty, one gate from the port.
+* A bank whose record waits behind an emitter read is skipped by the next posting read. The bank
+  reports the waiting record without a flop, and the emitter registers it with its own read, so
+  the word selection starts from flops beside it.
 * Every bank and the slot logic take the emitter's release through a flop of their own, a cycle
   after it leaves the emitter, and the emitter clears its own slot state at the same edge. The
   slot credit goes back to the lane without this delay, which is safe because a new block's first

@@ -137,6 +137,8 @@ module lti_index
   logic [Slots-1:0]   released;
   logic               finish_valid;
   logic [2:0]         finish_slot;
+  logic               finish_pick;
+  logic [2:0]         finish_pick_slot;
   logic [Slots-1:0]   finished_q;
   logic [2:0]         emit_slot;
   logic               walk_start;
@@ -157,8 +159,8 @@ module lti_index
       .reserve_mask  (reserve_mask),
       .arrival       (arrival_q[p]),
       .opening       (opening),
-      .finish_valid  (finish_valid),
-      .finish_slot   (finish_slot),
+      .finish_pick   (finish_pick),
+      .finish_pick_slot (finish_pick_slot),
       .finished      (finished_q),
       .done          (bank_done[p]),
       .drop          (bank_drop[p]),
@@ -205,8 +207,6 @@ module lti_index
   // slot that is released first. The finish is chosen a cycle ahead and takes
   // effect here and in the banks at the same edge.
   logic [Slots-1:0] all_done_q;
-  logic             finish_pick;
-  logic [2:0]       finish_pick_slot;
 
   always_comb begin
     finish_pick = 1'b0;

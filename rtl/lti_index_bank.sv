@@ -16,8 +16,8 @@ module lti_index_bank
   input  logic [63:0] reserve_mask,        // bit 8s+j: slot j is older than slot s and unfinished
   input  logic [7:0]  arrival,             // one-hot slot of this bank's arrival
   input  logic [7:0]  opening,             // slots whose first descriptor is at an input, registered only
-  input  logic        finish_valid,
-  input  logic [2:0]  finish_slot,
+  input  logic        finish_pick,         // a slot finishes at the next edge
+  input  logic [2:0]  finish_pick_slot,
   input  logic [7:0]  finished,
   output logic [7:0]  done,                // end marker seen and every record written
   output logic        drop,
@@ -104,17 +104,31 @@ module lti_index_bank
   logic [Slots-1:0] lower;                 // the take shrinks the reserve of slot s
   logic [3:0]       finish_shortfall;
 
+  logic [Slots-1:0] finish_q;              // one-hot slot that finishes this cycle
+
+  // The index chooses the finish a cycle ahead, and every bank registers it as one-hot bits of its
+  // own, so the shortfall select does not wait for a decode across the core.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < Slots; s++) begin
+      finish_q[s] <= finish_pick && finish_pick_slot == 3'(s);
+    end
+    if (rst) begin
+      finish_q <= '0;
+    end
+  end
+
   always_comb begin
     finished_holds = 1'b0;
+    finish_shortfall = 4'd0;
     for (int s = 0; s < Slots; s++) begin
       held[s] = held_flat[6*s +: 6];
       shortfall[s] = held[s] >= 6'(STALL_PAGES) ? 4'd0 : 4'(STALL_PAGES - held[s]);
-      if ((finished[s] || (finish_valid && finish_slot == 3'(s))) && held[s] != 6'd0
+      if ((finished[s] || finish_q[s]) && held[s] != 6'd0
           && !(release_valid && release_slot == 3'(s))) begin
         finished_holds = 1'b1;
       end
+      finish_shortfall = finish_shortfall | ({4{finish_q[s]}} & shortfall[s]);
     end
-    finish_shortfall = finish_valid ? shortfall[finish_slot] : 4'd0;
   end
 
   // OPENINGS
@@ -191,7 +205,7 @@ module lti_index_bank
     open_allow = {1'b0, free_count} > total_effective + 7'd1 || (!alloc && {1'b0, free_count} > total_effective);
     for (int s = 0; s < Slots; s++) begin
       reserve[s] = opened_q[s] ? opened_reserve[s/2] : reserve_q[s];
-      keep_base[s] = reserve[s] - (reserve_mask[8*s+finish_slot] ? {2'd0, finish_shortfall} : 6'd0);
+      keep_base[s] = reserve[s] - ((finish_q & reserve_mask[8*s +: 8]) != '0 ? {2'd0, finish_shortfall} : 6'd0);
       keep_less[s] = keep_base[s] - 6'd1;
       keep_allow[s] = {1'b0, free_count} > {1'b0, reserve[s]} + 7'd1 || (!alloc && free_count > reserve[s]);
     end
