@@ -146,8 +146,7 @@ module lti_index_bank
   logic [Slots-1:0] open_q;                // copy of the index's open slots
   logic [Slots-1:0] opened_q;              // slots that opened in the last cycle, in any bank
   logic [LANES-1:0] lane_opening;
-  logic [2:0]       opening_count;
-  logic [2:0]       pending_q;             // slots that opened in the last cycle
+  logic [2:0]       opened_count;          // slots that opened in the last cycle
   logic [LANES-1:0] lane_opened;
   logic [5:0]       opened_reserve [LANES];
   logic [LANES-1:0] lower_opening;         // a lower lane opens a slot in any bank
@@ -159,7 +158,7 @@ module lti_index_bank
       lane_opening[l] = opening[2*l] || opening[2*l+1];
       lane_opened[l] = opened_q[2*l] || opened_q[2*l+1];
     end
-    opening_count = 3'(lane_opening[0]) + 3'(lane_opening[1]) + 3'(lane_opening[2]) + 3'(lane_opening[3]);
+    opened_count = 3'(lane_opened[0]) + 3'(lane_opened[1]) + 3'(lane_opened[2]) + 3'(lane_opened[3]);
     for (int l = 0; l < LANES; l++) begin
       logic [1:0] rank;
       rank = 2'd0;
@@ -172,7 +171,7 @@ module lti_index_bank
     for (int l = 1; l < LANES; l++) begin
       lower_opening[l] = lower_opening[l-1] || lane_opening[l-1];
     end
-    total_effective = total_q + {1'b0, pending_q, 3'd0};
+    total_effective = total_q + {1'b0, opened_count, 3'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -181,11 +180,9 @@ module lti_index_bank
       open_q[release_slot] <= 1'b0;
     end
     opened_q <= opening;
-    pending_q <= opening_count;
     if (rst) begin
       open_q <= '0;
       opened_q <= '0;
-      pending_q <= '0;
     end
   end
 
