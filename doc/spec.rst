@@ -683,7 +683,7 @@ on their utilization targets, and the top on the partitions and its aspect ratio
      - M1 to M5
    * - Index
      - 320 x 61
-     - 511.056 x 73.17
+     - 540.0 x 76.68
      - M1 to M6
    * - Top
      - 330 x 205
@@ -870,7 +870,7 @@ the index and the buffer that it counts are reset in the same cycle.
 
 The index registers its ``core_rst`` port once more beside the pin and then in one flop per unit
 (one per bank, one for the slot logic and one for the emitter), because the port alone fed about
-3,000 flops across the 510 um core. The index therefore enters and leaves reset two cycles after
+3,000 flops across the 539 um core. The index therefore enters and leaves reset two cycles after
 the top and the lanes. No credit is lost or doubled by this.
 
 * While the index still runs after the top has entered reset, the credits and slot returns that it

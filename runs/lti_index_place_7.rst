@@ -33,7 +33,8 @@ and the 538.92 x 75.6 um core) and changed the opening logic as follows.
 * The count of last cycle's openings is formed from ``opened_q`` in each bank. A registered count
   (the thirteenth placement) was shared by Yosys across the banks and crossed the core.
 
-The placements also showed three other paths, which were changed as well.
+The placements also showed other paths that crossed the core or were shared by the banks, and
+these were changed as well.
 
 * The bank copies of the release slot load only with a release and clear with the bank's reset.
   Plain copies were merged by Yosys into one flop despite the keep attribute.
@@ -47,7 +48,7 @@ The 12 bench runs pass after every change with ``cycles_per_block`` at 559 and n
 postings. A local copy of the bank kept the former opening logic beside the new one and compared
 the reserve and permission of every open slot in every cycle of the 12 runs, with no difference.
 It reported differences at once when the late reserve was taken from ``reserve_q``, so the
-comparison is live.
+comparison is live. ``make xcheck`` passes on commit ``903bb69``.
 
 Results
 -------
@@ -110,6 +111,12 @@ The global placer ended with a total routing overflow of 411 and 4.5% of its til
      - -0.04
      - 12
      - bank 0's Bloom valid bit into the output register
+   * - fifteenth, not kept
+     - local change
+     - -139.1
+     - -1.8
+     - 45
+     - bank 0's queue head into its reserve
 
 The eleventh placement first held the head of a slot that opened with a lower lane through a term
 on ``slot_hold``, which put ``opened_q`` in front of the grant:
@@ -137,13 +144,39 @@ decode, which left only the shared count:
 macros and four chains of 3,777 to 3,778 flops. It reports the
 fourteenth clean at 50.7% utilization with four chains of 3,771 to 3,772 flops.
 
-Every path that crosses the core now starts at a flop and ends at a flop or in the last gate before
-one. The remaining 12 endpoints are the output register's data, 9.0 ps short, behind bank 0's
+No failing path runs from one bank into another. The remaining 12 endpoints are the output register's data, 9.0 ps short, behind bank 0's
 Bloom valid bit, which selects between the Bloom word and zero for all 64 bits of the read word
 on its way to the emitter.
 
 The index now stands 76.68 um high in a 540 um die, so the top floorplan's index slot must grow
 from 73.17 um to 76.68 um before the next top placement.
+
+The fifteenth placement tried to close the last group. The bank chose between the Bloom word, zero
+and the posting word in front of one read register, so the read word left the bank from a flop and
+512 flops fewer were needed. The bench and ``make xcheck`` passed, but the placement came out at
+-139.1 ps on a path inside bank 0 that the change did not touch:
+
+::
+
+     71.7   71.7 ^ g_bank[0].u_bank.g_queue[2].u_queue.entry_q[0][44]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+     ...
+    132.8  632.1 ^ _110924_/Y (AO21x1_ASAP7_75t_R)
+    127.3  759.4 ^ _110942_/Y (AO222x2_ASAP7_75t_R)
+     ...
+     46.7  890.1 v _110955_/Y (MAJx2_ASAP7_75t_R)
+     ...
+     45.8 1025.7 ^ _174732_/Y (XNOR2x2_ASAP7_75t_R)
+          1025.7 ^ g_bank[0].u_bank.reserve_q[0][5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The change was taken out, and the fourteenth placement was run again on its commit. RERUN_LINE
+
+The path runs from a queue head through the grant into the reserve, and the worst path of the
+eleventh placement ended the same way. The reserve is written as an AND-OR select of the
+value with and without the take, but the netlist still ends in a borrow chain (MAJ and XNOR cells)
+after the grant, because synthesis merged the select into the decrement. Weak cells on this path
+(AO21x1 and AO222x2 at 130 ps each) decide whether a placement passes, so the index closes at
+placement only with little margin here. Registering the take and applying it to the reserve a
+cycle later would remove the path and is the next step.
 
 What was not checked
 --------------------
