@@ -60,14 +60,26 @@ module lti_index
   logic [2:0]          bank_slot [BANKS];
   logic [Slots-1:0]    arrival_q [BANKS];   // one-hot slot of a valid arrival
 
+  logic [BANKS-1:0]    port_side;            // current slot of the arriving lane
+  // The side is an AND-OR of the four lanes, so the port reaches the slot flop through one
+  // select and the flop needs no enable.
+  always_comb begin
+    for (int p = 0; p < BANKS; p++) begin
+      port_side[p] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        port_side[p] = port_side[p] || (ins_lane[2*p +: 2] == 2'(l) && port_current_q[p][l]);
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     ins_valid_q <= ins_valid;
     ins_lane_q <= ins_lane;
     ins_data_q <= ins_data;
     for (int p = 0; p < BANKS; p++) begin
+      bank_slot[p] <= {ins_lane[2*p +: 2], port_side[p]};
       for (int l = 0; l < LANES; l++) begin
         if (ins_lane[2*p +: 2] == 2'(l)) begin
-          bank_slot[p] <= {2'(l), port_current_q[p][l]};
           arrival_q[p] <= '0;
           arrival_q[p][2*l] <= ins_valid[p] && !port_current_q[p][l];
           arrival_q[p][2*l+1] <= ins_valid[p] && port_current_q[p][l];
@@ -87,7 +99,8 @@ module lti_index
   // RELEASE COPIES
   // Every bank and the slot logic take the emitter's release through a flop of their own, so the
   // wire across the core has a cycle to itself. The emitter clears its own slot state a cycle
-  // late to match.
+  // late to match. The bank copies of the slot load only with a release and clear with the bank's
+  // reset, because synthesis merged plain copies into one flop despite the keep attribute.
   logic               release_valid;
   logic [2:0]         release_slot;
   logic [BANKS-1:0]   bank_release_valid;
@@ -98,7 +111,12 @@ module lti_index
   for (genvar p = 0; p < BANKS; p++) begin : g_bank_release
     (* keep *) always_ff @(posedge core_clk) begin
       bank_release_valid[p] <= release_valid && !bank_rst[p];
-      bank_release_slot[p] <= release_slot;
+      if (release_valid) begin
+        bank_release_slot[p] <= release_slot;
+      end
+      if (bank_rst[p]) begin
+        bank_release_slot[p] <= '0;
+      end
     end
   end
 
@@ -119,13 +137,15 @@ module lti_index
   logic [Slots-1:0]   released;
   logic               finish_valid;
   logic [2:0]         finish_slot;
+  logic               finish_pick;
+  logic [2:0]         finish_pick_slot;
   logic [Slots-1:0]   finished_q;
   logic [2:0]         emit_slot;
   logic               walk_start;
   logic [BANKS-1:0]   bloom_read;
   logic [5:0]         bloom_row;
   logic [BANKS-1:0]   post_read;
-  logic [BANKS-1:0]   post_wanted;
+  logic [BANKS-1:0]   post_waiting;
 
   for (genvar p = 0; p < BANKS; p++) begin : g_bank
     lti_index_bank u_bank (
@@ -137,9 +157,10 @@ module lti_index
       .ins_slot      (bank_slot[p]),
       .ins_credit    (ins_credit[4*p +: 4]),
       .reserve_mask  (reserve_mask),
+      .arrival       (arrival_q[p]),
       .opening       (opening),
-      .finish_valid  (finish_valid),
-      .finish_slot   (finish_slot),
+      .finish_pick   (finish_pick),
+      .finish_pick_slot (finish_pick_slot),
       .finished      (finished_q),
       .done          (bank_done[p]),
       .drop          (bank_drop[p]),
@@ -150,7 +171,7 @@ module lti_index
       .bloom_read    (bloom_read[p]),
       .bloom_row     (bloom_row),
       .post_read     (post_read[p]),
-      .post_wanted   (post_wanted[p]),
+      .post_waiting  (post_waiting[p]),
       .read_word     (read_word[64*p +: 64]),
       .release_valid (bank_release_valid[p]),
       .release_slot  (bank_release_slot[p])
@@ -186,8 +207,6 @@ module lti_index
   // slot that is released first. The finish is chosen a cycle ahead and takes
   // effect here and in the banks at the same edge.
   logic [Slots-1:0] all_done_q;
-  logic             finish_pick;
-  logic [2:0]       finish_pick_slot;
 
   always_comb begin
     finish_pick = 1'b0;
@@ -344,7 +363,7 @@ module lti_index
     .bloom_read    (bloom_read),
     .bloom_row     (bloom_row),
     .post_read     (post_read),
-    .post_wanted   (post_wanted),
+    .post_waiting  (post_waiting),
     .bank_word     (read_word),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
