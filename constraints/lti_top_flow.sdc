@@ -9,3 +9,6 @@ unset_case_analysis [get_ports scan_en]
 # gives their paths ten core periods of setup instead of one.
 set_multicycle_path -setup 10 -from [get_ports {scan_en scan_in[*]}]
 set_multicycle_path -hold 9 -from [get_ports {scan_en scan_in[*]}]
+# Scan enable also reaches the reg_clk chain, where the crossing's one-period bound would take over from
+# the multicycle. Shift runs both clocks at 100 MHz, so those paths get the same ten core periods.
+set_max_delay 9430 -from [get_ports scan_en] -to [get_clocks reg_clk]

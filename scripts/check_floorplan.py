@@ -46,6 +46,9 @@ TOP = {
         (r"^m_axis_", "south"),
         (r"^(csr_|reg_|core_rst_n$|scan_)", "west"),
     ],
+    # Ports 0 to 19 pass through the partitions' chains, and 20 and 21 carry the top's own.
+    "partition_chains": [("u_lane%d" % (port // 4), port % 4) for port in range(16)] + [("u_index", port) for port in range(4)],
+    "own_chains": {20: "core_clk", 21: "reg_clk"},
 }
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -73,7 +76,7 @@ def edge_of(box, die):
 
 
 def driver_of(net):
-    """The flop or input port that drives a net, looking back through buffers and inverters."""
+    """The flop, partition pin or input port that drives a net, looking back through buffers and inverters."""
     while net is not None:
         for term in net.getBTerms():
             if term.getIoType() == "INPUT":
@@ -86,6 +89,8 @@ def driver_of(net):
             master = inst.getMaster().getName()
             if master.startswith("SDFH"):
                 return inst
+            if inst.getMaster().isBlock():
+                return iterm
             if re.match(r"^(BUF|INV|HB)", master):
                 for other in inst.getITerms():
                     if other.isInputSignal():
@@ -100,7 +105,7 @@ def trace_chain(end):
     clocks = set()
     seen = set()
     node = driver_of(end.getNet())
-    while node is not None and hasattr(node, "getMaster"):
+    while isinstance(node, odb.dbInst):
         if node.getName() in seen:
             return flops, clocks, "a loop at " + node.getName()
         seen.add(node.getName())
@@ -108,7 +113,10 @@ def trace_chain(end):
         clock = node.findITerm("CLK").getNet()
         clocks.add(clock.getName() if clock else "none")
         node = driver_of(node.findITerm("SI").getNet())
-    start = node.getName() if node is not None else "nothing"
+    if isinstance(node, odb.dbITerm):
+        start = "%s/%s" % (node.getInst().getName(), node.getMTerm().getName())
+    else:
+        start = node.getName() if node is not None else "nothing"
     return flops, clocks, start
 
 
@@ -181,6 +189,37 @@ def check_top(block, flow, failures):
                         break
                 else:
                     failures.append("pin %s has no side in the floorplan" % name)
+    # SCAN CHAINS
+    # A partition's chain must reach its own pair of top ports, and the top's chains must keep one clock
+    # net each and hold every scan flop of the top. Synchronizer flops have an asynchronous reset and no scan.
+    ports = {term.getName(): term for term in block.getBTerms()}
+    for port, (name, chain) in enumerate(TOP["partition_chains"]):
+        inst = block.findInst(name)
+        flops, clocks, start = trace_chain(ports["scan_out[%d]" % port])
+        if flops or start != "%s/scan_out[%d]" % (name, chain):
+            failures.append("scan_out[%d] reaches %s through %d top flops, not %s/scan_out[%d]" % (
+                port, start, len(flops), name, chain))
+        scan_in = inst.findITerm("scan_in[%d]" % chain) if inst else None
+        source = driver_of(scan_in.getNet()) if scan_in else None
+        if not isinstance(source, odb.dbBTerm) or source.getName() != "scan_in[%d]" % port:
+            failures.append("%s/scan_in[%d] is not fed from scan_in[%d]" % (name, chain, port))
+    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    plain_flops = [inst for inst in block.getInsts() if re.match(r"^DFFH", inst.getMaster().getName())]
+    if plain_flops:
+        failures.append("%d flops without scan, first %s" % (len(plain_flops), plain_flops[0].getName()))
+    on_chain = set()
+    for port, clock in TOP["own_chains"].items():
+        flops, clocks, start = trace_chain(ports["scan_out[%d]" % port])
+        on_chain.update(inst.getName() for inst in flops)
+        if start != "scan_in[%d]" % port:
+            failures.append("chain to scan_out[%d] starts at %s" % (port, start))
+        if clocks != {clock}:
+            failures.append("chain to scan_out[%d] is on clock nets %s, not %s" % (port, sorted(clocks), clock))
+        print("scan_out[%d]: %d flops, clock %s, from %s" % (port, len(flops), ",".join(sorted(clocks)), start))
+    missing = [inst.getName() for inst in scan_flops if inst.getName() not in on_chain]
+    if missing:
+        failures.append("%d scan flops on no chain, first %s" % (len(missing), missing[0]))
+
     print("top: die %.2f x %.2f um (%.2f:1), lanes %s" % (
         die.dx() / micron, die.dy() / micron, ratio, " ".join(lanes[n].getOrient() for n in TOP["lanes"])))
 

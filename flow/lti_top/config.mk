@@ -49,6 +49,13 @@ export LAYER_PARASITICS_FILE = $(LTI_SCRIPTS)/lti_top_rc.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# SCAN
+# The top's own flops form one chain a clock, on ports 20 (core_clk) and 21 (reg_clk). Every synchronizer
+# flop has an asynchronous reset, so none becomes a scan flop and no chain reaches a first stage.
+export POST_FLOORPLAN_TCL = $(LTI_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LTI_SCRIPTS)/scan_stitch.tcl
+export LTI_SCAN_DOMAINS = core_clk 1 20 reg_clk 1 21
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
