@@ -5,6 +5,12 @@ set_wire_rc -clock -layer M5
 # MACRO CLOCK PINS
 # The tree builder would give the macros a branch of their own, clocked well before the registers. Their clock
 # pins leave the clock net here, and post_cts.tcl hangs each on the leaf net of the nearest register.
+# Hardened partitions (LTI_PARTITIONS) stay on the tree, which gives their clock pins the lead that the
+# insertion delay of their timing views asks for.
+set partitions {}
+if {[info exists ::env(LTI_PARTITIONS)]} {
+  set partitions $::env(LTI_PARTITIONS)
+}
 set block [ord::get_db_block]
 set clock_nets {}
 foreach clock [all_clocks] {
@@ -17,7 +23,7 @@ foreach clock [all_clocks] {
 }
 set ::lti_macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $partitions} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net == "NULL" || [$net getName] ni $clock_nets} continue

@@ -14,6 +14,13 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -scenes slow -fields {fanout} -digits 1
 
+# CLOCK INSERTION
+# Once the tree is built, arrivals at the partitions' clock pins add the insertion delay of their timing views.
+if {[string index $::env(LTI_STAGE) 0] >= 4} {
+  report_clock_latency -include_internal_latency -digits 1
+  report_clock_skew -include_internal_latency -digits 1
+}
+
 # CELLS
 set cells 0
 set slvt 0

@@ -24,6 +24,22 @@ if {$unplaced} {
 # Before the clock tree the clock stays ideal, so the views carry no insertion delay of their own.
 set ::clock_tree_built [expr {$stage_number >= 4}]
 read_sdc $::env(LTI_ROOT)/constraints/$::env(DESIGN_NAME)_views.sdc
+
+# CLOCK PIN BEFORE THE TREE
+# Without a tree the clock port drives every register, so the view would give the pin several picofarads,
+# which no tree at the top can drive. A root buffer is put at the pin in this session only, as the tree
+# will put one, and the ideal clock keeps its delay out of the timing model.
+if {$stage_number < 4} {
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      lassign [$bterm getFirstPinLocation] found x y
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name [get_full_name $source]_root
+    }
+  }
+}
 if {$stage_number >= 6 && [file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } elseif {$stage_number >= 3} {
