@@ -39,6 +39,46 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
+# Partition power: the lane's from its routed run (62.1 mW). The index has no routed run yet, so its
+# figure is an estimate: 28 mW for its sixteen SRAMs at the specification's figures, and its logic at
+# the lane's power per cell. The SRAMs take the specification's estimates wherever they are counted alone.
+[power]
+macro_mw.lti_lane = 62.1
+macro_mw.lti_index = 80.0
+macro_mw.fakeregfile_128x64 = 2.4
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeregfile_64x64 = 1.5
+# Written by scripts/bump_sources.py from the top's floorplan database.
+sources.VDD = [
+  ["M9", 7.480, 16.680], ["M9", 7.480, 22.680], ["M9", 7.480, 28.680], ["M9", 7.480, 59.880], ["M9", 7.480, 65.880], ["M9", 7.480, 71.880], ["M9", 7.480, 103.080], ["M9", 7.480, 109.080], ["M9", 7.480, 115.080], ["M9", 7.480, 146.280], ["M9", 7.480, 152.280], ["M9", 7.480, 158.280], ["M9", 7.480, 189.480], ["M9", 7.480, 195.480], ["M9", 7.480, 201.480], ["M9", 7.480, 232.680], ["M9", 7.480, 238.680], ["M9", 7.480, 244.680], ["M9", 7.480, 275.880], ["M9", 7.480, 281.880], ["M9", 7.480, 287.880], ["M9", 7.480, 319.080], ["M9", 7.480, 325.080], ["M9", 7.480, 331.080],
+  ["M9", 50.680, 16.680], ["M9", 50.680, 22.680], ["M9", 50.680, 28.680], ["M9", 50.680, 59.880], ["M9", 50.680, 65.880], ["M9", 50.680, 71.880], ["M9", 50.680, 103.080], ["M9", 50.680, 109.080], ["M9", 50.680, 115.080], ["M9", 50.680, 146.280], ["M9", 50.680, 152.280], ["M9", 50.680, 158.280], ["M9", 50.680, 189.480], ["M9", 50.680, 195.480], ["M9", 50.680, 201.480], ["M9", 50.680, 232.680], ["M9", 50.680, 238.680], ["M9", 50.680, 244.680], ["M9", 50.680, 275.880], ["M9", 50.680, 281.880], ["M9", 50.680, 287.880], ["M9", 50.680, 319.080], ["M9", 50.680, 325.080], ["M9", 50.680, 331.080],
+  ["M9", 93.880, 16.680], ["M9", 93.880, 22.680], ["M9", 93.880, 28.680], ["M9", 93.880, 59.880], ["M9", 93.880, 65.880], ["M9", 93.880, 71.880], ["M9", 93.880, 103.080], ["M9", 93.880, 109.080], ["M9", 93.880, 115.080], ["M9", 93.880, 146.280], ["M9", 93.880, 152.280], ["M9", 93.880, 158.280], ["M9", 93.880, 189.480], ["M9", 93.880, 195.480], ["M9", 93.880, 201.480], ["M9", 93.880, 232.680], ["M9", 93.880, 238.680], ["M9", 93.880, 244.680], ["M9", 93.880, 275.880], ["M9", 93.880, 281.880], ["M9", 93.880, 287.880], ["M9", 93.880, 319.080], ["M9", 93.880, 325.080], ["M9", 93.880, 331.080],
+  ["M9", 137.080, 16.680], ["M9", 137.080, 22.680], ["M9", 137.080, 28.680], ["M9", 137.080, 59.880], ["M9", 137.080, 65.880], ["M9", 137.080, 71.880], ["M9", 137.080, 103.080], ["M9", 137.080, 109.080], ["M9", 137.080, 115.080], ["M9", 137.080, 146.280], ["M9", 137.080, 152.280], ["M9", 137.080, 158.280], ["M9", 137.080, 189.480], ["M9", 137.080, 195.480], ["M9", 137.080, 201.480], ["M9", 137.080, 232.680], ["M9", 137.080, 238.680], ["M9", 137.080, 244.680], ["M9", 137.080, 275.880], ["M9", 137.080, 281.880], ["M9", 137.080, 287.880], ["M9", 137.080, 319.080], ["M9", 137.080, 325.080], ["M9", 137.080, 331.080],
+  ["M9", 180.280, 16.680], ["M9", 180.280, 22.680], ["M9", 180.280, 28.680], ["M9", 180.280, 59.880], ["M9", 180.280, 65.880], ["M9", 180.280, 71.880], ["M9", 180.280, 103.080], ["M9", 180.280, 109.080], ["M9", 180.280, 115.080], ["M9", 180.280, 146.280], ["M9", 180.280, 152.280], ["M9", 180.280, 158.280], ["M9", 180.280, 189.480], ["M9", 180.280, 195.480], ["M9", 180.280, 201.480], ["M9", 180.280, 232.680], ["M9", 180.280, 238.680], ["M9", 180.280, 244.680], ["M9", 180.280, 275.880], ["M9", 180.280, 281.880], ["M9", 180.280, 287.880], ["M9", 180.280, 319.080], ["M9", 180.280, 325.080], ["M9", 180.280, 331.080],
+  ["M9", 223.480, 16.680], ["M9", 223.480, 22.680], ["M9", 223.480, 28.680], ["M9", 223.480, 59.880], ["M9", 223.480, 65.880], ["M9", 223.480, 71.880], ["M9", 223.480, 103.080], ["M9", 223.480, 109.080], ["M9", 223.480, 115.080], ["M9", 223.480, 146.280], ["M9", 223.480, 152.280], ["M9", 223.480, 158.280], ["M9", 223.480, 189.480], ["M9", 223.480, 195.480], ["M9", 223.480, 201.480], ["M9", 223.480, 232.680], ["M9", 223.480, 238.680], ["M9", 223.480, 244.680], ["M9", 223.480, 275.880], ["M9", 223.480, 281.880], ["M9", 223.480, 287.880], ["M9", 223.480, 319.080], ["M9", 223.480, 325.080], ["M9", 223.480, 331.080],
+  ["M9", 266.680, 16.680], ["M9", 266.680, 22.680], ["M9", 266.680, 28.680], ["M9", 266.680, 59.880], ["M9", 266.680, 65.880], ["M9", 266.680, 71.880], ["M9", 266.680, 103.080], ["M9", 266.680, 109.080], ["M9", 266.680, 115.080], ["M9", 266.680, 146.280], ["M9", 266.680, 152.280], ["M9", 266.680, 158.280], ["M9", 266.680, 189.480], ["M9", 266.680, 195.480], ["M9", 266.680, 201.480], ["M9", 266.680, 232.680], ["M9", 266.680, 238.680], ["M9", 266.680, 244.680], ["M9", 266.680, 275.880], ["M9", 266.680, 281.880], ["M9", 266.680, 287.880], ["M9", 266.680, 319.080], ["M9", 266.680, 325.080], ["M9", 266.680, 331.080],
+  ["M9", 309.880, 16.680], ["M9", 309.880, 22.680], ["M9", 309.880, 28.680], ["M9", 309.880, 59.880], ["M9", 309.880, 65.880], ["M9", 309.880, 71.880], ["M9", 309.880, 103.080], ["M9", 309.880, 109.080], ["M9", 309.880, 115.080], ["M9", 309.880, 146.280], ["M9", 309.880, 152.280], ["M9", 309.880, 158.280], ["M9", 309.880, 189.480], ["M9", 309.880, 195.480], ["M9", 309.880, 201.480], ["M9", 309.880, 232.680], ["M9", 309.880, 238.680], ["M9", 309.880, 244.680], ["M9", 309.880, 275.880], ["M9", 309.880, 281.880], ["M9", 309.880, 287.880], ["M9", 309.880, 319.080], ["M9", 309.880, 325.080], ["M9", 309.880, 331.080],
+  ["M9", 353.080, 16.680], ["M9", 353.080, 22.680], ["M9", 353.080, 28.680], ["M9", 353.080, 59.880], ["M9", 353.080, 65.880], ["M9", 353.080, 71.880], ["M9", 353.080, 103.080], ["M9", 353.080, 109.080], ["M9", 353.080, 115.080], ["M9", 353.080, 146.280], ["M9", 353.080, 152.280], ["M9", 353.080, 158.280], ["M9", 353.080, 189.480], ["M9", 353.080, 195.480], ["M9", 353.080, 201.480], ["M9", 353.080, 232.680], ["M9", 353.080, 238.680], ["M9", 353.080, 244.680], ["M9", 353.080, 275.880], ["M9", 353.080, 281.880], ["M9", 353.080, 287.880], ["M9", 353.080, 319.080], ["M9", 353.080, 325.080], ["M9", 353.080, 331.080],
+  ["M9", 396.280, 16.680], ["M9", 396.280, 22.680], ["M9", 396.280, 28.680], ["M9", 396.280, 59.880], ["M9", 396.280, 65.880], ["M9", 396.280, 71.880], ["M9", 396.280, 103.080], ["M9", 396.280, 109.080], ["M9", 396.280, 115.080], ["M9", 396.280, 146.280], ["M9", 396.280, 152.280], ["M9", 396.280, 158.280], ["M9", 396.280, 189.480], ["M9", 396.280, 195.480], ["M9", 396.280, 201.480], ["M9", 396.280, 232.680], ["M9", 396.280, 238.680], ["M9", 396.280, 244.680], ["M9", 396.280, 275.880], ["M9", 396.280, 281.880], ["M9", 396.280, 287.880], ["M9", 396.280, 319.080], ["M9", 396.280, 325.080], ["M9", 396.280, 331.080],
+  ["M9", 439.480, 16.680], ["M9", 439.480, 22.680], ["M9", 439.480, 28.680], ["M9", 439.480, 59.880], ["M9", 439.480, 65.880], ["M9", 439.480, 71.880], ["M9", 439.480, 103.080], ["M9", 439.480, 109.080], ["M9", 439.480, 115.080], ["M9", 439.480, 146.280], ["M9", 439.480, 152.280], ["M9", 439.480, 158.280], ["M9", 439.480, 189.480], ["M9", 439.480, 195.480], ["M9", 439.480, 201.480], ["M9", 439.480, 232.680], ["M9", 439.480, 238.680], ["M9", 439.480, 244.680], ["M9", 439.480, 275.880], ["M9", 439.480, 281.880], ["M9", 439.480, 287.880], ["M9", 439.480, 319.080], ["M9", 439.480, 325.080], ["M9", 439.480, 331.080],
+  ["M9", 482.680, 16.680], ["M9", 482.680, 22.680], ["M9", 482.680, 28.680], ["M9", 482.680, 59.880], ["M9", 482.680, 65.880], ["M9", 482.680, 71.880], ["M9", 482.680, 103.080], ["M9", 482.680, 109.080], ["M9", 482.680, 115.080], ["M9", 482.680, 146.280], ["M9", 482.680, 152.280], ["M9", 482.680, 158.280], ["M9", 482.680, 189.480], ["M9", 482.680, 195.480], ["M9", 482.680, 201.480], ["M9", 482.680, 232.680], ["M9", 482.680, 238.680], ["M9", 482.680, 244.680], ["M9", 482.680, 275.880], ["M9", 482.680, 281.880], ["M9", 482.680, 287.880], ["M9", 482.680, 319.080], ["M9", 482.680, 325.080], ["M9", 482.680, 331.080],
+  ["M9", 525.880, 16.680], ["M9", 525.880, 22.680], ["M9", 525.880, 28.680], ["M9", 525.880, 59.880], ["M9", 525.880, 65.880], ["M9", 525.880, 71.880], ["M9", 525.880, 103.080], ["M9", 525.880, 109.080], ["M9", 525.880, 115.080], ["M9", 525.880, 146.280], ["M9", 525.880, 152.280], ["M9", 525.880, 158.280], ["M9", 525.880, 189.480], ["M9", 525.880, 195.480], ["M9", 525.880, 201.480], ["M9", 525.880, 232.680], ["M9", 525.880, 238.680], ["M9", 525.880, 244.680], ["M9", 525.880, 275.880], ["M9", 525.880, 281.880], ["M9", 525.880, 287.880], ["M9", 525.880, 319.080], ["M9", 525.880, 325.080], ["M9", 525.880, 331.080],
+]
+sources.VSS = [
+  ["M9", 26.680, 16.680], ["M9", 26.680, 22.680], ["M9", 26.680, 28.680], ["M9", 26.680, 59.880], ["M9", 26.680, 65.880], ["M9", 26.680, 71.880], ["M9", 26.680, 103.080], ["M9", 26.680, 109.080], ["M9", 26.680, 115.080], ["M9", 26.680, 146.280], ["M9", 26.680, 152.280], ["M9", 26.680, 158.280], ["M9", 26.680, 189.480], ["M9", 26.680, 195.480], ["M9", 26.680, 201.480], ["M9", 26.680, 232.680], ["M9", 26.680, 238.680], ["M9", 26.680, 244.680], ["M9", 26.680, 275.880], ["M9", 26.680, 281.880], ["M9", 26.680, 287.880], ["M9", 26.680, 319.080], ["M9", 26.680, 325.080], ["M9", 26.680, 331.080],
+  ["M9", 69.880, 16.680], ["M9", 69.880, 22.680], ["M9", 69.880, 28.680], ["M9", 69.880, 59.880], ["M9", 69.880, 65.880], ["M9", 69.880, 71.880], ["M9", 69.880, 103.080], ["M9", 69.880, 109.080], ["M9", 69.880, 115.080], ["M9", 69.880, 146.280], ["M9", 69.880, 152.280], ["M9", 69.880, 158.280], ["M9", 69.880, 189.480], ["M9", 69.880, 195.480], ["M9", 69.880, 201.480], ["M9", 69.880, 232.680], ["M9", 69.880, 238.680], ["M9", 69.880, 244.680], ["M9", 69.880, 275.880], ["M9", 69.880, 281.880], ["M9", 69.880, 287.880], ["M9", 69.880, 319.080], ["M9", 69.880, 325.080], ["M9", 69.880, 331.080],
+  ["M9", 113.080, 16.680], ["M9", 113.080, 22.680], ["M9", 113.080, 28.680], ["M9", 113.080, 59.880], ["M9", 113.080, 65.880], ["M9", 113.080, 71.880], ["M9", 113.080, 103.080], ["M9", 113.080, 109.080], ["M9", 113.080, 115.080], ["M9", 113.080, 146.280], ["M9", 113.080, 152.280], ["M9", 113.080, 158.280], ["M9", 113.080, 189.480], ["M9", 113.080, 195.480], ["M9", 113.080, 201.480], ["M9", 113.080, 232.680], ["M9", 113.080, 238.680], ["M9", 113.080, 244.680], ["M9", 113.080, 275.880], ["M9", 113.080, 281.880], ["M9", 113.080, 287.880], ["M9", 113.080, 319.080], ["M9", 113.080, 325.080], ["M9", 113.080, 331.080],
+  ["M9", 156.280, 16.680], ["M9", 156.280, 22.680], ["M9", 156.280, 28.680], ["M9", 156.280, 59.880], ["M9", 156.280, 65.880], ["M9", 156.280, 71.880], ["M9", 156.280, 103.080], ["M9", 156.280, 109.080], ["M9", 156.280, 115.080], ["M9", 156.280, 146.280], ["M9", 156.280, 152.280], ["M9", 156.280, 158.280], ["M9", 156.280, 189.480], ["M9", 156.280, 195.480], ["M9", 156.280, 201.480], ["M9", 156.280, 232.680], ["M9", 156.280, 238.680], ["M9", 156.280, 244.680], ["M9", 156.280, 275.880], ["M9", 156.280, 281.880], ["M9", 156.280, 287.880], ["M9", 156.280, 319.080], ["M9", 156.280, 325.080], ["M9", 156.280, 331.080],
+  ["M9", 199.480, 16.680], ["M9", 199.480, 22.680], ["M9", 199.480, 28.680], ["M9", 199.480, 59.880], ["M9", 199.480, 65.880], ["M9", 199.480, 71.880], ["M9", 199.480, 103.080], ["M9", 199.480, 109.080], ["M9", 199.480, 115.080], ["M9", 199.480, 146.280], ["M9", 199.480, 152.280], ["M9", 199.480, 158.280], ["M9", 199.480, 189.480], ["M9", 199.480, 195.480], ["M9", 199.480, 201.480], ["M9", 199.480, 232.680], ["M9", 199.480, 238.680], ["M9", 199.480, 244.680], ["M9", 199.480, 275.880], ["M9", 199.480, 281.880], ["M9", 199.480, 287.880], ["M9", 199.480, 319.080], ["M9", 199.480, 325.080], ["M9", 199.480, 331.080],
+  ["M9", 242.680, 16.680], ["M9", 242.680, 22.680], ["M9", 242.680, 28.680], ["M9", 242.680, 59.880], ["M9", 242.680, 65.880], ["M9", 242.680, 71.880], ["M9", 242.680, 103.080], ["M9", 242.680, 109.080], ["M9", 242.680, 115.080], ["M9", 242.680, 146.280], ["M9", 242.680, 152.280], ["M9", 242.680, 158.280], ["M9", 242.680, 189.480], ["M9", 242.680, 195.480], ["M9", 242.680, 201.480], ["M9", 242.680, 232.680], ["M9", 242.680, 238.680], ["M9", 242.680, 244.680], ["M9", 242.680, 275.880], ["M9", 242.680, 281.880], ["M9", 242.680, 287.880], ["M9", 242.680, 319.080], ["M9", 242.680, 325.080], ["M9", 242.680, 331.080],
+  ["M9", 285.880, 16.680], ["M9", 285.880, 22.680], ["M9", 285.880, 28.680], ["M9", 285.880, 59.880], ["M9", 285.880, 65.880], ["M9", 285.880, 71.880], ["M9", 285.880, 103.080], ["M9", 285.880, 109.080], ["M9", 285.880, 115.080], ["M9", 285.880, 146.280], ["M9", 285.880, 152.280], ["M9", 285.880, 158.280], ["M9", 285.880, 189.480], ["M9", 285.880, 195.480], ["M9", 285.880, 201.480], ["M9", 285.880, 232.680], ["M9", 285.880, 238.680], ["M9", 285.880, 244.680], ["M9", 285.880, 275.880], ["M9", 285.880, 281.880], ["M9", 285.880, 287.880], ["M9", 285.880, 319.080], ["M9", 285.880, 325.080], ["M9", 285.880, 331.080],
+  ["M9", 329.080, 16.680], ["M9", 329.080, 22.680], ["M9", 329.080, 28.680], ["M9", 329.080, 59.880], ["M9", 329.080, 65.880], ["M9", 329.080, 71.880], ["M9", 329.080, 103.080], ["M9", 329.080, 109.080], ["M9", 329.080, 115.080], ["M9", 329.080, 146.280], ["M9", 329.080, 152.280], ["M9", 329.080, 158.280], ["M9", 329.080, 189.480], ["M9", 329.080, 195.480], ["M9", 329.080, 201.480], ["M9", 329.080, 232.680], ["M9", 329.080, 238.680], ["M9", 329.080, 244.680], ["M9", 329.080, 275.880], ["M9", 329.080, 281.880], ["M9", 329.080, 287.880], ["M9", 329.080, 319.080], ["M9", 329.080, 325.080], ["M9", 329.080, 331.080],
+  ["M9", 372.280, 16.680], ["M9", 372.280, 22.680], ["M9", 372.280, 28.680], ["M9", 372.280, 59.880], ["M9", 372.280, 65.880], ["M9", 372.280, 71.880], ["M9", 372.280, 103.080], ["M9", 372.280, 109.080], ["M9", 372.280, 115.080], ["M9", 372.280, 146.280], ["M9", 372.280, 152.280], ["M9", 372.280, 158.280], ["M9", 372.280, 189.480], ["M9", 372.280, 195.480], ["M9", 372.280, 201.480], ["M9", 372.280, 232.680], ["M9", 372.280, 238.680], ["M9", 372.280, 244.680], ["M9", 372.280, 275.880], ["M9", 372.280, 281.880], ["M9", 372.280, 287.880], ["M9", 372.280, 319.080], ["M9", 372.280, 325.080], ["M9", 372.280, 331.080],
+  ["M9", 415.480, 16.680], ["M9", 415.480, 22.680], ["M9", 415.480, 28.680], ["M9", 415.480, 59.880], ["M9", 415.480, 65.880], ["M9", 415.480, 71.880], ["M9", 415.480, 103.080], ["M9", 415.480, 109.080], ["M9", 415.480, 115.080], ["M9", 415.480, 146.280], ["M9", 415.480, 152.280], ["M9", 415.480, 158.280], ["M9", 415.480, 189.480], ["M9", 415.480, 195.480], ["M9", 415.480, 201.480], ["M9", 415.480, 232.680], ["M9", 415.480, 238.680], ["M9", 415.480, 244.680], ["M9", 415.480, 275.880], ["M9", 415.480, 281.880], ["M9", 415.480, 287.880], ["M9", 415.480, 319.080], ["M9", 415.480, 325.080], ["M9", 415.480, 331.080],
+  ["M9", 458.680, 16.680], ["M9", 458.680, 22.680], ["M9", 458.680, 28.680], ["M9", 458.680, 59.880], ["M9", 458.680, 65.880], ["M9", 458.680, 71.880], ["M9", 458.680, 103.080], ["M9", 458.680, 109.080], ["M9", 458.680, 115.080], ["M9", 458.680, 146.280], ["M9", 458.680, 152.280], ["M9", 458.680, 158.280], ["M9", 458.680, 189.480], ["M9", 458.680, 195.480], ["M9", 458.680, 201.480], ["M9", 458.680, 232.680], ["M9", 458.680, 238.680], ["M9", 458.680, 244.680], ["M9", 458.680, 275.880], ["M9", 458.680, 281.880], ["M9", 458.680, 287.880], ["M9", 458.680, 319.080], ["M9", 458.680, 325.080], ["M9", 458.680, 331.080],
+  ["M9", 501.880, 16.680], ["M9", 501.880, 22.680], ["M9", 501.880, 28.680], ["M9", 501.880, 59.880], ["M9", 501.880, 65.880], ["M9", 501.880, 71.880], ["M9", 501.880, 103.080], ["M9", 501.880, 109.080], ["M9", 501.880, 115.080], ["M9", 501.880, 146.280], ["M9", 501.880, 152.280], ["M9", 501.880, 158.280], ["M9", 501.880, 189.480], ["M9", 501.880, 195.480], ["M9", 501.880, 201.480], ["M9", 501.880, 232.680], ["M9", 501.880, 238.680], ["M9", 501.880, 244.680], ["M9", 501.880, 275.880], ["M9", 501.880, 281.880], ["M9", 501.880, 287.880], ["M9", 501.880, 319.080], ["M9", 501.880, 325.080], ["M9", 501.880, 331.080],
+]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

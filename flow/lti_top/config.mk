@@ -44,8 +44,6 @@ export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(LTI_SCRIPTS)/lti_top_pins.tcl
 export PDN_TCL = $(LTI_SCRIPTS)/lti_top_pdn.tcl
 export MAX_ROUTING_LAYER = M7
-# The platform gives M8 and M9 no resistance, which stops the drop analysis on the top's power straps.
-export LAYER_PARASITICS_FILE = $(LTI_SCRIPTS)/lti_top_rc.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -79,3 +77,5 @@ export HOLD_SLACK_MARGIN = 10
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+# The platform gives M8 and M9 no resistance, which stops the drop analysis on the top's power straps.
+export PRE_FINAL_REPORT_TCL = $(LTI_SCRIPTS)/lti_top_rc.tcl

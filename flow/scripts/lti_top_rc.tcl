@@ -1,5 +1,3 @@
-source $::env(PLATFORM_DIR)/setRC.tcl
-
 # POWER LAYERS
 # Values of the kit's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
