@@ -75,6 +75,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LTI_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTE
+# Thirteen nets from the cells south of the index run straight up over it, in gcell columns that the
+# top's and the index grid's M7 straps fill, and the global router leaves them overflowed (GRT-0116).
+# The overflow is allowed here and left to the detailed router. The stage's later incremental routes
+# take no arguments and still stop on it, so the top does not yet pass 'make top-route' unaided.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1
 # The platform gives M8 and M9 no resistance, which stops the drop analysis on the top's power straps.
