@@ -1,10 +1,12 @@
 Top, first pass past placement: own scan chains, clock tree and routing
 =======================================================================
 
-This run took the top from floorplan through the clock tree and routing on the partition views
-of :doc:`lti_top_place_2`, which were written from the placed lane and index. Every figure that
-depends on a partition is therefore an estimate until the views come from routed partitions.
-Placement and the clock tree ran on three threads, detailed routing on six.
+This run took the top from floorplan through the clock tree to global routing on the partition
+views of :doc:`lti_top_place_2`, which were written from the placed lane and index. Every figure
+that depends on a partition is therefore an estimate until the views come from routed partitions.
+Placement, the clock tree and global routing ran on three threads. Detailed routing was queued on
+the shared routing lock from 03:20 and had not started by 03:56, when the queue was given up, so
+the top has no detailed route, final database or GDS from this run.
 
 Scan at the top
 ---------------
@@ -173,6 +175,15 @@ Results
 Not run or not met
 ------------------
 
-* Scan shift simulation at the top; the whole sign-off run.
-* Skew across the hierarchy (174 ps against 100) and, with routed lane views, the insertion cap.
+* Detailed routing, the final report, GDS and the whole sign-off run. The next step is
+  ``flock /var/cache/sibia-lti/drt.lock make top-route FLOW_THREADS=6`` on this ``5_1_grt.odb``,
+  then ``make top-final``.
+* ``signoff run signoff/lti_top.toml --early`` on ``5_1_grt.odb`` stops in sdc, constrained and
+  exceptions, because ``build/views/lti_lane/lti_lane_typical.lib`` does not exist: ``make
+  lane-views index-views`` writes the slow and fast views only, while the top's configuration
+  names a typical one. The placement check (taps) passes.
+* Scan shift simulation at the top.
+* Skew across the hierarchy (174 ps at the tree, 184 ps at global route, against 100) and, with
+  routed lane views, the insertion cap.
+* Setup (-12.4 ps) and hold (-20.1 ps) at global route, both at the strip stages.
 * The IR figures of ``signoff/lti_top.toml`` have not been computed.
