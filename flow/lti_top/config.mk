@@ -45,10 +45,15 @@ export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(LTI_SCRIPTS)/lti_top_pins.tcl
 export PDN_TCL = $(LTI_SCRIPTS)/lti_top_pdn.tcl
 export MAX_ROUTING_LAYER = M7
-# The platform gives M8 and M9 no resistance, which stops the drop analysis on the top's power straps.
-export LAYER_PARASITICS_FILE = $(LTI_SCRIPTS)/lti_top_rc.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+
+# SCAN
+# The top's own flops form one chain a clock, on ports 20 (core_clk) and 21 (reg_clk). Every synchronizer
+# flop has an asynchronous reset, so none becomes a scan flop and no chain reaches a first stage.
+export POST_FLOORPLAN_TCL = $(LTI_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LTI_SCRIPTS)/scan_stitch.tcl
+export LTI_SCAN_DOMAINS = core_clk 1 20 reg_clk 1 21
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -56,9 +61,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # CLOCK TREE
+# The partitions stay on core_clk's tree, which balances their clock pins by the insertion delay in their
+# timing views, so the same settings serve placed and routed views.
+export PRE_CTS_TCL = $(LTI_SCRIPTS)/pre_cts.tcl
+export LTI_PARTITIONS = lti_lane lti_index
+# The top's registers lie in strips along the whole die, 540 um wide, so the tree is built from SLVT
+# buffers, repeated every 60 um, with leaf clusters of at most 30 sinks within 40 um. Against the
+# platform's settings and LVT this took about 80 ps off the insertion delay of the placed top.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_DISTANCE = 60
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LTI_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTE
+# Thirteen nets from the cells south of the index run straight up over it, in gcell columns that the
+# top's and the index grid's M7 straps fill, and the global router leaves them overflowed (GRT-0116).
+# The overflow is allowed here and left to the detailed router. The stage's later incremental routes
+# take no arguments and still stop on it, so the top does not yet pass 'make top-route' unaided.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+# The platform gives M8 and M9 no resistance, which stops the drop analysis on the top's power straps.
+export PRE_FINAL_REPORT_TCL = $(LTI_SCRIPTS)/lti_top_rc.tcl
