@@ -73,6 +73,7 @@ collect flow_lane
 step early_lane signoff run signoff/lti_lane.toml --early build/flow/lti_lane/results/asap7/lti_lane/base/3_place.odb --out build/signoff/lti_lane.early
 step floorplan make check-floorplan
 step scan_shift make scan-shift LEVEL=lane
+step flat_check make flat-check
 collect xcheck
 
 echo "ci: $passed passed, $failed failed"
