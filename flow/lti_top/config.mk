@@ -59,6 +59,9 @@ export LTI_SCAN_DOMAINS = core_clk 1 20 reg_clk 1 21
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+# Repair buffers on long nets can land over a lane, up to 125 um from the nearest channel, which is beyond
+# the legalizer's default reach of 500 sites.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 600}
 
 # CLOCK TREE
 # The partitions stay on core_clk's tree, which balances their clock pins by the insertion delay in their
