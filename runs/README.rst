@@ -3,9 +3,10 @@ Runs
 
 Each row is one flow run on the SS corner with 5% derates and 28 ps of setup uncertainty. Slack
 before the clock tree is taken with ideal clocks and placement parasitics, and hold is the worst
-over the slow and fast corners. Overflow is the global placer's routing overflow estimate. Only the
-lane's first full pass reached detailed routing, and its figures come from the sign-off run with
-extracted parasitics. Area is the standard cell area, macros aside.
+over the slow and fast corners. Overflow is the global placer's routing overflow estimate, or the
+global router's where the stage is a route. The full passes of the lane and the index reached GDS,
+and their figures come from the sign-off run with extracted parasitics. Area is the standard cell
+area, macros aside, and a dash marks a figure that the run's record does not give.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +191,96 @@ extracted parasitics. Area is the standard cell area, macros aside.
      - 248.6 (21.0%)
      - not routed
      - 4,132
+   * - :doc:`lti_lane_place_5`
+     - lane
+     - detailed placement
+     - –
+     - -44.8
+     - -1.05
+     - –
+     - –
+     - not routed
+     - –
+   * - :doc:`lti_lane_route_2` (placed)
+     - lane
+     - detailed placement
+     - 97,155
+     - -32.1
+     - -0.36
+     - -11.4
+     - –
+     - not routed
+     - 12,930
+   * - :doc:`lti_index_place_7` (eleventh)
+     - index
+     - detailed placement
+     - –
+     - -56.7
+     - -0.97
+     - –
+     - –
+     - not routed
+     - –
+   * - :doc:`lti_index_place_7` (twelfth, not kept)
+     - index
+     - detailed placement
+     - –
+     - -145.9
+     - -5.98
+     - –
+     - –
+     - not routed
+     - –
+   * - :doc:`lti_index_place_7` (thirteenth)
+     - index
+     - detailed placement
+     - –
+     - -64.6
+     - -0.33
+     - –
+     - –
+     - not routed
+     - –
+   * - :doc:`lti_index_place_7` (fourteenth)
+     - index
+     - detailed placement
+     - 95,003
+     - -9.0
+     - -0.04
+     - -12.1
+     - 411 (4.5%)
+     - not routed
+     - 13,168
+   * - :doc:`lti_index_route_1`
+     - index
+     - GDS, whole sign-off
+     - 90,104 (buffers aside)
+     - -56.2
+     - -10.94
+     - -5.3
+     - 0
+     - 0 judged
+     - –
+   * - :doc:`lti_top_route_1`
+     - top
+     - global route
+     - 36,278
+     - -12.4
+     - -0.06
+     - -20.1
+     - 1,741 (13 nets)
+     - not routed
+     - 4,857
+   * - :doc:`lti_top_place_3`
+     - top
+     - clock tree
+     - 36,014
+     - -106.2
+     - -2.53
+     - -149.2
+     - –
+     - not routed
+     - 4,844
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the
@@ -239,3 +330,6 @@ The differences between the Yosys and Verilator readings of the RTL are in :doc:
 The bench changes for the mutant survivors are in :doc:`mutant_survivors`.
 
 The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.
+
+The first flat timing of the three levels is in :doc:`flat_timing_1`, and the lane's rtl check in
+:doc:`lane_rtl_check`.

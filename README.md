@@ -8,44 +8,50 @@ delimiters, the timestamp forms and the enables. The design is SystemVerilog, bu
 1.06 GHz with OpenROAD-flow-scripts in three levels: the lane (hardened once, placed four times),
 the index and the top.
 
-![Placed lane, 127.4 x 203.8 um core, history macros in the north corners](runs/lti_lane_placed.png)
+![Routed index, 510 x 72 um core, eight bank pairs of SRAMs](runs/lti_index_6_final.png)
 
-**The design is not signed off.** The RTL passes every bench run at 559 cycles per block, and
-every level has been placed with scan flops. Placed timing before the clock tree is within the
-allowed -47 ps in the lane and at the top, but not yet in the index once its flops are scan
-flops. Every level is about four
-times its cell estimate. The lane has been taken once to GDS and through a whole sign-off run, on
-a slightly earlier RTL, which failed on setup (-36 ps), clock and data slew, a grid cut at its west
-edge, two supply opens and its own mutant draw. The index and the top stop at placement. Every
-open item stands in `signoff/pending`.
+**The design is not signed off.** The RTL passes every bench run at 559 cycles per block. With
+scan flops, the lane places at -32.1 ps and the index at -9.0 ps at SS, within the -47 ps allowed
+before the clock tree, but the top misses on its new outline (-130.0 ps). The index has been
+routed once, to GDS and through a whole sign-off run, on the RTL before its last timing change.
+That run fails on setup (-56.2 ps), clock and data slew, port skew, its known unread inputs and
+its size, and passes every other check, DRC, LVS, IR drop, gate-level simulation and the rtl
+check included. The lane's earlier full pass failed on setup, slew, a grid cut, two supply opens
+and its rtl check, and each of those has a fix in the flow or the RTL. The lane of commit `bafc755` is
+being routed again. The top stops after its clock tree, whose insertion and skew miss their
+limits. Every level is four to five times its cell estimate. Every open item stands in
+`signoff/pending`, and the figures below name the commit or run that gave them.
 
 ## Targets and measured results
 
-Each row names the run that gave its figure. Placed slack is at SS with 5% derates and 28 ps of
-setup uncertainty, with ideal clocks and placement parasitics.
+Placed slack is at SS with 5% derates and 28 ps of setup uncertainty, with ideal clocks and
+placement parasitics. Routed slack comes from `signoff run` with extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload` at commit `1b5e468` |
+| Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload`, which now fails above 560 |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | 12 of 12 | 12 of 12 | `signoff run signoff/lti_top.toml --only lock,design,bench` |
-| Mutants | within the bars | 1 of 30 and 4 of 20 survive | [mutant survivors](runs/mutant_survivors.rst) |
-| Lane cells | 22,000 planned, 66,000 allowed | 99,702 at synthesis (missed) | lane synthesis at `1b5e468` |
-| Index cells | 21,000 planned, 63,000 allowed | 98,810 at synthesis (missed) | index synthesis at `1b5e468` |
-| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 34,669 at synthesis (missed) | first top synthesis, [runs](runs/README.rst) |
-| Placed WNS at SS, lane | no worse than -47 ps at this stage | -17.4 ps | [lane placement 4](runs/lti_lane_place_4.rst) |
-| Placed WNS at SS, index | no worse than -47 ps at this stage | -79.3 ps with scan flops (missed); -24.8 ps without | [index placements with scan flops](runs/lti_index_place_5.rst), [index placement 4](runs/lti_index_place_4.rst) |
-| Placed WNS at SS, top | no worse than -47 ps at this stage | +6.4 ps on placed partition views (estimate), after the scan ports' budgets were settled | [top placement 2](runs/lti_top_place_2.rst) |
-| Lane utilization | 54% | 53.3% | lane placement 4 |
-| Index utilization | 52% | 57.6% with scan flops (missed); 51.3% on a wider outline whose run was not kept | [index placements with scan flops](runs/lti_index_place_5.rst) |
-| Top outline | about 1.6:1, channels at most 10 um | 1.61:1, 8.64 um channels | top configuration |
-| SLVT share | at most 28% per level | lane 9.3%, index 6.3%, top 21.5% | lane placement 4, index placement with scan flops, top placement 2 |
-| Scan chains | 4 per partition | 4 in the lane and 4 in the index, each shifted in simulation | [scan shift](runs/scan_shift_1.rst) |
-| Routed setup and hold, lane | 0 | setup -36.0 ps at SS, hold +0.8 ps (missed) | [lane full pass](runs/lti_lane_route_1.rst), RTL of `a6014c3` |
-| Insertion delay and skew, lane | at most 350 ps inside a partition, 100 ps skew | 237 ps mean arrival at SS, 37 ps skew | lane full pass |
-| DRC and LVS, lane | no class of error beyond a stock block's | DRC passes; LVS finds VDD and VSS of one macro open (missed) | lane full pass |
-| IR drop | 2.5% per rail | not computed, the lane's grid is cut at its west edge | lane full pass |
-| Insertion delay from the top's port, skew across the hierarchy | 590 ps, 100 ps | not measured (the top has no clock tree) | |
+| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (was 24 and 13) | [mutant survivors](runs/mutant_survivors.rst) |
+| Coverage, lines and branches | 90% | passes at every level, now in CI | `signoff run --only coverage` at each level |
+| Lane cells | 22,000 planned, 66,000 allowed | 100,722 at synthesis (missed) | lane synthesis at `bafc755` |
+| Index cells | 21,000 planned, 63,000 allowed | 97,456 at synthesis (missed) | index synthesis at `903bb69` |
+| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 32,691 at synthesis (missed) | top synthesis at `019ec28` |
+| Placed WNS at SS, lane | no worse than -47 ps at this stage | -32.1 ps, +0.9 ps after the clock tree | lane of `bafc755`, [lane full pass 2](runs/lti_lane_route_2.rst) |
+| Placed WNS at SS, index | no worse than -47 ps at this stage | -9.0 ps with scan flops | [index placements 11 to 14](runs/lti_index_place_7.rst) |
+| Placed WNS at SS, top | no worse than -47 ps at this stage | -130.0 ps on the taller index (missed); +6.4 ps on the old outline | [top placement 3](runs/lti_top_place_3.rst), [top placement 2](runs/lti_top_place_2.rst) |
+| Lane utilization | 54% | 54.1% | lane of `bafc755` |
+| Index utilization | 52% | 50.7% on a 538.92 x 75.6 um core | [index placements 11 to 14](runs/lti_index_place_7.rst) |
+| Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1), 8.64 um channels | [top placement 3](runs/lti_top_place_3.rst) |
+| SLVT share | at most 28% per level | lane 10.7%, index 6.0%, top 21.3% | `scripts/check_floorplan.py` on the placed levels |
+| Scan chains | 4 per partition, 2 at the top | 4, 4 and 2 stitched; lane and index shifted in simulation | [scan shift](runs/scan_shift_1.rst), [top placement 3](runs/lti_top_place_3.rst) |
+| Routed setup and hold, index | 0 | setup -56.2 ps at SS, hold -5.3 ps at FF (missed) | [index full pass](runs/lti_index_route_1.rst), RTL of `1a44eaa` |
+| Routed setup and hold, lane | 0 | setup -36.0 ps at SS, hold +0.8 ps (missed) on the RTL of `a6014c3` | [lane full pass](runs/lti_lane_route_1.rst) |
+| Insertion delay inside a partition | at most 350 ps | lane 237 ps mean, index 348 ps worst at the tree | lane and index full passes |
+| Insertion from the top's port, skew across the hierarchy | 590 ps, 100 ps | 808 ps at the top's own flops, 567 ps of setup skew (missed) | [top placement 3](runs/lti_top_place_3.rst) |
+| DRC and LVS | no class of error beyond a stock block's | index passes both | index full pass |
+| IR drop | 2.5% per rail | index passes; lane and top not computed | index full pass |
 
 ## Using the repository
 
@@ -69,10 +75,20 @@ minutes, the mutants 16 and the four-state simulation 16, side by side, and the 
 | `make bench BENCH_RUNS="workload errors"` | builds the testbench in Verilator and runs the named runs |
 | `make xcheck` | four-state simulation of the elaborated RTL in Icarus |
 | `make scan-shift LEVEL=lane` | shifts a pattern through every scan chain of a level's netlist (`NETLIST=`, default its placed database) |
-| `make lane-place`, `index-place` | the flow of a level through placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, `-check`, `-image`) |
+| `make lane-place`, `index-place`, `top-place` | the flow of a level through placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, `-check`, `-report`, `-image`) |
+| `make lane-views index-views VIEW_STAGE=4_cts` | each partition's LEF and Liberty at slow, typical and fast, each corner in a session of its own |
+| `make lane-handoff index-handoff top-handoff` | netlist, SPEF per corner and mode SDCs beside the views |
+| `make flat-timing`, `make flat-clocks` | the whole design timed flat in OpenSTA, and insertion and skew across the hierarchy against their limits |
+| `make flat-check` | both flat scripts on a small three-level case, where they must pass and then fail on four bad inputs |
+| `make check-floorplan FLOORPLAN_LEVELS="lane index top"` | outline, utilization, keep-outs, pins, layers, SLVT share and every scan chain of the placed levels |
+| `make signoff` | every level from a clean checkout to GDS, the views, `signoff run` at every level and the project's own scripts (hours, outside CI) |
 | `make ci` | everything CI runs |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. The flow runs through `scripts/flow.sh`, which
+redoes a stage only when the content of its inputs changed (`scripts/flow_stamp.py`), so a kept
+build folder is reused after a fresh checkout. ORFS's own derived files (processed Liberty under
+`objects/`) are outside those stamps, and one top run redid its stages after the stamps had found
+them unchanged.
 
 ## Layout of the repository
 
