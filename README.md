@@ -106,28 +106,36 @@ them unchanged.
 
 ## Open items
 
-- Size. Every level is about four times its estimate. The largest units are the decoder (48,000
-  cells in the lane), the tokenizer and descriptor buffers (43,000), and the index's banks with
-  their queues and page pools (9,900 each). `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only
-  1.6% smaller ([trial](runs/max_token_bytes.rst)).
-- Timing. The lane's checker and parser loop meet with little margin, and their slack moves by up
-  to 100 ps between placements ([decoder record](runs/lane_decoder_timing.rst)). The index misses
-  by 79 ps once its flops are scan flops, on the emitter's read into each bank's page pool.
-- Physical design. The lane has been routed once, to GDS, on the RTL of
-  [lane placement 3](runs/lti_lane_place_3.rst), and its whole sign-off run is recorded in
-  [lane full pass](runs/lti_lane_route_1.rst). The index and top stop at placement, and the
-  partitions' final views, flat timing, the top's IR drop and the rebudget are not done. The top's placement rests on placed partition views, and its
-  global route crosses the index on eight control nets ([record](runs/lti_top_place_1.rst)).
+- Size. Every level is four to five times its estimate. The largest units are the decoder and the
+  tokenizer with its descriptor buffers in the lane, and the index's banks with their queues and
+  page pools. `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only 1.6% smaller
+  ([trial](runs/max_token_bytes.rst)).
+- Timing. The index routed at -56.2 ps on its page pool's slot select into the posting write
+  data, on the RTL before its last change. On the current RTL one bank path (queue head, grant,
+  `reserve_q`) swings by up to 130 ps between placements ([record](runs/lti_index_place_7.rst)).
+  The top misses its placed target on the new outline at its input skid (-130.0 ps).
+- Clock tree at the top. With the partitions' views carrying their own insertion delay, the tree
+  builder clocks the lane pins at 254 ps and the top's own flops at up to 808 ps, against 590 ps
+  from the port and 100 ps of skew ([record](runs/lti_top_place_3.rst)). The top has not been
+  routed past global routing, and its global route needs its overflow over the index allowed
+  ([record](runs/lti_top_route_1.rst)).
+- Physical design. The index and the lane have each been through a full pass, on RTL that has
+  moved on since. The lane of `bafc755` is being routed again with its grid, slew and rtl-check
+  fixes. The partitions' final views, flat timing on extracted parasitics at every level, the top's
+  IR drop and the rebudget are not done.
+- Slew. The index's routed clock leaves reach 112.6 ps at TT (60 allowed) and 25 data pins exceed
+  320 ps. The flow's repair now aims 20% under the data limit, which the index's tree and
+  placement stages did not yet have.
+- Unread inputs. The index never reads `ins_data` bits 2:0 of banks 4 to 7, and the bench cannot
+  see those bits of a token at the lane port.
 - Clock gates. The `lti_clock_gate` wrapper exists, but no register bank is gated yet.
-- Scan. The lane and the index are stitched into four chains each after global placement. On the
-  placed lane (4 chains of 2,773 flops) and index (3,738 to 3,739) every chain shifts in exactly its
-  length ([record](runs/scan_shift_1.rst)). The top's own two chains are not stitched, so the top
-  has not been simulated.
-- Coverage is not collected yet.
+- Scan. Every level is stitched (four chains in each partition, two at the top). The placed lane
+  and index shift in simulation ([record](runs/scan_shift_1.rst)); the top and the routed netlists
+  have not been shifted.
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
-- Yosys reads some variable-index part-selects differently from Verilator. Three cases that the
-  mutant run exposed (lane fill, emitter, register port) were rewritten with constant selects
-  ([record](runs/yosys_reading.rst)). Others may remain, and the gate-level simulation has not run
-  yet. Five mutants survive, within the bars; three are judged equivalent and two change only
-  throughput ([record](runs/mutant_survivors.rst)).
+- The workload run has one cycle of margin (559 against 560), so a change that costs two cycles a
+  block fails the bench.
+- Yosys reads some RTL patterns differently from Verilator or renames registers
+  ([record](runs/yosys_reading.rst), [rtl check](runs/lane_rtl_check.rst)). The index's routed
+  netlist passes the rtl check and the gate-level bench.
