@@ -752,29 +752,27 @@ Top
      - Height (um)
      - Contents
    * - North strip
-     - 8.37
+     - 8.10
      - ``s_axis`` pins centred on the north edge, skid buffer, per-lane fill registers
    * - Lanes
-     - 191.16
+     - 204.93
      - ``u_lane0`` and ``u_lane1`` in R0, ``u_lane2`` and ``u_lane3`` in MY, a centred row with
-       channels of 8.64 um (4 x 119.88 + 3 x 8.64 = 505.44 um wide)
+       channels of 8.64 um (4 x 128.52 + 3 x 8.64 = 540.0 um wide)
    * - Crossbar band
-     - 41.85
+     - 42.12
      - staging stations, register port, reset synchronizers and the configuration registers
    * - Index
-     - 73.17
+     - 76.68
      - ``u_index``
    * - South strip
      - 6.21
      - output skid buffer, ``m_axis`` pins
 
-The index sets the width. It leaves 1.51 um at each side of a 514.08 um core, which is more than the
-1.08 um keep-out, and the core edge is 1.08 um inside the die. The lane row is 8.6 um narrower than
-the core, and the rest goes to the two ends, so no lane channel is wider than 10 um. The height
-follows from the ratio. 516.24 / 1.6 = 322.65 um, rounded up to 322.92 um, which gives 1,188 rows
-of 0.27 um in the core. What the partitions and strips leave goes to the crossbar band, about twice
-what its logic needs. The top's own cells (4,094 um2 after placement) fill about 11% of the area
-between the partitions.
+The index sets the width. It is 540.0 um wide, and with its 1.08 um keep-out on both sides it
+needs 542.16 um, so the core is 543.24 um wide and sits 1.08 um inside a 545.4 um die. The lane
+row is as wide as the index and is centred, so no lane channel is wider than 10 um. The height
+follows from the ratio and the bands: 340.2 um gives 1.60:1 and 1,252 rows of 0.27 um in the core.
+What the partitions and strips leave goes to the crossbar band, about twice what its logic needs.
 
 The placer puts the eight crossbar stations in the middle of the band rather than above their index
 ports. Each station reads the descriptor ports of all four lanes (384 bits) and drives 48 bits to
