@@ -55,8 +55,13 @@ The run fails. The checks that failed on their own figures, and not only on a st
      - 12 unread inputs, ``ins_data`` bits 2:0 of banks 4 to 7 (known, see the open items)
    * - size
      - 90,104 cells, buffers and ties aside, against 63,000
+   * - mutants
+     - the index-level draw catches 22 of 30 (73.3%, at least 85%) and every control mutant;
+       the survivors sit in the bank's page allocation and permission logic and in the
+       dispatcher's age order (``mutants/mutants.csv`` of the run)
 
-Everything else passes: bench (through the top), coverage, gatesim, rtl, equiv, crossings,
+Everything else passes: bench (through the top), coverage (99.7% of lines, 99.6% of branches),
+gatesim, rtl, equiv, crossings,
 placement, macros, grid, routing, antenna, power, ir, drc (47,582 markers in 15 rules that stock
 blocks break too), lvs, corners, parasitics, sdc, constrained and exceptions. Their rows in
 ``signoff/pending`` were removed. The rtl check passes here with the default synthesis, unlike
@@ -67,9 +72,12 @@ AOI21, OR3, AO32) and a 42-load buffer into the posting write data. The hold mis
 paths, which the top's budget covers. The clock slew is on leaves of up to 26 sinks spread along
 the 510 um core.
 
+The run's figures: mean clock arrival 291 ps at SS and skew 101 ps, power 116.2 mW (70.6 mW
+in the macros), IR drop 0.49% (3.5 mV), 0.85 m of wire, 111,482 placed cells at 60.8% of the
+core. The top's drop analysis counts the index at 80 mW, an estimate made before this figure.
+
 What was not checked
 --------------------
 
-* The mutant draw at this level was still running when this record was written.
 * The index's views were not written from this database, because the top now needs the larger
   index of :doc:`lti_index_place_7`.

@@ -34,6 +34,7 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Bench runs passing | 12 of 12 | 12 of 12 | `signoff run signoff/lti_top.toml --only lock,design,bench` |
 | Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (was 24 and 13) | [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, index-level draw | 26 of 30 and 14 of 20 | 22 of 30 (missed) and 20 of 20 | [index full pass](runs/lti_index_route_1.rst) |
 | Coverage, lines and branches | 90% | passes at every level, now in CI | `signoff run --only coverage` at each level |
 | Lane cells | 22,000 planned, 66,000 allowed | 100,722 at synthesis (missed) | lane synthesis at `bafc755` |
 | Index cells | 21,000 planned, 63,000 allowed | 97,456 at synthesis (missed) | index synthesis at `903bb69` |
@@ -48,10 +49,10 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Scan chains | 4 per partition, 2 at the top | 4, 4 and 2 stitched; lane and index shifted in simulation | [scan shift](runs/scan_shift_1.rst), [top placement 3](runs/lti_top_place_3.rst) |
 | Routed setup and hold, index | 0 | setup -56.2 ps at SS, hold -5.3 ps at FF (missed) | [index full pass](runs/lti_index_route_1.rst), RTL of `1a44eaa` |
 | Routed setup and hold, lane | 0 | setup -36.0 ps at SS, hold +0.8 ps (missed) on the RTL of `a6014c3` | [lane full pass](runs/lti_lane_route_1.rst) |
-| Insertion delay inside a partition | at most 350 ps | lane 237 ps mean, index 348 ps worst at the tree | lane and index full passes |
+| Insertion delay inside a partition | at most 350 ps | lane 237 ps, index 291 ps mean arrival at SS | lane and index full passes |
 | Insertion from the top's port, skew across the hierarchy | 590 ps, 100 ps | 808 ps at the top's own flops, 567 ps of setup skew (missed) | [top placement 3](runs/lti_top_place_3.rst) |
 | DRC and LVS | no class of error beyond a stock block's | index passes both | index full pass |
-| IR drop | 2.5% per rail | index passes; lane and top not computed | index full pass |
+| IR drop | 2.5% per rail | index 0.49%; lane and top not computed | index full pass |
 
 ## Using the repository
 
