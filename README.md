@@ -14,9 +14,9 @@ the index and the top.
 scan flops, the lane places at -32.1 ps and the index at -9.0 ps at SS, within the -47 ps allowed
 before the clock tree, but the top misses on its new outline (-130.0 ps). The index has been
 routed once, to GDS and through a whole sign-off run, on the RTL before its last timing change.
-That run fails on setup (-56.2 ps), clock and data slew, port skew, its known unread inputs and
-its size, and passes every other check, DRC, LVS, IR drop, gate-level simulation and the rtl
-check included. The lane's earlier full pass failed on setup, slew, a grid cut, two supply opens
+That run fails on setup (-56.2 ps), clock and data slew, port skew, its known unread inputs, its
+size and its own mutant draw (22 of 30), and passes every other check, DRC, LVS, IR drop,
+gate-level simulation and the rtl check included. The lane's earlier full pass failed on setup, slew, a grid cut, two supply opens
 and its rtl check, and each of those has a fix in the flow or the RTL. The lane of commit `bafc755` is
 being routed again. The top stops after its clock tree, whose insertion and skew miss their
 limits. Every level is four to five times its cell estimate. Every open item stands in
