@@ -62,12 +62,13 @@ the project's sign-off command. Only `SIGNOFF PASS` from `signoff` counts as sig
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the model's self-checks,
 checks that the committed cases match their generator, runs `signoff run --only
-lock,design,bench` at every level (mutants too at the top), the four-state simulation, the lane
-through placement with its constraint, macro and supply checks, `signoff run --early` at every
-level, the floorplan check and the lane's scan shift simulation. It took 31 minutes on this
-machine in its last run, longer than the aimed 20: the lane's synthesis and placement take 21
-minutes, the mutants 16 and the four-state simulation 16, side by side, and the scan shift adds
-3.5 minutes after the placement.
+lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
+the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
+every level, the floorplan check, the lane's scan shift simulation and the flat scripts' fail case.
+Its last run, on a clean clone of commit `5c33a8c` with an empty `HOME`, passed 15 of 15 steps in
+31 minutes, longer than the aimed 20, on a machine that was also routing the lane: the lane's
+synthesis and placement take 24 minutes, the mutants and coverage 11 and the four-state simulation
+19, side by side, and the scan shift adds 4 minutes after the placement.
 
 | Target | What it does |
 |---|---|
