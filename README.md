@@ -8,7 +8,7 @@ delimiters, the timestamp forms and the enables. The design is SystemVerilog, bu
 1.06 GHz with OpenROAD-flow-scripts in three levels: the lane (hardened once, placed four times),
 the index and the top.
 
-![Routed index, 510 x 72 um core, eight bank pairs of SRAMs](runs/lti_index_6_final.png)
+![Routed lane of commit bafc755, 127.4 x 203.8 um core, history macros in the north corners](runs/lti_lane_6_final.png)
 
 **The design is not signed off.** The RTL passes every bench run at 559 cycles per block. With
 scan flops, the lane places at -32.1 ps and the index at -9.0 ps at SS, within the -47 ps allowed
@@ -16,9 +16,9 @@ before the clock tree, but the top misses on its new outline (-130.0 ps). The in
 routed once, to GDS and through a whole sign-off run, on the RTL before its last timing change.
 That run fails on setup (-56.2 ps), clock and data slew, port skew, its known unread inputs, its
 size and its own mutant draw (22 of 30), and passes every other check, DRC, LVS, IR drop,
-gate-level simulation and the rtl check included. The lane's earlier full pass failed on setup, slew, a grid cut, two supply opens
-and its rtl check, and each of those has a fix in the flow or the RTL. The lane of commit `bafc755` is
-being routed again. The top stops after its clock tree, whose insertion and skew miss their
+gate-level simulation and the rtl check included. The lane of commit `bafc755` went through its
+second full pass: its grid, LVS, slews, clock tree and rtl check now pass, and it fails on setup
+(-38.6 ps on the tokenizer) and on an 11.3% drop at one history macro. The top stops after its clock tree, whose insertion and skew miss their
 limits. Every level is four to five times its cell estimate. Every open item stands in
 `signoff/pending`, and the figures below name the commit or run that gave them.
 
@@ -39,7 +39,7 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Lane cells | 22,000 planned, 66,000 allowed | 100,722 at synthesis (missed) | lane synthesis at `bafc755` |
 | Index cells | 21,000 planned, 63,000 allowed | 97,456 at synthesis (missed) | index synthesis at `903bb69` |
 | Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 32,691 at synthesis (missed) | top synthesis at `019ec28` |
-| Placed WNS at SS, lane | no worse than -47 ps at this stage | -32.1 ps, +0.9 ps after the clock tree | lane of `bafc755`, [lane full pass 2](runs/lti_lane_route_2.rst) |
+| Placed WNS at SS, lane | no worse than -47 ps at this stage | -32.1 ps, +0.9 ps after the clock tree | [lane full pass 2](runs/lti_lane_route_2.rst), commit `bafc755` |
 | Placed WNS at SS, index | no worse than -47 ps at this stage | -9.0 ps with scan flops | [index placements 11 to 14](runs/lti_index_place_7.rst) |
 | Placed WNS at SS, top | no worse than -47 ps at this stage | -130.0 ps on the taller index (missed); +6.4 ps on the old outline | [top placement 3](runs/lti_top_place_3.rst), [top placement 2](runs/lti_top_place_2.rst) |
 | Lane utilization | 54% | 54.1% | lane of `bafc755` |
@@ -48,11 +48,12 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | SLVT share | at most 28% per level | lane 10.7%, index 6.0%, top 21.3% | `scripts/check_floorplan.py` on the placed levels |
 | Scan chains | 4 per partition, 2 at the top | 4, 4 and 2 stitched; lane and index shifted in simulation | [scan shift](runs/scan_shift_1.rst), [top placement 3](runs/lti_top_place_3.rst) |
 | Routed setup and hold, index | 0 | setup -56.2 ps at SS, hold -5.3 ps at FF (missed) | [index full pass](runs/lti_index_route_1.rst), RTL of `1a44eaa` |
-| Routed setup and hold, lane | 0 | setup -36.0 ps at SS, hold +0.8 ps (missed) on the RTL of `a6014c3` | [lane full pass](runs/lti_lane_route_1.rst) |
-| Insertion delay inside a partition | at most 350 ps | lane 237 ps, index 291 ps mean arrival at SS | lane and index full passes |
+| Routed setup and hold, lane | 0 | setup -38.6 ps at SS (missed), hold +3.6 ps | [lane full pass 2](runs/lti_lane_route_2.rst), commit `bafc755` |
+| Insertion delay inside a partition | at most 350 ps | lane 241 ps (skew 30 ps), index 291 ps (skew 101 ps) mean arrival at SS | lane full pass 2, index full pass |
 | Insertion from the top's port, skew across the hierarchy | 590 ps, 100 ps | 808 ps at the top's own flops, 567 ps of setup skew (missed) | [top placement 3](runs/lti_top_place_3.rst) |
-| DRC and LVS | no class of error beyond a stock block's | index passes both | index full pass |
-| IR drop | 2.5% per rail | index 0.49%; lane and top not computed | index full pass |
+| DRC and LVS | no class of error beyond a stock block's | lane and index pass both | lane full pass 2, index full pass |
+| IR drop inside a partition | 0.5% | index 0.49%; lane 11.3% at a history macro (missed) | index full pass, lane full pass 2 |
+| Routed power | | lane 63.3 mW, index 116.2 mW (typical, workload activity) | lane full pass 2, index full pass |
 
 ## Using the repository
 
@@ -121,9 +122,9 @@ them unchanged.
   from the port and 100 ps of skew ([record](runs/lti_top_place_3.rst)). The top has not been
   routed past global routing, and its global route needs its overflow over the index allowed
   ([record](runs/lti_top_route_1.rst)).
-- Physical design. The index and the lane have each been through a full pass, on RTL that has
-  moved on since. The lane of `bafc755` is being routed again with its grid, slew and rtl-check
-  fixes. The partitions' final views, flat timing on extracted parasitics at every level, the top's
+- Physical design. The lane (at `bafc755`) and the index (at `1a44eaa`, before its last RTL
+  change) have each been through a full pass. The lane's history macros are fed only through the
+  core straps below them (11.3% drop); their straps must become supply pins. The partitions' final views, flat timing on extracted parasitics at every level, the top's
   IR drop and the rebudget are not done.
 - Slew. The index's routed clock leaves reach 112.6 ps at TT (60 allowed) and 25 data pins exceed
   320 ps. The flow's repair now aims 20% under the data limit, which the index's tree and
@@ -131,9 +132,9 @@ them unchanged.
 - Unread inputs. The index never reads `ins_data` bits 2:0 of banks 4 to 7, and the bench cannot
   see those bits of a token at the lane port.
 - Clock gates. The `lti_clock_gate` wrapper exists, but no register bank is gated yet.
-- Scan. Every level is stitched (four chains in each partition, two at the top). The placed lane
-  and index shift in simulation ([record](runs/scan_shift_1.rst)); the top and the routed netlists
-  have not been shifted.
+- Scan. Every level is stitched (four chains in each partition, two at the top). The routed lane
+  and index shift in simulation ([record](runs/scan_shift_1.rst), [lane full pass 2](runs/lti_lane_route_2.rst));
+  the top has not been shifted.
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
 - The workload run has one cycle of margin (559 against 560), so a change that costs two cycles a
