@@ -211,6 +211,16 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - –
      - not routed
      - 12,930
+   * - :doc:`lti_lane_route_2`
+     - lane
+     - GDS, whole sign-off
+     - 90,624 (buffers aside)
+     - -38.6
+     - -0.29
+     - 3.6
+     - 0
+     - 0 judged
+     - –
    * - :doc:`lti_index_place_7` (eleventh)
      - index
      - detailed placement
