@@ -106,7 +106,9 @@ BUFx24 before the token data's select chain:
 The drop sits at the north-west history macro. Its own M5 straps join the core grid only through
 the bridges at its south edge, and they are not supply pins, so the drop analysis feeds the macro
 through 70 um of 0.12 um strap. Making the macro straps pins too, so that the top's M6 straps
-reach them from above, is the next change; it has not been run. The scan chains of this routed
+reach them from above, is the next change. pdngen refuses ``-pins`` on a macro grid, so the
+straps must be added to the supply terminals by odb after the grid is built; this has not been
+written or run. The scan chains of this routed
 lane (4 of 2,935 and 2,936 flops) shift in simulation, and a cut chain fails
 (``make scan-shift LEVEL=lane NETLIST=.../6_final.odb``).
 
