@@ -54,6 +54,7 @@ background flow_lane make ci-flow FLOW_THREADS=8
 background synth_index make -s print-index-synth
 background synth_top make -s print-top-synth
 background xcheck bash scripts/xcheck.sh
+background flat_check make flat-check
 
 # MODEL AND GENERATED CASES
 step model python3 -m unittest discover -s model
@@ -70,10 +71,11 @@ step early_index signoff run signoff/lti_index.toml --early build/flow/lti_index
 collect synth_top
 step early_top signoff run signoff/lti_top.toml --early build/flow/lti_top/results/asap7/lti_top/base/1_2_yosys.v --out build/signoff/lti_top.early
 collect flow_lane
+background scan_shift make scan-shift LEVEL=lane
 step early_lane signoff run signoff/lti_lane.toml --early build/flow/lti_lane/results/asap7/lti_lane/base/3_place.odb --out build/signoff/lti_lane.early
 step floorplan make check-floorplan
-step scan_shift make scan-shift LEVEL=lane
-step flat_check make flat-check
+collect scan_shift
+collect flat_check
 collect xcheck
 
 echo "ci: $passed passed, $failed failed"
