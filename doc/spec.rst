@@ -948,6 +948,14 @@ Every run makes the following checks.
 Inputs are random before the first reset, which is both resets at their minimum length. The
 ``registers`` and ``resets`` runs also start from random flop and memory values.
 
+Some cases plan the lane of a block. A block whose ``block_id`` has bit 23 set must be decoded by
+lane ``block_id[1:0]``, and the bench enables only that lane for it, or with bit 21 the lanes of
+its whole group, which then take the group's blocks in turn. The engine is emptied before each
+group (``block_id[15:8]``), so the order in which slots open is known. Bit 22 marks a block that
+shares a bank with a block beside it and may keep other records than it would alone. For such a
+block the kept and dropped counts must add up to its tokens, and every record must be one of its
+own, once.
+
 .. list-table:: Testbench runs
    :header-rows: 1
 
@@ -969,7 +977,11 @@ Inputs are random before the first reset, which is both resets at their minimum 
    * - bigbank
      - 600 copies of one token (512 kept and 88 dropped, compared exactly), then two blocks of
        600 copies on lanes 0 and 1 at the same time, each needing a page in the bank that the other
-       fills. Fails if the two do not overlap on different lanes.
+       fills. Fails if the two do not overlap on different lanes. Then eight groups in which every
+       lane fills two banks of its own with 520 records each, so each slot drops records in each
+       bank (compared exactly). Last, nine such cross-bank pairs sent back to back, the block on
+       lane 0 led by 360 to 424 spaces, so its slot opens from 4 cycles before the other's to 4
+       after, and in the same cycle at 392.
    * - backpressure
      - 200 blocks of 64 bytes with ``m_axis_tready`` low 1,500 of every 2,200 cycles, then four
        blocks of 6 pages in each of banks 0 to 3 held with the output stopped for 3,000 cycles
@@ -1051,6 +1063,18 @@ The following are not covered, or only in part.
 * The hot-bank figure and ``bank_rate_milli`` have no pass limit.
 * The XOR mapping of logical to physical banks is not visible at the ports. The hot-bank loads per
   physical bank are worked out by the bench from the lane field.
+* Bits 2:0 of a token descriptor's hash are not visible at the ports. They equal the bank that the
+  lane sends the descriptor to, and the index takes the logical bank from the physical bank and
+  the lane, so a lane fault in those bits alone passes every run.
+* The lead at which both slots of a bigbank pair open in the same cycle was found with a monitor
+  on the index's opening vector in a local copy of the bench. A change in the latency of a lane
+  or of the top can move it out of the sweep, and no run would then see it.
+* Some changes in the index only cost cycles, and the bench cannot tell them apart: the one-cycle
+  refusal of a slot that opens beside a lower lane's, the arbiter's order while the emitter reads
+  a bank, and the emitter's skip of a bank with a waiting record.
+* A permission that leaves out a page taken in the same cycle lets a block take one page held
+  back for an older block. This shows only when a younger block takes a page in the cycle before
+  a large block reaches the edge of its reserve, and no case gives that.
 * A wait for pages that stalls only its own lane (R2-2) is checked only as the absence of a hang
   or a drop, not as a rate.
 * Resets meet block traffic at four random points of the ``resets`` run, not at every cycle of a

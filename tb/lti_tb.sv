@@ -35,6 +35,15 @@ module lti_tb;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_PATTERN = 2;
 
+  // PLANNED BLOCKS
+  // A block whose block_id has bit 23 set goes to lane block_id[1:0], and the engine is emptied
+  // before each new group (block_id[15:8]). Only that lane is enabled for it, or with bit 21 the
+  // lanes of the whole group, which then go to the lowest free lane in turn. Bit 22 marks a
+  // relaxed block.
+  localparam int PLANNED_BIT = 23;
+  localparam int RELAXED_BIT = 22;
+  localparam int GROUP_LANES_BIT = 21;
+
   // DUT PORTS
   logic         core_clk = 1'b0;
   logic         core_rst_n;
@@ -319,7 +328,7 @@ module lti_tb;
       id_to_block[block_id] = index;
       block_state[index] = BLOCK_WAITING;
       block_received[index] = 1'b0;
-      block_relaxed[index] = 1'b0;
+      block_relaxed[index] = block_id[RELAXED_BIT];
     end
 
     config_is_default = 1'b1;
@@ -468,6 +477,9 @@ module lti_tb;
     end
     if (block_lane_required[block] >= 0 && lane != block_lane_required[block]) begin
       fail($sformatf("%s beat 0 lane %0d, but the engine was idle and lane %0d is the lowest enabled", prefix, lane, block_lane_required[block]));
+    end
+    if (got[PLANNED_BIT] && lane != int'(got[1:0])) begin
+      fail($sformatf("%s beat 0 lane %0d, but the block was planned for lane %0d", prefix, lane, got[1:0]));
     end
 
     // Summary beat
@@ -1281,18 +1293,12 @@ module lti_tb;
       end
       default: sink_mode = SINK_ALWAYS;
     endcase
-    if (test_name == "bigbank") begin
-      for (int block = 2; block < block_count; block++) begin
-        block_relaxed[block] = 1'b1;
-      end
-    end
-
     if (test_name == "errors") begin
       // Each malformed block and the good block after it share one lane
       send_by_lane(2, 4);
     end else if (test_name == "timestamps") begin
       send_by_lane(1, 5);
-    end else if (test_name == "bigbank" && block_count == 4) begin
+    end else if (test_name == "bigbank" && block_count >= 4) begin
       bigbank_pair();
     end else if (test_name == "backpressure" && block_count > 5) begin
       send_until(block_count - 5);
@@ -1304,10 +1310,59 @@ module lti_tb;
       core_cycles(3000);
       sink_hold = 1'b0;
     end else begin
-      send_until(block_count);
+      send_until(first_planned());
     end
+    send_planned();
 
     finish_traffic_figures();
+  endtask
+
+  function automatic int first_planned();
+    for (int block = 0; block < block_count; block++) begin
+      if (block_mem[block_start[block]][PLANNED_BIT]) return block;
+    end
+    return block_count;
+  endfunction
+
+  function automatic logic [3:0] group_lanes(int first);
+    logic [3:0]  lanes;
+    logic [31:0] block_id;
+    lanes = '0;
+    for (int block = first; block < block_count; block++) begin
+      block_id = block_mem[block_start[block]][31:0];
+      if (!block_id[PLANNED_BIT] || block_id[15:8] != block_mem[block_start[first]][15:8]) break;
+      lanes[block_id[1:0]] = 1'b1;
+    end
+    return lanes;
+  endfunction
+
+  // Planned blocks go to their own lanes with the output always ready, and each group starts in an
+  // empty engine, so the age of every slot is known.
+  task automatic send_planned();
+    logic [31:0] block_id;
+    logic [3:0]  lanes;
+    int group;
+    group = -1;
+    while (send_block < block_count) begin
+      block_id = block_mem[block_start[send_block]][31:0];
+      if (!block_id[PLANNED_BIT]) begin
+        fail($sformatf("block %0d id %08h follows planned blocks but is not planned", send_block, block_id));
+        return;
+      end
+      if (int'(block_id[15:8]) != group) begin
+        wait_drained($sformatf("before planned group %0d", block_id[15:8]));
+        sink_mode = SINK_ALWAYS;
+        group = int'(block_id[15:8]);
+      end
+      lanes = block_id[GROUP_LANES_BIT] ? group_lanes(send_block) : 4'(1 << block_id[1:0]);
+      if (shadow_ctrl[7:4] != lanes || !shadow_ctrl[0]) begin
+        reg_write(REG_CTRL, {24'd0, lanes, 4'h1});
+      end
+      send_until(send_block + 1);
+    end
+    if (group >= 0) begin
+      reg_write(REG_CTRL, CTRL_RESET);
+    end
   endtask
 
   // Small blocks go to the lowest free lane, so most of them would meet lane 0. Groups of blocks are
@@ -1334,6 +1389,7 @@ module lti_tb;
     reg_write(REG_CTRL, 32'h0000_0031);
     send_until(4);
     wait_drained("cross-bank pair");
+    reg_write(REG_CTRL, CTRL_RESET);
     if (!block_received[2] || !block_received[3]) begin
       return;
     end
@@ -1341,7 +1397,6 @@ module lti_tb;
       fail($sformatf("the cross-bank pair did not run together: lanes %0d and %0d, second header at cycle %0d, first summary at cycle %0d",
                      block_lane_out[2], block_lane_out[3], header_cycle[3], first_out_cycle[2]));
     end
-    reg_write(REG_CTRL, CTRL_RESET);
   endtask
 
   task automatic finish_traffic_figures();
