@@ -1018,9 +1018,13 @@ own, once.
        ``reg_clk`` cycle and a header is offered in the first ``core_clk`` cycle.
    * - pagepool
      - 16 blocks of 113 to 128 records per bank with the output ready 300 of every 1,200 cycles,
-       so blocks wait for pages in every bank. No record may be dropped.
+       so blocks wait for pages in every bank. No record may be dropped. Then eight groups with the
+       output ready: a block of 100 records in every bank opens first, and each other lane follows
+       with 520 records in each of two banks of its own, of which it must keep exactly 512. Small
+       blocks move lanes to their other slot, so every lane leads in both of its slots.
 
-The twelve runs take 5 to 9 s of wall time together, depending on the machine's load.
+The twelve runs take about 14 s of wall time together, depending on the machine's load, of which
+bigbank takes 3.9 s and pagepool 2.0 s.
 
 .. list-table:: Measured figures (commit 6359de7, ``signoff run signoff/lti_top.toml --only lock,design,bench --out build/signoff/q2``)
    :header-rows: 1
