@@ -199,3 +199,124 @@ answered in the cases, and at 6359de7 it catches 28 of 30 and 16 of 20 (``lms2b`
      - not analysed
 
 Only the default draw and seed 2 were run. Coverage and gate-level simulation were not.
+
+Index-level draw
+----------------
+
+The index's own draw (``signoff/lti_index.toml``) mutates the index RTL alone, and the top-level
+bench runs with the mutated index in place. At c81d2bd it caught 22 of 30, below the bar of 26.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 548 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+           note: survivor 0 (all): rtl/lti_index_bank.sv:292: '!head_marker[l] && head_store[l]' stuck at 1 ...
+           note: survivor 19 (all): rtl/lti_index.sv:325: bit 0 of a constant inverted in 'drops + 4'd1' ...
+
+Every survivor sits in one unrolled copy of a loop, so we traced each one in the draw's
+``mutants/mutated.v`` to its bank, lane and slot. Four of them needed a stimulus that no case gave:
+a pool that runs empty in every bank, drops in every slot, and blocks of other lanes that open
+behind an older block and need its pages. We added these from the page pool rules and changed
+neither the design nor the draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change in the index
+     - Answer
+   * - 0
+     - bank 3 takes a page for an end marker or a dropped record whenever the slot's next record
+       would start a page
+     - bigbank: in each of eight groups every lane fills two banks of its own with 520 records, so
+       bank 3's pool runs empty, its free list breaks and later blocks lose records
+   * - 19
+     - slot 3's drops in bank 5 are left out of the summary's dropped count
+     - the same groups drop records in every slot and every bank, compared exactly
+   * - 2
+     - slot 2 counts as older than slot 6 after slot 6 has opened first
+     - pagepool: in each of eight groups a block of 100 records a bank opens first and the other
+       lanes follow, each lane in both of its slots. Slot 6's reserve wraps below zero when slot 2
+       takes a page, and the run hangs.
+   * - 28
+     - a page take by slot 2 in bank 4 lowers slot 1's reserve only if slot 3 counts against it
+     - the followers in these groups hold 520 records in each of two banks shared with the first
+       block. Slot 1 keeps the pages that slot 2 took after it opened, stops at 28 pages, and the
+       run hangs.
+   * - 8
+     - bank 6 sees lane 2 opening a slot in every cycle
+     - survivor. Lane 3's first page in that bank waits one more cycle.
+   * - 10
+     - bank 4's permission for slot 0 leaves out the page taken in the same cycle
+     - survivor. It shows only when a younger block takes a page in the cycle before slot 0
+       reaches the edge of its reserve.
+   * - 15
+     - bank 5's arbiter grants no lane in one turn while the emitter reads the bank
+     - survivor. The inserts wait until the read ends.
+   * - 20
+     - bank 5's skip request takes lane 1's head valid inverted
+     - survivor. It changes only which bank the emitter reads next.
+
+The planned blocks carry their lane and group in ``block_id``, and the bench enables the lanes for
+each block and empties the engine between groups, so the order in which slots open is known. The
+blocks of 520 records are compared exactly, because every block that shares their banks is older.
+Both new bench checks were seen to fail once in a local case, with the lanes of a planned pair
+swapped and with an unplanned block after a planned one.
+
+Slots of two lanes opening in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No run had opened two lanes' slots in the same cycle, so the rank of a bank's reserve among lanes
+that open together was not reached. The end of bigbank now sends nine cross-bank pairs back to
+back on lanes 0 and 1, with the first block led by 360 to 424 spaces. A monitor on the index's
+opening vector, in a local copy of the bench, gave these cycles between the two openings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead (bytes)
+     - 360
+     - 368
+     - 376
+     - 384
+     - 392
+     - 400
+     - 408
+     - 416
+     - 424
+   * - Lane 1 opens after lane 0 by
+     - 4
+     - 3
+     - 2
+     - 2
+     - 0
+     - -1
+     - -1
+     - -3
+     - -4
+
+With the rank term taken out of ``opened_reserve`` in a local copy of the RTL, the pair at 392
+deadlocked (``hang: no beat moved for 30000 cycles, 2 blocks outstanding``) and every other pair
+passed. A lead of 120 bytes or less did not move the first opening at all, since the decoder
+runs ahead of the tokenizer at the start of a block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Caught, all modules
+     - Caught, control logic
+   * - ``--out build/signoff/index_mut``
+     - c81d2bd
+     - 22 of 30 (73%)
+     - 20 of 20
+   * - ``--out build/signoff/index_mut2``
+     - 0fc4f92
+     - 26 of 30 (87%)
+     - 20 of 20
+
+Both were ``signoff run signoff/lti_index.toml --only lock,design,bench,mutants -j 3``. In the
+second, both items of the check pass, and the check fails only because the open row
+``lti_index:mutants`` no longer covers a failure. The twelve runs take about 14 s together, 5.4 s
+more than before, for bigbank (3.9 s) and pagepool (2.0 s).
