@@ -320,3 +320,11 @@ Both were ``signoff run signoff/lti_index.toml --only lock,design,bench,mutants 
 second, both items of the check pass, and the check fails only because the open row
 ``lti_index:mutants`` no longer covers a failure. The twelve runs take about 14 s together, 5.4 s
 more than before, for bigbank (3.9 s) and pagepool (2.0 s).
+
+The other two draws still pass at 0fc4f92. The lane's catches 29 of 30 and 19 of 20 (``signoff
+run signoff/lti_lane.toml --only lock,design,bench,mutants -j 3 --out build/signoff/lane_mut``),
+as before, with the same survivors 5 and 92. The top's catches 28 of 30 and 16 of 20 (``--out
+build/signoff/top_mut``). Its two survivors over all modules, both in lane 3's output aligner
+(``pick_window``), also pass all twelve runs of the bench of c81d2bd against the same mutated
+netlist, so the new cases lost no catch. The top's draw has moved since dd6e318 with the RTL, and
+it was not run whole on the bench of c81d2bd.
