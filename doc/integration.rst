@@ -2,7 +2,7 @@ Sibia-LTI integration notes
 ===========================
 
 Sibia-LTI is delivered as one hardened block, ``lti_top``, which holds four placements of one lane
-database and one index database, in an outline of 516.24 x 322.92 um. The chip holds two
+database and one index database, in an outline of 545.4 x 340.2 um. The chip holds two
 instances, and both use the same views. The block has two clocks, two resets, two AXI4-Stream
 ports, a register port and scan. Its ports, registers and reset behaviour are defined in the
 interface specification, and its structure and budgets in the Sibia-LTI specification.

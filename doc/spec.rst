@@ -682,7 +682,7 @@ on their utilization targets, and the top on the partitions and its aspect ratio
      - Routing
    * - Lane
      - 72 x 103
-     - 119.88 x 191.16
+     - 128.52 x 204.93
      - M1 to M5
    * - Index
      - 320 x 61
@@ -690,7 +690,7 @@ on their utilization targets, and the top on the partitions and its aspect ratio
      - M1 to M6
    * - Top
      - 330 x 205
-     - 516.24 x 322.92 (1.60:1)
+     - 545.4 x 340.2 (1.60:1)
      - M1 to M7, M8 and M9 for power
 
 .. list-table:: Macros
