@@ -44,6 +44,39 @@ $(1)-image:
 endef
 $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 
+# LANE CLOSURE
+# The routed lane gets its macro straps as supply pins and a setup repair on extracted parasitics, and is
+# routed again incrementally in a flow variant of its own, whose 6_final is the lane's final database.
+# The variant is redone when the base's final stamp or the closure script changes. Its detailed route
+# runs under flock on FLOW_ROUTE_LOCK when that is set, so that one route runs on a shared machine.
+LANE_CLOSE := $(FLOW_BUILD)/lti_lane/results/asap7/lti_lane/close
+FLOW_ROUTE_LOCK ?=
+close_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lti_lane/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/lti_lane FLOW_VARIANT=close DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(1)
+close_key = cat $(call flow_results,lane)/.lti_stamps.json flow/scripts/close_repair.tcl flow/scripts/close_eco.tcl | sha256sum
+
+.PHONY: lane-close
+lane-close:
+	@test -f $(call flow_results,lane)/6_final.odb || { echo "$(call flow_results,lane)/6_final.odb is missing: run make lane-final"; exit 1; }
+	@grep -q '"final"' $(call flow_results,lane)/.lti_stamps.json || { echo "lti_lane final has no stamp: run make lane-final"; exit 1; }
+	@if [ -f $(LANE_CLOSE)/6_final.gds ] && [ "$$($(close_key))" = "$$(cat $(LANE_CLOSE)/.lti_close_key)" ]; then \
+	  echo "lane-close: $(LANE_CLOSE) unchanged"; exit 0; fi; \
+	set -e; \
+	for folder in results logs reports objects; do rm -rf $(FLOW_BUILD)/lti_lane/$$folder/asap7/lti_lane/close; done; \
+	mkdir -p $(LANE_CLOSE) $(FLOW_BUILD)/lti_lane/logs/asap7/lti_lane/close $(FLOW_BUILD)/lti_lane/reports/asap7/lti_lane/close; \
+	$(call close_make,$(FLOW_THREADS)) run LTI_BASE=$(call flow_results,lane) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/close_repair.tcl RUN_LOG_NAME_STEM=close_repair; \
+	test -f $(LANE_CLOSE)/close_edits.txt; \
+	$(call close_make,$(FLOW_THREADS)) run LTI_BASE=$(call flow_results,lane) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/close_eco.tcl RUN_LOG_NAME_STEM=close_eco; \
+	test -f $(LANE_CLOSE)/5_1_grt.odb; \
+	cp $(call flow_results,lane)/6_final.sdc $(LANE_CLOSE)/5_1_grt.sdc; \
+	$(if $(FLOW_ROUTE_LOCK),flock $(FLOW_ROUTE_LOCK)) $(call close_make,$(or $(ROUTE_THREADS),$(FLOW_THREADS))) do-5_2_route; \
+	$(call close_make,$(FLOW_THREADS)) do-5_3_fillcell do-5_route do-5_route.sdc; \
+	$(call close_make,$(FLOW_THREADS)) do-finish; \
+	$(call close_make,$(FLOW_THREADS)) do-gds; \
+	$(close_key) > $(LANE_CLOSE)/.lti_close_key
+
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, because with both corners loaded
 # the fast view takes the slow clock-to-output. VIEW_STAGE picks the database (3_2_place_iop,
@@ -52,15 +85,18 @@ $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 VIEW_STAGE ?= 6_final
 VIEW_CORNERS := slow typical fast
 
-view_database = test -f $(call flow_results,$(1))/$(VIEW_STAGE).odb || \
-  { echo "$(call flow_results,$(1))/$(VIEW_STAGE).odb is missing: run the flow of lti_$(1) to $(VIEW_STAGE)"; exit 1; }
+# The lane's final database is that of its closure variant.
+view_variant = $(if $(filter lane/6_final,$(1)/$(VIEW_STAGE)),close,base)
+view_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/$(call view_variant,$(1))
+view_database = test -f $(call view_results,$(1))/$(VIEW_STAGE).odb || \
+  { echo "$(call view_results,$(1))/$(VIEW_STAGE).odb is missing: run the flow of lti_$(1) to $(VIEW_STAGE)"; exit 1; }
 
 .PHONY: lane-views index-views
 lane-views index-views: %-views:
 	@$(call view_database,$*)
 	mkdir -p build/views/lti_$*
 	for corner in $(VIEW_CORNERS); do \
-	  $(call flow_make,$*) run CORNERS=$$corner LTI_STAGE=$(VIEW_STAGE) LTI_VIEWS=$(CURDIR)/build/views/lti_$* \
+	  $(call flow_make,$*) run FLOW_VARIANT=$(call view_variant,$*) CORNERS=$$corner LTI_STAGE=$(VIEW_STAGE) LTI_VIEWS=$(CURDIR)/build/views/lti_$* \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
@@ -70,7 +106,7 @@ lane-views index-views: %-views:
 lane-handoff index-handoff top-handoff: %-handoff:
 	@$(call view_database,$*)
 	mkdir -p build/views/lti_$*
-	$(call flow_make,$*) run CORNERS=slow LTI_STAGE=$(VIEW_STAGE) LTI_HANDOFF=$(CURDIR)/build/views/lti_$* \
+	$(call flow_make,$*) run FLOW_VARIANT=$(call view_variant,$*) CORNERS=slow LTI_STAGE=$(VIEW_STAGE) LTI_HANDOFF=$(CURDIR)/build/views/lti_$* \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff.tcl RUN_LOG_NAME_STEM=handoff
 
 # TOP WITH PARTITION ABSTRACTS
@@ -118,7 +154,8 @@ FLOORPLAN_LEVELS ?= lane
 FLOORPLAN_STAGE ?= 3_place
 check-floorplan:
 	for level in $(FLOORPLAN_LEVELS); do \
-	  openroad -no_splash -exit -python scripts/check_floorplan.py $$level $(FLOW_BUILD)/lti_$$level/results/asap7/lti_$$level/base/$(FLOORPLAN_STAGE).odb || exit 1; \
+	  variant=base; [ $$level/$(FLOORPLAN_STAGE) = lane/6_final ] && variant=close; \
+	  openroad -no_splash -exit -python scripts/check_floorplan.py $$level $(FLOW_BUILD)/lti_$$level/results/asap7/lti_$$level/$$variant/$(FLOORPLAN_STAGE).odb || exit 1; \
 	done
 	! LTI_SLVT_LIMIT=0.05 openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_place.odb \
 	  tests/cases/floorplan/lane_bad_settings.mk > build/flow/check_floorplan_bad.log 2>&1
@@ -133,6 +170,7 @@ check-floorplan:
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-final index-final
+	$(MAKE) lane-close
 	$(MAKE) lane-views index-views VIEW_STAGE=6_final
 	$(MAKE) top-final
 	status=0; \
@@ -140,11 +178,10 @@ signoff:
 	  signoff run signoff/lti_$$level.toml --out build/signoff/lti_$$level.full || status=1; \
 	done; \
 	$(MAKE) check-floorplan FLOORPLAN_LEVELS="lane index top" FLOORPLAN_STAGE=6_final || status=1; \
-	for level in lane index; do \
-	  $(MAKE) scan-shift LEVEL=$$level NETLIST=$(FLOW_BUILD)/lti_$$level/results/asap7/lti_$$level/base/6_final.odb || status=1; \
-	done; \
+	$(MAKE) scan-shift LEVEL=lane NETLIST=$(LANE_CLOSE)/6_final.odb || status=1; \
+	$(MAKE) scan-shift LEVEL=index NETLIST=$(call flow_results,index)/6_final.odb || status=1; \
 	$(MAKE) scan-shift LEVEL=top NETLIST=$(call flow_results,top)/6_final.odb \
-	  PARTITIONS="$(call flow_results,lane)/6_final.odb $(call flow_results,index)/6_final.odb" || status=1; \
+	  PARTITIONS="$(LANE_CLOSE)/6_final.odb $(call flow_results,index)/6_final.odb" || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
 

@@ -18,7 +18,7 @@ sdc = ["constraints/lti_top_shift.sdc"]
 [[macro]]
 name = "lti_lane"
 lef = "build/views/lti_lane/lti_lane.lef"
-gds = "build/flow/lti_lane/results/asap7/lti_lane/base/6_final.gds"
+gds = "build/flow/lti_lane/results/asap7/lti_lane/close/6_final.gds"
 lib = { slow = "build/views/lti_lane/lti_lane_slow.lib", fast = "build/views/lti_lane/lti_lane_fast.lib", typical = "build/views/lti_lane/lti_lane_typical.lib" }
 
 [[macro]]
