@@ -47,13 +47,15 @@ $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 # LANE CLOSURE
 # The routed lane gets its macro straps as supply pins and a setup repair on extracted parasitics, and is
 # routed again incrementally in a flow variant of its own, whose 6_final is the lane's final database.
-# The variant is redone when the base's final stamp or the closure script changes. Its detailed route
+# The variant is redone when the base's final stamp or a closure script changes. Its detailed route
 # runs under flock on FLOW_ROUTE_LOCK when that is set, so that one route runs on a shared machine.
+# A route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted.
 LANE_CLOSE := $(FLOW_BUILD)/lti_lane/results/asap7/lti_lane/close
 FLOW_ROUTE_LOCK ?=
+ROUTE_THREADS ?= $(FLOW_THREADS)
 close_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lti_lane/config.mk \
   WORK_HOME=$(FLOW_BUILD)/lti_lane FLOW_VARIANT=close DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(1)
-close_key = cat $(call flow_results,lane)/.lti_stamps.json flow/scripts/close_repair.tcl flow/scripts/close_eco.tcl | sha256sum
+close_key = cat $(call flow_results,lane)/.lti_stamps.json flow/scripts/close_*.tcl | sha256sum
 
 .PHONY: lane-close
 lane-close:
@@ -71,7 +73,11 @@ lane-close:
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/close_eco.tcl RUN_LOG_NAME_STEM=close_eco; \
 	test -f $(LANE_CLOSE)/5_1_grt.odb; \
 	cp $(call flow_results,lane)/6_final.sdc $(LANE_CLOSE)/5_1_grt.sdc; \
-	$(if $(FLOW_ROUTE_LOCK),flock $(FLOW_ROUTE_LOCK)) $(call close_make,$(or $(ROUTE_THREADS),$(FLOW_THREADS))) do-5_2_route; \
+	for attempt in 1 2 3; do \
+	  $(if $(FLOW_ROUTE_LOCK),flock $(FLOW_ROUTE_LOCK)) $(call close_make,$(ROUTE_THREADS)) do-5_2_route && break; \
+	  test $$attempt -lt 3; \
+	  $(call close_make,$(FLOW_THREADS)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/close_unroute.tcl RUN_LOG_NAME_STEM=close_unroute_$$attempt; \
+	done; \
 	$(call close_make,$(FLOW_THREADS)) do-5_3_fillcell do-5_route do-5_route.sdc; \
 	$(call close_make,$(FLOW_THREADS)) do-finish; \
 	$(call close_make,$(FLOW_THREADS)) do-gds; \

@@ -1,0 +1,25 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+set block [ord::get_db_block]
+
+# PINS WITHOUT ACCESS
+# The incremental detailed route can stop on a pin that it finds no access point for (DRT-1231), on a net that
+# the repair did not touch. That net loses its wires too, and keeps its guides for the next route.
+set log [open $::env(LOG_DIR)/5_2_route.log]
+set destroyed 0
+while {[gets $log line] >= 0} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+  utl::info FLW 244 "[$net getName] at $pin loses its wires"
+}
+close $log
+if {!$destroyed} {
+  utl::error FLW 245 "the detailed route failed without a pin to free"
+}
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
