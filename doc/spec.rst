@@ -111,6 +111,12 @@ and such values can lie outside 1 to 4,096 and 1 to 4,128. The index recovers th
 of an arriving descriptor as ``p ^ lane``, from the physical bank ``p`` and the lane number that
 travels beside the data on ``ins_lane``.
 
+Bits 2:0 of a token are its logical bank, so they repeat what the index already knows. The index
+reads them only as marker fields (``block_id`` and R), and those markers are the ones for logical
+banks 0 and 1, which every lane sends to physical banks 0 to 3. At physical banks 4 to 7 the
+three bits carry a token's ``hash[2:0]`` (1 and the low two bits of ``p ^ lane``) or a marker's
+zeros, and the index leaves them unread.
+
 History and in-place margin
 ---------------------------
 

@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the ports stand in the RTL with their outputs tied low"
 
+[[allow]]
+what = "unread_input"
+names = ["ins_data[192]", "ins_data[193]", "ins_data[194]", "ins_data[240]", "ins_data[241]", "ins_data[242]", "ins_data[288]", "ins_data[289]", "ins_data[290]", "ins_data[336]", "ins_data[337]", "ins_data[338]"]
+reason = "bits 2:0 at physical banks 4 to 7 are a token's logical bank, which the index takes from the bank and ins_lane, or a marker's zeros"
+
 # Partition port budgets, derived in the constraint notes
 
 [[timing.port]]
