@@ -61,9 +61,6 @@ export CAP_MARGIN = 10
 # CLOCK TREE
 export PRE_CTS_TCL = $(LTI_SCRIPTS)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-# Leaves of 20 sinks over 50 um gave 113 ps of clock slew at TT on the first routed index, against 60.
-export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LTI_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
