@@ -64,7 +64,8 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LTI_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# The first routed index lost 50 ps of setup from global routing to extraction.
+export SETUP_SLACK_MARGIN = 25
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
