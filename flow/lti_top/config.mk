@@ -59,9 +59,13 @@ export LTI_SCAN_DOMAINS = core_clk 1 20 reg_clk 1 21
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+# The state flops of the input skid and the dispatcher stay under s_axis_tvalid during global placement.
+export PRE_GLOBAL_PLACE_TCL = $(LTI_SCRIPTS)/lti_top_handshake_fix.tcl
+export POST_GLOBAL_PLACE_TCL = $(LTI_SCRIPTS)/lti_top_handshake_free.tcl
 # Repair buffers on long nets can land over a lane, up to 125 um from the nearest channel, which is beyond
 # the legalizer's default reach of 500 sites.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 600}
+export POST_DETAIL_PLACE_TCL = $(LTI_SCRIPTS)/lti_top_place_repair.tcl
 
 # CLOCK TREE
 # The partitions stay on core_clk's tree, which balances their clock pins by the insertion delay in their
