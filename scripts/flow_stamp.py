@@ -100,10 +100,11 @@ def results_dir(level):
 
 
 def stage_outputs(folder, stage, prefix):
-    names = [name for name in os.listdir(folder) if name.startswith(prefix)]
+    """A stage's results in the order they are made. The clock period file feeds synthesis, so it comes first."""
+    names = sorted(name for name in os.listdir(folder) if name.startswith(prefix))
     if stage == "synth":
-        names += [name for name in SYNTH_EXTRAS if os.path.exists(os.path.join(folder, name))]
-    return sorted(names)
+        names = [name for name in SYNTH_EXTRAS if os.path.exists(os.path.join(folder, name))] + names
+    return names
 
 
 def check(level):
