@@ -68,10 +68,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {3000 600}
 export POST_DETAIL_PLACE_TCL = $(LTI_SCRIPTS)/lti_top_place_repair.tcl
 
 # CLOCK TREE
-# The partitions stay on core_clk's tree, which balances their clock pins by the insertion delay in their
-# timing views, so the same settings serve placed and routed views.
-export PRE_CTS_TCL = $(LTI_SCRIPTS)/pre_cts.tcl
-export LTI_PARTITIONS = lti_lane lti_index
+# The tree is built on the top's own registers. The partitions' clock pins leave the net before it, and
+# afterwards each is driven through a buffer chain from the port, timed so that the registers inside
+# (the pin's arrival plus its view's insertion delay) fall in the middle of the top's own.
+export PRE_CTS_TCL = $(LTI_SCRIPTS)/lti_top_pre_cts.tcl
 # The top's registers lie in strips along the whole die, 540 um wide, so the tree is built from SLVT
 # buffers, repeated every 60 um, with leaf clusters of at most 30 sinks within 40 um. Against the
 # platform's settings and LVT this took about 80 ps off the insertion delay of the placed top.
@@ -80,7 +80,7 @@ export CTS_BUF_DISTANCE = 60
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(LTI_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(LTI_SCRIPTS)/lti_top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE

@@ -1,0 +1,167 @@
+# PARTITION CLOCK CHAINS
+# Each partition's clock pin gets a buffer chain of its own from the clock port, down a lane channel and along
+# the crossbar band. Delay buffers at the pin then bring the partition's registers (the pin's
+# arrival plus the insertion delay in its view) to the middle of the top's own registers' arrivals.
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+  sta::find_timing_cmd 0
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path == "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc view_insertion {master pin} {
+  set handle [open $::env(LTI_VIEWS)/$master/${master}_slow.lib]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  set body [string range $text $start [expr {$start + 1500}]]
+  set early ""
+  set late ""
+  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $body -> early
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $body -> late
+  if {$early == "" || $late == ""} {
+    utl::error FLW 232 "no clock tree path on $pin in the slow view of $master"
+  }
+  return [list $early $late]
+}
+
+proc connect_buffer {name master_name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Window of the top's own registers
+set top_arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set arrival [clock_arrival $pin]
+  if {$arrival != ""} {
+    lappend top_arrivals $arrival
+  }
+}
+set top_arrivals [lsort -real $top_arrivals]
+set top_early [lindex $top_arrivals 0]
+set top_late [lindex $top_arrivals end]
+set top_middle [expr {($top_early + $top_late) / 2.0}]
+utl::info FLW 233 "top registers on core_clk: [llength $top_arrivals] from [format %.1f $top_early] to [format %.1f $top_late] ps"
+
+# Channels and band
+# A chain runs along the north strip to the channel between north-row partitions that makes its path shortest,
+# down that channel and along the band between the north row and the south partitions to the pin.
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set north {}
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] + [$box yMax] > 2 * $middle_y} {
+    lappend north [list [$box xMin] [$box xMax]]
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  } else {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  }
+}
+set band_y [expr {($north_bottom + $south_top) / 2}]
+set north [lsort -integer -index 0 $north]
+
+set micron [$block getDbUnitsPerMicron]
+set spacing [expr {60 * $micron}]
+set chain_master BUFx12f_ASAP7_75t_SL
+set delay_master BUFx2_ASAP7_75t_L
+set insertion_limit 590.0
+
+foreach entry $::lti_partition_clock_pins {
+  lassign $entry inst_name pin_name port_name
+  set inst [$block findInst $inst_name]
+  set master [[$inst getMaster] getName]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set bterm [$block findBTerm $port_name]
+  set port_box [$bterm getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set start_y [expr {min([$port_box yMin], [$core yMax] - 2 * $micron)}]
+
+  set end_y [expr {$pin_y + ($band_y > $pin_y ? 1 : -1) * 2 * $micron}]
+  set channel_x $port_x
+  set best ""
+  foreach left [lrange $north 0 end-1] right [lrange $north 1 end] {
+    set gap [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+    set detour [expr {abs($gap - $port_x) + abs($gap - $pin_x)}]
+    if {$best == "" || $detour < $best} {
+      set best $detour
+      set channel_x $gap
+    }
+  }
+  set corners [list $port_x $start_y $channel_x $start_y $channel_x $end_y $pin_x $end_y]
+  utl::info FLW 235 "$inst_name/$pin_name: chain through the channel at [format %.2f [expr {double($channel_x) / $micron}]] um"
+
+  # Buffers at equal steps of at most 60 um along the path, the first beside the port and the last at the pin
+  set length 0
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    if {$x1 == ""} break
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set steps [expr {max(1, int(ceil(double($length) / $spacing)))}]
+  set net [$bterm getNet]
+  for {set step 0} {$step <= $steps} {incr step} {
+    set remaining [expr {double($length) * $step / $steps}]
+    foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+      if {$x1 == ""} break
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$segment == 0} continue
+      if {$remaining <= $segment} break
+      set remaining [expr {$remaining - $segment}]
+    }
+    set fraction [expr {min(1.0, $remaining / $segment)}]
+    set x [expr {int($x0 + ($x1 - $x0) * $fraction)}]
+    set y [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+    set net [connect_buffer "lti_${inst_name}_clkbuf_$step" $chain_master $net $x $y]
+  }
+  $iterm connect $net
+
+  # Delay at the pin
+  lassign [view_insertion $master $pin_name] inside_early inside_late
+  set target [expr {min($top_middle - ($inside_early + $inside_late) / 2.0, $insertion_limit - 20.0 - $inside_late)}]
+  estimate_parasitics -placement
+  set pin [get_pins $inst_name/$pin_name]
+  set arrival [clock_arrival $pin]
+  set delays 0
+  while {$arrival < $target - 6.0 && $delays < 24} {
+    $iterm disconnect
+    set net [connect_buffer "lti_${inst_name}_clkdelay_$delays" $delay_master $net $pin_x $end_y]
+    $iterm connect $net
+    incr delays
+    estimate_parasitics -placement
+    set arrival [clock_arrival $pin]
+  }
+  utl::info FLW 234 "$inst_name/$pin_name: [expr {$steps + 1}] chain and $delays delay buffers, pin at [format %.1f $arrival] ps (target [format %.1f $target]), registers inside at [format %.1f [expr {$arrival + $inside_early}]] to [format %.1f [expr {$arrival + $inside_late}]] ps"
+}
+
+# PORT BUDGETS AFTER THE TREE
+# The SDC is read again now that the tree exists, so that port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(LTI_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -include_internal_latency -digits 1
+
+# REPAIR
+# Repair buffers and the chains' buffers in the crossbar band can land far from a free site, so the
+# legalizer gets the reach that placement uses (DETAIL_PLACEMENT_ARGS, which the tree stage does not see).
+repair_timing_helper
+detailed_placement -max_displacement {3000 600}
+check_placement -verbose
