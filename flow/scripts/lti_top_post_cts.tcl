@@ -2,8 +2,10 @@
 # Each partition's clock pin gets a buffer chain of its own from the clock port, down a lane channel and along
 # the crossbar band. Delay buffers at the pin then bring the partition's registers (the pin's
 # arrival plus the insertion delay in its view) to the middle of the top's own registers' arrivals.
+# The flow SDC is read with the tree in place, so that arrivals count the port's driving cell and the derates.
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(LTI_SDC)
 estimate_parasitics -placement
 
 proc clock_arrival {pin} {
@@ -83,6 +85,7 @@ set spacing [expr {60 * $micron}]
 set chain_master BUFx12f_ASAP7_75t_SL
 set delay_master BUFx2_ASAP7_75t_L
 set insertion_limit 590.0
+set chain_roots {}
 
 foreach entry $::lti_partition_clock_pins {
   lassign $entry inst_name pin_name port_name
@@ -116,7 +119,12 @@ foreach entry $::lti_partition_clock_pins {
     set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
   }
   set steps [expr {max(1, int(ceil(double($length) / $spacing)))}]
-  set net [$bterm getNet]
+  # One root buffer beside the port feeds every chain. The port's driving cell takes 120 ps at SS with all
+  # five chain heads on its net, and that delay reaches the top's registers too.
+  if {![dict exists $chain_roots $port_name]} {
+    dict set chain_roots $port_name [connect_buffer "lti_${port_name}_chain_root" $chain_master [$bterm getNet] $port_x $start_y]
+  }
+  set net [dict get $chain_roots $port_name]
   for {set step 0} {$step <= $steps} {incr step} {
     set remaining [expr {double($length) * $step / $steps}]
     foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
