@@ -85,6 +85,14 @@ top-views-present:
 	@echo "partition views from $$(cat build/views/lti_lane/lti_lane.stage) (lane) and $$(cat build/views/lti_index/lti_index.stage) (index)"
 top-synth top-floorplan top-place top-cts top-route top-final: top-stubs top-views-present
 
+# The platform's global route stage stops on the overflow over the index in its incremental routes, so the
+# top's global route is a stage script of its own. Run it after top-cts; top-route then starts at detailed
+# routing, since 5_1_grt.odb is newer than the tree.
+.PHONY: top-grt
+top-grt: top-stubs top-views-present
+	@test -f $(call flow_results,top)/4_cts.odb || { echo "run make top-cts first"; exit 1; }
+	$(call flow_make,top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lti_top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
 # CONTINUOUS INTEGRATION
 # The lane runs through placement and is then held to its constraints, macros and supplies.
 .PHONY: top-stubs
