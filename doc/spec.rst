@@ -663,6 +663,15 @@ so the 5% derates cost about 5% of 300 ps on each side, about 30 ps. Macro clock
 register tree, not on a separate macro tree, to avoid an early macro clock and the hold buffers
 that it brings.
 
+At the top, the tree builder sees the top's own registers only. Each partition clock pin is driven
+from the port by a buffer chain of its own, down a lane channel and along the crossbar band, and
+delay buffers at the pin hold back a chain that would clock the partition's registers earlier than
+the middle of the top's. Left to the tree builder, the partition pins went onto a macro tree balanced
+against their views' insertion delay, and the top's registers were reached late. Note that a
+lane's clock pin is at its south-west corner, so after mirroring the pins of ``u_lane0`` and
+``u_lane3`` lie at the die's outer corners, about 480 um of wire from the port. A repeated M5 wire
+costs about 0.6 ps/um at SS, so these two chains alone take about 300 ps.
+
 Port budgets for the partitions are derived from this floorplan and are given with the
 constraints. They are rebudgeted once from flat timing with extracted parasitics.
 
@@ -780,8 +789,8 @@ its bank, so the middle gives the shorter wires, and the station's output flop h
 the run to the bank's port. Eight control nets between the band and the south strip must cross the
 index, and only M7 is free there.
 
-``csr``, ``reg_clk``, reset and scan pins are on the west edge. ``core_clk`` enters on the north edge
-at the centre and runs down the central channel to the root in the crossbar band.
+``csr``, ``reg_clk``, reset and scan pins are on the west edge. ``core_clk`` enters at the centre of the
+north edge, over the channel between the inner lanes, which carries the partitions' clock chains south.
 
 Mirroring reverses the order of a lane's south pins, and the outer lanes are about one lane width
 farther from the far banks than the inner ones. One lane constraint set covers all four
