@@ -48,7 +48,7 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(LEVEL) $(scan_design) --out $(SCAN_OUT) --threads $(THREADS) $(scan_options)
 	! $(PYTHON) scripts/scan_shift.py $(LEVEL) $(scan_design) --out $(SCAN_OUT)_cut --threads $(THREADS) \
 	  $(scan_options) --cut-link > $(SCAN_OUT)_cut.log 2>&1
-	grep -q "^FAIL scan_out\[0\]: pattern not seen" $(SCAN_OUT)_cut.log
+	grep -q "^FAIL scan_out\[0\]: .*pattern not seen" $(SCAN_OUT)_cut.log
 	@echo "scan_shift: the cut chain failed as it must"
 
 # SIGN-OFF
