@@ -171,4 +171,84 @@ edge (y = 7.1 um):
 
 The router runs its 64 passes whatever the count, about 1.3 minutes each here.
 
-DETAILED_ROUTE_END
+Checks on the way
+-----------------
+
+* ``signoff run signoff/lti_top.toml --early`` on ``5_1_grt.odb`` now passes placement (taps),
+  sdc, constrained and exceptions, since both partitions have typical views.
+* ``signoff run ... --only lock,design,bench,...`` passed design (14 of 14) and bench (16 of 16).
+  The checks that read ``6_final.odb`` stopped for want of it.
+* The scan shift ran on ``5_1_grt.odb`` with the lane's routed database and the index's first
+  routed one as partitions: all 22 chains pass (chain 20, 5,462 flops, sets 11,196 shift cycles),
+  and the run with a cut link fails on chains 0, 4, 8 and 12 and five more. The cut check's
+  pattern now allows the top's longer failure line.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - placed
+     - 32,597
+     - -0.4
+     - 0.0
+     - -6.6
+     -
+     - not routed
+     - 4,538
+   * - clock tree, after repair
+     - 36,241
+     - -97.5
+     - -4.48
+     - -127.0
+     -
+     - not routed
+     - 4,879
+   * - global route, after repair
+     - 36,971
+     - -109.6
+     - -2.34
+     - -2.4
+     - 2,160 (16 nets)
+     - not routed
+     - 4,956
+   * - detailed route, 58th pass
+     - 36,971
+     - not read
+     - not read
+     - not read
+     - 2,160 (16 nets)
+     - 178 to 200 router violations
+     - 4,956
+
+Slack before global routing is read with placement parasitics and the platform's clock wire
+estimate, which takes hold at the tree to -127 ps. The global route's figures come from its own
+repair on global-route parasitics.
+
+Not run or not met
+------------------
+
+* Detailed routing had not ended at 10:40, in its 59th of 64 passes with 200 violations, so this
+  record has no routed database, fill, final report, GDS, extracted timing, whole sign-off run,
+  scan shift on the final database or picture of the assembled top. Fill, the final report and
+  GDS follow the route from ``build/logs/after_drt.sh``, and need ``make top-final`` rules for
+  stamps afterwards.
+* The router's violations sit where the partitions' pins meet their supply shapes on M5. They
+  will not go away at the top and need a look at the lane's close-variant LEF and the index's
+  south edge.
+* The 16 overflowed nets over the index are left to the detailed router. A wider south strip, so
+  that the output stage and its hold buffers stay south of the index, is the likely fix.
+* Skew across the hierarchy is 301 ps against 100 at the tree, and the index's registers are at
+  up to 612 ps against 590, both on the index's ``4_cts`` view. ``make flat-clocks`` was not run,
+  since no hand-off folder of this top exists.
+* Setup at global route (-109.6 ps) comes from the late clocks of the outer lanes into the
+  crossbar stations and the idle status. Hold buffers after the tree: 3,181.
