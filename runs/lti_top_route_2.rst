@@ -240,8 +240,8 @@ Not run or not met
 * Detailed routing had not ended at 10:40, in its 59th of 64 passes with 200 violations, so this
   record has no routed database, fill, final report, GDS, extracted timing, whole sign-off run,
   scan shift on the final database or picture of the assembled top. Fill, the final report and
-  GDS follow the route from ``build/logs/after_drt.sh``, and need ``make top-final`` rules for
-  stamps afterwards.
+  GDS were left queued behind the route, outside the flow's stage check, so their stamps must be
+  recorded (``scripts/flow_stamp.py record top``) before ``make top-final`` uses them.
 * The router's violations sit where the partitions' pins meet their supply shapes on M5. They
   will not go away at the top and need a look at the lane's close-variant LEF and the index's
   south edge.
