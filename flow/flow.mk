@@ -47,7 +47,8 @@ $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 # LANE CLOSURE
 # The routed lane gets its macro straps as supply pins and a setup repair on extracted parasitics, and is
 # routed again incrementally in a flow variant of its own, whose 6_final is the lane's final database.
-# Its own extraction then decides threshold swaps, which need no new wires.
+# Its own extraction then decides threshold swaps, which need no new wires, and the row rails that end
+# short of a strap beside the macros are carried on to it.
 # The variant is redone when the base's final stamp or a closure script changes. Its detailed route
 # runs under flock on FLOW_ROUTE_LOCK when that is set, so that one route runs on a shared machine.
 # A route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted.
@@ -84,6 +85,7 @@ lane-close:
 	$(call close_make,$(FLOW_THREADS)) run LTI_BASE=$(call flow_results,lane) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/close_trim.tcl RUN_LOG_NAME_STEM=close_trim; \
 	$(call close_make,$(FLOW_THREADS)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/close_swap.tcl RUN_LOG_NAME_STEM=close_swap; \
+	$(call close_make,$(FLOW_THREADS)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/close_rails.tcl RUN_LOG_NAME_STEM=close_rails; \
 	$(call close_make,$(FLOW_THREADS)) do-6_report; \
 	$(call close_make,$(FLOW_THREADS)) do-gds; \
 	$(close_key) > $(LANE_CLOSE)/.lti_close_key
