@@ -127,3 +127,80 @@ What failed or was not checked
 * ``make signoff`` did not run, and no flat timing, top-level drop or hand-off netlist and SPEF
   were made from the closed lane.
 * The run was not recorded in ``runs/signoff.csv``, because it does not pass.
+
+Rail ends beside the macros
+---------------------------
+
+The VSS drop of 0.67% came from the rows beside the history macros. They end at the macro
+halo, at x = 11.07 um on the west side and 117.45 um on the east side, and the nearest core
+strap of each net stands beyond a rail's end there: VSS at 10.896 to 11.016 um (54 nm short)
+and 118.032 to 118.152 um (582 nm), VDD at 118.224 to 118.344 um (774 nm). pdngen only drops
+vias where a rail crosses a strap, so those rails reached their net through the next strap
+inward, and the macro clock buffers at the row ends drew their ground current along up to
+2.2 um of M1 and M2 rail.
+
+``close_rails.tcl`` now runs after the threshold swaps, on ``6_1_fill.odb``, before the final
+report and GDS. It reads the grid from the database. Every M2 rail that ends within 1 um of an
+M5 strap of its own net is extended under the strap, and the grid's own stack
+(``VIA23_1_3_36_36``, the M3 patch, ``VIA34_1_2_58_52`` and ``VIA45_1_2_58_58``) joins the two.
+The new shapes must keep twice the layer's spacing from every signal wire and via, from the
+other supply net and from the stacks added before them. The macros' data and clock pins cross
+the halo on M4, often on the track beside a rail (``lti_macro_clk_0`` at y = 202.476 um, for
+example), so the upper half of the stack moves along the strap by whole M4 pitches, up to a row
+height, with an M3 column back to the rail. No signal wire changes and the netlist
+(``6_final.v``) is the same byte for byte.
+
+::
+
+    [INFO FLW-0250] VDD: 6 rails carried on to a strap beyond their end, 121 left as they were
+    [INFO FLW-0250] VSS: 80 rails carried on to a strap beyond their end, 46 left as they were
+    PASS  routing      5 of 5 items passed, 1104 s
+    FAIL  ir           2 of 3 items passed, 1239 s
+            fail pending/*: nothing fails under the pending row lti_lane:ir: remove the row
+
+The rails that stay as they were (46 VSS rails on the west side and 121 VDD rails on the east
+side) have a signal shape too near every stack position. None of them ends at a macro clock
+buffer. With the M4 margin cut to the plain
+spacing, 88 VSS rails could be joined, but the router's checker then found 27 markers (corner
+spacing and end-of-line keep-out against the macros' pin wires), so the margin stays at twice
+the spacing.
+
+Sign-off of the closed lane with the joined rails:
+``signoff run signoff/lti_lane.toml --only ir,drc,lvs,grid,routing -j 4 --out build/signoff/lane_ir2``.
+Grid, LVS, routing (0 router violations, 0 shorts, 0 opens) and DRC pass. Both drops are now
+within the limit, and the ir check fails only because ``signoff/pending`` still lists it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After threshold swaps (``lane_full``)
+     - Rails joined (``lane_ir2``)
+   * - drop on VSS
+     - 0.67%, 4.68 mV at ``lti_macro_clkbuf_0`` (11.664, 202.5)
+     - 0.37%, 2.62 mV at ``lti_macro_clkbuf_7`` (116.856, 169.02)
+   * - VSS at ``lti_macro_clkbuf_0``, ``_4``, ``_2``, ``_6``
+     - 4.68, 4.41, 3.10, 3.71 mV
+     - 1.20, 1.25, 2.62, 2.62 mV
+   * - drop on VDD
+     - 0.23%, 1.6 mV at ``clkload20``
+     - 0.23%, 1.6 mV at ``clkload20``
+   * - router violations, shorts, opens
+     - 0, 0, 0
+     - 0, 0, 0
+   * - DRC markers judged, in stock rules
+     - 0, 26,994
+     - 0, 27,045
+
+The 51 more stock-rule markers are 34 of ``V4.M5.AUX.2`` and 17 of ``V2.M3.AUX.2``, the same
+rules that every stack of the grid breaks, from the new stacks inside the 55 windows that the
+deck ran on.
+
+Not checked in this pass:
+
+* The variant was not rebuilt by ``make lane-close`` from empty. ``close_rails.tcl``, the final
+  report and the GDS ran with the target's own commands on the swapped ``6_1_fill.odb``, and the
+  variant's key was then written for the new scripts, so the target finds it unchanged. A run
+  of the script on a copy of the swapped database gave the same supply shapes as the final
+  database.
+* The views were not written again and were not copied, because the netlist did not change.
