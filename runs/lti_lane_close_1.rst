@@ -196,6 +196,11 @@ The 51 more stock-rule markers are 34 of ``V4.M5.AUX.2`` and 17 of ``V2.M3.AUX.2
 rules that every stack of the grid breaks, from the new stacks inside the 55 windows that the
 deck ran on.
 
+The whole sign-off on this database (``signoff run signoff/lti_lane.toml -j 4 --out
+build/signoff/lane_full2``) gave ``SIGNOFF FAIL`` with 24 checks passed, size and record open,
+and ir failed only on its row in ``signoff/pending``. It was not recorded, because it does not
+pass.
+
 Not checked in this pass:
 
 * The variant was not rebuilt by ``make lane-close`` from empty. ``close_rails.tcl``, the final
