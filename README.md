@@ -11,16 +11,15 @@ the index and the top.
 ![Routed lane of commit bafc755, 127.4 x 203.8 um core, history macros in the north corners](runs/lti_lane_6_final.png)
 
 **The design is not signed off.** The RTL passes every bench run at 559 cycles per block. With
-scan flops, the lane places at -32.1 ps and the index at -9.0 ps at SS, within the -47 ps allowed
-before the clock tree, but the top misses on its new outline (-130.0 ps). The index has been
-routed once, to GDS and through a whole sign-off run, on the RTL before its last timing change.
-That run fails on setup (-56.2 ps), clock and data slew, port skew, its known unread inputs, its
-size and its own mutant draw (22 of 30), and passes every other check, DRC, LVS, IR drop,
-gate-level simulation and the rtl check included. The lane of commit `bafc755` went through its
-second full pass: its grid, LVS, slews, clock tree and rtl check now pass, and it fails on setup
-(-38.6 ps on the tokenizer) and on an 11.3% drop at one history macro. The top stops after its clock tree, whose insertion and skew miss their
-limits. Every level is four to five times its cell estimate. Every open item stands in
-`signoff/pending`, and the figures below name the commit or run that gave them.
+scan flops every level places within the -47 ps allowed before the clock tree (lane -32.1 ps,
+index -7.8 ps, top +20.7 ps). The lane's closed database (`make lane-close`) passes setup
+(+20.8 ps), hold, IR drop (0.37%), DRC, LVS and 24 sign-off checks, and fails on size and record
+([record](runs/lti_lane_close_1.rst)). The index's second full pass fails on setup (-27.0 ps),
+hold (-1.1 ps) and 29 slew pins at FF ([record](runs/lti_index_route_2.rst)). The top has been
+detail-routed with about 180 router violations at the partitions' edges and has no GDS or sign-off
+run yet ([record](runs/lti_top_route_2.rst)). Every level is four to five times its cell estimate.
+Every open item stands in `signoff/pending`. The table below still gives the figures of the
+earlier runs it names.
 
 ## Targets and measured results
 
