@@ -44,49 +44,62 @@ $(1)-image:
 endef
 $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 
-# LANE CLOSURE
-# The routed lane gets its macro straps as supply pins and a setup repair on extracted parasitics, and is
-# routed again incrementally in a flow variant of its own, whose 6_final is the lane's final database.
-# Its own extraction then decides threshold swaps, which need no new wires.
+# CLOSURE STAGE
+# A routed level gets a repair on extracted parasitics and is routed again incrementally in a flow variant of
+# its own, close, whose 6_final is the level's final database. Its own extraction then decides threshold swaps,
+# which need no new wires. The lane's macro straps also become supply pins.
 # The variant is redone when the base's final stamp or a closure script changes. Its detailed route
 # runs under flock on FLOW_ROUTE_LOCK when that is set, so that one route runs on a shared machine.
 # A route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted.
-LANE_CLOSE := $(FLOW_BUILD)/lti_lane/results/asap7/lti_lane/close
 FLOW_ROUTE_LOCK ?=
 ROUTE_THREADS ?= $(FLOW_THREADS)
-close_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lti_lane/config.mk \
-  WORK_HOME=$(FLOW_BUILD)/lti_lane FLOW_VARIANT=close DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(1)
-close_key = cat $(call flow_results,lane)/.lti_stamps.json flow/scripts/close_*.tcl | sha256sum
+close_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/close
+close_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lti_$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/lti_$(1) FLOW_VARIANT=close DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(2)
+close_key = cat $(call flow_results,$(1))/.lti_stamps.json flow/scripts/close_*.tcl | sha256sum
 
-.PHONY: lane-close
-lane-close:
-	@test -f $(call flow_results,lane)/6_final.odb || { echo "$(call flow_results,lane)/6_final.odb is missing: run make lane-final"; exit 1; }
-	@grep -q '"final"' $(call flow_results,lane)/.lti_stamps.json || { echo "lti_lane final has no stamp: run make lane-final"; exit 1; }
-	@if [ -f $(LANE_CLOSE)/6_final.gds ] && [ "$$($(close_key))" = "$$(cat $(LANE_CLOSE)/.lti_close_key)" ]; then \
-	  echo "lane-close: $(LANE_CLOSE) unchanged"; exit 0; fi; \
+# The lane's first repair came out 17 ps optimistic on rerouted nets, and the index lost 50 ps from global
+# routing to extraction, so the index repairs to 30 ps. Its 95-load BUFx10 (net18969) is split along x, and
+# the two posting-macro write data pins that miss hold by 1.1 ps at FF get a delay cell each.
+lane_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=1
+index_close_options = LTI_CLOSE_MARGIN=30 LTI_CLOSE_STRAPS=0 LTI_CLOSE_SPLIT=net18969 LTI_CLOSE_FANOUT=24 \
+  LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R \
+  LTI_CLOSE_HOLD='g_bank\[6\].u_bank.u_post.u_macro/wd_in[26] g_bank\[3\].u_bank.u_post.u_macro/wd_in[10]'
+
+define close_level
+.PHONY: $(1)-close
+$(1)-close:
+	@test -f $$(call flow_results,$(1))/6_final.odb || { echo "$$(call flow_results,$(1))/6_final.odb is missing: run make $(1)-final"; exit 1; }
+	@grep -q '"final"' $$(call flow_results,$(1))/.lti_stamps.json || { echo "lti_$(1) final has no stamp: run make $(1)-final"; exit 1; }
+	@if [ -f $$(call close_results,$(1))/6_final.gds ] && [ "$$$$($$(call close_key,$(1)))" = "$$$$(cat $$(call close_results,$(1))/.lti_close_key)" ]; then \
+	  echo "$(1)-close: $$(call close_results,$(1)) unchanged"; exit 0; fi; \
 	set -e; \
-	for folder in results logs reports objects; do rm -rf $(FLOW_BUILD)/lti_lane/$$folder/asap7/lti_lane/close; done; \
-	mkdir -p $(LANE_CLOSE) $(FLOW_BUILD)/lti_lane/logs/asap7/lti_lane/close $(FLOW_BUILD)/lti_lane/reports/asap7/lti_lane/close; \
-	$(call close_make,$(FLOW_THREADS)) run LTI_BASE=$(call flow_results,lane) \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/close_repair.tcl RUN_LOG_NAME_STEM=close_repair; \
-	test -f $(LANE_CLOSE)/close_edits.txt; \
-	$(call close_make,$(FLOW_THREADS)) run LTI_BASE=$(call flow_results,lane) \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/close_eco.tcl RUN_LOG_NAME_STEM=close_eco; \
-	test -f $(LANE_CLOSE)/5_1_grt.odb; \
-	cp $(call flow_results,lane)/6_final.sdc $(LANE_CLOSE)/5_1_grt.sdc; \
+	for folder in results logs reports objects; do rm -rf $$(FLOW_BUILD)/lti_$(1)/$$$$folder/asap7/lti_$(1)/close; done; \
+	mkdir -p $$(call close_results,$(1)) $$(FLOW_BUILD)/lti_$(1)/logs/asap7/lti_$(1)/close $$(FLOW_BUILD)/lti_$(1)/reports/asap7/lti_$(1)/close; \
+	$$(call close_make,$(1),$$(FLOW_THREADS)) run LTI_BASE=$$(call flow_results,$(1)) $$($(1)_close_options) \
+	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_repair.tcl RUN_LOG_NAME_STEM=close_repair; \
+	test -f $$(call close_results,$(1))/close_edits.txt; \
+	$$(call close_make,$(1),$$(FLOW_THREADS)) run LTI_BASE=$$(call flow_results,$(1)) $$($(1)_close_options) \
+	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_eco.tcl RUN_LOG_NAME_STEM=close_eco; \
+	test -f $$(call close_results,$(1))/5_1_grt.odb; \
+	cp $$(call flow_results,$(1))/6_final.sdc $$(call close_results,$(1))/5_1_grt.sdc; \
 	for attempt in 1 2 3; do \
-	  $(if $(FLOW_ROUTE_LOCK),flock $(FLOW_ROUTE_LOCK)) $(call close_make,$(ROUTE_THREADS)) do-5_2_route && break; \
-	  test $$attempt -lt 3; \
-	  $(call close_make,$(FLOW_THREADS)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/close_unroute.tcl RUN_LOG_NAME_STEM=close_unroute_$$attempt; \
+	  $$(if $$(FLOW_ROUTE_LOCK),flock $$(FLOW_ROUTE_LOCK)) $$(call close_make,$(1),$$(ROUTE_THREADS)) do-5_2_route && break; \
+	  test $$$$attempt -lt 3; \
+	  $$(call close_make,$(1),$$(FLOW_THREADS)) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_unroute.tcl RUN_LOG_NAME_STEM=close_unroute_$$$$attempt; \
 	done; \
-	$(call close_make,$(FLOW_THREADS)) do-5_3_fillcell do-5_route do-5_route.sdc; \
-	$(call close_make,$(FLOW_THREADS)) do-finish; \
-	$(call close_make,$(FLOW_THREADS)) run LTI_BASE=$(call flow_results,lane) \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/close_trim.tcl RUN_LOG_NAME_STEM=close_trim; \
-	$(call close_make,$(FLOW_THREADS)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/close_swap.tcl RUN_LOG_NAME_STEM=close_swap; \
-	$(call close_make,$(FLOW_THREADS)) do-6_report; \
-	$(call close_make,$(FLOW_THREADS)) do-gds; \
-	$(close_key) > $(LANE_CLOSE)/.lti_close_key
+	$$(call close_make,$(1),$$(FLOW_THREADS)) do-5_3_fillcell do-5_route do-5_route.sdc; \
+	$$(call close_make,$(1),$$(FLOW_THREADS)) do-finish; \
+	$$(call close_make,$(1),$$(FLOW_THREADS)) run LTI_BASE=$$(call flow_results,$(1)) \
+	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_trim.tcl RUN_LOG_NAME_STEM=close_trim; \
+	$$(call close_make,$(1),$$(FLOW_THREADS)) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_swap.tcl RUN_LOG_NAME_STEM=close_swap; \
+	$$(call close_make,$(1),$$(FLOW_THREADS)) do-6_report; \
+	$$(call close_make,$(1),$$(FLOW_THREADS)) do-gds; \
+	$$(call close_key,$(1)) > $$(call close_results,$(1))/.lti_close_key
+endef
+$(foreach level,lane index,$(eval $(call close_level,$(level))))
+LANE_CLOSE := $(call close_results,lane)
+INDEX_CLOSE := $(call close_results,index)
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, because with both corners loaded
@@ -96,8 +109,8 @@ lane-close:
 VIEW_STAGE ?= 6_final
 VIEW_CORNERS := slow typical fast
 
-# The lane's final database is that of its closure variant.
-view_variant = $(if $(filter lane/6_final,$(1)/$(VIEW_STAGE)),close,base)
+# The final database of the lane and of the index is that of its closure variant.
+view_variant = $(if $(filter lane/6_final index/6_final,$(1)/$(VIEW_STAGE)),close,base)
 view_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/$(call view_variant,$(1))
 view_database = test -f $(call view_results,$(1))/$(VIEW_STAGE).odb || \
   { echo "$(call view_results,$(1))/$(VIEW_STAGE).odb is missing: run the flow of lti_$(1) to $(VIEW_STAGE)"; exit 1; }
@@ -165,7 +178,7 @@ FLOORPLAN_LEVELS ?= lane
 FLOORPLAN_STAGE ?= 3_place
 check-floorplan:
 	for level in $(FLOORPLAN_LEVELS); do \
-	  variant=base; [ $$level/$(FLOORPLAN_STAGE) = lane/6_final ] && variant=close; \
+	  variant=base; [ $$level/$(FLOORPLAN_STAGE) = lane/6_final -o $$level/$(FLOORPLAN_STAGE) = index/6_final ] && variant=close; \
 	  openroad -no_splash -exit -python scripts/check_floorplan.py $$level $(FLOW_BUILD)/lti_$$level/results/asap7/lti_$$level/$$variant/$(FLOORPLAN_STAGE).odb || exit 1; \
 	done
 	! LTI_SLVT_LIMIT=0.05 openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_place.odb \
@@ -181,7 +194,7 @@ check-floorplan:
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-final index-final
-	$(MAKE) lane-close
+	$(MAKE) lane-close index-close
 	$(MAKE) lane-views index-views VIEW_STAGE=6_final
 	$(MAKE) top-final
 	status=0; \
@@ -190,9 +203,9 @@ signoff:
 	done; \
 	$(MAKE) check-floorplan FLOORPLAN_LEVELS="lane index top" FLOORPLAN_STAGE=6_final || status=1; \
 	$(MAKE) scan-shift LEVEL=lane NETLIST=$(LANE_CLOSE)/6_final.odb || status=1; \
-	$(MAKE) scan-shift LEVEL=index NETLIST=$(call flow_results,index)/6_final.odb || status=1; \
+	$(MAKE) scan-shift LEVEL=index NETLIST=$(INDEX_CLOSE)/6_final.odb || status=1; \
 	$(MAKE) scan-shift LEVEL=top NETLIST=$(call flow_results,top)/6_final.odb \
-	  PARTITIONS="$(LANE_CLOSE)/6_final.odb $(call flow_results,index)/6_final.odb" || status=1; \
+	  PARTITIONS="$(LANE_CLOSE)/6_final.odb $(INDEX_CLOSE)/6_final.odb" || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
 

@@ -7,74 +7,46 @@ set block [ord::get_db_block]
 # pdngen makes pins only of the core grid's straps, so each history macro was fed through 70 um of its own
 # 0.12 um straps from the bridges at its south edge. Every M5 strap shape that is not yet a pin shape (the
 # macro straps and their bridges) is added to the net's pin, so that the top's M6 straps land on it.
-set layer [[$block getTech] findLayer M5]
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
-  set shapes [dict create]
-  foreach box [$pin getBoxes] {
-    dict set shapes "[$box xMin] [$box yMin] [$box xMax] [$box yMax]" 1
-  }
-
-  set added 0
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-      set corners "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-      if {[dict exists $shapes $corners]} continue
-      odb::dbBox_create $pin $layer {*}$corners
-      dict set shapes $corners 1
-      incr added
+# Only the lane sets LTI_CLOSE_STRAPS. The index has its supply pins on M6, which already cross its macros.
+if {$::env(LTI_CLOSE_STRAPS)} {
+  set layer [[$block getTech] findLayer M5]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+    set shapes [dict create]
+    foreach box [$pin getBoxes] {
+      dict set shapes "[$box xMin] [$box yMin] [$box xMax] [$box yMax]" 1
     }
+
+    set added 0
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        set corners "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        if {[dict exists $shapes $corners]} continue
+        odb::dbBox_create $pin $layer {*}$corners
+        dict set shapes $corners 1
+        incr added
+      }
+    }
+    utl::info FLW 240 "$net_name: $added macro strap shapes added to its pin, now [llength [$pin getBoxes]]"
   }
-  utl::info FLW 240 "$net_name: $added macro strap shapes added to its pin, now [llength [$pin getBoxes]]"
 }
 
 # REPAIR EDITS
-# A cell that only changes its threshold voltage keeps its outline and pins, so its wires stay. Every other
-# resized cell and every pin that moved to another net leave their nets to be routed again.
+# A cell that only changes its threshold voltage keeps its outline and pins, so its wires stay. The nets of
+# every other resized cell, of every added cell and of every pin that moved to another net are routed again.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-set db [ord::get_db]
-set touched [dict create]
-set resized {}
-set edits [open $::env(RESULTS_DIR)/close_edits.txt]
-while {[gets $edits line] >= 0} {
-  set fields [split $line]
-  set inst [$block findInst [lindex $fields 1]]
-  if {[lindex $fields 0] eq "master"} {
-    set old [$inst getMaster]
-    set new [$db findMaster [lindex $fields 2]]
-    $inst swapMaster $new
-    regsub {_(L|R|SL)$} [$old getName] {} old_base
-    regsub {_(L|R|SL)$} [$new getName] {} new_base
-    if {$old_base ne $new_base} {
-      lappend resized $inst
-      foreach term [$inst getITerms] {
-        if {[$term getNet] ne "NULL"} {
-          dict set touched [[$term getNet] getName] 1
-        }
-      }
-    }
-  } else {
-    set term [$inst findITerm [lindex $fields 2]]
-    set net [$block findNet [lindex $fields 3]]
-    if {[$term getNet] ne "NULL"} {
-      dict set touched [[$term getNet] getName] 1
-    }
-    $term disconnect
-    $term connect $net
-    dict set touched [$net getName] 1
-  }
-}
-close $edits
+source [file join [file dirname [info script]] close_edits.tcl]
+lassign [apply_close_edits $block $::env(RESULTS_DIR)/close_edits.txt] touched movable
 
-# Only the cells that grew may move in legalization.
+# Only the cells that grew or were added may move in legalization.
 set fixed {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movable} {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst
   }
@@ -87,13 +59,13 @@ check_placement -verbose
 
 # TOUCHED NETS
 set destroyed 0
-foreach name [dict keys $touched] {
+foreach name $touched {
   set net [$block findNet $name]
   if {[$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr destroyed
 }
-utl::info FLW 241 "[llength $resized] cells grew, $destroyed nets lose their wires"
+utl::info FLW 241 "[llength $movable] cells grew or were added, $destroyed nets lose their wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_close.rpt
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# GLOBALLY ROUTED LANE WITH EXTRACTED PARASITICS
+# GLOBALLY ROUTED LEVEL WITH EXTRACTED PARASITICS
 # The repair runs on the database that was detail-routed, whose netlist is the final one. The global routes
 # that the repair needs for the nets it changes are complete only there: on the final database they are
 # rebuilt from the detailed wires and miss pins of large nets (RSZ-0074).
@@ -28,11 +28,67 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SETUP REPAIR
-# Only sizing and pin swaps are allowed, so the final database takes the same edits without new cells.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+
+# ADDED CELLS
+# Each net of LTI_CLOSE_SPLIT gets one buffer per group of at most LTI_CLOSE_FANOUT loads, grouped along x,
+# and each pin of LTI_CLOSE_HOLD gets a delay cell. The cells are made by odb, as close_edits.tcl makes them
+# on the final database, and they go to the list with the master that the repair leaves them.
+source [file join [file dirname [info script]] close_edits.tcl]
+set added {}
+set lines {}
+set count 0
+foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(LTI_CLOSE_SPLIT)] ? $::env(LTI_CLOSE_SPLIT) : ""}]] {
+  set net [$block findNet $name]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      lappend loads [list {*}[lrange [$term getAvgXY] 1 2] $term]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $::env(LTI_CLOSE_FANOUT) - 1) / $::env(LTI_CLOSE_FANOUT)}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 0]
+      incr y [lindex $load 1]
+    }
+    set cell close_split_$count
+    lappend lines "cell $cell $::env(LTI_CLOSE_BUFFER) [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] R0 $name ${cell}_net"
+    foreach load $group {
+      set term [lindex $load 2]
+      lappend lines "pin [[$term getInst] getName] [[$term getMTerm] getName] ${cell}_net"
+    }
+    lappend added $cell
+    incr count
+  }
+}
+# Odb names escape their brackets, so the pins are split as words rather than read as a list.
+foreach pin [regexp -all -inline {\S+} [expr {[info exists ::env(LTI_CLOSE_HOLD)] ? $::env(LTI_CLOSE_HOLD) : ""}]] {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  lassign [$term getAvgXY] found x y
+  set cell close_hold_$count
+  lappend lines "cell $cell $::env(LTI_CLOSE_DELAY) $x $y R0 [[$term getNet] getName] ${cell}_net"
+  lappend lines "pin [$inst getName] [[$term getMTerm] getName] ${cell}_net"
+  lappend added $cell
+  incr count
+}
+set list [open $::env(RESULTS_DIR)/close_added.txt w]
+puts -nonewline $list [join [concat $lines {{}}] \n]
+close $list
+apply_close_edits $block $::env(RESULTS_DIR)/close_added.txt
+utl::info FLW 248 "$count cells added"
+
+# SETUP REPAIR
+# Only sizing and pin swaps are allowed, so the final database takes the same edits without other cells.
+repair_timing -setup -setup_margin $::env(LTI_CLOSE_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -41,9 +97,23 @@ report_worst_slack -min -digits 1
 # EDITS FOR THE FINAL DATABASE
 # One line for each resized cell and for each pin that moved to another net.
 set edits [open $::env(RESULTS_DIR)/close_edits.txt w]
+foreach name $added {
+  set inst [$block findInst $name]
+  set in_net ""
+  set out_net ""
+  foreach term [$inst getITerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      set in_net [[$term getNet] getName]
+    } elseif {[$term getIoType] eq "OUTPUT"} {
+      set out_net [[$term getNet] getName]
+    }
+  }
+  puts $edits "cell $name [[$inst getMaster] getName] [join [$inst getLocation]] [$inst getOrient] $in_net $out_net"
+}
 set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$name in $added} continue
   if {![dict exists $before $name]} {
     utl::error FLW 242 "the repair added $name, which the final database cannot take"
   }

@@ -10,20 +10,8 @@ read_sdc $::env(LTI_BASE)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set db [ord::get_db]
-set edits [open $::env(RESULTS_DIR)/close_edits.txt]
-while {[gets $edits line] >= 0} {
-  lassign [split $line] kind name field net_name
-  set inst [$block findInst $name]
-  if {$kind eq "master"} {
-    $inst swapMaster [$db findMaster $field]
-  } else {
-    set term [$inst findITerm $field]
-    $term disconnect
-    $term connect [$block findNet $net_name]
-  }
-}
-close $edits
+source [file join [file dirname [info script]] close_edits.tcl]
+apply_close_edits $block $::env(RESULTS_DIR)/close_edits.txt
 read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 report_worst_slack -max -digits 1
