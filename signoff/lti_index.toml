@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/flow/lti_index/results/asap7/lti_index/base/1_2_yosys.v"
-odb = "build/flow/lti_index/results/asap7/lti_index/base/6_final.odb"
-gds = "build/flow/lti_index/results/asap7/lti_index/base/6_final.gds"
+odb = "build/flow/lti_index/results/asap7/lti_index/close/6_final.odb"
+gds = "build/flow/lti_index/results/asap7/lti_index/close/6_final.gds"
 
 [[mode]]
 name = "func"
