@@ -24,7 +24,7 @@ lib = { slow = "build/views/lti_lane/lti_lane_slow.lib", fast = "build/views/lti
 [[macro]]
 name = "lti_index"
 lef = "build/views/lti_index/lti_index.lef"
-gds = "build/flow/lti_index/results/asap7/lti_index/base/6_final.gds"
+gds = "build/flow/lti_index/results/asap7/lti_index/close/6_final.gds"
 lib = { slow = "build/views/lti_index/lti_index_slow.lib", fast = "build/views/lti_index/lti_index_fast.lib", typical = "build/views/lti_index/lti_index_typical.lib" }
 
 [[macro]]

@@ -17,7 +17,10 @@ export LTI_SDC = $(SDC_FILE)
 # The lane abstract serves all four lanes, and the index abstract the index.
 export SYNTH_BLACKBOXES = lti_lane lti_index
 export ADDITIONAL_LEFS = $(wildcard $(LTI_VIEWS)/lti_lane/lti_lane.lef $(LTI_VIEWS)/lti_index/lti_index.lef)
-export GDS_ALLOW_EMPTY = fake.* lti_lane lti_index
+# The partitions' GDS comes from their hand-off folders (make lane-handoff index-handoff), so a top
+# streamed without them stops at the merge. Only the SRAM stubs may stay empty.
+export ADDITIONAL_GDS = $(wildcard $(LTI_VIEWS)/lti_lane/lti_lane.gds $(LTI_VIEWS)/lti_index/lti_index.gds)
+export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
 export CORNER = WC

@@ -33,6 +33,14 @@ foreach corner {slow typical fast} {
 }
 file delete $spef
 
+# LAYOUT
+# The top's GDS merge reads each partition's GDS from here. Before the final stage there is none.
+if {[file exists $::env(RESULTS_DIR)/$stage.gds]} {
+  file copy -force $::env(RESULTS_DIR)/$stage.gds $views/$name.gds
+} else {
+  file delete -force $views/$name.gds
+}
+
 # CONSTRAINTS
 foreach mode {func shift} {
   file copy -force $::env(LTI_ROOT)/constraints/${name}_$mode.sdc $views/${name}_$mode.sdc
