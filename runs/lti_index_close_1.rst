@@ -80,14 +80,65 @@ including the route retry, and wrote GDS.
      - 0
      - 0
 
+Sign-off of the closed index
+----------------------------
+
+``signoff run signoff/lti_index.toml -j 6 --out build/signoff/lti_index.close`` on the closed index
+(merge commit ``b3666f4``, variant key of the merged closure scripts): ``SIGNOFF FAIL``, 24 checks
+passed. Slack and electrical fail only because their rows in ``signoff/pending`` still named them
+open, and those rows are now removed; size and record stay open.
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 474 s
+            fail pending/*: nothing fails under the pending row lti_index:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 480 s
+            fail pending/*: nothing fails under the pending row lti_index:slack: remove the row
+    PASS  routing      5 of 5 items passed, 1362 s
+    PASS  ir           2 of 2 items passed, 1653 s
+    PASS  clocks       10 of 10 items passed, 1674 s
+    PASS  drc          3 of 3 items passed, 1830 s
+    SIGNOFF FAIL lti_index (not signed off): 24 passed; failed: slack, electrical; open: size, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Routed index (:doc:`lti_index_route_2`)
+     - Closed index
+   * - setup at SS / TT / FF
+     - -27.0 ps at SS
+     - +30.6 / +122.1 / +147.3 ps
+   * - hold at SS / TT / FF
+     - -1.1 ps at FF
+     - +19.2 / +9.9 / +1.2 ps
+   * - FF data slew
+     - 29 pins over the limit
+     - passes
+   * - clock arrival and skew at SS, port skew, clock slew
+     - 285 ps, 60 ps, 30.2 ps, 39.1 ps
+     - 285 ps, 60 ps, 29.6 ps, 39.1 ps
+   * - cells (buffers and ties aside), utilization
+     - 88,675
+     - 88,675, 52.7%
+   * - power (workload, TT), IR drop
+     - 112.9 mW, 0.49%
+     - 112.9 mW, 0.49% (3.5 mV)
+   * - router violations, DRC markers judged
+     - 0, 0
+     - 0, 0 (44,642 stock-rule markers in 87 of 432 windows, not judged)
+   * - mutants, lines, branches
+     - 26 of 30, 20 of 20
+     - 26 of 30 (86.7%), 20 of 20; lines 99.7%, branches 99.6%
+
+The hold margin at FF is 1.2 ps, on the posting macros whose views are typical only, so the
+figure is an estimate. The closed index's views (slow, typical and fast, each in a session of
+its own) and its hand-off (netlist, extracted SPEF, GDS, mode SDCs) were written from the
+closed database with ``make index-views index-handoff VIEW_STAGE=6_final``.
+
 What was not checked
 --------------------
 
-* The sign-off did not run on the closed index, neither the checks that could move (slack,
-  electrical, clocks, routing, drc, lvs, grid, ir, equiv, gatesim) nor the whole run, because the
-  closing steps ended after the session's time. The hold and slew figures at FF with the
-  sign-off's derates are therefore unknown.
-* No routed scan shift, no closed views and no hand-off were made from the closed index, and
-  ``views-final/lti_index`` was not updated.
 * The variant's key covers the base stamps and the closure scripts, but not the level's options
   in ``flow/flow.mk``, so a change of those options alone does not redo the variant.
+* The run was not recorded in ``runs/signoff.csv``, because size fails.
