@@ -136,6 +136,12 @@ figure is an estimate. The closed index's views (slow, typical and fast, each in
 its own) and its hand-off (netlist, extracted SPEF, GDS, mode SDCs) were written from the
 closed database with ``make index-views index-handoff VIEW_STAGE=6_final``.
 
+The closed index's four scan chains (3,771, 3,771, 3,771 and 3,772 flops) shift in simulation,
+and a chain cut in a copy fails as it must (``make scan-shift LEVEL=index
+NETLIST=build/flow/lti_index/results/asap7/lti_index/close/6_final.odb``). ``make check-floorplan
+FLOORPLAN_LEVELS=index FLOORPLAN_STAGE=6_final`` passes: utilization 0.523, SLVT 6,911 of 101,663
+cells (6.8%).
+
 What was not checked
 --------------------
 
