@@ -291,6 +291,46 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - –
      - not routed
      - 4,844
+   * - :doc:`lti_index_route_2`
+     - index
+     - GDS and whole sign-off run
+     - 88,675
+     - -27.0 (sign-off, extracted)
+     - -0.18
+     - -1.1
+     - 0 (global route)
+     - 0 (router); sign-off DRC passes
+     - 13,823
+   * - :doc:`lti_lane_close_1`
+     - lane
+     - closure route, GDS and whole sign-off run
+     - 90,624
+     - +20.8 (sign-off, extracted)
+     - 0.0
+     - +3.6
+     - 0 (global route)
+     - 0 (router); sign-off DRC passes
+     - 13,292
+   * - :doc:`lti_index_close_1`
+     - index
+     - closure route, GDS and whole sign-off run
+     - 88,675
+     - +30.6 (sign-off, extracted)
+     - 0.0
+     - +1.2
+     - 0 (global route)
+     - 0 (router); sign-off DRC passes
+     - 13,824
+   * - :doc:`lti_top_route_2`
+     - top
+     - detailed route (stopped), no GDS
+     - 36,971
+     - -109.6 (global route)
+     - -2.34
+     - -2.4
+     - 2,160 (16 nets)
+     - 178 to 200 router violations
+     - 4,956
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the

@@ -39,12 +39,12 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
-# Partition power: the lane's from its routed run (62.1 mW). The index has no routed run yet, so its
-# figure is an estimate: 28 mW for its sixteen SRAMs at the specification's figures, and its logic at
-# the lane's power per cell. The SRAMs take the specification's estimates wherever they are counted alone.
+# Partition power, each from its closed database's sign-off at TT on the workload: the lane 63.3 mW
+# (runs/lti_lane_close_1.rst) and the index 112.9 mW (runs/lti_index_close_1.rst). The SRAMs take the
+# specification's estimates wherever they are counted alone.
 [power]
-macro_mw.lti_lane = 62.1
-macro_mw.lti_index = 80.0
+macro_mw.lti_lane = 63.3
+macro_mw.lti_index = 112.9
 macro_mw.fakeregfile_128x64 = 2.4
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_64x64 = 1.5
