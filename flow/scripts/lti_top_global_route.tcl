@@ -31,6 +31,17 @@ global_route -start_incremental
 detailed_placement -max_displacement $reach
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# SETUP AFTER THE HOLD REPAIR
+# The hold repair runs after the setup repair, and its buffers on the input ports' short paths to the
+# skid drive long wires: at SS they took s_axis_tdata[52] into the skid to -129.7 ps once the routes
+# were redone. A second setup pass then only sizes and swaps cells, so that no hold buffer is removed.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+global_route -start_incremental
+detailed_placement -max_displacement $reach
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup.rpt
 check_placement -verbose
 
 # RESULTS

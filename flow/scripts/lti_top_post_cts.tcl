@@ -1,7 +1,8 @@
 # PARTITION CLOCK CHAINS
 # Each partition's clock pin gets a buffer chain of its own from the clock port, down a lane channel and along
-# the crossbar band. Delay buffers at the pin then bring the partition's registers (the pin's
-# arrival plus the insertion delay in its view) to the middle of the top's own registers' arrivals.
+# the crossbar band. The top's own tree is then moved later (below), and delay buffers at each pin bring the
+# partition's registers (the pin's arrival plus the insertion delay in its view) to the middle of the top's
+# own registers' arrivals.
 # The flow SDC is read with the tree in place, so that arrivals count the port's driving cell and the derates.
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -45,17 +46,21 @@ proc connect_buffer {name master_name input x y} {
   return $output
 }
 
-# Window of the top's own registers
-set top_arrivals {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set arrival [clock_arrival $pin]
-  if {$arrival != ""} {
-    lappend top_arrivals $arrival
+# Window of the top's own registers, partition clock pins aside
+proc top_register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set arrival [clock_arrival $pin]
+    if {$arrival != ""} {
+      lappend arrivals [list $arrival $pin]
+    }
   }
+  return [lsort -real -index 0 $arrivals]
 }
-set top_arrivals [lsort -real $top_arrivals]
-set top_early [lindex $top_arrivals 0]
-set top_late [lindex $top_arrivals end]
+set top_arrivals [top_register_arrivals]
+lassign [lindex $top_arrivals 0] top_early top_early_pin
+lassign [lindex $top_arrivals end] top_late top_late_pin
 set top_middle [expr {($top_early + $top_late) / 2.0}]
 utl::info FLW 233 "top registers on core_clk: [llength $top_arrivals] from [format %.1f $top_early] to [format %.1f $top_late] ps"
 
@@ -86,6 +91,7 @@ set chain_master BUFx12f_ASAP7_75t_SL
 set delay_master BUFx2_ASAP7_75t_L
 set insertion_limit 590.0
 set chain_roots {}
+set chains {}
 
 foreach entry $::lti_partition_clock_pins {
   lassign $entry inst_name pin_name port_name
@@ -141,8 +147,154 @@ foreach entry $::lti_partition_clock_pins {
   }
   $iterm connect $net
 
-  # Delay at the pin
   lassign [view_insertion $master $pin_name] inside_early inside_late
+  lappend chains [list $inst_name $pin_name $port_name $steps $pin_x $end_y $inside_early $inside_late]
+}
+
+# DELAY AHEAD OF THE TOP'S OWN TREE
+# A chain to a far partition pin takes 220 to 330 ps, and the partition's own tree 200 to 300 ps more, so the
+# partitions' registers come after the top's. The top's tree is then moved later by delay buffers between
+# the port and its root, until its middle meets the latest partition's middle or its latest register
+# reaches 20 ps under the insertion limit. The chains leave the port ahead of that delay.
+estimate_parasitics -placement
+set chain_middle 0.0
+foreach chain $chains {
+  lassign $chain inst_name pin_name port_name steps pin_x end_y inside_early inside_late
+  set arrival [clock_arrival [get_pins $inst_name/$pin_name]]
+  set chain_middle [expr {max($chain_middle, $arrival + ($inside_early + $inside_late) / 2.0)}]
+}
+set shift [expr {min($chain_middle - $top_middle, $insertion_limit - 20.0 - $top_late)}]
+set root_delays 0
+if {$shift > 6.0} {
+  foreach port_name [dict keys $chain_roots] {
+    set bterm [$block findBTerm $port_name]
+    set port_net [$bterm getNet]
+    set port_box [$bterm getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set start_y [expr {min([$port_box yMin], [$core yMax] - 2 * $micron)}]
+    set tree_loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[[$iterm getInst] getName] != "lti_${port_name}_chain_root"} {
+        lappend tree_loads $iterm
+      }
+    }
+    set tail $port_net
+    set arrival [clock_arrival $top_early_pin]
+    set goal [expr {$top_early + $shift - 6.0}]
+    while {$arrival < $goal && $root_delays < 24} {
+      foreach iterm $tree_loads {
+        $iterm disconnect
+      }
+      set tail [connect_buffer "lti_${port_name}_treedelay_$root_delays" $delay_master $tail $port_x $start_y]
+      foreach iterm $tree_loads {
+        $iterm connect $tail
+      }
+      incr root_delays
+      estimate_parasitics -placement
+      set arrival [clock_arrival $top_early_pin]
+    }
+  }
+  set moved [expr {$arrival - $top_early}]
+  set top_early [expr {$top_early + $moved}]
+  set top_late [clock_arrival $top_late_pin]
+  set top_middle [expr {($top_early + $top_late) / 2.0}]
+}
+utl::info FLW 236 "top tree: $root_delays delay buffers ahead of its root (aim [format %.1f $shift] ps), its registers from [format %.1f $top_early] to [format %.1f $top_late] ps"
+
+# BALANCING THE TOP'S LEAVES
+# The tree builder spreads the top's registers over about 160 ps, more than the skew that the whole hierarchy
+# may have. The registers are grouped by the leaf buffer that clocks them, and a group that arrives early
+# gets delay buffers ahead of its leaf buffer's input, as many as its gap to the latest group takes at the
+# delay that one such buffer was measured to add. A group within 30 ps of the latest is left alone.
+proc leaf_groups {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival == ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate getIoType] == "OUTPUT"} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver == ""} continue
+    dict lappend groups [$driver getName] $arrival
+  }
+  return $groups
+}
+
+proc delay_leaf {inst_name master count} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] == "INPUT" && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+      set input $iterm
+    }
+  }
+  if {$input == ""} {
+    return 0
+  }
+  lassign [$inst getLocation] x y
+  set net [$input getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    $input disconnect
+    set net [connect_buffer "lti_leafdelay_[incr ::lti_leaf_delays]" $::lti_delay_master $net $x $y]
+    $input connect $net
+  }
+  return $count
+}
+
+set ::lti_delay_master $delay_master
+set ::lti_leaf_delays 0
+estimate_parasitics -placement
+set groups [leaf_groups]
+set latest 0.0
+set earliest ""
+dict for {name arrivals} $groups {
+  set late [tcl::mathfunc::max {*}$arrivals]
+  set latest [expr {max($latest, $late)}]
+  if {$earliest == "" || $late < [lindex $earliest 1]} {
+    set earliest [list $name $late]
+  }
+}
+set leaf_buffers 0
+if {$earliest != "" && $latest - [lindex $earliest 1] > 30.0} {
+  # One buffer ahead of the earliest group gives the delay of one step.
+  lassign $earliest name before
+  delay_leaf $name $delay_master 1
+  estimate_parasitics -placement
+  set step [expr {[tcl::mathfunc::max {*}[dict get [leaf_groups] $name]] - $before}]
+  utl::info FLW 237 "one delay buffer ahead of a leaf adds [format %.1f $step] ps"
+  if {$step > 2.0} {
+    set leaf_buffers 1
+    dict for {name arrivals} $groups {
+      set late [tcl::mathfunc::max {*}$arrivals]
+      if {$name == [lindex $earliest 0]} {
+        set late [expr {$late + $step}]
+      }
+      set gap [expr {$latest - 15.0 - $late}]
+      if {$gap < 15.0} continue
+      incr leaf_buffers [delay_leaf $name $delay_master [expr {min(12, int(round($gap / $step)))}]]
+    }
+  }
+}
+estimate_parasitics -placement
+set top_arrivals [top_register_arrivals]
+set top_early [lindex $top_arrivals 0 0]
+set top_late [lindex $top_arrivals end 0]
+set top_middle [expr {($top_early + $top_late) / 2.0}]
+utl::info FLW 238 "top leaves: $leaf_buffers delay buffers, its registers from [format %.1f $top_early] to [format %.1f $top_late] ps"
+
+# DELAY AT EACH PARTITION PIN
+foreach chain $chains {
+  lassign $chain inst_name pin_name port_name steps pin_x end_y inside_early inside_late
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
   set target [expr {min($top_middle - ($inside_early + $inside_late) / 2.0, $insertion_limit - 20.0 - $inside_late)}]
   estimate_parasitics -placement
   set pin [get_pins $inst_name/$pin_name]
