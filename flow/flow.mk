@@ -200,15 +200,19 @@ check-floorplan:
 	grep -q "FAIL SLVT share" build/flow/check_floorplan_bad.log
 
 # FULL SIGN-OFF
-# Every level is rebuilt from its sources to GDS, the partitions' views are written from their final databases
-# and the top is built on them. Then the sign-off runs at every level, followed by the project's own scripts.
+# Every level is rebuilt from its sources to GDS, the partitions' views and hand-off (with their GDS, which
+# the top's merge reads) are written from their final databases, and the top is built on them, with its
+# global route by its own stage script. Then the sign-off runs at every level, followed by the project's own scripts.
 # It takes hours and runs outside CI. Every step runs even after a failure, and the target fails at the end.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-final index-final
 	$(MAKE) lane-close index-close
-	$(MAKE) lane-views index-views VIEW_STAGE=6_final
+	$(MAKE) lane-views lane-handoff index-views index-handoff VIEW_STAGE=6_final
+	$(MAKE) top-cts
+	$(MAKE) top-grt
 	$(MAKE) top-final
+	$(MAKE) top-handoff VIEW_STAGE=6_final
 	status=0; \
 	for level in lane index top; do \
 	  signoff run signoff/lti_$$level.toml --out build/signoff/lti_$$level.full || status=1; \
@@ -219,6 +223,8 @@ signoff:
 	$(MAKE) scan-shift LEVEL=top NETLIST=$(call flow_results,top)/6_final.odb \
 	  PARTITIONS="$(LANE_CLOSE)/6_final.odb $(INDEX_CLOSE)/6_final.odb" || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) -j 3 flat-timing || status=1; \
+	$(MAKE) -j 3 flat-clocks || status=1; \
 	exit $$status
 
 # FLAT TIMING

@@ -93,6 +93,12 @@ export HOLD_SLACK_MARGIN = 10
 # take no arguments and still stop on it, so the top does not yet pass 'make top-route' unaided.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
 
+# ROUTING
+# Detailed routing stops after twelve passes. From the tenth on, 142 markers stay: 140 where the top's M5
+# wire meets a lane's pin on its south edge, 24 nm from the end of the lane's own M5 supply strap beside it
+# (inside the lane's abstract, where the router cannot move either), and two at M7 strap ends over the index.
+export DETAILED_ROUTE_END_ITERATION = 12
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1
 # The platform gives M8 and M9 no resistance, which stops the drop analysis on the top's power straps.
