@@ -40,14 +40,11 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
 # Partition power, each from its closed database's sign-off at TT on the workload: the lane 63.3 mW
-# (runs/lti_lane_close_1.rst) and the index 112.9 mW (runs/lti_index_close_1.rst). The SRAMs take the
-# specification's estimates wherever they are counted alone.
+# (runs/lti_lane_close_1.rst) and the index 112.9 mW (runs/lti_index_close_1.rst). The
+# SRAMs sit inside the partitions, so the top lists no power of its own for them.
 [power]
 macro_mw.lti_lane = 63.3
 macro_mw.lti_index = 112.9
-macro_mw.fakeregfile_128x64 = 2.4
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeregfile_64x64 = 1.5
 # Written by scripts/bump_sources.py from the top's floorplan database.
 sources.VDD = [
   ["M9", 7.480, 16.680], ["M9", 7.480, 22.680], ["M9", 7.480, 28.680], ["M9", 7.480, 59.880], ["M9", 7.480, 65.880], ["M9", 7.480, 71.880], ["M9", 7.480, 103.080], ["M9", 7.480, 109.080], ["M9", 7.480, 115.080], ["M9", 7.480, 146.280], ["M9", 7.480, 152.280], ["M9", 7.480, 158.280], ["M9", 7.480, 189.480], ["M9", 7.480, 195.480], ["M9", 7.480, 201.480], ["M9", 7.480, 232.680], ["M9", 7.480, 238.680], ["M9", 7.480, 244.680], ["M9", 7.480, 275.880], ["M9", 7.480, 281.880], ["M9", 7.480, 287.880], ["M9", 7.480, 319.080], ["M9", 7.480, 325.080], ["M9", 7.480, 331.080],
@@ -93,8 +90,23 @@ reason = "asynchronous resets, released through the reset synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["csr_req"]
-reason = "the register port's request is asynchronous to core_clk"
+from = ["u_reg_port.core_request", "u_csr.done"]
+reason = "the register port's request level enters core_clk through the two flops of u_csr.u_request_sync, and the core's done level returns to reg_clk through the two flops of u_reg_port.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_wdata", "u_reg_port.core_we", "u_reg_port.core_word"]
+reason = "address, write flag and data are loaded in reg_clk while no request is pending and held until done returns; the core reads them only in the cycle that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.rdata"]
+reason = "read data is held in core_clk registers from the access until the next request; the register port loads csr_rdata only when the synchronized done arrives"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32 bits wide at byte addresses, and the interface specification's register port ignores the low two address bits"
 
 # Ports that the specification's budgets leave out: scan ports in mission mode, clocks and
 # resets, and the functional ports while shifting.

@@ -84,7 +84,15 @@ export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LTI_SCRIPTS)/lti_top_post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Sign-off of the third pass's routed top missed hold at FF by 28.7 ps into the lanes' credit inputs, 36 ps below
+# the flow's own +7.3 ps at global route, so the flow keeps 30 ps of hold margin.
+export HOLD_SLACK_MARGIN = 30
+
+# REPAIR
+# As in the partitions, the repair aims 20% under the slew limit and 10% under the capacitance limit: the
+# routed top had 280 pins at SS over the 320 ps limit, most by under 90 ps.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # GLOBAL ROUTE
 # Thirteen nets from the cells south of the index run straight up over it, in gcell columns that the

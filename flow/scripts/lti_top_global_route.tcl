@@ -19,7 +19,11 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+# scan_mode is held by case analysis, so the repair would leave its net alone: its inverter drove ten loads
+# across the die at 0.93 ns of slew. Freed for the repair only, it gets buffers like any other net.
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 detailed_placement -max_displacement $reach
 global_route -end_incremental -allow_congestion \

@@ -205,7 +205,9 @@ utl::info FLW 236 "top tree: $root_delays delay buffers ahead of its root (aim [
 # The tree builder spreads the top's registers over about 160 ps, more than the skew that the whole hierarchy
 # may have. The registers are grouped by the leaf buffer that clocks them, and a group that arrives early
 # gets delay buffers ahead of its leaf buffer's input, as many as its gap to the latest group takes at the
-# delay that one such buffer was measured to add. A group within 30 ps of the latest is left alone.
+# delay that one such buffer was measured to add, aiming 10 ps under the latest. The routed top's port
+# registers of the third pass still spread 56 ps about their mean at SS (47 allowed) with a 15 ps aim and
+# groups within 30 ps left alone.
 proc leaf_groups {} {
   set block [ord::get_db_block]
   set groups [dict create]
@@ -276,8 +278,8 @@ if {$earliest != "" && $latest - [lindex $earliest 1] > 30.0} {
       if {$name == [lindex $earliest 0]} {
         set late [expr {$late + $step}]
       }
-      set gap [expr {$latest - 15.0 - $late}]
-      if {$gap < 15.0} continue
+      set gap [expr {$latest - 10.0 - $late}]
+      if {$gap < 14.0} continue
       incr leaf_buffers [delay_leaf $name $delay_master [expr {min(12, int(round($gap / $step)))}]]
     }
   }
