@@ -297,7 +297,9 @@ foreach chain $chains {
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   set net [$iterm getNet]
-  set target [expr {min($top_middle - ($inside_early + $inside_late) / 2.0, $insertion_limit - 20.0 - $inside_late)}]
+  # On the routed third pass the top's registers came 30 to 42 ps earlier than this placement estimate and
+  # the pins up to 30 ps later (u_lane2 reached 603.6 ps at SS), so each pin aims 30 ps under its estimate.
+  set target [expr {min($top_middle - ($inside_early + $inside_late) / 2.0, $insertion_limit - 20.0 - $inside_late) - 30.0}]
   estimate_parasitics -placement
   set pin [get_pins $inst_name/$pin_name]
   set arrival [clock_arrival $pin]
