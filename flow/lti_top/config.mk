@@ -85,8 +85,9 @@ export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LTI_SCRIPTS)/lti_top_post_cts.tcl
 # Sign-off of the third pass's routed top missed hold at FF by 28.7 ps into the lanes' credit inputs, 36 ps below
-# the flow's own +7.3 ps at global route, so the flow keeps 30 ps of hold margin.
-export HOLD_SLACK_MARGIN = 30
+# the flow's own +7.3 ps at global route. A 30 ps margin ran the tree stage's hold repair out of buffers on
+# the scan paths (8,162, RSZ-0060), so the margin is 15 ps.
+export HOLD_SLACK_MARGIN = 15
 
 # REPAIR
 # As in the partitions, the repair aims 20% under the slew limit and 10% under the capacitance limit: the
