@@ -252,7 +252,7 @@ flat_env = FLAT_ROOT=$(CURDIR) FLAT_TOP=$(FLAT_TOP) FLAT_LANE=$(FLAT_LANE) FLAT_
 # fails if its script did.
 flat_session = $(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS=$(FLAT_OUT)/libraries_$(2).txt \
   sta -no_splash -exit scripts/$(3).tcl > $(FLAT_OUT)/$(4).log 2>&1; status=$$?; \
-  grep -h "^FLAT\|^SPEF\|^CLOCK" $(FLAT_OUT)/$(4).log; exit $$status
+  grep -h "^FLAT\|^SPEF\|^CLOCK\|^BUDGET" $(FLAT_OUT)/$(4).log; exit $$status
 
 flat_timing_runs := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing.$(mode).$(corner)))
 flat_clock_runs := $(foreach corner,$(FLAT_CORNERS),flat-clocks.$(corner))
@@ -278,6 +278,12 @@ $(flat_clock_runs): flat-clocks.%: flat-libraries
 
 flat-clocks: $(flat_clock_runs)
 
+# What the top uses of each partition port group's cycle, per placement, in mission mode at SS
+# (scripts/flat_budget.tcl), from which doc/constraints.rst sets the partitions' port budgets.
+.PHONY: flat-budget
+flat-budget: flat-libraries
+	@$(call flat_session,func,slow,flat_budget,budget_slow)
+
 # Both scripts on a small three-level case: they must pass on it, and fail on a missing SPEF, on a
 # SPEF of another netlist, on a partition that no path leaves and on a tightened clock limit.
 FLAT_CASE := $(FLAT_OUT)/case
@@ -290,10 +296,12 @@ flat-check:
 	$(call flat_case,good,index) flat-timing flat-clocks
 	! $(call flat_case,missing,index_missing) flat-timing > $(FLAT_OUT)/case_missing.log 2>&1
 	grep -q "^FLAT ERROR missing .*/index_missing/lti_index_slow.spef" $(FLAT_OUT)/case_missing.log
+	! $(call flat_case,budget,index_missing) flat-budget > $(FLAT_OUT)/case_budget.log 2>&1
+	grep -q "^FLAT ERROR missing .*/index_missing/lti_index_slow.spef" $(FLAT_OUT)/case_budget.log
 	! $(call flat_case,foreign,index_foreign) flat-timing > $(FLAT_OUT)/case_foreign.log 2>&1
 	grep -q "^FLAT ERROR .* loaded drivers without parasitics at SS" $(FLAT_OUT)/case_foreign.log
 	! $(call flat_case,tied,index_tied) flat-timing > $(FLAT_OUT)/case_tied.log 2>&1
 	grep -q "^FLAT func SS setup u_index -> top none" $(FLAT_OUT)/case_tied.log
 	! $(call flat_case,tight,index) flat-clocks CLOCK_PARTITION_PS=10 > $(FLAT_OUT)/case_tight.log 2>&1
 	grep -q "^CLOCK SS core_clk partition u_lane0 .* limit 10 FAIL" $(FLAT_OUT)/case_tight.log
-	@echo "flat_check: both scripts passed the good case and failed the four bad ones"
+	@echo "flat_check: both scripts passed the good case and failed the four bad ones, and the budget script failed on the missing SPEF"

@@ -331,6 +331,16 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - 2,160 (16 nets)
      - 178 to 200 router violations
      - 4,956
+   * - :doc:`lti_top_route_3`
+     - top
+     - GDS and whole sign-off run
+     - 36,108 placed, taps and fill aside
+     - -123.8 (sign-off, extracted)
+     - -0.74
+     - -28.7
+     - 1,621 (global route)
+     - 142 router markers
+     - –
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the
@@ -382,4 +392,5 @@ The bench changes for the mutant survivors are in :doc:`mutant_survivors`.
 The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.
 
 The first flat timing of the three levels is in :doc:`flat_timing_1`, and the lane's rtl check in
-:doc:`lane_rtl_check`.
+:doc:`lane_rtl_check`. Flat timing and clocks on the extracted final databases of every level are
+in :doc:`flat_timing_2`.

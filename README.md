@@ -10,16 +10,18 @@ the index and the top.
 
 ![Routed lane of commit bafc755, 127.4 x 203.8 um core, history macros in the north corners](runs/lti_lane_6_final.png)
 
-**The design is not signed off.** The RTL passes every bench run at 559 cycles per block. With
-scan flops every level places within the -47 ps allowed before the clock tree (lane -32.1 ps,
-index -7.8 ps, top +20.7 ps). The lane's closed database (`make lane-close`) passes setup
-(+20.8 ps), hold, IR drop (0.37%), DRC, LVS and 24 sign-off checks, and fails on size and record
-([record](runs/lti_lane_close_1.rst)). The index's second full pass fails on setup (-27.0 ps),
-hold (-1.1 ps) and 29 slew pins at FF ([record](runs/lti_index_route_2.rst)). The top has been
-detail-routed with about 180 router violations at the partitions' edges and has no GDS or sign-off
-run yet ([record](runs/lti_top_route_2.rst)). Every level is four to five times its cell estimate.
-Every open item stands in `signoff/pending`. The table below still gives the figures of the
-earlier runs it names.
+**The design is not signed off.** The RTL passes every bench run at 559 cycles per block. Each
+level has been routed to GDS and run through the whole sign-off. The closed lane (`make
+lane-close`) and the closed index (`make index-close`) pass every check but size and record:
+setup +20.8 and +30.6 ps at SS, hold +3.6 and +1.2 ps, IR drop 0.37% and 0.49%, DRC and LVS
+([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst)). The top's third pass
+reached GDS on those partitions; its sign-off misses setup on the scan inputs into the lanes in
+mission mode (-123.8 ps), hold at FF into the lanes' credit inputs (-28.7 ps), slew on 280 pins,
+port-register skew (56.4 against 47.2 ps) and 140 router markers at the lanes' south pins
+([record](runs/lti_top_route_3.rst)). Flat timing and clocks across the three levels on extracted
+parasitics read 119 to 151 ps of skew against 100 ([record](runs/flat_timing_2.rst)). Every
+level is four to five times its cell estimate. Every open item stands in `signoff/pending`, and
+the figures below come from commit `ad9c2c2` unless the row names another.
 
 ## Targets and measured results
 
@@ -28,31 +30,33 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload`, which now fails above 560 |
+| Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload`, which fails above 560 |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | 12 of 12 | 12 of 12 | `signoff run signoff/lti_top.toml --only lock,design,bench` |
 | Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | [mutant survivors](runs/mutant_survivors.rst) |
-| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (was 24 and 13) | [mutant survivors](runs/mutant_survivors.rst) |
-| Mutants, index-level draw | 26 of 30 and 14 of 20 | 22 of 30 (missed) and 20 of 20 | [index full pass](runs/lti_index_route_1.rst) |
-| Coverage, lines and branches | 90% | passes at every level, now in CI | `signoff run --only coverage` at each level |
-| Lane cells | 22,000 planned, 66,000 allowed | 100,722 at synthesis (missed) | lane synthesis at `bafc755` |
-| Index cells | 21,000 planned, 63,000 allowed | 97,456 at synthesis (missed) | index synthesis at `903bb69` |
-| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 32,691 at synthesis (missed) | top synthesis at `019ec28` |
-| Placed WNS at SS, lane | no worse than -47 ps at this stage | -32.1 ps, +0.9 ps after the clock tree | [lane full pass 2](runs/lti_lane_route_2.rst), commit `bafc755` |
-| Placed WNS at SS, index | no worse than -47 ps at this stage | -9.0 ps with scan flops | [index placements 11 to 14](runs/lti_index_place_7.rst) |
-| Placed WNS at SS, top | no worse than -47 ps at this stage | -130.0 ps on the taller index (missed); +6.4 ps on the old outline | [top placement 3](runs/lti_top_place_3.rst), [top placement 2](runs/lti_top_place_2.rst) |
-| Lane utilization | 54% | 54.1% | lane of `bafc755` |
-| Index utilization | 52% | 50.7% on a 538.92 x 75.6 um core | [index placements 11 to 14](runs/lti_index_place_7.rst) |
-| Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1), 8.64 um channels | [top placement 3](runs/lti_top_place_3.rst) |
-| SLVT share | at most 28% per level | lane 10.7%, index 6.0%, top 21.3% | `scripts/check_floorplan.py` on the placed levels |
-| Scan chains | 4 per partition, 2 at the top | 4, 4 and 2 stitched; lane and index shifted in simulation | [scan shift](runs/scan_shift_1.rst), [top placement 3](runs/lti_top_place_3.rst) |
-| Routed setup and hold, index | 0 | setup -56.2 ps at SS, hold -5.3 ps at FF (missed) | [index full pass](runs/lti_index_route_1.rst), RTL of `1a44eaa` |
-| Routed setup and hold, lane | 0 | setup -38.6 ps at SS (missed), hold +3.6 ps | [lane full pass 2](runs/lti_lane_route_2.rst), commit `bafc755` |
-| Insertion delay inside a partition | at most 350 ps | lane 241 ps (skew 30 ps), index 291 ps (skew 101 ps) mean arrival at SS | lane full pass 2, index full pass |
-| Insertion from the top's port, skew across the hierarchy | 590 ps, 100 ps | 808 ps at the top's own flops, 567 ps of setup skew (missed) | [top placement 3](runs/lti_top_place_3.rst) |
-| DRC and LVS | no class of error beyond a stock block's | lane and index pass both | lane full pass 2, index full pass |
-| IR drop inside a partition | 0.5% | index 0.49%; lane 11.3% at a history macro (missed) | index full pass, lane full pass 2 |
-| Routed power | | lane 63.3 mW, index 116.2 mW (typical, workload activity) | lane full pass 2, index full pass |
+| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, index-level draw | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | [closed index](runs/lti_index_close_1.rst) |
+| Coverage, lines and branches | 90% | passes at every level (index 99.7% and 99.6%), in CI | `signoff run --only coverage` at each level |
+| Lane cells | 22,000 planned, 66,000 allowed | 90,624 routed, buffers and ties aside (missed) | [closed lane](runs/lti_lane_close_1.rst) |
+| Index cells | 21,000 planned, 63,000 allowed | 88,675 routed, buffers and ties aside (missed) | [closed index](runs/lti_index_close_1.rst) |
+| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | within 30,000 routed (sign-off size passes); 32,691 at synthesis | [top third pass](runs/lti_top_route_3.rst) |
+| Placed WNS at SS, every level | no worse than -47 ps at this stage | lane -32.1 ps, index -7.8 ps, top +8.7 ps | [lane full pass 2](runs/lti_lane_route_2.rst), [index second pass](runs/lti_index_route_2.rst), [top third pass](runs/lti_top_route_3.rst) |
+| Routed setup at SS, lane / index | 0 | +20.8 ps / +30.6 ps | [closed lane](runs/lti_lane_close_1.rst), [closed index](runs/lti_index_close_1.rst) |
+| Routed hold, lane / index | 0 | +3.6 ps / +1.2 ps at FF | the same |
+| Routed setup and hold, top | 0 | setup -123.8 ps at SS (scan inputs into the lanes), hold -28.7 ps at FF (missed) | [top third pass](runs/lti_top_route_3.rst) |
+| Flat setup and hold across the boundaries | 0 | setup -405.4 ps at SS (scan input into `u_lane3`), -25.6 ps functional (`u_lane2` into the crossbar); hold -35.0 ps at FF (missed) | [flat timing 2](runs/flat_timing_2.rst) |
+| Lane utilization | 54% | 55.9% routed | closed lane |
+| Index utilization | 52% | 52.3% routed (52.7% with macros) | closed index |
+| Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1), 8.64 um channels | `make check-floorplan` on the routed top |
+| SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 20.1% routed | `scripts/check_floorplan.py` on the final databases |
+| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains (67,597 flops) shift on the routed top with routed partitions | [top third pass](runs/lti_top_route_3.rst) |
+| Insertion delay inside a partition | at most 350 ps | lane 254 ps, index 323.5 ps at SS, flat | [flat timing 2](runs/flat_timing_2.rst) |
+| Insertion from the top's port | at most 590 ps | top 536.8 ps, lanes up to 603.6 ps, index 602.9 ps at SS (missed) | [flat timing 2](runs/flat_timing_2.rst) |
+| Skew across the hierarchy | at most 100 ps | 150.9 ps at SS, 119.4 ps at FF (missed) | [flat timing 2](runs/flat_timing_2.rst) |
+| Routing | no overflow, no router marker | lane and index clean; top 142 markers after global overflow of 1,621 | closed lane and index, [top third pass](runs/lti_top_route_3.rst) |
+| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top LVS passes | closed lane and index, top third pass |
+| IR drop inside a partition | 0.5% | lane 0.37% (VSS), index 0.49% | closed lane and index |
+| Routed power (TT, workload) | | lane 63.3 mW, index 112.9 mW | closed lane and index |
 
 ## Using the repository
 
@@ -108,36 +112,37 @@ them unchanged.
 
 ## Open items
 
-- Size. Every level is four to five times its estimate. The largest units are the decoder and the
-  tokenizer with its descriptor buffers in the lane, and the index's banks with their queues and
-  page pools. `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only 1.6% smaller
-  ([trial](runs/max_token_bytes.rst)).
-- Timing. The index routed at -56.2 ps on its page pool's slot select into the posting write
-  data, on the RTL before its last change. On the current RTL one bank path (queue head, grant,
-  `reserve_q`) swings by up to 130 ps between placements ([record](runs/lti_index_place_7.rst)).
-  The top misses its placed target on the new outline at its input skid (-130.0 ps).
-- Clock tree at the top. With the partitions' views carrying their own insertion delay, the tree
-  builder clocks the lane pins at 254 ps and the top's own flops at up to 808 ps, against 590 ps
-  from the port and 100 ps of skew ([record](runs/lti_top_place_3.rst)). The top has not been
-  routed past global routing, and its global route needs its overflow over the index allowed
-  ([record](runs/lti_top_route_1.rst)).
-- Physical design. The lane (at `bafc755`) and the index (at `1a44eaa`, before its last RTL
-  change) have each been through a full pass. The lane's history macros are fed only through the
-  core straps below them (11.3% drop); their straps must become supply pins. The partitions' final views, flat timing on extracted parasitics at every level, the top's
-  IR drop and the rebudget are not done.
-- Slew. The index's routed clock leaves reach 112.6 ps at TT (60 allowed) and 25 data pins exceed
-  320 ps. The flow's repair now aims 20% under the data limit, which the index's tree and
-  placement stages did not yet have.
+Each is also a row of `signoff/pending`.
+
+- Size. The lane (90,624 cells) and the index (88,675) are four times their estimates. The largest
+  units are the decoder and the tokenizer with its descriptor buffers in the lane, and the index's
+  banks with their queues and page pools. `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only
+  1.6% smaller ([trial](runs/max_token_bytes.rst)).
+- Top timing. Setup on the scan inputs into the partitions in mission mode, which the partitions'
+  views time as one-cycle paths; hold at FF into the lanes' credit inputs; slew on the inverted
+  `scan_mode` net and on high-fanout nets; the port registers' skew
+  ([record](runs/lti_top_route_3.rst)). A fourth pass with the fixes for each is described there.
+- Clocks across the hierarchy. Skew 119 to 151 ps against 100, and insertion up to 603.6 ps
+  against 590 at SS ([record](runs/flat_timing_2.rst)). The top's tree is balanced on placement
+  estimates, which the routed clocks missed by 30 to 42 ps.
+- Top routing. 140 router markers where the top's wires meet lane pins 24 nm from the lane's own
+  supply strap ends, and 4 at M7 strap ends over the index; the global route overflows by 1,621
+  over the index, which the detailed router resolves.
+- Top power and IR drop: not yet judged; the third pass's run stopped on SRAM power entries that
+  the top does not hold.
+- Port budgets. The partitions' port budgets in `doc/constraints.rst` are the floorplan's estimate;
+  the flat measurement per port group (`make flat-budget`) is the basis for the rebudget.
+- Record. `runs/signoff.csv` has no row, since no level passes.
 - Unread inputs. The index never reads `ins_data` bits 2:0 of banks 4 to 7, and the bench cannot
-  see those bits of a token at the lane port.
+  see those bits of a token at the lane port. The top never reads `csr_addr[1:0]`, as the
+  interface specification says.
 - Clock gates. The `lti_clock_gate` wrapper exists, but no register bank is gated yet.
-- Scan. Every level is stitched (four chains in each partition, two at the top). The routed lane
-  and index shift in simulation ([record](runs/scan_shift_1.rst), [lane full pass 2](runs/lti_lane_route_2.rst));
-  the top has not been shifted.
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
 - The workload run has one cycle of margin (559 against 560), so a change that costs two cycles a
   block fails the bench.
+- The lane's closure was built with the closure scripts before they took per-level options; `make
+  lane-close` finds its key changed and builds it again. That rebuild has not been run.
 - Yosys reads some RTL patterns differently from Verilator or renames registers
-  ([record](runs/yosys_reading.rst), [rtl check](runs/lane_rtl_check.rst)). The index's routed
+  ([record](runs/yosys_reading.rst), [rtl check](runs/lane_rtl_check.rst)). Every level's routed
   netlist passes the rtl check and the gate-level bench.
