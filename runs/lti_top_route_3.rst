@@ -139,7 +139,8 @@ Fourth pass
 -----------
 
 Started from synthesis with, from these readings: the scan inputs timed in one period in the
-flow, a 30 ps hold margin, slew and capacitance margins of 20% and 10% as in the partitions, the
+flow, a 15 ps hold margin (30 ps ran the tree stage's hold repair out of buffers, RSZ-0060 after
+8,162 of them), slew and capacitance margins of 20% and 10% as in the partitions, the
 ``scan_mode`` net freed for the global-route repair only, the leaves balanced to 10 ps under the
 latest group, and each partition pin aimed 30 ps under its placement estimate, since
 :doc:`flat_timing_2` read the routed top's registers 30 to 42 ps earlier and the pins up to 30 ps

@@ -28,9 +28,10 @@ proc worst_arrival {pin} {
 foreach partition $partitions {
     # Mean clock arrival at the partition's registers (arrivals in ps)
   set arrivals {}
+  # Only the rising edge: a clock pin's falling arrival counts from the falling edge at half the period.
   foreach pin [all_registers -clock core_clk -clock_pins] {
     if {![string match "$partition/*" [get_full_name $pin]]} continue
-    set arrival [worst_arrival $pin]
+    set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne ""} {
       lappend arrivals $arrival
     }

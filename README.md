@@ -83,8 +83,11 @@ synthesis and placement take 24 minutes, the mutants and coverage 11 and the fou
 | `make scan-shift LEVEL=lane` | shifts a pattern through every scan chain of a level's netlist (`NETLIST=`, default its placed database) |
 | `make lane-place`, `index-place`, `top-place` | the flow of a level through placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, `-check`, `-report`, `-image`) |
 | `make lane-views index-views VIEW_STAGE=4_cts` | each partition's LEF and Liberty at slow, typical and fast, each corner in a session of its own |
-| `make lane-handoff index-handoff top-handoff` | netlist, SPEF per corner and mode SDCs beside the views |
+| `make lane-close index-close` | the closure stage on a routed partition: repair on its extraction, incremental route, threshold swaps, GDS (variant `close`, the final database) |
+| `make top-grt` | the top's global route stage, which allows the overflow over the index |
+| `make lane-handoff index-handoff top-handoff` | netlist, SPEF per corner, GDS and mode SDCs beside the views |
 | `make flat-timing`, `make flat-clocks` | the whole design timed flat in OpenSTA, and insertion and skew across the hierarchy against their limits |
+| `make flat-budget` | what the top uses of each partition port group's cycle, per placement, at SS in mission mode, from the same flat session |
 | `make flat-check` | both flat scripts on a small three-level case, where they must pass and then fail on four bad inputs |
 | `make check-floorplan FLOORPLAN_LEVELS="lane index top"` | outline, utilization, keep-outs, pins, layers, SLVT share and every scan chain of the placed levels |
 | `make signoff` | every level from a clean checkout to GDS, the views, `signoff run` at every level and the project's own scripts (hours, outside CI) |
