@@ -10,7 +10,7 @@
 source $::env(FLAT_ROOT)/scripts/flat_read.tcl
 
 set period [expr {[get_property [get_clocks core_clk] period]}]
-set groups {cin_ dsc_ cfg_ sts_ core_rst scan_ ins_ m_axis_}
+set groups [expr {[info exists ::env(FLAT_BUDGET_GROUPS)] ? $::env(FLAT_BUDGET_GROUPS) : {cin_ dsc_ cfg_ sts_ core_rst scan_ ins_ m_axis_}}]
 set failed 0
 
 proc worst_arrival {pin} {
@@ -53,13 +53,24 @@ foreach partition $partitions {
       foreach pin $pins {
         set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1]
         if {![llength $paths]} continue
-        set arrival [worst_arrival $pin]
-        if {$arrival eq ""} continue
+        set path [lindex $paths 0]
+        # The hierarchical pin has no arrival of its own: an input takes the first point of the path inside
+        # the partition, and an output the last point inside it.
+        set inside ""
+        foreach point [get_property $path points] {
+          set name [get_full_name [get_property $point pin]]
+          if {[string match "$partition/*" $name]} {
+            if {$direction eq "input" && $inside ne ""} break
+            set inside [get_property $point arrival]
+          } elseif {$direction eq "output" && $inside ne ""} {
+            break
+          }
+        }
+        if {$inside eq ""} continue
         if {$direction eq "input"} {
-          set used [expr {$arrival - $mean}]
+          set used [expr {$inside - $mean}]
         } else {
-          set slack [get_property [lindex $paths 0] slack]
-          set used [expr {$period + $mean - ($arrival + $slack)}]
+          set used [expr {$period + $mean - ($inside + [get_property $path slack])}]
         }
         if {$worst eq "" || $used > $worst} {
           set worst $used
