@@ -127,8 +127,123 @@ In shift mode the scan ports of both partitions get 3,500 ps each way. This is t
 budget plus up to 400 um of top wire (180 ps) and the skew allowance, rounded up. The other ports keep
 their mission-mode figures, which are far inside the 10 ns period.
 
-The budgets are an estimate from the floorplan. They are to be measured again from flat timing with
-extracted parasitics once both levels are routed, and rebudgeted once.
+The budgets above are an estimate from the floorplan, and the partitions' SDCs still carry them.
+
+Measured use of the budgets
+---------------------------
+
+``make flat-budget`` (``scripts/flat_budget.tcl``) reads the three final databases flat with their
+extracted parasitics, in mission mode at SS, and prints for each partition placement and port group
+what the top side uses of the cycle, counted like the partitions' own port delays from the mean clock
+arrival at the partition's registers: for an input, the latest arrival at the boundary; for an output,
+the period less the latest time the data may leave the boundary. The figures below come from the top
+of commit ``ad9c2c2`` (third pass, runs/lti_top_route_3.rst) on the closed lane and index. The
+binding placement is the one with the largest use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget now (ps)
+     - u_lane0 / 1 / 2 / 3 (ps)
+     - Binding placement
+     - First measured budget (ps)
+   * - lane ``cin_*`` in
+     - 550
+     - 150.4 / 192.5 / 201.8 / 220.9
+     - ``u_lane3`` (``cin_valid``)
+     - 250
+   * - lane ``cin_credit`` out
+     - 470
+     - 422.6 / 336.7 / 392.1 / 536.3
+     - ``u_lane3``
+     - 560
+   * - lane ``dsc_*`` in (credits)
+     - 580
+     - 127.9 / 49.8 / 51.1 / 112.7
+     - ``u_lane0``
+     - 160
+   * - lane ``dsc_*`` out
+     - 500
+     - 732.4 / 794.9 / 753.9 / 764.6
+     - ``u_lane1`` (``dsc_bank[1]``)
+     - 820
+   * - lane ``cfg_*`` in
+     - 580
+     - 280.2 / 213.9 / 300.3 / 373.7
+     - ``u_lane3``
+     - 400
+   * - lane ``sts_*`` out
+     - 500
+     - 802.1 / 735.5 / 602.8 / 679.2
+     - ``u_lane0`` (``sts_idle``)
+     - 830
+   * - lane ``core_rst`` in
+     - 580
+     - 223.6 / 117.7 / 95.2 / 181.7
+     - ``u_lane0``
+     - 250
+   * - lane ``scan_*`` in, mission mode
+     - 580
+     - 677.8 / 631.5 / 698.0 / 936.1
+     - ``u_lane3`` (``scan_in[1]``)
+     - see below
+   * - lane ``scan_*`` out, mission mode
+     - 500
+     - 272.4 / 415.9 / 530.7 / 607.4
+     - ``u_lane3``
+     - see below
+   * - index ``ins_*`` in
+     - 520
+     - 364.6
+     - ``u_index`` (``ins_data[376]``)
+     - 390
+   * - index ``ins_credit`` out
+     - 440
+     - 567.3
+     - ``u_index``
+     - 590
+   * - index ``m_axis_tready`` in
+     - 520
+     - 116.7
+     - ``u_index``
+     - 140
+   * - index ``sts_*`` out
+     - 520
+     - 696.9
+     - ``u_index`` (``sts_idle``)
+     - 720
+   * - index ``core_rst`` in
+     - 600
+     - 20.4
+     - ``u_index``
+     - 50
+   * - index ``scan_*`` in / out, mission mode
+     - 600 / 520
+     - 862.2 / 509.2
+     - ``u_index``
+     - see below
+
+The first measured budget is the binding use rounded up, with 20 ps kept for the top's next
+repair. Three things follow from it:
+
+* The top takes far less than its half on the inputs that it registers (``cin_*``, credits,
+  ``cfg_*``, ``core_rst``, ``ins_*``, ``m_axis_tready``), so those partition inputs can get more of
+  the cycle. The credit outputs (``cin_credit`` of ``u_lane3``, ``ins_credit``) use 540 to 570 ps,
+  more than their 440 to 470 ps budgets.
+* On the descriptor and status outputs the top uses 730 to 800 ps, well over its half: the wire
+  from the lanes' south edge runs into the crossbar stations' head and tail selection before their
+  flops (``u_lane2`` into ``u_station4.stage_head`` missed by 25.6 ps flat). Those budgets would leave
+  a lane 120 to 140 ps from its clock to its pin, which the lane's own output paths (about 200 ps)
+  do not meet, so the fix belongs in the top (a flop at the boundary, or the stations nearer the
+  lanes) and not in the lane's SDC.
+* The scan ports are timed in mission mode by the partitions' views as one-cycle paths, which the
+  top's third pass had not repaired (it gave them ten periods). Their mission-mode figure is not a
+  budget to keep: in mission mode ``scan_en`` is low and the scan input reaches no flop's data.
+  The fourth pass times them in one period in its flow.
+
+These measured budgets are not yet in the partitions' SDCs: the lane and the index were closed
+against the floorplan budgets above, and rebuilding them on new budgets is the next step.
 
 Top budgets
 -----------

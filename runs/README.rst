@@ -341,6 +341,16 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - 1,621 (global route)
      - 142 router markers
      - –
+   * - :doc:`lti_top_route_4`
+     - top
+     - GDS, sign-off but drc and mutants
+     - 37,093 placed, taps and fill aside
+     - -36.1 (sign-off, extracted)
+     - -0.16
+     - -15.6
+     - 1,757 (global route)
+     - 180 router markers (23 shorts)
+     - 4,939
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the

@@ -11,17 +11,18 @@ the index and the top.
 ![Routed lane of commit bafc755, 127.4 x 203.8 um core, history macros in the north corners](runs/lti_lane_6_final.png)
 
 **The design is not signed off.** The RTL passes every bench run at 559 cycles per block. Each
-level has been routed to GDS and run through the whole sign-off. The closed lane (`make
+level has been routed to GDS; the lane, the index and the top's third pass ran the whole sign-off,
+and the top's fourth pass every check but drc and mutants. The closed lane (`make
 lane-close`) and the closed index (`make index-close`) pass every check but size and record:
 setup +20.8 and +30.6 ps at SS, hold +3.6 and +1.2 ps, IR drop 0.37% and 0.49%, DRC and LVS
-([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst)). The top's third pass
-reached GDS on those partitions; its sign-off misses setup on the scan inputs into the lanes in
-mission mode (-123.8 ps), hold at FF into the lanes' credit inputs (-28.7 ps), slew on 280 pins,
-port-register skew (56.4 against 47.2 ps) and 140 router markers at the lanes' south pins
-([record](runs/lti_top_route_3.rst)). Flat timing and clocks across the three levels on extracted
-parasitics read 119 to 151 ps of skew against 100 ([record](runs/flat_timing_2.rst)). Every
-level is four to five times its cell estimate. Every open item stands in `signoff/pending`, and
-the figures below come from commit `ad9c2c2` unless the row names another.
+([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst)). The top's fourth pass
+reached GDS on those partitions ([record](runs/lti_top_route_4.rst)): setup misses only on the scan
+inputs into the lanes in mission mode (-36.1 ps), hold at FF into the lanes' credit inputs
+(-15.6 ps), 176 slew pins, port-register skew at FF (50.7 against 47.2 ps), router shorts over the
+index, and a 79% VDD drop in the first row above the index's halo. Flat clocks on extracted
+parasitics pass insertion at every corner and read 108 to 133 ps of skew against 100. The lane
+and the index are four times their cell estimates. Every open item stands in `signoff/pending`, and
+the figures below come from commit `4db2a5b` unless the row names another.
 
 ## Targets and measured results
 
@@ -39,24 +40,24 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Coverage, lines and branches | 90% | passes at every level (index 99.7% and 99.6%), in CI | `signoff run --only coverage` at each level |
 | Lane cells | 22,000 planned, 66,000 allowed | 90,624 routed, buffers and ties aside (missed) | [closed lane](runs/lti_lane_close_1.rst) |
 | Index cells | 21,000 planned, 63,000 allowed | 88,675 routed, buffers and ties aside (missed) | [closed index](runs/lti_index_close_1.rst) |
-| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | within 30,000 routed (sign-off size passes); 32,691 at synthesis | [top third pass](runs/lti_top_route_3.rst) |
+| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 29,459 routed, buffers and ties aside (sign-off size passes); 32,686 at synthesis | [top fourth pass](runs/lti_top_route_4.rst) |
 | Placed WNS at SS, every level | no worse than -47 ps at this stage | lane -32.1 ps, index -7.8 ps, top +8.7 ps | [lane full pass 2](runs/lti_lane_route_2.rst), [index second pass](runs/lti_index_route_2.rst), [top third pass](runs/lti_top_route_3.rst) |
 | Routed setup at SS, lane / index | 0 | +20.8 ps / +30.6 ps | [closed lane](runs/lti_lane_close_1.rst), [closed index](runs/lti_index_close_1.rst) |
 | Routed hold, lane / index | 0 | +3.6 ps / +1.2 ps at FF | the same |
-| Routed setup and hold, top | 0 | setup -123.8 ps at SS (scan inputs into the lanes), hold -28.7 ps at FF (missed) | [top third pass](runs/lti_top_route_3.rst) |
-| Flat setup and hold across the boundaries | 0 | setup -405.4 ps at SS (scan input into `u_lane3`), -25.6 ps functional (`u_lane2` into the crossbar); hold -35.0 ps at FF (missed) | [flat timing 2](runs/flat_timing_2.rst) |
+| Routed setup and hold, top | 0 | setup -36.1 ps at SS (scan inputs into the lanes, mission mode), hold -15.6 ps at FF (missed) | [top fourth pass](runs/lti_top_route_4.rst) |
+| Flat setup and hold across the boundaries | 0 | setup -159.7 ps at SS (scan input into `u_lane3`), -3.4 ps functional (`u_lane3` into the crossbar); hold -19.9 ps at FF (missed) | [top fourth pass](runs/lti_top_route_4.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
 | Lane utilization | 54% | 55.9% routed | closed lane |
 | Index utilization | 52% | 52.3% routed (52.7% with macros) | closed index |
 | Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1), 8.64 um channels | `make check-floorplan` on the routed top |
-| SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 20.1% routed | `scripts/check_floorplan.py` on the final databases |
-| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains (67,597 flops) shift on the routed top with routed partitions | [top third pass](runs/lti_top_route_3.rst) |
-| Insertion delay inside a partition | at most 350 ps | lane 254 ps, index 323.5 ps at SS, flat | [flat timing 2](runs/flat_timing_2.rst) |
-| Insertion from the top's port | at most 590 ps | top 536.8 ps, lanes up to 603.6 ps, index 602.9 ps at SS (missed) | [flat timing 2](runs/flat_timing_2.rst) |
-| Skew across the hierarchy | at most 100 ps | 150.9 ps at SS, 119.4 ps at FF (missed) | [flat timing 2](runs/flat_timing_2.rst) |
-| Routing | no overflow, no router marker | lane and index clean; top 142 markers after global overflow of 1,621 | closed lane and index, [top third pass](runs/lti_top_route_3.rst) |
-| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top LVS passes | closed lane and index, top third pass |
-| IR drop inside a partition | 0.5% | lane 0.37% (VSS), index 0.49% | closed lane and index |
-| Routed power (TT, workload) | | lane 63.3 mW, index 112.9 mW | closed lane and index |
+| SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 19.6% routed | `scripts/check_floorplan.py` on the final databases |
+| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains (67,597 flops) shift on the routed top with routed partitions | [top fourth pass](runs/lti_top_route_4.rst) |
+| Insertion delay inside a partition | at most 350 ps | lane 254 ps, index 323.6 ps at SS, flat | [top fourth pass](runs/lti_top_route_4.rst) |
+| Insertion from the top's port | at most 590 ps | top 508.8 ps, lanes up to 565.9 ps, index 585.2 ps at SS | [top fourth pass](runs/lti_top_route_4.rst) |
+| Skew across the hierarchy | at most 100 ps | 133.2 ps at SS, 108.0 ps at FF (missed) | [top fourth pass](runs/lti_top_route_4.rst) |
+| Routing | no overflow, no router marker | lane and index clean; top 180 markers (23 M6 shorts over the index) after global overflow of 1,757 | closed lane and index, [top fourth pass](runs/lti_top_route_4.rst) |
+| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top: third pass 2 M7.S.1 markers and LVS clean, fourth pass LVS finds the router's shorts, drc not run | closed lane and index, top third and fourth pass |
+| IR drop | 0.5% inside a partition, 2% at the top | lane 0.37% (VSS), index 0.49%; top VDD 79.3% (missed) | closed lane and index, top fourth pass |
+| Routed power (TT, workload) | | lane 63.3 mW, index 112.9 mW, whole 385.4 mW | closed lane and index, top fourth pass |
 
 ## Using the repository
 
@@ -121,18 +122,17 @@ Each is also a row of `signoff/pending`.
   units are the decoder and the tokenizer with its descriptor buffers in the lane, and the index's
   banks with their queues and page pools. `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only
   1.6% smaller ([trial](runs/max_token_bytes.rst)).
-- Top timing. Setup on the scan inputs into the partitions in mission mode, which the partitions'
-  views time as one-cycle paths; hold at FF into the lanes' credit inputs; slew on the inverted
-  `scan_mode` net and on high-fanout nets; the port registers' skew
-  ([record](runs/lti_top_route_3.rst)). A fourth pass with the fixes for each is described there.
-- Clocks across the hierarchy. Skew 119 to 151 ps against 100, and insertion up to 603.6 ps
-  against 590 at SS ([record](runs/flat_timing_2.rst)). The top's tree is balanced on placement
-  estimates, which the routed clocks missed by 30 to 42 ps.
+- Top timing. Setup on the scan inputs into the partitions in mission mode (-36.1 ps), which the
+  partitions' views time as one-cycle paths; hold at FF into the lanes' credit inputs (-15.6 ps);
+  176 slew pins; the port registers' skew at FF ([record](runs/lti_top_route_4.rst)).
+- Clocks across the hierarchy. Skew 108 to 133 ps against 100; insertion passes. The top's tree
+  is balanced on placement estimates, which the routed clocks miss by up to 40 ps.
 - Top routing. 140 router markers where the top's wires meet lane pins 24 nm from the lane's own
-  supply strap ends, and 4 at M7 strap ends over the index; the global route overflows by 1,621
-  over the index, which the detailed router resolves.
-- Top power and IR drop: not yet judged; the third pass's run stopped on SRAM power entries that
-  the top does not hold.
+  supply strap ends; 23 M6 shorts where three nets drop onto the index's supply straps, which LVS
+  finds; M7 markers at strap ends over the index. The global route overflows by 1,757 over the
+  index.
+- Top IR drop. 79.3% on VDD in the first row above the index's halo, whose VDD rail no strap
+  reaches once the grid keeps clear of the partitions' edges; 9.75% on VSS at the index.
 - Port budgets. The partitions' port budgets in `doc/constraints.rst` are the floorplan's estimate;
   the flat measurement per port group (`make flat-budget`) is the basis for the rebudget.
 - Record. `runs/signoff.csv` has no row, since no level passes.
