@@ -144,4 +144,4 @@ flow, a 15 ps hold margin (30 ps ran the tree stage's hold repair out of buffers
 ``scan_mode`` net freed for the global-route repair only, the leaves balanced to 10 ps under the
 latest group, and each partition pin aimed 30 ps under its placement estimate, since
 :doc:`flat_timing_2` read the routed top's registers 30 to 42 ps earlier and the pins up to 30 ps
-later than estimated.
+later than estimated. Its record is :doc:`lti_top_route_4`.

@@ -70,10 +70,9 @@ checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation and the flat scripts' fail case.
-Its last run, on a clean clone of commit `5c33a8c` with an empty `HOME`, passed 15 of 15 steps in
-31 minutes, longer than the aimed 20, on a machine that was also routing the lane: the lane's
-synthesis and placement take 24 minutes, the mutants and coverage 11 and the four-state simulation
-19, side by side, and the scan shift adds 4 minutes after the placement.
+Its last run, on a clean clone of commit `4db2a5b` with an empty `HOME`, passed 15 of 15 steps in
+26 minutes, longer than the aimed 20, on a machine that was also signing off the top: the lane's
+synthesis and placement take 22 minutes and the four-state simulation 21, side by side.
 
 | Target | What it does |
 |---|---|
