@@ -208,6 +208,11 @@ binding placement is the one with the largest use.
      - 116.7
      - ``u_index``
      - 140
+   * - index ``m_axis_*`` out
+     - 440
+     - 400.2
+     - ``u_index`` (``m_axis_tdata[197]``)
+     - 420
    * - index ``sts_*`` out
      - 520
      - 696.9
