@@ -72,11 +72,18 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {csr_ack csr_rdata[*]}]
 
 # SCAN PORTS
 # Chains 0 to 20 shift on core_clk and chain 21 on reg_clk.
-set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20]}]
-set_input_delay {*}$core_outside -max 470 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_input_delay {*}$reg_outside -max 470 [get_ports {scan_in[21]}]
+# A scan input carries nothing in mission mode either: scan_en is low, so no scan flop takes its scan
+# input. The partitions' timing views still time scan_in against core_clk, as one period from the port,
+# which the fourth pass missed by 36 ps at SS into u_lane3 with 470 ps outside. Like the scan outputs,
+# the inputs keep a 100 ps budget here, so that their paths stay timed; the shift SDC holds them to
+# the tester's.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}]
+set_input_delay {*}$core_outside -max 470 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -max 100 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_input_delay {*}$reg_outside -max 100 [get_ports {scan_in[21]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[21]}]
 # A scan output carries nothing in mission mode, where it only shows the last flop of a chain. It
 # keeps a 100 ps budget so that its path stays timed, and the shift SDC holds it to the tester's.

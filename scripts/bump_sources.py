@@ -3,12 +3,13 @@ import sys
 import odb
 
 # BUMP ARRAY
-# Bumps stand on a 43.2 um grid of rows and every second M9 strap of each rail, with the VDD and VSS
-# columns interleaved. A bump's 16 um pad lands on its strap over three points, 6 um apart, because a
+# Bumps stand on a 43.2 um grid of rows and every fourth M9 strap of each rail (43.2 um, the straps
+# being 10.8 um apart), with the VDD and VSS columns interleaved 21.6 um apart. A bump's 16 um pad lands on its strap over three points, 6 um apart, because a
 # single point on the thin M9 strap overstates the drop.
 ROW_PITCH = 43.2
 PAD_POINTS = (-6.0, 0.0, 6.0)
-FIRST_STRAP = {"VDD": 0, "VSS": 1}
+FIRST_STRAP = {"VDD": 0, "VSS": 2}
+STRAP_STEP = 4
 
 
 def strap_centres(block, net_name):
@@ -37,7 +38,7 @@ def main():
 
     print("# Written by scripts/bump_sources.py from the top's floorplan database.")
     for net, first in FIRST_STRAP.items():
-        columns = strap_centres(block, net)[first::2]
+        columns = strap_centres(block, net)[first::STRAP_STEP]
         print("sources.%s = [" % net)
         for x in columns:
             points = ['["M9", %.3f, %.3f]' % (x / micron, row + offset) for row in rows for offset in PAD_POINTS]

@@ -47,19 +47,19 @@ macro_mw.lti_lane = 63.3
 macro_mw.lti_index = 112.9
 # Written by scripts/bump_sources.py from the top's floorplan database.
 sources.VDD = [
-  ["M9", 7.480, 16.680], ["M9", 7.480, 22.680], ["M9", 7.480, 28.680], ["M9", 7.480, 59.880], ["M9", 7.480, 65.880], ["M9", 7.480, 71.880], ["M9", 7.480, 103.080], ["M9", 7.480, 109.080], ["M9", 7.480, 115.080], ["M9", 7.480, 146.280], ["M9", 7.480, 152.280], ["M9", 7.480, 158.280], ["M9", 7.480, 189.480], ["M9", 7.480, 195.480], ["M9", 7.480, 201.480], ["M9", 7.480, 232.680], ["M9", 7.480, 238.680], ["M9", 7.480, 244.680], ["M9", 7.480, 275.880], ["M9", 7.480, 281.880], ["M9", 7.480, 287.880], ["M9", 7.480, 319.080], ["M9", 7.480, 325.080], ["M9", 7.480, 331.080],
-  ["M9", 50.680, 16.680], ["M9", 50.680, 22.680], ["M9", 50.680, 28.680], ["M9", 50.680, 59.880], ["M9", 50.680, 65.880], ["M9", 50.680, 71.880], ["M9", 50.680, 103.080], ["M9", 50.680, 109.080], ["M9", 50.680, 115.080], ["M9", 50.680, 146.280], ["M9", 50.680, 152.280], ["M9", 50.680, 158.280], ["M9", 50.680, 189.480], ["M9", 50.680, 195.480], ["M9", 50.680, 201.480], ["M9", 50.680, 232.680], ["M9", 50.680, 238.680], ["M9", 50.680, 244.680], ["M9", 50.680, 275.880], ["M9", 50.680, 281.880], ["M9", 50.680, 287.880], ["M9", 50.680, 319.080], ["M9", 50.680, 325.080], ["M9", 50.680, 331.080],
-  ["M9", 93.880, 16.680], ["M9", 93.880, 22.680], ["M9", 93.880, 28.680], ["M9", 93.880, 59.880], ["M9", 93.880, 65.880], ["M9", 93.880, 71.880], ["M9", 93.880, 103.080], ["M9", 93.880, 109.080], ["M9", 93.880, 115.080], ["M9", 93.880, 146.280], ["M9", 93.880, 152.280], ["M9", 93.880, 158.280], ["M9", 93.880, 189.480], ["M9", 93.880, 195.480], ["M9", 93.880, 201.480], ["M9", 93.880, 232.680], ["M9", 93.880, 238.680], ["M9", 93.880, 244.680], ["M9", 93.880, 275.880], ["M9", 93.880, 281.880], ["M9", 93.880, 287.880], ["M9", 93.880, 319.080], ["M9", 93.880, 325.080], ["M9", 93.880, 331.080],
-  ["M9", 137.080, 16.680], ["M9", 137.080, 22.680], ["M9", 137.080, 28.680], ["M9", 137.080, 59.880], ["M9", 137.080, 65.880], ["M9", 137.080, 71.880], ["M9", 137.080, 103.080], ["M9", 137.080, 109.080], ["M9", 137.080, 115.080], ["M9", 137.080, 146.280], ["M9", 137.080, 152.280], ["M9", 137.080, 158.280], ["M9", 137.080, 189.480], ["M9", 137.080, 195.480], ["M9", 137.080, 201.480], ["M9", 137.080, 232.680], ["M9", 137.080, 238.680], ["M9", 137.080, 244.680], ["M9", 137.080, 275.880], ["M9", 137.080, 281.880], ["M9", 137.080, 287.880], ["M9", 137.080, 319.080], ["M9", 137.080, 325.080], ["M9", 137.080, 331.080],
-  ["M9", 180.280, 16.680], ["M9", 180.280, 22.680], ["M9", 180.280, 28.680], ["M9", 180.280, 59.880], ["M9", 180.280, 65.880], ["M9", 180.280, 71.880], ["M9", 180.280, 103.080], ["M9", 180.280, 109.080], ["M9", 180.280, 115.080], ["M9", 180.280, 146.280], ["M9", 180.280, 152.280], ["M9", 180.280, 158.280], ["M9", 180.280, 189.480], ["M9", 180.280, 195.480], ["M9", 180.280, 201.480], ["M9", 180.280, 232.680], ["M9", 180.280, 238.680], ["M9", 180.280, 244.680], ["M9", 180.280, 275.880], ["M9", 180.280, 281.880], ["M9", 180.280, 287.880], ["M9", 180.280, 319.080], ["M9", 180.280, 325.080], ["M9", 180.280, 331.080],
-  ["M9", 223.480, 16.680], ["M9", 223.480, 22.680], ["M9", 223.480, 28.680], ["M9", 223.480, 59.880], ["M9", 223.480, 65.880], ["M9", 223.480, 71.880], ["M9", 223.480, 103.080], ["M9", 223.480, 109.080], ["M9", 223.480, 115.080], ["M9", 223.480, 146.280], ["M9", 223.480, 152.280], ["M9", 223.480, 158.280], ["M9", 223.480, 189.480], ["M9", 223.480, 195.480], ["M9", 223.480, 201.480], ["M9", 223.480, 232.680], ["M9", 223.480, 238.680], ["M9", 223.480, 244.680], ["M9", 223.480, 275.880], ["M9", 223.480, 281.880], ["M9", 223.480, 287.880], ["M9", 223.480, 319.080], ["M9", 223.480, 325.080], ["M9", 223.480, 331.080],
-  ["M9", 266.680, 16.680], ["M9", 266.680, 22.680], ["M9", 266.680, 28.680], ["M9", 266.680, 59.880], ["M9", 266.680, 65.880], ["M9", 266.680, 71.880], ["M9", 266.680, 103.080], ["M9", 266.680, 109.080], ["M9", 266.680, 115.080], ["M9", 266.680, 146.280], ["M9", 266.680, 152.280], ["M9", 266.680, 158.280], ["M9", 266.680, 189.480], ["M9", 266.680, 195.480], ["M9", 266.680, 201.480], ["M9", 266.680, 232.680], ["M9", 266.680, 238.680], ["M9", 266.680, 244.680], ["M9", 266.680, 275.880], ["M9", 266.680, 281.880], ["M9", 266.680, 287.880], ["M9", 266.680, 319.080], ["M9", 266.680, 325.080], ["M9", 266.680, 331.080],
-  ["M9", 309.880, 16.680], ["M9", 309.880, 22.680], ["M9", 309.880, 28.680], ["M9", 309.880, 59.880], ["M9", 309.880, 65.880], ["M9", 309.880, 71.880], ["M9", 309.880, 103.080], ["M9", 309.880, 109.080], ["M9", 309.880, 115.080], ["M9", 309.880, 146.280], ["M9", 309.880, 152.280], ["M9", 309.880, 158.280], ["M9", 309.880, 189.480], ["M9", 309.880, 195.480], ["M9", 309.880, 201.480], ["M9", 309.880, 232.680], ["M9", 309.880, 238.680], ["M9", 309.880, 244.680], ["M9", 309.880, 275.880], ["M9", 309.880, 281.880], ["M9", 309.880, 287.880], ["M9", 309.880, 319.080], ["M9", 309.880, 325.080], ["M9", 309.880, 331.080],
-  ["M9", 353.080, 16.680], ["M9", 353.080, 22.680], ["M9", 353.080, 28.680], ["M9", 353.080, 59.880], ["M9", 353.080, 65.880], ["M9", 353.080, 71.880], ["M9", 353.080, 103.080], ["M9", 353.080, 109.080], ["M9", 353.080, 115.080], ["M9", 353.080, 146.280], ["M9", 353.080, 152.280], ["M9", 353.080, 158.280], ["M9", 353.080, 189.480], ["M9", 353.080, 195.480], ["M9", 353.080, 201.480], ["M9", 353.080, 232.680], ["M9", 353.080, 238.680], ["M9", 353.080, 244.680], ["M9", 353.080, 275.880], ["M9", 353.080, 281.880], ["M9", 353.080, 287.880], ["M9", 353.080, 319.080], ["M9", 353.080, 325.080], ["M9", 353.080, 331.080],
-  ["M9", 396.280, 16.680], ["M9", 396.280, 22.680], ["M9", 396.280, 28.680], ["M9", 396.280, 59.880], ["M9", 396.280, 65.880], ["M9", 396.280, 71.880], ["M9", 396.280, 103.080], ["M9", 396.280, 109.080], ["M9", 396.280, 115.080], ["M9", 396.280, 146.280], ["M9", 396.280, 152.280], ["M9", 396.280, 158.280], ["M9", 396.280, 189.480], ["M9", 396.280, 195.480], ["M9", 396.280, 201.480], ["M9", 396.280, 232.680], ["M9", 396.280, 238.680], ["M9", 396.280, 244.680], ["M9", 396.280, 275.880], ["M9", 396.280, 281.880], ["M9", 396.280, 287.880], ["M9", 396.280, 319.080], ["M9", 396.280, 325.080], ["M9", 396.280, 331.080],
-  ["M9", 439.480, 16.680], ["M9", 439.480, 22.680], ["M9", 439.480, 28.680], ["M9", 439.480, 59.880], ["M9", 439.480, 65.880], ["M9", 439.480, 71.880], ["M9", 439.480, 103.080], ["M9", 439.480, 109.080], ["M9", 439.480, 115.080], ["M9", 439.480, 146.280], ["M9", 439.480, 152.280], ["M9", 439.480, 158.280], ["M9", 439.480, 189.480], ["M9", 439.480, 195.480], ["M9", 439.480, 201.480], ["M9", 439.480, 232.680], ["M9", 439.480, 238.680], ["M9", 439.480, 244.680], ["M9", 439.480, 275.880], ["M9", 439.480, 281.880], ["M9", 439.480, 287.880], ["M9", 439.480, 319.080], ["M9", 439.480, 325.080], ["M9", 439.480, 331.080],
-  ["M9", 482.680, 16.680], ["M9", 482.680, 22.680], ["M9", 482.680, 28.680], ["M9", 482.680, 59.880], ["M9", 482.680, 65.880], ["M9", 482.680, 71.880], ["M9", 482.680, 103.080], ["M9", 482.680, 109.080], ["M9", 482.680, 115.080], ["M9", 482.680, 146.280], ["M9", 482.680, 152.280], ["M9", 482.680, 158.280], ["M9", 482.680, 189.480], ["M9", 482.680, 195.480], ["M9", 482.680, 201.480], ["M9", 482.680, 232.680], ["M9", 482.680, 238.680], ["M9", 482.680, 244.680], ["M9", 482.680, 275.880], ["M9", 482.680, 281.880], ["M9", 482.680, 287.880], ["M9", 482.680, 319.080], ["M9", 482.680, 325.080], ["M9", 482.680, 331.080],
-  ["M9", 525.880, 16.680], ["M9", 525.880, 22.680], ["M9", 525.880, 28.680], ["M9", 525.880, 59.880], ["M9", 525.880, 65.880], ["M9", 525.880, 71.880], ["M9", 525.880, 103.080], ["M9", 525.880, 109.080], ["M9", 525.880, 115.080], ["M9", 525.880, 146.280], ["M9", 525.880, 152.280], ["M9", 525.880, 158.280], ["M9", 525.880, 189.480], ["M9", 525.880, 195.480], ["M9", 525.880, 201.480], ["M9", 525.880, 232.680], ["M9", 525.880, 238.680], ["M9", 525.880, 244.680], ["M9", 525.880, 275.880], ["M9", 525.880, 281.880], ["M9", 525.880, 287.880], ["M9", 525.880, 319.080], ["M9", 525.880, 325.080], ["M9", 525.880, 331.080],
+  ["M9", 8.080, 16.680], ["M9", 8.080, 22.680], ["M9", 8.080, 28.680], ["M9", 8.080, 59.880], ["M9", 8.080, 65.880], ["M9", 8.080, 71.880], ["M9", 8.080, 103.080], ["M9", 8.080, 109.080], ["M9", 8.080, 115.080], ["M9", 8.080, 146.280], ["M9", 8.080, 152.280], ["M9", 8.080, 158.280], ["M9", 8.080, 189.480], ["M9", 8.080, 195.480], ["M9", 8.080, 201.480], ["M9", 8.080, 232.680], ["M9", 8.080, 238.680], ["M9", 8.080, 244.680], ["M9", 8.080, 275.880], ["M9", 8.080, 281.880], ["M9", 8.080, 287.880], ["M9", 8.080, 319.080], ["M9", 8.080, 325.080], ["M9", 8.080, 331.080],
+  ["M9", 51.280, 16.680], ["M9", 51.280, 22.680], ["M9", 51.280, 28.680], ["M9", 51.280, 59.880], ["M9", 51.280, 65.880], ["M9", 51.280, 71.880], ["M9", 51.280, 103.080], ["M9", 51.280, 109.080], ["M9", 51.280, 115.080], ["M9", 51.280, 146.280], ["M9", 51.280, 152.280], ["M9", 51.280, 158.280], ["M9", 51.280, 189.480], ["M9", 51.280, 195.480], ["M9", 51.280, 201.480], ["M9", 51.280, 232.680], ["M9", 51.280, 238.680], ["M9", 51.280, 244.680], ["M9", 51.280, 275.880], ["M9", 51.280, 281.880], ["M9", 51.280, 287.880], ["M9", 51.280, 319.080], ["M9", 51.280, 325.080], ["M9", 51.280, 331.080],
+  ["M9", 94.480, 16.680], ["M9", 94.480, 22.680], ["M9", 94.480, 28.680], ["M9", 94.480, 59.880], ["M9", 94.480, 65.880], ["M9", 94.480, 71.880], ["M9", 94.480, 103.080], ["M9", 94.480, 109.080], ["M9", 94.480, 115.080], ["M9", 94.480, 146.280], ["M9", 94.480, 152.280], ["M9", 94.480, 158.280], ["M9", 94.480, 189.480], ["M9", 94.480, 195.480], ["M9", 94.480, 201.480], ["M9", 94.480, 232.680], ["M9", 94.480, 238.680], ["M9", 94.480, 244.680], ["M9", 94.480, 275.880], ["M9", 94.480, 281.880], ["M9", 94.480, 287.880], ["M9", 94.480, 319.080], ["M9", 94.480, 325.080], ["M9", 94.480, 331.080],
+  ["M9", 137.680, 16.680], ["M9", 137.680, 22.680], ["M9", 137.680, 28.680], ["M9", 137.680, 59.880], ["M9", 137.680, 65.880], ["M9", 137.680, 71.880], ["M9", 137.680, 103.080], ["M9", 137.680, 109.080], ["M9", 137.680, 115.080], ["M9", 137.680, 146.280], ["M9", 137.680, 152.280], ["M9", 137.680, 158.280], ["M9", 137.680, 189.480], ["M9", 137.680, 195.480], ["M9", 137.680, 201.480], ["M9", 137.680, 232.680], ["M9", 137.680, 238.680], ["M9", 137.680, 244.680], ["M9", 137.680, 275.880], ["M9", 137.680, 281.880], ["M9", 137.680, 287.880], ["M9", 137.680, 319.080], ["M9", 137.680, 325.080], ["M9", 137.680, 331.080],
+  ["M9", 180.880, 16.680], ["M9", 180.880, 22.680], ["M9", 180.880, 28.680], ["M9", 180.880, 59.880], ["M9", 180.880, 65.880], ["M9", 180.880, 71.880], ["M9", 180.880, 103.080], ["M9", 180.880, 109.080], ["M9", 180.880, 115.080], ["M9", 180.880, 146.280], ["M9", 180.880, 152.280], ["M9", 180.880, 158.280], ["M9", 180.880, 189.480], ["M9", 180.880, 195.480], ["M9", 180.880, 201.480], ["M9", 180.880, 232.680], ["M9", 180.880, 238.680], ["M9", 180.880, 244.680], ["M9", 180.880, 275.880], ["M9", 180.880, 281.880], ["M9", 180.880, 287.880], ["M9", 180.880, 319.080], ["M9", 180.880, 325.080], ["M9", 180.880, 331.080],
+  ["M9", 224.080, 16.680], ["M9", 224.080, 22.680], ["M9", 224.080, 28.680], ["M9", 224.080, 59.880], ["M9", 224.080, 65.880], ["M9", 224.080, 71.880], ["M9", 224.080, 103.080], ["M9", 224.080, 109.080], ["M9", 224.080, 115.080], ["M9", 224.080, 146.280], ["M9", 224.080, 152.280], ["M9", 224.080, 158.280], ["M9", 224.080, 189.480], ["M9", 224.080, 195.480], ["M9", 224.080, 201.480], ["M9", 224.080, 232.680], ["M9", 224.080, 238.680], ["M9", 224.080, 244.680], ["M9", 224.080, 275.880], ["M9", 224.080, 281.880], ["M9", 224.080, 287.880], ["M9", 224.080, 319.080], ["M9", 224.080, 325.080], ["M9", 224.080, 331.080],
+  ["M9", 267.280, 16.680], ["M9", 267.280, 22.680], ["M9", 267.280, 28.680], ["M9", 267.280, 59.880], ["M9", 267.280, 65.880], ["M9", 267.280, 71.880], ["M9", 267.280, 103.080], ["M9", 267.280, 109.080], ["M9", 267.280, 115.080], ["M9", 267.280, 146.280], ["M9", 267.280, 152.280], ["M9", 267.280, 158.280], ["M9", 267.280, 189.480], ["M9", 267.280, 195.480], ["M9", 267.280, 201.480], ["M9", 267.280, 232.680], ["M9", 267.280, 238.680], ["M9", 267.280, 244.680], ["M9", 267.280, 275.880], ["M9", 267.280, 281.880], ["M9", 267.280, 287.880], ["M9", 267.280, 319.080], ["M9", 267.280, 325.080], ["M9", 267.280, 331.080],
+  ["M9", 310.480, 16.680], ["M9", 310.480, 22.680], ["M9", 310.480, 28.680], ["M9", 310.480, 59.880], ["M9", 310.480, 65.880], ["M9", 310.480, 71.880], ["M9", 310.480, 103.080], ["M9", 310.480, 109.080], ["M9", 310.480, 115.080], ["M9", 310.480, 146.280], ["M9", 310.480, 152.280], ["M9", 310.480, 158.280], ["M9", 310.480, 189.480], ["M9", 310.480, 195.480], ["M9", 310.480, 201.480], ["M9", 310.480, 232.680], ["M9", 310.480, 238.680], ["M9", 310.480, 244.680], ["M9", 310.480, 275.880], ["M9", 310.480, 281.880], ["M9", 310.480, 287.880], ["M9", 310.480, 319.080], ["M9", 310.480, 325.080], ["M9", 310.480, 331.080],
+  ["M9", 353.680, 16.680], ["M9", 353.680, 22.680], ["M9", 353.680, 28.680], ["M9", 353.680, 59.880], ["M9", 353.680, 65.880], ["M9", 353.680, 71.880], ["M9", 353.680, 103.080], ["M9", 353.680, 109.080], ["M9", 353.680, 115.080], ["M9", 353.680, 146.280], ["M9", 353.680, 152.280], ["M9", 353.680, 158.280], ["M9", 353.680, 189.480], ["M9", 353.680, 195.480], ["M9", 353.680, 201.480], ["M9", 353.680, 232.680], ["M9", 353.680, 238.680], ["M9", 353.680, 244.680], ["M9", 353.680, 275.880], ["M9", 353.680, 281.880], ["M9", 353.680, 287.880], ["M9", 353.680, 319.080], ["M9", 353.680, 325.080], ["M9", 353.680, 331.080],
+  ["M9", 396.880, 16.680], ["M9", 396.880, 22.680], ["M9", 396.880, 28.680], ["M9", 396.880, 59.880], ["M9", 396.880, 65.880], ["M9", 396.880, 71.880], ["M9", 396.880, 103.080], ["M9", 396.880, 109.080], ["M9", 396.880, 115.080], ["M9", 396.880, 146.280], ["M9", 396.880, 152.280], ["M9", 396.880, 158.280], ["M9", 396.880, 189.480], ["M9", 396.880, 195.480], ["M9", 396.880, 201.480], ["M9", 396.880, 232.680], ["M9", 396.880, 238.680], ["M9", 396.880, 244.680], ["M9", 396.880, 275.880], ["M9", 396.880, 281.880], ["M9", 396.880, 287.880], ["M9", 396.880, 319.080], ["M9", 396.880, 325.080], ["M9", 396.880, 331.080],
+  ["M9", 440.080, 16.680], ["M9", 440.080, 22.680], ["M9", 440.080, 28.680], ["M9", 440.080, 59.880], ["M9", 440.080, 65.880], ["M9", 440.080, 71.880], ["M9", 440.080, 103.080], ["M9", 440.080, 109.080], ["M9", 440.080, 115.080], ["M9", 440.080, 146.280], ["M9", 440.080, 152.280], ["M9", 440.080, 158.280], ["M9", 440.080, 189.480], ["M9", 440.080, 195.480], ["M9", 440.080, 201.480], ["M9", 440.080, 232.680], ["M9", 440.080, 238.680], ["M9", 440.080, 244.680], ["M9", 440.080, 275.880], ["M9", 440.080, 281.880], ["M9", 440.080, 287.880], ["M9", 440.080, 319.080], ["M9", 440.080, 325.080], ["M9", 440.080, 331.080],
+  ["M9", 483.280, 16.680], ["M9", 483.280, 22.680], ["M9", 483.280, 28.680], ["M9", 483.280, 59.880], ["M9", 483.280, 65.880], ["M9", 483.280, 71.880], ["M9", 483.280, 103.080], ["M9", 483.280, 109.080], ["M9", 483.280, 115.080], ["M9", 483.280, 146.280], ["M9", 483.280, 152.280], ["M9", 483.280, 158.280], ["M9", 483.280, 189.480], ["M9", 483.280, 195.480], ["M9", 483.280, 201.480], ["M9", 483.280, 232.680], ["M9", 483.280, 238.680], ["M9", 483.280, 244.680], ["M9", 483.280, 275.880], ["M9", 483.280, 281.880], ["M9", 483.280, 287.880], ["M9", 483.280, 319.080], ["M9", 483.280, 325.080], ["M9", 483.280, 331.080],
+  ["M9", 526.480, 16.680], ["M9", 526.480, 22.680], ["M9", 526.480, 28.680], ["M9", 526.480, 59.880], ["M9", 526.480, 65.880], ["M9", 526.480, 71.880], ["M9", 526.480, 103.080], ["M9", 526.480, 109.080], ["M9", 526.480, 115.080], ["M9", 526.480, 146.280], ["M9", 526.480, 152.280], ["M9", 526.480, 158.280], ["M9", 526.480, 189.480], ["M9", 526.480, 195.480], ["M9", 526.480, 201.480], ["M9", 526.480, 232.680], ["M9", 526.480, 238.680], ["M9", 526.480, 244.680], ["M9", 526.480, 275.880], ["M9", 526.480, 281.880], ["M9", 526.480, 287.880], ["M9", 526.480, 319.080], ["M9", 526.480, 325.080], ["M9", 526.480, 331.080],
 ]
 sources.VSS = [
   ["M9", 26.680, 16.680], ["M9", 26.680, 22.680], ["M9", 26.680, 28.680], ["M9", 26.680, 59.880], ["M9", 26.680, 65.880], ["M9", 26.680, 71.880], ["M9", 26.680, 103.080], ["M9", 26.680, 109.080], ["M9", 26.680, 115.080], ["M9", 26.680, 146.280], ["M9", 26.680, 152.280], ["M9", 26.680, 158.280], ["M9", 26.680, 189.480], ["M9", 26.680, 195.480], ["M9", 26.680, 201.480], ["M9", 26.680, 232.680], ["M9", 26.680, 238.680], ["M9", 26.680, 244.680], ["M9", 26.680, 275.880], ["M9", 26.680, 281.880], ["M9", 26.680, 287.880], ["M9", 26.680, 319.080], ["M9", 26.680, 325.080], ["M9", 26.680, 331.080],

@@ -66,6 +66,14 @@ foreach name $touched {
   incr destroyed
 }
 utl::info FLW 241 "[llength $movable] cells grew or were added, $destroyed nets lose their wires"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_close.rpt
+# The top's global route is left with its overflow over the index, so its incremental route allows it
+# (LTI_CLOSE_GRT_ARGS), and the guides of rerouted nets that cross the index are moved to M7 as in its
+# global route stage (LTI_CLOSE_GUIDES).
+set grt_args [expr {[info exists ::env(LTI_CLOSE_GRT_ARGS)] ? $::env(LTI_CLOSE_GRT_ARGS) : ""}]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_close.rpt {*}$grt_args
+if {[info exists ::env(LTI_CLOSE_GUIDES)] && $::env(LTI_CLOSE_GUIDES)} {
+  source [file join [file dirname [info script]] lti_top_guides.tcl]
+  lti_top_guides_over_index
+}
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -48,6 +48,10 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup.rpt
 check_placement -verbose
 
+# GUIDES OVER THE INDEX
+source $::env(LTI_SCRIPTS)/lti_top_guides.tcl
+lti_top_guides_over_index
+
 # RESULTS
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
