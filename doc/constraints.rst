@@ -245,7 +245,9 @@ repair. Three things follow from it:
 * The scan ports are timed in mission mode by the partitions' views as one-cycle paths, which the
   top's third pass had not repaired (it gave them ten periods). Their mission-mode figure is not a
   budget to keep: in mission mode ``scan_en`` is low and the scan input reaches no flop's data.
-  The fourth pass times them in one period in its flow.
+  The fourth pass timed them in one period with 470 ps outside and missed by 36 ps at SS into
+  ``u_lane3``; from the fifth pass the top gives its scan inputs 100 ps outside in mission mode, as
+  its scan outputs.
 
 These measured budgets are not yet in the partitions' SDCs: the lane and the index were closed
 against the floorplan budgets above, and rebuilding them on new budgets is the next step.
@@ -279,8 +281,8 @@ The top's port budgets are the specification's.
      - 3,000 ps
      - 3,000 ps
 
-In mission mode the scan ports are held to the ``m_axis`` figure on ``core_clk``, because the last flop
-of a chain drives ``scan_out`` in that mode too. Chains 0 to 20 shift on ``core_clk`` and chain 21 on
+In mission mode the scan inputs and outputs get 100 ps outside on their clock: they carry nothing
+there, and the small budget keeps their paths timed. ``scan_en`` and ``scan_mode`` keep 470 ps. Chains 0 to 20 shift on ``core_clk`` and chain 21 on
 ``reg_clk``.
 
 Exceptions
@@ -318,15 +320,17 @@ Every exception stands in the SDC with its reason above it.
    * - ``unset_case_analysis`` on ``scan_en`` (and ``scan_mode``)
      - flow SDC only
      - Placement and repair see the shift paths, so that scan hold is repaired in the flow.
-   * - ``set_multicycle_path -setup 10`` (and ``-hold 9``) from ``scan_en`` and ``scan_in``, top
+   * - ``set_multicycle_path -setup 10`` (and ``-hold 9``) from ``scan_en``, top
      - flow SDC only
-     - At the top the scan inputs cross the die to the lanes. They reach a register only in shift
-       mode, which runs at 100 MHz, so the flow gives them ten core periods, as for the enable.
-   * - ``scan_out`` output delay of 100 ps instead of 470 ps, top
+     - At the top the scan enable crosses the die to the lanes. It reaches a register only in shift
+       mode, which runs at 100 MHz, so the flow gives it ten core periods. The scan inputs keep one
+       period, since the partitions' views time them against ``core_clk`` in mission mode too.
+   * - ``scan_out`` output delay and ``scan_in`` input delay of 100 ps instead of 470 ps, top
      - func
      - A scan output shows only the last flop of a chain in mission mode and is read only while
-       shifting, where the shift SDC gives it 3 ns. The small budget keeps the path timed. The
-       ``*`` port entry of ``signoff/lti_top.toml`` in ``func`` states the same 0.1 ns.
+       shifting, where the shift SDC gives it 3 ns; a scan input reaches no flop's data while
+       ``scan_en`` is low. The small budget keeps the paths timed. The ``*`` port entry of
+       ``signoff/lti_top.toml`` in ``func`` states the same 0.1 ns.
    * - ``set_multicycle_path -setup 10`` (and ``-hold 9``) from ``scan_en``, lane and index
      - flow SDC only
      - The scan enable is a shift-mode signal. Mission mode holds it low, and shift runs at 100 MHz,

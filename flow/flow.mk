@@ -69,6 +69,16 @@ index_close_options = LTI_CLOSE_MARGIN=30 LTI_CLOSE_STRAPS=0 LTI_CLOSE_SPLIT=net
   LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R \
   LTI_CLOSE_HOLD='g_bank\[6\].u_bank.u_post.u_macro/wd_in[26] g_bank\[3\].u_bank.u_post.u_macro/wd_in[10]'
 
+# The top's closure splits each net of more than 24 loads with a pin over the slew limit (the fourth pass had
+# six, of 74 to 118 loads, behind most of its 176 slew pins), sizes for setup and hold on its routed
+# parasitics, then puts delay cells ahead of each endpoint still under 10 ps of hold at the fast corner (one
+# BUFx2 for every 10 ps). Its incremental global route keeps the overflow over the index and moves the
+# guides of nets across it to M7.
+top_close_steps =
+top_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=0 LTI_CLOSE_GRT_ARGS=-allow_congestion LTI_CLOSE_GUIDES=1 \
+  LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R LTI_CLOSE_DELAY_PS=10 LTI_CLOSE_HOLD_MARGIN=10 \
+  LTI_CLOSE_SPLIT_SLEW=1 LTI_CLOSE_FANOUT=24 LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L
+
 define close_level
 .PHONY: $(1)-close
 $(1)-close:
@@ -101,9 +111,10 @@ $(1)-close:
 	$$(call close_make,$(1),$$(FLOW_THREADS)) do-gds; \
 	$$(call close_key,$(1)) > $$(call close_results,$(1))/.lti_close_key
 endef
-$(foreach level,lane index,$(eval $(call close_level,$(level))))
+$(foreach level,lane index top,$(eval $(call close_level,$(level))))
 LANE_CLOSE := $(call close_results,lane)
 INDEX_CLOSE := $(call close_results,index)
+TOP_CLOSE := $(call close_results,top)
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, because with both corners loaded
@@ -113,8 +124,8 @@ INDEX_CLOSE := $(call close_results,index)
 VIEW_STAGE ?= 6_final
 VIEW_CORNERS := slow typical fast
 
-# The final database of the lane and of the index is that of its closure variant.
-view_variant = $(if $(filter lane/6_final index/6_final,$(1)/$(VIEW_STAGE)),close,base)
+# The final database of each level is that of its closure variant.
+view_variant = $(if $(filter lane/6_final index/6_final top/6_final,$(1)/$(VIEW_STAGE)),close,base)
 view_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/$(call view_variant,$(1))
 view_database = test -f $(call view_results,$(1))/$(VIEW_STAGE).odb || \
   { echo "$(call view_results,$(1))/$(VIEW_STAGE).odb is missing: run the flow of lti_$(1) to $(VIEW_STAGE)"; exit 1; }
@@ -190,7 +201,7 @@ FLOORPLAN_LEVELS ?= lane
 FLOORPLAN_STAGE ?= 3_place
 check-floorplan:
 	for level in $(FLOORPLAN_LEVELS); do \
-	  variant=base; [ $$level/$(FLOORPLAN_STAGE) = lane/6_final -o $$level/$(FLOORPLAN_STAGE) = index/6_final ] && variant=close; \
+	  variant=base; [ $(FLOORPLAN_STAGE) = 6_final ] && variant=close; \
 	  openroad -no_splash -exit -python scripts/check_floorplan.py $$level $(FLOW_BUILD)/lti_$$level/results/asap7/lti_$$level/$$variant/$(FLOORPLAN_STAGE).odb || exit 1; \
 	done
 	! LTI_SLVT_LIMIT=0.05 openroad -no_splash -exit -python scripts/check_floorplan.py lane $(call flow_results,lane)/3_place.odb \
@@ -212,6 +223,7 @@ signoff:
 	$(MAKE) top-cts
 	$(MAKE) top-grt
 	$(MAKE) top-final
+	$(MAKE) top-close
 	$(MAKE) top-handoff VIEW_STAGE=6_final
 	status=0; \
 	for level in lane index top; do \
@@ -220,7 +232,7 @@ signoff:
 	$(MAKE) check-floorplan FLOORPLAN_LEVELS="lane index top" FLOORPLAN_STAGE=6_final || status=1; \
 	$(MAKE) scan-shift LEVEL=lane NETLIST=$(LANE_CLOSE)/6_final.odb || status=1; \
 	$(MAKE) scan-shift LEVEL=index NETLIST=$(INDEX_CLOSE)/6_final.odb || status=1; \
-	$(MAKE) scan-shift LEVEL=top NETLIST=$(call flow_results,top)/6_final.odb \
+	$(MAKE) scan-shift LEVEL=top NETLIST=$(TOP_CLOSE)/6_final.odb \
 	  PARTITIONS="$(LANE_CLOSE)/6_final.odb $(INDEX_CLOSE)/6_final.odb" || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) -j 3 flat-timing || status=1; \

@@ -71,7 +71,9 @@ def stage_files(level, stage, lines):
             files.append(os.path.join(ROOT, "flow", "scripts", script))
     if stage == "synth":
         files += level_sources(level)
+        # The flow SDC sources the mission SDC, so both count.
         files.append(os.path.join(ROOT, "constraints", f"lti_{level}_flow.sdc"))
+        files.append(os.path.join(ROOT, "constraints", f"lti_{level}_func.sdc"))
         if level == "top":
             files += sorted(glob.glob(os.path.join(ROOT, "build", "views", "lti_*", "lti_*.lef")))
             files += sorted(glob.glob(os.path.join(ROOT, "build", "views", "lti_*", "lti_*_*.lib")))

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/lti_top/results/asap7/lti_top/base/1_2_yosys.v"
-odb = "build/flow/lti_top/results/asap7/lti_top/base/6_final.odb"
-gds = "build/flow/lti_top/results/asap7/lti_top/base/6_final.gds"
+odb = "build/flow/lti_top/results/asap7/lti_top/close/6_final.odb"
+gds = "build/flow/lti_top/results/asap7/lti_top/close/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -109,11 +109,12 @@ names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "registers are 32 bits wide at byte addresses, and the interface specification's register port ignores the low two address bits"
 
 # Ports that the specification's budgets leave out: scan ports in mission mode, clocks and
-# resets, and the functional ports while shifting.
+# resets, and the functional ports while shifting. In mission mode a scan port carries nothing
+# (scan_en is low), so its budget is 0.1 ns each way, which keeps its paths timed.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -96,16 +96,16 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # GLOBAL ROUTE
-# Thirteen nets from the cells south of the index run straight up over it, in gcell columns that the
-# top's and the index grid's M7 straps fill, and the global router leaves them overflowed (GRT-0116).
-# The overflow is allowed here and left to the detailed router. The stage's later incremental routes
-# take no arguments and still stop on it, so the top does not yet pass 'make top-route' unaided.
+# Thirteen nets from the cells south of the index run straight up over it. The global router puts them on
+# M3 and M5 there, where the index's abstract leaves no capacity, and not on M7, so it reports them as
+# overflow (GRT-0116) and its incremental routes stop on it. The overflow is allowed, and the stage script
+# (flow/scripts/lti_top_global_route.tcl) moves those guide segments to M7 before detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
 
 # ROUTING
-# Detailed routing stops after twelve passes. From the tenth on, 142 markers stay: 140 where the top's M5
-# wire meets a lane's pin on its south edge, 24 nm from the end of the lane's own M5 supply strap beside it
-# (inside the lane's abstract, where the router cannot move either), and two at M7 strap ends over the index.
+# Detailed routing stops after twelve passes. In the fourth pass 140 markers stayed from the tenth on where
+# the top's M5 wire meets a lane's pin on its south edge, 24 nm from the end of the lane's own M5 supply
+# strap beside it (inside the lane's abstract, where the router cannot move either).
 export DETAILED_ROUTE_END_ITERATION = 12
 
 # REPORTS

@@ -39,7 +39,32 @@ source [file join [file dirname [info script]] close_edits.tcl]
 set added {}
 set lines {}
 set count 0
-foreach name [regexp -all -inline {\S+} [expr {[info exists ::env(LTI_CLOSE_SPLIT)] ? $::env(LTI_CLOSE_SPLIT) : ""}]] {
+set split_nets [regexp -all -inline {\S+} [expr {[info exists ::env(LTI_CLOSE_SPLIT)] ? $::env(LTI_CLOSE_SPLIT) : ""}]]
+# With LTI_CLOSE_SPLIT_SLEW set, every signal net with more than LTI_CLOSE_FANOUT loads and a pin over its
+# slew limit on the routed parasitics is split as well.
+if {[info exists ::env(LTI_CLOSE_SPLIT_SLEW)] && $::env(LTI_CLOSE_SPLIT_SLEW)} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    foreach term [$net getITerms] { if {[$term getIoType] eq "INPUT"} { incr loads } }
+    if {$loads > $::env(LTI_CLOSE_FANOUT)} { dict set found [$net getName] $loads }
+  }
+  dict for {name loads} $found {
+    if {$name ni $split_nets} {
+      lappend split_nets $name
+      utl::info FLW 252 "$name: $loads loads, a pin over its slew limit, split"
+    }
+  }
+}
+foreach name $split_nets {
   set net [$block findNet $name]
   set loads {}
   foreach term [$net getITerms] {
@@ -89,10 +114,63 @@ utl::info FLW 248 "$count cells added"
 # SETUP REPAIR
 # Only sizing and pin swaps are allowed, so the final database takes the same edits without other cells.
 repair_timing -setup -setup_margin $::env(LTI_CLOSE_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+# The hold repair inserts buffers even with -skip_buffering, which the final database cannot take, so a level
+# that sets LTI_CLOSE_HOLD_MARGIN leaves hold to the delay cells below.
+if {![info exists ::env(LTI_CLOSE_HOLD_MARGIN)]} {
+  repair_timing -hold -hold_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+}
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+
+# DELAY CELLS AT THE REMAINING HOLD ENDPOINTS
+# With LTI_CLOSE_HOLD_MARGIN set (in ps), each endpoint whose hold slack at the fast corner stays under it
+# after the sizing gets a chain of LTI_CLOSE_DELAY cells ahead of its pin, one for every LTI_CLOSE_DELAY_PS
+# of the shortfall, unless its setup slack at the slow corner would fall under LTI_CLOSE_MARGIN.
+if {[info exists ::env(LTI_CLOSE_HOLD_MARGIN)]} {
+  set margin $::env(LTI_CLOSE_HOLD_MARGIN)
+  set step $::env(LTI_CLOSE_DELAY_PS)
+  set lines {}
+  set chains 0
+  set skipped 0
+  # The endpoints are collected first, since a later search frees the paths of an earlier one.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+    lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach endpoint $endpoints {
+    lassign $endpoint pin slack
+    set cells [expr {int(ceil(($margin - $slack) / $step))}]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    set name [get_full_name $pin]
+    if {$setup - $cells * $step < $::env(LTI_CLOSE_MARGIN)} {
+      utl::warn FLW 249 "$name: hold [format %.1f $slack] ps, setup [format %.1f $setup] ps leaves no room for $cells delay cells"
+      incr skipped
+      continue
+    }
+    set term [sta::sta_to_db_pin $pin]
+    set inst [$term getInst]
+    lassign [$term getAvgXY] found x y
+    set net [[$term getNet] getName]
+    for {set i 0} {$i < $cells} {incr i} {
+      set cell close_hold_$count
+      lappend lines "cell $cell $::env(LTI_CLOSE_DELAY) $x $y R0 $net ${cell}_net"
+      set net ${cell}_net
+      lappend added $cell
+      incr count
+    }
+    lappend lines "pin [$inst getName] [[$term getMTerm] getName] $net"
+    utl::info FLW 250 "$name: hold [format %.1f $slack] ps, $cells delay cells"
+    incr chains
+  }
+  set list [open $::env(RESULTS_DIR)/close_hold.txt w]
+  puts -nonewline $list [join [concat $lines {{}}] \n]
+  close $list
+  apply_close_edits $block $::env(RESULTS_DIR)/close_hold.txt
+  utl::info FLW 251 "$chains hold endpoints took delay cells, $skipped had no setup room"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 # EDITS FOR THE FINAL DATABASE
 # One line for each resized cell and for each pin that moved to another net.
