@@ -351,6 +351,16 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - 1,757 (global route)
      - 180 router markers (23 shorts)
      - 4,939
+   * - :doc:`lti_top_route_5`
+     - top
+     - GDS and closure, sign-off but mutants
+     - 37,269 routed, taps and fill aside
+     - +18.1 (sign-off, extracted)
+     - 0.0
+     - +8.6
+     - 1,773 (global route, moved to M7 by guide)
+     - 141 router markers (no short)
+     - 4,951
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the

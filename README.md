@@ -11,18 +11,18 @@ the index and the top.
 ![Routed lane of commit bafc755, 127.4 x 203.8 um core, history macros in the north corners](runs/lti_lane_6_final.png)
 
 **The design is not signed off.** The RTL passes every bench run at 559 cycles per block. Each
-level has been routed to GDS; the lane, the index and the top's third pass ran the whole sign-off,
-and the top's fourth pass every check but drc and mutants. The closed lane (`make
-lane-close`) and the closed index (`make index-close`) pass every check but size and record:
-setup +20.8 and +30.6 ps at SS, hold +3.6 and +1.2 ps, IR drop 0.37% and 0.49%, DRC and LVS
-([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst)). The top's fourth pass
-reached GDS on those partitions ([record](runs/lti_top_route_4.rst)): setup misses only on the scan
-inputs into the lanes in mission mode (-36.1 ps), hold at FF into the lanes' credit inputs
-(-15.6 ps), 176 slew pins, port-register skew at FF (50.7 against 47.2 ps), router shorts over the
-index, and a 79% VDD drop in the first row above the index's halo. Flat clocks on extracted
-parasitics pass insertion at every corner and read 108 to 133 ps of skew against 100. The lane
-and the index are four times their cell estimates. Every open item stands in `signoff/pending`, and
-the figures below come from commit `4db2a5b` unless the row names another.
+level has been routed to GDS and closed by a scripted stage on its routed database (`make
+lane-close`, `index-close`, `top-close`). The closed lane and index pass every check but size and
+record: setup +20.8 and +30.6 ps at SS, hold +3.6 and +1.2 ps, IR drop 0.37% and 0.49%, DRC and
+LVS ([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst)). The top's fifth pass,
+closed on those partitions ([record](runs/lti_top_route_5.rst)), passes setup (+18.1 ps at SS) and
+hold (+8.6 ps at FF), LVS, structure, crossings and power; it misses on 17 slew pins, port-register
+skew at FF (49.1 against 47.15 ps), IR drop at the index (3.18% VDD, 4.09% VSS against 2%) and
+141 router markers, 140 of them at the lanes' pins, whose one M7 marker the drc deck finds too (two M7.S.1). Flat clocks on extracted parasitics
+pass insertion at every corner and read 109 to 134 ps of skew against 100; flat timing passes at
+every lane boundary. The lane and the index are four times their cell estimates. Every open item
+stands in `signoff/pending`, and the figures below come from commit `4db2a5b` unless the row names
+another.
 
 ## Targets and measured results
 
@@ -40,24 +40,24 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Coverage, lines and branches | 90% | passes at every level (index 99.7% and 99.6%), in CI | `signoff run --only coverage` at each level |
 | Lane cells | 22,000 planned, 66,000 allowed | 90,624 routed, buffers and ties aside (missed) | [closed lane](runs/lti_lane_close_1.rst) |
 | Index cells | 21,000 planned, 63,000 allowed | 88,675 routed, buffers and ties aside (missed) | [closed index](runs/lti_index_close_1.rst) |
-| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 29,459 routed, buffers and ties aside (sign-off size passes); 32,686 at synthesis | [top fourth pass](runs/lti_top_route_4.rst) |
+| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 29,459 routed, buffers and ties aside (sign-off size passes); 32,686 at synthesis | [top fifth pass](runs/lti_top_route_5.rst) |
 | Placed WNS at SS, every level | no worse than -47 ps at this stage | lane -32.1 ps, index -7.8 ps, top +8.7 ps | [lane full pass 2](runs/lti_lane_route_2.rst), [index second pass](runs/lti_index_route_2.rst), [top third pass](runs/lti_top_route_3.rst) |
 | Routed setup at SS, lane / index | 0 | +20.8 ps / +30.6 ps | [closed lane](runs/lti_lane_close_1.rst), [closed index](runs/lti_index_close_1.rst) |
 | Routed hold, lane / index | 0 | +3.6 ps / +1.2 ps at FF | the same |
-| Routed setup and hold, top | 0 | setup -36.1 ps at SS (scan inputs into the lanes, mission mode), hold -15.6 ps at FF (missed) | [top fourth pass](runs/lti_top_route_4.rst) |
-| Flat setup and hold across the boundaries | 0 | setup -159.7 ps at SS (scan input into `u_lane3`), -3.4 ps functional (`u_lane3` into the crossbar); hold -19.9 ps at FF (missed) | [top fourth pass](runs/lti_top_route_4.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
+| Routed setup and hold, top | 0 | setup +18.1 ps at SS, hold +8.6 ps at FF after `make top-close` (passes) | [top fifth pass](runs/lti_top_route_5.rst) |
+| Flat setup and hold across the boundaries | 0 | every lane boundary passes (setup +11.1 ps at SS at worst, hold +4.6 ps at FF); top into the index hold -0.3 ps at FF; inside the top setup -26.6 ps at SS (`s_axis_tdata[17]` into the input skid) and hold -4.8 ps at FF (output skid to `m_axis_tdata`) (missed) | [top fifth pass](runs/lti_top_route_5.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
 | Lane utilization | 54% | 55.9% routed | closed lane |
 | Index utilization | 52% | 52.3% routed (52.7% with macros) | closed index |
 | Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1), 8.64 um channels | `make check-floorplan` on the routed top |
-| SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 19.6% routed | `scripts/check_floorplan.py` on the final databases |
-| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains (67,597 flops) shift on the routed top with routed partitions | [top fourth pass](runs/lti_top_route_4.rst) |
-| Insertion delay inside a partition | at most 350 ps | lane 254 ps, index 323.6 ps at SS, flat | [top fourth pass](runs/lti_top_route_4.rst) |
-| Insertion from the top's port | at most 590 ps | top 508.8 ps, lanes up to 565.9 ps, index 585.2 ps at SS | [top fourth pass](runs/lti_top_route_4.rst) |
-| Skew across the hierarchy | at most 100 ps | 133.2 ps at SS, 108.0 ps at FF (missed) | [top fourth pass](runs/lti_top_route_4.rst) |
-| Routing | no overflow, no router marker | lane and index clean; top 180 markers (23 M6 shorts over the index) after global overflow of 1,757 | closed lane and index, [top fourth pass](runs/lti_top_route_4.rst) |
-| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top: third pass 2 M7.S.1 markers and LVS clean, fourth pass LVS finds the router's shorts, drc not run | closed lane and index, top third and fourth pass |
-| IR drop | 0.5% inside a partition, 2% at the top | lane 0.37% (VSS), index 0.49%; top VDD 79.3% (missed) | closed lane and index, top fourth pass |
-| Routed power (TT, workload) | | lane 63.3 mW, index 112.9 mW, whole 385.4 mW | closed lane and index, top fourth pass |
+| SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 19.7% routed | `scripts/check_floorplan.py` on the final databases |
+| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions | [top fifth pass](runs/lti_top_route_5.rst) |
+| Insertion delay inside a partition | at most 350 ps | lane 249.4 ps, index 323.6 ps at SS, flat | [top fifth pass](runs/lti_top_route_5.rst) |
+| Insertion from the top's port | at most 590 ps | top 507.5 ps, lanes up to 573.0 ps, index 583.3 ps at SS | [top fifth pass](runs/lti_top_route_5.rst) |
+| Skew across the hierarchy | at most 100 ps | 133.6 ps at SS, 109.1 ps at FF (missed) | [top fifth pass](runs/lti_top_route_5.rst) |
+| Routing | no overflow, no router marker | lane and index clean; top 141 markers (140 M5 at the lanes' pins, 1 M7), no short; the global router's overflow over the index (1,773) is moved to M7 by guide | closed lane and index, [top fifth pass](runs/lti_top_route_5.rst) |
+| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top LVS passes, drc finds 2 M7.S.1 markers beside an index strap (missed) | closed lane and index, [top fifth pass](runs/lti_top_route_5.rst) |
+| IR drop | 0.5% inside a partition, 2% at the top | lane 0.37% (VSS), index 0.49%; top 3.18% VDD and 4.09% VSS at the index (missed) | closed lane and index, [top fifth pass](runs/lti_top_route_5.rst) |
+| Routed power (TT, workload) | | lane 63.3 mW, index 112.9 mW, whole 385.5 mW | closed lane and index, [top fifth pass](runs/lti_top_route_5.rst) |
 
 ## Using the repository
 
@@ -83,8 +83,8 @@ four-state simulation 17, side by side.
 | `make scan-shift LEVEL=lane` | shifts a pattern through every scan chain of a level's netlist (`NETLIST=`, default its placed database) |
 | `make lane-place`, `index-place`, `top-place` | the flow of a level through placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, `-check`, `-report`, `-image`) |
 | `make lane-views index-views VIEW_STAGE=4_cts` | each partition's LEF and Liberty at slow, typical and fast, each corner in a session of its own |
-| `make lane-close index-close` | the closure stage on a routed partition: repair on its extraction, incremental route, threshold swaps, GDS (variant `close`, the final database) |
-| `make top-grt` | the top's global route stage, which allows the overflow over the index |
+| `make lane-close index-close top-close` | the closure stage on a routed level: net splits and sizing on its extraction (at the top also delay cells at the hold endpoints), incremental route, threshold swaps, GDS (variant `close`, the final database) |
+| `make top-grt` | the top's global route stage, which allows the overflow over the index and moves the guides of nets across it to M7 |
 | `make lane-handoff index-handoff top-handoff` | netlist, SPEF per corner, GDS and mode SDCs beside the views |
 | `make flat-timing`, `make flat-clocks` | the whole design timed flat in OpenSTA, and insertion and skew across the hierarchy against their limits |
 | `make flat-budget` | what the top uses of each partition port group's cycle, per placement, at SS in mission mode, from the same flat session |
@@ -121,17 +121,18 @@ Each is also a row of `signoff/pending`.
   units are the decoder and the tokenizer with its descriptor buffers in the lane, and the index's
   banks with their queues and page pools. `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only
   1.6% smaller ([trial](runs/max_token_bytes.rst)).
-- Top timing. Setup on the scan inputs into the partitions in mission mode (-36.1 ps), which the
-  partitions' views time as one-cycle paths; hold at FF into the lanes' credit inputs (-15.6 ps);
-  176 slew pins; the port registers' skew at FF ([record](runs/lti_top_route_4.rst)).
-- Clocks across the hierarchy. Skew 108 to 133 ps against 100; insertion passes. The top's tree
-  is balanced on placement estimates, which the routed clocks miss by up to 40 ps.
+- Top electrical and clocks. After the closure, 17 pins over the slew limit at SS (worst 356 ps)
+  and 2 at TT and FF; the port registers spread 49.1 ps about their mean at FF against 47.15
+  ([record](runs/lti_top_route_5.rst)). Setup and hold pass.
+- Clocks across the hierarchy. Skew 109 to 134 ps against 100, set by the top's registers against
+  the index's; insertion passes. The top's tree is balanced on placement estimates.
 - Top routing. 140 router markers where the top's wires meet lane pins 24 nm from the lane's own
-  supply strap ends; 23 M6 shorts where three nets drop onto the index's supply straps, which LVS
-  finds; M7 markers at strap ends over the index. The global route overflows by 1,757 over the
-  index.
-- Top IR drop. 79.3% on VDD in the first row above the index's halo, whose VDD rail no strap
-  reaches once the grid keeps clear of the partitions' edges; 9.75% on VSS at the index.
+  supply strap ends, and one M7 marker beside an index strap, where drc finds two M7.S.1. The global router still counts the
+  nets over the index as overflow (1,773), since it will not put them on M7 there; the stage
+  script moves their guides to M7, and the detailed route leaves no short.
+- Top IR drop. 3.18% on VDD and 4.09% on VSS at the index, against 2%. The drop analysis feeds
+  the index's current into each of its M6 supply pins at the pin's middle; with M6's resistance
+  set to zero the index reads 1.7 mV instead of 28.6 mV. The lanes read 1.8 to 2.3%.
 - Port budgets. The partitions' port budgets in `doc/constraints.rst` are the floorplan's estimate;
   the flat measurement per port group (`make flat-budget`) is the basis for the rebudget.
 - Record. `runs/signoff.csv` has no row, since no level passes.
@@ -143,8 +144,11 @@ Each is also a row of `signoff/pending`.
   index banks, not by the testbench, which may not reach inside the design.
 - The workload run has one cycle of margin (559 against 560), so a change that costs two cycles a
   block fails the bench.
-- The lane's closure was built with the closure scripts before they took per-level options; `make
-  lane-close` finds its key changed and builds it again. That rebuild has not been run.
+- The lane's closure was built with the closure scripts before they took per-level options, and
+  the index's before the top's closure options were added to the same scripts; `make lane-close`
+  and `make index-close` find their keys changed and build them again. Those rebuilds have not
+  been run. `scripts/flow_stamp.py` now keys synthesis on the mission SDC as well, so kept builds
+  of every level are redone from synthesis.
 - Yosys reads some RTL patterns differently from Verilator or renames registers
   ([record](runs/yosys_reading.rst), [rtl check](runs/lane_rtl_check.rst)). Every level's routed
   netlist passes the rtl check and the gate-level bench.
