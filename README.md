@@ -70,9 +70,9 @@ checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation and the flat scripts' fail case.
-Its last run, on a clean clone of commit `c91f2a6` with an empty `HOME`, passed 15 of 15 steps in
-23 minutes, longer than the aimed 20: the lane's synthesis and placement take 19 minutes and the
-four-state simulation 17, side by side.
+Its last run, on a clean clone of commit `e577e54` with an empty `HOME`, passed 15 of 15 steps in
+20 minutes: the lane's synthesis and placement take 17 minutes and the four-state simulation 11,
+side by side.
 
 | Target | What it does |
 |---|---|
