@@ -48,7 +48,8 @@ $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 # A routed level gets a repair on extracted parasitics and is routed again incrementally in a flow variant of
 # its own, close, whose 6_final is the level's final database. Its own extraction then decides threshold swaps,
 # which need no new wires. The lane's macro straps also become supply pins, and its row rails that end short
-# of a strap beside the macros are carried on to it (lane_close_steps).
+# of a strap beside the macros are carried on to it (lane_close_steps). Last, the partitions' supply straps are
+# cut back from the die's edge and their pins written in pieces (close_strap_ends).
 # The variant is redone when the base's final stamp or a closure script changes. Its detailed route
 # runs under flock on FLOW_ROUTE_LOCK when that is set, so that one route runs on a shared machine.
 # A route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted.
@@ -62,10 +63,12 @@ close_key = cat $(call flow_results,$(1))/.lti_stamps.json flow/scripts/close_*.
 # The lane's first repair came out 17 ps optimistic on rerouted nets, and the index lost 50 ps from global
 # routing to extraction, so the index repairs to 30 ps. Its 95-load BUFx10 (net18969) is split along x, and
 # the two posting-macro write data pins that miss hold by 1.1 ps at FF get a delay cell each.
-lane_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=1
-lane_close_steps = close_rails
-index_close_steps =
-index_close_options = LTI_CLOSE_MARGIN=30 LTI_CLOSE_STRAPS=0 LTI_CLOSE_SPLIT=net18969 LTI_CLOSE_FANOUT=24 \
+# Both partitions' supply straps end at the core's edge and are written as pins of 5.4 um pieces, the
+# top's crossing strap pitch (close_strap_ends.tcl).
+lane_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=1 LTI_STRAP_LAYER=M5 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.4
+lane_close_steps = close_rails close_strap_ends
+index_close_steps = close_strap_ends
+index_close_options = LTI_STRAP_LAYER=M6 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.4 LTI_CLOSE_MARGIN=30 LTI_CLOSE_STRAPS=0 LTI_CLOSE_SPLIT=net18969 LTI_CLOSE_FANOUT=24 \
   LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R \
   LTI_CLOSE_HOLD='g_bank\[6\].u_bank.u_post.u_macro/wd_in[26] g_bank\[3\].u_bank.u_post.u_macro/wd_in[10]'
 
@@ -106,7 +109,7 @@ $(1)-close:
 	$$(call close_make,$(1),$$(FLOW_THREADS)) run LTI_BASE=$$(call flow_results,$(1)) \
 	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_trim.tcl RUN_LOG_NAME_STEM=close_trim; \
 	$$(call close_make,$(1),$$(FLOW_THREADS)) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_swap.tcl RUN_LOG_NAME_STEM=close_swap; \
-	$$(foreach step,$$($(1)_close_steps),$$(call close_make,$(1),$$(FLOW_THREADS)) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/$$(step).tcl RUN_LOG_NAME_STEM=$$(step); ) \
+	$$(foreach step,$$($(1)_close_steps),$$(call close_make,$(1),$$(FLOW_THREADS)) run $$($(1)_close_options) RUN_SCRIPT=$$(CURDIR)/flow/scripts/$$(step).tcl RUN_LOG_NAME_STEM=$$(step); ) \
 	$$(call close_make,$(1),$$(FLOW_THREADS)) do-6_report; \
 	$$(call close_make,$(1),$$(FLOW_THREADS)) do-gds; \
 	$$(call close_key,$(1)) > $$(call close_results,$(1))/.lti_close_key

@@ -84,15 +84,19 @@ export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LTI_SCRIPTS)/lti_top_post_cts.tcl
+# The fifth pass's routed top registers came 42 to 63 ps earlier than the tree stage's placement estimate,
+# so its flat skew against the index was 133.6 ps at SS: the top's tree is aimed 50 ps later.
+export LTI_TOP_TREE_LEAD = 50
 # Sign-off of the third pass's routed top missed hold at FF by 28.7 ps into the lanes' credit inputs, 36 ps below
 # the flow's own +7.3 ps at global route. A 30 ps margin ran the tree stage's hold repair out of buffers on
 # the scan paths (8,162, RSZ-0060), so the margin is 15 ps.
 export HOLD_SLACK_MARGIN = 15
 
 # REPAIR
-# As in the partitions, the repair aims 20% under the slew limit and 10% under the capacitance limit: the
-# routed top had 280 pins at SS over the 320 ps limit, most by under 90 ps.
-export SLEW_MARGIN = 20
+# The repair aims 35% under the slew limit and 10% under the capacitance limit. At 20% the routed top had
+# 280 pins at SS over the 320 ps limit in its third pass, most by under 90 ps, and 17 (to 356 ps) after the
+# fifth pass's closure.
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 10
 
 # GLOBAL ROUTE

@@ -156,6 +156,12 @@ foreach entry $::lti_partition_clock_pins {
 # partitions' registers come after the top's. The top's tree is then moved later by delay buffers between
 # the port and its root, until its middle meets the latest partition's middle or its latest register
 # reaches 20 ps under the insertion limit. The chains leave the port ahead of that delay.
+# The routed top's own registers came earlier than this placement estimate (fifth pass: 449.7 to 507.5 ps
+# flat at SS against 491.5 to 570.2 here), and the partitions' registers later, so the flat skew of 133.6 ps
+# lay between the top's earliest registers and the index. The top's tree is aimed LTI_TOP_TREE_LEAD ps
+# later than the estimate asks, its insertion limit moved by as much, and each partition pin keeps the
+# target that it had without the lead.
+set lead [expr {[info exists ::env(LTI_TOP_TREE_LEAD)] ? double($::env(LTI_TOP_TREE_LEAD)) : 0.0}]
 estimate_parasitics -placement
 set chain_middle 0.0
 foreach chain $chains {
@@ -163,7 +169,7 @@ foreach chain $chains {
   set arrival [clock_arrival [get_pins $inst_name/$pin_name]]
   set chain_middle [expr {max($chain_middle, $arrival + ($inside_early + $inside_late) / 2.0)}]
 }
-set shift [expr {min($chain_middle - $top_middle, $insertion_limit - 20.0 - $top_late)}]
+set shift [expr {min($chain_middle - $top_middle, $insertion_limit - 20.0 - $top_late) + $lead}]
 set root_delays 0
 if {$shift > 6.0} {
   foreach port_name [dict keys $chain_roots] {
@@ -299,7 +305,7 @@ foreach chain $chains {
   set net [$iterm getNet]
   # On the routed third pass the top's registers came 30 to 42 ps earlier than this placement estimate and
   # the pins up to 30 ps later (u_lane2 reached 603.6 ps at SS), so each pin aims 30 ps under its estimate.
-  set target [expr {min($top_middle - ($inside_early + $inside_late) / 2.0, $insertion_limit - 20.0 - $inside_late) - 30.0}]
+  set target [expr {min($top_middle - $lead - ($inside_early + $inside_late) / 2.0, $insertion_limit - 20.0 - $inside_late) - 30.0}]
   estimate_parasitics -placement
   set pin [get_pins $inst_name/$pin_name]
   set arrival [clock_arrival $pin]
