@@ -76,11 +76,11 @@ index_close_options = LTI_STRAP_LAYER=M6 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.
 # six, of 74 to 118 loads, behind most of its 176 slew pins), sizes for setup and hold on its routed
 # parasitics, then puts delay cells ahead of each endpoint still under 10 ps of hold at the fast corner (one
 # BUFx2 for every 10 ps). Its incremental global route keeps the overflow over the index and moves the
-# guides of nets across it to M7.
+# guides of nets across it to M7. Nets that the base's detailed route left in a marker are routed again.
 top_close_steps =
 top_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=0 LTI_CLOSE_GRT_ARGS=-allow_congestion LTI_CLOSE_GUIDES=1 \
   LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R LTI_CLOSE_DELAY_PS=10 LTI_CLOSE_HOLD_MARGIN=10 \
-  LTI_CLOSE_SPLIT_SLEW=1 LTI_CLOSE_FANOUT=24 LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L
+  LTI_CLOSE_SPLIT_SLEW=1 LTI_CLOSE_FANOUT=24 LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L LTI_CLOSE_MARKER_NETS=1
 
 define close_level
 .PHONY: $(1)-close

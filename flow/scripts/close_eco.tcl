@@ -57,6 +57,29 @@ foreach inst $fixed {
 }
 check_placement -verbose
 
+# NETS WITH A ROUTER MARKER
+# With LTI_CLOSE_MARKER_NETS set, every signal net that the base's detailed route left in a marker is routed
+# again with the edited nets (the fifth pass's top kept one M7 spacing marker over the index, on a net that
+# the guides had moved to M7).
+if {[info exists ::env(LTI_CLOSE_MARKER_NETS)] && $::env(LTI_CLOSE_MARKER_NETS)} {
+  set report [string map {/results/ /reports/} $::env(LTI_BASE)]/5_route_drc.rpt
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set marked 0
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $touched} continue
+      lappend touched [$net getName]
+      incr marked
+    }
+  }
+  utl::info FLW 255 "$marked signal nets with a marker in the base route are routed again"
+}
+
 # TOUCHED NETS
 set destroyed 0
 foreach name $touched {
