@@ -133,12 +133,14 @@ view_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/$(call view_variant
 view_database = test -f $(call view_results,$(1))/$(VIEW_STAGE).odb || \
   { echo "$(call view_results,$(1))/$(VIEW_STAGE).odb is missing: run the flow of lti_$(1) to $(VIEW_STAGE)"; exit 1; }
 
-.PHONY: lane-views index-views
-lane-views index-views: %-views:
+# The top's views are the block's hand-off LEF and Liberty; its flow reads the partitions' views from
+# LTI_VIEWS, so each level's views are written to LTI_VIEWS_OUT.
+.PHONY: lane-views index-views top-views
+lane-views index-views top-views: %-views:
 	@$(call view_database,$*)
 	mkdir -p build/views/lti_$*
 	for corner in $(VIEW_CORNERS); do \
-	  $(call flow_make,$*) run FLOW_VARIANT=$(call view_variant,$*) CORNERS=$$corner LTI_STAGE=$(VIEW_STAGE) LTI_VIEWS=$(CURDIR)/build/views/lti_$* \
+	  $(call flow_make,$*) run FLOW_VARIANT=$(call view_variant,$*) CORNERS=$$corner LTI_STAGE=$(VIEW_STAGE) LTI_VIEWS_OUT=$(CURDIR)/build/views/lti_$* \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
@@ -216,7 +218,7 @@ check-floorplan:
 # FULL SIGN-OFF
 # Every level is rebuilt from its sources to GDS, the partitions' views and hand-off (with their GDS, which
 # the top's merge reads) are written from their final databases, and the top is built on them, with its
-# global route by its own stage script. Then the sign-off runs at every level, followed by the project's own scripts.
+# global route by its own stage script, and its hand-off with its own LEF and Liberty. Then the sign-off runs at every level, followed by the project's own scripts.
 # It takes hours and runs outside CI. Every step runs even after a failure, and the target fails at the end.
 .PHONY: signoff
 signoff:
@@ -227,7 +229,7 @@ signoff:
 	$(MAKE) top-grt
 	$(MAKE) top-final
 	$(MAKE) top-close
-	$(MAKE) top-handoff VIEW_STAGE=6_final
+	$(MAKE) top-handoff top-views VIEW_STAGE=6_final
 	status=0; \
 	for level in lane index top; do \
 	  signoff run signoff/lti_$$level.toml --out build/signoff/lti_$$level.full || status=1; \

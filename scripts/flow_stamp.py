@@ -75,8 +75,11 @@ def stage_files(level, stage, lines):
         files.append(os.path.join(ROOT, "constraints", f"lti_{level}_flow.sdc"))
         files.append(os.path.join(ROOT, "constraints", f"lti_{level}_func.sdc"))
         if level == "top":
-            files += sorted(glob.glob(os.path.join(ROOT, "build", "views", "lti_*", "lti_*.lef")))
-            files += sorted(glob.glob(os.path.join(ROOT, "build", "views", "lti_*", "lti_*_*.lib")))
+            # The partitions' views; the top's own views (make top-views) are its output, not an input.
+            parts = ("index", "lane")
+            for pattern in ("lti_{0}.lef", "lti_{0}_*.lib"):
+                for part in parts:
+                    files += sorted(glob.glob(os.path.join(ROOT, "build", "views", f"lti_{part}", pattern.format(part))))
     return files
 
 

@@ -49,10 +49,10 @@ if {$stage_number >= 6 && [file exists $::env(RESULTS_DIR)/$stage.spef]} {
 # TIMING MODEL AND ABSTRACT
 # write_timing_model counts source latency into every arc, so it is cleared first.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $::env(CORNERS) -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(LTI_VIEWS)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
-write_abstract_lef -bloat_occupied_layers $::env(LTI_VIEWS)/$::env(DESIGN_NAME).lef
+write_timing_model -scene $::env(CORNERS) -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(LTI_VIEWS_OUT)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
+write_abstract_lef -bloat_occupied_layers $::env(LTI_VIEWS_OUT)/$::env(DESIGN_NAME).lef
 
 # The stage goes beside the views, because views from before the final database are estimates.
-set record [open $::env(LTI_VIEWS)/$::env(DESIGN_NAME).stage w]
+set record [open $::env(LTI_VIEWS_OUT)/$::env(DESIGN_NAME).stage w]
 puts $record $stage
 close $record
