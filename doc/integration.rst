@@ -139,36 +139,39 @@ the larger share.
 Hand-off views
 --------------
 
-The views below are built by the Makefile from a clean checkout. Only the partitions' abstracts have
-been produced so far.
+The views below are built by the Makefile from a clean checkout (``make signoff``), each from the
+final database of its level, and land in ``build/views/lti_top``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
-     - Status
+     - Target
    * - GDS
      - Block layout, lane and index included
-     - Not yet produced
+     - ``make top-handoff VIEW_STAGE=6_final``
    * - LEF
-     - Abstract with pins, obstructions and supply pins (M9)
-     - Not yet produced for the block. The partitions' abstracts are written from placement.
+     - Abstract with pins, obstructions and the supply pins (M9)
+     - ``make top-views VIEW_STAGE=6_final``
    * - Liberty
-     - Slow (SS, 0.63 V, 100 C) and fast (FF) corners
-     - Not yet produced for the block. The partitions' views are written from placement.
+     - Slow (SS), typical (TT) and fast (FF), each written in a session of its own
+     - ``make top-views VIEW_STAGE=6_final``
    * - Netlist
      - Verilog, after routing, with scan stitched
-     - Not yet produced
+     - ``make top-handoff VIEW_STAGE=6_final``
    * - SPEF
-     - Extracted parasitics of the routed block
-     - Not yet produced
+     - Extracted parasitics of the routed block (one extraction rule set, copied per corner)
+     - ``make top-handoff VIEW_STAGE=6_final``
    * - SDC
      - One per mode (``func`` and ``shift``)
-     - Written. Port budgets are rebudgeted once from flat timing.
+     - ``make top-handoff VIEW_STAGE=6_final``
 
-The Liberty timing rests on the macros' typical-only views with a 10% derate, so its figures are
-estimates until those macros have corner views.
+The block's Liberty is written from ``constraints/lti_top_views.sdc``: the flow SDC with ideal input
+drivers, because ``write_timing_model`` would count a driving cell into every arc, and the chip
+times its own drivers. The Liberty timing rests on the macros' typical-only views with a 10%
+derate, so its figures are estimates until those macros have corner views. The design is not
+signed off (see the README), so these views are not yet a release.
 
 Partition abstracts
 ~~~~~~~~~~~~~~~~~~~
@@ -201,6 +204,13 @@ timing.
   flow prints it.
 * A pin that nothing inside the partition times has no arc in its model (scan ports before the chains
   are stitched, and the index's unread ``ins_data`` bits). The top's placed check counts these apart.
+* The partitions' supply pins are their straps (lane M5, index M6), which the closure's last step
+  (``flow/scripts/close_strap_ends.tcl``) cuts back from the die's edge to 0.1 um outside the core
+  and writes as pin pieces of at most 5.4 um. At the die's edge the lane's straps stood 24 nm from
+  its signal pins, where the top's wire on a pin broke M5's wide-metal spacing. The top's drop
+  analysis feeds each supply pin shape an equal share of the partition's current at the shape's
+  middle, so a whole strap as one shape put its current into the top's grid at one point, where
+  the partition's cells draw it all along the strap.
 
 The netlist, a SPEF for each corner and the SDC of each mode are written beside the views by
 ``make lane-handoff index-handoff``, from the same ``VIEW_STAGE``. ``make top-handoff`` writes the
@@ -288,9 +298,12 @@ minute.
 Open items
 ----------
 
-* The block is not signed off. It has been placed on placement-stage abstracts of its partitions,
-  with no clock tree, routing or IR run yet.
-* Clock insertion delay, total power, scan chain lengths and cycles per block are to be measured.
-* The port budgets will change once, at the rebudget from flat timing with extracted parasitics.
-* The supply pins are the M9 straps of the block's grid (1.6 um wide at a 21.6 um pitch). The bump
-  positions are to be confirmed in the LEF.
+* The block is not signed off. Its open items stand in the README and in ``signoff/pending``, with
+  the run that measured each.
+* The partitions' port budgets are still the floorplan's estimate; the rebudget from flat timing
+  (``make flat-budget``) has not been applied to their SDCs.
+* The supply pins are the M9 straps of the block's grid (2.0 um wide, each rail at a 10.8 um
+  pitch). The drop analysis feeds the block at bumps on every fourth strap of each rail (43.2 um,
+  the two rails' columns 21.6 um apart) in rows 43.2 um apart, each bump over three points 6 um
+  apart on its strap (``scripts/bump_sources.py``). The chip's bump map must give the block at
+  least that feed.
