@@ -107,7 +107,7 @@ $(1)-close:
 	done; \
 	for round in 1 2; do \
 	  grep -q 'violation type' $$(FLOW_BUILD)/lti_$(1)/reports/asap7/lti_$(1)/close/5_route_drc.rpt || break; \
-	  $$(call close_make,$(1),$$(FLOW_THREADS)) run LTI_REROUTE_REACH=1.0 RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_reroute.tcl RUN_LOG_NAME_STEM=close_reroute_$$$$round; \
+	  $$(call close_make,$(1),$$(FLOW_THREADS)) run $$($(1)_close_options) LTI_REROUTE_REACH=1.0 RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_reroute.tcl RUN_LOG_NAME_STEM=close_reroute_$$$$round; \
 	  $$(if $$(FLOW_ROUTE_LOCK),flock $$(FLOW_ROUTE_LOCK)) $$(call close_make,$(1),$$(ROUTE_THREADS)) do-5_2_route; \
 	done; \
 	$$(call close_make,$(1),$$(FLOW_THREADS)) do-5_3_fillcell do-5_route do-5_route.sdc; \
