@@ -52,8 +52,7 @@ $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 # cut back from the die's edge and their pins written in pieces (close_strap_ends).
 # The variant is redone when the base's final stamp or a closure script changes. Its detailed route
 # runs under flock on FLOW_ROUTE_LOCK when that is set, so that one route runs on a shared machine.
-# A route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted, and
-# a route that ends with markers is run again, up to twice, with the nets in and beside them unrouted.
+# A route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted.
 FLOW_ROUTE_LOCK ?=
 ROUTE_THREADS ?= $(FLOW_THREADS)
 close_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/close
@@ -104,11 +103,6 @@ $(1)-close:
 	  $$(if $$(FLOW_ROUTE_LOCK),flock $$(FLOW_ROUTE_LOCK)) $$(call close_make,$(1),$$(ROUTE_THREADS)) do-5_2_route && break; \
 	  test $$$$attempt -lt 3; \
 	  $$(call close_make,$(1),$$(FLOW_THREADS)) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_unroute.tcl RUN_LOG_NAME_STEM=close_unroute_$$$$attempt; \
-	done; \
-	for round in 1 2; do \
-	  grep -q 'violation type' $$(FLOW_BUILD)/lti_$(1)/reports/asap7/lti_$(1)/close/5_route_drc.rpt || break; \
-	  $$(call close_make,$(1),$$(FLOW_THREADS)) run $$($(1)_close_options) LTI_REROUTE_REACH=1.0 RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_reroute.tcl RUN_LOG_NAME_STEM=close_reroute_$$$$round; \
-	  $$(if $$(FLOW_ROUTE_LOCK),flock $$(FLOW_ROUTE_LOCK)) $$(call close_make,$(1),$$(ROUTE_THREADS)) do-5_2_route; \
 	done; \
 	$$(call close_make,$(1),$$(FLOW_THREADS)) do-5_3_fillcell do-5_route do-5_route.sdc; \
 	$$(call close_make,$(1),$$(FLOW_THREADS)) do-finish; \
