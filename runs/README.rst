@@ -361,6 +361,16 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - 1,773 (global route, moved to M7 by guide)
      - 141 router markers (no short)
      - 4,951
+   * - :doc:`lti_top_route_6`
+     - top
+     - GDS and closure, sign-off but mutants
+     - 38,441 routed, taps and fill aside
+     - +21.8 (sign-off, extracted)
+     - 0.0
+     - +6.9
+     - 1,766 (global route, moved to M7 by guide)
+     - 8 router markers, one a short
+     - 5,067
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the

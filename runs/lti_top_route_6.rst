@@ -132,3 +132,136 @@ site of padding, the detailed route ended clean (0 markers after six passes), bu
 nets detoured: ``hold9720/Y`` drove 108.8 fF, 80 pins broke the slew limit by up to 1.8 ns, and
 setup read -1,158 ps at SS from ``s_axis_tdata[15]`` into ``u_input_skid.spare_data[15]``. The
 closure therefore keeps its incremental route's result, with its eight markers.
+
+``make check-floorplan FLOORPLAN_LEVELS=top FLOORPLAN_STAGE=6_final`` is clean on the closed top
+(545.40 x 340.20 um, 1.60:1; SLVT 7,408 of 38,441 cells, 19.3%), and all 22 scan chains shift on it
+with the closed partitions (``make scan-shift LEVEL=top``: ``scan_shift: pass``).
+
+Sign-off
+--------
+
+``signoff run signoff/lti_top.toml -j 8 --only`` every check but drc and mutants, on the closed top
+(``build/signoff/lti_top.p6``, 33 minutes); drc in a run of its own (``--only drc``,
+``build/signoff/lti_top.p6drc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth pass, closed
+     - Sixth pass, closed
+   * - setup at SS (func / shift)
+     - +18.1 ps / +50.4 ps
+     - +21.8 ps / +34.6 ps (passes)
+   * - hold at FF
+     - +8.6 ps
+     - +6.9 ps (passes)
+   * - slew
+     - 17 pins at SS (worst 356 ps), 2 at TT and FF
+     - 15 pins at SS (worst 465 ps, ``place8828/A``, in the input skid), none at TT and FF
+   * - port skew at FF (core_clk)
+     - 49.1 ps, 18 of 525 over (47.15 allowed)
+     - 57.3 ps, 67 of 525 over; 48.3 ps at TT (4 over); SS passes (37.2 ps)
+   * - IR drop
+     - VDD 3.18%, VSS 4.09%, both at ``u_index``
+     - VDD 1.74%, VSS 1.85% (passes), worst at ``clkbuf_leaf_21_core_clk`` (334.9, 332.4); ``u_index`` 2.0 mV, lanes 3.4 to 4.5 mV
+   * - routing
+     - 140 M5 at the lanes' pins, 1 M7
+     - 8 in the input skid at the north edge, one an M4 short
+   * - LVS
+     - passes
+     - fails on that short (``_05038_`` to ``_05476_``)
+   * - power at TT, workload
+     - 385.45 mW
+     - 385.8 mW
+
+Structure, crossings, equivalence, rtl, gate-level simulation, bench, coverage, corners, macros,
+placement, grid, size (29,459 cells, buffers and ties aside, against 30,000), power, parasitics,
+constrained, exceptions and the SDC checks pass: 20 checks. Levels stays open (the lane and the
+index do not pass). The fifth pass's IR row no longer fails and is removed.
+
+Flat clocks
+-----------
+
+``make flat-clocks`` on this pass's hand-off with the closed partitions passes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - insertion, top's registers (earliest to latest)
+     - 520.9 to 587.4
+     - 392.2 to 470.6
+     - 321.9 to 409.0
+     - 590
+   * - insertion, lanes (largest) / index
+     - 563.8 / 584.1
+     - 440.7 / 459.3
+     - 375.6 / 392.0
+     - 590
+   * - inside a partition, lane / index
+     - 254.0 / 323.6
+     - 194.1 / 253.2
+     - 162.0 / 214.8
+     - 350
+   * - skew over all registers
+     - 89.5
+     - 78.4
+     - 87.1
+     - 100
+
+The top's latest register reads 587.4 ps at SS, 2.6 ps under the insertion limit: the lead moved
+the routed top 71 to 80 ps later, more than the 50 ps aimed at the estimate.
+
+Flat timing
+-----------
+
+``make flat-timing`` with ``FLAT_MODES=func FLAT_CORNERS="slow fast"`` on this pass's hand-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group (ps)
+     - func SS setup
+     - func FF hold
+   * - whole
+     - +20.8 (inside the lanes)
+     - +1.2 (inside the index)
+   * - top -> u_lane0 / 1 / 2 / 3
+     - 235.3 / 272.3 / 226.3 / 82.1
+     - 14.5 / 24.6 / 16.8 / 80.8
+   * - u_lane0 / 1 / 2 / 3 -> top
+     - 59.1 / 77.4 / 78.2 / 42.2
+     - 57.2 / 33.4 / 39.2 / 63.8
+   * - top -> u_index, u_index -> top
+     - 158.7, 165.5
+     - 23.5, 41.3
+   * - inside the top
+     - +21.8
+     - +9.6
+
+Shift mode (``FLAT_MODES=shift FLAT_CORNERS="slow fast"``) passes too: setup +34.6 ps at SS and
+hold +1.2 ps at FF over the whole design, and at least 6,239 ps of setup and 14.5 ps of hold across
+the boundaries. TT was not run on this pass.
+
+The fifth pass's flat misses inside the top (setup -26.6 ps into the input skid, hold -4.8 ps to
+``m_axis``) and into the index (hold -0.3 ps) are gone.
+
+Hand-off
+--------
+
+``make top-handoff top-views VIEW_STAGE=6_final`` wrote the block's GDS, netlist, SPEF and mode
+SDCs, and now also its own LEF (M9 supply pins, 525 signal pins) and Liberty at SS, TT and FF, each
+corner in a session of its own (``build/views/lti_top``).
+
+Not run
+-------
+
+* Mutants on this database (the netlists' RTL is unchanged and the mutant draw passes in CI).
+* Flat timing at TT, and ``make flat-budget`` (the port budgets were measured on the third pass).
+* ``make lane-close`` and ``make index-close`` as whole stages: their last step ran on the kept
+  closed databases, as above.
