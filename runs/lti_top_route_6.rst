@@ -171,6 +171,9 @@ Sign-off
    * - LVS
      - passes
      - fails on that short (``_05038_`` to ``_05476_``)
+   * - drc
+     - 2 M7.S.1 markers beside an index strap, in 385 of 1,925 windows
+     - passes, in 385 of 1,925 windows (62 minutes); whether they hold the eight router markers' spot is not known
    * - power at TT, workload
      - 385.45 mW
      - 385.8 mW
@@ -178,7 +181,7 @@ Sign-off
 Structure, crossings, equivalence, rtl, gate-level simulation, bench, coverage, corners, macros,
 placement, grid, size (29,459 cells, buffers and ties aside, against 30,000), power, parasitics,
 constrained, exceptions and the SDC checks pass: 20 checks. Levels stays open (the lane and the
-index do not pass). The fifth pass's IR row no longer fails and is removed.
+index do not pass). The fifth pass's IR and drc rows no longer fail and are removed.
 
 Flat clocks
 -----------

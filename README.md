@@ -14,15 +14,16 @@ the index and the top.
 level has been routed to GDS and closed by a scripted stage on its routed database (`make
 lane-close`, `index-close`, `top-close`). The closed lane and index pass every check but size and
 record: setup +20.8 and +30.6 ps at SS, hold +3.6 and +1.2 ps, IR drop 0.37% and 0.49%, DRC and
-LVS ([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst)). The top's fifth pass,
-closed on those partitions ([record](runs/lti_top_route_5.rst)), passes setup (+18.1 ps at SS) and
-hold (+8.6 ps at FF), LVS, structure, crossings and power; it misses on 17 slew pins, port-register
-skew at FF (49.1 against 47.15 ps), IR drop at the index (3.18% VDD, 4.09% VSS against 2%) and
-141 router markers, 140 of them at the lanes' pins, whose one M7 marker the drc deck finds too (two M7.S.1). Flat clocks on extracted parasitics
-pass insertion at every corner and read 109 to 134 ps of skew against 100; flat timing passes at
-every lane boundary. The lane and the index are four times their cell estimates. Every open item
-stands in `signoff/pending`, and the figures below come from commit `4db2a5b` unless the row names
-another.
+LVS ([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst), and their supply pins
+in [the top's sixth pass](runs/lti_top_route_6.rst)). The top's sixth pass, closed on those
+partitions ([record](runs/lti_top_route_6.rst)), passes setup (+21.8 ps at SS), hold (+6.9 ps at
+FF), IR drop (1.74% VDD, 1.85% VSS against 2%), structure, crossings and power; it misses on 15 slew
+pins at SS, port-register skew at TT and FF (57.3 against 47.15 ps at FF), and 8 router markers in
+one crowded spot of the input skid, one of them a short that LVS finds. Flat clocks on extracted
+parasitics pass at every corner (skew 78 to 90 ps, insertion up to 587.4 ps), and flat timing in
+both modes at SS and FF passes at every boundary. The lane and the index are four times their
+cell estimates. Every open item stands in `signoff/pending`, and the figures below come from commit
+`4db2a5b` unless the row names another.
 
 ## Targets and measured results
 
@@ -40,24 +41,24 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Coverage, lines and branches | 90% | passes at every level (index 99.7% and 99.6%), in CI | `signoff run --only coverage` at each level |
 | Lane cells | 22,000 planned, 66,000 allowed | 90,624 routed, buffers and ties aside (missed) | [closed lane](runs/lti_lane_close_1.rst) |
 | Index cells | 21,000 planned, 63,000 allowed | 88,675 routed, buffers and ties aside (missed) | [closed index](runs/lti_index_close_1.rst) |
-| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 29,459 routed, buffers and ties aside (sign-off size passes); 32,686 at synthesis | [top fifth pass](runs/lti_top_route_5.rst) |
+| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 29,459 routed, buffers and ties aside (sign-off size passes); 32,686 at synthesis | [top sixth pass](runs/lti_top_route_6.rst) |
 | Placed WNS at SS, every level | no worse than -47 ps at this stage | lane -32.1 ps, index -7.8 ps, top +8.7 ps | [lane full pass 2](runs/lti_lane_route_2.rst), [index second pass](runs/lti_index_route_2.rst), [top third pass](runs/lti_top_route_3.rst) |
 | Routed setup at SS, lane / index | 0 | +20.8 ps / +30.6 ps | [closed lane](runs/lti_lane_close_1.rst), [closed index](runs/lti_index_close_1.rst) |
 | Routed hold, lane / index | 0 | +3.6 ps / +1.2 ps at FF | the same |
-| Routed setup and hold, top | 0 | setup +18.1 ps at SS, hold +8.6 ps at FF after `make top-close` (passes) | [top fifth pass](runs/lti_top_route_5.rst) |
-| Flat setup and hold across the boundaries | 0 | every lane boundary passes (setup +11.1 ps at SS at worst, hold +4.6 ps at FF); top into the index hold -0.3 ps at FF; inside the top setup -26.6 ps at SS (`s_axis_tdata[17]` into the input skid) and hold -4.8 ps at FF (output skid to `m_axis_tdata`) (missed) | [top fifth pass](runs/lti_top_route_5.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
+| Routed setup and hold, top | 0 | setup +21.8 ps at SS, hold +6.9 ps at FF after `make top-close` (passes) | [top sixth pass](runs/lti_top_route_6.rst) |
+| Flat setup and hold across the boundaries | 0 | mission mode at SS and FF passes at every boundary and inside every level: setup +20.8 ps at SS (inside the lanes; +42.2 ps at worst across a boundary), hold +1.2 ps at FF (inside the index; +14.5 ps across a boundary); shift mode at SS and FF passes too (setup +34.6 ps, hold +1.2 ps); TT not run on this pass | [top sixth pass](runs/lti_top_route_6.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
 | Lane utilization | 54% | 55.9% routed | closed lane |
 | Index utilization | 52% | 52.3% routed (52.7% with macros) | closed index |
 | Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1), 8.64 um channels | `make check-floorplan` on the routed top |
-| SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 19.7% routed | `scripts/check_floorplan.py` on the final databases |
-| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions | [top fifth pass](runs/lti_top_route_5.rst) |
-| Insertion delay inside a partition | at most 350 ps | lane 249.4 ps, index 323.6 ps at SS, flat | [top fifth pass](runs/lti_top_route_5.rst) |
-| Insertion from the top's port | at most 590 ps | top 507.5 ps, lanes up to 573.0 ps, index 583.3 ps at SS | [top fifth pass](runs/lti_top_route_5.rst) |
-| Skew across the hierarchy | at most 100 ps | 133.6 ps at SS, 109.1 ps at FF (missed) | [top fifth pass](runs/lti_top_route_5.rst) |
-| Routing | no overflow, no router marker | lane and index clean; top 141 markers (140 M5 at the lanes' pins, 1 M7), no short; the global router's overflow over the index (1,773) is moved to M7 by guide | closed lane and index, [top fifth pass](runs/lti_top_route_5.rst) |
-| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top LVS passes, drc finds 2 M7.S.1 markers beside an index strap (missed) | closed lane and index, [top fifth pass](runs/lti_top_route_5.rst) |
-| IR drop | 0.5% inside a partition, 2% at the top | lane 0.37% (VSS), index 0.49%; top 3.18% VDD and 4.09% VSS at the index (missed) | closed lane and index, [top fifth pass](runs/lti_top_route_5.rst) |
-| Routed power (TT, workload) | | lane 63.3 mW, index 112.9 mW, whole 385.5 mW | closed lane and index, [top fifth pass](runs/lti_top_route_5.rst) |
+| SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 19.3% routed | `scripts/check_floorplan.py` on the final databases |
+| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions | [top sixth pass](runs/lti_top_route_6.rst) |
+| Insertion delay inside a partition | at most 350 ps | lane 254.0 ps, index 323.6 ps at SS, flat | [top sixth pass](runs/lti_top_route_6.rst) |
+| Insertion from the top's port | at most 590 ps | top 587.4 ps, lanes up to 563.8 ps, index 584.1 ps at SS (passes, 2.6 ps to spare) | [top sixth pass](runs/lti_top_route_6.rst) |
+| Skew across the hierarchy | at most 100 ps | 89.5 ps at SS, 78.4 ps at TT, 87.1 ps at FF (passes) | [top sixth pass](runs/lti_top_route_6.rst) |
+| Routing | no overflow, no router marker | lane and index clean; top 8 markers in one spot of the input skid at the north edge, one an M4 short (missed); the global router's overflow over the index (1,766) is moved to M7 by guide | closed lane and index, [top sixth pass](runs/lti_top_route_6.rst) |
+| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top LVS fails on the router's one short (missed); top drc passes in the 385 of 1,925 windows that the deck drew (the eight markers' spot among them or not) | closed lane and index, [top sixth pass](runs/lti_top_route_6.rst) |
+| IR drop | 0.5% inside a partition, 2% at the top | lane 0.37% (VSS), index 0.49%; top 1.74% VDD and 1.85% VSS (passes) | [top sixth pass](runs/lti_top_route_6.rst) |
+| Routed power (TT, workload) | | lane 63.3 mW, index 112.9 mW, whole 385.8 mW | closed lane and index, [top sixth pass](runs/lti_top_route_6.rst) |
 
 ## Using the repository
 
@@ -70,9 +71,10 @@ checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation and the flat scripts' fail case.
-Its last run, on a clean clone of commit `e577e54` with an empty `HOME`, passed 15 of 15 steps in
-20 minutes: the lane's synthesis and placement take 17 minutes and the four-state simulation 11,
-side by side.
+Its last run, on a clean clone of commit `6ca7211` with an empty `HOME`, passed 15 of 15 steps in
+31 minutes while a drc and a flat timing run shared the machine (20 minutes on an idle machine for
+commit `e577e54`): the lane's synthesis and placement and the four-state simulation run side by
+side.
 
 | Target | What it does |
 |---|---|
@@ -83,7 +85,8 @@ side by side.
 | `make scan-shift LEVEL=lane` | shifts a pattern through every scan chain of a level's netlist (`NETLIST=`, default its placed database) |
 | `make lane-place`, `index-place`, `top-place` | the flow of a level through placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, `-check`, `-report`, `-image`) |
 | `make lane-views index-views VIEW_STAGE=4_cts` | each partition's LEF and Liberty at slow, typical and fast, each corner in a session of its own |
-| `make lane-close index-close top-close` | the closure stage on a routed level: net splits and sizing on its extraction (at the top also delay cells at the hold endpoints), incremental route, threshold swaps, GDS (variant `close`, the final database) |
+| `make top-views VIEW_STAGE=6_final` | the block's own LEF and Liberty, the same way, for hand-off |
+| `make lane-close index-close top-close` | the closure stage on a routed level: net splits and sizing on its extraction (at the top also delay cells at the hold endpoints and a new route for nets left in a marker), incremental route, threshold swaps, the partitions' supply straps cut back from the edge and written as pin pieces, GDS (variant `close`, the final database) |
 | `make top-grt` | the top's global route stage, which allows the overflow over the index and moves the guides of nets across it to M7 |
 | `make lane-handoff index-handoff top-handoff` | netlist, SPEF per corner, GDS and mode SDCs beside the views |
 | `make flat-timing`, `make flat-clocks` | the whole design timed flat in OpenSTA, and insertion and skew across the hierarchy against their limits |
@@ -121,18 +124,23 @@ Each is also a row of `signoff/pending`.
   units are the decoder and the tokenizer with its descriptor buffers in the lane, and the index's
   banks with their queues and page pools. `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only
   1.6% smaller ([trial](runs/max_token_bytes.rst)).
-- Top electrical and clocks. After the closure, 17 pins over the slew limit at SS (worst 356 ps)
-  and 2 at TT and FF; the port registers spread 49.1 ps about their mean at FF against 47.15
-  ([record](runs/lti_top_route_5.rst)). Setup and hold pass.
-- Clocks across the hierarchy. Skew 109 to 134 ps against 100, set by the top's registers against
-  the index's; insertion passes. The top's tree is balanced on placement estimates.
-- Top routing. 140 router markers where the top's wires meet lane pins 24 nm from the lane's own
-  supply strap ends, and one M7 marker beside an index strap, where drc finds two M7.S.1. The global router still counts the
-  nets over the index as overflow (1,773), since it will not put them on M7 there; the stage
-  script moves their guides to M7, and the detailed route leaves no short.
-- Top IR drop. 3.18% on VDD and 4.09% on VSS at the index, against 2%. The drop analysis feeds
-  the index's current into each of its M6 supply pins at the pin's middle; with M6's resistance
-  set to zero the index reads 1.7 mV instead of 28.6 mV. The lanes read 1.8 to 2.3%.
+- Top electrical and clocks. After the closure, 15 pins over the slew limit at SS (worst 465 ps),
+  all in the crowded input skid at the north edge; TT and FF pass. The port registers spread 57.3 ps
+  about their mean at FF and 48.3 ps at TT against 47.15, led by `u_input_skid.spare_valid`
+  ([record](runs/lti_top_route_6.rst)). Setup and hold pass.
+- Top routing and LVS. The closure's incremental route leaves 8 markers in 5 x 3 um of the input
+  skid at the north edge, one an M4 short that LVS finds. Routing those nets again cleared the
+  markers but detoured them (up to 109 fF, -1,158 ps), so that step is not in the flow. The
+  lanes' pin markers of the fifth pass are gone. The global router still counts the nets over the
+  index as overflow (1,766), since it will not put them on M7 there; the stage script moves their
+  guides to M7.
+- Top IR drop passes (1.74% VDD, 1.85% VSS), but the figure depends on how the partitions' supply
+  pins are cut: the drop analysis gives each pin shape of a partition an equal share of its current
+  at the shape's middle. The partitions' straps are written as pins of 5.4 um pieces so that the
+  current enters the top's grid along the straps, as the cells draw it; with one shape a strap the
+  same top read 6.8% ([record](runs/lti_top_route_6.rst)).
+- Insertion from the top's port. The top's latest register reads 587.4 ps at SS against 590.
+- Flat timing has been run on the sixth pass in both modes at SS and FF, not at TT.
 - Port budgets. The partitions' port budgets in `doc/constraints.rst` are the floorplan's estimate;
   the flat measurement per port group (`make flat-budget`) is the basis for the rebudget.
 - Record. `runs/signoff.csv` has no row, since no level passes.
@@ -144,11 +152,12 @@ Each is also a row of `signoff/pending`.
   index banks, not by the testbench, which may not reach inside the design.
 - The workload run has one cycle of margin (559 against 560), so a change that costs two cycles a
   block fails the bench.
-- The lane's closure was built with the closure scripts before they took per-level options, and
-  the index's before the top's closure options were added to the same scripts; `make lane-close`
-  and `make index-close` find their keys changed and build them again. Those rebuilds have not
-  been run. `scripts/flow_stamp.py` now keys synthesis on the mission SDC as well, so kept builds
-  of every level are redone from synthesis.
+- The lane's and the index's closures were built with older closure scripts, and their last step
+  (`close_strap_ends`, with the lane's `close_rails` before it) was run by hand on the kept closed
+  databases, from `6_1_fill.odb` through the final report, GDS, views and hand-off; `make
+  lane-close` and `make index-close` find their keys changed and build the whole stage again. Those
+  rebuilds have not been run. `scripts/flow_stamp.py` keys synthesis on the mission SDC as well, so
+  kept builds of the lane and the index are redone from synthesis.
 - Yosys reads some RTL patterns differently from Verilator or renames registers
   ([record](runs/yosys_reading.rst), [rtl check](runs/lane_rtl_check.rst)). Every level's routed
   netlist passes the rtl check and the gate-level bench.
