@@ -217,8 +217,8 @@ Flat clocks
      - 87.1
      - 100
 
-The top's latest register reads 587.4 ps at SS, 2.6 ps under the insertion limit: the 50 ps aim moved
-the routed top 71 to 80 ps later, more than the 50 ps aimed at the estimate.
+The top's latest register reads 587.4 ps at SS, 2.6 ps under the insertion limit: aimed 50 ps later at the
+placement estimate, the routed top came 71 to 80 ps later than in the fifth pass.
 
 Flat timing
 -----------
