@@ -678,6 +678,11 @@ lane's clock pin is at its south-west corner, so after mirroring the pins of ``u
 ``u_lane3`` lie at the die's outer corners, about 480 um of wire from the port. A repeated M5 wire
 costs about 0.6 ps/um at SS, so these two chains alone take about 300 ps.
 
+The tree builder spreads the top's own registers over 160 to 230 ps, so each leaf group that arrives
+early gets delay buffers ahead of its leaf buffer. These are SLVT BUFx4 cells, whose delay shrinks from
+SS to FF by about the same factor as the tree's SLVT buffers (0.62 against 0.64). A balance made at SS
+then holds at FF, which it did not with LVT BUFx2 delays (0.57).
+
 Port budgets for the partitions are derived from this floorplan and are given with the
 constraints. They are rebudgeted once from flat timing with extracted parasitics.
 
@@ -797,6 +802,10 @@ index, and only M7 is free there.
 
 ``csr``, ``reg_clk``, reset and scan pins are on the west edge. ``core_clk`` enters at the centre of the
 north edge, over the channel between the inner lanes, which carries the partitions' clock chains south.
+
+The ``s_axis`` pins stand at least 0.672 um apart, so the 128 data pins cover about 88 um of the north
+edge. Packed at the pin placer's own pitch they filled 12 um, and the skid buffer with its hold buffers
+then reached 93% utilization beside them, more than the router could finish.
 
 Mirroring reverses the order of a lane's south pins, and the outer lanes are about one lane width
 farther from the far banks than the inner ones. One lane constraint set covers all four

@@ -50,6 +50,11 @@ export PDN_TCL = $(LTI_SCRIPTS)/lti_top_pdn.tcl
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# The pin placer packed the 128 data pins of s_axis at its 0.096 um pitch into 12 um at the east end of
+# their 120 um span (sixth pass), and the input skid with its hold buffers reached 93% utilization there,
+# which left the closure's route 8 markers and a short. Pins stand at least 0.672 um apart, so that the
+# block input spreads over 88 um and the index stream's 259 pins still fit their 200 um.
+export PLACE_PINS_ARGS = -min_distance 0.672
 
 # SCAN
 # The top's own flops form one chain a clock, on ports 20 (core_clk) and 21 (reg_clk). Every synchronizer

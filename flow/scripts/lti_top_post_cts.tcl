@@ -256,7 +256,9 @@ proc delay_leaf {inst_name master count} {
   return $count
 }
 
-set ::lti_delay_master $delay_master
+# The leaves take SLVT BUFx4 delays, whose delay scales from SS to FF as the SLVT tree's does (0.62 against
+# 0.64). With LVT BUFx2 (0.57) the port registers of the sixth pass spread 37.2 ps at SS but 57.3 ps at FF.
+set ::lti_delay_master BUFx4_ASAP7_75t_SL
 set ::lti_leaf_delays 0
 estimate_parasitics -placement
 set groups [leaf_groups]
@@ -273,7 +275,7 @@ set leaf_buffers 0
 if {$earliest != "" && $latest - [lindex $earliest 1] > 30.0} {
   # One buffer ahead of the earliest group gives the delay of one step.
   lassign $earliest name before
-  delay_leaf $name $delay_master 1
+  delay_leaf $name $::lti_delay_master 1
   estimate_parasitics -placement
   set step [expr {[tcl::mathfunc::max {*}[dict get [leaf_groups] $name]] - $before}]
   utl::info FLW 237 "one delay buffer ahead of a leaf adds [format %.1f $step] ps"
@@ -286,7 +288,7 @@ if {$earliest != "" && $latest - [lindex $earliest 1] > 30.0} {
       }
       set gap [expr {$latest - 10.0 - $late}]
       if {$gap < 14.0} continue
-      incr leaf_buffers [delay_leaf $name $delay_master [expr {min(12, int(round($gap / $step)))}]]
+      incr leaf_buffers [delay_leaf $name $::lti_delay_master [expr {min(12, int(round($gap / $step)))}]]
     }
   }
 }
