@@ -77,10 +77,13 @@ index_close_options = LTI_STRAP_LAYER=M6 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.
 # parasitics, then puts delay cells ahead of each endpoint still under 10 ps of hold at the fast corner (one
 # BUFx2 for every 10 ps). Its incremental global route keeps the overflow over the index and moves the
 # guides of nets across it to M7. Nets that the base's detailed route left in a marker are routed again.
+# A register more than 70 um from its clock leaf gets clock buffers on the way, and a buffer or inverter
+# within 10% of the slew limit on a small net is sized up.
 top_close_steps =
 top_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=0 LTI_CLOSE_GRT_ARGS=-allow_congestion LTI_CLOSE_GUIDES=1 \
   LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R LTI_CLOSE_DELAY_PS=10 LTI_CLOSE_HOLD_MARGIN=10 \
-  LTI_CLOSE_SPLIT_SLEW=1 LTI_CLOSE_FANOUT=24 LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L LTI_CLOSE_MARKER_NETS=1
+  LTI_CLOSE_SPLIT_SLEW=1 LTI_CLOSE_FANOUT=24 LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L LTI_CLOSE_MARKER_NETS=1 \
+  LTI_CLOSE_CLOCK_REACH=70 LTI_CLOSE_CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL LTI_CLOSE_SLEW_SIZE=1
 
 define close_level
 .PHONY: $(1)-close

@@ -93,6 +93,45 @@ foreach name $split_nets {
     incr count
   }
 }
+
+# CLOCK SINKS FAR FROM THEIR LEAF
+# With LTI_CLOSE_CLOCK_REACH set (in um), a clock sink farther than that from its driver gets a chain of
+# LTI_CLOSE_CLOCK_BUFFER cells along the way, one at the driver and one every reach or less. Only register
+# and clock gate pins count, so the tree's own long nets stay as they are. The seventh
+# top pass left u_reg_port.core_we 137 um from its leaf buffer, beside the register port's pins, and its
+# clock slew read 120 ps at TT against 60 ps, with 11 more pins of that leaf net over it.
+if {[info exists ::env(LTI_CLOSE_CLOCK_REACH)]} {
+  set reach [expr {$::env(LTI_CLOSE_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} { set driver $term }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach term [$net getITerms] {
+      if {$term eq $driver || [[$term getMTerm] getName] ne "CLK" || [[[$term getInst] getMaster] isBlock]} continue
+      lassign [$term getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $reach} continue
+      set steps [expr {int(ceil(double($distance) / $reach))}]
+      set chain_net [$net getName]
+      for {set step 0} {$step < $steps} {incr step} {
+        set cell close_clock_$count
+        set cell_x [expr {int($driver_x + ($x - $driver_x) * double($step) / $steps)}]
+        set cell_y [expr {int($driver_y + ($y - $driver_y) * double($step) / $steps)}]
+        lappend lines "cell $cell $::env(LTI_CLOSE_CLOCK_BUFFER) $cell_x $cell_y R0 $chain_net ${cell}_net"
+        set chain_net ${cell}_net
+        lappend added $cell
+        incr count
+      }
+      lappend lines "pin [[$term getInst] getName] [[$term getMTerm] getName] $chain_net"
+      utl::info FLW 256 "[[$term getInst] getName]/[[$term getMTerm] getName]: [format %.1f [expr {double($distance) / [$block getDbUnitsPerMicron]}]] um from [[$driver getInst] getName], $steps clock buffers"
+    }
+  }
+}
+
 # Odb names escape their brackets, so the pins are split as words rather than read as a list.
 foreach pin [regexp -all -inline {\S+} [expr {[info exists ::env(LTI_CLOSE_HOLD)] ? $::env(LTI_CLOSE_HOLD) : ""}]] {
   set slash [string last / $pin]
@@ -110,6 +149,47 @@ puts -nonewline $list [join [concat $lines {{}}] \n]
 close $list
 apply_close_edits $block $::env(RESULTS_DIR)/close_added.txt
 utl::info FLW 248 "$count cells added"
+
+# BUFFERS NEAR THE SLEW LIMIT
+# With LTI_CLOSE_SLEW_SIZE set, a buffer or inverter that drives a pin within 10% of its slew limit on the
+# routed parasitics, on a net of at most LTI_CLOSE_FANOUT loads, takes the next size of at least twice its
+# drive in the same threshold. The seventh top pass's closure left BUFx3 place8208 at 326.7 ps at SS
+# (320 allowed) on its 244 um run to u_lane3's cfg_wdata[25].
+if {[info exists ::env(LTI_CLOSE_SLEW_SIZE)] && $::env(LTI_CLOSE_SLEW_SIZE)} {
+  set sizes {BUF {2 3 4f 6f 8 10 12f 16f} INV {1 2 3 4 5 6 8 11 13}}
+  set_max_transition 288 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set resized [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "INPUT"} { incr loads }
+      if {[$term getIoType] eq "OUTPUT"} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || $loads > $::env(LTI_CLOSE_FANOUT) || [dict exists $resized [$driver getName]]} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV)x([0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> kind drive threshold]} continue
+    set strength [string trimright $drive f]
+    foreach size [dict get $sizes $kind] {
+      if {[string trimright $size f] >= 2 * $strength} {
+        $driver swapMaster [[ord::get_db] findMaster ${kind}x${size}_ASAP7_75t_$threshold]
+        dict set resized [$driver getName] 1
+        utl::info FLW 257 "[$driver getName]: $master to ${kind}x${size}_ASAP7_75t_$threshold for $name"
+        break
+      }
+    }
+  }
+  # The libraries' own limit is 320 ps on every pin.
+  set_max_transition 320 [current_design]
+}
 
 # SETUP REPAIR
 # Only sizing and pin swaps are allowed, so the final database takes the same edits without other cells.
