@@ -15,14 +15,12 @@ level has been routed to GDS and closed by a scripted stage on its routed databa
 lane-close`, `index-close`, `top-close`). The closed lane and index pass every check but size and
 record: setup +20.8 and +30.6 ps at SS, hold +3.6 and +1.2 ps, IR drop 0.37% and 0.49%, DRC and
 LVS ([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst), and their supply pins
-in [the top's sixth pass](runs/lti_top_route_6.rst)). The top's sixth pass, closed on those
-partitions ([record](runs/lti_top_route_6.rst)), passes setup (+21.8 ps at SS), hold (+6.9 ps at
-FF), IR drop (1.74% VDD, 1.85% VSS against 2%), structure, crossings and power; it misses on 15 slew
-pins at SS, port-register skew at TT and FF (57.3 against 47.15 ps at FF), and 8 router markers in
-one crowded spot of the input skid, one of them a short that LVS finds. Flat clocks on extracted
-parasitics pass at every corner (skew 78 to 90 ps, insertion up to 587.4 ps), and flat timing in
-both modes at SS and FF passes at every boundary. The lane and the index are four times their
-cell estimates. Every open item stands in `signoff/pending`, and the figures below come from commit
+in [the top's sixth pass](runs/lti_top_route_6.rst)). The top's seventh pass, closed on those
+partitions ([record](runs/lti_top_route_7.rst)), passes setup (+23.7 ps at SS), hold (+6.5 ps at
+FF), slew, port-register skew, IR drop (1.28% VDD, 1.35% VSS against 2%), routing with no marker,
+LVS, structure, crossings and power: 21 checks. It misses on the clock slew of 11 register-port
+registers at TT (63.5 against 60 ps). Flat clocks on extracted parasitics pass at every corner (skew
+68 to 83 ps, insertion up to 578.5 ps). The lane and the index are four times their cell estimates. Every open item stands in `signoff/pending`, and the figures below come from commit
 `4db2a5b` unless the row names another.
 
 ## Targets and measured results
@@ -41,24 +39,26 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Coverage, lines and branches | 90% | passes at every level (index 99.7% and 99.6%), in CI | `signoff run --only coverage` at each level |
 | Lane cells | 22,000 planned, 66,000 allowed | 90,624 routed, buffers and ties aside (missed) | [closed lane](runs/lti_lane_close_1.rst) |
 | Index cells | 21,000 planned, 63,000 allowed | 88,675 routed, buffers and ties aside (missed) | [closed index](runs/lti_index_close_1.rst) |
-| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 29,459 routed, buffers and ties aside (sign-off size passes); 32,686 at synthesis | [top sixth pass](runs/lti_top_route_6.rst) |
+| Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 29,459 routed, buffers and ties aside (sign-off size passes); 32,686 at synthesis | [top seventh pass](runs/lti_top_route_7.rst) |
 | Placed WNS at SS, every level | no worse than -47 ps at this stage | lane -32.1 ps, index -7.8 ps, top +8.7 ps | [lane full pass 2](runs/lti_lane_route_2.rst), [index second pass](runs/lti_index_route_2.rst), [top third pass](runs/lti_top_route_3.rst) |
 | Routed setup at SS, lane / index | 0 | +20.8 ps / +30.6 ps | [closed lane](runs/lti_lane_close_1.rst), [closed index](runs/lti_index_close_1.rst) |
 | Routed hold, lane / index | 0 | +3.6 ps / +1.2 ps at FF | the same |
-| Routed setup and hold, top | 0 | setup +21.8 ps at SS, hold +6.9 ps at FF after `make top-close` (passes) | [top sixth pass](runs/lti_top_route_6.rst) |
-| Flat setup and hold across the boundaries | 0 | mission mode at SS and FF passes at every boundary and inside every level: setup +20.8 ps at SS (inside the lanes; +42.2 ps at worst across a boundary), hold +1.2 ps at FF (inside the index; +14.5 ps across a boundary); shift mode at SS and FF passes too (setup +34.6 ps, hold +1.2 ps); TT not run on this pass | [top sixth pass](runs/lti_top_route_6.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
+| Routed setup and hold, top | 0 | setup +23.7 ps at SS, hold +6.5 ps at FF after `make top-close` (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
+| Flat setup and hold across the boundaries | 0 | both modes at SS, TT and FF pass at every boundary and inside every level: mission-mode setup +15.9 ps at SS (inside the top; +18.8 ps at worst across a boundary), hold +1.2 ps at FF (inside the index; +12.5 ps across a boundary); shift mode setup +98.4 ps, hold +1.2 ps | [top seventh pass](runs/lti_top_route_7.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
 | Lane utilization | 54% | 55.9% routed | closed lane |
 | Index utilization | 52% | 52.3% routed (52.7% with macros) | closed index |
 | Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1), 8.64 um channels | `make check-floorplan` on the routed top |
-| SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 19.3% routed | `scripts/check_floorplan.py` on the final databases |
-| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions | [top sixth pass](runs/lti_top_route_6.rst) |
-| Insertion delay inside a partition | at most 350 ps | lane 254.0 ps, index 323.6 ps at SS, flat | [top sixth pass](runs/lti_top_route_6.rst) |
-| Insertion from the top's port | at most 590 ps | top 587.4 ps, lanes up to 563.8 ps, index 584.1 ps at SS (passes, 2.6 ps to spare) | [top sixth pass](runs/lti_top_route_6.rst) |
-| Skew across the hierarchy | at most 100 ps | 89.5 ps at SS, 78.4 ps at TT, 87.1 ps at FF (passes) | [top sixth pass](runs/lti_top_route_6.rst) |
-| Routing | no overflow, no router marker | lane and index clean; top 8 markers in one spot of the input skid at the north edge, one an M4 short (missed); the global router's overflow over the index (1,766) is moved to M7 by guide | closed lane and index, [top sixth pass](runs/lti_top_route_6.rst) |
-| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top LVS fails on the router's one short (missed); top drc passes in the 385 of 1,925 windows that the deck drew (the eight markers' spot among them or not) | closed lane and index, [top sixth pass](runs/lti_top_route_6.rst) |
-| IR drop | 0.5% inside a partition, 2% at the top | lane 0.37% (VSS), index 0.49%; top 1.74% VDD and 1.85% VSS (passes) | [top sixth pass](runs/lti_top_route_6.rst) |
-| Routed power (TT, workload) | | lane 63.3 mW, index 112.9 mW, whole 385.8 mW | closed lane and index, [top sixth pass](runs/lti_top_route_6.rst) |
+| SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 22.0% routed | `scripts/check_floorplan.py` on the final databases |
+| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions | [top seventh pass](runs/lti_top_route_7.rst) |
+| Insertion delay inside a partition | at most 350 ps | lane 254.0 ps, index 323.6 ps at SS, flat | [top seventh pass](runs/lti_top_route_7.rst) |
+| Insertion from the top's port | at most 590 ps | top 556.5 ps, lanes up to 568.0 ps, index 578.5 ps at SS (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
+| Skew across the hierarchy | at most 100 ps | 82.9 ps at SS, 68.0 ps at TT, 70.8 ps at FF (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
+| Port-register skew at the top | 47.15 ps about the mean | 31.7 / 32.3 / 42.8 ps at SS / TT / FF (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
+| Clock slew at TT | 60 ps | 63.5 ps on 11 registers of one reg_clk leaf at the top (missed) | [top seventh pass](runs/lti_top_route_7.rst) |
+| Routing | no overflow, no router marker | lane, index and top clean; the global router's overflow over the index (1,755) is moved to M7 by guide | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
+| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top LVS passes; top drc on the seventh pass not finished when this table was written (the sixth pass's passed in the 385 of 1,925 windows that the deck drew) | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
+| IR drop | 0.5% inside a partition, 2% at the top | lane 0.37% (VSS), index 0.49%; top 1.28% VDD and 1.35% VSS (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
+| Routed power (TT, workload) | | lane 63.3 mW, index 112.9 mW, whole 389.0 mW | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
 
 ## Using the repository
 
@@ -124,23 +124,18 @@ Each is also a row of `signoff/pending`.
   units are the decoder and the tokenizer with its descriptor buffers in the lane, and the index's
   banks with their queues and page pools. `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only
   1.6% smaller ([trial](runs/max_token_bytes.rst)).
-- Top electrical and clocks. After the closure, 15 pins over the slew limit at SS (worst 465 ps),
-  all in the crowded input skid at the north edge; TT and FF pass. The port registers spread 57.3 ps
-  about their mean at FF and 48.3 ps at TT against 47.15, led by `u_input_skid.spare_valid`
-  ([record](runs/lti_top_route_6.rst)). Setup and hold pass.
-- Top routing and LVS. The closure's incremental route leaves 8 markers in 5 x 3 um of the input
-  skid at the north edge, one an M4 short that LVS finds. Routing those nets again cleared the
-  markers but detoured them (up to 109 fF, -1,158 ps), so that step is not in the flow. The
-  lanes' pin markers of the fifth pass are gone. The global router still counts the nets over the
-  index as overflow (1,766), since it will not put them on M7 there; the stage script moves their
-  guides to M7.
+- Top clock slew. After the closure, 11 registers of the register port read 60.7 to 63.5 ps of
+  clock slew at TT against 60. They share the leaf net `clknet_3_3_0_reg_clk`, whose 19 registers
+  sit beside the west edge's pins, 40 um from their buffer ([record](runs/lti_top_route_7.rst)).
+  The closure's clock step only buffers a register more than 70 um from its leaf.
+- Top global route. The global router still counts the nets over the index as overflow (1,755),
+  since it will not put them on M7 there; the stage script moves their guides to M7, and detailed
+  routing ends clean.
 - Top IR drop passes (1.74% VDD, 1.85% VSS), but the figure depends on how the partitions' supply
   pins are cut: the drop analysis gives each pin shape of a partition an equal share of its current
   at the shape's middle. The partitions' straps are written as pins of 5.4 um pieces so that the
   current enters the top's grid along the straps, as the cells draw it; with one shape a strap the
   same top read 6.8% ([record](runs/lti_top_route_6.rst)).
-- Insertion from the top's port. The top's latest register reads 587.4 ps at SS against 590.
-- Flat timing has been run on the sixth pass in both modes at SS and FF, not at TT.
 - Port budgets. The partitions' port budgets in `doc/constraints.rst` are the floorplan's estimate;
   the flat measurement per port group (`make flat-budget`) is the basis for the rebudget.
 - Record. `runs/signoff.csv` has no row, since no level passes.
