@@ -71,10 +71,9 @@ checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation and the flat scripts' fail case.
-Its last run, on a clean clone of commit `6ca7211` with an empty `HOME`, passed 15 of 15 steps in
-31 minutes while a drc and a flat timing run shared the machine (20 minutes on an idle machine for
-commit `e577e54`): the lane's synthesis and placement and the four-state simulation run side by
-side.
+Its last run, on a clean clone of commit `72c709e` with an empty `HOME`, passed 15 of 15 steps in
+22 minutes while a drc and a flat budget run shared the machine: the lane's synthesis and placement
+and the four-state simulation run side by side.
 
 | Target | What it does |
 |---|---|
@@ -131,13 +130,17 @@ Each is also a row of `signoff/pending`.
 - Top global route. The global router still counts the nets over the index as overflow (1,755),
   since it will not put them on M7 there; the stage script moves their guides to M7, and detailed
   routing ends clean.
-- Top IR drop passes (1.74% VDD, 1.85% VSS), but the figure depends on how the partitions' supply
-  pins are cut: the drop analysis gives each pin shape of a partition an equal share of its current
-  at the shape's middle. The partitions' straps are written as pins of 5.4 um pieces so that the
-  current enters the top's grid along the straps, as the cells draw it; with one shape a strap the
-  same top read 6.8% ([record](runs/lti_top_route_6.rst)).
+- Top IR drop passes (1.28% VDD, 1.35% VSS on the seventh pass), but the figure depends on how the
+  partitions' supply pins are cut: the drop analysis gives each pin shape of a partition an equal
+  share of its current at the shape's middle. The partitions' straps are written as pins of 5.4 um
+  pieces so that the current enters the top's grid along the straps, as the cells draw it; with one
+  shape a strap the sixth pass's top read 6.8% ([record](runs/lti_top_route_6.rst)).
 - Port budgets. The partitions' port budgets in `doc/constraints.rst` are the floorplan's estimate;
-  the flat measurement per port group (`make flat-budget`) is the basis for the rebudget.
+  the flat measurement per port group (`make flat-budget`, last run on the third pass) is the basis
+  for the rebudget.
+- Each closure route of the top stops once on DRT-1231 (no access point on
+  `u_input_skid.spare_data[35]/D`, a net the closure does not touch), and the recipe's retry costs
+  another detailed route of about 30 minutes.
 - Record. `runs/signoff.csv` has no row, since no level passes.
 - Unread inputs. The index never reads `ins_data` bits 2:0 of banks 4 to 7, and the bench cannot
   see those bits of a token at the lane port. The top never reads `csr_addr[1:0]`, as the
