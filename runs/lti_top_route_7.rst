@@ -113,7 +113,7 @@ Sign-off
      - passes
    * - drc
      - passes, in 385 of 1,925 windows
-     - not finished when this record was written (``build/signoff/lti_top.p7cdrc``)
+     - passes, in 385 of 1,925 windows (136 minutes, beside the sign-off, flat runs and CI)
    * - power at TT, workload
      - 385.8 mW
      - 389.0 mW
@@ -121,7 +121,7 @@ Sign-off
      - 29,459 / 5,067 um2
      - 29,459 / 5,172 um2
 
-Twenty-one checks pass. Clocks stays open on the clock slew above: that leaf's 19 registers sit
+Twenty-one checks pass, and drc in its own run. Clocks stays open on the clock slew above: that leaf's 19 registers sit
 beside the west edge's pins (x 3 to 9 um), 40 um from their buffer at x 44.9 um, which is within the
 closure step's 70 um reach. Levels stays open (the lane and the index do not pass). The rows for
 electrical, routing and LVS are removed from ``signoff/pending``.

@@ -18,7 +18,7 @@ LVS ([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst), and
 in [the top's sixth pass](runs/lti_top_route_6.rst)). The top's seventh pass, closed on those
 partitions ([record](runs/lti_top_route_7.rst)), passes setup (+23.7 ps at SS), hold (+6.5 ps at
 FF), slew, port-register skew, IR drop (1.28% VDD, 1.35% VSS against 2%), routing with no marker,
-LVS, structure, crossings and power: 21 checks. It misses on the clock slew of 11 register-port
+LVS, drc in its drawn windows, structure, crossings and power. It misses on the clock slew of 11 register-port
 registers at TT (63.5 against 60 ps). Flat clocks on extracted parasitics pass at every corner (skew
 68 to 83 ps, insertion up to 578.5 ps). The lane and the index are four times their cell estimates. Every open item stands in `signoff/pending`, and the figures below come from commit
 `4db2a5b` unless the row names another.
@@ -56,7 +56,7 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Port-register skew at the top | 47.15 ps about the mean | 31.7 / 32.3 / 42.8 ps at SS / TT / FF (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
 | Clock slew at TT | 60 ps | 63.5 ps on 11 registers of one reg_clk leaf at the top (missed) | [top seventh pass](runs/lti_top_route_7.rst) |
 | Routing | no overflow, no router marker | lane, index and top clean; the global router's overflow over the index (1,755) is moved to M7 by guide | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
-| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top LVS passes; top drc on the seventh pass not finished when this table was written (the sixth pass's passed in the 385 of 1,925 windows that the deck drew) | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
+| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top LVS passes, and top drc passes in the 385 of 1,925 windows that the deck drew | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
 | IR drop | 0.5% inside a partition, 2% at the top | lane 0.37% (VSS), index 0.49%; top 1.28% VDD and 1.35% VSS (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
 | Routed power (TT, workload) | | lane 63.3 mW, index 112.9 mW, whole 389.0 mW | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
 
