@@ -18,9 +18,11 @@ LVS ([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst), and
 in [the top's sixth pass](runs/lti_top_route_6.rst)). The top's seventh pass, closed on those
 partitions ([record](runs/lti_top_route_7.rst)), passes setup (+23.7 ps at SS), hold (+6.5 ps at
 FF), slew, port-register skew, IR drop (1.28% VDD, 1.35% VSS against 2%), routing with no marker,
-LVS, drc in its drawn windows, structure, crossings and power. It misses on the clock slew of 11 register-port
-registers at TT (63.5 against 60 ps). Flat clocks on extracted parasitics pass at every corner (skew
-68 to 83 ps, insertion up to 578.5 ps). The lane and the index are four times their cell estimates. Every open item stands in `signoff/pending`, and the figures below come from commit
+LVS, drc in its drawn windows, structure, crossings and power. It misses on the clock slew of 11
+register-port registers at TT (63.5 against 60 ps). Flat clocks on extracted parasitics pass at
+every corner (skew 68 to 83 ps, insertion up to 578.5 ps), and flat timing passes in both modes at
+SS, TT and FF. The lane and the index are four times their cell estimates. Every open item stands
+in `signoff/pending`, and the figures below come from commit
 `4db2a5b` unless the row names another.
 
 ## Targets and measured results
