@@ -58,7 +58,7 @@ ROUTE_THREADS ?= $(FLOW_THREADS)
 close_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/close
 close_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lti_$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/lti_$(1) FLOW_VARIANT=close DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(2)
-close_key = cat $(call flow_results,$(1))/.lti_stamps.json flow/scripts/close_*.tcl flow/scripts/lti_top_guides.tcl | sha256sum
+close_key = { cat $(call flow_results,$(1))/.lti_stamps.json flow/scripts/close_*.tcl flow/scripts/lti_top_guides.tcl; echo "$($(1)_close_options) $($(1)_close_steps)"; } | sha256sum
 
 # The lane's first repair came out 17 ps optimistic on rerouted nets, and the index lost 50 ps from global
 # routing to extraction, so the index repairs to 30 ps. Its 95-load BUFx10 (net18969) is split along x, and
@@ -77,13 +77,16 @@ index_close_options = LTI_STRAP_LAYER=M6 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.
 # parasitics, then puts delay cells ahead of each endpoint still under 10 ps of hold at the fast corner (one
 # BUFx2 for every 10 ps). Its incremental global route keeps the overflow over the index and moves the
 # guides of nets across it to M7. Nets that the base's detailed route left in a marker are routed again.
-# A register more than 70 um from its clock leaf gets clock buffers on the way, and a buffer or inverter
-# within 10% of the slew limit on a small net is sized up.
+# A register more than 70 um from its clock leaf gets clock buffers on the way, two or more clock pins more
+# than 35 um from their leaf share a clock buffer at their centroid, and a buffer or inverter within 10% of
+# the slew limit on a small net is sized up. The net at u_input_skid.spare_data[35]/D, on which every closure
+# route stopped with DRT-1231 before, is routed again with the edited nets.
 top_close_steps =
 top_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=0 LTI_CLOSE_GRT_ARGS=-allow_congestion LTI_CLOSE_GUIDES=1 \
   LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R LTI_CLOSE_DELAY_PS=10 LTI_CLOSE_HOLD_MARGIN=10 \
   LTI_CLOSE_SPLIT_SLEW=1 LTI_CLOSE_FANOUT=24 LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L LTI_CLOSE_MARKER_NETS=1 \
-  LTI_CLOSE_CLOCK_REACH=70 LTI_CLOSE_CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL LTI_CLOSE_SLEW_SIZE=1
+  LTI_CLOSE_CLOCK_REACH=70 LTI_CLOSE_CLOCK_CLUSTER=35 LTI_CLOSE_CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL LTI_CLOSE_SLEW_SIZE=1 \
+  LTI_CLOSE_UNROUTE=u_input_skid.spare_data[35]/D
 
 define close_level
 .PHONY: $(1)-close

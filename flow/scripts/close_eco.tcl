@@ -80,6 +80,38 @@ if {[info exists ::env(LTI_CLOSE_MARKER_NETS)] && $::env(LTI_CLOSE_MARKER_NETS)}
   utl::info FLW 255 "$marked signal nets with a marker in the base route are routed again"
 }
 
+# NETS WHOSE PIN THE INCREMENTAL ROUTE FINDS NO ACCESS FOR
+# LTI_CLOSE_UNROUTE lists register pins as NAME/PIN, the register's name without the suffix that synthesis
+# gives it; their nets are routed again with the edited nets. Every closure route of the seventh top pass
+# stopped on u_input_skid.spare_data[35]/D with DRT-1231, a net that the repair did not touch, and routed
+# clean once that net had lost its wires (close_unroute.tcl), at the cost of a second route of 30 minutes.
+set unroute [regexp -all -inline {\S+} [expr {[info exists ::env(LTI_CLOSE_UNROUTE)] ? $::env(LTI_CLOSE_UNROUTE) : ""}]]
+if {[llength $unroute]} {
+  set wanted [dict create]
+  foreach word $unroute {
+    set slash [string last / $word]
+    dict set wanted [string range $word 0 [expr {$slash - 1}]] [string range $word [expr {$slash + 1}] end]
+  }
+  set found 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set dollar [string first \$ $name]
+    if {$dollar > 0} { set name [string range $name 0 [expr {$dollar - 1}]] }
+    if {![dict exists $wanted $name]} continue
+    set term [$inst findITerm [dict get $wanted $name]]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      utl::error FLW 260 "[$inst getName] has no connected pin [dict get $wanted $name]"
+    }
+    set net [$term getNet]
+    if {[$net getName] ni $touched} { lappend touched [$net getName] }
+    utl::info FLW 259 "[$net getName] at [$inst getName]/[dict get $wanted $name] is routed again"
+    incr found
+  }
+  if {$found != [llength $unroute]} {
+    utl::error FLW 261 "$found of the [llength $unroute] pins of LTI_CLOSE_UNROUTE were found"
+  }
+}
+
 # TOUCHED NETS
 set destroyed 0
 foreach name $touched {

@@ -94,6 +94,62 @@ foreach name $split_nets {
   }
 }
 
+# CLUSTERS OF CLOCK SINKS AWAY FROM THEIR LEAF
+# With LTI_CLOSE_CLOCK_CLUSTER set (in um), the register and clock gate pins of a clock net that lie farther
+# than that from its driver are grouped, each group within that distance of its first pin, and a group of two
+# or more gets one LTI_CLOSE_CLOCK_BUFFER at its centroid that drives it. A single far pin is left to the
+# reach below. The seventh top pass's closure left 19 register port registers 40 to 47 um from their leaf
+# buffer (clknet_3_3_0_reg_clk), beside the west edge's pins, at up to 63.5 ps of clock slew at TT against
+# 60; the three other leaves of that buffer site, with 9 to 14 such pins, stayed under it.
+set clustered [dict create]
+if {[info exists ::env(LTI_CLOSE_CLOCK_CLUSTER)]} {
+  set cluster [expr {$::env(LTI_CLOSE_CLOCK_CLUSTER) * [$block getDbUnitsPerMicron]}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} { set driver $term }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set groups {}
+    foreach term [$net getITerms] {
+      if {$term eq $driver || [[$term getMTerm] getName] ne "CLK" || [[[$term getInst] getMaster] isBlock]} continue
+      lassign [$term getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $cluster} continue
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index 0] first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $cluster} {
+          lset groups $index [concat [lindex $groups $index] [list [list $x $y $term]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} { lappend groups [list [list $x $y $term]] }
+    }
+    foreach group $groups {
+      if {[llength $group] < 2} continue
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 0]
+        incr sum_y [lindex $load 1]
+      }
+      set cell close_clock_$count
+      lappend lines "cell $cell $::env(LTI_CLOSE_CLOCK_BUFFER) [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] R0 [$net getName] ${cell}_net"
+      foreach load $group {
+        set term [lindex $load 2]
+        lappend lines "pin [[$term getInst] getName] [[$term getMTerm] getName] ${cell}_net"
+        dict set clustered "[[$term getInst] getName] [[$term getMTerm] getName]" 1
+      }
+      lappend added $cell
+      incr count
+      utl::info FLW 258 "[$net getName]: [llength $group] clock pins beyond $::env(LTI_CLOSE_CLOCK_CLUSTER) um of [[$driver getInst] getName] take one clock buffer"
+    }
+  }
+}
+
 # CLOCK SINKS FAR FROM THEIR LEAF
 # With LTI_CLOSE_CLOCK_REACH set (in um), a clock sink farther than that from its driver gets a chain of
 # LTI_CLOSE_CLOCK_BUFFER cells along the way, one at the driver and one every reach or less. Only register
@@ -112,6 +168,7 @@ if {[info exists ::env(LTI_CLOSE_CLOCK_REACH)]} {
     lassign [$driver getAvgXY] found driver_x driver_y
     foreach term [$net getITerms] {
       if {$term eq $driver || [[$term getMTerm] getName] ne "CLK" || [[[$term getInst] getMaster] isBlock]} continue
+      if {[dict exists $clustered "[[$term getInst] getName] [[$term getMTerm] getName]"]} continue
       lassign [$term getAvgXY] found x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance <= $reach} continue
