@@ -140,6 +140,10 @@ def case_errors():
         head = writer.text(rng.randrange(100, 400)) + b" "
         head += b"k" * (-len(head) % 8) + b" a b c d e f g h i j k l m n o p"
         blocks.append(good_block(0x07000300 + number, head + b" q r s t"[:8 - number] + b"x" * number, pad_seed=300 + number))
+
+    # Byte 7 replicated from byte 0 of its own word, two blocks on each lane
+    for number, (text, comp) in enumerate(own_word_blocks(random.Random(43))):
+        blocks.append(good_block(0x07000400 + number, text, comp))
     return blocks, Config(), notes
 
 
@@ -163,6 +167,40 @@ def overlap_blocks(rng, limit=3500):
             blocks.append((lz4_block.decompress(bytes(comp)), bytes(comp)))
             comp = bytearray()
             size = 0
+    return blocks
+
+
+def own_word_blocks(rng, count=2 * LANES, limit=1200):
+    """Blocks in which a match with an offset below 8 starts at byte 1 to 4 of a word and copies byte 0 of that word into byte 7.
+
+    Byte 0 is the last byte of a match whose offset is 8n + 1, with the second match of offset 7
+    or 1 in the same slice, or it is a literal followed by a match of offset 1. An offset of 8n + 1
+    gives a window rotation of 7, so byte 7 then takes its byte from the first match's window.
+    """
+    letters = b"abcdefghij klmnop"
+    blocks = []
+    for _ in range(count):
+        comp = bytearray()
+        size = 0
+        lead = bytes(rng.choice(letters) for _ in range(40))
+        while size < limit:
+            if rng.random() < 0.75:
+                first_len = rng.randrange(4, 13)
+                lead += bytes(rng.choice(letters) for _ in range((1 - size - len(lead) - first_len) % 8))
+                gap_len = rng.randrange(4)
+                offset = rng.choice([7, 7, 1]) if gap_len == 0 else 7
+                gap = bytes(rng.choice(letters) for _ in range(gap_len))
+                second_len = max(4, rng.randrange(7 - gap_len, 15))
+                comp += sequence(lead, rng.choice([9, 17, 25, 33]), first_len) + sequence(gap, offset, second_len)
+                size += len(lead) + first_len + gap_len + second_len
+            else:
+                lead += bytes(rng.choice(letters) for _ in range((1 - size - len(lead)) % 8 or 8))
+                match_len = rng.randrange(7, 14)
+                comp += sequence(lead, 1, match_len)
+                size += len(lead) + match_len
+            lead = b""
+        comp += lz4_block.encode_sequence(b" end")
+        blocks.append((lz4_block.decompress(bytes(comp)), bytes(comp)))
     return blocks
 
 
