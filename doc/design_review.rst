@@ -163,7 +163,8 @@ Test notes
 The mutant check (``signoff run signoff/lti_top.toml --only lock,design,bench,mutants``) left 3 of
 30 survivors in the draw over all modules and 5 of 20 in control logic at commit 54f5780, and 1 of
 30 and 4 of 20 after the bench changes below (commit 663d57a). Each mutant sits in one lane or bank
-instance, so a stimulus must reach that instance.
+instance, so a stimulus must reach that instance. The draw has moved with the RTL since, and at
+ccac8dc it left two survivors over all modules, both in lane 3's output aligner (the last two rows).
 
 * Small blocks of the ``errors`` and ``timestamps`` runs go to each lane in turn, because the
   dispatcher would give most of them to lane 0.
@@ -211,3 +212,12 @@ instance, so a stimulus must reach that instance.
      - The fourth word of a beat pair is written a cycle later, with the same data. The ratio3
        link figure rises from 99 to 108 cycles per block, under the limit of 140.
      - Survives. Performance only, within every stated limit.
+   * - Aligner ``pick_window``, the match 0 test inverted for byte 7, lane 0 and rotation 7 (lane 3)
+     - Byte 7 reads as zero where it replicates byte 0 and byte 0 ends a match of offset 8n + 1,
+       and takes the first match's window byte 7 on top of its own byte otherwise.
+     - Killed by errors (two blocks a lane of such matches)
+   * - Aligner ``pick_window``, the match 1 and rotation test stuck at 1 for byte 1, lane 6 and
+       rotation 6 (lane 3)
+     - None. It acts only while byte 1 points at lane 6 of its own word, and a replicating byte
+       points below its own lane.
+     - Equivalent
