@@ -328,3 +328,78 @@ build/signoff/top_mut``). Its two survivors over all modules, both in lane 3's o
 (``pick_window``), also pass all twelve runs of the bench of c81d2bd against the same mutated
 netlist, so the new cases lost no catch. The top's draw has moved since dd6e318 with the RTL, and
 it was not run whole on the bench of c81d2bd.
+
+Top-level draw, lane 3's output aligner
+---------------------------------------
+
+At ccac8dc the top's draw caught 28 of 30 and 16 of 20. Both survivors over all modules sit in
+lane 3's byte picks, each in one unrolled copy of the loops over output byte, lane and rotation.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 670 s
+           note: survivor 1 (all): rtl/lti_lz4_aligner.sv:242: 's2_kind[j] == LANE_MATCH0' inverted, in the logic of u_lane3.u_front.u_aligner.pick_window
+           note: survivor 29 (all): rtl/lti_lz4_aligner.sv:245: 's2_match_rot[1] == 3'(r) && s2_kind[j] == LANE_MATCH1' stuck at 1, in the logic of u_lane3.u_front.u_aligner.pick_window
+
+We found each copy in the draw's ``mutants/mutated.v`` from the constants that its terms compare
+against. The ``s2_index`` registers were told apart by their defaults, 8 + b for byte b.
+
+* Mutant 1 is the copy for output byte 7, lane 0 and rotation 7. Byte 7 points at lane 0 of its own
+  word only in a match with an offset of 7 or 1 whose pointer ends there. If byte 0 is then the
+  last byte of a first match of offset 8n + 1 (rotation 7), byte 7 loses its only pick and reads as
+  zero. Otherwise it takes the first match's window byte 7 on top of its own byte. No case gave
+  lane 3 such a word. The two blocks of back-to-back short-offset matches in ``errors`` run on
+  lane 2, and a monitor in a local copy of the bench counted, in lane 3 over the ``errors`` run,
+  one word of the second kind and none of the first.
+* Mutant 29 is the copy for output byte 1, lane 6 and rotation 6. It only acts while
+  ``s2_index[1]`` is 14, which cannot happen (see below).
+
+The ``errors`` case now ends with eight blocks of about 1.2 KB, two on each lane. In three
+quarters of the places, a match of offset 9, 17, 25 or 33 ends on byte 0 of a word and a match of
+offset 7 follows after up to three literals, or one of offset 1 with none, so that byte 7 copies
+byte 0 within the slice. In the rest, a literal on byte 0 is followed by a match of offset 1. With
+these blocks the monitor counts 80 to 88 words of the first kind on each lane and 21 to 45 of the
+second. Blocks 07000400 and 07000401 run on lane 3, and mutant 1 fails both:
+
+.. code-block:: text
+
+   BENCH FAIL test=errors t=6070.563 ns: block 62 id 07000400: tlast on beat 36, expected on beat 28
+   BENCH FAIL test=errors t=6201.640 ns: block 63 id 07000401: tlast on beat 31, expected on beat 25
+
+Mutant 29 cannot change an output. Byte 1 points at its own lane (index 9) unless it is a
+replicating byte, and a replicating byte points below its own lane, into the previous word or at
+lane 0 (index 1 to 8). Lane 6 of the same word (index 14) is never chosen, whatever the stage 1
+registers hold, and ``s2_index`` is loaded in every cycle. A SAT run on the aligner alone agrees.
+With the registers free in the first step, it finds no model for 14 in byte 1's field in the second
+step (bits 27 to 24 as Yosys packs the array), and finds one for 1, 2, 8 and 9.
+
+.. code-block:: text
+
+   yosys -p 'read_slang --top lti_lz4_aligner --single-unit --ignore-timing --ignore-assertions
+             -Irtl rtl/lti_pkg.sv rtl/lti_lz4_aligner.sv; proc; flatten; memory; opt;
+             sat -seq 2 -set-at 2 s2_index[27:24] 14'
+   SAT solving finished - no model found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Caught, all modules
+     - Caught, control logic
+   * - ``--out build/signoff/mut0``
+     - ccac8dc
+     - 28 of 30 (93%)
+     - 16 of 20 (80%)
+   * - ``--out build/signoff/mut1``
+     - 0a927bb
+     - 29 of 30 (97%)
+     - 16 of 20 (80%)
+
+Both were ``signoff run signoff/lti_top.toml --only lock,design,bench,mutants -j 3`` and drew the
+same mutants. The control survivors (94, 96, 104 and 108) are unchanged, and the first three are
+in the design review's test notes. In ``mut1`` every run of the bench passes, and the workload
+still gives 559 cycles per block against the bound of 560. The ``errors`` run takes 7,809 core
+cycles instead of 6,706, and 0.42 s instead of 0.36 s (the fastest of five runs of each case on one
+bench build). That is about 0.5% of the twelve runs together, which took 12.0 s in ``mut0`` and
+9.7 s in ``mut1`` on a loaded machine. Coverage and gate-level simulation were not run.
