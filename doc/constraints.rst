@@ -136,9 +136,10 @@ Measured use of the budgets
 extracted parasitics, in mission mode at SS, and prints for each partition placement and port group
 what the top side uses of the cycle, counted like the partitions' own port delays from the mean clock
 arrival at the partition's registers: for an input, the latest arrival at the boundary; for an output,
-the period less the latest time the data may leave the boundary. The figures below come from the top
-of commit ``ad9c2c2`` (third pass, runs/lti_top_route_3.rst) on the closed lane and index. The
-binding placement is the one with the largest use.
+the period less the latest time the data may leave the boundary. The figures below come from the
+final closure of the top's seventh pass (commit ``a6ed62b``, runs/lti_top_route_7.rst, run folder
+``build/flat8b``) on the closed lane and index. The binding placement is the one with the largest
+use. The third pass's measured budgets (commit ``ad9c2c2``) are kept for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -147,101 +148,121 @@ binding placement is the one with the largest use.
      - Budget now (ps)
      - u_lane0 / 1 / 2 / 3 (ps)
      - Binding placement
-     - First measured budget (ps)
+     - Third pass budget (ps)
+     - Measured budget (ps)
    * - lane ``cin_*`` in
      - 550
-     - 150.4 / 192.5 / 201.8 / 220.9
-     - ``u_lane3`` (``cin_valid``)
+     - 217.4 / 195.2 / 201.6 / 287.4
+     - ``u_lane3`` (``cin_data[49]``)
      - 250
+     - 310
    * - lane ``cin_credit`` out
      - 470
-     - 422.6 / 336.7 / 392.1 / 536.3
+     - 404.3 / 278.5 / 362.1 / 497.8
      - ``u_lane3``
      - 560
+     - 520
    * - lane ``dsc_*`` in (credits)
      - 580
-     - 127.9 / 49.8 / 51.1 / 112.7
-     - ``u_lane0``
+     - 201.4 / 116.7 / 130.0 / 203.5
+     - ``u_lane3`` (``dsc_credit[4]``)
      - 160
+     - 230
    * - lane ``dsc_*`` out
      - 500
-     - 732.4 / 794.9 / 753.9 / 764.6
+     - 667.4 / 783.1 / 691.1 / 692.9
      - ``u_lane1`` (``dsc_bank[1]``)
      - 820
+     - 810
    * - lane ``cfg_*`` in
      - 580
-     - 280.2 / 213.9 / 300.3 / 373.7
-     - ``u_lane3``
+     - 384.0 / 266.1 / 356.6 / 446.4
+     - ``u_lane3`` (``cfg_wdata[26]``)
      - 400
+     - 470
    * - lane ``sts_*`` out
      - 500
-     - 802.1 / 735.5 / 602.8 / 679.2
+     - 766.4 / 697.6 / 526.9 / 565.3
      - ``u_lane0`` (``sts_idle``)
      - 830
+     - 790
    * - lane ``core_rst`` in
      - 580
-     - 223.6 / 117.7 / 95.2 / 181.7
-     - ``u_lane0``
+     - 313.2 / 158.8 / 148.4 / 336.3
+     - ``u_lane3``
      - 250
+     - 360
    * - lane ``scan_*`` in, mission mode
      - 580
-     - 677.8 / 631.5 / 698.0 / 936.1
+     - 205.8 / 262.0 / 389.4 / 540.2
      - ``u_lane3`` (``scan_in[1]``)
+     - see below
      - see below
    * - lane ``scan_*`` out, mission mode
      - 500
-     - 272.4 / 415.9 / 530.7 / 607.4
-     - ``u_lane3``
+     - 275.4 / 437.3 / 526.2 / 601.0
+     - ``u_lane3`` (``scan_out[0]``)
+     - see below
      - see below
    * - index ``ins_*`` in
      - 520
-     - 364.6
-     - ``u_index`` (``ins_data[376]``)
+     - 368.2
+     - ``u_index`` (``ins_data[369]``)
+     - 390
      - 390
    * - index ``ins_credit`` out
      - 440
-     - 567.3
-     - ``u_index``
+     - 489.3
+     - ``u_index`` (``ins_credit[30]``)
      - 590
+     - 510
    * - index ``m_axis_tready`` in
      - 520
-     - 116.7
+     - 188.6
      - ``u_index``
      - 140
+     - 210
    * - index ``m_axis_*`` out
      - 440
-     - 400.2
-     - ``u_index`` (``m_axis_tdata[197]``)
+     - 521.7
+     - ``u_index`` (``m_axis_tdata[251]``)
      - 420
+     - 550
    * - index ``sts_*`` out
      - 520
-     - 696.9
+     - 656.0
      - ``u_index`` (``sts_idle``)
      - 720
+     - 680
    * - index ``core_rst`` in
      - 600
-     - 20.4
+     - 96.3
      - ``u_index``
      - 50
+     - 120
    * - index ``scan_*`` in / out, mission mode
      - 600 / 520
-     - 862.2 / 509.2
+     - 363.2 / 489.9
      - ``u_index``
      - see below
+     - see below
 
-The first measured budget is the binding use rounded up, with 20 ps kept for the top's next
-repair. Three things follow from it:
+The measured budget is the binding use plus 20 ps for the top's next repair, rounded up to 10 ps.
+Four things follow from it:
 
-* The top takes far less than its half on the inputs that it registers (``cin_*``, credits,
-  ``cfg_*``, ``core_rst``, ``ins_*``, ``m_axis_tready``), so those partition inputs can get more of
-  the cycle. The credit outputs (``cin_credit`` of ``u_lane3``, ``ins_credit``) use 540 to 570 ps,
-  more than their 440 to 470 ps budgets.
-* On the descriptor and status outputs the top uses 730 to 800 ps, well over its half: the wire
+* The top still takes less than its half of the 943 ps cycle on the inputs that it registers
+  (``cin_*``, credits, ``cfg_*``, ``core_rst``, ``ins_*``, ``m_axis_tready``), so those partition
+  inputs can get more of the cycle. ``u_lane3`` binds most of them, and its ``cfg_*`` and
+  ``core_rst`` uses grew by 73 and 155 ps since the third pass.
+* The credit outputs (``cin_credit`` of ``u_lane3``, ``ins_credit``) use 490 to 500 ps, more than
+  their 440 to 470 ps budgets, though less than in the third pass (540 to 570 ps).
+* On the descriptor and status outputs the top uses 670 to 780 ps, well over its half: the wire
   from the lanes' south edge runs into the crossbar stations' head and tail selection before their
-  flops (``u_lane2`` into ``u_station4.stage_head`` missed by 25.6 ps flat). Those budgets would leave
-  a lane 120 to 140 ps from its clock to its pin, which the lane's own output paths (about 200 ps)
-  do not meet, so the fix belongs in the top (a flop at the boundary, or the stations nearer the
-  lanes) and not in the lane's SDC.
+  flops. Those budgets would leave a lane 130 to 150 ps from its clock to its pin, which the lane's
+  own output paths (about 200 ps) do not meet, so the fix belongs in the top (a flop at the
+  boundary, or the stations nearer the lanes) and not in the lane's SDC. The index's ``m_axis_*``
+  outputs now use 522 ps against a budget of 440 (400 in the third pass). Flat timing passes on
+  all of them, since the partitions' own paths are shorter than their budgets assume.
 * The scan ports are timed in mission mode by the partitions' views as one-cycle paths, which the
   top's third pass had not repaired (it gave them ten periods). Their mission-mode figure is not a
   budget to keep: in mission mode ``scan_en`` is low and the scan input reaches no flop's data.

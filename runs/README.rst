@@ -373,14 +373,14 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - 5,067
    * - :doc:`lti_top_route_7`
      - top
-     - GDS and closure, sign-off but mutants
-     - 39,330 routed, taps and fill aside
+     - GDS and final closure, whole sign-off
+     - 39,335 routed, taps and fill aside
      - +23.7 (sign-off, extracted)
      - 0.0
-     - +6.5
+     - +6.8
      - 1,755 (global route, moved to M7 by guide)
      - 0
-     - 5,172
+     - 5,174
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the

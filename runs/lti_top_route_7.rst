@@ -1,5 +1,5 @@
-Top, seventh pass: block input pins spread, SLVT leaf delays, two closure steps
-==============================================================================
+Top, seventh pass: block input pins spread, SLVT leaf delays, closure steps for far clock sinks
+==============================================================================================
 
 The seventh pass ran the top from synthesis to GDS and through its closure on the closed lane and
 index of the sixth pass, in the main build, with the scripts of commit ``cc9ac48`` (flow and closure
@@ -75,11 +75,55 @@ The incremental detailed route stopped once on DRT-1231 (no access point on
 ``u_input_skid.spare_data[35]/D``, a net that the closure had not touched), as in the first closure;
 the recipe's retry routed that net again and ended at 0 violations. The two routes took 26 and 30 minutes.
 
+The sign-off of that closure (second column below) left one miss. Eleven registers of the register
+port read 60.7 to 63.5 ps of clock slew at TT against 60. All hang on ``clknet_3_3_0_reg_clk``,
+whose 19 registers sit beside the west edge's pins (x 3 to 9 um), 40 to 47 um from their buffer at
+x 44.9 um, inside the 70 um reach of the new step. On the closed database, only the eight reg_clk
+leaves had a register more than 30 um from its buffer. The three others at the same buffer site
+(13, 14 and 9 such registers) stayed under 60 ps.
+
+Final closure
+-------------
+
+Two more changes went into the closure (commit ``ccac8dc``):
+
+* ``LTI_CLOSE_CLOCK_CLUSTER = 35``. A clock net's register pins more than 35 um from its driver are
+  grouped, and a group of two or more gets one BUFx12f at its centroid. Single far pins are left to
+  the reach step.
+* ``LTI_CLOSE_UNROUTE`` names ``u_input_skid.spare_data[35]/D``, whose net loses its wires before the
+  incremental route, as the retry after DRT-1231 did.
+
+``make top-close`` on the same base took 35 minutes (70 before), with one detailed route of 21.7
+minutes on eight threads (peak 22.0 GB) and no DRT-1231::
+
+    [INFO FLW-0258] clknet_3_3_0_reg_clk: 19 clock pins beyond 35 um of clkbuf_3_3_0_reg_clk take one clock buffer
+    [INFO FLW-0258] clknet_3_2_0_reg_clk: 14 clock pins beyond 35 um of clkbuf_3_2_0_reg_clk take one clock buffer
+    [INFO FLW-0258] clknet_3_1_0_reg_clk: 13 clock pins beyond 35 um of clkbuf_3_1_0_reg_clk take one clock buffer
+    [INFO FLW-0258] clknet_3_0_0_reg_clk: 7 clock pins beyond 35 um of clkbuf_3_0_0_reg_clk take one clock buffer
+    [INFO FLW-0258] clknet_3_7_0_reg_clk: 9 clock pins beyond 35 um of clkbuf_3_7_0_reg_clk take one clock buffer
+    [INFO FLW-0256] u_reg_port.core_we$_DFFE_PN_/CLK: 136.8 um from clkbuf_3_6_0_reg_clk, 2 clock buffers
+    [INFO FLW-0251] 35 hold endpoints took delay cells, 0 had no setup room
+    [INFO FLW-0243] 171 cells resized, 100 pins moved to another net
+    [INFO FLW-0259] net10120 at u_input_skid.spare_data\[35\]$_DFF_P_/D is routed again
+    [INFO FLW-0241] 157 cells grew or were added, 251 nets lose their wires
+    worst slack max -1.1         tns max -1.1         worst slack min 7.3       (after the incremental route)
+    [INFO FLW-0246] 48 cells swapped to a faster threshold
+    worst slack max 20.2         tns max 0.0          worst slack min 7.3
+
+The router's violations fell from 1,246 after the first pass to 58, 44, 1 and 0.
+
+.. image:: lti_top_7_final.png
+   :alt: Final top, lanes R0 R0 MY MY over the index, 545.4 x 340.2 um
+
+
 Sign-off
 --------
 
-``signoff run signoff/lti_top.toml -j 8 --only`` every check but drc and mutants, on the closed top
-(``build/signoff/lti_top.p7c``, 38 minutes); drc in a run of its own (``build/signoff/lti_top.p7cdrc``).
+``signoff run signoff/lti_top.toml -j 8 --only`` every check but drc and mutants, on each closed top
+(``build/signoff/lti_top.p7c`` and ``lti_top.p8``, 38 and 31 minutes); drc in a run of its own
+(``lti_top.p7cdrc`` and ``lti_top.p8drc``). The last column's bench, coverage, gate-level
+simulation and mutants were run again on the merged cases of commit ``3cdc8e5``
+(``build/signoff/lti_top.p8b``), and all pass: 29 of 30 and 16 of 20 mutants caught.
 
 .. list-table::
    :header-rows: 1
@@ -87,49 +131,63 @@ Sign-off
    * - Figure
      - Sixth pass, closed
      - Seventh pass, closed
+     - Final closure
    * - setup at SS (func / shift)
      - +21.8 ps / +34.6 ps
      - +23.7 ps / +98.4 ps (passes)
+     - +23.7 ps / +107.5 ps (passes)
    * - hold at FF
      - +6.9 ps
      - +6.5 ps (passes)
+     - +6.8 ps (passes)
    * - slew
      - 15 pins at SS (worst 465 ps)
+     - none (worst 280.8 ps at SS, passes)
      - none (worst 280.8 ps at SS, passes)
    * - port skew, core_clk, SS / TT / FF
      - 37.2 / 48.3 / 57.3 ps (TT and FF over 47.15)
      - 31.7 / 32.3 / 42.8 ps (passes)
+     - 33.2 / 33.6 / 42.7 ps (passes)
    * - clock slew at TT
      - 53.8 ps (passes)
      - 63.5 ps, 11 of 5,558 pins over 60 ps, all on ``clknet_3_3_0_reg_clk``
+     - 38.4 ps at ``u_reg_port.core_we`` (passes)
    * - IR drop
      - VDD 1.74%, VSS 1.85%
      - VDD 1.28%, VSS 1.35% (passes), worst at ``lti_leafdelay_312`` (302.0, 334.8)
+     - VDD 1.28%, VSS 1.35% (passes)
    * - routing
      - 8 markers, one an M4 short
+     - 0 violations, 0 shorts, 0 opens (passes)
      - 0 violations, 0 shorts, 0 opens (passes)
    * - LVS
      - fails on the short
      - passes
+     - passes
    * - drc
      - passes, in 385 of 1,925 windows
      - passes, in 385 of 1,925 windows (136 minutes, beside the sign-off, flat runs and CI)
+     - passes, in 385 of 1,925 windows (119 minutes, beside the flat runs, a flat budget and CI)
    * - power at TT, workload
      - 385.8 mW
+     - 389.0 mW
      - 389.0 mW
    * - cells, buffers and ties aside / cell area
      - 29,459 / 5,067 um2
      - 29,459 / 5,172 um2
+     - 29,459 / 5,174 um2
 
-Twenty-one checks pass, and drc in its own run. Clocks stays open on the clock slew above: that leaf's 19 registers sit
-beside the west edge's pins (x 3 to 9 um), 40 um from their buffer at x 44.9 um, which is within the
-closure step's 70 um reach. Levels stays open (the lane and the index do not pass). The rows for
-electrical, routing and LVS are removed from ``signoff/pending``.
+On the final closure every check but levels passes (antenna does not apply), drc in its own run,
+and the row for clocks is removed from ``signoff/pending``. Levels stays open, since the lane and
+the index do not pass (size, record). The new buffers add a stage to 62 reg_clk registers, and
+reg_clk's port skew (41.4 ps at SS against 200, 48.1 before) and flat skew (62.4 ps, 62.3 before)
+barely moved.
 
 Flat clocks
 -----------
 
-``make flat-clocks`` on this pass's hand-off with the closed partitions passes at every corner:
+``make flat-clocks`` on the final closure's hand-off with the closed partitions (``build/flat8``)
+passes at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -140,14 +198,14 @@ Flat clocks
      - FF
      - Limit
    * - insertion, top's registers (earliest to latest)
-     - 495.6 to 556.5
-     - 386.1 to 441.3
-     - 321.9 to 392.7
+     - 495.6 to 558.2
+     - 386.1 to 442.8
+     - 321.9 to 392.8
      - 590
    * - insertion, lanes (largest) / index
-     - 568.0 / 578.5
-     - 444.4 / 454.1
-     - 379.0 / 387.0
+     - 568.3 / 578.5
+     - 444.7 / 454.1
+     - 379.3 / 387.0
      - 590
    * - inside a partition, lane / index
      - 254.0 / 323.6
@@ -160,13 +218,14 @@ Flat clocks
      - 70.8
      - 100
 
-The top's latest register is at 556.5 ps at SS, 33.5 ps under the limit (587.4 ps in the sixth pass).
+The top's latest register is at 558.2 ps at SS, 31.8 ps under the limit (556.5 ps after the
+seventh pass's first closure, 587.4 ps in the sixth pass).
 
 Flat timing
 -----------
 
-``make flat-timing`` on this pass's hand-off, both modes at SS, TT and FF, passes at every boundary
-and inside every level:
+``make flat-timing`` on the same hand-off (``build/flat8``), both modes at SS, TT and FF, passes at
+every boundary and inside every level:
 
 .. list-table::
    :header-rows: 1
@@ -178,34 +237,35 @@ and inside every level:
      - +15.9 (inside the top)
      - +1.2 (inside the index)
    * - top -> u_lane0 / 1 / 2 / 3
-     - 251.8 / 354.0 / 274.4 / 119.6
-     - 13.9 / 31.2 / 12.5 / 57.0
+     - 252.9 / 353.9 / 274.5 / 119.6
+     - 13.1 / 31.4 / 12.5 / 57.0
    * - u_lane0 / 1 / 2 / 3 -> top
-     - 30.8 / 18.8 / 34.3 / 28.5
-     - 49.5 / 36.7 / 53.8 / 63.1
+     - 32.8 / 18.9 / 34.0 / 28.5
+     - 49.5 / 36.7 / 54.1 / 63.1
    * - top -> u_index, u_index -> top
-     - 169.8, 131.6
+     - 170.0, 131.4
      - 38.2, 50.2
    * - inside the top
      - +15.9
-     - +10.3
+     - +7.3
 
-Mission mode at TT: setup +128.3 ps, hold +9.9 ps. Shift mode: setup +98.4 ps at SS, hold +1.2 ps
-at FF over the whole design, and at least 6,413 ps of setup and 12.5 ps of hold across the
+Mission mode at TT: setup +128.9 ps, hold +9.9 ps. Shift mode: setup +107.5 ps at SS, hold +1.2 ps
+at FF over the whole design, and at least 6,276.6 ps of setup and 12.5 ps of hold across the
 boundaries. Flat setup inside the top reads 7.8 ps below sign-off's +23.7 ps, which times the top
 alone.
 
 Checks on the closed top
 ------------------------
 
-``make check-floorplan FLOORPLAN_LEVELS=top FLOORPLAN_STAGE=6_final`` is clean on the closed top
-(545.40 x 340.20 um, 1.60:1; SLVT 8,635 of 39,330 cells, 22.0%, against 19.3% in the sixth pass,
+``make check-floorplan FLOORPLAN_LEVELS=top FLOORPLAN_STAGE=6_final`` is clean on the final closure
+(545.40 x 340.20 um, 1.60:1; SLVT 8,639 of 39,335 cells, 22.0%, against 19.3% in the sixth pass,
 mostly the 1,243 SLVT leaf delays). All 22 scan chains shift on it with the closed partitions
 (``make scan-shift LEVEL=top``: ``scan_shift: pass``, and the copy with chain 0 cut fails as it must).
+
+``make flat-budget`` ran on the final closure too (``build/flat8b``), and doc/constraints.rst takes
+its figures.
 
 Not run
 -------
 
-* Mutants on this database (the RTL is unchanged, and the mutant draw passes in CI).
-* ``make flat-budget``: the port budgets in doc/constraints.rst are still those measured on the
-  third pass.
+* drc covers the 385 of 1,925 windows that the deck draws, as in every top run.

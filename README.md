@@ -16,12 +16,12 @@ lane-close`, `index-close`, `top-close`). The closed lane and index pass every c
 record: setup +20.8 and +30.6 ps at SS, hold +3.6 and +1.2 ps, IR drop 0.37% and 0.49%, DRC and
 LVS ([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst), and their supply pins
 in [the top's sixth pass](runs/lti_top_route_6.rst)). The top's seventh pass, closed on those
-partitions ([record](runs/lti_top_route_7.rst)), passes setup (+23.7 ps at SS), hold (+6.5 ps at
-FF), slew, port-register skew, IR drop (1.28% VDD, 1.35% VSS against 2%), routing with no marker,
-LVS, drc in its drawn windows, structure, crossings and power. It misses on the clock slew of 11
-register-port registers at TT (63.5 against 60 ps). Flat clocks on extracted parasitics pass at
-every corner (skew 68 to 83 ps, insertion up to 578.5 ps), and flat timing passes in both modes at
-SS, TT and FF. The lane and the index are four times their cell estimates. Every open item stands
+partitions ([record](runs/lti_top_route_7.rst)), passes every check of its own: setup (+23.7 ps at
+SS), hold (+6.8 ps at FF), slew, clock slew, port-register skew, IR drop (1.28% VDD, 1.35% VSS
+against 2%), routing with no marker, LVS, drc in its drawn windows, structure, crossings, power,
+bench, coverage and mutants. Only its levels check stays open, on the partitions. Flat clocks on
+extracted parasitics pass at every corner (skew 68 to 83 ps, insertion up to 578.5 ps), and flat
+timing passes in both modes at SS, TT and FF. The lane and the index are four times their cell estimates. Every open item stands
 in `signoff/pending`, and the figures below come from commit
 `4db2a5b` unless the row names another.
 
@@ -45,18 +45,18 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Placed WNS at SS, every level | no worse than -47 ps at this stage | lane -32.1 ps, index -7.8 ps, top +8.7 ps | [lane full pass 2](runs/lti_lane_route_2.rst), [index second pass](runs/lti_index_route_2.rst), [top third pass](runs/lti_top_route_3.rst) |
 | Routed setup at SS, lane / index | 0 | +20.8 ps / +30.6 ps | [closed lane](runs/lti_lane_close_1.rst), [closed index](runs/lti_index_close_1.rst) |
 | Routed hold, lane / index | 0 | +3.6 ps / +1.2 ps at FF | the same |
-| Routed setup and hold, top | 0 | setup +23.7 ps at SS, hold +6.5 ps at FF after `make top-close` (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
-| Flat setup and hold across the boundaries | 0 | both modes at SS, TT and FF pass at every boundary and inside every level: mission-mode setup +15.9 ps at SS (inside the top; +18.8 ps at worst across a boundary), hold +1.2 ps at FF (inside the index; +12.5 ps across a boundary); shift mode setup +98.4 ps, hold +1.2 ps | [top seventh pass](runs/lti_top_route_7.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
+| Routed setup and hold, top | 0 | setup +23.7 ps at SS, hold +6.8 ps at FF after `make top-close` (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
+| Flat setup and hold across the boundaries | 0 | both modes at SS, TT and FF pass at every boundary and inside every level: mission-mode setup +15.9 ps at SS (inside the top; +18.9 ps at worst across a boundary), hold +1.2 ps at FF (inside the index; +12.5 ps across a boundary); shift mode setup +107.5 ps, hold +1.2 ps | [top seventh pass](runs/lti_top_route_7.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
 | Lane utilization | 54% | 55.9% routed | closed lane |
 | Index utilization | 52% | 52.3% routed (52.7% with macros) | closed index |
 | Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1), 8.64 um channels | `make check-floorplan` on the routed top |
 | SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 22.0% routed | `scripts/check_floorplan.py` on the final databases |
 | Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions | [top seventh pass](runs/lti_top_route_7.rst) |
 | Insertion delay inside a partition | at most 350 ps | lane 254.0 ps, index 323.6 ps at SS, flat | [top seventh pass](runs/lti_top_route_7.rst) |
-| Insertion from the top's port | at most 590 ps | top 556.5 ps, lanes up to 568.0 ps, index 578.5 ps at SS (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
+| Insertion from the top's port | at most 590 ps | top 558.2 ps, lanes up to 568.3 ps, index 578.5 ps at SS (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
 | Skew across the hierarchy | at most 100 ps | 82.9 ps at SS, 68.0 ps at TT, 70.8 ps at FF (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
-| Port-register skew at the top | 47.15 ps about the mean | 31.7 / 32.3 / 42.8 ps at SS / TT / FF (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
-| Clock slew at TT | 60 ps | 63.5 ps on 11 registers of one reg_clk leaf at the top (missed) | [top seventh pass](runs/lti_top_route_7.rst) |
+| Port-register skew at the top | 47.15 ps about the mean | 33.2 / 33.6 / 42.7 ps at SS / TT / FF (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
+| Clock slew at TT | 60 ps | top 38.4 ps (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
 | Routing | no overflow, no router marker | lane, index and top clean; the global router's overflow over the index (1,755) is moved to M7 by guide | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
 | DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top LVS passes, and top drc passes in the 385 of 1,925 windows that the deck drew | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
 | IR drop | 0.5% inside a partition, 2% at the top | lane 0.37% (VSS), index 0.49%; top 1.28% VDD and 1.35% VSS (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
@@ -73,7 +73,7 @@ checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation and the flat scripts' fail case.
-Its last run, on a clean clone of commit `72c709e` with an empty `HOME`, passed 15 of 15 steps in
+Its last run, on a clean clone of commit `a6ed62b` with an empty `HOME`, passed 15 of 15 steps in
 22 minutes while a drc and a flat budget run shared the machine: the lane's synthesis and placement
 and the four-state simulation run side by side.
 
@@ -125,10 +125,6 @@ Each is also a row of `signoff/pending`.
   units are the decoder and the tokenizer with its descriptor buffers in the lane, and the index's
   banks with their queues and page pools. `MAX_TOKEN_BYTES` stays at 32: at 24 the lane is only
   1.6% smaller ([trial](runs/max_token_bytes.rst)).
-- Top clock slew. After the closure, 11 registers of the register port read 60.7 to 63.5 ps of
-  clock slew at TT against 60. They share the leaf net `clknet_3_3_0_reg_clk`, whose 19 registers
-  sit beside the west edge's pins, 40 um from their buffer ([record](runs/lti_top_route_7.rst)).
-  The closure's clock step only buffers a register more than 70 um from its leaf.
 - Top global route. The global router still counts the nets over the index as overflow (1,755),
   since it will not put them on M7 there; the stage script moves their guides to M7, and detailed
   routing ends clean.
@@ -138,11 +134,10 @@ Each is also a row of `signoff/pending`.
   pieces so that the current enters the top's grid along the straps, as the cells draw it; with one
   shape a strap the sixth pass's top read 6.8% ([record](runs/lti_top_route_6.rst)).
 - Port budgets. The partitions' port budgets in `doc/constraints.rst` are the floorplan's estimate;
-  the flat measurement per port group (`make flat-budget`, last run on the third pass) is the basis
-  for the rebudget.
-- Each closure route of the top stops once on DRT-1231 (no access point on
-  `u_input_skid.spare_data[35]/D`, a net the closure does not touch), and the recipe's retry costs
-  another detailed route of about 30 minutes.
+  the flat measurement per port group (`make flat-budget`, run on the final top closure) is the basis
+  for the rebudget. The top uses more than its share on the credit outputs, on the lanes'
+  descriptor and status outputs and on the index's `m_axis_*` outputs (490 to 780 ps against 440
+  to 500), while flat timing passes on all of them.
 - Record. `runs/signoff.csv` has no row, since no level passes.
 - Unread inputs. The index never reads `ins_data` bits 2:0 of banks 4 to 7, and the bench cannot
   see those bits of a token at the lane port. The top never reads `csr_addr[1:0]`, as the
