@@ -142,9 +142,27 @@ NETLIST=build/flow/lti_index/results/asap7/lti_index/close/6_final.odb``). ``mak
 FLOORPLAN_LEVELS=index FLOORPLAN_STAGE=6_final`` passes: utilization 0.523, SLVT 6,911 of 101,663
 cells (6.8%).
 
+Rebuild from the key
+--------------------
+
+The last step above was run by hand, so ``make index-close`` was run again from the kept base at
+commit ``b5f8a35``, in a build folder of its own (``FLOW_BUILD=/var/cache/sibia-lti/rebuild``,
+seven threads). It took 57 minutes, with one DRT-1231 stop and retry as before::
+
+    [INFO FLW-0248] 6 cells added
+    [INFO FLW-0243] 154 cells resized, 117 pins moved to another net
+    [INFO FLW-0241] 24 cells grew or were added, 60 nets lose their wires
+    [INFO FLW-0244] net19113 at g_bank\[1\].u_bank.u_pool.held_q\[4\]\[2\]$_SDFFE_PP0P_/SE loses its wires
+    [INFO FLW-0244] net19096 at g_bank\[2\].u_bank.u_pool.head_q\[6\]\[3\]$_DFFE_PP_/SE loses its wires
+
+Its ``6_final.def``, ``6_final.spef`` (header lines aside), ``6_final.v``, ``6_final.sdc``,
+``close_edits.txt``, ``close_added.txt`` and ``close_swaps.txt`` equal the kept closed index's, and the
+GDS has the same size (153,781,194 bytes). The kept folder took the new key, so ``make index-close``
+now finds it unchanged.
+
 What was not checked
 --------------------
 
-* The variant's key covers the base stamps and the closure scripts, but not the level's options
-  in ``flow/flow.mk``, so a change of those options alone does not redo the variant.
+* The variant's key covered the base stamps and the closure scripts, but not the level's options
+  in ``flow/flow.mk``. From commit ``ccac8dc`` it covers them too.
 * The run was not recorded in ``runs/signoff.csv``, because size fails.
