@@ -201,7 +201,23 @@ build/signoff/lane_full2``) gave ``SIGNOFF FAIL`` with 24 checks passed, size an
 and ir failed only on its row in ``signoff/pending``. It was not recorded, because it does not
 pass.
 
-Not checked in this pass:
+Rebuild from the key
+--------------------
+
+``make lane-close`` was later run from the kept base at commit ``b5f8a35`` in a build folder of its
+own (``FLOW_BUILD=/var/cache/sibia-lti/rebuild``, eight threads, after a first try beside the index's
+rebuild was killed for memory in detailed routing). It took 47 minutes, with the DRT-1231 stop and
+retry as before::
+
+    [INFO FLW-0243] 59 cells resized, 42 pins moved to another net
+    [INFO FLW-0244] net17102 at u_front.u_planner.recent_word\[0\]\[7\]$_DFFE_PN_/SE loses its wires
+
+Its ``6_final.def``, ``6_final.spef`` (header lines aside), ``6_final.v``, ``6_final.sdc``,
+``close_edits.txt`` and ``close_swaps.txt`` equal the kept closed lane's, ``close_rails.tcl`` gave
+the same 167 warnings, and the GDS has the same size (151,732,348 bytes). The kept folder took the
+new key.
+
+Not checked in this pass (the first point was later settled by the rebuild above):
 
 * The variant was not rebuilt by ``make lane-close`` from empty. ``close_rails.tcl``, the final
   report and the GDS ran with the target's own commands on the swapped ``6_1_fill.odb``, and the

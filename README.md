@@ -149,12 +149,12 @@ Each is also a row of `signoff/pending`.
   block fails the bench.
 - The lane's and the index's closures were built with older closure scripts, and their last step
   (`close_strap_ends`, with the lane's `close_rails` before it) was run by hand on the kept closed
-  databases, from `6_1_fill.odb` through the final report, GDS, views and hand-off. `make
-  index-close` has since rebuilt the index's stage from its base in a separate build folder in 57
-  minutes (DRT-1231 retry included), and its DEF, SPEF, netlist, SDC and edit lists equal the kept
-  ones ([record](runs/lti_index_close_1.rst)). The lane's rebuild has not finished: run beside the
-  index's, its detailed route was killed for memory (the two routes peak at 30 and 34.5 GB on this
-  47 GB machine), so closure routes must run one at a time (`FLOW_ROUTE_LOCK`). `scripts/flow_stamp.py` keys synthesis on the mission SDC as well, so
+  databases. `make index-close` and `make lane-close` have since rebuilt both stages from their
+  bases in a separate build folder (57 and 47 minutes, one DRT-1231 retry each), and their DEF,
+  SPEF, netlist, SDC and edit lists equal the kept ones ([index](runs/lti_index_close_1.rst),
+  [lane](runs/lti_lane_close_1.rst)). Run side by side, the lane's closure route was killed for
+  memory (the lane's and the index's routes peak at 30 and 34.5 GB on this 47 GB machine), so the
+  two must run one at a time (make without -j, or `FLOW_ROUTE_LOCK`). `scripts/flow_stamp.py` keys synthesis on the mission SDC as well, so
   kept builds of the lane and the index are redone from synthesis.
 - Yosys reads some RTL patterns differently from Verilator or renames registers
   ([record](runs/yosys_reading.rst), [rtl check](runs/lane_rtl_check.rst)). Every level's routed
