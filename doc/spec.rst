@@ -499,6 +499,15 @@ Bloom beat reads one row from four banks in parallel and puts the words back in 
 order, so the filter does not depend on the lane. Each posting beat takes four words from
 whichever banks still hold the block's words, so a heavy bank does not set the pace.
 
+In each cycle the emitter reads one word from each of up to 4 - f banks that hold words of the
+block, f being the number of words already in the beat. It starts at the bank that held the most
+words two cycles earlier (the lower bank on a tie) and goes up from there, wrapping after bank 7.
+While four banks hold words, every cycle therefore completes a beat. A bank with more than t words
+still holds some after t cycles, whatever order the banks are read in, so with the output ready the
+first c4 posting beats leave in consecutive cycles, where c4 is the fourth largest word count of
+the block's banks (ceil(kept / 2)). A bank skipped for a waiting record (see Index timing) can
+break this, and that needs another block in the engine.
+
 A block of 570 tokens has at most 289 posting words (one per two records, plus one odd word per
 bank), so P is about 72 and the packet is about 1 + 16 + 72 = 89 beats. Four blocks use about 360
 of the 560 cycles in which four lanes finish them.
@@ -966,6 +975,8 @@ Every run makes the following checks.
   the four-phase rules, including the rules across both resets.
 * ``STATUS``, ``BLOCKS_IN``, ``BLOCKS_OUT``, ``BLOCK_ERRORS`` and ``DROPPED`` are read at the end.
 * A run fails on 30,000 cycles without a beat while blocks are outstanding, and on a watchdog.
+* A good packet whose block is the only one in the engine, with ``m_axis_tready`` high
+  throughout, must send its first c4 posting beats in consecutive cycles (see Emitter).
 * The RTL's assertions are live from the end of the first reset: the six-cycle descriptor path in
   the top and in the index, the staging bound and the page pool.
 

@@ -136,6 +136,7 @@ module lti_tb;
   int block_error_count = 0;
   int dropped_count = 0;
   int dropped_total = 0;
+  int rate_checked = 0;
   int bank_load [BANKS];
 
   // SHADOW REGISTERS
@@ -161,6 +162,8 @@ module lti_tb;
 
   // RECEIVER STATE
   logic [255:0] rx_data [RX_BEATS_MAX];
+  longint  rx_cycle [RX_BEATS_MAX];
+  bit      rx_alone = 1'b0;                     // no other block in the engine, output ready
   int      rx_count = 0;
   int      rx_block = -1;
   int      rx_expected_beats = 0;
@@ -517,6 +520,9 @@ module lti_tb;
       fail($sformatf("%s has %0d beats, the summary gives P %0d", prefix, beats, got_p));
       return;
     end
+    if (rx_alone) begin
+      check_posting_rate(prefix, got);
+    end
 
     // Bloom beats
     if (!block_relaxed[block]) begin
@@ -575,6 +581,29 @@ module lti_tb;
       compare_records(prefix, got_records, want_records);
     end else begin
       compare_tokens(prefix, got_records, want_records, int'(got[47:32]));
+    end
+  endfunction
+
+  // Posting rate
+  // Four banks hold words for at least the first c4 cycles, whatever the read order, because a bank
+  // with more than t words still holds some after t cycles.
+  function automatic void check_posting_rate(string prefix, logic [255:0] summary);
+    int words [$];
+    int fourth;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      words.push_back((kept_in_bank(summary, bank) + 1) / 2);
+    end
+    words.rsort();
+    fourth = words[3];
+    if (fourth > 1) begin
+      rate_checked++;
+    end
+    for (int beat = 18; beat < 17 + fourth; beat++) begin
+      if (rx_cycle[beat] != rx_cycle[beat - 1] + 1) begin
+        fail($sformatf("%s posting beat %0d left %0d cycles after the one before, but the first %0d posting beats must be back to back",
+                       prefix, beat - 17, rx_cycle[beat] - rx_cycle[beat - 1], fourth));
+        return;
+      end
     end
   endfunction
 
@@ -749,6 +778,9 @@ module lti_tb;
         fail($sformatf("m_axis changed before tready: tvalid %0d, tlast %0d->%0d, tdata %064h -> %064h",
                        m_axis_tvalid, m_prev_last, m_axis_tlast, m_prev_data, m_axis_tdata));
       end
+      if (rx_count > 0 && (outstanding != 1 || !m_axis_tready)) begin
+        rx_alone = 1'b0;
+      end
       if (m_axis_tvalid && m_axis_tready) begin
         take_beat();
       end
@@ -780,6 +812,7 @@ module lti_tb;
     if (rx_count == 0) begin
       block_id = m_axis_tdata[31:0];
       rx_block = -1;
+      rx_alone = outstanding == 1;
       if (!id_to_block.exists(block_id)) begin
         fail($sformatf("unexpected packet, block_id %08h, beat 0 %064h", block_id, m_axis_tdata));
       end else begin
@@ -804,6 +837,7 @@ module lti_tb;
 
     if (rx_count < RX_BEATS_MAX) begin
       rx_data[rx_count] = m_axis_tdata;
+      rx_cycle[rx_count] = cycle;
     end
     rx_count++;
 
@@ -1185,6 +1219,7 @@ module lti_tb;
 
     $display("INFO test=%s: %0d packets checked, %0d core cycles, %0d core resets, %0d register port resets", test_name,
              out_end_cycles.size(), cycle, core_reset_count, reg_reset_count);
+    $display("INFO test=%s: posting rate checked on %0d packets sent alone with the output ready", test_name, rate_checked);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
