@@ -1016,7 +1016,8 @@ own, once.
        lane fills two banks of its own with 520 records each, so each slot drops records in each
        bank (compared exactly). Last, nine such cross-bank pairs sent back to back, the block on
        lane 0 led by 360 to 424 spaces, so its slot opens from 4 cycles before the other's to 4
-       after, and in the same cycle at 392.
+       after, and in the same cycle at 392. Then one block alone on each lane, with 40 to 64
+       records in each of four physical banks, banks 0 and 7 among them, for the posting rate.
    * - backpressure
      - 200 blocks of 64 bytes with ``m_axis_tready`` low 1,500 of every 2,200 cycles, then four
        blocks of 6 pages in each of banks 0 to 3 held with the output stopped for 3,000 cycles

@@ -15,6 +15,8 @@ LANES = 4
 SAME_CYCLE_LEADS = range(360, 432, 8)
 # Lane of the first block and lanes with a small block, for each age group
 AGE_GROUPS = [(0, []), (1, [0]), (3, [0, 1]), (1, []), (2, []), (0, [3]), (3, [2]), (2, [])]
+# Physical banks and records per bank of the emitter's blocks, one per lane
+EMITTER_BANKS = [((0, 5, 6, 7), 48), ((0, 1, 6, 7), 56), ((0, 1, 2, 7), 64), ((0, 3, 4, 7), 40)]
 
 
 def good_block(block_id, text, comp=None, **options):
@@ -513,6 +515,15 @@ def case_bigbank():
         for lane, lead_bytes in ((0, lead), (1, 0)):
             block_id = planned_id(0x05000000, 8 + number, lane, lane, relaxed=True, group_lanes=True)
             blocks.append(good_block(block_id, b" " * lead_bytes + text))
+
+    # Blocks alone in the engine with equal words in four physical banks, banks 7 and 0 among them.
+    # On ties the emitter starts at the lower bank, so bank 7 is the last one that it looks at.
+    for lane, (banks, records) in enumerate(EMITTER_BANKS):
+        tokens = []
+        for physical in banks:
+            tokens += [rng.choice(words[physical ^ lane]) for _ in range(records)]
+        rng.shuffle(tokens)
+        blocks.append(good_block(planned_id(0x05000000, 17 + lane, 0, lane), b" ".join(tokens)))
     notes = ["blocks with bit 22 of block_id set may drop other records than the expected ones when they run together"]
     return blocks, Config(), notes
 
