@@ -164,7 +164,8 @@ The mutant check (``signoff run signoff/lti_top.toml --only lock,design,bench,mu
 30 survivors in the draw over all modules and 5 of 20 in control logic at commit 54f5780, and 1 of
 30 and 4 of 20 after the bench changes below (commit 663d57a). Each mutant sits in one lane or bank
 instance, so a stimulus must reach that instance. The draw has moved with the RTL since, and at
-ccac8dc it left two survivors over all modules, both in lane 3's output aligner (the last two rows).
+ccac8dc it left two survivors over all modules, both in lane 3's output aligner. At 3cdc8e5 it also
+left the emitter's last bank copy in control logic (the last row).
 
 * Small blocks of the ``errors`` and ``timestamps`` runs go to each lane in turn, because the
   dispatcher would give most of them to lane 0.
@@ -221,3 +222,10 @@ ccac8dc it left two survivors over all modules, both in lane 3's output aligner 
      - None. It acts only while byte 1 points at lane 6 of its own word, and a replicating byte
        points below its own lane.
      - Equivalent
+   * - Emitter posting word selection, ``rank < need`` stuck at 0 for copy 7, the bank below
+       ``turn_q``
+     - That bank is not read while fewer than ``need`` other banks hold words. Posting words leave
+       in another order, which is free, and a packet with four busy banks loses its one beat per
+       cycle.
+     - Killed by bigbank (the posting rate of four blocks alone, with equal records in four banks
+       that include banks 0 and 7)

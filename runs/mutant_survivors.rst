@@ -403,3 +403,86 @@ still gives 559 cycles per block against the bound of 560. The ``errors`` run ta
 cycles instead of 6,706, and 0.42 s instead of 0.36 s (the fastest of five runs of each case on one
 bench build). That is about 0.5% of the twelve runs together, which took 12.0 s in ``mut0`` and
 9.7 s in ``mut1`` on a loaded machine. Coverage and gate-level simulation were not run.
+
+Top-level draw, the emitter's last bank
+---------------------------------------
+
+At 3cdc8e5 the top's draw caught 29 of 30 and 16 of 20 (``build/signoff/lti_top.p8b``). One of
+the four control survivors sits in the emitter's posting word selection.
+
+.. code-block:: text
+
+   108,control,survived,,"rtl/lti_emitter.sv:200: 'rank < need' stuck at 0 in 'holding[k] && rank < need', in the logic of u_index.u_emitter.taken"
+
+The selection looks at the eight banks in turn from ``turn_q``, the bank that held the most words
+two cycles earlier, and reads copy ``k`` when that bank holds words and fewer than ``need``
+(4 minus the words already in the beat) of the banks before it do. In the draw's
+``mutants/mutated.v`` the mutated compare takes the sum of seven holding terms on its left, and
+its own holding term reads ``remaining_q`` at ``turn_q + 7``, so it is copy 7, the bank just below
+``turn_q``:
+
+.. code-block:: text
+
+   assign _060532_ = _062192_ + 3'h7;
+   assign _060531_ = \u_index.u_emitter.remaining_q [_060532_];
+   assign _060471_ = 3'h4 - _062164_;
+   assign _060600_ = _060598_ < _060471_;
+   assign _080431_ = _060600_ & ~(_080477_[108]);
+   assign _060601_ = _060539_ && _080431_;
+
+With the mutant, bank ``turn_q - 1`` is never read in a cycle in which fewer than ``need`` other
+banks hold words, which is exactly when the RTL reads it. The same ``chosen[7]`` drives ``take``, ``taken`` and the word positions, so the
+counts stay consistent and the word is read a few cycles later, once the heaviest bank has moved.
+No word is lost and P does not change. What changes at the ports is the order of posting words,
+which the interface leaves free, and the number of cycles that a packet takes. The mutant cannot
+hang the emitter, because a bank that alone holds words becomes the heaviest two cycles later. On
+log text all eight banks hold words until the tail of a packet, so the mutant seldom acts there.
+The draw's netlist, built with the bench, gave 560 cycles per block on the workload instead of
+559, which is still within the bound.
+
+No check covered the emitter's rate, so we wrote down the rule that its read scheme gives (see
+the Emitter section of the specification) and made the bench check it.
+
+* While four banks hold words of the block, every cycle reads four words and completes a beat. A
+  bank with more than t words still holds some after t cycles, whatever the read order, so the
+  first c4 posting beats leave back to back, c4 being the fourth largest word count.
+* The bench applies this to every good packet whose block is the only one in the engine, with
+  ``m_axis_tready`` high for the whole packet. In the twelve runs that is one packet in each of six
+  other runs and the new bigbank blocks below.
+* ``bigbank`` now ends with one block alone on each lane, with 40, 48, 56 or 64 records in each
+  of four physical banks, banks 0 and 7 among them. On equal counts the heaviest bank is the
+  lowest, bank 0, so bank 7 is copy 7.
+
+The mutant fails all four blocks, each at its second posting beat:
+
+.. code-block:: text
+
+   BENCH FAIL test=bigbank t=44079.121 ns: block 54 id 05801100 posting beat 1 left 2 cycles after the one before, but the first 24 posting beats must be back to back
+   BENCH FAIL test=bigbank t=44362.021 ns: block 55 id 05801201 posting beat 1 left 2 cycles after the one before, but the first 28 posting beats must be back to back
+   BENCH FAIL test=bigbank t=44673.211 ns: block 56 id 05801302 posting beat 1 left 2 cycles after the one before, but the first 32 posting beats must be back to back
+   BENCH FAIL test=bigbank t=44899.531 ns: block 57 id 05801403 posting beat 1 left 2 cycles after the one before, but the first 20 posting beats must be back to back
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Caught, all modules
+     - Caught, control logic
+   * - ``build/signoff/lti_top.p8b``
+     - 3cdc8e5
+     - 29 of 30 (97%)
+     - 16 of 20 (80%)
+   * - ``--out build/signoff/mut108``
+     - 7197589
+     - 29 of 30 (97%)
+     - 17 of 20 (85%)
+
+Both were ``signoff run signoff/lti_top.toml --only lock,design,bench,mutants -j 3`` and drew the
+same mutants. The survivors left are 29 over all modules and 94, 96 and 104 in control logic, as
+before. Every run of the bench passes on the RTL, and the workload still gives 559 cycles per
+block. bigbank takes 48,059 core cycles instead of 46,926, and about 2.8 s of wall time either way.
+The mutant took 25 cycles more than the RTL over the four new blocks. Coverage is unchanged at
+2,643 of 2,660 lines and 922 of 933 branches (``signoff run signoff/lti_top.toml --only
+lock,design,bench,coverage -j 3 --out build/signoff/cov108``), and ``make model-test`` passes.
+Gate-level simulation was not run.

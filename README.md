@@ -35,7 +35,7 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload`, which fails above 560 |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | 12 of 12 | 12 of 12 | `signoff run signoff/lti_top.toml --only lock,design,bench` |
-| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 at 0a927bb (`--out build/signoff/mut1`) | [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 at 7197589 (`--out build/signoff/mut108`) | [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, index-level draw | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | [closed index](runs/lti_index_close_1.rst) |
 | Coverage, lines and branches | 90% | passes at every level (index 99.7% and 99.6%), in CI | `signoff run --only coverage` at each level |
