@@ -1,5 +1,5 @@
 Sibia-LTI specification
-================
+=======================
 
 Sibia-LTI is the ingest engine of the log-management accelerator, and the chip holds two of them.
 It takes independent LZ4 blocks of log text on a 128-bit AXI4-Stream, decodes and tokenizes them
