@@ -307,6 +307,25 @@ flat-clocks: $(flat_clock_runs)
 flat-budget: flat-libraries
 	@$(call flat_session,func,slow,flat_budget,budget_slow)
 
+# Worst setup slack through each port bus of a partition timed alone at SS, with the SDC files given.
+PORT_LEVEL ?= lane
+PORT_SDC ?= constraints/lti_$(PORT_LEVEL)_func.sdc
+.PHONY: port-slack
+port-slack: flat-libraries
+	@PORT_LEVEL=$(PORT_LEVEL) PORT_VIEWS=$(FLAT_$(shell echo $(PORT_LEVEL) | tr a-z A-Z)) PORT_LIBS=$(FLAT_OUT)/libraries_slow.txt \
+	  PORT_SDC="$(PORT_SDC)" sta -no_splash -exit scripts/port_slack.tcl > $(FLAT_OUT)/ports_$(PORT_LEVEL).log 2>&1; \
+	  status=$$?; grep -h "^PORT" $(FLAT_OUT)/ports_$(PORT_LEVEL).log; exit $$status
+
+# The partitions' budgets from flat budget runs: each bus's budget lies midway between what the top uses
+# and what the partition's own paths leave, over every placement, or each bit's where no one budget fits
+# the bus. Writes constraints/lti_lane_rebudget.sdc and lti_index_rebudget.sdc, which sign-off and
+# hand-off read after the mission SDC.
+REBUDGET_LOGS ?= $(FLAT_OUT)/budget_slow.log
+REBUDGET_SOURCE ?= $(REBUDGET_LOGS)
+.PHONY: rebudget
+rebudget:
+	$(PYTHON) scripts/rebudget.py $(REBUDGET_LOGS) --source "$(REBUDGET_SOURCE)"
+
 # Both scripts on a small three-level case: they must pass on it, and fail on a missing SPEF, on a
 # SPEF of another netlist, on a partition that no path leaves and on a tightened clock limit.
 FLAT_CASE := $(FLAT_OUT)/case
@@ -327,4 +346,8 @@ flat-check:
 	grep -q "^FLAT func SS setup u_index -> top none" $(FLAT_OUT)/case_tied.log
 	! $(call flat_case,tight,index) flat-clocks CLOCK_PARTITION_PS=10 > $(FLAT_OUT)/case_tight.log 2>&1
 	grep -q "^CLOCK SS core_clk partition u_lane0 .* limit 10 FAIL" $(FLAT_OUT)/case_tight.log
-	@echo "flat_check: both scripts passed the good case and failed the four bad ones, and the budget script failed on the missing SPEF"
+	$(call flat_case,ports,index) port-slack PORT_LEVEL=index PORT_SDC=tests/cases/flat/case_partition.sdc > $(FLAT_OUT)/case_ports.log 2>&1
+	grep -q "^PORT SS index output d_out [0-9.]* ps" $(FLAT_OUT)/case_ports.log
+	! $(call flat_case,ports_tied,index_tied) port-slack PORT_LEVEL=index PORT_SDC=tests/cases/flat/case_partition.sdc > $(FLAT_OUT)/case_ports_tied.log 2>&1
+	grep -q "^PORT SS index output d_out none" $(FLAT_OUT)/case_ports_tied.log
+	@echo "flat_check: both scripts passed the good case and failed the four bad ones, the budget script failed on the missing SPEF, and the port slack script failed on the tied output"

@@ -5,12 +5,22 @@
 #           which is the reference that the partition's SDC gives its input delays (at_mean_arrival);
 #   output: the period plus that mean, less the latest time the data may leave the pin
 #           (the pin's arrival plus the slack of the worst path through it).
-# The lines are "BUDGET MODE CORNER PARTITION input|output GROUP ps (pin)". A group with no timed path
+# Each pin's use plus the slack of its worst path is its room: the largest port delay that the partition's
+# own path through the pin would still meet, uncertainty included on an output. The lines are
+# "BUDGET MODE CORNER PARTITION input|output GROUP USE ps (pin) room ROOM ps (pin)", after a line
+# "USE MODE CORNER PARTITION input|output PIN USE room ROOM" for each pin. A group with no timed path
 # fails the script, because then the budget cannot be read.
 source $::env(FLAT_ROOT)/scripts/flat_read.tcl
 
 set period [expr {[get_property [get_clocks core_clk] period]}]
-set groups [expr {[info exists ::env(FLAT_BUDGET_GROUPS)] ? $::env(FLAT_BUDGET_GROUPS) : {cin_ dsc_ cfg_ sts_ core_rst scan_ ins_ m_axis_}}]
+# One group a bus, since on one edge the top's longest wire and the partition's longest path can lie on
+# different buses.
+set default_groups {
+  cin_valid cin_data cin_last cin_credit dsc_credit dsc_valid dsc_bank dsc_data cfg_we cfg_addr cfg_wdata
+  sts_done sts_error sts_idle sts_slot_free sts_drop core_rst ins_valid ins_lane ins_data ins_credit
+  m_axis_tready m_axis_tvalid m_axis_tdata m_axis_tlast scan_
+}
+set groups [expr {[info exists ::env(FLAT_BUDGET_GROUPS)] ? $::env(FLAT_BUDGET_GROUPS) : $default_groups}]
 set failed 0
 
 proc worst_arrival {pin} {
@@ -50,6 +60,8 @@ foreach partition $partitions {
       if {![llength $pins]} continue
       set worst ""
       set worst_pin ""
+      set room ""
+      set room_pin ""
       foreach pin $pins {
         set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1]
         if {![llength $paths]} continue
@@ -76,14 +88,21 @@ foreach partition $partitions {
           set worst $used
           set worst_pin [get_full_name $pin]
         }
+        set pin_room [expr {$used + [get_property $path slack]}]
+        puts [format "USE %s %s %s %s %s %.1f room %.1f" $mode $corner_name $partition $direction \
+          [get_full_name $pin] $used $pin_room]
+        if {$room eq "" || $pin_room < $room} {
+          set room $pin_room
+          set room_pin [get_full_name $pin]
+        }
       }
       if {$worst eq ""} {
         puts "BUDGET $mode $corner_name $partition $direction $group none"
         set failed 1
         continue
       }
-      puts [format "BUDGET %s %s %s %s %s %.1f ps (%s)" $mode $corner_name $partition $direction $group \
-        $worst $worst_pin]
+      puts [format "BUDGET %s %s %s %s %s %.1f ps (%s) room %.1f ps (%s)" $mode $corner_name $partition \
+        $direction $group $worst $worst_pin $room $room_pin]
     }
   }
 }
