@@ -127,151 +127,310 @@ In shift mode the scan ports of both partitions get 3,500 ps each way. This is t
 budget plus up to 400 um of top wire (180 ps) and the skew allowance, rounded up. The other ports keep
 their mission-mode figures, which are far inside the 10 ns period.
 
-The budgets above are an estimate from the floorplan, and the partitions' SDCs still carry them.
+The flow builds the partitions to these floorplan budgets, and the mission SDCs keep them, so that a
+rebuild gives the same layouts.
 
-Measured use of the budgets
----------------------------
+Rebudget from flat timing
+-------------------------
 
-``make flat-budget`` (``scripts/flat_budget.tcl``) reads the three final databases flat with their
-extracted parasitics, in mission mode at SS, and prints for each partition placement and port group
-what the top side uses of the cycle, counted like the partitions' own port delays from the mean clock
-arrival at the partition's registers: for an input, the latest arrival at the boundary; for an output,
-the period less the latest time the data may leave the boundary. The figures below come from the
-final closure of the top's seventh pass (commit ``a6ed62b``, runs/lti_top_route_7.rst, run folder
-``build/flat8b``) on the closed lane and index. The binding placement is the one with the largest
-use. The third pass's measured budgets (commit ``ad9c2c2``) are kept for comparison.
+Once every level was closed, we measured both sides of every partition port in one flat session
+(``make flat-budget``, ``scripts/flat_budget.tcl``) on the final databases with their extracted
+parasitics, in mission mode at SS. For each pin of each placement it gives two figures, counted like
+the partitions' port delays from the mean clock arrival at the partition's registers:
+
+* The top's use. For an input it is the latest arrival at the pin, and for an output the period
+  less the latest time the data may leave the pin.
+* The partition's room. It is the top's use plus the slack of the worst path through the pin, which
+  is the largest port delay that the partition's own path would still meet.
+
+An output's use and room both contain the 28 ps setup uncertainty, which the partition's SDC adds
+again, so the rebudget takes it off both. One lane SDC serves all four placements, so the lane's
+figures are the largest use and the smallest room over the four. Each bus gets the budget midway
+between them, rounded down to 10 ps (``make rebudget``, ``scripts/rebudget.py``).
+
+No single budget fits ``dsc_bank``. On ``u_lane1`` the top uses 755.1 ps on bit 1, while the lane's
+own path on bit 2 leaves room for only 721.2 ps. Each bit of that bus gets a budget of its own,
+again over all four placements. Every other bus fits one budget.
+
+The new budgets are in ``constraints/lti_lane_rebudget.sdc`` and ``lti_index_rebudget.sdc``, which
+``make rebudget`` generates. Sign-off reads each after its mission SDC, and the hand-off's mission
+SDC carries it at its end. The figures below come from the flat budget runs ``build/flat9d`` (lane
+buses) and ``build/flat9e`` (index buses) on the final closure of the top's seventh pass
+(runs/lti_top_route_7.rst). The slack of each partition alone is from ``make port-slack`` on the
+closed partitions' hand-off netlists and SPEF at SS, with the floorplan budgets and then with the
+new ones. All figures are in ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget now (ps)
-     - u_lane0 / 1 / 2 / 3 (ps)
-     - Binding placement
-     - Third pass budget (ps)
-     - Measured budget (ps)
-   * - lane ``cin_*`` in
+   * - Level
+     - Ports
+     - Floorplan budget
+     - New budget
+     - Top use, binding pin
+     - Partition room, binding pin
+     - Top margin before / after
+     - Partition alone, slack before / after
+   * - lane
+     - ``cin_valid`` in
      - 550
-     - 217.4 / 195.2 / 201.6 / 287.4
-     - ``u_lane3`` (``cin_data[49]``)
-     - 250
-     - 310
-   * - lane ``cin_credit`` out
-     - 470
-     - 404.3 / 278.5 / 362.1 / 497.8
-     - ``u_lane3``
-     - 560
-     - 520
-   * - lane ``dsc_*`` in (credits)
-     - 580
-     - 201.4 / 116.7 / 130.0 / 203.5
-     - ``u_lane3`` (``dsc_credit[4]``)
-     - 160
-     - 230
-   * - lane ``dsc_*`` out
-     - 500
-     - 667.4 / 783.1 / 691.1 / 692.9
-     - ``u_lane1`` (``dsc_bank[1]``)
-     - 820
-     - 810
-   * - lane ``cfg_*`` in
-     - 580
-     - 384.0 / 266.1 / 356.6 / 446.4
-     - ``u_lane3`` (``cfg_wdata[26]``)
-     - 400
-     - 470
-   * - lane ``sts_*`` out
-     - 500
-     - 766.4 / 697.6 / 526.9 / 565.3
-     - ``u_lane0`` (``sts_idle``)
-     - 830
-     - 790
-   * - lane ``core_rst`` in
-     - 580
-     - 313.2 / 158.8 / 148.4 / 336.3
-     - ``u_lane3``
-     - 250
-     - 360
-   * - lane ``scan_*`` in, mission mode
-     - 580
-     - 205.8 / 262.0 / 389.4 / 540.2
-     - ``u_lane3`` (``scan_in[1]``)
-     - see below
-     - see below
-   * - lane ``scan_*`` out, mission mode
-     - 500
-     - 275.4 / 437.3 / 526.2 / 601.0
-     - ``u_lane3`` (``scan_out[0]``)
-     - see below
-     - see below
-   * - index ``ins_*`` in
-     - 520
-     - 368.2
-     - ``u_index`` (``ins_data[369]``)
-     - 390
-     - 390
-   * - index ``ins_credit`` out
+     - 380
+     - 262.8 (``u_lane3/cin_valid``)
+     - 508.7 (``u_lane3/cin_valid``)
+     - 287.2 / 117.2
+     - 22.4 / 192.4
+   * - lane
+     - ``cin_data[*]`` in
+     - 550
      - 440
-     - 489.3
-     - ``u_index`` (``ins_credit[30]``)
-     - 590
-     - 510
-   * - index ``m_axis_tready`` in
-     - 520
-     - 188.6
-     - ``u_index``
-     - 140
-     - 210
-   * - index ``m_axis_*`` out
-     - 440
-     - 521.7
-     - ``u_index`` (``m_axis_tdata[251]``)
+     - 287.4 (``u_lane3/cin_data[49]``)
+     - 612.5 (``u_lane0/cin_data[116]``)
+     - 262.6 / 152.6
+     - 127.6 / 237.6
+   * - lane
+     - ``cin_last`` in
+     - 550
+     - 410
+     - 225.5 (``u_lane3/cin_last``)
+     - 610.8 (``u_lane3/cin_last``)
+     - 324.5 / 184.5
+     - 133.1 / 273.1
+   * - lane
+     - ``cin_credit`` out
+     - 470
+     - 540
+     - 469.8 (``u_lane3/cin_credit``)
+     - 622.2 (``u_lane0/cin_credit``)
+     - 0.2 / 70.2
+     - 172.6 / 102.6
+   * - lane
+     - ``dsc_credit[*]`` in
+     - 580
      - 420
-     - 550
-   * - index ``sts_*`` out
-     - 520
-     - 656.0
-     - ``u_index`` (``sts_idle``)
-     - 720
+     - 203.5 (``u_lane3/dsc_credit[4]``)
+     - 652.7 (``u_lane3/dsc_credit[4]``)
+     - 376.5 / 216.5
+     - 140.5 / 300.5
+   * - lane
+     - ``dsc_valid[*]`` out
+     - 500
      - 680
-   * - index ``core_rst`` in
+     - 671.4 (``u_lane1/dsc_valid[0]``)
+     - 690.3 (``u_lane1/dsc_valid[0]``)
+     - -171.4 / 8.6
+     - 202.2 / 22.2
+   * - lane
+     - ``dsc_bank[*]`` out
+     - 500
+     - 690 to 760, a bit each
+     - 755.1 (``u_lane1/dsc_bank[1]``)
+     - 721.2 (``u_lane1/dsc_bank[2]``)
+     - -255.1 / 4.9
+     - 220.0 / 10.0
+   * - lane
+     - ``dsc_data[*]`` out
+     - 500
+     - 550
+     - 467.8 (``u_lane3/dsc_data[48]``)
+     - 650.5 (``u_lane2/dsc_data[21]``)
+     - 32.2 / 82.2
+     - 180.5 / 130.5
+   * - lane
+     - ``cfg_we`` in
+     - 580
+     - 480
+     - 369.9 (``u_lane3/cfg_we``)
+     - 609.1 (``u_lane3/cfg_we``)
+     - 210.1 / 110.1
+     - 149.6 / 249.6
+   * - lane
+     - ``cfg_addr[*]`` in
+     - 580
+     - 490
+     - 384.0 (``u_lane0/cfg_addr[3]``)
+     - 608.6 (``u_lane0/cfg_addr[2]``)
+     - 196.0 / 106.0
+     - 136.6 / 226.6
+   * - lane
+     - ``cfg_wdata[*]`` in
+     - 580
+     - 510
+     - 446.4 (``u_lane3/cfg_wdata[26]``)
+     - 580.6 (``u_lane3/cfg_wdata[9]``)
+     - 133.6 / 63.6
+     - 126.8 / 196.8
+   * - lane
+     - ``sts_done`` out
+     - 500
+     - 700
+     - 642.0 (``u_lane0/sts_done``)
+     - 765.0 (``u_lane2/sts_done``)
+     - -142.0 / 58.0
+     - 225.7 / 25.7
+   * - lane
+     - ``sts_error`` out
+     - 500
+     - 560
+     - 503.4 (``u_lane3/sts_error``)
+     - 624.1 (``u_lane1/sts_error``)
+     - -3.4 / 56.6
+     - 94.2 / 34.2
+   * - lane
+     - ``sts_idle`` out
+     - 500
+     - 740
+     - 738.4 (``u_lane0/sts_idle``)
+     - 759.5 (``u_lane1/sts_idle``)
+     - -238.4 / 1.6
+     - 241.6 / 1.6
+   * - lane
+     - ``core_rst`` in
+     - 580
+     - 550
+     - 336.3 (``u_lane3/core_rst``)
+     - 769.3 (``u_lane2/core_rst``)
+     - 243.7 / 213.7
+     - 184.7 / 214.7
+   * - index
+     - ``ins_valid[*]`` in
+     - 520
+     - 390
+     - 255.3 (``u_index/ins_valid[7]``)
+     - 529.1 (``u_index/ins_valid[6]``)
+     - 264.7 / 134.7
+     - 48.7 / 178.7
+   * - index
+     - ``ins_lane[*]`` in
+     - 520
+     - 370
+     - 239.6 (``u_index/ins_lane[15]``)
+     - 508.5 (``u_index/ins_lane[11]``)
+     - 280.4 / 130.4
+     - 41.5 / 191.5
+   * - index
+     - ``ins_data[*]`` in
+     - 520
+     - 440
+     - 368.2 (``u_index/ins_data[369]``)
+     - 515.7 (``u_index/ins_data[239]``)
+     - 151.8 / 71.8
+     - 45.1 / 125.1
+   * - index
+     - ``ins_credit[*]`` out
+     - 440
+     - 560
+     - 461.3 (``u_index/ins_credit[30]``)
+     - 669.3 (``u_index/ins_credit[2]``)
+     - -21.3 / 98.7
+     - 236.1 / 116.1
+   * - index
+     - ``m_axis_tready`` in
+     - 520
+     - 350
+     - 188.6 (``u_index/m_axis_tready``)
+     - 519.7 (``u_index/m_axis_tready``)
+     - 331.4 / 161.4
+     - 37.9 / 207.9
+   * - index
+     - ``m_axis_tvalid`` out
+     - 440
+     - 530
+     - 329.3 (``u_index/m_axis_tvalid``)
+     - 749.5 (``u_index/m_axis_tvalid``)
+     - 110.7 / 200.7
+     - 298.4 / 208.4
+   * - index
+     - ``m_axis_tdata[*]`` out
+     - 440
      - 600
-     - 96.3
-     - ``u_index``
-     - 50
-     - 120
-   * - index ``scan_*`` in / out, mission mode
-     - 600 / 520
-     - 363.2 / 489.9
-     - ``u_index``
-     - see below
-     - see below
+     - 493.7 (``u_index/m_axis_tdata[251]``)
+     - 722.1 (``u_index/m_axis_tdata[26]``)
+     - -53.7 / 106.3
+     - 258.1 / 98.1
+   * - index
+     - ``m_axis_tlast`` out
+     - 440
+     - 550
+     - 348.8 (``u_index/m_axis_tlast``)
+     - 754.7 (``u_index/m_axis_tlast``)
+     - 91.2 / 201.2
+     - 298.5 / 188.5
+   * - index
+     - ``sts_slot_free[*]`` out
+     - 520
+     - 620
+     - 509.4 (``u_index/sts_slot_free[2]``)
+     - 748.9 (``u_index/sts_slot_free[0]``)
+     - 10.6 / 110.6
+     - 231.5 / 131.5
+   * - index
+     - ``sts_drop[*]`` out
+     - 520
+     - 590
+     - 472.8 (``u_index/sts_drop[5]``)
+     - 717.4 (``u_index/sts_drop[3]``)
+     - 47.2 / 117.2
+     - 185.6 / 115.6
+   * - index
+     - ``sts_idle`` out
+     - 520
+     - 690
+     - 628.0 (``u_index/sts_idle``)
+     - 759.5 (``u_index/sts_idle``)
+     - -108.0 / 62.0
+     - 246.6 / 76.6
+   * - index
+     - ``core_rst`` in
+     - 600
+     - 390
+     - 96.3 (``u_index/core_rst``)
+     - 683.7 (``u_index/core_rst``)
+     - 503.7 / 293.7
+     - 116.6 / 326.6
 
-The measured budget is the binding use plus 20 ps for the top's next repair, rounded up to 10 ps.
-Four things follow from it:
+The top margin is the budget less the top's use, so a negative figure is a path on which the top
+took more of the cycle than the floorplan gave it. The rebudget leaves every margin positive on both
+sides:
 
-* The top still takes less than its half of the 943 ps cycle on the inputs that it registers
-  (``cin_*``, credits, ``cfg_*``, ``core_rst``, ``ins_*``, ``m_axis_tready``), so those partition
-  inputs can get more of the cycle. ``u_lane3`` binds most of them, and its ``cfg_*`` and
-  ``core_rst`` uses grew by 73 and 155 ps since the third pass.
-* The credit outputs (``cin_credit`` of ``u_lane3``, ``ins_credit``) use 490 to 500 ps, more than
-  their 440 to 470 ps budgets, though less than in the third pass (540 to 570 ps).
-* On the descriptor and status outputs the top uses 670 to 780 ps, well over its half: the wire
-  from the lanes' south edge runs into the crossbar stations' head and tail selection before their
-  flops. Those budgets would leave a lane 130 to 150 ps from its clock to its pin, which the lane's
-  own output paths (about 200 ps) do not meet, so the fix belongs in the top (a flop at the
-  boundary, or the stations nearer the lanes) and not in the lane's SDC. The index's ``m_axis_*``
-  outputs now use 522 ps against a budget of 440 (400 in the third pass). Flat timing passes on
-  all of them, since the partitions' own paths are shorter than their budgets assume.
-* The scan ports are timed in mission mode by the partitions' views as one-cycle paths, which the
-  top's third pass had not repaired (it gave them ten periods). Their mission-mode figure is not a
-  budget to keep: in mission mode ``scan_en`` is low and the scan input reaches no flop's data.
-  The fourth pass timed them in one period with 470 ps outside and missed by 36 ps at SS into
-  ``u_lane3``; from the fifth pass the top gives its scan inputs 100 ps outside in mission mode, as
-  its scan outputs.
+* On its inputs the top uses well under half of the cycle, so each partition input gets 30 to 210 ps
+  more than before.
+* On the lane's ``dsc_valid``, ``dsc_bank``, ``sts_done`` and ``sts_idle`` outputs the top takes 140
+  to 255 ps more than the floorplan gave it, since the wire from the lanes' south edge runs into the
+  crossbar stations' head and tail selection. The lane's own paths to these pins are short, so the
+  lane still has room for it. The top also took 21 to 108 ps more on the index's ``ins_credit``,
+  ``m_axis_tdata`` and ``sts_idle`` outputs, and 3 ps more on the lane's ``sts_error``.
+* The narrowest windows between the top's use and the partition's room are ``dsc_bank[1]`` (14.6
+  ps), ``dsc_valid`` (18.9 ps), ``dsc_bank[2]`` (19.6 ps) and the lane's ``sts_idle`` (21.1 ps). A
+  change on either side of these boundaries needs flat timing again.
+* Timed alone with the new budgets, the lane's worst port slack is 1.6 ps on ``sts_idle``, 18 ps
+  less than flat timing gives the same path. Every other bus keeps at least 10 ps.
 
-These measured budgets are not yet in the partitions' SDCs: the lane and the index were closed
-against the floorplan budgets above, and rebuilding them on new budgets is the next step.
+The layouts are unchanged, so flat timing is the same before and after the rebudget (mission mode at
+SS: +15.9 ps worst, +18.9 ps across a boundary). Sign-off of the closed partitions with the new budgets
+is in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS, mission mode, floorplan budgets
+     - Setup at SS, mission mode, new budgets
+     - Hold at FF
+     - Timing checks with the new budgets
+   * - lane
+     - +20.8 ps (``build/signoff/lti_lane.strap2``)
+     - +1.5 ps at ``sts_idle`` (``build/signoff/lane_rebudget``)
+     - +3.6 ps in both
+     - slack, sdc, constrained, clocks, electrical, exceptions, corners and parasitics pass
+   * - index
+     - +30.6 ps (``build/signoff/lti_index.strap``)
+     - +30.6 ps, inside the index (``build/signoff/index_rebudget``)
+     - +1.2 ps in both
+     - the same eight checks pass
+
+The flow still builds the partitions to the floorplan budgets. A partition built again from new RTL
+is held to the rebudget only by sign-off, so its flow SDC should take the new budgets first.
+
 
 Top budgets
 -----------

@@ -213,8 +213,9 @@ timing.
   the partition's cells draw it all along the strap.
 
 The netlist, a SPEF for each corner and the SDC of each mode are written beside the views by
-``make lane-handoff index-handoff``, from the same ``VIEW_STAGE``. ``make top-handoff`` writes the
-top's own, for flat timing. ASAP7 has one extraction rule set, so the three SPEFs of a level are
+``make lane-handoff index-handoff``, from the same ``VIEW_STAGE``. A partition's mission-mode SDC
+carries its port budgets from flat timing (``constraints/lti_lane_rebudget.sdc`` and
+``lti_index_rebudget.sdc``) at its end. ``make top-handoff`` writes the top's own, for flat timing. ASAP7 has one extraction rule set, so the three SPEFs of a level are
 copies of one extraction. Before routing they are estimated from the placement, and
 ``lti_LEVEL.handoff`` records the stage and whether the SPEF was extracted or estimated.
 
@@ -300,8 +301,10 @@ Open items
 
 * The block is not signed off. Its open items stand in the README and in ``signoff/pending``, with
   the run that measured each.
-* The partitions' port budgets are still the floorplan's estimate; the rebudget from flat timing
-  (``make flat-budget``) has not been applied to their SDCs.
+* The partitions' port budgets were set again from flat timing of the closed levels, and sign-off
+  and hand-off use them. The partitions were built to the floorplan budgets, which their flow SDCs
+  still carry, and four buses keep less than 22 ps between the top's use and the partition's room
+  (constraint notes).
 * The supply pins are the M9 straps of the block's grid (2.0 um wide, each rail at a 10.8 um
   pitch). The drop analysis feeds the block at bumps on every fourth strap of each rail (43.2 um,
   the two rails' columns 21.6 um apart) in rows 43.2 um apart, each bump over three points 6 um

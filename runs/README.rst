@@ -431,6 +431,8 @@ The bench changes for the mutant survivors are in :doc:`mutant_survivors`.
 
 The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.
 
+The partitions' port budgets were set again from flat timing in :doc:`rebudget_1`.
+
 The first flat timing of the three levels is in :doc:`flat_timing_1`, and the lane's rtl check in
 :doc:`lane_rtl_check`. Flat timing and clocks on the extracted final databases of every level are
 in :doc:`flat_timing_2`.

@@ -9,7 +9,7 @@ gds = "build/flow/lti_lane/results/asap7/lti_lane/close/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lti_lane_func.sdc"]
+sdc = ["constraints/lti_lane_func.sdc", "constraints/lti_lane_rebudget.sdc"]
 
 [[mode]]
 name = "shift"
@@ -33,13 +33,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the ports stand in the RTL with their outputs tied low"
 
-# Partition port budgets, derived in the constraint notes
+# Partition port budgets in mission mode from flat timing (the rebudget SDC), and the scan budget in
+# shift mode, both derived in the constraint notes. Each entry is the least budget of its ports.
 
 [[timing.port]]
 name = "cin_*"
 modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.54]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "dsc_*"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_rst"
+modes = ["func"]
 input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -54,7 +87,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.58]
+input_ns = [0.0, 0.38]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -46,6 +46,16 @@ foreach mode {func shift} {
   file copy -force $::env(LTI_ROOT)/constraints/${name}_$mode.sdc $views/${name}_$mode.sdc
 }
 
+# A partition's mission SDC is handed off with its budgets from flat timing appended.
+set rebudget $::env(LTI_ROOT)/constraints/${name}_rebudget.sdc
+if {[file exists $rebudget]} {
+  set source [open $rebudget]
+  set target [open $views/${name}_func.sdc a]
+  puts $target "\n[read $source]"
+  close $source
+  close $target
+}
+
 # The flat timing script reads this record to tell extracted from estimated parasitics.
 set record [open $views/$name.handoff w]
 puts $record "$stage $origin"

@@ -13,7 +13,7 @@ the index and the top.
 **The design is not signed off.** The RTL passes every bench run at 559 cycles per block. Each
 level has been routed to GDS and closed by a scripted stage on its routed database (`make
 lane-close`, `index-close`, `top-close`). The closed lane and index pass every check but size and
-record: setup +20.8 and +30.6 ps at SS, hold +3.6 and +1.2 ps, IR drop 0.37% and 0.49%, DRC and
+record: setup +20.8 and +30.6 ps at SS (+1.5 and +30.6 ps with the port budgets set again from flat timing), hold +3.6 and +1.2 ps, IR drop 0.37% and 0.49%, DRC and
 LVS ([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst), and their supply pins
 in [the top's sixth pass](runs/lti_top_route_6.rst)). The top's seventh pass, closed on those
 partitions ([record](runs/lti_top_route_7.rst)), passes every check of its own: setup (+23.7 ps at
@@ -43,7 +43,7 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Index cells | 21,000 planned, 63,000 allowed | 88,675 routed, buffers and ties aside (missed) | [closed index](runs/lti_index_close_1.rst) |
 | Top cells (partitions as black boxes) | 10,000 planned, 30,000 allowed | 29,459 routed, buffers and ties aside (sign-off size passes); 32,686 at synthesis | [top seventh pass](runs/lti_top_route_7.rst) |
 | Placed WNS at SS, every level | no worse than -47 ps at this stage | lane -32.1 ps, index -7.8 ps, top +8.7 ps | [lane full pass 2](runs/lti_lane_route_2.rst), [index second pass](runs/lti_index_route_2.rst), [top third pass](runs/lti_top_route_3.rst) |
-| Routed setup at SS, lane / index | 0 | +20.8 ps / +30.6 ps | [closed lane](runs/lti_lane_close_1.rst), [closed index](runs/lti_index_close_1.rst) |
+| Routed setup at SS, lane / index | 0 | +1.5 ps (the lane's `sts_idle` output) / +30.6 ps with the port budgets from flat timing; +20.8 ps / +30.6 ps with the floorplan budgets that the partitions were built to | [rebudget](runs/rebudget_1.rst), [closed lane](runs/lti_lane_close_1.rst), [closed index](runs/lti_index_close_1.rst) |
 | Routed hold, lane / index | 0 | +3.6 ps / +1.2 ps at FF | the same |
 | Routed setup and hold, top | 0 | setup +23.7 ps at SS, hold +6.8 ps at FF after `make top-close` (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
 | Flat setup and hold across the boundaries | 0 | both modes at SS, TT and FF pass at every boundary and inside every level: mission-mode setup +15.9 ps at SS (inside the top; +18.9 ps at worst across a boundary), hold +1.2 ps at FF (inside the index; +12.5 ps across a boundary); shift mode setup +107.5 ps, hold +1.2 ps | [top seventh pass](runs/lti_top_route_7.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
@@ -91,7 +91,9 @@ and the four-state simulation run side by side.
 | `make top-grt` | the top's global route stage, which allows the overflow over the index and moves the guides of nets across it to M7 |
 | `make lane-handoff index-handoff top-handoff` | netlist, SPEF per corner, GDS and mode SDCs beside the views |
 | `make flat-timing`, `make flat-clocks` | the whole design timed flat in OpenSTA, and insertion and skew across the hierarchy against their limits |
-| `make flat-budget` | what the top uses of each partition port group's cycle, per placement, at SS in mission mode, from the same flat session |
+| `make flat-budget` | what the top uses of each partition port bus's cycle, and what room the partition's own paths leave, per placement, at SS in mission mode, from the same flat session |
+| `make rebudget REBUDGET_LOGS=...` | the partitions' port budgets from flat budget runs, midway between the top's use and the partition's room, written to `constraints/lti_*_rebudget.sdc` |
+| `make port-slack PORT_LEVEL=lane PORT_SDC=...` | worst setup slack through each port bus of a partition timed alone at SS with the SDC files given |
 | `make flat-check` | both flat scripts on a small three-level case, where they must pass and then fail on four bad inputs |
 | `make check-floorplan FLOORPLAN_LEVELS="lane index top"` | outline, utilization, keep-outs, pins, layers, SLVT share and every scan chain of the placed levels |
 | `make signoff` | every level from a clean checkout to GDS, the views, `signoff run` at every level and the project's own scripts (hours, outside CI) |
@@ -133,11 +135,12 @@ Each is also a row of `signoff/pending`.
   share of its current at the shape's middle. The partitions' straps are written as pins of 5.4 um
   pieces so that the current enters the top's grid along the straps, as the cells draw it; with one
   shape a strap the sixth pass's top read 6.8% ([record](runs/lti_top_route_6.rst)).
-- Port budgets. The partitions' port budgets in `doc/constraints.rst` are the floorplan's estimate;
-  the flat measurement per port group (`make flat-budget`, run on the final top closure) is the basis
-  for the rebudget. The top uses more than its share on the credit outputs, on the lanes'
-  descriptor and status outputs and on the index's `m_axis_*` outputs (490 to 780 ps against 440
-  to 500), while flat timing passes on all of them.
+- Port budgets. The partitions' port budgets were set again from flat timing of the final closure
+  (`make flat-budget`, `make rebudget`), midway between what the top uses and what the partition's
+  own paths leave, and sign-off and hand-off read them (`doc/constraints.rst`,
+  [record](runs/rebudget_1.rst)). The flow still builds the partitions to the floorplan budgets.
+  Four lane buses keep 15 to 21 ps between the top's use and the lane's room (`dsc_bank[1]`,
+  `dsc_valid`, `dsc_bank[2]`, `sts_idle`), and the lane alone has 1.6 ps of slack on `sts_idle`.
 - Record. `runs/signoff.csv` has no row, since no level passes.
 - Unread inputs. The index never reads `ins_data` bits 2:0 of banks 4 to 7, and the bench cannot
   see those bits of a token at the lane port. The top never reads `csr_addr[1:0]`, as the
