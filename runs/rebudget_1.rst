@@ -83,6 +83,19 @@ The lane's worst path is now its ``sts_idle`` output, whose budget the top's use
 internal paths keep their +20.8 ps. The other checks of both levels were not run again, since the
 new budgets change only port delays.
 
+Whole runs of both partitions followed with the new configuration, ``signoff run
+signoff/lti_lane.toml -j 4 --out build/signoff/lti_lane.s9`` and the same for the index
+(``lti_index.s9``), side by side in 32 and 37 minutes. Both end open on their two listed items only:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lti_lane (not signed off): 26 passed; open: size, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN lti_index (not signed off): 26 passed; open: size, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+These runs also took the bench of the emitter's posting rate (runs/mutant_survivors.rst). The lane's
+mutants are caught 29 of 30 and 19 of 20 and the index's 26 of 30 and 20 of 20, with the same
+survivors as before.
+
 Not done
 --------
 
