@@ -133,7 +133,7 @@ rebuild gives the same layouts.
 Rebudget from flat timing
 -------------------------
 
-Once every level was closed, we measured both sides of every partition port in one flat session
+Once every level was closed, we measured both sides of every partition port in flat timing
 (``make flat-budget``, ``scripts/flat_budget.tcl``) on the final databases with their extracted
 parasitics, in mission mode at SS. For each pin of each placement it gives two figures, counted like
 the partitions' port delays from the mean clock arrival at the partition's registers:
@@ -430,7 +430,6 @@ is in the table below.
 
 The flow still builds the partitions to the floorplan budgets. A partition built again from new RTL
 is held to the rebudget only by sign-off, so its flow SDC should take the new budgets first.
-
 
 Top budgets
 -----------
