@@ -1,4 +1,7 @@
 source $::env(LTI_ROOT)/constraints/lti_index_func.sdc
+# The port budgets from flat timing follow the mission SDC here as in sign-off and hand-off, so the flow
+# builds the partition to the constraints that are handed off.
+source $::env(LTI_ROOT)/constraints/lti_index_rebudget.sdc
 
 # The flow leaves the scan enable free, so that shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]

@@ -941,8 +941,8 @@ Scan
 There are 22 chains: four in each lane, four in the index, and two in the top (one per clock
 domain). Chains stay within one clock domain, and the synchronizers, whose flops have an
 asynchronous reset and no scan twin, stay off them, so no chain ends on a synchronizer's first
-stage. Clock gates (``lti_clock_gate`` on ``ICGx1``) take ``scan_en`` on their test enable, and
-``scan_mode`` holds the synchronized resets inactive.
+stage. No register bank is clock-gated in this release, and ``scan_mode`` holds the synchronized
+resets inactive.
 
 Scan is inserted by the flow, not the RTL, which only declares the ports:
 

@@ -226,19 +226,33 @@ check-floorplan:
 # the top's merge reads) are written from their final databases, and the top is built on them, with its
 # global route by its own stage script, and its hand-off with its own LEF and Liberty. Then the sign-off runs at every level, followed by the project's own scripts.
 # It takes hours and runs outside CI. Every step runs even after a failure, and the target fails at the end.
+# The lane and the index are built side by side, but a partition's detailed route takes 31 to 36 GB, so
+# their route stages and closure routes take turns on one lock. Each step's start and end go to
+# build/flow/wall_times.txt, so that a stopped build resumes from its stamps with its times on record.
+SIGNOFF_ROUTE_LOCK ?= $(FLOW_BUILD)/route.lock
+WALL_TIMES := $(FLOW_BUILD)/wall_times.txt
+timed = mkdir -p $(FLOW_BUILD); echo "$$(date -u +%FT%TZ) start $(1)" >> $(WALL_TIMES); \
+  $(2); step_status=$$?; echo "$$(date -u +%FT%TZ) end $(1) status $$step_status" >> $(WALL_TIMES); test $$step_status = 0
+
+.PHONY: lane-partition index-partition
+lane-partition index-partition: %-partition:
+	@$(call timed,$*-cts,$(MAKE) $*-cts)
+	@$(call timed,$*-route,flock $(SIGNOFF_ROUTE_LOCK) $(MAKE) $*-route)
+	@$(call timed,$*-final,$(MAKE) $*-final)
+	@$(call timed,$*-close,$(MAKE) $*-close FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK))
+	@$(call timed,$*-views,$(MAKE) $*-views $*-handoff VIEW_STAGE=6_final)
+
 .PHONY: signoff
 signoff:
-	$(MAKE) lane-final index-final
-	$(MAKE) lane-close index-close
-	$(MAKE) lane-views lane-handoff index-views index-handoff VIEW_STAGE=6_final
-	$(MAKE) top-cts
-	$(MAKE) top-grt
-	$(MAKE) top-final
-	$(MAKE) top-close
-	$(MAKE) top-handoff top-views VIEW_STAGE=6_final
+	$(MAKE) -j 2 lane-partition index-partition
+	@$(call timed,top-cts,$(MAKE) top-cts)
+	@$(call timed,top-grt,$(MAKE) top-grt)
+	@$(call timed,top-final,$(MAKE) top-final)
+	@$(call timed,top-close,$(MAKE) top-close)
+	@$(call timed,top-views,$(MAKE) top-handoff top-views VIEW_STAGE=6_final)
 	status=0; \
 	for level in lane index top; do \
-	  signoff run signoff/lti_$$level.toml --out build/signoff/lti_$$level.full || status=1; \
+	  $(call timed,signoff-$$level,signoff run signoff/lti_$$level.toml --out build/signoff/lti_$$level.full) || status=1; \
 	done; \
 	$(MAKE) check-floorplan FLOORPLAN_LEVELS="lane index top" FLOORPLAN_STAGE=6_final || status=1; \
 	$(MAKE) scan-shift LEVEL=lane NETLIST=$(LANE_CLOSE)/6_final.odb || status=1; \

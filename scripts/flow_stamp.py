@@ -71,9 +71,11 @@ def stage_files(level, stage, lines):
             files.append(os.path.join(ROOT, "flow", "scripts", script))
     if stage == "synth":
         files += level_sources(level)
-        # The flow SDC sources the mission SDC, so both count.
-        files.append(os.path.join(ROOT, "constraints", f"lti_{level}_flow.sdc"))
-        files.append(os.path.join(ROOT, "constraints", f"lti_{level}_func.sdc"))
+        # The flow SDC sources the mission SDC and, at a partition, the port budgets from flat timing, so all count.
+        for name in ("flow", "func", "rebudget"):
+            path = os.path.join(ROOT, "constraints", f"lti_{level}_{name}.sdc")
+            if name != "rebudget" or level != "top":
+                files.append(path)
         if level == "top":
             # The partitions' views; the top's own views (make top-views) are its output, not an input.
             parts = ("index", "lane")

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=build/bench/xcheck
 mkdir -p $out
-rtl_files="rtl/lti_pkg.sv $(ls rtl/*.sv | grep -v 'lti_pkg.sv\|lti_clock_gate.sv' | tr '\n' ' ') $(ls tb/macros/*.v | tr '\n' ' ')"
+rtl_files="rtl/lti_pkg.sv $(ls rtl/*.sv | grep -v 'lti_pkg.sv' | tr '\n' ' ') $(ls tb/macros/*.v | tr '\n' ' ')"
 
 # Icarus reads few of the packed-array forms that the RTL uses, so Yosys elaborates the RTL first
 # (processes only, no optimization) and Icarus simulates the elaborated Verilog with four states.

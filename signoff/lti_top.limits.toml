@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 20000
+cells = 66000
 
 [limits]
 ir_drop_pct = 2.0
@@ -62,3 +62,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 560
+
+[[goal]]
+figure = "die_area_um2"
+max = 186000

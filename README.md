@@ -144,7 +144,7 @@ Each is also a row of `signoff/pending`.
 - Unread inputs. The index never reads `ins_data` bits 2:0 of banks 4 to 7, and the bench cannot
   see those bits of a token at the lane port. The top never reads `csr_addr[1:0]`, as the
   interface specification says.
-- Clock gates. The `lti_clock_gate` wrapper exists, but no register bank is gated yet.
+- Clock gates. No register bank is gated in this release, and the design has no clock gate cell.
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
 - The workload run has one cycle of margin (559 against 560), so a change that costs two cycles a
