@@ -56,9 +56,11 @@ $(foreach level,lane index top,$(eval $(call flow_level,$(level))))
 FLOW_ROUTE_LOCK ?=
 ROUTE_THREADS ?= $(FLOW_THREADS)
 close_results = $(FLOW_BUILD)/lti_$(1)/results/asap7/lti_$(1)/close
-close_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lti_$(1)/config.mk \
+close_make = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lti_$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/lti_$(1) FLOW_VARIANT=close DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(2)
-close_key = { cat $(call flow_results,$(1))/.lti_stamps.json flow/scripts/close_*.tcl flow/scripts/lti_top_guides.tcl; echo "$($(1)_close_options) $($(1)_close_steps)"; } | sha256sum
+# The top's guide script counts only in the top's key, so that a change to it leaves the partitions' closures.
+close_key = { cat $(call flow_results,$(1))/.lti_stamps.json flow/scripts/close_*.tcl $(if $(filter top,$(1)),flow/scripts/lti_top_guides.tcl); \
+  echo "$($(1)_close_options) $($(1)_close_steps)"; } | sha256sum
 
 # The lane's first repair came out 17 ps optimistic on rerouted nets, and the index lost 50 ps from global
 # routing to extraction, so the index repairs to 30 ps. Its 95-load BUFx10 (net18969) is split along x, and

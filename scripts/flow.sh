@@ -13,7 +13,9 @@ for argument in "$@"; do
 done
 
 [ $readonly_run = 1 ] || python3 scripts/flow_stamp.py check "$level" || exit 1
-make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
+# The platform's stages are written for one job: under a parent's -j, its copy rules run ahead of the
+# steps that make their sources (2_floorplan.sdc before 2_1_floorplan.sdc), so it always runs with -j1.
+make -j1 --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
   DESIGN_CONFIG="$PWD/flow/lti_$level/config.mk" WORK_HOME="$PWD/build/flow/lti_$level" \
   DONT_USE_CELLS="$LTI_DONT_USE" "$@"
 status=$?
