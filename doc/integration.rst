@@ -1,11 +1,57 @@
 Sibia-LTI integration notes
 ===========================
 
-Sibia-LTI is delivered as one hardened block, ``lti_top``, which holds four placements of one lane
-database and one index database, in an outline of 545.4 x 340.2 um. The chip holds two
-instances, and both use the same views. The block has two clocks, two resets, two AXI4-Stream
-ports, a register port and scan. Its ports, registers and reset behaviour are defined in the
-interface specification, and its structure and budgets in the Sibia-LTI specification.
+Sibia-LTI is handed to chip integration as three hardened levels. The lane (``lti_lane``) is built
+once and placed four times in the top, the index (``lti_index``) is built once, and the top
+(``lti_top``) places them beside its dispatcher, token crossbar and register port in an outline of
+545.4 x 340.2 um. The chip holds two instances of the top, and both use the same views. The ports,
+registers and reset behaviour are defined in the interface specification. The derivation of the
+sizes and budgets is in the Sibia-LTI specification and the constraint notes.
+
+Every measured figure below names the run that made it. Most come from the closed layouts, which are
+the lane and index closures (run records "Lane closure stage, first pass" and "Index closure stage,
+first pass") and the final closure of the top's seventh pass (run record "Top, seventh pass"). A
+clean rebuild of every level (``make signoff``) is under way and will replace these layouts. It is
+the first build of the partitions to the port budgets given here rather than to the floorplan
+budgets, so every figure marked *closed layouts* must be read again from it. The budgets and the
+placements are set by committed files and do not change with the rebuild.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Outline (um)
+     - Signal layers
+     - Supply pins
+     - Mission-mode SDC, in reading order
+   * - Lane
+     - ``lti_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 128.52 x 204.93
+     - M1 to M5
+     - M5
+     - ``lti_lane_func.sdc``, ``lti_lane_rebudget.sdc``
+   * - Index
+     - ``lti_index``
+     - ``u_index``
+     - 540.00 x 76.68
+     - M1 to M6
+     - M6
+     - ``lti_index_func.sdc``, ``lti_index_rebudget.sdc``
+   * - Top
+     - ``lti_top``
+     -
+     - 545.40 x 340.20
+     - M1 to M7
+     - M9
+     - ``lti_top_func.sdc``
+
+The SDC files are in ``constraints/``. Each level also has a shift-mode SDC (``lti_LEVEL_shift.sdc``).
+The flow, the closure, sign-off and the hand-off all read a partition's mission SDC followed by its
+rebudget SDC (the flow through ``lti_LEVEL_flow.sdc``, which sources both), so the partitions are
+built to the budgets that are handed off.
 
 Clocks
 ------
@@ -14,31 +60,458 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Period in mission mode
-     - Period in shift mode
-     - Pin edge
+     - Mission mode
+     - Shift mode
+     - Pin
      - Serves
    * - ``core_clk``
      - 943 ps (1.06 GHz)
      - 10 ns
-     - North, centre
-     - Both streams and all engine logic
+     - top, north edge, centre
+     - both streams and all engine logic
    * - ``reg_clk``
      - 4.0 ns, asynchronous to ``core_clk``
      - 10 ns
-     - West
-     - Register port
+     - top, west edge
+     - register port only
 
-The insertion delay from the ``core_clk`` port to any flop is at most 590 ps, to match the ingest
-DMA and the NoC bridge on either side. The chip's clock tree should be balanced to the block's
-measured latency, which will be given in the Liberty view. Skew across the block's hierarchy is
-within 100 ps.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks. Mission-mode setup is signed
+at SS (0.63 V, 100 C) and hold also at FF, with 5% derates and 10% on the SRAM macros. The
+partitions have ``core_clk`` only.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Input / output delay
+     - Neighbour
+   * - Block input
+     - ``s_axis_*``
+     - north, centred
+     - ``core_clk``
+     - 380 / 380 ps
+     - NoC bridge, adjacent
+   * - Index output
+     - ``m_axis_*``
+     - south, centred
+     - ``core_clk``
+     - 470 / 470 ps
+     - segment writer, across the die
+   * - Register port
+     - ``csr_*``
+     - west
+     - ``reg_clk``
+     - 2,000 / 2,000 ps
+     - register requester
+   * - Scan, shift mode
+     - ``scan_in[21:0]``, ``scan_out[21:0]``
+     - west
+     - ``core_clk``, ``reg_clk`` for chain 21
+     - 3,000 / 3,000 ps
+     - test controller
+   * - Test controls
+     - ``scan_en``, ``scan_mode``
+     - west
+     - ``core_clk``
+     - 470 ps in mission mode
+     - test controller
+   * - Clocks and resets
+     - ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``
+     - north (``core_clk``), west
+     -
+     -
+     -
+
+The delays are the specification's, counted from the mean clock arrival at the top's registers
+(``at_mean_arrival`` in the SDC), with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load on every port.
+Hold budgets are 0. In mission mode the scan data ports carry nothing and get 100 ps, which keeps
+their paths timed. ``csr_ack`` and ``csr_rdata`` leave ``reg_clk`` flops, and the requester must
+be four-phase and hold the address and data until the acknowledge.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered just inside the partition, and every top port in the top, so
+each boundary path is one flop, one wire and one flop. A budget is the part of the 943 ps period
+outside the partition, counted from the mean clock arrival at the partition's own registers. The
+partition adds the 28 ps setup uncertainty itself. Hold budgets are 0 on both sides, so each level
+repairs its own hold.
+
+The mission-mode budgets below are the rebudget from flat timing (constraint notes, section
+"Rebudget from flat timing", and run record "Partition rebudget from flat timing"). For each bus
+we took the top's use (the latest arrival at an input pin, or the time that an output's data must
+leave the pin) and the partition's room (the largest budget that its own path through the pin
+still meets), over every placement, and set the budget midway, rounded down to 10 ps. No one
+budget fits ``dsc_bank``, so each of its bits has its own. Use and room were measured by ``make
+flat-budget`` in mission mode at SS on the closed layouts, run ``build/flat9d`` for the lane and
+``build/flat9e`` for the index. Output figures leave out the setup uncertainty.
+
+.. list-table:: Lane, mission mode (ps)
+   :header-rows: 1
+
+   * - Bus
+     - Direction
+     - Budget
+     - Top's use, binding placement
+     - Lane's room, binding placement
+   * - ``cin_valid``
+     - in
+     - 380
+     - 262.8, ``u_lane3``
+     - 508.7, ``u_lane3``
+   * - ``cin_data[*]``
+     - in
+     - 440
+     - 287.4, ``u_lane3``
+     - 612.5, ``u_lane0``
+   * - ``cin_last``
+     - in
+     - 410
+     - 225.5, ``u_lane3``
+     - 610.8, ``u_lane3``
+   * - ``cin_credit``
+     - out
+     - 540
+     - 469.8, ``u_lane3``
+     - 622.2, ``u_lane0``
+   * - ``dsc_credit[*]``
+     - in
+     - 420
+     - 203.5, ``u_lane3``
+     - 652.7, ``u_lane3``
+   * - ``dsc_valid[*]``
+     - out
+     - 680
+     - 671.4, ``u_lane1``
+     - 690.3, ``u_lane1``
+   * - ``dsc_bank[0]``
+     - out
+     - 730
+     - 697.3, ``u_lane1``
+     - 765.4, ``u_lane1``
+   * - ``dsc_bank[1]``
+     - out
+     - 760
+     - 755.1, ``u_lane1``
+     - 769.7, ``u_lane0``
+   * - ``dsc_bank[2]``
+     - out
+     - 710
+     - 701.6, ``u_lane1``
+     - 721.2, ``u_lane1``
+   * - ``dsc_bank[3]``
+     - out
+     - 710
+     - 648.9, ``u_lane1``
+     - 778.6, ``u_lane1``
+   * - ``dsc_bank[4]``
+     - out
+     - 690
+     - 660.1, ``u_lane1``
+     - 735.1, ``u_lane0``
+   * - ``dsc_bank[5]``
+     - out
+     - 720
+     - 680.5, ``u_lane1``
+     - 762.2, ``u_lane0``
+   * - ``dsc_data[*]``
+     - out
+     - 550
+     - 467.8, ``u_lane3``
+     - 650.5, ``u_lane2``
+   * - ``cfg_we``
+     - in
+     - 480
+     - 369.9, ``u_lane3``
+     - 609.1, ``u_lane3``
+   * - ``cfg_addr[*]``
+     - in
+     - 490
+     - 384.0, ``u_lane0``
+     - 608.6, ``u_lane0``
+   * - ``cfg_wdata[*]``
+     - in
+     - 510
+     - 446.4, ``u_lane3``
+     - 580.6, ``u_lane3``
+   * - ``sts_done``
+     - out
+     - 700
+     - 642.0, ``u_lane0``
+     - 765.0, ``u_lane2``
+   * - ``sts_error``
+     - out
+     - 560
+     - 503.4, ``u_lane3``
+     - 624.1, ``u_lane1``
+   * - ``sts_idle``
+     - out
+     - 740
+     - 738.4, ``u_lane0``
+     - 759.5, ``u_lane1``
+   * - ``core_rst``
+     - in
+     - 550
+     - 336.3, ``u_lane3``
+     - 769.3, ``u_lane2``
+
+.. list-table:: Index, mission mode (ps)
+   :header-rows: 1
+
+   * - Bus
+     - Direction
+     - Budget
+     - Top's use
+     - Index's room
+   * - ``ins_valid[*]``
+     - in
+     - 390
+     - 255.3
+     - 529.1
+   * - ``ins_lane[*]``
+     - in
+     - 370
+     - 239.6
+     - 508.5
+   * - ``ins_data[*]``
+     - in
+     - 440
+     - 368.2
+     - 515.7
+   * - ``ins_credit[*]``
+     - out
+     - 560
+     - 461.3
+     - 669.3
+   * - ``m_axis_tready``
+     - in
+     - 350
+     - 188.6
+     - 519.7
+   * - ``m_axis_tvalid``
+     - out
+     - 530
+     - 329.3
+     - 749.5
+   * - ``m_axis_tdata[*]``
+     - out
+     - 600
+     - 493.7
+     - 722.1
+   * - ``m_axis_tlast``
+     - out
+     - 550
+     - 348.8
+     - 754.7
+   * - ``sts_slot_free[*]``
+     - out
+     - 620
+     - 509.4
+     - 748.9
+   * - ``sts_drop[*]``
+     - out
+     - 590
+     - 472.8
+     - 717.4
+   * - ``sts_idle``
+     - out
+     - 690
+     - 628.0
+     - 759.5
+   * - ``core_rst``
+     - in
+     - 390
+     - 96.3
+     - 683.7
+
+The ports that the rebudget leaves out keep the floorplan budgets of the mission SDC. These are
+``scan_en``, ``scan_in`` and ``scan_out``, at 580 ps in and 500 ps out on the lane and 600 ps and
+520 ps on the index. In shift mode the scan ports of both partitions get 3,500 ps each way, and
+every other port keeps the shift SDC's 580 / 500 ps (lane) or 600 / 520 ps (index).
+
+* Four lane windows are narrow: ``dsc_bank[1]`` (14.6 ps between use and room), ``dsc_valid``
+  (18.9 ps), ``dsc_bank[2]`` (19.6 ps) and ``sts_idle`` (21.1 ps). A change on either side of these
+  boundaries needs flat timing again.
+* Timed alone with these budgets on the closed layouts, the lane's worst port slack is +1.6 ps on
+  ``sts_idle`` (``make port-slack``), and sign-off setup at SS is +1.5 ps for the lane
+  (``build/signoff/lane_rebudget``) and +30.6 ps for the index (``build/signoff/index_rebudget``).
+* Partition input bits that the partition never reads are listed in the interface specification.
+  They have no timing arc in the partition's Liberty view.
+
+Partition placements
+--------------------
+
+The top places its partitions with ``flow/scripts/lti_top_macros.tcl``. The four lanes stand in a
+centred row along the north, with the two east lanes mirrored, and the index along the south.
+The coordinates below are the placed outlines in the top's final DEF (closed layouts, seventh
+pass), in um from the die's lower-left corner. The origin is the lower-left corner of the placed
+outline, and MY is FN in the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin
+     - Orientation
+     - Upper-right corner
+     - ``core_clk`` pin
+   * - ``u_lane0``
+     - 2.736, 125.820
+     - R0
+     - 131.256, 330.750
+     - 3.516, 125.820
+   * - ``u_lane1``
+     - 139.872, 125.820
+     - R0
+     - 268.392, 330.750
+     - 140.652, 125.820
+   * - ``u_lane2``
+     - 277.056, 125.820
+     - MY
+     - 405.576, 330.750
+     - 404.796, 125.820
+   * - ``u_lane3``
+     - 414.192, 125.820
+     - MY
+     - 542.712, 330.750
+     - 541.932, 125.820
+   * - ``u_index``
+     - 2.736, 7.290
+     - R0
+     - 542.736, 83.970
+     - 302.364, 83.970
+
+The script asks for x origins of 2.700, 139.860, 277.020 and 414.180 um, and ``place_macro`` moves
+each up to a multiple of 0.048 um (MPL-0035 lines of the top's floorplan log). The lane channels
+are therefore 8.616, 8.664 and 8.616 um wide.
+
+Mirroring keeps each lane pin on its edge but reverses the pins' order along it, and it moves the
+clock pin from the lane's south-west corner to its south-east corner. One lane SDC covers all four
+placements, so each lane budget is bound by whichever placement gives the largest use or the
+smallest room (tables above):
+
+* ``u_lane3``, outer and mirrored, sets the top's use on most inputs and on ``cin_credit``,
+  ``dsc_data`` and ``sts_error``.
+* ``u_lane1`` sets it on ``dsc_valid`` and on every ``dsc_bank`` bit.
+* ``u_lane0`` sets it on ``cfg_addr``, ``sts_done`` and ``sts_idle``.
+* ``u_lane2`` sets no use, but binds the lane's room on ``dsc_data``, ``sts_done`` and
+  ``core_rst``. The room differs between placements because each has its own clock arrival and
+  its own driver and load at the pin.
+
+Clock insertion
+---------------
+
+The specification allows at most 590 ps from the top's ``core_clk`` port to any flop, at most
+350 ps inside a partition, and 100 ps of skew across the hierarchy. The plan gives 230 ps to the
+partition clock pins and 300 ps inside.
+
+The top drives each partition clock pin from the port through a buffer chain of its own
+(``flow/scripts/lti_top_post_cts.tcl``). It aims each pin so that the middle of the partition's
+register arrivals meets the middle of the top's, but never so late that the partition's latest
+register comes within 20 ps of 590 ps, and then 30 ps earlier because extraction made the pins
+later than the tree stage's placement estimate. The top's own registers are then moved 50 ps
+later (``LTI_TOP_TREE_LEAD``), because on the routed top they came earlier than estimated. The
+partition's own insertion, from its clock pin to its registers, is in its Liberty view
+(``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+.. list-table:: ``core_clk`` at SS (ps)
+   :header-rows: 1
+
+   * - Instance
+     - Inside, pin to registers (view)
+     - Latest pin arrival allowed
+     - Pin target (tree stage)
+     - First cell inside (flat)
+     - Registers (flat)
+   * - ``u_lane0``
+     - 200.1 to 244.1
+     - 345.9
+     - 281.4
+     - 283.6
+     - 500.6 to 533.0
+   * - ``u_lane1``
+     - 200.1 to 244.1
+     - 345.9
+     - 281.4
+     - 294.2
+     - 515.8 to 548.2
+   * - ``u_lane2``
+     - 200.1 to 244.1
+     - 345.9
+     - 281.4
+     - 314.3
+     - 536.0 to 568.3
+   * - ``u_lane3``
+     - 200.1 to 244.1
+     - 345.9
+     - 281.4
+     - 278.7
+     - 495.7 to 528.0
+   * - ``u_index``
+     - 227.7 to 302.9
+     - 287.1
+     - 237.1
+     - 254.9
+     - 513.3 to 578.5
+   * - top's own registers
+     -
+     -
+     -
+     -
+     - 495.6 to 558.2
+
+The latest pin arrival allowed is 590 ps less the view's latest insertion. The views are those of
+the closed partitions (``make lane-views index-views VIEW_STAGE=6_final``). The pin targets are
+the top's tree-stage estimates (FLW-0234 lines of the seventh pass). The last two columns are from
+``make flat-clocks`` on the closed layouts with extracted parasitics at every level (run
+``build/flat8``). The flat script counts a partition's arrival from the first cell on its clock
+net, because the boundary pin is no timing node in a flat netlist.
+
+.. list-table:: Flat clocks on the closed layouts (``build/flat8``, ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - latest register, top / lanes / index
+     - 558.2 / 568.3 / 578.5
+     - 442.8 / 444.7 / 454.1
+     - 392.8 / 379.3 / 387.0
+     - 590
+   * - inside a partition, lane / index
+     - 254.0 / 323.6
+     - 194.1 / 253.2
+     - 162.0 / 214.8
+     - 350
+   * - skew over all registers
+     - 82.9
+     - 68.0
+     - 70.8
+     - 100
+   * - ``reg_clk`` latest register, skew
+     - 170.6, 62.4
+     - 138.0, 52.5
+     - 123.0, 47.3
+     - 590, 100
+
+The chip should clock the NoC bridge's and the segment writer's boundary flops at about the top's
+register arrival (495.6 to 558.2 ps at SS), since the top's port budgets count from the mean of it.
 
 Resets
 ------
 
-Both resets are active low and may be asserted asynchronously. Their release is synchronized
-inside the block, so the integrator needs no synchronizer of its own.
+Both resets are active low, assert asynchronously and are released through the two-flop
+synchronizer ``lti_reset_sync`` in the top, so the chip needs no synchronizer of its own. Both
+clocks must run during a reset for the minimum lengths to hold, and ``scan_mode`` must be 0,
+because ``scan_mode`` = 1 holds the synchronized resets released.
 
 .. list-table::
    :header-rows: 1
@@ -48,265 +521,259 @@ inside the block, so the integrator needs no synchronizer of its own.
      - Clears
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles and 4 ``reg_clk`` cycles
-     - Blocks in flight, lanes, index, counters and registers
+     - blocks in flight, lanes, index, counters and registers
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles and 4 ``core_clk`` cycles
-     - Register port handshake state only
+     - register port handshake state only
 
-Both clocks must run during a reset for the minimum length to hold. A reset of one domain alone
-is allowed, and its effect on the register port is given in the interface specification.
+The lengths are the interface specification's, derived there and in the specification's Resets
+section from the RTL. A core reset must pass the two ``reg_clk`` flops of the register port's copy
+(a second ``lti_reset_sync``) and be seen for one more edge, which is the 4 ``reg_clk`` cycles
+(16 ns against 15.1 ns for 16 ``core_clk`` cycles). On the ``core_clk`` side the synchronized reset
+takes two edges to reach the partitions and two more inside each, so the lanes and the index leave
+reset two edges after the top's own logic. A register port reset must clear the two flops of
+``lti_sync`` on each side of the handshake.
 
-Ports and budgets
------------------
+The partitions have no asynchronous reset. Their ``core_rst`` input is active high and synchronous,
+driven by one flop per partition in the top from the synchronized core reset. That reset asserts
+at once and releases two ``core_clk`` edges after ``core_rst_n`` rises, so ``core_rst`` at every
+partition pin is held at least as many cycles as ``core_rst_n`` is low. No run has tried a
+partition with a shorter ``core_rst``, so a partition driven from elsewhere should get it for at
+least the same 16 ``core_clk`` cycles. The flops of both synchronizers have an
+asynchronous reset and no scan twin, and they are on no scan chain.
+
+Scan chains
+-----------
+
+There are 22 chains. Each stays within one clock domain and shifts at 100 MHz with ``scan_en`` = 1
+and ``scan_mode`` = 1. Chain k of the top runs from ``scan_in[k]`` to ``scan_out[k]``, and chain j
+of ``u_laneN`` is the lane's own ``scan_in[j]`` and ``scan_out[j]`` and the top's chain 4N + j.
+Every scan flop (SDFH) inverts, so a chain of odd length comes out inverted.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Ports
-     - Edge
+   * - Top chains
+     - Level, instance
+     - Partition port
      - Clock
-     - Neighbour
-   * - Block input
-     - ``s_axis_*``
-     - North, centred
+     - Flops per chain
+     - Polarity at ``scan_out``
+   * - 0 to 3
+     - lane, ``u_lane0``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``core_clk``
-     - NoC bridge, adjacent
-   * - Index output
-     - ``m_axis_*``
-     - South, centred
+     - 2,935, 2,935, 2,935, 2,936
+     - inverted, inverted, inverted, true
+   * - 4 to 7
+     - lane, ``u_lane1``
+     - the same
      - ``core_clk``
-     - Segment writer, across the die
-   * - Register port
-     - ``csr_*``
-     - West
+     - the same
+     - the same
+   * - 8 to 11
+     - lane, ``u_lane2``
+     - the same
+     - ``core_clk``
+     - the same
+     - the same
+   * - 12 to 15
+     - lane, ``u_lane3``
+     - the same
+     - ``core_clk``
+     - the same
+     - the same
+   * - 16 to 19
+     - index, ``u_index``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``core_clk``
+     - 3,771, 3,771, 3,771, 3,772
+     - inverted, inverted, inverted, true
+   * - 20
+     - top
+     -
+     - ``core_clk``
+     - 5,462
+     - true
+   * - 21
+     - top
+     -
      - ``reg_clk``
-     - Register requester
-   * - Scan
-     - ``scan_en``, ``scan_mode``, ``scan_in[21:0]``, ``scan_out[21:0]``
-     - West
-     - Shift mode
-     - Test controller
-   * - Clocks and resets
-     - ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``
-     - North, west
-     -
-     -
+     - 86
+     - true
 
-The input and output delays of each interface, with the assumed driver and load, are given in the
-constraint notes. The chip must keep its side of each path within what is left of the period.
-``csr_ack`` and ``csr_rdata`` leave ``reg_clk`` flops, and the register port expects a four-phase
-requester that holds address and data until the acknowledge.
-
-Scan
-----
-
-The block has 22 scan chains, each within one clock domain. Chains 0 to 15 are in the lanes, 16
-to 19 in the index, 20 in the top's ``core_clk`` logic and 21 in its ``reg_clk`` logic. In shift
-mode both clocks run at 10 ns (100 MHz) with ``scan_en`` = 1. ``scan_mode`` = 1 holds the
-synchronized resets inactive and must stay at 1 during shift and capture. In mission mode both are
-0.
-
-The chains are stitched after placement. Until then ``scan_out[21:20]`` are tied low and the
-chain lengths are not known.
+The lengths are of the closed layouts, 67,597 scan flops in all. They come from ``make scan-shift
+LEVEL=top`` on the top's final closure with the closed partitions, which shifted all 22 chains and
+failed as it must on a copy with chain 0 cut (``build/scan``, run record "Top, seventh pass"), and
+from the lane's and index's own runs in their closure records. The chains are stitched by x after
+placement (``flow/scripts/scan_stitch.tcl``), so the rebuild will give other lengths. Chain 20
+sets the load time, 5,462 shift cycles or 54.6 us at 100 MHz.
 
 Power
 -----
 
-.. list-table::
+The supply is one domain, ``VDD`` and ``VSS``. The 2.5% static IR-drop limit per rail is shared
+between the levels, because their drops add. Each partition gets 0.5%, counted from its own
+supply pins, and the top's grid 2.0%, counted from the top's M9 pins. The drop of the
+chip's grid above those pins is outside the block's budget.
+
+.. list-table:: Static IR drop at 0.70 V, TT, workload activity (closed layouts)
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - Supplies
-     - ``VDD`` and ``VSS``, one domain
-   * - Block supply pins
-     - M9, at the bump positions of the block's grid
-   * - Layers used by the block
-     - M1 to M7 for signals, M8 and M9 for power
-   * - Static IR drop inside the block
-     - at most 2.5% per rail (2.0% in the top grid, 0.5% in each partition)
-   * - Macro power (estimate)
-     - 66.4 mW for the 32 macros
-   * - Total power
-     - to be measured from the sustained workload's activity
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Power
+     - Run
+   * - Lane
+     - 0.5%
+     - 0.23%
+     - 0.37% (2.6 mV)
+     - 63.3 mW
+     - ``build/signoff/lti_lane.s9``
+   * - Index
+     - 0.5%
+     - 0.49%
+     - 0.49% (3.5 mV)
+     - 112.9 mW
+     - ``build/signoff/lti_index.s9``
+   * - Top
+     - 2.0%
+     - 1.28%
+     - 1.35% (9.5 mV)
+     - 389.0 mW, whole block
+     - ``build/signoff/lti_top.p8``
 
-The block's IR budget is counted from its M9 pins. The drop of the chip's grid above those pins
-is not part of it and must be budgeted at chip level. The lanes are the densest region (about
-1.3 W/mm2 from their macros alone), so the chip's bumps over the north half of the block carry
-the larger share.
+The worst sum through two levels is 1.35% + 0.49% = 1.84%. The top's analysis takes each
+partition's power from its own sign-off (``[power]`` in ``signoff/lti_top.toml``, 63.3 mW a lane
+and 112.9 mW for the index) and feeds it into the top's grid at the partition's supply pin shapes,
+an equal share at the middle of each shape.
 
-Hand-off views
---------------
+.. list-table:: Supply pins
+   :header-rows: 1
 
-The views below are built by the Makefile from a clean checkout (``make signoff``), each from the
-final database of its level, and land in ``build/views/lti_top``.
+   * - Level
+     - Layer
+     - Straps per net
+     - Width, pitch per net (um)
+     - Pin shapes per net
+   * - Lane
+     - M5, vertical
+     - 44
+     - 0.12, 2.976
+     - 1,659
+   * - Index
+     - M6, horizontal
+     - 15
+     - 0.288, 5.4
+     - 1,401
+   * - Top
+     - M9, vertical
+     - 51
+     - 2.0, 10.8
+     - 51
+
+The counts are from the closed layouts' LEF views. The top reaches the partitions' pins with straps
+on the next layer up (M6 over the lanes, M7 over the index). The closure's last step
+(``flow/scripts/close_strap_ends.tcl``) cuts each partition strap back from the die's edge to
+0.1 um outside the core and writes it as pin pieces of at most 5.4 um. Uncut, a lane strap stood
+24 nm from its signal pins, where the top's wire on such a pin broke M5's wide-metal spacing. In
+whole-strap shapes the partition current entered the top's grid at one point per strap, where the
+cells draw it all along the strap.
+
+The top's analysis feeds the block from bumps on every fourth M9 strap of each rail (43.2 um, the
+VDD and VSS columns 21.6 um apart) in rows 43.2 um apart, each bump over three points 6 um apart on
+its strap (``scripts/bump_sources.py``). The chip's bump map must give the block at least that feed.
+The lanes are the densest region (macros alone about 1.3 W/mm2), so the bumps over the north half of
+the block carry the larger share.
+
+Hand-off package
+----------------
+
+``make handoff`` gathers the views of every level's final database into one folder,
+``build/handoff/``, with one subfolder per level. In the file names LEVEL stands for ``lti_lane``,
+``lti_index`` or ``lti_top``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
-     - Target
+     - Files in ``lti_lane/``, ``lti_index/`` and ``lti_top/``
    * - GDS
-     - Block layout, lane and index included
-     - ``make top-handoff VIEW_STAGE=6_final``
+     - ``LEVEL.gds``, the top's with the partitions merged
    * - LEF
-     - Abstract with pins, obstructions and the supply pins (M9)
-     - ``make top-views VIEW_STAGE=6_final``
+     - ``LEVEL.lef``, abstract with pins, obstructions and supply pins
    * - Liberty
-     - Slow (SS), typical (TT) and fast (FF), each written in a session of its own
-     - ``make top-views VIEW_STAGE=6_final``
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib`` (SS, TT and FF), each written in an
+       OpenROAD session of its own
    * - Netlist
-     - Verilog, after routing, with scan stitched
-     - ``make top-handoff VIEW_STAGE=6_final``
+     - ``LEVEL.v``, after routing, with the scan chains stitched
    * - SPEF
-     - Extracted parasitics of the routed block (one extraction rule set, copied per corner)
-     - ``make top-handoff VIEW_STAGE=6_final``
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
    * - SDC
-     - One per mode (``func`` and ``shift``)
-     - ``make top-handoff VIEW_STAGE=6_final``
+     - ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``. A partition's mission SDC carries its port budgets
+       from flat timing at its end.
 
-The block's Liberty is written from ``constraints/lti_top_views.sdc``: the flow SDC with ideal input
-drivers, because ``write_timing_model`` would count a driving cell into every arc, and the chip
-times its own drivers. The Liberty timing rests on the macros' typical-only views with a 10%
-derate, so its figures are estimates until those macros have corner views. The design is not
-signed off (see the README), so these views are not yet a release.
+``build/handoff/MANIFEST`` lists every file of the package with its sha256 and the commit that it
+was built from. Note the following about the views.
 
-Partition abstracts
-~~~~~~~~~~~~~~~~~~~
+* ASAP7 has one extraction rule set, so the three SPEF files of a level are copies of one
+  extraction.
+* The Liberty views are written without driving cells on the inputs, because the receiving level
+  times its own drivers, and a driving cell would be counted into every arc.
+* Their timing rests on the SRAM macros' typical-only views with a 10% derate, so they are
+  estimates until the macros have corner views.
+* The block is not signed off, so the package is not yet a release.
 
-The top is floorplanned and placed on abstracts of its partitions, one LEF and one Liberty per
-corner (slow, typical and fast) each. They are written by the targets below, from the database of
-the stage that ``VIEW_STAGE`` names (``3_place``, ``4_cts``, ``5_route`` or ``6_final``, default
-``6_final``). The database must exist already, because the targets never run the flow themselves.
-A floorplan database cannot serve, because the pins are placed with the global placement, and the
-script stops on a database with unplaced pins. The earliest database with its pins is
-``3_2_place_iop``, a few minutes into placement, which gives the final outline and pins with rough
-timing.
+The views are written by ``make lane-views index-views top-views`` and ``make lane-handoff
+index-handoff top-handoff`` with ``VIEW_STAGE=6_final`` into ``build/views/lti_LEVEL``. Views of an
+earlier stage are estimates, and ``lti_LEVEL.stage`` and ``lti_LEVEL.handoff`` beside them record
+the stage and whether the SPEF was extracted.
 
-::
+Checking the boundaries again
+-----------------------------
 
-    make lane-views index-views VIEW_STAGE=3_place
-    make top-place
-    make top-report top-check
-    make check-floorplan FLOORPLAN_LEVELS="lane top"
-
-* Each corner is written in an OpenROAD session of its own. With both corners loaded, the fast view
-  takes the slow clock-to-output and hides hold at the top.
-* The views are written from ``constraints/lti_lane_views.sdc`` and ``lti_index_views.sdc``. These
-  read the flow SDC without its driving cells, because ``write_timing_model`` would count the clock
-  port's driver into every arc, and the top times its own drivers. The flow SDC leaves the scan
-  enable free, so the views also carry the scan enable's arcs for the top's shift mode.
-* Views from before ``6_final`` are estimates. Before the clock tree the partition's clock is ideal,
-  so its arcs carry no insertion delay, and before routing its wires are estimated from placement.
-  The stage is written beside the views (``build/views/lti_LEVEL/lti_LEVEL.stage``), and the top's
-  flow prints it.
-* A pin that nothing inside the partition times has no arc in its model (scan ports before the chains
-  are stitched, and the index's unread ``ins_data`` bits). The top's placed check counts these apart.
-* The partitions' supply pins are their straps (lane M5, index M6), which the closure's last step
-  (``flow/scripts/close_strap_ends.tcl``) cuts back from the die's edge to 0.1 um outside the core
-  and writes as pin pieces of at most 5.4 um. At the die's edge the lane's straps stood 24 nm from
-  its signal pins, where the top's wire on a pin broke M5's wide-metal spacing. The top's drop
-  analysis feeds each supply pin shape an equal share of the partition's current at the shape's
-  middle, so a whole strap as one shape put its current into the top's grid at one point, where
-  the partition's cells draw it all along the strap.
-
-The netlist, a SPEF for each corner and the SDC of each mode are written beside the views by
-``make lane-handoff index-handoff``, from the same ``VIEW_STAGE``. A partition's mission-mode SDC
-carries its port budgets from flat timing (``constraints/lti_lane_rebudget.sdc`` and
-``lti_index_rebudget.sdc``) at its end. ``make top-handoff`` writes the top's own, for flat timing. ASAP7 has one extraction rule set, so the three SPEFs of a level are
-copies of one extraction. Before routing they are estimated from the placement, and
-``lti_LEVEL.handoff`` records the stage and whether the SPEF was extracted or estimated.
-
-::
-
-    make lane-handoff index-handoff top-handoff VIEW_STAGE=6_final
-
-Flat timing
------------
-
-``signoff`` times one level at a time, and reads each partition by its Liberty view. The paths
-that cross a partition's edge and the clock tree through both levels are timed by two scripts of
-our own, ``scripts/flat_timing.tcl`` and ``scripts/flat_clocks.tcl``, in OpenSTA. Both share
-``scripts/flat_read.tcl``, which reads the ASAP7 Liberty of one corner, the three netlists, links
-``lti_top``, reads the top's SPEF and each partition's SPEF once for every placement
-(``read_spef -path u_lane0`` and so on), and then the top's SDC of the mode. The SRAM macros get
-the same 10% derate as in the partitions' own SDCs.
+``signoff`` times one level at a time, with the partitions as Liberty views. The paths across a
+partition's edge and the clock tree through both levels are timed flat in OpenSTA from the three
+levels' hand-off netlists and SPEF, with each partition's SPEF read once for every placement.
 
 ::
 
     make -j 2 flat-timing flat-clocks
-    make -j 2 flat-timing FLAT_FINAL=0 FLAT_LANE=... FLAT_INDEX=...
+    make flat-budget FLAT_BUDGET_GROUPS="..."
+    make rebudget REBUDGET_LOGS="..."
+    make port-slack PORT_LEVEL=lane PORT_SDC="constraints/lti_lane_func.sdc constraints/lti_lane_rebudget.sdc"
 
-The inputs are the hand-off folders ``build/views/lti_LEVEL`` (``FLAT_TOP``, ``FLAT_LANE``,
-``FLAT_INDEX``). Each session runs one mode and corner and prints the SPEF it read for every
-instance, with its stage and origin. The default needs extracted parasitics at every level, and
-``FLAT_FINAL=0`` also accepts estimates from placed databases. Clocks are propagated only when every
-level has its clock tree, and ideal before. A session takes about 5 minutes and 4.7 GB with ideal
-clocks, and about 20 minutes and 8.4 GB with propagated clocks, so ``-j 2`` needs 17 GB free.
-Next to a partition's detailed route (about 36 GB) on this machine, a session must wait.
+A flat session takes about 5 minutes and 4.7 GB with ideal clocks, and about 20 minutes and
+8.4 GB with propagated clocks. A flat budget over all lane buses took 44 minutes. ``make
+flat-check`` shows on a small three-level case that the scripts fail on a missing or wrong SPEF,
+on a partition that no path leaves and on a partition limit of 10 ps.
 
-Each figure is one line. The slack lines are worst setup and hold for each mode (``func``,
-``shift``) and corner (SS, TT, FF), with the start and end point on the two lines after it:
+Not checked
+-----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Line
-     - Paths
-   * - ``FLAT func SS setup whole -104.1 ps``
-     - every path
-   * - ``FLAT func SS setup top -> u_lane2 -22.7 ps``
-     - paths through an input of the partition
-   * - ``FLAT func SS setup u_lane2 -> top 183.9 ps``
-     - paths through an output of the partition, to the top or on to the index
-   * - ``FLAT func SS setup u_lane2 inside -13.4 ps``
-     - register to register inside one partition, or inside the top
-
-The clock lines are taken in mission mode at every corner, from the late arrival at every
-register and macro clock pin, and each is judged against the specification's limit:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Line
-     - Figure
-     - Limit
-   * - ``CLOCK SS core_clk insertion u_lane2 ...``
-     - latest arrival from the top's clock port, per level
-     - 590 ps (``CLOCK_INSERTION_PS``)
-   * - ``CLOCK SS core_clk partition u_lane2 ...``
-     - latest arrival inside the partition, from the first cell on its clock net
-     - 350 ps (``CLOCK_PARTITION_PS``)
-   * - ``CLOCK SS core_clk skew top+u_lane2 ...``
-     - spread of arrivals over the top's registers and one partition's, and over all (``all``)
-     - 100 ps (``CLOCK_SKEW_PS``)
-
-Each level's earliest arrival is printed beside its latest (``earliest``), and each partition's
-first arrival on its clock net (``entry``). ``reg_clk`` is measured the same way, on the top's
-registers. A partition's own insertion is
-counted from its first cell, because the boundary pin is no timing node in a flat netlist, so the
-wire from the pin to that cell is left out.
-
-A script fails when an input is missing, when a driver with a load has no parasitics (a SPEF of
-another netlist), when a boundary or level holds no path, and, for the clock figures, on any FAIL.
-``make flat-check`` runs both on a small three-level case that ``tests/cases/flat/make_case.py``
-writes. They must pass on it, and fail on a missing SPEF, on the lane's SPEF in place of the
-index's, on an index that no path leaves and on a partition limit of 10 ps. It takes under a
-minute.
-
-Open items
-----------
-
-* The block is not signed off. Its open items stand in the README and in ``signoff/pending``, with
-  the run that measured each.
-* The partitions' port budgets were set again from flat timing of the closed levels, and sign-off
-  and hand-off use them. The partitions were built to the floorplan budgets, which their flow SDCs
-  still carry, and four buses keep less than 22 ps between the top's use and the partition's room
-  (constraint notes).
-* The supply pins are the M9 straps of the block's grid (2.0 um wide, each rail at a 10.8 um
-  pitch). The drop analysis feeds the block at bumps on every fourth strap of each rail (43.2 um,
-  the two rails' columns 21.6 um apart) in rows 43.2 um apart, each bump over three points 6 um
-  apart on its strap (``scripts/bump_sources.py``). The chip's bump map must give the block at
-  least that feed.
+* The block is not signed off. The lane and the index pass every sign-off check but size and
+  record, and the top every check but levels (``signoff/pending``).
+* Every figure marked as from the closed layouts predates the partitions being built to the
+  rebudget. Flat timing, flat clocks, the flat budget, the IR drop and the chain lengths have not
+  been measured on the rebuild, and the budgets have not been derived again from it.
+* The SRAM macros have typical-only views, so every timing figure that passes through a macro is an
+  estimate.
+* The hold budget is 0 on every port. Flat hold across the boundaries passes at FF (+12.5 ps, run
+  ``build/flat8``), but no hold budget is handed off.
+* The top's Liberty view of the closed layouts gives ``core_clk`` clock tree paths that disagree
+  with flat clocks (at SS a latest of 239.8 ps on the rising edge and 572.3 ps on the falling edge,
+  and its FF figures are above its SS ones). Until this is explained, the chip should balance to
+  the flat figures above.
+* The scan simulation has no delays. Shift-mode hold rests on timing sign-off and flat timing.
+* The testbench runs each reset alone and both together at their minimum length on the RTL (run
+  ``resets``), and sweeps a register transfer across both resets in 1 ns steps (run
+  ``registers``). Resets meet block traffic at four random points, not at every cycle of a packet.
+* The IR drop of each level is analysed alone and the two are added. No analysis runs the top's
+  grid and a partition's grid together.
+* The top's ``drc`` covers 385 of 1,925 windows, the ones that the deck draws. Sign-off lists the
+  antenna check as not applicable at every level, so no antenna check has run.
+* Two instances of the block on one chip, and the neighbours' flops, have not been assembled or
+  timed.
+* ``make handoff`` and its ``MANIFEST`` are described here but were not run for these notes.
