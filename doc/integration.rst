@@ -408,8 +408,10 @@ Clock insertion
 ---------------
 
 The specification allows at most 590 ps from the top's ``core_clk`` port to any flop, at most
-350 ps inside a partition, and 100 ps of skew across the hierarchy. The plan gives 230 ps to the
-partition clock pins and 300 ps inside.
+350 ps inside a partition, and 100 ps of skew across the hierarchy. The flat clock script holds
+these as ``CLOCK_INSERTION_PS``, ``CLOCK_PARTITION_PS`` and ``CLOCK_SKEW_PS`` in
+``flow/flow.mk``, since the limit files in ``signoff/`` carry the periods and uncertainties only.
+The plan gives 230 ps to the partition clock pins and 300 ps inside.
 
 The top drives each partition clock pin from the port through a buffer chain of its own
 (``flow/scripts/lti_top_post_cts.tcl``). It aims each pin so that the middle of the partition's
