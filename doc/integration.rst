@@ -349,8 +349,9 @@ Partition placements
 
 The top places its partitions with ``flow/scripts/lti_top_macros.tcl``. The four lanes stand in a
 centred row along the north, with the two east lanes mirrored, and the index along the south.
-The coordinates below are the placed outlines in the top's final DEF (closed layouts, seventh
-pass), in um from the die's lower-left corner. The origin is the lower-left corner of the placed
+The coordinates below are the placed outlines in the DEF of the top's seventh pass (closed
+layouts, base run before the closure, which moves no partition), in um from the die's lower-left
+corner. The origin is the lower-left corner of the placed
 outline, and MY is FN in the DEF.
 
 .. list-table::
@@ -541,8 +542,8 @@ driven by one flop per partition in the top from the synchronized core reset. Th
 at once and releases two ``core_clk`` edges after ``core_rst_n`` rises, so ``core_rst`` at every
 partition pin is held at least as many cycles as ``core_rst_n`` is low. No run has tried a
 partition with a shorter ``core_rst``, so a partition driven from elsewhere should get it for at
-least the same 16 ``core_clk`` cycles. The flops of both synchronizers have an
-asynchronous reset and no scan twin, and they are on no scan chain.
+least the same 16 ``core_clk`` cycles. The flops of both synchronizers have an asynchronous reset
+and no scan twin, and they are on no scan chain.
 
 Scan chains
 -----------
