@@ -77,7 +77,8 @@
   "flow": {
     "config": "flow/lti_index/config.mk",
     "sdc": [
-      "constraints/lti_index_func.sdc"
+      "constraints/lti_index_func.sdc",
+      "constraints/lti_index_rebudget.sdc"
     ]
   },
   "goal": {

@@ -76,7 +76,8 @@
   "flow": {
     "config": "flow/lti_lane/config.mk",
     "sdc": [
-      "constraints/lti_lane_func.sdc"
+      "constraints/lti_lane_func.sdc",
+      "constraints/lti_lane_rebudget.sdc"
     ]
   },
   "goal": {

@@ -127,8 +127,9 @@ In shift mode the scan ports of both partitions get 3,500 ps each way. This is t
 budget plus up to 400 um of top wire (180 ps) and the skew allowance, rounded up. The other ports keep
 their mission-mode figures, which are far inside the 10 ns period.
 
-The flow builds the partitions to these floorplan budgets, and the mission SDCs keep them, so that a
-rebuild gives the same layouts.
+The closed layouts of the first passes were built to these floorplan budgets. The mission SDCs still
+carry them, and the port budgets from flat timing below are read after them, so the later figures
+replace the earlier ones wherever they differ.
 
 Rebudget from flat timing
 -------------------------
@@ -428,8 +429,12 @@ is in the table below.
      - +1.2 ps in both
      - the same eight checks pass
 
-The flow still builds the partitions to the floorplan budgets. A partition built again from new RTL
-is held to the rebudget only by sign-off, so its flow SDC should take the new budgets first.
+The partitions in the table above were built to the floorplan budgets and are the rebudget's
+"before". Since then every reader of a partition's mission constraints takes the same two files in
+the same order, the mission SDC and then the rebudget SDC: the flow SDC (which also frees the scan
+enable for hold repair), the closure stage through the flow's written SDC, sign-off and the hand-off
+SDC. A partition built by ``make signoff`` is therefore closed against the constraints that are handed
+off.
 
 Top budgets
 -----------

@@ -99,8 +99,8 @@ survivors as before.
 Not done
 --------
 
-* The partitions were not rebuilt. Their flow SDCs keep the floorplan budgets, so the layouts and
-  their records stand, and a rebuild from the same sources gives the same layouts.
+* The partitions were not rebuilt here. The flow SDCs took the new budgets later, so this record's
+  layouts are the "before" of a partition built to them.
 * Hold budgets stay at 0 on both sides, so the rebudget changes setup only.
 * The four narrowest buses keep 15 to 21 ps between the top's use and the lane's room. The budget
   sits in the middle, so each side has about half of that.

@@ -137,7 +137,8 @@ Each is also a row of `signoff/pending`.
 - Port budgets. The partitions' port budgets were set again from flat timing of the final closure
   (`make flat-budget`, `make rebudget`), midway between what the top uses and what the partition's
   own paths leave, and sign-off and hand-off read them (`doc/constraints.rst`,
-  [record](runs/rebudget_1.rst)). The flow still builds the partitions to the floorplan budgets.
+  [record](runs/rebudget_1.rst)). The flow, the closure, sign-off and hand-off all read them after the
+  mission SDC, but the closed layouts in the table were built to the floorplan budgets before them.
   Four lane buses keep 15 to 21 ps between the top's use and the lane's room (`dsc_bank[1]`,
   `dsc_valid`, `dsc_bank[2]`, `sts_idle`), and the lane alone has 1.6 ps of slack on `sts_idle`.
 - Record. `runs/signoff.csv` has no row, since no level passes.
