@@ -161,6 +161,34 @@ lane-handoff index-handoff top-handoff: %-handoff:
 	$(call flow_make,$*) run FLOW_VARIANT=$(call view_variant,$*) CORNERS=slow LTI_STAGE=$(VIEW_STAGE) LTI_HANDOFF=$(CURDIR)/build/views/lti_$* \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_handoff.tcl RUN_LOG_NAME_STEM=handoff
 
+# HAND-OFF PACKAGE
+# GDS, LEF, Liberty and SPEF per corner, the netlist and the SDC per mode of every level, copied from its
+# views folder into build/handoff with a MANIFEST of sha256 sums and the commit. It fails unless every
+# view was written from a final database with extracted parasitics.
+HANDOFF_VIEWS ?= build/views
+HANDOFF_OUT ?= build/handoff
+.PHONY: handoff
+handoff:
+	$(PYTHON) scripts/handoff.py $(HANDOFF_VIEWS) $(HANDOFF_OUT)
+
+# The package script on a folder of placeholder views: it must pass on a whole set, and fail on a missing
+# Liberty view and on views written from a placed database.
+HANDOFF_CASE := build/handoff_case
+handoff_case_views = rm -rf $(HANDOFF_CASE) && $(PYTHON) scripts/handoff.py $(HANDOFF_CASE)/views --placeholders
+.PHONY: handoff-check
+handoff-check:
+	$(handoff_case_views)
+	$(PYTHON) scripts/handoff.py $(HANDOFF_CASE)/views $(HANDOFF_CASE)/good
+	grep -q "lti_index/lti_index_fast.lib" $(HANDOFF_CASE)/good/MANIFEST
+	rm $(HANDOFF_CASE)/views/lti_index/lti_index_fast.lib
+	! $(PYTHON) scripts/handoff.py $(HANDOFF_CASE)/views $(HANDOFF_CASE)/missing > $(HANDOFF_CASE)/missing.log
+	grep -q "^HANDOFF FAIL lti_index: lti_index_fast.lib is missing" $(HANDOFF_CASE)/missing.log
+	$(handoff_case_views)
+	echo 3_place > $(HANDOFF_CASE)/views/lti_lane/lti_lane.stage
+	! $(PYTHON) scripts/handoff.py $(HANDOFF_CASE)/views $(HANDOFF_CASE)/placed > $(HANDOFF_CASE)/placed.log
+	grep -q "^HANDOFF FAIL lti_lane: lti_lane.stage reads '3_place'" $(HANDOFF_CASE)/placed.log
+	@echo "handoff_check: the package passed the whole set and failed the missing view and the placed views"
+
 # TOP WITH PARTITION ABSTRACTS
 # The top reads each partition as its LEF and Liberty, so every stage from the netlist's database on needs them.
 TOP_VIEWS := $(foreach level,lane index,$(foreach view,.lef _slow.lib _fast.lib,build/views/lti_$(level)/lti_$(level)$(view)))
