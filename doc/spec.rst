@@ -806,8 +806,66 @@ What the partitions and strips leave goes to the crossbar band, about twice what
 The placer puts the eight crossbar stations in the middle of the band rather than above their index
 ports. Each station reads the descriptor ports of all four lanes (384 bits) and drives 48 bits to
 its bank, so the middle gives the shorter wires, and the station's output flop has a full cycle for
-the run to the bank's port. Eight control nets between the band and the south strip must cross the
-index, and only M7 is free there.
+the run to the bank's port.
+
+Nets across the index
+^^^^^^^^^^^^^^^^^^^^^
+
+The index spans the core, so the south strip reaches the rest of the top only over it, where the
+index's abstract blocks M1 to M6 and only M7 is free. ``make top-crossings`` lists the nets with pins
+on both sides. The seventh pass has 13, in six groups, and each group must cross because its source or
+its load stands north of the index in the architecture.
+
+.. list-table:: Nets across the index in the seventh pass
+   :header-rows: 1
+
+   * - Group
+     - Nets
+     - From
+     - To
+     - Why it crosses
+   * - Clock
+     - 3 (a leaf net and two buffer nets)
+     - ``core_clk`` tree
+     - the output skid's 517 flops
+     - the tree's root is at the north edge, and the strip's flops are on ``core_clk``
+   * - Reset and its bypass
+     - 5
+     - ``u_core_reset_sync``, ``top_rst``, ``scan_mode``
+     - the skid's synchronous resets and load enables
+     - one synchronizer resets the whole top, and ``scan_mode`` enters on the west edge in the band
+   * - Scan enable
+     - 1
+     - ``scan_en``
+     - the skid's 517 scan flops
+     - the pin is on the west edge, north of the index
+   * - Scan chain 20
+     - 1
+     - the skid's last flop on the chain
+     - ``u_station5``
+     - the top's ``core_clk`` chain takes in the skid's flops and goes on in the band
+   * - Status
+     - 2
+     - the skid's ``held_valid`` and the ``m_axis`` handshake
+     - ``u_csr.sent_pulse`` and ``u_csr.idle``
+     - the CSR counts sent packets and reports idle from the output handshake
+   * - Skid state
+     - 1
+     - ``u_output_skid.held_valid``
+     - the skid's load enables
+     - the placer moved the flop into the band, next to the CSR's status flops
+
+The nets would stay off the index only if the output skid moved into the crossbar band, which would
+take the index's ``m_axis`` pins to its north edge and the top's ``m_axis`` pins off the south edge. That is a change of the top's architecture and pin plan, which
+this release does not make. Holding the skid's three state flops in the south strip for global
+placement, as the input handshake is held under its port, made it worse (15 nets, overflow 2,025
+against 1,755), because the placer then split the handshake gates and the scan chain across the
+index instead (``runs/lti_top_crossings_1.rst``).
+
+The global router puts these nets on M3 and M5 over the index, where it has no capacity, and never
+on M7, even with M7's adjustment at zero or every layer below it blocked over the index. So the top's
+global route allows the overflow (1,755 gcell edges, all from these nets), and a stage script moves
+every guide segment over the index to M7 before detailed routing.
 
 ``csr``, ``reg_clk``, reset and scan pins are on the west edge. ``core_clk`` enters at the centre of the
 north edge, over the channel between the inner lanes, which carries the partitions' clock chains south.

@@ -189,6 +189,14 @@ handoff-check:
 	grep -q "^HANDOFF FAIL lti_lane: lti_lane.stage reads '3_place'" $(HANDOFF_CASE)/placed.log
 	@echo "handoff_check: the package passed the whole set and failed the missing view and the placed views"
 
+# Nets of the top with pins on both sides of the index (TOP_STAGE names the database), with the registers
+# and ports that each joins.
+TOP_STAGE ?= 6_final
+.PHONY: top-crossings
+top-crossings:
+	set -o pipefail; LTI_ODB=$(if $(filter 6_final,$(TOP_STAGE)),$(TOP_CLOSE),$(call flow_results,top))/$(TOP_STAGE).odb \
+	  openroad -no_splash -exit flow/scripts/index_crossings.tcl | grep -A2 "^CROSSING"
+
 # TOP WITH PARTITION ABSTRACTS
 # The top reads each partition as its LEF and Liberty, so every stage from the netlist's database on needs them.
 TOP_VIEWS := $(foreach level,lane index,$(foreach view,.lef _slow.lib _fast.lib,build/views/lti_$(level)/lti_$(level)$(view)))
