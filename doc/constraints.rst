@@ -125,7 +125,8 @@ mirrored ones have shorter wires than the budget assumes.
 
 In shift mode the scan ports of both partitions get 3,500 ps each way. This is the top's 3,000 ps scan
 budget plus up to 400 um of top wire (180 ps) and the skew allowance, rounded up. The other ports keep
-their mission-mode figures, which are far inside the 10 ns period.
+the floorplan budgets of mission mode (580 ps in and 500 ps out at the lane, 600 and 520 ps at the
+index), far inside the 10 ns period. The budgets from flat timing below are for mission mode only.
 
 The closed layouts of the first passes were built to these floorplan budgets. The mission SDCs still
 carry them, and the port budgets from flat timing below are read after them, so the later figures

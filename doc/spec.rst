@@ -786,7 +786,8 @@ Top
    * - Lanes
      - 204.93
      - ``u_lane0`` and ``u_lane1`` in R0, ``u_lane2`` and ``u_lane3`` in MY, a centred row with
-       channels of 8.64 um (4 x 128.52 + 3 x 8.64 = 540.0 um wide)
+       channels of 8.64 um (4 x 128.52 + 3 x 8.64 = 540.0 um wide); the macro placer puts each
+       origin on a 0.048 um step, so the placed channels are 8.616, 8.664 and 8.616 um
    * - Crossbar band
      - 42.12
      - staging stations, register port, reset synchronizers and the configuration registers

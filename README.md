@@ -51,7 +51,7 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Flat setup and hold across the boundaries | 0 | both modes at SS, TT and FF pass at every boundary and inside every level: mission-mode setup +15.9 ps at SS (inside the top; +18.9 ps at worst across a boundary), hold +1.2 ps at FF (inside the index; +12.5 ps across a boundary); shift mode setup +107.5 ps, hold +1.2 ps | [top seventh pass](runs/lti_top_route_7.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
 | Lane utilization | 54% | 55.9% routed | closed lane |
 | Index utilization | 52% | 52.3% routed (52.7% with macros) | closed index |
-| Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1), 8.64 um channels | `make check-floorplan` on the routed top |
+| Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1), channels of 8.616 to 8.664 um | `make check-floorplan` on the routed top |
 | SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 22.0% routed | `scripts/check_floorplan.py` on the final databases |
 | Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions | [top seventh pass](runs/lti_top_route_7.rst) |
 | Insertion delay inside a partition | at most 350 ps | lane 254.0 ps, index 323.6 ps at SS, flat | [top seventh pass](runs/lti_top_route_7.rst) |
