@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 BENCH := $(sort $(wildcard tb/lti_tb*.sv))
 BENCH_BIN := build/bench/obj/Vlti_tb
 
-.PHONY: all ci cases model-test bench xcheck scan-shift lock signoff-quick clean
+.PHONY: all ci cases model-test bench xcheck scan-shift unit-sizes lock signoff-quick clean
 
 all: bench
 
@@ -50,6 +50,20 @@ scan-shift:
 	  $(scan_options) --cut-link > $(SCAN_OUT)_cut.log 2>&1
 	grep -q "^FAIL scan_out\[0\]: .*pattern not seen" $(SCAN_OUT)_cut.log
 	@echo "scan_shift: the cut chain failed as it must"
+
+# UNIT SIZES
+# Cells and flops per unit from a synthesis of each level that keeps the hierarchy, with the flow's
+# settings. The second run reads the top with its dispatcher as a black box and must fail.
+UNIT_LEVELS ?= lane index top
+UNIT_OUT := build/unit_sizes
+unit_sizes = LTI_DONT_USE="$(FLOW_DONT_USE)" choom -n 1000 -- $(PYTHON) scripts/unit_sizes.py
+
+unit-sizes: top-stubs
+	$(unit_sizes) $(UNIT_LEVELS) --out $(UNIT_OUT) $(if $(UNIT_FLOW_BUILD),--flow-build $(UNIT_FLOW_BUILD))
+	! $(unit_sizes) top --out $(UNIT_OUT)_missing --slang-args "--blackboxed-module lti_dispatcher" \
+	  > $(UNIT_OUT)_missing.log 2>&1
+	grep -q "^FAIL lti_top: Dispatcher: u_dispatcher matches 0 instances" $(UNIT_OUT)_missing.log
+	@echo "unit_sizes: the top without its dispatcher failed as it must"
 
 # SIGN-OFF
 lock:
