@@ -18,23 +18,46 @@ crossbar and the register port.
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells, first estimate
+     - Cells, planned
+     - Die area goal (um2)
      - Macros
    * - Lane
      - ``lti_lane``
      - ``u_lane0`` to ``u_lane3``
      - 22,000
+     - 101,000
+     - 26,400
      - 4 x ``fakeregfile_128x64``
    * - Index
      - ``lti_index``
      - ``u_index``
      - 21,000
+     - 99,000
+     - 41,500
      - 8 x ``fakeram_256x64``, 8 x ``fakeregfile_64x64``
    * - Top
      - ``lti_top``
      -
      - 10,000
+     - 33,000
+     - 186,000
      - none of its own
+
+The first estimates assumed 0.13 um2 per cell, and synthesis came out three to five times larger
+at every level. The token buffer size cannot close that gap (see Token length), so we plan each
+level at its synthesized size with ``MAX_TOKEN_BYTES`` = 32, rounded to the thousand.
+
+* Lane: 100,722 cells, macros included, in the flow's synthesis at commit ``bafc755``.
+* Index: 98,810 cells, macros included, at commit ``1b5e468``.
+* Top: 32,691 cells with the five partitions as black boxes, at commit ``019ec28``.
+
+The specification's limits hold ``cells`` at twice the planned size (202,000, 198,000 and 66,000),
+as they held twice the first estimates. Each level's die area goal is its outline at RTL freeze,
+rounded up: 128.52 x 204.93 um for the lane, 540.0 x 76.68 um for the index and 545.4 x 340.2 um
+for the top (see Floorplan). The top's bands, the lane row and the port budgets are all derived
+from these outlines, so a level that outgrows its outline reopens the floorplan of the levels
+around it. Cells and flops per unit are listed under Unit sizes.
 
 Every size is a constant of ``lti_pkg``, and the partitions are instantiated without parameter
 overrides, so the four lane instances share one netlist and one database.
@@ -614,7 +637,11 @@ Token length
 
 ``MAX_TOKEN_BYTES`` = 32 is the parameter that moves size most. It sets the aligner buffers and
 the depth of the CRC tree. Values from 24 to 48 are accepted after trial synthesis, and only the
-split point and the second CRC pass change.
+split point and the second CRC pass change. In the trial synthesis of the lane (run record
+``runs/max_token_bytes.rst``) 24 bytes gave 1.6% fewer cells than 32 and 48 bytes gave 3.6% more,
+because the token buffers, aligners and CRC units are a small part of the lane. We keep 32, since
+24 would split every token of 25 to 32 bytes for a saving that changes neither the outline nor
+the timing.
 
 * The timestamp look-ahead is 36 bytes whatever the setting, because the longest ISO form is 35
   bytes.
@@ -622,6 +649,409 @@ split point and the second CRC pass change.
   second pass and is never split.
 * Other tokens are split into pieces of ``MAX_TOKEN_BYTES``. A split token gives one descriptor per
   piece, so longer tokens cost records, not cycles.
+
+Unit sizes
+----------
+
+The cells and flops of each unit come from ``make unit-sizes``, which synthesizes every level again
+with the flow's own settings but keeps the hierarchy. It reads the RTL with ``read_slang`` as the
+flow does, one module per instance, applies the lane's register-array mapping and each level's
+``SYNTH_ARGS`` (``-noabc``, and ``-nofsm -nordff`` at the lane), maps flops with ``dfflibmap`` and
+logic with ABC's speed script on the LVT, RVT and SLVT libraries, and excludes the flow's dont-use
+list. Only the ``-flatten`` of the flow's two ``synth`` calls is left out. The script fails when an
+expected unit instance, macro or partition black box is missing. Its run is recorded in
+``runs/unit_sizes.rst``.
+
+Flattening lets the flow optimize across unit boundaries, and ABC maps a small module differently
+from a whole level, so the totals differ from the flow's own synthesis of the same RTL.
+
+.. list-table:: Hierarchy kept against the flow's flat synthesis
+   :header-rows: 1
+
+   * - Level
+     - Cells, flat
+     - Cells, hierarchy kept
+     - Difference
+     - Flops, flat
+     - Flops, hierarchy kept
+   * - Lane
+     - 100,722
+     - 107,723
+     - +7.0%
+     - 11,741
+     - 11,852
+   * - Index
+     - 97,456
+     - 101,621
+     - +4.3%
+     - 15,085
+     - 15,124
+   * - Top
+     - 32,691
+     - 31,760
+     - -2.8%
+     - 5,558
+     - 5,558
+
+Flops agree within 1% at every level. A flop keeps its register's hierarchical name through
+flattening, so the flow's netlist also gives flops per unit (the flat column below). Registers
+that synthesis merged across a unit boundary keep one name, which moves up to about 90 flops
+between the index's pools and its slot logic. The combinational cells of the flat netlist carry no
+unit name, so cells per unit are known only from the hierarchical run, to within a few percent.
+
+The three count tables below are written by ``make unit-sizes`` at commit ``48f6fd7``
+(``build/unit_sizes/unit_sizes.rst``), with the flat flops from the flow's synthesis. The table
+after each gives what this specification plans for every unit and why the unit holds what it
+does. A planned flop count is the sum of the registers that this specification names for the unit.
+
+Lane
+~~~~
+
+.. list-table:: lti_lane, hierarchy kept
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Flops, flat
+   * - Fill
+     - 1
+     - 9,542
+     - 1,096
+     - 1,095
+   * - Parser
+     - 1
+     - 8,234
+     - 611
+     - 611
+   * - Checker
+     - 1
+     - 5,371
+     - 608
+     - 607
+   * - Planner
+     - 1
+     - 3,585
+     - 228
+     - 225
+   * - Output aligner
+     - 1
+     - 17,214
+     - 1,839
+     - 1,838
+   * - Front (history ports)
+     - 1
+     - 5,683
+     - 678
+     - 666
+   * - Tokenizer
+     - 1
+     - 18,693
+     - 2,595
+     - 2,508
+   * - Timestamp recognizers
+     - 8
+     - 1,699
+     - 0
+     - 0
+   * - Token aligners
+     - 2
+     - 4,426
+     - 0
+     - 0
+   * - CRC units
+     - 2
+     - 9,445
+     - 322
+     - 321
+   * - Descriptor buffers
+     - 1
+     - 19,992
+     - 3,128
+     - 3,128
+   * - Lane ports and configuration
+     - 1
+     - 3,835
+     - 747
+     - 742
+   * - Standard cells
+     -
+     - 107,719
+     - 11,852
+     - 11,741
+   * - Macros
+     -
+     - 4
+     -
+     -
+   * - Flow synthesis, flat
+     -
+     - 100,722
+     -
+     -
+
+.. list-table:: Lane units against the plan
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - What the cells and flops do
+   * - Fill
+     - four input beats (``CIN_CREDITS``) of 129 bits and the 64-byte tail, 1,028 flops
+     - 68 more flops hold the beat pointers and counts, the compressed length, the base word and
+       the count of written words. The cells choose two of the four candidate words whose macros
+       differ from the output word's, every cycle, and write and read the tail by word.
+   * - Parser
+     - a 16-byte window at the stream position
+     - The window is cut from a 64-byte stream buffer (512 flops) that the history reads land in.
+       The other 99 flops keep the position, the bytes held, the next word and the current
+       sequence's offset and lengths. Most cells pick the window's 16 bytes at any byte offset and
+       decode one sequence header with its length extensions.
+   * - Checker
+     - the five-entry command queue of 79 bits, 395 flops
+     - 213 more flops register the parsed record and the running output count, capped lengths,
+       word distance and rotation of the check stage. The cells apply the error rules and form
+       each queue entry's two candidates before the pop arrives.
+   * - Planner
+     - no registers named
+     - 228 flops register the pieces of the next output word and the match read requests. The
+       cells plan one word from the first three commands and the bypass sources.
+   * - Output aligner
+     - no registers named
+     - The text queue holds seven entries of 69 bits (483 flops), and the three stages register the
+       one-hot byte picks, both match windows, the landed literals and the current and previous
+       words. The cells are the per-byte picks among five sources with a copy of each select per
+       byte, as the decoder pipeline requires.
+   * - Front (history ports)
+     - macro addresses and write data leave flops, and every read lands in a flop
+     - 512 flops land reads and hold write data for the four macros, 56 hold their addresses, and
+       the rest hold the block header fields and the stream landing selects. The cells arbitrate
+       the ports (match reads first, the stream on the free ports), select each macro's write
+       word and steer landed stream words.
+   * - Tokenizer
+     - two skid words, seven look-ahead words and two ``MAX_TOKEN_BYTES`` token buffers, 1,088
+       flops
+     - 512 flops keep eight recent text words, from which the two token windows are cut, and the
+       rest hold the byte classes and per-byte ends, lengths, kinds and digit flags of stages 0,
+       Q and R. The cells class eight bytes against the 256-bit map and find two token
+       ends per cycle.
+   * - Timestamp recognizers
+     - eight, each 36 bytes ahead of a token start
+     - Combinational, about 210 cells each. Their input is the tokenizer's look-ahead window.
+   * - Token aligners
+     - two
+     - Combinational. Each right-aligns one token into the 256-bit buffer that the tokenizer
+       registers.
+   * - CRC units
+     - four partial sums and one hash of 32 bits per unit, 320 flops
+     - One more flop per unit marks a pass that continues the other unit's state. The cells are
+       the CRC-32C tree over 32 bytes with its length mask, about 4,700 per unit.
+   * - Descriptor buffers
+     - eight entries of 45 bits per logical bank, 2,880 flops
+     - The output flop (``dsc0`` and ``dsc1``, 96 flops) and the thermometer-coded levels,
+       pointers and credits make up the other 248. Two reads per cycle from any of 64 entries,
+       up to two writes per bank, and every write and send outcome prepared ahead of the late
+       ready take the cells.
+   * - Lane ports and configuration
+     - the 256-bit delimiter map
+     - The end-marker fields of up to four blocks wait here (268 flops), and the push skid with
+       its selects, the hash-stage token fields and the configuration write port take the rest.
+
+The decoder (fill to aligner with its port logic) holds 49,629 cells, 46% of the lane, and the
+tokenizer with its recognizers, aligners, CRC units and descriptor buffers 54,255. Each unit's
+flops are registers that this specification names or registers of a stage in its pipeline tables,
+as listed above.
+
+Index
+~~~~~
+
+.. list-table:: lti_index, hierarchy kept
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Flops, flat
+   * - Insert queues
+     - 32
+     - 14,880
+     - 3,008
+     - 3,008
+   * - Bank Bloom and posting logic
+     - 8
+     - 41,316
+     - 5,768
+     - 5,726
+   * - Page pools
+     - 8
+     - 22,551
+     - 2,664
+     - 2,584
+   * - Emitter
+     - 1
+     - 16,314
+     - 2,268
+     - 2,257
+   * - Slot logic and ports
+     - 1
+     - 6,544
+     - 1,416
+     - 1,510
+   * - Standard cells
+     -
+     - 101,605
+     - 15,124
+     - 15,085
+   * - Macros
+     -
+     - 16
+     -
+     -
+   * - Flow synthesis, flat
+     -
+     - 97,456
+     -
+     -
+
+.. list-table:: Index units against the plan
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - What the cells and flops do
+   * - Insert queues
+     - two 48-bit entries per bank and lane (``INS_CREDITS``), 3,072 flops
+     - An entry keeps 46 bits (marker, slot bit and the payload), since the bank bits are known
+       from the queue's place. With a valid bit per entry that gives 3,008 flops. Each entry's
+       next value is formed for a pop and for no pop, so the late grant only selects, about 465
+       cells per queue.
+   * - Bank Bloom and posting logic
+     - a valid bit per Bloom row, the first record of an open word, macro address and write data
+       in flops
+     - 721 flops per bank: 64 row valid bits, four pending first records of 32 bits, four 64-bit
+       pipeline words, and per slot the kept record count and the reserve. The cells form the
+       page permission with and without the take, pair records, decode the Bloom mask and form
+       the grant for a free and a busy posting port.
+   * - Page pools
+     - 32 pages of eight words on a free list
+     - 333 flops per pool: a 5-bit link per page, head, tail and page count per slot, the free
+       count and the read walker. Every value that a take changes is formed with and without
+       it, about 2,800 cells per pool.
+   * - Emitter
+     - a five-entry beat buffer and the output register, 1,536 flops
+     - The beat being gathered (256 flops), the plan, delay and credit registers and the per-bank
+       counts take the other 732. The cells pick up to four bank words per cycle from the bank
+       with the most words, order the Bloom words by logical bank and build the summary beat.
+   * - Slot logic and ports
+     - input flops of the eight ``ins`` ports
+     - The data of the eight ports takes 372 flops, and the block summary fields of the eight slots
+       (``block_id``, both lengths, the dropped count and the error code) 672. The cells keep the
+       slot age order, the opening vector and the finish choice.
+
+Bloom and posting logic with the page pools is 63,867 cells, 63% of the index, because every
+bank decides its page takes alone and in one cycle (see Index timing).
+
+Top
+~~~
+
+.. list-table:: lti_top, hierarchy kept
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Flops, flat
+   * - Input skid
+     - 1
+     - 1,104
+     - 261
+     - 261
+   * - Dispatcher
+     - 1
+     - 2,453
+     - 550
+     - 550
+   * - Crossbar stations (staging and arbiters)
+     - 8
+     - 22,841
+     - 3,656
+     - 3,656
+   * - Register port, reg_clk side
+     - 1
+     - 357
+     - 84
+     - 84
+   * - Registers (CSR), core side
+     - 1
+     - 2,745
+     - 472
+     - 472
+   * - Output skid
+     - 1
+     - 2,184
+     - 517
+     - 517
+   * - Synchronizers
+     - 5
+     - 31
+     - 10
+     - 10
+   * - Top ports and partition wiring
+     - 1
+     - 40
+     - 8
+     - 8
+   * - Standard cells
+     -
+     - 31,755
+     - 5,558
+     - 5,558
+   * - Flow synthesis, flat
+     -
+     - 32,691
+     -
+     -
+
+.. list-table:: Top units against the plan
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - What the cells and flops do
+   * - Input skid
+     - two entries of 129 bits, 258 flops
+     - Three more flops hold the valid and ready state. The cells select the output entry.
+   * - Dispatcher
+     - a fill register per lane, 512 data flops
+     - The lanes' valid and last bits, input credit counters, slot credit counts and the packet
+       state take the other 38. The cells check the header and pick the lowest free lane.
+   * - Crossbar stations (staging and arbiters)
+     - two 48-bit staging entries per lane and bank (``DSC_CREDITS``), 3,072 flops
+     - Each station adds its output flop to the index (51 flops), the entry counts and the
+       insert credits, 584 in all. The cells decode the bank of eight descriptors, shift two
+       arrivals per lane into the staging pair, arbitrate round robin over four lanes and select
+       48 bits to the output flop, about 2,850 per station.
+   * - Register port, reg_clk side
+     - request capture, acknowledge synchronizer and read data on ``reg_clk``
+     - 84 flops, mostly the 32-bit read and write data and the 14-bit word address.
+   * - Registers (CSR), core side
+     - the 256-bit delimiter map and four 32-bit counters
+     - The read data, the ``cfg`` write bus and the enables take the other 88 flops. The cells
+       are the counters' adders and the read select.
+   * - Output skid
+     - two entries of 257 bits, 514 flops
+     - Three more flops hold the valid and ready state.
+   * - Synchronizers
+     - five two-flop synchronizers
+     - As planned, 10 flops.
+   * - Top ports and partition wiring
+     - registered resets per partition
+     - Eight reset flops and their gates.
+
+The staging stations are 72% of the top, as their 32 staging pairs require.
 
 Timing and clocks
 -----------------
