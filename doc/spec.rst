@@ -801,13 +801,14 @@ Lane
      - four input beats (``CIN_CREDITS``) of 129 bits and the 64-byte tail, 1,028 flops
      - 68 more flops hold the beat pointers and counts, the compressed length, the base word and
        the count of written words. The cells choose two of the four candidate words whose macros
-       differ from the output word's, every cycle, and write and read the tail by word.
+       differ from the output word's, every cycle, and write the tail by word.
    * - Parser
      - a 16-byte window at the stream position
      - The window is cut from a 64-byte stream buffer (512 flops) that the history reads land in.
        The other 99 flops keep the position, the bytes held, the next word and the current
-       sequence's offset and lengths. Most cells pick the window's 16 bytes at any byte offset and
-       decode one sequence header with its length extensions.
+       sequence's offset and lengths. The cells cut the window at any byte offset (three words,
+       then a byte shift), write landed words into the buffer and decode one sequence header with
+       its length extensions.
    * - Checker
      - the five-entry command queue of 79 bits, 395 flops
      - 213 more flops register the parsed record and the running output count, capped lengths,
@@ -821,8 +822,8 @@ Lane
      - no registers named
      - The text queue holds seven entries of 69 bits (483 flops), and the three stages register the
        one-hot byte picks, both match windows, the landed literals and the current and previous
-       words. The cells are the per-byte picks among five sources with a copy of each select per
-       byte, as the decoder pipeline requires.
+       words. The cells form the one-hot pick of every output byte among five sources, with a copy
+       of each select per byte, and assemble the output word from the picks.
    * - Front (history ports)
      - macro addresses and write data leave flops, and every read lands in a flop
      - 512 flops land reads and hold write data for the four macros, 56 hold their addresses, and
