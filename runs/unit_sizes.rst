@@ -141,7 +141,8 @@ Not checked:
   under ``rtl/`` was committed after 24 December 03:03, and the flop counts per unit agree, but
   their flow stamps were not compared with this checkout's.
 * The flow's ABC delay target is read from the flow SDC by the platform's pattern. It finds none at
-  the lane and the index and the word ``bound`` from a comment at the top (``Setting clock period to
-  bound`` in the top's log). This run takes the target the same way, so it matches the flow, but
-  neither run maps to the 943 ps period.
+  the lane and the index, and at the top it takes the word ``bound`` from a comment (``Setting clock
+  period to bound`` in the top's log). The platform's ABC speed script has no ``{D}`` in it, so the
+  target changes no mapping in the flow or in this run, but the top's flow SDC comment should not
+  match the pattern.
 * No other failure than a missing dispatcher was tried.
