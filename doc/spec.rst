@@ -697,7 +697,8 @@ Flops agree within 1% at every level. A flop keeps its register's hierarchical n
 flattening, so the flow's netlist also gives flops per unit (the flat column below). Registers
 that synthesis merged across a unit boundary keep one name, which moves up to about 90 flops
 between the index's pools and its slot logic. The combinational cells of the flat netlist carry no
-unit name, so cells per unit are known only from the hierarchical run, to within a few percent.
+unit name, so cells per unit are known only from the hierarchical run, whose level totals lie
+2.8% to 7.0% from the flow's.
 
 The three count tables below are written by ``make unit-sizes`` at commit ``48f6fd7``
 (``build/unit_sizes/unit_sizes.rst``), with the flat flops from the flow's synthesis. The table
@@ -821,8 +822,7 @@ Lane
    * - Output aligner
      - no registers named
      - The text queue holds seven entries of 69 bits (483 flops), and the three stages register the
-       one-hot byte picks, both match windows, the landed literals and the current and previous
-       words. The cells form the one-hot pick of every output byte among five sources, with a copy
+       one-hot byte picks, the match source words and the current and previous output words. The cells form the one-hot pick of every output byte among five sources, with a copy
        of each select per byte, and assemble the output word from the picks.
    * - Front (history ports)
      - macro addresses and write data leave flops, and every read lands in a flop
