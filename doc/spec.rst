@@ -924,8 +924,8 @@ Index
      - What the cells and flops do
    * - Insert queues
      - two 48-bit entries per bank and lane (``INS_CREDITS``), 3,072 flops
-     - An entry keeps 46 bits (marker, slot bit and the payload), since the bank bits are known
-       from the queue's place. With a valid bit per entry that gives 3,008 flops. Each entry's
+     - An entry keeps 46 bits (marker, slot bit, ``hash[31:3]``, kind, split flag and offset),
+       since ``hash[2:0]`` follows from the bank and the queue's lane. With a valid bit per entry that gives 3,008 flops. Each entry's
        next value is formed for a pop and for no pop, so the late grant only selects, about 465
        cells per queue.
    * - Bank Bloom and posting logic
