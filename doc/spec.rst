@@ -1031,8 +1031,8 @@ Top
        state take the other 38. The cells check the header and pick the lowest free lane.
    * - Crossbar stations (staging and arbiters)
      - two 48-bit staging entries per lane and bank (``DSC_CREDITS``), 3,072 flops
-     - Each station adds its output flop to the index (51 flops), the entry counts and the
-       insert credits, 584 in all. The cells decode the bank of eight descriptors, shift two
+     - Each station adds its output flop to the index (51 flops), the entry counts, the insert
+       credit counts, the credit returns to the lanes and the last grant, 584 in all. The cells decode the bank of eight descriptors, shift two
        arrivals per lane into the staging pair, arbitrate round robin over four lanes and select
        48 bits to the output flop, about 2,850 per station.
    * - Register port, reg_clk side
