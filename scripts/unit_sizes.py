@@ -205,6 +205,10 @@ def rst_table(level, totals, extra, reference):
               f"     - {sum(flat.values()):,}" if reference else "     -"]
     if extra["macros"]:
         lines += ["   * - Macros", "     -", f"     - {extra['macros']}", "     -", "     -"]
+    if extra["black_boxes"]:
+        lines += ["   * - Black boxes (partitions)", "     -", f"     - {extra['black_boxes']}", "     -", "     -"]
+    total = level_cells + extra["macros"] + extra["black_boxes"]
+    lines += ["   * - Total as the flow counts", "     -", f"     - {total:,}", "     -", "     -"]
     if reference:
         lines += ["   * - Flow synthesis, flat", "     -", f"     - {reference[0]:,}", "     -", "     -"]
     return lines
