@@ -700,7 +700,7 @@ between the index's pools and its slot logic. The combinational cells of the fla
 unit name, so cells per unit are known only from the hierarchical run, whose level totals lie
 2.8% to 7.0% from the flow's.
 
-The three count tables below are written by ``make unit-sizes`` at commit ``48f6fd7``
+The three count tables below are written by ``make unit-sizes`` at commit ``54c79e1``
 (``build/unit_sizes/unit_sizes.rst``), with the flat flops from the flow's synthesis. The table
 after each gives what this specification plans for every unit and why the unit holds what it
 does. A planned flop count is the sum of the registers that this specification names for the unit.
@@ -784,6 +784,11 @@ Lane
    * - Macros
      -
      - 4
+     -
+     -
+   * - Total as the flow counts
+     -
+     - 107,723
      -
      -
    * - Flow synthesis, flat
@@ -910,6 +915,11 @@ Index
      - 16
      -
      -
+   * - Total as the flow counts
+     -
+     - 101,621
+     -
+     -
    * - Flow synthesis, flat
      -
      - 97,456
@@ -1010,6 +1020,16 @@ Top
      - 31,755
      - 5,558
      - 5,558
+   * - Black boxes (partitions)
+     -
+     - 5
+     -
+     -
+   * - Total as the flow counts
+     -
+     - 31,760
+     -
+     -
    * - Flow synthesis, flat
      -
      - 32,691

@@ -2,7 +2,9 @@ Cells and flops per unit
 ========================
 
 The flow synthesizes each level flat, so its netlist gives cells per level only. To see what every
-unit costs we synthesized all three levels again with the hierarchy kept, at commit ``48f6fd7``:
+unit costs we synthesized all three levels again with the hierarchy kept, at commit ``48f6fd7``
+and again at ``54c79e1``, whose script only adds two rows to the table for the specification.
+Both runs gave the same counts:
 
 .. code-block:: text
 
