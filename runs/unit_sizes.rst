@@ -15,7 +15,7 @@ Both runs gave the same counts:
 list (``FLOW_DONT_USE``), ``SYNTH_ARGS``, canonicalize script and ABC script as the flow. It repeats
 the flow's synthesis steps without ``-flatten``. ``UNIT_FLOW_BUILD`` pointed at the build folder
 whose flow had synthesized the same RTL, so that the script could compare with its
-``1_2_yosys.v``. The three levels ran side by side in 40 s (top) to 190 s (lane), at most 601 MB
+``1_2_yosys.v``. The three levels ran side by side in about 40 s (top) to 190 s (lane), under 610 MB
 each.
 
 Yosys's own lines (``stat -top``, ``unit_stat.txt`` of each level):
