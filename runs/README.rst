@@ -433,6 +433,10 @@ The scan chains of the placed lane and index were shifted in simulation in :doc:
 
 The partitions' port budgets were set again from flat timing in :doc:`rebudget_1`.
 
+Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`. The
+nets that cross the index at the top, and the router and placement trials on them, are in
+:doc:`lti_top_crossings_1`.
+
 The first flat timing of the three levels is in :doc:`flat_timing_1`, and the lane's rtl check in
 :doc:`lane_rtl_check`. Flat timing and clocks on the extracted final databases of every level are
 in :doc:`flat_timing_2`.

@@ -26,8 +26,8 @@ The token buffers, aligners and CRC units that the constant sizes are a small pa
 so no value brings it near the 22,000-cell estimate. The decoder's aligner, planner and fill and
 the tokenizer's look-ahead, none of which depend on the constant, make up most of it. We keep 32,
 the planned value: 24 would save 1.6% of the cells and split every token of 25 to 32 bytes, and it
-would not change the outline or the timing picture. The size stays an open item in
-``signoff/pending``.
+would not change the outline or the timing picture. The planned sizes were later set to the
+synthesized sizes at 32 bytes (the specification's level table).
 
 These are generic Yosys cells before technology mapping, so they are about 1.8 times the mapped
 count (95,003 cells in the flow's first lane synthesis at 32).
