@@ -262,8 +262,10 @@ check-floorplan:
 # FULL SIGN-OFF
 # Every level is rebuilt from its sources to GDS, the partitions' views and hand-off (with their GDS, which
 # the top's merge reads) are written from their final databases, and the top is built on them, with its
-# global route by its own stage script, and its hand-off with its own LEF and Liberty. Then the sign-off runs at every level, followed by the project's own scripts.
-# It takes hours and runs outside CI. Every step runs even after a failure, and the target fails at the end.
+# global route by its own stage script, and its hand-off with its own LEF and Liberty. The hand-off package
+# is gathered, and then the sign-off runs at every level, beside the project's own scripts. It takes hours
+# and runs outside CI. A failed build step stops it. Every sign-off run and script runs even after another
+# has failed, and the target then fails at the end.
 # The lane and the index are built side by side, but a partition's detailed route takes 31 to 36 GB, so
 # their route stages and closure routes take turns on one lock. Each step's start and end go to
 # build/flow/wall_times.txt, so that a stopped build resumes from its stamps with its times on record.
@@ -288,10 +290,24 @@ signoff:
 	@$(call timed,top-final,$(MAKE) top-final)
 	@$(call timed,top-close,$(MAKE) top-close)
 	@$(call timed,top-views,$(MAKE) top-handoff top-views VIEW_STAGE=6_final)
+	@$(call timed,handoff,$(MAKE) handoff)
+	$(MAKE) -k -j 2 signoff-top signoff-rest
+
+# The top's sign-off, with its drc, takes longest, so the partitions' runs and the project's own scripts go
+# one after another beside it. Each run records its figures in runs/signoff.csv, which is then committed.
+.PHONY: signoff-lane signoff-index signoff-top signoff-rest signoff-own
+signoff-lane signoff-index signoff-top: signoff-%:
+	@$(call timed,signoff-$*,signoff run signoff/lti_$*.toml -j 4 --record --out build/signoff/lti_$*.full)
+
+signoff-rest:
 	status=0; \
-	for level in lane index top; do \
-	  $(call timed,signoff-$$level,signoff run signoff/lti_$$level.toml --out build/signoff/lti_$$level.full) || status=1; \
-	done; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-index || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	status=0; \
 	$(MAKE) check-floorplan FLOORPLAN_LEVELS="lane index top" FLOORPLAN_STAGE=6_final || status=1; \
 	$(MAKE) scan-shift LEVEL=lane NETLIST=$(LANE_CLOSE)/6_final.odb || status=1; \
 	$(MAKE) scan-shift LEVEL=index NETLIST=$(INDEX_CLOSE)/6_final.odb || status=1; \
