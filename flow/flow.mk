@@ -63,16 +63,18 @@ close_key = { cat $(call flow_results,$(1))/.lti_stamps.json flow/scripts/close_
   echo "$($(1)_close_options) $($(1)_close_steps)"; } | sha256sum
 
 # The lane's first repair came out 17 ps optimistic on rerouted nets, and the index lost 50 ps from global
-# routing to extraction, so the index repairs to 30 ps. Its 95-load BUFx10 (net18969) is split along x, and
-# the two posting-macro write data pins that miss hold by 1.1 ps at FF get a delay cell each.
+# routing to extraction, so the index repairs to 30 ps. A net of the index with more than 24 loads and a pin
+# over its slew limit is split along x (the first closure had one, a 95-load BUFx10). An endpoint under 5 ps
+# of hold at the flow's fast corner gets delay cells, because the flow read the posting macros' write data
+# pins 2.3 ps better than sign-off, whose macro view is typical only (two missed by 1.1 ps).
 # Both partitions' supply straps end at the core's edge and are written as pins of 5.4 um pieces, the
 # top's crossing strap pitch (close_strap_ends.tcl).
 lane_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=1 LTI_STRAP_LAYER=M5 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.4
 lane_close_steps = close_rails close_strap_ends
 index_close_steps = close_strap_ends
-index_close_options = LTI_STRAP_LAYER=M6 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.4 LTI_CLOSE_MARGIN=30 LTI_CLOSE_STRAPS=0 LTI_CLOSE_SPLIT=net18969 LTI_CLOSE_FANOUT=24 \
-  LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R \
-  LTI_CLOSE_HOLD='g_bank\[6\].u_bank.u_post.u_macro/wd_in[26] g_bank\[3\].u_bank.u_post.u_macro/wd_in[10]'
+index_close_options = LTI_STRAP_LAYER=M6 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.4 LTI_CLOSE_MARGIN=30 LTI_CLOSE_STRAPS=0 \
+  LTI_CLOSE_SPLIT_SLEW=1 LTI_CLOSE_FANOUT=24 LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L \
+  LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R LTI_CLOSE_DELAY_PS=10 LTI_CLOSE_HOLD_MARGIN=5
 
 # The top's closure splits each net of more than 24 loads with a pin over the slew limit (the fourth pass had
 # six, of 74 to 118 loads, behind most of its 176 slew pins), sizes for setup and hold on its routed
@@ -81,14 +83,12 @@ index_close_options = LTI_STRAP_LAYER=M6 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.
 # guides of nets across it to M7. Nets that the base's detailed route left in a marker are routed again.
 # A register more than 70 um from its clock leaf gets clock buffers on the way, two or more clock pins more
 # than 35 um from their leaf share a clock buffer at their centroid, and a buffer or inverter within 10% of
-# the slew limit on a small net is sized up. The net at u_input_skid.spare_data[35]/D, on which every closure
-# route stopped with DRT-1231 before, is routed again with the edited nets.
+# the slew limit on a small net is sized up.
 top_close_steps =
 top_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=0 LTI_CLOSE_GRT_ARGS=-allow_congestion LTI_CLOSE_GUIDES=1 \
   LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R LTI_CLOSE_DELAY_PS=10 LTI_CLOSE_HOLD_MARGIN=10 \
   LTI_CLOSE_SPLIT_SLEW=1 LTI_CLOSE_FANOUT=24 LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L LTI_CLOSE_MARKER_NETS=1 \
-  LTI_CLOSE_CLOCK_REACH=70 LTI_CLOSE_CLOCK_CLUSTER=35 LTI_CLOSE_CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL LTI_CLOSE_SLEW_SIZE=1 \
-  LTI_CLOSE_UNROUTE=u_input_skid.spare_data[35]/D
+  LTI_CLOSE_CLOCK_REACH=70 LTI_CLOSE_CLOCK_CLUSTER=35 LTI_CLOSE_CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL LTI_CLOSE_SLEW_SIZE=1
 
 define close_level
 .PHONY: $(1)-close
