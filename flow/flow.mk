@@ -197,6 +197,14 @@ top-crossings:
 	set -o pipefail; LTI_ODB=$(if $(filter 6_final,$(TOP_STAGE)),$(TOP_CLOSE),$(call flow_results,top))/$(TOP_STAGE).odb \
 	  openroad -no_splash -exit flow/scripts/index_crossings.tcl | grep -A2 "^CROSSING"
 
+# A small picture of the assembled top from the closed databases: lanes, index, the macros inside them and
+# the top's own cells, each in a colour of its own.
+PICTURE_WIDTH ?= 900
+.PHONY: top-picture
+top-picture:
+	openroad -no_splash -exit -python scripts/top_picture.py $(TOP_CLOSE)/6_final.odb $(LANE_CLOSE)/6_final.odb \
+	  $(INDEX_CLOSE)/6_final.odb runs/lti_top_assembled.png $(PICTURE_WIDTH)
+
 # TOP WITH PARTITION ABSTRACTS
 # The top reads each partition as its LEF and Liberty, so every stage from the netlist's database on needs them.
 TOP_VIEWS := $(foreach level,lane index,$(foreach view,.lef _slow.lib _fast.lib,build/views/lti_$(level)/lti_$(level)$(view)))

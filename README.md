@@ -8,7 +8,7 @@ delimiters, the timestamp forms and the enables. The design is SystemVerilog, bu
 1.06 GHz with OpenROAD-flow-scripts in three levels: the lane (hardened once, placed four times),
 the index and the top.
 
-![Routed lane of commit bafc755, 127.4 x 203.8 um core, history macros in the north corners](runs/lti_lane_6_final.png)
+![Assembled top, 545.4 x 340.2 um, from the closed layouts of commit 4db2a5b: four lanes (orange) with their history macros, the index (light blue) with its 16 macros (dark blue), and the top's own cells (black) in the north strip, the crossbar band and the south strip](runs/lti_top_assembled.png)
 
 **The design is not signed off.** The RTL passes every bench run at 559 cycles per block. Each
 level has been routed to GDS and closed by a scripted stage on its routed database (`make
