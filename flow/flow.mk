@@ -299,7 +299,10 @@ signoff:
 	@$(call timed,top-close,$(MAKE) top-close)
 	@$(call timed,top-views,$(MAKE) top-handoff top-views VIEW_STAGE=6_final)
 	@$(call timed,handoff,$(MAKE) handoff)
-	$(MAKE) -k -j 2 signoff-top signoff-rest
+	status=0; \
+	$(MAKE) -k -j 2 signoff-top signoff-rest || status=1; \
+	$(MAKE) build-record || status=1; \
+	exit $$status
 
 # The top's sign-off, with its drc, takes longest, so the partitions' runs and the project's own scripts go
 # one after another beside it. Each run records its figures in runs/signoff.csv, which is then committed.
@@ -325,6 +328,15 @@ signoff-own:
 	$(MAKE) -j 3 flat-timing || status=1; \
 	$(MAKE) -j 3 flat-clocks || status=1; \
 	exit $$status
+
+# The build's record (runs/clean_build.rst): placement and tree slack from each level's report, overflow and
+# router violations from the flow's logs, the closure's figures and each sign-off run's, with the wall times.
+.PHONY: build-record
+build-record:
+	for level in lane index top; do for stage in 3_place 4_cts; do \
+	  $(MAKE) $$level-report STAGE=$$stage > /dev/null || exit 1; \
+	done; done
+	$(PYTHON) scripts/build_record.py --commit $$(git rev-parse --short HEAD) --out runs/clean_build.rst
 
 # FLAT TIMING
 # The whole design is timed in one OpenSTA session per mode and corner, from the hand-off folders
