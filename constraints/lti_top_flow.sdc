@@ -11,6 +11,6 @@ unset_case_analysis [get_ports scan_en]
 # the third pass missed setup by 124 ps into u_lane3 with ten periods in the flow.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
-# Scan enable also reaches the reg_clk chain, where the crossing's one-period bound would take over from
+# Scan enable also reaches the reg_clk chain, where the crossing's bound of one period would take over from
 # the multicycle. Shift runs both clocks at 100 MHz, so those paths get the same ten core periods.
 set_max_delay 9430 -from [get_ports scan_en] -to [get_clocks reg_clk]
