@@ -756,8 +756,8 @@ on a partition that no path leaves and on a partition limit of 10 ps.
 Not checked
 -----------
 
-* The block is not signed off. The lane and the index pass every sign-off check but size and
-  record, and the top every check but levels (``signoff/pending``).
+* The block is not signed off. The closed lane and index pass every sign-off check but record, and
+  the top every check but levels (``signoff/pending``).
 * Every figure marked as from the closed layouts predates the partitions being built to the
   rebudget. Flat timing, flat clocks, the flat budget, the IR drop and the chain lengths have not
   been measured on the rebuild, and the budgets have not been derived again from it.
@@ -765,10 +765,12 @@ Not checked
   estimate.
 * The hold budget is 0 on every port. Flat hold across the boundaries passes at FF (+12.5 ps, run
   ``build/flat8``), but no hold budget is handed off.
-* The top's Liberty view of the closed layouts gives ``core_clk`` clock tree paths that disagree
-  with flat clocks (at SS a latest of 239.8 ps on the rising edge and 572.3 ps on the falling edge,
-  and its FF figures are above its SS ones). Until this is explained, the chip should balance to
-  the flat figures above.
+* ``write_timing_model`` gave the top's Liberty views clock tree paths that matched neither the
+  top's registers nor the partitions (at SS a latest rise of 239.8 ps, and FF figures above the SS
+  ones). The view script now sets each clock pin's paths from the top's registers and from the
+  partitions' clock pins plus their own views' tree paths. On the closed layouts this gives
+  ``core_clk`` 432.5 to 558.2 ps rising at SS and 283.6 to 392.8 ps at FF, against 558.2 to 578.5 ps
+  of flat insertion at SS. The rebuilt top's views are the first written this way.
 * The scan simulation has no delays. Shift-mode hold rests on timing sign-off and flat timing.
 * The testbench runs each reset alone and both together at their minimum length on the RTL (run
   ``resets``), and sweeps a register transfer across both resets in 1 ns steps (run
@@ -779,4 +781,5 @@ Not checked
   antenna check as not applicable at every level, so no antenna check has run.
 * Two instances of the block on one chip, and the neighbours' flops, have not been assembled or
   timed.
-* ``make handoff`` and its ``MANIFEST`` are described here but were not run for these notes.
+* ``make handoff`` has been run on the views of the closed layouts only (33 files), not yet on the
+  rebuild.
