@@ -300,22 +300,17 @@ signoff:
 	@$(call timed,top-views,$(MAKE) top-handoff top-views VIEW_STAGE=6_final)
 	@$(call timed,handoff,$(MAKE) handoff)
 	status=0; \
-	$(MAKE) -k -j 2 signoff-top signoff-rest || status=1; \
+	$(MAKE) -k -j 2 signoff-lane signoff-index || status=1; \
+	$(MAKE) -k -j 2 signoff-top signoff-own || status=1; \
 	$(MAKE) build-record || status=1; \
 	exit $$status
 
-# The top's sign-off, with its drc, takes longest, so the partitions' runs and the project's own scripts go
-# one after another beside it. Each run records its figures in runs/signoff.csv, which is then committed.
-.PHONY: signoff-lane signoff-index signoff-top signoff-rest signoff-own
+# The top's levels check reads the partitions' runs, so those come first, side by side. The top's run, with
+# its drc the longest, then goes beside the project's own scripts. Each run records its figures in
+# runs/signoff.csv, which is then committed.
+.PHONY: signoff-lane signoff-index signoff-top signoff-own
 signoff-lane signoff-index signoff-top: signoff-%:
 	@$(call timed,signoff-$*,signoff run signoff/lti_$*.toml -j 4 --record --out build/signoff/lti_$*.full)
-
-signoff-rest:
-	status=0; \
-	$(MAKE) signoff-lane || status=1; \
-	$(MAKE) signoff-index || status=1; \
-	$(MAKE) signoff-own || status=1; \
-	exit $$status
 
 signoff-own:
 	status=0; \
