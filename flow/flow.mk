@@ -219,11 +219,15 @@ top-synth top-floorplan top-place top-cts top-route top-final: top-stubs top-vie
 
 # The platform's global route stage stops on the overflow over the index in its incremental routes, so the
 # top's global route is a stage script of its own. Run it after top-cts; top-route then starts at detailed
-# routing, since 5_1_grt.odb is newer than the tree.
+# routing, since 5_1_grt.odb is newer than the tree. Its results carry a stamp of their own (flow_stamp.py
+# record-grt), so that the route stage's check keeps them and a later run skips the script.
 .PHONY: top-grt
 top-grt: top-stubs top-views-present
 	@test -f $(call flow_results,top)/4_cts.odb || { echo "run make top-cts first"; exit 1; }
-	$(call flow_make,top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lti_top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	@if LTI_DONT_USE="$(FLOW_DONT_USE)" python3 scripts/flow_stamp.py grt-current top; then \
+	  echo "top-grt: $(call flow_results,top)/5_1_grt.odb unchanged"; else \
+	  $(call flow_make,top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lti_top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+	  LTI_DONT_USE="$(FLOW_DONT_USE)" python3 scripts/flow_stamp.py record-grt top; fi
 
 # CONTINUOUS INTEGRATION
 # The lane runs through placement and is then held to its constraints, macros and supplies.

@@ -102,6 +102,19 @@ def stage_hashes(level):
     return hashes
 
 
+# The top's global route is a stage script of its own (make top-grt), run between the tree and the platform's
+# route stage. Its results (5_1_*) are kept while the tree's stamp and both of its scripts are unchanged.
+GRT_SCRIPTS = ("lti_top_global_route.tcl", "lti_top_guides.tcl")
+
+
+def grt_key(hashes):
+    digest = hashlib.sha256(hashes["route"].encode())
+    for script in GRT_SCRIPTS:
+        with open(os.path.join(ROOT, "flow", "scripts", script), "rb") as handle:
+            digest.update(handle.read())
+    return digest.hexdigest()
+
+
 def results_dir(level):
     return os.path.join(ROOT, "build", "flow", f"lti_{level}", "results", "asap7", f"lti_{level}", "base")
 
@@ -136,12 +149,22 @@ def check(level):
                 os.utime(os.path.join(folder, name), (moment, moment))
             print(f"flow_stamp: lti_{level} {stage} unchanged")
             continue
-        if valid and outputs:
+        kept = []
+        if stage == "route" and valid and stamps.get("grt") == grt_key(hashes) and "5_1_grt.odb" in outputs:
+            kept = [name for name in outputs if name.startswith("5_1_")]
+            for name in kept:
+                moment += 0.01
+                os.utime(os.path.join(folder, name), (moment, moment))
+            print(f"flow_stamp: lti_{level} global route unchanged")
+        elif stage == "route":
+            stamps.pop("grt", None)
+        if valid and len(outputs) > len(kept):
             print(f"flow_stamp: lti_{level} {stage} and later stages are redone")
         valid = False
         stamps.pop(stage, None)
         for name in outputs:
-            os.remove(os.path.join(folder, name))
+            if name not in kept:
+                os.remove(os.path.join(folder, name))
     with open(stamp_path, "w") as handle:
         json.dump(stamps, handle, indent=1)
 
@@ -161,6 +184,9 @@ def record(level):
     # long run never vouches for results made from its older content.
     stamps = {}
     for stage, prefix, finished, _ in STAGES:
+        if stage == "route" and stamps.get("cts") and recorded.get("grt") == grt_key(hashes) \
+                and os.path.exists(os.path.join(folder, "5_1_grt.odb")):
+            stamps["grt"] = recorded["grt"]
         if not os.path.exists(os.path.join(folder, finished)):
             break
         if stage in recorded and recorded[stage] != hashes[stage]:
@@ -170,19 +196,51 @@ def record(level):
         json.dump(stamps, handle, indent=1)
 
 
+def record_grt(level):
+    """Stamps the global route stage script's results, if the tree below them is stamped and current."""
+    folder = results_dir(level)
+    stamp_path = os.path.join(folder, ".lti_stamps.json")
+    hashes = stage_hashes(level)
+    with open(stamp_path) as handle:
+        stamps = json.load(handle)
+    if stamps.get("cts") != hashes["cts"] or not os.path.exists(os.path.join(folder, "5_1_grt.odb")):
+        print(f"flow_stamp: lti_{level} global route not stamped, its tree is not current")
+        return 1
+    stamps["grt"] = grt_key(hashes)
+    with open(stamp_path, "w") as handle:
+        json.dump(stamps, handle, indent=1)
+    return 0
+
+
+def grt_current(level):
+    folder = results_dir(level)
+    stamp_path = os.path.join(folder, ".lti_stamps.json")
+    if not os.path.exists(stamp_path) or not os.path.exists(os.path.join(folder, "5_1_grt.odb")):
+        return 1
+    with open(stamp_path) as handle:
+        stamps = json.load(handle)
+    hashes = stage_hashes(level)
+    current = stamps.get("cts") == hashes["cts"] and stamps.get("grt") == grt_key(hashes)
+    return 0 if current else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["check", "record", "show"])
+    parser.add_argument("action", choices=["check", "record", "show", "record-grt", "grt-current"])
     parser.add_argument("level", choices=["lane", "index", "top"])
     options = parser.parse_args()
     if options.action == "check":
         check(options.level)
     elif options.action == "record":
         record(options.level)
+    elif options.action == "record-grt":
+        return record_grt(options.level)
+    elif options.action == "grt-current":
+        return grt_current(options.level)
     else:
         json.dump(stage_hashes(options.level), sys.stdout, indent=1)
         print()
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
