@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 BENCH := $(sort $(wildcard tb/lti_tb*.sv))
 BENCH_BIN := build/bench/obj/Vlti_tb
 
-.PHONY: all ci cases model-test bench xcheck scan-shift lock signoff-quick clean
+.PHONY: all ci cases model-test bench xcheck mutant-proofs scan-shift lock signoff-quick clean
 
 all: bench
 
@@ -34,6 +34,12 @@ bench: $(BENCH_BIN)
 
 xcheck:
 	bash scripts/xcheck.sh
+
+# MUTANT PROOFS
+# Survivors of the mutant draws shown equivalent, each beside a mutant that the same proof must
+# find different
+mutant-proofs:
+	$(PYTHON) scripts/mutant_proofs.py --out build/proofs
 
 # SCAN SHIFT
 # NETLIST is a database or a gate-level netlist of LEVEL, by default the level's placed database. At the
