@@ -139,6 +139,13 @@ module lti_tb;
   int rate_checked = 0;
   int bank_load [BANKS];
 
+  // MARKER LOW BITS
+  // The index reads descriptor bits 2:0 only from the markers of logical banks 0 and 1, which lane
+  // l sends to physical banks l and l ^ 1, as block_id[2:0] and R[2:0]. Both values of each of
+  // these bits must reach the summary from every lane, so that a wrong bit on those pins shows.
+  logic [5:0] low_bits_one [LANES] = '{default: '0};
+  logic [5:0] low_bits_zero [LANES] = '{default: '0};
+
   // SHADOW REGISTERS
   logic [31:0] shadow_ctrl = CTRL_RESET;
   logic [31:0] shadow_tsfmt = {30'd0, TSFMT_RESET};
@@ -872,6 +879,8 @@ module lti_tb;
     lane = int'(summary[69:68]);
     block_received[block] = 1'b1;
     block_lane_out[block] = lane;
+    low_bits_one[lane] |= {summary[34:32], summary[2:0]};
+    low_bits_zero[lane] |= ~{summary[34:32], summary[2:0]};
     outstanding--;
     blocks_out_count++;
     if (summary[67:64] != ERR_NONE) begin
@@ -1468,11 +1477,23 @@ module lti_tb;
           fail($sformatf("the link is busy %0d cycles per block at 3:1, more than %0d", int'(link_cycles / block_count), LINK_CYCLES_MAX));
         end
       end
+      "errors", "timestamps": begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if ((low_bits_one[lane] & low_bits_zero[lane]) != 6'h3F) begin
+            fail($sformatf("lane %0d gave block_id[2:0] and R[2:0] only one value in bits %06b (R high, block_id low)", lane,
+                           ~(low_bits_one[lane] & low_bits_zero[lane])));
+          end
+        end
+      end
       "hotbank": begin
         for (int bank = 0; bank < BANKS; bank++) begin
           $display("FIGURE hotbank_bank_load_%0d %0d", bank, bank_load[bank]);
         end
         $display("FIGURE hotbank_cycles_per_block %0d", steady_cycles_per_block());
+        // Frequent tokens of one logical bank go to four physical banks, one for each lane
+        if (steady_cycles_per_block() > BLOCK_CYCLES_MAX) begin
+          fail($sformatf("the hot-bank stream takes %0d cycles per block, more than %0d", steady_cycles_per_block(), BLOCK_CYCLES_MAX));
+        end
       end
       "repeat": begin
         // Records into the block's busiest bank over the cycles from its header to its summary
