@@ -376,7 +376,27 @@ def case_literals():
         if all(bank_load(text) <= SAFE_BANK_RECORDS for text in texts):
             break
     blocks = [good_block(0x02000000 + index, text, lz4_block.compress(text, lazy=True)) for index, text in enumerate(texts)]
+    for index, comp in enumerate(replica_read_blocks(random.Random(19))):
+        blocks.append(good_block(0x02000100 + index, lz4_block.decompress(comp), comp))
     return blocks, Config(), []
+
+
+def replica_read_blocks(rng, count=8):
+    """Blocks of words that each start with a 4-byte match of offset below 8 and end with the first
+    4 bytes of a 12-byte match that reads the history, so both matches share a slice."""
+    letters = b"ABCDEFGHIJKLMNOPQRSTUVWXYZabcdefghijklmnopqrstuvwxyz0123456789"
+    blocks = []
+    for _ in range(count):
+        lead = bytes(rng.choice(letters) for _ in range(64))
+        comp = bytearray()
+        size = len(lead)
+        while size < 4096 - 64:
+            comp += sequence(lead, rng.randrange(1, 8), 4) + sequence(b"", rng.choice(range(16, 72, 8)), 12)
+            size += len(lead) + 16
+            lead = b""
+        comp += lz4_block.encode_sequence(bytes(rng.choice(letters) for _ in range(4096 - size)))
+        blocks.append(bytes(comp))
+    return blocks
 
 
 def literal_texts(worker, verb, unit, sequence_start, count=8):
