@@ -296,6 +296,64 @@ only when its block already holds eight pages in that bank, the bank has no free
 finished block holds pages there. Otherwise its block waits. Dropping needs more than 128 records of one block in one bank,
 and output back-pressure alone never causes it.
 
+Descriptors between the lanes and the index
+-------------------------------------------
+
+Inside the engine each lane sends its tokens and end markers as 48-bit descriptors on ``dsc_data``
+(two a cycle, with the logical bank of each on ``dsc_bank``), and the top's crossbar hands the index
+one descriptor a cycle for each physical bank ``p`` on ``ins_data[48p+47:48p]``, with the lane on
+``ins_lane[2p+1:2p]``. Lane ``l`` sends logical bank ``b`` to physical bank ``b ^ l`` (low two bits),
+so the index recovers the logical bank as ``p ^ lane``. The descriptor format is given in the
+specification (Descriptors). The index reads the bits as follows.
+
+.. list-table:: Descriptor bits read by the index
+   :header-rows: 1
+
+   * - Bits
+     - Token
+     - End marker
+     - Physical banks that read them
+   * - 47
+     - 0
+     - 1
+     - all
+   * - 46:44
+     - kind, split flag
+     - logical bank
+     - all for a token; 0 to 3 for a marker
+   * - 43:36
+     - offset bits 11:4
+     - zero, unread
+     - all for a token
+   * - 35:32
+     - offset bits 3:0
+     - error code (logical bank 1)
+     - all for a token; 0 to 3 for a marker
+   * - 31:3
+     - ``hash[31:3]``
+     - ``block_id`` (logical bank 0), C and R (logical bank 1)
+     - all for a token; 0 to 3 for a marker
+   * - 2:0
+     - ``hash[2:0]``, unread
+     - ``block_id[2:0]`` (logical bank 0), R[2:0] (logical bank 1)
+     - 0 to 3, markers only
+
+A token's bits 2:0 are its logical bank, which the index already has from ``p ^ lane``, so they
+are never read, at any bank. The summary fields come from the markers of logical banks 0 and 1,
+and lane ``l`` sends those to physical banks ``l`` and ``l ^ 1``, which always lie in 0 to 3. The
+markers that reach banks 4 to 7 are those of logical banks 4 to 7, whose bits 43:0 are zero. So
+banks 0 to 3 read bits 2:0 of a marker, and at banks 4 to 7 the three bits have no reader at all:
+``ins_data`` bits 194:192, 242:240, 290:288 and 338:336 are unused inputs of the index, and a
+wrong value on them changes no packet. The same holds for bits 2:0 of a token at banks 0 to 3,
+although those pins are used by the markers. A lane that sends a wrong copy of a token's bank bits
+on ``dsc_data`` is therefore not visible at the ports.
+
+Every other bit that the index reads ends up in a packet: the token fields in the record
+(``hash[31:15]``, split flag, kind and offset) and in the Bloom word and bits (``hash[29:3]``), and
+the marker fields in the summary beat. The testbench compares both in every run. The ``errors``
+and ``timestamps`` runs also fail unless ``block_id[2:0]`` and R[2:0] have taken both values on
+every lane, so that a wrong value on bits 2:0 of banks 0 to 3 always changes a summary beat.
+
 Register port
 -------------
 

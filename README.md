@@ -141,8 +141,12 @@ Each is also a row of `signoff/pending`.
   Four lane buses keep 15 to 21 ps between the top's use and the lane's room (`dsc_bank[1]`,
   `dsc_valid`, `dsc_bank[2]`, `sts_idle`), and the lane alone has 1.6 ps of slack on `sts_idle`.
 - Record. `runs/signoff.csv` has no row, since no level passes.
-- Unread inputs. The index never reads `ins_data` bits 2:0 of banks 4 to 7, and the bench cannot
-  see those bits of a token at the lane port. The top never reads `csr_addr[1:0]`, as the
+- Unread inputs. The index never reads `ins_data` bits 2:0 of physical banks 4 to 7 (12 pins
+  without timing arcs), nor bits 2:0 of a token at any bank, since a token's logical bank follows
+  from the physical bank and the lane. Only the markers of logical banks 0 and 1, which always
+  reach banks 0 to 3, carry data there (`block_id[2:0]` and R[2:0]). A wrong copy of these bits in
+  a lane's token descriptor is therefore invisible at the ports ([interface](doc/interface.rst),
+  Descriptors between the lanes and the index). The top never reads `csr_addr[1:0]`, as the
   interface specification says.
 - Clock gates. No register bank is gated in this release, and the design has no clock gate cell.
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
