@@ -17,6 +17,8 @@ SAME_CYCLE_LEADS = range(360, 432, 8)
 AGE_GROUPS = [(0, []), (1, [0]), (3, [0, 1]), (1, []), (2, []), (0, [3]), (3, [2]), (2, [])]
 # Physical banks and records per bank of the emitter's blocks, one per lane
 EMITTER_BANKS = [((0, 5, 6, 7), 48), ((0, 1, 6, 7), 56), ((0, 1, 2, 7), 64), ((0, 3, 4, 7), 40)]
+# Leads of lane 0's block in the empty-pool groups, bytes
+EMPTY_POOL_LEADS = [0, 80, 160, 240]
 
 
 def good_block(block_id, text, comp=None, **options):
@@ -644,8 +646,18 @@ def case_pagepool():
             texts.append((lane, bank_text(rng, words, {physical ^ lane: 2 for physical in pairs[group % 4]})))
         for number, (lane, text) in enumerate(texts):
             blocks.append(good_block(planned_id(0x0C000000, group, number, lane), text))
+
+    # Empty pool. Four blocks share physical bank 4 and together need 59 of its 32 pages, so lane 0's
+    # block waits there for a page while the others take the last free ones. The lead of lane 0's
+    # block moves from group to group, and its slot alternates.
+    for group, lead in enumerate(EMPTY_POOL_LEADS, start=len(AGE_GROUPS)):
+        for number, (lane, records, lane_lead) in enumerate([(3, 200, 0), (0, 420, lead), (1, 20, 32), (2, 300, 360)]):
+            counts = {physical ^ lane: records if physical == 4 else 6 for physical in range(8)}
+            text = (b" " * lane_lead + bank_text(rng, words, counts))[:4096]
+            blocks.append(good_block(planned_id(0x0C000000, group, number, lane, relaxed=True), text))
     notes = ["no block holds more than 128 records in a bank, so no record may be dropped and the check is strict",
-             "the planned blocks of 520 records in a bank keep 512 of them, since every block that shares their banks is older"]
+             "the planned blocks of 520 records in a bank keep 512 of them, since every block that shares their banks is older",
+             "blocks with bit 22 of block_id set share bank 4 beyond its 32 pages and may drop other records than the expected ones"]
     return blocks, Config(), notes
 
 

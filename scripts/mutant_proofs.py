@@ -170,8 +170,11 @@ def main():
         mutant_path = write_mutant(proof, folder)
         method = {"equiv": equiv, "credit_loop": credit_loop}[proof["method"]]
         result, log_path = method(proof, folder, mutant_path)
-        verdict = {True: "equivalent", False: "not equivalent", None: "undecided"}[result]
-        wanted = "equivalent" if proof["expect"] else "not equivalent"
+        # An induction that leaves a cell unproven does not show a difference, so the equivalence
+        # method reports it as not proven. The credit loop's base case gives a counterexample.
+        refused = "counterexample" if proof["method"] == "credit_loop" else "not proven"
+        verdict = {True: "equivalent", False: refused, None: "undecided"}[result]
+        wanted = "equivalent" if proof["expect"] else "not proven equivalent"
         status = "PASS" if result == proof["expect"] else "FAIL"
         if status == "FAIL":
             missing += 1
