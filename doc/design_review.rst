@@ -38,7 +38,7 @@ placement and IR runs are recorded in runs/.
      - Serious
      - Physical bank is logical bank XOR lane on the low two bits. The emitter puts Bloom words
        back in logical order.
-     - hotbank
+     - hotbank (at most 560 cycles per block)
    * - DR-4
      - Fixed slots of 64 records overflow on 98% of blocks of 480 tokens, about 11 records each,
        and a skewed block of 567 tokens dropped 168.
@@ -53,7 +53,9 @@ placement and IR runs are recorded in runs/.
      - Serious
      - A record is written on arrival with an empty partner, and the word is written again when
        the partner arrives.
-     - RTL assertions of the six-cycle path in the top and the index
+     - RTL assertions of the six-cycle path, live in every bench run: ``transit_bound`` in each
+       crossbar station (edges 0 to 2) and the write check after the input flop of each index bank
+       (edges 3 to 6)
    * - DR-6
      - Small blocks (R = 64, C = 60) every 5 cycles, or ``m_axis_tready`` low for 1,200 cycles,
        let a lane start a block in a slot whose last block was not yet sent. That block was
@@ -99,7 +101,7 @@ placement and IR runs are recorded in runs/.
      - Minor (serious in one reading)
      - None. A lane's busiest bank needs about 0.26 per cycle, and a third entry for all 32 pairs
        costs about 1,500 flops. The specification states the rate.
-     - repeat (``bank_rate_milli``), workload
+     - repeat (``bank_rate_milli``, a figure without a bound), workload (``cycles_per_block``)
    * - DR-12
      - The macro power total was given as 38 mW, while 16 x 2.4 + 8 x 2.0 + 8 x 1.5 = 66.4 mW.
        The macros alone give 1.3 to 1.4 W/mm2 in the partitions.
@@ -155,7 +157,7 @@ placement and IR runs are recorded in runs/.
      - Serious
      - A record is written at once when the port is free. When an emitter read holds the port it
        waits, its Bloom write goes ahead, and it is written with its partner in one access.
-     - hotbank, workload (``cycles_per_block``)
+     - hotbank and workload (at most 560 cycles per block)
 
 Test notes
 ----------
@@ -165,7 +167,10 @@ The mutant check (``signoff run signoff/lti_top.toml --only lock,design,bench,mu
 30 and 4 of 20 after the bench changes below (commit 663d57a). Each mutant sits in one lane or bank
 instance, so a stimulus must reach that instance. The draw has moved with the RTL since, and at
 ccac8dc it left two survivors over all modules, both in lane 3's output aligner. At 3cdc8e5 it also
-left the emitter's last bank copy in control logic (the last row).
+left the emitter's last bank copy in control logic (the last row). At the final RTL the top's draw
+leaves only its survivors 29, 96 and 104, and the index's own draw its survivors 8, 15 and 20. Two
+equivalences are proven by ``make mutant-proofs``, which also shows a mutant that is not equivalent
+failing each proof. Rows without a draw number come from earlier draws.
 
 * Small blocks of the ``errors`` and ``timestamps`` runs go to each lane in turn, because the
   dispatcher would give most of them to lane 0.
@@ -195,24 +200,25 @@ left the emitter's last bank copy in control logic (the last row).
      - None. The extra stream word lies past the compressed input, and it is never requested,
        because the fill never writes more than ceil(C / 8) words (a late ``tlast`` drains the
        surplus beats).
-     - Equivalent
+     - Equivalent as far as we can see (earlier draw), not proven
    * - Insert queue ``valid_q[1]`` stuck at 0 where entry 1 is written (index bank 0, lane 0)
      - None. Entry 1 would be overwritten by a push into a full queue, which the top's two insert
        credits per bank and lane never allow.
-     - Equivalent
+     - Equivalent while the insert credits hold, proven over the credit loop (top 96)
    * - Front ``decode_active`` not cleared at the decode end (lane 2)
      - None. The parser keeps fetching and parsing stream words of a block that is already
        finished. The planner has left the block and takes nothing more, and the next header resets
        parser, checker and planner.
-     - Equivalent
+     - Survives (top 104). Equivalent as far as we can see, not proven.
    * - Planner ``cmd_rep[0]`` stuck at 0 in ``ph_read[0]`` (lane 1)
      - A replicated head match is counted as a history read, so a slice with another reading
-       match stops one piece early. No figure of any run moves.
-     - Survives. Performance only, with no function to check.
+       match stops one piece early. Words that start with a match of offset below 8 and end with
+       the head of a match that reads the history take two cycles instead of one.
+     - Killed by literals (top 94), whose blocks of such words give 581 cycles per block
    * - Fill ``used[macro]`` inverted where a word is chosen (lane 1)
      - The fourth word of a beat pair is written a cycle later, with the same data. The ratio3
        link figure rises from 99 to 108 cycles per block, under the limit of 140.
-     - Survives. Performance only, within every stated limit.
+     - Survives (earlier draw). Performance only, within every stated limit.
    * - Aligner ``pick_window``, the match 0 test inverted for byte 7, lane 0 and rotation 7 (lane 3)
      - Byte 7 reads as zero where it replicates byte 0 and byte 0 ends a match of offset 8n + 1,
        and takes the first match's window byte 7 on top of its own byte otherwise.
@@ -221,7 +227,7 @@ left the emitter's last bank copy in control logic (the last row).
        rotation 6 (lane 3)
      - None. It acts only while byte 1 points at lane 6 of its own word, and a replicating byte
        points below its own lane.
-     - Equivalent
+     - Equivalent, proven from any state after the first edge (top 29)
    * - Emitter posting word selection, ``rank < need`` stuck at 0 for copy 7, the bank below
        ``turn_q``
      - That bank is not read while fewer than ``need`` other banks hold words. Posting words leave
@@ -229,3 +235,24 @@ left the emitter's last bank copy in control logic (the last row).
        cycle.
      - Killed by bigbank (the posting rate of four blocks alone, with equal records in four banks
        that include banks 0 and 7)
+   * - Index bank 4, slot 0's page permission leaves out the page taken in the same cycle
+     - Slot 0 may take a page in the cycle after another block took the last free one. It takes a
+       page from the empty pool, and records are duplicated or land in another block.
+     - Killed by pagepool (index 10), four blocks that need 59 pages of bank 4
+   * - Index bank 6 sees lane 2 opening a slot in every cycle
+     - Lane 3's first page in bank 6 waits one more cycle when its slot opens there. The twelve
+       runs are unchanged to the cycle. In random groups that share banks 5 and 6, packets moved
+       by up to 25 cycles, posting words changed order and one block that overflowed a bank beside
+       others dropped one record more.
+     - Survives (index 8). It changes only what the specification leaves free.
+   * - Index bank 5's arbiter grants no lane in turn 3 while the emitter reads the bank and lane 0
+       is ready
+     - The inserts into bank 5 wait until the read ends instead of going into the pending record.
+       The twelve runs are unchanged to the cycle. In the random groups packets moved by up to 47
+       cycles and overflowing blocks dropped 2 to 5 records more or fewer.
+     - Survives (index 15). It changes only what the specification leaves free.
+   * - Index bank 5's skip request takes lane 1's head valid inverted
+     - Bank 5 asks the emitter to skip it, or not, for the wrong reason. The twelve runs are
+       unchanged to the cycle. In the random groups packets moved by up to 178 cycles, posting
+       words changed order and overflowing blocks dropped up to 34 records more or fewer.
+     - Survives (index 20). It changes only what the specification leaves free.

@@ -486,3 +486,123 @@ The mutant took 25 cycles more than the RTL over the four new blocks. Coverage i
 2,643 of 2,660 lines and 922 of 933 branches (``signoff run signoff/lti_top.toml --only
 lock,design,bench,coverage -j 3 --out build/signoff/cov108``), and ``make model-test`` passes.
 Gate-level simulation was not run.
+
+Survivors at the final RTL
+--------------------------
+
+At the final RTL the index's own draw left four survivors over all modules (``build/signoff/lti_index.s9``,
+26 of 30 and 20 of 20) and the top's draw three in control logic and one over all modules (29 of 30
+and 17 of 20). We answered each with a case, a proof, or the reason why neither is possible. The RTL
+is unchanged.
+
+Proofs
+~~~~~~
+
+``make mutant-proofs`` (``scripts/mutant_proofs.py``) writes each mutant as a copy of its module
+with the drawn copy of the loop changed, proves it against the RTL, and does the same for a mutant
+that the bench catches, which must fail. Its output at 6cc8538:
+
+.. code-block:: text
+
+   PASS top29: equivalent (must be equivalent), lane 3 aligner, pick of window byte 12 for output byte 1 (lane 6, rotation 6) stuck at 1
+   PASS top1: not proven (must be not proven equivalent), lane 3 aligner, match 0 test inverted for output byte 7 (lane 0, rotation 7), caught by errors
+   PASS top96: equivalent (must be equivalent), insert queue entry 1 loads on a push whatever valid_q[1] holds (bank 0, lane 0)
+   PASS queue_head: counterexample (must be not proven equivalent), insert queue entry 0 loads on a push whatever valid_q[0] holds
+
+* Top 29. Yosys matches the registers of the aligner and its mutant by name and proves every
+  match by induction over two cycles (``equiv_simple -seq 2``, ``equiv_induct -seq 2``, 3,782
+  cells). The mutated pick acts only while ``s2_index[1]`` is 14, and that register is loaded in
+  every cycle with a value that is never 14, so the proof holds from any state after the first
+  edge. For top 1 the same script leaves one cell unproven.
+* Top 96. The mutant is equivalent only while no push meets a full queue. That is a property of the
+  insert credit loop, so the proof (SymbiYosys, k-induction of depth 24 with Yices) covers the loop:
+  a crossbar station from the RTL with free lane inputs, the index's input flops and reset tree
+  copied from ``lti_index``, the four queues of one bank beside their mutants, any pop of a valid
+  head, and the pop returned as the credit from a flop (``tb/proofs/lti_queue_credit_proof.sv``).
+  It holds from three cycles of reset without a later one. A later core reset lasts 16 cycles and
+  clears both ends of the loop. With entry 0 changed instead, the base case fails at step 8.
+* Top 104 (``decode_active`` left set at the decode end) is not proven. Its effect reaches the
+  parser alone, which may go on fetching and parsing a finished block until the next header resets
+  it, and a proof would need the parser, checker, planner and fill together. Sixteen random
+  groups of 24 malformed blocks on lane 2, each followed by a good block on the same lane, passed
+  with the mutant in the draw's bench (a local case, not committed).
+
+New cases
+~~~~~~~~~
+
+* Top 94 (lane 1's planner counts a replicated head match as a history read). ``literals`` now
+  ends with eight blocks whose words each start with a 4-byte match of offset 1 to 7 and end with
+  the first 4 bytes of a 12-byte match of offset 16 to 64, so the slice holds one replicating and
+  one reading match. The decoder keeps 8 bytes a cycle on them. The run gives 500 cycles per
+  block on the RTL and 581 with the mutant, against the bound of 560.
+* Index 10 (bank 4's permission for slot 0 leaves out the page taken in the same cycle). With no
+  older block short of pages, a take that leaves one free page lets slot 0 take a page in the
+  next cycle from an empty pool. ``pagepool`` now ends with four groups in which lanes 3, 0, 1 and
+  2 open blocks of 200, 420, 20 and 300 records in physical bank 4 (59 pages against 32), with lane
+  0's block led by 0, 80, 160 or 240 spaces, so its slot alternates. The group was first found in
+  a random search of such groups, and every lead triggers it. The mutant fails on the relaxed
+  checks:
+
+.. code-block:: text
+
+   BENCH FAIL test=pagepool t=29635.190 ns: block 56 id 0cc00832 posting record 097c86a8 (hash[31:15] 012f9 split 0 kind 0 offset 1704) appears twice
+   BENCH FAIL test=pagepool t=29858.681 ns: block 54 id 0cc00810 carries 462 records, its kept counts sum to 461
+   BENCH FAIL test=pagepool t=29858.681 ns: block 54 id 0cc00810 posting record 101e8178 (hash[31:15] 0203d split 0 kind 0 offset 376) is not a token of the block
+
+The pagepool run takes 2.3 s instead of 2.0 s.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+Index survivors 8, 15 and 20 change the index's timing only. We built the draw's mutated netlist
+with a local copy of the bench that prints every output beat and compared each mutant with the
+RTL, beat by beat and cycle by cycle.
+
+* In the ten traffic runs at 02cb177, before the new cases, every beat of all three mutants leaves
+  with the same data in the same cycle, although a monitor in a local copy of the bench saw the conditions of mutant 15 in 17
+  cycles of four runs.
+* In 30 random planned cases of eight groups, with 4 to 240 records a block in physical banks 5
+  and 6, mutant 8 changed 25 cases, 15 changed 14 and 20 changed all 30. Packets moved by up to 25,
+  47 and 178 cycles, and posting words changed order. Summaries, Bloom beats and the set of records
+  changed only in blocks that overflowed a bank beside other blocks, whose dropped counts moved by 1
+  to 34 records. The bench passed every case with every mutant.
+
+Order of posting words, timing within the stated limits, and the records that a block drops when
+it shares an overflowing bank with others are all left free by the specification. No check written
+from it can fail these mutants, and a proof cannot show them equivalent, so they stay as survivors.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Scratch copies of the RTL or bench, built with the committed bench, were used once to see each new
+or named check fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``hotbank`` at most 560 cycles per block
+     - one staging entry per lane and bank (``DSC_CREDITS`` = 1)
+     - 634 cycles per block, fails (558 on the RTL)
+   * - ``errors`` and ``timestamps``: both values of ``block_id[2:0]`` and R[2:0] on every lane
+     - the check applied to ``bigbank``, whose planned ids fix the low bits
+     - fails on all four lanes
+   * - crossbar ``transit_bound`` (edges 0 to 2 of the descriptor path)
+     - a station that requests one cycle after a descriptor enters
+     - assertion fails in ``literals``
+   * - index bank write check (edges 3 to 6)
+     - the Bloom write enable one cycle late
+     - assertion fails in ``literals``
+   * - summary comparison on ``ins_data`` bits 2:0
+     - bit 1 of physical bank 2 held at 0
+     - ``errors``, ``timestamps`` and ``workload`` fail on R and ``block_id``
+
+Two more scratch copies of the top inverted ``ins_data`` bits 2:0 at physical banks 4 to 7, and
+bits 2:0 of every token at all eight banks. Both passed all twelve runs, as the interface notes
+predict for unread bits.
+
+Runs
+~~~~
+
