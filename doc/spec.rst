@@ -1001,14 +1001,15 @@ own, once.
        ``cycles_per_block`` and ``dropped_postings`` are reported. Fails above 560 cycles per
        block.
    * - literals
-     - 8 blocks of log lines with literal runs of 1 to 4 bytes between matches. Fails above 560
-       cycles per block.
+     - 8 blocks of log lines with literal runs of 1 to 4 bytes between matches, then 8 blocks of
+       words that each start with a 4-byte match of offset below 8 and end with the head of a
+       match that reads the history. Fails above 560 cycles per block.
    * - ratio3
      - 16 blocks compressed to 3:1. Fails when the link is busy more than 140 cycles per block,
        so that four blocks pass in 560 cycles.
    * - hotbank
      - 16 blocks whose frequent tokens share logical bank 3. Load per physical bank and cycles per
-       block are reported.
+       block are reported. Fails above 560 cycles per block.
    * - bigbank
      - 600 copies of one token (512 kept and 88 dropped, compared exactly), then two blocks of
        600 copies on lanes 0 and 1 at the same time, each needing a page in the bank that the other
@@ -1031,14 +1032,16 @@ own, once.
        behind a block of 120 copies of one token, two blocks of back-to-back matches with offsets
        below 8, and blocks that end in a run of one-byte tokens. Last, two blocks on each lane in
        which a match with an offset below 8 copies byte 0 of its own word into byte 7, where byte 0
-       ends a match of offset 8n + 1 or is a literal.
+       ends a match of offset 8n + 1 or is a literal. Fails unless ``block_id[2:0]`` and R[2:0]
+       have taken both values on every lane.
    * - timestamps
      - every ISO and epoch form at every byte offset in a word, at the block end, and cut by the
        block end with the rest opening the next block. Look-alikes, ISO forms with one wrong byte
        in the zone at every offset and fraction length, and tokens of 31, 32, 33, 63,
        64, 65, 96 and 97 bytes at every offset in blocks of about 1 KB. A timestamp longer than
        ``MAX_TOKEN_BYTES`` with three one-byte tokens in the block's last word. Input valid 30% of cycles, so literal runs wait for
-       bytes. The blocks go to lanes 0 to 3 in turn and to all four every fifth block.
+       bytes. The blocks go to lanes 0 to 3 in turn and to all four every fifth block. Fails
+       unless ``block_id[2:0]`` and R[2:0] have taken both values on every lane.
    * - repeat
      - 8 blocks of 512 copies of one token, the 32 pages of one bank. ``bank_rate_milli`` is
        reported.
@@ -1059,12 +1062,14 @@ own, once.
        so blocks wait for pages in every bank. No record may be dropped. Then eight groups with the
        output ready: a block of 100 records in every bank opens first, and each other lane follows
        with 520 records in each of two banks of its own, of which it must keep exactly 512. Small
-       blocks move lanes to their other slot, so every lane leads in both of its slots.
+       blocks move lanes to their other slot, so every lane leads in both of its slots. Last, four
+       groups in which lanes 3, 0, 1 and 2 open blocks of 200, 420, 20 and 300 records in physical
+       bank 4, so the pool runs empty while lane 0's block waits for a page there.
 
-The twelve runs take about 14 s of wall time together, depending on the machine's load, of which
-bigbank takes 3.9 s and pagepool 2.0 s.
+The twelve runs take about 12 s of wall time together on an idle machine (at ac78fe0, one after
+another), of which bigbank takes 3.0 s and pagepool 2.4 s.
 
-.. list-table:: Measured figures (commit 6359de7, ``signoff run signoff/lti_top.toml --only lock,design,bench --out build/signoff/q2``)
+.. list-table:: Measured figures (commit ac78fe0, ``signoff run signoff/lti_top.toml --only lock,design,bench,mutants --out build/signoff/top_mut_t3``)
    :header-rows: 1
 
    * - Figure
@@ -1081,7 +1086,7 @@ bigbank takes 3.9 s and pagepool 2.0 s.
      - 0
    * - ``literals_cycles_per_block``
      - literals
-     - 513
+     - 500
      - 560
    * - ``ratio3_link_busy_cycles_per_block``
      - ratio3
@@ -1094,7 +1099,7 @@ bigbank takes 3.9 s and pagepool 2.0 s.
    * - ``hotbank_cycles_per_block``
      - hotbank
      - 558
-     - reported
+     - 560
    * - ``bank_rate_milli``
      - repeat
      - 298
@@ -1102,7 +1107,7 @@ bigbank takes 3.9 s and pagepool 2.0 s.
 
 The following are not covered, or only in part.
 
-* The hot-bank figure and ``bank_rate_milli`` have no pass limit.
+* ``bank_rate_milli`` has no pass limit.
 * The XOR mapping of logical to physical banks is not visible at the ports. The hot-bank loads per
   physical bank are worked out by the bench from the lane field.
 * Bits 2:0 of a token descriptor's hash are not visible at the ports. They equal the bank that the
@@ -1111,12 +1116,11 @@ The following are not covered, or only in part.
 * The lead at which both slots of a bigbank pair open in the same cycle was found with a monitor
   on the index's opening vector in a local copy of the bench. A change in the latency of a lane
   or of the top can move it out of the sweep, and no run would then see it.
-* Some changes in the index only cost cycles, and the bench cannot tell them apart: the one-cycle
-  refusal of a slot that opens beside a lower lane's, the arbiter's order while the emitter reads
-  a bank, and the emitter's skip of a bank with a waiting record.
-* A permission that leaves out a page taken in the same cycle lets a block take one page held
-  back for an older block. This shows only when a younger block takes a page in the cycle before
-  a large block reaches the edge of its reserve, and no case gives that.
+* Some changes in the index only move packets in time, change the order of posting words or
+  change which records a block drops when it overflows a bank beside other blocks, and the bench
+  cannot tell them apart: the one-cycle refusal of a slot that opens beside a lower lane's, the
+  arbiter's order while the emitter reads a bank, and the emitter's skip of a bank with a waiting
+  record.
 * A wait for pages that stalls only its own lane (R2-2) is checked only as the absence of a hang
   or a drop, not as a rate.
 * Resets meet block traffic at four random points of the ``resets`` run, not at every cycle of a

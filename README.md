@@ -35,9 +35,9 @@ placement parasitics. Routed slack comes from `signoff run` with extracted paras
 | Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload`, which fails above 560 |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | 12 of 12 | 12 of 12 | `signoff run signoff/lti_top.toml --only lock,design,bench` |
-| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 at 7197589 (`--out build/signoff/mut108`) | [mutant survivors](runs/mutant_survivors.rst) |
-| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | [mutant survivors](runs/mutant_survivors.rst) |
-| Mutants, index-level draw | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | [closed index](runs/lti_index_close_1.rst) |
+| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 at ac78fe0 (`--out build/signoff/top_mut_t3`); survivors 29 and 96 proven equivalent (`make mutant-proofs`) | [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at ac78fe0 (`--out build/signoff/lane_mut_t3`) | [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 at ac78fe0 (`--out build/signoff/index_mut_t3`) | [mutant survivors](runs/mutant_survivors.rst) |
 | Coverage, lines and branches | 90% | passes at every level (index 99.7% and 99.6%), in CI | `signoff run --only coverage` at each level |
 | Lane cells | 22,000 planned, 66,000 allowed | 90,624 routed, buffers and ties aside (missed) | [closed lane](runs/lti_lane_close_1.rst) |
 | Index cells | 21,000 planned, 63,000 allowed | 88,675 routed, buffers and ties aside (missed) | [closed index](runs/lti_index_close_1.rst) |
@@ -82,6 +82,7 @@ Its last run, on a clean clone of commit `8281c90` with an empty `HOME`, passed 
 | `make model-test` | the model's self-checks |
 | `make bench BENCH_RUNS="workload errors"` | builds the testbench in Verilator and runs the named runs |
 | `make xcheck` | four-state simulation of the elaborated RTL in Icarus |
+| `make mutant-proofs` | equivalence proofs of mutant survivors against the RTL, each beside a caught mutant that its proof must refuse |
 | `make scan-shift LEVEL=lane` | shifts a pattern through every scan chain of a level's netlist (`NETLIST=`, default its placed database) |
 | `make lane-place`, `index-place`, `top-place` | the flow of a level through placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, `-check`, `-report`, `-image`) |
 | `make lane-views index-views VIEW_STAGE=4_cts` | each partition's LEF and Liberty at slow, typical and fast, each corner in a session of its own |
@@ -149,6 +150,11 @@ Each is also a row of `signoff/pending`.
   Descriptors between the lanes and the index). The top never reads `csr_addr[1:0]`, as the
   interface specification says.
 - Clock gates. No register bank is gated in this release, and the design has no clock gate cell.
+- Mutant survivors. The index draw's survivors 8, 15 and 20 change only packet timing, the order of
+  posting words and the drops of blocks that overflow a bank beside others, which the
+  specification leaves free, so no check can fail them and they are not equivalent. The top
+  draw's survivor 104 (`decode_active` left set at the decode end) is equivalent as far as random
+  malformed blocks show, but not proven ([record](runs/mutant_survivors.rst)).
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
 - The workload run has one cycle of margin (559 against 560), so a change that costs two cycles a
