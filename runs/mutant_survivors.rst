@@ -500,7 +500,7 @@ Proofs
 
 ``make mutant-proofs`` (``scripts/mutant_proofs.py``) writes each mutant as a copy of its module
 with the drawn copy of the loop changed, proves it against the RTL, and does the same for a mutant
-that the bench catches, which must fail. Its output at 6cc8538:
+that the bench catches, which must fail. Its output on the final RTL:
 
 .. code-block:: text
 

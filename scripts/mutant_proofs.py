@@ -164,7 +164,7 @@ def main():
     for proof in PROOFS:
         if options.names and proof["name"] not in options.names:
             continue
-        folder = os.path.join(options.out, proof["name"])
+        folder = os.path.join(os.path.abspath(options.out), proof["name"])
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
         mutant_path = write_mutant(proof, folder)
