@@ -644,4 +644,7 @@ Every run was ``signoff run signoff/NAME.toml --only lock,design,bench,mutants -
 and all items of each passed. Mutant 94 is caught by literals and mutant 10 by pagepool. An index
 draw started at 02cb177 was stopped when the literals case changed under it. The twelve runs pass
 on the RTL, the workload still gives 559 cycles per block, and they take about 12 s together.
-Coverage, gate-level simulation and the other sign-off checks were not run.
+Coverage at the top is unchanged at 2,643 of 2,660 lines and 922 of 933 branches (``signoff run
+signoff/lti_top.toml --only lock,design,bench,coverage -j 4 --out build/signoff/top_cov_t3`` at
+27733ed). Gate-level simulation, the lane's and the index's coverage and the other sign-off checks
+were not run.
