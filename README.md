@@ -21,7 +21,7 @@ SS), hold (+6.8 ps at FF), slew, clock slew, port-register skew, IR drop (1.28% 
 against 2%), routing with no marker, LVS, drc in its drawn windows, structure, crossings, power,
 bench, coverage and mutants. Only its levels check stays open, on the partitions. Flat clocks on
 extracted parasitics pass at every corner (skew 68 to 83 ps, insertion up to 578.5 ps), and flat
-timing passes in both modes at SS, TT and FF. Every open item stands in `signoff/pending`. The
+timing passes in both modes at SS, TT and FF. Every open sign-off item stands in `signoff/pending`. The
 figures below come from commit `4db2a5b` unless the row names another. Those layouts were built to
 the floorplan port budgets, and `make signoff` now rebuilds every level to the budgets from flat
 timing that sign-off and the hand-off read.
@@ -126,7 +126,9 @@ them unchanged.
 
 ## Open items
 
-Each is also a row of `signoff/pending`.
+The record item is the one row of `signoff/pending` that stays open at every level (with the top's
+levels check, which waits on the partitions). The others are weaknesses that no sign-off check
+counts, listed so that they are not lost.
 
 - Top global route. The global router counts the 13 nets across the index as overflow (1,755),
   since it will not put them on M7 there. Each must cross, as the specification's floorplan section
@@ -145,7 +147,8 @@ Each is also a row of `signoff/pending`.
   mission SDC, but the closed layouts in the table were built to the floorplan budgets before them.
   Four lane buses keep 15 to 21 ps between the top's use and the lane's room (`dsc_bank[1]`,
   `dsc_valid`, `dsc_bank[2]`, `sts_idle`), and the lane alone has 1.6 ps of slack on `sts_idle`.
-- Record. `runs/signoff.csv` has no row, since no level passes.
+- Record. `runs/signoff.csv` has no row yet. `make signoff` now records each level's figures from
+  its whole run of the clean build.
 - Unread inputs. The index never reads `ins_data` bits 2:0 of physical banks 4 to 7 (12 pins
   without timing arcs), nor bits 2:0 of a token at any bank, since a token's logical bank follows
   from the physical bank and the lane. Only the markers of logical banks 0 and 1, which always
