@@ -68,8 +68,12 @@ close_key = { cat $(call flow_results,$(1))/.lti_stamps.json flow/scripts/close_
 # of hold at the flow's fast corner gets delay cells, because the flow read the posting macros' write data
 # pins 2.3 ps better than sign-off, whose macro view is typical only (two missed by 1.1 ps).
 # Both partitions' supply straps end at the core's edge and are written as pins of 5.4 um pieces, the
-# top's crossing strap pitch (close_strap_ends.tcl).
-lane_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=1 LTI_STRAP_LAYER=M5 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.4
+# top's crossing strap pitch (close_strap_ends.tcl). Both put delay cells at endpoints under 5 ps of hold,
+# since hold inside a partition reads 4 to 6 ps worse in flat timing than alone. The resizer's own hold
+# repair is not used, because it inserts buffers that the final database cannot take (the rebuilt lane
+# stopped on one, FLW-0242).
+lane_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=1 LTI_STRAP_LAYER=M5 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.4 \
+  LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R LTI_CLOSE_DELAY_PS=10 LTI_CLOSE_HOLD_MARGIN=5
 lane_close_steps = close_rails close_strap_ends
 index_close_steps = close_strap_ends
 index_close_options = LTI_STRAP_LAYER=M6 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.4 LTI_CLOSE_MARGIN=30 LTI_CLOSE_STRAPS=0 \
