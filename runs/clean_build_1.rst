@@ -1,0 +1,84 @@
+Clean build, first part
+=======================
+
+``make signoff`` was started on a clean clone of commit ``bfdccbb`` with an empty build folder, the
+first build of the partitions to the port budgets from flat timing. The lane and the index build side
+by side, and their route stages and closure routes take turns on one lock, since each detailed route
+takes 31 to 36 GB of the machine's 47. Each step's start and end go to ``build/flow/wall_times.txt``.
+
+The clone was advanced three times while the build ran, each time before the step that reads the
+change. No input of a finished stage changed, and the stamps of the finished stages stayed equal
+(``flow_stamp.py show``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (UTC)
+     - Commit
+     - Change
+   * - 00:55
+     - ``bfdccbb``
+     - start, empty build folder
+   * - 01:30
+     - ``4043de1``
+     - the index's closure options name no net or pin of the first layout
+   * - 02:07
+     - ``90f5dda``
+     - the top's global route stage keeps its results through the route stage's check
+   * - 02:44
+     - ``ee63e07``
+     - the lane's closure puts delay cells at hold endpoints instead of the resizer's hold repair
+
+Lane closure stop
+-----------------
+
+The rebuilt lane's closure stopped two minutes in::
+
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |  -1.331 |  -1.331 | u_dsc_buffer.entry[7][11]$_DFFE_PP_/SI
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    [ERROR FLW-0242] the repair added hold18771, which the final database cannot take
+
+The closure repairs on the routed database and then makes the same edits on the final database from
+a list, which knows sized cells, split nets and delay cells but not the resizer's own buffers. The
+resizer's hold repair inserts buffers even when told to skip buffering. The first lane had no hold
+miss at this point, so the path was never taken. The lane now does what the index and the top do:
+each endpoint under 5 ps of hold at the fast corner gets delay cells (one BUFx2 for every 10 ps of
+shortfall, unless its setup slack would fall under the closure's margin). Five picoseconds is the
+amount by which hold inside a partition reads worse in flat timing than alone::
+
+    [INFO FLW-0250] u_dsc_buffer.entry[7][11]$_DFFE_PP_/SI: hold -1.3 ps, 1 delay cells
+    [INFO FLW-0250] u_tokenizer.skid_data[1][57]$_DFFE_PP_/SI: hold 5.0 ps, 1 delay cells
+    [INFO FLW-0251] 2 hold endpoints took delay cells, 0 had no setup room
+    worst slack max 10.0
+    worst slack min 5.2
+
+The lane's closure was run again by hand (``make lane-close`` with the route lock, then its views and
+hand-off), beside the build's index chain.
+
+Stages so far
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane
+     - Index
+   * - synthesis to clock tree
+     - 17 min
+     - 18 min
+   * - global route (overflow)
+     - 7 min (0)
+     - 12 min (0)
+   * - detailed route (violations)
+     - 67 min (0), 32.2 GB
+     - waiting on the lane's route from 01:14 to 02:27
+   * - placement and tree slack at SS, placement parasitics
+     - -59.6 and -9.0 ps
+     - -4.1 and -19.9 ps
+   * - setup slack after the global route's repair
+     - +0.35 ps
+     -
+
+The build's record (``make build-record``) is written when the build ends.
