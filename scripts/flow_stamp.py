@@ -22,6 +22,10 @@ STAGES = [
     ("final", "6_", "6_final.odb", {"REPORTS", "FINAL"}),
 ]
 SYNTH_EXTRAS = ("clock_period.txt", "mem.json")
+# The platform's final targets run from the report's log to the netlist, DEF and GDS, so an unchanged final
+# stage is touched in that order, its log included; alphabetical order made every resumed build redo them.
+FINAL_ORDER = ("6_1_fill.odb", "6_1_fill.sdc", "6_final.odb", "6_final.sdc", "log:6_report.log", "6_final.def",
+               "6_final.v", "6_final.spef", "6_1_merged.gds", "6_final.gds")
 
 
 def config_sections(level):
@@ -119,6 +123,23 @@ def results_dir(level):
     return os.path.join(ROOT, "build", "flow", f"lti_{level}", "results", "asap7", f"lti_{level}", "base")
 
 
+def touch_order(level, stage, outputs):
+    """Paths of an unchanged stage's results in the order that the platform's targets make them."""
+    folder = results_dir(level)
+    if stage != "final":
+        return [os.path.join(folder, name) for name in outputs]
+    logs = os.path.join(ROOT, "build", "flow", f"lti_{level}", "logs", "asap7", f"lti_{level}", "base")
+    ordered = [name for name in outputs if name not in FINAL_ORDER]
+    for name in FINAL_ORDER:
+        if name.startswith("log:"):
+            path = os.path.join(logs, name[4:])
+            if os.path.exists(path):
+                ordered.append(path)
+        elif name in outputs:
+            ordered.append(name)
+    return [name if os.path.isabs(name) else os.path.join(folder, name) for name in ordered]
+
+
 def stage_outputs(folder, stage, prefix):
     """A stage's results in the order they are made. The clock period file feeds synthesis, so it comes first."""
     names = sorted(name for name in os.listdir(folder) if name.startswith(prefix))
@@ -144,9 +165,9 @@ def check(level):
     for stage, prefix, finished, _ in STAGES:
         outputs = stage_outputs(folder, stage, prefix)
         if valid and stamps.get(stage) == hashes[stage] and finished in outputs:
-            for name in outputs:
+            for path in touch_order(level, stage, outputs):
                 moment += 0.01
-                os.utime(os.path.join(folder, name), (moment, moment))
+                os.utime(path, (moment, moment))
             print(f"flow_stamp: lti_{level} {stage} unchanged")
             continue
         kept = []
