@@ -6,7 +6,7 @@ first build of the partitions to the port budgets from flat timing. The lane and
 by side, and their route stages and closure routes take turns on one lock, since each detailed route
 takes 31 to 36 GB of the machine's 47. Each step's start and end go to ``build/flow/wall_times.txt``.
 
-The clone was advanced three times while the build ran, each time before the step that reads the
+The clone was advanced five times while the build ran, each time before the step that reads the
 change. No input of a finished stage changed, and the stamps of the finished stages stayed equal
 (``flow_stamp.py show``).
 
@@ -28,6 +28,12 @@ change. No input of a finished stage changed, and the stamps of the finished sta
    * - 02:44
      - ``ee63e07``
      - the lane's closure puts delay cells at hold endpoints instead of the resizer's hold repair
+   * - 04:45
+     - ``1b3be07``
+     - records only; ``make signoff`` started again once both partitions were closed
+   * - 04:52
+     - ``e2b4ec3``
+     - an unchanged final stage is touched in the order of the platform's targets
 
 Lane closure stop
 -----------------
@@ -68,17 +74,36 @@ Stages so far
    * - synthesis to clock tree
      - 17 min
      - 18 min
-   * - global route (overflow)
-     - 7 min (0)
-     - 12 min (0)
-   * - detailed route (violations)
-     - 67 min (0), 32.2 GB
-     - waiting on the lane's route from 01:14 to 02:27
    * - placement and tree slack at SS, placement parasitics
      - -59.6 and -9.0 ps
      - -4.1 and -19.9 ps
+   * - global route (overflow)
+     - 7 min (0)
+     - 12 min (0)
    * - setup slack after the global route's repair
      - +0.35 ps
-     -
+     - not read
+   * - detailed route (violations, peak memory)
+     - 67 min (0, 32.2 GB), from 01:25
+     - 56 min (0, 36.1 GB), after the lane's, from 02:39
+   * - closure repair at the flow's extraction, setup and hold before and after
+     - +10.0 ps after, hold -1.3 to +5.2 ps, 2 delay cells
+     - -9.2 to +30.3 ps, hold -0.1 to +4.8 ps, 30 delay cells (28 of them at macro write data pins),
+       93 cells resized
+   * - closure route
+     - 21 min, clean at the first attempt
+     - stopped on DRT-1231 (``g_bank[7].u_bank.pend_word_q[50]/SE``), routed again without that net's
+       wires, clean
+   * - closed
+     - 04:07, views 04:10
+     - 04:41, views 04:44
 
-The build's record (``make build-record``) is written when the build ends.
+With the routes taking turns, the two partitions were closed 3 h 49 min after the start, of which the
+lane's closure route waited 68 minutes for the index's route.
+
+The restart at 04:45 found every partition stage unchanged, but redid both partitions' final report
+and GDS merge, because the stamp check touched the final results in alphabetical order and not the
+report's log. The check now touches them in the order of the platform's targets.
+
+The top's stages, the sign-off runs and the project's own scripts were still to come when this record
+was written. The build's record (``make build-record``) is written when the build ends.
