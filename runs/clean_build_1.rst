@@ -88,7 +88,7 @@ Stages so far
      - 56 min (0, 36.1 GB), after the lane's, from 02:39
    * - closure repair at the flow's extraction, setup and hold before and after
      - +10.0 ps after, hold -1.3 to +5.2 ps, 2 delay cells
-     - -9.2 to +30.3 ps, hold -0.1 to +4.8 ps, 30 delay cells (28 of them at macro write data pins),
+     - -9.2 to +30.3 ps, hold -0.1 to +4.8 ps, 30 delay cells (17 of them at macro write data pins),
        93 cells resized
    * - closure route
      - 21 min, clean at the first attempt
