@@ -149,6 +149,9 @@ counts, listed so that they are not lost.
   `dsc_valid`, `dsc_bank[2]`, `sts_idle`), and the lane alone has 1.6 ps of slack on `sts_idle`.
 - Record. `runs/signoff.csv` has no row yet. `make signoff` now records each level's figures from
   its whole run of the clean build.
+- Clean build. A clean build by `make signoff` has closed the lane and the index to the budgets from
+  flat timing ([record](runs/clean_build_1.rst)). The top, the sign-off runs and the project's own
+  scripts on it are still to run, so the figures in the table are still those of the earlier layouts.
 - Unread inputs. The index never reads `ins_data` bits 2:0 of physical banks 4 to 7 (12 pins
   without timing arcs), nor bits 2:0 of a token at any bank, since a token's logical bank follows
   from the physical bank and the lane. Only the markers of logical banks 0 and 1, which always
