@@ -105,5 +105,8 @@ The restart at 04:45 found every partition stage unchanged, but redid both parti
 and GDS merge, because the stamp check touched the final results in alphabetical order and not the
 report's log. The check now touches them in the order of the platform's targets.
 
-The top's stages, the sign-off runs and the project's own scripts were still to come when this record
-was written. The build's record (``make build-record``) is written when the build ends.
+The views of both partitions were written again at 04:53 and the top's stages began. The top, the
+sign-off runs and the project's own scripts were still to come when this record was written. Early
+whole sign-off runs of the two partitions (``build/signoff/lti_lane.c1`` and ``lti_index.c1``) were
+started beside the top's flow for a first look. They are not the build's own runs, and they ran in a
+folder where sign-off found no lock to compare. The build's record (``make build-record``) is written when the build ends.
