@@ -105,7 +105,40 @@ The restart at 04:45 found every partition stage unchanged, but redid both parti
 and GDS merge, because the stamp check touched the final results in alphabetical order and not the
 report's log. The check now touches them in the order of the platform's targets.
 
-The views of both partitions were written again at 04:53 and the top's stages began. The top, the
+The views of both partitions were written again at 04:53 and the top's stages began.
+
+First sign-off findings
+-----------------------
+
+The early whole runs of both partitions fail one check so far, static IR drop on VSS, by about 5%
+(the rest of each run had not ended when this record was written)::
+
+    FAIL  ir           1 of 2 items passed, 1553 s
+            fail drop/VSS: 0.52357 % (at most 0.5), 3.67 mV at lti_macro_clkbuf_2 (116.856, 202.5)
+    FAIL  ir           1 of 2 items passed, 1208 s
+            fail drop/VSS: 0.52686 % (at most 0.5), 3.69 mV at clkbuf_6_22__f_core_clk (87.372, 44.82)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Earlier closure
+     - Clean build
+     - Worst point now
+   * - lane
+     - 0.37% (2.62 mV), the same macro clock buffers
+     - 0.52% (3.67 mV)
+     - ``lti_macro_clkbuf_2`` and ``_3`` in the top rows beside the east macro column
+   * - index
+     - 0.49% (3.46 mV), at the Bloom macros
+     - 0.53% (3.69 mV)
+     - two stacked clock buffers at x 87.4 um (``clkbuf_6_22__f`` and ``clkbuf_6_21__f``)
+
+Total power and the average drop are unchanged (63.4 mW and 0.09 mV at the lane), so the miss is
+local. At the lane, the closure's rail step carried 70 VSS rails on to a strap beyond their end and
+left 56 (80 and 46 before), because routes blocked the stack on more straps. The rows beside the
+east macro column, where the macro clock buffers stand, are the first suspects. At the index, the
+tree builder put its largest buffers on one column. Neither cause has been confirmed. The top, the
 sign-off runs and the project's own scripts were still to come when this record was written. Early
 whole sign-off runs of the two partitions (``build/signoff/lti_lane.c1`` and ``lti_index.c1``) were
 started beside the top's flow for a first look. They are not the build's own runs, and they ran in a
