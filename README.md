@@ -152,6 +152,8 @@ counts, listed so that they are not lost.
 - Clean build. A clean build by `make signoff` has closed the lane and the index to the budgets from
   flat timing ([record](runs/clean_build_1.rst)). The top, the sign-off runs and the project's own
   scripts on it are still to run, so the figures in the table are still those of the earlier layouts.
+  Early sign-off runs of the rebuilt partitions miss static IR drop on VSS by about 5% (lane 0.52%,
+  index 0.53%, against 0.5%), at clock buffers, where the earlier closures read 0.37% and 0.49%.
 - Unread inputs. The index never reads `ins_data` bits 2:0 of physical banks 4 to 7 (12 pins
   without timing arcs), nor bits 2:0 of a token at any bank, since a token's logical bank follows
   from the physical bank and the lane. Only the markers of logical banks 0 and 1, which always
