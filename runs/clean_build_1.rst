@@ -110,8 +110,10 @@ The views of both partitions were written again at 04:53 and the top's stages be
 First sign-off findings
 -----------------------
 
-The early whole runs of both partitions fail one check so far, static IR drop on VSS, by about 5%
-(the rest of each run had not ended when this record was written)::
+The early whole runs of both partitions fail one check, static IR drop on VSS, by about 5%. The
+lane's run ended ``SIGNOFF FAIL lti_lane (not signed off): 26 passed; failed: ir; open: record``, so
+its setup and hold with the budgets from flat timing, DRC and LVS pass. The index's run had not
+ended when this record was written::
 
     FAIL  ir           1 of 2 items passed, 1553 s
             fail drop/VSS: 0.52357 % (at most 0.5), 3.67 mV at lti_macro_clkbuf_2 (116.856, 202.5)

@@ -75,8 +75,9 @@ checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation and the flat scripts' fail case.
-Its last run, on a clean clone of commit `8281c90` with an empty `HOME`, passed 15 of 15 steps in
-20 minutes: the lane's synthesis and placement and the four-state simulation run side by side.
+Its last run, on a clean clone of commit `032bf80` with an empty `HOME`, passed 16 of 16 steps in
+28 minutes beside the clean build (20 minutes on `d9eaa74` with the machine less loaded): the lane's
+synthesis and placement and the four-state simulation run side by side.
 
 | Target | What it does |
 |---|---|
