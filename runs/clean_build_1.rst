@@ -105,15 +105,24 @@ The restart at 04:45 found every partition stage unchanged, but redid both parti
 and GDS merge, because the stamp check touched the final results in alphabetical order and not the
 report's log. The check now touches them in the order of the platform's targets.
 
-The views of both partitions were written again at 04:53 and the top's stages began.
+The views of both partitions were written again at 04:53 and the top's stages began. The top was
+synthesized, placed and given its tree by 05:12, and its global route stage took 9 minutes::
+
+    [INFO FLW-0142] guides over the index: 13 segments of 13 nets moved to M7
+    worst slack max 1.4
+    worst slack min 14.3
+    Total          8388573        722404            8.61%             0 /  2 / 1755
+
+Its overflow is that of the 13 nets across the index, as expected, and its results carry their
+own stamp. The top's detailed route began at 05:22.
 
 First sign-off findings
 -----------------------
 
 The early whole runs of both partitions fail one check, static IR drop on VSS, by about 5%. The
 lane's run ended ``SIGNOFF FAIL lti_lane (not signed off): 26 passed; failed: ir; open: record``, so
-its setup and hold with the budgets from flat timing, DRC and LVS pass. The index's run had not
-ended when this record was written::
+its setup and hold with the budgets from flat timing, DRC and LVS pass. The index's run ended the
+same way (``26 passed; failed: ir; open: record``)::
 
     FAIL  ir           1 of 2 items passed, 1553 s
             fail drop/VSS: 0.52357 % (at most 0.5), 3.67 mV at lti_macro_clkbuf_2 (116.856, 202.5)
