@@ -417,7 +417,14 @@ REBUDGET_SOURCE ?= $(REBUDGET_LOGS)
 rebudget:
 	$(PYTHON) scripts/rebudget.py $(REBUDGET_LOGS) --source "$(REBUDGET_SOURCE)"
 
-# Both scripts on a small three-level case: they must pass on it, and fail on a missing SPEF, on a
+# The committed budgets against a new measurement (the rebudget's "after"): each budget must lie between
+# the top's use and the partition's room in every placement. Writes nothing, and fails on a budget outside.
+.PHONY: rebudget-check
+rebudget-check:
+	$(PYTHON) scripts/rebudget.py $(REBUDGET_LOGS) --check constraints
+
+# The budget check on a hand-written measurement (it must pass the good budgets and fail the tight ones), then
+# both scripts on a small three-level case: they must pass on it, and fail on a missing SPEF, on a
 # SPEF of another netlist, on a partition that no path leaves and on a tightened clock limit.
 FLAT_CASE := $(FLAT_OUT)/case
 flat_case = $(MAKE) --no-print-directory FLAT_OUT=$(FLAT_OUT)/case_$(1) FLAT_TOP=$(FLAT_CASE)/top \
@@ -425,6 +432,10 @@ flat_case = $(MAKE) --no-print-directory FLAT_OUT=$(FLAT_OUT)/case_$(1) FLAT_TOP
   FLAT_MODES=func FLAT_CORNERS=slow
 
 flat-check:
+	mkdir -p $(FLAT_OUT)
+	$(PYTHON) scripts/rebudget.py tests/cases/rebudget/budget_slow.log --check tests/cases/rebudget/good
+	! $(PYTHON) scripts/rebudget.py tests/cases/rebudget/budget_slow.log --check tests/cases/rebudget/tight > $(FLAT_OUT)/case_rebudget.log
+	grep -q "^CHECK lane input cin_valid .* FAIL" $(FLAT_OUT)/case_rebudget.log
 	$(PYTHON) tests/cases/flat/make_case.py $(FLAT_CASE)
 	$(call flat_case,good,index) flat-timing flat-clocks
 	! $(call flat_case,missing,index_missing) flat-timing > $(FLAT_OUT)/case_missing.log 2>&1
@@ -441,4 +452,4 @@ flat-check:
 	grep -q "^PORT SS index output d_out [0-9.]* ps" $(FLAT_OUT)/case_ports.log
 	! $(call flat_case,ports_tied,index_tied) port-slack PORT_LEVEL=index PORT_SDC=tests/cases/flat/case_partition.sdc > $(FLAT_OUT)/case_ports_tied.log 2>&1
 	grep -q "^PORT SS index output d_out none" $(FLAT_OUT)/case_ports_tied.log
-	@echo "flat_check: both scripts passed the good case and failed the four bad ones, the budget script failed on the missing SPEF, and the port slack script failed on the tied output"
+	@echo "flat_check: both scripts passed the good case and failed the four bad ones, the budget script failed on the missing SPEF, the port slack script failed on the tied output, and the budget check failed on a budget above the room"

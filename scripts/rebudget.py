@@ -139,14 +139,56 @@ def write_sdc(path, rows, source):
         handle.write("\n".join(lines) + "\n")
 
 
+SDC_LINE = re.compile(r"^set_(input|output)_delay \{\*\}\$outside -max (\d+) \[get_ports \{(\S+)\}\]$")
+
+
+def check(folder, buses, pins):
+    """Each budget of the SDCs in the folder against the top's use and the partition's room, as measured now."""
+    failed = 0
+    print("CHECK level direction ports | budget (ps) | top use, partition room (ps) | top margin, partition margin")
+    for level in ("lane", "index"):
+        path = f"{folder}/lti_{level}_rebudget.sdc"
+        budgets = 0
+        with open(path) as handle:
+            for line in handle:
+                line = line.strip()
+                if not line.startswith("set_input_delay") and not line.startswith("set_output_delay"):
+                    continue
+                match = SDC_LINE.match(line)
+                if not match:
+                    sys.exit(f"rebudget: unparsed line in {path}: {line}")
+                direction, budget, ports = match.group(1), int(match.group(2)), match.group(3)
+                if ports.endswith("[*]") or "[" not in ports:
+                    key, measured = (level, direction, ports.removesuffix("[*]")), buses
+                else:
+                    key, measured = (level, direction, ports), pins
+                if key not in measured:
+                    sys.exit(f"rebudget: {level} {direction} {ports} of {path} is not in the measurement")
+                use, use_at, room, room_at = window(level, direction, ports, measured[key])
+                top, partition = budget - use, room - budget
+                verdict = "ok" if top >= 0 and partition >= 0 else "FAIL"
+                failed += verdict == "FAIL"
+                budgets += 1
+                print(f"CHECK {level} {direction} {ports} | {budget} | {use:.1f} ({use_at}), {room:.1f} ({room_at}) | "
+                      f"{top:.1f}, {partition:.1f} {verdict}")
+        if not budgets:
+            sys.exit(f"rebudget: no budgets in {path}")
+    print(f"CHECK {failed} budgets outside the measured window")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", nargs="+", help="budget_slow.log of make flat-budget, one or more")
     parser.add_argument("--out", default="constraints", help="folder for lti_LEVEL_rebudget.sdc")
     parser.add_argument("--source", default=None, help="the run named in the generated files")
+    parser.add_argument("--check", metavar="FOLDER", default=None,
+                        help="write nothing: check the budgets of FOLDER/lti_LEVEL_rebudget.sdc against the logs")
     args = parser.parse_args()
 
     buses, pins = read_logs(args.logs)
+    if args.check:
+        sys.exit(check(args.check, buses, pins))
     rows = []
     for level, direction, group, ports, old in GROUPS:
         if (level, direction, group) not in buses:
