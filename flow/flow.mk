@@ -308,17 +308,32 @@ signoff:
 	@$(call timed,top-views,$(MAKE) top-handoff top-views VIEW_STAGE=6_final)
 	@$(call timed,handoff,$(MAKE) handoff)
 	status=0; \
-	$(MAKE) -k -j 2 signoff-lane signoff-index || status=1; \
-	$(MAKE) -k -j 2 signoff-top signoff-own || status=1; \
+	$(MAKE) -k -j 3 signoff-lane signoff-index signoff-own || status=1; \
+	$(MAKE) -k -j 3 top-runs release-lane release-index || status=1; \
 	$(MAKE) build-record || status=1; \
 	exit $$status
 
-# The top's levels check reads the partitions' runs, so those come first, side by side. The top's run, with
-# its drc the longest, then goes beside the project's own scripts. Each run records its figures in
-# runs/signoff.csv, which is then committed.
-.PHONY: signoff-lane signoff-index signoff-top signoff-own
-signoff-lane signoff-index signoff-top: signoff-%:
+# Each level has a run that records its figures in runs/signoff.csv, which is then committed, and a release
+# run (--release: every check, and an open item fails), which compares its figures with that record. The
+# top's levels check reads the partitions' runs, so those come first, side by side. The top's record run
+# leaves out drc, which gives no recorded figure and takes most of the top's two hours; its release run,
+# which follows it, runs drc with the rest.
+SIGNOFF_TOP_RECORD := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,\
+  placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,\
+  exceptions,rebuilt,levels,goals,faults
+.PHONY: signoff-lane signoff-index signoff-top top-runs release-lane release-index release-top signoff-own
+signoff-lane signoff-index: signoff-%:
 	@$(call timed,signoff-$*,signoff run signoff/lti_$*.toml -j 4 --record --out build/signoff/lti_$*.full)
+
+signoff-top:
+	@$(call timed,signoff-top,signoff run signoff/lti_top.toml -j 4 --record --only $(subst $(eval) ,,$(SIGNOFF_TOP_RECORD)) \
+	  --out build/signoff/lti_top.record)
+
+release-lane release-index release-top: release-%:
+	@$(call timed,release-$*,signoff run signoff/lti_$*.toml -j 4 --release --out build/signoff/lti_$*.release)
+
+top-runs:
+	status=0; $(MAKE) signoff-top || status=1; $(MAKE) release-top || status=1; exit $$status
 
 signoff-own:
 	status=0; \

@@ -67,6 +67,19 @@ def wall_times(path):
     return steps
 
 
+def unmet(report):
+    """The items of a run that did not pass, as its report gives them."""
+    lines = []
+    for name, check in report["checks"].items():
+        if check["status"] in ("pass", "n/a"):
+            continue
+        items = [item for item in check["items"] if item["status"] != "pass"]
+        lines += [f"{name} {check['status']}: {item['name']} {item['status']}: {item['text']}" for item in items]
+        if not items:
+            lines.append(f"{name} {check['status']}")
+    return lines
+
+
 def level_record(level, options, steps):
     base = os.path.join(options.build, "flow", f"lti_{level}", "logs", "asap7", f"lti_{level}", "base")
     close = os.path.join(options.build, "flow", f"lti_{level}", "logs", "asap7", f"lti_{level}", "close")
@@ -94,22 +107,31 @@ def level_record(level, options, steps):
     rows.append(("closure repair and route", setup, tns, hold, "", count, ""))
     quotes.append(("close/close_repair.log and close/5_2_route.log", lines + route_lines))
 
-    report = json.loads(read(os.path.join(options.signoff, f"lti_{level}.full", "report.json")))
+    # The release run is whole at every level, so its figures go in the table. The record run (the top's leaves
+    # out drc) wrote runs/signoff.csv, with which the release run compares.
+    recorded = "record" if level == "top" else "full"
+    record_report = json.loads(read(os.path.join(options.signoff, f"lti_{level}.{recorded}", "report.json")))
+    report = json.loads(read(os.path.join(options.signoff, f"lti_{level}.release", "report.json")))
+    if not report.get("release") or report.get("not_run"):
+        raise Missing(f"lti_{level}.release/report.json is not a whole release run")
     figures = report["figures"]
     needed = ("setup_slack_func_SS_ns", "hold_slack_ns", "drc_violations", "router_violations", "cell_area_um2",
               "utilisation_pct")
     absent = [name for name in needed if name not in figures]
     if absent:
-        raise Missing(f"lti_{level}.full/report.json has no {', '.join(absent)}")
+        raise Missing(f"lti_{level}.release/report.json has no {', '.join(absent)}")
     rows.append(("sign-off, extracted", f"{figures['setup_slack_func_SS_ns'] * 1000:.1f}", "",
                  f"{figures['hold_slack_ns'] * 1000:.1f}", "", f"{figures['drc_violations']:.0f} (drc), "
                  f"{figures['router_violations']:.0f} (router)", f"{figures['cell_area_um2']:.0f}"))
-    quotes.append((f"signoff run, build/signoff/lti_{level}.full", [f"SIGNOFF {report['verdict']} lti_{level}"]))
+    quotes.append((f"signoff run --record, build/signoff/lti_{level}.{recorded}",
+                   [f"SIGNOFF {record_report['verdict']} lti_{level}"] + unmet(record_report)))
+    quotes.append((f"signoff run --release, build/signoff/lti_{level}.release",
+                   [f"SIGNOFF {report['verdict']} lti_{level}"] + unmet(report)))
 
     out = [f"lti_{level}", "-" * (len(level) + 4), ""]
     times = []
     for step in (f"{level}-cts", f"{level}-route", f"{level}-final", f"{level}-close", f"{level}-views",
-                 f"signoff-{level}", "top-grt" if level == "top" else None):
+                 f"signoff-{level}", f"release-{level}", "top-grt" if level == "top" else None):
         if step and step in steps and steps[step]["runs"]:
             minutes, status = steps[step]["runs"][-1]
             times.append(f"{step} {minutes:.0f} min" + ("" if status == 0 else f" (status {status})"))
