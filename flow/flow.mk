@@ -308,8 +308,9 @@ signoff:
 	@$(call timed,top-views,$(MAKE) top-handoff top-views VIEW_STAGE=6_final)
 	@$(call timed,handoff,$(MAKE) handoff)
 	status=0; \
-	$(MAKE) -k -j 3 signoff-lane signoff-index signoff-own || status=1; \
-	$(MAKE) -k -j 3 top-runs release-lane release-index || status=1; \
+	$(MAKE) -k -j 2 signoff-lane signoff-index || status=1; \
+	$(MAKE) -k -j 2 release-lane release-index || status=1; \
+	$(MAKE) -k -j 2 top-runs signoff-own FLAT_JOBS=1 || status=1; \
 	$(MAKE) build-record || status=1; \
 	exit $$status
 
@@ -317,7 +318,9 @@ signoff:
 # run (--release: every check, and an open item fails), which compares its figures with that record. The
 # top's levels check reads the partitions' runs, so those come first, side by side. The top's record run
 # leaves out drc, which gives no recorded figure and takes most of the top's two hours; its release run,
-# which follows it, runs drc with the rest.
+# which follows it, runs drc with the rest. Memory sets the order: two partition runs side by side peak
+# near 30 GB and a top run near 15 GB, and on the clean build a top release run beside the partitions'
+# was killed for memory twice. So the top's runs go beside the own scripts alone, one flat session at a time.
 SIGNOFF_TOP_RECORD := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,\
   placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,\
   exceptions,rebuilt,levels,goals,faults
@@ -335,6 +338,8 @@ release-lane release-index release-top: release-%:
 top-runs:
 	status=0; $(MAKE) signoff-top || status=1; $(MAKE) release-top || status=1; exit $$status
 
+# Flat timing and flat clocks run this many sessions at once, each near 7.5 GB.
+FLAT_JOBS ?= 3
 signoff-own:
 	status=0; \
 	$(MAKE) check-floorplan FLOORPLAN_LEVELS="lane index top" FLOORPLAN_STAGE=6_final || status=1; \
@@ -343,8 +348,8 @@ signoff-own:
 	$(MAKE) scan-shift LEVEL=top NETLIST=$(TOP_CLOSE)/6_final.odb \
 	  PARTITIONS="$(LANE_CLOSE)/6_final.odb $(INDEX_CLOSE)/6_final.odb" || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) -j 3 flat-timing || status=1; \
-	$(MAKE) -j 3 flat-clocks || status=1; \
+	$(MAKE) -j $(FLAT_JOBS) flat-timing || status=1; \
+	$(MAKE) -j $(FLAT_JOBS) flat-clocks || status=1; \
 	exit $$status
 
 # The build's record (runs/clean_build.rst): placement and tree slack from each level's report, overflow and
