@@ -80,6 +80,18 @@ def read_logs(paths):
 
 def window(level, direction, name, measured):
     """The budgets that both the top's use and the partition's room allow, over every placement."""
+    # A port that two sessions both measured (sts_idle and core_rst are on the lane and the index) counts
+    # once a placement, at its worst.
+    placements = {}
+    for partition, use, use_at, room, room_at in measured:
+        if partition in placements:
+            _, kept_use, kept_use_at, kept_room, kept_room_at = placements[partition]
+            if kept_use > use:
+                use, use_at = kept_use, kept_use_at
+            if kept_room < room:
+                room, room_at = kept_room, kept_room_at
+        placements[partition] = (partition, use, use_at, room, room_at)
+    measured = list(placements.values())
     if len(measured) != (4 if level == "lane" else 1):
         sys.exit(f"rebudget: {level} {direction} {name} measured in {len(measured)} placements")
     use = max(measured, key=lambda item: item[1])
