@@ -8,13 +8,12 @@ once and placed four times in the top, the index (``lti_index``) is built once, 
 registers and reset behaviour are defined in the interface specification. The derivation of the
 sizes and budgets is in the Sibia-LTI specification and the constraint notes.
 
-Every measured figure below names the run that made it. Most come from the closed layouts, which are
-the lane and index closures (run records "Lane closure stage, first pass" and "Index closure stage,
-first pass") and the final closure of the top's seventh pass (run record "Top, seventh pass"). A
-clean rebuild of every level (``make signoff``) is under way and will replace these layouts. It is
-the first build of the partitions to the port budgets given here rather than to the floorplan
-budgets, so every figure marked *closed layouts* must be read again from it. The budgets and the
-placements are set by committed files and do not change with the rebuild.
+Every measured figure below names the run that made it. They come from the release build of
+release 1.0, one clean build of every level by ``make signoff`` (run record "Clean build (release
+1.0)"), unless they are marked as from the *closed layouts*: the earlier lane and index closures and
+the top's seventh pass, which were built to the floorplan budgets. The partitions of the release
+build are the first built to the port budgets given here. The budgets and the placements are set by
+committed files.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -335,12 +334,19 @@ The ports that the rebudget leaves out keep the floorplan budgets of the mission
 520 ps on the index. In shift mode the scan ports of both partitions get 3,500 ps each way, and
 every other port keeps the shift SDC's 580 / 500 ps (lane) or 600 / 520 ps (index).
 
-* Four lane windows are narrow: ``dsc_bank[1]`` (14.6 ps between use and room), ``dsc_valid``
-  (18.9 ps), ``dsc_bank[2]`` (19.6 ps) and ``sts_idle`` (21.1 ps). A change on either side of these
-  boundaries needs flat timing again.
-* Timed alone with these budgets on the closed layouts, the lane's worst port slack is +1.6 ps on
-  ``sts_idle`` (``make port-slack``), and sign-off setup at SS is +1.5 ps for the lane
-  (``build/signoff/lane_rebudget``) and +30.6 ps for the index (``build/signoff/index_rebudget``).
+* Measured again on the release build, whose partitions were built to these budgets (``make
+  flat-budget``, runs ``build/flat_after_lane2`` and ``build/flat_after_index``; run record "Port
+  budgets after the rebuild"), 30 of the 32 budgets lie between the top's use and the partition's
+  room. Two lane outputs do not, both at ``u_lane3``: the top uses 688.2 ps of ``dsc_valid``
+  (budget 680) and 728.5 ps of ``dsc_bank[2]`` (budget 710), while the lane leaves 45.2 and
+  64.3 ps of room beyond them. The whole paths meet timing flat. A lane closed to use all of its
+  ``dsc_bank[2]`` or ``dsc_valid`` budget would not meet the top as built; moving 10 and 20 ps of
+  those budgets to the top would close both.
+* The narrowest windows on the release build are the index's ``ins_lane`` (0.4 ps of room beyond
+  its budget), ``m_axis_tready`` (10.0 ps) and the lane's ``sts_idle`` (4.7 ps on the top's
+  side). A change on either side of these boundaries needs flat timing again.
+* Sign-off setup at SS with these budgets is +20.7 ps for the lane and +25.3 ps for the index on
+  the release build (``build/signoff/lti_lane.release``, ``lti_index.release``).
 * Partition input bits that the partition never reads are listed in the interface specification.
   They have no timing arc in the partition's Liberty view.
 
@@ -476,37 +482,41 @@ the top's tree-stage estimates (FLW-0234 lines of the seventh pass). The last tw
 ``build/flat8``). The flat script counts a partition's arrival from the first cell on its clock
 net, because the boundary pin is no timing node in a flat netlist.
 
-.. list-table:: Flat clocks on the closed layouts (``build/flat8``, ps)
+.. list-table:: Flat clocks at SS (ps)
    :header-rows: 1
 
    * - Figure
-     - SS
-     - TT
-     - FF
+     - Closed layouts (``build/flat8``)
+     - Release build (``build/flat``)
      - Limit
-   * - latest register, top / lanes / index
-     - 558.2 / 568.3 / 578.5
-     - 442.8 / 444.7 / 454.1
-     - 392.8 / 379.3 / 387.0
+   * - latest register, top
+     - 558.2
+     - 604.2 (over)
+     - 590
+   * - latest register, lanes / index
+     - 568.3 / 578.5
+     - 521.1 to 564.9 / 575.7
      - 590
    * - inside a partition, lane / index
      - 254.0 / 323.6
-     - 194.1 / 253.2
-     - 162.0 / 214.8
+     - 244.0 to 248.7 / 333.6
      - 350
    * - skew over all registers
      - 82.9
-     - 68.0
-     - 70.8
+     - 119.0 (over)
      - 100
    * - ``reg_clk`` latest register, skew
      - 170.6, 62.4
-     - 138.0, 52.5
-     - 123.0, 47.3
+     - 170.8, 61.8
      - 590, 100
 
+On the release build the top's latest registers are the 170 on six leaves of the north strip that
+one repeater feeds from the crossbar band (run record "Clean build (release 1.0)"); every other
+figure passes. The closed layouts' TT and FF figures were 68.0 and 70.8 ps of skew.
+
 The chip should clock the NoC bridge's and the segment writer's boundary flops at about the top's
-register arrival (495.6 to 558.2 ps at SS), since the top's port budgets count from the mean of it.
+register arrival (a mean of 480.7 ps at SS on the release build, its port registers from 454 to
+561 ps), since the top's port budgets count from the mean of it.
 
 Resets
 ------
@@ -605,11 +615,11 @@ Every scan flop (SDFH) inverts, so a chain of odd length comes out inverted.
      - 86
      - true
 
-The lengths are of the closed layouts, 67,597 scan flops in all. They come from ``make scan-shift
-LEVEL=top`` on the top's final closure with the closed partitions, which shifted all 22 chains and
-failed as it must on a copy with chain 0 cut (``build/scan``, run record "Top, seventh pass"), and
-from the lane's and index's own runs in their closure records. The chains are stitched by x after
-placement (``flow/scripts/scan_stitch.tcl``), so the rebuild will give other lengths. Chain 20
+The lengths are of the release build, 67,597 scan flops in all, the same as on the closed layouts.
+They come from ``make scan-shift LEVEL=top`` on the top's final closure with the closed partitions,
+which shifted all 22 chains and failed as it must on a copy with chain 0 cut, and from the lane's
+and the index's own runs, which shifted their four chains each (``build/scan`` of the release
+build). The chains are stitched by x after placement (``flow/scripts/scan_stitch.tcl``). Chain 20
 sets the load time, 5,462 shift cycles or 54.6 us at 100 MHz.
 
 Power
@@ -620,7 +630,7 @@ between the levels, because their drops add. Each partition gets 0.5%, counted f
 supply pins, and the top's grid 2.0%, counted from the top's M9 pins. The drop of the
 chip's grid above those pins is outside the block's budget.
 
-.. list-table:: Static IR drop at 0.70 V, TT, workload activity (closed layouts)
+.. list-table:: Static IR drop at 0.70 V, TT, workload activity (release build)
    :header-rows: 1
 
    * - Level
@@ -631,27 +641,30 @@ chip's grid above those pins is outside the block's budget.
      - Run
    * - Lane
      - 0.5%
-     - 0.23%
-     - 0.37% (2.6 mV)
-     - 63.3 mW
-     - ``build/signoff/lti_lane.s9``
+     - 0.22%
+     - 0.52% (3.67 mV), over the share
+     - 63.4 mW
+     - ``build/signoff/lti_lane.release``
    * - Index
      - 0.5%
      - 0.49%
-     - 0.49% (3.5 mV)
-     - 112.9 mW
-     - ``build/signoff/lti_index.s9``
+     - 0.53% (3.69 mV), over the share
+     - 113.0 mW
+     - ``build/signoff/lti_index.release``
    * - Top
      - 2.0%
-     - 1.28%
-     - 1.35% (9.5 mV)
-     - 389.0 mW, whole block
-     - ``build/signoff/lti_top.p8``
+     - 1.27%
+     - 1.37% (9.6 mV)
+     - 388.1 mW, whole block
+     - ``build/signoff/lti_top.record``
 
-The worst sum through two levels is 1.35% + 0.49% = 1.84%. The top's analysis takes each
+The worst sum through two levels is 1.37% + 0.53% = 1.90%, within the 2.5% of the block. The
+partitions' VSS figures are over their 0.5% share: at each hot spot two clock buffers share a
+ground rail at its end beside a macro (run record "Partitions' static IR drop on VSS"). On the
+closed layouts the lane read 0.37% and the index 0.49%. The top's analysis takes each
 partition's power from its own sign-off (``[power]`` in ``signoff/lti_top.toml``, 63.3 mW a lane
-and 112.9 mW for the index) and feeds it into the top's grid at the partition's supply pin shapes,
-an equal share at the middle of each shape.
+and 112.9 mW for the index, from the closed layouts) and feeds it into the top's grid at the
+partition's supply pin shapes, an equal share at the middle of each shape.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -756,11 +769,17 @@ on a partition that no path leaves and on a partition limit of 10 ps.
 Not checked
 -----------
 
-* The block is not signed off. The closed lane and index pass every sign-off check but record, and
-  the top every check but levels (``signoff/pending``).
-* Every figure marked as from the closed layouts predates the partitions being built to the
-  rebudget. Flat timing, flat clocks, the flat budget, the IR drop and the chain lengths have not
-  been measured on the rebuild, and the budgets have not been derived again from it.
+* The block is not signed off. On the release build the lane's and the index's release runs fail
+  only IR drop on VSS (0.52% and 0.53% against 0.5%), and the top's record run fails only its
+  port-register skew (80.6 ps at SS against 47.15 ps, 26 of 525 port registers, on six leaves of
+  the north strip) with its levels check open on the partitions (``signoff/pending``). The 26 are
+  the input skid's registers behind ``s_axis``, one dispatcher flag and the last flop of scan chain
+  20, so these arrive up to 80 ps after the mean from which the top's port budgets count.
+* Flat clocks on the release build fail at SS (``make flat-clocks``): the top's latest register
+  arrives at 604.2 ps of insertion against 590, and skew across the hierarchy is 119.0 ps against
+  100, from the same late branch of the top's tree. The partitions' own insertion passes (244.0 to
+  248.7 ps in the lanes, 333.6 ps in the index, against 350), as does every partition pin's
+  latest register (521.1 to 575.7 ps).
 * The SRAM macros have typical-only views, so every timing figure that passes through a macro is an
   estimate.
 * The hold budget is 0 on every port. Flat hold across the boundaries passes at FF (+12.5 ps, run
@@ -781,5 +800,5 @@ Not checked
   antenna check as not applicable at every level, so no antenna check has run.
 * Two instances of the block on one chip, and the neighbours' flops, have not been assembled or
   timed.
-* ``make handoff`` has been run on the views of the closed layouts only (33 files), not yet on the
-  rebuild.
+* ``make handoff`` gathered 33 files of the release build (``HANDOFF 33 files in build/handoff
+  from 4fcbf64``); the MANIFEST names the commit of the build's checkout when the package was made.

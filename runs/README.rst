@@ -381,6 +381,36 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - 1,755 (global route, moved to M7 by guide)
      - 0
      - 5,174
+   * - :doc:`clean_build_1`
+     - lane
+     - GDS and closure, release runs (release 1.0)
+     - 99,910 placed, taps and fill aside
+     - +20.7 (sign-off, extracted)
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 13,302
+   * - :doc:`clean_build_1`
+     - index
+     - GDS and closure, release runs (release 1.0)
+     - 102,011 placed, taps and fill aside
+     - +25.3 (sign-off, extracted)
+     - 0.0
+     - +5.2
+     - 0
+     - 0
+     - 13,849
+   * - :doc:`clean_build_1`
+     - top
+     - GDS and closure, record and release runs (release 1.0)
+     - 38,615 placed, taps and fill aside
+     - +15.9 (sign-off, extracted)
+     - 0.0
+     - +4.5
+     - 1,755 (global route, moved to M7 by guide)
+     - 0
+     - 5,115
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the
@@ -431,7 +461,8 @@ The bench changes for the mutant survivors are in :doc:`mutant_survivors`.
 
 The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.
 
-The partitions' port budgets were set again from flat timing in :doc:`rebudget_1`.
+The partitions' port budgets were set again from flat timing in :doc:`rebudget_1`, and measured again
+on the release build in :doc:`rebudget_2`.
 
 The clean build of every level by ``make signoff`` is recorded in :doc:`clean_build_1`. The cause of
 its partitions' IR drop miss, and the attempts on it, are in :doc:`ir_drop_1`.

@@ -1,5 +1,5 @@
-Clean build, first part
-=======================
+Clean build (release 1.0)
+=========================
 
 ``make signoff`` was started on a clean clone of commit ``bfdccbb`` with an empty build folder, the
 first build of the partitions to the port budgets from flat timing. The lane and the index build side
@@ -34,6 +34,19 @@ change. No input of a finished stage changed, and the stamps of the finished sta
    * - 04:52
      - ``e2b4ec3``
      - an unchanged final stage is touched in the order of the platform's targets
+   * - 06:23
+     - ``d878183``
+     - records only; ``make signoff`` started again for the top's closure
+   * - 06:38
+     - ``4fcbf64``
+     - the rebudget check, and a record run and a release run at each level in ``make signoff``'s
+       sub-targets
+   * - 07:45
+     - ``358f613``
+     - ``signoff/pending``: the record row removed, which the partitions' record runs found empty
+   * - 08:29
+     - ``4ec76fb``
+     - the build record's step times, and the pending row of the top's port skew
 
 Lane closure stop
 -----------------
@@ -154,3 +167,84 @@ sign-off runs and the project's own scripts were still to come when this record 
 whole sign-off runs of the two partitions (``build/signoff/lti_lane.c1`` and ``lti_index.c1``) were
 started beside the top's flow for a first look. They are not the build's own runs, and they ran in a
 folder where sign-off found no lock to compare. The build's record (``make build-record``) is written when the build ends.
+
+Top closure and views
+---------------------
+
+The top's closure took 33 minutes (06:28 to 07:01). Before it, on the routed top with the flow's
+extraction, setup was -24.5 ps (TNS -218.6 ps) and hold -20.4 ps; its repair sized 17 cells, gave
+232 hold endpoints a delay cell and split one net, and its incremental route ended with no
+violation::
+
+    worst slack max -24.5
+    tns max -218.6
+    worst slack min -20.4
+    [INFO FLW-0251] 232 hold endpoints took delay cells, 0 had no setup room
+    [INFO DRT-0199]   Number of violations = 0.
+
+The top's views and hand-off were written at 07:03, and ``make handoff`` gathered 33 files of the
+three levels with their sha256 sums (``HANDOFF 33 files in build/handoff from 4fcbf64``).
+
+Sign-off phase
+--------------
+
+``make signoff``'s own recipe was the one that it had read at ``d878183``: the partitions' runs side
+by side, then the top's beside the project's own scripts, then the build record. The sub-targets
+that it called were those of ``4fcbf64``, which record at each level and leave the top's drc to its
+release run. The release runs were started by hand when the top's record run ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Verdict
+   * - ``lti_lane.full``, ``--record``
+     - 07:03 to 07:38
+     - FAIL: 27 passed; failed: record (the empty pending row); open: ir
+   * - ``lti_index.full``, ``--record``
+     - 07:03 to 07:41
+     - FAIL: 27 passed; failed: record (the same); open: ir
+   * - ``lti_top.record``, ``--record``, drc left out
+     - 07:41 to 08:12
+     - FAIL: 26 passed; failed: clocks, record (the same); open: levels; not run: drc
+   * - ``lti_lane.release``, ``--release``
+     - 08:12 to 08:58
+     - FAIL: 28 passed; failed: ir
+   * - ``lti_index.release``, ``--release``
+     - 08:12 to 09:01
+     - FAIL: 28 passed; failed: ir
+   * - ``lti_top.release``, ``--release``
+     - 09:01 to 11:04
+     - FAIL: 28 passed; failed: clocks, levels
+
+The record runs wrote ``runs/signoff.csv`` (27 figures a partition, 28 at the top), and the release
+runs compared with it: ``record`` passed at every level (30 of 30 items at the top). The top's drc
+ran on 385 of its 1,925 windows in 7,391 s and passed.
+
+The machine ran out of memory twice in this phase. The top's first release run, beside the two
+partitions' release runs, the own scripts and a flat budget session, was killed at 08:25 (13.5 GB).
+Started again at 08:29, it was killed at 08:34 with Icarus (the own scripts' four-state simulation)
+and ``make signoff``'s own shells, which had been given a higher OOM score so that they would go
+first. The rest of the phase then ran by hand, one heavy run at a time: the top's release run alone
+from 09:01, and beside it ``make xcheck``, ``make -j 1 flat-timing``, ``make -j 1 flat-clocks`` and the
+lane's flat budget session, then ``make build-record``. ``make signoff`` now orders its runs this way.
+
+The floorplan check (clean at every level; SLVT 11.0%, 6.8% and 21.5%) and the scan shift of
+every chain (all 22 on the closed top with the closed partitions, and each partition's four alone,
+each failing as it must on a cut chain) had run inside ``make signoff`` before it was killed.
+
+Findings
+--------
+
+* Both partitions' release runs fail only ``ir``, on VSS: lane 0.52% (3.67 mV), index 0.53%
+  (3.69 mV), against 0.5%. The cause is two clock buffers on one ground rail at its end beside a
+  macro (:doc:`ir_drop_1`).
+* The top's record run fails ``clocks`` on port-register skew: 80.6 ps at SS, 94.0 ps at TT and
+  104.0 ps at FF, against 47.15 ps, with 26 of its 525 port registers over. Every register of the
+  top that arrives over 528 ps at SS (170 of them, among them all 26) hangs on one of six leaves,
+  ``clkbuf_leaf_23`` to ``_28``, which one repeater (``wire9868``) feeds from the crossbar band,
+  about 340 um away. The top's leaves are balanced with delay buffers at placement parasitics
+  (``FLW-0238``: 975 buffers, registers 543.7 to 610.0 ps); that branch arrives later once routed.
+* Setup and hold pass at every level and corner in both modes: setup at SS +20.7, +25.3 and
+  +15.9 ps (lane, index, top), hold at FF +5.1, +5.2 and +4.5 ps.

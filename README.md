@@ -8,61 +8,88 @@ delimiters, the timestamp forms and the enables. The design is SystemVerilog, bu
 1.06 GHz with OpenROAD-flow-scripts in three levels: the lane (hardened once, placed four times),
 the index and the top.
 
-![Assembled top, 545.4 x 340.2 um, from the closed layouts of commit 4db2a5b: four lanes (orange) with their history macros, the index (light blue) with its 16 macros (dark blue), and the top's own cells (black) in the north strip, the crossbar band and the south strip](runs/lti_top_assembled.png)
+![Assembled top, 545.4 x 340.2 um, from the closed layouts of the release build: four lanes (orange) with their history macros, the index (light blue) with its 16 macros (dark blue), and the top's own cells (black) in the north strip, the crossbar band and the south strip](runs/lti_top_assembled.png)
 
-**The design is not signed off.** The RTL passes every bench run at 559 cycles per block. Each
-level has been routed to GDS and closed by a scripted stage on its routed database (`make
-lane-close`, `index-close`, `top-close`). The closed lane and index pass every check but
-record: setup +20.8 and +30.6 ps at SS (+1.5 and +30.6 ps with the port budgets set again from flat timing), hold +3.6 and +1.2 ps, IR drop 0.37% and 0.49%, DRC and
-LVS ([lane](runs/lti_lane_close_1.rst), [index](runs/lti_index_close_1.rst), and their supply pins
-in [the top's sixth pass](runs/lti_top_route_6.rst)). The top's seventh pass, closed on those
-partitions ([record](runs/lti_top_route_7.rst)), passes every check of its own: setup (+23.7 ps at
-SS), hold (+6.8 ps at FF), slew, clock slew, port-register skew, IR drop (1.28% VDD, 1.35% VSS
-against 2%), routing with no marker, LVS, drc in its drawn windows, structure, crossings, power,
-bench, coverage and mutants. Only its levels check stays open, on the partitions. Flat clocks on
-extracted parasitics pass at every corner (skew 68 to 83 ps, insertion up to 578.5 ps), and flat
-timing passes in both modes at SS, TT and FF. Every open sign-off item stands in `signoff/pending`. The
-figures below come from commit `4db2a5b` unless the row names another. Those layouts were built to
-the floorplan port budgets, and `make signoff` now rebuilds every level to the budgets from flat
-timing that sign-off and the hand-off read.
+**Release 1.0 is not signed off.** It comes from one clean build by `make signoff` ([record](runs/clean_build_1.rst),
+[generated record](runs/clean_build.rst)): every level was rebuilt from the RTL to GDS with the port
+budgets from flat timing that the hand-off carries, closed by its scripted stage, and judged by
+`signoff run` at every level, once to record its figures (`runs/signoff.csv`) and once with
+`--release`. The RTL passes every bench run at 559 cycles per block. Every level meets setup and
+hold at every corner in both modes, alone and in flat timing, routes with no marker, and passes
+DRC (the top's in the windows that the deck draws), LVS, structure, crossings, equivalence, the
+gate-level bench, coverage and mutants. Three checks stay open, each in `signoff/pending` with its
+figure and cause:
+
+- the lane's and the index's static IR drop on VSS, 0.52% and 0.53% against 0.5%, where two clock
+  buffers share one ground rail at its end beside a macro ([record](runs/ir_drop_1.rst));
+- the top's port-register skew, 80.6 ps at SS against 47.15 ps, from one late branch of its tree
+  that feeds six leaves in the north strip, which also fails the project's flat clock check
+  (insertion 604.2 ps against 590, skew across the hierarchy 119.0 ps against 100);
+- and so the top's levels check, which needs both partitions to pass.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its figures come from one clean build of that flow: a
+clean clone with an empty build folder, started at `bfdccbb` and advanced nine times while it ran,
+each time before the step that reads the change, so that every stage ran with the inputs of the
+tagged commit (the clone's steps and times are in the [build record](runs/clean_build_1.rst)). The
+sign-off runs of every level (`build/signoff/lti_*.full`, `lti_top.record` and `lti_*.release`)
+recorded `runs/signoff.csv` and then compared with it. `make handoff` gathered the hand-off package
+of the three levels (33 files with their sha256 sums).
+
+What the release gives an integrator: the lane, the index and the top as GDS, LEF, Liberty at SS,
+TT and FF, netlist, SPEF per corner and an SDC per mode with the port budgets
+([integration notes](doc/integration.rst)); every level meets setup and hold at SS, TT and FF in
+mission and shift mode, and passes LVS, the gate-level bench, coverage and mutants. The release runs end: lane and index `SIGNOFF FAIL`, 28 passed, failed
+`ir`; top `SIGNOFF FAIL`, 28 passed, failed `clocks` and `levels`. Each compares its figures with
+`runs/signoff.csv` and passes `record`.
+
+Open in this release, each with its figure and cause in `signoff/pending` and under Open items:
+the partitions' IR drop on VSS (lane 0.52%, index 0.53%, against 0.5%), the top's port-register
+skew (80.6 ps at SS against 47.15 ps), and the top's levels check, which waits on the partitions.
+A step that keeps clock buffers off each other's ground rail, written for the first item after the
+release build, is on `main` after the tag and has been run only to the tree stage.
 
 ## Targets and measured results
 
-Placed slack is at SS with 5% derates and 28 ps of setup uncertainty, with ideal clocks and
-placement parasitics. Routed slack comes from `signoff run` with extracted parasitics.
+Figures come from the release build unless a row names another run: the record runs
+(`build/signoff/lti_lane.full`, `lti_index.full`, `lti_top.record`, whose figures are in
+`runs/signoff.csv`) and the release runs (`build/signoff/lti_*.release`) of the clean build, with
+extracted parasitics, at SS with 5% derates and 28 ps of setup uncertainty unless the row names a
+corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload`, which fails above 560 |
+| Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload` in every sign-off run, which fails above 560 |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
-| Bench runs passing | 12 of 12 | 12 of 12 | `signoff run signoff/lti_top.toml --only lock,design,bench` |
-| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 at ac78fe0 (`--out build/signoff/top_mut_t3`); survivors 29 and 96 proven equivalent (`make mutant-proofs`) | [mutant survivors](runs/mutant_survivors.rst) |
-| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at ac78fe0 (`--out build/signoff/lane_mut_t3`) | [mutant survivors](runs/mutant_survivors.rst) |
-| Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 at ac78fe0 (`--out build/signoff/index_mut_t3`) | [mutant survivors](runs/mutant_survivors.rst) |
-| Coverage, lines and branches | 90% | passes at every level (index 99.7% and 99.6%), in CI | `signoff run --only coverage` at each level |
-| Lane cells | 101,000 planned (first synthesis), 202,000 in the limits, 303,000 allowed | 90,624 routed, buffers and ties aside (passes) | [closed lane](runs/lti_lane_close_1.rst) |
-| Index cells | 99,000 planned, 198,000 in the limits, 297,000 allowed | 88,675 routed, buffers and ties aside (passes) | [closed index](runs/lti_index_close_1.rst) |
-| Top cells (partitions as black boxes) | 33,000 planned, 66,000 in the limits, 99,000 allowed | 29,459 routed, buffers and ties aside (passes); 32,686 at synthesis | [top seventh pass](runs/lti_top_route_7.rst) |
-| Die area goal, lane / index / top | 26,400 / 41,500 / 186,000 um2 | 26,338 / 41,407 / 185,545 um2 (the outlines of the specification's floorplan) | `DIE_AREA` in `flow/lti_*/config.mk` |
-| Placed WNS at SS, every level | no worse than -47 ps at this stage | lane -32.1 ps, index -7.8 ps, top +8.7 ps | [lane full pass 2](runs/lti_lane_route_2.rst), [index second pass](runs/lti_index_route_2.rst), [top third pass](runs/lti_top_route_3.rst) |
-| Routed setup at SS, lane / index | 0 | +1.5 ps (the lane's `sts_idle` output) / +30.6 ps with the port budgets from flat timing; +20.8 ps / +30.6 ps with the floorplan budgets that the partitions were built to | [rebudget](runs/rebudget_1.rst), [closed lane](runs/lti_lane_close_1.rst), [closed index](runs/lti_index_close_1.rst) |
-| Routed hold, lane / index | 0 | +3.6 ps / +1.2 ps at FF | the same |
-| Routed setup and hold, top | 0 | setup +23.7 ps at SS, hold +6.8 ps at FF after `make top-close` (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
-| Flat setup and hold across the boundaries | 0 | both modes at SS, TT and FF pass at every boundary and inside every level: mission-mode setup +15.9 ps at SS (inside the top; +18.9 ps at worst across a boundary), hold +1.2 ps at FF (inside the index; +12.5 ps across a boundary); shift mode setup +107.5 ps, hold +1.2 ps | [top seventh pass](runs/lti_top_route_7.rst); third pass in [flat timing 2](runs/flat_timing_2.rst) |
-| Lane utilization | 54% | 55.9% routed | closed lane |
-| Index utilization | 52% | 52.3% routed (52.7% with macros) | closed index |
-| Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1), channels of 8.616 to 8.664 um | `make check-floorplan` on the routed top |
-| SLVT share | at most 28% per level | lane 11.1%, index 6.8%, top 22.0% routed | `scripts/check_floorplan.py` on the final databases |
-| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions | [top seventh pass](runs/lti_top_route_7.rst) |
-| Insertion delay inside a partition | at most 350 ps | lane 254.0 ps, index 323.6 ps at SS, flat | [top seventh pass](runs/lti_top_route_7.rst) |
-| Insertion from the top's port | at most 590 ps | top 558.2 ps, lanes up to 568.3 ps, index 578.5 ps at SS (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
-| Skew across the hierarchy | at most 100 ps | 82.9 ps at SS, 68.0 ps at TT, 70.8 ps at FF (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
-| Port-register skew at the top | 47.15 ps about the mean | 33.2 / 33.6 / 42.7 ps at SS / TT / FF (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
-| Clock slew at TT | 60 ps | top 38.4 ps (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
-| Routing | no overflow, no router marker | lane, index and top clean; the global router's overflow over the index (1,755, from the 13 nets that must cross it, [record](runs/lti_top_crossings_1.rst)) is moved to M7 by guide | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
-| DRC and LVS | no class of error beyond a stock block's | lane and index pass both; top LVS passes, and top drc passes in the 385 of 1,925 windows that the deck drew | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
-| IR drop | 0.5% inside a partition, 2% at the top | lane 0.37% (VSS), index 0.49%; top 1.28% VDD and 1.35% VSS (passes) | [top seventh pass](runs/lti_top_route_7.rst) |
-| Routed power (TT, workload) | | lane 63.3 mW, index 112.9 mW, whole 389.0 mW | closed lane and index, [top seventh pass](runs/lti_top_route_7.rst) |
+| Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
+| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; survivors 29 and 96 proven equivalent (`make mutant-proofs`) | sign-off `mutants`, [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | sign-off `mutants` |
+| Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants` |
+| Coverage, lines and branches | 90% | top 99.4% and 98.8%, lane 99.2% and 98.4%, index 99.7% and 99.6% | sign-off `coverage` |
+| Lane cells | 101,000 planned (first synthesis), 202,000 in the limits, 303,000 allowed | 90,624 routed, buffers and ties aside (passes) | sign-off `size` |
+| Index cells | 99,000 planned, 198,000 in the limits, 297,000 allowed | 88,675 routed, buffers and ties aside (passes) | sign-off `size` |
+| Top cells (partitions as black boxes) | 33,000 planned, 66,000 in the limits, 99,000 allowed | 29,459 routed, buffers and ties aside (passes); 480,630 over all levels | sign-off `size`, `levels` |
+| Die area goal, lane / index / top | 26,400 / 41,500 / 186,000 um2 | 26,338 / 41,407 / 185,545 um2 (passes) | sign-off `goals` |
+| Setup at SS, mission mode, lane / index / top | 0 | +20.7 / +25.3 / +15.9 ps | sign-off `slack` |
+| Hold at FF, lane / index / top | 0 | +5.1 / +5.2 / +4.5 ps | sign-off `slack` |
+| Setup in shift mode at SS, lane / index / top | 0 | +6,204 / +6,244 / +117.1 ps | sign-off `slack` |
+| Flat setup and hold across the boundaries | 0 | both modes at SS, TT and FF pass at every boundary and inside every level: mission-mode setup +0.4 ps at SS (inside the top, from `m_axis_tready`, a path that reads +15.9 ps in the top's own sign-off run; +27.4 ps at worst across a boundary, `u_lane0` to the top), hold +2.5 ps at FF (the top to `u_lane2`); shift mode setup +117.1 ps at SS, hold +2.5 ps at FF | `make flat-timing` on the release build |
+| Lane utilization | 54% | 55.9% routed (55.5% in the floorplan check) | sign-off figure `utilisation_pct` |
+| Index utilization | 52% | 52.7% routed (52.4% in the floorplan check) | sign-off figure `utilisation_pct` |
+| Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1) | `make check-floorplan` on the release build (clean at every level) |
+| SLVT share | at most 28% per level | lane 11.0%, index 6.8%, top 21.5% of cells (passes) | `make check-floorplan` on the release build |
+| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions (67,597 scan flops, 11,196 shift cycles), and each partition's four alone; each run fails as it must on a cut chain | `make scan-shift` on the release build |
+| Insertion delay inside a partition | at most 350 ps | lane 244.0 to 248.7 ps, index 333.6 ps at SS in flat timing (pass); mean register arrival alone at SS lane 242.1 ps, index 288.5 ps | sign-off `clocks`, `make flat-clocks` |
+| Insertion from the top's port | at most 590 ps | **top 604.2 ps at SS (fails, the late north-strip branch)**; lanes 521.1 to 564.9 ps, index 575.7 ps (pass) | `make flat-clocks` |
+| Skew across the hierarchy | at most 100 ps | **119.0 ps at SS (fails, the same branch)** | `make flat-clocks` |
+| Port-register skew | 47.15 ps about the mean | lane 11.2 ps, index 35.2 ps (passes); **top 80.6 ps at SS, 94.0 at TT, 104.0 at FF (fails; 26 of 525 port registers)** | sign-off `clocks` |
+| Clock slew at TT | 60 ps | lane 27.4, index 43.8, top 38.6 ps (passes) | sign-off `clocks` |
+| Routing | no overflow, no router marker | 0 router violations at every level; the top's global router counts the 13 nets that must cross the index as overflow (1,755, [record](runs/lti_top_crossings_1.rst)), and its stage moves their guides to M7 | sign-off `routing`, [build record](runs/clean_build.rst) |
+| DRC and LVS | no class of error beyond a stock block's | lane and index pass DRC and LVS; the top passes LVS, and drc in the 385 of its 1,925 windows that the deck drew (251,635 markers in 19 rules that stock blocks break too, which sign-off does not judge) | sign-off `drc`, `lvs` |
+| IR drop | 0.5% inside a partition, 2% at the top | **lane 0.52% VSS (0.22% VDD), index 0.53% VSS (0.49% VDD) (fail)**; top 1.27% VDD, 1.37% VSS (passes) | sign-off `ir`, [cause](runs/ir_drop_1.rst) |
+| Routed power (TT, workload) | | lane 63.4 mW, index 113.0 mW, whole 388.1 mW | sign-off `power` |
+| Port budgets against flat timing | each budget between the top's use and the partition's room | 30 of 32 budgets hold on the release build; the top uses 8.2 and 18.5 ps more than the budgets of the lane's `dsc_valid` and `dsc_bank[2]` at `u_lane3`, where the lane leaves 45.2 and 64.3 ps, so the paths meet timing flat (`make rebudget-check` fails on them) | [rebudget after](runs/rebudget_2.rst) |
 
 ## Using the repository
 
@@ -99,10 +126,11 @@ synthesis and placement and the four-state simulation run side by side.
 | `make flat-timing`, `make flat-clocks` | the whole design timed flat in OpenSTA, and insertion and skew across the hierarchy against their limits |
 | `make flat-budget` | what the top uses of each partition port bus's cycle, and what room the partition's own paths leave, per placement, at SS in mission mode, from the same flat session |
 | `make rebudget REBUDGET_LOGS=...` | the partitions' port budgets from flat budget runs, midway between the top's use and the partition's room, written to `constraints/lti_*_rebudget.sdc` |
+| `make rebudget-check REBUDGET_LOGS=...` | the committed budgets against a new flat budget measurement: fails where a budget lies outside the top's use and the partition's room |
 | `make port-slack PORT_LEVEL=lane PORT_SDC=...` | worst setup slack through each port bus of a partition timed alone at SS with the SDC files given |
-| `make flat-check` | both flat scripts on a small three-level case, where they must pass and then fail on four bad inputs |
+| `make flat-check` | the budget check on a hand-written measurement, and both flat scripts on a small three-level case, where they must pass and then fail on bad inputs |
 | `make check-floorplan FLOORPLAN_LEVELS="lane index top"` | outline, utilization, keep-outs, pins, layers, SLVT share and every scan chain of the placed levels |
-| `make signoff` | every level from a clean checkout to GDS, the views, `signoff run` at every level and the project's own scripts (hours, outside CI); the lane and the index build side by side with their routes on one lock, and each step's wall time goes to `build/flow/wall_times.txt` |
+| `make signoff` | every level from a clean checkout to GDS, the views and hand-off, then at every level a `signoff run --record` (the top's without drc, which records no figure) and a `signoff run --release` that compares with the record, beside the project's own scripts, and the build record `runs/clean_build.rst` (hours, outside CI); the lane and the index build side by side with their routes on one lock, and each step's wall time goes to `build/flow/wall_times.txt` |
 | `make ci` | everything CI runs |
 
 `build/` holds every result and is never committed. The flow runs through `scripts/flow.sh`, which
@@ -127,34 +155,51 @@ them unchanged.
 
 ## Open items
 
-The record item is the one row of `signoff/pending` that stays open at every level (with the top's
-levels check, which waits on the partitions). The others are weaknesses that no sign-off check
-counts, listed so that they are not lost.
+Each item that keeps a level from `SIGNOFF PASS` is a row of `signoff/pending` with its figure and
+cause. The others are weaknesses that no sign-off check counts, listed so that they are not lost.
 
+- Partitions' IR drop. On the release build, the lane reads 0.52% and the index 0.53% of static
+  drop on VSS against 0.5%. At each hot spot two clock buffers in abutting rows share one ground
+  rail at its end beside a macro, beyond the last strap. Moving one of each pair a row away read
+  0.26% and 0.49% in the same analysis on a copy of the closed layouts. A step after the
+  partitions' tree that keeps clock buffers off each other's ground rail has been written and run
+  to the tree stage only (no shared pair left), and was kept out of this release, whose
+  partitions it would rebuild ([record](runs/ir_drop_1.rst)). The index's margin with it is small,
+  since its Bloom macros' rails read nearly the same drop. The closure's rail step could not carry
+  the hot rails on to the strap beyond their other end: the macro pins' wires block every such stack.
+- Top port-register skew. 26 of the top's 525 port registers arrive 50 to 80 ps after the mean of
+  its registers at SS (47.15 ps allowed), all on six leaves of the north strip that one repeater
+  feeds over about 340 um from the crossbar band. The top's leaves are balanced with delay buffers
+  at placement parasitics (975 of them, registers 543.7 to 610.0 ps), and that branch arrives later
+  once routed. The same branch fails the project's flat clock check on the release build: the top's
+  latest register at 604.2 ps of insertion at SS against 590, and 119.0 ps of skew across the
+  hierarchy against 100 (`make flat-clocks`). The top's setup and hold and flat timing pass; the
+  miss matters to an integrator whose budgets count from the mean. Not yet fixed. Hanging that branch two tree levels higher made its
+  registers 48.6 ps earlier in a placement-parasitic estimate on the closed top (a scratch session,
+  not committed), which would bring them within the limit if it held once routed; balancing again at the closure on
+  extracted parasitics is the other candidate.
 - Top global route. The global router counts the 13 nets across the index as overflow (1,755),
   since it will not put them on M7 there. Each must cross, as the specification's floorplan section
   explains, and no router setting or placement change that we tried kept them off
   ([record](runs/lti_top_crossings_1.rst)). The stage script moves their guides to M7, and detailed
   routing ends clean.
-- Top IR drop passes (1.28% VDD, 1.35% VSS on the seventh pass), but the figure depends on how the
+- Top IR drop passes (1.27% VDD, 1.37% VSS on the release build), but the figure depends on how the
   partitions' supply pins are cut: the drop analysis gives each pin shape of a partition an equal
   share of its current at the shape's middle. The partitions' straps are written as pins of 5.4 um
   pieces so that the current enters the top's grid along the straps, as the cells draw it; with one
-  shape a strap the sixth pass's top read 6.8% ([record](runs/lti_top_route_6.rst)).
-- Port budgets. The partitions' port budgets were set again from flat timing of the final closure
-  (`make flat-budget`, `make rebudget`), midway between what the top uses and what the partition's
-  own paths leave, and sign-off and hand-off read them (`doc/constraints.rst`,
-  [record](runs/rebudget_1.rst)). The flow, the closure, sign-off and hand-off all read them after the
-  mission SDC, but the closed layouts in the table were built to the floorplan budgets before them.
-  Four lane buses keep 15 to 21 ps between the top's use and the lane's room (`dsc_bank[1]`,
-  `dsc_valid`, `dsc_bank[2]`, `sts_idle`), and the lane alone has 1.6 ps of slack on `sts_idle`.
-- Record. `runs/signoff.csv` has no row yet. `make signoff` now records each level's figures from
-  its whole run of the clean build.
-- Clean build. A clean build by `make signoff` has closed the lane and the index to the budgets from
-  flat timing ([record](runs/clean_build_1.rst)). The top, the sign-off runs and the project's own
-  scripts on it are still to run, so the figures in the table are still those of the earlier layouts.
-  Early sign-off runs of the rebuilt partitions miss static IR drop on VSS by about 5% (lane 0.52%,
-  index 0.53%, against 0.5%), at clock buffers, where the earlier closures read 0.37% and 0.49%.
+  shape a strap an earlier top read 6.8% ([record](runs/lti_top_route_6.rst)).
+- Port budgets. The partitions were built to the budgets from flat timing of the earlier layouts
+  ([record](runs/rebudget_1.rst)). Measured again on the release build, 30 of the 32 budgets
+  lie between the top's use and the partition's room. The top, placed and routed again on the new
+  views, now uses 8.2 and 18.5 ps more than the budgets of two lane outputs at `u_lane3`
+  (`dsc_valid`, `dsc_bank[2]`), where the lane leaves 45.2 and 64.3 ps beyond them, so flat timing
+  passes ([record](runs/rebudget_2.rst)). The budgets were not split again, since that would
+  rebuild every level. The windows left are narrow: the index's `ins_lane` keeps 0.4 ps of room
+  beyond its budget.
+- Build. The clean build's clone was advanced while it ran, each time before the step that reads the
+  change, and no finished stage's input changed ([record](runs/clean_build_1.rst)). The top's first
+  release run was killed for memory beside the partitions' and was run again alone. The machine's
+  47 GB hold one partition route, or one top sign-off run beside two partition runs, at a time.
 - Unread inputs. The index never reads `ins_data` bits 2:0 of physical banks 4 to 7 (12 pins
   without timing arcs), nor bits 2:0 of a token at any bank, since a token's logical bank follows
   from the physical bank and the lane. Only the markers of logical banks 0 and 1, which always
@@ -172,16 +217,12 @@ counts, listed so that they are not lost.
   index banks, not by the testbench, which may not reach inside the design.
 - The workload run has one cycle of margin (559 against 560), so a change that costs two cycles a
   block fails the bench.
-- The lane's and the index's closures were built with older closure scripts, and their last step
-  (`close_strap_ends`, with the lane's `close_rails` before it) was run by hand on the kept closed
-  databases. `make index-close` and `make lane-close` have since rebuilt both stages from their
-  bases in a separate build folder (57 and 47 minutes, one DRT-1231 retry each), and their DEF,
-  SPEF, netlist, SDC and edit lists equal the kept ones ([index](runs/lti_index_close_1.rst),
-  [lane](runs/lti_lane_close_1.rst)). Run side by side, the lane's closure route was killed for
-  memory (the lane's and the index's routes peak at 30 and 34.5 GB on this 47 GB machine), so the
-  two routes must run one at a time. `make signoff` builds the two partitions side by side and takes
-  their routes in turn on one lock. `scripts/flow_stamp.py` keys synthesis on the mission SDC as well, so
-  kept builds of the lane and the index are redone from synthesis.
+- The closures still stop at times on DRT-1231 (a pin without access point), and the closure's
+  retry, which routes those nets again without their wires, handles it.
+- The top's drc covers only the windows that the deck draws. Sign-off lists antenna as not
+  applicable at every level. IR drop is analysed per level only.
+- ABC gets no delay target at any level (the platform's period search finds no create_clock in the
+  flow SDCs).
 - Yosys reads some RTL patterns differently from Verilator or renames registers
   ([record](runs/yosys_reading.rst), [rtl check](runs/lane_rtl_check.rst)). Every level's routed
   netlist passes the rtl check and the gate-level bench.
