@@ -188,6 +188,9 @@ def check(level):
                 os.remove(os.path.join(folder, name))
     with open(stamp_path, "w") as handle:
         json.dump(stamps, handle, indent=1)
+    # The inputs' content as the run starts, which record compares with their content as it ends.
+    with open(os.path.join(folder, ".lti_stamps_start.json"), "w") as handle:
+        json.dump(hashes, handle, indent=1)
 
 
 def record(level):
@@ -201,8 +204,14 @@ def record(level):
         with open(stamp_path) as handle:
             recorded = json.load(handle)
 
-    # A stage is stamped only while every stage before it still matches, so that a source edited during a
-    # long run never vouches for results made from its older content.
+    # A stage is stamped only while every stage before it still matches, and only if its inputs are as they
+    # were when the run started, so that a source edited during a long run never vouches for results made
+    # from its older content (a stage script edited while the stage ran was once stamped with its new content).
+    start = {}
+    start_path = os.path.join(folder, ".lti_stamps_start.json")
+    if os.path.exists(start_path):
+        with open(start_path) as handle:
+            start = json.load(handle)
     stamps = {}
     for stage, prefix, finished, _ in STAGES:
         if stage == "route" and stamps.get("cts") and recorded.get("grt") == grt_key(hashes) \
@@ -211,6 +220,9 @@ def record(level):
         if not os.path.exists(os.path.join(folder, finished)):
             break
         if stage in recorded and recorded[stage] != hashes[stage]:
+            break
+        if start and stage not in recorded and start.get(stage) != hashes[stage]:
+            print(f"flow_stamp: lti_{level} {stage} not stamped, its inputs changed while it ran")
             break
         stamps[stage] = hashes[stage]
     with open(stamp_path, "w") as handle:

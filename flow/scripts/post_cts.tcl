@@ -60,4 +60,92 @@ report_clock_skew -digits 1
 # REPAIR
 repair_timing_helper
 detailed_placement
+
+# CLOCK BUFFERS APART ON THE GROUND RAILS
+# Two clock buffers that abut across a ground rail draw their current through one rail. Beside a macro, where
+# the rail ends beyond the last strap, such a pair gave 3.7 mV of static drop on VSS, over the limit of 0.5% of
+# 0.7 V (the lane's macro clock buffers 2 and 3, and the index's tree buffers 6_21 and 6_20, on the clean build's
+# routed layouts). With one buffer of each pair a row away from the shared rail, the same analysis read 1.8 mV.
+# So of two clock buffers on one ground rail within a strap pitch of each other, the later by name moves to the
+# next row on its other side, and the rows are legalized again. An ASAP7 cell has its ground rail at the bottom
+# in R0 and at the top when mirrored in X.
+proc lti_ground_rail {inst} {
+  lassign [$inst getLocation] x y
+  if {[$inst getOrient] in {MX R180}} {
+    return [expr {$y + [[$inst getMaster] getHeight]}]
+  }
+  return $y
+}
+proc lti_clock_buffers {block} {
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+        lappend buffers $inst
+        break
+      }
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers]
+}
+proc lti_rail_pairs {block reach} {
+  set rails [dict create]
+  foreach inst [lti_clock_buffers $block] {
+    dict lappend rails [lti_ground_rail $inst] $inst
+  }
+  set pairs {}
+  dict for {rail insts} $rails {
+    for {set i 0} {$i < [llength $insts]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $insts]} {incr j} {
+        set a [lindex $insts $i]
+        set b [lindex $insts $j]
+        if {abs([lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]) < $reach} {
+          lappend pairs [list $a $b]
+        }
+      }
+    }
+  }
+  return $pairs
+}
+set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origins [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict set row_origins $row_y [$row getOrient]
+}
+set moved [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set pairs [lti_rail_pairs $block $reach]
+  set count 0
+  foreach pair $pairs {
+    lassign $pair first second
+    if {[dict exists $moved [$first getName]] || [dict exists $moved [$second getName]]} {
+      # A pair that a move made, or left: the buffer that has not moved yet goes.
+      set inst [expr {[dict exists $moved [$second getName]] ? $first : $second}]
+      if {[dict exists $moved [$inst getName]]} continue
+    } else {
+      set inst $second
+    }
+    lassign [$inst getLocation] x y
+    set target [expr {[lti_ground_rail $inst] == $y ? $y + $row_height : $y - $row_height}]
+    if {![dict exists $row_origins $target]} {
+      utl::warn FLW 261 "[$inst getName]: no row at y [ord::dbu_to_microns $target] to move it off its ground rail"
+      continue
+    }
+    $inst setOrient [dict get $row_origins $target]
+    $inst setLocation $x $target
+    dict set moved [$inst getName] 1
+    incr count
+  }
+  if {!$count} break
+  detailed_placement
+}
+set pairs [lti_rail_pairs $block $reach]
+utl::info FLW 260 "[dict size $moved] clock buffers moved off a ground rail shared with another within 3 um, [llength $pairs] such pairs left"
+foreach pair $pairs {
+  lassign $pair first second
+  utl::info FLW 262 "[$first getName] and [$second getName] share the ground rail at y [ord::dbu_to_microns [lti_ground_rail $first]] um"
+}
 check_placement -verbose
