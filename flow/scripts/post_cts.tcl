@@ -110,33 +110,51 @@ proc lti_rail_pairs {block reach} {
 }
 set reach [expr {3 * [$block getDbUnitsPerMicron]}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_origins [dict create]
+set row_orients [dict create]
 foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
-  dict set row_origins $row_y [$row getOrient]
+  dict set row_orients $row_y [$row getOrient]
+}
+# The nearest row, up to four rows away, whose ground rail is another and has no clock buffer within reach,
+# and which the buffer has not been moved to before (legalization can put it back where it was).
+proc lti_clear_row {block inst reach row_height row_orients tried} {
+  lassign [$inst getLocation] x y
+  set rail [lti_ground_rail $inst]
+  set others {}
+  foreach other [lti_clock_buffers $block] {
+    if {$other ne $inst && abs([lindex [$other getLocation] 0] - $x) < $reach} {
+      lappend others [lti_ground_rail $other]
+    }
+  }
+  foreach step {1 -1 2 -2 3 -3 4 -4} {
+    set target [expr {$y + $step * $row_height}]
+    if {![dict exists $row_orients $target] || $target in $tried} continue
+    set target_rail [expr {[dict get $row_orients $target] in {MX R180} ? $target + $row_height : $target}]
+    if {$target_rail != $rail && $target_rail ni $others} {
+      return $target
+    }
+  }
+  return {}
 }
 set moved [dict create]
-for {set round 1} {$round <= 3} {incr round} {
-  set pairs [lti_rail_pairs $block $reach]
+set tried [dict create]
+for {set round 1} {$round <= 4} {incr round} {
   set count 0
-  foreach pair $pairs {
+  foreach pair [lti_rail_pairs $block $reach] {
     lassign $pair first second
-    if {[dict exists $moved [$first getName]] || [dict exists $moved [$second getName]]} {
-      # A pair that a move made, or left: the buffer that has not moved yet goes.
-      set inst [expr {[dict exists $moved [$second getName]] ? $first : $second}]
-      if {[dict exists $moved [$inst getName]]} continue
-    } else {
-      set inst $second
-    }
-    lassign [$inst getLocation] x y
-    set target [expr {[lti_ground_rail $inst] == $y ? $y + $row_height : $y - $row_height}]
-    if {![dict exists $row_origins $target]} {
-      utl::warn FLW 261 "[$inst getName]: no row at y [ord::dbu_to_microns $target] to move it off its ground rail"
+    # The buffer that has not moved yet goes, else the later by name.
+    set inst [expr {[dict exists $moved [$second getName]] && ![dict exists $moved [$first getName]] ? $first : $second}]
+    if {[lti_ground_rail $first] != [lti_ground_rail $second]} continue
+    set target [lti_clear_row $block $inst $reach $row_height $row_orients \
+      [expr {[dict exists $tried [$inst getName]] ? [dict get $tried [$inst getName]] : {}}]]
+    if {$target eq {}} {
+      utl::warn FLW 261 "[$inst getName]: no row within four of it has a ground rail free of clock buffers"
       continue
     }
-    $inst setOrient [dict get $row_origins $target]
-    $inst setLocation $x $target
+    $inst setOrient [dict get $row_orients $target]
+    $inst setLocation [lindex [$inst getLocation] 0] $target
     dict set moved [$inst getName] 1
+    dict lappend tried [$inst getName] $target
     incr count
   }
   if {!$count} break
