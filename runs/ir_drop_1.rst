@@ -42,8 +42,8 @@ Attempts
    routed again, which the drop analysis does not read). The lane's worst VSS drop fell to 1.84 mV
    (0.26%); the index's to 3.46 mV (0.49%), where the worst node is then at the Bloom macros, as in
    the earlier closure (0.49%).
-3. A step for the flow, written after the release build's partitions were closed and kept out of
-   release 1.0: after the partitions' tree and its repair, ``post_cts.tcl`` moves one of
+3. A step in the flow since the commits after the ``v1.0`` tag, written after the release build's
+   partitions were closed and kept out of release 1.0: after the partitions' tree and its repair, ``post_cts.tcl`` moves one of
    each pair of clock buffers that share a ground rail within 3 um to the nearest row, up to four
    away, whose rail is free of clock buffers within reach, and legalizes. At the tree stage of the
    clean build's placements (``make lane-cts`` and ``index-cts`` with the step, in a separate build

@@ -135,7 +135,8 @@ synthesis and placement and the four-state simulation run side by side.
 
 `build/` holds every result and is never committed. The flow runs through `scripts/flow.sh`, which
 redoes a stage only when the content of its inputs changed (`scripts/flow_stamp.py`), so a kept
-build folder is reused after a fresh checkout. ORFS's own derived files (processed Liberty under
+build folder is reused after a fresh checkout. A stage whose inputs changed while it ran is not
+stamped, and runs again. ORFS's own derived files (processed Liberty under
 `objects/`) are outside those stamps, and one top run redid its stages after the stamps had found
 them unchanged.
 
@@ -162,9 +163,10 @@ cause. The others are weaknesses that no sign-off check counts, listed so that t
   drop on VSS against 0.5%. At each hot spot two clock buffers in abutting rows share one ground
   rail at its end beside a macro, beyond the last strap. Moving one of each pair a row away read
   0.26% and 0.49% in the same analysis on a copy of the closed layouts. A step after the
-  partitions' tree that keeps clock buffers off each other's ground rail has been written and run
-  to the tree stage only (no shared pair left), and was kept out of this release, whose
-  partitions it would rebuild ([record](runs/ir_drop_1.rst)). The index's margin with it is small,
+  partitions' tree that keeps clock buffers off each other's ground rail is in the flow since the
+  commits after `v1.0` (`flow/scripts/post_cts.tcl`). It has been run to the tree stage only (no
+  shared pair left), and was kept out of this release, whose partitions it would rebuild
+  ([record](runs/ir_drop_1.rst)). The index's margin with it is small,
   since its Bloom macros' rails read nearly the same drop. The closure's rail step could not carry
   the hot rails on to the strap beyond their other end: the macro pins' wires block every such stack.
 - Top port-register skew. 26 of the top's 525 port registers arrive 50 to 80 ps after the mean of
