@@ -351,6 +351,69 @@ budget lay between use and room, with at least 1.6 ps on the top's side (``sts_i
   mirrored lane at the east end, it now exceeds the budget: ``dsc_valid`` by 8.2 ps and
   ``dsc_bank[2]`` by 18.5 ps.
 
+Worst flat slack across each boundary and placement, mission mode at SS, with extracted parasitics at
+every level (``make flat-timing``): before on the earlier closed layouts (``build/flat8``), after on
+the release build (``build/flat``). Both pass everywhere.
+
+.. list-table:: Flat slack per boundary at SS (ps)
+   :header-rows: 1
+
+   * - Boundary
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - ``top -> u_lane0``
+     - +252.9
+     - +200.1
+     - +66.9
+     - +81.0
+   * - ``u_lane0 -> top``
+     - +32.8
+     - +27.4
+     - +103.6
+     - +116.2
+   * - ``top -> u_lane1``
+     - +353.9
+     - +264.7
+     - +74.3
+     - +71.1
+   * - ``u_lane1 -> top``
+     - +18.9
+     - +63.3
+     - +83.6
+     - +86.7
+   * - ``top -> u_lane2``
+     - +274.5
+     - +231.2
+     - +74.7
+     - +62.8
+   * - ``u_lane2 -> top``
+     - +34.0
+     - +52.0
+     - +105.9
+     - +106.5
+   * - ``top -> u_lane3``
+     - +119.6
+     - +100.1
+     - +125.1
+     - +98.9
+   * - ``u_lane3 -> top``
+     - +28.5
+     - +47.5
+     - +120.6
+     - +123.4
+   * - ``top -> u_index``
+     - +170.0
+     - +121.7
+     - +109.1
+     - +109.4
+   * - ``u_index -> top``
+     - +131.4
+     - +111.4
+     - +131.0
+     - +121.1
+
 What it shows
 -------------
 
