@@ -102,9 +102,10 @@ checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation and the flat scripts' fail case.
-Its last run, on a clean clone of commit `032bf80` with an empty `HOME`, passed 16 of 16 steps in
-28 minutes beside the clean build (20 minutes on `d9eaa74` with the machine less loaded): the lane's
-synthesis and placement and the four-state simulation run side by side.
+Its last run, on a clean clone with an empty `HOME` of `cedd418`, a commit whose code equals this
+one's (later commits change only records, the README, the notes and `signoff/pending`), passed 16
+of 16 steps in 22 minutes beside the top's flat clock sessions: the lane's synthesis and placement
+and the four-state simulation run side by side.
 
 | Target | What it does |
 |---|---|
