@@ -512,7 +512,8 @@ net, because the boundary pin is no timing node in a flat netlist.
 
 On the release build the top's latest registers are the 170 on six leaves of the north strip that
 one repeater feeds from the crossbar band (run record "Clean build (release 1.0)"); every other
-figure passes. The closed layouts' TT and FF figures were 68.0 and 70.8 ps of skew.
+figure passes. At TT and FF the release build's skew is 123.0 and 135.3 ps (the closed layouts'
+68.0 and 70.8 ps), and the top's latest register 503.5 and 452.6 ps, within 590.
 
 The chip should clock the NoC bridge's and the segment writer's boundary flops at about the top's
 register arrival (a mean of 480.7 ps at SS on the release build, its port registers from 454 to
@@ -777,7 +778,7 @@ Not checked
   20, so these arrive up to 80 ps after the mean from which the top's port budgets count.
 * Flat clocks on the release build fail at SS (``make flat-clocks``): the top's latest register
   arrives at 604.2 ps of insertion against 590, and skew across the hierarchy is 119.0 ps against
-  100, from the same late branch of the top's tree. The partitions' own insertion passes (244.0 to
+  100 (123.0 and 135.3 ps at TT and FF), from the same late branch of the top's tree. The partitions' own insertion passes (244.0 to
   248.7 ps in the lanes, 333.6 ps in the index, against 350), as does every partition pin's
   latest register (521.1 to 575.7 ps).
 * The SRAM macros have typical-only views, so every timing figure that passes through a macro is an

@@ -24,7 +24,7 @@ figure and cause:
   buffers share one ground rail at its end beside a macro ([record](runs/ir_drop_1.rst));
 - the top's port-register skew, 80.6 ps at SS against 47.15 ps, from one late branch of its tree
   that feeds six leaves in the north strip, which also fails the project's flat clock check
-  (insertion 604.2 ps against 590, skew across the hierarchy 119.0 ps against 100);
+  (at SS, insertion 604.2 ps against 590 and skew across the hierarchy 119.0 ps against 100);
 - and so the top's levels check, which needs both partitions to pass.
 
 ## Release 1.0
@@ -82,7 +82,7 @@ corner.
 | Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions (67,597 scan flops, 11,196 shift cycles), and each partition's four alone; each run fails as it must on a cut chain | `make scan-shift` on the release build |
 | Insertion delay inside a partition | at most 350 ps | lane 244.0 to 248.7 ps, index 333.6 ps at SS in flat timing (pass); mean register arrival alone at SS lane 242.1 ps, index 288.5 ps | sign-off `clocks`, `make flat-clocks` |
 | Insertion from the top's port | at most 590 ps | **top 604.2 ps at SS (fails, the late north-strip branch)**; lanes 521.1 to 564.9 ps, index 575.7 ps (pass) | `make flat-clocks` |
-| Skew across the hierarchy | at most 100 ps | **119.0 ps at SS (fails, the same branch)** | `make flat-clocks` |
+| Skew across the hierarchy | at most 100 ps | **119.0 ps at SS, 123.0 at TT, 135.3 at FF (fails, the same branch)** | `make flat-clocks` |
 | Port-register skew | 47.15 ps about the mean | lane 11.2 ps, index 35.2 ps (passes); **top 80.6 ps at SS, 94.0 at TT, 104.0 at FF (fails; 26 of 525 port registers)** | sign-off `clocks` |
 | Clock slew at TT | 60 ps | lane 27.4, index 43.8, top 38.6 ps (passes) | sign-off `clocks` |
 | Routing | no overflow, no router marker | 0 router violations at every level; the top's global router counts the 13 nets that must cross the index as overflow (1,755, [record](runs/lti_top_crossings_1.rst)), and its stage moves their guides to M7 | sign-off `routing`, [build record](runs/clean_build.rst) |
@@ -102,10 +102,9 @@ checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation and the flat scripts' fail case.
-Its last run, on a clean clone with an empty `HOME` of `cedd418`, a commit whose code equals this
-one's (later commits change only records, the README, the notes and `signoff/pending`), passed 16
-of 16 steps in 22 minutes beside the top's flat clock sessions: the lane's synthesis and placement
-and the four-state simulation run side by side.
+Its last run, on a clean clone of `36c7a1f` with an empty `HOME`, passed 16 of 16 steps in 26
+minutes (the commits after it change only the README and the integration notes): the lane's
+synthesis and placement and the four-state simulation run side by side.
 
 | Target | What it does |
 |---|---|
@@ -175,8 +174,8 @@ cause. The others are weaknesses that no sign-off check counts, listed so that t
   feeds over about 340 um from the crossbar band. The top's leaves are balanced with delay buffers
   at placement parasitics (975 of them, registers 543.7 to 610.0 ps), and that branch arrives later
   once routed. The same branch fails the project's flat clock check on the release build: the top's
-  latest register at 604.2 ps of insertion at SS against 590, and 119.0 ps of skew across the
-  hierarchy against 100 (`make flat-clocks`). The top's setup and hold and flat timing pass; the
+  latest register at 604.2 ps of insertion at SS against 590 (it passes at TT and FF), and 119.0,
+  123.0 and 135.3 ps of skew across the hierarchy at SS, TT and FF against 100 (`make flat-clocks`). The top's setup and hold and flat timing pass; the
   miss matters to an integrator whose budgets count from the mean. Not yet fixed. Hanging that branch two tree levels higher made its
   registers 48.6 ps earlier in a placement-parasitic estimate on the closed top (a scratch session,
   not committed), which would bring them within the limit if it held once routed; balancing again at the closure on
