@@ -90,8 +90,18 @@ export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LTI_SCRIPTS)/lti_top_post_cts.tcl
 # The fifth pass's routed top registers came 42 to 63 ps earlier than the tree stage's placement estimate,
-# so its flat skew against the index was 133.6 ps at SS: the top's tree is aimed 50 ps later.
-export LTI_TOP_TREE_LEAD = 50
+# so its flat skew against the index was 133.6 ps at SS, and the top's tree was aimed 50 ps later. With far
+# clock loads fed from earlier buffers (below), the top's port registers at global route came 6 ps later
+# than at placement and its latest register at 663.7 ps at SS, so that lead would pass the 590 ps insertion
+# limit once routed: the lead is 0 (global route: port registers 567.0 ps on average, latest register 605.4).
+export LTI_TOP_TREE_LEAD = 0
+# A group of clock loads farther than 80 um from its driver is fed from an earlier buffer of the tree,
+# through buffers at most 60 um apart, counting 32 ps for each (lti_top_post_cts.tcl): the release build's
+# north-strip leaves, after 400 um of band and 196 and 150 um wires, were 80 ps late among the port registers
+# at SS, routed, where placement parasitics had put them in line.
+export LTI_TOP_CLOCK_REACH = 80
+export LTI_TOP_CLOCK_STEP = 60
+export LTI_TOP_CLOCK_STEP_PS = 32
 # Sign-off of the third pass's routed top missed hold at FF by 28.7 ps into the lanes' credit inputs, 36 ps below
 # the flow's own +7.3 ps at global route. A 30 ps margin ran the tree stage's hold repair out of buffers on
 # the scan paths (8,162, RSZ-0060), so the margin is 15 ps.

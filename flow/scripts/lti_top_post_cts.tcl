@@ -46,6 +46,264 @@ proc connect_buffer {name master_name input x y} {
   return $output
 }
 
+# FAR CLOCK LOADS FED FROM AN EARLIER TREE BUFFER
+# The tree builder and its wire repair leave clock loads 100 to 210 um from their driver, behind one BUFx16f
+# repeater at most. On the release build's top, the north strip's six leaves hung 196 and 150 um behind two
+# such repeaters, on a branch that first ran 400 um away from them through the band. Balancing reads those
+# wires at placement parasitics, which put the branch in line, while routed they took 90 and 73 ps (57 and
+# 63 estimated) and the rest of the tree came out 40 to 50 ps faster than estimated: the strip's registers
+# were 80 ps late among the port registers at SS. Repeaters alone on those wires made the branch 67 ps later
+# still at placement, and balancing then delayed every other leaf after it.
+# So each group of loads farther than LTI_TOP_CLOCK_REACH um from its driver (within LTI_TOP_CLOCK_STEP um of
+# the group's farthest load), latest first, is fed from another non-leaf buffer of the same clock's tree,
+# through buffers at most LTI_TOP_CLOCK_STEP um apart (the last at the group's centroid), counting
+# LTI_TOP_CLOCK_STEP_PS for each step. Of the buffers that reach the group by the median arrival at the
+# leaves' inputs (and by its present arrival), the latest is taken, which keeps the most tree in common;
+# where none does, the earliest. A group is moved only if that is at least 20 ps earlier than now. No buffer
+# feeds more than three such groups, and a buffer left without loads is removed. Balancing below then
+# delays the groups that come early, with delay cells whose placement estimate holds once routed.
+proc outside_blocks {x y} {
+  set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    set moves [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+proc clock_output {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} { return $term }
+  }
+  return ""
+}
+
+# Instances in the clock fanout of an instance, itself included
+proc clock_subtree {inst} {
+  set found [dict create [$inst getName] 1]
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set output [clock_output $current]
+    if {$output eq ""} continue
+    foreach term [[$output getNet] getITerms] {
+      set load [$term getInst]
+      if {$term eq $output || [dict exists $found [$load getName]]} continue
+      dict set found [$load getName] 1
+      lappend pending $load
+    }
+  }
+  return $found
+}
+
+# The clock port at the root of an instance's clock input, or ""
+proc clock_root {inst} {
+  set seen 0
+  while {[incr seen] < 200} {
+    set input ""
+    foreach term [$inst getITerms] {
+      if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} { set input $term }
+    }
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next ""
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} { set next [$term getInst] }
+    }
+    if {$next eq ""} { return "" }
+    set inst $next
+  }
+  return ""
+}
+
+proc far_groups {reach step} {
+  set groups {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} { set driver $term }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach term [$net getITerms] {
+      if {$term eq $driver} continue
+      lassign [$term getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} { lappend far [list $distance $x $y $term] }
+    }
+    set far [lsort -integer -decreasing -index 0 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] distance first_x first_y
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load distance x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $step} { lappend group $load } else { lappend rest $load }
+      }
+      set far $rest
+      lappend groups [list $net $driver $group]
+    }
+  }
+  return $groups
+}
+
+set repeater_master BUFx12f_ASAP7_75t_SL
+set micron [$block getDbUnitsPerMicron]
+set clock_reach [expr {$::env(LTI_TOP_CLOCK_REACH) * $micron}]
+set clock_step [expr {$::env(LTI_TOP_CLOCK_STEP) * $micron}]
+set step_delay $::env(LTI_TOP_CLOCK_STEP_PS)
+set repeaters 0
+set moved_groups 0
+set removed 0
+set feeds [dict create]
+set tried [dict create]
+# Non-leaf tree buffers: a clock input and a clock output whose loads are all buffers or inverters
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set output [clock_output $inst]
+  if {$output eq ""} continue
+  set input ""
+  foreach term [$inst getITerms] {
+    if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} { set input $term }
+  }
+  if {$input eq ""} continue
+  set leaf 0
+  foreach term [[$output getNet] getITerms] {
+    if {$term eq $output} continue
+    if {![regexp {^(BUF|INV|CKINV)} [[[$term getInst] getMaster] getName]]} { set leaf 1; break }
+  }
+  if {!$leaf} { lappend tree_buffers [list [$inst getName] [clock_root $inst]] }
+}
+# The target is the median clock arrival at the leaves' inputs, leaves being the buffers that clock registers.
+set leaf_inputs {}
+foreach pin [all_registers -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL" || [[[$term getInst] getMaster] isBlock] || [$term getNet] eq "NULL"} continue
+  foreach driver [[$term getNet] getITerms] {
+    if {[$driver getIoType] ne "OUTPUT"} continue
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input getIoType] ne "INPUT" || [$input getNet] eq "NULL"} continue
+      dict set leaf_inputs "[[$driver getInst] getName]/[[$input getMTerm] getName]" 1
+    }
+  }
+}
+set arrivals {}
+foreach name [dict keys $leaf_inputs] {
+  set arrival [clock_arrival [get_pins $name]]
+  if {$arrival ne ""} { lappend arrivals $arrival }
+}
+set arrivals [lsort -real $arrivals]
+set clock_target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+utl::info FLW 241 "[llength $arrivals] leaf inputs from [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps, median [format %.1f $clock_target] ps"
+while {1} {
+  # The latest far group not yet tried
+  set latest ""
+  foreach entry [far_groups $clock_reach $clock_step] {
+    lassign $entry net driver group
+    set key [[[lindex $group 0 3] getInst] getName]
+    if {[dict exists $tried $key]} continue
+    set arrival 0.0
+    foreach load $group {
+      set term [lindex $load 3]
+      set pin_arrival [clock_arrival [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
+      if {$pin_arrival ne "" && $pin_arrival > $arrival} { set arrival $pin_arrival }
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival $key $entry] }
+  }
+  if {$latest eq ""} break
+  lassign $latest arrival key entry
+  dict set tried $key 1
+  lassign $entry net driver group
+  set sum_x 0
+  set sum_y 0
+  set below [dict create]
+  foreach load $group {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+    set below [dict merge $below [clock_subtree [[lindex $load 3] getInst]]]
+  }
+  set end_x [expr {$sum_x / [llength $group]}]
+  set end_y [expr {$sum_y / [llength $group]}]
+
+  set root [clock_root [$driver getInst]]
+  set limit [expr {min($arrival, $clock_target)}]
+  set best ""
+  foreach candidate $tree_buffers {
+    lassign $candidate name candidate_root
+    if {$candidate_root ne $root} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $below $name]} continue
+    if {[dict exists $feeds $name] && [dict get $feeds $name] >= 3} continue
+    set output [clock_output $inst]
+    if {$output eq ""} continue
+    set out_arrival [clock_arrival [get_pins $name/[[$output getMTerm] getName]]]
+    if {$out_arrival eq ""} continue
+    lassign [$output getAvgXY] found x y
+    set steps [expr {max(1, int(ceil(double(abs($end_x - $x) + abs($end_y - $y)) / $clock_step)))}]
+    set reach_time [expr {$out_arrival + $steps * $step_delay}]
+    # The latest that comes by the limit keeps the most tree in common; the earliest, where none does.
+    if {$reach_time <= $limit} {
+      set score [expr {-$reach_time}]
+    } else {
+      set score [expr {1e6 + $reach_time}]
+    }
+    if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $reach_time $inst $output $x $y $steps] }
+  }
+  if {$best eq "" || [lindex $best 1] > $arrival - 20.0} continue
+  lassign $best score reach_time source output source_x source_y steps
+  # A single load ends the chain itself; a group gets the last buffer at its centroid.
+  set last [expr {[llength $group] == 1 ? $steps - 1 : $steps}]
+  set chain_net [$output getNet]
+  for {set index 1} {$index <= $last} {incr index} {
+    lassign [outside_blocks [expr {int($source_x + ($end_x - $source_x) * double($index) / $steps)}] \
+      [expr {int($source_y + ($end_y - $source_y) * double($index) / $steps)}]] x y
+    set chain_net [connect_buffer "lti_clock_feed_[incr repeaters]" $repeater_master $chain_net $x $y]
+  }
+  foreach load $group {
+    set term [lindex $load 3]
+    $term disconnect
+    $term connect $chain_net
+  }
+  dict incr feeds [$source getName]
+  incr moved_groups
+  utl::info FLW 240 "[llength $group] clock loads from $key, [format %.1f $arrival] ps behind [[$driver getInst] getName], now fed from [$source getName] (estimate [format %.1f $reach_time] ps, $last buffers)"
+  # Buffers left without loads go, up the branch.
+  set inst [$driver getInst]
+  while {1} {
+    set output [clock_output $inst]
+    if {$output eq ""} break
+    if {[llength [[$output getNet] getITerms]] > 1} break
+    set input ""
+    foreach term [$inst getITerms] {
+      if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL"} { set input $term }
+    }
+    set output_net [$output getNet]
+    set next ""
+    if {$input ne ""} {
+      foreach term [[$input getNet] getITerms] {
+        if {[$term getIoType] eq "OUTPUT"} { set next [$term getInst] }
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+    if {$next eq ""} break
+    set inst $next
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 239 "$moved_groups far clock load groups fed from earlier tree buffers through $repeaters buffers, $removed buffers left without loads removed"
+
 # Window of the top's own registers, partition clock pins aside
 proc top_register_arrivals {} {
   set arrivals {}
