@@ -424,8 +424,12 @@ The top drives each partition clock pin from the port through a buffer chain of 
 (``flow/scripts/lti_top_post_cts.tcl``). It aims each pin so that the middle of the partition's
 register arrivals meets the middle of the top's, but never so late that the partition's latest
 register comes within 20 ps of 590 ps, and then 30 ps earlier because extraction made the pins
-later than the tree stage's placement estimate. The top's own registers are then moved 50 ps
-later (``LTI_TOP_TREE_LEAD``), because on the routed top they came earlier than estimated. The
+later than the tree stage's placement estimate. The release build's top aimed its own registers 50 ps
+later still (``LTI_TOP_TREE_LEAD``), because on the routed top they came earlier than estimated.
+Since the commits after ``v1.0`` the tree stage first feeds each group of clock loads farther than
+80 um from its driver from an earlier tree buffer, through buffers at most 60 um apart, so that no
+long clock wire is left for placement parasitics to misjudge, and the lead is 0 (run record "Top
+clock tree: far clock loads and port-register skew"; built to global route only). The
 partition's own insertion, from its clock pin to its registers, is in its Liberty view
 (``min_clock_tree_path`` and ``max_clock_tree_path``).
 

@@ -176,10 +176,14 @@ cause. The others are weaknesses that no sign-off check counts, listed so that t
   once routed. The same branch fails the project's flat clock check on the release build: the top's
   latest register at 604.2 ps of insertion at SS against 590 (it passes at TT and FF), and 119.0,
   123.0 and 135.3 ps of skew across the hierarchy at SS, TT and FF against 100 (`make flat-clocks`). The top's setup and hold and flat timing pass; the
-  miss matters to an integrator whose budgets count from the mean. Not yet fixed. Hanging that branch two tree levels higher made its
-  registers 48.6 ps earlier in a placement-parasitic estimate on the closed top (a scratch session,
-  not committed), which would bring them within the limit if it held once routed; balancing again at the closure on
-  extracted parasitics is the other candidate.
+  miss matters to an integrator whose budgets count from the mean. Global route already shows the
+  late branch (-34.4 / +72.3 ps about the mean). Since the commits after `v1.0`, the top's tree
+  stage feeds each group of clock loads farther than 80 um from its driver from an earlier tree
+  buffer, through buffers at most 60 um apart, and no longer aims the top's tree 50 ps later. Built
+  to global route only, on the release build's placed top: port registers within -20.7 / +26.9 ps
+  of their mean at SS, the latest register at 605.4 ps there, and hold at the stage's end at
+  -15.5 ps for the closure to mend ([record](runs/top_clock_tree_1.rst)). It has not been routed or
+  signed off.
 - Top global route. The global router counts the 13 nets across the index as overflow (1,755),
   since it will not put them on M7 there. Each must cross, as the specification's floorplan section
   explains, and no router setting or placement change that we tried kept them off
