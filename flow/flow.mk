@@ -193,6 +193,30 @@ handoff-check:
 	grep -q "^HANDOFF FAIL lti_lane: lti_lane.stage reads '3_place'" $(HANDOFF_CASE)/placed.log
 	@echo "handoff_check: the package passed the whole set and failed the missing view and the placed views"
 
+# The sign-off stamp on a stand-in run (tests/cases/signoff_stamp/fake_run.py): the first call runs and
+# gives the run's status, an unchanged second call does not run and gives the same status, and a changed
+# input or a changed file under signoff/ makes it run again.
+STAMP_CASE := build/signoff_stamp_case
+stamp_case_run = $(PYTHON) scripts/signoff_stamp.py run $(STAMP_CASE)/out -- \
+  $(PYTHON) tests/cases/signoff_stamp/fake_run.py $(STAMP_CASE)/out 1 $(STAMP_CASE)/input.txt
+.PHONY: signoff-stamp-check
+signoff-stamp-check:
+	rm -rf $(STAMP_CASE) && mkdir -p $(STAMP_CASE) && echo one > $(STAMP_CASE)/input.txt
+	$(stamp_case_run) > $(STAMP_CASE)/first.log; test $$? = 1
+	grep -q "runs: no stamp" $(STAMP_CASE)/first.log
+	$(stamp_case_run) > $(STAMP_CASE)/second.log; test $$? = 1
+	grep -q "unchanged since its run (status 1): not run again" $(STAMP_CASE)/second.log
+	test "$$(wc -l < $(STAMP_CASE)/out.calls)" = 1
+	echo two > $(STAMP_CASE)/input.txt
+	$(stamp_case_run) > $(STAMP_CASE)/third.log; test $$? = 1
+	grep -q "runs: 1 inputs changed, first $(STAMP_CASE)/input.txt" $(STAMP_CASE)/third.log
+	test "$$(wc -l < $(STAMP_CASE)/out.calls)" = 2
+	$(PYTHON) -c "import json; p='$(STAMP_CASE)/out.stamp'; d=json.load(open(p)); d['settings']['signoff/pending']='0'; json.dump(d, open(p, 'w'))"
+	$(stamp_case_run) > $(STAMP_CASE)/fourth.log; test $$? = 1
+	grep -q "runs: sign-off settings changed" $(STAMP_CASE)/fourth.log
+	test "$$(wc -l < $(STAMP_CASE)/out.calls)" = 3
+	@echo "signoff_stamp_check: an unchanged run was skipped with its status, and a changed input and a changed setting ran it again"
+
 # Nets of the top with pins on both sides of the index (TOP_STAGE names the database), with the registers
 # and ports that each joins.
 TOP_STAGE ?= 6_final
@@ -281,7 +305,7 @@ check-floorplan:
 # global route by its own stage script, and its hand-off with its own LEF and Liberty. The hand-off package
 # is gathered, and then the sign-off runs at every level, beside the project's own scripts. It takes hours
 # and runs outside CI. A failed build step stops it. Every sign-off run and script runs even after another
-# has failed, and the target then fails at the end.
+# has failed, and the target then fails at the end. The partitions' sign-off runs go beside the top's build.
 # The lane and the index are built side by side, but a partition's detailed route takes 31 to 36 GB, so
 # their route stages and closure routes take turns on one lock. Each step's start and end go to
 # build/flow/wall_times.txt, so that a stopped build resumes from its stamps with its times on record.
@@ -298,25 +322,35 @@ lane-partition index-partition: %-partition:
 	@$(call timed,$*-close,$(MAKE) $*-close FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK))
 	@$(call timed,$*-views,$(MAKE) $*-views $*-handoff VIEW_STAGE=6_final)
 
-.PHONY: signoff
+.PHONY: signoff top-build partition-runs
 signoff:
 	$(MAKE) -j 2 lane-partition index-partition
+	status=0; \
+	$(MAKE) partition-runs & runs=$$!; \
+	$(MAKE) top-build || { wait $$runs; exit 1; }; \
+	wait $$runs || status=1; \
+	$(MAKE) -k -j 2 top-runs signoff-own FLAT_JOBS=1 || status=1; \
+	$(MAKE) build-record || status=1; \
+	exit $$status
+
+top-build:
 	@$(call timed,top-cts,$(MAKE) top-cts)
 	@$(call timed,top-grt,$(MAKE) top-grt)
 	@$(call timed,top-final,$(MAKE) top-final)
 	@$(call timed,top-close,$(MAKE) top-close)
 	@$(call timed,top-views,$(MAKE) top-handoff top-views VIEW_STAGE=6_final)
 	@$(call timed,handoff,$(MAKE) handoff)
+
+# The partitions' runs read only their own layouts, so they go beside the top's build, one at a time:
+# a partition run peaks near 15 GB, and the top's detailed route and closure near 16 and 20 GB.
+partition-runs:
 	status=0; \
-	$(MAKE) -k -j 2 signoff-lane signoff-index || status=1; \
-	$(MAKE) -k -j 2 release-lane release-index || status=1; \
-	$(MAKE) -k -j 2 top-runs signoff-own FLAT_JOBS=1 || status=1; \
-	$(MAKE) build-record || status=1; \
+	for run in signoff-lane signoff-index release-lane release-index; do $(MAKE) $$run || status=1; done; \
 	exit $$status
 
 # Each level has a run that records its figures in runs/signoff.csv, which is then committed, and a release
 # run (--release: every check, and an open item fails), which compares its figures with that record. The
-# top's levels check reads the partitions' runs, so those come first, side by side. The top's record run
+# top's levels check reads the partitions' runs, so those come first, beside the top's build. The top's record run
 # leaves out drc, which gives no recorded figure and takes most of the top's two hours; its release run,
 # which follows it, runs drc with the rest. Memory sets the order: two partition runs side by side peak
 # near 30 GB and a top run near 15 GB, and on the clean build a top release run beside the partitions'
@@ -324,16 +358,23 @@ signoff:
 SIGNOFF_TOP_RECORD := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,\
   placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,\
   exceptions,rebuilt,levels,goals,faults
+# A run whose stamp shows the same command, tool, sign-off settings and inputs as its last run is not run
+# again, and gives that run's status (scripts/signoff_stamp.py), so that a stopped build resumes without
+# repeating finished runs. Its verdict is in its report.json as before.
+signoff_stamp = $(PYTHON) scripts/signoff_stamp.py run
 .PHONY: signoff-lane signoff-index signoff-top top-runs release-lane release-index release-top signoff-own
 signoff-lane signoff-index: signoff-%:
-	@$(call timed,signoff-$*,signoff run signoff/lti_$*.toml -j 4 --record --out build/signoff/lti_$*.full)
+	@$(call timed,signoff-$*,$(signoff_stamp) build/signoff/lti_$*.full -- \
+	  signoff run signoff/lti_$*.toml -j 4 --record --out build/signoff/lti_$*.full)
 
 signoff-top:
-	@$(call timed,signoff-top,signoff run signoff/lti_top.toml -j 4 --record --only $(subst $(eval) ,,$(SIGNOFF_TOP_RECORD)) \
+	@$(call timed,signoff-top,$(signoff_stamp) build/signoff/lti_top.record -- \
+	  signoff run signoff/lti_top.toml -j 4 --record --only $(subst $(eval) ,,$(SIGNOFF_TOP_RECORD)) \
 	  --out build/signoff/lti_top.record)
 
 release-lane release-index release-top: release-%:
-	@$(call timed,release-$*,signoff run signoff/lti_$*.toml -j 4 --release --out build/signoff/lti_$*.release)
+	@$(call timed,release-$*,$(signoff_stamp) build/signoff/lti_$*.release -- \
+	  signoff run signoff/lti_$*.toml -j 4 --release --out build/signoff/lti_$*.release)
 
 top-runs:
 	status=0; $(MAKE) signoff-top || status=1; $(MAKE) release-top || status=1; exit $$status

@@ -59,6 +59,7 @@ background flat_check make flat-check
 # MODEL AND GENERATED CASES
 step model python3 -m unittest discover -s model
 step handoff_check make handoff-check
+step signoff_stamp_check make signoff-stamp-check
 step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
 # FUNCTION AT EVERY LEVEL

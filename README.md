@@ -101,8 +101,8 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the model
 checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
-every level, the floorplan check, the lane's scan shift simulation and the flat scripts' fail case.
-Its last run, on a clean clone of `36c7a1f` with an empty `HOME`, passed 16 of 16 steps in 26
+every level, the floorplan check, the lane's scan shift simulation, the flat scripts' fail case and
+the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `36c7a1f` with an empty `HOME`, passed 16 of 16 steps in 26
 minutes (the commits after it change only the README and the integration notes): the lane's
 synthesis and placement and the four-state simulation run side by side.
 
@@ -130,7 +130,7 @@ synthesis and placement and the four-state simulation run side by side.
 | `make port-slack PORT_LEVEL=lane PORT_SDC=...` | worst setup slack through each port bus of a partition timed alone at SS with the SDC files given |
 | `make flat-check` | the budget check on a hand-written measurement, and both flat scripts on a small three-level case, where they must pass and then fail on bad inputs |
 | `make check-floorplan FLOORPLAN_LEVELS="lane index top"` | outline, utilization, keep-outs, pins, layers, SLVT share and every scan chain of the placed levels |
-| `make signoff` | every level from a clean checkout to GDS, the views and hand-off, then at every level a `signoff run --record` (the top's without drc, which records no figure) and a `signoff run --release` that compares with the record, beside the project's own scripts, and the build record `runs/clean_build.rst` (hours, outside CI); the lane and the index build side by side with their routes on one lock, and each step's wall time goes to `build/flow/wall_times.txt` |
+| `make signoff` | every level from a clean checkout to GDS, the views and hand-off, then at every level a `signoff run --record` (the top's without drc, which records no figure) and a `signoff run --release` that compares with the record, beside the project's own scripts, and the build record `runs/clean_build.rst` (hours, outside CI); the lane and the index build side by side with their routes on one lock, the partitions' sign-off runs go one at a time beside the top's build, a sign-off run whose command, tool, settings under `signoff/` and inputs are those of its last run is not run again and gives that run's status (`scripts/signoff_stamp.py`), and each step's wall time goes to `build/flow/wall_times.txt` |
 | `make ci` | everything CI runs |
 
 `build/` holds every result and is never committed. The flow runs through `scripts/flow.sh`, which
