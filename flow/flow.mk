@@ -193,15 +193,17 @@ handoff-check:
 	grep -q "^HANDOFF FAIL lti_lane: lti_lane.stage reads '3_place'" $(HANDOFF_CASE)/placed.log
 	@echo "handoff_check: the package passed the whole set and failed the missing view and the placed views"
 
-# The sign-off stamp on a stand-in run (tests/cases/signoff_stamp/fake_run.py): the first call runs and
-# gives the run's status, an unchanged second call does not run and gives the same status, and a changed
-# input or a changed file under signoff/ makes it run again.
+# The sign-off stamp on a stand-in run (tests/cases/signoff_stamp/fake_run.py) with a configuration that
+# includes a limits file: the first call runs and gives the run's status, an unchanged second call does
+# not run and gives the same status, and a changed input or a changed included file makes it run again.
 STAMP_CASE := build/signoff_stamp_case
 stamp_case_run = $(PYTHON) scripts/signoff_stamp.py run $(STAMP_CASE)/out -- \
-  $(PYTHON) tests/cases/signoff_stamp/fake_run.py $(STAMP_CASE)/out 1 $(STAMP_CASE)/input.txt
+  $(PYTHON) tests/cases/signoff_stamp/fake_run.py $(STAMP_CASE)/out 1 $(STAMP_CASE)/input.txt $(STAMP_CASE)/lti_case.toml
 .PHONY: signoff-stamp-check
 signoff-stamp-check:
 	rm -rf $(STAMP_CASE) && mkdir -p $(STAMP_CASE) && echo one > $(STAMP_CASE)/input.txt
+	echo 'include = "$(STAMP_CASE)/limits.toml"' > $(STAMP_CASE)/lti_case.toml
+	echo 'cells = 1' > $(STAMP_CASE)/limits.toml
 	$(stamp_case_run) > $(STAMP_CASE)/first.log; test $$? = 1
 	grep -q "runs: no stamp" $(STAMP_CASE)/first.log
 	$(stamp_case_run) > $(STAMP_CASE)/second.log; test $$? = 1
@@ -211,11 +213,11 @@ signoff-stamp-check:
 	$(stamp_case_run) > $(STAMP_CASE)/third.log; test $$? = 1
 	grep -q "runs: 1 inputs changed, first $(STAMP_CASE)/input.txt" $(STAMP_CASE)/third.log
 	test "$$(wc -l < $(STAMP_CASE)/out.calls)" = 2
-	$(PYTHON) -c "import json; p='$(STAMP_CASE)/out.stamp'; d=json.load(open(p)); d['settings']['signoff/pending']='0'; json.dump(d, open(p, 'w'))"
+	echo 'cells = 2' > $(STAMP_CASE)/limits.toml
 	$(stamp_case_run) > $(STAMP_CASE)/fourth.log; test $$? = 1
 	grep -q "runs: sign-off settings changed" $(STAMP_CASE)/fourth.log
 	test "$$(wc -l < $(STAMP_CASE)/out.calls)" = 3
-	@echo "signoff_stamp_check: an unchanged run was skipped with its status, and a changed input and a changed setting ran it again"
+	@echo "signoff_stamp_check: an unchanged run was skipped with its status, and a changed input and a changed included file ran it again"
 
 # Nets of the top with pins on both sides of the index (TOP_STAGE names the database), with the registers
 # and ports that each joins.

@@ -6,7 +6,7 @@ import json
 import os
 import sys
 
-out, status, name = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+out, status, name = sys.argv[1], int(sys.argv[2]), sys.argv[3]  # a configuration may follow, unread
 os.makedirs(out, exist_ok=True)
 with open(name, "rb") as handle:
     digest = hashlib.sha256(handle.read()).hexdigest()
