@@ -466,7 +466,8 @@ on the release build in :doc:`rebudget_2`.
 
 The clean build of every level by ``make signoff`` is recorded in :doc:`clean_build_1`. The cause of
 its partitions' IR drop miss, and the attempts on it, are in :doc:`ir_drop_1`. The cause of its
-top's port-register skew miss, and the tree stages run on it, are in :doc:`top_clock_tree_1`.
+top's port-register skew miss, and the tree stages run on it, are in :doc:`top_clock_tree_1`. The
+second clean build, with both fixes, is recorded as far as it ran in :doc:`clean_build_2`.
 
 Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`. The
 nets that cross the index at the top, and the router and placement trials on them, are in

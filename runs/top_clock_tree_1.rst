@@ -130,6 +130,18 @@ stage (``make top-grt``), on the release build's placed top and partition views,
   -15.5 ps at the fast corner after its repair (RSZ-0064, worst ``u_output_skid.out_data[247]``),
   against +14.3 ps on the release build; the closure puts delay cells at such endpoints.
 
+Chains around the partitions (run D, not adopted)
+-------------------------------------------------
+
+On the placement of the clean build after ``v1.0`` (:doc:`clean_build_2`) the step moved 13 groups,
+and the north strip's latest leaves hang on a chain whose points, moved out of the partitions
+that the straight line crosses, stand 160 um apart; at global route those registers read +35.7 ps
+about the mean. Run D placed each chain's buffers at equal steps along a path around the
+partitions (a breadth-first search on 10 um cells), and scored each candidate buffer by that
+path's length. On the same placement it moved only 9 groups (a path around the partitions made
+the others less than 20 ps earlier), left 860 leaf delay buffers, and read -50.6 / +42.3 ps about
+the mean at global route, 9 port registers beyond 47.15. It is not in the flow.
+
 What the flow does now
 ----------------------
 

@@ -1,0 +1,132 @@
+Clean build after release 1.0 (in progress)
+============================================
+
+A second clean build by ``make signoff``, from a clean clone of main with an empty build folder,
+started at 6a13a7b (2026-12-26 12:18 UTC). It carries the two fixes made after ``v1.0``: the
+partitions' clock buffers kept apart on the ground rails (``post_cts.tcl``) and the top's far clock
+loads fed from earlier tree buffers (``lti_top_post_cts.tcl``). The clone was advanced three times,
+each time before the step that reads the change, and no partition stage input changed after the
+start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (UTC)
+     - Commit
+     - Change read by the build
+   * - 13:38
+     - 8e1b14e
+     - the top's tree stage (read by the top's tree, which started at 16:23)
+   * - 13:42
+     - 9c57acf
+     - sign-off stamps, and the partitions' runs beside the top's build (make targets only)
+   * - 16:48
+     - 31a7d06
+     - the partitions' ir rows removed from ``signoff/pending``, before their release runs
+
+The ``make signoff`` process kept the recipe that it read at the start, so the partitions'
+sign-off runs were started by hand through the same make targets (``make signoff-lane``,
+``signoff-index``, ``release-lane``, ``release-index``), one or two at a time as memory allowed,
+beside the top's build.
+
+Wall times
+----------
+
+From ``build/flow/wall_times.txt`` of the build. Each partition's first step runs synthesis,
+floorplan, placement and the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane
+     - Index
+     - Top
+   * - synthesis to tree
+     - 12:18 to 12:38 (20 min)
+     - 12:18 to 12:39 (21 min)
+     - 16:23 to 16:41 (18 min)
+   * - detailed route
+     - 12:38 to 13:58 (80 min)
+     - 13:58 to 15:16 (78 min; waited for the lane's from 12:39)
+     - global route 16:41 to 16:50; detailed route from 16:50
+   * - final report
+     - 13:58 to 14:03
+     - 15:16 to 15:22
+     -
+   * - closure
+     - 14:03 to 15:52 (its route waited for the index's)
+     - 15:22 to 16:20
+     -
+   * - views and hand-off
+     - 15:52 to 15:55
+     - 16:20 to 16:23
+     -
+
+Partitions' tree stage
+----------------------
+
+.. code-block:: text
+
+   [INFO FLW-0260] 13 clock buffers moved off a ground rail shared with another within 3 um, 0 such pairs left   (lane)
+   [INFO FLW-0260] 23 clock buffers moved off a ground rail shared with another within 3 um, 0 such pairs left   (index)
+
+The lane's detailed route ended with 0 violations. The closures' repair (``close_repair.log``):
+lane setup -19.0 to +10.0 ps by 47 resized cells, hold +5.5 ps; index setup -6.4 to +30.1 ps, hold
+-1.4 to +5.0 ps with delay cells at 72 endpoints.
+
+Partitions' record runs
+-----------------------
+
+``signoff run signoff/lti_X.toml -j 4 --record --out build/signoff/lti_X.full`` (signoff 1.6d),
+started at 16:07 (lane) and 16:24 (index), with the ``ir`` rows still in ``signoff/pending``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL lti_lane (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL lti_index (not signed off): 26 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Index
+   * - ir drop/VDD
+     - 0.221% (1.54 mV at lti_macro_clkbuf_6), pass
+     - 0.491% (3.44 mV at bank 7's Bloom macro), pass
+   * - ir drop/VSS
+     - 0.262% (1.84 mV at lti_macro_clkbuf_2), pass; release build 0.527%
+     - 0.494% (3.46 mV at bank 7's Bloom macro), pass; release build 0.527%
+   * - ir pending/*
+     - fail: nothing fails under the row ``lti_lane:ir``
+     - fail: nothing fails under the row ``lti_index:ir``
+   * - clocks
+     - pass (port-register skew 10.7 ps)
+     - fail: port_skew/func/FF/core_clk 48.4 ps against 47.15, 5 of 831 port registers over (release build 35.2 ps)
+   * - setup, hold (ps)
+     - +21.1, +5.5
+     - +23.8, +4.8
+
+So the IR fix holds in sign-off at both partitions, and the ``ir`` rows were removed before the
+release runs. The index's thin margin stays: with the clock buffers apart, its Bloom macros set
+both rails' drop at 0.49%. The index's port-register skew at FF is a new miss of this build; its
+cause was not found in this session.
+
+The top
+-------
+
+The top's tree stage (``4_1_cts.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0239] 13 far clock load groups fed from earlier tree buffers through 37 buffers, 9 buffers left without loads removed
+   [INFO FLW-0236] top tree: 8 delay buffers ahead of its root (aim 163.0 ps), its registers from 427.8 to 580.4 ps
+   [INFO FLW-0238] top leaves: 392 delay buffers, its registers from 539.7 to 580.4 ps
+
+Its global-route stage ended with setup +6.8 ps and hold +14.8 ps (416 hold buffers). Read at
+global route as in :doc:`top_clock_tree_1`, its port registers lie within -25.0 and +35.7 ps of
+their mean at SS, none beyond 47.15, and its registers from 546.8 to 609.0 ps. The latest are on
+two north-strip leaves fed through a chain whose steps run 160 um between its buffers, since the
+chain's points were moved out of the partitions they fell on. The top's detailed route was running
+when this record was written; the top has not been closed or signed off in this build.

@@ -50,6 +50,13 @@ skew (80.6 ps at SS against 47.15 ps), and the top's levels check, which waits o
 A step that keeps clock buffers off each other's ground rail, written for the first item after the
 release build, is on `main` after the tag and has been run only to the tree stage.
 
+After release 1.0, a second clean build of `main` carries both fixes; it ran as far as its
+partitions' record runs and the top's detailed route ([record](runs/clean_build_2.rst)). There,
+sign-off passes the partitions' IR drop (lane 0.26%, index 0.494% on VSS), and the top's tree, read
+at global route, keeps its port registers within -25.0 / +35.7 ps of their mean. The index's
+port-register skew at FF is a new miss of that build (48.4 ps against 47.15). Its release runs,
+the top's closure and the top's runs have not been run.
+
 ## Targets and measured results
 
 Figures come from the release build unless a row names another run: the record runs
@@ -169,6 +176,14 @@ cause. The others are weaknesses that no sign-off check counts, listed so that t
   ([record](runs/ir_drop_1.rst)). The index's margin with it is small,
   since its Bloom macros' rails read nearly the same drop. The closure's rail step could not carry
   the hot rails on to the strap beyond their other end: the macro pins' wires block every such stack.
+  In the record runs of the second clean build, with the step, the lane reads 0.26% and the index
+  0.494% on VSS (0.491% on VDD, at a Bloom macro), and both pass; the rows are gone from
+  `signoff/pending` ([record](runs/clean_build_2.rst)).
+- Index port-register skew (second clean build). The index's record run reads 48.4 ps at FF against
+  47.15 ps, 5 of 831 port registers over, the latest `ins_data_q[10]` at 228.2 ps against a mean of
+  179.8; the release build read 35.2 ps. That build moved 23 of the index's clock buffers after its
+  tree to keep them off each other's ground rail; whether the late branch is one of them was not
+  found. Open in `signoff/pending`.
 - Top port-register skew. 26 of the top's 525 port registers arrive 50 to 80 ps after the mean of
   its registers at SS (47.15 ps allowed), all on six leaves of the north strip that one repeater
   feeds over about 340 um from the crossbar band. The top's leaves are balanced with delay buffers
