@@ -110,8 +110,15 @@ started at 16:07 (lane) and 16:24 (index), with the ``ir`` rows still in ``signo
 
 So the IR fix holds in sign-off at both partitions, and the ``ir`` rows were removed before the
 release runs. The index's thin margin stays: with the clock buffers apart, its Bloom macros set
-both rails' drop at 0.49%. The index's port-register skew at FF is a new miss of this build; its
-cause was not found in this session.
+both rails' drop at 0.49%.
+
+The index's port-register skew at FF is a new miss of this build. Against the release build's run
+(``sink`` rows of ``timing/func/FF/sta.tsv`` in both), ``ins_data_q[10]`` arrives 14.0 ps later
+(228.2 against 214.2 ps), bank 0's registers up to 14.8 ps later, and the mean of all registers
+0.4 ps later. The register's clock path (``clkbuf_leaf_35``, ``clkbuf_6_22__f``,
+``clkbuf_5_11_0``, ``clkbuf_3_2_1``, ``clkbuf_3_2_0`` and up) stands where it stood in the release
+build; near it the step moved ``clkbuf_leaf_109`` one row up and ``clkbuf_6_21__f`` one row down.
+Where the 14 ps come from (routing, extraction or load) was not found in this session.
 
 The top
 -------
