@@ -118,7 +118,12 @@ The index's port-register skew at FF is a new miss of this build. Against the re
 0.4 ps later. The register's clock path (``clkbuf_leaf_35``, ``clkbuf_6_22__f``,
 ``clkbuf_5_11_0``, ``clkbuf_3_2_1``, ``clkbuf_3_2_0`` and up) stands where it stood in the release
 build; near it the step moved ``clkbuf_leaf_109`` one row up and ``clkbuf_6_21__f`` one row down.
-Where the 14 ps come from (routing, extraction or load) was not found in this session.
+In a scratch OpenSTA session on each closed index at FF with its extraction
+(``report_checks -path_delay min -format full_clock_expanded`` to ``ins_data_q[10]``), every
+stage of that path matches within 1.4 ps except one: from ``clkbuf_6_22__f_core_clk/Y`` to
+``clkbuf_leaf_35_core_clk/Y`` it takes 85.9 ps against 69.6 ps. That leaf stands about 46 um from
+its driver at (86.9, 44.5) um, on the net beside the buffers that the step moved, so the cause lies
+in that net's wire; it was not traced further in this session.
 
 The top
 -------
