@@ -125,6 +125,19 @@ stage of that path matches within 1.4 ps except one: from ``clkbuf_6_22__f_core_
 its driver at (86.9, 44.5) um, on the net beside the buffers that the step moved, so the cause lies
 in that net's wire; it was not traced further in this session.
 
+The lane's release run
+----------------------
+
+``signoff run signoff/lti_lane.toml -j 4 --release --out build/signoff/lti_lane.release``
+(through ``make release-lane``, 17:05 to 17:42, at 31a7d06 with the ``ir`` rows gone):
+
+.. code-block:: text
+
+   SIGNOFF PASS lti_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It compared its figures with the record run's rows of ``runs/signoff.csv`` in the build's clone.
+The index's release run started at 17:42, with the new row for its port-register skew.
+
 The top
 -------
 
@@ -140,5 +153,5 @@ Its global-route stage ended with setup +6.8 ps and hold +14.8 ps (416 hold buff
 global route as in :doc:`top_clock_tree_1`, its port registers lie within -25.0 and +35.7 ps of
 their mean at SS, none beyond 47.15, and its registers from 546.8 to 609.0 ps. The latest are on
 two north-strip leaves fed through a chain whose steps run 160 um between its buffers, since the
-chain's points were moved out of the partitions they fell on. The top's detailed route was running
-when this record was written; the top has not been closed or signed off in this build.
+chain's points were moved out of the partitions they fell on. Its detailed route and final report
+ran from 16:50 to 17:33, and its closure from 17:33; the top has not been signed off in this build.

@@ -54,8 +54,9 @@ After release 1.0, a second clean build of `main` carries both fixes; it ran as 
 partitions' record runs and the top's detailed route ([record](runs/clean_build_2.rst)). There,
 sign-off passes the partitions' IR drop (lane 0.26%, index 0.494% on VSS), and the top's tree, read
 at global route, keeps its port registers within -25.0 / +35.7 ps of their mean. The index's
-port-register skew at FF is a new miss of that build (48.4 ps against 47.15). Its release runs,
-the top's closure and the top's runs have not been run.
+port-register skew at FF is a new miss of that build (48.4 ps against 47.15). The lane's release
+run there ends `SIGNOFF PASS lti_lane: 29 passed`. The index's release run and the top's runs have
+not been run to the end.
 
 ## Targets and measured results
 
@@ -109,9 +110,9 @@ checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation, the flat scripts' fail case and
-the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `36c7a1f` with an empty `HOME`, passed 16 of 16 steps in 26
-minutes (the commits after it change only the README and the integration notes): the lane's
-synthesis and placement and the four-state simulation run side by side.
+the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `4a3d78a` with an empty `HOME`, passed 17 of 17 steps in 26
+minutes (the commits after it change only run records and the README): the lane's synthesis and
+placement and the four-state simulation run side by side.
 
 | Target | What it does |
 |---|---|
