@@ -155,3 +155,10 @@ their mean at SS, none beyond 47.15, and its registers from 546.8 to 609.0 ps. T
 two north-strip leaves fed through a chain whose steps run 160 um between its buffers, since the
 chain's points were moved out of the partitions they fell on. Its detailed route and final report
 ran from 16:50 to 17:33, and its closure from 17:33; the top has not been signed off in this build.
+
+Read the same way on the routed top before its closure (``base/6_final.odb`` with its
+``6_final.spef``, slow Liberty, the mission SDC with its derates), its port registers lie within
+-14.5 and +23.0 ps of their mean of 531.5 ps at SS, and all its registers from 506.3 to 576.3 ps.
+The release build's closed top read -27.0 / +89.7 ps and 485.3 to 604.2 ps there, and the last
+figure equals the flat clock script's insertion at SS. The closure adds no clock cells. TT and FF
+were not read.

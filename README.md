@@ -53,7 +53,9 @@ release build, is on `main` after the tag and has been run only to the tree stag
 After release 1.0, a second clean build of `main` carries both fixes; it ran as far as its
 partitions' record runs and the top's detailed route ([record](runs/clean_build_2.rst)). There,
 sign-off passes the partitions' IR drop (lane 0.26%, index 0.494% on VSS), and the top's tree, read
-at global route, keeps its port registers within -25.0 / +35.7 ps of their mean. The index's
+in a scratch timing session on the routed top's extraction at SS, keeps its port registers within
+-14.5 / +23.0 ps of their mean and its latest register at 576.3 ps (release build: +89.7 ps and
+604.2 ps). The index's
 port-register skew at FF is a new miss of that build (48.4 ps against 47.15). The lane's release
 run there ends `SIGNOFF PASS lti_lane: 29 passed`. The index's release run and the top's runs have
 not been run to the end.
