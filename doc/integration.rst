@@ -429,7 +429,8 @@ later still (``LTI_TOP_TREE_LEAD``), because on the routed top they came earlier
 Since the commits after ``v1.0`` the tree stage first feeds each group of clock loads farther than
 80 um from its driver from an earlier tree buffer, through buffers at most 60 um apart, so that no
 long clock wire is left for placement parasitics to misjudge, and the lead is 0 (run record "Top
-clock tree: far clock loads and port-register skew"; built to global route only). The
+clock tree: far clock loads and port-register skew"; routed in the second clean build, not yet
+signed off). The
 partition's own insertion, from its clock pin to its registers, is in its Liberty view
 (``min_clock_tree_path`` and ``max_clock_tree_path``).
 

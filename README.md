@@ -200,8 +200,9 @@ cause. The others are weaknesses that no sign-off check counts, listed so that t
   buffer, through buffers at most 60 um apart, and no longer aims the top's tree 50 ps later. Built
   to global route only, on the release build's placed top: port registers within -20.7 / +26.9 ps
   of their mean at SS, the latest register at 605.4 ps there, and hold at the stage's end at
-  -15.5 ps for the closure to mend ([record](runs/top_clock_tree_1.rst)). It has not been routed or
-  signed off.
+  -15.5 ps for the closure to mend ([record](runs/top_clock_tree_1.rst)). The second clean build
+  routed it: -14.5 / +23.0 ps at SS on its extraction, read in a scratch session
+  ([record](runs/clean_build_2.rst)); sign-off has not judged it.
 - Top global route. The global router counts the 13 nets across the index as overflow (1,755),
   since it will not put them on M7 there. Each must cross, as the specification's floorplan section
   explains, and no router setting or placement change that we tried kept them off
