@@ -78,8 +78,9 @@ close_key = { cat $(call flow_results,$(1))/.lti_stamps.json flow/scripts/close_
 # of slew at FF, and the latest port register (ins_data_q[10], behind clkbuf_leaf_35) put the index's port
 # skew at 48.4 ps against 47.15. Each of the two nets is split like a signal net (LTI_CLOSE_SPLIT): one
 # buffer at its leaves' centroid drives them. Judged at global route on that build's placement in a scratch
-# OpenSTA session (FF, func constraints), the port registers went from -21.0/+58.2 ps about their mean to -20.1/+27.0 (the latest register from 267.2 to
-# 234.0 ps); splitting the three next nets as well gave +35.0, so they stay.
+# OpenSTA session (FF, func constraints), the port registers went from -21.0/+58.2 ps about their mean to
+# -20.1/+27.0 (the latest register from 267.2 to 234.0 ps); splitting the three next nets as well gave +35.0,
+# so they stay.
 lane_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=1 LTI_STRAP_LAYER=M5 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.4 \
   LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R LTI_CLOSE_DELAY_PS=10 LTI_CLOSE_HOLD_MARGIN=5
 lane_close_steps = close_rails close_strap_ends
