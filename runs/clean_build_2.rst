@@ -160,5 +160,81 @@ Read the same way on the routed top before its closure (``base/6_final.odb`` wit
 ``6_final.spef``, slow Liberty, the mission SDC with its derates), its port registers lie within
 -14.5 and +23.0 ps of their mean of 531.5 ps at SS, and all its registers from 506.3 to 576.3 ps.
 The release build's closed top read -27.0 / +89.7 ps and 485.3 to 604.2 ps there, and the last
-figure equals the flat clock script's insertion at SS. The closure adds no clock cells. TT and FF
-were not read.
+figure equals the flat clock script's insertion at SS. The closure adds no clock cells to
+``core_clk`` (it gave five groups of ``reg_clk`` pins a clock buffer each). TT and FF were not read
+there; sign-off's reading of the closed top is below.
+
+The second session of this build (from 18:15)
+---------------------------------------------
+
+``make signoff`` was started again at fc22a85 with the recipe of 9c57acf. The top's closure ran
+from 18:20 to 18:50 (``close_repair.log``: setup -18.3 ps before the repair; five ``reg_clk``
+groups given a clock buffer; hold delay cells at 55 endpoints), and its views and hand-off were
+written at 18:51. The lane's record run ran again (18:19 to 18:51) with the ``ir`` rows gone:
+
+.. code-block:: text
+
+   SIGNOFF PASS lti_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's record run on that closed top (18:54 to 19:08, through ``make signoff-top``) was read for
+the top's own checks, since the index's closure was being rebuilt under it (its ``power``, ``ir``
+and ``lvs`` stopped on the index's missing GDS):
+
+.. code-block:: text
+
+   SIGNOFF FAIL lti_top (not signed off): 23 passed; failed: power, ir, lvs, clocks; open: levels; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+Its ``clocks`` failed only on the pending row for the top's port-register skew, which nothing
+failed under: the port registers of ``core_clk`` lie within 18.9, 16.6 and 22.8 ps of their mean
+at SS, TT and FF (47.15 allowed; the release build read 80.6, 94.0 and 104.0), so the feed step of
+the top's tree holds after routing and closure. Setup at SS was +20.3 ps; ``slack``,
+``electrical``, ``sdc`` and ``constrained`` passed. The row was removed (16414a8).
+
+The index's port-register skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. In a scratch OpenSTA session on the closed index at FF with its extraction
+(``report_checks -fields {slew cap}``), ``clkbuf_6_22__f_core_clk`` drives 11 leaf buffers with
+50 fF from (86.9, 44.5) um, while the leaves stand at x 25 to 50 um, 38 to 62 um away; the input of
+``clkbuf_leaf_35`` read 184.7 ps of slew and 61.1 ps of wire delay (the release build, with the same
+placement, 139.3 ps and 45.9 ps, so the difference lies in that net's detailed route). A survey of
+the index's tree nets (driver to the centroid of its loads) put this net second, at 57.0 um, behind
+``clknet_6_21__leaf_core_clk`` at 64.9 um (9 leaves); the next were single-load trunk nets up to
+48.0 um and ``clknet_6_20__leaf`` at 43.5 um.
+
+Attempts, judged in a scratch session at global route on the base's ``5_1_grt.odb`` (FF, the
+mission and rebudget SDC, the 831 port registers that sign-off counts), each net given one buffer at
+its leaves' centroid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets split
+     - Port registers about their mean (ps)
+     - Beyond 47.15
+     - Latest register (ps)
+   * - none
+     - -21.0 / +58.2
+     - 19
+     - 267.2
+   * - 6_22 (BUFx6f or BUFx12f)
+     - -20.3 / +48.4
+     - 5
+     - 255.6
+   * - 6_22 and 6_21
+     - -20.1 / +27.0
+     - 0
+     - 234.0
+   * - 6_22, 6_21, 6_20, 6_23 and 6_5
+     - -20.5 / +35.0
+     - 0
+     - 243.9
+
+The two-net split went into the index's closure options (abd3f7d: ``LTI_CLOSE_SPLIT`` names the two
+nets, and the closure's split puts one ``BUFx6f`` at each group's centroid). Only the index's
+closure key changed. Its closure ran again from 19:05 to 19:43 at f6df764: ``FLW-0248 2 cells
+added``; setup -6.4 to +30.1 ps; hold -5.9 ps after the split, +4.6 ps with delay cells at 128
+endpoints; 142 cells grew or were added and 166 nets lost their wires; the incremental detailed route
+took 23.7 minutes (36.0 GB) and ended with 0 violations. The views were written at 19:47, and
+``make signoff`` was started again at 16414a8, so the top is rebuilt from synthesis on the new
+views.
