@@ -374,19 +374,25 @@ SIGNOFF_TOP_RECORD := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,
 # again, and gives that run's status (scripts/signoff_stamp.py), so that a stopped build resumes without
 # repeating finished runs. Its verdict is in its report.json as before.
 signoff_stamp = $(PYTHON) scripts/signoff_stamp.py run
+# Checks at once in a run. The partitions' runs go beside the top's build, so 4. The top's runs go beside
+# the own scripts alone (one flat session). At 4, the release build's top release run took 2 h 3 min, and
+# its drc (385 windows, one klayout thread each) 7,391 s of it, so the top's runs take 12 of the 15 cores.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 12
 .PHONY: signoff-lane signoff-index signoff-top top-runs release-lane release-index release-top signoff-own
 signoff-lane signoff-index: signoff-%:
 	@$(call timed,signoff-$*,$(signoff_stamp) build/signoff/lti_$*.full -- \
-	  signoff run signoff/lti_$*.toml -j 4 --record --out build/signoff/lti_$*.full)
+	  signoff run signoff/lti_$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/lti_$*.full)
 
 signoff-top:
 	@$(call timed,signoff-top,$(signoff_stamp) build/signoff/lti_top.record -- \
-	  signoff run signoff/lti_top.toml -j 4 --record --only $(subst $(eval) ,,$(SIGNOFF_TOP_RECORD)) \
+	  signoff run signoff/lti_top.toml -j $(SIGNOFF_TOP_JOBS) --record --only $(subst $(eval) ,,$(SIGNOFF_TOP_RECORD)) \
 	  --out build/signoff/lti_top.record)
 
 release-lane release-index release-top: release-%:
 	@$(call timed,release-$*,$(signoff_stamp) build/signoff/lti_$*.release -- \
-	  signoff run signoff/lti_$*.toml -j 4 --release --out build/signoff/lti_$*.release)
+	  signoff run signoff/lti_$*.toml -j $(if $(filter top,$*),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS)) --release \
+	  --out build/signoff/lti_$*.release)
 
 top-runs:
 	status=0; $(MAKE) signoff-top || status=1; $(MAKE) release-top || status=1; exit $$status
