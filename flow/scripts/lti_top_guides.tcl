@@ -8,7 +8,10 @@
 # stack from its own layer to M7 is added in the gcell at each of its ends outside the interior.
 # Routed alone on the fourth pass's global route, the thirteen nets so moved took M7 with no short.
 # A segment along the interior in the horizontal direction has no layer to go to: it is counted
-# and stops the stage.
+# and stops the stage. One that reaches into the index by one gcell at most lies beside it, in the
+# 2.7 um between the index and the die's west or east edge, and is left as it is: the second clean
+# build's top routed csr_addr[2] from its pin at (0.04, 83.39) um to its input buffer at x 2.32 um on
+# M4 through x 0 to 2.85 um, 0.11 um into the index's outline (x from 2.736 um) in its last gcell.
 proc lti_top_guides_over_index {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -36,6 +39,11 @@ proc lti_top_guides_over_index {} {
       if {[$g yMax] <= $inner_low || [$g yMin] >= $inner_high} continue
       if {[$g xMax] <= [$box xMin] || [$g xMin] >= [$box xMax]} continue
       if {[$g dx] > $gcell && [$g dy] <= $gcell} {
+        set overlap [expr {min([$g xMax], [$box xMax]) - max([$g xMin], [$box xMin])}]
+        if {$overlap <= $gcell} {
+          utl::info FLW 144 "[$net getName]: guide beside the index on [$layer getName] at [$g xMin] [$g yMin] [$g xMax] [$g yMax], [format %.3f [expr {double($overlap) / [$block getDbUnitsPerMicron]}]] um into it, left"
+          continue
+        }
         incr stranded
         utl::warn FLW 141 "[$net getName]: guide along the index on [$layer getName] at [$g xMin] [$g yMin] [$g xMax] [$g yMax]"
         continue
