@@ -238,3 +238,54 @@ endpoints; 142 cells grew or were added and 166 nets lost their wires; the incre
 took 23.7 minutes (36.0 GB) and ended with 0 violations. The views were written at 19:47, and
 ``make signoff`` was started again at 16414a8, so the top is rebuilt from synthesis on the new
 views.
+
+The index's record run of the redone closure (``make signoff-index``, 19:53 to 20:28, at d718032,
+with the index's port-skew row and the top's levels row gone from ``signoff/pending``; a first
+start at 19:50 with the old rows was stopped):
+
+.. code-block:: text
+
+   SIGNOFF PASS lti_index: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before the split (16:24 run)
+     - After the split
+   * - port_skew/func/SS/core_clk
+     - 45.3 ps
+     - 42.1 ps (``ins_data_q[10]`` at 330.9 ps, mean 288.8)
+   * - port_skew/func/TT/core_clk
+     - 46.5 ps
+     - 31.7 ps
+   * - port_skew/func/FF/core_clk
+     - 48.4 ps, fail
+     - 25.8 ps
+   * - ir drop VSS / VDD
+     - 0.494% / 0.491%
+     - 0.494% / 0.491%
+   * - setup at SS, hold at FF
+     - +23.8, +4.8 ps
+     - +23.9, +4.8 ps
+
+The lane's release run was not run again: its stamp (command, tool, settings, the lane's pending
+and record rows, inputs) matched the run of 17:05, and it returned that run's status
+(``SIGNOFF PASS lti_lane: 29 passed``).
+
+The top's global route on the new views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree stage ran again on the index's new views (19:50 to 20:06), and its global-route
+stage stopped at 20:11 on the project's guide step:
+
+.. code-block:: text
+
+   [WARNING FLW-0141] csr_addr[2]: guide along the index on M4 at 0 83220 2850 83790
+   [ERROR FLW-0143] 1 guide segments run along the index, where no layer is free
+
+The pin ``csr_addr[2]`` stands at (0.04, 83.39) um on the west edge and its input buffer at
+(2.32, 85.59) um, both in the 2.7 um between the die's edge and the index (x from 2.736 um). The
+guide's last gcell reached 0.11 um into the index's outline. The step now leaves a horizontal
+segment that reaches into the index by one gcell at most (04881fd, ``FLW-0144``), and the stage ran
+again from 20:19 to 20:28: 19 segments of 14 nets moved to M7, setup +5.6 ps, hold +14.7 ps.
