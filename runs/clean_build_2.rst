@@ -289,3 +289,17 @@ The pin ``csr_addr[2]`` stands at (0.04, 83.39) um on the west edge and its inpu
 guide's last gcell reached 0.11 um into the index's outline. The step now leaves a horizontal
 segment that reaches into the index by one gcell at most (04881fd, ``FLW-0144``), and the stage ran
 again from 20:19 to 20:28: 19 segments of 14 nets moved to M7, setup +5.6 ps, hold +14.7 ps.
+
+The index's release run (``make release-index``, 20:28 to 21:03, at 04881fd):
+
+.. code-block:: text
+
+   SIGNOFF PASS lti_index: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So both partitions of this build are signed off: the lane's release run (17:05, stamp-matched at
+20:28) and the index's.
+
+The top's detailed route and final report ran from 20:24 to 20:56 with 0 router violations, and its
+closure from 20:56 (``close_repair.log``: setup -56.1 ps on the routed extraction before the repair,
++17.3 ps after it, 11 cells added, 133 resized; hold +2.9 ps, +10.0 ps with delay cells at 14
+endpoints).
