@@ -429,8 +429,8 @@ later still (``LTI_TOP_TREE_LEAD``), because on the routed top they came earlier
 Since the commits after ``v1.0`` the tree stage first feeds each group of clock loads farther than
 80 um from its driver from an earlier tree buffer, through buffers at most 60 um apart, so that no
 long clock wire is left for placement parasitics to misjudge, and the lead is 0 (run record "Top
-clock tree: far clock loads and port-register skew"; routed in the second clean build, not yet
-signed off). The
+clock tree: far clock loads and port-register skew"; in the second clean build, signed off, the
+top's port registers lie within 12.8, 13.1 and 13.9 ps of their mean at SS, TT and FF). The
 partition's own insertion, from its clock pin to its registers, is in its Liberty view
 (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
@@ -775,7 +775,11 @@ on a partition that no path leaves and on a partition limit of 10 ps.
 Not checked
 -----------
 
-* The block is not signed off. On the release build the lane's and the index's release runs fail
+* Release 1.0 is not signed off; the second clean build of ``main`` after it is (run record "Clean
+  build after release 1.0": ``SIGNOFF PASS`` at ``lti_lane``, ``lti_index`` and ``lti_top``, flat
+  clocks within their limits at SS, TT and FF, at most 576.0 ps of insertion and 82.4 ps of skew
+  across the hierarchy at SS). The figures of this guide are still the release build's unless
+  marked. On the release build the lane's and the index's release runs fail
   only IR drop on VSS (0.52% and 0.53% against 0.5%), and the top's record run fails only its
   port-register skew (80.6 ps at SS against 47.15 ps, 26 of 525 port registers, on six leaves of
   the north strip) with its levels check open on the partitions (``signoff/pending``). The 26 are

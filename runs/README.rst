@@ -462,12 +462,13 @@ The bench changes for the mutant survivors are in :doc:`mutant_survivors`.
 The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.
 
 The partitions' port budgets were set again from flat timing in :doc:`rebudget_1`, and measured again
-on the release build in :doc:`rebudget_2`.
+on the release build in :doc:`rebudget_2` and on the second clean build in :doc:`rebudget_3`.
 
 The clean build of every level by ``make signoff`` is recorded in :doc:`clean_build_1`. The cause of
 its partitions' IR drop miss, and the attempts on it, are in :doc:`ir_drop_1`. The cause of its
 top's port-register skew miss, and the tree stages run on it, are in :doc:`top_clock_tree_1`. The
-second clean build, with both fixes, is recorded as far as it ran in :doc:`clean_build_2`.
+second clean build, with both fixes and a third for the index's port-register skew, which signs
+off every level, is recorded in :doc:`clean_build_2`.
 
 Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`. The
 nets that cross the index at the top, and the router and placement trials on them, are in

@@ -1,5 +1,5 @@
-Clean build after release 1.0 (in progress)
-============================================
+Clean build after release 1.0
+=============================
 
 A second clean build by ``make signoff``, from a clean clone of main with an empty build folder,
 started at 6a13a7b (2026-12-26 12:18 UTC). It carries the two fixes made after ``v1.0``: the
@@ -232,12 +232,12 @@ its leaves' centroid:
 
 The two-net split went into the index's closure options (abd3f7d: ``LTI_CLOSE_SPLIT`` names the two
 nets, and the closure's split puts one ``BUFx6f`` at each group's centroid). Only the index's
-closure key changed. Its closure ran again from 19:05 to 19:43 at f6df764: ``FLW-0248 2 cells
-added``; setup -6.4 to +30.1 ps; hold -5.9 ps after the split, +4.6 ps with delay cells at 128
-endpoints; 142 cells grew or were added and 166 nets lost their wires; the incremental detailed route
-took 23.7 minutes (36.0 GB) and ended with 0 violations. The views were written at 19:47, and
-``make signoff`` was started again at 16414a8, so the top is rebuilt from synthesis on the new
-views.
+closure key changed. Its closure ran again from 18:50 to 19:43 at f6df764, its route waiting on
+the route lock while the top's record run read the old top: ``FLW-0248 2 cells added``; setup -6.4
+to +30.1 ps; hold -5.9 ps after the split, +4.6 ps with delay cells at 128 endpoints; 142 cells grew
+or were added and 166 nets lost their wires; the incremental detailed route took 23.7 minutes
+(36.0 GB) and ended with 0 violations. The views were written at 19:47, and ``make signoff`` was
+started again at 16414a8, so the top was rebuilt from synthesis on the new views.
 
 The index's record run of the redone closure (``make signoff-index``, 19:53 to 20:28, at d718032,
 with the index's port-skew row and the top's levels row gone from ``signoff/pending``; a first
@@ -303,3 +303,81 @@ The top's detailed route and final report ran from 20:24 to 20:56 with 0 router 
 closure from 20:56 (``close_repair.log``: setup -56.1 ps on the routed extraction before the repair,
 +17.3 ps after it, 11 cells added, 133 resized; hold +2.9 ps, +10.0 ps with delay cells at 14
 endpoints).
+
+The top on the new views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's closure ran from 20:56 to 21:26 and its views and hand-off were written at 21:27 (a
+driver script, ``make top-build`` and then the steps below, since the ``make signoff`` process had
+been stopped to start the index's record run again). Its record run (``make signoff-top``, now at
+``-j 12``, 21:27 to 21:57) and release run (``make release-top``, 21:57 to 22:52) went after both
+partitions' release runs, beside the project's own scripts:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL lti_top (not signed off): 28 passed; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+   SIGNOFF PASS lti_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: The top's release run
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup at SS (mission), hold at FF
+     - +20.7 ps, +9.1 ps
+   * - setup at SS in shift mode
+     - +71.6 ps
+   * - port-register skew, ``core_clk``, SS / TT / FF
+     - 12.8 / 13.1 / 13.9 ps (47.15 allowed)
+   * - clock slew at TT
+     - 35.3 ps (60 allowed)
+   * - ir drop VDD / VSS
+     - 1.37% / 1.52% (2% allowed), at ``lti_clock_feed_5`` and ``lti_clock_feed_11``
+   * - drc
+     - 258 rules on 385 of the die's 1,925 windows, 3,299 s at ``-j 12``; 251,445 markers in 19 rules
+       that stock blocks break too, not judged
+   * - lvs
+     - 0 shorts, 0 of 37,148 nets open, the partitions traced to their pins
+   * - levels
+     - both partitions' runs read as passed
+   * - record
+     - 30 of 30 items within 2% of the record run's rows
+
+So every level of this build is signed off: ``SIGNOFF PASS`` at ``lti_lane`` (29 passed),
+``lti_index`` (29 passed) and ``lti_top`` (30 passed).
+
+The project's own scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-own`` on the build (``FLAT_JOBS=1``, beside the top's runs, from 21:27), and
+``make flat-clocks`` once more by hand into ``build/flat_clocks_early`` (23:08) so that its figures
+were read before the driver's own run of it:
+
+- ``make check-floorplan FLOORPLAN_LEVELS="lane index top" FLOORPLAN_STAGE=6_final``: clean at every
+  level; lane 127.4 x 203.8 um core at 0.555 utilization, SLVT 11.0%; index 538.9 x 75.6 um at
+  0.524, SLVT 6.8%; top 545.40 x 340.20 um (1.60:1), SLVT 21.2%. The bad-settings case failed as it
+  must.
+- ``make scan-shift`` at each level: every chain shifts (lane 11,741 scan flops, index 15,085, the
+  top with its partitions 67,597 in 22 chains and 11,196 shift cycles), and each cut chain failed as
+  it must.
+- ``make xcheck``: ``XCHECK PASS``.
+- ``make flat-clocks`` (SS / TT / FF): insertion from the top's port at most 576.0 / 448.5 / 380.1 ps
+  (``u_lane2``; 590 allowed), the top's own registers 550.7 ps at SS; inside the partitions at most
+  249.6 ps (lanes) and 340.8 ps (index) at SS (350 allowed); skew across the hierarchy 82.4 / 64.6 /
+  59.8 ps (100 allowed). The release build read 604.2 ps and 119.0 ps at SS.
+- ``make flat-timing``: both modes at SS, TT and FF, every boundary and every level's inside
+  positive: the least figure is +14.3 ps at SS (hold inside the top; setup +20.7 ps inside the top,
+  +31.9 ps across a boundary, ``u_lane3`` to the top), +12.1 ps at TT (hold inside the index) and
+  +3.9 ps at FF (hold from the top to ``u_lane2``), in both modes; shift-mode setup +71.6 ps at SS.
+  The shift session at FF was read from a run of the same target into ``build/flat_early``
+  (23:22 to 23:37), since the driver's own one was still running.
+
+Wall times after 18:15
+~~~~~~~~~~~~~~~~~~~~~~
+
+From ``build/flow/wall_times.txt``: the top's closure on the old views 18:20 to 18:50; the index's
+closure again 18:50 to 19:43 and its views 19:43 to 19:47; the top's tree 19:50 to 20:06, its
+global route 20:06 to 20:11 (stopped) and 20:19 to 20:24, detailed route and final report 20:24 to
+20:56, closure 20:56 to 21:26, views and hand-off to 21:27; the index's record run 19:53 to 20:28
+and release run 20:28 to 21:03; the top's record run 21:27 to 21:57 and release run 21:57 to
+22:52. From the index's closure to the top's release verdict took 4 hours 3 minutes.

@@ -8,24 +8,36 @@ delimiters, the timestamp forms and the enables. The design is SystemVerilog, bu
 1.06 GHz with OpenROAD-flow-scripts in three levels: the lane (hardened once, placed four times),
 the index and the top.
 
-![Assembled top, 545.4 x 340.2 um, from the closed layouts of the release build: four lanes (orange) with their history macros, the index (light blue) with its 16 macros (dark blue), and the top's own cells (black) in the north strip, the crossbar band and the south strip](runs/lti_top_assembled.png)
+![Assembled top, 545.4 x 340.2 um, from the closed layouts of the second clean build (`make top-picture`): four lanes (orange) with their history macros, the index (light blue) with its 16 macros (dark blue), and the top's own cells (black) in the north strip, the crossbar band and the south strip](runs/lti_top_assembled.png)
 
-**Release 1.0 is not signed off.** It comes from one clean build by `make signoff` ([record](runs/clean_build_1.rst),
-[generated record](runs/clean_build.rst)): every level was rebuilt from the RTL to GDS with the port
-budgets from flat timing that the hand-off carries, closed by its scripted stage, and judged by
-`signoff run` at every level, once to record its figures (`runs/signoff.csv`) and once with
-`--release`. The RTL passes every bench run at 559 cycles per block. Every level meets setup and
-hold at every corner in both modes, alone and in flat timing, routes with no marker, and passes
-DRC (the top's in the windows that the deck draws), LVS, structure, crossings, equivalence, the
-gate-level bench, coverage and mutants. Three checks stay open, each in `signoff/pending` with its
-figure and cause:
+**Every level is signed off.** A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
+([record](runs/clean_build_2.rst), [generated record](runs/clean_build.rst)) rebuilt every level
+from the RTL to GDS with the port budgets that the hand-off carries, closed each by its scripted
+stage, and judged each by `signoff run`, once to record its figures (`runs/signoff.csv`) and once
+with `--release`. It started at `6a13a7b` and was advanced to `04881fd` while it ran, each time
+before the step that reads the change. Two changes made while it ran rebuilt stages that had
+already run: the index's closure (and with its new views the top from synthesis), and the top's
+global route. Its `make signoff` process was stopped three times, and the rest of its recipe ran
+through the same make targets (Open items, Build). Its release runs end:
 
-- the lane's and the index's static IR drop on VSS, 0.52% and 0.53% against 0.5%, where two clock
-  buffers share one ground rail at its end beside a macro ([record](runs/ir_drop_1.rst));
-- the top's port-register skew, 80.6 ps at SS against 47.15 ps, from one late branch of its tree
-  that feeds six leaves in the north strip, which also fails the project's flat clock check
-  (at SS, insertion 604.2 ps against 590 and skew across the hierarchy 119.0 ps against 100);
-- and so the top's levels check, which needs both partitions to pass.
+- lane: `SIGNOFF PASS lti_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+- index: `SIGNOFF PASS lti_index: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+- top: `SIGNOFF PASS lti_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults`, with its
+  drc in the 385 of the die's 1,925 windows that the deck draws, and its levels check reading both
+  partitions' runs as passed
+
+`signoff/pending` is empty. Against release 1.0, the build carries three fixes: the partitions'
+clock buffers kept off each other's ground rail (static IR drop on VSS 0.26% at the lane and 0.494%
+at the index, against 0.52% and 0.53%), the top's far clock loads fed from earlier tree buffers
+(port-register skew 12.8 ps at SS against 80.6), and the index's two far leaf-level clock nets
+driven from their leaves' centroid (its port-register skew 25.8 ps at FF, against 48.4 before the
+fix). Every level meets setup and hold at SS, TT and FF in both modes, routes with no marker, and
+passes LVS, structure, crossings, equivalence, the gate-level bench, coverage and mutants. The
+project's own scripts pass on the same build: flat timing in both modes at SS, TT and FF, flat
+insertion and skew across the hierarchy, scan shift through all 22 chains, the four-state
+simulation, and the floorplan check with utilization and SLVT share. `make rebudget-check` finds
+three port budgets outside the window between the top's use and the partition's room, with flat
+timing met ([record](runs/rebudget_3.rst)).
 
 ## Release 1.0
 
@@ -50,23 +62,16 @@ skew (80.6 ps at SS against 47.15 ps), and the top's levels check, which waits o
 A step that keeps clock buffers off each other's ground rail, written for the first item after the
 release build, is on `main` after the tag and has been run only to the tree stage.
 
-After release 1.0, a second clean build of `main` carries both fixes; it ran as far as its
-partitions' record runs and the top's detailed route ([record](runs/clean_build_2.rst)). There,
-sign-off passes the partitions' IR drop (lane 0.26%, index 0.494% on VSS), and the top's tree, read
-in a scratch timing session on the routed top's extraction at SS, keeps its port registers within
--14.5 / +23.0 ps of their mean and its latest register at 576.3 ps (release build: +89.7 ps and
-604.2 ps). The index's
-port-register skew at FF is a new miss of that build (48.4 ps against 47.15). The lane's release
-run there ends `SIGNOFF PASS lti_lane: 29 passed`. The index's release run and the top's runs have
-not been run to the end.
+The second clean build after the tag (above) carries fixes for all three; its records are
+[clean_build_2](runs/clean_build_2.rst) and `runs/signoff.csv`.
 
 ## Targets and measured results
 
-Figures come from the release build unless a row names another run: the record runs
+Figures come from the second clean build (started at `6a13a7b`, advanced to `04881fd`; its steps
+are in its [record](runs/clean_build_2.rst)) unless a row names another run: the record runs
 (`build/signoff/lti_lane.full`, `lti_index.full`, `lti_top.record`, whose figures are in
-`runs/signoff.csv`) and the release runs (`build/signoff/lti_*.release`) of the clean build, with
-extracted parasitics, at SS with 5% derates and 28 ps of setup uncertainty unless the row names a
-corner.
+`runs/signoff.csv`) and the release runs (`build/signoff/lti_*.release`), with extracted
+parasitics, at SS with 5% derates and 28 ps of setup uncertainty unless the row names a corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,25 +86,25 @@ corner.
 | Index cells | 99,000 planned, 198,000 in the limits, 297,000 allowed | 88,675 routed, buffers and ties aside (passes) | sign-off `size` |
 | Top cells (partitions as black boxes) | 33,000 planned, 66,000 in the limits, 99,000 allowed | 29,459 routed, buffers and ties aside (passes); 480,630 over all levels | sign-off `size`, `levels` |
 | Die area goal, lane / index / top | 26,400 / 41,500 / 186,000 um2 | 26,338 / 41,407 / 185,545 um2 (passes) | sign-off `goals` |
-| Setup at SS, mission mode, lane / index / top | 0 | +20.7 / +25.3 / +15.9 ps | sign-off `slack` |
-| Hold at FF, lane / index / top | 0 | +5.1 / +5.2 / +4.5 ps | sign-off `slack` |
-| Setup in shift mode at SS, lane / index / top | 0 | +6,204 / +6,244 / +117.1 ps | sign-off `slack` |
-| Flat setup and hold across the boundaries | 0 | both modes at SS, TT and FF pass at every boundary and inside every level: mission-mode setup +0.4 ps at SS (inside the top, from `m_axis_tready`, a path that reads +15.9 ps in the top's own sign-off run; +27.4 ps at worst across a boundary, `u_lane0` to the top), hold +2.5 ps at FF (the top to `u_lane2`); shift mode setup +117.1 ps at SS, hold +2.5 ps at FF | `make flat-timing` on the release build |
+| Setup at SS, mission mode, lane / index / top | 0 | +21.1 / +23.9 / +20.7 ps | sign-off `slack` |
+| Hold at FF, lane / index / top | 0 | +5.5 / +4.8 / +9.1 ps | sign-off `slack` |
+| Setup in shift mode at SS, lane / index / top | 0 | +6,197 / +6,237 / +71.6 ps | sign-off `slack` |
+| Flat setup and hold across the boundaries | 0 | both modes at SS, TT and FF pass at every boundary and inside every level: mission-mode setup +20.7 ps at SS (inside the top; +31.9 ps at worst across a boundary, `u_lane3` to the top), hold +3.9 ps at FF (the top to `u_lane2`); shift mode setup +71.6 ps at SS, hold +3.9 ps at FF | `make flat-timing` |
 | Lane utilization | 54% | 55.9% routed (55.5% in the floorplan check) | sign-off figure `utilisation_pct` |
 | Index utilization | 52% | 52.7% routed (52.4% in the floorplan check) | sign-off figure `utilisation_pct` |
-| Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1) | `make check-floorplan` on the release build (clean at every level) |
-| SLVT share | at most 28% per level | lane 11.0%, index 6.8%, top 21.5% of cells (passes) | `make check-floorplan` on the release build |
-| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions (67,597 scan flops, 11,196 shift cycles), and each partition's four alone; each run fails as it must on a cut chain | `make scan-shift` on the release build |
-| Insertion delay inside a partition | at most 350 ps | lane 244.0 to 248.7 ps, index 333.6 ps at SS in flat timing (pass); mean register arrival alone at SS lane 242.1 ps, index 288.5 ps | sign-off `clocks`, `make flat-clocks` |
-| Insertion from the top's port | at most 590 ps | **top 604.2 ps at SS (fails, the late north-strip branch)**; lanes 521.1 to 564.9 ps, index 575.7 ps (pass) | `make flat-clocks` |
-| Skew across the hierarchy | at most 100 ps | **119.0 ps at SS, 123.0 at TT, 135.3 at FF (fails, the same branch)** | `make flat-clocks` |
-| Port-register skew | 47.15 ps about the mean | lane 11.2 ps, index 35.2 ps (passes); **top 80.6 ps at SS, 94.0 at TT, 104.0 at FF (fails; 26 of 525 port registers)** | sign-off `clocks` |
-| Clock slew at TT | 60 ps | lane 27.4, index 43.8, top 38.6 ps (passes) | sign-off `clocks` |
-| Routing | no overflow, no router marker | 0 router violations at every level; the top's global router counts the 13 nets that must cross the index as overflow (1,755, [record](runs/lti_top_crossings_1.rst)), and its stage moves their guides to M7 | sign-off `routing`, [build record](runs/clean_build.rst) |
-| DRC and LVS | no class of error beyond a stock block's | lane and index pass DRC and LVS; the top passes LVS, and drc in the 385 of its 1,925 windows that the deck drew (251,635 markers in 19 rules that stock blocks break too, which sign-off does not judge) | sign-off `drc`, `lvs` |
-| IR drop | 0.5% inside a partition, 2% at the top | **lane 0.52% VSS (0.22% VDD), index 0.53% VSS (0.49% VDD) (fail)**; top 1.27% VDD, 1.37% VSS (passes) | sign-off `ir`, [cause](runs/ir_drop_1.rst) |
-| Routed power (TT, workload) | | lane 63.4 mW, index 113.0 mW, whole 388.1 mW | sign-off `power` |
-| Port budgets against flat timing | each budget between the top's use and the partition's room | 30 of 32 budgets hold on the release build; the top uses 8.2 and 18.5 ps more than the budgets of the lane's `dsc_valid` and `dsc_bank[2]` at `u_lane3`, where the lane leaves 45.2 and 64.3 ps, so the paths meet timing flat (`make rebudget-check` fails on them) | [rebudget after](runs/rebudget_2.rst) |
+| Top outline | about 1.6:1, channels at most 10 um | 545.4 x 340.2 um (1.60:1) | `make check-floorplan` (clean at every level) |
+| SLVT share | at most 28% per level | lane 11.0%, index 6.8%, top 21.2% of cells (passes) | `make check-floorplan` |
+| Scan chains | 4 per partition, 2 at the top, shifted | all 22 chains shift on the closed top with the closed partitions (67,597 scan flops, 11,196 shift cycles), and each partition's four alone; each run fails as it must on a cut chain | `make scan-shift` |
+| Insertion delay inside a partition | at most 350 ps | lane 244.8 to 249.6 ps, index 340.8 ps at SS in flat timing (pass); mean register arrival alone at SS lane 242.5 ps, index 288.8 ps | sign-off `clocks`, `make flat-clocks` |
+| Insertion from the top's port | at most 590 ps | top 550.7 ps, lanes 521.3 to 576.0 ps, index 572.7 ps at SS (pass; 448.5 ps at most at TT, 380.1 at FF) | `make flat-clocks` |
+| Skew across the hierarchy | at most 100 ps | 82.4 ps at SS, 64.6 at TT, 59.8 at FF (passes) | `make flat-clocks` |
+| Port-register skew | 47.15 ps about the mean | lane 10.7 ps, index 42.1 ps at SS (31.7 at TT, 25.8 at FF), top 12.8 ps at SS (13.1 at TT, 13.9 at FF) (passes) | sign-off `clocks` |
+| Clock slew at TT | 60 ps | lane 27.9, index 50.9, top 35.3 ps (passes) | sign-off `clocks` |
+| Routing | no overflow, no router marker | 0 router violations at every level; the top's global router counts the nets that must cross the index as overflow (1,755, [record](runs/lti_top_crossings_1.rst)), and its stage moves their guides to M7 (19 segments of 14 nets) | sign-off `routing`, [build record](runs/clean_build.rst) |
+| DRC and LVS | no class of error beyond a stock block's | every level passes DRC and LVS; the top's drc ran on the 385 of its 1,925 windows that the deck drew (251,445 markers in 19 rules that stock blocks break too, which sign-off does not judge), and its LVS traced the partitions to their pins | sign-off `drc`, `lvs` |
+| IR drop | 0.5% inside a partition, 2% at the top | lane 0.26% VSS (0.22% VDD), index 0.494% VSS (0.491% VDD); top 1.37% VDD, 1.52% VSS (passes) | sign-off `ir` |
+| Routed power (TT, workload) | | lane 63.4 mW, index 113.0 mW, whole 385.9 mW | sign-off `power` |
+| Port budgets against flat timing | each budget between the top's use and the partition's room | 29 of 32 budgets hold; the top uses 26.4 and 18.9 ps more than the budgets of the lane's `dsc_valid` and `dsc_bank[2]` at `u_lane3`, where the lane leaves 45.6 and 61.0 ps, and the index's own paths leave 13.4 ps less than the budget of `ins_lane`, where the top uses 153.6 ps less, so the paths meet timing flat (`make rebudget-check` fails on the three) | `make rebudget-check`, [record](runs/rebudget_3.rst) |
 
 ## Using the repository
 
@@ -112,8 +117,9 @@ checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation, the flat scripts' fail case and
-the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `4a3d78a` with an empty `HOME`, passed 17 of 17 steps in 26
-minutes (the commits after it change only run records and the README): the lane's synthesis and
+the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `5faf76e` with an empty `HOME`, passed 17 of 17 steps in 21
+minutes (the commits after it change only run records, the README, the integration guide and the
+layout picture): the lane's synthesis and
 placement and the four-state simulation run side by side.
 
 | Target | What it does |
@@ -166,65 +172,52 @@ them unchanged.
 
 ## Open items
 
-Each item that keeps a level from `SIGNOFF PASS` is a row of `signoff/pending` with its figure and
-cause. The others are weaknesses that no sign-off check counts, listed so that they are not lost.
+An item that keeps a level from `SIGNOFF PASS` would be a row of `signoff/pending` with its figure
+and cause; none is open, and the file is empty. The items below are weaknesses that no sign-off
+check counts, listed so that they are not lost.
 
-- Partitions' IR drop. On the release build, the lane reads 0.52% and the index 0.53% of static
-  drop on VSS against 0.5%. At each hot spot two clock buffers in abutting rows share one ground
-  rail at its end beside a macro, beyond the last strap. Moving one of each pair a row away read
-  0.26% and 0.49% in the same analysis on a copy of the closed layouts. A step after the
-  partitions' tree that keeps clock buffers off each other's ground rail is in the flow since the
-  commits after `v1.0` (`flow/scripts/post_cts.tcl`). It has been run to the tree stage only (no
-  shared pair left), and was kept out of this release, whose partitions it would rebuild
-  ([record](runs/ir_drop_1.rst)). The index's margin with it is small,
-  since its Bloom macros' rails read nearly the same drop. The closure's rail step could not carry
-  the hot rails on to the strap beyond their other end: the macro pins' wires block every such stack.
-  In the record runs of the second clean build, with the step, the lane reads 0.26% and the index
-  0.494% on VSS (0.491% on VDD, at a Bloom macro), and both pass; the rows are gone from
-  `signoff/pending` ([record](runs/clean_build_2.rst)).
-- Index port-register skew (second clean build). The index's record run reads 48.4 ps at FF against
-  47.15 ps, 5 of 831 port registers over, the latest `ins_data_q[10]` at 228.2 ps against a mean of
-  179.8; the release build read 35.2 ps. That build moved 23 of the index's clock buffers after its
-  tree to keep them off each other's ground rail; whether the late branch is one of them was not
-  found. Open in `signoff/pending`.
-- Top port-register skew. 26 of the top's 525 port registers arrive 50 to 80 ps after the mean of
-  its registers at SS (47.15 ps allowed), all on six leaves of the north strip that one repeater
-  feeds over about 340 um from the crossbar band. The top's leaves are balanced with delay buffers
-  at placement parasitics (975 of them, registers 543.7 to 610.0 ps), and that branch arrives later
-  once routed. The same branch fails the project's flat clock check on the release build: the top's
-  latest register at 604.2 ps of insertion at SS against 590 (it passes at TT and FF), and 119.0,
-  123.0 and 135.3 ps of skew across the hierarchy at SS, TT and FF against 100 (`make flat-clocks`). The top's setup and hold and flat timing pass; the
-  miss matters to an integrator whose budgets count from the mean. Global route already shows the
-  late branch (-34.4 / +72.3 ps about the mean). Since the commits after `v1.0`, the top's tree
-  stage feeds each group of clock loads farther than 80 um from its driver from an earlier tree
-  buffer, through buffers at most 60 um apart, and no longer aims the top's tree 50 ps later. Built
-  to global route only, on the release build's placed top: port registers within -20.7 / +26.9 ps
-  of their mean at SS, the latest register at 605.4 ps there, and hold at the stage's end at
-  -15.5 ps for the closure to mend ([record](runs/top_clock_tree_1.rst)). The second clean build
-  routed it: -14.5 / +23.0 ps at SS on its extraction, read in a scratch session
-  ([record](runs/clean_build_2.rst)); sign-off has not judged it.
-- Top global route. The global router counts the 13 nets across the index as overflow (1,755),
+- Closed in the second clean build, each open in release 1.0 ([record](runs/clean_build_2.rst)):
+  the partitions' IR drop (a step after the tree keeps clock buffers off each other's ground rail:
+  lane 0.26%, index 0.494% on VSS, [cause](runs/ir_drop_1.rst)); the top's port-register skew (far
+  clock loads fed from earlier tree buffers: 12.8 ps at SS against 80.6,
+  [record](runs/top_clock_tree_1.rst)); and the index's port-register skew at FF, a miss that appeared in this build (its two far leaf-level clock nets driven from their leaves' centroid: 25.8 ps
+  against 48.4).
+- The index's IR margin is thin: 0.494% on VSS and 0.491% on VDD against 0.5%, both at bank 7's
+  Bloom macro.
+- The index's closure names the two clock nets that it drives from their leaves' centroid
+  (`LTI_CLOSE_SPLIT` in `flow/flow.mk`). A change that rebuilds the index's tree gives other nets
+  and names: the list must be read again from the tree (the record gives the survey), and the
+  stage stops if a name is missing.
+- Top global route. The global router counts the nets across the index as overflow (1,755; 13 nets in
+  the crossings record; in the second clean build the guide step moved 19 segments of 14 nets: 10
+  data nets, three feed nets of the top's clock tree, and `csr_addr[2]`, whose pin stands beside
+  the index's west end and whose guide there reaches into the index's edge gcell),
   since it will not put them on M7 there. Each must cross, as the specification's floorplan section
   explains, and no router setting or placement change that we tried kept them off
   ([record](runs/lti_top_crossings_1.rst)). The stage script moves their guides to M7, and detailed
   routing ends clean.
-- Top IR drop passes (1.27% VDD, 1.37% VSS on the release build), but the figure depends on how the
+- Top IR drop passes (1.37% VDD, 1.52% VSS in the second clean build; 1.27% and 1.37% on the
+  release build), but the figure depends on how the
   partitions' supply pins are cut: the drop analysis gives each pin shape of a partition an equal
   share of its current at the shape's middle. The partitions' straps are written as pins of 5.4 um
   pieces so that the current enters the top's grid along the straps, as the cells draw it; with one
   shape a strap an earlier top read 6.8% ([record](runs/lti_top_route_6.rst)).
 - Port budgets. The partitions were built to the budgets from flat timing of the earlier layouts
-  ([record](runs/rebudget_1.rst)). Measured again on the release build, 30 of the 32 budgets
-  lie between the top's use and the partition's room. The top, placed and routed again on the new
-  views, now uses 8.2 and 18.5 ps more than the budgets of two lane outputs at `u_lane3`
-  (`dsc_valid`, `dsc_bank[2]`), where the lane leaves 45.2 and 64.3 ps beyond them, so flat timing
-  passes ([record](runs/rebudget_2.rst)). The budgets were not split again, since that would
-  rebuild every level. The windows left are narrow: the index's `ins_lane` keeps 0.4 ps of room
-  beyond its budget.
-- Build. The clean build's clone was advanced while it ran, each time before the step that reads the
-  change, and no finished stage's input changed ([record](runs/clean_build_1.rst)). The top's first
-  release run was killed for memory beside the partitions' and was run again alone. The machine's
-  47 GB hold one partition route, or one top sign-off run beside two partition runs, at a time.
+  ([record](runs/rebudget_1.rst)). Measured on the second clean build, 29 of the 32 budgets lie
+  between the top's use and the partition's room ([record](runs/rebudget_3.rst); 30 of 32 on the
+  release build, [record](runs/rebudget_2.rst)). The top uses 26.4 and 18.9 ps more than the
+  budgets of two lane outputs at `u_lane3` (`dsc_valid`, `dsc_bank[2]`), where the lane leaves 45.6
+  and 61.0 ps beyond them, and the index's own paths leave 13.4 ps less room than the budget of
+  `ins_lane`, where the top uses 153.6 ps less; flat timing passes at every boundary. The budgets
+  were not set again, since that would rebuild every level.
+- Build. Neither clean build ran from one commit in one `make signoff` process. The second's clone
+  was advanced while it ran, each time before the step that reads the change, and its `make signoff`
+  was stopped three times (at a session's end, to redo the index's closure, and to start the
+  index's record run again once the pending rows were gone); the rest of its recipe ran through the
+  same make targets (`index-close`, `index-views`, `signoff-index`, `release-index`, `top-build`,
+  `top-runs`, `signoff-own`, `build-record`), the sign-off stamps skipping the runs whose inputs had
+  not changed ([record](runs/clean_build_2.rst)). The machine's 47 GB hold one partition route, or
+  one top sign-off run beside two partition runs, at a time.
 - Unread inputs. The index never reads `ins_data` bits 2:0 of physical banks 4 to 7 (12 pins
   without timing arcs), nor bits 2:0 of a token at any bank, since a token's logical bank follows
   from the physical bank and the lane. Only the markers of logical banks 0 and 1, which always
