@@ -117,9 +117,8 @@ checks that the committed cases match their generator, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation, the flat scripts' fail case and
-the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `5faf76e` with an empty `HOME`, passed 17 of 17 steps in 21
-minutes (the commits after it change only run records, the README, the integration guide and the
-layout picture): the lane's synthesis and
+the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `d23fa51` with an empty `HOME`, passed 17 of 17 steps in 22
+minutes: the lane's synthesis and
 placement and the four-state simulation run side by side.
 
 | Target | What it does |
