@@ -76,8 +76,11 @@ close_key = { cat $(call flow_results,$(1))/.lti_stamps.json flow/scripts/close_
 # and 9 leaf buffers (clkbuf_6_22__f and clkbuf_6_21__f, the farthest of its tree; the next are single-load
 # trunk nets and a 43 um one). On the second clean build's extraction their leaves' inputs read up to 185 ps
 # of slew at FF, and the latest port register (ins_data_q[10], behind clkbuf_leaf_35) put the index's port
-# skew at 48.4 ps against 47.15. Each of the two nets is split like a signal net (LTI_CLOSE_SPLIT): one
-# buffer at its leaves' centroid drives them. Judged at global route on that build's placement in a scratch
+# skew at 48.4 ps against 47.15. Each clock net of two or more loads whose driver stands more than 50 um
+# (along x plus y) from its loads' centroid is split like a signal net (LTI_CLOSE_SPLIT_REACH): one buffer at
+# its leaves' centroid drives them. On that build these are exactly the two nets (64.9 and 57.0 um; the
+# next net of several loads stands at 43.5 um, the single-load trunk nets are left), and the rule holds
+# when a rebuilt tree names its nets otherwise. Judged at global route on that build's placement in a scratch
 # OpenSTA session (FF, func constraints), the port registers went from -21.0/+58.2 ps about their mean to
 # -20.1/+27.0 (the latest register from 267.2 to 234.0 ps); splitting the three next nets as well gave +35.0,
 # so they stay.
@@ -87,7 +90,7 @@ lane_close_steps = close_rails close_strap_ends
 index_close_steps = close_strap_ends
 index_close_options = LTI_STRAP_LAYER=M6 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.4 LTI_CLOSE_MARGIN=30 LTI_CLOSE_STRAPS=0 \
   LTI_CLOSE_SPLIT_SLEW=1 LTI_CLOSE_FANOUT=24 LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L \
-  LTI_CLOSE_SPLIT='clknet_6_21__leaf_core_clk clknet_6_22__leaf_core_clk' \
+  LTI_CLOSE_SPLIT_REACH=50 \
   LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R LTI_CLOSE_DELAY_PS=10 LTI_CLOSE_HOLD_MARGIN=5
 
 # The top's closure splits each net of more than 24 loads with a pin over the slew limit (the fourth pass had

@@ -133,14 +133,22 @@ def level_record(level, options, steps):
     for step in (f"{level}-cts", f"{level}-route", f"{level}-final", f"{level}-close", f"{level}-views",
                  f"signoff-{level}", f"release-{level}", "top-grt" if level == "top" else None):
         if step and step in steps and steps[step]["runs"]:
-            # A resumed build's later runs of a finished step only check its stamps, so the longest run is the
-            # one that did the work; a step that never ended with status 0 says so.
-            minutes, status = max(steps[step]["runs"])
-            if not any(run[1] == 0 for run in steps[step]["runs"]):
-                times.append(f"{step} {minutes:.0f} min (no run ended with status 0)")
+            # A resumed build's later runs of a finished step only check its stamps, so the longest run that
+            # ended with status 0 is the one that did the work; runs that ended otherwise are counted beside it.
+            runs = steps[step]["runs"]
+            passed = [run for run in runs if run[1] == 0]
+            failed = [run for run in runs if run[1] != 0]
+            if not passed:
+                minutes, status = max(runs)
+                times.append(f"{step} {minutes:.0f} min (no run ended with status 0; the longest ended with {status})")
             else:
-                times.append(f"{step} {minutes:.0f} min" + ("" if status == 0 else f" (status {status})"))
-    out += ["Wall time of the longest run of each step: " + ", ".join(times) + ".", ""]
+                minutes = max(passed)[0]
+                note = ""
+                if failed:
+                    note = f" (and {len(failed)} run{'s' if len(failed) > 1 else ''} ended with status " + \
+                        ", ".join(str(run[1]) for run in failed) + ")"
+                times.append(f"{step} {minutes:.0f} min{note}")
+    out += ["Wall time of each step, its longest run that ended with status 0: " + ", ".join(times) + ".", ""]
     out += [".. list-table::", "   :header-rows: 1", ""]
     for index, row in enumerate([("Stage", "WNS (ps)", "TNS (ns)", "Hold (ps)", "Overflow", "DRC", "Area (um2)")]
                                 + rows):

@@ -32,7 +32,7 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # ADDED CELLS
-# Each net of LTI_CLOSE_SPLIT gets one buffer per group of at most LTI_CLOSE_FANOUT loads, grouped along x,
+# Each net of LTI_CLOSE_SPLIT (and of LTI_CLOSE_SPLIT_REACH below) gets one buffer per group of at most LTI_CLOSE_FANOUT loads, grouped along x,
 # and each pin of LTI_CLOSE_HOLD gets a delay cell. The cells are made by odb, as close_edits.tcl makes them
 # on the final database, and they go to the list with the master that the repair leaves them.
 source [file join [file dirname [info script]] close_edits.tcl]
@@ -40,6 +40,41 @@ set added {}
 set lines {}
 set count 0
 set split_nets [regexp -all -inline {\S+} [expr {[info exists ::env(LTI_CLOSE_SPLIT)] ? $::env(LTI_CLOSE_SPLIT) : ""}]]
+foreach name $split_nets {
+  if {[$block findNet $name] eq "NULL"} { utl::error FLW 253 "LTI_CLOSE_SPLIT names $name, which is not a net of [$block getName]" }
+}
+# With LTI_CLOSE_SPLIT_REACH set (in um), every clock net of two or more loads whose driver stands farther than
+# that (along x plus y) from its loads' centroid is split as well, in the order of the nets' names.
+if {[info exists ::env(LTI_CLOSE_SPLIT_REACH)]} {
+  set reach [expr {$::env(LTI_CLOSE_SPLIT_REACH) * [$block getDbUnitsPerMicron]}]
+  set far_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      if {[$term getIoType] eq "OUTPUT"} {
+        set driver [list $x $y]
+      } elseif {[$term getIoType] eq "INPUT"} {
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads < 2} continue
+    set distance [expr {abs($sum_x / $loads - [lindex $driver 0]) + abs($sum_y / $loads - [lindex $driver 1])}]
+    if {$distance > $reach} {
+      lappend far_nets [$net getName]
+      utl::info FLW 254 "[$net getName]: driver [format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um from the centroid of its $loads loads, split"
+    }
+  }
+  foreach name [lsort $far_nets] {
+    if {$name ni $split_nets} { lappend split_nets $name }
+  }
+}
 # With LTI_CLOSE_SPLIT_SLEW set, every signal net with more than LTI_CLOSE_FANOUT loads and a pin over its
 # slew limit on the routed parasitics is split as well.
 if {[info exists ::env(LTI_CLOSE_SPLIT_SLEW)] && $::env(LTI_CLOSE_SPLIT_SLEW)} {

@@ -183,10 +183,10 @@ check counts, listed so that they are not lost.
   against 48.4).
 - The index's IR margin is thin: 0.494% on VSS and 0.491% on VDD against 0.5%, both at bank 7's
   Bloom macro.
-- The index's closure names the two clock nets that it drives from their leaves' centroid
-  (`LTI_CLOSE_SPLIT` in `flow/flow.mk`). A change that rebuilds the index's tree gives other nets
-  and names: the list must be read again from the tree (the record gives the survey), and the
-  stage stops if a name is missing.
+- The index's closure drives each clock net whose driver stands more than 50 um from its loads'
+  centroid from a buffer at that centroid (`LTI_CLOSE_SPLIT_REACH` in `flow/flow.mk`); on the second
+  clean build's tree these were its two far leaf-level nets. The threshold was read from that one tree
+  (next net of several loads at 43.5 um); a rebuilt tree may put a net just either side of it.
 - Top global route. The global router counts the nets across the index as overflow (1,755; 13 nets in
   the crossings record; in the second clean build the guide step moved 19 segments of 14 nets: 10
   data nets, three feed nets of the top's clock tree, and `csr_addr[2]`, whose pin stands beside
