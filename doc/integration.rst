@@ -8,12 +8,14 @@ once and placed four times in the top, the index (``lti_index``) is built once, 
 registers and reset behaviour are defined in the interface specification. The derivation of the
 sizes and budgets is in the Sibia-LTI specification and the constraint notes.
 
-Every measured figure below names the run that made it. They come from the release build of
-release 1.0, one clean build of every level by ``make signoff`` (run record "Clean build (release
-1.0)"), unless they are marked as from the *closed layouts*: the earlier lane and index closures and
-the top's seventh pass, which were built to the floorplan budgets. The partitions of the release
-build are the first built to the port budgets given here. The budgets and the placements are set by
-committed files.
+Every measured figure below names the run that made it. They come from the second clean build
+after release 1.0, one build of every level from a clean checkout by ``make signoff``, which ends
+``SIGNOFF PASS`` at ``lti_lane``, ``lti_index`` and ``lti_top`` in their release runs (run record
+"Clean build after release 1.0"). Run folders are those of that build's ``build/``. Figures marked
+as from the *closed layouts* come from the earlier lane and index closures and the top's seventh
+pass, which were built to the floorplan budgets and from which the port budgets were set. The
+partitions and the top of the second clean build were built to the port budgets given here. The
+budgets and the placements are set by committed files.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -334,19 +336,23 @@ The ports that the rebudget leaves out keep the floorplan budgets of the mission
 520 ps on the index. In shift mode the scan ports of both partitions get 3,500 ps each way, and
 every other port keeps the shift SDC's 580 / 500 ps (lane) or 600 / 520 ps (index).
 
-* Measured again on the release build, whose partitions were built to these budgets (``make
-  flat-budget``, runs ``build/flat_after_lane2`` and ``build/flat_after_index``; run record "Port
-  budgets after the rebuild"), 30 of the 32 budgets lie between the top's use and the partition's
-  room. Two lane outputs do not, both at ``u_lane3``: the top uses 688.2 ps of ``dsc_valid``
-  (budget 680) and 728.5 ps of ``dsc_bank[2]`` (budget 710), while the lane leaves 45.2 and
-  64.3 ps of room beyond them. The whole paths meet timing flat. A lane closed to use all of its
-  ``dsc_bank[2]`` or ``dsc_valid`` budget would not meet the top as built; moving 10 and 20 ps of
-  those budgets to the top would close both.
-* The narrowest windows on the release build are the index's ``ins_lane`` (0.4 ps of room beyond
-  its budget), ``m_axis_tready`` (10.0 ps) and the lane's ``sts_idle`` (4.7 ps on the top's
-  side). A change on either side of these boundaries needs flat timing again.
-* Sign-off setup at SS with these budgets is +20.7 ps for the lane and +25.3 ps for the index on
-  the release build (``build/signoff/lti_lane.release``, ``lti_index.release``).
+* Measured again on the second clean build (``make flat-budget``, runs ``build/flat_after_lane``
+  and ``build/flat_after_index``, then ``make rebudget-check``; run record "Port budgets on the
+  second clean build"), 29 of the 32 budgets lie between the top's use and the partition's room.
+  Two lane outputs do not, both at ``u_lane3``: the top uses 706.4 ps of ``dsc_valid`` (budget
+  680) and 728.9 ps of ``dsc_bank[2]`` (budget 710), while the lane leaves 45.6 and 61.0 ps of
+  room beyond them. One index input does not either: the index's own paths leave 356.6 ps of room
+  on ``ins_lane`` against a budget of 370 ps, while the top uses 216.4 ps. The whole paths meet
+  timing flat. A lane closed to use all of its ``dsc_valid`` or ``dsc_bank[2]`` budget would not
+  meet the top as built, and neither would a top that used all of the ``ins_lane`` budget. Moving
+  30 and 20 ps of the two lane budgets to the top, and 20 ps of the ``ins_lane`` budget to the
+  index, would put all three inside their windows.
+* The narrowest windows that hold on the second clean build are the index's ``m_axis_tready``
+  (1.4 ps of room beyond its budget), the lane's ``dsc_bank[1]`` (11.5 ps of room) and the lane's
+  ``sts_idle`` (27.6 ps on the top's side). A change on either side of these boundaries needs flat
+  timing again.
+* Sign-off setup at SS with these budgets is +21.1 ps for the lane and +23.9 ps for the index on
+  the second clean build (``build/signoff/lti_lane.release``, ``lti_index.release``).
 * Partition input bits that the partition never reads are listed in the interface specification.
   They have no timing arc in the partition's Liberty view.
 
@@ -355,10 +361,10 @@ Partition placements
 
 The top places its partitions with ``flow/scripts/lti_top_macros.tcl``. The four lanes stand in a
 centred row along the north, with the two east lanes mirrored, and the index along the south.
-The coordinates below are the placed outlines in the DEF of the top's seventh pass (closed
-layouts, base run before the closure, which moves no partition), in um from the die's lower-left
-corner. The origin is the lower-left corner of the placed
-outline, and MY is FN in the DEF.
+The coordinates below are the placed outlines in the final DEF of the second clean build's top
+(``build/flow/lti_top``, closure variant), in um from the die's lower-left corner. They are the
+same as in the top's seventh pass. The origin is the lower-left corner of the placed outline, and
+MY is FN in the DEF.
 
 .. list-table::
    :header-rows: 1
@@ -424,13 +430,13 @@ The top drives each partition clock pin from the port through a buffer chain of 
 (``flow/scripts/lti_top_post_cts.tcl``). It aims each pin so that the middle of the partition's
 register arrivals meets the middle of the top's, but never so late that the partition's latest
 register comes within 20 ps of 590 ps, and then 30 ps earlier because extraction made the pins
-later than the tree stage's placement estimate. The release build's top aimed its own registers 50 ps
-later still (``LTI_TOP_TREE_LEAD``), because on the routed top they came earlier than estimated.
-Since the commits after ``v1.0`` the tree stage first feeds each group of clock loads farther than
-80 um from its driver from an earlier tree buffer, through buffers at most 60 um apart, so that no
-long clock wire is left for placement parasitics to misjudge, and the lead is 0 (run record "Top
-clock tree: far clock loads and port-register skew"; in the second clean build, signed off, the
-top's port registers lie within 12.8, 13.1 and 13.9 ps of their mean at SS, TT and FF). The
+later than the tree stage's placement estimate. Before it aims the pins, the tree stage feeds each
+group of clock loads farther than 80 um from its driver from an earlier tree buffer, through
+buffers at most 60 um apart, so that no long clock wire is left for placement parasitics to
+misjudge (run record "Top clock tree: far clock loads and port-register skew"). The top's own
+registers get no further lead (``LTI_TOP_TREE_LEAD`` is 0, where release 1.0 aimed them 50 ps
+later). On the second clean build the top's port registers lie within 12.8, 13.1 and 13.9 ps of
+their mean at SS, TT and FF, against 47.15 ps allowed (``build/signoff/lti_top.release``). The
 partition's own insertion, from its clock pin to its registers, is in its Liberty view
 (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
@@ -444,85 +450,94 @@ partition's own insertion, from its clock pin to its registers, is in its Libert
      - First cell inside (flat)
      - Registers (flat)
    * - ``u_lane0``
-     - 200.1 to 244.1
-     - 345.9
-     - 281.4
-     - 283.6
-     - 500.6 to 533.0
+     - 201.2 to 240.2
+     - 349.8
+     - 299.2
+     - 280.8
+     - 497.9 to 525.7
    * - ``u_lane1``
-     - 200.1 to 244.1
-     - 345.9
-     - 281.4
-     - 294.2
-     - 515.8 to 548.2
+     - 201.2 to 240.2
+     - 349.8
+     - 299.2
+     - 321.4
+     - 543.3 to 571.1
    * - ``u_lane2``
-     - 200.1 to 244.1
-     - 345.9
-     - 281.4
-     - 314.3
-     - 536.0 to 568.3
+     - 201.2 to 240.2
+     - 349.8
+     - 299.2
+     - 326.4
+     - 548.2 to 576.0
    * - ``u_lane3``
-     - 200.1 to 244.1
-     - 345.9
-     - 281.4
-     - 278.7
-     - 495.7 to 528.0
+     - 201.2 to 240.2
+     - 349.8
+     - 299.2
+     - 276.5
+     - 493.5 to 521.3
    * - ``u_index``
-     - 227.7 to 302.9
-     - 287.1
-     - 237.1
-     - 254.9
-     - 513.3 to 578.5
+     - 235.8 to 319.3
+     - 270.7
+     - 220.7
+     - 231.9
+     - 499.1 to 572.7
    * - top's own registers
      -
      -
      -
      -
-     - 495.6 to 558.2
+     - 507.7 to 550.7
 
-The latest pin arrival allowed is 590 ps less the view's latest insertion. The views are those of
-the closed partitions (``make lane-views index-views VIEW_STAGE=6_final``). The pin targets are
-the top's tree-stage estimates (FLW-0234 lines of the seventh pass). The last two columns are from
-``make flat-clocks`` on the closed layouts with extracted parasitics at every level (run
-``build/flat8``). The flat script counts a partition's arrival from the first cell on its clock
-net, because the boundary pin is no timing node in a flat netlist.
+The latest pin arrival allowed is 590 ps less the view's latest insertion. The views are the
+second clean build's (``build/views``, written by ``make lane-views index-views
+VIEW_STAGE=6_final``). The pin targets are the top's tree-stage estimates (FLW-0234 lines of that
+build's top tree stage, ``4_1_cts.log``). The last two columns are from ``make flat-clocks`` on
+that build with extracted parasitics at every level (run ``build/flat``, the same figures as the
+earlier run into ``build/flat_clocks_early``). The flat script counts a partition's arrival from the
+first cell on its clock net, because the boundary pin is no timing node in a flat netlist.
 
-.. list-table:: Flat clocks at SS (ps)
+.. list-table:: Flat clocks, second clean build (``build/flat``, ps)
    :header-rows: 1
 
    * - Figure
-     - Closed layouts (``build/flat8``)
-     - Release build (``build/flat``)
+     - SS
+     - TT
+     - FF
      - Limit
    * - latest register, top
-     - 558.2
-     - 604.2 (over)
+     - 550.7
+     - 425.0
+     - 360.1
      - 590
    * - latest register, lanes / index
-     - 568.3 / 578.5
-     - 521.1 to 564.9 / 575.7
+     - 521.3 to 576.0 / 572.7
+     - 412.7 to 448.5 / 441.3
+     - 354.8 to 380.1 / 369.6
      - 590
    * - inside a partition, lane / index
-     - 254.0 / 323.6
-     - 244.0 to 248.7 / 333.6
+     - 244.8 to 249.6 / 340.8
+     - 188.2 to 190.3 / 257.2
+     - 156.9 to 157.9 / 210.6
      - 350
    * - skew over all registers
-     - 82.9
-     - 119.0 (over)
+     - 82.4
+     - 64.6
+     - 59.8
      - 100
    * - ``reg_clk`` latest register, skew
-     - 170.6, 62.4
-     - 170.8, 61.8
+     - 132.5, 28.8
+     - 104.1, 23.1
+     - 91.1, 20.1
      - 590, 100
 
-On the release build the top's latest registers are the 170 on six leaves of the north strip that
-one repeater feeds from the crossbar band (run record "Clean build (release 1.0)"); every other
-figure passes. At TT and FF the release build's skew is 123.0 and 135.3 ps (the closed layouts'
-68.0 and 70.8 ps), and the top's latest register 503.5 and 452.6 ps, within 590.
+Every figure passes at every corner. The latest registers are ``u_lane2``'s, 14.0 ps under the
+limit at SS, and the index's insides use all but 9.2 ps of their 350 ps. Release 1.0's top failed
+this check at SS (604.2 ps of insertion and 119.0 ps of skew, run record "Clean build (release
+1.0)"), on the late north-strip leaves that the far-load step above now feeds from earlier
+buffers.
 
 The chip should clock the NoC bridge's and the segment writer's boundary flops at about the top's
-register arrival (a mean of 480.7 ps at SS on the release build, its port registers from 454 to
-561 ps), since the top's port budgets count from the mean of it.
+register arrival (a mean of 489.7 ps at SS on the second clean build, every port register within
+12.8 ps of it, ``build/signoff/lti_top.release``), since the top's port budgets count from the mean
+of it.
 
 Resets
 ------
@@ -621,12 +636,13 @@ Every scan flop (SDFH) inverts, so a chain of odd length comes out inverted.
      - 86
      - true
 
-The lengths are of the release build, 67,597 scan flops in all, the same as on the closed layouts.
-They come from ``make scan-shift LEVEL=top`` on the top's final closure with the closed partitions,
-which shifted all 22 chains and failed as it must on a copy with chain 0 cut, and from the lane's
-and the index's own runs, which shifted their four chains each (``build/scan`` of the release
-build). The chains are stitched by x after placement (``flow/scripts/scan_stitch.tcl``). Chain 20
-sets the load time, 5,462 shift cycles or 54.6 us at 100 MHz.
+The lengths are of the second clean build, 67,597 scan flops in all, the same as in release 1.0.
+They come from ``make scan-shift`` at each level on that build's final databases (``build/scan``).
+The top's run with its partitions shifted all 22 chains, and failed as it must on a copy with the
+lane's chain 0 cut (top chains 0, 4, 8 and 12). The lane's and the index's own runs shifted their
+four chains each and failed on their cut copies. The chains are stitched by x after placement
+(``flow/scripts/scan_stitch.tcl``). Chain 20 sets the load time, 5,462 shift cycles or 54.6 us at
+100 MHz.
 
 Power
 -----
@@ -636,7 +652,7 @@ between the levels, because their drops add. Each partition gets 0.5%, counted f
 supply pins, and the top's grid 2.0%, counted from the top's M9 pins. The drop of the
 chip's grid above those pins is outside the block's budget.
 
-.. list-table:: Static IR drop at 0.70 V, TT, workload activity (release build)
+.. list-table:: Static IR drop at 0.70 V, TT, workload activity (second clean build)
    :header-rows: 1
 
    * - Level
@@ -648,29 +664,32 @@ chip's grid above those pins is outside the block's budget.
    * - Lane
      - 0.5%
      - 0.22%
-     - 0.52% (3.67 mV), over the share
+     - 0.26% (1.84 mV)
      - 63.4 mW
      - ``build/signoff/lti_lane.release``
    * - Index
      - 0.5%
-     - 0.49%
-     - 0.53% (3.69 mV), over the share
+     - 0.491%
+     - 0.494% (3.46 mV)
      - 113.0 mW
      - ``build/signoff/lti_index.release``
    * - Top
      - 2.0%
-     - 1.27%
-     - 1.37% (9.6 mV)
-     - 388.1 mW, whole block
-     - ``build/signoff/lti_top.record``
+     - 1.37%
+     - 1.52% (10.7 mV)
+     - 385.9 mW, whole block
+     - ``build/signoff/lti_top.release``
 
-The worst sum through two levels is 1.37% + 0.53% = 1.90%, within the 2.5% of the block. The
-partitions' VSS figures are over their 0.5% share: at each hot spot two clock buffers share a
-ground rail at its end beside a macro (run record "Partitions' static IR drop on VSS"). On the
-closed layouts the lane read 0.37% and the index 0.49%. The top's analysis takes each
-partition's power from its own sign-off (``[power]`` in ``signoff/lti_top.toml``, 63.3 mW a lane
-and 112.9 mW for the index, from the closed layouts) and feeds it into the top's grid at the
-partition's supply pin shapes, an equal share at the middle of each shape.
+The worst sum through two levels is 1.52% + 0.494% = 2.01% on VSS, within the 2.5% of the block.
+Both partitions are within their share, the index by little, and its drop on either rail peaks at
+bank 7's Bloom macro. The top's drop peaks at two of the buffers that feed far clock loads (section
+Clock insertion), in the channel between ``u_lane1`` and ``u_lane2``. Release 1.0's partitions read
+0.52% and 0.53% on VSS, where two clock buffers shared a ground rail at its end beside a macro, and
+the partitions' tree stage now moves such buffers apart (run record "Partitions' static IR drop on
+VSS"). The top's analysis takes each partition's power from its own sign-off (``[power]`` in
+``signoff/lti_top.toml``, 63.3 mW a lane and 112.9 mW for the index, from the closed layouts, 0.1 mW
+under the second clean build's figures) and feeds it into the top's grid at the partition's supply
+pin shapes, an equal share at the middle of each shape.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -682,27 +701,28 @@ partition's supply pin shapes, an equal share at the middle of each shape.
      - Pin shapes per net
    * - Lane
      - M5, vertical
-     - 44
+     - 43
      - 0.12, 2.976
-     - 1,659
+     - 1,658
    * - Index
      - M6, horizontal
-     - 15
+     - 14
      - 0.288, 5.4
-     - 1,401
+     - 1,400
    * - Top
      - M9, vertical
-     - 51
+     - 50
      - 2.0, 10.8
-     - 51
+     - 50
 
-The counts are from the closed layouts' LEF views. The top reaches the partitions' pins with straps
-on the next layer up (M6 over the lanes, M7 over the index). The closure's last step
-(``flow/scripts/close_strap_ends.tcl``) cuts each partition strap back from the die's edge to
-0.1 um outside the core and writes it as pin pieces of at most 5.4 um. Uncut, a lane strap stood
-24 nm from its signal pins, where the top's wire on such a pin broke M5's wide-metal spacing. In
-whole-strap shapes the partition current entered the top's grid at one point per strap, where the
-cells draw it all along the strap.
+The counts are from the second clean build's LEF views (``build/views``), and sign-off's IR drop
+analysis of each partition reads the same number of pin shapes. The top reaches the partitions' pins
+with straps on the next layer up (M6 over the lanes, M7 over the index). The closure's last step
+(``flow/scripts/close_strap_ends.tcl``) cuts each partition strap back from the die's edge to 0.1 um
+outside the core and writes it as pin pieces of at most 5.4 um. Uncut, a lane strap stood 24 nm from
+its signal pins, where the top's wire on such a pin broke M5's wide-metal spacing. In whole-strap
+shapes the partition current entered the top's grid at one point per strap, where the cells draw it
+all along the strap.
 
 The top's analysis feeds the block from bumps on every fourth M9 strap of each rail (43.2 um, the
 VDD and VSS columns 21.6 um apart) in rows 43.2 um apart, each bump over three points 6 um apart on
@@ -746,7 +766,8 @@ was built from. Note the following about the views.
   times its own drivers, and a driving cell would be counted into every arc.
 * Their timing rests on the SRAM macros' typical-only views with a 10% derate, so they are
   estimates until the macros have corner views.
-* The block is not signed off, so the package is not yet a release.
+* The second clean build's package comes from a build that is signed off at every level, but it
+  is of ``main`` after release 1.0, and no release has been tagged from it.
 
 The views are written by ``make lane-views index-views top-views`` and ``make lane-handoff
 index-handoff top-handoff`` with ``VIEW_STAGE=6_final`` into ``build/views/lti_LEVEL``. Views of an
@@ -767,39 +788,32 @@ levels' hand-off netlists and SPEF, with each partition's SPEF read once for eve
     make rebudget REBUDGET_LOGS="..."
     make port-slack PORT_LEVEL=lane PORT_SDC="constraints/lti_lane_func.sdc constraints/lti_lane_rebudget.sdc"
 
-A flat session takes about 5 minutes and 4.7 GB with ideal clocks, and about 20 minutes and
-8.4 GB with propagated clocks. A flat budget over all lane buses took 44 minutes. ``make
-flat-check`` shows on a small three-level case that the scripts fail on a missing or wrong SPEF,
-on a partition that no path leaves and on a partition limit of 10 ps.
+A flat session takes about 5 minutes and 4.7 GB with ideal clocks, and about 20 minutes and 8.4 GB
+with propagated clocks (run record "First flat timing across the three levels"). A flat budget over
+all lane buses took 45 minutes on the second clean build (``build/flat_after_lane``, beside the
+top's release run). ``make flat-check`` shows on a small three-level case that the scripts fail on a
+missing or wrong SPEF, on a partition that no path leaves and on a partition limit of 10 ps.
 
 Not checked
 -----------
 
-* Release 1.0 is not signed off; the second clean build of ``main`` after it is (run record "Clean
-  build after release 1.0": ``SIGNOFF PASS`` at ``lti_lane``, ``lti_index`` and ``lti_top``, flat
-  clocks within their limits at SS, TT and FF, at most 576.0 ps of insertion and 82.4 ps of skew
-  across the hierarchy at SS). The figures of this guide are still the release build's unless
-  marked. On the release build the lane's and the index's release runs fail
-  only IR drop on VSS (0.52% and 0.53% against 0.5%), and the top's record run fails only its
-  port-register skew (80.6 ps at SS against 47.15 ps, 26 of 525 port registers, on six leaves of
-  the north strip) with its levels check open on the partitions (``signoff/pending``). The 26 are
-  the input skid's registers behind ``s_axis``, one dispatcher flag and the last flop of scan chain
-  20, so these arrive up to 80 ps after the mean from which the top's port budgets count.
-* Flat clocks on the release build fail at SS (``make flat-clocks``): the top's latest register
-  arrives at 604.2 ps of insertion against 590, and skew across the hierarchy is 119.0 ps against
-  100 (123.0 and 135.3 ps at TT and FF), from the same late branch of the top's tree. The partitions' own insertion passes (244.0 to
-  248.7 ps in the lanes, 333.6 ps in the index, against 350), as does every partition pin's
-  latest register (521.1 to 575.7 ps).
+* Three port budgets lie outside the window measured on the second clean build, the lane's
+  ``dsc_valid`` and ``dsc_bank[2]`` and the index's ``ins_lane`` (section Partition port budgets).
+  Flat timing passes at every boundary, but the budgets were not set again, since that would
+  rebuild every level.
+* The index's static IR drop is 0.494% on VSS and 0.491% on VDD against its 0.5% share, both at
+  bank 7's Bloom macro, so any change to the index's grid, macros or activity needs the analysis
+  again.
 * The SRAM macros have typical-only views, so every timing figure that passes through a macro is an
   estimate.
-* The hold budget is 0 on every port. Flat hold across the boundaries passes at FF (+12.5 ps, run
-  ``build/flat8``), but no hold budget is handed off.
+* The hold budget is 0 on every port. Flat hold across the boundaries passes at FF (+3.9 ps, from
+  the top to ``u_lane2``, run ``build/flat``), but no hold budget is handed off.
 * ``write_timing_model`` gave the top's Liberty views clock tree paths that matched neither the
   top's registers nor the partitions (at SS a latest rise of 239.8 ps, and FF figures above the SS
   ones). The view script now sets each clock pin's paths from the top's registers and from the
-  partitions' clock pins plus their own views' tree paths. On the closed layouts this gives
-  ``core_clk`` 432.5 to 558.2 ps rising at SS and 283.6 to 392.8 ps at FF, against 558.2 to 578.5 ps
-  of flat insertion at SS. The rebuilt top's views are the first written this way.
+  partitions' clock pins plus their own views' tree paths. On the second clean build this gives
+  ``core_clk`` 434.7 to 560.2 ps rising at SS and 279.7 to 373.8 ps at FF (``build/views``),
+  against flat register arrivals of 493.5 to 576.0 ps at SS (``build/flat``).
 * The scan simulation has no delays. Shift-mode hold rests on timing sign-off and flat timing.
 * The testbench runs each reset alone and both together at their minimum length on the RTL (run
   ``resets``), and sweeps a register transfer across both resets in 1 ns steps (run
@@ -810,5 +824,6 @@ Not checked
   antenna check as not applicable at every level, so no antenna check has run.
 * Two instances of the block on one chip, and the neighbours' flops, have not been assembled or
   timed.
-* ``make handoff`` gathered 33 files of the release build (``HANDOFF 33 files in build/handoff
-  from 4fcbf64``); the MANIFEST names the commit of the build's checkout when the package was made.
+* ``make handoff`` gathered 33 files of the second clean build (``build/handoff``). Its MANIFEST
+  names commit ``04881fd`` "with uncommitted changes". The build's checkout differs from that
+  commit only in the records that the build writes under ``runs/``.
