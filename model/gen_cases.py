@@ -56,6 +56,11 @@ def sequence(literals, offset, match):
     return lz4_block.encode_sequence(literals, offset, match)
 
 
+# Literal length extensions cut by an early tlast: whether one sequence leads, the 0xFF bytes of the
+# extension and the payload beats sent of the 25 that C = 400 needs
+CUT_EXTENSIONS = [(False, beats - 3, beats) for beats in range(9, 15)] + [(True, beats - 4, beats) for beats in range(11, 17)]
+
+
 # A word at offset 0 whose hash[31:15] is zero gives the record 0x00000000, which must not be taken
 # for padding.
 ZERO_RECORD_WORD = b"exyn"
@@ -148,6 +153,22 @@ def case_errors():
     # Byte 7 replicated from byte 0 of its own word, two blocks on each lane
     for number, (text, comp) in enumerate(own_word_blocks(random.Random(43))):
         blocks.append(good_block(0x07000400 + number, text, comp))
+
+    # Packets cut inside a literal length extension, each with a good block behind it on its lane,
+    # sent as planned pairs at the full input rate. A decoder that parsed on after the cut would end
+    # the extension as the good block's header is taken, and a stream read started by that would
+    # land in the good block.
+    for number, (led, extension, beats) in enumerate(CUT_EXTENSIONS):
+        lead = sequence(eight, 8, 4) if led else b""
+        payload = (lead + bytes([0xF0]) + b"\xff" * extension + bytes([7]) + pad)[:400]
+        for lane in range(LANES):
+            group = LANES * number + lane
+            block = Block(planned_id(0x07000000, group, 0, lane), payload, 4096, payload_beats=beats,
+                          pad_seed=500 + group)
+            blocks.append(block)
+            notes.append(f"block {block.block_id:08x} error {run_block(block).error}: tlast on payload beat {beats} of 25, "
+                          f"in a literal length extension of {extension} bytes{' after one sequence' if led else ''}")
+            blocks.append(good_block(planned_id(0x07000000, group, 1, lane), writer.text(300), pad_seed=600 + group))
     return blocks, Config(), notes
 
 

@@ -1380,13 +1380,15 @@ module lti_tb;
     return lanes;
   endfunction
 
-  // Planned blocks go to their own lanes with the output always ready, and each group starts in an
-  // empty engine, so the age of every slot is known.
+  // Planned blocks go to their own lanes with the output always ready and the input at full rate,
+  // and each group starts in an empty engine, so the age of every slot and the cycle of every
+  // header are known.
   task automatic send_planned();
     logic [31:0] block_id;
     logic [3:0]  lanes;
     int group;
     group = -1;
+    valid_percent = 100;
     while (send_block < block_count) begin
       block_id = block_mem[block_start[send_block]][31:0];
       if (!block_id[PLANNED_BIT]) begin
@@ -1411,15 +1413,18 @@ module lti_tb;
 
   // Small blocks go to the lowest free lane, so most of them would meet lane 0. Groups of blocks are
   // sent with one lane enabled at a time, lanes 0 to 3 in turn, and with five steps the fifth group
-  // goes to all four. Each change waits for the sender to stop between packets.
+  // goes to all four. Each change waits for the sender to stop between packets. Planned blocks at
+  // the end are left to send_planned.
   task automatic send_by_lane(int group, int steps);
     logic [3:0] lanes;
     int step;
+    int limit;
     step = 0;
-    while (send_block < block_count) begin
+    limit = first_planned();
+    while (send_block < limit) begin
       lanes = (step % steps == 4) ? 4'hF : 4'(1 << (step % steps % 4));
       reg_write(REG_CTRL, {24'd0, lanes, 4'h1});
-      send_until(send_block + group);
+      send_until((send_block + group < limit) ? send_block + group : limit);
       step++;
     end
     reg_write(REG_CTRL, CTRL_RESET);
