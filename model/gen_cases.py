@@ -57,8 +57,10 @@ def sequence(literals, offset, match):
 
 
 # Literal length extensions cut by an early tlast: whether one sequence leads, the 0xFF bytes of the
-# extension and the payload beats sent of the 25 that C = 400 needs
-CUT_EXTENSIONS = [(False, beats - 3, beats) for beats in range(9, 15)] + [(True, beats - 4, beats) for beats in range(11, 17)]
+# extension and the payload beats sent of the 25 that C = 400 needs. These are the 14 pairs, of 720
+# with 1 to 30 bytes and 5 to 16 beats, in which the extension would end as the next header is taken.
+CUT_EXTENSIONS = ([(False, beats - 3, beats) for beats in range(9, 17)]
+                  + [(True, 7, 11), (True, 8, 12), (True, 9, 13), (True, 11, 14), (True, 12, 15), (True, 13, 16)])
 
 
 # A word at offset 0 whose hash[31:15] is zero gives the record 0x00000000, which must not be taken
