@@ -170,7 +170,8 @@ ccac8dc it left two survivors over all modules, both in lane 3's output aligner.
 left the emitter's last bank copy in control logic (the last row). At the final RTL the top's draw
 leaves only its survivors 29, 96 and 104, and the index's own draw its survivors 8, 15 and 20. Two
 equivalences are proven by ``make mutant-proofs``, which also shows a mutant that is not equivalent
-failing each proof. Rows without a draw number come from earlier draws.
+failing each proof. Survivor 104 is not equivalent, and ``errors`` has caught it since its planned
+pairs were added. Rows without a draw number come from earlier draws.
 
 * Small blocks of the ``errors`` and ``timestamps`` runs go to each lane in turn, because the
   dispatcher would give most of them to lane 0.
@@ -206,10 +207,12 @@ failing each proof. Rows without a draw number come from earlier draws.
        credits per bank and lane never allow.
      - Equivalent while the insert credits hold, proven over the credit loop (top 96)
    * - Front ``decode_active`` not cleared at the decode end (lane 2)
-     - None. The parser keeps fetching and parsing stream words of a block that is already
-       finished. The planner has left the block and takes nothing more, and the next header resets
-       parser, checker and planner.
-     - Survives (top 104). Equivalent as far as we can see, not proven.
+     - After a length error the parser goes on, and its first command into an empty queue moves
+       ``keep_pos``. When that falls in the cycle in which the next header is taken, the parser
+       requests a word of the old block, which lands in the next one, and the good block behind
+       the cut packet decodes wrong.
+     - Killed by errors (top 104), whose last 56 pairs cut a packet inside a literal length
+       extension
    * - Planner ``cmd_rep[0]`` stuck at 0 in ``ph_read[0]`` (lane 1)
      - A replicated head match is counted as a history read, so a slice with another reading
        match stops one piece early. Words that start with a match of offset below 8 and end with

@@ -1540,10 +1540,13 @@ own, once.
        8,200 bytes. Good blocks at the
        edges: C = 4,114, no token, R = 1, and records equal to zero. Small blocks queued whole
        behind a block of 120 copies of one token, two blocks of back-to-back matches with offsets
-       below 8, and blocks that end in a run of one-byte tokens. Last, two blocks on each lane in
+       below 8, and blocks that end in a run of one-byte tokens. Two blocks on each lane in
        which a match with an offset below 8 copies byte 0 of its own word into byte 7, where byte 0
-       ends a match of offset 8n + 1 or is a literal. Fails unless ``block_id[2:0]`` and R[2:0]
-       have taken both values on every lane.
+       ends a match of offset 8n + 1 or is a literal. Last, 56 planned pairs at the full input
+       rate, fourteen on each lane: a packet with C = 400 cut by tlast inside a literal length
+       extension, then a good block, whose header is taken as a parser that went on after the cut
+       would end the extension. Fails unless ``block_id[2:0]`` and R[2:0] have taken both values
+       on every lane.
    * - timestamps
      - every ISO and epoch form at every byte offset in a word, at the block end, and cut by the
        block end with the rest opening the next block. Look-alikes, ISO forms with one wrong byte

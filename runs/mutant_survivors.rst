@@ -521,15 +521,72 @@ that the bench catches, which must fail. Its output on the final RTL:
   head, and the pop returned as the credit from a flop (``tb/proofs/lti_queue_credit_proof.sv``).
   It holds from three cycles of reset without a later one. A later core reset lasts 16 cycles and
   clears both ends of the loop. With entry 0 changed instead, the base case fails at step 8.
-* Top 104 (``decode_active`` left set at the decode end) is not proven. Its effect reaches the
-  parser alone, which may go on fetching and parsing a finished block until the next header resets
-  it, and a proof would need the parser, checker, planner and fill together. Sixteen random
-  groups of 24 malformed blocks on lane 2, each followed by a good block on the same lane, passed
-  with the mutant in the draw's bench (a local case, not committed).
 
 New cases
 ~~~~~~~~~
 
+* Top 104 (lane 2's ``decode_active`` set instead of cleared at the decode end and at a length
+  error). It is not equivalent, so it gets a case and no proof. After a length error
+  (``last_error``) the planner stops taking commands, but the checker has not stopped, and the
+  mutant's parser goes on parsing and pushing commands. If the queue was empty, the first push
+  moves the planner's ``keep_pos``, and with it the parser's read limit of eight stream words
+  past that position. When this happens in the cycle in which the next header is taken, with no
+  stream read in flight (``header_ready`` needs ``stream_pending`` at 0), the parser requests a
+  word of the old block. The word lands three cycles later in the new block, whose parser
+  counters were reset by the header, so the good block behind the cut one decodes wrong. On the
+  RTL the parser requests nothing from the cycle after the decode end or the length error, and
+  ``decode_active`` is always 0 when a header is taken.
+
+  ``errors`` now ends with 56 planned pairs, fourteen on each lane, at the full input rate. The
+  bench now sends planned blocks at the full rate, and ``send_by_lane`` leaves them to
+  ``send_planned``, so the cycle of each header is fixed. Each pair is a packet with C = 400
+  whose tlast comes after 9 to 16 of its 25 payload beats, inside a literal length extension of 6
+  to 13 bytes of 0xFF (after one sequence in six of the fourteen), and then a good block of about
+  300 bytes. We chose the pairs in a local sweep of 720 of them on lane 2, with 1 to 30 bytes of
+  extension and 5 to 16 beats, and a monitor in a local copy of the bench. The stale request
+  came in 14 of them: without the sequence where the extension is 3 bytes shorter than the beats
+  sent, and with it at 7, 8, 9, 11, 12 and 13 bytes for 11 to 16 beats. The case holds exactly
+  these. The mutant fails the first six pairs on lane 2, and the bench stops after 12 errors:
+
+  .. code-block:: text
+
+     BENCH FAIL test=errors t=7366.245 ns: block 75 id 07800212: tlast on beat 0, expected on beat 22
+     BENCH FAIL test=errors t=7366.245 ns: block 75 id 07800212 beat 0 field error code: got summary 000000000000000000000000000000000000000000000024012a012c07800212, expected 000000060002000300080009000400050007000600000000012a012c07800212
+
+  The monitor's copy of the bench, without the stop, saw the stale request in all fourteen pairs
+  on lane 2 and 28 errors.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``errors``
+       - Blocks
+       - Core cycles
+       - RTL
+       - Mutant 104
+     * - before
+       - 70
+       - 7,809
+       - BENCH PASS
+       - BENCH PASS
+     * - after
+       - 182
+       - 17,921
+       - BENCH PASS
+       - BENCH FAIL, good blocks on lane 2 end as errors
+
+  The mutant was a local copy of the RTL in which ``u_lane2`` alone holds the changed front, built
+  with the committed bench, and both rows come from the same two builds. We built no mutant of the other lanes, so their pairs are only known
+  to pass on the RTL. All twelve runs pass on the RTL with the same figures as before (559 cycles
+  per block on the workload, 500 on literals, 99 link cycles on ratio3), and took 15.6 s together
+  on a loaded machine, ``errors`` 1.8 s of it. Sign-off's own mutant check at a782980 catches 104
+  with ``errors`` (see Runs below).
+
+  Two more effects of the mutant were found by reading the RTL and were not simulated. Its parser
+  goes on reading up to eight words past ``keep_pos`` after the decode end, which can hold
+  ``stream_pending`` and delay the next header by a few cycles. And a decoder error that it finds
+  after a length error shows on the lane's ``sts_error`` once ``last_error`` falls, between
+  blocks. The top ignores it there, because it reads ``sts_error`` only with ``sts_done``.
 * Top 94 (lane 1's planner counts a replicated head match as a history read). ``literals`` now
   ends with eight blocks whose words each start with a 4-byte match of offset 1 to 7 and end with
   the first 4 bytes of a 12-byte match of offset 16 to 64, so the slice holds one replicating and
@@ -639,6 +696,11 @@ Runs
      - 27 of 30 (90%)
      - 20 of 20
      - 8, 15, 20
+   * - ``--out build/signoff/top_mut_104b``
+     - a782980
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+     - 29, 96 (104 caught by errors)
 
 Every run was ``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 3`` or ``-j 4``,
 and all items of each passed. Mutant 94 is caught by literals and mutant 10 by pagepool. An index
@@ -647,4 +709,7 @@ on the RTL, the workload still gives 559 cycles per block, and they take about 1
 Coverage at the top is unchanged at 2,643 of 2,660 lines and 922 of 933 branches (``signoff run
 signoff/lti_top.toml --only lock,design,bench,coverage -j 4 --out build/signoff/top_cov_t3`` at
 27733ed). Gate-level simulation, the lane's and the index's coverage and the other sign-off checks
-were not run.
+were not run. At a782980 only the top's draw was run again (``-j 4``), with the same mutants as in
+the release run of the second clean build, where 104 survived. Its bench took 44 s with the Verilator
+build and its mutants 529 s. Coverage, gate-level simulation and the lane's and the index's draws
+were not run at a782980.

@@ -228,8 +228,11 @@ check counts, listed so that they are not lost.
 - Mutant survivors. The index draw's survivors 8, 15 and 20 change only packet timing, the order of
   posting words and the drops of blocks that overflow a bank beside others, which the
   specification leaves free, so no check can fail them and they are not equivalent. The top
-  draw's survivor 104 (`decode_active` left set at the decode end) is equivalent as far as random
-  malformed blocks show, but not proven ([record](runs/mutant_survivors.rst)).
+  draw's survivor 104 (`decode_active` left set at the decode end) is not equivalent. After a
+  length error its parser can start a stream read as the next header is taken, and the read lands
+  in the next block. The `errors` run now ends with planned pairs that catch it, and the top's
+  draw at a782980 catches 29 of 30 and 19 of 20, with survivors 29 and 96 only
+  ([record](runs/mutant_survivors.rst)). The release runs in the table predate the pairs.
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
 - The workload run has one cycle of margin (559 against 560), so a change that costs two cycles a
