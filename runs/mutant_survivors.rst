@@ -701,6 +701,11 @@ Runs
      - 29 of 30 (97%)
      - 19 of 20 (95%)
      - 29, 96 (104 caught by errors)
+   * - ``--out build/signoff/lane_mut_104``
+     - a782980
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+     - 5, 92 as before
 
 Every run was ``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 3`` or ``-j 4``,
 and all items of each passed. Mutant 94 is caught by literals and mutant 10 by pagepool. An index
@@ -709,7 +714,8 @@ on the RTL, the workload still gives 559 cycles per block, and they take about 1
 Coverage at the top is unchanged at 2,643 of 2,660 lines and 922 of 933 branches (``signoff run
 signoff/lti_top.toml --only lock,design,bench,coverage -j 4 --out build/signoff/top_cov_t3`` at
 27733ed). Gate-level simulation, the lane's and the index's coverage and the other sign-off checks
-were not run. At a782980 only the top's draw was run again (``-j 4``), with the same mutants as in
-the release run of the second clean build, where 104 survived. Its bench took 44 s with the Verilator
-build and its mutants 529 s. Coverage, gate-level simulation and the lane's and the index's draws
-were not run at a782980.
+were not run. At a782980 the top's draw was run again (``-j 4``), with the same mutants as in the
+release run of the second clean build, where 104 survived. Its bench took 44 s with the Verilator
+build and its mutants 529 s. The lane's draw there is unchanged, and the lane's and the index's
+bench checks pass (``build/signoff/lti_lane_bench_104``, ``build/signoff/lti_index_bench_104``).
+Coverage, gate-level simulation and the index's draw were not run at a782980.
