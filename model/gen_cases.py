@@ -156,6 +156,30 @@ def case_errors():
     for number, (text, comp) in enumerate(own_word_blocks(random.Random(43))):
         blocks.append(good_block(0x07000400 + number, text, comp))
 
+    # Length extensions longer than the decoder's eight-word read window, ended or cut by the input
+    # end, each with a good block behind it. A decoder that waited for the planner to free its window
+    # would never end these blocks, and one that read past its own window would take a padding byte of
+    # the last word for the end of the run (C = 105).
+    long_writer = LogWriter(seed=8, rare=0.1)
+    long_extensions = [
+        (dict(payload=(lead + bytes([0xF0]) + b"\xff" * count + bytes([9]) + pad)[:limit], raw_len=4096),
+         f"literal length extension of {count} bytes{' after one sequence' if lead else ''}, C = {limit}")
+        for lead, count, limit in ((b"", 63, 600), (b"", 200, 900), (b"", 599, 600),
+                                   (sequence(eight, 8, 4), 120, 700), (sequence(eight, 8, 4), 150, 150))
+    ] + [
+        (dict(payload=(lead + bytes([0x2F]) + eight[:2] + bytes([2, 0]) + b"\xff" * count + bytes([3]) + pad)[:limit],
+              raw_len=4096),
+         f"match length extension of {count} bytes{' after one sequence' if lead else ''}, C = {limit}")
+        for lead, count, limit in ((b"", 63, 600), (b"", 300, 1000), (b"", 500, 400), (b"", 100, 105),
+                                   (sequence(eight, 8, 4), 90, 700))
+    ]
+    for number, (fields, note) in enumerate(long_extensions):
+        block_id = 0x07000800 + 2 * number
+        block = Block(block_id, pad_seed=800 + number, **fields)
+        blocks.append(block)
+        notes.append(f"block {block_id:08x} error {run_block(block).error}: {note}")
+        blocks.append(good_block(block_id + 1, long_writer.text(400 + 50 * number), pad_seed=900 + number))
+
     # Packets cut inside a literal length extension, each with a good block behind it on its lane,
     # sent as planned pairs at the full input rate. A decoder that parsed on after the cut would end
     # the extension as the good block's header is taken, and a stream read started by that would
@@ -171,6 +195,7 @@ def case_errors():
             notes.append(f"block {block.block_id:08x} error {run_block(block).error}: tlast on payload beat {beats} of 25, "
                           f"in a literal length extension of {extension} bytes{' after one sequence' if led else ''}")
             blocks.append(good_block(planned_id(0x07000000, group, 1, lane), writer.text(300), pad_seed=600 + group))
+
     return blocks, Config(), notes
 
 

@@ -60,11 +60,21 @@ module lti_lz4_parser
   assign stream_word = word_now;
   assign stream_bytes = {buf_words, 3'b000};
 
+  // An extension run of 0xFF bytes issues no record, so the planner frees no word while it lasts. Once
+  // its length passes 4,096 the block must end with an error (input short, or length for a match), and
+  // the planner's unread words no longer reach any output, so the eight-word window follows the
+  // parser's own position instead.
+  logic        doomed;
+  logic [9:0]  read_floor;
+  logic [12:0] pos;
+
+  assign read_floor = doomed ? pos[12:3] : keep_word;
+
   always_comb begin
     stream_req[0] = block_active && (word_now < total_words) && (word_now < fill_words)
-                    && (word_now < keep_word + 10'd8);
+                    && (word_now < read_floor + 10'd8);
     stream_req[1] = stream_req[0] && (word_now_1 < total_words) && (word_now_1 < fill_words)
-                    && (word_now_1 < keep_word + 10'd8);
+                    && (word_now_1 < read_floor + 10'd8);
   end
 
   logic [9:0]  buf_words_next;
@@ -106,7 +116,6 @@ module lti_lz4_parser
   end
 
   // PARSE WINDOW
-  logic [12:0] pos;
   logic [2:0]  state;
   logic [13:0] lit_len;
   logic [13:0] match_len;
@@ -128,6 +137,10 @@ module lti_lz4_parser
   end
 
   assign avail = (held > pos) ? held - pos : 13'd0;
+
+  // In the extension states a length holds 15 or 19 plus multiples of 255, so bit 12 or 13 set means
+  // at least 4,099, beyond any raw length.
+  assign doomed = (state == ST_LEXT && lit_len[13:12] != 2'b00) || (state == ST_MEXT && match_len[13:12] != 2'b00);
 
   // SEQUENCE STEP
   logic [3:0]  token_lit;
