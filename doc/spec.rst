@@ -239,7 +239,17 @@ therefore runs through two units' arithmetic.
 The parser keeps every sum that does not need the window in a form that the window only
 finishes: the bytes held, the distance to the end of the input, and both halves of the next
 position, so that a window byte meets one short add or compare on its way back to the
-position. The command queue holds five commands and shifts toward its head, so the planner
+position.
+
+The stream buffer holds eight words, and the parser reads a word only while it lies within
+eight words of the lowest word that the planner still needs. A run of 0xFF extension bytes
+issues no command, so the planner frees nothing while the parser walks it. A valid block never
+has more than 17 such bytes in one run, since no length passes 4,096, but a malformed block can
+have thousands. Once the length of an extension passes 4,096 the block must end with an error:
+*input short* for literals, and *length* or *input short* for a match, depending on whether the
+run ends before the input does. From then on the parser reads within eight words of its own
+position, because the planner's remaining words reach no output of a block that ends with an
+error. The command queue holds five commands and shifts toward its head, so the planner
 reads its three commands from flops. A new command takes its literal flags from its record, and
 these can only read late for a command that ends the block with an error. The planner hands
 one-hot command pops to the queue, and the queue picks each entry's two candidates from its
@@ -1542,7 +1552,10 @@ own, once.
        behind a block of 120 copies of one token, two blocks of back-to-back matches with offsets
        below 8, and blocks that end in a run of one-byte tokens. Two blocks on each lane in
        which a match with an offset below 8 copies byte 0 of its own word into byte 7, where byte 0
-       ends a match of offset 8n + 1 or is a literal. Last, 56 planned pairs at the full input
+       ends a match of offset 8n + 1 or is a literal. Ten blocks whose literal or match length
+       extension runs 63 to 599 bytes of 0xFF, longer than the parser's read window, ended by a
+       byte or cut by the end of the input (one cut at C = 105, whose last word holds padding),
+       each followed by a good block. Last, 56 planned pairs at the full input
        rate, fourteen on each lane: a packet with C = 400 cut by tlast inside a literal length
        extension, then a good block, whose header is taken as a parser that went on after the cut
        would end the extension. Fails unless ``block_id[2:0]`` and R[2:0] have taken both values

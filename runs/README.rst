@@ -458,6 +458,8 @@ The token buffer size was tried at 24, 32 and 48 bytes in :doc:`max_token_bytes`
 
 The differences between the Yosys and Verilator readings of the RTL are in :doc:`yosys_reading`.
 The bench changes for the mutant survivors are in :doc:`mutant_survivors`.
+The lane's hang on a malformed block with a long length extension, found while survivor 104 was
+worked on, and the parser's fix are in :doc:`parser_extension_hang`.
 
 The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.
 

@@ -706,6 +706,11 @@ Runs
      - 29 of 30 (97%)
      - 19 of 20 (95%)
      - 5, 92 as before
+   * - ``--out build/signoff/lane_mut_fix``
+     - 65beddf
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+     - 5, 92 as before
 
 Every run was ``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 3`` or ``-j 4``,
 and all items of each passed. Mutant 94 is caught by literals and mutant 10 by pagepool. An index
@@ -719,3 +724,6 @@ release run of the second clean build, where 104 survived. Its bench took 44 s w
 build and its mutants 529 s. The lane's draw there is unchanged, and the lane's and the index's
 bench checks pass (``build/signoff/lti_lane_bench_104``, ``build/signoff/lti_index_bench_104``).
 Coverage, gate-level simulation and the index's draw were not run at a782980.
+At 65beddf, with the parser's fix for long length extensions (:doc:`parser_extension_hang`), the
+lane's draw (``-j 4``) again caught 29 of 30 and 19 of 20, survivors 5 and 92; its bench and
+mutants took 297 s. The top's and the index's draws were not run on that commit here.
