@@ -100,7 +100,11 @@ With the fix all twelve bench runs pass, with the same core cycles as before in 
 Outside the committed cases, 23 local seeds of 60 malformed blocks each (a random prefix
 sequence, then a literal or match extension of 17 to 1,000 bytes of 0xFF, ended or cut at a
 random point, each followed by a good block) passed with the fix, 1,380 blocks in all. The RTL
-before the fix hung on the first seed's first block. These cases were not committed.
+before the fix hung on the first seed's first block. A wider local probe followed: 40 seeds of 80
+blocks made from compressed log text of 20 to 4,096 bytes by byte flips, truncation, inserted 0xFF
+runs of 1 to 300 bytes, a raw length moved by up to 20, rewritten token bytes or random payloads
+(codes 0, 4, 5, 6 and 7 in the model; none gave *overrun*), each followed by a good block. All
+3,200 matched the model. These cases were not committed.
 
 Not run here
 ------------
