@@ -10,7 +10,15 @@ the index and the top.
 
 ![Assembled top, 545.4 x 340.2 um, from the closed layouts of the second clean build (`make top-picture`): four lanes (orange) with their history macros, the index (light blue) with its 16 macros (dark blue), and the top's own cells (black) in the north strip, the crossbar band and the south strip](runs/lti_top_assembled.png)
 
-**Every level is signed off.** A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
+**Status.** The second clean build signed off every level at `04881fd` (below). Since then the
+lane's parser has changed (`65beddf`): a lane hung on a malformed block whose literal or match
+length extension ran 63 or more bytes of 0xFF, and now ends it with its error code
+([record](runs/parser_extension_hang.rst)). The bench, the four-state simulation and the lane's
+mutant draw pass on the changed RTL, but its layouts are not built yet: a third clean build, by one
+`make signoff` from a clean clone of `65beddf` with an empty build folder, is under way, and until
+it ends the sign-off figures below are those of the second build, whose lane has the old parser.
+
+The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
 ([record](runs/clean_build_2.rst), [generated record](runs/clean_build.rst)) rebuilt every level
 from the RTL to GDS with the port budgets that the hand-off carries, closed each by its scripted
 stage, and judged each by `signoff run`, once to record its figures (`runs/signoff.csv`) and once
@@ -209,7 +217,12 @@ check counts, listed so that they are not lost.
   and 61.0 ps beyond them, and the index's own paths leave 13.4 ps less room than the budget of
   `ins_lane`, where the top uses 153.6 ps less; flat timing passes at every boundary. The budgets
   were not set again, since that would rebuild every level.
-- Build. Neither clean build ran from one commit in one `make signoff` process. The second's clone
+- RTL after the second clean build. The lane's parser fix (`65beddf`,
+  [record](runs/parser_extension_hang.rst)) has been run in the bench, the four-state simulation
+  and the lane's mutant draw only; synthesis, equivalence, timing, layout and the top's and the
+  index's mutant draws on it come from the third clean build, which had not ended when this was
+  written.
+- Build. Neither finished clean build ran from one commit in one `make signoff` process. The second's clone
   was advanced while it ran, each time before the step that reads the change, and its `make signoff`
   was stopped three times (at a session's end, to redo the index's closure, and to start the
   index's record run again once the pending rows were gone); the rest of its recipe ran through the
