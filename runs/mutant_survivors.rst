@@ -726,4 +726,7 @@ bench checks pass (``build/signoff/lti_lane_bench_104``, ``build/signoff/lti_ind
 Coverage, gate-level simulation and the index's draw were not run at a782980.
 At 65beddf, with the parser's fix for long length extensions (:doc:`parser_extension_hang`), the
 lane's draw (``-j 4``) again caught 29 of 30 and 19 of 20, survivors 5 and 92; its bench and
-mutants took 297 s. The top's and the index's draws were not run on that commit here.
+mutants took 297 s. The top's draw ran in CI on a clean clone of b1a1fb7, which has the same RTL and cases
+(``--only lock,design,bench,mutants,coverage -j 6``, ``build/signoff/lti_top.ci``): 29 of 30 and 19
+of 20, survivors 29 and 96, with 2,648 of 2,661 lines and 927 of 935 branches covered. The
+index's draw was not run on that commit here.
