@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 BENCH := $(sort $(wildcard tb/lti_tb*.sv))
 BENCH_BIN := build/bench/obj/Vlti_tb
 
-.PHONY: all ci cases model-test bench xcheck mutant-proofs scan-shift unit-sizes lock signoff-quick clean
+.PHONY: all ci cases model-test bench xcheck fuzz mutant-proofs scan-shift unit-sizes lock signoff-quick clean
 
 all: bench
 
@@ -34,6 +34,26 @@ bench: $(BENCH_BIN)
 
 xcheck:
 	bash scripts/xcheck.sh
+
+# MALFORMED INPUT PROBE
+# Blocks made malformed from compressed log text, each followed by a good block, against the model.
+# The spoiled case has one wrong expectation and must fail.
+FUZZ_SEEDS ?= 20
+FUZZ_OUT := build/fuzz
+
+fuzz: $(BENCH_BIN)
+	rm -rf $(FUZZ_OUT)
+	$(PYTHON) model/fuzz_cases.py --out $(FUZZ_OUT) --seeds $(FUZZ_SEEDS)
+	@status=0; \
+	for seed in $$(seq 1 $(FUZZ_SEEDS)); do \
+	  $(BENCH_BIN) +cases=$(FUZZ_OUT) +test=fuzz_$$seed +period_ns=0.943 > $(FUZZ_OUT)/fuzz_$$seed.log 2>&1; \
+	  grep -q '^BENCH PASS' $(FUZZ_OUT)/fuzz_$$seed.log || { echo "FUZZ FAIL fuzz_$$seed"; grep BENCH $(FUZZ_OUT)/fuzz_$$seed.log | head -3; status=1; }; \
+	done; \
+	$(BENCH_BIN) +cases=$(FUZZ_OUT) +test=fuzz_spoiled +period_ns=0.943 > $(FUZZ_OUT)/fuzz_spoiled.log 2>&1; \
+	grep -q '^BENCH FAIL test=fuzz_spoiled.* 0c000000 ' $(FUZZ_OUT)/fuzz_spoiled.log \
+	  || { echo "FUZZ FAIL: the spoiled case did not fail on block 0c000000"; status=1; }; \
+	[ $$status = 0 ] && echo "FUZZ PASS: $(FUZZ_SEEDS) cases of 80 malformed and 80 good blocks, and the spoiled case fails"; \
+	exit $$status
 
 # MUTANT PROOFS
 # Survivors of the mutant draws shown equivalent, each beside a mutant that the same proof must

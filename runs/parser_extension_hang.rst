@@ -104,7 +104,11 @@ before the fix hung on the first seed's first block. A wider local probe followe
 blocks made from compressed log text of 20 to 4,096 bytes by byte flips, truncation, inserted 0xFF
 runs of 1 to 300 bytes, a raw length moved by up to 20, rewritten token bytes or random payloads
 (codes 0, 4, 5, 6 and 7 in the model; none gave *overrun*), each followed by a good block. All
-3,200 matched the model. These cases were not committed.
+3,200 matched the model. These cases were not committed. The probe is now ``make fuzz``
+(``model/fuzz_cases.py``, 20 cases of 80 malformed blocks, each followed by a good block, in CI),
+which passes with the fix in 28 s. The RTL before the fix hangs on its first case (``BENCH FAIL
+test=fuzz_1 ... hang: no beat moved for 30000 cycles``), and its spoiled case, with one expected
+``block_id`` changed, fails as it must.
 
 Not run here
 ------------

@@ -61,6 +61,7 @@ step model python3 -m unittest discover -s model
 step handoff_check make handoff-check
 step signoff_stamp_check make signoff-stamp-check
 step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
+step fuzz make fuzz
 
 # FUNCTION AT EVERY LEVEL
 step signoff_top signoff run signoff/lti_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/lti_top.ci
