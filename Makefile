@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 BENCH := $(sort $(wildcard tb/lti_tb*.sv))
 BENCH_BIN := build/bench/obj/Vlti_tb
 
-.PHONY: all ci cases model-test bench xcheck fuzz mutant-proofs scan-shift unit-sizes lock signoff-quick clean
+.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants mutant-proofs scan-shift unit-sizes lock signoff-quick clean
 
 all: bench
 
@@ -34,6 +34,19 @@ bench: $(BENCH_BIN)
 
 xcheck:
 	bash scripts/xcheck.sh
+
+# THROUGHPUT ON OTHER STREAMS
+# Other seeds of the workload and other hot banks (tests/cases/variants), outside CI and sign-off,
+# whose bench takes at most twelve runs. The RTL misses 560 cycles per block on all four.
+throughput-variants: $(BENCH_BIN)
+	@status=0; \
+	for variant in seed2:workload seed5:workload bank4:hotbank bank5:hotbank; do \
+	  key=$${variant%%:*}; test=$${variant#*:}; \
+	  $(BENCH_BIN) +cases=tests/cases/variants/$$key +test=$$test +period_ns=0.943 > build/bench/variant_$$key.log 2>&1; \
+	  echo "$$key $$(grep -h 'cycles_per_block' build/bench/variant_$$key.log | head -1)"; \
+	  grep -q '^BENCH PASS' build/bench/variant_$$key.log || { grep -h '^BENCH FAIL' build/bench/variant_$$key.log | head -2; status=1; }; \
+	done; \
+	exit $$status
 
 # MALFORMED INPUT PROBE
 # Blocks made malformed from compressed log text, each followed by a good block, against the model.

@@ -45,8 +45,8 @@ def log_blocks(writer, count, size, low, high, config=None):
 
 
 # WORKLOAD
-def case_workload():
-    writer = LogWriter(seed=1, rare=0.1, variety=5)
+def case_workload(seed=1):
+    writer = LogWriter(seed=seed, rare=0.1, variety=5)
     texts = log_blocks(writer, 32, 4096, 3.0, 5.0)
     return [good_block(0x01000000 + index, text) for index, text in enumerate(texts)], Config(), []
 
@@ -489,13 +489,15 @@ HOT_CANDIDATES = dict(
 def hot_vocabulary(bank):
     vocabulary = {}
     for group, words in HOT_CANDIDATES.items():
-        vocabulary[group] = [word for word in words if crc32c(word.encode()) & 7 == bank]
-        assert vocabulary[group], group
+        # A group with no word of the bank keeps its usual words
+        hot = [word for word in words if crc32c(word.encode()) & 7 == bank]
+        if hot:
+            vocabulary[group] = hot
     return vocabulary
 
 
-def case_hotbank():
-    writer = LogWriter(seed=19, rare=0.1, variety=6, vocabulary=hot_vocabulary(3))
+def case_hotbank(bank=3):
+    writer = LogWriter(seed=19, rare=0.1, variety=6, vocabulary=hot_vocabulary(bank))
     texts = log_blocks(writer, 16, 4096, 3.0, 5.0)
     return [good_block(0x04000000 + index, text) for index, text in enumerate(texts)], Config(), []
 
@@ -727,8 +729,17 @@ CASES = {
 
 STRICT_EXCEPTIONS = {"bigbank", "repeat", "backpressure", "pagepool"}
 
+# Other streams of the workload and hot-bank generators, each written as the case of its name under
+# variants/KEY, so that the bench runs it with +cases. The RTL misses 560 cycles per block on these.
+VARIANTS = {
+    "seed2": ("workload", lambda: case_workload(seed=2)),
+    "seed5": ("workload", lambda: case_workload(seed=5)),
+    "bank4": ("hotbank", lambda: case_hotbank(bank=4)),
+    "bank5": ("hotbank", lambda: case_hotbank(bank=5)),
+}
 
-def write_case(name, blocks, config, notes):
+
+def write_case(name, blocks, config, notes, root=None):
     block_lines = []
     expect_lines = []
     for block in blocks:
@@ -752,7 +763,7 @@ def write_case(name, blocks, config, notes):
         return sum(1 for line in lines if not line.startswith("//"))
 
     sizes = [f"{count(block_lines):08x}", f"{count(expect_lines):08x}", f"{count(config_lines):08x}"]
-    folder = os.path.join(ROOT, name)
+    folder = os.path.join(root or ROOT, name)
     os.makedirs(folder, exist_ok=True)
     comments = [f"// {note}" for note in notes]
     files = {"sizes.hex": sizes, "config.hex": config_lines, "blocks.hex": comments + block_lines,
@@ -763,13 +774,17 @@ def write_case(name, blocks, config, notes):
 
 
 def main(names):
-    for name in names or CASES:
-        blocks, config, notes = CASES[name]()
+    jobs = [(name, name, CASES[name], ROOT) for name in CASES]
+    jobs += [(key, name, make, os.path.join(ROOT, "variants", key)) for key, (name, make) in VARIANTS.items()]
+    for label, name, make, root in jobs:
+        if names and label not in names:
+            continue
+        blocks, config, notes = make()
         assert len({block.block_id for block in blocks}) == len(blocks)
-        write_case(name, blocks, config, notes)
+        write_case(name, blocks, config, notes, root)
         good = [block for block in blocks if run_block(block, config).error == 0]
         ratio = sum(block.raw_len for block in good) / max(1, sum(block.comp_len for block in good))
-        print(f"{name}: {len(blocks)} blocks, {len(good)} good, ratio {ratio:.2f}")
+        print(f"{label}: {len(blocks)} blocks, {len(good)} good, ratio {ratio:.2f}")
 
 
 if __name__ == "__main__":

@@ -83,7 +83,7 @@ parasitics, at SS with 5% derates and 28 ps of setup uncertainty unless the row 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per 4 KB block, sustained log workload | at most 560 | 559 | bench run `workload` in every sign-off run, which fails above 560 |
+| Cycles per 4 KB block, sustained log workload | at most 560 | 559 (other seeds of the generator up to 590, and hot-bank streams up to 615: a miss, [record](runs/throughput_variants.rst)) | bench run `workload` in every sign-off run, which fails above 560 |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
 | Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; survivors 29 and 96 proven equivalent (`make mutant-proofs`) | sign-off `mutants`, [mutant survivors](runs/mutant_survivors.rst) |
@@ -137,6 +137,7 @@ placement and the four-state simulation run side by side.
 | `make model-test` | the model's self-checks |
 | `make bench BENCH_RUNS="workload errors"` | builds the testbench in Verilator and runs the named runs |
 | `make xcheck` | four-state simulation of the elaborated RTL in Icarus |
+| `make throughput-variants` | the bench on four other workload and hot-bank streams (`tests/cases/variants`), which the RTL misses at 587 to 615 cycles per block; outside CI |
 | `make fuzz` | 20 cases of 80 malformed blocks, made from compressed log text by byte flips, truncation, inserted 0xFF runs, moved raw lengths, rewritten tokens, long length extensions and random payloads, each followed by a good block, in the bench against the model (`FUZZ_SEEDS`); a case with one wrong expectation must fail |
 | `make mutant-proofs` | equivalence proofs of mutant survivors against the RTL, each beside a caught mutant that its proof must refuse |
 | `make scan-shift LEVEL=lane` | shifts a pattern through every scan chain of a level's netlist (`NETLIST=`, default its placed database) |
@@ -220,6 +221,12 @@ check counts, listed so that they are not lost.
   and 61.0 ps beyond them, and the index's own paths leave 13.4 ps less room than the budget of
   `ins_lane`, where the top uses 153.6 ps less; flat timing passes at every boundary. The budgets
   were not set again, since that would rebuild every level.
+- Throughput on other log streams (a miss). The committed `workload` and `hotbank` runs meet 560
+  cycles per block (559 and 558), but other streams of the same generators do not: three of ten
+  workload seeds (587 to 590) and six of eight hot logical banks (564 to 615). Four of them are
+  committed under `tests/cases/variants`, and `make throughput-variants` runs them and fails. They
+  are outside sign-off's bench, which takes at most twelve runs, and outside CI. The cause is not
+  found ([record](runs/throughput_variants.rst)).
 - RTL after the second clean build. The lane's parser fix (`65beddf`,
   [record](runs/parser_extension_hang.rst)) has been run in the bench, the four-state simulation
   and the lane's mutant draw only; synthesis, equivalence, timing, layout and the top's and the
