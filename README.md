@@ -17,6 +17,9 @@ length extension ran 63 or more bytes of 0xFF, and now ends it with its error co
 mutant draw pass on the changed RTL, but its layouts are not built yet: a third clean build, by one
 `make signoff` from a clean clone of `65beddf` with an empty build folder, is under way, and until
 it ends the sign-off figures below are those of the second build, whose lane has the old parser.
+A probe of other log streams found the throughput target missed on several of them (up to 590
+cycles per block on other workload seeds and 615 on hot-bank streams, against 560), while the
+committed workload gives 559; that miss is open and its cause is not found (Open items).
 
 The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
 ([record](runs/clean_build_2.rst), [generated record](runs/clean_build.rst)) rebuilt every level
