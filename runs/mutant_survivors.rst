@@ -628,6 +628,35 @@ Order of posting words, timing within the stated limits, and the records that a 
 it shares an overflowing bank with others are all left free by the specification. No check written
 from it can fail these mutants, and a proof cannot show them equivalent, so they stay as survivors.
 
+A second reading of the three at 3fb5262 (the index's draw there again 27 of 30 and 20 of 20, the
+same survivors; local mutated copies of the RTL and a monitor in a local copy of the bench over the
+twelve runs, all passing) corrects that claim for mutant 8.
+
+* Mutant 8 is bank 6 with lane 2's opening term held at 1 in ``lane_opening``. It refuses a first
+  page that the rules allow, 12 times over the twelve runs, nine of them a lane 3 token that found
+  bank 6's queues empty with no record pending. That token then waits one cycle more, although no
+  lower lane opens a slot in that cycle, so the uncontended descriptor path takes seven cycles. The
+  specification (Index timing) allows that refusal only when a lower lane opens in the same cycle,
+  so the mutant breaks a stated rule. No check sees it: the ports give no latency for
+  ``ins_credit``, and the bank's own six-cycle assertion counts ``page_hold`` as a page wait and
+  excuses this wait too. It cannot drop a record, hang or change a summary, since it only takes
+  away a permission and the slot's next permission comes from unchanged logic. A check that would
+  catch it (the six-cycle assertion without the ``page_hold`` excuse for a refused first page) was
+  not written.
+* Mutant 15 (bank 5, turn 3, lane 0's ``grant_busy`` held at 0) acts in 18 cycles over the twelve
+  runs. While the emitter reads bank 5 it makes inserts wait for the end of the read run instead of
+  taking the pending register with the Bloom write going ahead. No rule at the ports bounds that
+  wait. Drops follow the same test, a lane waiting for a page never meets the condition (R2-2), and
+  a read run is at most one block's words in the bank, so it cannot hang.
+* Mutant 20 (bank 5, lane 1's ``head_valid`` inverted in ``post_waiting``) changes only whether the
+  emitter skips bank 5, in hundreds of cycles (in ``workload`` 138 extra skips and 64 missed ones).
+  An extra skip needs a record stored during a read, so another block in the engine, where the
+  specification already exempts skips from the posting-rate rule. A missed skip lets lane 1 wait out
+  the read run, against the Index timing sentence that such a bank is skipped by the next posting
+  read, but nothing at the ports bounds it.
+
+The same probe found the throughput miss on other log streams (:doc:`throughput_variants`).
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 

@@ -251,9 +251,12 @@ check counts, listed so that they are not lost.
   Descriptors between the lanes and the index). The top never reads `csr_addr[1:0]`, as the
   interface specification says.
 - Clock gates. No register bank is gated in this release, and the design has no clock gate cell.
-- Mutant survivors. The index draw's survivors 8, 15 and 20 change only packet timing, the order of
+- Mutant survivors. The index draw's survivors 15 and 20 change only packet timing, the order of
   posting words and the drops of blocks that overflow a bank beside others, which the
-  specification leaves free, so no check can fail them and they are not equivalent. The top
+  specification leaves free, so no check at the ports can fail them and they are not equivalent.
+  Survivor 8 breaks a stated rule: an uncontended first token of lane 3 in bank 6 waits one cycle
+  more than the six-cycle path allows. The bank's own assertion excuses that wait as a page wait,
+  and no check that would catch it was written ([record](runs/mutant_survivors.rst)). The top
   draw's survivor 104 (`decode_active` left set at the decode end) is not equivalent. After a
   length error its parser can start a stream read as the next header is taken, and the read lands
   in the next block. The `errors` run now ends with planned pairs that catch it, and the top's
