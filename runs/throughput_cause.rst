@@ -1,8 +1,8 @@
 Cause of the throughput miss on other log streams
 =================================================
 
-The lanes lose their cycles to the posting page pool, not to the crossbar credits. A block may
-take a page in a bank only if the free pages left after the take cover the shortfalls of all older
+The lanes lose their cycles to the posting page pool, not to the crossbar credits. A block may take
+a page in a bank only if the free pages left after the take cover the shortfalls of all older
 unfinished blocks (the specification, Page pool rule, rule 2). With four lanes, three older blocks
 are open whenever a lane starts a block, and each of them reserves up to eight pages
 (``STALL_PAGES``) in every bank, 24 of the 32. The pages of a finished block stay held until the
@@ -23,8 +23,8 @@ Method
 
 We ran the bench on a copy of the RTL in the build folder with probes added to the top, which read
 lane, station and bank state through hierarchical references. The committed RTL is unchanged, and
-the probed bench reproduces all 14 figures of the record Throughput on other log streams. Every lane cycle was
-put in one class. A tokenizer stall was traced from the refused logical bank b to station
+the probed bench reproduces all 14 figures of the record Throughput on other log streams. Every lane
+cycle was put in one class. A tokenizer stall was traced from the refused logical bank b to station
 b XOR lane and on to that lane's insert queue in the index bank, and charged to the first cause
 found on that path.
 
@@ -45,8 +45,8 @@ The table gives cycles per block for one lane (the four lanes summed, divided by
    lane idle                       93.2   96.4   83.8  110.0   45.0   57.0
 
 Lane idle includes the start and the end of the run, which are long in the 16-block hot-bank
-streams. Lane 3, which usually holds the youngest block, takes the largest share of the page
-waits (245 of 645 cycles on bank 4). During the waits the bank is in the same state on every stream.
+streams. Lane 3, which usually holds the youngest block, takes the largest share of the page waits
+(245 of 645 cycles on bank 4). During the waits the bank is in the same state on every stream.
 
 .. code-block:: text
 
@@ -62,8 +62,8 @@ Hot logical banks 3 and 4
 
 The RTL treats the logical banks alike. Each hot logical bank lands on four physical banks, one per
 lane, and the emitter read and arbitration losses stay below one cycle per block on every stream.
-The streams differ, because ``hot_vocabulary`` picks other words for each bank. What sets the
-figure is how many blocks need an eighth page in their busiest bank.
+The streams differ, because ``hot_vocabulary`` picks other words for each bank. What sets the figure
+is how many blocks need an eighth page in their busiest bank.
 
 .. code-block:: text
 
@@ -85,16 +85,15 @@ descriptor and can be spent again five cycles later (lane output flop, staging, 
 credit flop, lane credit flop, counter). The insert loop has the same length. Two entries therefore
 give one lane 0.4 descriptors per cycle into one bank, not 0.5. On the idle banks of the ``repeat``
 run the probes measured exactly four cycles of outstanding credit per descriptor, which is the
-five-cycle period. The hot
-streams need about 0.22 per cycle, so neither loop binds. Credit stalls are 2 to 6 cycles per block,
-and most of them are the FIFO draining after a page wait. A third insert queue entry moved the
-figures by at most 6 cycles. Raising ``DSC_CREDITS`` alone cannot work, because the station's
-staging keeps only a head and a tail register.
+five-cycle period. The hot streams need about 0.22 per cycle, so neither loop binds. Credit stalls
+are 2 to 6 cycles per block, and most of them are the FIFO draining after a page wait. A third
+insert queue entry moved the figures by at most 6 cycles. Raising ``DSC_CREDITS`` alone cannot work,
+because the station's staging keeps only a head and a tail register.
 
 The specification's throughput derivation counts the credit loops and the port occupancy. The pool
 is sized for capacity (512 records a bank) and for freedom from deadlock. Rule 2 with four lanes,
-however, reserves 4 x 8 = 32 pages, the whole pool, for the blocks being decoded, so nothing is
-left for finished blocks that wait for the emitter.
+however, reserves 4 x 8 = 32 pages, the whole pool, for the blocks being decoded, so nothing is left
+for finished blocks that wait for the emitter.
 
 Experiments
 -----------
@@ -108,8 +107,8 @@ consecutive blocks on one lane, with each lane's first block left out.
 * ``STALL_PAGES`` = 6. Changed alone, it gave no figure on any stream, and on seed 1 the lanes
   waited for pages for about 31,000 cycles, because ``lti_index_bank`` adds eight per opening slot
   in two reserve terms. The run below also has those two terms changed.
-* Finished pages counted, where rule 2 takes the free pages plus the pages of finished blocks in
-  the bank and still needs a free page for the take.
+* Finished pages counted, where rule 2 takes the free pages plus the pages of finished blocks in the
+  bank and still needs a free page for the take.
 * No reservation, as a bound.
 
 .. code-block:: text
@@ -131,11 +130,11 @@ consecutive blocks on one lane, with each lane's first block left out.
    bank6      612    608      580      524       512   512         608       554           583
    bank7      531    528      518      517       517   517         553       550           559
 
-With finished pages counted, the page waits are gone (0.0 cycles per block on bank 4 and seed 2)
-and every stream gives the figures of no reservation at all. The 12 committed bench runs pass on
-that copy (``workload`` 542, ``hotbank`` 513, ``ratio3`` 532, ``literals`` 481), and so do the 20
-cases that ``make fuzz`` generates (its spoiled case was not run). ``STALL_PAGES`` = 6 also passes both. Without any reservation the
-``bigbank`` run hangs:
+With finished pages counted, the page waits are gone (0.0 cycles per block on bank 4 and seed 2) and
+every stream gives the figures of no reservation at all. The 12 committed bench runs pass on that
+copy (``workload`` 542, ``hotbank`` 513, ``ratio3`` 532, ``literals`` 481), and so do the 20 cases
+that ``make fuzz`` generates (its spoiled case was not run). ``STALL_PAGES`` = 6 also passes both.
+Without any reservation the ``bigbank`` run hangs:
 
 .. code-block:: text
 
@@ -149,29 +148,28 @@ the free pages left after the take, plus the pages of finished blocks in that ba
 sum of the older shortfalls. The deadlock argument already relies on this sum ("the free pages plus
 the pages of finished blocks always cover B's shortfall"), because the emitter returns those pages
 depending only on ``m_axis_tready``. Rule 3 is unchanged, so output back-pressure alone still never
-drops a record. Under a held output, an older block below eight pages waits for the release
-instead.
+drops a record. Under a held output, an older block below eight pages waits for the release instead.
 
-* In ``lti_index_bank.sv``, a 7-bit count per bank of the pages of finished slots (plus the finishing
-  slot's pages, minus the released slot's pages), a register for free plus finished pages so that
-  the late take only selects, and one more bit in the permission compares. This is about 15 flops
-  and 100 to 150 cells a bank, or 120 flops and about 1,000 cells in the index (under 1% of its
-  planned 99,000). No macro, port or lane change is needed.
+* In ``lti_index_bank.sv``, a 7-bit count per bank of the pages of finished slots (plus the
+  finishing slot's pages, minus the released slot's pages), a register for free plus finished pages
+  so that the late take only selects, and one more bit in the permission compares. This is about 15
+  flops and 100 to 150 cells a bank, or 120 flops and about 1,000 cells in the index (under 1% of
+  its planned 99,000). No macro, port or lane change is needed.
 * In the specification, rule 2 and its argument (Page pool rule), the five-cycle loops and 0.4 per
   cycle (Credit loops), and the pool occupancy in the throughput derivation.
 
-``STALL_PAGES`` = 6 gives the same figures, but it lowers the no-drop bound from 128 to 96 records
-a bank, which changes specified behaviour. A 16-entry FIFO costs about 11,500 flops in the lanes and
+``STALL_PAGES`` = 6 gives the same figures, but it lowers the no-drop bound from 128 to 96 records a
+bank, which changes specified behaviour. A 16-entry FIFO costs about 11,500 flops in the lanes and
 still misses on five streams.
 
 Margin and measurement
 ----------------------
 
 With the fix, the lane interval is 547 to 554 cycles. The remainder over 512 is decoder bubbles (48
-to 59 per block), so the margin is 6 to 13 cycles, and single intervals reach 583. The bench figure and the lane
-interval also disagree on the 16-block hot-bank streams. Before the change they differ by up to 22
-cycles either way (committed ``hotbank`` 558 against 575), and after it the bench figure reads 25
-to 42 cycles lower. On the 32-block streams the two agree within 16 cycles.
+to 59 per block), so the margin is 6 to 13 cycles, and single intervals reach 583. The bench figure
+and the lane interval also disagree on the 16-block hot-bank streams. Before the change they differ
+by up to 22 cycles either way (committed ``hotbank`` 558 against 575), and after it the bench figure
+reads 25 to 42 cycles lower. On the 32-block streams the two agree within 16 cycles.
 
 Not done
 --------
