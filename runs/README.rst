@@ -461,7 +461,7 @@ The bench changes for the mutant survivors are in :doc:`mutant_survivors`.
 The lane's hang on a malformed block with a long length extension, found while survivor 104 was
 worked on, and the parser's fix are in :doc:`parser_extension_hang`.
 Throughput on other streams of the workload and hot-bank generators, which misses 560 cycles per
-block on several, is in :doc:`throughput_variants`.
+block on several, is in :doc:`throughput_variants`, and its cause in :doc:`throughput_cause`.
 
 The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.
 

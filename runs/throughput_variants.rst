@@ -62,8 +62,8 @@ miss 560 cycles per block, by up to 30 and 55 cycles. The average over the ten w
 562. The figure follows the share of a block's records that go to its busiest bank: about 18% gave
 556 or less, about 20% gave 558 to 600, and 21 to 22% gave 600 to 615. The specification's credit
 loop derivation (Credit loops) expects one lane to reach 0.5 descriptors per cycle into one bank
-against a need of about 0.26, so the limit lies elsewhere or the derivation is wrong. The cause was
-not found in this pass.
+against a need of about 0.26, so the limit lies elsewhere or the derivation is wrong. The cause,
+the page pool's reservation rule, is traced in :doc:`throughput_cause`.
 
 Four of the failing streams are committed as cases under ``tests/cases/variants`` (workload seeds 2
 and 5, hot banks 4 and 5; ``VARIANTS`` in ``model/gen_cases.py``). ``make throughput-variants`` runs

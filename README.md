@@ -19,7 +19,8 @@ mutant draw pass on the changed RTL, but its layouts are not built yet: a third 
 it ends the sign-off figures below are those of the second build, whose lane has the old parser.
 A probe of other log streams found the throughput target missed on several of them (up to 590
 cycles per block on other workload seeds and 615 on hot-bank streams, against 560), while the
-committed workload gives 559; that miss is open and its cause is not found (Open items).
+committed workload gives 559; that miss is open. Its cause is traced to the page pool's
+reservation rule, and a change to that rule is simulated but not in the RTL (Open items).
 
 The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
 ([record](runs/clean_build_2.rst), [generated record](runs/clean_build.rst)) rebuilt every level
@@ -228,8 +229,15 @@ check counts, listed so that they are not lost.
   cycles per block (559 and 558), but other streams of the same generators do not: three of ten
   workload seeds (587 to 590) and six of eight hot logical banks (564 to 615). Four of them are
   committed under `tests/cases/variants`, and `make throughput-variants` runs them and fails. They
-  are outside sign-off's bench, which takes at most twelve runs, and outside CI. The cause is not
-  found ([record](runs/throughput_variants.rst)).
+  are outside sign-off's bench, which takes at most twelve runs, and outside CI
+  ([record](runs/throughput_variants.rst)). The cause is the posting page pool's reservation
+  (the specification's page pool rule 2): the youngest of four open blocks may take a page in a
+  bank only while finished, unsent blocks and its own pages hold at most seven there, so a
+  finished block with eight pages in a bank shuts younger blocks out of it until it is sent.
+  Counting finished blocks' pages as available, in a simulated copy of the index bank, gave 512
+  to 546 cycles per block on all 14 streams and passed the twelve bench runs and the fuzz cases;
+  it is not in the RTL, and synthesis, timing, a proof of freedom from deadlock and a review of
+  the changed rule are still to come ([cause](runs/throughput_cause.rst)).
 - RTL after the second clean build. The lane's parser fix (`65beddf`,
   [record](runs/parser_extension_hang.rst)) has been run in the bench, the four-state simulation
   and the lane's mutant draw only; synthesis, equivalence, timing, layout and the top's and the
