@@ -473,6 +473,8 @@ its partitions' IR drop miss, and the attempts on it, are in :doc:`ir_drop_1`. T
 top's port-register skew miss, and the tree stages run on it, are in :doc:`top_clock_tree_1`. The
 second clean build, with both fixes and a third for the index's port-register skew, which signs
 off every level, is recorded in :doc:`clean_build_2`.
+The third clean build, from one commit with the parser fix, is in :doc:`clean_build_3` as far as it
+had run.
 
 Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`. The
 nets that cross the index at the top, and the router and placement trials on them, are in

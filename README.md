@@ -15,8 +15,10 @@ lane's parser has changed (`65beddf`): a lane hung on a malformed block whose li
 length extension ran 63 or more bytes of 0xFF, and now ends it with its error code
 ([record](runs/parser_extension_hang.rst)). The bench, the four-state simulation and the lane's
 mutant draw pass on the changed RTL, but its layouts are not built yet: a third clean build, by one
-`make signoff` from a clean clone of `65beddf` with an empty build folder, is under way, and until
-it ends the sign-off figures below are those of the second build, whose lane has the old parser.
+`make signoff` from a clean clone of `65beddf` with an empty build folder, had routed both
+partitions with no violation and was closing them when this was written
+([record](runs/clean_build_3.rst)). Until it ends, the sign-off figures below are those of the
+second build, whose lane has the old parser.
 A probe of other log streams found the throughput target missed on several of them (up to 590
 cycles per block on other workload seeds and 615 on hot-bank streams, against 560), while the
 committed workload gives 559; that miss is open. Its cause is traced to the page pool's
