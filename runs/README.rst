@@ -462,6 +462,8 @@ The lane's hang on a malformed block with a long length extension, found while s
 worked on, and the parser's fix are in :doc:`parser_extension_hang`.
 Throughput on other streams of the workload and hot-bank generators, which misses 560 cycles per
 block on several, is in :doc:`throughput_variants`, and its cause in :doc:`throughput_cause`.
+The review of the proposed page pool change, with a drop after a release in the present RTL, is in
+:doc:`page_pool_review`.
 
 The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.
 

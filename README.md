@@ -22,7 +22,9 @@ second build, whose lane has the old parser.
 A probe of other log streams found the throughput target missed on several of them (up to 590
 cycles per block on other workload seeds and 615 on hot-bank streams, against 560), while the
 committed workload gives 559; that miss is open. Its cause is traced to the page pool's
-reservation rule, and a change to that rule is simulated but not in the RTL (Open items).
+reservation rule, and a change to that rule is simulated but not in the RTL. A review of that
+change found a one-cycle drop under held output in the present RTL and more drops with the change
+as written (Open items).
 
 The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
 ([record](runs/clean_build_2.rst), [generated record](runs/clean_build.rst)) rebuilt every level
@@ -240,6 +242,13 @@ check counts, listed so that they are not lost.
   to 546 cycles per block on all 14 streams and passed the twelve bench runs and the fuzz cases;
   it is not in the RTL, and synthesis, timing, a proof of freedom from deadlock and a review of
   the changed rule are still to come ([cause](runs/throughput_cause.rst)).
+- Drop after a release (a found fault, open). In a directed case against the index alone, a
+  block that waits for pages while the output is held drops one record in the cycle after a
+  finished block's pages are released, though they are free; with the output ready it drops none.
+  That breaks "output back-pressure alone never drops a record" by one cycle. The fix (keep the
+  releasing slot in the drop test) is not in the RTL, and the case is not a committed test yet.
+  The same review showed that the simulated throughput change, as written, drops records under
+  held output ([record](runs/page_pool_review.rst)).
 - RTL after the second clean build. The lane's parser fix (`65beddf`,
   [record](runs/parser_extension_hang.rst)) has been run in the bench, the four-state simulation
   and the lane's mutant draw only; synthesis, equivalence, timing, layout and the top's and the
