@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 BENCH := $(sort $(wildcard tb/lti_tb*.sv))
 BENCH_BIN := build/bench/obj/Vlti_tb
 
-.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants mutant-proofs scan-shift unit-sizes lock signoff-quick clean
+.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants index-release-drop mutant-proofs scan-shift unit-sizes lock signoff-quick clean
 
 all: bench
 
@@ -47,6 +47,20 @@ throughput-variants: $(BENCH_BIN)
 	  grep -q '^BENCH PASS' build/bench/variant_$$key.log || { grep -h '^BENCH FAIL' build/bench/variant_$$key.log | head -2; status=1; }; \
 	done; \
 	exit $$status
+
+# INDEX ALONE: DROP AFTER A RELEASE
+# A block that waits for a finished block's pages with the output held, then with it ready. The held
+# run fails on the present RTL (one record dropped after the release), so it stays outside CI.
+INDEX_UNIT_RTL := rtl/lti_pkg.sv rtl/lti_index.sv rtl/lti_index_bank.sv rtl/lti_emitter.sv rtl/lti_insert_queue.sv \
+  rtl/lti_page_pool.sv rtl/lti_ram_1r1w_64x64m.sv rtl/lti_ram_1rw_256x64.sv tb/macros/fakeram_256x64.v tb/macros/fakeregfile_64x64.v
+
+index-release-drop:
+	mkdir -p build/unit
+	$(VERILATOR) --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module lti_index_release_tb \
+	  -Mdir build/unit/release -Irtl $(INDEX_UNIT_RTL) tb/unit/lti_index_release_tb.sv > build/unit/release.log
+	build/unit/release/Vlti_index_release_tb +ready | grep -q '^TEST PASS'
+	build/unit/release/Vlti_index_release_tb | grep -E '^(DROP|TEST)'
+	build/unit/release/Vlti_index_release_tb | grep -q '^TEST PASS'
 
 # MALFORMED INPUT PROBE
 # Blocks made malformed from compressed log text, each followed by a good block, against the model.

@@ -6,7 +6,8 @@ available in rule 2) was given to a reader with no part in the design or the pro
 requirements, the specification and the record. The reader worked cases against ``lti_index``
 alone, in Verilator testbenches that drive its ``ins`` ports and ``m_axis_tready`` directly (the
 lanes, the crossbar and the project's bench were not in the loop), and in a small Python model of
-the pool. Those testbenches and the model are scratch files and are not committed.
+the pool. The first case is committed as a test; the other testbenches and the model are scratch
+files and are not committed.
 
 Findings
 --------
@@ -29,8 +30,10 @@ Findings
        at the cost of one cycle of waiting after such a release. With that change the reader's
        random runs (41 seeds, long output holds) dropped nothing, against 88 to 108 such drops per
        300,000 cycles on the committed RTL.
-     - Reader's directed testbench (not committed); the project's bench does not hold the output
-       at this point, so its runs pass.
+     - ``make index-release-drop`` (``tb/unit/lti_index_release_tb.sv``, the reader's first case
+       with its checks made self-judging): with the output ready ``TEST PASS``; held, ``DROP
+       cycle=1108 banks=00000001 free=2`` and ``TEST FAIL``. Outside CI while the fault is open.
+       The project's bench does not hold the output at this point, so its runs pass.
    * - Proposed rule. A finished block holds eight pages of bank 0, an older block opens, a younger
        block sends 384 records to bank 0, the older one later 128 and the younger 32 more. With the
        output held until the older block's records arrive, the younger block drops 11 to 13
