@@ -133,8 +133,8 @@ checks that the committed cases match their generator, runs the malformed-input 
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation, the flat scripts' fail case and
-the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `e234902` with an empty `HOME`, passed 18 of 18 steps in 27
-minutes (later commits change only records and documents); the run before, on `b1a1fb7` (the parser fix, before `make fuzz`), passed 17 of 17 in 24
+the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `0a843ce` with an empty `HOME`, passed 18 of 18 steps in 29
+minutes; the run before, on `b1a1fb7` (the parser fix, before `make fuzz`), passed 17 of 17 in 24
 minutes, its top-level mutant draw catching 29 of 30 and 19 of 20 (survivors 29 and 96, both proven
 equivalent): the lane's synthesis and
 placement and the four-state simulation run side by side.
