@@ -49,8 +49,8 @@ throughput-variants: $(BENCH_BIN)
 	exit $$status
 
 # INDEX ALONE: DROP AFTER A RELEASE
-# A block that waits for a finished block's pages with the output held, then with it ready. The held
-# run fails on the present RTL (one record dropped after the release), so it stays outside CI.
+# A block that waits for a finished block's pages with the output ready, then held. Before the bank
+# counted a releasing block among those that hold pages, the held run dropped one record.
 INDEX_UNIT_RTL := rtl/lti_pkg.sv rtl/lti_index.sv rtl/lti_index_bank.sv rtl/lti_emitter.sv rtl/lti_insert_queue.sv \
   rtl/lti_page_pool.sv rtl/lti_ram_1r1w_64x64m.sv rtl/lti_ram_1rw_256x64.sv tb/macros/fakeram_256x64.v tb/macros/fakeregfile_64x64.v
 

@@ -123,8 +123,7 @@ module lti_index_bank
     for (int s = 0; s < Slots; s++) begin
       held[s] = held_flat[6*s +: 6];
       shortfall[s] = held[s] >= 6'(STALL_PAGES) ? 4'd0 : 4'(STALL_PAGES - held[s]);
-      if ((finished[s] || finish_q[s]) && held[s] != 6'd0
-          && !(release_valid && release_slot == 3'(s))) begin
+      if ((finished[s] || finish_q[s]) && held[s] != 6'd0) begin
         finished_holds = 1'b1;
       end
       finish_shortfall = finish_shortfall | ({4{finish_q[s]}} & shortfall[s]);

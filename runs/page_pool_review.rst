@@ -26,14 +26,16 @@ Findings
        ready drops nothing. The drop test reads the registered ``pool_empty_q`` and
        ``finished_holds``, which leaves out the slot being released.
      - High. Rule 3 and "output back-pressure alone never drops a record" fail by one cycle.
-     - Not fixed. Proposed: keep the releasing slot in ``finished_holds`` (``lti_index_bank.sv``),
-       at the cost of one cycle of waiting after such a release. With that change the reader's
+     - Fixed after the review: the bank keeps the releasing slot in ``finished_holds``
+       (``lti_index_bank.sv``), at the cost of one cycle of waiting after such a release. With that change the reader's
        random runs (41 seeds, long output holds) dropped nothing, against 88 to 108 such drops per
        300,000 cycles on the committed RTL.
      - ``make index-release-drop`` (``tb/unit/lti_index_release_tb.sv``, the reader's first case
        with its checks made self-judging): with the output ready ``TEST PASS``; held, ``DROP
-       cycle=1108 banks=00000001 free=2`` and ``TEST FAIL``. Outside CI while the fault is open.
-       The project's bench does not hold the output at this point, so its runs pass.
+       cycle=1108 banks=00000001 free=2`` and ``TEST FAIL`` before the fix, and ``TEST PASS``
+       after it. In CI since the fix. The project's bench does not hold the output at this point,
+       so its runs passed before the fix, and its twelve runs give the same figures after it
+       (``workload`` 559, ``hotbank`` 558).
    * - Proposed rule. A finished block holds eight pages of bank 0, an older block opens, a younger
        block sends 384 records to bank 0, the older one later 128 and the younger 32 more. With the
        output held until the older block's records arrive, the younger block drops 11 to 13

@@ -62,6 +62,7 @@ step handoff_check make handoff-check
 step signoff_stamp_check make signoff-stamp-check
 step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 step fuzz make fuzz
+step index_release_drop make index-release-drop
 
 # FUNCTION AT EVERY LEVEL
 step signoff_top signoff run signoff/lti_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/lti_top.ci

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 198000
+cells = 42000
 
 [limits]
 ir_drop_pct = 0.5

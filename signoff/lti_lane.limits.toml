@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 202000
+cells = 44000
 
 [limits]
 ir_drop_pct = 0.5

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 66000
+cells = 20000
 
 [limits]
 ir_drop_pct = 2.0

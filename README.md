@@ -146,7 +146,7 @@ placement and the four-state simulation run side by side.
 | `make bench BENCH_RUNS="workload errors"` | builds the testbench in Verilator and runs the named runs |
 | `make xcheck` | four-state simulation of the elaborated RTL in Icarus |
 | `make throughput-variants` | the bench on four other workload and hot-bank streams (`tests/cases/variants`), which the RTL misses at 587 to 615 cycles per block; outside CI |
-| `make index-release-drop` | the index alone: a block waiting for a finished block's pages, with the output ready and then held; the held run fails on the present RTL (one record dropped after the release); outside CI |
+| `make index-release-drop` | the index alone: a block waiting for a finished block's pages, with the output ready and then held; neither may drop a record (the held run dropped one before the fix after the second clean build) |
 | `make fuzz` | 20 cases of 80 malformed blocks, made from compressed log text by byte flips, truncation, inserted 0xFF runs, moved raw lengths, rewritten tokens, long length extensions and random payloads, each followed by a good block, in the bench against the model (`FUZZ_SEEDS`); a case with one wrong expectation must fail |
 | `make mutant-proofs` | equivalence proofs of mutant survivors against the RTL, each beside a caught mutant that its proof must refuse |
 | `make scan-shift LEVEL=lane` | shifts a pattern through every scan chain of a level's netlist (`NETLIST=`, default its placed database) |
@@ -243,15 +243,14 @@ check counts, listed so that they are not lost.
   to 546 cycles per block on all 14 streams and passed the twelve bench runs and the fuzz cases;
   it is not in the RTL, and synthesis, timing, a proof of freedom from deadlock and a review of
   the changed rule are still to come ([cause](runs/throughput_cause.rst)).
-- Drop after a release (a found fault, open). In a directed case against the index alone, a
-  block that waits for pages while the output is held drops one record in the cycle after a
-  finished block's pages are released, though they are free; with the output ready it drops none.
-  That breaks "output back-pressure alone never drops a record" by one cycle. The fix (keep the
-  releasing slot in the drop test) is not in the RTL. `make index-release-drop`
-  (`tb/unit/lti_index_release_tb.sv`) runs the case with the output ready, which passes, and held,
-  which fails; it stays outside CI as a listed miss.
-  The same review showed that the simulated throughput change, as written, drops records under
-  held output ([record](runs/page_pool_review.rst)).
+- Drop after a release (a found fault, fixed after the second clean build). In a directed case
+  against the index alone, a block that waited for pages while the output was held dropped one
+  record in the cycle after a finished block's pages were released, though they were free. The
+  bank now counts the releasing block among those that hold pages, so the block waits one cycle
+  more. `make index-release-drop` (`tb/unit/lti_index_release_tb.sv`) runs the case with the
+  output ready and held; the held run failed before the fix and passes after it, and the target is
+  in CI. The twelve bench runs give the same figures. The same review showed that the simulated
+  throughput change, as written, drops records under held output ([record](runs/page_pool_review.rst)).
 - RTL after the second clean build. The lane's parser fix (`65beddf`,
   [record](runs/parser_extension_hang.rst)) has been run in the bench, the four-state simulation
   and the lane's mutant draw only; synthesis, equivalence, timing, layout and the top's and the
