@@ -5,10 +5,8 @@ FLOW_THREADS ?= 8
 FLOW_BUILD := $(CURDIR)/build/flow
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
-# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN. The platform also bars the small
-# drive strengths (*xp*, *x1p*) to ease congestion. They are allowed here, because the
-# specification's cell counts are not met without their complex gates.
-FLOW_DONT_USE := SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # scripts/flow.sh redoes a stage when the content of its inputs changed (scripts/flow_stamp.py), not their dates,
 # so that a build folder kept from an earlier checkout is reused where it still holds.

@@ -2,7 +2,7 @@ file mkdir $::env(OBJECTS_DIR) $::env(REPORTS_DIR)
 
 # READ
 # The preamble reads the RTL as the flow does (read_slang with one module per instance) and sets the
-# flow's library, dont-use and ABC arguments, and the mapping takes the flow's ABC script.
+# flow's library, dont-use and ABC arguments.
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_design_sources
 hierarchy -check -top $::env(DESIGN_NAME)
@@ -23,7 +23,6 @@ techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
-set abc_args [lreplace $abc_args 1 1 $::env(LTI_ABC_SCRIPT)]
 abc {*}$abc_args
 splitnets
 opt_clean -purge

@@ -28,9 +28,7 @@ export SYNTH_HDL_FRONTEND = slang
 # into a table's read port, so every flop keeps the RTL's name and contents for the comparison
 # with the RTL (runs/lane_rtl_check.rst).
 export SYNTH_CANONICALIZE_TCL = $(LTI_SCRIPTS)/synth_memories.tcl
-export SYNTH_ARGS = -nofsm -nordff
-export SYNTH_SCRIPT = $(LTI_SCRIPTS)/synth.tcl
-export LTI_ABC_SCRIPT = $(LTI_SCRIPTS)/abc_map.script
+export SYNTH_ARGS = -noabc -nofsm -nordff
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 

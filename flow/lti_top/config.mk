@@ -32,9 +32,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS =
-export SYNTH_SCRIPT = $(LTI_SCRIPTS)/synth.tcl
-export LTI_ABC_SCRIPT = $(LTI_SCRIPTS)/abc_map.script
+export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 
