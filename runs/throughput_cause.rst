@@ -162,6 +162,17 @@ drops a record. Under a held output, an older block below eight pages waits for 
 bank, which changes specified behaviour. A 16-entry FIFO costs about 11,500 flops in the lanes and
 still misses on five streams.
 
+We ran ``STALL_PAGES`` = 6 again on the RTL with the release fix of :doc:`page_pool_review`, with the
+two reserve terms of ``lti_index_bank.sv`` that add eight pages per opening slot written as
+multiples of ``STALL_PAGES``. The twelve bench runs passed (``workload`` 541, ``hotbank`` 513, no
+dropped posting), ``make throughput-variants`` passed (seed 2 536, seed 5 539, bank 4 536, bank 5
+528), and so did ``make fuzz`` and ``make index-release-drop``. It is not committed. The
+reservation can't be lowered alone, because the deadlock argument needs the oldest block to reach
+the drop threshold: with a reservation below it, the oldest block can wait below the threshold
+while younger blocks below it hold every page. Lowering both moves the no-drop bound to 96
+records, and the cases' strict checks (``SAFE_BANK_RECORDS`` in ``model/gen_cases.py``) and the
+interface specification assume 128.
+
 Margin and measurement
 ----------------------
 
