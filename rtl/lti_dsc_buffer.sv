@@ -33,9 +33,12 @@ module lti_dsc_buffer
 
   // Fill levels and credits are thermometer coded: bit k is set while more than k are held.
   logic [BANKS-1:0][DEPTH-1:0] level;
-  logic [BANKS-1:0][POINTER_BITS-1:0] read_pointer;
+  logic [BANKS-1:0][DEPTH-1:0] read_select;   // one-hot head entry
   logic [BANKS-1:0][POINTER_BITS-1:0] write_pointer;
-  logic [ENTRY_BITS-1:0] entry [BANKS][DEPTH];
+
+  // Entries are held inverted. The library's flops have only an inverted output, so the hold term
+  // takes it directly and each entry bit maps to one AOI gate instead of two.
+  logic [BANKS-1:0][DEPTH-1:0][ENTRY_BITS-1:0] entry_inverted;
 
   // BANK OF EACH PUSH
   logic [1:0][2:0] push_bank;
@@ -44,34 +47,50 @@ module lti_dsc_buffer
   assign push_bank[1] = push_data[1][2:0];
 
   // WRITES
-  // A bank takes at most two writes a cycle: two tokens, or one token and its marker.
-  logic [BANKS-1:0][1:0]          writes;
-  logic [BANKS-1:0][ENTRY_BITS-1:0] write_first;
-  logic [BANKS-1:0][ENTRY_BITS-1:0] write_second;
+  // A bank takes at most two writes a cycle: two tokens, or one token and its marker. Every entry
+  // picks its own source, so a write is a single and-or level on the entry.
+  logic [BANKS-1:0][1:0]            writes;
+  logic [BANKS-1:0][ENTRY_BITS-1:0] marker;
+  logic [BANKS-1:0][DEPTH-1:0]      take_token0;
+  logic [BANKS-1:0][DEPTH-1:0]      take_token1;
+  logic [BANKS-1:0][DEPTH-1:0]      take_marker;
+  logic [BANKS-1:0][DEPTH-1:0]      keep;
   logic [1:0][ENTRY_BITS-1:0]       token_entry;
 
   assign token_entry[0] = {1'b0, push_data[0][DSC_BITS-2:3]};
   assign token_entry[1] = {1'b0, push_data[1][DSC_BITS-2:3]};
 
+  // A free slot is written whether or not the push goes ahead, so the data does not wait for it.
   always_comb begin
-    logic [ENTRY_BITS-1:0] marker;
-    logic                hit0;
-    logic                hit1;
+    logic hit0;
+    logic hit1;
+    logic first_free;
+    logic second_free;
+    logic at_first;
+    logic at_second;
     for (int b = 0; b < BANKS; b++) begin
-      marker = '0;
-      marker[ENTRY_BITS-1] = 1'b1;
+      marker[b] = '0;
+      marker[b][ENTRY_BITS-1] = 1'b1;
       if (b == 0) begin
-        marker[31:0] = end_block_id;
+        marker[b][31:0] = end_block_id;
       end else if (b == 1) begin
-        marker[15:0] = end_raw_len;
-        marker[31:16] = end_comp_len;
-        marker[35:32] = end_error;
+        marker[b][15:0] = end_raw_len;
+        marker[b][31:16] = end_comp_len;
+        marker[b][35:32] = end_error;
       end
       hit0 = push_valid[0] & (push_bank[0] == 3'(b));
       hit1 = push_valid[1] & (push_bank[1] == 3'(b));
       writes[b] = 2'(hit0) + 2'(hit1) + 2'(push_end);
-      write_first[b] = hit0 ? token_entry[0] : (hit1 ? token_entry[1] : marker);
-      write_second[b] = (hit0 & hit1) ? token_entry[1] : marker;
+      first_free = (writes[b] != 2'd0) & ~level[b][DEPTH-1];
+      second_free = (writes[b] == 2'd2) & ~level[b][DEPTH-2];
+      for (int i = 0; i < DEPTH; i++) begin
+        at_first = first_free & (write_pointer[b] == POINTER_BITS'(i));
+        at_second = second_free & (write_pointer[b] + POINTER_BITS'(1) == POINTER_BITS'(i));
+        take_token0[b][i] = at_first & hit0;
+        take_token1[b][i] = (at_first & ~hit0 & hit1) | (at_second & hit0 & hit1);
+        take_marker[b][i] = (at_first & ~hit0 & ~hit1) | (at_second & ~(hit0 & hit1));
+        keep[b][i] = ~(at_first | at_second);
+      end
     end
   end
 
@@ -191,7 +210,10 @@ module lti_dsc_buffer
     bank_first = '0;
     bank_second = '0;
     for (int b = 0; b < BANKS; b++) begin
-      head = entry[b][read_pointer[b]];
+      head = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head = head | ({ENTRY_BITS{read_select[b][i]}} & ~entry_inverted[b][i]);
+      end
       if (pick_first[b]) begin
         send_first = send_first | head;
         bank_first = bank_first | 3'(b);
@@ -226,7 +248,9 @@ module lti_dsc_buffer
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       level <= '0;
-      read_pointer <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        read_select[b] <= DEPTH'(1);
+      end
       write_pointer <= '0;
       credit <= '1;
       credit_return <= '0;
@@ -237,7 +261,7 @@ module lti_dsc_buffer
       for (int b = 0; b < BANKS; b++) begin
         level[b] <= push_ready ? level_taken[b] : level_refused[b];
         if (sent[b]) begin
-          read_pointer[b] <= read_pointer[b] + POINTER_BITS'(1);
+          read_select[b] <= {read_select[b][DEPTH-2:0], read_select[b][DEPTH-1]};
         end
         if (push_ready) begin
           write_pointer[b] <= write_pointer[b] + POINTER_BITS'(writes[b]);
@@ -257,14 +281,13 @@ module lti_dsc_buffer
     end
   end
 
-  // A free slot is written whether or not the push goes ahead, so the data does not wait for it.
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (writes[b] != 2'd0 && !level[b][DEPTH-1]) begin
-        entry[b][write_pointer[b]] <= write_first[b];
-      end
-      if (writes[b] == 2'd2 && !level[b][DEPTH-2]) begin
-        entry[b][write_pointer[b] + POINTER_BITS'(1)] <= write_second[b];
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_inverted[b][i] <= ~(({ENTRY_BITS{keep[b][i]}} & ~entry_inverted[b][i])
+                                | ({ENTRY_BITS{take_token0[b][i]}} & token_entry[0])
+                                | ({ENTRY_BITS{take_token1[b][i]}} & token_entry[1])
+                                | ({ENTRY_BITS{take_marker[b][i]}} & marker[b]));
       end
     end
   end
