@@ -207,12 +207,20 @@ module lti_lz4_aligner
 
   logic [127:0] literal_words;
 
+  // Both steps are one-hot and-or selects, which take far fewer gates than mux trees on the rotation.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      literal_words[64*w +: 64] = stream_buf[64*3'(s2_lit_rot[5:3] + 3'(w)) +: 64];
+      literal_words[64*w +: 64] = '0;
+      for (int i = 0; i < 8; i++) begin
+        literal_words[64*w +: 64] = literal_words[64*w +: 64]
+                                    | ({64{s2_lit_rot[5:3] == 3'(i)}} & stream_buf[64*((i + w) % 8) +: 64]);
+      end
     end
     for (int b = 0; b < 8; b++) begin
-      literal[b] = literal_words[8*(4'(s2_lit_rot[2:0]) + 4'(b)) +: 8];
+      literal[b] = '0;
+      for (int r = 0; r < 8; r++) begin
+        literal[b] = literal[b] | ({8{s2_lit_rot[2:0] == 3'(r)}} & literal_words[8*(r + b) +: 8]);
+      end
     end
   end
 
