@@ -98,13 +98,29 @@ module lti_tokenizer
   logic [7:0] c_zee;
   logic [7:0] c_sign;
 
+  // The map is read through one-hot nibble decodes as an and-or of 16 rows, which takes far fewer
+  // gates than a 256-way mux tree.
+  function automatic logic delimiter(logic [255:0] map, logic [7:0] value);
+    logic [15:0] high;
+    logic [15:0] low;
+    logic [15:0] row;
+    for (int n = 0; n < 16; n++) begin
+      high[n] = (value[7:4] == 4'(n));
+      low[n] = (value[3:0] == 4'(n));
+    end
+    for (int h = 0; h < 16; h++) begin
+      row[h] = |(low & map[16*h +: 16]);
+    end
+    return |(high & row);
+  endfunction
+
   always_comb begin
     logic [7:0] value;
     logic       present;
     for (int k = 0; k < 8; k++) begin
       value = in_data[8*k +: 8];
       present = (4'(k) < in_bytes);
-      c_delim[k] = delim_map[value];
+      c_delim[k] = delimiter(delim_map, value);
       c_stop[k] = c_delim[k] | ~present;
       c_digit[k] = present & (value >= 8'h30) & (value <= 8'h39);
       c_dash[k] = present & (value == 8'h2D);
