@@ -361,6 +361,18 @@ module lti_lz4_aligner
     end
   end
 
+  // Source word of each match's look-ahead read, picked one-hot
+  logic [63:0] ahead_word [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      ahead_word[p] = '0;
+      for (int k = 0; k < 8; k++) begin
+        ahead_word[p] = ahead_word[p] | ({64{s3_src_ahead[p] == 3'(k)}} & source[k]);
+      end
+    end
+  end
+
   logic complete;
   assign complete = s3_end == 4'd8;
 
@@ -375,9 +387,9 @@ module lti_lz4_aligner
       if (s3_valid && s3_ahead[p]) begin
         if (s3_match_rot[p] != 0) begin
           carry[0] <= word_hi[p];
-          carry[1] <= source[s3_src_ahead[p]];
+          carry[1] <= ahead_word[p];
         end else begin
-          carry[0] <= source[s3_src_ahead[p]];
+          carry[0] <= ahead_word[p];
         end
       end
     end
@@ -421,7 +433,16 @@ module lti_lz4_aligner
   assign text_push = s4_push;
   assign text_pop = text_valid && text_ready;
   assign text_valid = text_count != 0;
-  assign {text_last, text_bytes, text_data} = text_entry[text_head];
+  logic [68:0] text_head_entry;
+
+  always_comb begin
+    text_head_entry = '0;
+    for (int e = 0; e < TEXT_DEPTH; e++) begin
+      text_head_entry = text_head_entry | ({69{text_head == 3'(e)}} & text_entry[e]);
+    end
+  end
+
+  assign {text_last, text_bytes, text_data} = text_head_entry;
   assign text_pop_last = text_pop && text_last;
   assign text_space = (4'(text_count) + 4'(plan_pending) + 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid)
                        + 4'(s4_push)) < 4'(TEXT_DEPTH);
