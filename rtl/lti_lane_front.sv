@@ -476,12 +476,18 @@ module lti_lane_front
   assign stream_pending = {stream_valid[2][0], stream_valid[1][0], stream_valid[0][0]};
   assign land_valid = stream_valid[2];
 
+  // The select is decoded to one hot and the word is an and-or of the twelve sources, which takes
+  // far fewer gates than a mux tree.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      if (stream_from_tail[2][i]) begin
-        land_data[64*i +: 64] = tail[64*stream_select[2][i] +: 64];
-      end else begin
-        land_data[64*i +: 64] = land[stream_select[2][i][1:0]];
+      land_data[64*i +: 64] = '0;
+      for (int t = 0; t < TAIL_BYTES / 8; t++) begin
+        land_data[64*i +: 64] = land_data[64*i +: 64]
+                                | ({64{stream_from_tail[2][i] && stream_select[2][i] == 3'(t)}} & tail[64*t +: 64]);
+      end
+      for (int m = 0; m < 4; m++) begin
+        land_data[64*i +: 64] = land_data[64*i +: 64]
+                                | ({64{!stream_from_tail[2][i] && stream_select[2][i][1:0] == 2'(m)}} & land[m]);
       end
     end
   end
