@@ -30,7 +30,7 @@ module lti_lane_fill
   output logic [27:0]  fill_row,         // 7 bits a macro
   output logic [255:0] fill_data,
   output logic [9:0]   fill_words,       // stream words written, from word 0, a cycle late
-  output logic [511:0] tail
+  output logic [511:0] tail              // word x of the block at word x mod 8, x counted from the base word
 );
 
   localparam logic [1:0] FL_IDLE = 2'd0;
@@ -181,16 +181,39 @@ module lti_lane_fill
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int t = 0; t < TAIL_BYTES / 8; t++) begin
-      for (int c = 0; c < 4; c++) begin
-        if (present[c] && !done[c] && word_addr[c] >= 10'(HIST_BYTES / 8) && word_addr[c] < 10'(HIST_END / 8)
-            && word_addr[c][2:0] == 3'(t)) begin
-          tail[64*t +: 64] <= word_data[c];
+  // TAIL
+  // Tail words are held by their word index counted from the base word, modulo eight, so an even slot
+  // is written only from a beat's low word and an odd slot only from its high word. They are held
+  // inverted, so the hold term takes the flop's inverted output and each bit maps to one AOI gate.
+  logic [7:0]   tail_from_head;
+  logic [7:0]   tail_from_next;
+  logic [511:0] tail_inverted;
+  logic [2:0]   tail_slot;
+
+  always_comb begin
+    tail_from_head = '0;
+    tail_from_next = '0;
+    for (int c = 0; c < 4; c++) begin
+      tail_slot = {beat_index[1:0], 1'b0} + 3'(c);
+      if (present[c] && !done[c] && word_addr[c] >= 10'(HIST_BYTES / 8) && word_addr[c] < 10'(HIST_END / 8)) begin
+        if (c < 2) begin
+          tail_from_head[tail_slot] = 1'b1;
+        end else begin
+          tail_from_next[tail_slot] = 1'b1;
         end
       end
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    for (int t = 0; t < TAIL_BYTES / 8; t++) begin
+      tail_inverted[64*t +: 64] <= ~(({64{~tail_from_head[t] & ~tail_from_next[t]}} & ~tail_inverted[64*t +: 64])
+                                     | ({64{tail_from_head[t]}} & word_data[t % 2])
+                                     | ({64{tail_from_next[t]}} & word_data[2 + t % 2]));
+    end
+  end
+
+  assign tail = ~tail_inverted;
 
   // BEAT RETIREMENT
   logic pop_head;

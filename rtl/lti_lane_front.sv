@@ -465,7 +465,7 @@ module lti_lane_front
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 2; i++) begin
       stream_from_tail[0][i] <= stream_tail[i];
-      stream_select[0][i] <= stream_tail[i] ? stream_addr[i][2:0] : {1'b0, stream_addr[i][1:0]};
+      stream_select[0][i] <= stream_tail[i] ? 3'(stream_word + 10'(i)) : {1'b0, stream_addr[i][1:0]};
     end
     stream_from_tail[1] <= stream_from_tail[0];
     stream_from_tail[2] <= stream_from_tail[1];
