@@ -44,7 +44,7 @@ module lti_lz4_parser
   localparam logic [2:0] ST_DONE = 3'd4;
 
   // STREAM BUFFER
-  logic [63:0] slot [8];
+  logic [7:0][63:0] slot;
   logic [9:0]  buf_words;
   logic [9:0]  next_word;
   logic [9:0]  word_now;
@@ -100,17 +100,30 @@ module lti_lz4_parser
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (land_valid[0]) begin
-      slot[buf_words[2:0]] <= land_data[63:0];
+  // The slots are held inverted and each picks its own source, so the hold term takes the flop's
+  // inverted output and each bit maps to one AOI gate.
+  logic [7:0][63:0] slot_inverted;
+  logic [7:0]       take_first;
+  logic [7:0]       take_second;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      take_first[s] = land_valid[0] & (buf_words[2:0] == 3'(s));
+      take_second[s] = land_valid[1] & (buf_words[2:0] + 3'd1 == 3'(s));
     end
-    if (land_valid[1]) begin
-      slot[buf_words[2:0] + 3'd1] <= land_data[127:64];
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 8; s++) begin
+      slot_inverted[s] <= ~(({64{~take_first[s] & ~take_second[s]}} & ~slot_inverted[s])
+                            | ({64{take_first[s]}} & land_data[63:0])
+                            | ({64{take_second[s]}} & land_data[127:64]));
     end
   end
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
+      slot[s] = ~slot_inverted[s];
       stream_buf[64*s +: 64] = slot[s];
     end
   end
