@@ -327,7 +327,13 @@ module lti_lane
     assign push_data[u][2:0] = skid_select ? skid_data[u][2:0] : h2_data[u][2:0];
   end
   assign held_release = push_end & push_ready;
-  assign summary = held[held_read[HELD_BITS-1:0]];
+
+  always_comb begin
+    summary = '0;
+    for (int i = 0; i < BLOCKS_HELD; i++) begin
+      summary = summary | ({68{held_read[HELD_BITS-1:0] == HELD_BITS'(i)}} & held[i]);
+    end
+  end
 
   lti_dsc_buffer u_dsc_buffer (
     .core_clk     (core_clk),
