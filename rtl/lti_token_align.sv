@@ -5,8 +5,7 @@ module lti_token_align
   localparam int TIMESTAMP_BYTES = 35,
   localparam int LONGEST = (MAX_TOKEN_BYTES > TIMESTAMP_BYTES) ? MAX_TOKEN_BYTES : TIMESTAMP_BYTES,
   localparam int WINDOW_BYTES = 8 * ((LONGEST + 6) / 8 + 1),
-  localparam int LOW_BYTE = WINDOW_BYTES - 8 - (MAX_TOKEN_BYTES - 1),
-  localparam int SPAN_BYTES = MAX_TOKEN_BYTES + 7
+  localparam int LOW_BYTE = WINDOW_BYTES - 8 - (MAX_TOKEN_BYTES - 1)
 )
 (
   input  logic [WINDOW_BYTES*8-1:0]    window,   // newest word in the top bytes
@@ -17,11 +16,17 @@ module lti_token_align
 
   // Zeros below the window stand for bytes before it, which the head pass masks off anyway.
   logic [(WINDOW_BYTES+MAX_TOKEN_BYTES)*8-1:0] extended;
-  logic [SPAN_BYTES*8-1:0]                      span;
 
   assign extended = {window, {MAX_TOKEN_BYTES*8{1'b0}}};
-  assign span = head ? extended[LOW_BYTE*8 +: SPAN_BYTES*8]
-                     : extended[(LOW_BYTE+MAX_TOKEN_BYTES)*8 +: SPAN_BYTES*8];
-  assign data = span[{6'd0, index, 3'b000} +: MAX_TOKEN_BYTES*8];
+
+  // Both shifts are one and-or under sixteen one-hot selects, which takes fewer gates than two
+  // mux trees.
+  always_comb begin
+    data = '0;
+    for (int i = 0; i < 8; i++) begin
+      data = data | ({MAX_TOKEN_BYTES*8{!head && index == 3'(i)}} & extended[(LOW_BYTE+MAX_TOKEN_BYTES+i)*8 +: MAX_TOKEN_BYTES*8]);
+      data = data | ({MAX_TOKEN_BYTES*8{head && index == 3'(i)}} & extended[(LOW_BYTE+i)*8 +: MAX_TOKEN_BYTES*8]);
+    end
+  end
 
 endmodule
