@@ -160,6 +160,7 @@ module lti_lane
 
   // TOKENIZER AND ALIGNERS
   logic                       stall;
+  logic                       flowing;     // complement of the stall, from a flop of its own
   logic [1:0]                 token_valid;
   logic                       token_part;
   logic                       token_chain;
@@ -182,6 +183,7 @@ module lti_lane
     .text_bytes   (text_bytes),
     .text_last    (text_last),
     .stall        (stall),
+    .flowing      (flowing),
     .token_valid  (token_valid),
     .token_part   (token_part),
     .token_chain  (token_chain),
@@ -244,14 +246,14 @@ module lti_lane
     end
   end
 
+  // These stages load while flowing and hold under the stall, two separate flops, so that each bit
+  // maps to one gate instead of a mux.
   always_ff @(posedge core_clk) begin
-    if (!stall) begin
-      h1_part <= token_part;
-      h2_part <= h1_part;
-      for (int u = 0; u < 2; u++) begin
-        h1_fields[u] <= {token_kind[u], token_split[u], token_offset[u]};
-      end
-      h2_fields <= h1_fields;
+    h1_part <= (flowing & token_part) | (stall & h1_part);
+    h2_part <= (flowing & h1_part) | (stall & h2_part);
+    for (int u = 0; u < 2; u++) begin
+      h1_fields[u] <= ({15{flowing}} & {token_kind[u], token_split[u], token_offset[u]}) | ({15{stall}} & h1_fields[u]);
+      h2_fields[u] <= ({15{flowing}} & h1_fields[u]) | ({15{stall}} & h2_fields[u]);
     end
   end
 
@@ -304,12 +306,18 @@ module lti_lane
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!skid_full) begin
-      skid_push <= h2_push;
-      skid_end <= h2_end;
-      skid_data <= h2_data;
+  (* keep *) always_ff @(posedge core_clk) begin
+    if (rst_local) begin
+      flowing <= 1'b1;
+    end else begin
+      flowing <= ~skid_full_next;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    skid_push <= ({2{flowing}} & h2_push) | ({2{skid_full}} & skid_push);
+    skid_end <= (flowing & h2_end) | (skid_full & skid_end);
+    skid_data <= ({$bits(skid_data){flowing}} & h2_data) | ({$bits(skid_data){skid_full}} & skid_data);
   end
 
   // DESCRIPTOR BUFFERS

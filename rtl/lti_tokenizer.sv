@@ -21,6 +21,7 @@ module lti_tokenizer
 
   // ALIGNED TOKENS
   input  logic                       stall,            // hash output blocked, hold every stage
+  input  logic                       flowing,          // never equal to stall, from a flop of its own
   output logic [1:0]                 token_valid,
   output logic                       token_part,       // unit 0 holds the head of a long timestamp
   output logic                       token_chain,      // unit 1 continues unit 0's CRC
@@ -41,6 +42,7 @@ module lti_tokenizer
   localparam logic [5:0] MAX_LENGTH = 6'(MAX_TOKEN_BYTES);
 
   logic shift;   // every word stage moves one step
+  logic hold;    // never equal to shift
   logic in_take;
 
   // INPUT SKID
@@ -155,19 +157,20 @@ module lti_tokenizer
     end
   end
 
+  // The word stages load under shift and keep their value under hold. The stall and its complement
+  // come from separate flops, so ABC cannot merge the two selects into a mux, and each bit maps to
+  // one gate instead of two or three.
   always_ff @(posedge core_clk) begin
-    if (shift) begin
-      p_last <= {in_valid & in_last, p_last[LOOKAHEAD_WORDS:1]};
-      p_data <= {in_data, p_data[LOOKAHEAD_WORDS:1]};
-      p_stop <= {c_stop, p_stop[LOOKAHEAD_WORDS:1]};
-      p_digit <= {c_digit, p_digit[LOOKAHEAD_WORDS:1]};
-      p_dash <= {c_dash, p_dash[LOOKAHEAD_WORDS:2]};
-      p_colon <= {c_colon, p_colon[LOOKAHEAD_WORDS:2]};
-      p_tee <= {c_tee, p_tee[LOOKAHEAD_WORDS:2]};
-      p_dot <= {c_dot, p_dot[LOOKAHEAD_WORDS:2]};
-      p_zee <= {c_zee, p_zee[LOOKAHEAD_WORDS:2]};
-      p_sign <= {c_sign, p_sign[LOOKAHEAD_WORDS:2]};
-    end
+    p_last <= ({$bits(p_last){shift}} & {in_valid & in_last, p_last[LOOKAHEAD_WORDS:1]}) | ({$bits(p_last){hold}} & p_last);
+    p_data <= ({$bits(p_data){shift}} & {in_data, p_data[LOOKAHEAD_WORDS:1]}) | ({$bits(p_data){hold}} & p_data);
+    p_stop <= ({$bits(p_stop){shift}} & {c_stop, p_stop[LOOKAHEAD_WORDS:1]}) | ({$bits(p_stop){hold}} & p_stop);
+    p_digit <= ({$bits(p_digit){shift}} & {c_digit, p_digit[LOOKAHEAD_WORDS:1]}) | ({$bits(p_digit){hold}} & p_digit);
+    p_dash <= ({$bits(p_dash){shift}} & {c_dash, p_dash[LOOKAHEAD_WORDS:2]}) | ({$bits(p_dash){hold}} & p_dash);
+    p_colon <= ({$bits(p_colon){shift}} & {c_colon, p_colon[LOOKAHEAD_WORDS:2]}) | ({$bits(p_colon){hold}} & p_colon);
+    p_tee <= ({$bits(p_tee){shift}} & {c_tee, p_tee[LOOKAHEAD_WORDS:2]}) | ({$bits(p_tee){hold}} & p_tee);
+    p_dot <= ({$bits(p_dot){shift}} & {c_dot, p_dot[LOOKAHEAD_WORDS:2]}) | ({$bits(p_dot){hold}} & p_dot);
+    p_zee <= ({$bits(p_zee){shift}} & {c_zee, p_zee[LOOKAHEAD_WORDS:2]}) | ({$bits(p_zee){hold}} & p_zee);
+    p_sign <= ({$bits(p_sign){shift}} & {c_sign, p_sign[LOOKAHEAD_WORDS:2]}) | ({$bits(p_sign){hold}} & p_sign);
   end
 
   // TIMESTAMP RECOGNITION
@@ -405,22 +408,20 @@ module lti_tokenizer
   end
 
   always_ff @(posedge core_clk) begin
-    if (shift) begin
-      q_last <= p_last[0];
-      q_stop <= p_stop[0];
-      q_digit <= p_digit[0];
-      q_next_stop <= s0_next_stop;
-      q_cover <= s0_cover;
-      q_ts_end <= s0_ts_end;
-      q_ts_length <= carry_ts_length;
-      q_ts_epoch <= carry_ts_epoch;
-      q_continue <= carry_continue;
-      q_run <= carry_run;
-      q_split <= carry_split;
-      q_digits <= carry_digits;
-      q_word <= carry_word;
-      q_data <= p_data[0];
-    end
+    q_last <= (shift & p_last[0]) | (hold & q_last);
+    q_stop <= ({8{shift}} & p_stop[0]) | ({8{hold}} & q_stop);
+    q_digit <= ({8{shift}} & p_digit[0]) | ({8{hold}} & q_digit);
+    q_next_stop <= (shift & s0_next_stop) | (hold & q_next_stop);
+    q_cover <= ({8{shift}} & s0_cover) | ({8{hold}} & q_cover);
+    q_ts_end <= ({8{shift}} & s0_ts_end) | ({8{hold}} & q_ts_end);
+    q_ts_length <= ({6{shift}} & carry_ts_length) | ({6{hold}} & q_ts_length);
+    q_ts_epoch <= (shift & carry_ts_epoch) | (hold & q_ts_epoch);
+    q_continue <= (shift & carry_continue) | (hold & q_continue);
+    q_run <= ({6{shift}} & carry_run) | ({6{hold}} & q_run);
+    q_split <= (shift & carry_split) | (hold & q_split);
+    q_digits <= (shift & carry_digits) | (hold & q_digits);
+    q_word <= ({9{shift}} & carry_word) | ({9{hold}} & q_word);
+    q_data <= ({64{shift}} & p_data[0]) | ({64{hold}} & q_data);
   end
 
   // TOKEN COMPLETIONS (stage Q)
@@ -569,6 +570,7 @@ module lti_tokenizer
 
   assign flush = (~p_valid[LOOKAHEAD_WORDS] | p_last[LOOKAHEAD_WORDS]) & ((|p_valid) | q_valid | r_busy[1]);
   assign shift = ~stall & r_free & (in_valid | flush);
+  assign hold = ~flowing | ~r_free | ~(in_valid | flush);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -589,14 +591,12 @@ module lti_tokenizer
   end
 
   always_ff @(posedge core_clk) begin
-    if (shift) begin
-      r_last <= {q_last, r_last[1]};
-      r_length <= {q_length, r_length[1]};
-      r_kind <= {q_kind, r_kind[1]};
-      r_split <= {q_piece_split, r_split[1]};
-      r_long <= {q_long, r_long[1]};
-      r_word <= {q_word, r_word[1]};
-    end
+    r_last <= ({2{shift}} & {q_last, r_last[1]}) | ({2{hold}} & r_last);
+    r_length <= ({$bits(r_length){shift}} & {q_length, r_length[1]}) | ({$bits(r_length){hold}} & r_length);
+    r_kind <= ({$bits(r_kind){shift}} & {q_kind, r_kind[1]}) | ({$bits(r_kind){hold}} & r_kind);
+    r_split <= ({$bits(r_split){shift}} & {q_piece_split, r_split[1]}) | ({$bits(r_split){hold}} & r_split);
+    r_long <= ({$bits(r_long){shift}} & {q_long, r_long[1]}) | ({$bits(r_long){hold}} & r_long);
+    r_word <= ({$bits(r_word){shift}} & {q_word, r_word[1]}) | ({$bits(r_word){hold}} & r_word);
   end
 
   // HISTORY
@@ -604,9 +604,7 @@ module lti_tokenizer
   logic [HISTORY_WORDS+2:0][63:0] history;
 
   always_ff @(posedge core_clk) begin
-    if (shift) begin
-      history <= {history[HISTORY_WORDS+1:0], q_data};
-    end
+    history <= ({$bits(history){shift}} & {history[HISTORY_WORDS+1:0], q_data}) | ({$bits(history){hold}} & history);
   end
 
   // SELECTED TOKENS
