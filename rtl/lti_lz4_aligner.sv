@@ -407,7 +407,7 @@ module lti_lz4_aligner
   // word's fanout small.
   localparam int TEXT_DEPTH = 7;
 
-  logic [68:0] text_entry [TEXT_DEPTH];
+  logic [TEXT_DEPTH-1:0][68:0] text_entry;
   logic [2:0]  text_head;
   logic [2:0]  text_tail;
   logic [2:0]  text_count;
@@ -416,12 +416,16 @@ module lti_lz4_aligner
   logic        s4_push;
   logic        s4_last;
   logic [3:0]  s4_end;
+  logic [2:0]  tail_after;        // the tail as it stands next cycle
+  logic        push_after;        // s4_push as it stands next cycle
+  logic [TEXT_DEPTH-1:0] text_write;   // entry written this cycle
+  logic [TEXT_DEPTH-1:0] text_keep;    // complement of text_write, from flops of its own
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       s4_push <= 1'b0;
     end else begin
-      s4_push <= s3_valid && (complete || s3_last);
+      s4_push <= push_after;
     end
   end
 
@@ -433,6 +437,7 @@ module lti_lz4_aligner
   assign text_push = s4_push;
   assign text_pop = text_valid && text_ready;
   assign text_valid = text_count != 0;
+
   logic [68:0] text_head_entry;
 
   always_comb begin
@@ -463,9 +468,26 @@ module lti_lz4_aligner
     end
   end
 
+  // The entry strobes are registered with s4_push from the tail as it will stand, and their
+  // complements have flops of their own, so each entry bit maps to one gate instead of a mux.
+  assign push_after = s3_valid && (complete || s3_last);
+  assign tail_after = !text_push ? text_tail : (text_tail == 3'(TEXT_DEPTH - 1)) ? 3'd0 : text_tail + 3'd1;
+
   always_ff @(posedge core_clk) begin
-    if (text_push) begin
-      text_entry[text_tail] <= {s4_last, s4_end, current};
+    if (core_rst) begin
+      text_write <= '0;
+      text_keep <= '1;
+    end else begin
+      for (int e = 0; e < TEXT_DEPTH; e++) begin
+        text_write[e] <= push_after && tail_after == 3'(e);
+        text_keep[e] <= !(push_after && tail_after == 3'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < TEXT_DEPTH; e++) begin
+      text_entry[e] <= ({69{text_write[e]}} & {s4_last, s4_end, current}) | ({69{text_keep[e]}} & text_entry[e]);
     end
   end
 
