@@ -357,7 +357,9 @@ module lti_lane_front
   logic [3:0]  rd_en;
   logic [6:0]  rd_addr [4];
   logic [3:0]  rd_done;
+  logic [3:0]  rd_idle;               // complement of rd_done, from flops of their own
   logic [63:0] rd_data [4];
+  logic [3:0][63:0] land_inverted;
   logic [63:0] land [4];
   logic [3:0]  wr_en;
   logic [6:0]  wr_addr [4];
@@ -367,10 +369,12 @@ module lti_lane_front
     if (core_rst) begin
       rd_en <= '0;
       rd_done <= '0;
+      rd_idle <= '1;
       wr_en <= '0;
     end else begin
       rd_en <= read_en | stream_read;
       rd_done <= rd_en;
+      rd_idle <= ~rd_en;
       for (int m = 0; m < 4; m++) begin
         wr_en[m] <= (out_write && out_macro == 2'(m)) || fill_en[m];
       end
@@ -391,14 +395,20 @@ module lti_lane_front
         wr_addr[m] <= fill_row[7*m +: 7];
         wr_data[m] <= fill_data[64*m +: 64];
       end
-      if (rd_done[m]) begin
-        land[m] <= rd_data[m];
-      end
+    end
+  end
+
+  // The landing registers are held inverted, and they load under rd_done and hold under rd_idle, so
+  // each bit maps to one AOI gate on the flop's inverted output instead of a mux.
+  always_ff @(posedge core_clk) begin
+    for (int m = 0; m < 4; m++) begin
+      land_inverted[m] <= ~(({64{rd_done[m]}} & rd_data[m]) | ({64{rd_idle[m]}} & ~land_inverted[m]));
     end
   end
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
+      land[m] = ~land_inverted[m];
       landing[64*m +: 64] = land[m];
     end
   end
