@@ -100,6 +100,8 @@ module lti_lane_front
   // FILL
   logic         out_write;
   logic [1:0]   out_macro;
+  logic [3:0]   out_here;
+  logic [3:0]   out_elsewhere;
   logic [6:0]   out_row;
   logic [63:0]  out_data;
   logic [3:0]   fill_en;
@@ -323,6 +325,8 @@ module lti_lane_front
     .landing       (landing),
     .out_write     (out_write),
     .out_macro     (out_macro),
+    .out_here      (out_here),
+    .out_elsewhere (out_elsewhere),
     .out_row       (out_row),
     .out_data      (out_data),
     .text_valid    (text_valid),
@@ -388,13 +392,8 @@ module lti_lane_front
       end else begin
         rd_addr[m] <= stream_addr[stream_read[m] && stream_addr[1][1:0] == 2'(m)][8:2];
       end
-      if (out_write && out_macro == 2'(m)) begin
-        wr_addr[m] <= out_row;
-        wr_data[m] <= out_data;
-      end else begin
-        wr_addr[m] <= fill_row[7*m +: 7];
-        wr_data[m] <= fill_data[64*m +: 64];
-      end
+      wr_addr[m] <= ({7{out_here[m]}} & out_row) | ({7{out_elsewhere[m]}} & fill_row[7*m +: 7]);
+      wr_data[m] <= ({64{out_here[m]}} & out_data) | ({64{out_elsewhere[m]}} & fill_data[64*m +: 64]);
     end
   end
 

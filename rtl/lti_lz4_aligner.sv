@@ -34,6 +34,8 @@ module lti_lz4_aligner
   // HISTORY WRITE
   output logic         out_write,       // valid from a register, early in the cycle
   output logic [1:0]   out_macro,
+  output logic [3:0]   out_here,        // one-hot out_macro with out_write, from flops
+  output logic [3:0]   out_elsewhere,   // complement of out_here, from flops of their own
   output logic [6:0]   out_row,
   output logic [63:0]  out_data,
 
@@ -399,6 +401,20 @@ module lti_lz4_aligner
 
   assign out_write = s3_valid && complete;
   assign out_macro = s3_word[1:0];
+
+  // The macro selects are registered beside stage 3 and their complements have flops of their own,
+  // so each bit of the macro write data maps to one gate instead of a mux.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      out_here <= '0;
+      out_elsewhere <= '1;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        out_here[m] <= s2_valid && s2_end == 4'd8 && s2_word[1:0] == 2'(m);
+        out_elsewhere[m] <= !(s2_valid && s2_end == 4'd8 && s2_word[1:0] == 2'(m));
+      end
+    end
+  end
   assign out_row = s3_word[8:2];
   assign out_data = assembled;
 
