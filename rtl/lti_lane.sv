@@ -127,7 +127,9 @@ module lti_lane
   // Each block's end marker fields wait here until its markers are pushed.
   logic [HELD_BITS:0] held_write;   // entry index and a wrap bit
   logic [HELD_BITS:0] held_read;
-  logic [67:0] held [BLOCKS_HELD];
+  logic [BLOCKS_HELD-1:0][67:0] held;
+  logic [BLOCKS_HELD-1:0] held_slot;    // one-hot write entry
+  logic [BLOCKS_HELD-1:0] held_other;   // complement of held_slot, from flops of its own
   logic        held_full;
   logic        held_take;
   logic        held_release;
@@ -142,9 +144,13 @@ module lti_lane
     if (rst_local) begin
       held_write <= '0;
       held_read <= '0;
+      held_slot <= BLOCKS_HELD'(1);
+      held_other <= ~BLOCKS_HELD'(1);
     end else begin
       if (held_take) begin
         held_write <= held_write + 1'b1;
+        held_slot <= {held_slot[BLOCKS_HELD-2:0], held_slot[BLOCKS_HELD-1]};
+        held_other <= {held_other[BLOCKS_HELD-2:0], held_other[BLOCKS_HELD-1]};
       end
       if (held_release) begin
         held_read <= held_read + 1'b1;
@@ -152,9 +158,12 @@ module lti_lane
     end
   end
 
+  // An entry loads under its one-hot slot and keeps its value under the complement's own flop, so
+  // synthesis sees two selects rather than one mux, and each bit maps to one gate.
   always_ff @(posedge core_clk) begin
-    if (held_take) begin
-      held[held_write[HELD_BITS-1:0]] <= {text_error, text_comp_len, text_raw_len, text_block_id};
+    for (int i = 0; i < BLOCKS_HELD; i++) begin
+      held[i] <= ({68{held_take & held_slot[i]}} & {text_error, text_comp_len, text_raw_len, text_block_id})
+               | ({68{~held_take | held_other[i]}} & held[i]);
     end
   end
 
