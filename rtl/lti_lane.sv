@@ -56,6 +56,7 @@ module lti_lane
   // CONFIGURATION REGISTERS
   // Writes come only while the lane is idle.
   logic         cfg_we_q;
+  logic         cfg_idle_q;      // complement of cfg_we_q, from a flop of its own
   logic [3:0]   cfg_addr_q;
   logic [31:0]  cfg_wdata_q;
   logic [255:0] delim_map;
@@ -64,8 +65,10 @@ module lti_lane
   always_ff @(posedge core_clk) begin
     if (rst_local) begin
       cfg_we_q <= 1'b0;
+      cfg_idle_q <= 1'b1;
     end else begin
       cfg_we_q <= cfg_we;
+      cfg_idle_q <= ~cfg_we;
     end
   end
 
@@ -74,19 +77,24 @@ module lti_lane
     cfg_wdata_q <= cfg_wdata;
   end
 
+  // A map word loads under the write and its address and keeps its value under the idle flop or
+  // another address, so synthesis sees two selects rather than one mux.
   always_ff @(posedge core_clk) begin
     if (rst_local) begin
       delim_map <= DELIM_RESET;
-      tsfmt <= TSFMT_RESET;
-    end else if (cfg_we_q) begin
+    end else begin
       for (int w = 0; w < 8; w++) begin
-        if (cfg_addr_q == CFG_DELIM0 + 4'(w)) begin
-          delim_map[32*w +: 32] <= cfg_wdata_q;
-        end
+        delim_map[32*w +: 32] <= ({32{cfg_we_q && cfg_addr_q == CFG_DELIM0 + 4'(w)}} & cfg_wdata_q)
+                               | ({32{cfg_idle_q || cfg_addr_q != CFG_DELIM0 + 4'(w)}} & delim_map[32*w +: 32]);
       end
-      if (cfg_addr_q == CFG_TSFMT) begin
-        tsfmt <= cfg_wdata_q[1:0];
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_local) begin
+      tsfmt <= TSFMT_RESET;
+    end else if (cfg_we_q && cfg_addr_q == CFG_TSFMT) begin
+      tsfmt <= cfg_wdata_q[1:0];
     end
   end
 
