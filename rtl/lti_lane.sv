@@ -56,7 +56,6 @@ module lti_lane
   // CONFIGURATION REGISTERS
   // Writes come only while the lane is idle.
   logic         cfg_we_q;
-  logic         cfg_idle_q;      // complement of cfg_we_q, from a flop of its own
   logic [3:0]   cfg_addr_q;
   logic [31:0]  cfg_wdata_q;
   logic [255:0] delim_map;
@@ -65,10 +64,8 @@ module lti_lane
   always_ff @(posedge core_clk) begin
     if (rst_local) begin
       cfg_we_q <= 1'b0;
-      cfg_idle_q <= 1'b1;
     end else begin
       cfg_we_q <= cfg_we;
-      cfg_idle_q <= ~cfg_we;
     end
   end
 
@@ -77,24 +74,19 @@ module lti_lane
     cfg_wdata_q <= cfg_wdata;
   end
 
-  // A map word loads under the write and its address and keeps its value under the idle flop or
-  // another address, so synthesis sees two selects rather than one mux.
   always_ff @(posedge core_clk) begin
     if (rst_local) begin
       delim_map <= DELIM_RESET;
-    end else begin
-      for (int w = 0; w < 8; w++) begin
-        delim_map[32*w +: 32] <= ({32{cfg_we_q && cfg_addr_q == CFG_DELIM0 + 4'(w)}} & cfg_wdata_q)
-                               | ({32{cfg_idle_q || cfg_addr_q != CFG_DELIM0 + 4'(w)}} & delim_map[32*w +: 32]);
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (rst_local) begin
       tsfmt <= TSFMT_RESET;
-    end else if (cfg_we_q && cfg_addr_q == CFG_TSFMT) begin
-      tsfmt <= cfg_wdata_q[1:0];
+    end else if (cfg_we_q) begin
+      for (int w = 0; w < 8; w++) begin
+        if (cfg_addr_q == CFG_DELIM0 + 4'(w)) begin
+          delim_map[32*w +: 32] <= cfg_wdata_q;
+        end
+      end
+      if (cfg_addr_q == CFG_TSFMT) begin
+        tsfmt <= cfg_wdata_q[1:0];
+      end
     end
   end
 
@@ -135,9 +127,7 @@ module lti_lane
   // Each block's end marker fields wait here until its markers are pushed.
   logic [HELD_BITS:0] held_write;   // entry index and a wrap bit
   logic [HELD_BITS:0] held_read;
-  logic [BLOCKS_HELD-1:0][67:0] held;
-  logic [BLOCKS_HELD-1:0] held_slot;    // one-hot write entry
-  logic [BLOCKS_HELD-1:0] held_other;   // complement of held_slot, from flops of its own
+  logic [67:0] held [BLOCKS_HELD];
   logic        held_full;
   logic        held_take;
   logic        held_release;
@@ -152,13 +142,9 @@ module lti_lane
     if (rst_local) begin
       held_write <= '0;
       held_read <= '0;
-      held_slot <= BLOCKS_HELD'(1);
-      held_other <= ~BLOCKS_HELD'(1);
     end else begin
       if (held_take) begin
         held_write <= held_write + 1'b1;
-        held_slot <= {held_slot[BLOCKS_HELD-2:0], held_slot[BLOCKS_HELD-1]};
-        held_other <= {held_other[BLOCKS_HELD-2:0], held_other[BLOCKS_HELD-1]};
       end
       if (held_release) begin
         held_read <= held_read + 1'b1;
@@ -166,12 +152,9 @@ module lti_lane
     end
   end
 
-  // An entry loads under its one-hot slot and keeps its value under the complement's own flop, so
-  // synthesis sees two selects rather than one mux, and each bit maps to one gate.
   always_ff @(posedge core_clk) begin
-    for (int i = 0; i < BLOCKS_HELD; i++) begin
-      held[i] <= ({68{held_take & held_slot[i]}} & {text_error, text_comp_len, text_raw_len, text_block_id})
-               | ({68{~held_take | held_other[i]}} & held[i]);
+    if (held_take) begin
+      held[held_write[HELD_BITS-1:0]] <= {text_error, text_comp_len, text_raw_len, text_block_id};
     end
   end
 

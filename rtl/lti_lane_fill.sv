@@ -39,11 +39,9 @@ module lti_lane_fill
   localparam logic [1:0] FL_DONE = 2'd3;
 
   // INPUT BUFFER
-  logic [CIN_CREDITS-1:0][128:0] beat;
-  logic [CIN_CREDITS-1:0][128:0] beat_inverted;
+  logic [128:0] beat [CIN_CREDITS];
   logic [1:0]   rd_ptr;
-  logic [3:0]   write_select;     // one-hot write position
-  logic [3:0]   write_other;      // complement of write_select, from flops of its own
+  logic [1:0]   wr_ptr;
   logic [2:0]   count;
   logic [128:0] head_beat;
   logic [128:0] next_beat;
@@ -58,30 +56,20 @@ module lti_lane_fill
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       rd_ptr <= '0;
-      write_select <= 4'b0001;
-      write_other <= 4'b1110;
+      wr_ptr <= '0;
       count <= '0;
     end else begin
-      if (cin_valid) begin
-        write_select <= {write_select[2:0], write_select[3]};
-        write_other <= {write_other[2:0], write_other[3]};
-      end
+      wr_ptr <= wr_ptr + 2'(cin_valid);
       rd_ptr <= rd_ptr + pops;
       count <= count + 3'(cin_valid) - 3'(pops);
     end
   end
 
-  // A beat loads under its write select and keeps its value under the complement's own flop, so
-  // synthesis sees two selects rather than one mux. Beats are held inverted, so each bit maps to
-  // one AOI gate on the flop's inverted output.
   always_ff @(posedge core_clk) begin
-    for (int i = 0; i < CIN_CREDITS; i++) begin
-      beat_inverted[i] <= ~(({129{cin_valid & write_select[i]}} & {cin_last, cin_data})
-                          | ({129{~cin_valid | write_other[i]}} & ~beat_inverted[i]));
+    if (cin_valid) begin
+      beat[wr_ptr] <= {cin_last, cin_data};
     end
   end
-
-  assign beat = ~beat_inverted;
 
   // CREDIT RETURN
   logic [2:0] credit_owed;

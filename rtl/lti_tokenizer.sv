@@ -736,6 +736,7 @@ module lti_tokenizer
     if (!stall) begin
       token_part <= a_part;
       token_chain <= a_chain;
+      token_data <= aligned;
       token_length <= a_length;
       token_kind <= a_kind;
       token_split <= a_split;
@@ -744,16 +745,6 @@ module lti_tokenizer
       end
     end
   end
-
-  // The token buffers are held inverted and load while flowing and keep under the stall, two
-  // separate flops, so each bit maps to one AOI gate on the flop's inverted output.
-  logic [1:0][TOKEN_BITS-1:0] token_data_inverted;
-
-  always_ff @(posedge core_clk) begin
-    token_data_inverted <= ~(({2*TOKEN_BITS{flowing}} & aligned) | ({2*TOKEN_BITS{stall}} & ~token_data_inverted));
-  end
-
-  assign token_data = ~token_data_inverted;
 
   assign idle = (skid_count == 2'd0) & ~(|p_valid) & ~q_valid & ~(|r_busy) & ~(|a_valid) & ~a_end
               & ~(|token_valid) & ~token_end;
