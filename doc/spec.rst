@@ -324,7 +324,10 @@ stage. A refusal costs the same cycle as when the stall was taken from the decis
 bench figure got worse (the workload stays at 561 cycles per block). The stall reaches about 3,500
 flop enables, and it now starts at a flop. The skid's two selects, one for the valid and bank bits
 and one for the data, have flops of their own, so that neither the stall's buffer tree nor the
-wide data select loads the bank lookup.
+wide data select loads the bank lookup. A fourth flop holds the stall's complement. The tokenizer's
+word stages and the hash-stage fields keep their value under a hold select built from it and load
+under a select built from the stall, so synthesis sees two selects where a single enable maps to
+a mux of two or three gates per bit.
 
 An entry leaves out the three bits that equal its own bank number, ``hash[2:0]`` of a token and
 bits 46:44 of a marker, and they are restored from the bank as the entry is sent. This saves 192
@@ -667,9 +670,9 @@ The cells and flops of each unit come from ``make unit-sizes``, which synthesize
 with the flow's own settings but keeps the hierarchy. It reads the RTL with ``read_slang`` as the
 flow does, one module per instance, applies the lane's register-array mapping and each level's
 ``SYNTH_ARGS`` (``-noabc``, and ``-nofsm -nordff`` at the lane), maps flops with ``dfflibmap`` and
-logic with ABC's speed script on the LVT, RVT and SLVT libraries, and excludes the flow's dont-use
-list. Only the ``-flatten`` of the flow's two ``synth`` calls is left out. The script fails when an
-expected unit instance, macro or partition black box is missing. Its run is recorded in
+logic with the flow's own ABC script, which maps for area, on the LVT, RVT and SLVT libraries, and
+excludes the flow's dont-use list. Only the ``-flatten`` of the flow's two ``synth`` calls is left
+out. The script fails when an expected unit instance, macro or partition black box is missing. Its run is recorded in
 ``runs/unit_sizes.rst``.
 
 Flattening lets the flow optimize across unit boundaries, and ABC maps a small module differently
@@ -685,11 +688,11 @@ from a whole level, so the totals differ from the flow's own synthesis of the sa
      - Flops, flat
      - Flops, hierarchy kept
    * - Lane
-     - 100,722
-     - 107,723
-     - +7.0%
-     - 11,741
-     - 11,852
+     - 68,238
+     - 71,817
+     - +5.2%
+     - 11,806
+     - 11,917
    * - Index
      - 97,456
      - 101,621
@@ -703,15 +706,20 @@ from a whole level, so the totals differ from the flow's own synthesis of the sa
      - 5,558
      - 5,558
 
+The lane figures are from commit ``d4440a8``, with the area mapping. The index and top figures are
+from commit ``54c79e1`` and predate the change to area mapping, which took about 18,500 cells from
+the index and 4,500 from the top in trial synthesis.
+
 Flops agree within 1% at every level. A flop keeps its register's hierarchical name through
 flattening, so the flow's netlist also gives flops per unit (the flat column below). Registers
 that synthesis merged across a unit boundary keep one name, which moves up to about 90 flops
 between the index's pools and its slot logic. The combinational cells of the flat netlist carry no
 unit name, so cells per unit are known only from the hierarchical run, whose level totals lie
-2.8% to 7.0% from the flow's.
+2.8% to 5.2% from the flow's.
 
-The three count tables below are written by ``make unit-sizes`` at commit ``54c79e1``
-(``build/unit_sizes/unit_sizes.rst``), with the flat flops from the flow's synthesis. The table
+The count tables below are written by ``make unit-sizes`` (``build/unit_sizes/unit_sizes.rst``),
+the lane's at commit ``d4440a8`` and the index's and top's at commit ``54c79e1``, with the flat
+flops from the flow's synthesis of the same RTL. The table
 after each gives what this specification plans for every unit and why the unit holds what it
 does. A planned flop count is the sum of the registers that this specification names for the unit.
 
@@ -728,69 +736,69 @@ Lane
      - Flops, flat
    * - Fill
      - 1
-     - 9,542
-     - 1,096
+     - 5,668
      - 1,095
+     - 1,094
    * - Parser
      - 1
-     - 8,234
+     - 5,683
      - 611
      - 611
    * - Checker
      - 1
-     - 5,371
+     - 4,369
      - 608
      - 607
    * - Planner
      - 1
-     - 3,585
-     - 228
-     - 225
+     - 3,100
+     - 227
+     - 224
    * - Output aligner
      - 1
-     - 17,214
-     - 1,839
-     - 1,838
+     - 11,721
+     - 1,861
+     - 1,859
    * - Front (history ports)
      - 1
-     - 5,683
-     - 678
-     - 666
+     - 3,022
+     - 682
+     - 670
    * - Tokenizer
      - 1
-     - 18,693
+     - 11,704
      - 2,595
      - 2,508
    * - Timestamp recognizers
      - 8
-     - 1,699
+     - 1,544
      - 0
      - 0
    * - Token aligners
      - 2
-     - 4,426
+     - 3,412
      - 0
      - 0
    * - CRC units
      - 2
-     - 9,445
+     - 7,801
      - 322
      - 321
    * - Descriptor buffers
      - 1
-     - 19,992
-     - 3,128
-     - 3,128
+     - 11,011
+     - 3,168
+     - 3,168
    * - Lane ports and configuration
      - 1
-     - 3,835
-     - 747
-     - 742
+     - 2,778
+     - 748
+     - 744
    * - Standard cells
      -
-     - 107,719
-     - 11,852
-     - 11,741
+     - 71,813
+     - 11,917
+     - 11,806
    * - Macros
      -
      - 4
@@ -798,12 +806,12 @@ Lane
      -
    * - Total as the flow counts
      -
-     - 107,723
+     - 71,817
      -
      -
    * - Flow synthesis, flat
      -
-     - 100,722
+     - 68,238
      -
      -
 
@@ -815,9 +823,10 @@ Lane
      - What the cells and flops do
    * - Fill
      - four input beats (``CIN_CREDITS``) of 129 bits and the 64-byte tail, 1,028 flops
-     - 68 more flops hold the beat pointers and counts, the compressed length, the base word and
+     - 67 more flops hold the beat pointers and counts, the compressed length, the base word and
        the count of written words. The cells choose two of the four candidate words whose macros
-       differ from the output word's, every cycle, and write the tail by word.
+       differ from the output word's, every cycle, and write the tail by word. Tail words are held
+       inverted at their word index from the base word, so each has only two sources.
    * - Parser
      - a 16-byte window at the stream position
      - The window is cut from a 64-byte stream buffer (512 flops) that the history reads land in.
@@ -832,17 +841,20 @@ Lane
        each queue entry's two candidates before the pop arrives.
    * - Planner
      - no registers named
-     - 228 flops register the pieces of the next output word and the match read requests. The
+     - 227 flops register the pieces of the next output word and the match read requests. The
        cells plan one word from the first three commands and the bypass sources.
    * - Output aligner
      - no registers named
      - The text queue holds seven entries of 69 bits (483 flops), and the three stages register the
-       one-hot byte picks, the match source words and the current and previous output words. The cells form the one-hot pick of every output byte among five sources, with a copy
-       of each select per byte, and assemble the output word from the picks.
+       one-hot byte picks, the match source words and the current and previous output words, the
+       queue's entry strobes and the macro write selects, each with its complement. The cells form
+       the one-hot pick of every output byte among five sources, with a copy of each select per
+       byte, and assemble the output word from the picks.
    * - Front (history ports)
      - macro addresses and write data leave flops, and every read lands in a flop
-     - 512 flops land reads and hold write data for the four macros, 56 hold their addresses, and
-       the rest hold the block header fields and the stream landing selects. The cells arbitrate
+     - 512 flops land reads (held inverted) and hold write data for the four macros, 56 hold their
+       addresses, and the rest hold the block header fields, the stream landing selects and the
+       complements of the landing enables. The cells arbitrate
        the ports (match reads first, the stream on the free ports), select each macro's write
        word and steer landed stream words.
    * - Tokenizer
@@ -865,17 +877,19 @@ Lane
        the CRC-32C tree over 32 bytes with its length mask, about 4,700 per unit.
    * - Descriptor buffers
      - eight entries of 45 bits per logical bank, 2,880 flops
-     - The output flop (``dsc0`` and ``dsc1``, 96 flops) and the thermometer-coded levels,
-       pointers and credits make up the other 248. Two reads per cycle from any of 64 entries,
-       up to two writes per bank, and every write and send outcome prepared ahead of the late
-       ready take the cells.
+     - The output flop (``dsc0`` and ``dsc1``, 96 flops) and the thermometer-coded levels, one-hot
+       head selects, write pointers and credits make up the other 288. Entries are held inverted
+       and each picks its own source, so a write is one gate per bit. Two reads per cycle from any
+       of 64 entries, up to two writes per bank, and every write and send outcome prepared ahead
+       of the late ready take the cells.
    * - Lane ports and configuration
      - the 256-bit delimiter map
      - The end-marker fields of up to four blocks wait here (268 flops), and the push skid with
-       its selects, the hash-stage token fields and the configuration write port take the rest.
+       its selects, the stall's complement, the hash-stage token fields and the configuration write
+       port take the rest.
 
-The decoder (fill to aligner with its port logic) holds 49,629 cells, 46% of the lane, and the
-tokenizer with its recognizers, aligners, CRC units and descriptor buffers 54,255. Each unit's
+The decoder (fill to aligner with its port logic) holds 33,563 cells, 47% of the lane, and the
+tokenizer with its recognizers, aligners, CRC units and descriptor buffers 35,472. Each unit's
 flops are registers that this specification names or registers of a stage in its pipeline tables,
 as listed above.
 

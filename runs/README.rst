@@ -479,8 +479,9 @@ The third clean build, from one commit with the parser fix, is in :doc:`clean_bu
 had run.
 
 Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`. The
-nets that cross the index at the top, and the router and placement trials on them, are in
-:doc:`lti_top_crossings_1`.
+lane's RTL changes for fewer cells, 82,080 to 68,238 in its flat synthesis, are in
+:doc:`lane_cell_reduction_1`. The nets that cross the index at the top, and the router and
+placement trials on them, are in :doc:`lti_top_crossings_1`.
 
 The first flat timing of the three levels is in :doc:`flat_timing_1`, and the lane's rtl check in
 :doc:`lane_rtl_check`. Flat timing and clocks on the extracted final databases of every level are
