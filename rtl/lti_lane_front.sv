@@ -100,6 +100,8 @@ module lti_lane_front
   // FILL
   logic         out_write;
   logic [1:0]   out_macro;
+  logic [3:0]   out_here;
+  logic [3:0]   out_elsewhere;
   logic [6:0]   out_row;
   logic [63:0]  out_data;
   logic [3:0]   fill_en;
@@ -323,6 +325,8 @@ module lti_lane_front
     .landing       (landing),
     .out_write     (out_write),
     .out_macro     (out_macro),
+    .out_here      (out_here),
+    .out_elsewhere (out_elsewhere),
     .out_row       (out_row),
     .out_data      (out_data),
     .text_valid    (text_valid),
@@ -357,7 +361,9 @@ module lti_lane_front
   logic [3:0]  rd_en;
   logic [6:0]  rd_addr [4];
   logic [3:0]  rd_done;
+  logic [3:0]  rd_idle;               // complement of rd_done, from flops of their own
   logic [63:0] rd_data [4];
+  logic [3:0][63:0] land_inverted;
   logic [63:0] land [4];
   logic [3:0]  wr_en;
   logic [6:0]  wr_addr [4];
@@ -367,10 +373,12 @@ module lti_lane_front
     if (core_rst) begin
       rd_en <= '0;
       rd_done <= '0;
+      rd_idle <= '1;
       wr_en <= '0;
     end else begin
       rd_en <= read_en | stream_read;
       rd_done <= rd_en;
+      rd_idle <= ~rd_en;
       for (int m = 0; m < 4; m++) begin
         wr_en[m] <= (out_write && out_macro == 2'(m)) || fill_en[m];
       end
@@ -384,21 +392,22 @@ module lti_lane_front
       end else begin
         rd_addr[m] <= stream_addr[stream_read[m] && stream_addr[1][1:0] == 2'(m)][8:2];
       end
-      if (out_write && out_macro == 2'(m)) begin
-        wr_addr[m] <= out_row;
-        wr_data[m] <= out_data;
-      end else begin
-        wr_addr[m] <= fill_row[7*m +: 7];
-        wr_data[m] <= fill_data[64*m +: 64];
-      end
-      if (rd_done[m]) begin
-        land[m] <= rd_data[m];
-      end
+      wr_addr[m] <= ({7{out_here[m]}} & out_row) | ({7{out_elsewhere[m]}} & fill_row[7*m +: 7]);
+      wr_data[m] <= ({64{out_here[m]}} & out_data) | ({64{out_elsewhere[m]}} & fill_data[64*m +: 64]);
+    end
+  end
+
+  // The landing registers are held inverted, and they load under rd_done and hold under rd_idle, so
+  // each bit maps to one AOI gate on the flop's inverted output instead of a mux.
+  always_ff @(posedge core_clk) begin
+    for (int m = 0; m < 4; m++) begin
+      land_inverted[m] <= ~(({64{rd_done[m]}} & rd_data[m]) | ({64{rd_idle[m]}} & ~land_inverted[m]));
     end
   end
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
+      land[m] = ~land_inverted[m];
       landing[64*m +: 64] = land[m];
     end
   end
@@ -465,7 +474,7 @@ module lti_lane_front
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 2; i++) begin
       stream_from_tail[0][i] <= stream_tail[i];
-      stream_select[0][i] <= stream_tail[i] ? stream_addr[i][2:0] : {1'b0, stream_addr[i][1:0]};
+      stream_select[0][i] <= stream_tail[i] ? 3'(stream_word + 10'(i)) : {1'b0, stream_addr[i][1:0]};
     end
     stream_from_tail[1] <= stream_from_tail[0];
     stream_from_tail[2] <= stream_from_tail[1];
@@ -476,12 +485,18 @@ module lti_lane_front
   assign stream_pending = {stream_valid[2][0], stream_valid[1][0], stream_valid[0][0]};
   assign land_valid = stream_valid[2];
 
+  // The select is decoded to one hot and the word is an and-or of the twelve sources, which takes
+  // far fewer gates than a mux tree.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      if (stream_from_tail[2][i]) begin
-        land_data[64*i +: 64] = tail[64*stream_select[2][i] +: 64];
-      end else begin
-        land_data[64*i +: 64] = land[stream_select[2][i][1:0]];
+      land_data[64*i +: 64] = '0;
+      for (int t = 0; t < TAIL_BYTES / 8; t++) begin
+        land_data[64*i +: 64] = land_data[64*i +: 64]
+                                | ({64{stream_from_tail[2][i] && stream_select[2][i] == 3'(t)}} & tail[64*t +: 64]);
+      end
+      for (int m = 0; m < 4; m++) begin
+        land_data[64*i +: 64] = land_data[64*i +: 64]
+                                | ({64{!stream_from_tail[2][i] && stream_select[2][i][1:0] == 2'(m)}} & land[m]);
       end
     end
   end

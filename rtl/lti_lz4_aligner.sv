@@ -34,6 +34,8 @@ module lti_lz4_aligner
   // HISTORY WRITE
   output logic         out_write,       // valid from a register, early in the cycle
   output logic [1:0]   out_macro,
+  output logic [3:0]   out_here,        // one-hot out_macro with out_write, from flops
+  output logic [3:0]   out_elsewhere,   // complement of out_here, from flops of their own
   output logic [6:0]   out_row,
   output logic [63:0]  out_data,
 
@@ -207,12 +209,20 @@ module lti_lz4_aligner
 
   logic [127:0] literal_words;
 
+  // Both steps are one-hot and-or selects, which take far fewer gates than mux trees on the rotation.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      literal_words[64*w +: 64] = stream_buf[64*3'(s2_lit_rot[5:3] + 3'(w)) +: 64];
+      literal_words[64*w +: 64] = '0;
+      for (int i = 0; i < 8; i++) begin
+        literal_words[64*w +: 64] = literal_words[64*w +: 64]
+                                    | ({64{s2_lit_rot[5:3] == 3'(i)}} & stream_buf[64*((i + w) % 8) +: 64]);
+      end
     end
     for (int b = 0; b < 8; b++) begin
-      literal[b] = literal_words[8*(4'(s2_lit_rot[2:0]) + 4'(b)) +: 8];
+      literal[b] = '0;
+      for (int r = 0; r < 8; r++) begin
+        literal[b] = literal[b] | ({8{s2_lit_rot[2:0] == 3'(r)}} & literal_words[8*(r + b) +: 8]);
+      end
     end
   end
 
@@ -353,6 +363,18 @@ module lti_lz4_aligner
     end
   end
 
+  // Source word of each match's look-ahead read, picked one-hot
+  logic [63:0] ahead_word [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      ahead_word[p] = '0;
+      for (int k = 0; k < 8; k++) begin
+        ahead_word[p] = ahead_word[p] | ({64{s3_src_ahead[p] == 3'(k)}} & source[k]);
+      end
+    end
+  end
+
   logic complete;
   assign complete = s3_end == 4'd8;
 
@@ -367,9 +389,9 @@ module lti_lz4_aligner
       if (s3_valid && s3_ahead[p]) begin
         if (s3_match_rot[p] != 0) begin
           carry[0] <= word_hi[p];
-          carry[1] <= source[s3_src_ahead[p]];
+          carry[1] <= ahead_word[p];
         end else begin
-          carry[0] <= source[s3_src_ahead[p]];
+          carry[0] <= ahead_word[p];
         end
       end
     end
@@ -379,6 +401,20 @@ module lti_lz4_aligner
 
   assign out_write = s3_valid && complete;
   assign out_macro = s3_word[1:0];
+
+  // The macro selects are registered beside stage 3 and their complements have flops of their own,
+  // so each bit of the macro write data maps to one gate instead of a mux.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      out_here <= '0;
+      out_elsewhere <= '1;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        out_here[m] <= s2_valid && s2_end == 4'd8 && s2_word[1:0] == 2'(m);
+        out_elsewhere[m] <= !(s2_valid && s2_end == 4'd8 && s2_word[1:0] == 2'(m));
+      end
+    end
+  end
   assign out_row = s3_word[8:2];
   assign out_data = assembled;
 
@@ -387,7 +423,7 @@ module lti_lz4_aligner
   // word's fanout small.
   localparam int TEXT_DEPTH = 7;
 
-  logic [68:0] text_entry [TEXT_DEPTH];
+  logic [TEXT_DEPTH-1:0][68:0] text_entry;
   logic [2:0]  text_head;
   logic [2:0]  text_tail;
   logic [2:0]  text_count;
@@ -396,12 +432,16 @@ module lti_lz4_aligner
   logic        s4_push;
   logic        s4_last;
   logic [3:0]  s4_end;
+  logic [2:0]  tail_after;        // the tail as it stands next cycle
+  logic        push_after;        // s4_push as it stands next cycle
+  logic [TEXT_DEPTH-1:0] text_write;   // entry written this cycle
+  logic [TEXT_DEPTH-1:0] text_keep;    // complement of text_write, from flops of its own
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       s4_push <= 1'b0;
     end else begin
-      s4_push <= s3_valid && (complete || s3_last);
+      s4_push <= push_after;
     end
   end
 
@@ -413,7 +453,17 @@ module lti_lz4_aligner
   assign text_push = s4_push;
   assign text_pop = text_valid && text_ready;
   assign text_valid = text_count != 0;
-  assign {text_last, text_bytes, text_data} = text_entry[text_head];
+
+  logic [68:0] text_head_entry;
+
+  always_comb begin
+    text_head_entry = '0;
+    for (int e = 0; e < TEXT_DEPTH; e++) begin
+      text_head_entry = text_head_entry | ({69{text_head == 3'(e)}} & text_entry[e]);
+    end
+  end
+
+  assign {text_last, text_bytes, text_data} = text_head_entry;
   assign text_pop_last = text_pop && text_last;
   assign text_space = (4'(text_count) + 4'(plan_pending) + 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid)
                        + 4'(s4_push)) < 4'(TEXT_DEPTH);
@@ -434,9 +484,26 @@ module lti_lz4_aligner
     end
   end
 
+  // The entry strobes are registered with s4_push from the tail as it will stand, and their
+  // complements have flops of their own, so each entry bit maps to one gate instead of a mux.
+  assign push_after = s3_valid && (complete || s3_last);
+  assign tail_after = !text_push ? text_tail : (text_tail == 3'(TEXT_DEPTH - 1)) ? 3'd0 : text_tail + 3'd1;
+
   always_ff @(posedge core_clk) begin
-    if (text_push) begin
-      text_entry[text_tail] <= {s4_last, s4_end, current};
+    if (core_rst) begin
+      text_write <= '0;
+      text_keep <= '1;
+    end else begin
+      for (int e = 0; e < TEXT_DEPTH; e++) begin
+        text_write[e] <= push_after && tail_after == 3'(e);
+        text_keep[e] <= !(push_after && tail_after == 3'(e));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < TEXT_DEPTH; e++) begin
+      text_entry[e] <= ({69{text_write[e]}} & {s4_last, s4_end, current}) | ({69{text_keep[e]}} & text_entry[e]);
     end
   end
 
