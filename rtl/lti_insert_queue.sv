@@ -19,35 +19,42 @@ module lti_insert_queue
   assign head_entry = entry_q[0];
 
   // SHIFT FIFO
-  // The head sits in entry 0, so the bank reads it straight from flops. Each entry's next value
-  // is formed for a pop and for no pop, and the pop, which the bank's grant settles late in the
-  // cycle, only selects between them.
-  logic [INS_CREDITS:0] valid_above;   // valid bit of the next entry up
-  logic [INS_CREDITS:0] valid_below;   // valid bit of the next entry down
+  // The head sits in entry 0, so the bank reads it straight from flops. Each entry takes the entry
+  // above it, the pushed entry or its own value through three one-hot selects, and the pop, which
+  // the bank's grant settles late in the cycle, enters only the selects. Written as an AND-OR of
+  // the three, an entry bit maps to one gate, where an enable and a select took four.
+  logic [INS_CREDITS:0]   valid_above;   // valid bit of the next entry up
+  logic [INS_CREDITS:0]   valid_below;   // valid bit of the next entry down
+  logic [45:0]            entry_above [INS_CREDITS];
+  logic [INS_CREDITS-1:0] from_above;
+  logic [INS_CREDITS-1:0] from_push;
+  logic [INS_CREDITS-1:0] hold;
 
   assign valid_above = {1'b0, valid_q};
   assign valid_below = {valid_q, 1'b1};
 
+  always_comb begin
+    for (int i = 0; i < INS_CREDITS; i++) begin
+      logic hold_load;
+      hold_load = push && !valid_q[i] && valid_below[i];
+      entry_above[i] = '0;
+      if (i < INS_CREDITS - 1) begin
+        entry_above[i] = entry_q[i+1];
+      end
+      from_above[i] = pop && valid_above[i+1];
+      from_push[i] = (pop && !valid_above[i+1]) || (!pop && hold_load);
+      hold[i] = !pop && !hold_load;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < INS_CREDITS; i++) begin
-      logic        pop_valid;
-      logic [45:0] pop_entry;
-      logic        hold_valid;
-      logic        hold_load;
+      logic pop_valid;
+      logic hold_valid;
       pop_valid = valid_above[i+1] || (push && valid_q[i]);
-      pop_entry = push_entry;
-      if (i < INS_CREDITS - 1) begin
-        if (valid_above[i+1]) begin
-          pop_entry = entry_q[i+1];
-        end
-      end
-      hold_load = push && !valid_q[i] && valid_below[i];
-      hold_valid = valid_q[i] || hold_load;
-
+      hold_valid = valid_q[i] || (push && valid_below[i]);
       valid_q[i] <= (pop && pop_valid) || (!pop && hold_valid);
-      if (pop || hold_load) begin
-        entry_q[i] <= ({46{pop}} & pop_entry) | ({46{!pop}} & push_entry);
-      end
+      entry_q[i] <= ({46{from_above[i]}} & entry_above[i]) | ({46{from_push[i]}} & push_entry) | ({46{hold[i]}} & entry_q[i]);
     end
     if (rst) begin
       valid_q <= '0;
