@@ -230,7 +230,7 @@ module lti_index_bank
   // HEAD DECISIONS
   // Each slot's decision is formed from flops, and a lane's head then picks one
   // of its two slots, so the lane grant is settled early in the cycle.
-  logic [9:0]       kept_q [Slots];
+  logic [3:0]       kept_q [Slots];        // records in the newest page, modulo 16
   logic [Slots-1:0] boundary_q;            // the slot's next record starts a page
   logic             finished_holds_q;
   logic             pool_empty_q;          // no free page at all, reserved or not
@@ -374,7 +374,7 @@ module lti_index_bank
       logic [43:0] head_payload;
       logic [3:0]  head_kept;
       head_payload = head_entry[l][43:0];
-      head_kept = kept_q[head_slot[l]][3:0];
+      head_kept = kept_q[head_slot[l]];
       lane_partner[l] = head_kept[0];
       lane_record[l] = {head_payload[43:27], head_payload[14:0]};
       lane_word[l] = lane_partner[l] ? {lane_record[l], first_record_q[l]} : {EMPTY_RECORD, lane_record[l]};
@@ -431,8 +431,8 @@ module lti_index_bank
   always_ff @(posedge clk) begin
     for (int s = 0; s < Slots; s++) begin
       if (store && slot == 3'(s)) begin
-        kept_q[s] <= kept_q[s] + 10'd1;
-        boundary_q[s] <= kept_q[s][3:0] == 4'd15;
+        kept_q[s] <= kept_q[s] + 4'd1;
+        boundary_q[s] <= kept_q[s] == 4'd15;
       end
     end
     for (int l = 0; l < LANES; l++) begin
@@ -444,7 +444,7 @@ module lti_index_bank
       end
     end
     if (release_valid) begin
-      kept_q[release_slot] <= 10'd0;
+      kept_q[release_slot] <= 4'd0;
       boundary_q[release_slot] <= 1'b1;
       marker_q[release_slot] <= 1'b0;
     end
@@ -454,7 +454,7 @@ module lti_index_bank
     pool_empty_q <= free_count == 6'd0;
     if (rst) begin
       for (int s = 0; s < Slots; s++) begin
-        kept_q[s] <= 10'd0;
+        kept_q[s] <= 4'd0;
       end
       boundary_q <= '1;
       marker_q <= '0;
@@ -470,9 +470,10 @@ module lti_index_bank
   end
 
   // The emitter selects a slot a cycle before it loads the counts, so the count crosses the
-  // partition from a flop.
+  // partition from a flop. Every page but the newest is full, so the count is 16 per page held,
+  // less the newest page while it is partly filled.
   always_ff @(posedge clk) begin
-    emit_kept <= kept_q[emit_slot];
+    emit_kept <= {held[emit_slot] - 6'(!boundary_q[emit_slot]), kept_q[emit_slot]};
   end
 
   // POSTING PORT
@@ -589,23 +590,19 @@ module lti_index_bank
   );
 
   // READ DATA
+  // The Bloom word, zero for a row not yet written, or the posting word is chosen beside the
+  // macros, so the word crosses to the emitter from one register.
   logic        out_bloom_q;
   logic        out_valid_q;
-  logic        word_bloom_q;
-  logic        word_valid_q;
-  logic [63:0] bloom_word_q;
-  logic [63:0] post_word_q;
+  logic [63:0] read_word_q;
 
   always_ff @(posedge clk) begin
     out_bloom_q <= bloom_read_q;
     out_valid_q <= row_valid_q[bloom_read_row_q];
-    word_bloom_q <= out_bloom_q;
-    word_valid_q <= out_valid_q;
-    bloom_word_q <= bloom_out;
-    post_word_q <= post_out;
+    read_word_q <= out_bloom_q ? (out_valid_q ? bloom_out : 64'd0) : post_out;
   end
 
-  assign read_word = word_bloom_q ? (word_valid_q ? bloom_word_q : 64'd0) : post_word_q;
+  assign read_word = read_word_q;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) (opening & (opening >> 1) & 8'h55) == 8'd0);
