@@ -68,6 +68,24 @@ module lti_page_pool
   logic [PageBits-1:0] link_from_q;
   logic [PageBits-1:0] link_to_q;
 
+  // The splice writes behind the free tail even when this cycle's take empties the list, because
+  // the take is settled late. The tail is then the newest page of some slot, and its link is
+  // written again before anything follows it. Each link takes the splice, the pending link or its
+  // own value through one-hot selects, and the splice wins.
+  logic [PAGES-1:0]    link_hit;
+  logic [PAGES-1:0]    splice_hit;
+  logic [PAGES-1:0]    link_keep;
+  logic [PageBits-1:0] release_head;
+
+  always_comb begin
+    release_head = head_q[release_slot];
+    for (int p = 0; p < PAGES; p++) begin
+      splice_hit[p] = splice && free_tail_q == PageBits'(p);
+      link_hit[p] = link_valid_q && link_from_q == PageBits'(p) && !splice_hit[p];
+      link_keep[p] = !splice_hit[p] && !link_hit[p];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       if (alloc_slots[s]) begin
@@ -92,22 +110,14 @@ module lti_page_pool
     end
     link_to_q <= free_head_q;
 
-    // The splice writes behind the free tail even when this cycle's take empties the list, because
-    // the take is settled late. The tail is then the newest page of some slot, and its link is
-    // written again before anything follows it.
     for (int p = 0; p < PAGES; p++) begin
-      if (link_valid_q && link_from_q == PageBits'(p)) begin
-        next_q[p] <= link_to_q;
-      end
-      if (splice && free_tail_q == PageBits'(p)) begin
-        next_q[p] <= head_q[release_slot];
-      end
+      next_q[p] <= ({PageBits{link_hit[p]}} & link_to_q) | ({PageBits{splice_hit[p]}} & release_head) | ({PageBits{link_keep[p]}} & next_q[p]);
     end
 
     if (alloc && left_after_alloc) begin
       free_head_q <= next_q[free_head_q];
     end else if (!left_after_alloc && splice) begin
-      free_head_q <= head_q[release_slot];
+      free_head_q <= release_head;
     end
     if (splice) begin
       free_tail_q <= tail_q[release_slot];
