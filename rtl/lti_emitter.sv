@@ -399,22 +399,14 @@ module lti_emitter
   end
 
   // BEAT ASSEMBLY
-  logic [63:0]  gather_q [4];
-  logic [63:0]  gathered [4];
+  // A beat is gathered in the buffer entry at the write pointer, and each word is written there
+  // as it arrives. The entry is free, because a plan needs a credit, and it stays free until the
+  // beat is pushed.
   logic [255:0] summary_beat;
-  logic [255:0] beat;
+  logic [63:0]  arriving [4];                // word j as it arrives this cycle
+  logic [3:0]   word_write;                  // word j arrives this cycle
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      if (delay3_q.pad[j]) begin
-        gathered[j] = EmptyWord;
-      end else if (delay3_q.load[j]) begin
-        gathered[j] = bank_word[64*delay3_q.source[3*j +: 3] +: 64];
-      end else begin
-        gathered[j] = gather_q[j];
-      end
-    end
-
     summary_beat = '0;
     summary_beat[31:0] = block_id;
     summary_beat[47:32] = raw_length;
@@ -429,37 +421,43 @@ module lti_emitter
       summary_beat[239:224] = {6'd0, beats_q};
     end
 
-    beat = delay3_q.summary ? summary_beat : {gathered[3], gathered[2], gathered[1], gathered[0]};
-  end
-
-  always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (delay3_q.load[j]) begin
-        gather_q[j] <= gathered[j];
+      if (delay3_q.summary) begin
+        arriving[j] = summary_beat[64*j +: 64];
+      end else if (delay3_q.pad[j]) begin
+        arriving[j] = EmptyWord;
+      end else begin
+        arriving[j] = bank_word[64*delay3_q.source[3*j +: 3] +: 64];
       end
+      word_write[j] = delay3_q.summary || delay3_q.pad[j] || delay3_q.load[j];
     end
   end
 
   // OUTPUT REGISTER AND BUFFER
-  // The stream leaves the output register, and beats that find it taken wait in the buffer. A
-  // beat is always written at the buffer's write pointer, which moves only when the beat stays
-  // there, so m_axis_tready reaches only the output register's enable and the pointers. A plan
-  // takes a credit, so the two always have room for the beats still in the read pipeline.
+  // The stream leaves the output register, and beats that find it taken wait in the buffer. The
+  // write pointer moves only when a pushed beat stays in the buffer, so m_axis_tready reaches only
+  // the output register's enable and the pointers. A plan takes a credit, so the two always have
+  // room for the beats still in the read pipeline. With the buffer empty both pointers name the
+  // same entry, so a beat that goes straight out takes its earlier words from the read side.
   localparam int Buffer = Depth - 1;
 
-  logic             out_valid_q;
-  logic [255:0]     out_data_q;
-  logic             out_last_q;
-  logic [2:0]       out_slot_q;
-  logic [255:0]     buffer_data_q [Buffer];
-  logic             buffer_last_q [Buffer];
-  logic [2:0]       buffer_slot_q [Buffer];
-  logic [2:0]       write_pointer_q;
-  logic [2:0]       read_pointer_q;
-  logic [2:0]       buffered_q;
-  logic             out_load;
-  logic             from_buffer;
-  logic             to_buffer;
+  logic              out_valid_q;
+  logic [255:0]      out_data_q;
+  logic              out_last_q;
+  logic [2:0]        out_slot_q;
+  logic [255:0]      buffer_data_q [Buffer];
+  logic              buffer_last_q [Buffer];
+  logic [2:0]        buffer_slot_q [Buffer];
+  logic [Buffer-1:0] write_select_q;         // one-hot write pointer
+  logic [Buffer-1:0] read_select_q;          // one-hot read pointer
+  logic [2:0]        buffered_q;
+  logic              out_load;
+  logic              from_buffer;
+  logic              to_buffer;
+  logic [255:0]      buffer_head;
+  logic [255:0]      next_data;
+  logic              next_last;
+  logic [2:0]        next_slot;
 
   assign m_axis_tvalid = out_valid_q;
   assign m_axis_tdata = out_data_q;
@@ -468,10 +466,29 @@ module lti_emitter
   assign from_buffer = buffered_q != 3'd0;
   assign to_buffer = delay3_q.push && (from_buffer || !out_load);
 
+  // The next output beat is formed without m_axis_tready, which only enables the load.
+  always_comb begin
+    buffer_head = '0;
+    next_last = !from_buffer && delay3_q.last;
+    next_slot = {3{!from_buffer}} & delay3_q.slot;
+    for (int i = 0; i < Buffer; i++) begin
+      buffer_head = buffer_head | ({256{read_select_q[i]}} & buffer_data_q[i]);
+      next_last = next_last | (from_buffer && read_select_q[i] && buffer_last_q[i]);
+      next_slot = next_slot | ({3{from_buffer && read_select_q[i]}} & buffer_slot_q[i]);
+    end
+    for (int j = 0; j < 4; j++) begin
+      next_data[64*j +: 64] = !from_buffer && word_write[j] ? arriving[j] : buffer_head[64*j +: 64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < Buffer; i++) begin
-      if (delay3_q.push && write_pointer_q == 3'(i)) begin
-        buffer_data_q[i] <= beat;
+      for (int j = 0; j < 4; j++) begin
+        if (write_select_q[i] && word_write[j]) begin
+          buffer_data_q[i][64*j +: 64] <= arriving[j];
+        end
+      end
+      if (delay3_q.push && write_select_q[i]) begin
         buffer_last_q[i] <= delay3_q.last;
         buffer_slot_q[i] <= delay3_q.slot;
       end
@@ -479,29 +496,23 @@ module lti_emitter
 
     if (out_load) begin
       out_valid_q <= from_buffer || delay3_q.push;
-      if (from_buffer) begin
-        out_data_q <= buffer_data_q[read_pointer_q];
-        out_last_q <= buffer_last_q[read_pointer_q];
-        out_slot_q <= buffer_slot_q[read_pointer_q];
-      end else begin
-        out_data_q <= beat;
-        out_last_q <= delay3_q.last;
-        out_slot_q <= delay3_q.slot;
-      end
+      out_data_q <= next_data;
+      out_last_q <= next_last;
+      out_slot_q <= next_slot;
     end
     if (to_buffer) begin
-      write_pointer_q <= write_pointer_q == 3'(Buffer - 1) ? 3'd0 : write_pointer_q + 3'd1;
+      write_select_q <= {write_select_q[Buffer-2:0], write_select_q[Buffer-1]};
     end
     if (out_load && from_buffer) begin
-      read_pointer_q <= read_pointer_q == 3'(Buffer - 1) ? 3'd0 : read_pointer_q + 3'd1;
+      read_select_q <= {read_select_q[Buffer-2:0], read_select_q[Buffer-1]};
     end
     buffered_q <= buffered_q + {2'd0, to_buffer} - {2'd0, out_load && from_buffer};
 
     credit_q <= credit_q + {2'd0, pop} - {2'd0, plan.push};
     if (rst) begin
       out_valid_q <= 1'b0;
-      write_pointer_q <= '0;
-      read_pointer_q <= '0;
+      write_select_q <= Buffer'(1);
+      read_select_q <= Buffer'(1);
       buffered_q <= '0;
       credit_q <= 3'(Depth);
     end
