@@ -21,8 +21,9 @@ module lti_insert_queue
   // SHIFT FIFO
   // The head sits in entry 0, so the bank reads it straight from flops. Each entry takes the entry
   // above it, the pushed entry or its own value through three one-hot selects, and the pop, which
-  // the bank's grant settles late in the cycle, enters only the selects. Written as an AND-OR of
-  // the three, an entry bit maps to one gate, where an enable and a select took four.
+  // the bank's grant settles late in the cycle, enters only the selects. An entry that is empty
+  // after the edge takes none of them and clears. The selects are then not complements of each
+  // other, so synthesis keeps the AND-OR, one gate a bit, instead of an enable and a select.
   logic [INS_CREDITS:0]   valid_above;   // valid bit of the next entry up
   logic [INS_CREDITS:0]   valid_below;   // valid bit of the next entry down
   logic [45:0]            entry_above [INS_CREDITS];
@@ -42,8 +43,8 @@ module lti_insert_queue
         entry_above[i] = entry_q[i+1];
       end
       from_above[i] = pop && valid_above[i+1];
-      from_push[i] = (pop && !valid_above[i+1]) || (!pop && hold_load);
-      hold[i] = !pop && !hold_load;
+      from_push[i] = (pop && push && !valid_above[i+1]) || (!pop && hold_load);
+      hold[i] = !pop && valid_q[i];
     end
   end
 
