@@ -479,10 +479,12 @@ module lti_index_bank
   // POSTING PORT
   // An emitter read takes the port. A record that meets it waits in the pending
   // register, where its partner can join it, and is written when the port is free.
+  // The write data is registered inverted, because the library's flop has only an inverted
+  // output. The macro pins then take the flop outputs without an inverter on each of 64 bits.
   logic        post_enable_q;
   logic        post_write_q;
   logic [7:0]  post_address_q;
-  logic [63:0] post_data_q;
+  logic [63:0] post_data_n_q;
   logic        flush;
 
   assign flush = pend_valid_q && !post_read && !(store && merge);
@@ -494,10 +496,10 @@ module lti_index_bank
       post_address_q <= walk_address;
     end else if (flush) begin
       post_address_q <= pend_address_q;
-      post_data_q <= pend_word_q;
+      post_data_n_q <= ~pend_word_q;
     end else begin
       post_address_q <= address;
-      post_data_q <= word;
+      post_data_n_q <= ~word;
     end
 
     if (post_read) begin
@@ -530,7 +532,7 @@ module lti_index_bank
     .en      (post_enable_q),
     .we      (post_write_q),
     .addr    (post_address_q),
-    .wr_data (post_data_q),
+    .wr_data (~post_data_n_q),
     .rd_data (post_out)
   );
 
