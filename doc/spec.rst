@@ -548,11 +548,11 @@ of the 560 cycles in which four lanes finish them.
 A packet starts with a select cycle, in which each bank registers the block's record count and the
 index registers the block's end-marker fields, so both reach the emitter from flops. The stream
 leaves an output register, and beats that find it taken wait in a five-entry buffer. A beat is
-always written at the buffer's write pointer, and the pointer moves only when the beat stays there,
-so ``m_axis_tready`` reaches only the output register's enable and the buffer pointers. A plan takes
-one of six credits and its beat frees it when it leaves. The loop is six cycles long (four cycles of
-reads and beat assembly, the output register and the credit register), so six credits keep one beat
-per cycle without using ``m_axis_tready`` in the same cycle.
+gathered at the buffer's write pointer as its words arrive, and the pointer moves only when the
+beat stays there, so ``m_axis_tready`` reaches only the output register's enable and the buffer
+pointers. A plan takes one of six credits and its beat frees it when it leaves. The loop is six
+cycles long (four cycles of reads and beat assembly, the output register and the credit register),
+so six credits keep one beat per cycle without using ``m_axis_tready`` in the same cycle.
 
 Index timing
 ~~~~~~~~~~~~
@@ -945,26 +945,29 @@ Index
    * - Insert queues
      - two 48-bit entries per bank and lane (``INS_CREDITS``), 3,072 flops
      - An entry keeps 46 bits (marker, slot bit, ``hash[31:3]``, kind, split flag and offset),
-       since ``hash[2:0]`` follows from the bank and the queue's lane. With a valid bit per entry that gives 3,008 flops. Each entry's
-       next value is formed for a pop and for no pop, so the late grant only selects, about 465
-       cells per queue.
+       since ``hash[2:0]`` follows from the bank and the queue's lane. With a valid bit per entry that gives 3,008 flops. Each entry
+       takes the entry above, the pushed entry or its own value through one-hot selects, and an
+       entry left empty clears, so a bit is one gate and the late grant enters only the selects,
+       about 290 cells per queue.
    * - Bank Bloom and posting logic
      - a valid bit per Bloom row, the first record of an open word, macro address and write data
        in flops
-     - 721 flops per bank: 64 row valid bits, four pending first records of 32 bits, four 64-bit
-       pipeline words, and per slot the kept record count and the reserve. The cells form the
-       page permission with and without the take, pair records, decode the Bloom mask and form
-       the grant for a free and a busy posting port.
+     - 606 flops per bank: 64 row valid bits, four pending first records of 32 bits, three 64-bit
+       pipeline words (pending record, write data and read word), and per slot the record count
+       within its newest page and the reserve. The count sent to the emitter is formed from the
+       pages that the slot holds. The cells form the page permission with and without the take,
+       pair records, decode the Bloom mask and form the grant for a free and a busy posting port.
    * - Page pools
      - 32 pages of eight words on a free list
      - 333 flops per pool: a 5-bit link per page, head, tail and page count per slot, the free
        count and the read walker. Every value that a take changes is formed with and without
-       it, about 2,800 cells per pool.
+       it, about 2,200 cells per pool.
    * - Emitter
      - a five-entry beat buffer and the output register, 1,536 flops
-     - The beat being gathered (256 flops), the plan, delay and credit registers and the per-bank
-       counts take the other 732. The cells pick up to four bank words per cycle from the bank
-       with the most words, order the Bloom words by logical bank and build the summary beat.
+     - A beat is gathered word by word in its buffer entry, so it has no register of its own. The
+       plan, delay and credit registers and the per-bank counts take the other 477. The cells
+       pick up to four bank words per cycle from the bank with the most words, order the Bloom
+       words by logical bank and build the summary beat.
    * - Slot logic and ports
      - input flops of the eight ``ins`` ports
      - The data of the eight ports takes 372 flops, and the block summary fields of the eight slots
