@@ -478,7 +478,8 @@ off every level, is recorded in :doc:`clean_build_2`.
 The third clean build, from one commit with the parser fix, is in :doc:`clean_build_3` as far as it
 had run.
 
-Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`. The
+Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`, and
+the first reduction of the index's cells by RTL changes in :doc:`index_cell_reduction_1`. The
 nets that cross the index at the top, and the router and placement trials on them, are in
 :doc:`lti_top_crossings_1`.
 
