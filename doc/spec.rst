@@ -18,46 +18,58 @@ crossbar and the register port.
    * - Level
      - Module
      - Instances
-     - Cells, first estimate
-     - Cells, planned
+     - Cells, estimate
+     - Cells, limit
      - Die area goal (um2)
      - Macros
    * - Lane
      - ``lti_lane``
      - ``u_lane0`` to ``u_lane3``
      - 22,000
-     - 101,000
+     - 44,000
      - 26,400
      - 4 x ``fakeregfile_128x64``
    * - Index
      - ``lti_index``
      - ``u_index``
      - 21,000
-     - 99,000
+     - 42,000
      - 41,500
      - 8 x ``fakeram_256x64``, 8 x ``fakeregfile_64x64``
    * - Top
      - ``lti_top``
      -
      - 10,000
-     - 33,000
+     - 20,000
      - 186,000
      - none of its own
 
-The first estimates assumed 0.13 um2 per cell, and synthesis came out three to five times larger
-at every level. The token buffer size cannot close that gap (see Token length), so we plan each
-level at its synthesized size with ``MAX_TOKEN_BYTES`` = 32, rounded to the thousand.
+The estimates are the requirement's, and the limits are twice the estimates. Sign-off's size check
+allows one and a half times the limit in the synthesized netlist, buffers and ties aside: 66,000
+cells for the lane, 63,000 for the index and 30,000 for the top. The lane and the index do not fit
+yet. The flow's synthesis at commit ``f1941cf`` gives 78,001 cells at the lane (11,815 flops) and
+79,948 at the index (13,910 flops), and a trial synthesis of the top at commit ``edac692`` gives
+29,835 with the partitions as black boxes.
 
-* Lane: 100,722 cells, macros included, in the flow's synthesis at commit ``bafc755``.
-* Index: 98,810 cells, macros included, at commit ``1b5e468``.
-* Top: 32,691 cells with the five partitions as black boxes, at commit ``019ec28``.
+A register that holds its value maps to its flop and two or three gates a bit, because the kit has
+no flop with an enable and no mux cell, and its flop has only an inverted output. Most of the
+lane's and the index's flops hold. We rewrote the largest units so that a held bit maps to one
+gate (``runs/lane_cell_reduction_1.rst``, ``runs/index_cell_reduction_1.rst``), which took 12,700
+cells off the lane in the flow's synthesis and 9,300 off the index in a synthesis with ABC's area
+mapping. That mapping and the kit's smallest drive strengths took 9,200 more off the lane in trial
+synthesis, but they placed it at least 31 ps slower and were not kept
+(``runs/synthesis_mapping_1.rst``). Clock gates inserted in
+synthesis remove the hold gates of every register behind an enable, and took about 11,000 cells
+off each partition in trial synthesis. They are not in the flow, because in a trial of the lane
+the tree as the flow builds it put the latest flop at 445.5 ps at SS, against the 350 ps allowed
+inside a partition (``runs/lti_lane_clock_gates_1.rst``).
 
-The specification's limits hold ``cells`` at twice the planned size (202,000, 198,000 and 66,000),
-as they held twice the first estimates. Each level's die area goal is its outline at RTL freeze,
-rounded up: 128.52 x 204.93 um for the lane, 540.0 x 76.68 um for the index and 545.4 x 340.2 um
-for the top (see Floorplan). The top's bands, the lane row and the port budgets are all derived
-from these outlines, so a level that outgrows its outline reopens the floorplan of the levels
-around it. Cells and flops per unit are listed under Unit sizes.
+Each level's die area goal is its outline at RTL freeze, rounded up: 128.52 x 204.93 um for the
+lane, 540.0 x 76.68 um for the index and 545.4 x 340.2 um for the top (see Floorplan). The top's
+bands, the lane row and the port budgets are all derived from these outlines, so a level that
+outgrows its outline reopens the floorplan of the levels around it. Cells and flops per unit are
+listed under Unit sizes. The token buffer size moves the cell count by under 2% (see Token
+length).
 
 Every size is a constant of ``lti_pkg``, and the partitions are instantiated without parameter
 overrides, so the four lane instances share one netlist and one database.
@@ -670,8 +682,8 @@ The cells and flops of each unit come from ``make unit-sizes``, which synthesize
 with the flow's own settings but keeps the hierarchy. It reads the RTL with ``read_slang`` as the
 flow does, one module per instance, applies the lane's register-array mapping and each level's
 ``SYNTH_ARGS`` (``-noabc``, and ``-nofsm -nordff`` at the lane), maps flops with ``dfflibmap`` and
-logic with the flow's own ABC script, which maps for area, on the LVT, RVT and SLVT libraries, and
-excludes the flow's dont-use list. Only the ``-flatten`` of the flow's two ``synth`` calls is left
+logic with ABC's speed script on the LVT, RVT and SLVT libraries, and excludes the flow's dont-use
+list. Only the ``-flatten`` of the flow's two ``synth`` calls is left
 out. The script fails when an expected unit instance, macro or partition black box is missing. Its run is recorded in
 ``runs/unit_sizes.rst``.
 
@@ -688,17 +700,17 @@ from a whole level, so the totals differ from the flow's own synthesis of the sa
      - Flops, flat
      - Flops, hierarchy kept
    * - Lane
-     - 68,238
-     - 71,817
-     - +5.2%
-     - 11,806
-     - 11,917
+     - 87,452
+     - 95,764
+     - +9.5%
+     - 11,815
+     - 11,919
    * - Index
-     - 97,456
-     - 101,621
-     - +4.3%
-     - 15,085
-     - 15,124
+     - 88,122
+     - 98,106
+     - +11.3%
+     - 13,918
+     - 13,957
    * - Top
      - 32,691
      - 31,760
@@ -706,19 +718,18 @@ from a whole level, so the totals differ from the flow's own synthesis of the sa
      - 5,558
      - 5,558
 
-The lane figures are from commit ``d4440a8``, with the area mapping. The index and top figures are
-from commit ``54c79e1`` and predate the change to area mapping, which took about 18,500 cells from
-the index and 4,500 from the top in trial synthesis.
+The lane and index figures are from commit ``f1941cf`` and the top's from ``54c79e1``, whose top
+RTL is unchanged since. All counts here include the buffers of ABC's speed script.
 
 Flops agree within 1% at every level. A flop keeps its register's hierarchical name through
 flattening, so the flow's netlist also gives flops per unit (the flat column below). Registers
 that synthesis merged across a unit boundary keep one name, which moves up to about 90 flops
 between the index's pools and its slot logic. The combinational cells of the flat netlist carry no
 unit name, so cells per unit are known only from the hierarchical run, whose level totals lie
-2.8% to 5.2% from the flow's.
+2.8% to 11.3% from the flow's.
 
 The count tables below are written by ``make unit-sizes`` (``build/unit_sizes/unit_sizes.rst``),
-the lane's at commit ``d4440a8`` and the index's and top's at commit ``54c79e1``, with the flat
+the lane's and the index's at commit ``f1941cf`` and the top's at commit ``54c79e1``, with the flat
 flops from the flow's synthesis of the same RTL. The table
 after each gives what this specification plans for every unit and why the unit holds what it
 does. A planned flop count is the sum of the registers that this specification names for the unit.
@@ -736,69 +747,69 @@ Lane
      - Flops, flat
    * - Fill
      - 1
-     - 5,668
+     - 6,736
+     - 1,096
      - 1,095
-     - 1,094
    * - Parser
      - 1
-     - 5,683
+     - 7,757
      - 611
      - 611
    * - Checker
      - 1
-     - 4,369
+     - 5,394
      - 608
-     - 607
+     - 613
    * - Planner
      - 1
-     - 3,100
-     - 227
-     - 224
+     - 3,635
+     - 228
+     - 225
    * - Output aligner
      - 1
-     - 11,721
+     - 14,394
      - 1,861
-     - 1,859
+     - 1,860
    * - Front (history ports)
      - 1
-     - 3,022
+     - 3,283
      - 682
      - 670
    * - Tokenizer
      - 1
-     - 11,704
+     - 17,343
      - 2,595
      - 2,508
    * - Timestamp recognizers
      - 8
-     - 1,544
+     - 1,699
      - 0
      - 0
    * - Token aligners
      - 2
-     - 3,412
+     - 6,246
      - 0
      - 0
    * - CRC units
      - 2
-     - 7,801
+     - 9,541
      - 322
      - 321
    * - Descriptor buffers
      - 1
-     - 11,011
+     - 15,902
      - 3,168
      - 3,168
    * - Lane ports and configuration
      - 1
-     - 2,778
+     - 3,830
      - 748
      - 744
    * - Standard cells
      -
-     - 71,813
-     - 11,917
-     - 11,806
+     - 95,760
+     - 11,919
+     - 11,815
    * - Macros
      -
      - 4
@@ -806,12 +817,12 @@ Lane
      -
    * - Total as the flow counts
      -
-     - 71,817
+     - 95,764
      -
      -
    * - Flow synthesis, flat
      -
-     - 68,238
+     - 87,452
      -
      -
 
@@ -888,8 +899,8 @@ Lane
        its selects, the stall's complement, the hash-stage token fields and the configuration write
        port take the rest.
 
-The decoder (fill to aligner with its port logic) holds 33,563 cells, 47% of the lane, and the
-tokenizer with its recognizers, aligners, CRC units and descriptor buffers 35,472. Each unit's
+The decoder (fill to aligner with its port logic) holds 41,199 cells, 43% of the lane, and the
+tokenizer with its recognizers, aligners, CRC units and descriptor buffers 50,731. Each unit's
 flops are registers that this specification names or registers of a stage in its pipeline tables,
 as listed above.
 
@@ -906,34 +917,34 @@ Index
      - Flops, flat
    * - Insert queues
      - 32
-     - 14,880
+     - 14,784
      - 3,008
      - 3,008
    * - Bank Bloom and posting logic
      - 8
-     - 41,316
-     - 5,768
-     - 5,726
+     - 40,201
+     - 4,856
+     - 4,814
    * - Page pools
      - 8
-     - 22,551
+     - 22,600
      - 2,664
      - 2,584
    * - Emitter
      - 1
-     - 16,314
-     - 2,268
-     - 2,257
+     - 13,961
+     - 2,013
+     - 2,005
    * - Slot logic and ports
      - 1
      - 6,544
      - 1,416
-     - 1,510
+     - 1,507
    * - Standard cells
      -
-     - 101,605
-     - 15,124
-     - 15,085
+     - 98,090
+     - 13,957
+     - 13,918
    * - Macros
      -
      - 16
@@ -941,12 +952,12 @@ Index
      -
    * - Total as the flow counts
      -
-     - 101,621
+     - 98,106
      -
      -
    * - Flow synthesis, flat
      -
-     - 97,456
+     - 88,122
      -
      -
 
@@ -988,7 +999,7 @@ Index
        (``block_id``, both lengths, the dropped count and the error code) 672. The cells keep the
        slot age order, the opening vector and the finish choice.
 
-Bloom and posting logic with the page pools is 63,867 cells, 63% of the index, because every
+Bloom and posting logic with the page pools is 62,801 cells, 64% of the index, because every
 bank decides its page takes alone and in one cycle (see Index timing).
 
 Top

@@ -480,7 +480,9 @@ had run.
 
 Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`.
 The mapping trials for the specification's cell limit are in :doc:`synthesis_mapping_1`, and the
-RTL changes for fewer cells in :doc:`lane_cell_reduction_1` and :doc:`index_cell_reduction_1`. The
+RTL changes for fewer cells in :doc:`lane_cell_reduction_1` and :doc:`index_cell_reduction_1`. A
+trial of clock gates in the lane's synthesis, through the clock tree, is in
+:doc:`lti_lane_clock_gates_1`. The
 nets that cross the index at the top, and the router and placement trials on them, are in
 :doc:`lti_top_crossings_1`.
 

@@ -215,3 +215,15 @@ Not checked
 * Mutants, coverage, equivalence and the rest of sign-off were not run, nor the lane or the top.
   The placements were not routed, and ``scripts/check_floorplan.py`` was not run on them.
 * The dropped-count path above misses by 465 ps in placement. It was not changed here.
+
+With the flow's mapping
+-----------------------
+
+The area mapping was reverted after these changes (``runs/synthesis_mapping_1.rst``). With the
+flow's mapping the index's RTL at ``f1941cf`` gives 88,122 cells in the flow's synthesis, of which
+sign-off's size check counts 79,948 (buffers and ties aside) against 63,000. It placed at -39.2 ps
+and -0.35 ns on 21 endpoints (``make index-place FLOW_THREADS=4``, ``make index-report``), all in
+the banks, on the path from an insert queue's head entry through the grant into the reserve. The
+second clean build placed the index at -4.1 ps and -5.8 ps of TNS (``runs/clean_build.rst``), so
+the changes cost about 35 ps at placement. The start flop drives eight loads from a SDFHx1 at 111
+ps, which the tree stage's repair can upsize, but whether the index still closes was not shown.

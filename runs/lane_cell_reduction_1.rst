@@ -246,3 +246,13 @@ Not checked
   but no assertion states it.
 * ``MAX_TOKEN_BYTES`` stays at 32. A length of 24 (1.6% fewer cells in the earlier trial) was not
   used.
+
+With the flow's mapping
+-----------------------
+
+The area mapping was reverted after these changes (``runs/synthesis_mapping_1.rst``). With the
+flow's mapping (ABC's speed script, no small drive strengths) the same RTL at ``f1941cf`` gives
+87,452 cells in the flow's synthesis, of which sign-off's size check counts 78,001 (buffers and
+ties aside) against 66,000, where the RTL before the changes gave 90,746. The lane then placed at
+-8.8 ps with one failing endpoint (``make lane-place FLOW_THREADS=4``, ``make lane-report``),
+against -59.6 ps and -0.1 ns in the second clean build.

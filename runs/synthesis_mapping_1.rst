@@ -54,7 +54,11 @@ unbuffered netlist read -59.7 ns there. The index with the default script and th
 read -343.6 ps at placement and -76.8 ps (TNS -12.9 ns, 337 endpoints) after the tree's repair,
 which stopped on the emitter's credit path.
 
-The small strengths cost 90 to 140 ps at the lane: chains of ``xp33`` gates, each behind a
+With the flow's mapping kept, the RTL changes of ``runs/lane_cell_reduction_1.rst`` placed the
+lane at -8.8 ps and -8.8 ps of TNS on one endpoint (``f1941cf``, 85,150 cells placed), and its
+synthesis gave 78,001 cells without buffers and ties.
+
+The small strengths cost 136 to 149 ps at the lane: chains of ``xp33`` gates, each behind a
 buffer that repair added. The area mapping without them still placed 31 ps and 8.6 ns worse than
 the flow's mapping. Both were reverted (``c895a29``). The cells had to come from the RTL instead
 (``runs/lane_cell_reduction_1.rst`` and ``runs/index_cell_reduction_1.rst``).

@@ -10,21 +10,26 @@ the index and the top.
 
 ![Assembled top, 545.4 x 340.2 um, from the closed layouts of the second clean build (`make top-picture`): four lanes (orange) with their history macros, the index (light blue) with its 16 macros (dark blue), and the top's own cells (black) in the north strip, the crossbar band and the south strip](runs/lti_top_assembled.png)
 
-**Status.** The second clean build signed off every level at `04881fd` (below). Since then the
-lane's parser has changed (`65beddf`): a lane hung on a malformed block whose literal or match
-length extension ran 63 or more bytes of 0xFF, and now ends it with its error code
-([record](runs/parser_extension_hang.rst)). The bench, the four-state simulation and the lane's
-mutant draw pass on the changed RTL, but its layouts are not built yet: a third clean build, by one
-`make signoff` from a clean clone of `65beddf` with an empty build folder, had routed both
-partitions with no violation and was closing them when this was written
-([record](runs/clean_build_3.rst)). Until it ends, the sign-off figures below are those of the
-second build, whose lane has the old parser.
-A probe of other log streams found the throughput target missed on several of them (up to 590
-cycles per block on other workload seeds and 615 on hot-bank streams, against 560), while the
-committed workload gives 559; that miss is open. Its cause is traced to the page pool's
-reservation rule, and a change to that rule is simulated but not in the RTL. A review of that
-change found a one-cycle drop under held output in the present RTL and more drops with the change
-as written (Open items).
+**Status.** Not signed off. The second clean build signed off every level at `04881fd`
+(below), against limits that held the cell counts at twice their synthesized size. The
+specification's limits now hold them at twice the requirement's estimates (44,000, 42,000 and
+20,000 cells, of which sign-off allows one and a half times in synthesis), and the lane and the
+index miss them: 78,001 and 79,948 synthesized cells at `f1941cf`, against 66,000 and 63,000, both
+listed in `signoff/pending`. RTL changes for fewer cells took 12,700 cells off the lane and about
+9,300 off the index ([synthesis trials](runs/synthesis_mapping_1.rst),
+[lane](runs/lane_cell_reduction_1.rst), [index](runs/index_cell_reduction_1.rst)). Clock gates in
+synthesis took about 11,000 more off each in trial synthesis, but the lane's tree then missed the
+insertion cap ([record](runs/lti_lane_clock_gates_1.rst)), and they are not in the flow.
+
+Since the second build the RTL has also changed for a lane hang on malformed blocks
+([record](runs/parser_extension_hang.rst)) and a one-cycle record drop after a page release
+under held output ([record](runs/page_pool_review.rst)). The present RTL passes the bench, the
+four-state simulation, the fuzz cases and the drop case, and the lane places at -8.8 ps, but no
+level has been built to GDS from it. A third clean build, from `65beddf`, was stopped before its
+partitions closed ([record](runs/clean_build_3.rst)) and is superseded. The sign-off figures
+below are the second build's. The throughput target is met on the committed workload (559
+cycles per block) and missed on other streams of the same generators (up to 590 and 615), with
+its cause traced to the page pool's reservation rule (Open items).
 
 The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
 ([record](runs/clean_build_2.rst), [generated record](runs/clean_build.rst)) rebuilt every level
@@ -42,7 +47,7 @@ through the same make targets (Open items, Build). Its release runs end:
   drc in the 385 of the die's 1,925 windows that the deck draws, and its levels check reading both
   partitions' runs as passed
 
-`signoff/pending` is empty. Against release 1.0, the build carries three fixes: the partitions'
+Its `signoff/pending` was empty. Against release 1.0, the build carries three fixes: the partitions'
 clock buffers kept off each other's ground rail (static IR drop on VSS 0.26% at the lane and 0.494%
 at the index, against 0.52% and 0.53%), the top's far clock loads fed from earlier tree buffers
 (port-register skew 12.8 ps at SS against 80.6), and the index's two far leaf-level clock nets
@@ -88,6 +93,8 @@ are in its [record](runs/clean_build_2.rst)) unless a row names another run: the
 (`build/signoff/lti_lane.full`, `lti_index.full`, `lti_top.record`, whose figures are in
 `runs/signoff.csv`) and the release runs (`build/signoff/lti_*.release`), with extracted
 parasitics, at SS with 5% derates and 28 ps of setup uncertainty unless the row names a corner.
+That build's RTL predates the changes listed under Status, so its layout figures are not those of
+the present RTL, whose layouts are not built.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -98,9 +105,9 @@ parasitics, at SS with 5% derates and 28 ps of setup uncertainty unless the row 
 | Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | sign-off `mutants` |
 | Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants` |
 | Coverage, lines and branches | 90% | top 99.4% and 98.8%, lane 99.2% and 98.4%, index 99.7% and 99.6% | sign-off `coverage` |
-| Lane cells | 101,000 planned (first synthesis), 202,000 in the limits, 303,000 allowed | 90,624 routed, buffers and ties aside (passes) | sign-off `size` |
-| Index cells | 99,000 planned, 198,000 in the limits, 297,000 allowed | 88,675 routed, buffers and ties aside (passes) | sign-off `size` |
-| Top cells (partitions as black boxes) | 33,000 planned, 66,000 in the limits, 99,000 allowed | 29,459 routed, buffers and ties aside (passes); 480,630 over all levels | sign-off `size`, `levels` |
+| Lane cells | 22,000 estimated, 44,000 in the limits, 66,000 allowed in synthesis | 78,001 synthesized at `f1941cf`, buffers and ties aside (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
+| Index cells | 21,000 estimated, 42,000 in the limits, 63,000 allowed in synthesis | 79,948 synthesized at `f1941cf` (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
+| Top cells (partitions as black boxes) | 10,000 estimated, 20,000 in the limits, 30,000 allowed in synthesis | 29,835 in a trial synthesis at `edac692` (passes by 165); the sign-off check needs the partitions' views, not built for this RTL | [synthesis trials](runs/synthesis_mapping_1.rst) |
 | Die area goal, lane / index / top | 26,400 / 41,500 / 186,000 um2 | 26,338 / 41,407 / 185,545 um2 (passes) | sign-off `goals` |
 | Setup at SS, mission mode, lane / index / top | 0 | +21.1 / +23.9 / +20.7 ps | sign-off `slack` |
 | Hold at FF, lane / index / top | 0 | +5.5 / +4.8 / +9.1 ps | sign-off `slack` |
@@ -192,9 +199,24 @@ them unchanged.
 
 ## Open items
 
-An item that keeps a level from `SIGNOFF PASS` would be a row of `signoff/pending` with its figure
-and cause; none is open, and the file is empty. The items below are weaknesses that no sign-off
-check counts, listed so that they are not lost.
+An item that keeps a level from `SIGNOFF PASS` is a row of `signoff/pending` with its figure and
+cause. Two are open, the lane's and the index's synthesized cell counts (Status). The other items
+below are weaknesses that no sign-off check counts, listed so that they are not lost.
+
+- Cell counts (a miss). The lane synthesizes to 78,001 cells and the index to 79,948 at
+  `f1941cf`, buffers and ties aside, against 66,000 and 63,000 (one and a half times the
+  specification's 44,000 and 42,000). A register that holds its value costs its flop and two or
+  three gates a bit in this kit, and most flops hold. The largest units were rewritten so that a
+  held bit maps to one gate; the changes keep the ports cycle for cycle in all twelve bench runs,
+  and the lane then placed at -8.8 ps against -59.6 ps before. ABC's area mapping and the kit's
+  smallest drive strengths took about 9,000 cells more but placed the lane at least 31 ps slower,
+  and were reverted ([record](runs/synthesis_mapping_1.rst)). Clock gates inserted in synthesis
+  took about 11,000 cells off each partition in trial synthesis. In a trial of the lane through
+  the clock tree (on the reverted mapping), scan shifted through the gates, but the tree as the
+  flow builds it put the latest flop at 445.5 ps at SS against the 350 ps allowed inside a
+  partition, so the gates are not in the flow ([record](runs/lti_lane_clock_gates_1.rst)).
+  The top's trial synthesis (29,835 against 30,000) passes by 165 cells; its sign-off size check
+  needs the partitions' views, which no build of the present RTL has made.
 
 - Closed in the second clean build, each open in release 1.0 ([record](runs/clean_build_2.rst)):
   the partitions' IR drop (a step after the tree keeps clock buffers off each other's ground rail:
@@ -242,7 +264,11 @@ check counts, listed so that they are not lost.
   Counting finished blocks' pages as available, in a simulated copy of the index bank, gave 512
   to 546 cycles per block on all 14 streams and passed the twelve bench runs and the fuzz cases;
   it is not in the RTL, and synthesis, timing, a proof of freedom from deadlock and a review of
-  the changed rule are still to come ([cause](runs/throughput_cause.rst)).
+  the changed rule are still to come ([cause](runs/throughput_cause.rst)). A review found that
+  rule dropping records under held output ([record](runs/page_pool_review.rst)). Six stall pages
+  instead of eight, rerun on the present index, gave 513 to 541 cycles per block on the committed
+  and the four other streams, but lower the no-drop bound from 128 to 96 records a bank, which the
+  cases and the interface specification assume, so that is not in the RTL either.
 - Drop after a release (a found fault, fixed after the second clean build). In a directed case
   against the index alone, a block that waited for pages while the output was held dropped one
   record in the cycle after a finished block's pages were released, though they were free. The
