@@ -641,14 +641,24 @@ def case_registers():
         delimiters &= ~(1 << byte)
     for byte in b"_@\x85\xa7\xd7\xf7":
         delimiters |= 1 << byte
+    # Every byte whose low nibble is 4, so that each row of the delimiter map is read at that column
+    for high in range(16):
+        delimiters |= 1 << (16 * high + 4)
     config = Config(delimiters=delimiters, tsfmt=2, ctrl=0xB1)
     writer = LogWriter(seed=31, rare=0.2)
     texts = log_blocks(writer, 6, 4096, 2.5, 6.0, config)
     texts.append(b"at=2024-03-11T08:15:42.123456789+05:30 user_name@host ts=1710144942.123 path=/var/log/a_b "
                  b"1710144942.123 2024-03-11T08:15:42.123456789+05:30 2024-03-11T08:15:42Z 1710144942123_5 "
                  b"4\xd78 width\xd7height a\xf7b 1710144942\xf7 line\x85next \xa712 part\xa7two")
+    # Each byte 0x?4 once at every offset of an eight-byte word
+    texts[-1] += b" " * (-len(texts[-1]) % 8)
+    for high in range(16):
+        for offset in range(8):
+            word = bytearray(b"kvkvkvkv")
+            word[offset] = 16 * high + 4
+            texts[-1] += bytes(word)
     blocks = [good_block(0x0A000000 + index, text) for index, text in enumerate(texts)]
-    return blocks, config, ["delimiters without : / = and with _ @ 0x85 0xA7 0xD7 0xF7, epoch recognition only, lanes 0, 1 and 3"]
+    return blocks, config, ["delimiters without : / = and with _ @ 0x85 0xA7 0xD7 0xF7 and every byte 0x?4, epoch recognition only, lanes 0, 1 and 3"]
 
 
 # RESETS

@@ -759,3 +759,49 @@ mutants took 297 s. The top's draw ran in CI on a clean clone of b1a1fb7, which 
 (``--only lock,design,bench,mutants,coverage -j 6``, ``build/signoff/lti_top.ci``): 29 of 30 and 19
 of 20, survivors 29 and 96, with 2,648 of 2,661 lines and 927 of 935 branches covered. The
 index's draw was not run on that commit here.
+
+Draws on the RTL with fewer cells
+---------------------------------
+
+The lane's and the index's RTL changes for fewer cells (:doc:`lane_cell_reduction_1`,
+:doc:`index_cell_reduction_1`) give the draws other netlists, so other mutants. At ``f1941cf``
+(``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage -j 4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``--out build/signoff/lti_lane.func``
+     - f1941cf
+     - 28 of 30 (93%)
+     - 19 of 20 (95%)
+     - 5, 20, 92
+   * - ``--out build/signoff/lti_index.func``
+     - f1941cf
+     - 27 of 30 (90%)
+     - 20 of 20
+     - 8, 13, 18
+   * - ``--out build/signoff/lti_lane.mut2``
+     - f1941cf, registers case changed
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+     - 5, 92 as before
+
+Lane mutant 20 holds column 4 of one row of the tokenizer's new delimiter map lookup at zero, so
+one byte value whose low nibble is 4 is never a delimiter. No case set such a byte as a delimiter.
+The ``registers`` case now adds every byte 0x?4 to its delimiters and ends its last block with
+each of them at every offset of an eight-byte word, and it catches mutant 20. The case passes on
+the RTL before the change too.
+
+Index mutants 13 and 18 are new draws in the bank. Mutant 13 holds one ``!ahead_busy`` term of bank
+5's round robin at zero, so while the emitter reads the posting port one lane can be granted in a
+turn where a lane ahead of it is also ready. Mutant 18 inverts queue 1's ``head_valid`` in bank 5's
+request to the emitter to skip its next read. From the RTL, both change only which lane a bank
+serves first and when the emitter reads a bank, which the specification leaves free, like the
+earlier survivors 15 and 20. This was read from the RTL and not proven. Mutant 8 is the survivor
+described above. Coverage at f1941cf: lane 99.5% of lines and 98.9% of branches, index 99.7% and
+99.5%.
