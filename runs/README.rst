@@ -411,6 +411,26 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - 1,755 (global route, moved to M7 by guide)
      - 0
      - 5,115
+   * - :doc:`lane_cell_reduction_1`
+     - lane
+     - clock tree and its repair (``f1941cf``)
+     - 87,674
+     - -8.9
+     - -0.12
+     - -11.4
+     - -
+     - not routed
+     - 12,576
+   * - :doc:`index_cell_reduction_1`
+     - index
+     - clock tree and its repair (``f1941cf``)
+     - 91,941
+     - -2.3
+     - -0.0
+     - -41.1
+     - -
+     - not routed
+     - 12,667
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the

@@ -226,4 +226,7 @@ and -0.35 ns on 21 endpoints (``make index-place FLOW_THREADS=4``, ``make index-
 the banks, on the path from an insert queue's head entry through the grant into the reserve. The
 second clean build placed the index at -4.1 ps and -5.8 ps of TNS (``runs/clean_build.rst``), so
 the changes cost about 35 ps at placement. The start flop drives eight loads from a SDFHx1 at 111
-ps, which the tree stage's repair can upsize, but whether the index still closes was not shown.
+ps. After the tree stage and its repair (``make index-cts FLOW_THREADS=4``, ``make index-report
+STAGE=4_cts``) the index read -2.3 ps on one endpoint (the emitter's turn register), where the
+second clean build read -21.2 ps and -0.17 ns. Routing, closure and sign-off were not run on this
+RTL.

@@ -255,4 +255,7 @@ flow's mapping (ABC's speed script, no small drive strengths) the same RTL at ``
 87,452 cells in the flow's synthesis, of which sign-off's size check counts 78,001 (buffers and
 ties aside) against 66,000, where the RTL before the changes gave 90,746. The lane then placed at
 -8.8 ps with one failing endpoint (``make lane-place FLOW_THREADS=4``, ``make lane-report``),
-against -59.6 ps and -0.1 ns in the second clean build.
+against -59.6 ps and -0.1 ns in the second clean build. After the tree stage and its repair
+(``make lane-cts FLOW_THREADS=4``, ``make lane-report STAGE=4_cts``) it read -8.9 ps and -0.12 ns
+on 45 endpoints, where the second clean build read -9.0 ps and -0.05 ns. Routing, closure and
+sign-off were not run on this RTL.

@@ -24,8 +24,9 @@ insertion cap ([record](runs/lti_lane_clock_gates_1.rst)), and they are not in t
 Since the second build the RTL has also changed for a lane hang on malformed blocks
 ([record](runs/parser_extension_hang.rst)) and a one-cycle record drop after a page release
 under held output ([record](runs/page_pool_review.rst)). The present RTL passes the bench, the
-four-state simulation, the fuzz cases and the drop case, and the lane places at -8.8 ps, but no
-level has been built to GDS from it. A third clean build, from `65beddf`, was stopped before its
+four-state simulation, the fuzz cases and the drop case, and after the tree stage's repair the
+lane reads -8.9 ps and the index -2.3 ps (the second build: -9.0 and -21.2 ps at that stage), but
+no level has been routed or signed off from it. A third clean build, from `65beddf`, was stopped before its
 partitions closed ([record](runs/clean_build_3.rst)) and is superseded. The sign-off figures
 below are the second build's. The throughput target is met on the committed workload (559
 cycles per block) and missed on other streams of the same generators (up to 590 and 615), with
@@ -102,9 +103,9 @@ the present RTL, whose layouts are not built.
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
 | Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; survivors 29 and 96 proven equivalent (`make mutant-proofs`) | sign-off `mutants`, [mutant survivors](runs/mutant_survivors.rst) |
-| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | sign-off `mutants` |
-| Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants` |
-| Coverage, lines and branches | 90% | top 99.4% and 98.8%, lane 99.2% and 98.4%, index 99.7% and 99.6% | sign-off `coverage` |
+| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL (survivors 5 and 92) | `signoff run --only mutants` at `f1941cf` with the changed `registers` case, [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 on the present RTL (survivors 8, 13 and 18) | `signoff run --only mutants` at `f1941cf`, [mutant survivors](runs/mutant_survivors.rst) |
+| Coverage, lines and branches | 90% | top 99.4% and 98.8% (second clean build), lane 99.5% and 98.9%, index 99.7% and 99.5% (present RTL at `f1941cf`) | sign-off `coverage` |
 | Lane cells | 22,000 estimated, 44,000 in the limits, 66,000 allowed in synthesis | 78,001 synthesized at `f1941cf`, buffers and ties aside (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
 | Index cells | 21,000 estimated, 42,000 in the limits, 63,000 allowed in synthesis | 79,948 synthesized at `f1941cf` (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
 | Top cells (partitions as black boxes) | 10,000 estimated, 20,000 in the limits, 30,000 allowed in synthesis | 29,835 in a trial synthesis at `edac692` (passes by 165); the sign-off check needs the partitions' views, not built for this RTL | [synthesis trials](runs/synthesis_mapping_1.rst) |
@@ -208,7 +209,8 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   specification's 44,000 and 42,000). A register that holds its value costs its flop and two or
   three gates a bit in this kit, and most flops hold. The largest units were rewritten so that a
   held bit maps to one gate; the changes keep the ports cycle for cycle in all twelve bench runs,
-  and the lane then placed at -8.8 ps against -59.6 ps before. ABC's area mapping and the kit's
+  and after the tree stage's repair the lane reads -8.9 ps and the index -2.3 ps, against -9.0 and
+  -21.2 ps in the second clean build. ABC's area mapping and the kit's
   smallest drive strengths took about 9,000 cells more but placed the lane at least 31 ps slower,
   and were reverted ([record](runs/synthesis_mapping_1.rst)). Clock gates inserted in synthesis
   took about 11,000 cells off each partition in trial synthesis. In a trial of the lane through
