@@ -805,3 +805,11 @@ serves first and when the emitter reads a bank, which the specification leaves f
 earlier survivors 15 and 20. This was read from the RTL and not proven. Mutant 8 is the survivor
 described above. Coverage at f1941cf: lane 99.5% of lines and 98.9% of branches, index 99.7% and
 99.5%.
+
+The top's draw on the same RTL ran in CI on a clean clone of ``41a752c`` (``--only
+lock,design,bench,mutants,coverage -j 6``, ``build/signoff/lti_top.ci``): 29 of 30 and 19 of 20,
+survivors 29 and 105. Mutant 29 is the one that ``make mutant-proofs`` proves equivalent, and the
+proofs all pass on this RTL, top96 included. Mutant 96 is caught in this draw. Mutant 105 is new:
+``used[macro]`` inverted in one copy of the logic that forms lane 1's fill ``chosen`` bits
+(``rtl/lti_lane_fill.sv`` line 161). Which word of the beat that copy serves was not traced, and
+no test catches it yet, so it stays listed.
