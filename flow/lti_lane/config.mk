@@ -33,8 +33,9 @@ export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-export DIE_AREA = 0 0 128.52 204.93
-export CORE_AREA = 0.54 0.54 127.98 204.39
+# 128.52 x 194.40 um, 720 rows, for 54% utilization of the core after placement
+export DIE_AREA = 0 0 128.52 194.4
+export CORE_AREA = 0.54 0.54 127.98 193.86
 export MACRO_PLACEMENT_TCL = $(LTI_SCRIPTS)/lti_lane_macros.tcl
 export MACRO_PLACE_HALO = 2.16 1.08
 export MACRO_ROWS_HALO_X = 2.16

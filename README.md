@@ -26,7 +26,10 @@ Since the second build the RTL has also changed for a lane hang on malformed blo
 under held output ([record](runs/page_pool_review.rst)). The present RTL passes the bench, the
 four-state simulation, the fuzz cases and the drop case, and after the tree stage's repair the
 lane reads -8.9 ps and the index -2.3 ps (the second build: -9.0 and -21.2 ps at that stage), but
-no level has been routed or signed off from it. A third clean build, from `65beddf`, was stopped before its
+no level has been routed or signed off from it. With fewer cells the lane's core fell to 51.4%
+utilization after placement, against the 54% planned, so the flow now gives the lane a 128.52 x
+194.40 um outline (from 204.93 um); the top's crossbar band grows by 10.5 um, and the index's
+outline and the port budgets were not derived again. A third clean build, from `65beddf`, was stopped before its
 partitions closed ([record](runs/clean_build_3.rst)) and is superseded. The sign-off figures
 below are the second build's. The throughput target is met on the committed workload (559
 cycles per block) and missed on other streams of the same generators (up to 590 and 615), with
