@@ -257,5 +257,12 @@ ties aside) against 66,000, where the RTL before the changes gave 90,746. The la
 -8.8 ps with one failing endpoint (``make lane-place FLOW_THREADS=4``, ``make lane-report``),
 against -59.6 ps and -0.1 ns in the second clean build. After the tree stage and its repair
 (``make lane-cts FLOW_THREADS=4``, ``make lane-report STAGE=4_cts``) it read -8.9 ps and -0.12 ns
-on 45 endpoints, where the second clean build read -9.0 ps and -0.05 ns. Routing, closure and
-sign-off were not run on this RTL.
+on 45 endpoints, where the second clean build read -9.0 ps and -0.05 ns. Its global route
+(``make lane-route``) ended with no overflow, at +0.04 ps of setup and +10 ps of hold after the
+stage's repair; its detailed route was stopped unfinished.
+
+In the 128.52 x 204.93 um outline the reduced lane filled 51.4% of its core after placement, under
+the floorplan check's window for the 54% planned (52% to 62%), so the outline became 128.52 x
+194.40 um (``a522dd0``). There it filled 54.1% and placed at -41.8 ps and -1.78 ns on 96 endpoints,
+the worst from the parser's position into the checker. The tree stage, routing, closure and
+sign-off were not run in the new outline.

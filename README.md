@@ -28,8 +28,10 @@ four-state simulation, the fuzz cases and the drop case, and after the tree stag
 lane reads -8.9 ps and the index -2.3 ps (the second build: -9.0 and -21.2 ps at that stage), but
 no level has been routed or signed off from it. With fewer cells the lane's core fell to 51.4%
 utilization after placement, against the 54% planned, so the flow now gives the lane a 128.52 x
-194.40 um outline (from 204.93 um); the top's crossbar band grows by 10.5 um, and the index's
-outline and the port budgets were not derived again. A third clean build, from `65beddf`, was stopped before its
+194.40 um outline (from 204.93 um), at 54.1%; the top's crossbar band grows by 10.5 um, and the
+index's outline and the port budgets were not derived again. In the smaller outline the lane
+placed at -41.8 ps and -1.78 ns (parser position into the checker), against -8.8 ps in the larger
+one; its tree stage was not run there. A third clean build, from `65beddf`, was stopped before its
 partitions closed ([record](runs/clean_build_3.rst)) and is superseded. The sign-off figures
 below are the second build's. The throughput target is met on the committed workload (559
 cycles per block) and missed on other streams of the same generators (up to 590 and 615), with
@@ -144,11 +146,11 @@ checks that the committed cases match their generator, runs the malformed-input 
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation, the flat scripts' fail case and
-the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `0a843ce` with an empty `HOME`, passed 18 of 18 steps in 29
-minutes; the run before, on `b1a1fb7` (the parser fix, before `make fuzz`), passed 17 of 17 in 24
-minutes, its top-level mutant draw catching 29 of 30 and 19 of 20 (survivors 29 and 96, both proven
-equivalent): the lane's synthesis and
-placement and the four-state simulation run side by side.
+the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `a522dd0` with an empty `HOME`, passed 19 of 19 steps in 39
+minutes, the new step being `make index-release-drop`; its top-level mutant draw caught 29 of 30
+and 19 of 20 (survivors 29 and 105). The run before, on `41a752c`, failed only the floorplan check
+(lane utilization 51.4% in the old outline). The lane's synthesis and placement and the four-state
+simulation run side by side.
 
 | Target | What it does |
 |---|---|
