@@ -792,7 +792,8 @@ A flat session takes about 5 minutes and 4.7 GB with ideal clocks, and about 20 
 with propagated clocks (run record "First flat timing across the three levels"). A flat budget over
 all lane buses took 45 minutes on the second clean build (``build/flat_after_lane``, beside the
 top's release run). ``make flat-check`` shows on a small three-level case that the scripts fail on a
-missing or wrong SPEF, on a partition that no path leaves and on a partition limit of 10 ps.
+missing or wrong SPEF, on a partition that no path leaves, on negative slack (core_clk cut to 60 ps)
+and on a partition limit of 10 ps. Flat timing fails on any negative setup or hold slack.
 
 Not checked
 -----------

@@ -507,10 +507,11 @@ rebudget-check:
 
 # The budget check on a hand-written measurement (it must pass the good budgets and fail the tight ones), then
 # both scripts on a small three-level case: they must pass on it, and fail on a missing SPEF, on a
-# SPEF of another netlist, on a partition that no path leaves and on a tightened clock limit.
+# SPEF of another netlist, on a partition that no path leaves, on a core_clk period that no path meets
+# and on a tightened clock limit.
 FLAT_CASE := $(FLAT_OUT)/case
 flat_case = $(MAKE) --no-print-directory FLAT_OUT=$(FLAT_OUT)/case_$(1) FLAT_TOP=$(FLAT_CASE)/top \
-  FLAT_LANE=$(FLAT_CASE)/lane FLAT_INDEX=$(FLAT_CASE)/$(2) FLAT_CONSTRAINTS=tests/cases/flat/case \
+  FLAT_LANE=$(FLAT_CASE)/lane FLAT_INDEX=$(FLAT_CASE)/$(2) FLAT_CONSTRAINTS=tests/cases/flat/$(or $(3),case) \
   FLAT_MODES=func FLAT_CORNERS=slow
 
 flat-check:
@@ -528,10 +529,13 @@ flat-check:
 	grep -q "^FLAT ERROR .* loaded drivers without parasitics at SS" $(FLAT_OUT)/case_foreign.log
 	! $(call flat_case,tied,index_tied) flat-timing > $(FLAT_OUT)/case_tied.log 2>&1
 	grep -q "^FLAT func SS setup u_index -> top none" $(FLAT_OUT)/case_tied.log
+	! $(call flat_case,short,index,short) flat-timing > $(FLAT_OUT)/case_short.log 2>&1
+	grep -q "^FLAT func SS setup whole -[0-9.]* ps FAIL" $(FLAT_OUT)/case_short.log
+	grep -q "^FLAT ERROR negative slack at func SS" $(FLAT_OUT)/case_short.log
 	! $(call flat_case,tight,index) flat-clocks CLOCK_PARTITION_PS=10 > $(FLAT_OUT)/case_tight.log 2>&1
 	grep -q "^CLOCK SS core_clk partition u_lane0 .* limit 10 FAIL" $(FLAT_OUT)/case_tight.log
 	$(call flat_case,ports,index) port-slack PORT_LEVEL=index PORT_SDC=tests/cases/flat/case_partition.sdc > $(FLAT_OUT)/case_ports.log 2>&1
 	grep -q "^PORT SS index output d_out [0-9.]* ps" $(FLAT_OUT)/case_ports.log
 	! $(call flat_case,ports_tied,index_tied) port-slack PORT_LEVEL=index PORT_SDC=tests/cases/flat/case_partition.sdc > $(FLAT_OUT)/case_ports_tied.log 2>&1
 	grep -q "^PORT SS index output d_out none" $(FLAT_OUT)/case_ports_tied.log
-	@echo "flat_check: both scripts passed the good case and failed the four bad ones, the budget script failed on the missing SPEF, the port slack script failed on the tied output, and the budget check failed on a budget above the room"
+	@echo "flat_check: both scripts passed the good case and failed the five bad ones, the budget script failed on the missing SPEF, the port slack script failed on the tied output, and the budget check failed on a budget above the room"

@@ -16,19 +16,24 @@ dict set members top [concat [dict get $members top] [all_inputs] [all_outputs]]
 
 # One line a figure. A group that holds no path fails, because a crossing or a level that
 # times nothing means the netlists or the constraints do not fit together.
-set failed 0
+set empty 0
+set violated 0
 proc figure {check label paths} {
-  global mode corner_name failed
+  global mode corner_name empty violated
   if {![llength $paths]} {
     puts "FLAT $mode $corner_name $check $label none"
-    set failed 1
+    set empty 1
     return
   }
   set path [lindex $paths 0]
   set slack [get_property $path slack]
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  puts [format "FLAT %s %s %s %s %.1f ps" $mode $corner_name $check $label $slack]
+  set verdict [expr {$slack < 0 ? "FAIL" : "PASS"}]
+  if {$slack < 0} {
+    set violated 1
+  }
+  puts [format "FLAT %s %s %s %s %.1f ps %s" $mode $corner_name $check $label $slack $verdict]
   puts "  from $start"
   puts "  to   $end"
 }
@@ -56,7 +61,12 @@ foreach check {setup hold} {
   }
 }
 
-if {$failed} {
+if {$empty} {
   puts "FLAT ERROR an empty path group at $mode $corner_name"
+}
+if {$violated} {
+  puts "FLAT ERROR negative slack at $mode $corner_name"
+}
+if {$empty || $violated} {
   exit 1
 }
