@@ -49,8 +49,10 @@ throughput-variants: $(BENCH_BIN)
 	exit $$status
 
 # INDEX ALONE: DROP AFTER A RELEASE
-# A block that waits for a finished block's pages with the output ready, then held. Before the bank
-# counted a releasing block among those that hold pages, the held run dropped one record.
+# A block that waits for a finished block's pages with the output ready, then held, and a block that
+# waits behind a finished block of 24 pages while the output runs only until that block's last beat.
+# Before the bank counted a releasing block among those that hold pages, both held runs dropped one
+# record.
 INDEX_UNIT_RTL := rtl/lti_pkg.sv rtl/lti_index.sv rtl/lti_index_bank.sv rtl/lti_emitter.sv rtl/lti_insert_queue.sv \
   rtl/lti_page_pool.sv rtl/lti_ram_1r1w_64x64m.sv rtl/lti_ram_1rw_256x64.sv tb/macros/fakeram_256x64.v tb/macros/fakeregfile_64x64.v
 
@@ -61,6 +63,8 @@ index-release-drop:
 	build/unit/release/Vlti_index_release_tb +ready | grep -q '^TEST PASS'
 	build/unit/release/Vlti_index_release_tb | grep -E '^(DROP|TEST)'
 	build/unit/release/Vlti_index_release_tb | grep -q '^TEST PASS'
+	build/unit/release/Vlti_index_release_tb +reopen | grep -E '^(DROP|TEST)'
+	build/unit/release/Vlti_index_release_tb +reopen | grep -q '^TEST PASS'
 
 # MALFORMED INPUT PROBE
 # Blocks made malformed from compressed log text, each followed by a good block, against the model.

@@ -57,3 +57,19 @@ The reader also found the specification's deadlock argument missing the step whe
 the oldest (the older block's own pages then become finished pages), and the record's statement
 that output back-pressure alone still never drops a record under the proposal contradicted by both
 cases above.
+
+Reopened output
+---------------
+
+The same one-cycle drop shows with a larger finished block. A block of 384 records in bank 0 (24
+pages) finishes with ``m_axis_tready`` low, a block of 200 records takes the other eight pages and
+waits, and the output runs only until the first packet's last beat. The ``+reopen`` run of
+``tb/unit/lti_index_release_tb.sv`` gives, on the bank before the fix (``edac692^``) and on the
+present one:
+
+.. code-block:: text
+
+   before fix   DROP cycle=1818 banks=00000001 free=24    TEST FAIL: a record dropped after the finished block's release
+   present      LAST BEAT cycle=2384 slot=0, drops=0      TEST PASS
+
+``make index-release-drop`` runs it beside the two earlier runs.

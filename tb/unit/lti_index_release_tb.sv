@@ -63,12 +63,47 @@ module lti_index_release_tb;
     end
   endtask
 
+  // REOPENED OUTPUT
+  // A finished block of 384 records holds 24 pages, a block of 200 records takes the other eight and
+  // waits. The output runs until the first packet's last beat and is held again from the next cycle.
+  task automatic reopened();
+    logic last_seen;
+    for (int n = 0; n < 384; n++) record(0, 1, n);
+    markers(1, 2);
+    repeat (20) @(negedge clk);
+    fork
+      for (int n = 0; n < 200; n++) record(0, 0, n);
+      begin
+        repeat (800) @(negedge clk);
+        $display("before release cycle=%0d free=%0d held0=%0d held2=%0d drops=%0d", cycle, dut.g_bank[0].u_bank.free_count,
+                 dut.g_bank[0].u_bank.held[0], dut.g_bank[0].u_bank.held[2], drops);
+        m_axis_tready = 1;
+        do begin
+          last_seen = m_axis_tvalid && m_axis_tlast;
+          @(negedge clk);
+        end while (!last_seen);
+        m_axis_tready = 0;
+      end
+    join
+    markers(0, 1);
+    repeat (300) @(negedge clk);
+    m_axis_tready = 1;
+  endtask
+
   initial begin
     ins_valid = '0; ins_lane = '0; ins_data = '0; m_axis_tready = $test$plusargs("ready");
     for (int p = 0; p < 8; p++) for (int l = 0; l < 4; l++) credit[p][l] = INS_CREDITS;
     repeat (5) @(negedge clk);
     rst = 0;
     repeat (5) @(negedge clk);
+    if ($test$plusargs("reopen")) begin
+      reopened();
+      repeat (400) @(negedge clk);
+      $display("END cycle=%0d drops=%0d beats=%0d free=%0d", cycle, drops, beats, dut.g_bank[0].u_bank.free_count);
+      if (drops != 0) $display("TEST FAIL: a record dropped after the finished block's release");
+      else $display("TEST PASS");
+      $finish;
+    end
     // finished block on lane 1 (slot 2): 17 records in bank 0, two pages
     for (int n = 0; n < FIN_RECORDS; n++) record(0, 1, n);
     markers(1, 2);

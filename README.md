@@ -159,7 +159,7 @@ simulation run side by side.
 | `make bench BENCH_RUNS="workload errors"` | builds the testbench in Verilator and runs the named runs |
 | `make xcheck` | four-state simulation of the elaborated RTL in Icarus |
 | `make throughput-variants` | the bench on four other workload and hot-bank streams (`tests/cases/variants`), which the RTL misses at 587 to 615 cycles per block; outside CI |
-| `make index-release-drop` | the index alone: a block waiting for a finished block's pages, with the output ready and then held; neither may drop a record (the held run dropped one before the fix after the second clean build) |
+| `make index-release-drop` | the index alone: a block waiting for a finished block's pages, with the output ready, held, and reopened only until the finished block's last beat; none may drop a record (both held runs dropped one before the bank counted a releasing block as holding pages) |
 | `make fuzz` | 20 cases of 80 malformed blocks, made from compressed log text by byte flips, truncation, inserted 0xFF runs, moved raw lengths, rewritten tokens, long length extensions and random payloads, each followed by a good block, in the bench against the model (`FUZZ_SEEDS`); a case with one wrong expectation must fail |
 | `make mutant-proofs` | equivalence proofs of mutant survivors against the RTL, each beside a caught mutant that its proof must refuse |
 | `make scan-shift LEVEL=lane` | shifts a pattern through every scan chain of a level's netlist (`NETLIST=`, default its placed database) |
