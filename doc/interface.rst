@@ -128,11 +128,18 @@ in beat ``k / 16`` at byte position ``k mod 16``. Unused bytes of the last beat 
 byte with literal and match length nibbles, extension bytes of 255, literals, a two-byte little
 endian offset). The last sequence has literals only.
 
-Blocks are handed to the lowest-numbered lane that is enabled, free and holds an index slot. The
-engine keeps taking blocks as long as some lane can accept one, so ``s_axis_tready`` falls between
-packets when every lane is busy, when output back-pressure holds all index slots, and while the
-engine is disabled. Within a packet, ``s_axis_tready`` can also fall for a few cycles when the
-lane's input buffer is full.
+Blocks are handed to the lowest-numbered lane that is enabled, free and holds an index slot. A
+lane is free once it has decoded its previous block (``STATUS[7:4]``). Each lane has two index
+slots. A slot is returned when its block's last beat enters the two-beat output buffer in front of
+``m_axis``, so with ``m_axis_tready`` low the engine can take up to two blocks more than its eight
+slots when one-beat packets wait in that buffer.
+
+The engine keeps taking blocks as long as some lane can accept one, so ``s_axis_tready`` falls
+between packets when every lane is busy, when output back-pressure holds all index slots, and while
+the engine is disabled. Within a packet, ``s_axis_tready`` can also fall for a few cycles when the
+lane's input buffer is full, and until the lane has passed the text of its previous block to its
+tokenizer, which lasts as long as the index holds that block's tokens back for a busy bank, for
+pages or for the output.
 
 Decoding and errors
 -------------------
@@ -199,17 +206,21 @@ The lane splits the decoded text of a good block into tokens.
 
 * A byte is a delimiter when its bit is set in the 256-bit delimiter map (bit ``b`` for byte value
   ``b``). A token is a maximal run of non-delimiter bytes.
-* A *token start* is a position whose previous byte is a delimiter, or byte 0 of the block.
+* A *token start* is the first byte of a token: a non-delimiter byte that is byte 0 of the block
+  or follows a delimiter.
 * An ISO-8601 timestamp is ``DDDD-DD-DDTDD:DD:DD``, then optionally ``.`` and 1 to 9 digits, then
   optionally ``Z`` or a sign (``+`` or ``-``) with ``DD:DD``. ``D`` is any ASCII digit, and no
   field is range checked. The longest form is 35 bytes.
 * An epoch timestamp is exactly 10 or 13 digits, then optionally ``.`` and 1 to 9 digits.
-* At a token start, the longest ISO form that matches there is taken when the byte after it is a
-  delimiter or the end of the block. Otherwise the same is tried for the epoch form. A recognized
-  timestamp is one token, whatever delimiters it contains, and is never split. Each form is
-  recognized only while its enable in ``TSFMT`` is set.
+* At a token start, the longest ISO form that matches there and is followed by a delimiter or the
+  end of the block is taken. Otherwise the longest epoch form that matches there and is followed by
+  a delimiter or the end of the block is taken. A recognized timestamp is one token, whatever
+  delimiters it contains, and is never split. Each form is recognized only while its enable in
+  ``TSFMT`` is set.
 * Any other token longer than ``MAX_TOKEN_BYTES`` (32) is split into pieces of 32 bytes from its
-  start, the last piece holding the rest. Every piece of a split token has the split flag set.
+  start, the last piece holding the rest. Each piece is hashed over its own bytes and recorded as a
+  token of its own, at the offset of its own first byte. Every piece of a split token has the split
+  flag set.
 * The kind of an ordinary token or piece is *number* when all its bytes are ASCII digits and
   *word* otherwise.
 * The hash is CRC-32C (polynomial 0x1EDC6F41 reflected, initial value and final XOR 0xFFFFFFFF)
@@ -387,7 +398,9 @@ to read-only registers have no effect. Registers are reset by ``core_rst_n``.
      - ``STATUS``
      - RO, W1C
      - 0x00000001
-     - [0] idle, [1] configuration error (sticky, write 1 to clear), [7:4] lane busy
+     - [0] idle, [1] configuration error (sticky, write 1 to clear), [7:4] lane busy: the lane has
+       been given a block and has not finished decoding it. A decoded block that waits for the
+       index or the output does not count.
    * - 0x000C
      - ``TSFMT``
      - RW
@@ -402,25 +415,27 @@ to read-only registers have no effect. Registers are reset by ``core_rst_n``.
      - ``BLOCKS_IN``
      - RO
      - 0
-     - Blocks taken from ``s_axis``
+     - Blocks taken from ``s_axis``, counted as the header is passed to a lane
    * - 0x0034
      - ``BLOCKS_OUT``
      - RO
      - 0
-     - Index packets sent on ``m_axis``
+     - Index packets sent on ``m_axis``, counted as the last beat of the packet is taken
    * - 0x0038
      - ``BLOCK_ERRORS``
      - RO
      - 0
-     - Blocks that ended with an error
+     - Blocks that ended with an error, counted as the lane ends the block
    * - 0x003C
      - ``DROPPED``
      - RO
      - 0
-     - Posting records dropped
+     - Posting records dropped, counted as each is dropped, including records of blocks that then
+       end with an error
 
-The delimiter map resets to bytes 0x00 to 0x20, 0x7F and ``! " & ' ( ) , / : ; < = > ? [ \ ] { | }``.
-The counters wrap at 32 bits.
+Bits outside the named fields read 0, and writes to them are ignored. The delimiter map resets to
+bytes 0x00 to 0x20, 0x7F and ``! " & ' ( ) , / : ; < = > ? [ \ ] { | }``. The counters wrap at 32
+bits.
 
 **Enables.** Clearing ``CTRL[0]`` stops the dispatcher from starting another block. A packet in
 progress is taken to its end, and blocks already taken are finished and sent. A lane whose enable
@@ -450,7 +465,9 @@ out of reset.
        register access pending on the register port is performed once after the reset ends.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles and 4 ``core_clk`` cycles
-     - Clears the register port's request and acknowledge state. Blocks and registers are kept.
+     - Clears the register port's request and acknowledge state. ``csr_ack`` is low from the second
+       ``reg_clk`` edge of the reset, and unknown before that edge at power-up. Blocks and
+       registers are kept.
 
 Register access across a core reset:
 

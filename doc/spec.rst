@@ -410,9 +410,10 @@ only its own queue and never blocks another lane in that bank. Four lanes offer 
 descriptors per cycle to a bank that takes one, so this loop does not lower the rate below the
 staging loop's.
 
-A lane needs a slot credit to take a block, and the emitter returns it after the block's last
-beat. Output back-pressure therefore reaches ``s_axis_tready``, and no block can start in a slot
-that still holds an unsent block. Two slots let a lane decode one block while the other is sent.
+A lane needs a slot credit to take a block, and the emitter returns it when the block's last beat
+enters the two-beat output buffer in front of ``m_axis``. Output back-pressure therefore reaches
+``s_axis_tready``, and no block can start in a slot that still holds an unsent block. Two slots let
+a lane decode one block while the other is sent.
 
 Descriptor path
 ---------------
