@@ -466,7 +466,8 @@ out of reset.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles and 4 ``core_clk`` cycles
      - Clears the register port's request and acknowledge state. ``csr_ack`` is low from the second
-       ``reg_clk`` edge of the reset, and unknown before that edge at power-up. Blocks and
+       ``reg_clk`` edge of the reset. Before that edge it can fall as in the handshake but cannot
+       rise, and at power-up it is unknown. Blocks and
        registers are kept.
 
 Register access across a core reset:
