@@ -30,14 +30,14 @@ budgets and the placements are set by committed files.
    * - Lane
      - ``lti_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 128.52 x 204.93
+     - 128.52 x 194.40
      - M1 to M5
      - M5
      - ``lti_lane_func.sdc``, ``lti_lane_rebudget.sdc``
    * - Index
      - ``lti_index``
      - ``u_index``
-     - 540.00 x 76.68
+     - 540.00 x 70.20
      - M1 to M6
      - M6
      - ``lti_index_func.sdc``, ``lti_index_rebudget.sdc``
@@ -49,7 +49,8 @@ budgets and the placements are set by committed files.
      - M9
      - ``lti_top_func.sdc``
 
-The SDC files are in ``constraints/``. Each level also has a shift-mode SDC (``lti_LEVEL_shift.sdc``).
+The outlines are those of the present flow. The second clean build's lane was 128.52 x 204.93 um
+and its index 540.00 x 76.68 um, and the figures below are that build's. The SDC files are in ``constraints/``. Each level also has a shift-mode SDC (``lti_LEVEL_shift.sdc``).
 The flow, the closure, sign-off and the hand-off all read a partition's mission SDC followed by its
 rebudget SDC (the flow through ``lti_LEVEL_flow.sdc``, which sources both), so the partitions are
 built to the budgets that are handed off.

@@ -65,10 +65,11 @@ the tree as the flow builds it put the latest flop at 445.5 ps at SS, against th
 inside a partition (``runs/lti_lane_clock_gates_1.rst``).
 
 Each level's die area goal is its outline at RTL freeze, rounded up: 128.52 x 204.93 um for the
-lane, 540.0 x 76.68 um for the index and 545.4 x 340.2 um for the top. The lane's RTL changes for
-fewer cells left its core at 51.4% after placement, against the 54% planned, so its outline is
-now 128.52 x 194.40 um and the top's crossbar band is 10.5 um taller (see Floorplan). The index's
-outline and the port budgets were not derived again for the smaller cell counts. The top's
+lane, 540.0 x 76.68 um for the index and 545.4 x 340.2 um for the top. The RTL changes for fewer
+cells left the lane's core at 51.4% after placement and the index's at 48.0%, against the 54% and
+52% planned, so their outlines are now 128.52 x 194.40 um and 540.0 x 70.20 um, and the top's
+crossbar band takes the 17.0 um that they give up (see Floorplan). The port budgets were not
+derived again for the smaller outlines. The top's
 bands, the lane row and the port budgets are all derived from these outlines, so a level that
 outgrows its outline reopens the floorplan of the levels around it. Cells and flops per unit are
 listed under Unit sizes. The token buffer size moves the cell count by under 2% (see Token
@@ -1208,7 +1209,7 @@ on their utilization targets, and the top on the partitions and its aspect ratio
      - M1 to M5
    * - Index
      - 320 x 61
-     - 540.0 x 76.68
+     - 540.0 x 70.20
      - M1 to M6
    * - Top
      - 330 x 205
@@ -1282,10 +1283,10 @@ Top
        channels of 8.64 um (4 x 128.52 + 3 x 8.64 = 540.0 um wide); the macro placer puts each
        origin on a 0.048 um step, so the placed channels are 8.616, 8.664 and 8.616 um
    * - Crossbar band
-     - 52.65
+     - 59.13
      - staging stations, register port, reset synchronizers and the configuration registers
    * - Index
-     - 76.68
+     - 70.20
      - ``u_index``
    * - South strip
      - 6.21

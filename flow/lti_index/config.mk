@@ -29,8 +29,8 @@ export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-export DIE_AREA = 0 0 540.0 76.68
-export CORE_AREA = 0.54 0.54 539.46 76.14
+export DIE_AREA = 0 0 540.0 70.2
+export CORE_AREA = 0.54 0.54 539.46 69.66
 export MACRO_PLACEMENT_TCL = $(LTI_SCRIPTS)/lti_index_macros.tcl
 export MACRO_PLACE_HALO = 2.16 1.08
 export MACRO_ROWS_HALO_X = 2.16

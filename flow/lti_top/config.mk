@@ -37,8 +37,8 @@ export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-# 545.4 x 340.2 um (1.60:1). North strip 8.1 um, lanes 194.4 um, crossbar band about 52 um,
-# index 76.68 um, south strip 6.2 um. The index, 540 um wide with its 1.08 um halo, sets the die's width.
+# 545.4 x 340.2 um (1.60:1). North strip 8.1 um, lanes 194.4 um, crossbar band about 59 um,
+# index 70.2 um, south strip 6.2 um. The index, 540 um wide with its 1.08 um halo, sets the die's width.
 export DIE_AREA = 0 0 545.4 340.2
 export CORE_AREA = 1.08 1.08 544.32 339.12
 export MACRO_PLACEMENT_TCL = $(LTI_SCRIPTS)/lti_top_macros.tcl
