@@ -673,6 +673,14 @@ def case_resets():
     return blocks, Config(), []
 
 
+# RESET BEFORE AN ACKNOWLEDGE
+# A few blocks after the register sweep show that the engine runs after its many core resets.
+def case_reset_ack():
+    writer = LogWriter(seed=43, rare=0.1)
+    blocks = [good_block(0x0D000000 + index, writer.text(1024), pad_seed=index) for index in range(8)]
+    return blocks, Config(), []
+
+
 # PAGE POOL
 def case_pagepool():
     rng = random.Random(41)
@@ -734,6 +742,7 @@ CASES = {
     "repeat": case_repeat,
     "registers": case_registers,
     "resets": case_resets,
+    "reset_ack": case_reset_ack,
     "pagepool": case_pagepool,
 }
 

@@ -956,7 +956,7 @@ module lti_tb;
             fail_repeated("csr_ack after a port reset", $sformatf("csr_ack rises for a request (raised at %0.3f ns, %s) that met the register port reset of %0.3f to %0.3f ns, before csr_req was seen low",
                            raise_time, raise_time > reg_reset_time ? "during the reset" : "before the reset", reg_reset_time, reg_release_time));
           end
-          if (!core_rst_n && (core_reset_reg_edges > 3 || req_new_in_core_reset)) begin
+          if (!core_rst_n && (core_reset_reg_edges > 1 || req_new_in_core_reset)) begin
             fail($sformatf("csr_ack rises %0d reg_clk edges into a core reset", core_reset_reg_edges));
           end
         end
@@ -1166,7 +1166,11 @@ module lti_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // With nothing in flight there is no progress to wait for, so the hang timer starts here.
   task automatic send_until(int limit);
+    if (outstanding == 0) begin
+      progress_cycle = cycle;
+    end
     send_limit = limit;
     while (send_block < limit && send_block < block_count) begin
       @(posedge core_clk);
@@ -1305,6 +1309,7 @@ module lti_tb;
     case (test_name)
       "registers": run_registers();
       "resets": run_resets();
+      "reset_ack": run_reset_ack();
       default: run_traffic();
     endcase
   end
@@ -1531,6 +1536,7 @@ module lti_tb;
     check_configuration_rules();
     core_reset_sweep();
     held_ack_across_core_reset();
+    ack_window_sweep();
     reg_reset_sweep();
     both_resets_sweep();
     registers_traffic();
@@ -1650,10 +1656,12 @@ module lti_tb;
         expected = 32'hFFFF_FFFF;
       end else if (ack_edge > release_edge) begin
         expected = value;
-      end else if (ack_edge <= assert_edge + 3) begin
+      end else if (ack_edge <= assert_edge) begin
         expected = CTRL_RESET;
       end else begin
-        expected = 32'hFFFF_FFFF;
+        fail($sformatf("CTRL write acknowledged at reg_clk edge %0d of a core reset held over edges 1 to %0d (offset %0d ns)",
+                       ack_edge - assert_edge, release_edge - assert_edge, step));
+        expected = CTRL_RESET;
       end
       if (!lost) begin
         reg_expect(REG_CTRL, CTRL_MASK, expected,
@@ -1868,6 +1876,176 @@ module lti_tb;
     wait_drained("lanes 1 and 3");
     reg_write(REG_CTRL, config_mem[config_count - 1][31:0]);
 
+    send_until(block_count);
+    finish_traffic_figures();
+  endtask
+
+  // RESET IN THE LAST CYCLE BEFORE AN ACKNOWLEDGE
+  // Each trial first times a CTRL access without a reset, then repeats it after a whole number of
+  // reg_clk cycles that brings core_clk back to nearly the same phase, and asserts core_rst_n
+  // between the two reg_clk edges before the edge at which csr_ack rose in the timed access.
+  localparam logic [31:0] ACK_WINDOW_CTRL = 32'h0000_0041;
+  localparam int ACK_WINDOW_OFFSETS = 8;
+  localparam int ACK_WINDOW_SHIFTS = 4;
+  localparam int CORE_PHASE_BINS = 4;
+
+  real core_rise_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_rise_time = $realtime;
+  end
+
+  // Shortest reg_clk interval that returns core_clk to within 12 ps of its phase
+  function automatic int phase_repeat_cycles();
+    for (int cycles = 8; cycles < 1000; cycles++) begin
+      real drift;
+      drift = cycles * REG_PERIOD_NS - core_period_ns * $floor(cycles * REG_PERIOD_NS / core_period_ns + 0.5);
+      if (drift < 0.012 && drift > -0.012) begin
+        return cycles;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic ack_window_trial(bit write, real offset_ns, int repeat_cycles, output bit pending, output int core_bin);
+    logic [31:0] data;
+    logic [31:0] expected;
+    longint timed_edge;
+    longint ack_edge;
+    longint assert_edge;
+    longint release_edge;
+    string access;
+    string trial;
+    real phase;
+    int latency;
+    bit lost;
+
+    access = "read";
+    if (write) begin
+      access = "write";
+    end
+
+    // Timed access
+    reg_edge();
+    timed_edge = reg_edges;
+    csr_raise(write, REG_CTRL, ACK_WINDOW_CTRL);
+    csr_wait_ack(data, lost);
+    latency = int'(reg_edges - timed_edge);
+    csr_drop();
+    if (lost || latency < 2) begin
+      fail($sformatf("timed %s of CTRL was lost or acknowledged at once", access));
+      pending = 1'b0;
+      core_bin = 0;
+      return;
+    end
+    while (reg_edges < timed_edge + repeat_cycles) begin
+      reg_edge();
+    end
+
+    // Same access with the reset before its acknowledge
+    fork
+      begin
+        #((latency - 1) * REG_PERIOD_NS - 0.1 + offset_ns);
+        assert_edge = reg_edges;
+        phase = $realtime - core_rise_time;
+        core_reset_pulse();
+        release_edge = reg_edges;
+      end
+      begin
+        csr_raise(write, REG_CTRL, ACK_WINDOW_CTRL);
+        csr_wait_ack(data, lost);
+        ack_edge = reg_edges;
+        csr_drop();
+      end
+    join
+    core_bin = int'($floor(phase * CORE_PHASE_BINS / core_period_ns)) % CORE_PHASE_BINS;
+    pending = ack_edge > assert_edge;
+    trial = $sformatf("%s of CTRL with a core reset %0.2f ns before the timed acknowledge, %0.3f ns after a core_clk edge", access,
+                      REG_PERIOD_NS - offset_ns, phase);
+
+    if (lost) begin
+      fail($sformatf("%s was lost", trial));
+    end else if (pending && ack_edge <= release_edge) begin
+      fail($sformatf("%s is acknowledged at reg_clk edge %0d of the reset, held over edges 1 to %0d", trial, ack_edge - assert_edge,
+                     release_edge - assert_edge));
+    end
+
+    // A pending write runs after the reset, and a pending read returns the value after it
+    expected = pending == write ? ACK_WINDOW_CTRL : CTRL_RESET;
+    if (write) begin
+      reg_expect(REG_CTRL, CTRL_MASK, expected, pending ? {trial, ", pending"} : {trial, ", acknowledged before the reset"});
+    end else if ((data & CTRL_MASK) != expected) begin
+      fail($sformatf("%s returns %08h, expected %08h", trial, data, expected));
+    end
+    shadow_ctrl = write && pending ? ACK_WINDOW_CTRL : CTRL_RESET;
+  endtask
+
+  task automatic ack_window_sweep();
+    int repeat_cycles;
+    int pending_count [2];
+    int trial_count [2];
+    logic [ACK_WINDOW_OFFSETS-1:0] offset_hit [2];
+    logic [CORE_PHASE_BINS-1:0] phase_hit [2];
+
+    repeat_cycles = phase_repeat_cycles();
+    if (repeat_cycles == 0) begin
+      fail($sformatf("no reg_clk interval returns core_clk of %0.3f ns to its phase", core_period_ns));
+      return;
+    end
+    pending_count = '{0, 0};
+    trial_count = '{0, 0};
+    offset_hit = '{'0, '0};
+    phase_hit = '{'0, '0};
+
+    // Offsets across the whole reg_clk cycle, each at four core_clk phases
+    for (int write = 1; write >= 0; write--) begin
+      for (int index = 0; index < ACK_WINDOW_OFFSETS; index++) begin
+        for (int shift = 0; shift < ACK_WINDOW_SHIFTS; shift++) begin
+          real offset_ns;
+          bit pending;
+          int core_bin;
+          offset_ns = 0.05 + index * (REG_PERIOD_NS - 0.1) / (ACK_WINDOW_OFFSETS - 1);
+          if (write == 0) begin
+            reg_write(REG_CTRL, ACK_WINDOW_CTRL);
+          end
+          repeat (shift) reg_edge();
+          ack_window_trial(1'(write), offset_ns, repeat_cycles, pending, core_bin);
+          trial_count[write]++;
+          if (pending) begin
+            pending_count[write]++;
+            offset_hit[write][index] = 1'b1;
+            phase_hit[write][core_bin] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // The sweep must have met every offset and core_clk phase with a request still pending
+    for (int write = 0; write < 2; write++) begin
+      string accesses;
+      accesses = "reads";
+      if (write) begin
+        accesses = "writes";
+      end
+      $display("INFO test=%s: %0d of %0d %s met the reset before their acknowledge", test_name, pending_count[write], trial_count[write],
+               accesses);
+      for (int index = 0; index < ACK_WINDOW_OFFSETS; index++) begin
+        if (!offset_hit[write][index]) begin
+          fail($sformatf("no %s were pending at a core reset at point %0d of the last reg_clk cycle", accesses, index));
+        end
+      end
+      for (int bin = 0; bin < CORE_PHASE_BINS; bin++) begin
+        if (!phase_hit[write][bin]) begin
+          fail($sformatf("no %s were pending at a core reset in quarter %0d of the core_clk cycle", accesses, bin));
+        end
+      end
+    end
+    reg_write(REG_CTRL, CTRL_RESET);
+  endtask
+
+  task automatic run_reset_ack();
+    ack_window_sweep();
+    configure();
     send_until(block_count);
     finish_traffic_figures();
   endtask
