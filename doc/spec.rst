@@ -1479,12 +1479,20 @@ and idle, so a configuration write never meets a block in flight.
 
 Across a core reset the port follows two rules.
 
-* The ``reg_clk`` copy of the core reset withholds ``csr_ack`` and keeps an unacknowledged
-  request pending, so it runs once after the reset ends.
+* The core reset clears the acknowledge synchronizer as it asserts, as the register port reset
+  does, so a done from before the reset never raises ``csr_ack``. Its registered ``reg_clk`` copy
+  then withdraws the request until the reset has ended, so an unacknowledged request runs once
+  after it.
 * An acknowledged request keeps ``csr_ack`` high through a core reset until ``csr_req`` falls, and
   it is hidden from the core side until then. Without this, a requester that holds ``csr_req``
   high after ``csr_ack`` would see its write run again after the reset, with whatever data it then
   drives.
+
+A core reset that asserts within a setup time of a ``reg_clk`` edge clears ``done_seen`` while
+``csr_ack`` samples it. That flop can then go metastable and settle either way, so in a window of
+a few picoseconds the access may still be acknowledged at that edge and its write lost. The
+register port reset has the same window. No check covers it, since the crossing check does not
+judge reset assertion.
 
 Scan
 ----
@@ -1607,9 +1615,14 @@ own, once.
        and in traffic, a header held while disabled, and lane enables. A ``CTRL`` write meets a core
        reset, a register port reset and both together, in 1 ns steps from before the request to
        after its acknowledge, so every cycle of the transfer is hit. An acknowledged write held
-       across a core reset is not run again, and a pending one runs once. The case's own
-       delimiter map (written from ``DELIM7`` down) holds bytes in every ``DELIM`` word, 0x85 to
-       0xF7 among them, and its text uses them.
+       across a core reset is not run again, and a pending one runs once. A write of 0x41 and a
+       read of ``CTRL`` are each timed without a reset and then repeated after 29 ``reg_clk``
+       cycles, when ``core_clk`` is back within 11 ps of its phase, with a core reset at 8 points
+       across the last ``reg_clk`` cycle before the timed acknowledge, each at four ``core_clk``
+       phases. A pending write must read back after the reset, and a pending read must return
+       the value after it. ``+test=reset_ack`` runs this sweep alone, outside the twelve runs.
+       The case's own delimiter map (written from ``DELIM7`` down) holds bytes in every ``DELIM``
+       word, 0x85 to 0xF7 among them, and its text uses them.
    * - resets
      - each reset alone and both together at the minimum length in traffic, with a packet leaving
        and with one arriving. After every release a register read is raised in the first

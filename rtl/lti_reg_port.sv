@@ -3,7 +3,8 @@ module lti_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst,          // synchronous, active high
   input  logic        reg_rst_sync_n,   // reset synchronizer output
-  input  logic        core_in_reset,    // reg_clk copy of the core reset
+  input  logic        core_rst_sync_n,  // core reset, reg_clk synchronizer output
+  input  logic        core_in_reset,    // registered from core_rst_sync_n
 
   // REQUESTER
   input  logic        csr_req,
@@ -23,6 +24,7 @@ module lti_reg_port (
 );
 
   logic request_seen;
+  logic done_clear_n;
   logic done_seen;
   logic request_previous;
   logic wait_low;
@@ -40,9 +42,16 @@ module lti_reg_port (
     end
   end
 
+  // ACKNOWLEDGE SYNCHRONIZER
+  // Either reset clears the synchronizer as soon as it asserts. A done from
+  // before a core reset could otherwise reach done_seen at the first reg_clk
+  // edge of the reset, before core_in_reset is set, and acknowledge a write
+  // that the reset then undoes.
+  assign done_clear_n = reg_rst_sync_n & core_rst_sync_n;
+
   lti_sync u_done_sync (
     .clk   (reg_clk),
-    .rst_n (reg_rst_sync_n),
+    .rst_n (done_clear_n),
     .d     (core_done),
     .q     (done_seen)
   );
@@ -64,8 +73,7 @@ module lti_reg_port (
   // core_request falls when csr_ack rises, so the core side never sees an
   // acknowledged request again, even across a core reset. A core reset while the
   // request is pending withdraws it, and it is raised again once the reset has
-  // ended and the core's done has fallen, so a done from before the reset is
-  // never taken as the acknowledge.
+  // ended and the core's done has fallen.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       core_request <= 1'b0;

@@ -444,22 +444,23 @@ module lti_top
   logic                        engine_idle;
 
   lti_reg_port u_reg_port (
-    .reg_clk        (reg_clk),
-    .reg_rst        (reg_rst),
-    .reg_rst_sync_n (reg_rst_sync_n),
-    .core_in_reset  (core_in_reset),
-    .csr_req        (csr_req),
-    .csr_we         (csr_we),
-    .csr_addr       (csr_addr[15:2]),
-    .csr_wdata      (csr_wdata),
-    .csr_ack        (csr_ack),
-    .csr_rdata      (csr_rdata),
-    .core_request   (core_request),
-    .core_we        (core_we),
-    .core_word      (core_word),
-    .core_wdata     (core_wdata),
-    .core_done      (core_done),
-    .core_rdata     (core_rdata)
+    .reg_clk         (reg_clk),
+    .reg_rst         (reg_rst),
+    .reg_rst_sync_n  (reg_rst_sync_n),
+    .core_rst_sync_n (core_rst_reg_sync_n),
+    .core_in_reset   (core_in_reset),
+    .csr_req         (csr_req),
+    .csr_we          (csr_we),
+    .csr_addr        (csr_addr[15:2]),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_rdata       (csr_rdata),
+    .core_request    (core_request),
+    .core_we         (core_we),
+    .core_word       (core_word),
+    .core_wdata      (core_wdata),
+    .core_done       (core_done),
+    .core_rdata      (core_rdata)
   );
 
   // The output skid buffer holds a beat only while m_axis_tvalid is high.
