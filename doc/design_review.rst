@@ -30,7 +30,7 @@ placement and IR runs are recorded in runs/.
      - Serious
      - A two-beat fill buffer writes any two words whose macros differ from the output word's, so
        the fill keeps 16 bytes per cycle.
-     - ratio3 (link busy at most 140 cycles per block)
+     - ratio3 (each block holds the link at most 140 cycles)
    * - DR-3
      - ``req``, ``200`` and ``INFO`` share logical bank 3. Four lanes on consecutive blocks of one
        stream send 26% of all tokens to that bank, and every lane needs at least 585 cycles per
@@ -176,7 +176,8 @@ pairs were added. Rows without a draw number come from earlier draws.
 * Small blocks of the ``errors`` and ``timestamps`` runs go to each lane in turn, because the
   dispatcher would give most of them to lane 0.
 * The ``timestamps`` input runs at 30% of cycles, below the decoder's rate.
-* ``literals`` and ``ratio3`` judge their throughput figures against 560 and 140 cycles.
+* ``literals`` and ``ratio3`` judge their throughput figures against 560 and 140 cycles,
+  ``ratio3`` for each block.
 
 .. list-table:: Mutant survivors
    :header-rows: 1
@@ -218,10 +219,12 @@ pairs were added. Rows without a draw number come from earlier draws.
        match stops one piece early. Words that start with a match of offset below 8 and end with
        the head of a match that reads the history take two cycles instead of one.
      - Killed by literals (top 94), whose blocks of such words give 581 cycles per block
-   * - Fill ``used[macro]`` inverted where a word is chosen (lane 1)
-     - The fourth word of a beat pair is written a cycle later, with the same data. The ratio3
-       link figure rises from 99 to 108 cycles per block, under the limit of 140.
-     - Survives (earlier draw). Performance only, within every stated limit.
+   * - Fill ``used[macro]`` inverted where word 3 is chosen (lane 1)
+     - Word 3 waits until its beat is the head, with the same data. While the decoder writes a
+       word every cycle the fill writes one word per cycle, and a block at 3:1 holds the link 149
+       cycles instead of 100. The mean over the run only rose from 99 to 108.
+     - Killed by ratio3 (top 105), which now bounds each block's link time and ends with 16
+       blocks whose output runs a word per cycle
    * - Aligner ``pick_window``, the match 0 test inverted for byte 7, lane 0 and rotation 7 (lane 3)
      - Byte 7 reads as zero where it replicates byte 0 and byte 0 ends a match of offset 8n + 1,
        and takes the first match's window byte 7 on top of its own byte otherwise.

@@ -1556,8 +1556,9 @@ own, once.
        words that each start with a 4-byte match of offset below 8 and end with the head of a
        match that reads the history. Fails above 560 cycles per block.
    * - ratio3
-     - 16 blocks compressed to 3:1. Fails when the link is busy more than 140 cycles per block,
-       so that four blocks pass in 560 cycles.
+     - 16 blocks of log text compressed to 3:1, then 16 blocks at 3:1 whose output runs a word per
+       cycle while their packet comes in, four on each lane. Fails when any block holds the link
+       more than 140 cycles, so that four blocks pass in 560 cycles.
    * - hotbank
      - 16 blocks whose frequent tokens share logical bank 3. Load per physical bank and cycles per
        block are reported. Fails above 560 cycles per block.

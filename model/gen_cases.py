@@ -471,7 +471,39 @@ def case_ratio3():
     texts = log_blocks(writer, 16, 4096, 3.2, 5.0)
     blocks = [good_block(0x03000000 + index, text, lz4_block.compress_to_ratio(text, 3.0))
               for index, text in enumerate(texts)]
+    for index, (text, comp) in enumerate(steady_blocks(random.Random(29))):
+        blocks.append(good_block(0x03000100 + index, text, comp))
     return blocks, Config(), []
+
+
+def steady_blocks(rng, count=16, match=31):
+    """Blocks at 3:1 in which nothing holds the decoder's output, so that the output write takes a
+    history macro in nearly every cycle while the packet comes in. After a lead of eight words, each
+    sequence is one new 8-byte word and a match that reads the history at a multiple of 8 bytes."""
+    letters = b"abcdefghijklmnopqrstuvwxyz"
+
+    def word():
+        return bytes(rng.choice(letters) for _ in range(7)) + b" "
+
+    blocks = []
+    for _ in range(count):
+        text = bytearray(b"".join(word() for _ in range(8)))
+        pending = bytearray(text)
+        comp = bytearray()
+        while len(text) + 8 + match + 16 <= 4096:
+            literal = word()
+            pending += literal
+            text += literal
+            offset = 8 * rng.randrange(6, min(len(text) // 8, 64))
+            comp += lz4_block.encode_sequence(bytes(pending), offset, match)
+            pending = bytearray()
+            for _ in range(match):
+                text.append(text[-offset])
+        tail = bytes(rng.choice(letters + b"    ") for _ in range(4096 - len(text)))
+        text += tail
+        comp += lz4_block.encode_sequence(bytes(pending) + tail)
+        blocks.append((bytes(text), bytes(comp)))
+    return blocks
 
 
 # HOT BANK

@@ -1450,6 +1450,8 @@ module lti_tb;
 
   task automatic finish_traffic_figures();
     longint link_cycles;
+    longint longest_link;
+    int longest_block;
     longint rate_sum;
     int rate_blocks;
 
@@ -1470,16 +1472,26 @@ module lti_tb;
           fail($sformatf("literals take %0d cycles per block, more than %0d", steady_cycles_per_block(), BLOCK_CYCLES_MAX));
         end
       end
-      // At 3:1 four blocks must pass the link in the time that four lanes take for them
+      // At 3:1 four blocks must pass the link in the time that four lanes take for them. The bound
+      // holds for each block, because a lane that needs longer does so in all four instances, and an
+      // average over the run would hide one slow lane.
       "ratio3": begin
         link_cycles = 0;
+        longest_link = 0;
+        longest_block = 0;
         for (int block = 0; block < block_count; block++) begin
           link_cycles += last_in_cycle[block] - header_cycle[block] + 1;
+          if (last_in_cycle[block] - header_cycle[block] + 1 > longest_link) begin
+            longest_link = last_in_cycle[block] - header_cycle[block] + 1;
+            longest_block = block;
+          end
         end
         $display("FIGURE ratio3_link_busy_cycles_per_block %0d", int'(link_cycles / block_count));
+        $display("FIGURE ratio3_link_busy_cycles_max %0d", longest_link);
         $display("FIGURE ratio3_cycles_per_block %0d", steady_cycles_per_block());
-        if (link_cycles > longint'(LINK_CYCLES_MAX) * block_count) begin
-          fail($sformatf("the link is busy %0d cycles per block at 3:1, more than %0d", int'(link_cycles / block_count), LINK_CYCLES_MAX));
+        if (longest_link > LINK_CYCLES_MAX) begin
+          fail($sformatf("block %0d id %08h on lane %0d holds the link %0d cycles at 3:1, more than %0d", longest_block,
+                         block_mem[block_start[longest_block]][31:0], block_lane_out[longest_block], longest_link, LINK_CYCLES_MAX));
         end
       end
       "errors", "timestamps": begin
