@@ -811,5 +811,156 @@ lock,design,bench,mutants,coverage -j 6``, ``build/signoff/lti_top.ci``): 29 of 
 survivors 29 and 105. Mutant 29 is the one that ``make mutant-proofs`` proves equivalent, and the
 proofs all pass on this RTL, top96 included. Mutant 96 is caught in this draw. Mutant 105 is new:
 ``used[macro]`` inverted in one copy of the logic that forms lane 1's fill ``chosen`` bits
-(``rtl/lti_lane_fill.sv`` line 161). Which word of the beat that copy serves was not traced, and
-no test catches it yet, so it stays listed.
+(``rtl/lti_lane_fill.sv`` line 161). It is traced below, and ``ratio3`` now catches it.
+
+Top survivor 105, the fill's fourth word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the draw's ``mutants/mutated.v`` the select bit 105 is XORed into the ``used`` bit that lane 1's
+fill looks up for word 3, the high word of the second beat (``next_beat[127:64]``). The lookup index
+is bits 1:0 of ``base_word + 2 * beat_index + 3``, and the inverted bit feeds the one term that sets
+both ``chosen[3]`` and ``done_next[3]``. Words 0 to 2 keep their own, unchanged terms.
+
+.. code-block:: text
+
+   assign _009994_ = _009993_ + 2'h3;                        // word 3's address
+   assign _000137_ = _009994_[1] ? _000136_[1] : _000136_[0]; // used[macro]
+   assign _097271_ = _010040_ ^ _097321_[105];               // _010040_ = _000137_
+   assign _010043_ = ! _097271_;
+   assign _010044_ = _010038_ && _010043_;                   // writes != 2
+   assign _010048_ = _010044_ && _010047_;                   // not the output word's macro
+
+The four candidate words have consecutive addresses, so they always lie in four different macros,
+and ``used`` never holds word 3's macro when word 3 is tested. The term is always true in the RTL
+and always false in the mutant, which therefore never writes word 3 from the second beat. The word
+waits until its beat becomes the head and is written there as word 1, with the same row and data.
+No word is skipped or written twice, no macro takes two words in a cycle, and the history holds the
+same bytes when the decoder reads them. Only the cycle of the write moves, so the mutant is not
+equivalent, but it shows only in the timing of ``s_axis_tready``.
+
+The timing is the fault of DR-2 in the design review. While the decoder writes an output word in
+every cycle, that write holds one macro, and without word 3 the fill writes one word per cycle
+instead of two. The lane returns input credits at half rate, and ``s_axis_tready`` falls in every
+other cycle of the packet. In ``ratio3`` lane 1's four blocks held the link 129 to 148 cycles
+instead of 91 to 106, but the check took the average over all 16 blocks, which rose only from 99
+to 108 against the bound of 140.
+
+No case alone can catch the mutant under that check. A fill at half rate at most doubles the link
+time of one lane's blocks, and one lane's blocks move the run's average by a quarter of their
+change. We therefore changed both the check and the case.
+
+* ``ratio3`` fails when any block holds the link more than 140 cycles, and it reports the longest
+  (``FIGURE ratio3_link_busy_cycles_max``). All four lanes are one design, so a lane that needs
+  longer for a block at 3:1 needs it in every instance, and four blocks then no longer pass in 560
+  cycles.
+* ``ratio3`` ends with 16 blocks at 3.05:1 (C = 1,345, 86 link beats) in which nothing holds the
+  decoder's output, so that it writes a word in nearly every cycle of the packet. After a lead of
+  eight words, each sequence is one new 8-byte word and a 31-byte match at a multiple of 8 bytes.
+  The dispatcher gives four of them to each lane.
+
+We simulated the draw's mutated netlist with the draw's bench arguments (``+verilator+seed+1
++verilator+rand+reset+1 +test=ratio3 +period_ns=0.943 +signoff_mutant=N``), in a bench built with
+the draw's Verilator command and the changed testbench.
+
+.. code-block:: text
+
+   FIGURE ratio3_link_busy_cycles_per_block 110
+   FIGURE ratio3_link_busy_cycles_max 149
+   BENCH FAIL test=ratio3 t=4866.352 ns: block 17 id 03000101 on lane 1 holds the link 149 cycles at 3:1, more than 140
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ratio3``
+     - Netlist
+     - Mean link cycles
+     - Longest
+     - New blocks, lane 1
+     - Result
+   * - before
+     - unmutated (``N`` = 150)
+     - 99
+     - 106
+     -
+     - BENCH PASS
+   * - before
+     - mutant 105
+     - 108
+     - 148
+     -
+     - BENCH PASS (BENCH FAIL with the new check)
+   * - after
+     - unmutated (``N`` = 150)
+     - 99
+     - 106
+     - 100
+     - BENCH PASS
+   * - after
+     - mutant 105
+     - 110
+     - 149
+     - 149
+     - BENCH FAIL
+
+The "before" rows are the committed case, and the new check alone already fails the mutant on its
+block 9 (148 cycles). The new blocks give each lane four blocks that fail it, all at 149 cycles
+on lane 1. To reach the other lanes, a local copy of the RTL inverted the same term in one lane's
+fill at a time, chosen at run time, and was built with the changed bench. ``ratio3`` fails with
+it in each lane, and passes with no lane changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed lane
+     - Mean link cycles
+     - Longest block
+     - Result
+   * - none
+     - 99
+     - 106
+     - BENCH PASS
+   * - 0
+     - 110
+     - 149 (block 4)
+     - BENCH FAIL
+   * - 1
+     - 110
+     - 149 (block 17)
+     - BENCH FAIL
+   * - 2
+     - 110
+     - 152 (block 14)
+     - BENCH FAIL
+   * - 3
+     - 110
+     - 149 (block 23)
+     - BENCH FAIL
+
+All twelve runs pass on the RTL (``make build/bench/obj/Vlti_tb THREADS=4``, each run with
+``+period_ns=0.943``). The workload still gives 559 cycles per block, literals 500, hotbank 558 and
+repeat 298. ``ratio3`` gives a mean of 99 and a longest block of 106 link cycles, and its cycles per
+block fell from 577 to 554 because the new blocks decode faster than the log text. The run takes
+0.9 s instead of 0.5 s.
+
+The RTL's own fill does not keep 16 bytes per cycle either. From about the 21st beat of a packet,
+when the decoder's output starts, the link stalls for one cycle after every four or five beats in
+every ``ratio3`` block (a monitor in a local copy of the bench printed each stalled beat), so a
+block of 86 link beats holds the link about 100 cycles. That is within the bound, but below the
+rate that the specification gives for the two-beat fill buffer. A cycle model of the word selection
+with four input credits shows the same rate, with the buffer often holding a single beat when one
+of its two words meets the output write. This was not traced in the RTL.
+
+Sign-off's check on the changed bench and case draws the same 30 and 20 mutants, and catches 29
+of 30 and 20 of 20, mutant 105 with ``ratio3``. Survivor 29 is the one that ``make mutant-proofs``
+proves equivalent. Coverage is 2,722 of 2,735 lines and 889 of 897 branches.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 190 s
+   PASS  coverage     3 of 3 items passed, 222 s
+   PASS  mutants      2 of 2 items passed, 760 s
+           note: survivor 29 (all): rtl/lti_lz4_aligner.sv:255: ... in the logic of u_lane3.u_front.u_aligner.pick_window
+
+The run was ``signoff run signoff/lti_top.toml --only lock,design,bench,mutants,coverage -j 4
+--out build/signoff/top_mut105``. The lane's and the index's draws, gate-level simulation and the
+other sign-off checks were not run on this change, and ``make mutant-proofs`` was not run again.

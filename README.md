@@ -107,7 +107,7 @@ the present RTL, whose layouts are not built.
 | Cycles per 4 KB block, sustained log workload | at most 560 | 559 (other seeds of the generator up to 590, and hot-bank streams up to 615: a miss, [record](runs/throughput_variants.rst)) | bench run `workload` in every sign-off run, which fails above 560 |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
-| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 105 new and not yet traced | `signoff run --only mutants` in CI on `41a752c`, [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 105 caught by `ratio3` since its per-block link bound | `signoff run --only mutants` with the changed `ratio3`, [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL (survivors 5 and 92) | `signoff run --only mutants` at `f1941cf` with the changed `registers` case, [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 on the present RTL (survivors 8, 13 and 18) | `signoff run --only mutants` at `f1941cf`, [mutant survivors](runs/mutant_survivors.rst) |
 | Coverage, lines and branches | 90% | top 99.4% and 98.8% (second clean build), lane 99.5% and 98.9%, index 99.7% and 99.5% (present RTL at `f1941cf`) | sign-off `coverage` |
@@ -307,9 +307,14 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
 - Clock gates. No register bank is gated in this release, and the design has no clock gate cell.
 - Mutant survivors on the RTL with fewer cells. The index draw's new survivors 13 and 18 change,
   from a reading of the RTL that was not proven, only which lane a bank serves first and when the
-  emitter reads a bank. The top draw's new survivor 105 (lane 1's fill, one copy of the
-  ``chosen`` logic) was not traced and no test catches it. The notes below are on the earlier
-  draws ([record](runs/mutant_survivors.rst)).
+  emitter reads a bank. The top draw's survivor 105 (lane 1's fill writes the fourth word of a
+  beat pair only once its beat is the head) halves the fill while the decoder writes every cycle. The `ratio3` run now bounds
+  each block's link time and catches it. The notes below are on the earlier draws
+  ([record](runs/mutant_survivors.rst)).
+- Fill rate. While the decoder writes every cycle, the link stalls one cycle after every four or
+  five beats of a packet, so the fill keeps about 13 bytes per cycle, not the specification's 16.
+  The blocks of `ratio3` still hold the link at most 106 cycles against 140. The cause was not traced in
+  the RTL ([record](runs/mutant_survivors.rst)).
 - Mutant survivors. The index draw's survivors 15 and 20 change only packet timing, the order of
   posting words and the drops of blocks that overflow a bank beside others, which the
   specification leaves free, so no check at the ports can fail them and they are not equivalent.
