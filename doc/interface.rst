@@ -128,11 +128,17 @@ in beat ``k / 16`` at byte position ``k mod 16``. Unused bytes of the last beat 
 byte with literal and match length nibbles, extension bytes of 255, literals, a two-byte little
 endian offset). The last sequence has literals only.
 
-Blocks are handed to the lowest-numbered lane that is enabled, free and holds an index slot. The
-engine keeps taking blocks as long as some lane can accept one, so ``s_axis_tready`` falls between
-packets when every lane is busy, when output back-pressure holds all index slots, and while the
-engine is disabled. Within a packet, ``s_axis_tready`` can also fall for a few cycles when the
-lane's input buffer is full.
+Each block is handed to the lowest-numbered lane that was enabled, free and held an index slot in
+the cycle before the port took its header. The engine keeps taking blocks as long as some lane can
+accept one, so ``s_axis_tready`` falls between packets when every lane is busy, when output
+back-pressure holds all index slots, and while the engine is disabled. Within a packet,
+``s_axis_tready`` can also fall for a few cycles when the lane's input buffer is full.
+
+Each lane holds ``SLOT_CREDITS`` (2) index slots, and a slot is returned when the last beat of its
+block's index packet enters the two-beat output buffer in front of ``m_axis``. With all lanes
+enabled and ``m_axis_tready`` held low from an empty engine, the port therefore takes exactly ten
+header-only packets (C = 0, each sent back as a one-beat index packet with a header error). It
+takes no header while the held slots leave no lane that could start it.
 
 Decoding and errors
 -------------------
@@ -423,8 +429,10 @@ The delimiter map resets to bytes 0x00 to 0x20, 0x7F and ``! " & ' ( ) , / : ; <
 The counters wrap at 32 bits.
 
 **Enables.** Clearing ``CTRL[0]`` stops the dispatcher from starting another block. A packet in
-progress is taken to its end, and blocks already taken are finished and sent. A lane whose enable
-is clear gets no new block. ``STATUS[0]`` is 1 when no block is held anywhere in the engine.
+progress is taken to its end, and blocks already taken are finished and sent. A header that the
+port takes is always started, so a packet whose header meets the write either waits at its header
+or is taken whole. A lane whose enable is clear gets no new block. ``STATUS[0]`` is 1 when no
+block is held anywhere in the engine.
 
 **Configuration writes.** ``TSFMT`` and ``DELIM0`` to ``DELIM7`` can be written only while
 ``CTRL[0]`` is 0 and ``STATUS[0]`` is 1. A write to them at any other time is dropped and sets

@@ -84,9 +84,12 @@ Partition ports are registered on the inside, and top ports are registered in th
 A boundary path is therefore one flop, one wire and one flop.
 
 * **Dispatcher (top).** A two-entry skid buffer takes ``s_axis``. The header's lengths are
-  checked before anything is written. The dispatcher gives the packet to the lowest-numbered lane
-  that is enabled, not busy and holds a slot credit, and forwards it at one beat per cycle on that
-  lane's ``cin`` port against the lane's input credits.
+  checked before anything is written. As the port takes a header, the dispatcher gives the packet
+  the lowest-numbered lane that was enabled, not busy and held a slot credit in the cycle before,
+  when the port's ready was formed, and counts that lane as busy and its slot as taken at once.
+  The lane rides with the header through the skid buffer, so a header never waits there for a
+  lane, and the port takes a header only while a lane is left for it. The packet is forwarded at
+  one beat per cycle on that lane's ``cin`` port against the lane's input credits.
 * **Lane fill.** The lane writes the compressed block into its history so that it ends at byte
   4,160, word aligned. The decoder writes output from byte 0 upwards and reads compressed bytes
   ahead of it (LZ4 in-place decoding). A two-beat fill buffer keeps the link at 16 bytes per
@@ -715,25 +718,26 @@ from a whole level, so the totals differ from the flow's own synthesis of the sa
      - 13,918
      - 13,957
    * - Top
-     - 32,691
-     - 31,760
-     - -2.8%
-     - 5,558
-     - 5,558
+     - 31,700
+     - 31,723
+     - +0.1%
+     - 5,574
+     - 5,574
 
-The lane and index figures are from commit ``f1941cf`` and the top's from ``54c79e1``, whose top
-RTL is unchanged since. All counts here include the buffers of ABC's speed script.
+The lane and index figures are from commit ``f1941cf``, and the top's from the RTL that reserves a
+lane as the input port takes a header (see Data flow). All counts here include the buffers of
+ABC's speed script.
 
 Flops agree within 1% at every level. A flop keeps its register's hierarchical name through
 flattening, so the flow's netlist also gives flops per unit (the flat column below). Registers
 that synthesis merged across a unit boundary keep one name, which moves up to about 90 flops
 between the index's pools and its slot logic. The combinational cells of the flat netlist carry no
 unit name, so cells per unit are known only from the hierarchical run, whose level totals lie
-2.8% to 11.3% from the flow's.
+0.1% to 11.3% from the flow's.
 
 The count tables below are written by ``make unit-sizes`` (``build/unit_sizes/unit_sizes.rst``),
-the lane's and the index's at commit ``f1941cf`` and the top's at commit ``54c79e1``, with the flat
-flops from the flow's synthesis of the same RTL. The table
+the lane's and the index's at commit ``f1941cf`` and the top's with the lane reserved at the input
+port, with the flat flops from the flow's synthesis of the same RTL. The table
 after each gives what this specification plans for every unit and why the unit holds what it
 does. A planned flop count is the sum of the registers that this specification names for the unit.
 
@@ -1018,14 +1022,14 @@ Top
      - Flops, flat
    * - Input skid
      - 1
-     - 1,104
-     - 261
-     - 261
+     - 1,137
+     - 269
+     - 269
    * - Dispatcher
      - 1
-     - 2,453
-     - 550
-     - 550
+     - 2,437
+     - 558
+     - 558
    * - Crossbar stations (staging and arbiters)
      - 8
      - 22,841
@@ -1038,7 +1042,7 @@ Top
      - 84
    * - Registers (CSR), core side
      - 1
-     - 2,745
+     - 2,690
      - 472
      - 472
    * - Output skid
@@ -1053,14 +1057,14 @@ Top
      - 10
    * - Top ports and partition wiring
      - 1
-     - 40
+     - 41
      - 8
      - 8
    * - Standard cells
      -
-     - 31,755
-     - 5,558
-     - 5,558
+     - 31,718
+     - 5,574
+     - 5,574
    * - Black boxes (partitions)
      -
      - 5
@@ -1068,12 +1072,12 @@ Top
      -
    * - Total as the flow counts
      -
-     - 31,760
+     - 31,723
      -
      -
    * - Flow synthesis, flat
      -
-     - 32,691
+     - 31,700
      -
      -
 
@@ -1084,12 +1088,13 @@ Top
      - Plan
      - What the cells and flops do
    * - Input skid
-     - two entries of 129 bits, 258 flops
+     - two entries of 133 bits (data, ``tlast`` and the reserved lane), 266 flops
      - Three more flops hold the valid and ready state. The cells select the output entry.
    * - Dispatcher
      - a fill register per lane, 512 data flops
-     - The lanes' valid and last bits, input credit counters, slot credit counts and the packet
-       state take the other 38. The cells check the header and pick the lowest free lane.
+     - The lanes' valid and last bits, input credit counters, slot credit counts, the lanes
+       eligible and claimed in the cycle before and the packet state take the other 46. The cells
+       check the header and pick the lowest free lane.
    * - Crossbar stations (staging and arbiters)
      - two 48-bit staging entries per lane and bank (``DSC_CREDITS``), 3,072 flops
      - Each station adds its output flop to the index (51 flops), the entry counts, the insert
@@ -1609,7 +1614,13 @@ own, once.
        after its acknowledge, so every cycle of the transfer is hit. An acknowledged write held
        across a core reset is not run again, and a pending one runs once. The case's own
        delimiter map (written from ``DELIM7`` down) holds bytes in every ``DELIM`` word, 0x85 to
-       0xF7 among them, and its text uses them.
+       0xF7 among them, and its text uses them. With the output held, lane 0 alone takes a block
+       and the one-beat block "ab cd" into its two slots, and the header offered behind them must
+       wait for 3,000 cycles. Of 24 header-only packets on all lanes exactly ten are taken. A write
+       of 0xF0 to ``CTRL`` meets a header offered 0 to 23 ``core_clk`` cycles after ``csr_req``
+       rises. The header must wait, or its whole packet must be taken with ``STATUS`` showing busy,
+       and a ``TSFMT`` write meanwhile is dropped. A ``STATUS`` read that shows idle while the
+       engine is disabled fails if a block taken has not been sent.
    * - resets
      - each reset alone and both together at the minimum length in traffic, with a packet leaving
        and with one arriving. After every release a register read is raised in the first

@@ -658,7 +658,32 @@ def case_registers():
             word[offset] = 16 * high + 4
             texts[-1] += bytes(word)
     blocks = [good_block(0x0A000000 + index, text) for index, text in enumerate(texts)]
-    return blocks, config, ["delimiters without : / = and with _ @ 0x85 0xA7 0xD7 0xF7 and every byte 0x?4, epoch recognition only, lanes 0, 1 and 3"]
+    blocks += admission_blocks(config)
+    return blocks, config, ["delimiters without : / = and with _ @ 0x85 0xA7 0xD7 0xF7 and every byte 0x?4, epoch recognition only, lanes 0, 1 and 3",
+                            "blocks 0a1?xxxx are the admission groups: one lane's slots, header-only packets and the disable sweep"]
+
+
+# Blocks with bit 20 of block_id set, grouped by block_id[19:16]. Group 0 fills both slots of one lane
+# with a block and the one-beat block "ab cd" and offers a third, group 1 is header-only packets
+# (C = 0), and group 2 gives a streaming block and a probe block for each step of the disable sweep.
+HEADER_ONLY_PACKETS = 24
+DISABLE_SWEEP_STEPS = 24
+
+
+def admission_blocks(config):
+    writer = LogWriter(seed=53, rare=0.1)
+    rng = random.Random(53)
+    blocks = [good_block(0x0A100000, log_blocks(writer, 1, rng.randrange(100, 600), 1.5, 8.0, config)[0]),
+              good_block(0x0A100001, b"ab cd"),
+              good_block(0x0A100002, log_blocks(writer, 1, rng.randrange(500, 2000), 1.5, 8.0, config)[0])]
+    assert blocks[1].payload_beats == 1
+    for number in range(HEADER_ONLY_PACKETS):
+        blocks.append(Block(0x0A110000 + number, b"", 1 + 97 * number, comp_len=0))
+    for step in range(DISABLE_SWEEP_STEPS):
+        for number, (low, high) in enumerate([(800, 1600), (500, 2000)]):
+            text = log_blocks(writer, 1, rng.randrange(low, high), 1.5, 8.0, config)[0]
+            blocks.append(good_block(0x0A120000 + 2 * step + number, text, pad_seed=700 + 2 * step + number))
+    return blocks
 
 
 # RESETS

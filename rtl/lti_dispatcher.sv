@@ -10,11 +10,13 @@ module lti_dispatcher
   input  logic                  port_ready,
   input  logic                  port_last,
   output logic                  port_allow,
+  output logic [LANES-1:0]      port_lane,     // lane of a header taken in this cycle
 
   // HEAD OF THE SKID BUFFER
   input  logic                  head_valid,
   input  logic [127:0]          head_data,
   input  logic                  head_last,
+  input  logic [LANES-1:0]      head_lane,
   output logic                  head_ready,
 
   // ENABLES
@@ -42,41 +44,66 @@ module lti_dispatcher
   logic [LANES-1:0][SLOT_COUNT_BITS-1:0] slot_count;
   logic [LANES-1:0]           lane_has_beat_credit;
   logic [LANES-1:0]           lane_eligible;
-  logic [LANES-1:0]           first_eligible;
+  logic [LANES-1:0]           eligible_held;     // lanes left eligible in the cycle before
+  logic [LANES-1:0]           reserve_held;      // lane claimed in the cycle before
+  logic                       allow_moved;       // port_allow after a beat moves
+  logic                       allow_still;       // port_allow without one
   logic [LANES-1:0]           lane_target;
   logic [LANES-1:0]           beat_send;
-  logic [LANES-1:0]           lane_assign;
   logic                       in_packet;
   logic [LANES-1:0]           packet_lane;   // one-hot while in_packet
   logic                       header_send;
+  logic                       header_accept;
   logic                       input_between;
   logic                       input_between_next;
 
   // LANE SELECTION
+  // A lane claimed in the cycle before is counted as busy until its busy bit
+  // and slot count take the claim.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_has_beat_credit[lane] = cin_count[lane] != '0;
-      lane_eligible[lane] = engine_enable & lane_enable[lane] & ~lane_busy[lane] & (slot_count[lane] != '0);
+      lane_eligible[lane] = engine_enable & lane_enable[lane] & ~lane_busy[lane] & ~reserve_held[lane]
+                            & (slot_count[lane] != '0);
     end
   end
 
+  // LANE RESERVATION
+  // A header taken at the port claims its lane at once, so a header in the skid
+  // buffer always has a lane that can start it. The lane comes from the lanes
+  // that were eligible when the port's ready was formed, a cycle earlier, so an
+  // enable cleared in between cannot leave a taken header without a lane.
   always_comb begin
-    first_eligible = '0;
+    port_lane = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_eligible[lane]) begin
-        first_eligible = '0;
-        first_eligible[lane] = 1'b1;
+      if (eligible_held[lane]) begin
+        port_lane = '0;
+        port_lane[lane] = 1'b1;
       end
     end
   end
 
+  assign header_accept = port_valid & port_ready & input_between;
+
+  always_ff @(posedge core_clk) begin
+    eligible_held <= lane_eligible & ~(header_accept ? port_lane : '0);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      reserve_held <= '0;
+    end else begin
+      reserve_held <= header_accept ? port_lane : '0;
+    end
+  end
+
+  // DISPATCH
   // A header waits until its lane also holds an input credit, so the lane choice
   // does not depend on the input credits.
-  assign lane_target = in_packet ? packet_lane : first_eligible;
+  assign lane_target = in_packet ? packet_lane : head_lane;
   assign beat_send = {LANES{head_valid}} & lane_target & lane_has_beat_credit;
   assign head_ready = |beat_send;
   assign header_send = head_ready & ~in_packet;
-  assign lane_assign = header_send ? beat_send : '0;
   assign block_taken = header_send;
 
   // PACKET STATE
@@ -90,7 +117,7 @@ module lti_dispatcher
 
   always_ff @(posedge core_clk) begin
     if (header_send) begin
-      packet_lane <= first_eligible;
+      packet_lane <= head_lane;
     end
   end
 
@@ -134,7 +161,7 @@ module lti_dispatcher
     if (core_rst) begin
       lane_busy <= '0;
     end else begin
-      lane_busy <= (lane_busy | lane_assign) & ~lane_done;
+      lane_busy <= (lane_busy | reserve_held) & ~lane_done;
     end
   end
 
@@ -142,8 +169,8 @@ module lti_dispatcher
     for (int lane = 0; lane < LANES; lane++) begin
       if (core_rst) begin
         slot_count[lane] <= SLOT_COUNT_BITS'(SLOT_CREDITS);
-      end else if (lane_assign[lane] != slot_free[lane]) begin
-        if (lane_assign[lane]) begin
+      end else if (reserve_held[lane] != slot_free[lane]) begin
+        if (reserve_held[lane]) begin
           slot_count[lane] <= slot_count[lane] - 1'b1;
         end else begin
           slot_count[lane] <= slot_count[lane] + 1'b1;
@@ -170,6 +197,10 @@ module lti_dispatcher
     end
   end
 
-  assign port_allow = ~input_between_next | (|lane_eligible);
+  // The beat's handshake arrives late from the port, so both outcomes are
+  // formed from flops and the handshake only selects one.
+  assign allow_moved = ~port_last | (input_between ? |(lane_eligible & ~port_lane) : |lane_eligible);
+  assign allow_still = ~input_between | (|lane_eligible);
+  assign port_allow = (port_valid & port_ready) ? allow_moved : allow_still;
 
 endmodule

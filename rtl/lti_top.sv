@@ -89,6 +89,8 @@ module lti_top
   logic                      head_ready;
   logic [127:0]              head_data;
   logic                      head_last;
+  logic [LANES-1:0]          head_lane;
+  logic [LANES-1:0]          port_lane;
   logic                      input_allow;
   logic                      engine_enable;
   logic [LANES-1:0]          lane_enable;
@@ -104,8 +106,9 @@ module lti_top
   logic                      block_taken;
   logic                      between_packets;
 
+  // Every beat carries the lane reserved at the port, which only a header uses.
   lti_skid #(
-    .WIDTH (129)
+    .WIDTH (LANES + 129)
   ) u_input_skid (
     .clk       (core_clk),
     .rst         (top_rst),
@@ -113,10 +116,10 @@ module lti_top
     .in_allow  (input_allow),
     .in_valid  (s_axis_tvalid),
     .in_ready  (s_axis_tready),
-    .in_data   ({s_axis_tlast, s_axis_tdata}),
+    .in_data   ({port_lane, s_axis_tlast, s_axis_tdata}),
     .out_valid (head_valid),
     .out_ready (head_ready),
-    .out_data  ({head_last, head_data})
+    .out_data  ({head_lane, head_last, head_data})
   );
 
   lti_dispatcher u_dispatcher (
@@ -126,9 +129,11 @@ module lti_top
     .port_ready      (s_axis_tready),
     .port_last       (s_axis_tlast),
     .port_allow      (input_allow),
+    .port_lane       (port_lane),
     .head_valid      (head_valid),
     .head_data       (head_data),
     .head_last       (head_last),
+    .head_lane       (head_lane),
     .head_ready      (head_ready),
     .engine_enable   (engine_enable),
     .lane_enable     (lane_enable),
@@ -462,8 +467,8 @@ module lti_top
     .core_rdata     (core_rdata)
   );
 
-  // The output skid buffer holds a beat only while m_axis_tvalid is high.
-  assign engine_idle = between_packets & ~(|lane_busy) & ~(|cin_valid) & (&lane_idle)
+  // Each skid buffer holds a beat only while its output valid is high.
+  assign engine_idle = ~head_valid & between_packets & ~(|lane_busy) & ~(|cin_valid) & (&lane_idle)
                        & index_idle & (&station_empty) & ~m_axis_tvalid;
 
   lti_csr u_csr (

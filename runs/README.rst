@@ -484,6 +484,8 @@ Throughput on other streams of the workload and hot-bank generators, which misse
 block on several, is in :doc:`throughput_variants`, and its cause in :doc:`throughput_cause`.
 The review of the proposed page pool change, with a drop after a release in the present RTL, is in
 :doc:`page_pool_review`.
+The input's admission of headers that no lane could start, and the lane claim at the port that
+fixed it, are in :doc:`input_admission`.
 
 The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.
 

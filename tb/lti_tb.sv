@@ -17,6 +17,7 @@ module lti_tb;
   localparam int REG_RESET_CORE_CYCLES = 4;
   localparam int REG_RESET_REG_CYCLES = 4;
   localparam int BLOCK_CYCLES_MAX = 560;                 // per lane and 4 KB block
+  localparam int OUTPUT_BUFFER_BEATS = 2;                // in front of m_axis
   localparam int LINK_CYCLES_MAX = BLOCK_CYCLES_MAX / 4; // input link per block, four lanes
 
   // Register port read-back masks for the defined fields
@@ -43,6 +44,14 @@ module lti_tb;
   localparam int PLANNED_BIT = 23;
   localparam int RELAXED_BIT = 22;
   localparam int GROUP_LANES_BIT = 21;
+
+  // ADMISSION GROUPS
+  // Blocks of the registers case with bit 20 of block_id set, grouped by block_id[19:16]: one lane's
+  // slots, header-only packets, and a streaming block and a probe for each step of the disable sweep.
+  localparam int ADMISSION_BIT = 20;
+  localparam int ADMISSION_SLOTS = 0;
+  localparam int ADMISSION_HEADERS = 1;
+  localparam int ADMISSION_SWEEP = 2;
 
   // DUT PORTS
   logic         core_clk = 1'b0;
@@ -1102,6 +1111,11 @@ module lti_tb;
     forever begin
       reg_read(REG_STATUS, status);
       if (status[0]) begin
+        // Nothing can enter a disabled engine, so idle must mean that every block taken has been sent
+        if (!shadow_ctrl[0] && (outstanding > 0 || send_beat != 0)) begin
+          fail($sformatf("STATUS reads %08h (idle) while disabled, with %0d blocks taken and not sent and %0d beats of block %0d taken (%s)",
+                         status, outstanding, send_beat, send_block, what));
+        end
         return;
       end
       tries++;
@@ -1811,12 +1825,14 @@ module lti_tb;
     bit lost;
     int third;
     int taken;
+    int traffic_end;
 
     configure();
     sink_mode = SINK_RANDOM;
     ready_percent = 80;
     valid_percent = 90;
-    third = (block_count + 2) / 3;
+    traffic_end = admission_block(ADMISSION_SLOTS);
+    third = (traffic_end + 2) / 3;
 
     // Configuration writes while enabled are dropped
     send_until(third);
@@ -1859,17 +1875,137 @@ module lti_tb;
     // Lane 2 alone, set before the waiting header is released
     shadow_ctrl = 32'h0000_0041;
     csr_access(1'b1, REG_CTRL, 32'h0000_0041, unused, lost);
-    send_until(send_block + 4);
+    send_until(send_block + 4 < traffic_end ? send_block + 4 : traffic_end);
     wait_between_packets();
     wait_drained("lane 2 alone");
     reg_write(REG_CTRL, 32'h0000_00A1);
-    send_until(send_block + 4);
+    send_until(send_block + 4 < traffic_end ? send_block + 4 : traffic_end);
     wait_between_packets();
     wait_drained("lanes 1 and 3");
     reg_write(REG_CTRL, config_mem[config_count - 1][31:0]);
 
-    send_until(block_count);
+    send_until(traffic_end);
+    wait_drained("before the admission groups");
+    admission_slots();
+    admission_header_only();
+    admission_disable_sweep();
     finish_traffic_figures();
+  endtask
+
+  // INPUT ADMISSION
+  function automatic int admission_block(int group);
+    logic [31:0] block_id;
+    for (int block = 0; block < block_count; block++) begin
+      block_id = block_mem[block_start[block]][31:0];
+      if (block_id[ADMISSION_BIT] && int'(block_id[19:16]) == group) return block;
+    end
+    return block_count;
+  endfunction
+
+  // Lane 0 alone with the output held. A block and the one-beat block "ab cd" take both of its slots,
+  // so the header of the third, offered right behind "ab cd", must wait at the port for as long as the
+  // output is held.
+  task automatic admission_slots();
+    int first;
+    int third;
+    first = admission_block(ADMISSION_SLOTS);
+    third = first + 2;
+    sink_hold = 1'b1;
+    reg_write(REG_CTRL, 32'h0000_0011);
+    send_until(first + 1);
+    send_limit = third + 1;
+    core_cycles(3000);
+    if (send_block < third) begin
+      fail($sformatf("block %0d (\"ab cd\") was not taken within 3000 cycles, although lane 0 had a free slot", first + 1));
+    end else if (send_block != third || block_state[third] != BLOCK_WAITING || !s_axis_tvalid || s_axis_tready) begin
+      fail($sformatf("block %0d: header taken at cycle %0d while both slots of lane 0 hold unsent blocks, %0d of its %0d beats taken",
+                     third, header_cycle[third], send_block > third ? block_beats[third] : send_beat, block_beats[third]));
+    end
+    sink_hold = 1'b0;
+    send_until(third + 1);
+    wait_drained("third block on lane 0");
+  endtask
+
+  // Header-only packets back to back with the output held from the start. Each lane has SLOT_CREDITS
+  // slots, and a slot is returned once its packet's last beat has entered the output buffer.
+  task automatic admission_header_only();
+    int first;
+    int last;
+    int limit;
+    first = admission_block(ADMISSION_HEADERS);
+    last = admission_block(ADMISSION_SWEEP);
+    limit = LANES * SLOT_CREDITS + OUTPUT_BUFFER_BEATS;
+    sink_hold = 1'b1;
+    reg_write(REG_CTRL, 32'h0000_00F1);
+    send_limit = last;
+    core_cycles(2000);
+    if (send_block - first != limit) begin
+      fail($sformatf("%0d header-only packets taken with the output held, expected %0d (%0d slots and %0d output buffer beats)",
+                     send_block - first, limit, LANES * SLOT_CREDITS, OUTPUT_BUFFER_BEATS));
+    end
+    sink_hold = 1'b0;
+    send_until(last);
+    wait_drained("header-only packets");
+  endtask
+
+  // Blocks stream on all lanes, and a write of 0xF0 to CTRL is raised while the next header is offered
+  // 0 to 23 core_clk cycles after csr_req, which spans the cycle in which the core performs the write.
+  // Either the header waits at the port, or the whole packet is taken and decoded, with STATUS[0] at 0
+  // until its index packet has been sent and a configuration write meanwhile dropped.
+  task automatic admission_disable_sweep();
+    logic [31:0] unused;
+    bit lost;
+    int first;
+    int probe;
+    int waited;
+    first = admission_block(ADMISSION_SWEEP);
+    for (int offset = 0; first + 2 * offset + 1 < block_count; offset++) begin
+      probe = first + 2 * offset + 1;
+      reg_write(REG_CTRL, 32'h0000_00F1);
+      send_until(probe);
+      reg_edge();
+      fork
+        begin
+          csr_raise(1'b1, REG_CTRL, 32'h0000_00F0);
+          csr_wait_ack(unused, lost);
+          csr_drop();
+        end
+        begin
+          core_cycles(offset);
+          send_limit = probe + 1;
+        end
+      join
+      if (lost) begin
+        fail($sformatf("write of 0xF0 to CTRL at sweep offset %0d was lost", offset));
+      end
+      shadow_ctrl = 32'h0000_00F0;
+
+      if (block_state[probe] == BLOCK_WAITING) begin
+        core_cycles(400);
+        if (block_state[probe] != BLOCK_WAITING) begin
+          fail($sformatf("block %0d: header taken at cycle %0d, well after CTRL[0] was cleared (sweep offset %0d)", probe, header_cycle[probe], offset));
+        end
+      end else begin
+        sink_hold = 1'b1;
+        waited = 0;
+        while (send_block <= probe && waited < 400) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (send_block <= probe) begin
+          fail($sformatf("block %0d: header taken at cycle %0d as CTRL[0] was cleared, then the packet was held after %0d of %0d beats (sweep offset %0d)",
+                         probe, header_cycle[probe], send_beat, block_beats[probe], offset));
+        end
+        reg_write(REG_TSFMT, ~shadow_tsfmt);
+        expect_shadow(REG_TSFMT, $sformatf("TSFMT write with block %0d in flight is dropped", probe));
+        reg_expect(REG_STATUS, 32'h3, 32'h2, $sformatf("busy and configuration error with block %0d in flight", probe));
+        reg_write(REG_STATUS, 32'h2);
+        sink_hold = 1'b0;
+      end
+      wait_idle($sformatf("disable sweep offset %0d", offset));
+    end
+    reg_write(REG_CTRL, 32'h0000_00F1);
+    send_until(block_count);
   endtask
 
   // RESET RUN
