@@ -149,6 +149,10 @@ from ``s_axis_tvalid`` in the first form of the fix, which chose the lane for th
 from the handshake, reached 233.6 ps (into that lane register and the slot counts). That form was
 replaced by the one above for this reason.
 
+The top's mutant draw (``--only lock,design,bench,mutants -j 4``) passes its bars with 28 of 30
+and 19 of 20. Its new survivor, mutant 19 in the dispatcher's slot count, changes no output, as
+:doc:`mutant_survivors` explains.
+
 Not run
 -------
 
@@ -157,6 +161,7 @@ Not run
   about 48 ps longer in synthesis now. The state flops that ``lti_top_handshake_fix.tcl`` holds
   under the port now include ``reserve_held`` and ``eligible_held``, because the script selects
   every dispatcher flop but the fill registers.
-* Mutants, coverage and gate-level simulation were not run for this change.
-* The ``registers`` run's step for lanes 1 and 3 sends no block, because the six traffic blocks
-  before it are all taken by the lane 2 step. This was so before the change and is left as it is.
+* Coverage and gate-level simulation were not run for this change, and survivor 19 was not
+  proven equivalent by a tool.
+* The ``registers`` run's step for lanes 1 and 3 sends no block, because the case's seven
+  traffic blocks are all sent by then. This was so before the change and is left as it is.

@@ -813,3 +813,16 @@ proofs all pass on this RTL, top96 included. Mutant 96 is caught in this draw. M
 ``used[macro]`` inverted in one copy of the logic that forms lane 1's fill ``chosen`` bits
 (``rtl/lti_lane_fill.sv`` line 161). Which word of the beat that copy serves was not traced, and
 no test catches it yet, so it stays listed.
+
+Draw with the lane claimed at the input port
+--------------------------------------------
+
+With the input admission fix (:doc:`input_admission`) the dispatcher's text changed, and so did
+its draw (``signoff run signoff/lti_top.toml --only lock,design,bench,mutants -j 4 --out
+build/signoff/top_mut``, 760 s for the mutants): 28 of 30 and 19 of 20, survivors 19, 29 and 105.
+Mutants 29 and 105 are those above. Mutant 19 is new. It inverts bit 1 of lane 1's next slot
+count whenever the count changes (``rtl/lti_dispatcher.sv`` line 173). Counting from reset, the
+changes alternate in parity with the count, so the mutant's count is 3 where the true one is 1
+and equal to it otherwise. The count is only read as nonzero, so no output changes. This was read
+from the netlist of the draw and the RTL, and not proven. A version that inverts the bit on lane
+3's decrement alone does change the outputs, and ``registers`` and ``timestamps`` catch it.
