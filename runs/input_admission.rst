@@ -151,7 +151,9 @@ replaced by the one above for this reason.
 
 The top's mutant draw (``--only lock,design,bench,mutants -j 4``) passes its bars with 28 of 30
 and 19 of 20. Its new survivor, mutant 19 in the dispatcher's slot count, changes no output, as
-:doc:`mutant_survivors` explains.
+:doc:`mutant_survivors` explains. Coverage (``--only lock,design,bench,coverage -j 4``) reaches
+2,730 of 2,743 lines and 893 of 901 branches, with no uncovered line in the dispatcher or the skid
+buffer.
 
 Not run
 -------
@@ -161,7 +163,7 @@ Not run
   about 48 ps longer in synthesis now. The state flops that ``lti_top_handshake_fix.tcl`` holds
   under the port now include ``reserve_held`` and ``eligible_held``, because the script selects
   every dispatcher flop but the fill registers.
-* Coverage and gate-level simulation were not run for this change, and survivor 19 was not
-  proven equivalent by a tool.
+* Gate-level simulation was not run for this change, and survivor 19 was not proven equivalent
+  by a tool.
 * The ``registers`` run's step for lanes 1 and 3 sends no block, because the case's seven
   traffic blocks are all sent by then. This was so before the change and is left as it is.
