@@ -487,6 +487,9 @@ The review of the proposed page pool change, with a drop after a release in the 
 A register write acknowledged at the first ``reg_clk`` edge of a core reset and then undone by it,
 with the fix in the register port's acknowledge synchronizer, is in :doc:`reg_ack_reset`.
 
+The input's admission of headers that no lane could start, and the lane claim at the port that
+fixed it, are in :doc:`input_admission`.
+
 The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.
 
 The partitions' port budgets were set again from flat timing in :doc:`rebudget_1`, and measured again

@@ -964,3 +964,17 @@ proves equivalent. Coverage is 2,722 of 2,735 lines and 889 of 897 branches.
 The run was ``signoff run signoff/lti_top.toml --only lock,design,bench,mutants,coverage -j 4
 --out build/signoff/top_mut105``. The lane's and the index's draws, gate-level simulation and the
 other sign-off checks were not run on this change, and ``make mutant-proofs`` was not run again.
+
+Draw with the lane claimed at the input port
+--------------------------------------------
+
+With the input admission fix (:doc:`input_admission`) the dispatcher's text changed, and so did
+its draw (``signoff run signoff/lti_top.toml --only lock,design,bench,mutants -j 4 --out
+build/signoff/top_mut``, 760 s for the mutants): 28 of 30 and 19 of 20, survivors 19, 29 and 105.
+Mutant 29 is the one above, and 105 survived because that branch of the work did not yet have
+the changed ``ratio3`` case that catches it. Mutant 19 is new. It inverts bit 1 of lane 1's next slot
+count whenever the count changes (``rtl/lti_dispatcher.sv`` line 173). Counting from reset, the
+changes alternate in parity with the count, so the mutant's count is 3 where the true one is 1
+and equal to it otherwise. The count is only read as nonzero, so no output changes. This was read
+from the netlist of the draw and the RTL, and not proven. A version that inverts the bit on lane
+3's decrement alone does change the outputs, and ``registers`` and ``timestamps`` catch it.
