@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 BENCH := $(sort $(wildcard tb/lti_tb*.sv))
 BENCH_BIN := build/bench/obj/Vlti_tb
 
-.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants index-release-drop mutant-proofs scan-shift unit-sizes lock signoff-quick clean
+.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants index-release-drop index-held-drop mutant-proofs scan-shift unit-sizes lock signoff-quick clean
 
 all: bench
 
@@ -36,14 +36,17 @@ xcheck:
 	bash scripts/xcheck.sh
 
 # THROUGHPUT ON OTHER STREAMS
-# Other seeds of the workload and other hot banks (tests/cases/variants), outside CI and sign-off,
-# whose bench takes at most twelve runs. The RTL misses 560 cycles per block on all four.
+# Other seeds of the workload and other hot banks (tests/cases/variants), and the 64-block hot stream,
+# outside CI and sign-off, whose bench takes at most twelve runs. Each entry is key:case folder:test.
+THROUGHPUT_VARIANTS := seed2:variants/seed2:workload seed5:variants/seed5:workload bank4:variants/bank4:hotbank \
+  bank5:variants/bank5:hotbank hotstream:.:hotstream
+
 throughput-variants: $(BENCH_BIN)
 	@status=0; \
-	for variant in seed2:workload seed5:workload bank4:hotbank bank5:hotbank; do \
-	  key=$${variant%%:*}; test=$${variant#*:}; \
-	  $(BENCH_BIN) +cases=tests/cases/variants/$$key +test=$$test +period_ns=0.943 > build/bench/variant_$$key.log 2>&1; \
-	  echo "$$key $$(grep -h 'cycles_per_block' build/bench/variant_$$key.log | head -1)"; \
+	for variant in $(THROUGHPUT_VARIANTS); do \
+	  IFS=: read -r key folder test <<< "$$variant"; \
+	  $(BENCH_BIN) +cases=tests/cases/$$folder +test=$$test +period_ns=0.943 > build/bench/variant_$$key.log 2>&1; \
+	  grep -h '^FIGURE .*cycles_per_block' build/bench/variant_$$key.log | sed "s/^/$$key /"; \
 	  grep -q '^BENCH PASS' build/bench/variant_$$key.log || { grep -h '^BENCH FAIL' build/bench/variant_$$key.log | head -2; status=1; }; \
 	done; \
 	exit $$status
@@ -61,6 +64,20 @@ index-release-drop:
 	build/unit/release/Vlti_index_release_tb +ready | grep -q '^TEST PASS'
 	build/unit/release/Vlti_index_release_tb | grep -E '^(DROP|TEST)'
 	build/unit/release/Vlti_index_release_tb | grep -q '^TEST PASS'
+
+# INDEX ALONE: HELD OUTPUT AGAINST READY OUTPUT
+# Two blocks past eight pages in one bank beside a finished block. The held run must drop no more
+# records than the ready run.
+index-held-drop:
+	mkdir -p build/unit
+	$(VERILATOR) --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module lti_index_held_tb \
+	  -Mdir build/unit/held -Irtl $(INDEX_UNIT_RTL) tb/unit/lti_index_held_tb.sv > build/unit/held.log
+	build/unit/held/Vlti_index_held_tb +ready > build/unit/held_ready.log
+	build/unit/held/Vlti_index_held_tb > build/unit/held_held.log
+	@ready=$$(awk '/^DROPS/ {print $$2}' build/unit/held_ready.log); held=$$(awk '/^DROPS/ {print $$2}' build/unit/held_held.log); \
+	echo "index-held-drop: $$ready records dropped with the output ready, $$held with it held"; \
+	grep -q '^TEST DONE' build/unit/held_ready.log && grep -q '^TEST DONE' build/unit/held_held.log \
+	  && [ -n "$$ready" ] && [ -n "$$held" ] && [ "$$held" -le "$$ready" ]
 
 # MALFORMED INPUT PROBE
 # Blocks made malformed from compressed log text, each followed by a good block, against the model.

@@ -502,6 +502,30 @@ def case_hotbank(bank=3):
     return [good_block(0x04000000 + index, text) for index, text in enumerate(texts)], Config(), []
 
 
+# HOT STREAM
+# Consecutive blocks of one log stream whose frequent words fall in logical bank 4, kept when the
+# greedy compressor gives 3.3 to 3.5:1, the block holds 554 to 575 tokens and 24% to 29% of them go
+# to that bank. Up to 162 records then share one bank, beyond the no-drop bound.
+HOT_STREAM_BANK = 4
+HOT_STREAM_BLOCKS = 64
+
+
+def case_hotstream():
+    config = Config()
+    writer = LogWriter(seed=19, rare=0.1, variety=6, vocabulary=hot_vocabulary(HOT_STREAM_BANK))
+    texts = []
+    while len(texts) < HOT_STREAM_BLOCKS:
+        text = writer.text(4096)
+        tokens = tokenize(text, config.delimiters, config.tsfmt)
+        share = BlockIndex(tokens).kept[HOT_STREAM_BANK] / len(tokens)
+        ratio = len(text) / len(lz4_block.compress(text))
+        if 554 <= len(tokens) <= 575 and 3.3 <= ratio <= 3.5 and 0.24 <= share <= 0.29:
+            texts.append(text)
+    blocks = [good_block(0x0D000000 + index, text) for index, text in enumerate(texts)]
+    notes = [f"frequent words of logical bank {HOT_STREAM_BANK}, which holds 24% to 29% of each block's tokens"]
+    return blocks, config, notes
+
+
 # SYNTHETIC TOKENS BY BANK
 def bank_words(rng, banks, per_bank):
     """Short words sorted by logical bank, drawn until every listed bank has enough."""
@@ -735,9 +759,10 @@ CASES = {
     "registers": case_registers,
     "resets": case_resets,
     "pagepool": case_pagepool,
+    "hotstream": case_hotstream,
 }
 
-STRICT_EXCEPTIONS = {"bigbank", "repeat", "backpressure", "pagepool"}
+STRICT_EXCEPTIONS = {"bigbank", "repeat", "backpressure", "pagepool", "hotstream"}
 
 # Other streams of the workload and hot-bank generators, each written as the case of its name under
 # variants/KEY, so that the bench runs it with +cases. The RTL misses 560 cycles per block on these.

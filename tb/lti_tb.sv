@@ -18,6 +18,8 @@ module lti_tb;
   localparam int REG_RESET_REG_CYCLES = 4;
   localparam int BLOCK_CYCLES_MAX = 560;                 // per lane and 4 KB block
   localparam int LINK_CYCLES_MAX = BLOCK_CYCLES_MAX / 4; // input link per block, four lanes
+  localparam int STREAM_FIRST = 8;                       // hot stream window, block numbers
+  localparam int STREAM_LAST = 56;
 
   // Register port read-back masks for the defined fields
   localparam logic [31:0] CTRL_MASK = 32'h0000_00F1;
@@ -127,6 +129,7 @@ module lti_tb;
   longint  header_cycle [BLOCKS_MAX];
   longint  last_in_cycle [BLOCKS_MAX];
   longint  first_out_cycle [BLOCKS_MAX];
+  longint  last_out_cycle [BLOCKS_MAX];
   int      block_lane_out [BLOCKS_MAX];
   longint  out_end_cycles [$];
 
@@ -892,6 +895,7 @@ module lti_tb;
       bank_load[bank ^ lane] += kept_in_bank(summary, bank);
     end
     out_end_cycles.push_back(cycle);
+    last_out_cycle[block] = cycle;
   endfunction
 
   // RESET EVENTS
@@ -1498,6 +1502,28 @@ module lti_tb;
         // Frequent tokens of one logical bank go to four physical banks, one for each lane
         if (steady_cycles_per_block() > BLOCK_CYCLES_MAX) begin
           fail($sformatf("the hot-bank stream takes %0d cycles per block, more than %0d", steady_cycles_per_block(), BLOCK_CYCLES_MAX));
+        end
+      end
+      // Blocks STREAM_FIRST to STREAM_LAST, timed once at their headers and once at their last
+      // beats, which leave in the order in which the blocks finish
+      "hotstream": begin
+        int at_header;
+        int at_output;
+        if (block_count <= STREAM_LAST || !block_received[STREAM_FIRST] || !block_received[STREAM_LAST]) begin
+          fail($sformatf("the hot stream needs blocks %0d and %0d, and %0d blocks were sent", STREAM_FIRST, STREAM_LAST, block_count));
+        end else begin
+          at_header = int'((header_cycle[STREAM_LAST] - header_cycle[STREAM_FIRST]) * LANES / (STREAM_LAST - STREAM_FIRST));
+          at_output = int'((last_out_cycle[STREAM_LAST] - last_out_cycle[STREAM_FIRST]) * LANES / (STREAM_LAST - STREAM_FIRST));
+          for (int bank = 0; bank < BANKS; bank++) begin
+            $display("FIGURE hotstream_bank_load_%0d %0d", bank, bank_load[bank]);
+          end
+          $display("FIGURE hotstream_cycles_per_block_header %0d", at_header);
+          $display("FIGURE hotstream_cycles_per_block_output %0d", at_output);
+          $display("FIGURE hotstream_dropped_postings %0d", dropped_total);
+          if (at_header > BLOCK_CYCLES_MAX || at_output > BLOCK_CYCLES_MAX) begin
+            fail($sformatf("the hot stream takes %0d cycles per block at the header and %0d at the output, more than %0d",
+                           at_header, at_output, BLOCK_CYCLES_MAX));
+          end
         end
       end
       "repeat": begin
