@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 BENCH := $(sort $(wildcard tb/lti_tb*.sv))
 BENCH_BIN := build/bench/obj/Vlti_tb
 
-.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants index-release-drop index-held-drop mutant-proofs scan-shift unit-sizes lock signoff-quick clean
+.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants index-release-drop index-held-drop index-random mutant-proofs scan-shift unit-sizes lock signoff-quick clean
 
 all: bench
 
@@ -78,6 +78,26 @@ index-held-drop:
 	echo "index-held-drop: $$ready records dropped with the output ready, $$held with it held"; \
 	grep -q '^TEST DONE' build/unit/held_ready.log && grep -q '^TEST DONE' build/unit/held_held.log \
 	  && [ -n "$$ready" ] && [ -n "$$held" ] && [ "$$held" -le "$$ready" ]
+
+# INDEX ALONE: RANDOM BLOCKS UNDER OUTPUT HOLDS
+# Four lanes of random blocks, some past the pool, with the output held for up to 6,000 cycles at
+# random or always ready. Every drop is checked against rule 3 in its bank, and a run that stops
+# moving for 40,000 cycles fails.
+INDEX_RANDOM_SEEDS ?= 20
+
+index-random:
+	mkdir -p build/unit
+	$(VERILATOR) --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module lti_index_random_tb \
+	  -Mdir build/unit/random -Irtl $(INDEX_UNIT_RTL) tb/unit/lti_index_random_tb.sv > build/unit/random.log
+	@status=0; \
+	for seed in $$(seq 1 $(INDEX_RANDOM_SEEDS)); do \
+	  for mode in +ready +held; do \
+	    build/unit/random/Vlti_index_random_tb +seed=$$seed $$mode > build/unit/random_$$seed$${mode#+}.log 2>&1; \
+	    grep -q '^TEST PASS' build/unit/random_$$seed$${mode#+}.log || { grep -h -E '^(DROPS|TEST|BAD)' build/unit/random_$$seed$${mode#+}.log | head -3; status=1; }; \
+	  done; \
+	done; \
+	[ $$status = 0 ] && echo "index-random: $(INDEX_RANDOM_SEEDS) seeds pass with the output held and ready"; \
+	exit $$status
 
 # MALFORMED INPUT PROBE
 # Blocks made malformed from compressed log text, each followed by a good block, against the model.

@@ -130,6 +130,31 @@ module lti_index_bank
     end
   end
 
+  // FREE AND FINISHED PAGES
+  // avail_q counts the free pages and the pages of finished slots. A release only moves pages from
+  // one to the other, so a take and a finish are the only changes. The pages of a slot that finishes
+  // this cycle count from the next cycle on.
+  logic [5:0] finish_held;
+  logic [5:0] avail_base;
+  logic [5:0] avail_less;
+  logic [5:0] avail_q;
+
+  always_comb begin
+    finish_held = '0;
+    for (int s = 0; s < Slots; s++) begin
+      finish_held = finish_held | ({6{finish_q[s]}} & held[s]);
+    end
+    avail_base = avail_q + finish_held;
+    avail_less = avail_base - 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    avail_q <= ({6{alloc}} & avail_less) | ({6{!alloc}} & avail_base);
+    if (rst) begin
+      avail_q <= 6'(PAGES);
+    end
+  end
+
   // OPENINGS
   // The opening vector is an OR over all eight banks, so it crosses the core and reaches the bank
   // only through flops. An arrival that opens a slot here is seen at once from this bank's own
@@ -189,36 +214,47 @@ module lti_index_bank
   // settles late in the cycle, only selects one as a last gate. The selects are written as sums of
   // terms, because Yosys moves a select between two compares or between a sum and its operand in
   // front of the arithmetic.
-  logic             open_allow;
   logic [5:0]       reserve [Slots];
   logic [5:0]       keep_base [Slots];
   logic [5:0]       keep_less [Slots];
-  logic [Slots-1:0] keep_allow;
+  logic [Slots-1:0] allow_take;            // permission if a page is taken this cycle
+  logic [Slots-1:0] allow_none;            // permission if none is
   logic [6:0]       total_base;
   logic [6:0]       total_less;
 
+  // A block below eight pages may count the pages of finished slots as free, as long as a free page
+  // is left for its take. The choice is made a cycle ahead on the pages held now, so a slot with six
+  // pages or fewer gets it, and one with seven takes its eighth page under the plain rule.
   always_comb begin
-    open_allow = {1'b0, free_count} > total_effective + 7'd1 || (!alloc && {1'b0, free_count} > total_effective);
     for (int s = 0; s < Slots; s++) begin
+      logic lending;
+      logic [6:0] need;
+      lending = held[s] < 6'(STALL_PAGES - 1);
       reserve[s] = opened_q[s] ? opened_reserve[s/2] : reserve_q[s];
+      need = own_opening[s] ? total_effective : {1'b0, reserve[s]};
       keep_base[s] = reserve[s] - ((finish_q & reserve_mask[8*s +: 8]) != '0 ? {2'd0, finish_shortfall} : 6'd0);
       keep_less[s] = keep_base[s] - 6'd1;
-      keep_allow[s] = {1'b0, free_count} > {1'b0, reserve[s]} + 7'd1 || (!alloc && free_count > reserve[s]);
+      if (lending || own_opening[s]) begin
+        allow_take[s] = free_count > 6'd1 && {1'b0, avail_q} > need + 7'd1;
+        allow_none[s] = free_count != 6'd0 && {1'b0, avail_q} > need;
+      end else begin
+        allow_take[s] = {1'b0, free_count} > need + 7'd1;
+        allow_none[s] = {1'b0, free_count} > need;
+      end
     end
     total_base = total_effective - {3'd0, finish_shortfall};
     total_less = total_base - 7'd1;
   end
 
-  // A take this cycle may remove one more free page, so the next cycle's
-  // permission keeps one page of margin then. The reserve only shrinks
-  // meanwhile. A slot that opens here gets its permission from the total
-  // alone, and its reserve is formed again a cycle later. The permission is
-  // refused when a lower lane opens in the same cycle, because the total
-  // misses that lane's reserve. The opening vector enters only this last gate.
+  // A take this cycle may remove one more free page, so the next cycle's permission keeps one page
+  // of margin then, and the take only selects as a last gate. The reserve only shrinks meanwhile. A
+  // slot that opens here gets its permission from the total alone, and its reserve is formed again
+  // a cycle later. The permission is refused when a lower lane opens in the same cycle, because the
+  // total misses that lane's reserve. The opening vector enters only this last gate.
   always_ff @(posedge clk) begin
     for (int s = 0; s < Slots; s++) begin
       reserve_q[s] <= ({6{lower[s]}} & keep_less[s]) | ({6{!lower[s]}} & keep_base[s]);
-      allow_q[s] <= own_opening[s] ? open_allow && !lower_opening[s/2] : keep_allow[s];
+      allow_q[s] <= ((alloc && allow_take[s]) || (!alloc && allow_none[s])) && !(own_opening[s] && lower_opening[s/2]);
     end
     total_q <= ({7{take_lowers}} & total_less) | ({7{!take_lowers}} & total_base);
     if (rst) begin
@@ -608,6 +644,17 @@ module lti_index_bank
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) (opening & (opening >> 1) & 8'h55) == 8'd0);
+
+  logic [6:0] finished_pages;
+
+  always_comb begin
+    finished_pages = '0;
+    for (int s = 0; s < Slots; s++) begin
+      finished_pages = finished_pages + ({7{finished[s]}} & {1'b0, held[s]});
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) {1'b0, avail_q} == {1'b0, free_count} + finished_pages);
 
   // Without contention a descriptor is written on the third edge after the
   // index input flop: queue, port registers, macro write.
