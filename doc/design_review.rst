@@ -3,7 +3,8 @@ Sibia-LTI design review
 
 The plan was reviewed from the requirements and the plan alone. Each finding below is a concrete
 case worked through the plan step by step, and the plan was fixed before design work began. A
-second reading of the fixed plan gave R2-1 to R2-6. Bench runs are named by their case, and
+second reading of the fixed plan gave R2-1 to R2-6, and a reading of the page pool change for
+throughput gave R3-1 and R3-2. Bench runs are named by their case, and
 placement and IR runs are recorded in runs/.
 
 .. list-table::
@@ -120,8 +121,9 @@ placement and IR runs are recorded in runs/.
        needs, and both wait for ever.
      - Serious
      - A block may take a page only if the pages left still cover the summed shortfalls of the
-       older unfinished blocks, so the oldest block always reaches eight pages.
-     - bigbank (the pair runs together on lanes 0 and 1)
+       older unfinished blocks, so the oldest block always reaches eight pages. Below eight pages
+       the pages of finished blocks count as left (R3-1).
+     - bigbank (the pair runs together on lanes 0 and 1), ``make index-random``
    * - R2-2
      - Insert credits without a lane number let a lane that waits for a page hold the bank's
        credits, which stops every other lane in that bank.
@@ -158,6 +160,24 @@ placement and IR runs are recorded in runs/.
      - A record is written at once when the port is free. When an emitter read holds the port it
        waits, its Bloom write goes ahead, and it is written with its partner in one access.
      - hotbank and workload (at most 560 cycles per block)
+   * - R3-1
+     - Rule 2 counting the pages of finished blocks as free for every block. A finished block
+       holds eight pages of a bank while the output is held, an older block opens, and a younger
+       block takes every free page beyond eight. When the output resumes the older block takes the
+       released pages, the pool is full of open blocks, and the younger block drops records that
+       it would have waited for with the output ready.
+     - Serious
+     - Only a block below eight pages counts the finished pages, and it never drops. Beyond
+       eight the free pages alone count.
+     - ``make index-held-drop`` (20 records dropped ready, 0 held; 32 held with every block
+       counting finished pages)
+   * - R3-2
+     - The deadlock argument in the specification did not show the step where a block becomes
+       the oldest, when the older block's own pages become finished pages.
+     - Minor
+     - The argument follows a margin per block that each older finish raises by eight pages
+       (Page pool rule).
+     - ``make index-random`` (no hang in 20 seeds with long output holds), bigbank, pagepool
 
 Test notes
 ----------

@@ -362,8 +362,8 @@ Credit loops
 
 Each loop between levels runs on credits, and the credit counts are constants of ``lti_pkg``.
 A loop with N credits and a round trip of T cycles carries at most N / T transfers per cycle. The
-round trips below follow from the registered boundaries and are planned figures. The exact values
-will be measured on the RTL (``bank_rate_milli`` from the repeat run).
+round trips below follow from the registered boundaries. On an idle bank a descriptor holds its
+staging and insert credits for exactly four cycles, so both loops take five.
 
 .. list-table:: Credit loops
    :header-rows: 1
@@ -381,13 +381,13 @@ will be measured on the RTL (``bank_rate_milli`` from the repeat run).
    * - Staging, lane to top
      - ``DSC_CREDITS`` = 2 per lane and bank
      - Top staging buffer
-     - about 4
-     - 0.5 descriptors per cycle
+     - 5
+     - 0.4 descriptors per cycle
    * - Insert queue, top to index
      - ``INS_CREDITS`` = 2 per bank and lane
      - Index insert queue
-     - about 4
-     - 0.5 per lane, 2 offered per bank
+     - 5
+     - 0.4 per lane, 1.6 offered per bank
    * - Block slots, top to index
      - ``SLOT_CREDITS`` = 2 per lane
      - Index block slot
@@ -399,16 +399,18 @@ the lane's input flop, the buffer read with its credit flop, and the top's credi
 credits keep one beat per cycle, which is the link's full rate.
 
 The staging loop runs from the lane's output flop through the staging buffer to the top's output
-flop, and back through a credit flop to the lane's counter. Two entries over about four cycles
-give one lane at most 0.5 descriptors per cycle into one bank. A lane produces about 570 tokens
+flop, and back through a credit flop to the lane's counter. A credit is spent when the lane picks
+the descriptor and can be spent again five cycles later (lane output flop, staging, grant, station
+credit flop, lane credit flop). Two entries give one lane at most 0.4 descriptors per cycle into
+one bank. A lane produces about 570 tokens
 in 560 cycles, and its busiest bank takes about 26% of them on log text, which is about 0.26 per
 cycle. One more entry for all 32 pairs would cost about 1,500 flops of 48-bit staging, so we keep
 two.
 
 The insert loop has two entries per pair of bank and lane, so a lane that waits for a page holds
-only its own queue and never blocks another lane in that bank. Four lanes offer up to two
-descriptors per cycle to a bank that takes one, so this loop does not lower the rate below the
-staging loop's.
+only its own queue and never blocks another lane in that bank. Its round trip is also five
+cycles. Four lanes offer up to 1.6 descriptors per cycle to a bank that takes one, so this loop
+does not lower the rate below the staging loop's.
 
 A lane needs a slot credit to take a block, and the emitter returns it after the block's last
 beat. Output back-pressure therefore reaches ``s_axis_tready``, and no block can start in a slot
@@ -497,8 +499,10 @@ drop records because the output is held. We use the following rules.
    have an age order, earlier first and ties by the lower slot number. A slot is finished once all
    eight banks hold its end marker and have written its records.
 #. A block's shortfall in a bank is ``max(0, 8 - pages it holds in that bank)`` (``STALL_PAGES``
-   = 8). In a bank, a block may take a free page only if the free pages left after the take are at
-   least the sum of the shortfalls of all older unfinished blocks.
+   = 8). In a bank, a block may take a free page only if the pages left after the take are at
+   least the sum of the shortfalls of all older unfinished blocks. A block that holds fewer than
+   eight pages there counts the free pages and the pages of finished blocks. A block with eight or
+   more counts the free pages alone.
 #. A block that needs a page and may not take one waits while it holds fewer than eight pages in
    that bank. With eight or more it waits while any finished block holds pages in that bank or
    while free pages are held back for older blocks. It drops the record and counts it only when
@@ -510,20 +514,47 @@ drop records because the output is held. We use the following rules.
 Dropping therefore needs more than 128 records of one block in one bank. A block alone can take
 all 32 pages and keeps up to 512 records in a bank.
 
-The rules cannot deadlock, for the following reasons.
+Finished blocks hold their pages until the emitter has sent their last beat, about 100 cycles
+after the finish. Four lanes keep up to four blocks open, and their shortfalls can reserve all 32
+pages of a bank, so without the finished pages the youngest block could take no page while a
+finished block held eight there. A block below eight pages never drops, so a page that it takes
+against pages that the emitter will return cannot turn into a drop of its own. Beyond eight pages
+the finished pages do not count. A large block that took them while the output was held could
+fill the bank, and when the emitter returned them to an older block, the large block would drop
+records that it waits for with the output ready. The case of ``make index-held-drop`` is such a
+schedule: its two blocks drop 20 records with the output ready, none with it held, and 32 with it
+held when every block counts the finished pages.
 
-* Pages held by finished blocks are released by the emitter, which depends on nothing but
-  ``m_axis_tready``.
-* Let B be the oldest unfinished block. Every block older than B is finished. A younger block
-  can take a page only if the older shortfalls, B's among them, stay covered. B's own takes
-  lower its shortfall by as much as the free count, and releases only add pages. So the free pages plus the pages of finished
-  blocks always cover B's shortfall, and B reaches eight pages in every bank once the emitter has
-  run.
+The rules cannot deadlock. In one bank let F be the pages held by finished blocks, and for an
+unfinished block X let S(X) be the sum of the shortfalls of X and of the unfinished blocks older
+than X, and E(X) the sum over the same blocks of ``max(0, held - 8)``. We follow the margin
+``m(X) = free + F + E(X) - S(X)``.
+
+* A take by X or by an older block leaves m(X) as it is. Below eight pages it lowers the free
+  pages and S(X) together, and at eight or more the free pages and E(X) move together.
+* A take by a younger block leaves the free pages plus F at least S(X) in either form of rule 2,
+  so m(X) is never negative after it.
+* A release moves pages from F to the free pages. The finish of a younger block only adds to F.
+* The finish of a block W older than X raises m(X) by exactly eight. F gains W's pages, and E(X)
+  and S(X) lose ``max(0, held - 8)`` and ``max(0, 8 - held)`` of W.
+* When X opens with k older unfinished blocks, the 32 pages give m(X) = 24 - 8k.
+
+So m(X) is at least the smaller of 0 and 24 - 8k + 8f after f of the k older blocks have
+finished. Let B be the oldest unfinished block. When B becomes the oldest, f = k and m(B) is not
+negative, which means that B holds eight pages or more, or that the free pages and the pages of
+finished blocks cover its shortfall. This covers the step at which a block becomes the oldest.
+The block that finishes before it adds its own pages to F, and these and the pages that covered
+its shortfall make eight, which is at least the next block's shortfall.
+
+* From then on m(B) stays non-negative, because only younger takes can lower it. The emitter
+  releases finished blocks depending on nothing but ``m_axis_tready``, and below eight pages B
+  holds back nothing for older blocks, so B reaches eight pages in every bank once the emitter
+  has run.
 * Beyond eight pages B either takes a page, waits for a finished block's pages, or drops. Nothing
   is held back for B's sake beyond eight pages, since no block is older. None of these waits on a
-  younger block, and a younger block that waits for pages held back waits only on older blocks. B's descriptors travel on its lane's credits, and its lane
-  sends the next block's descriptors to a bank only after B's marker. So B finishes, and the next
-  block becomes the oldest.
+  younger block, and a younger block that waits for pages held back waits only on older blocks.
+  B's descriptors travel on its lane's credits, and its lane sends the next block's descriptors to
+  a bank only after B's marker. So B finishes, and the next block becomes the oldest.
 
 The argument needs only the oldest block's shortfall to be covered. Reserving the sum is stricter,
 and it keeps younger blocks from taking the pages that any older block still needs.
@@ -532,9 +563,10 @@ Output back-pressure alone never drops a record, because a block with eight page
 while finished blocks hold pages in that bank. Concurrent large blocks in other banks never make a
 block drop either, because pages held back for them make it wait rather than drop. An earlier
 form of rule 3 dropped in that case, and the bench's repeat run (blocks of 512 records, one bank
-per lane) lost 128 to 384 records a block until the rule was changed. For example, with ``m_axis_tready`` low, four
-finished blocks holding 24 pages of one bank and a block with 160 records there, the block takes
-its eighth page, then waits instead of dropping 32 records, and finishes when the output resumes.
+per lane) lost 128 to 384 records a block until the rule was changed. For example, with
+``m_axis_tready`` low, four finished blocks holding 24 pages of one bank and a block with 160
+records there, the block takes its eighth page, then waits instead of dropping 32 records, and
+finishes when the output resumes.
 
 An earlier form of rule 2 let any block take any free page. Two blocks on lanes 0 and 1, each
 with 600 copies of one token (lane 0's in physical bank ``p``, lane 1's in ``p ^ 1``), then took
@@ -597,6 +629,12 @@ leave flops.
   is a page wait, so the uncontended descriptor path keeps its six cycles.
 * Every value that a page take changes is formed with and without the take, and the take, which
   the lane grant settles late in the cycle, selects between them.
+* The free pages plus the pages of finished slots are kept in a register of their own. A release
+  moves pages from one to the other, so only a take and a finish change it, and a slot's pages
+  count there from the cycle after its finish. The permission compares this register or the free
+  count with the reserve, as the slot's pages held a cycle ahead choose. A slot with six pages or
+  fewer then counts the finished pages, and a slot with seven takes its eighth page under the
+  plain rule, because the take of the seventh is settled too late to choose.
 * The reserve mask is registered from the next slot state, so it holds the same value as before and
   leaves a flop.
 * The finish of a slot is chosen a cycle before it takes effect, and the index and the banks apply
@@ -646,8 +684,14 @@ Throughput
      - 3.4 to 4.1 per cycle
      - 480 to 570 tokens per block, to eight banks that take one each
    * - One lane into one bank
-     - 0.5 per cycle
+     - 0.4 per cycle
      - staging loop, against about 0.26 needed
+   * - Posting pages in one bank
+     - 32
+     - with 26% of the tokens in one logical bank, the four open blocks hold about 22 pages of a
+       physical bank (10 of one lane's block and 4 of each other lane's), and finished blocks
+       keep theirs for about 100 cycles until sent. The reserve of four open blocks can claim all
+       32, so blocks below eight pages count the finished pages as free (Page pool rule).
    * - Output
      - about 360 of 560 cycles
      - 89 beats per block of 570 tokens
@@ -1622,6 +1666,18 @@ own, once.
        blocks move lanes to their other slot, so every lane leads in both of its slots. Last, four
        groups in which lanes 3, 0, 1 and 2 open blocks of 200, 420, 20 and 300 records in physical
        bank 4, so the pool runs empty while lane 0's block waits for a page there.
+
+Two more kinds of run stay outside sign-off's bench, which takes at most twelve runs.
+
+* ``make throughput-variants`` runs other streams of the workload and hot-bank generators and the
+  hot stream (``hotstream``): 64 blocks of log text at 3.3:1 to 3.5:1 with 554 to 575 tokens and
+  24% to 29% of them in logical bank 4. The hot stream is timed from block 8 to block 56, once at
+  their headers and once at their last output beats, as cycles x 4 / 48, and fails above 560 at
+  either.
+* The index alone is driven on its ports in ``make index-release-drop``, ``make index-held-drop``
+  and ``make index-random``. The held-drop case must drop no more records with the output held
+  than with it ready. The random case checks every drop against rule 3 and fails on 40,000
+  cycles without progress.
 
 The twelve runs take about 12 s of wall time together on an idle machine (at ac78fe0, one after
 another), of which bigbank takes 3.0 s and pagepool 2.4 s.

@@ -217,6 +217,11 @@ module lti_index_bank
   logic [5:0]       reserve [Slots];
   logic [5:0]       keep_base [Slots];
   logic [5:0]       keep_less [Slots];
+  logic [5:0]       counted [Slots];       // pages counted against the reserve
+  logic             free_take;             // a free page is left after a take this cycle
+  logic             free_none;
+  logic             open_take;
+  logic             open_none;
   logic [Slots-1:0] allow_take;            // permission if a page is taken this cycle
   logic [Slots-1:0] allow_none;            // permission if none is
   logic [6:0]       total_base;
@@ -224,23 +229,20 @@ module lti_index_bank
 
   // A block below eight pages may count the pages of finished slots as free, as long as a free page
   // is left for its take. The choice is made a cycle ahead on the pages held now, so a slot with six
-  // pages or fewer gets it, and one with seven takes its eighth page under the plain rule.
+  // pages or fewer gets it, and one with seven takes its eighth page under the plain rule. Beyond
+  // eight the free pages alone count, and a free count above the reserve already leaves a page.
   always_comb begin
+    free_take = free_count > 6'd1;
+    free_none = free_count != 6'd0;
+    open_take = free_take && {1'b0, avail_q} > total_effective + 7'd1;
+    open_none = free_none && {1'b0, avail_q} > total_effective;
     for (int s = 0; s < Slots; s++) begin
-      logic lending;
-      logic [6:0] need;
-      lending = held[s] < 6'(STALL_PAGES - 1);
       reserve[s] = opened_q[s] ? opened_reserve[s/2] : reserve_q[s];
-      need = own_opening[s] ? total_effective : {1'b0, reserve[s]};
       keep_base[s] = reserve[s] - ((finish_q & reserve_mask[8*s +: 8]) != '0 ? {2'd0, finish_shortfall} : 6'd0);
       keep_less[s] = keep_base[s] - 6'd1;
-      if (lending || own_opening[s]) begin
-        allow_take[s] = free_count > 6'd1 && {1'b0, avail_q} > need + 7'd1;
-        allow_none[s] = free_count != 6'd0 && {1'b0, avail_q} > need;
-      end else begin
-        allow_take[s] = {1'b0, free_count} > need + 7'd1;
-        allow_none[s] = {1'b0, free_count} > need;
-      end
+      counted[s] = held[s] < 6'(STALL_PAGES - 1) ? avail_q : free_count;
+      allow_take[s] = own_opening[s] ? open_take : free_take && {1'b0, counted[s]} > {1'b0, reserve[s]} + 7'd1;
+      allow_none[s] = own_opening[s] ? open_none : free_none && counted[s] > reserve[s];
     end
     total_base = total_effective - {3'd0, finish_shortfall};
     total_less = total_base - 7'd1;

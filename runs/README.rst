@@ -483,7 +483,8 @@ worked on, and the parser's fix are in :doc:`parser_extension_hang`.
 Throughput on other streams of the workload and hot-bank generators, which misses 560 cycles per
 block on several, is in :doc:`throughput_variants`, and its cause in :doc:`throughput_cause`.
 The review of the proposed page pool change, with a drop after a release in the present RTL, is in
-:doc:`page_pool_review`.
+:doc:`page_pool_review`. The change of rule 2 that followed, the 64-block hot stream and its
+remaining miss are in :doc:`page_pool_rule_2`.
 
 The scan chains of the placed lane and index were shifted in simulation in :doc:`scan_shift_1`.
 

@@ -22,20 +22,22 @@ synthesis took about 11,000 more off each in trial synthesis, but the lane's tre
 insertion cap ([record](runs/lti_lane_clock_gates_1.rst)), and they are not in the flow.
 
 Since the second build the RTL has also changed for a lane hang on malformed blocks
-([record](runs/parser_extension_hang.rst)) and a one-cycle record drop after a page release
-under held output ([record](runs/page_pool_review.rst)). The present RTL passes the bench, the
-four-state simulation, the fuzz cases and the drop case, and after the tree stage's repair the
-lane reads -8.9 ps and the index -2.3 ps (the second build: -9.0 and -21.2 ps at that stage), but
-no level has been routed or signed off from it. With fewer cells the lane's core fell to 51.4%
+([record](runs/parser_extension_hang.rst)), a one-cycle record drop after a page release
+under held output ([record](runs/page_pool_review.rst)) and the page pool's rule 2 for
+throughput ([record](runs/page_pool_rule_2.rst)). The present RTL passes the bench, the
+four-state simulation, the fuzz cases and the index's drop and random cases. Before the rule 2
+change, after the tree stage's repair the lane read -8.9 ps and the index -2.3 ps (the second
+build: -9.0 and -21.2 ps at that stage), but no level has been routed or signed off from it. With fewer cells the lane's core fell to 51.4%
 utilization after placement, against the 54% planned, so the flow now gives the lane a 128.52 x
 194.40 um outline (from 204.93 um), at 54.1%; the top's crossbar band grows by 10.5 um, and the
 index's outline and the port budgets were not derived again. In the smaller outline the lane
 placed at -41.8 ps and -1.78 ns (parser position into the checker), against -8.8 ps in the larger
 one; its tree stage was not run there. A third clean build, from `65beddf`, was stopped before its
 partitions closed ([record](runs/clean_build_3.rst)) and is superseded. The sign-off figures
-below are the second build's. The throughput target is met on the committed workload (559
-cycles per block) and missed on other streams of the same generators (up to 590 and 615), with
-its cause traced to the page pool's reservation rule (Open items).
+below are the second build's. The throughput target is met on the committed workload (542
+cycles per block) and on the other streams of its generators (512 to 539), and missed on a
+64-block hot-bank stream (561 cycles per block timed at the headers, 580 at the last output
+beats), where the page pool no longer waits and the lanes' decode sets the figure (Open items).
 
 The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
 ([record](runs/clean_build_2.rst), [generated record](runs/clean_build.rst)) rebuilt every level
@@ -104,7 +106,7 @@ the present RTL, whose layouts are not built.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per 4 KB block, sustained log workload | at most 560 | 559 (other seeds of the generator up to 590, and hot-bank streams up to 615: a miss, [record](runs/throughput_variants.rst)) | bench run `workload` in every sign-off run, which fails above 560 |
+| Cycles per 4 KB block, sustained log workload | at most 560 | 542 on the present RTL (559 in the second clean build); other workload seeds and hot banks 512 to 539; the 64-block hot stream 561 at the headers and 580 at the output, a miss ([record](runs/page_pool_rule_2.rst)) | bench run `workload` in every sign-off run, which fails above 560; `make throughput-variants` |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
 | Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 105 new and not yet traced | `signoff run --only mutants` in CI on `41a752c`, [mutant survivors](runs/mutant_survivors.rst) |
@@ -158,8 +160,10 @@ simulation run side by side.
 | `make model-test` | the model's self-checks |
 | `make bench BENCH_RUNS="workload errors"` | builds the testbench in Verilator and runs the named runs |
 | `make xcheck` | four-state simulation of the elaborated RTL in Icarus |
-| `make throughput-variants` | the bench on four other workload and hot-bank streams (`tests/cases/variants`), which the RTL misses at 587 to 615 cycles per block; outside CI |
+| `make throughput-variants` | the bench on four other workload and hot-bank streams (`tests/cases/variants`) and on the 64-block hot stream (`tests/cases/hotstream`), each failing above 560 cycles per block; the hot stream misses, so the target fails; outside CI |
 | `make index-release-drop` | the index alone: a block waiting for a finished block's pages, with the output ready and then held; neither may drop a record (the held run dropped one before the fix after the second clean build) |
+| `make index-held-drop` | the index alone: two blocks past eight pages of one bank beside a finished block; the run with the output held must drop no more records than the run with it ready |
+| `make index-random` | the index alone: random blocks from four lanes with the output held at random or ready, 20 seeds (`INDEX_RANDOM_SEEDS`); fails on a hang or on a drop that rule 3 does not allow |
 | `make fuzz` | 20 cases of 80 malformed blocks, made from compressed log text by byte flips, truncation, inserted 0xFF runs, moved raw lengths, rewritten tokens, long length extensions and random payloads, each followed by a good block, in the bench against the model (`FUZZ_SEEDS`); a case with one wrong expectation must fail |
 | `make mutant-proofs` | equivalence proofs of mutant survivors against the RTL, each beside a caught mutant that its proof must refuse |
 | `make scan-shift LEVEL=lane` | shifts a pattern through every scan chain of a level's netlist (`NETLIST=`, default its placed database) |
@@ -259,31 +263,29 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   and 61.0 ps beyond them, and the index's own paths leave 13.4 ps less room than the budget of
   `ins_lane`, where the top uses 153.6 ps less; flat timing passes at every boundary. The budgets
   were not set again, since that would rebuild every level.
-- Throughput on other log streams (a miss). The committed `workload` and `hotbank` runs meet 560
-  cycles per block (559 and 558), but other streams of the same generators do not: three of ten
-  workload seeds (587 to 590) and six of eight hot logical banks (564 to 615). Four of them are
-  committed under `tests/cases/variants`, and `make throughput-variants` runs them and fails. They
-  are outside sign-off's bench, which takes at most twelve runs, and outside CI
-  ([record](runs/throughput_variants.rst)). The cause is the posting page pool's reservation
-  (the specification's page pool rule 2): the youngest of four open blocks may take a page in a
-  bank only while finished, unsent blocks and its own pages hold at most seven there, so a
-  finished block with eight pages in a bank shuts younger blocks out of it until it is sent.
-  Counting finished blocks' pages as available, in a simulated copy of the index bank, gave 512
-  to 546 cycles per block on all 14 streams and passed the twelve bench runs and the fuzz cases;
-  it is not in the RTL, and synthesis, timing, a proof of freedom from deadlock and a review of
-  the changed rule are still to come ([cause](runs/throughput_cause.rst)). A review found that
-  rule dropping records under held output ([record](runs/page_pool_review.rst)). Six stall pages
-  instead of eight, rerun on the present index, gave 513 to 541 cycles per block on the committed
-  and the four other streams, but lower the no-drop bound from 128 to 96 records a bank, which the
-  cases and the interface specification assume, so that is not in the RTL either.
+- Throughput on a hot-bank stream (a miss). The 64-block hot stream (`tests/cases/hotstream`:
+  log text at 3.40:1, 555 to 575 tokens a block, 24% to 29% of them in logical bank 4) takes 561
+  cycles per block timed at the headers of blocks 8 and 56, and 580 at their last output beats,
+  against 560. The page pool's rule 2 kept younger blocks out of a bank while a finished, unsent
+  block held pages there ([cause](runs/throughput_cause.rst)), which gave 627 and 632; the bank
+  now lets a block below eight pages count the finished blocks' pages as free, and beyond eight
+  keeps the strict rule, since the rule as first proposed dropped records under held output
+  ([review](runs/page_pool_review.rst), `make index-held-drop`). The index with no reservation
+  at all gives 561 and 579 on this stream, so no form of rule 2 meets 560 there. In the timed
+  window a lane spends 512 cycles a block moving text, about 35 in decoder bubbles and 10 to 22
+  stalled by its descriptor credits ([record](runs/page_pool_rule_2.rst)). The other committed
+  streams meet 560 (workload 542, hotbank 513, workload seeds 2 and 5 at 536 and 539, hot banks 4
+  and 5 at 529 and 512). The hot stream is outside sign-off's bench, which takes at most twelve
+  runs, and outside CI; `make throughput-variants` runs it and fails. The changed index was
+  synthesized but not placed, routed or signed off.
 - Drop after a release (a found fault, fixed after the second clean build). In a directed case
   against the index alone, a block that waited for pages while the output was held dropped one
   record in the cycle after a finished block's pages were released, though they were free. The
   bank now counts the releasing block among those that hold pages, so the block waits one cycle
   more. `make index-release-drop` (`tb/unit/lti_index_release_tb.sv`) runs the case with the
   output ready and held; the held run failed before the fix and passes after it, and the target is
-  in CI. The twelve bench runs give the same figures. The same review showed that the simulated
-  throughput change, as written, drops records under held output ([record](runs/page_pool_review.rst)).
+  in CI. The same review showed that the throughput change as first proposed drops records under held
+  output ([record](runs/page_pool_review.rst)).
 - RTL after the second clean build. The lane's parser fix (`65beddf`,
   [record](runs/parser_extension_hang.rst)) has been run in the bench, the four-state simulation
   and the lane's mutant draw only; synthesis, equivalence, timing, layout and the top's and the
@@ -323,8 +325,8 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   ([record](runs/mutant_survivors.rst)). The release runs in the table predate the pairs.
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
-- The workload run has one cycle of margin (559 against 560), so a change that costs two cycles a
-  block fails the bench.
+- The workload run has 18 cycles of margin (542 against 560). The 64-block hot stream has none
+  (Open items).
 - The closures still stop at times on DRT-1231 (a pin without access point), and the closure's
   retry, which routes those nets again without their wires, handles it.
 - The top's drc covers only the windows that the deck draws. Sign-off lists antenna as not
