@@ -47,8 +47,8 @@ crossbar and the register port.
 The estimates are the requirement's, and the limits are twice the estimates. Sign-off's size check
 allows one and a half times the limit in the synthesized netlist, buffers and ties aside: 66,000
 cells for the lane, 63,000 for the index and 30,000 for the top. The lane and the index do not fit
-yet. The flow's synthesis at commit ``f1941cf`` gives 78,001 cells at the lane (11,815 flops) and
-79,948 at the index (13,910 flops), and a trial synthesis of the top at commit ``edac692`` gives
+yet. The flow's synthesis at commit ``f1941cf`` gives 78,001 cells at the lane (11,815 flops), the
+present RTL gives 81,062 at the index, and a trial synthesis of the top at commit ``edac692`` gives
 29,835 with the partitions as black boxes.
 
 A register that holds its value maps to its flop and two or three gates a bit, because the kit has
@@ -278,8 +278,8 @@ reason, which delays a block's first stream read by a cycle.
 The decoder reports a block done (``sts_done``) one cycle after its final slice issues, which is
 after every error code of the block is known. The dispatcher's round trip then overlaps the
 aligner's drain. The lane takes the next header only once the last text word of the block has
-left the text queue. The workload run gives 558 cycles per block with this pipeline
-(``FIGURE cycles_per_block``, bench run ``workload``).
+left the text queue. The workload run meets 560 cycles per block with this pipeline
+(``FIGURE cycles_per_block``, bench run ``workload``, measured under Verification).
 
 Tokenizer, hash and descriptor pipeline
 ---------------------------------------
@@ -753,11 +753,11 @@ from a whole level, so the totals differ from the flow's own synthesis of the sa
      - 11,815
      - 11,919
    * - Index
-     - 88,122
-     - 98,106
-     - +11.3%
-     - 13,918
-     - 13,957
+     - 89,381
+     - 100,258
+     - +12.2%
+     - 13,966
+     - 14,005
    * - Top
      - 32,691
      - 31,760
@@ -969,12 +969,12 @@ Index
      - 3,008
    * - Bank Bloom and posting logic
      - 8
-     - 40,201
-     - 4,856
-     - 4,814
+     - 42,374
+     - 4,904
+     - 4,862
    * - Page pools
      - 8
-     - 22,600
+     - 22,579
      - 2,664
      - 2,584
    * - Emitter
@@ -989,9 +989,9 @@ Index
      - 1,507
    * - Standard cells
      -
-     - 98,090
-     - 13,957
-     - 13,918
+     - 100,242
+     - 14,005
+     - 13,966
    * - Macros
      -
      - 16
@@ -999,12 +999,12 @@ Index
      -
    * - Total as the flow counts
      -
-     - 98,106
+     - 100,258
      -
      -
    * - Flow synthesis, flat
      -
-     - 88,122
+     - 89,381
      -
      -
 
@@ -1024,11 +1024,12 @@ Index
    * - Bank Bloom and posting logic
      - a valid bit per Bloom row, the first record of an open word, macro address and write data
        in flops
-     - 606 flops per bank: 64 row valid bits, four pending first records of 32 bits, three 64-bit
-       pipeline words (pending record, write data and read word), and per slot the record count
-       within its newest page and the reserve. The count sent to the emitter is formed from the
-       pages that the slot holds. The cells form the page permission with and without the take,
-       pair records, decode the Bloom mask and form the grant for a free and a busy posting port.
+     - 612 flops per bank: 64 row valid bits, four pending first records of 32 bits, three 64-bit
+       pipeline words (pending record, write data and read word), per slot the record count
+       within its newest page and the reserve, and the free plus finished pages. The count sent
+       to the emitter is formed from the pages that the slot holds. The cells form the page
+       permission with and without the take, pair records, decode the Bloom mask and form the
+       grant for a free and a busy posting port.
    * - Page pools
      - 32 pages of eight words on a free list
      - 333 flops per pool: a 5-bit link per page, head, tail and page count per slot, the free
@@ -1046,7 +1047,7 @@ Index
        (``block_id``, both lengths, the dropped count and the error code) 672. The cells keep the
        slot age order, the opening vector and the finish choice.
 
-Bloom and posting logic with the page pools is 62,801 cells, 64% of the index, because every
+Bloom and posting logic with the page pools is 64,953 cells, 65% of the index, because every
 bank decides its page takes alone and in one cycle (see Index timing).
 
 Top
@@ -1682,7 +1683,7 @@ Two more kinds of run stay outside sign-off's bench, which takes at most twelve 
 The twelve runs take about 12 s of wall time together on an idle machine (at ac78fe0, one after
 another), of which bigbank takes 3.0 s and pagepool 2.4 s.
 
-.. list-table:: Measured figures (commit ac78fe0, ``signoff run signoff/lti_top.toml --only lock,design,bench,mutants --out build/signoff/top_mut_t3``)
+.. list-table:: Measured figures (``signoff run signoff/lti_top.toml --only lock,design,bench`` after the change of page pool rule 2)
    :header-rows: 1
 
    * - Figure
@@ -1691,7 +1692,7 @@ another), of which bigbank takes 3.0 s and pagepool 2.4 s.
      - Limit
    * - ``cycles_per_block``
      - workload
-     - 559
+     - 542
      - 560
    * - ``dropped_postings``
      - workload
@@ -1699,7 +1700,7 @@ another), of which bigbank takes 3.0 s and pagepool 2.4 s.
      - 0
    * - ``literals_cycles_per_block``
      - literals
-     - 500
+     - 481
      - 560
    * - ``ratio3_link_busy_cycles_per_block``
      - ratio3
@@ -1707,16 +1708,24 @@ another), of which bigbank takes 3.0 s and pagepool 2.4 s.
      - 140
    * - ``ratio3_cycles_per_block``
      - ratio3
-     - 577
+     - 532
      - reported
    * - ``hotbank_cycles_per_block``
      - hotbank
-     - 558
+     - 513
      - 560
    * - ``bank_rate_milli``
      - repeat
      - 298
      - reported, against about 260 needed
+   * - ``hotstream_cycles_per_block_header``
+     - hotstream (``make throughput-variants``)
+     - 561
+     - 560, a miss
+   * - ``hotstream_cycles_per_block_output``
+     - hotstream (``make throughput-variants``)
+     - 580
+     - 560, a miss
 
 The following are not covered, or only in part.
 

@@ -1,4 +1,4 @@
-// Index alone: a younger block may not take, under a held output, the pages that an older block needs, so that it drops no more than with the output ready.
+// Index alone: two blocks past eight pages of one bank beside a finished block, output held or ready.
 module lti_index_held_tb;
   import lti_pkg::*;
 

@@ -1,4 +1,4 @@
-// Index alone: random blocks from four lanes under long output holds, checked for hangs and for drops that the page pool rule does not allow.
+// Index alone: random blocks from four lanes under random output holds.
 module lti_index_random_tb;
   import lti_pkg::*;
 
