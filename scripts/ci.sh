@@ -63,6 +63,8 @@ step signoff_stamp_check make signoff-stamp-check
 step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 step fuzz make fuzz
 step index_release_drop make index-release-drop
+step index_held_drop make index-held-drop
+step index_random make index-random
 
 # FUNCTION AT EVERY LEVEL
 step signoff_top signoff run signoff/lti_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/lti_top.ci

@@ -144,7 +144,8 @@ and OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`), Python 3.11,
 the project's sign-off command. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the model's self-checks,
-checks that the committed cases match their generator, runs the malformed-input probe (`make fuzz`), runs `signoff run --only
+checks that the committed cases match their generator, runs the malformed-input probe (`make fuzz`)
+and the index's drop, held-output and random cases, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation, the flat scripts' fail case and
