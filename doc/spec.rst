@@ -629,9 +629,9 @@ leave flops.
   is a page wait, so the uncontended descriptor path keeps its six cycles.
 * Every value that a page take changes is formed with and without the take, and the take, which
   the lane grant settles late in the cycle, selects between them.
-* The free pages plus the pages of finished slots are kept in a register of their own. A release
-  moves pages from one to the other, so only a take and a finish change it, and a slot's pages
-  count there from the cycle after its finish. The permission compares this register or the free
+* The pages of finished slots are counted in a register that only a finish and a release change,
+  so the grant does not reach it, and a slot's pages count there from the cycle after its finish.
+  The permission adds the count to the free count from flops and compares the sum or the free
   count with the reserve, as the slot's pages held a cycle ahead choose. A slot with six pages or
   fewer then counts the finished pages, and a slot with seven takes its eighth page under the
   plain rule, because the take of the seventh is settled too late to choose.
@@ -1026,7 +1026,7 @@ Index
        in flops
      - 612 flops per bank: 64 row valid bits, four pending first records of 32 bits, three 64-bit
        pipeline words (pending record, write data and read word), per slot the record count
-       within its newest page and the reserve, and the free plus finished pages. The count sent
+       within its newest page and the reserve, and the pages of finished slots. The count sent
        to the emitter is formed from the pages that the slot holds. The cells form the page
        permission with and without the take, pair records, decode the Bloom mask and form the
        grant for a free and a busy posting port.

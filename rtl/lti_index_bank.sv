@@ -130,28 +130,28 @@ module lti_index_bank
     end
   end
 
-  // FREE AND FINISHED PAGES
-  // avail_q counts the free pages and the pages of finished slots. A release only moves pages from
-  // one to the other, so a take and a finish are the only changes. The pages of a slot that finishes
-  // this cycle count from the next cycle on.
+  // FINISHED PAGES
+  // A finish and a release are the only changes to the count, so the late grant does not reach it,
+  // and the permission adds it to the free count from flops. The pages of a slot that finishes this
+  // cycle count from the next cycle on.
   logic [5:0] finish_held;
-  logic [5:0] avail_base;
-  logic [5:0] avail_less;
-  logic [5:0] avail_q;
+  logic [5:0] release_held;
+  logic [5:0] finished_pages_q;            // pages of finished slots
+  logic [5:0] avail;                       // free pages plus the pages of finished slots
 
   always_comb begin
     finish_held = '0;
     for (int s = 0; s < Slots; s++) begin
       finish_held = finish_held | ({6{finish_q[s]}} & held[s]);
     end
-    avail_base = avail_q + finish_held;
-    avail_less = avail_base - 6'd1;
+    release_held = release_valid ? held[release_slot] : 6'd0;
+    avail = free_count + finished_pages_q;
   end
 
   always_ff @(posedge clk) begin
-    avail_q <= ({6{alloc}} & avail_less) | ({6{!alloc}} & avail_base);
+    finished_pages_q <= finished_pages_q + finish_held - release_held;
     if (rst) begin
-      avail_q <= 6'(PAGES);
+      finished_pages_q <= '0;
     end
   end
 
@@ -234,13 +234,13 @@ module lti_index_bank
   always_comb begin
     free_take = free_count > 6'd1;
     free_none = free_count != 6'd0;
-    open_take = free_take && {1'b0, avail_q} > total_effective + 7'd1;
-    open_none = free_none && {1'b0, avail_q} > total_effective;
+    open_take = free_take && {1'b0, avail} > total_effective + 7'd1;
+    open_none = free_none && {1'b0, avail} > total_effective;
     for (int s = 0; s < Slots; s++) begin
       reserve[s] = opened_q[s] ? opened_reserve[s/2] : reserve_q[s];
       keep_base[s] = reserve[s] - ((finish_q & reserve_mask[8*s +: 8]) != '0 ? {2'd0, finish_shortfall} : 6'd0);
       keep_less[s] = keep_base[s] - 6'd1;
-      counted[s] = held[s] < 6'(STALL_PAGES - 1) ? avail_q : free_count;
+      counted[s] = held[s] < 6'(STALL_PAGES - 1) ? avail : free_count;
       allow_take[s] = own_opening[s] ? open_take : free_take && {1'b0, counted[s]} > {1'b0, reserve[s]} + 7'd1;
       allow_none[s] = own_opening[s] ? open_none : free_none && counted[s] > reserve[s];
     end
@@ -647,16 +647,16 @@ module lti_index_bank
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) (opening & (opening >> 1) & 8'h55) == 8'd0);
 
-  logic [6:0] finished_pages;
+  logic [6:0] finished_sum;
 
   always_comb begin
-    finished_pages = '0;
+    finished_sum = '0;
     for (int s = 0; s < Slots; s++) begin
-      finished_pages = finished_pages + ({7{finished[s]}} & {1'b0, held[s]});
+      finished_sum = finished_sum + ({7{finished[s]}} & {1'b0, held[s]});
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) {1'b0, avail_q} == {1'b0, free_count} + finished_pages);
+  assert property (@(posedge clk) disable iff (rst) {1'b0, finished_pages_q} == finished_sum);
 
   // Without contention a descriptor is written on the third edge after the
   // index input flop: queue, port registers, macro write.

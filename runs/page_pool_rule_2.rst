@@ -65,13 +65,20 @@ with eight or more counts the free pages alone. A block below eight never drops,
 against pages that the emitter will return cannot become a drop of its own, and beyond eight the
 rule that the review found safe is unchanged. Rule 3 is unchanged.
 
-The bank keeps the free plus finished pages in a six-bit register (``avail_q``). A release moves
-pages from one to the other, so only a take (minus one, selected by the late ``alloc``) and a
-finish (plus the finishing slot's pages, from the one-hot ``finish_q``) change it. Each slot's
-permission is formed for a take and for no take in this cycle, and ``alloc`` selects as the last
-gate, as before. The lending form is chosen from ``held`` a cycle ahead, so a slot with six pages
-or fewer lends and one with seven takes its eighth page under the plain rule. An assertion holds
-the register to the free count plus the pages of finished slots in every unit run.
+The bank counts the pages of finished slots in a six-bit register (``finished_pages_q``), which
+only a finish (plus the finishing slot's pages, from the one-hot ``finish_q``) and a release (minus
+the released slot's pages) change, so the late grant does not reach it. The permission adds it to
+the free count from flops. Each slot compares that sum or the free count with its reserve, as its
+pages held a cycle ahead choose, once for a take in this cycle and once for none, and ``alloc``
+selects as the last gate, as before. A slot with six pages or fewer lends, and one with seven takes
+its eighth page under the plain rule. An assertion holds the register to the pages of the slots
+that the index marks finished, in every unit run.
+
+The first form kept the free plus finished pages in one register, changed by a take as the free
+count is. Placed, its update took the grant's ``alloc`` into the arithmetic, five gates before the
+flop, and missed by 25.3 ps (``g_bank[0].u_bank.avail_q[5]``, from ``pend_valid_q`` through the
+grant), so the count moved to a register that the grant does not reach. Both forms give the same
+figures on every stream.
 
 The deadlock argument in the specification was written again around a margin per block, free
 pages plus finished pages plus pages beyond eight, less the shortfalls of the block and of the
