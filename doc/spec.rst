@@ -48,7 +48,7 @@ The estimates are the requirement's, and the limits are twice the estimates. Sig
 allows one and a half times the limit in the synthesized netlist, buffers and ties aside: 66,000
 cells for the lane, 63,000 for the index and 30,000 for the top. The lane and the index do not fit
 yet. The flow's synthesis at commit ``f1941cf`` gives 78,001 cells at the lane (11,815 flops), the
-present RTL gives 81,062 at the index, and a trial synthesis of the top at commit ``edac692`` gives
+present RTL gives 81,091 at the index, and a trial synthesis of the top at commit ``edac692`` gives
 29,835 with the partitions as black boxes.
 
 A register that holds its value maps to its flop and two or three gates a bit, because the kit has
@@ -522,8 +522,7 @@ against pages that the emitter will return cannot turn into a drop of its own. B
 the finished pages do not count. A large block that took them while the output was held could
 fill the bank, and when the emitter returned them to an older block, the large block would drop
 records that it waits for with the output ready. The case of ``make index-held-drop`` is such a
-schedule: its two blocks drop 20 records with the output ready, none with it held, and 32 with it
-held when every block counts the finished pages.
+schedule.
 
 The rules cannot deadlock. In one bank let F be the pages held by finished blocks, and for an
 unfinished block X let S(X) be the sum of the shortfalls of X and of the unfinished blocks older
@@ -753,9 +752,9 @@ from a whole level, so the totals differ from the flow's own synthesis of the sa
      - 11,815
      - 11,919
    * - Index
-     - 89,381
-     - 100,258
-     - +12.2%
+     - 89,342
+     - 100,823
+     - +12.9%
      - 13,966
      - 14,005
    * - Top
@@ -969,12 +968,12 @@ Index
      - 3,008
    * - Bank Bloom and posting logic
      - 8
-     - 42,374
+     - 42,953
      - 4,904
      - 4,862
    * - Page pools
      - 8
-     - 22,579
+     - 22,565
      - 2,664
      - 2,584
    * - Emitter
@@ -989,7 +988,7 @@ Index
      - 1,507
    * - Standard cells
      -
-     - 100,242
+     - 100,807
      - 14,005
      - 13,966
    * - Macros
@@ -999,12 +998,12 @@ Index
      -
    * - Total as the flow counts
      -
-     - 100,258
+     - 100,823
      -
      -
    * - Flow synthesis, flat
      -
-     - 89,381
+     - 89,342
      -
      -
 
@@ -1047,7 +1046,7 @@ Index
        (``block_id``, both lengths, the dropped count and the error code) 672. The cells keep the
        slot age order, the opening vector and the finish choice.
 
-Bloom and posting logic with the page pools is 64,953 cells, 65% of the index, because every
+Bloom and posting logic with the page pools is 65,518 cells, 65% of the index, because every
 bank decides its page takes alone and in one cycle (see Index timing).
 
 Top

@@ -183,25 +183,25 @@ loops, which this change does not touch.
 Cells
 -----
 
-Each bank gains six flops (``avail_q``), the sum of the finishing slot's pages, and a select per
-slot of the operand that its permission compares with the reserve. A first form that compared the
-reserve with both operands took 574 more cells a bank in the hierarchical synthesis, and selecting
-the operand first halved that.
+Each bank gains six flops (``finished_pages_q``) with their adder, the sum of the free and
+finished pages, and a select per slot of the operand that its permission compares with the
+reserve. A first form that compared the reserve with both operands took 574 more cells a bank in
+the hierarchical synthesis, and selecting the operand first halved that.
 
 .. code-block:: text
 
                                         before    after
    sign-off size check (flat, buffers
-     and ties aside)                    79,948   81,062
-   flow synthesis, flat                 88,122   89,381
-   hierarchy kept, bank logic (8)       40,201   42,374
-   hierarchy kept, page pools (8)       22,600   22,579
-   hierarchy kept, index                98,090  100,242
+     and ties aside)                    79,948   81,091
+   flow synthesis, flat                 88,122   89,342
+   hierarchy kept, bank logic (8)       40,201   42,953
+   hierarchy kept, page pools (8)       22,600   22,565
+   hierarchy kept, index                98,090  100,807
 
    OPEN  size         1 of 2 items passed, 56 s
-           fail cells: 81062 cells (at most 63000), buffers and ties aside; 42000 planned
+           fail cells: 81091 cells (at most 63000), buffers and ties aside; 42000 planned
 
-The index was already over its limit, and ``signoff/pending`` now carries 81,062.
+The index was already over its limit, and ``signoff/pending`` now carries 81,091.
 
 Failed or not checked
 ---------------------

@@ -14,7 +14,7 @@ the index and the top.
 (below), against limits that held the cell counts at twice their synthesized size. The
 specification's limits now hold them at twice the requirement's estimates (44,000, 42,000 and
 20,000 cells, of which sign-off allows one and a half times in synthesis), and the lane and the
-index miss them: 78,001 synthesized cells at `f1941cf` and 81,062 on the present RTL, against
+index miss them: 78,001 synthesized cells at `f1941cf` and 81,091 on the present RTL, against
 66,000 and 63,000, both listed in `signoff/pending`. RTL changes for fewer cells took 12,700 cells off the lane and about
 9,300 off the index ([synthesis trials](runs/synthesis_mapping_1.rst),
 [lane](runs/lane_cell_reduction_1.rst), [index](runs/index_cell_reduction_1.rst)). Clock gates in
@@ -114,7 +114,7 @@ the present RTL, whose layouts are not built.
 | Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 on the present RTL (survivors 8, 13 and 18) | `signoff run --only mutants` at `f1941cf`, [mutant survivors](runs/mutant_survivors.rst) |
 | Coverage, lines and branches | 90% | top 99.4% and 98.8% (second clean build), lane 99.5% and 98.9%, index 99.7% and 99.5% (present RTL at `f1941cf`) | sign-off `coverage` |
 | Lane cells | 22,000 estimated, 44,000 in the limits, 66,000 allowed in synthesis | 78,001 synthesized at `f1941cf`, buffers and ties aside (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
-| Index cells | 21,000 estimated, 42,000 in the limits, 63,000 allowed in synthesis | 81,062 synthesized on the present RTL, 79,948 before the page pool change (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
+| Index cells | 21,000 estimated, 42,000 in the limits, 63,000 allowed in synthesis | 81,091 synthesized on the present RTL, 79,948 before the page pool change (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
 | Top cells (partitions as black boxes) | 10,000 estimated, 20,000 in the limits, 30,000 allowed in synthesis | 29,835 in a trial synthesis at `edac692` (passes by 165); the sign-off check needs the partitions' views, not built for this RTL | [synthesis trials](runs/synthesis_mapping_1.rst) |
 | Die area goal, lane / index / top | 26,400 / 41,500 / 186,000 um2 | 26,338 / 41,407 / 185,545 um2 (passes) | sign-off `goals` |
 | Setup at SS, mission mode, lane / index / top | 0 | +21.1 / +23.9 / +20.7 ps | sign-off `slack` |
@@ -215,7 +215,7 @@ cause. Two are open, the lane's and the index's synthesized cell counts (Status)
 below are weaknesses that no sign-off check counts, listed so that they are not lost.
 
 - Cell counts (a miss). The lane synthesizes to 78,001 cells at `f1941cf` and the index to
-  81,062 on the present RTL (79,948 before the page pool change), buffers and ties aside, against 66,000 and 63,000 (one and a half times the
+  81,091 on the present RTL (79,948 before the page pool change), buffers and ties aside, against 66,000 and 63,000 (one and a half times the
   specification's 44,000 and 42,000). A register that holds its value costs its flop and two or
   three gates a bit in this kit, and most flops hold. The largest units were rewritten so that a
   held bit maps to one gate; the changes keep the ports cycle for cycle in all twelve bench runs,
@@ -287,6 +287,12 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   output ready and held; the held run failed before the fix and passes after it, and the target is
   in CI. The same review showed that the throughput change as first proposed drops records under held
   output ([record](runs/page_pool_review.rst)).
+- Drop in the cycle of a finish (a weakness, not fixed). A record of a block past eight pages can
+  drop in the cycle in which another slot's finish takes effect, because the bank registers which
+  finished slots hold pages a cycle before it uses them, while rule 1 already calls that slot
+  finished. `make index-random` counts 134 such drops with the output ready and 135 with it held
+  over its 20 seeds, of about 101,000 drops in all (155 and 148 before the page pool change). It
+  checks rule 3 against the slots that the index has marked finished, so it passes.
 - RTL after the second clean build. The lane's parser fix (`65beddf`,
   [record](runs/parser_extension_hang.rst)) has been run in the bench, the four-state simulation
   and the lane's mutant draw only; synthesis, equivalence, timing, layout and the top's and the
