@@ -207,15 +207,31 @@ Failed or not checked
 ---------------------
 
 * The hot stream misses 560: 561 cycles per block at the headers and 580 at the output beats.
-* The index was synthesized with the change but not routed, checked for equivalence or signed
-  off. The permission compares a register with the reserve where the plain rule compares the free
-  count, and the take selects last, as before. The register's own update adds the finishing
-  slot's pages from flops.
+* The index was placed with the change (``make index-place FLOW_THREADS=4``, ``make
+  index-report``) but not given its tree, routed, checked for equivalence or signed off. Placed
+  against the RTL before the change in the same flow, it is about 10 ps and 3 ns worse. The worst
+  path is of the same kind in both, from a queue's head side bit through the grant into the
+  pending word, and does not pass through the new terms, whose own paths meet timing. The
+  permission flops, which the grant selects as before, lose 8 ps.
+
+  .. code-block:: text
+
+                                        before            after
+     worst slack, TNS, endpoints        -39.2 ps, -0.35 ns, 21    -49.7 ps, -3.43 ns, 149
+     finished_pages_q                   -                 +61.4 ps
+     from finished_pages_q to allow_q   -                 +105.3 ps
+     allow_q (through the grant)        -20.5 ps          -28.9 ps
+     reserve_q                          -39.2 ps          -4.4 ps
+     total_q                            +43.4 ps          +12.4 ps
+
 * A record can drop in the cycle in which another slot's finish takes effect, because the bank
   registers which finished slots hold pages a cycle before it uses them. Counting a slot as
   finished from that cycle, ``make index-random`` sees 134 such drops with the output ready and
   135 held over its 20 seeds (of about 101,000 drops), and the RTL before the change 155 and 148.
   The target checks rule 3 against the slots that the index has marked finished.
+* ``runs/signoff.csv`` holds the second clean build's bench figures (workload 559, hotbank 558),
+  so a record check on the present RTL would find them more than 2% off until a clean build
+  records them again.
 * Mutants and coverage were not run on the changed index. No exhaustive model of the changed rule
   was run, and the argument in the specification is not machine checked.
 * The hot stream was generated for logical bank 4 at seed 19 only.

@@ -277,8 +277,9 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   stalled by its descriptor credits ([record](runs/page_pool_rule_2.rst)). The other committed
   streams meet 560 (workload 542, hotbank 513, workload seeds 2 and 5 at 536 and 539, hot banks 4
   and 5 at 529 and 512). The hot stream is outside sign-off's bench, which takes at most twelve
-  runs, and outside CI; `make throughput-variants` runs it and fails. The changed index was
-  synthesized but not placed, routed or signed off.
+  runs, and outside CI; `make throughput-variants` runs it and fails. The changed index was placed
+  once, at -49.7 ps and -3.43 ns against -39.2 ps and -0.35 ns before the change in the same flow,
+  with the worst path outside the new terms; its tree, route and sign-off were not run.
 - Drop after a release (a found fault, fixed after the second clean build). In a directed case
   against the index alone, a block that waited for pages while the output was held dropped one
   record in the cycle after a finished block's pages were released, though they were free. The
