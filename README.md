@@ -291,9 +291,10 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
 - Drop in the cycle of a finish (a weakness, not fixed). A record of a block past eight pages can
   drop in the cycle in which another slot's finish takes effect, because the bank registers which
   finished slots hold pages a cycle before it uses them, while rule 1 already calls that slot
-  finished. `make index-random` counts 134 such drops with the output ready and 135 with it held
-  over its 20 seeds, of about 101,000 drops in all (155 and 148 before the page pool change). It
-  checks rule 3 against the slots that the index has marked finished, so it passes.
+  finished. `make index-random` checks rule 3 against the slots that the index has marked
+  finished, so it passes; a copy that counts the finishing slot too finds 134 such drops with the
+  output ready and 135 with it held over the 20 seeds, of about 101,000 drops in all (155 and 148
+  before the page pool change).
 - RTL after the second clean build. The lane's parser fix (`65beddf`,
   [record](runs/parser_extension_hang.rst)) has been run in the bench, the four-state simulation
   and the lane's mutant draw only; synthesis, equivalence, timing, layout and the top's and the
