@@ -232,6 +232,10 @@ Failed or not checked
 * ``runs/signoff.csv`` holds the second clean build's bench figures (workload 559, hotbank 558),
   so a record check on the present RTL would find them more than 2% off until a clean build
   records them again.
-* Mutants and coverage were not run on the changed index. No exhaustive model of the changed rule
-  was run, and the argument in the specification is not machine checked.
+* The index's mutant draw on the changed RTL caught 27 of 30 and 20 of 20 (survivors 8, 12 and 17,
+  an opening seen in every cycle, the arbiter's order and the skip request under an emitter read),
+  and coverage reads 99.7% of lines and 99.6% of branches (``signoff run signoff/lti_index.toml
+  --only lock,design,bench,coverage,mutants``). The survivors were not traced further. The top's
+  and the lane's draws were not run. No exhaustive model of the changed rule was run, and the
+  argument in the specification is not machine checked.
 * The hot stream was generated for logical bank 4 at seed 19 only.
