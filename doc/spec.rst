@@ -546,9 +546,9 @@ The block that finishes before it adds its own pages to F, and these and the pag
 its shortfall make eight, which is at least the next block's shortfall.
 
 * From then on m(B) stays non-negative, because only younger takes can lower it. The emitter
-  releases finished blocks depending on nothing but ``m_axis_tready``, and below eight pages B
-  holds back nothing for older blocks, so B reaches eight pages in every bank once the emitter
-  has run.
+  releases finished blocks depending on nothing but ``m_axis_tready``, and B's own reserve is
+  zero, so below eight pages B takes every free page that it needs and reaches eight pages in
+  every bank once the emitter has run.
 * Beyond eight pages B either takes a page, waits for a finished block's pages, or drops. Nothing
   is held back for B's sake beyond eight pages, since no block is older. None of these waits on a
   younger block, and a younger block that waits for pages held back waits only on older blocks.
