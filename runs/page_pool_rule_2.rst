@@ -235,7 +235,8 @@ Failed or not checked
 * The index's mutant draw on the changed RTL caught 27 of 30 and 20 of 20 (survivors 8, 12 and 17,
   an opening seen in every cycle, the arbiter's order and the skip request under an emitter read),
   and coverage reads 99.7% of lines and 99.6% of branches (``signoff run signoff/lti_index.toml
-  --only lock,design,bench,coverage,mutants``). The survivors were not traced further. The top's
-  and the lane's draws were not run. No exhaustive model of the changed rule was run, and the
+  --only lock,design,bench,coverage,mutants``). The survivors were not traced further. The top's draw
+  gave its earlier 29 of 30 and 19 of 20 (survivors 29 and 105) and coverage 99.5% and 99.1%; the
+  lane's draw was not run. No exhaustive model of the changed rule was run, and the
   argument in the specification is not machine checked.
 * The hot stream was generated for logical bank 4 at seed 19 only.

@@ -109,10 +109,10 @@ the present RTL, whose layouts are not built.
 | Cycles per 4 KB block, sustained log workload | at most 560 | 542 on the present RTL (559 in the second clean build); other workload seeds and hot banks 512 to 539; the 64-block hot stream 561 at the headers and 580 at the output, a miss ([record](runs/page_pool_rule_2.rst)) | bench run `workload` in every sign-off run, which fails above 560; `make throughput-variants` |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
-| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 105 new and not yet traced | `signoff run --only mutants` in CI on `41a752c`, [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 105 new and not yet traced | `signoff run --only mutants` in CI on `41a752c` and again with the page pool change, [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL (survivors 5 and 92) | `signoff run --only mutants` at `f1941cf` with the changed `registers` case, [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 on the present RTL with the page pool change (survivors 8, 12 and 17: an opening seen in every cycle, the arbiter's order and the skip request under an emitter read, of the kinds already traced; 8, 13 and 18 at `f1941cf`) | `signoff run --only mutants`, [mutant survivors](runs/mutant_survivors.rst) |
-| Coverage, lines and branches | 90% | top 99.4% and 98.8% (second clean build), lane 99.5% and 98.9% (at `f1941cf`), index 99.7% and 99.6% (present RTL) | sign-off `coverage` |
+| Coverage, lines and branches | 90% | top 99.5% and 99.1%, index 99.7% and 99.6% (present RTL), lane 99.5% and 98.9% (at `f1941cf`) | sign-off `coverage` |
 | Lane cells | 22,000 estimated, 44,000 in the limits, 66,000 allowed in synthesis | 78,001 synthesized at `f1941cf`, buffers and ties aside (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
 | Index cells | 21,000 estimated, 42,000 in the limits, 63,000 allowed in synthesis | 81,091 synthesized on the present RTL, 79,948 before the page pool change (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
 | Top cells (partitions as black boxes) | 10,000 estimated, 20,000 in the limits, 30,000 allowed in synthesis | 29,835 in a trial synthesis at `edac692` (passes by 165); the sign-off check needs the partitions' views, not built for this RTL | [synthesis trials](runs/synthesis_mapping_1.rst) |
