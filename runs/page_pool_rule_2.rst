@@ -72,7 +72,9 @@ the free count from flops. Each slot compares that sum or the free count with it
 pages held a cycle ahead choose, once for a take in this cycle and once for none, and ``alloc``
 selects as the last gate, as before. A slot with six pages or fewer lends, and one with seven takes
 its eighth page under the plain rule. An assertion holds the register to the pages of the slots
-that the index marks finished, in every unit run.
+that the index marks finished. It is live in the index's unit runs and passed in the twelve bench
+runs built with ``--assert``, and it fired at cycle 751 of ``make index-held-drop`` on a copy whose
+release did not subtract its pages.
 
 The first form kept the free plus finished pages in one register, changed by a take as the free
 count is. Placed, its update took the grant's ``alloc`` into the arithmetic, five gates before the
