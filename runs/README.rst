@@ -483,7 +483,8 @@ worked on, and the parser's fix are in :doc:`parser_extension_hang`.
 Throughput on other streams of the workload and hot-bank generators, which misses 560 cycles per
 block on several, is in :doc:`throughput_variants`, and its cause in :doc:`throughput_cause`.
 The review of the proposed page pool change, with a drop after a release in the present RTL, is in
-:doc:`page_pool_review`.
+:doc:`page_pool_review`. The change of rule 2 that followed, the 64-block hot stream and its
+remaining miss are in :doc:`page_pool_rule_2`.
 A register write acknowledged at the first ``reg_clk`` edge of a core reset and then undone by it,
 with the fix in the register port's acknowledge synchronizer, is in :doc:`reg_ack_reset`.
 
