@@ -278,6 +278,7 @@ module lti_index_bank
   logic [7:0]       pend_address_q;
   logic [63:0]      pend_word_q;
 
+  logic             finishing_holds;       // the slot that finishes this cycle holds pages
   logic [Slots-1:0] slot_big;
   logic [Slots-1:0] slot_hold;
   logic [Slots-1:0] slot_drop;
@@ -285,13 +286,22 @@ module lti_index_bank
   logic [Slots-1:0] slot_ready_free;       // the posting port is free this cycle
   logic [Slots-1:0] slot_ready_busy;       // an emitter read takes the port
 
+  // finished_holds_q is formed a cycle ahead and does not see a finish that takes effect now, so
+  // the finishing slot's pages are checked here from its one-hot flop.
+  always_comb begin
+    finishing_holds = 1'b0;
+    for (int s = 0; s < Slots; s++) begin
+      finishing_holds = finishing_holds | (finish_q[s] && held[s] != 6'd0);
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < Slots; s++) begin
       slot_big[s] = held[s] >= 6'(STALL_PAGES);
       slot_hold[s] = boundary_q[s] && !allow_q[s];
       // A large block that is refused a page still waits while free pages are only held back for
       // older blocks, because those blocks finish without it, and drops only from an empty pool.
-      slot_drop[s] = slot_hold[s] && slot_big[s] && !finished_holds_q && pool_empty_q;
+      slot_drop[s] = slot_hold[s] && slot_big[s] && !finished_holds_q && !finishing_holds && pool_empty_q;
       slot_merge[s] = pend_hit_q[s] && kept_q[s][0];
       slot_ready_free[s] = slot_drop[s] || !slot_hold[s];
       slot_ready_busy[s] = slot_drop[s] || (!slot_hold[s] && (!pend_valid_q || slot_merge[s]));

@@ -226,11 +226,9 @@ Failed or not checked
      reserve_q                          -39.2 ps          -4.4 ps
      total_q                            +43.4 ps          +12.4 ps
 
-* A record can drop in the cycle in which another slot's finish takes effect, because the bank
-  registers which finished slots hold pages a cycle before it uses them. Counting a slot as
-  finished from that cycle, ``make index-random`` sees 134 such drops with the output ready and
-  135 held over its 20 seeds (of about 101,000 drops), and the RTL before the change 155 and 148.
-  The target checks rule 3 against the slots that the index has marked finished.
+* A record could drop in the cycle in which another slot's finish takes effect, because the bank
+  registers which finished slots hold pages a cycle before it uses them. This is now fixed (Drop
+  in the cycle of a finish, below).
 * ``runs/signoff.csv`` holds the second clean build's bench figures (workload 559, hotbank 558),
   so a record check on the present RTL would find them more than 2% off until a clean build
   records them again.
@@ -242,3 +240,23 @@ Failed or not checked
   lane's draw was not run. No exhaustive model of the changed rule was run, and the
   argument in the specification is not machine checked.
 * The hot stream was generated for logical bank 4 at seed 19 only.
+
+Drop in the cycle of a finish
+-----------------------------
+
+The bank forms ``finished_holds_q`` a cycle ahead from the slots that are finished or finishing,
+so in the cycle in which a finish takes effect the flag does not yet include that slot. A record of
+a block past eight pages could then drop from an empty pool while the finishing slot held pages in
+the bank, which rule 3 does not allow. The drop now also waits while the slot of ``finish_q`` holds
+pages (``finishing_holds`` in ``lti_index_bank.sv``, an OR over eight slots from flops).
+
+``make index-random`` counts a slot as finished from the cycle in which its finish takes effect.
+
+.. code-block:: text
+
+                      runs failing   drops that rule 3 does not allow
+   bank before fix    40 of 40       269
+   bank after fix     0 of 40        0      (200,548 drops in all)
+
+The twelve bench runs, ``make index-held-drop`` and ``make index-release-drop`` pass after the fix.
+Its timing was not checked separately; the index is placed again with it.

@@ -69,7 +69,8 @@ module lti_index_random_tb;
 
   // RULE 3 AT EVERY DROP
   // A granted record that drops must belong to a slot with eight pages or more in the bank, and the
-  // bank must have no free page and no finished slot that holds pages.
+  // bank must have no free page and no finished slot that holds pages. A slot whose finish takes
+  // effect in this cycle already counts as finished.
   for (genvar p = 0; p < 8; p++) begin : g_check
     always @(posedge clk) begin
       if (!rst && dut.g_bank[p].u_bank.granted && dut.g_bank[p].u_bank.is_token
@@ -77,7 +78,7 @@ module lti_index_random_tb;
         automatic int slot = dut.g_bank[p].u_bank.slot;
         automatic bit finished_pages = 1'b0;
         for (int s = 0; s < 8; s++) begin
-          if (dut.g_bank[p].u_bank.finished[s] && dut.g_bank[p].u_bank.held[s] != 0) begin
+          if ((dut.g_bank[p].u_bank.finished[s] || dut.g_bank[p].u_bank.finish_q[s]) && dut.g_bank[p].u_bank.held[s] != 0) begin
             finished_pages = 1'b1;
           end
         end

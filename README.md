@@ -288,13 +288,12 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   output ready and held; the held run failed before the fix and passes after it, and the target is
   in CI. The same review showed that the throughput change as first proposed drops records under held
   output ([record](runs/page_pool_review.rst)).
-- Drop in the cycle of a finish (a weakness, not fixed). A record of a block past eight pages can
-  drop in the cycle in which another slot's finish takes effect, because the bank registers which
-  finished slots hold pages a cycle before it uses them, while rule 1 already calls that slot
-  finished. `make index-random` checks rule 3 against the slots that the index has marked
-  finished, so it passes; a copy that counts the finishing slot too finds 134 such drops with the
-  output ready and 135 with it held over the 20 seeds, of about 101,000 drops in all (155 and 148
-  before the page pool change).
+- Drop in the cycle of a finish (a found fault, fixed). A record of a block past eight pages could
+  drop in the cycle in which another slot's finish takes effect, while that slot held pages in the
+  bank, because the bank forms its finished-pages flag a cycle ahead. The drop now also waits on
+  the finishing slot's pages, read from its one-hot finish flop. `make index-random` counts the
+  finishing slot as finished: on the bank before the fix all 40 runs failed (269 such drops), and
+  they pass after it ([record](runs/page_pool_rule_2.rst)).
 - RTL after the second clean build. The lane's parser fix (`65beddf`,
   [record](runs/parser_extension_hang.rst)) has been run in the bench, the four-state simulation
   and the lane's mutant draw only; synthesis, equivalence, timing, layout and the top's and the
