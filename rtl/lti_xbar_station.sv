@@ -25,16 +25,25 @@ module lti_xbar_station
   localparam int STAGE_COUNT_BITS = $clog2(DSC_CREDITS + 1);
   localparam int INS_COUNT_BITS = $clog2(INS_CREDITS + 1);
 
-  logic [LANES-1:0][DSC_BITS-1:0]         stage_head;
-  logic [LANES-1:0][DSC_BITS-1:0]         stage_tail;
+  logic [LANES-1:0][1:0][DSC_BITS-1:0]   slot_inverted;  // staging pair, held inverted
+  logic [LANES-1:0][1:0][DSC_BITS-1:0]   slot;
+  logic [LANES-1:0]                      write_slot;
+  logic [LANES-1:0][1:0]                 read_slot;      // one-hot
+  logic [LANES-1:0][1:0]                 load_first;
+  logic [LANES-1:0][1:0]                 load_second;
+  logic [LANES-1:0][1:0]                 keep;
+  logic [LANES-1:0][1:0]                 take;
   logic [LANES-1:0][STAGE_COUNT_BITS-1:0] stage_count;
-  logic [LANES-1:0][INS_COUNT_BITS-1:0]   ins_count;
+  logic [LANES-1:0][INS_COUNT_BITS-1:0]  ins_count;
   logic [LANES-1:0]            hit0;
   logic [LANES-1:0]            hit1;
   logic [LANES-1:0]            request;
   logic [LANES-1:0]            grant;
   logic [1:0]                  grant_lane;
   logic [1:0]                  last_lane;
+  logic                        ins_keep;
+  logic [DSC_BITS-1:0]         ins_next;
+  logic [DSC_BITS-1:0]         ins_data_inverted;
 
   // BANK DECODE
   always_comb begin
@@ -45,30 +54,25 @@ module lti_xbar_station
   end
 
   // STAGING
-  // Entries shift toward the head on a pop, so the arbiter reads the head flop
-  // directly. Two descriptors of one cycle enter in dsc0, dsc1 order.
+  // Each lane's pair is a two-entry ring. The first descriptor of a cycle enters the slot at
+  // write_slot and a second one the other slot, so every slot picks dsc0, dsc1 or its own value.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 2; index++) begin
+        load_first[lane][index] = hit0[lane] & (write_slot[lane] == 1'(index));
+        load_second[lane][index] = hit1[lane] & ((write_slot[lane] == 1'(index)) != hit0[lane]);
+        keep[lane][index] = ~(load_first[lane][index] | load_second[lane][index]);
+        slot[lane][index] = ~slot_inverted[lane][index];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [DSC_BITS-1:0]         first;
-      logic [DSC_BITS-1:0]         second;
-      logic [STAGE_COUNT_BITS-1:0] kept;
-      first = hit0[lane] ? lane_data[2*DSC_BITS*lane +: DSC_BITS] : lane_data[2*DSC_BITS*lane+DSC_BITS +: DSC_BITS];
-      second = lane_data[2*DSC_BITS*lane+DSC_BITS +: DSC_BITS];
-      kept = stage_count[lane] - STAGE_COUNT_BITS'(grant[lane]);
-      if (kept == '0) begin
-        if (hit0[lane] | hit1[lane]) begin
-          stage_head[lane] <= first;
-        end
-        if (hit0[lane] & hit1[lane]) begin
-          stage_tail[lane] <= second;
-        end
-      end else begin
-        if (grant[lane]) begin
-          stage_head[lane] <= stage_tail[lane];
-        end
-        if (hit0[lane] | hit1[lane]) begin
-          stage_tail[lane] <= first;
-        end
+      for (int index = 0; index < 2; index++) begin
+        slot_inverted[lane][index] <= ~(({DSC_BITS{load_first[lane][index]}} & lane_data[2*DSC_BITS*lane +: DSC_BITS])
+                                        | ({DSC_BITS{load_second[lane][index]}} & lane_data[2*DSC_BITS*lane+DSC_BITS +: DSC_BITS])
+                                        | ({DSC_BITS{keep[lane][index]}} & slot[lane][index]));
       end
     end
   end
@@ -77,9 +81,13 @@ module lti_xbar_station
     for (int lane = 0; lane < LANES; lane++) begin
       if (core_rst) begin
         stage_count[lane] <= '0;
+        write_slot[lane] <= 1'b0;
+        read_slot[lane] <= 2'b01;
       end else begin
         stage_count[lane] <= stage_count[lane] - STAGE_COUNT_BITS'(grant[lane])
                              + STAGE_COUNT_BITS'(hit0[lane]) + STAGE_COUNT_BITS'(hit1[lane]);
+        write_slot[lane] <= write_slot[lane] ^ hit0[lane] ^ hit1[lane];
+        read_slot[lane] <= grant[lane] ? {read_slot[lane][0], read_slot[lane][1]} : read_slot[lane];
       end
     end
   end
@@ -140,9 +148,27 @@ module lti_xbar_station
   always_ff @(posedge core_clk) begin
     if (|request) begin
       ins_lane <= grant_lane;
-      ins_data <= stage_head[grant_lane];
     end
   end
+
+  // The granted head is an and-or over the eight slots, and the port keeps its word otherwise.
+  always_comb begin
+    ins_keep = ~|request;
+    ins_next = {DSC_BITS{ins_keep}} & ins_data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 2; index++) begin
+        take[lane][index] = grant[lane] & read_slot[lane][index];
+        ins_next = ins_next | ({DSC_BITS{take[lane][index]}} & slot[lane][index]);
+      end
+    end
+  end
+
+  // The port word is held inverted, so the port takes the flop's output and the keep term reads it too.
+  always_ff @(posedge core_clk) begin
+    ins_data_inverted <= ~ins_next;
+  end
+
+  assign ins_data = ~ins_data_inverted;
 
   always_comb begin
     empty = ~ins_valid;
@@ -152,8 +178,8 @@ module lti_xbar_station
   end
 
   // BOUNDS
-  // Credits keep every staging buffer within its entries. A descriptor that
-  // enters an empty buffer, finds an insert credit and meets no request from
+  // Credits keep every staging pair within its entries. A descriptor that
+  // enters an empty pair, finds an insert credit and meets no request from
   // another lane leaves on ins two edges after it leaves the lane.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_bound
     staging_bound : assert property (@(posedge core_clk) disable iff (core_rst)
