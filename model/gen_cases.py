@@ -689,6 +689,8 @@ def case_registers():
             word = bytearray(b"kvkvkvkv")
             word[offset] = 16 * high + 4
             texts[-1] += bytes(word)
+    # Three copies back to back, so that lane 3 also reads the high words of its delimiter map
+    texts += [texts[-1], texts[-1]]
     blocks = [good_block(0x0A000000 + index, text) for index, text in enumerate(texts)]
     blocks += admission_blocks(config)
     return blocks, config, ["delimiters without : / = and with _ @ 0x85 0xA7 0xD7 0xF7 and every byte 0x?4, epoch recognition only, lanes 0, 1 and 3",
