@@ -398,7 +398,7 @@ sides:
   more than before.
 * On the lane's ``dsc_valid``, ``dsc_bank``, ``sts_done`` and ``sts_idle`` outputs the top takes 140
   to 255 ps more than the floorplan gave it, since the wire from the lanes' south edge runs into the
-  crossbar stations' head and tail selection. The lane's own paths to these pins are short, so the
+  crossbar stations' staging selects. The lane's own paths to these pins are short, so the
   lane still has room for it. The top also took 21 to 108 ps more on the index's ``ins_credit``,
   ``m_axis_tdata`` and ``sts_idle`` outputs, and 3 ps more on the lane's ``sts_error``.
 * The narrowest windows between the top's use and the partition's room are ``dsc_bank[1]`` (14.6

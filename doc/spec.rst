@@ -48,8 +48,9 @@ The estimates are the requirement's, and the limits are twice the estimates. Sig
 allows one and a half times the limit in the synthesized netlist, buffers and ties aside: 66,000
 cells for the lane, 63,000 for the index and 30,000 for the top. The lane and the index do not fit
 yet. The flow's synthesis at commit ``f1941cf`` gives 78,001 cells at the lane (11,815 flops) and
-79,948 at the index (13,910 flops), and a trial synthesis of the top at commit ``edac692`` gives
-29,835 with the partitions as black boxes.
+79,948 at the index (13,910 flops). The top's gives 21,405 with the partitions as black boxes
+(5,670 flops), since its crossbar stations were rewritten in the same way
+(``runs/top_cell_reduction_1.rst``).
 
 A register that holds its value maps to its flop and two or three gates a bit, because the kit has
 no flop with an enable and no mux cell, and its flop has only an inverted output. Most of the
@@ -720,26 +721,25 @@ from a whole level, so the totals differ from the flow's own synthesis of the sa
      - 13,918
      - 13,957
    * - Top
-     - 31,700
-     - 31,723
-     - +0.1%
-     - 5,574
-     - 5,574
+     - 24,121
+     - 24,972
+     - +3.5%
+     - 5,670
+     - 5,670
 
-The lane and index figures are from commit ``f1941cf``, and the top's from the RTL that reserves a
-lane as the input port takes a header (see Data flow). All counts here include the buffers of
-ABC's speed script.
+The lane and index figures are from commit ``f1941cf``, and the top's from the RTL with the
+crossbar stations' staging rings. All counts here include the buffers of ABC's speed script.
 
 Flops agree within 1% at every level. A flop keeps its register's hierarchical name through
 flattening, so the flow's netlist also gives flops per unit (the flat column below). Registers
 that synthesis merged across a unit boundary keep one name, which moves up to about 90 flops
 between the index's pools and its slot logic. The combinational cells of the flat netlist carry no
 unit name, so cells per unit are known only from the hierarchical run, whose level totals lie
-0.1% to 11.3% from the flow's.
+3.5% to 11.3% from the flow's.
 
 The count tables below are written by ``make unit-sizes`` (``build/unit_sizes/unit_sizes.rst``),
-the lane's and the index's at commit ``f1941cf`` and the top's with the lane reserved at the input
-port, with the flat flops from the flow's synthesis of the same RTL. The table
+the lane's and the index's at commit ``f1941cf`` and the top's with the crossbar stations' staging
+rings, with the flat flops from the flow's synthesis of the same RTL. The table
 after each gives what this specification plans for every unit and why the unit holds what it
 does. A planned flop count is the sum of the registers that this specification names for the unit.
 
@@ -1034,17 +1034,17 @@ Top
      - 558
    * - Crossbar stations (staging and arbiters)
      - 8
-     - 22,841
-     - 3,656
-     - 3,656
+     - 16,102
+     - 3,752
+     - 3,752
    * - Register port, reg_clk side
      - 1
-     - 357
+     - 358
      - 84
      - 84
    * - Registers (CSR), core side
      - 1
-     - 2,690
+     - 2,677
      - 472
      - 472
    * - Output skid
@@ -1064,9 +1064,9 @@ Top
      - 8
    * - Standard cells
      -
-     - 31,718
-     - 5,574
-     - 5,574
+     - 24,967
+     - 5,670
+     - 5,670
    * - Black boxes (partitions)
      -
      - 5
@@ -1074,12 +1074,12 @@ Top
      -
    * - Total as the flow counts
      -
-     - 31,723
+     - 24,972
      -
      -
    * - Flow synthesis, flat
      -
-     - 31,700
+     - 24,121
      -
      -
 
@@ -1099,10 +1099,12 @@ Top
        check the header and pick the lowest free lane.
    * - Crossbar stations (staging and arbiters)
      - two 48-bit staging entries per lane and bank (``DSC_CREDITS``), 3,072 flops
-     - Each station adds its output flop to the index (51 flops), the entry counts, the insert
-       credit counts, the credit returns to the lanes and the last grant, 584 in all. The cells decode the bank of eight descriptors, shift two
-       arrivals per lane into the staging pair, arbitrate round robin over four lanes and select
-       48 bits to the output flop, about 2,850 per station.
+     - Each station adds its output flop to the index (51 flops), the entry counts, the write and
+       read slots of each pair, the insert credit counts, the credit returns to the lanes and the
+       last grant, 680 in all. The cells decode the bank of eight descriptors, write up to two
+       arrivals per lane into the pair's slots, arbitrate round robin over four lanes and select
+       48 bits from the eight slots to the output flop, about 2,000 per station. A slot bit is held
+       inverted and maps to two gates.
    * - Register port, reg_clk side
      - request capture, acknowledge synchronizer and read data on ``reg_clk``
      - 84 flops, mostly the 32-bit read and write data and the 14-bit word address.
@@ -1120,7 +1122,7 @@ Top
      - registered resets per partition
      - Eight reset flops and their gates.
 
-The staging stations are 72% of the top, as their 32 staging pairs require.
+The staging stations are 64% of the top, as their 32 staging pairs require.
 
 Timing and clocks
 -----------------

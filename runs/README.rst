@@ -431,6 +431,16 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - -
      - not routed
      - 12,667
+   * - :doc:`top_cell_reduction_1`
+     - top
+     - synthesis only (``59b32e6``)
+     - 24,121 synthesized, 21,405 buffers and ties aside
+     - -
+     - -
+     - -
+     - -
+     - not placed
+     - 3,509 (synthesis)
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the
@@ -505,7 +515,8 @@ had run.
 
 Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`.
 The mapping trials for the specification's cell limit are in :doc:`synthesis_mapping_1`, and the
-RTL changes for fewer cells in :doc:`lane_cell_reduction_1` and :doc:`index_cell_reduction_1`. A
+RTL changes for fewer cells in :doc:`lane_cell_reduction_1`, :doc:`index_cell_reduction_1` and, for
+the top's crossbar stations, :doc:`top_cell_reduction_1`. A
 trial of clock gates in the lane's synthesis, through the clock tree, is in
 :doc:`lti_lane_clock_gates_1`. The
 nets that cross the index at the top, and the router and placement trials on them, are in

@@ -107,13 +107,13 @@ the present RTL, whose layouts are not built.
 | Cycles per 4 KB block, sustained log workload | at most 560 | 559 (other seeds of the generator up to 590, and hot-bank streams up to 615: a miss, [record](runs/throughput_variants.rst)) | bench run `workload` in every sign-off run, which fails above 560 |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
-| Mutants, top-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 105 caught by `ratio3` since its per-block link bound | `signoff run --only mutants` with the changed `ratio3`, [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 19 read from the netlist as changing no output, survivor 109 caught by `registers` since it sends its delimiter probe to lane 3 | `signoff run --only mutants` with the changed `ratio3`, [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL (survivors 5 and 92) | `signoff run --only mutants` at `f1941cf` with the changed `registers` case, [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 on the present RTL (survivors 8, 13 and 18) | `signoff run --only mutants` at `f1941cf`, [mutant survivors](runs/mutant_survivors.rst) |
 | Coverage, lines and branches | 90% | top 99.4% and 98.8% (second clean build), lane 99.5% and 98.9%, index 99.7% and 99.5% (present RTL at `f1941cf`) | sign-off `coverage` |
 | Lane cells | 22,000 estimated, 44,000 in the limits, 66,000 allowed in synthesis | 78,001 synthesized at `f1941cf`, buffers and ties aside (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
 | Index cells | 21,000 estimated, 42,000 in the limits, 63,000 allowed in synthesis | 79,948 synthesized at `f1941cf` (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
-| Top cells (partitions as black boxes) | 10,000 estimated, 20,000 in the limits, 30,000 allowed in synthesis | 29,835 in a trial synthesis at `edac692` (passes by 165); the sign-off check needs the partitions' views, not built for this RTL | [synthesis trials](runs/synthesis_mapping_1.rst) |
+| Top cells (partitions as black boxes) | 10,000 estimated, 20,000 in the limits, 30,000 allowed in synthesis | 21,405 in the flow's synthesis of the present RTL, buffers and ties aside; the sign-off check needs the partitions' views, not built for this RTL | `make print-top-synth`, [station record](runs/top_cell_reduction_1.rst) |
 | Die area goal, lane / index / top | 26,400 / 41,500 / 186,000 um2 | 26,338 / 41,407 / 185,545 um2 (passes) | sign-off `goals` |
 | Setup at SS, mission mode, lane / index / top | 0 | +21.1 / +23.9 / +20.7 ps | sign-off `slack` |
 | Hold at FF, lane / index / top | 0 | +5.5 / +4.8 / +9.1 ps | sign-off `slack` |
@@ -222,7 +222,8 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   the clock tree (on the reverted mapping), scan shifted through the gates, but the tree as the
   flow builds it put the latest flop at 445.5 ps at SS against the 350 ps allowed inside a
   partition, so the gates are not in the flow ([record](runs/lti_lane_clock_gates_1.rst)).
-  The top's trial synthesis (29,835 against 30,000) passes by 165 cells; its sign-off size check
+  The top's synthesis gives 21,405 cells against 30,000, after its crossbar stations were
+  rewritten with staging rings ([record](runs/top_cell_reduction_1.rst)); its sign-off size check
   needs the partitions' views, which no build of the present RTL has made.
 
 - Closed in the second clean build, each open in release 1.0 ([record](runs/clean_build_2.rst)):
