@@ -175,34 +175,55 @@ two lanes are busy. With the mutant on, ``registers`` then fails on block ``0a00
 
     BENCH FAIL test=registers t=38063.724 ns: block 8 id 0a000008 beat 0 field kept in logical bank 1: got summary ...
 
+The same sign-off run on the changed case (``-j 3``, ``--out build/signoff/top.func2``) catches 28
+of 30 and 20 of 20, with mutant 109 caught by ``registers`` and survivors 19 and 29 as before.
+Coverage reaches 2,737 of 2,748 lines and 884 of 891 branches::
+
+    PASS  bench        16 of 16 items passed, 336 s
+    PASS  coverage     3 of 3 items passed, 465 s
+    PASS  mutants      2 of 2 items passed, 970 s
+
 Timing
 ------
 
-No placement was run. Logic levels in the synthesized netlist, counted without buffers, from the
-lanes' ``dsc_*`` outputs and from the staging flops:
+No placement was run. We timed both synthesized netlists in OpenSTA with the SS libraries of the
+three threshold voltages, a 943 ps clock with 28 ps of uncertainty, ideal clocks and no wire load.
+The partitions were cut out, and the lanes' 416 descriptor outputs became inputs with no delay,
+so the figures compare the station's own logic and leave out the lane's output flop and the wire.
 
-.. list-table::
+.. list-table:: Worst arrival at SS, no wires (ps)
    :header-rows: 1
 
    * - Path
-     - Before, worst (flops at it)
-     - After, worst (flops at it)
+     - Before
+     - After
    * - ``dsc_data`` to a staging flop
-     - 5 (1,699)
-     - 2 (3,072)
+     - 213.0
+     - 107.0
    * - ``dsc_valid``, ``dsc_bank`` to a staging flop
-     - 7 (1,987)
-     - 8 (48), 7 on 720 more
+     - 303.3
+     - 294.2
    * - Staging flop to the output word
-     - 4 (29)
-     - 4 (96)
+     - 152.4
+     - 182.0
+   * - Any flop (counts and arbiter) to the output word
+     - 373.6
+     - 390.7
 
 The data from the lanes now meets one and-or and the hold before the flop. The select from the
-lanes' valid and bank bits is one gate longer on one slot of one station, where ABC placed the
-write slot test after the bank decode. That path ends in the narrowest window of the rebudget
-(``dsc_bank[1]``, 14.6 ps), so the top's placement must confirm it. The output word's select now
-includes the read slot flop beside the grant, at the same depth as before, and the port drives
-from the flop without its inverter.
+lanes' valid and bank bits is a little shorter, which matters because it ends in the narrowest
+windows of the rebudget (``dsc_bank[1]``, 14.6 ps). The output word is one gate longer from a
+slot and 17 ps longer from the counts, because the read slot joins the grant in the select. The
+new worst path from a slot is::
+
+     2   55.0   55.0 v u_station3.slot_inverted[241]$_DFF_P_/QN (DFFHQNx1_ASAP7_75t_L)
+     1   49.9  104.9 v _32646_/Y (AO32x1_ASAP7_75t_R)
+     1   19.4  124.3 v _32647_/Y (AO21x1_ASAP7_75t_SL)
+     1   48.2  172.5 v _32648_/Y (AO221x1_ASAP7_75t_R)
+     1    9.5  182.0 ^ _32649_/Y (NOR2x1_ASAP7_75t_SL)
+
+The port now drives from the flop's ``QN`` without its inverter, which the index's input path
+gains.
 
 Not checked
 -----------
@@ -212,5 +233,7 @@ Not checked
 * The proof's environment is the credit protocol as the station sees it. It does not check that
   the lanes and the index keep that protocol.
 * Gate-level simulation, the sign-off ``size`` and ``equiv`` checks and the lane's and index's
-  mutant draws were not run. The sign-off run after the ``registers`` change is recorded in the
-  commit that adds it.
+  mutant draws were not run. The lane's and index's sign-off benches were not run on the changed
+  ``registers`` case.
+* Survivor 19 (dispatcher slot count) is still read from the netlist as changing no output and is
+  not proven.

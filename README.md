@@ -107,7 +107,7 @@ the present RTL, whose layouts are not built.
 | Cycles per 4 KB block, sustained log workload | at most 560 | 559 (other seeds of the generator up to 590, and hot-bank streams up to 615: a miss, [record](runs/throughput_variants.rst)) | bench run `workload` in every sign-off run, which fails above 560 |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
-| Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 19 read from the netlist as changing no output, survivor 109 caught by `registers` since it sends its delimiter probe to lane 3 | `signoff run --only mutants` with the changed `ratio3`, [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 19 read from the netlist as changing no output, mutant 109 caught by `registers` since it sends its delimiter probe to lane 3 | `signoff run --only mutants` with the changed `ratio3`, [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL (survivors 5 and 92) | `signoff run --only mutants` at `f1941cf` with the changed `registers` case, [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 on the present RTL (survivors 8, 13 and 18) | `signoff run --only mutants` at `f1941cf`, [mutant survivors](runs/mutant_survivors.rst) |
 | Coverage, lines and branches | 90% | top 99.4% and 98.8% (second clean build), lane 99.5% and 98.9%, index 99.7% and 99.5% (present RTL at `f1941cf`) | sign-off `coverage` |
