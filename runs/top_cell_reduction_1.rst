@@ -155,6 +155,12 @@ pass with the same figures as before: ``cycles_per_block`` 559, ``hotbank_cycles
 ``hotbank`` bank loads. ``make fuzz`` passes (20 cases, and the spoiled case fails) and ``make
 xcheck`` passes.
 
+We also built the bench twice with a scratch monitor bound to every station, once on the RTL of
+``fdd397e`` and once on the new RTL, and ran the twelve runs on each. The monitor printed the
+station's ports at each change. Every run printed the same ``FIGURE`` lines on both, and the ports
+agreed at every change point (8,737 to 94,710 a run), with ``ins_data`` and ``ins_lane`` compared
+from their first load after reset because ``registers`` and ``resets`` start from random values.
+
 Sign-off's function checks (``signoff run signoff/lti_top.toml --only
 lock,design,bench,mutants,coverage -j 4``) pass::
 
