@@ -48,7 +48,7 @@ The estimates are the requirement's, and the limits are twice the estimates. Sig
 allows one and a half times the limit in the synthesized netlist, buffers and ties aside: 66,000
 cells for the lane, 63,000 for the index and 30,000 for the top. The lane and the index do not fit
 yet. The flow's synthesis at commit ``f1941cf`` gives 78,001 cells at the lane (11,815 flops), and
-the present RTL gives 81,091 at the index. The top's gives 21,405 with the partitions as black boxes
+the present RTL gives 81,949 at the index. The top's gives 21,405 with the partitions as black boxes
 (5,670 flops), since its crossbar stations were rewritten in the same way
 (``runs/top_cell_reduction_1.rst``).
 

@@ -441,6 +441,26 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - -
      - not placed
      - 3,509 (synthesis)
+   * - :doc:`lti_index_place_8`
+     - index
+     - clock tree and its repair, 540.0 x 70.20 um (present RTL)
+     - 95,573
+     - -14.4
+     - -0.08
+     - -54.9
+     - -
+     - not routed
+     - 13,035
+   * - :doc:`lti_lane_route_3`
+     - lane
+     - detailed route and the flow's final report, 128.52 x 194.40 um (``a522dd0`` RTL)
+     - -
+     - -45.5 (flow extraction)
+     - -2.30
+     - +1.2
+     - 0 (global route)
+     - 0
+     - 13,772
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the

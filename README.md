@@ -10,34 +10,44 @@ the index and the top.
 
 ![Assembled top, 545.4 x 340.2 um, from the closed layouts of the second clean build (`make top-picture`): four lanes (orange) with their history macros, the index (light blue) with its 16 macros (dark blue), and the top's own cells (black) in the north strip, the crossbar band and the south strip](runs/lti_top_assembled.png)
 
-**Status.** Not signed off. The second clean build signed off every level at `04881fd`
-(below), against limits that held the cell counts at twice their synthesized size. The
-specification's limits now hold them at twice the requirement's estimates (44,000, 42,000 and
-20,000 cells, of which sign-off allows one and a half times in synthesis), and the lane and the
-index miss them: 78,001 synthesized cells at `f1941cf` and 81,091 on the present RTL, against
-66,000 and 63,000, both listed in `signoff/pending`. RTL changes for fewer cells took 12,700 cells off the lane and about
-9,300 off the index ([synthesis trials](runs/synthesis_mapping_1.rst),
-[lane](runs/lane_cell_reduction_1.rst), [index](runs/index_cell_reduction_1.rst)). Clock gates in
-synthesis took about 11,000 more off each in trial synthesis, but the lane's tree then missed the
-insertion cap ([record](runs/lti_lane_clock_gates_1.rst)), and they are not in the flow.
+**Status.** Not signed off. No level of the present RTL has been closed or judged by a full
+`signoff run`, so the sign-off figures below are the second clean build's (`04881fd`), whose RTL
+and outlines predate the changes listed here. The specification's cell limits (44,000, 42,000 and
+20,000, of which sign-off allows one and a half times in synthesis) are missed by the lane and the
+index, with 78,001 and 81,949 synthesized cells against 66,000 and 63,000, both listed in
+`signoff/pending` ([lane](runs/lane_cell_reduction_1.rst), [index](runs/index_cell_reduction_1.rst),
+[synthesis trials](runs/synthesis_mapping_1.rst), [clock gates](runs/lti_lane_clock_gates_1.rst)).
+The top's crossbar stations were rewritten in the same way, and the top synthesizes to 21,405
+cells ([record](runs/top_cell_reduction_1.rst)).
 
-Since the second build the RTL has also changed for a lane hang on malformed blocks
-([record](runs/parser_extension_hang.rst)), a one-cycle record drop after a page release
-under held output ([record](runs/page_pool_review.rst)) and the page pool's rule 2 for
-throughput ([record](runs/page_pool_rule_2.rst)). The present RTL passes the bench, the
-four-state simulation, the fuzz cases and the index's drop and random cases. Before the rule 2
-change, after the tree stage's repair the lane read -8.9 ps and the index -2.3 ps (the second
-build: -9.0 and -21.2 ps at that stage), but no level has been routed or signed off from it. With fewer cells the lane's core fell to 51.4%
-utilization after placement, against the 54% planned, so the flow now gives the lane a 128.52 x
-194.40 um outline (from 204.93 um), at 54.1%; the top's crossbar band grows by 10.5 um, and the
-index's outline and the port budgets were not derived again. In the smaller outline the lane
-placed at -41.8 ps and -1.78 ns (parser position into the checker), against -8.8 ps in the larger
-one; its tree stage was not run there. A third clean build, from `65beddf`, was stopped before its
-partitions closed ([record](runs/clean_build_3.rst)) and is superseded. The sign-off figures
-below are the second build's. The throughput target is met on the committed workload (542
-cycles per block) and on the other streams of its generators (512 to 539), and missed on a
-64-block hot-bank stream (561 cycles per block timed at the headers, 580 at the last output
-beats), where the page pool no longer waits and the lanes' decode sets the figure (Open items).
+The RTL has changed since the second build for these faults, each with a test that failed on the
+RTL before the change and passes on the present one:
+
+- a lane hang on malformed blocks ([record](runs/parser_extension_hang.rst), `make fuzz`);
+- a register access acknowledged inside a core reset, which lost the write
+  ([record](runs/reg_ack_reset.rst), the `registers` run and `+test=reset_ack`);
+- an input that took the header of a packet that no lane could start and then held the rest of
+  it, with `STATUS[0]` reading idle ([record](runs/input_admission.rst), the `registers` run);
+- a record dropped in the cycle after a page release, and one dropped in the cycle of another
+  slot's finish ([review](runs/page_pool_review.rst), [record](runs/page_pool_rule_2.rst),
+  `make index-release-drop`, `make index-random`);
+- the page pool's rule 2, which shut younger blocks out of a bank while a finished block held eight
+  pages there ([record](runs/page_pool_rule_2.rst)). The workload now takes 542 cycles per block,
+  and a 64-block hot-bank stream 561 at the headers and 580 at the last output beats, a miss
+  (Open items).
+
+`make flat-timing` now fails on negative slack, which `make flat-check` shows on its small case
+with core_clk cut to 60 ps. The present RTL passes the bench, the four-state simulation, the fuzz
+cases and the index's drop and random cases.
+
+Layout of the present RTL. With fewer cells the lane and the index filled 51.4% and 48.0% of their
+cores, under the floorplan window, so their outlines are now 128.52 x 194.40 um and 540.0 x 70.20
+um, and the top's crossbar band grows to 59.13 um. The lane has been routed in its new outline with
+no router violation ([record](runs/lti_lane_route_3.rst)); the flow's own extraction gives -45.5 ps
+at SS before the closure, which was not run. The index of the present RTL placed at -76.2 ps, in a
+permission path from the slot openings ([record](runs/lti_index_place_8.rst)), and the top has not
+been built from the present RTL. A third clean build, from `65beddf`, was stopped before its
+partitions closed ([record](runs/clean_build_3.rst)) and is superseded.
 
 The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
 ([record](runs/clean_build_2.rst), [generated record](runs/clean_build.rst)) rebuilt every level
@@ -109,12 +119,12 @@ the present RTL, whose layouts are not built.
 | Cycles per 4 KB block, sustained log workload | at most 560 | 542 on the present RTL (559 in the second clean build); other workload seeds and hot banks 512 to 539; the 64-block hot stream 561 at the headers and 580 at the output, a miss ([record](runs/page_pool_rule_2.rst)) | bench run `workload` in every sign-off run, which fails above 560; `make throughput-variants` |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
-| Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 19 read from the netlist as changing no output, mutant 109 caught by `registers` since it sends its delimiter probe to lane 3 | `signoff run --only mutants` with the changed `ratio3`, [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 19 (bit 1 of lane 1's slot count, only read as nonzero) read as equivalent from the RTL, not proven | `signoff run --only mutants` in CI on `cbe2df2`, [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL (survivors 5 and 92) | `signoff run --only mutants` at `f1941cf` with the changed `registers` case, [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 on the present RTL with the page pool change (survivors 8, 12 and 17: an opening seen in every cycle, the arbiter's order and the skip request under an emitter read, of the kinds already traced; 8, 13 and 18 at `f1941cf`) | `signoff run --only mutants`, [mutant survivors](runs/mutant_survivors.rst) |
-| Coverage, lines and branches | 90% | top 99.5% and 99.1%, index 99.7% and 99.6% (present RTL), lane 99.5% and 98.9% (at `f1941cf`) | sign-off `coverage` |
+| Coverage, lines and branches | 90% | top 99.6% and 99.2% (CI on `cbe2df2`), index 99.7% and 99.6% (present RTL), lane 99.5% and 98.9% (at `f1941cf`) | sign-off `coverage` |
 | Lane cells | 22,000 estimated, 44,000 in the limits, 66,000 allowed in synthesis | 78,001 synthesized at `f1941cf`, buffers and ties aside (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
-| Index cells | 21,000 estimated, 42,000 in the limits, 63,000 allowed in synthesis | 81,091 synthesized on the present RTL, 79,948 before the page pool change (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
+| Index cells | 21,000 estimated, 42,000 in the limits, 63,000 allowed in synthesis | 81,949 synthesized on the present RTL (79,948 before the page pool change; the flow's synthesis moves by about 1,000 cells on small changes), a miss, in `signoff/pending` | `signoff run --only size` on the flow's synthesis |
 | Top cells (partitions as black boxes) | 10,000 estimated, 20,000 in the limits, 30,000 allowed in synthesis | 21,405 in the flow's synthesis of the present RTL, buffers and ties aside; the sign-off check needs the partitions' views, not built for this RTL | `make print-top-synth`, [station record](runs/top_cell_reduction_1.rst) |
 | Die area goal, lane / index / top | 26,400 / 41,500 / 186,000 um2 | 26,338 / 41,407 / 185,545 um2 (passes) | sign-off `goals` |
 | Setup at SS, mission mode, lane / index / top | 0 | +21.1 / +23.9 / +20.7 ps | sign-off `slack` |
@@ -149,10 +159,9 @@ and the index's drop, held-output and random cases, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation, the flat scripts' fail case and
-the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `a522dd0` with an empty `HOME`, passed 19 of 19 steps in 39
-minutes, the new step being `make index-release-drop`; its top-level mutant draw caught 29 of 30
-and 19 of 20 (survivors 29 and 105). The run before, on `41a752c`, failed only the floorplan check
-(lane utilization 51.4% in the old outline). The lane's synthesis and placement and the four-state
+the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `cbe2df2` with an empty `HOME`, passed 21 of 21 steps in 46
+minutes, the new steps being `make index-held-drop` and `make index-random`; its top-level
+mutant draw caught 28 of 30 and 20 of 20 (survivors 19 and 29). The lane's synthesis and placement and the four-state
 simulation run side by side.
 
 | Target | What it does |
@@ -215,7 +224,7 @@ cause. Two are open, the lane's and the index's synthesized cell counts (Status)
 below are weaknesses that no sign-off check counts, listed so that they are not lost.
 
 - Cell counts (a miss). The lane synthesizes to 78,001 cells at `f1941cf` and the index to
-  81,091 on the present RTL (79,948 before the page pool change), buffers and ties aside, against 66,000 and 63,000 (one and a half times the
+  81,949 on the present RTL (79,948 before the page pool change), buffers and ties aside, against 66,000 and 63,000 (one and a half times the
   specification's 44,000 and 42,000). A register that holds its value costs its flop and two or
   three gates a bit in this kit, and most flops hold. The largest units were rewritten so that a
   held bit maps to one gate; the changes keep the ports cycle for cycle in all twelve bench runs,
@@ -281,25 +290,15 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   runs, and outside CI; `make throughput-variants` runs it and fails. The changed index was placed
   once, at -49.7 ps and -3.43 ns against -39.2 ps and -0.35 ns before the change in the same flow,
   with the worst path outside the new terms; its tree, route and sign-off were not run.
-- Drop after a release (a found fault, fixed after the second clean build). In a directed case
-  against the index alone, a block that waited for pages while the output was held dropped one
-  record in the cycle after a finished block's pages were released, though they were free. The
-  bank now counts the releasing block among those that hold pages, so the block waits one cycle
-  more. `make index-release-drop` (`tb/unit/lti_index_release_tb.sv`) runs the case with the
-  output ready and held; the held run failed before the fix and passes after it, and the target is
-  in CI. The same review showed that the throughput change as first proposed drops records under held
-  output ([record](runs/page_pool_review.rst)).
-- Drop in the cycle of a finish (a found fault, fixed). A record of a block past eight pages could
-  drop in the cycle in which another slot's finish takes effect, while that slot held pages in the
-  bank, because the bank forms its finished-pages flag a cycle ahead. The drop now also waits on
-  the finishing slot's pages, read from its one-hot finish flop. `make index-random` counts the
-  finishing slot as finished: on the bank before the fix all 40 runs failed (269 such drops), and
-  they pass after it ([record](runs/page_pool_rule_2.rst)).
-- RTL after the second clean build. The lane's parser fix (`65beddf`,
-  [record](runs/parser_extension_hang.rst)) has been run in the bench, the four-state simulation
-  and the lane's mutant draw only; synthesis, equivalence, timing, layout and the top's and the
-  index's mutant draws on it come from the third clean build, which had not ended when this was
-  written.
+- Layout of the present RTL. The lane is routed in its new outline with no router violation, at
+  -45.5 ps on the flow's extraction before the closure ([record](runs/lti_lane_route_3.rst)); the
+  index of the present RTL places at -76.2 ps and reads -14.4 ps after the tree stage
+  ([record](runs/lti_index_place_8.rst)); the top is not built. No level is closed, and equivalence,
+  the gate-level bench and the crossings check have not run on the present RTL's netlists. Two of
+  the top's changed paths are unchecked in layout: the input port's `s_axis_tvalid` path, about 48
+  ps longer in logic with the lane claim at the port ([record](runs/input_admission.rst)), and the
+  crossbar stations' output word, about one gate longer ([record](runs/top_cell_reduction_1.rst)).
+  The port budgets were not derived again for the new outlines.
 - Build. Neither finished clean build ran from one commit in one `make signoff` process. The second's clone
   was advanced while it ran, each time before the step that reads the change, and its `make signoff`
   was stopped three times (at a session's end, to redo the index's closure, and to start the
