@@ -50,6 +50,8 @@ Not done
 --------
 
 * The permission path was not traced in the netlist, and the RTL was not changed for it.
-* A global route of the present RTL was started at the end of the session; its result is not
-  part of this record.
+* The global route of the present RTL ran outside the flow's stage stamps (``do-5_1_grt``), so a
+  later run of the flow redoes it. It had no overflow (34.4% of the routing resources used), and
+  its repair took setup from -66.9 ps (3,062 endpoints) to +24.6 ps. Its hold repair was still
+  running when this was written.
 * No detailed route, closure or sign-off of the index in the new outline.

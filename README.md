@@ -159,8 +159,8 @@ and the index's drop, held-output and random cases, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation, the flat scripts' fail case and
-the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `cbe2df2` with an empty `HOME`, passed 21 of 21 steps in 46
-minutes, the new steps being `make index-held-drop` and `make index-random`; its top-level
+the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `b5ee74e` with an empty `HOME`, passed 21 of 21 steps in 42
+minutes (46 on `cbe2df2`, the last change of code before it), the new steps being `make index-held-drop` and `make index-random`; its top-level
 mutant draw caught 28 of 30 and 20 of 20 (survivors 19 and 29). The lane's synthesis and placement and the four-state
 simulation run side by side.
 
@@ -292,8 +292,8 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   with the worst path outside the new terms; its tree, route and sign-off were not run.
 - Layout of the present RTL. The lane is routed in its new outline with no router violation, at
   -45.5 ps on the flow's extraction before the closure ([record](runs/lti_lane_route_3.rst)); the
-  index of the present RTL places at -76.2 ps and reads -14.4 ps after the tree stage
-  ([record](runs/lti_index_place_8.rst)); the top is not built. No level is closed, and equivalence,
+  index of the present RTL places at -76.2 ps, reads -14.4 ps after the tree stage, and routes
+  globally with no overflow and +24.6 ps after the repair ([record](runs/lti_index_place_8.rst)); the top is not built. No level is closed, and equivalence,
   the gate-level bench and the crossings check have not run on the present RTL's netlists. Two of
   the top's changed paths are unchecked in layout: the input port's `s_axis_tvalid` path, about 48
   ps longer in logic with the lane claim at the port ([record](runs/input_admission.rst)), and the
