@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 BENCH := $(sort $(wildcard tb/lti_tb*.sv))
 BENCH_BIN := build/bench/obj/Vlti_tb
 
-.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants index-release-drop index-held-drop index-random mutant-proofs scan-shift unit-sizes lock signoff-quick clean
+.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants hot-probe index-release-drop index-held-drop index-random mutant-proofs scan-shift unit-sizes lock signoff-quick clean
 
 all: bench
 
@@ -50,6 +50,21 @@ throughput-variants: $(BENCH_BIN)
 	  grep -q '^BENCH PASS' build/bench/variant_$$key.log || { grep -h '^BENCH FAIL' build/bench/variant_$$key.log | head -2; status=1; }; \
 	done; \
 	exit $$status
+
+# CYCLE ACCOUNTING ON THE HOT STREAM
+# The bench with tb/probe bound in, which counts every lane cycle by cause and prints one line per
+# block. Not part of the bench that sign-off runs.
+PROBE_BIN := build/probe/obj/Vlti_tb
+PROBE_ARGS ?= +cases=tests/cases +test=hotstream
+
+$(PROBE_BIN): $(RTL) $(MACRO_MODELS) $(BENCH) tb/probe/lti_hot_probe.sv
+	mkdir -p build/probe
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module lti_tb -Mdir build/probe/obj -Irtl $(RTL) $(MACRO_MODELS) $(BENCH) tb/probe/lti_hot_probe.sv
+
+hot-probe: $(PROBE_BIN)
+	$(PROBE_BIN) $(PROBE_ARGS) +period_ns=0.943 +probe > build/probe/hot_probe.log 2>&1 || true
+	$(PYTHON) scripts/hot_probe_sum.py build/probe/hot_probe.log
 
 # INDEX ALONE: DROP AFTER A RELEASE
 # A block that waits for a finished block's pages with the output ready, then held, and a block that
