@@ -81,45 +81,6 @@ module lti_lane_front
     end
   end
 
-  // NEXT PACKET REQUEST
-  // The dispatcher is asked for the next packet READY_LEAD words before the block's last word, so
-  // that its header arrives about when the block ends. A block that ends short of its length, or
-  // with an error, asks at its end.
-  localparam int READY_LEAD = 6;
-
-  logic [9:0]   raw_words;
-  logic [9:0]   ready_word;
-  logic         ready_sent;
-  logic         ask;
-
-  assign raw_words = 10'((13'(header[60:48]) + 13'd7) >> 3);
-  assign ask = !ready_sent && ((slice_valid && slice_word >= ready_word) || block_end);
-
-  always_ff @(posedge core_clk) begin
-    if (header_take) begin
-      ready_word <= (raw_words > 10'(READY_LEAD + 1)) ? raw_words - 10'(READY_LEAD + 1) : '0;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      sts_done <= 1'b0;
-      ready_sent <= 1'b1;
-    end else begin
-      sts_done <= ask;
-      if (header_take) begin
-        ready_sent <= 1'b0;
-      end else if (ask) begin
-        ready_sent <= 1'b1;
-      end
-    end
-  end
-
-  // The header is taken two cycles after the final slice issues at the earliest, so the fill's
-  // first write meets at most the block's last output write. That one goes first on a shared macro
-  // port, and every earlier output write has reached the history.
-  block_gap : assert property (@(posedge core_clk) disable iff (core_rst) header_take |-> !decode_end && !block_end);
-
   always_ff @(posedge core_clk) begin
     if (header_take) begin
       text_block_id <= header[31:0];
@@ -381,6 +342,45 @@ module lti_lane_front
     .text_last     (text_last),
     .text_pop_last (block_clear)
   );
+
+  // NEXT PACKET REQUEST
+  // The dispatcher is asked for the next packet READY_LEAD words before the block's last word, so
+  // that its header arrives about when the block ends. A block that ends short of its length, or
+  // with an error, asks at its end.
+  localparam int READY_LEAD = 6;
+
+  logic [9:0]   raw_words;
+  logic [9:0]   ready_word;
+  logic         ready_sent;
+  logic         ask;
+
+  assign raw_words = 10'((13'(header[60:48]) + 13'd7) >> 3);
+  assign ask = !ready_sent && ((slice_valid && slice_word >= ready_word) || block_end);
+
+  always_ff @(posedge core_clk) begin
+    if (header_take) begin
+      ready_word <= (raw_words > 10'(READY_LEAD + 1)) ? raw_words - 10'(READY_LEAD + 1) : '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      sts_done <= 1'b0;
+      ready_sent <= 1'b1;
+    end else begin
+      sts_done <= ask;
+      if (header_take) begin
+        ready_sent <= 1'b0;
+      end else if (ask) begin
+        ready_sent <= 1'b1;
+      end
+    end
+  end
+
+  // The header is taken two cycles after the final slice issues at the earliest, so the fill's
+  // first write meets at most the block's last output write. That one goes first on a shared macro
+  // port, and every earlier output write has reached the history.
+  block_gap : assert property (@(posedge core_clk) disable iff (core_rst) !(header_take && (decode_end || block_end)));
 
   // STREAM READ ARBITRATION
   // Match reads claim their macros first; the stream takes up to two free ports, in order.
