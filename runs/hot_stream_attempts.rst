@@ -138,8 +138,10 @@ hot bank's FIFO does not drain, and the credit stalls rise from 9.8 to 14.1 cycl
 Results
 -------
 
-Cycles per block, from the bench's figures. Each build ran the twelve bench runs and the five
-streams of ``make throughput-variants``.
+Cycles per block, from the bench's figures. Each build ran the twelve bench runs, the five streams
+of ``make throughput-variants`` and ``make fuzz``, and all of them passed but the hot stream. At
+``0a0afbc`` the same ran through the Makefile (``make build/bench/obj/Vlti_tb THREADS=4``, ``make
+throughput-variants``, ``make fuzz``, ``make xcheck``), and ``+test=reset_ack`` passed as well.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +344,7 @@ Failed or not checked
   three-entry rings among them. On a copy whose fill left its done state a cycle early and whose
   front took a header in the cycle of ``block_end``, ``block_gap`` fired in the workload run::
 
-     [759000] %Error: lti_lane_front.sv:121: Assertion failed in lti_tb.dut.u_lane0.u_front.block_gap: 'assert' failed.
+     [759000] %Error: lti_lane_front.sv:383: Assertion failed in lti_tb.dut.u_lane0.u_front.block_gap: 'assert' failed.
 * ``make xcheck`` failed to elaborate the lane of ``4159264``, because Yosys read the next-packet
   request before the planner's declarations and did not take the assertion's implication. The
   flow's synthesis reads the RTL in VCS compatibility with assertions ignored, so the sizes above
@@ -354,7 +356,7 @@ Failed or not checked
 Recommendation
 --------------
 
-We do not recommend either change for the hot stream. Attempt 2 costs 28% of the top for three
+We do not recommend either change for the hot stream. Attempt 2 costs 29% of the top for three
 cycles at the headers and none that matter at the output. Attempt 3 is cheap (eleven flops in the
 lane) and lowers every other stream by 3 to 8 cycles, which is margin on ``workload``, but it
 needs a new lane layout and changes the meaning of two lane ports, so it should wait for the next
@@ -367,9 +369,10 @@ attempts. Its cause is the emitter: four packets of about 140 cycles and their f
 * Plan the next packet's select, load and total while the current packet's last beats are planned,
   which removes the five-cycle gap. If the packets kept their length, this stream would give about
   560 at the output, with no margin.
-* While the emitter reads a bank, accept a record that opens a word into the pending register
-  without a port access, and skip the read only for a record that completes a word, so that inserts
-  take about half an access per record during a packet.
+* Keep a block's hot records out of the bank that its lane's next block fills, for example with a
+  bank map that also depends on the slot, so that the emitter's reads of the hot bank meet only
+  other blocks' ordinary records. This touches the lanes' credits, the stations and the index, and
+  its gain was not estimated.
 
 The header figure of the bench's window is not a steady rate, since the time from a header to
 its first beat grows across the window. A longer hot stream, or a window that starts later, would

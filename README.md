@@ -284,7 +284,11 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   ([review](runs/page_pool_review.rst), `make index-held-drop`). The index with no reservation
   at all gives 561 and 579 on this stream, so no form of rule 2 meets 560 there. In the timed
   window a lane spends 512 cycles a block moving text, about 35 in decoder bubbles and 10 to 22
-  stalled by its descriptor credits ([record](runs/page_pool_rule_2.rst)). The other committed
+  stalled by its descriptor credits ([record](runs/page_pool_rule_2.rst)). Two more attempts, a
+  third staging credit and an earlier block hand-off in the lane, give 558 and 577 together
+  ([record](runs/hot_stream_attempts.rst)). The output figure is set by the emitter:
+  its packets leave back to back, about 140 cycles each because the hot bank's posting port is
+  shared with the lanes' inserts, plus a five-cycle gap, and four of them take 580 cycles. The other committed
   streams meet 560 (workload 542, hotbank 513, workload seeds 2 and 5 at 536 and 539, hot banks 4
   and 5 at 529 and 512). The hot stream is outside sign-off's bench, which takes at most twelve
   runs, and outside CI; `make throughput-variants` runs it and fails. The changed index was placed
