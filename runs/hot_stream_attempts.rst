@@ -314,18 +314,21 @@ Timing. Neither change adds a stage, and both keep the boundary registers where 
 The emitter bound
 -----------------
 
-Two index experiments, not committed, bound what the lanes and the crossbar can do:
+Three index experiments, not committed, bound what the lanes and the crossbar can do:
 
 * Without the emitter's skip (``post_wanted_q`` held at zero, on the RTL of both attempts) a
   packet takes 93.8 cycles, close to the hot bank's words plus the Bloom beats. The lanes' inserts
   into that bank then wait behind the reads, the lanes stall for 29.7 cycles a block on the port,
   and the stream gives 614 and 620. The output is busy in 61.8% of the window.
+* With the skip taken only after a record has waited behind two reads in a row, a packet takes
+  111.4 cycles and the output is busy in 78.9% of the window, but the lanes wait longer for their
+  insert credits and the stream gives 571 and 576.
 * With ``INS_CREDITS`` = 3 as well (above), 560 and 573.
 
 The hot physical bank of a block is also the hot bank of the same lane's next block, so the
 emitter's 73 reads meet that lane's hot records and three lanes' other records, about 0.58 records
-a cycle. The single posting port is the shared resource, and no change in the lanes or the stations
-lowers its load.
+a cycle. The single posting port is the shared resource: whatever share of it the emitter gains, the lanes
+lose, and no change in the lanes or the stations lowers its load.
 
 Failed or not checked
 ---------------------
@@ -350,8 +353,8 @@ Failed or not checked
   flow's synthesis reads the RTL in VCS compatibility with assertions ignored, so the sizes above
   were not affected. ``0a0afbc`` moves the block and writes the assertion as a plain property, and
   ``make xcheck`` passes (four-state run from an unknown start, 16 minutes).
-* The index was not changed, so its drop and random tests were not run. The two index experiments
-  above ran the hot stream only.
+* The index was not changed, so its drop and random tests were not run. The three index
+  experiments above ran the hot stream only.
 
 Recommendation
 --------------
@@ -363,8 +366,10 @@ needs a new lane layout and changes the meaning of two lane ports, so it should 
 lane build.
 
 The miss stands with its figure, 561 at the headers and 580 at the output on main, after three
-attempts. Its cause is the emitter: four packets of about 140 cycles and their five-cycle gaps take
-580 cycles. A fourth attempt belongs in the index. Two steps look worth a trial:
+attempts, and should be listed in ``signoff/pending`` under a key of the project's own with that
+figure and its cause. The cause is the emitter on the hot bank's shared posting port: four packets
+of about 140 cycles and their five-cycle gaps take 580 cycles. A fourth attempt belongs in the
+index. Two steps look worth a trial:
 
 * Plan the next packet's select, load and total while the current packet's last beats are planned,
   which removes the five-cycle gap. If the packets kept their length, this stream would give about
