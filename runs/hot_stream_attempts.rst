@@ -24,7 +24,7 @@ and last output cycle at the end. On the RTL of ``7989201``:
      cycles              568.7
      moved               512.0     text word taken by the tokenizer
      bubble               34.3     block open, no text word
-     tokenizer             5.9     third token of a cycle
+     tokenizer             5.9     tokenizer input full, no descriptor stall
      buffer                5.9     descriptor FIFO of a bank full, a staging credit at hand
      stage_flight          1.2     FIFO full, staging credits in flight
      ins_page              1.0     staging full behind an insert queue that waits for a page or the port
@@ -59,7 +59,9 @@ Credit stalls. The descriptor path costs 9.8 cycles a block, all on the hot logi
 it (5.9) is the bank's FIFO full while a staging credit has just returned. The staging loop lets one
 lane send 0.4 descriptors a cycle into a bank, and a burst of hot tokens fills the eight entries
 faster. Bursts are short: 1 to 6 cycles on most blocks, with single bursts of 28 to 43 cycles when a
-page wait holds the insert queue.
+page wait holds the insert queue. The tokenizer's class holds its own waits (a third token in a
+cycle, a timestamp's second pass) and the cycles in which its input skid drains after a descriptor
+stall, so it moves with the credit stalls.
 
 Idle. A lane that ends its block while the input link carries another lane's packet (about 75
 cycles at 3.4:1) waits for the link. Blocks 10, 27, 35 and 43 lost 29 to 60 cycles this way.
