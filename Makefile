@@ -27,10 +27,30 @@ $(BENCH_BIN): $(RTL) $(MACRO_MODELS) $(BENCH)
 	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module lti_tb -Mdir build/bench/obj -Irtl $(RTL) $(MACRO_MODELS) $(BENCH)
 
+# Sign-off's bench runs by default, each with its plusargs and the first clock's period from
+# design.json. A name that design.json lacks runs as +test=NAME.
+BENCH_RUNS ?= $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"])')
+BENCH_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PLUSARGS := $(PYTHON) -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"].get(sys.argv[1], "+test=" + sys.argv[1]))'
+
 bench: $(BENCH_BIN)
-	@for test in $(BENCH_RUNS); do \
-	  $(BENCH_BIN) +test=$$test +period_ns=0.943 | tail -3; \
-	done
+	@[ -n "$(strip $(BENCH_RUNS))" ] && [ -n "$(BENCH_PERIOD_NS)" ] || { echo "BENCH FAIL: no runs or no clock period from design.json"; exit 1; }
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=build/bench/$$run.log; \
+	  plusargs=$$($(BENCH_PLUSARGS) $$run) || { echo "FAIL $$run: no plusargs"; status=1; continue; }; \
+	  $(BENCH_BIN) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  grep -h '^FIGURE' $$log | sed "s/^/$$run /"; \
+	  if [ $$code = 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL\|%Error' $$log; then \
+	    echo "PASS $$run"; \
+	  else \
+	    echo "FAIL $$run (exit $$code, $$log)"; \
+	    grep -h '^BENCH FAIL\|%Error' $$log | head -4; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 xcheck:
 	bash scripts/xcheck.sh
@@ -45,7 +65,7 @@ throughput-variants: $(BENCH_BIN)
 	@status=0; \
 	for variant in $(THROUGHPUT_VARIANTS); do \
 	  IFS=: read -r key folder test <<< "$$variant"; \
-	  $(BENCH_BIN) +cases=tests/cases/$$folder +test=$$test +period_ns=0.943 > build/bench/variant_$$key.log 2>&1; \
+	  $(BENCH_BIN) +cases=tests/cases/$$folder +test=$$test +period_ns=$(BENCH_PERIOD_NS) > build/bench/variant_$$key.log 2>&1; \
 	  grep -h '^FIGURE .*cycles_per_block' build/bench/variant_$$key.log | sed "s/^/$$key /"; \
 	  grep -q '^BENCH PASS' build/bench/variant_$$key.log || { grep -h '^BENCH FAIL' build/bench/variant_$$key.log | head -2; status=1; }; \
 	done; \
@@ -114,10 +134,10 @@ fuzz: $(BENCH_BIN)
 	$(PYTHON) model/fuzz_cases.py --out $(FUZZ_OUT) --seeds $(FUZZ_SEEDS)
 	@status=0; \
 	for seed in $$(seq 1 $(FUZZ_SEEDS)); do \
-	  $(BENCH_BIN) +cases=$(FUZZ_OUT) +test=fuzz_$$seed +period_ns=0.943 > $(FUZZ_OUT)/fuzz_$$seed.log 2>&1; \
+	  $(BENCH_BIN) +cases=$(FUZZ_OUT) +test=fuzz_$$seed +period_ns=$(BENCH_PERIOD_NS) > $(FUZZ_OUT)/fuzz_$$seed.log 2>&1; \
 	  grep -q '^BENCH PASS' $(FUZZ_OUT)/fuzz_$$seed.log || { echo "FUZZ FAIL fuzz_$$seed"; grep BENCH $(FUZZ_OUT)/fuzz_$$seed.log | head -3; status=1; }; \
 	done; \
-	$(BENCH_BIN) +cases=$(FUZZ_OUT) +test=fuzz_spoiled +period_ns=0.943 > $(FUZZ_OUT)/fuzz_spoiled.log 2>&1; \
+	$(BENCH_BIN) +cases=$(FUZZ_OUT) +test=fuzz_spoiled +period_ns=$(BENCH_PERIOD_NS) > $(FUZZ_OUT)/fuzz_spoiled.log 2>&1; \
 	grep -q '^BENCH FAIL test=fuzz_spoiled.* 0c000000 ' $(FUZZ_OUT)/fuzz_spoiled.log \
 	  || { echo "FUZZ FAIL: the spoiled case did not fail on block 0c000000"; status=1; }; \
 	[ $$status = 0 ] && echo "FUZZ PASS: $(FUZZ_SEEDS) cases of 80 malformed and 80 good blocks, and the spoiled case fails"; \

@@ -168,7 +168,7 @@ simulation run side by side.
 |---|---|
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make model-test` | the model's self-checks |
-| `make bench BENCH_RUNS="workload errors"` | builds the testbench in Verilator and runs the named runs |
+| `make bench` | builds the testbench in Verilator and runs sign-off's twelve bench runs with their plusargs from `design.json`, failing unless each ends with `BENCH PASS` (`BENCH_RUNS="workload errors"` picks runs, and a name that `design.json` lacks runs as `+test=NAME`) |
 | `make xcheck` | four-state simulation of the elaborated RTL in Icarus |
 | `make throughput-variants` | the bench on four other workload and hot-bank streams (`tests/cases/variants`) and on the 64-block hot stream (`tests/cases/hotstream`), each failing above 560 cycles per block; the hot stream misses, so the target fails; outside CI |
 | `make index-release-drop` | the index alone: a block waiting for a finished block's pages, with the output ready, held, and reopened only until the finished block's last beat; none may drop a record (both held runs dropped one before the bank counted a releasing block as holding pages) |
