@@ -1666,7 +1666,12 @@ own, once.
        reported.
    * - registers
      - reset values, address decode, unmapped addresses, W1C, the configuration write rule idle
-       and in traffic, a header held while disabled, and lane enables. A ``CTRL`` write meets a core
+       and in traffic, a header held while disabled, and lane enables. The enables are tested in
+       four steps, each ending with the engine empty: the case's lanes 0, 1 and 3, lane 2 alone,
+       lanes 1 and 3, and the case's lanes again. Each step must send a block, and the lanes named
+       in its index packets must be exactly the enabled ones. Two 4 KB blocks follow two short ones
+       for lanes 1 and 3, so that a header is offered while both lanes decode and lanes 0 and 2 are
+       free. A ``CTRL`` write meets a core
        reset, a register port reset and both together, in 1 ns steps from before the request to
        after its acknowledge, so every cycle of the transfer is hit. An acknowledged write held
        across a core reset is not run again, and a pending one runs once. A write of 0x41 and a

@@ -713,11 +713,20 @@ def case_registers():
             word = bytearray(b"kvkvkvkv")
             word[offset] = 16 * high + 4
             texts[-1] += bytes(word)
-    # Three copies back to back, so that lane 3 also reads the high words of its delimiter map
-    texts += [texts[-1], texts[-1]]
-    blocks = [good_block(0x0A000000 + index, text) for index, text in enumerate(texts)]
+
+    # Lane steps, by block_id[19:16]: the case's lanes, lane 2 alone, lanes 1 and 3, the case's lanes
+    # again. The probe block ends lane 2's step and opens the next twice, so that lane 3 also reads the
+    # high words of its delimiter map. The first block behind the copies is offered while lanes 1 and
+    # 3 both decode them.
+    probe = texts[-1]
+    more = log_blocks(writer, 5, 4096, 2.5, 6.0, config)
+    steps = [texts[:3], texts[3:], [probe, probe] + more[:2], more[2:]]
+    blocks = []
+    for step, step_texts in enumerate(steps):
+        blocks += [good_block(0x0A000000 + (step << 16) + index, text) for index, text in enumerate(step_texts)]
     blocks += admission_blocks(config)
     return blocks, config, ["delimiters without : / = and with _ @ 0x85 0xA7 0xD7 0xF7 and every byte 0x?4, epoch recognition only, lanes 0, 1 and 3",
+                            "blocks 0a0?xxxx are the lane steps: the case's lanes, lane 2 alone, lanes 1 and 3, the case's lanes again",
                             "blocks 0a1?xxxx are the admission groups: one lane's slots, header-only packets and the disable sweep"]
 
 

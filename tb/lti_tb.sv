@@ -55,6 +55,13 @@ module lti_tb;
   localparam int ADMISSION_HEADERS = 1;
   localparam int ADMISSION_SWEEP = 2;
 
+  // LANE STEPS
+  // The registers case's other blocks, grouped by block_id[19:16]: the case's lanes, lane 2 alone,
+  // lanes 1 and 3, and the case's lanes again.
+  localparam int STEP_LANE_2 = 1;
+  localparam int STEP_LANES_1_3 = 2;
+  localparam int STEP_CASE_AGAIN = 3;
+
   // DUT PORTS
   logic         core_clk = 1'b0;
   logic         core_rst_n;
@@ -1869,7 +1876,7 @@ module lti_tb;
   task automatic registers_traffic();
     logic [31:0] unused;
     bit lost;
-    int third;
+    int first;
     int taken;
     int traffic_end;
 
@@ -1878,10 +1885,10 @@ module lti_tb;
     ready_percent = 80;
     valid_percent = 90;
     traffic_end = admission_block(ADMISSION_SLOTS);
-    third = (traffic_end + 2) / 3;
 
     // Configuration writes while enabled are dropped
-    send_until(third);
+    first = send_block;
+    send_until(step_block(STEP_LANE_2));
     reg_write(REG_TSFMT, ~shadow_tsfmt);
     expect_shadow(REG_TSFMT, "TSFMT write during traffic is dropped");
     reg_write(REG_DELIM0 + 16'd12, ~shadow_delim[3]);
@@ -1917,21 +1924,30 @@ module lti_tb;
     wait_drained("engine disabled");
     wait_idle("engine disabled");
     expect_status(1'b1, "idle while disabled");
+    expect_step_lanes(first, taken, shadow_ctrl[7:4], "the case's lanes");
 
     // Lane 2 alone, set before the waiting header is released
     shadow_ctrl = 32'h0000_0041;
     csr_access(1'b1, REG_CTRL, 32'h0000_0041, unused, lost);
-    send_until(send_block + 4 < traffic_end ? send_block + 4 : traffic_end);
+    send_until(step_block(STEP_LANES_1_3));
     wait_between_packets();
     wait_drained("lane 2 alone");
+    expect_step_lanes(taken, send_block, 4'b0100, "lane 2 alone");
+
+    // Lanes 1 and 3
+    first = send_block;
     reg_write(REG_CTRL, 32'h0000_00A1);
-    send_until(send_block + 4 < traffic_end ? send_block + 4 : traffic_end);
+    send_until(step_block(STEP_CASE_AGAIN));
     wait_between_packets();
     wait_drained("lanes 1 and 3");
-    reg_write(REG_CTRL, config_mem[config_count - 1][31:0]);
+    expect_step_lanes(first, send_block, 4'b1010, "lanes 1 and 3");
 
+    // The case's lanes again
+    first = send_block;
+    reg_write(REG_CTRL, config_mem[config_count - 1][31:0]);
     send_until(traffic_end);
     wait_drained("before the admission groups");
+    expect_step_lanes(first, send_block, shadow_ctrl[7:4], "the case's lanes again");
     admission_slots();
     admission_header_only();
     admission_disable_sweep();
@@ -2117,6 +2133,38 @@ module lti_tb;
     end
     return block_count;
   endfunction
+
+  function automatic int step_block(int step);
+    logic [31:0] block_id;
+    for (int block = 0; block < block_count; block++) begin
+      block_id = block_mem[block_start[block]][31:0];
+      if (block_id[ADMISSION_BIT] || int'(block_id[19:16]) >= step) return block;
+    end
+    return block_count;
+  endfunction
+
+  // Blocks first to last - 1 were sent in one lane step with the engine emptied after it. Each packet
+  // is already checked against the enables at its header, so this adds that the step sent a block and
+  // that every enabled lane took one.
+  task automatic expect_step_lanes(int first, int last, logic [3:0] lanes, string what);
+    logic [3:0] used;
+    if (last <= first) begin
+      fail($sformatf("lane step %s sent no block", what));
+      return;
+    end
+    used = '0;
+    for (int block = first; block < last; block++) begin
+      if (!block_received[block]) begin
+        fail($sformatf("lane step %s: no packet for block %0d id %08h", what, block, block_mem[block_start[block]][31:0]));
+      end else begin
+        used[block_lane_out[block]] = 1'b1;
+      end
+    end
+    if (used != lanes) begin
+      fail($sformatf("lane step %s: blocks %0d to %0d went to lanes %04b, the enables are %04b", what, first, last - 1, used, lanes));
+    end
+    $display("INFO test=%s: lane step %s, blocks %0d to %0d on lanes %04b", test_name, what, first, last - 1, used);
+  endtask
 
   // Lane 0 alone with the output held. A block and the one-beat block "ab cd" take both of its slots,
   // so the header of the third, offered right behind "ab cd", must wait at the port for as long as the
