@@ -23,8 +23,8 @@ module lti_lane
   input  logic [31:0]  cfg_wdata,
 
   // STATUS
-  output logic         sts_done,        // the next packet may be sent, once per block
-  output logic         sts_error,       // a block ended with an error, once per such block
+  output logic         sts_done,        // block fully taken and decoded
+  output logic         sts_error,       // with sts_done: the block ended with an error
   output logic         sts_idle,
 
   // SCAN
@@ -101,8 +101,6 @@ module lti_lane
   logic [15:0] text_comp_len;
   logic [3:0]  text_error;
   logic        front_idle;
-  logic        held_room;
-  logic        block_end;
 
   lti_lane_front u_front (
     .core_clk      (core_clk),
@@ -120,42 +118,25 @@ module lti_lane
     .text_raw_len  (text_raw_len),
     .text_comp_len (text_comp_len),
     .text_error    (text_error),
-    .held_room     (held_room),
-    .block_end     (block_end),
     .sts_done      (sts_done),
     .sts_error     (sts_error),
     .front_idle    (front_idle)
   );
 
   // BLOCK SUMMARIES
-  // Each block's end marker fields wait here from the end of its decoding until its markers are
-  // pushed. The front takes a header only while an entry is free.
-  logic [HELD_BITS-1:0] held_write;
-  logic [HELD_BITS-1:0] held_read;
+  // Each block's end marker fields wait here until its markers are pushed.
+  logic [HELD_BITS:0] held_write;   // entry index and a wrap bit
+  logic [HELD_BITS:0] held_read;
   logic [67:0] held [BLOCKS_HELD];
+  logic        held_full;
   logic        held_take;
   logic        held_release;
   logic        tokenizer_ready;
 
-  assign text_ready = tokenizer_ready;
-  assign held_take = block_end;
-
-  // The room is registered, so the header take sees it from a flop. An entry is written at the end
-  // of decoding, and the next header is taken a cycle later at the earliest.
-  logic [HELD_BITS:0] held_count;
-  logic [HELD_BITS:0] held_count_next;
-
-  assign held_count_next = held_count + (HELD_BITS+1)'(held_take) - (HELD_BITS+1)'(held_release);
-
-  always_ff @(posedge core_clk) begin
-    if (rst_local) begin
-      held_count <= '0;
-      held_room <= 1'b1;
-    end else begin
-      held_count <= held_count_next;
-      held_room <= held_count_next < (HELD_BITS+1)'(BLOCKS_HELD);
-    end
-  end
+  assign held_full = (held_write[HELD_BITS-1:0] == held_read[HELD_BITS-1:0])
+                   & (held_write[HELD_BITS] != held_read[HELD_BITS]);
+  assign text_ready = tokenizer_ready & ~held_full;
+  assign held_take = text_valid & text_ready & text_last;
 
   always_ff @(posedge core_clk) begin
     if (rst_local) begin
@@ -173,7 +154,7 @@ module lti_lane
 
   always_ff @(posedge core_clk) begin
     if (held_take) begin
-      held[held_write] <= {text_error, text_comp_len, text_raw_len, text_block_id};
+      held[held_write[HELD_BITS-1:0]] <= {text_error, text_comp_len, text_raw_len, text_block_id};
     end
   end
 
@@ -196,7 +177,7 @@ module lti_lane
     .core_rst     (rst_tokenizer),
     .delim_map    (delim_map),
     .tsfmt        (tsfmt),
-    .text_valid   (text_valid),
+    .text_valid   (text_valid & ~held_full),
     .text_ready   (tokenizer_ready),
     .text_data    (text_data),
     .text_bytes   (text_bytes),
@@ -358,7 +339,7 @@ module lti_lane
   always_comb begin
     summary = '0;
     for (int i = 0; i < BLOCKS_HELD; i++) begin
-      summary = summary | ({68{held_read == HELD_BITS'(i)}} & held[i]);
+      summary = summary | ({68{held_read[HELD_BITS-1:0] == HELD_BITS'(i)}} & held[i]);
     end
   end
 
@@ -386,7 +367,7 @@ module lti_lane
       sts_idle <= 1'b1;
     end else begin
       sts_idle <= front_idle & tokenizer_idle & ~(|h1_valid) & ~h1_end & ~(|h2_valid) & ~h2_end
-                & ~skid_full & buffer_idle & (held_count == 0);
+                & ~skid_full & buffer_idle & (held_write == held_read);
     end
   end
 

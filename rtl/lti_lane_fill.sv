@@ -18,7 +18,7 @@ module lti_lane_fill
   output logic [63:0]  header,
   output logic [12:0]  comp_len,
   output logic [9:0]   base_word,
-  input  logic         block_end,
+  input  logic         block_clear,
   output logic         packet_done,
   output logic         last_error,
   output logic         buffer_empty,
@@ -276,7 +276,7 @@ module lti_lane_fill
           end
         end
         default: begin
-          if (block_end) begin
+          if (block_clear) begin
             state <= FL_IDLE;
             last_error <= 1'b0;
           end

@@ -23,10 +23,8 @@ module lti_lane_front
   output logic [3:0]   text_error,
 
   // STATUS
-  input  logic         held_room,         // the lane can hold one more block summary
-  output logic         block_end,         // every error code of the block is known
-  output logic         sts_done,          // the next packet may be sent
-  output logic         sts_error,         // a block ended with an error
+  output logic         sts_done,
+  output logic         sts_error,
   output logic         front_idle
 );
 
@@ -40,6 +38,7 @@ module lti_lane_front
   logic         packet_done;
   logic         last_error;
   logic         buffer_empty;
+  logic         block_busy;
   logic         decode_active;
   logic         decode_end;
   logic         header_bad;
@@ -48,31 +47,26 @@ module lti_lane_front
   logic [3:0]   decode_code;
   logic [2:0]   stream_pending;
 
-  // The next header is taken a cycle after the block ends, while the block's last words still
-  // drain through the aligner and the text queue.
-  logic         block_open;
-  logic [1:0]   text_blocks;      // blocks whose last text word has not left
-  logic         block_clear;
+  assign header_ready = !block_busy && stream_pending == 0;
+  assign front_idle = !block_busy && buffer_empty;
+  assign sts_error = text_error != ERR_NONE;
 
-  assign header_ready = !block_open && stream_pending == 0 && held_room;
-  assign front_idle = text_blocks == 2'd0 && buffer_empty;
+  // The block is reported done once its final slice issues, so the next packet's dispatch overlaps
+  // the aligner's drain. The front takes the next header only after the last text word has left.
+  logic         block_clear;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      block_open <= 1'b0;
-      text_blocks <= '0;
+      block_busy <= 1'b0;
       decode_active <= 1'b0;
-      block_end <= 1'b0;
-      sts_error <= 1'b0;
+      sts_done <= 1'b0;
     end else begin
-      block_end <= decode_end;
-      sts_error <= block_end && text_error != ERR_NONE;
+      sts_done <= decode_end;
       if (header_take) begin
-        block_open <= 1'b1;
-      end else if (block_end) begin
-        block_open <= 1'b0;
+        block_busy <= 1'b1;
+      end else if (block_clear) begin
+        block_busy <= 1'b0;
       end
-      text_blocks <= text_blocks + 2'(header_take) - 2'(block_clear);
       if (header_take) begin
         decode_active <= !header_error;
       end else if (decode_end || last_error) begin
@@ -129,7 +123,7 @@ module lti_lane_front
     .header       (header),
     .comp_len     (comp_len),
     .base_word    (base_word),
-    .block_end    (block_end),
+    .block_clear  (block_clear),
     .packet_done  (packet_done),
     .last_error   (last_error),
     .buffer_empty (buffer_empty),
@@ -342,45 +336,6 @@ module lti_lane_front
     .text_last     (text_last),
     .text_pop_last (block_clear)
   );
-
-  // NEXT PACKET REQUEST
-  // The dispatcher is asked for the next packet READY_LEAD words before the block's last word, so
-  // that its header arrives about when the block ends. A block that ends short of its length, or
-  // with an error, asks at its end.
-  localparam int READY_LEAD = 6;
-
-  logic [9:0]   raw_words;
-  logic [9:0]   ready_word;
-  logic         ready_sent;
-  logic         ask;
-
-  assign raw_words = 10'((13'(header[60:48]) + 13'd7) >> 3);
-  assign ask = !ready_sent && ((slice_valid && slice_word >= ready_word) || block_end);
-
-  always_ff @(posedge core_clk) begin
-    if (header_take) begin
-      ready_word <= (raw_words > 10'(READY_LEAD + 1)) ? raw_words - 10'(READY_LEAD + 1) : '0;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      sts_done <= 1'b0;
-      ready_sent <= 1'b1;
-    end else begin
-      sts_done <= ask;
-      if (header_take) begin
-        ready_sent <= 1'b0;
-      end else if (ask) begin
-        ready_sent <= 1'b1;
-      end
-    end
-  end
-
-  // The header is taken two cycles after the final slice issues at the earliest, so the fill's
-  // first write meets at most the block's last output write. That one goes first on a shared macro
-  // port, and every earlier output write has reached the history.
-  block_gap : assert property (@(posedge core_clk) disable iff (core_rst) !(header_take && (decode_end || block_end)));
 
   // STREAM READ ARBITRATION
   // Match reads claim their macros first; the stream takes up to two free ports, in order.

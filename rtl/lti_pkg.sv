@@ -18,7 +18,7 @@ package lti_pkg;
 
   // CREDIT LOOPS
   localparam int CIN_CREDITS = 4;   // lane input buffer, beats
-  localparam int DSC_CREDITS = 3;   // top staging entries per lane and bank
+  localparam int DSC_CREDITS = 2;   // top staging entries per lane and bank
   localparam int INS_CREDITS = 2;   // index insert queue entries per bank and lane
   localparam int SLOT_CREDITS = 2;  // index block slots per lane
 

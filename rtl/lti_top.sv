@@ -486,7 +486,7 @@ module lti_top
     .lane_busy       (lane_busy),
     .block_taken     (block_taken),
     .block_sent      (m_axis_tvalid & m_axis_tready & m_axis_tlast),
-    .lane_error      (lane_error),
+    .lane_error      (lane_error & lane_done),
     .record_drop     (record_drop),
     .engine_enable   (engine_enable),
     .lane_enable     (lane_enable),

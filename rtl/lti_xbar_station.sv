@@ -25,17 +25,14 @@ module lti_xbar_station
   localparam int STAGE_COUNT_BITS = $clog2(DSC_CREDITS + 1);
   localparam int INS_COUNT_BITS = $clog2(INS_CREDITS + 1);
 
-  localparam int ENTRIES = DSC_CREDITS;
-
-  logic [LANES-1:0][ENTRIES-1:0][DSC_BITS-1:0] slot_inverted;  // staging ring, held inverted
-  logic [LANES-1:0][ENTRIES-1:0][DSC_BITS-1:0] slot;
-  logic [LANES-1:0][ENTRIES-1:0]         write_slot;     // one-hot
-  logic [LANES-1:0][ENTRIES-1:0]         write_next;     // write_slot a step on
-  logic [LANES-1:0][ENTRIES-1:0]         read_slot;      // one-hot
-  logic [LANES-1:0][ENTRIES-1:0]         load_first;
-  logic [LANES-1:0][ENTRIES-1:0]         load_second;
-  logic [LANES-1:0][ENTRIES-1:0]         keep;
-  logic [LANES-1:0][ENTRIES-1:0]         take;
+  logic [LANES-1:0][1:0][DSC_BITS-1:0]   slot_inverted;  // staging pair, held inverted
+  logic [LANES-1:0][1:0][DSC_BITS-1:0]   slot;
+  logic [LANES-1:0]                      write_slot;
+  logic [LANES-1:0][1:0]                 read_slot;      // one-hot
+  logic [LANES-1:0][1:0]                 load_first;
+  logic [LANES-1:0][1:0]                 load_second;
+  logic [LANES-1:0][1:0]                 keep;
+  logic [LANES-1:0][1:0]                 take;
   logic [LANES-1:0][STAGE_COUNT_BITS-1:0] stage_count;
   logic [LANES-1:0][INS_COUNT_BITS-1:0]  ins_count;
   logic [LANES-1:0]            hit0;
@@ -57,18 +54,13 @@ module lti_xbar_station
   end
 
   // STAGING
-  // Each lane's staging is a ring of ENTRIES slots. The first descriptor of a cycle enters the slot
-  // at write_slot and a second one the slot after it, so every slot picks dsc0, dsc1 or its own value.
-  function automatic logic [ENTRIES-1:0] rotate(logic [ENTRIES-1:0] onehot);
-    return {onehot[ENTRIES-2:0], onehot[ENTRIES-1]};
-  endfunction
-
+  // Each lane's pair is a two-entry ring. The first descriptor of a cycle enters the slot at
+  // write_slot and a second one the other slot, so every slot picks dsc0, dsc1 or its own value.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      write_next[lane] = rotate(write_slot[lane]);
-      for (int index = 0; index < ENTRIES; index++) begin
-        load_first[lane][index] = hit0[lane] & write_slot[lane][index];
-        load_second[lane][index] = hit1[lane] & (hit0[lane] ? write_next[lane][index] : write_slot[lane][index]);
+      for (int index = 0; index < 2; index++) begin
+        load_first[lane][index] = hit0[lane] & (write_slot[lane] == 1'(index));
+        load_second[lane][index] = hit1[lane] & ((write_slot[lane] == 1'(index)) != hit0[lane]);
         keep[lane][index] = ~(load_first[lane][index] | load_second[lane][index]);
         slot[lane][index] = ~slot_inverted[lane][index];
       end
@@ -77,7 +69,7 @@ module lti_xbar_station
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int index = 0; index < ENTRIES; index++) begin
+      for (int index = 0; index < 2; index++) begin
         slot_inverted[lane][index] <= ~(({DSC_BITS{load_first[lane][index]}} & lane_data[2*DSC_BITS*lane +: DSC_BITS])
                                         | ({DSC_BITS{load_second[lane][index]}} & lane_data[2*DSC_BITS*lane+DSC_BITS +: DSC_BITS])
                                         | ({DSC_BITS{keep[lane][index]}} & slot[lane][index]));
@@ -89,19 +81,13 @@ module lti_xbar_station
     for (int lane = 0; lane < LANES; lane++) begin
       if (core_rst) begin
         stage_count[lane] <= '0;
-        write_slot[lane] <= ENTRIES'(1);
-        read_slot[lane] <= ENTRIES'(1);
+        write_slot[lane] <= 1'b0;
+        read_slot[lane] <= 2'b01;
       end else begin
         stage_count[lane] <= stage_count[lane] - STAGE_COUNT_BITS'(grant[lane])
                              + STAGE_COUNT_BITS'(hit0[lane]) + STAGE_COUNT_BITS'(hit1[lane]);
-        if (hit0[lane] & hit1[lane]) begin
-          write_slot[lane] <= rotate(write_next[lane]);
-        end else if (hit0[lane] | hit1[lane]) begin
-          write_slot[lane] <= write_next[lane];
-        end
-        if (grant[lane]) begin
-          read_slot[lane] <= rotate(read_slot[lane]);
-        end
+        write_slot[lane] <= write_slot[lane] ^ hit0[lane] ^ hit1[lane];
+        read_slot[lane] <= grant[lane] ? {read_slot[lane][0], read_slot[lane][1]} : read_slot[lane];
       end
     end
   end
@@ -165,12 +151,12 @@ module lti_xbar_station
     end
   end
 
-  // The granted head is an and-or over every lane's slots, and the port keeps its word otherwise.
+  // The granted head is an and-or over the eight slots, and the port keeps its word otherwise.
   always_comb begin
     ins_keep = ~|request;
     ins_next = {DSC_BITS{ins_keep}} & ins_data;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int index = 0; index < ENTRIES; index++) begin
+      for (int index = 0; index < 2; index++) begin
         take[lane][index] = grant[lane] & read_slot[lane][index];
         ins_next = ins_next | ({DSC_BITS{take[lane][index]}} & slot[lane][index]);
       end

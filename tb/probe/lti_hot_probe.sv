@@ -113,7 +113,7 @@ module lti_hot_probe;
   endfunction
 
   // ONE LANE, ONE CYCLE
-  `define PROBE_BUSY(LANE) (LANE.u_front.text_blocks != 0)
+  `define PROBE_BUSY(LANE) LANE.u_front.block_busy
 
   `define PROBE_LANE(L, LANE) \
   always @(posedge lti_tb.dut.core_clk) if (enabled) begin : g_lane_``L \
