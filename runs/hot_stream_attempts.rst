@@ -8,6 +8,11 @@ two changes on the lane and crossbar side, each on its own commit, and measured 
 mends the stream. The trace shows that the output figure is set by the emitter, whose packets
 leave back to back, and not by the lanes.
 
+Attempt 2 is commit ``f1fafc2`` and attempt 3 is ``4159264`` with its fix ``0a0afbc``, both on top
+of ``07d5391``. Their RTL was taken back at ``9af6e5e``, so the present RTL is that of
+``7989201``. ``git diff 07d5391 f1fafc2 -- rtl`` gives attempt 2, and ``git diff f1fafc2 0a0afbc
+-- rtl`` attempt 3, which touches other files.
+
 Trace
 -----
 
