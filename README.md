@@ -116,7 +116,7 @@ the present RTL, whose layouts are not built.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per 4 KB block, sustained log workload | at most 560 | 542 on the present RTL (559 in the second clean build); other workload seeds and hot banks 512 to 539; the 64-block hot stream 561 at the headers and 580 at the output, a miss ([record](runs/page_pool_rule_2.rst)) | bench run `workload` in every sign-off run, which fails above 560; `make throughput-variants` |
+| Cycles per 4 KB block, sustained log workload | at most 560 | 542 on the present RTL (559 in the second clean build); other workload seeds and hot banks 512 to 539; the 64-block hot stream 561 at the headers and 580 at the output, a miss after three attempts ([rule 2](runs/page_pool_rule_2.rst), [attempts 2 and 3](runs/hot_stream_attempts.rst)) | bench run `workload` in every sign-off run, which fails above 560; `make throughput-variants` |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
 | Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 19 (bit 1 of lane 1's slot count, only read as nonzero) read as equivalent from the RTL, not proven | `signoff run --only mutants` in CI on `cbe2df2`, [mutant survivors](runs/mutant_survivors.rst) |
@@ -171,6 +171,7 @@ simulation run side by side.
 | `make bench` | builds the testbench in Verilator and runs sign-off's twelve bench runs with their plusargs from `design.json`, failing unless each ends with `BENCH PASS` (`BENCH_RUNS="workload errors"` picks runs, and a name that `design.json` lacks runs as `+test=NAME`) |
 | `make xcheck` | four-state simulation of the elaborated RTL in Icarus |
 | `make throughput-variants` | the bench on four other workload and hot-bank streams (`tests/cases/variants`) and on the 64-block hot stream (`tests/cases/hotstream`), each failing above 560 cycles per block; the hot stream misses, so the target fails; outside CI |
+| `make hot-probe` | the hot stream with a cycle counter bound into the bench, which charges every lane cycle to text, a stall by loop, a decoder bubble by cause or idle time, and prints the averages of blocks 8 to 55; a trace aid, outside CI |
 | `make index-release-drop` | the index alone: a block waiting for a finished block's pages, with the output ready, held, and reopened only until the finished block's last beat; none may drop a record (both held runs dropped one before the bank counted a releasing block as holding pages) |
 | `make index-held-drop` | the index alone: two blocks past eight pages of one bank beside a finished block; the run with the output held must drop no more records than the run with it ready |
 | `make index-random` | the index alone: random blocks from four lanes with the output held at random or ready, 20 seeds (`INDEX_RANDOM_SEEDS`); fails on a hang or on a drop that rule 3 does not allow |
