@@ -461,6 +461,16 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - 0 (global route)
      - 0
      - 13,772
+   * - :doc:`lti_top_place_4`
+     - top
+     - global route on estimated partition views (present RTL)
+     - -
+     - +0.2
+     - 0
+     - +0.8
+     - over the index only
+     - not routed
+     - -
 
 The index runs from the second on use the 510 x 72 um core. From the third on, the overflow column
 gives the global placer's last total routing overflow and its share of overflowed tiles, and the
@@ -515,6 +525,8 @@ block on several, is in :doc:`throughput_variants`, and its cause in :doc:`throu
 The review of the proposed page pool change, with a drop after a release in the present RTL, is in
 :doc:`page_pool_review`. The change of rule 2 that followed, the 64-block hot stream and its
 remaining miss are in :doc:`page_pool_rule_2`.
+The trace of that miss and two more attempts on the lane and crossbar side are in
+:doc:`hot_stream_attempts`.
 A register write acknowledged at the first ``reg_clk`` edge of a core reset and then undone by it,
 with the fix in the register port's acknowledge synchronizer, is in :doc:`reg_ack_reset`.
 
