@@ -13,6 +13,9 @@ NICE = ["choom", "-n", "1000", "--"]
 # drawn copy alone. The module is renamed with a _mutant suffix.
 ALIGNER_FILES = ["rtl/lti_pkg.sv", "rtl/lti_lz4_aligner.sv"]
 QUEUE_FILES = ["rtl/lti_pkg.sv", "rtl/lti_xbar_station.sv", "rtl/lti_insert_queue.sv"]
+DISPATCHER_FILES = ["rtl/lti_pkg.sv", "rtl/lti_dispatcher.sv"]
+SLOT_DECREMENT = "          slot_count[lane] <= slot_count[lane] - 1'b1;"
+SLOT_INCREMENT = "          slot_count[lane] <= slot_count[lane] + 1'b1;"
 
 PROOFS = [
     {
@@ -55,6 +58,31 @@ PROOFS = [
         "method": "credit_loop",
         "expect": False,
     },
+    {
+        "name": "top19",
+        "what": "dispatcher, bit 1 of lane 1's next slot count inverted whenever the count changes",
+        "module": "lti_dispatcher",
+        "files": DISPATCHER_FILES,
+        "changes": [
+            (SLOT_DECREMENT, "          slot_count[lane] <= (slot_count[lane] - 1'b1) ^ {lane == 1, 1'b0};"),
+            (SLOT_INCREMENT, "          slot_count[lane] <= (slot_count[lane] + 1'b1) ^ {lane == 1, 1'b0};"),
+        ],
+        "method": "reachable",
+        "harness": "tb/proofs/lti_dispatcher_proof.sv",
+        "expect": True,
+    },
+    {
+        "name": "slot_decrement",
+        "what": "dispatcher, bit 1 of lane 3's next slot count inverted on a decrement alone, caught by registers and timestamps",
+        "module": "lti_dispatcher",
+        "files": DISPATCHER_FILES,
+        "changes": [
+            (SLOT_DECREMENT, "          slot_count[lane] <= (slot_count[lane] - 1'b1) ^ {lane == 3, 1'b0};"),
+        ],
+        "method": "reachable",
+        "harness": "tb/proofs/lti_dispatcher_proof.sv",
+        "expect": False,
+    },
 ]
 
 
@@ -62,12 +90,14 @@ def write_mutant(proof, folder):
     source_path = os.path.join(ROOT, f"rtl/{proof['module']}.sv")
     with open(source_path) as handle:
         source = handle.read()
-    if source.count(proof["old"]) != 1:
-        raise SystemExit(f"{proof['name']}: the mutated line is not found exactly once in {source_path}")
+    changes = list(proof.get("changes", [(proof.get("old"), proof.get("new"))]))
     header = f"module {proof['module']}"
-    if source.count(header) != 1:
-        raise SystemExit(f"{proof['name']}: module header not found in {source_path}")
-    mutant = source.replace(proof["old"], proof["new"]).replace(header, f"module {proof['module']}_mutant")
+    changes.append((header, f"module {proof['module']}_mutant"))
+    mutant = source
+    for old, new in changes:
+        if source.count(old) != 1:
+            raise SystemExit(f"{proof['name']}: '{old.strip()}' is not found exactly once in {source_path}")
+        mutant = mutant.replace(old, new)
     path = os.path.join(folder, f"{proof['module']}_mutant.sv")
     with open(path, "w") as handle:
         handle.write(mutant)
@@ -154,6 +184,42 @@ def credit_loop(proof, folder, mutant_path):
     return None, log_path
 
 
+def reachable(proof, folder, mutant_path):
+    # Outputs of the RTL and the mutant are compared from a reset under free inputs, and IC3 (ABC's
+    # pdr) finds the invariant. A state that only the mutant's count encodes differently is then
+    # proven without a hand-written relation between the two counts.
+    harness = os.path.join(ROOT, proof["harness"])
+    sources = [os.path.join(ROOT, name) for name in proof["files"]] + [mutant_path, harness]
+    names = " ".join(os.path.basename(path) for path in sources)
+    top = os.path.splitext(os.path.basename(harness))[0]
+    config = "\n".join([
+        "[options]",
+        "mode prove",
+        "",
+        "[engines]",
+        "abc pdr",
+        "",
+        "[script]",
+        f"read_slang --top {top} --single-unit {names}",
+        f"prep -top {top}",
+        "setundef -zero -init",
+        "",
+        "[files]",
+    ] + sources)
+    with open(os.path.join(folder, "proof.sby"), "w") as handle:
+        handle.write(config + "\n")
+    code, log_path = run(["sby", "-f", "proof.sby"], folder, "sby.out", 600)
+    if code is None:
+        return None, log_path
+    with open(log_path) as handle:
+        text = handle.read()
+    if code == 0 and "DONE (PASS" in text:
+        return True, log_path
+    if "DONE (FAIL" in text and "failed assertion" in text:
+        return False, log_path
+    return None, log_path
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(ROOT, "build/proofs"))
@@ -168,11 +234,11 @@ def main():
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
         mutant_path = write_mutant(proof, folder)
-        method = {"equiv": equiv, "credit_loop": credit_loop}[proof["method"]]
+        method = {"equiv": equiv, "credit_loop": credit_loop, "reachable": reachable}[proof["method"]]
         result, log_path = method(proof, folder, mutant_path)
         # An induction that leaves a cell unproven does not show a difference, so the equivalence
         # method reports it as not proven. The credit loop's base case gives a counterexample.
-        refused = "counterexample" if proof["method"] == "credit_loop" else "not proven"
+        refused = "not proven" if proof["method"] == "equiv" else "counterexample"
         verdict = {True: "equivalent", False: refused, None: "undecided"}[result]
         wanted = "equivalent" if proof["expect"] else "not proven equivalent"
         status = "PASS" if result == proof["expect"] else "FAIL"
