@@ -594,7 +594,15 @@ While four banks hold words, every cycle therefore completes a beat. A bank with
 still holds some after t cycles, whatever order the banks are read in, so with the output ready the
 first c4 posting beats leave in consecutive cycles, where c4 is the fourth largest word count of
 the block's banks (ceil(kept / 2)). A bank skipped for a waiting record (see Index timing) can
-break this, and that needs another block in the engine.
+break this. A record waits only when the pending register already holds another record that it
+cannot join, so this needs another block in the engine with two records in one bank. Beside a
+single block with at most one token per bank, the rule still holds, because that block's record
+takes the pending register and its end marker never waits for the port.
+
+The four lanes are one design, and the uncontended descriptor path has the same six cycles for
+every lane and bank. A block alone in the engine, with the input at full rate and the output
+ready, therefore gives its summary beat the same number of cycles after its header whichever lane
+decodes it.
 
 A block of 570 tokens has at most 289 posting words (one per two records, plus one odd word per
 bank), so P is about 72 and the packet is about 1 + 16 + 72 = 89 beats. Four blocks use about 360
@@ -1587,8 +1595,12 @@ Every run makes the following checks.
   the four-phase rules, including the rules across both resets.
 * ``STATUS``, ``BLOCKS_IN``, ``BLOCKS_OUT``, ``BLOCK_ERRORS`` and ``DROPPED`` are read at the end.
 * A run fails on 30,000 cycles without a beat while blocks are outstanding, and on a watchdog.
-* A good packet whose block is the only one in the engine, with ``m_axis_tready`` high
-  throughout, must send its first c4 posting beats in consecutive cycles (see Emitter).
+* A good packet must send its first c4 posting beats in consecutive cycles (see Emitter) when
+  ``m_axis_tready`` is high throughout and no other block is in the engine, or only one good
+  block with at most one token in each bank.
+* Planned blocks with bit 19 of ``block_id`` set run alone, and those with the same
+  ``block_id[7:4]`` carry the same text on different lanes. Each must give its summary beat the
+  same number of cycles after its header.
 * The RTL's assertions are live from the end of the first reset: the six-cycle descriptor path in
   the top and in the index, the staging bound and the page pool.
 
@@ -1632,6 +1644,11 @@ own, once.
        lane 0 led by 360 to 424 spaces, so its slot opens from 4 cycles before the other's to 4
        after, and in the same cycle at 392. Then one block alone on each lane, with 40 to 64
        records in each of four physical banks, banks 0 and 7 among them, for the posting rate.
+       Then nine texts alone on each lane in turn (64 copies of one token for each logical bank,
+       and 1 KB of log text), whose summary latencies must agree. Last, 28 pairs of a block of 48
+       records in each of four physical banks and, on another lane, a block of one token per bank
+       led by 704 to 800 spaces, so that its records reach the index while the first block's
+       posting beats leave at the full rate.
    * - backpressure
      - 200 blocks of 64 bytes with ``m_axis_tready`` low 1,500 of every 2,200 cycles, then four
        blocks of 6 pages in each of banks 0 to 3 held with the output stopped for 3,000 cycles
@@ -1773,9 +1790,9 @@ The following are not covered, or only in part.
   or of the top can move it out of the sweep, and no run would then see it.
 * Some changes in the index only move packets in time, change the order of posting words or
   change which records a block drops when it overflows a bank beside other blocks, and the bench
-  cannot tell them apart: the one-cycle refusal of a slot that opens beside a lower lane's, the
-  arbiter's order while the emitter reads a bank, and the emitter's skip of a bank with a waiting
-  record.
+  cannot tell them apart. The arbiter's order while the emitter reads a bank is one. A refused
+  first page without a lower lane's opening is seen only where it delays the summary of a block
+  alone, and a wrong skip of a bank only beside a block with one token per bank.
 * A wait for pages that stalls only its own lane (R2-2) is checked only as the absence of a hang
   or a drop, not as a rate.
 * Resets meet block traffic at four random points of the ``resets`` run, not at every cycle of a

@@ -19,6 +19,13 @@ AGE_GROUPS = [(0, []), (1, [0]), (3, [0, 1]), (1, []), (2, []), (0, [3]), (3, [2
 EMITTER_BANKS = [((0, 5, 6, 7), 48), ((0, 1, 6, 7), 56), ((0, 1, 2, 7), 64), ((0, 3, 4, 7), 40)]
 # Leads of lane 0's block in the empty-pool groups, bytes
 EMPTY_POOL_LEADS = [0, 80, 160, 240]
+# Blocks alone on every lane: copies of one token per logical bank, then log text
+TWIN_COPIES = 64
+TWIN = 1 << 19
+# Lane and physical banks of a block read by the emitter, and the lane of a block with one token per
+# bank behind it, whose tokens reach the index while the first block's posting beats leave
+SPARSE_PAIRS = [(1, (4, 5, 6, 7), 0), (2, (0, 1, 2, 3), 3), (3, (1, 3, 5, 7), 1), (0, (0, 2, 4, 6), 2)]
+SPARSE_LEADS = range(704, 801, 16)
 
 
 def good_block(block_id, text, comp=None, **options):
@@ -652,7 +659,32 @@ def case_bigbank():
             tokens += [rng.choice(words[physical ^ lane]) for _ in range(records)]
         rng.shuffle(tokens)
         blocks.append(good_block(planned_id(0x05000000, 17 + lane, 0, lane), b" ".join(tokens)))
-    notes = ["blocks with bit 22 of block_id set may drop other records than the expected ones when they run together"]
+    group = 17 + LANES
+
+    # The same text alone on each lane in turn. Each token's first copy opens its slot in the one bank
+    # that the lane maps it to, so every lane opens slots in every physical bank.
+    texts = [b" ".join([words[bank][0]] * TWIN_COPIES) for bank in range(8)]
+    texts.append(LogWriter(seed=23, rare=0.1).text(1024))
+    for key, text in enumerate(texts):
+        for lane in range(LANES):
+            blocks.append(good_block(planned_id(0x05000000, group, key, lane) | TWIN, text))
+            group += 1
+
+    # A block of 48 records in each of four physical banks, and behind it on another lane a block of
+    # one token per bank led by spaces, so that its records meet the first block's posting reads
+    for first_lane, banks, second_lane in SPARSE_PAIRS:
+        for lead in SPARSE_LEADS:
+            tokens = []
+            for physical in banks:
+                tokens += [rng.choice(words[physical ^ first_lane]) for _ in range(48)]
+            rng.shuffle(tokens)
+            single = [rng.choice(words[bank]) for bank in range(8)]
+            rng.shuffle(single)
+            blocks.append(good_block(planned_id(0x05000000, group, 0, first_lane), b" ".join(tokens)))
+            blocks.append(good_block(planned_id(0x05000000, group, 1, second_lane), b" " * lead + b" ".join(single)))
+            group += 1
+    notes = ["blocks with bit 22 of block_id set may drop other records than the expected ones when they run together",
+             "blocks with bit 19 of block_id set and the same block_id[7:4] carry the same text, each alone on another lane"]
     return blocks, Config(), notes
 
 

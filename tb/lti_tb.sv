@@ -42,10 +42,12 @@ module lti_tb;
   // A block whose block_id has bit 23 set goes to lane block_id[1:0], and the engine is emptied
   // before each new group (block_id[15:8]). Only that lane is enabled for it, or with bit 21 the
   // lanes of the whole group, which then go to the lowest free lane in turn. Bit 22 marks a
-  // relaxed block.
+  // relaxed block. Blocks with bit 19 set run alone, and those with the same block_id[7:4] carry the
+  // same text on different lanes.
   localparam int PLANNED_BIT = 23;
   localparam int RELAXED_BIT = 22;
   localparam int GROUP_LANES_BIT = 21;
+  localparam int TWIN_BIT = 19;
 
   // ADMISSION GROUPS
   // Blocks of the registers case with bit 20 of block_id set, grouped by block_id[19:16]: one lane's
@@ -140,6 +142,7 @@ module lti_tb;
   int      block_state [BLOCKS_MAX];
   bit      block_received [BLOCKS_MAX];
   bit      block_relaxed [BLOCKS_MAX];
+  bit      block_sparse [BLOCKS_MAX];            // good, and at most one token in each bank
   logic [3:0] block_lane_mask [BLOCKS_MAX];
   int      block_lane_required [BLOCKS_MAX];  // lowest enabled lane, or -1 when any is allowed
   longint  header_cycle [BLOCKS_MAX];
@@ -156,6 +159,9 @@ module lti_tb;
   int dropped_count = 0;
   int dropped_total = 0;
   int rate_checked = 0;
+  int twin_checked = 0;
+  int twin_latency [int];                       // header to summary, by block_id[7:4]
+  int twin_block [int];
   int bank_load [BANKS];
 
   // MARKER LOW BITS
@@ -177,6 +183,7 @@ module lti_tb;
   int  send_limit = 0;
   int  valid_percent = 100;
   int  outstanding = 0;
+  int  outstanding_dense = 0;                   // of them, blocks that may send two records to a bank
 
   // SINK STATE
   int  sink_mode = SINK_ALWAYS;
@@ -190,6 +197,7 @@ module lti_tb;
   logic [255:0] rx_data [RX_BEATS_MAX];
   longint  rx_cycle [RX_BEATS_MAX];
   bit      rx_alone = 1'b0;                     // no other block in the engine, output ready
+  bit      rx_quiet = 1'b0;                     // no other block with two records in a bank, output ready
   int      rx_count = 0;
   int      rx_block = -1;
   int      rx_expected_beats = 0;
@@ -358,6 +366,12 @@ module lti_tb;
       block_state[index] = BLOCK_WAITING;
       block_received[index] = 1'b0;
       block_relaxed[index] = block_id[RELAXED_BIT];
+      block_sparse[index] = expect_mem[packet_start[index]][67:64] == ERR_NONE;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (kept_in_bank(expect_mem[packet_start[index]][255:0], bank) > 1) begin
+          block_sparse[index] = 1'b0;
+        end
+      end
     end
 
     config_is_default = 1'b1;
@@ -546,7 +560,7 @@ module lti_tb;
       fail($sformatf("%s has %0d beats, the summary gives P %0d", prefix, beats, got_p));
       return;
     end
-    if (rx_alone) begin
+    if (rx_alone || rx_quiet) begin
       check_posting_rate(prefix, got);
     end
 
@@ -612,7 +626,14 @@ module lti_tb;
 
   // Posting rate
   // Four banks hold words for at least the first c4 cycles, whatever the read order, because a bank
-  // with more than t words still holds some after t cycles.
+  // with more than t words still holds some after t cycles. A bank is skipped only for a record that
+  // waits behind a read while the pending register is taken, which needs two records in one bank from
+  // the other blocks in the engine. So the rule also holds beside one good block with at most one
+  // token in each bank, whose record and end marker never wait for the port.
+  function automatic bit neighbours_sparse();
+    return outstanding <= 2 && outstanding_dense == int'(rx_block >= 0 && !block_sparse[rx_block]);
+  endfunction
+
   function automatic void check_posting_rate(string prefix, logic [255:0] summary);
     int words [$];
     int fourth;
@@ -740,6 +761,7 @@ module lti_tb;
         block_lane_mask[send_block] = shadow_ctrl[7:4];
         block_lane_required[send_block] = (outstanding == 0) ? lowest_lane(shadow_ctrl[7:4]) : -1;
         outstanding++;
+        outstanding_dense += int'(!block_sparse[send_block]);
       end
       if (send_beat == block_beats[send_block] - 1) begin
         if (block_state[send_block] == BLOCK_SENDING) begin
@@ -807,6 +829,9 @@ module lti_tb;
       if (rx_count > 0 && (outstanding != 1 || !m_axis_tready)) begin
         rx_alone = 1'b0;
       end
+      if (rx_count > 0 && (!neighbours_sparse() || !m_axis_tready)) begin
+        rx_quiet = 1'b0;
+      end
       if (m_axis_tvalid && m_axis_tready) begin
         take_beat();
       end
@@ -839,6 +864,7 @@ module lti_tb;
       block_id = m_axis_tdata[31:0];
       rx_block = -1;
       rx_alone = outstanding == 1;
+      rx_quiet = 1'b0;
       if (!id_to_block.exists(block_id)) begin
         fail($sformatf("unexpected packet, block_id %08h, beat 0 %064h", block_id, m_axis_tdata));
       end else begin
@@ -851,6 +877,7 @@ module lti_tb;
           fail($sformatf("packet for block %0d id %08h before its header was sent", block, block_id));
         end else begin
           rx_block = block;
+          rx_quiet = neighbours_sparse();
           first_out_cycle[block] = cycle;
           if (block_relaxed[block]) begin
             rx_expected_beats = (m_axis_tdata[67:64] != ERR_NONE) ? 1 : 17 + int'(m_axis_tdata[239:224]);
@@ -891,6 +918,33 @@ module lti_tb;
     end
   endtask
 
+  // Lane symmetry
+  // The four lanes are one design, and every lane's descriptors take the same six cycles to every
+  // bank. A block alone in the engine, with the input at full rate and the output ready, therefore
+  // gives its summary the same number of cycles after its header on every lane.
+  function automatic void check_twin(int block, int lane);
+    logic [31:0] block_id;
+    int key;
+    int latency;
+    block_id = block_mem[block_start[block]][31:0];
+    if (!block_id[PLANNED_BIT] || !block_id[TWIN_BIT]) begin
+      return;
+    end
+    key = int'(block_id[7:4]);
+    latency = int'(first_out_cycle[block] - header_cycle[block]);
+    if (!rx_alone || block_lane_required[block] < 0) begin
+      fail($sformatf("block %0d id %08h was planned to run alone", block, block_id));
+    end else if (!twin_latency.exists(key)) begin
+      twin_latency[key] = latency;
+      twin_block[key] = block;
+    end else if (twin_latency[key] != latency) begin
+      fail($sformatf("block %0d id %08h on lane %0d gives its summary %0d cycles after its header, the same text on lane %0d (block %0d) took %0d",
+                     block, block_id, lane, latency, block_lane_out[twin_block[key]], twin_block[key], twin_latency[key]));
+    end else begin
+      twin_checked++;
+    end
+  endfunction
+
   function automatic void packet_done(int block);
     logic [255:0] summary;
     int lane;
@@ -901,6 +955,7 @@ module lti_tb;
     low_bits_one[lane] |= {summary[34:32], summary[2:0]};
     low_bits_zero[lane] |= ~{summary[34:32], summary[2:0]};
     outstanding--;
+    outstanding_dense -= int'(!block_sparse[block]);
     blocks_out_count++;
     if (summary[67:64] != ERR_NONE) begin
       block_error_count++;
@@ -912,6 +967,7 @@ module lti_tb;
     end
     out_end_cycles.push_back(cycle);
     last_out_cycle[block] = cycle;
+    check_twin(block, lane);
   endfunction
 
   // RESET EVENTS
@@ -925,6 +981,7 @@ module lti_tb;
         end
       end
       outstanding = 0;
+      outstanding_dense = 0;
       blocks_in_count = 0;
       blocks_out_count = 0;
       block_error_count = 0;
@@ -1257,7 +1314,8 @@ module lti_tb;
 
     $display("INFO test=%s: %0d packets checked, %0d core cycles, %0d core resets, %0d register port resets", test_name,
              out_end_cycles.size(), cycle, core_reset_count, reg_reset_count);
-    $display("INFO test=%s: posting rate checked on %0d packets sent alone with the output ready", test_name, rate_checked);
+    $display("INFO test=%s: posting rate checked on %0d packets sent alone or beside a sparse block with the output ready", test_name, rate_checked);
+    $display("INFO test=%s: summary latency compared on %0d blocks against the same text on another lane", test_name, twin_checked);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
