@@ -191,7 +191,9 @@ left the emitter's last bank copy in control logic (the last row). At the final 
 leaves only its survivors 29, 96 and 104, and the index's own draw its survivors 8, 15 and 20. Two
 equivalences are proven by ``make mutant-proofs``, which also shows a mutant that is not equivalent
 failing each proof. Survivor 104 is not equivalent, and ``errors`` has caught it since its planned
-pairs were added. Rows without a draw number come from earlier draws.
+pairs were added. On the present RTL the index's draw numbers the last three rows 8, 12 and 17 and
+the top's draw leaves 19 and 29, both proven equivalent. Rows without a draw number come from
+earlier draws.
 
 * Small blocks of the ``errors`` and ``timestamps`` runs go to each lane in turn, because the
   dispatcher would give most of them to lane 0.
@@ -269,16 +271,21 @@ pairs were added. Rows without a draw number come from earlier draws.
      - Lane 3's first page in bank 6 waits one more cycle when its slot opens there. The twelve
        runs are unchanged to the cycle. In random groups that share banks 5 and 6, packets moved
        by up to 25 cycles, posting words changed order and one block that overflowed a bank beside
-       others dropped one record more.
-     - Survives (index 8). It changes only what the specification leaves free.
+       others dropped one record more. A block alone in the engine whose only hot bank is opened
+       this way gives its summary one cycle later on lane 3 than on the other lanes.
+     - Killed by bigbank (index 8), where the same text alone on each lane must give its summary
+       equally late
    * - Index bank 5's arbiter grants no lane in turn 3 while the emitter reads the bank and lane 0
        is ready
      - The inserts into bank 5 wait until the read ends instead of going into the pending record.
        The twelve runs are unchanged to the cycle. In the random groups packets moved by up to 47
        cycles and overflowing blocks dropped 2 to 5 records more or fewer.
-     - Survives (index 15). It changes only what the specification leaves free.
+     - Survives (index 15, now 12). It changes only what the specification leaves free.
    * - Index bank 5's skip request takes lane 1's head valid inverted
      - Bank 5 asks the emitter to skip it, or not, for the wrong reason. The twelve runs are
        unchanged to the cycle. In the random groups packets moved by up to 178 cycles, posting
-       words changed order and overflowing blocks dropped up to 34 records more or fewer.
-     - Survives (index 20). It changes only what the specification leaves free.
+       words changed order and overflowing blocks dropped up to 34 records more or fewer. A
+       pending record of another lane alone makes bank 5 skip a read, which breaks the posting rate
+       of a packet beside a block of one token per bank.
+     - Killed by bigbank (index 17), whose last 28 pairs send such a block while a packet with
+       four busy banks leaves

@@ -1730,8 +1730,10 @@ Two more kinds of run stay outside sign-off's bench, which takes at most twelve 
   than with it ready. The random case checks every drop against rule 3 and fails on 40,000
   cycles without progress.
 
-The twelve runs take about 12 s of wall time together on an idle machine (at ac78fe0, one after
-another), of which bigbank takes 3.0 s and pagepool 2.4 s.
+The twelve runs took about 12 s of wall time together on an idle machine (at ac78fe0, one after
+another), of which bigbank took 3.0 s and pagepool 2.4 s. The lane-symmetry and sparse-neighbour
+blocks have since made bigbank 39% longer in core cycles (66,824), and it was not timed again on an
+idle machine.
 
 .. list-table:: Measured figures (``signoff run signoff/lti_top.toml --only lock,design,bench`` after the change of page pool rule 2)
    :header-rows: 1

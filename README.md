@@ -119,9 +119,9 @@ the present RTL, whose layouts are not built.
 | Cycles per 4 KB block, sustained log workload | at most 560 | 542 on the present RTL (559 in the second clean build); other workload seeds and hot banks 512 to 539; the 64-block hot stream 561 at the headers and 580 at the output, a miss after three attempts ([rule 2](runs/page_pool_rule_2.rst), [attempts 2 and 3](runs/hot_stream_attempts.rst)) | bench run `workload` in every sign-off run, which fails above 560; `make throughput-variants` |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
-| Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL; survivor 29 proven equivalent (`make mutant-proofs`), survivor 19 (bit 1 of lane 1's slot count, only read as nonzero) read as equivalent from the RTL, not proven | `signoff run --only mutants` in CI on `cbe2df2`, [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL; both survivors proven equivalent by `make mutant-proofs`: 29 (aligner pick) and 19 (bit 1 of lane 1's slot count, only read as nonzero) | `signoff run --only mutants` (`build/signoff/top_mut1`), [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL (survivors 5 and 92) | `signoff run --only mutants` at `f1941cf` with the changed `registers` case, [mutant survivors](runs/mutant_survivors.rst) |
-| Mutants, index-level draw | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 on the present RTL with the page pool change (survivors 8, 12 and 17: an opening seen in every cycle, the arbiter's order and the skip request under an emitter read, of the kinds already traced; 8, 13 and 18 at `f1941cf`) | `signoff run --only mutants`, [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, index-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 on the present RTL (27 of 30 before `bigbank` gained the lane-symmetry and sparse-neighbour blocks, which catch 8 and 17); survivor 12, the arbiter's order under an emitter read, only moves a block's finish by a cycle or two | `signoff run --only mutants` (`build/signoff/index_mut1`), [mutant survivors](runs/mutant_survivors.rst) |
 | Coverage, lines and branches | 90% | top 99.6% and 99.2% (CI on `cbe2df2`), index 99.7% and 99.6% (present RTL), lane 99.5% and 98.9% (at `f1941cf`) | sign-off `coverage` |
 | Lane cells | 22,000 estimated, 44,000 in the limits, 66,000 allowed in synthesis | 78,001 synthesized at `f1941cf`, buffers and ties aside (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
 | Index cells | 21,000 estimated, 42,000 in the limits, 63,000 allowed in synthesis | 81,949 synthesized on the present RTL (79,948 before the page pool change; the flow's synthesis moves by about 1,000 cells on small changes), a miss, in `signoff/pending` | `signoff run --only size` on the flow's synthesis |
@@ -334,8 +334,12 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   posting words and the drops of blocks that overflow a bank beside others, which the
   specification leaves free, so no check at the ports can fail them and they are not equivalent.
   Survivor 8 breaks a stated rule: an uncontended first token of lane 3 in bank 6 waits one cycle
-  more than the six-cycle path allows. The bank's own assertion excuses that wait as a page wait,
-  and no check that would catch it was written ([record](runs/mutant_survivors.rst)). The top
+  more than the six-cycle path allows. The bank's own assertion excuses that wait as a page wait.
+  The bench now requires the same text alone on each lane to give its summary equally late, and
+  `bigbank` catches it there. Of the present draw's survivors, 17 (a wrong skip request of bank 5)
+  is now caught by the posting rate rule beside a block of one token per bank, and 12 (lane 0
+  held behind an emitter read in one turn of bank 5's arbiter) stays a survivor, since it only moves
+  a block's finish by a cycle or two ([record](runs/mutant_survivors.rst)). The top
   draw's survivor 104 (`decode_active` left set at the decode end) is not equivalent. After a
   length error its parser can start a stream read as the next header is taken, and the read lands
   in the next block. The `errors` run now ends with planned pairs that catch it, and the top's
