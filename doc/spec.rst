@@ -1795,6 +1795,11 @@ The following are not covered, or only in part.
   cannot tell them apart. The arbiter's order while the emitter reads a bank is one. A refused
   first page without a lower lane's opening is seen only where it delays the summary of a block
   alone, and a wrong skip of a bank only beside a block with one token per bank.
+* The leads of bigbank's last 28 pairs were chosen in a local sweep, so that the second block's
+  records reach the index during the first block's posting beats. Like the lead of the same-cycle
+  openings, a change in the latency of a lane, the top or the emitter can move them out of that
+  window, and the posting rate rule would then pass without testing anything new. The bench does
+  not report whether they met.
 * A wait for pages that stalls only its own lane (R2-2) is checked only as the absence of a hang
   or a drop, not as a rate.
 * Resets meet block traffic at four random points of the ``resets`` run, not at every cycle of a
