@@ -120,7 +120,7 @@ the present RTL, whose layouts are not built.
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
 | Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL; both survivors proven equivalent by `make mutant-proofs`: 29 (aligner pick) and 19 (bit 1 of lane 1's slot count, only read as nonzero) | `signoff run --only mutants` (`build/signoff/top_mut1`), [mutant survivors](runs/mutant_survivors.rst) |
-| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 on the present RTL (survivors 5 and 92) | `signoff run --only mutants` at `f1941cf` with the changed `registers` case, [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the present RTL (survivors 5 and 92 as at `f1941cf`, and 18 in the planner's look-ahead, new with the lane front's changes and not analysed) | `signoff run --only mutants` (`build/signoff/lane_mut1`), [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, index-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 on the present RTL (27 of 30 before `bigbank` gained the lane-symmetry and sparse-neighbour blocks, which catch 8 and 17); survivor 12, the arbiter's order under an emitter read, only moves a block's finish by a cycle or two | `signoff run --only mutants` (`build/signoff/index_mut1`), [mutant survivors](runs/mutant_survivors.rst) |
 | Coverage, lines and branches | 90% | top 99.6% and 99.2% (CI on `cbe2df2`), index 99.7% and 99.6% (present RTL), lane 99.5% and 98.9% (at `f1941cf`) | sign-off `coverage` |
 | Lane cells | 22,000 estimated, 44,000 in the limits, 66,000 allowed in synthesis | 78,001 synthesized at `f1941cf`, buffers and ties aside (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
