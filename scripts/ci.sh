@@ -65,6 +65,7 @@ step fuzz make fuzz
 step index_release_drop make index-release-drop
 step index_held_drop make index-held-drop
 step index_random make index-random
+step mutant_proofs make mutant-proofs
 
 # FUNCTION AT EVERY LEVEL
 step signoff_top signoff run signoff/lti_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/lti_top.ci

@@ -176,7 +176,7 @@ simulation run side by side.
 | `make index-held-drop` | the index alone: two blocks past eight pages of one bank beside a finished block; the run with the output held must drop no more records than the run with it ready |
 | `make index-random` | the index alone: random blocks from four lanes with the output held at random or ready, 20 seeds (`INDEX_RANDOM_SEEDS`); fails on a hang or on a drop that rule 3 does not allow |
 | `make fuzz` | 20 cases of 80 malformed blocks, made from compressed log text by byte flips, truncation, inserted 0xFF runs, moved raw lengths, rewritten tokens, long length extensions and random payloads, each followed by a good block, in the bench against the model (`FUZZ_SEEDS`); a case with one wrong expectation must fail |
-| `make mutant-proofs` | equivalence proofs of mutant survivors against the RTL, each beside a caught mutant that its proof must refuse |
+| `make mutant-proofs` | equivalence proofs of mutant survivors against the RTL, each beside a caught mutant that its proof must refuse; in CI |
 | `make scan-shift LEVEL=lane` | shifts a pattern through every scan chain of a level's netlist (`NETLIST=`, default its placed database) |
 | `make lane-place`, `index-place`, `top-place` | the flow of a level through placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, `-check`, `-report`, `-image`) |
 | `make lane-views index-views VIEW_STAGE=4_cts` | each partition's LEF and Liberty at slow, typical and fast, each corner in a session of its own |
