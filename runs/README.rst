@@ -461,6 +461,26 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - 0 (global route)
      - 0
      - 13,772
+   * - :doc:`lti_index_route_3`
+     - index
+     - detailed route and the closure's repair, 540.0 x 70.20 um (present RTL)
+     - -
+     - -33.3 (flow extraction)
+     - -0.12
+     - +2.0
+     - 0 (global route)
+     - 0 before the closure
+     - -
+   * - :doc:`lti_lane_close_2`
+     - lane
+     - the closure's repair and incremental route, 128.52 x 194.40 um
+     - -
+     - +10.1 (closure repair)
+     - 0
+     - +2.7
+     - -
+     - -
+     - -
    * - :doc:`lti_top_place_4`
      - top
      - global route on estimated partition views (present RTL)
