@@ -42,11 +42,17 @@ cases and the index's drop and random cases.
 
 Layout of the present RTL. With fewer cells the lane and the index filled 51.4% and 48.0% of their
 cores, under the floorplan window, so their outlines are now 128.52 x 194.40 um and 540.0 x 70.20
-um, and the top's crossbar band grows to 59.13 um. The lane has been routed in its new outline with
-no router violation ([record](runs/lti_lane_route_3.rst)); the flow's own extraction gives -45.5 ps
-at SS before the closure, which was not run. The index of the present RTL placed at -76.2 ps, in a
-permission path from the slot openings ([record](runs/lti_index_place_8.rst)), and the top has not
-been built from the present RTL. A third clean build, from `65beddf`, was stopped before its
+um, and the top's crossbar band grows to 59.13 um. A `make signoff` of the present RTL is under
+way on the build folder of these runs, whose stamps kept every stage with unchanged inputs. The
+lane, routed with no router violation ([record](runs/lti_lane_route_3.rst)), had its flow's -45.5
+ps at SS repaired to +10.1 ps by its closure's repair, ahead of the closure's incremental route
+([record](runs/lti_lane_close_2.rst)). The index was
+routed with no violation and read -33.3 ps on the flow's extraction before its closure
+([record](runs/lti_index_route_3.rst)). Both closures' incremental routes were still running when
+this was written, so neither partition has its closed database, views or sign-off run yet. The top,
+placed, given its tree and globally routed on estimated partition views, met setup at +0.2 ps with
+no negative slack ([record](runs/lti_top_place_4.rst)); its build on the closed partitions, flat
+timing and sign-off have not been run. A third clean build, from `65beddf`, was stopped before its
 partitions closed ([record](runs/clean_build_3.rst)) and is superseded.
 
 The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
