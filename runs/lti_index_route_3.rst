@@ -28,7 +28,7 @@ Flow
 The closure's first detailed route stopped after 18 minutes on a pin without access point (DRT-1231,
 the scan enable of ``g_bank[6].u_bank.g_queue[3].u_queue.entry_q[0][75]``, a net that the ECO did
 not touch). The closure takes that net's wires off (``close_unroute.tcl``) and routes again, as it
-is written to do up to three times.
+is written to do up to three times. The second attempt was routing when this was written.
 
 .. image:: lti_index_route_3.png
 

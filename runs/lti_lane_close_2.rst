@@ -15,7 +15,12 @@ the index's on the build's route lock.
 
 The first incremental detailed route stopped after its first pass (23 minutes, 5,443 violations
 open, 29.6 GB) on two scan enable pins without access point (DRT-1231, in ``u_dsc_buffer``), on
-nets that the ECO did not touch. The closure took those two nets' wires off and routed again.
+nets that the ECO did not touch. The closure took those two nets' wires off and routed again. The
+second route stopped the same way 44 minutes in, in its second pass (6,972 violations after the
+first), on the scan enable of ``u_front.u_aligner.text_entry[402]``. The failing pins are on nets
+that search and repair rips up, not on nets that the ECO changed, so freeing one net at a time
+does not prevent the next. The third and last attempt was waiting for the route lock when this was
+written.
 
 Not checked
 -----------
