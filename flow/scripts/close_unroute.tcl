@@ -22,4 +22,20 @@ close $log
 if {!$destroyed} {
   utl::error FLW 245 "the detailed route failed without a pin to free"
 }
+
+# SCAN ENABLE NETS
+# Every stop so far was on a scan enable pin of a net that search and repair had ripped up, and freeing
+# one such net left the next to stop the route again. So all nets into scan enable pins lose their wires.
+set freed 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+      break
+    }
+  }
+}
+utl::info FLW 246 "$freed scan enable nets lose their wires"
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
