@@ -234,7 +234,9 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   partitions' closures stopped on DRT-1231, at scan enable pins of nets that the ECO did not
   change and that search and repair had ripped up (the lane twice, the index once). The closure
   frees the failing net and routes again, up to three times, so a third stop fails the closure
-  ([lane](runs/lti_lane_close_2.rst), [index](runs/lti_index_route_3.rst)).
+  ([lane](runs/lti_lane_close_2.rst), [index](runs/lti_index_route_3.rst)). After a stop it now
+  also frees every net into a scan enable pin (340 in the lane). No route has run with that yet,
+  and the stops above came before it.
 - Cell counts (a miss). The lane synthesizes to 78,001 cells at `f1941cf` and the index to
   81,949 on the present RTL (79,948 before the page pool change), buffers and ties aside, against 66,000 and 63,000 (one and a half times the
   specification's 44,000 and 42,000). A register that holds its value costs its flop and two or
