@@ -37,5 +37,5 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::info FLW 246 "$freed scan enable nets lose their wires"
+utl::info FLW 263 "$freed scan enable nets lose their wires"
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
