@@ -463,13 +463,13 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - 13,772
    * - :doc:`lti_index_route_3`
      - index
-     - detailed route and the closure's repair, 540.0 x 70.20 um (present RTL)
+     - closure, 540.0 x 70.20 um (present RTL)
      - -
-     - -33.3 (flow extraction)
-     - -0.12
-     - +2.0
+     - +22.2 (flow extraction)
+     - 0
+     - -0.8
      - 0 (global route)
-     - 0 before the closure
+     - 0
      - -
    * - :doc:`lti_lane_close_2`
      - lane
