@@ -47,9 +47,11 @@ way on the build folder of these runs, whose stamps kept every stage with unchan
 lane, routed with no router violation ([record](runs/lti_lane_route_3.rst)), had its flow's -45.5
 ps at SS repaired to +10.1 ps by its closure's repair, ahead of the closure's incremental route
 ([record](runs/lti_lane_close_2.rst)). The index was
-routed with no violation and read -33.3 ps on the flow's extraction before its closure
-([record](runs/lti_index_route_3.rst)). Both closures' incremental routes were still running when
-this was written, so neither partition has its closed database, views or sign-off run yet. The top,
+routed with no violation and read -33.3 ps on the flow's extraction before its closure, and its
+closure routed with no violation on a second attempt and ends at +22.2 ps of setup and -0.8 ps of
+hold at FF in the flow's reading ([record](runs/lti_index_route_3.rst)). The lane's closure route
+was on its third and last attempt when this was written. Neither partition has views or a sign-off
+run yet. The top,
 placed, given its tree and globally routed on estimated partition views, met setup at +0.2 ps with
 no negative slack ([record](runs/lti_top_place_4.rst)); its build on the closed partitions, flat
 timing and sign-off have not been run. A third clean build, from `65beddf`, was stopped before its
