@@ -435,6 +435,8 @@ def case_literals():
     blocks = [good_block(0x02000000 + index, text, lz4_block.compress(text, lazy=True)) for index, text in enumerate(texts)]
     for index, comp in enumerate(replica_read_blocks(random.Random(19))):
         blocks.append(good_block(0x02000100 + index, lz4_block.decompress(comp), comp))
+    for index, comp in enumerate(carried_match_blocks(random.Random(23))):
+        blocks.append(good_block(0x02000200 + index, lz4_block.decompress(comp), comp))
     return blocks, Config(), []
 
 
@@ -452,6 +454,27 @@ def replica_read_blocks(rng, count=8):
             size += len(lead) + 16
             lead = b""
         comp += lz4_block.encode_sequence(bytes(rng.choice(letters) for _ in range(4096 - size)))
+        blocks.append(bytes(comp))
+    return blocks
+
+
+def carried_match_blocks(rng, count=12):
+    """Blocks in which a 7-byte match crosses every third word boundary between two three-piece
+    words. Its head is the second command's match in the first word, and its next source word must
+    be read ahead there, or its tail and the following match's head both read the history in the
+    second word. A 15-byte match fills the rest of the period."""
+    letters = b"ABCDEFGHIJKLMNOPQRSTUVWXYZabcdefghijklmnopqrstuvwxyz0123456789"
+    blocks = []
+    for _ in range(count):
+        lead = bytes(rng.choice(letters) for _ in range(67))
+        comp = bytearray()
+        size = 0
+        while size < 4096 - 64:
+            comp += sequence(lead, rng.randrange(17, min(size + len(lead), 200)), 7)
+            comp += sequence(bytes([rng.choice(letters)]), rng.randrange(17, min(size + len(lead), 200)), 15)
+            size += len(lead) + 23
+            lead = bytes([rng.choice(letters)])
+        comp += lz4_block.encode_sequence(lead + bytes(rng.choice(letters) for _ in range(4095 - size)))
         blocks.append(bytes(comp))
     return blocks
 
@@ -752,7 +775,7 @@ def case_registers():
     # 3 both decode them.
     probe = texts[-1]
     more = log_blocks(writer, 5, 4096, 2.5, 6.0, config)
-    steps = [texts[:3], texts[3:], [probe, probe] + more[:2], more[2:]]
+    steps = [texts[:3], texts[3:], [probe, probe] + more[:2], more[2:] + [delimiter_epochs(random.Random(37))]]
     blocks = []
     for step, step_texts in enumerate(steps):
         blocks += [good_block(0x0A000000 + (step << 16) + index, text) for index, text in enumerate(step_texts)]
@@ -760,6 +783,23 @@ def case_registers():
     return blocks, config, ["delimiters without : / = and with _ @ 0x85 0xA7 0xD7 0xF7 and every byte 0x?4, epoch recognition only, lanes 0, 1 and 3",
                             "blocks 0a0?xxxx are the lane steps: the case's lanes, lane 2 alone, lanes 1 and 3, the case's lanes again",
                             "blocks 0a1?xxxx are the admission groups: one lane's slots, header-only packets and the disable sweep"]
+
+
+def delimiter_epochs(rng):
+    """Epoch forms with the delimiter 4 as their second or third digit, or both, at every offset of a
+    word. Each must stay one token."""
+    text = bytearray()
+    for offset in range(8):
+        for places in ((1,), (2,), (1, 2)):
+            for digits in (10, 13):
+                form = bytearray(rng.choice(b"12356789") for _ in range(digits))
+                for place in places:
+                    form[place] = ord("4")
+                if rng.random() < 0.5:
+                    form += b"." + bytes(rng.choice(b"0123456789") for _ in range(rng.randrange(1, 10)))
+                fill_to(text, offset, rng, b" [,;(|")
+                text += form + b" "
+    return bytes(text)
 
 
 # Blocks with bit 20 of block_id set, grouped by block_id[19:16]. Group 0 fills both slots of one lane

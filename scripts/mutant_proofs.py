@@ -14,6 +14,8 @@ NICE = ["choom", "-n", "1000", "--"]
 ALIGNER_FILES = ["rtl/lti_pkg.sv", "rtl/lti_lz4_aligner.sv"]
 QUEUE_FILES = ["rtl/lti_pkg.sv", "rtl/lti_xbar_station.sv", "rtl/lti_insert_queue.sv"]
 DISPATCHER_FILES = ["rtl/lti_pkg.sv", "rtl/lti_dispatcher.sv"]
+CRC_FILES = ["rtl/lti_pkg.sv", "rtl/lti_crc32c.sv"]
+CRC_MASK = "masked[8*k +: 8] = (6'(k) + length >= 6'(MAX_TOKEN_BYTES)) ? data[8*k +: 8] : 8'd0;"
 SLOT_DECREMENT = "          slot_count[lane] <= slot_count[lane] - 1'b1;"
 SLOT_INCREMENT = "          slot_count[lane] <= slot_count[lane] + 1'b1;"
 
@@ -81,6 +83,26 @@ PROOFS = [
         ],
         "method": "reachable",
         "harness": "tb/proofs/lti_dispatcher_proof.sv",
+        "expect": False,
+    },
+    {
+        "name": "lane5",
+        "what": "CRC length mask, bit 0 of k + length inverted for byte 31",
+        "module": "lti_crc32c",
+        "files": CRC_FILES,
+        "old": CRC_MASK,
+        "new": "masked[8*k +: 8] = (((6'(k) + length) ^ 6'(k == 31)) >= 6'(MAX_TOKEN_BYTES)) ? data[8*k +: 8] : 8'd0;",
+        "method": "equiv",
+        "expect": True,
+    },
+    {
+        "name": "crc_last_byte",
+        "what": "CRC length mask, bit 5 of k + length inverted for byte 31, caught by workload",
+        "module": "lti_crc32c",
+        "files": CRC_FILES,
+        "old": CRC_MASK,
+        "new": "masked[8*k +: 8] = (((6'(k) + length) ^ (k == 31 ? 6'd32 : 6'd0)) >= 6'(MAX_TOKEN_BYTES)) ? data[8*k +: 8] : 8'd0;",
+        "method": "equiv",
         "expect": False,
     },
 ]
