@@ -19,6 +19,7 @@ module lti_tb;
   localparam int BLOCK_CYCLES_MAX = 560;                 // per lane and 4 KB block
   localparam int OUTPUT_BUFFER_BEATS = 2;                // in front of m_axis
   localparam int LINK_CYCLES_MAX = BLOCK_CYCLES_MAX / 4; // input link per block, four lanes
+  localparam int LITERAL_STREAMS = 3;                    // literals case, by block_id[15:8]
   localparam int STREAM_FIRST = 8;                       // hot stream window, block numbers
   localparam int STREAM_LAST = 56;
 
@@ -1288,6 +1289,23 @@ module lti_tb;
     return int'(((out_end_cycles[packets - 1] - out_end_cycles[LANES - 1]) * LANES + (packets - LANES) / 2) / (packets - LANES));
   endfunction
 
+  // The same window over the blocks of one stream, by block_id[15:8]
+  function automatic int stream_cycles_per_block(int stream);
+    longint ends [$];
+    int packets;
+    for (int block = 0; block < block_count; block++) begin
+      if (block_received[block] && int'(block_mem[block_start[block]][15:8]) == stream) begin
+        ends.push_back(last_out_cycle[block]);
+      end
+    end
+    ends.sort();
+    packets = ends.size();
+    if (packets <= LANES) begin
+      return -1;
+    end
+    return int'(((ends[packets - 1] - ends[LANES - 1]) * LANES + (packets - LANES) / 2) / (packets - LANES));
+  endfunction
+
   // END OF RUN
   task automatic finish_run();
     int missing;
@@ -1558,6 +1576,15 @@ module lti_tb;
         $display("FIGURE literals_cycles_per_block %0d", steady_cycles_per_block());
         if (steady_cycles_per_block() > BLOCK_CYCLES_MAX) begin
           fail($sformatf("literals take %0d cycles per block, more than %0d", steady_cycles_per_block(), BLOCK_CYCLES_MAX));
+        end
+        // The bound also holds on each stream alone. In the mean over the run, a lane that is slow
+        // on one stream is hidden by the blocks that the other lanes take meanwhile.
+        for (int stream = 0; stream < LITERAL_STREAMS; stream++) begin
+          $display("INFO test=literals: stream %0d takes %0d cycles per block", stream, stream_cycles_per_block(stream));
+          if (stream_cycles_per_block(stream) > BLOCK_CYCLES_MAX || stream_cycles_per_block(stream) < 0) begin
+            fail($sformatf("literals stream %0d takes %0d cycles per block, more than %0d", stream, stream_cycles_per_block(stream),
+                           BLOCK_CYCLES_MAX));
+          end
         end
       end
       // At 3:1 four blocks must pass the link in the time that four lanes take for them. The bound
