@@ -192,14 +192,15 @@ leaves only its survivors 29, 96 and 104, and the index's own draw its survivors
 equivalences are proven by ``make mutant-proofs``, which also shows a mutant that is not equivalent
 failing each proof. Survivor 104 is not equivalent, and ``errors`` has caught it since its planned
 pairs were added. On the present RTL the index's draw numbers the last three rows 8, 12 and 17 and
-the top's draw leaves 19 and 29, both proven equivalent. Rows without a draw number come from
-earlier draws.
+the top's draw leaves 19 and 29, both proven equivalent. The lane's own draw left 5, 18 and 92,
+of which 5 is proven equivalent and the other two are now caught. Rows without a draw number come
+from earlier draws.
 
 * Small blocks of the ``errors`` and ``timestamps`` runs go to each lane in turn, because the
   dispatcher would give most of them to lane 0.
 * The ``timestamps`` input runs at 30% of cycles, below the decoder's rate.
-* ``literals`` and ``ratio3`` judge their throughput figures against 560 and 140 cycles,
-  ``ratio3`` for each block.
+* ``literals`` judges its throughput against 560 cycles over the run and over each of its three
+  streams alone, and ``ratio3`` judges each block's link time against 140 cycles.
 
 .. list-table:: Mutant survivors
    :header-rows: 1
@@ -289,3 +290,17 @@ earlier draws.
        of a packet beside a block of one token per bank.
      - Killed by bigbank (index 17), whose last 28 pairs send such a block while a packet with
        four busy banks leaves
+   * - Planner ``cmd_rep[1]`` inverted in the look-ahead of slot 1, phase 2 (lane draw 18)
+     - A second command's match cut at the word end is not read ahead, so its tail reads the
+       history in the next word and a following match that reads it waits a cycle. A three-piece
+       word after such a cut takes two cycles.
+     - Killed by literals, whose last 12 blocks cross every third word boundary with such a match
+       (588 cycles per block against 560)
+   * - Tokenizer ``s0_new_ts[6]`` stuck at 0 in the cover of bytes 6 and 7 (lane draw 92)
+     - A timestamp that opens at byte 6 leaves bytes 6 and 7 uncovered. Where its second or third
+       byte is a delimiter, they are indexed as an extra token of one or two bytes.
+     - Killed by registers, whose delimiter map holds the digit 4 and whose last lane step ends
+       with epoch forms that contain it, at every offset
+   * - CRC length mask, bit 0 of ``k + length`` inverted for byte 31 (lane draw 5)
+     - None. The mask reads only bit 5 of the sum.
+     - Equivalent, proven (lane 5)

@@ -1627,7 +1627,10 @@ own, once.
    * - literals
      - 8 blocks of log lines with literal runs of 1 to 4 bytes between matches, then 8 blocks of
        words that each start with a 4-byte match of offset below 8 and end with the head of a
-       match that reads the history. Fails above 560 cycles per block.
+       match that reads the history, then 12 blocks of one-byte literals between 7-byte and
+       15-byte matches that read the history, so that a 7-byte match crosses every third word
+       boundary between two three-piece words. Fails above 560 cycles per block over the run or
+       over any of these three streams alone.
    * - ratio3
      - 16 blocks of log text compressed to 3:1, then 16 blocks at 3:1 whose output runs a word per
        cycle while their packet comes in, four on each lane. Fails when any block holds the link
@@ -1688,7 +1691,8 @@ own, once.
        lanes 1 and 3, and the case's lanes again. Each step must send a block, and the lanes named
        in its index packets must be exactly the enabled ones. Two 4 KB blocks follow two short ones
        for lanes 1 and 3, so that a header is offered while both lanes decode and lanes 0 and 2 are
-       free. A ``CTRL`` write meets a core
+       free. The last step ends with epoch forms whose second or third digit is the delimiter 4,
+       at every offset of a word, each of which must stay one token. A ``CTRL`` write meets a core
        reset, a register port reset and both together, in 1 ns steps from before the request to
        after its acknowledge, so every cycle of the transfer is hit. An acknowledged write held
        across a core reset is not run again, and a pending one runs once. A write of 0x41 and a
@@ -1752,7 +1756,7 @@ idle machine.
      - 0
    * - ``literals_cycles_per_block``
      - literals
-     - 481
+     - 506 (481 before its third stream)
      - 560
    * - ``ratio3_link_busy_cycles_per_block``
      - ratio3

@@ -125,8 +125,8 @@ the present RTL, whose layouts are not built.
 | Cycles per 4 KB block, sustained log workload | at most 560 | 542 on the present RTL (559 in the second clean build); other workload seeds and hot banks 512 to 539; the 64-block hot stream 561 at the headers and 580 at the output, a miss after three attempts ([rule 2](runs/page_pool_rule_2.rst), [attempts 2 and 3](runs/hot_stream_attempts.rst)) | bench run `workload` in every sign-off run, which fails above 560; `make throughput-variants` |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
-| Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL; both survivors proven equivalent by `make mutant-proofs`: 29 (aligner pick) and 19 (bit 1 of lane 1's slot count, only read as nonzero) | `signoff run --only mutants` (`build/signoff/top_mut1`), [mutant survivors](runs/mutant_survivors.rst) |
-| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the present RTL (survivors 5 and 92 as at `f1941cf`, and 18 in the planner's look-ahead, new with the lane front's changes and not analysed) | `signoff run --only mutants` (`build/signoff/lane_mut1`), [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL; both survivors proven equivalent by `make mutant-proofs`: 29 (aligner pick) and 19 (bit 1 of lane 1's slot count, only read as nonzero) | `signoff run --only mutants` (`build/signoff/top_mut3`), [mutant survivors](runs/mutant_survivors.rst) |
+| Mutants, lane-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 on the present RTL (28 of 30 and 19 of 20 before `literals` and `registers` gained the blocks that catch 18 and 92); survivor 5, bit 0 of the CRC mask's sum, proven equivalent by `make mutant-proofs` | `signoff run --only mutants` (`build/signoff/lane_mut3`), [mutant survivors](runs/mutant_survivors.rst) |
 | Mutants, index-level draw | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 on the present RTL (27 of 30 before `bigbank` gained the lane-symmetry and sparse-neighbour blocks, which catch 8 and 17); survivor 12, the arbiter's order under an emitter read, only moves a block's finish by a cycle or two | `signoff run --only mutants` (`build/signoff/index_mut1`), [mutant survivors](runs/mutant_survivors.rst) |
 | Coverage, lines and branches | 90% | top 99.6% and 99.2% (CI on `cbe2df2`), index 99.7% and 99.6% (present RTL), lane 99.5% and 98.9% (at `f1941cf`) | sign-off `coverage` |
 | Lane cells | 22,000 estimated, 44,000 in the limits, 66,000 allowed in synthesis | 78,001 synthesized at `f1941cf`, buffers and ties aside (a miss, in `signoff/pending`) | `signoff run --only size` on the flow's synthesis |
