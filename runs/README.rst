@@ -473,13 +473,13 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - -
    * - :doc:`lti_lane_close_2`
      - lane
-     - the closure's repair and incremental route, 128.52 x 194.40 um
+     - closure, 128.52 x 194.40 um
      - -
-     - +10.1 (closure repair)
+     - +13.2 (flow extraction)
      - 0
-     - +2.7
+     - +5.0
      - -
-     - -
+     - 0
      - -
    * - :doc:`lti_top_place_4`
      - top

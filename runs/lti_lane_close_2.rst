@@ -19,10 +19,19 @@ nets that the ECO did not touch. The closure took those two nets' wires off and 
 second route stopped the same way 44 minutes in, in its second pass (6,972 violations after the
 first), on the scan enable of ``u_front.u_aligner.text_entry[402]``. The failing pins are on nets
 that search and repair rips up, not on nets that the ECO changed, so freeing one net at a time
-does not prevent the next. The third and last attempt was waiting for the route lock when this was
-written.
+does not prevent the next. The third and last attempt routed with no violation (7,011 after the
+first pass, then 819, 516, 52, 18, 10, 9, 9, 6, 0; 1 h 16 min, 31.7 GB).
+
+.. code-block:: text
+
+   closure trim     routed extraction: setup -7.0 ps, TNS -0.013 ns, hold +5.0 ps at FF
+                    111 cells swapped to a faster threshold, then setup +13.2 ps, hold +5.0 ps
+
+The repair's +10.1 ps on the global routes became -7.0 ps once routed and extracted, and the
+threshold swaps, which keep every wire, took it to +13.2 ps. The closure then wrote its final
+database and GDS, and the lane's views were being written.
 
 Not checked
 -----------
 
-* Sign-off was not run on the closed lane when this was written.
+* Sign-off was not run on the closed lane when this was written. The figures above are the flow's.

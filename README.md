@@ -45,13 +45,13 @@ cores, under the floorplan window, so their outlines are now 128.52 x 194.40 um 
 um, and the top's crossbar band grows to 59.13 um. A `make signoff` of the present RTL is under
 way on the build folder of these runs, whose stamps kept every stage with unchanged inputs. The
 lane, routed with no router violation ([record](runs/lti_lane_route_3.rst)), had its flow's -45.5
-ps at SS repaired to +10.1 ps by its closure's repair, ahead of the closure's incremental route
-([record](runs/lti_lane_close_2.rst)). The index was
+ps at SS repaired by its closure ([record](runs/lti_lane_close_2.rst)). The index was
 routed with no violation and read -33.3 ps on the flow's extraction before its closure, and its
 closure routed with no violation on a second attempt and ends at +22.2 ps of setup and -0.8 ps of
-hold at FF in the flow's reading ([record](runs/lti_index_route_3.rst)). The lane's closure route
-was on its third and last attempt when this was written. Neither partition has views or a sign-off
-run yet. The top,
+hold at FF in the flow's reading ([record](runs/lti_index_route_3.rst)). The lane's closure routed
+with no violation on its third and last attempt and ends at +13.2 ps of setup and +5.0 ps of hold
+in the flow's reading. The index's views are written from its closed database, the lane's were
+being written, and neither partition has a sign-off run yet. The top,
 placed, given its tree and globally routed on estimated partition views, met setup at +0.2 ps with
 no negative slack ([record](runs/lti_top_place_4.rst)); its build on the closed partitions, flat
 timing and sign-off have not been run. A third clean build, from `65beddf`, was stopped before its
