@@ -29,7 +29,7 @@ first pass, then 819, 516, 52, 18, 10, 9, 9, 6, 0; 1 h 16 min, 31.7 GB).
 
 The repair's +10.1 ps on the global routes became -7.0 ps once routed and extracted, and the
 threshold swaps, which keep every wire, took it to +13.2 ps. The closure then wrote its final
-database and GDS, and the lane's views were being written.
+database and GDS, and ``make lane-views`` wrote the lane's views from it.
 
 Not checked
 -----------

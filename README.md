@@ -50,8 +50,8 @@ routed with no violation and read -33.3 ps on the flow's extraction before its c
 closure routed with no violation on a second attempt and ends at +22.2 ps of setup and -0.8 ps of
 hold at FF in the flow's reading ([record](runs/lti_index_route_3.rst)). The lane's closure routed
 with no violation on its third and last attempt and ends at +13.2 ps of setup and +5.0 ps of hold
-in the flow's reading. The index's views are written from its closed database, the lane's were
-being written, and neither partition has a sign-off run yet. The top,
+in the flow's reading. Both partitions' views are written from their closed databases, and
+neither partition has a sign-off run yet. The top,
 placed, given its tree and globally routed on estimated partition views, met setup at +0.2 ps with
 no negative slack ([record](runs/lti_top_place_4.rst)); its build on the closed partitions, flat
 timing and sign-off have not been run. A third clean build, from `65beddf`, was stopped before its
