@@ -84,7 +84,14 @@ close_key = { cat $(call flow_results,$(1))/.lti_stamps.json flow/scripts/close_
 # OpenSTA session (FF, func constraints), the port registers went from -21.0/+58.2 ps about their mean to
 # -20.1/+27.0 (the latest register from 267.2 to 234.0 ps); splitting the three next nets as well gave +35.0,
 # so they stay.
+# The lane's closed database of the present RTL failed sign-off's electrical check: 28 to 34 pins over the
+# 0.32 ns slew limit (0.341 ns worst, at FF), all loads of five placement buffers of 46 to 84 loads each
+# (BUFx5 and BUFx10). The flow's extraction of the base route read only one of them over the limit, so the
+# lane names the five nets (LTI_CLOSE_SPLIT; a rebuilt base with other names stops on FLW-0253) and, like the
+# index, also splits every net of more than 24 loads with a pin over its slew limit.
 lane_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=1 LTI_STRAP_LAYER=M5 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.4 \
+  LTI_CLOSE_SPLIT="net12466 net12604 net12605 net16157 net17026" LTI_CLOSE_SPLIT_SLEW=1 LTI_CLOSE_FANOUT=24 \
+  LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L \
   LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R LTI_CLOSE_DELAY_PS=10 LTI_CLOSE_HOLD_MARGIN=5
 lane_close_steps = close_rails close_strap_ends
 index_close_steps = close_strap_ends
