@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 BENCH := $(sort $(wildcard tb/lti_tb*.sv))
 BENCH_BIN := build/bench/obj/Vlti_tb
 
-.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants hot-probe index-release-drop index-held-drop index-random mutant-proofs scan-shift unit-sizes lock signoff-quick clean
+.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants hot-streams hot-probe index-release-drop index-held-drop index-random mutant-proofs scan-shift unit-sizes lock signoff-quick clean
 
 all: bench
 
@@ -70,6 +70,24 @@ throughput-variants: $(BENCH_BIN)
 	  grep -q '^BENCH PASS' build/bench/variant_$$key.log || { grep -h '^BENCH FAIL' build/bench/variant_$$key.log | head -2; status=1; }; \
 	done; \
 	exit $$status
+
+# HOT-BANK STREAMS
+# The streams of model/hot_streams.py, 64 blocks each, every logical bank hot in six of them at 24% to 29%
+# of the tokens (three from the workload's writer, three with 72% of the lines repeated), each timed by the
+# bench as the hot stream and failing above 560 cycles per block. Outside CI; the table goes to
+# build/hotstreams/table.rst.
+HOT_STREAMS_OUT := build/hotstreams
+HOT_STREAM_KEYS ?= $(shell cd model && $(PYTHON) -c 'import hot_streams; print(" ".join(hot_streams.STREAMS))')
+
+hot-streams: $(BENCH_BIN)
+	mkdir -p $(HOT_STREAMS_OUT)
+	echo $(HOT_STREAM_KEYS) | tr ' ' '\n' | (cd model && xargs -P $(THREADS) -I{} \
+	  $(PYTHON) hot_streams.py $(abspath $(HOT_STREAMS_OUT)) {}) > $(HOT_STREAMS_OUT)/streams.log
+	for key in $(HOT_STREAM_KEYS); do \
+	  $(BENCH_BIN) +cases=$(HOT_STREAMS_OUT)/$$key +test=hotstream +period_ns=$(BENCH_PERIOD_NS) > $(HOT_STREAMS_OUT)/$$key.log 2>&1; \
+	done
+	$(PYTHON) scripts/hot_streams_table.py $(HOT_STREAMS_OUT) $(HOT_STREAM_KEYS) > $(HOT_STREAMS_OUT)/table.rst; \
+	  status=$$?; cat $(HOT_STREAMS_OUT)/table.rst; exit $$status
 
 # CYCLE ACCOUNTING ON THE HOT STREAM
 # The bench with tb/probe bound in, which counts every lane cycle by cause and prints one line per
