@@ -488,9 +488,12 @@ records when the partner arrives. The first record of an open word is kept in a 
 read is needed. When an emitter read holds the port, the record waits while its Bloom write goes
 ahead, and it is written with its partner in one access. This keeps the six-cycle write in the
 normal case and lowers the cost of a record from 1.5 accesses (one write and half a read) to one
-under load. The busiest bank on the hot-bank workload needs 156 accesses in the 140 cycles that
+under load. The busiest bank on the ``hotbank`` case needs 156 accesses in the 140 cycles that
 one block takes at four lanes and 560 cycles per block, which is 104 records and 52 reads. At one
-access per record the same load needs 104.
+access per record the same load needs 104. It does not hold on hot-bank streams: there a block puts
+148 records on average, and up to 166, in its hot bank, more accesses than the 140 cycles even at
+one access per record, and those streams take 548 to 599 cycles per block at the headers and 561 to
+616 at the output (Verification).
 
 The empty record is 0xFFFFFFFF. It decodes as an epoch timestamp (kind 3) at offset 4,095, and an
 epoch timestamp needs at least 10 bytes, so no real record can equal it.
@@ -1729,6 +1732,10 @@ Two more kinds of run stay outside sign-off's bench, which takes at most twelve 
   24% to 29% of them in logical bank 4. The hot stream is timed from block 8 to block 56, once at
   their headers and once at their last output beats, as cycles x 4 / 48, and fails above 560 at
   either.
+* ``make hot-streams`` times 48 such streams in the same way (``model/hot_streams.py``): every
+  logical bank is hot in six of them, at 24% to 29% of the tokens, and half of them repeat 72% of
+  their lines whole with a new time. They take 548 to 599 cycles per block at the headers and 561
+  to 616 at the output, the worst on bank 6, so the target is missed on every hot bank.
 * The index alone is driven on its ports in ``make index-release-drop``, ``make index-held-drop``
   and ``make index-random``. The held-drop case must drop no more records with the output held
   than with it ready. The random case checks every drop against rule 3 and fails on 40,000
@@ -1775,12 +1782,12 @@ idle machine.
      - 298
      - reported, against about 260 needed
    * - ``hotstream_cycles_per_block_header``
-     - hotstream (``make throughput-variants``)
-     - 561
+     - 48 hot-bank streams (``make hot-streams``)
+     - 548 to 599
      - 560, a miss
    * - ``hotstream_cycles_per_block_output``
-     - hotstream (``make throughput-variants``)
-     - 580
+     - 48 hot-bank streams (``make hot-streams``)
+     - 561 to 616
      - 560, a miss
 
 The following are not covered, or only in part.

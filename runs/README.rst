@@ -547,6 +547,8 @@ The review of the proposed page pool change, with a drop after a release in the 
 remaining miss are in :doc:`page_pool_rule_2`.
 The trace of that miss and two more attempts on the lane and crossbar side are in
 :doc:`hot_stream_attempts`.
+The miss measured on 48 hot-bank streams, every logical bank hot in six, is in
+:doc:`hot_stream_range`.
 A register write acknowledged at the first ``reg_clk`` edge of a core reset and then undone by it,
 with the fix in the register port's acknowledge synchronizer, is in :doc:`reg_ack_reset`.
 

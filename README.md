@@ -32,8 +32,8 @@ RTL before the change and passes on the present one:
   slot's finish ([review](runs/page_pool_review.rst), [record](runs/page_pool_rule_2.rst),
   `make index-release-drop`, `make index-random`);
 - the page pool's rule 2, which shut younger blocks out of a bank while a finished block held eight
-  pages there ([record](runs/page_pool_rule_2.rst)). The workload now takes 542 cycles per block,
-  and a 64-block hot-bank stream 561 at the headers and 580 at the last output beats, a miss
+  pages there ([record](runs/page_pool_rule_2.rst)). The workload now takes 542 cycles per block;
+  hot-bank streams take 548 to 599 at the headers and 561 to 616 at the last output beats, a miss
   (Open items).
 
 `make flat-timing` now fails on negative slack, which `make flat-check` shows on its small case
@@ -124,7 +124,7 @@ the present RTL, whose layouts are not built.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per 4 KB block, sustained log workload | at most 560 | 542 on the present RTL (559 in the second clean build); other workload seeds and hot banks 512 to 539; the 64-block hot stream 561 at the headers and 580 at the output, a miss after three attempts ([rule 2](runs/page_pool_rule_2.rst), [attempts 2 and 3](runs/hot_stream_attempts.rst)) | bench run `workload` in every sign-off run, which fails above 560; `make throughput-variants` |
+| Cycles per 4 KB block, sustained log workload | at most 560 | 542 on the present RTL (559 in the second clean build); other workload seeds and hot banks 512 to 539; 48 hot-bank streams of 64 blocks (24% to 29% of the tokens in one logical bank, every bank hot in six) 548 to 599 at the headers and 561 to 616 at the output, worst 599 and 616 on bank 6, a miss after three attempts ([range](runs/hot_stream_range.rst), [rule 2](runs/page_pool_rule_2.rst), [attempts 2 and 3](runs/hot_stream_attempts.rst)) | bench run `workload` in every sign-off run, which fails above 560; `make throughput-variants`; `make hot-streams` |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
 | Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL; both survivors proven equivalent by `make mutant-proofs`: 29 (aligner pick) and 19 (bit 1 of lane 1's slot count, only read as nonzero) | `signoff run --only mutants` (`build/signoff/top_mut3`), [mutant survivors](runs/mutant_survivors.rst) |
@@ -179,6 +179,7 @@ simulation run side by side.
 | `make bench` | builds the testbench in Verilator and runs sign-off's twelve bench runs with their plusargs from `design.json`, failing unless each ends with `BENCH PASS` (`BENCH_RUNS="workload errors"` picks runs, and a name that `design.json` lacks runs as `+test=NAME`) |
 | `make xcheck` | four-state simulation of the elaborated RTL in Icarus |
 | `make throughput-variants` | the bench on four other workload and hot-bank streams (`tests/cases/variants`) and on the 64-block hot stream (`tests/cases/hotstream`), each failing above 560 cycles per block; the hot stream misses, so the target fails; outside CI |
+| `make hot-streams` | 48 hot-bank streams of 64 blocks from `model/hot_streams.py` (every logical bank hot in six, 24% to 29% of the tokens, half with 72% of the lines repeated), each on the bench as the hot stream; writes `build/hotstreams/table.rst` and fails while any stream is over 560 cycles per block; 36 minutes at four threads beside a flow run, outside CI |
 | `make hot-probe` | the hot stream with a cycle counter bound into the bench, which charges every lane cycle to text, a stall by loop, a decoder bubble by cause or idle time, and prints the averages of blocks 8 to 55; a trace aid, outside CI |
 | `make index-release-drop` | the index alone: a block waiting for a finished block's pages, with the output ready, held, and reopened only until the finished block's last beat; none may drop a record (both held runs dropped one before the bank counted a releasing block as holding pages) |
 | `make index-held-drop` | the index alone: two blocks past eight pages of one bank beside a finished block; the run with the output held must drop no more records than the run with it ready |
@@ -290,26 +291,27 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   and 61.0 ps beyond them, and the index's own paths leave 13.4 ps less room than the budget of
   `ins_lane`, where the top uses 153.6 ps less; flat timing passes at every boundary. The budgets
   were not set again, since that would rebuild every level.
-- Throughput on a hot-bank stream (a miss). The 64-block hot stream (`tests/cases/hotstream`:
-  log text at 3.40:1, 555 to 575 tokens a block, 24% to 29% of them in logical bank 4) takes 561
-  cycles per block timed at the headers of blocks 8 and 56, and 580 at their last output beats,
-  against 560. The page pool's rule 2 kept younger blocks out of a bank while a finished, unsent
-  block held pages there ([cause](runs/throughput_cause.rst)), which gave 627 and 632; the bank
-  now lets a block below eight pages count the finished blocks' pages as free, and beyond eight
-  keeps the strict rule, since the rule as first proposed dropped records under held output
-  ([review](runs/page_pool_review.rst), `make index-held-drop`). The index with no reservation
-  at all gives 561 and 579 on this stream, so no form of rule 2 meets 560 there. In the timed
-  window a lane spends 512 cycles a block moving text, about 35 in decoder bubbles and 10 to 22
-  stalled by its descriptor credits ([record](runs/page_pool_rule_2.rst)). Two more attempts, a
-  third staging credit and an earlier block hand-off in the lane, give 558 and 577 together
-  ([record](runs/hot_stream_attempts.rst)). The output figure is set by the emitter:
-  its packets leave back to back, about 140 cycles each because the hot bank's posting port is
-  shared with the lanes' inserts, plus a five-cycle gap, and four of them take 580 cycles. The other committed
+- Throughput on hot-bank streams (a miss). On 48 streams of 64 blocks of log text (3.3:1 to
+  3.5:1, 553 to 575 tokens a block, 24% to 29% of them in one logical bank, every bank hot in six
+  of them, half with 72% of the lines repeated; `make hot-streams`) the design takes 548 to 599
+  cycles per block timed at the headers of blocks 8 and 56, and 561 to 616 at their last output
+  beats, against 560; the worst is a bank-6 stream at 599 and 616, and every bank misses
+  ([record](runs/hot_stream_range.rst)). Streams of the same description from another generator
+  may fall outside this range. The page pool's rule 2 kept younger blocks out of a bank while a
+  finished, unsent block held pages there ([cause](runs/throughput_cause.rst)); the bank now lets
+  a block below eight pages count the finished blocks' pages as free, and beyond eight keeps the
+  strict rule, since the rule as first proposed dropped records under held output
+  ([review](runs/page_pool_review.rst), `make index-held-drop`). On the committed hot stream
+  (`tests/cases/hotstream`, bank 4), the index with no reservation at all gives 561 and 579, so no
+  form of rule 2 meets 560 there, and two more attempts, a third staging credit and an earlier
+  block hand-off in the lane, give 558 and 577 together ([record](runs/hot_stream_attempts.rst)).
+  The trace of that stream finds the output figure set by the emitter: its packets leave back to
+  back, about 140 cycles each because the hot bank's posting port is shared with the lanes'
+  inserts, plus a five-cycle gap. In these streams a block puts 148 records on average, and up to
+  166, in its hot bank, more than the 140 cycles that a block may take at 560. The other committed
   streams meet 560 (workload 542, hotbank 513, workload seeds 2 and 5 at 536 and 539, hot banks 4
-  and 5 at 529 and 512). The hot stream is outside sign-off's bench, which takes at most twelve
-  runs, and outside CI; `make throughput-variants` runs it and fails. The changed index was placed
-  once, at -49.7 ps and -3.43 ns against -39.2 ps and -0.35 ns before the change in the same flow,
-  with the worst path outside the new terms; its tree, route and sign-off were not run.
+  and 5 at 529 and 512). The hot streams are outside sign-off's bench, which takes at most twelve
+  runs, and outside CI; `make throughput-variants` and `make hot-streams` run them and fail.
 - Layout of the present RTL. The lane is routed in its new outline with no router violation, at
   -45.5 ps on the flow's extraction before the closure ([record](runs/lti_lane_route_3.rst)); the
   index of the present RTL places at -76.2 ps, reads -14.4 ps after the tree stage, and routes
@@ -362,7 +364,7 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   ([record](runs/mutant_survivors.rst)). The release runs in the table predate the pairs.
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
-- The workload run has 18 cycles of margin (542 against 560). The 64-block hot stream has none
+- The workload run has 18 cycles of margin (542 against 560). The hot-bank streams have none
   (Open items).
 - The closures still stop at times on DRT-1231 (a pin without access point), and the closure's
   retry, which routes those nets again without their wires, handles it.
