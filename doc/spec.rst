@@ -718,7 +718,12 @@ listed under Verification.
 
 Without the XOR mapping, a stream whose frequent tokens share a logical bank (``req``, ``200`` and
 ``INFO`` have ``hash[2:0]`` = 3) sends 26% of all tokens to one bank, which holds every lane above
-580 cycles per block.
+580 cycles per block. With it, such streams still miss the first and last rows of the table: with
+24% to 29% of the tokens in one logical bank, the design takes 548 to 599 cycles per block at the
+headers and 561 to 616 at the output, on every hot bank (Verification). A block then puts 148
+records on average, and up to 166, in its hot bank, and on the committed hot stream the emitter's
+packets take about 140 cycles each plus a five-cycle gap, not the 89 of the output row, because the
+hot bank's posting port is shared with the inserts.
 
 Token length
 ------------
