@@ -147,6 +147,31 @@ $(1)-close:
 	$$(call close_key,$(1)) > $$(call close_results,$(1))/.lti_close_key
 endef
 $(foreach level,lane index top,$(eval $(call close_level,$(level))))
+# HOLD ECO ON THE CLOSED DATABASE
+# After the closure, each endpoint still under 1 ps of hold at either corner on the closed layout's own
+# parasitics has its launching register swapped to a slower threshold of the same outline, if setup from
+# that register keeps 10 ps (flow/scripts/eco_hold.tcl); no wire moves. The index's closure of the present
+# RTL ended at -0.8 ps of hold at FF in the flow's reading and in sign-off's, on one scan input
+# (g_bank[7].u_bank.read_word[57] to a queue entry's SI). With a swap the flow's report and GDS stages
+# write the final database again. The key is kept in the closure's folder, which a new closure empties.
+eco_options = LTI_ECO_HOLD_MARGIN=1 LTI_ECO_SETUP_MARGIN=10
+eco_key = { cat $(call close_results,$(1))/.lti_close_key flow/scripts/eco_hold.tcl; echo "$(eco_options)"; } | sha256sum
+
+define eco_level
+.PHONY: $(1)-eco
+$(1)-eco:
+	@test -f $$(call close_results,$(1))/.lti_close_key || { echo "lti_$(1) has no closure: run make $(1)-close"; exit 1; }
+	@if [ -f $$(call close_results,$(1))/.lti_eco_key ] && [ "$$$$($$(call eco_key,$(1)))" = "$$$$(cat $$(call close_results,$(1))/.lti_eco_key)" ]; then \
+	  echo "$(1)-eco: $$(call close_results,$(1)) unchanged"; exit 0; fi; \
+	set -e; \
+	$$(call close_make,$(1),$$(FLOW_THREADS)) run $$(eco_options) RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold; \
+	if [ -s $$(call close_results,$(1))/eco_swaps.txt ]; then \
+	  $$(call close_make,$(1),$$(FLOW_THREADS)) do-6_report; \
+	  $$(call close_make,$(1),$$(FLOW_THREADS)) do-gds; \
+	fi; \
+	$$(call eco_key,$(1)) > $$(call close_results,$(1))/.lti_eco_key
+endef
+$(foreach level,lane index top,$(eval $(call eco_level,$(level))))
 LANE_CLOSE := $(call close_results,lane)
 INDEX_CLOSE := $(call close_results,index)
 TOP_CLOSE := $(call close_results,top)
@@ -342,6 +367,7 @@ lane-partition index-partition: %-partition:
 	@$(call timed,$*-route,flock $(SIGNOFF_ROUTE_LOCK) $(MAKE) $*-route)
 	@$(call timed,$*-final,$(MAKE) $*-final)
 	@$(call timed,$*-close,$(MAKE) $*-close FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK))
+	@$(call timed,$*-eco,$(MAKE) $*-eco)
 	@$(call timed,$*-views,$(MAKE) $*-views $*-handoff VIEW_STAGE=6_final)
 
 .PHONY: signoff top-build partition-runs
@@ -360,6 +386,7 @@ top-build:
 	@$(call timed,top-grt,$(MAKE) top-grt)
 	@$(call timed,top-final,$(MAKE) top-final)
 	@$(call timed,top-close,$(MAKE) top-close)
+	@$(call timed,top-eco,$(MAKE) top-eco)
 	@$(call timed,top-views,$(MAKE) top-handoff top-views VIEW_STAGE=6_final)
 	@$(call timed,handoff,$(MAKE) handoff)
 
