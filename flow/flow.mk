@@ -147,15 +147,17 @@ $(1)-close:
 	$$(call close_key,$(1)) > $$(call close_results,$(1))/.lti_close_key
 endef
 $(foreach level,lane index top,$(eval $(call close_level,$(level))))
-# HOLD ECO ON THE CLOSED DATABASE
-# After the closure, each endpoint still under 1 ps of hold at either corner on the closed layout's own
-# parasitics has its launching register swapped to a slower threshold of the same outline, if setup from
-# that register keeps 10 ps (flow/scripts/eco_hold.tcl); no wire moves. The index's closure of the present
-# RTL ended at -0.8 ps of hold at FF in the flow's reading and in sign-off's, on one scan input
-# (g_bank[7].u_bank.read_word[57] to a queue entry's SI). With a swap the flow's report and GDS stages
-# write the final database again. The key is kept in the closure's folder, which a new closure empties.
-eco_options = LTI_ECO_HOLD_MARGIN=1 LTI_ECO_SETUP_MARGIN=10
-eco_key = { cat $(call close_results,$(1))/.lti_close_key flow/scripts/eco_hold.tcl; echo "$(eco_options)"; } | sha256sum
+# THRESHOLD ECO ON THE CLOSED DATABASE
+# After the closure, threshold swaps fix what the closure left, with no wire moved (flow/scripts/eco_vt.tcl),
+# judged on the closed layout's own parasitics at all three corners: the driver of a clock net with a pin over
+# 59 ps of slew (sign-off's limit is 60) goes to a faster threshold, and each endpoint under 1 ps of hold has its launching register
+# swapped to a slower one if setup from that register keeps 10 ps. The index's closure of the present RTL
+# ended with sign-off reading -0.8 ps of hold at FF on one scan input (g_bank[7].u_bank.read_word[57] to a
+# queue entry's SI) and 60.5 ps of clock slew at TT on three loads of clknet_leaf_94 against 60. With a swap
+# the flow's report and GDS stages write the final database again. The key is kept in the closure's folder,
+# which a new closure empties.
+eco_options = CORNERS="slow typical fast" LTI_ECO_CLOCK_SLEW=59 LTI_ECO_HOLD_MARGIN=1 LTI_ECO_SETUP_MARGIN=10
+eco_key = { cat $(call close_results,$(1))/.lti_close_key flow/scripts/eco_vt.tcl; echo "$(eco_options)"; } | sha256sum
 
 define eco_level
 .PHONY: $(1)-eco
@@ -164,7 +166,7 @@ $(1)-eco:
 	@if [ -f $$(call close_results,$(1))/.lti_eco_key ] && [ "$$$$($$(call eco_key,$(1)))" = "$$$$(cat $$(call close_results,$(1))/.lti_eco_key)" ]; then \
 	  echo "$(1)-eco: $$(call close_results,$(1)) unchanged"; exit 0; fi; \
 	set -e; \
-	$$(call close_make,$(1),$$(FLOW_THREADS)) run $$(eco_options) RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold; \
+	$$(call close_make,$(1),$$(FLOW_THREADS)) run $$(eco_options) RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt; \
 	if [ -s $$(call close_results,$(1))/eco_swaps.txt ]; then \
 	  $$(call close_make,$(1),$$(FLOW_THREADS)) do-6_report; \
 	  $$(call close_make,$(1),$$(FLOW_THREADS)) do-gds; \
