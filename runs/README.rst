@@ -481,6 +481,26 @@ area, macros aside, and a dash marks a figure that the run's record does not giv
      - -
      - 0
      - -
+   * - :doc:`partition_signoff_1`
+     - lane
+     - sign-off record run of the closure above; electrical fails (slew over 0.32 ns at 34 pins)
+     - -
+     - +13.2 (sign-off)
+     - 0
+     - +5.05
+     - -
+     - 0
+     - -
+   * - :doc:`partition_signoff_1`
+     - index
+     - sign-off record run of the closure above; slack (hold) and clocks (slew 60.5 ps at TT) fail
+     - -
+     - +22.2 (sign-off)
+     - 0
+     - -0.8
+     - -
+     - 0
+     - -
    * - :doc:`lti_top_place_4`
      - top
      - global route on estimated partition views (present RTL)

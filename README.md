@@ -42,19 +42,24 @@ cases and the index's drop and random cases.
 
 Layout of the present RTL. With fewer cells the lane and the index filled 51.4% and 48.0% of their
 cores, under the floorplan window, so their outlines are now 128.52 x 194.40 um and 540.0 x 70.20
-um, and the top's crossbar band grows to 59.13 um. A `make signoff` of the present RTL is under
-way on the build folder of these runs, whose stamps kept every stage with unchanged inputs. The
-lane, routed with no router violation ([record](runs/lti_lane_route_3.rst)), had its flow's -45.5
-ps at SS repaired by its closure ([record](runs/lti_lane_close_2.rst)). The index was
-routed with no violation and read -33.3 ps on the flow's extraction before its closure, and its
-closure routed with no violation on a second attempt and ends at +22.2 ps of setup and -0.8 ps of
-hold at FF in the flow's reading ([record](runs/lti_index_route_3.rst)). The lane's closure routed
-with no violation on its third and last attempt and ends at +13.2 ps of setup and +5.0 ps of hold
-in the flow's reading. Both partitions' views are written from their closed databases, and
-neither partition has a sign-off run yet. The top,
-placed, given its tree and globally routed on estimated partition views, met setup at +0.2 ps with
-no negative slack ([record](runs/lti_top_place_4.rst)); its build on the closed partitions, flat
-timing and sign-off have not been run. A third clean build, from `65beddf`, was stopped before its
+um, and the top's crossbar band grows to 59.13 um. Both partitions were routed and closed with no
+router violation ([lane](runs/lti_lane_close_2.rst), [index](runs/lti_index_route_3.rst)), and
+`make signoff` ran their record runs on those closures ([record](runs/partition_signoff_1.rst)).
+Neither passes. The lane fails `electrical`: 34 pins at SS and 28 at FF over the 0.32 ns slew
+limit (0.341 ns worst), all loads of five placement buffers of 46 to 84 loads, at +13.2 ps of setup
+and +5.05 ps of hold. The index fails `slack`, with -0.8 ps of hold at FF on one scan input, and
+`clocks`, with 60.5 ps of clock slew at TT on three register clock pins against 60, at +22.2 ps of
+setup. The lane's closure now splits those nets; its new closure was still routing when this
+README was written: its first incremental route stopped on DRT-1231 at two scan enable pins, and
+the second runs with all 327 of the lane's scan enable nets freed. A threshold ECO stage now
+follows each closure (`make LEVEL-eco`); on the index it swapped 27 clock drivers to SLVT, after
+which the flow reads +23.8 ps of setup and +2.0 ps of hold, and the index's views were written
+again from it; its record run has not been repeated on that database. The top's build on the
+closed partitions was stopped in its detailed route to give the lane's route its memory; the
+index's new views have changed the top's synthesis stamp, so the top is rebuilt from synthesis. So no level of the present RTL is signed off, the top has no layout of
+it, and flat timing through the fixed script has not run on it. `make signoff` resumes from the
+stamps: the lane's closure and views, the top's build, the partitions' and the top's runs, flat
+timing and the build record. A third clean build, from `65beddf`, was stopped before its
 partitions closed ([record](runs/clean_build_3.rst)) and is superseded.
 
 The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
@@ -191,6 +196,7 @@ simulation run side by side.
 | `make lane-views index-views VIEW_STAGE=4_cts` | each partition's LEF and Liberty at slow, typical and fast, each corner in a session of its own |
 | `make top-views VIEW_STAGE=6_final` | the block's own LEF and Liberty, the same way, for hand-off |
 | `make lane-close index-close top-close` | the closure stage on a routed level: net splits and sizing on its extraction (at the top also delay cells at the hold endpoints and a new route for nets left in a marker), incremental route, threshold swaps, the partitions' supply straps cut back from the edge and written as pin pieces, GDS (variant `close`, the final database) |
+| `make lane-eco index-eco top-eco` | threshold swaps on a closed level, with no wire moved (`flow/scripts/eco_vt.tcl`): the driver of a clock net with a pin over 59 ps of slew at SS, TT or FF goes to a faster threshold, and the launching register of an endpoint under 1 ps of hold to a slower one if setup from it keeps 10 ps; the flow's report and GDS stages then write the final database again. `make signoff` runs it after each closure |
 | `make top-grt` | the top's global route stage, which allows the overflow over the index and moves the guides of nets across it to M7 |
 | `make lane-handoff index-handoff top-handoff` | netlist, SPEF per corner, GDS and mode SDCs beside the views |
 | `make handoff` | the hand-off package of every level in `build/handoff`, with a `MANIFEST` of sha256 sums and the commit; fails unless every view comes from a final extracted database (`make handoff-check` shows it failing) |
@@ -238,8 +244,9 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   change and that search and repair had ripped up (the lane twice, the index once). The closure
   frees the failing net and routes again, up to three times, so a third stop fails the closure
   ([lane](runs/lti_lane_close_2.rst), [index](runs/lti_index_route_3.rst)). After a stop it now
-  also frees every net into a scan enable pin (340 in the lane). No route has run with that yet,
-  and the stops above came before it.
+  also frees every net into a scan enable pin. The lane's new closure stopped the same way on its
+  first route (two scan enable pins in `u_dsc_buffer`), and its second route runs with all 327 such
+  nets freed ([record](runs/partition_signoff_1.rst)).
 - Cell counts (a miss). The lane synthesizes to 78,001 cells at `f1941cf` and the index to
   81,949 on the present RTL (79,948 before the page pool change), buffers and ties aside, against 66,000 and 63,000 (one and a half times the
   specification's 44,000 and 42,000). A register that holds its value costs its flop and two or
@@ -312,15 +319,15 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   streams meet 560 (workload 542, hotbank 513, workload seeds 2 and 5 at 536 and 539, hot banks 4
   and 5 at 529 and 512). The hot streams are outside sign-off's bench, which takes at most twelve
   runs, and outside CI; `make throughput-variants` and `make hot-streams` run them and fail.
-- Layout of the present RTL. The lane is routed in its new outline with no router violation, at
-  -45.5 ps on the flow's extraction before the closure ([record](runs/lti_lane_route_3.rst)); the
-  index of the present RTL places at -76.2 ps, reads -14.4 ps after the tree stage, and routes
-  globally with no overflow and +24.6 ps after the repair ([record](runs/lti_index_place_8.rst)); the top is not built. No level is closed, and equivalence,
-  the gate-level bench and the crossings check have not run on the present RTL's netlists. Two of
-  the top's changed paths are unchecked in layout: the input port's `s_axis_tvalid` path, about 48
-  ps longer in logic with the lane claim at the port ([record](runs/input_admission.rst)), and the
-  crossbar stations' output word, about one gate longer ([record](runs/top_cell_reduction_1.rst)).
-  The port budgets were not derived again for the new outlines.
+- Layout of the present RTL. Neither partition's closure passes its record run, and the top is not
+  built on them (Status, [record](runs/partition_signoff_1.rst)). Two of the top's changed paths
+  are unchecked in layout: the input port's `s_axis_tvalid` path, about 48 ps longer in logic with
+  the lane claim at the port ([record](runs/input_admission.rst)), and the crossbar stations' output
+  word, about one gate longer ([record](runs/top_cell_reduction_1.rst)). The port budgets were not
+  derived again for the new outlines. The index's threshold ECO counts 157 clock pins over 59 ps
+  after its swaps, with 161.75 ps the worst, where sign-off's clock slew check found three pins over
+  60 ps among the 13,966 that it reads: the ECO counts every load of a clock net, tree buffers
+  included, so it swapped more drivers than those three pins need.
 - Build. Neither finished clean build ran from one commit in one `make signoff` process. The second's clone
   was advanced while it ran, each time before the step that reads the change, and its `make signoff`
   was stopped three times (at a session's end, to redo the index's closure, and to start the
