@@ -56,7 +56,12 @@ Fixes
   added (42 cells grown or added, 91 nets routed again). The closure ran in a build folder of its
   own, so that the top's build and the index's run kept theirs. Its first incremental route stopped
   on DRT-1231 at two scan enable pins in ``u_dsc_buffer``, after which the closure's unroute step
-  freed all 327 scan enable nets (FLW-0263, its first use in a route).
+  freed all 327 scan enable nets (FLW-0263, its first use in a route). The second route had no
+  violation (12,569 after the first pass, then 1,540, 844, 36, 2, 2 and 0; 1 h 22 min, 31.3 GB).
+  The routed extraction read -56.1 ps of setup (TNS -0.813 ns) and +5.4 ps of hold, against -7.0 ps
+  on the closure before the splits, and 135 threshold swaps took setup to +20.1 ps, with hold
+  +5.4 ps, in the flow's reading. The closure's database was then moved into the main build
+  folder, whose closure key it matches. Its ECO, views and record run have not run.
 * Index: a threshold ECO stage on the closed database (``make index-eco``,
   ``flow/scripts/eco_vt.tcl``), which moves no wire. On the closed layout's own parasitics at SS, TT
   and FF, it found 203 clock pins over 59 ps on 28 clock nets, and swapped 27 of their drivers from

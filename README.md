@@ -49,16 +49,18 @@ Neither passes. The lane fails `electrical`: 34 pins at SS and 28 at FF over the
 limit (0.341 ns worst), all loads of five placement buffers of 46 to 84 loads, at +13.2 ps of setup
 and +5.05 ps of hold. The index fails `slack`, with -0.8 ps of hold at FF on one scan input, and
 `clocks`, with 60.5 ps of clock slew at TT on three register clock pins against 60, at +22.2 ps of
-setup. The lane's closure now splits those nets; its new closure was still routing when this
-README was written: its first incremental route stopped on DRT-1231 at two scan enable pins, and
-the second runs with all 327 of the lane's scan enable nets freed. A threshold ECO stage now
+setup. The lane's closure now splits those nets. Its new closure's first incremental route
+stopped on DRT-1231 at two scan enable pins; the second, with all 327 of the lane's scan enable
+nets freed, routed with no violation, and after 135 threshold swaps the flow reads +20.1 ps of
+setup and +5.4 ps of hold (routed extraction -56.1 ps before them). The lane's ECO, views and
+record run have not run on that closure. A threshold ECO stage now
 follows each closure (`make LEVEL-eco`); on the index it swapped 27 clock drivers to SLVT, after
 which the flow reads +23.8 ps of setup and +2.0 ps of hold, and the index's views were written
 again from it; its record run has not been repeated on that database. The top's build on the
 closed partitions was stopped in its detailed route to give the lane's route its memory; the
 index's new views have changed the top's synthesis stamp, so the top is rebuilt from synthesis. So no level of the present RTL is signed off, the top has no layout of
 it, and flat timing through the fixed script has not run on it. `make signoff` resumes from the
-stamps: the lane's closure and views, the top's build, the partitions' and the top's runs, flat
+stamps: the lane's ECO and views, the top's build, the partitions' and the top's runs, flat
 timing and the build record. A third clean build, from `65beddf`, was stopped before its
 partitions closed ([record](runs/clean_build_3.rst)) and is superseded.
 
@@ -245,8 +247,8 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   frees the failing net and routes again, up to three times, so a third stop fails the closure
   ([lane](runs/lti_lane_close_2.rst), [index](runs/lti_index_route_3.rst)). After a stop it now
   also frees every net into a scan enable pin. The lane's new closure stopped the same way on its
-  first route (two scan enable pins in `u_dsc_buffer`), and its second route runs with all 327 such
-  nets freed ([record](runs/partition_signoff_1.rst)).
+  first route (two scan enable pins in `u_dsc_buffer`), and its second route, with all 327 such
+  nets freed, routed with no violation ([record](runs/partition_signoff_1.rst)).
 - Cell counts (a miss). The lane synthesizes to 78,001 cells at `f1941cf` and the index to
   81,949 on the present RTL (79,948 before the page pool change), buffers and ties aside, against 66,000 and 63,000 (one and a half times the
   specification's 44,000 and 42,000). A register that holds its value costs its flop and two or
