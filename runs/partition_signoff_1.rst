@@ -76,3 +76,10 @@ the initial pass, 3,186 after the first optimization pass, 2,968 at 30% of the s
 at eight threads) to give the lane's route the memory it needs (31.7 GB). The index's views written
 after its ECO changed the top's synthesis stamp (``scripts/flow_stamp.py``), so the top is rebuilt
 from synthesis in any case.
+
+.. image:: lti_lane_close_3.png
+
+The lane's new closure, 128.52 x 194.40 um (``flow/scripts/layout_image.tcl`` on
+``build/flow/lti_lane/results/asap7/lti_lane/close/6_final.odb`` at 600 pixels, the command of
+``make lane-image`` with the closure's database): the two history macros at the north-west and
+north-east edges and the filled core.
