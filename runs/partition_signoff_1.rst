@@ -61,7 +61,10 @@ Fixes
   The routed extraction read -56.1 ps of setup (TNS -0.813 ns) and +5.4 ps of hold, against -7.0 ps
   on the closure before the splits, and 135 threshold swaps took setup to +20.1 ps, with hold
   +5.4 ps, in the flow's reading. The closure's database was then moved into the main build
-  folder, whose closure key it matches. Its ECO, views and record run have not run.
+  folder, whose closure key it matches. Its threshold ECO (``make lane-eco``) found 28 clock pins
+  over 59 ps on three clock nets (65.45 ps the worst) and swapped their drivers to SLVT, after which
+  the worst clock slew reads 59.26 ps, with setup +20.1 ps and hold +5.4 ps unchanged. Its views
+  were written again; its record run has not run.
 * Index: a threshold ECO stage on the closed database (``make index-eco``,
   ``flow/scripts/eco_vt.tcl``), which moves no wire. On the closed layout's own parasitics at SS, TT
   and FF, it found 203 clock pins over 59 ps on 28 clock nets, and swapped 27 of their drivers from

@@ -52,15 +52,16 @@ and +5.05 ps of hold. The index fails `slack`, with -0.8 ps of hold at FF on one
 setup. The lane's closure now splits those nets. Its new closure's first incremental route
 stopped on DRT-1231 at two scan enable pins; the second, with all 327 of the lane's scan enable
 nets freed, routed with no violation, and after 135 threshold swaps the flow reads +20.1 ps of
-setup and +5.4 ps of hold (routed extraction -56.1 ps before them). The lane's ECO, views and
-record run have not run on that closure. A threshold ECO stage now
-follows each closure (`make LEVEL-eco`); on the index it swapped 27 clock drivers to SLVT, after
-which the flow reads +23.8 ps of setup and +2.0 ps of hold, and the index's views were written
-again from it; its record run has not been repeated on that database. The top's build on the
+setup and +5.4 ps of hold (routed extraction -56.1 ps before them). A threshold ECO stage now
+follows each closure (`make LEVEL-eco`). On the lane it swapped three clock drivers to SLVT,
+whose nets had 28 clock pins over 59 ps (65.5 ps the worst; 59.3 ps after), with setup and hold
+unchanged. On the index it swapped 27 clock drivers to SLVT, after which the flow reads +23.8 ps
+of setup and +2.0 ps of hold. Both partitions' views were written again from these databases, and
+neither partition's record run has been repeated on them. The top's build on the
 closed partitions was stopped in its detailed route to give the lane's route its memory; the
 index's new views have changed the top's synthesis stamp, so the top is rebuilt from synthesis. So no level of the present RTL is signed off, the top has no layout of
 it, and flat timing through the fixed script has not run on it. `make signoff` resumes from the
-stamps: the lane's ECO and views, the top's build, the partitions' and the top's runs, flat
+stamps: the top's build, the partitions' and the top's runs, flat
 timing and the build record. A third clean build, from `65beddf`, was stopped before its
 partitions closed ([record](runs/clean_build_3.rst)) and is superseded.
 
