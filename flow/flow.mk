@@ -174,6 +174,46 @@ $(1)-eco:
 	$$(call eco_key,$(1)) > $$(call close_results,$(1))/.lti_eco_key
 endef
 $(foreach level,lane index top,$(eval $(call eco_level,$(level))))
+
+# DRIVE ECO ON THE CLOSED DATABASE
+# The closure splits nets by the slews of the base route's extraction, and its incremental route can leave a
+# net over the limit that the base route had under it. So after the threshold ECO the closed layout's own
+# extraction is read at all three corners, and each signal net with a load over 320 ps (sign-off's limit is
+# 0.32 ns) is mended (flow/scripts/eco_drive.tcl): one of more than 24 loads is split as the closure splits
+# one, and a smaller one driven by a buffer gets the first cell of LTI_ECO_DRIVE_CELLS that brings its worst
+# load under 305 ps. Sizing alone does not serve a long net whose wire sets the slew, hence the split. Only
+# the added and resized cells move, their nets are routed again by the closure's route steps, with the same
+# retry on DRT-1231, and the final database, report and GDS are written again. With no such net nothing
+# changes. The key is kept in the closure's folder.
+drive_options = CORNERS="slow typical fast" LTI_ECO_SLEW=320 LTI_ECO_SLEW_TARGET=305 LTI_ECO_FANOUT=24 \
+  LTI_ECO_SPLIT_BUFFER=BUFx6f_ASAP7_75t_L LTI_ECO_DRIVE_CELLS="BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
+drive_key = { cat $(call close_results,$(1))/.lti_eco_key flow/scripts/eco_drive.tcl flow/scripts/close_unroute.tcl; \
+  echo "$(drive_options) $($(1)_close_options)"; } | sha256sum
+
+define drive_level
+.PHONY: $(1)-drive
+$(1)-drive:
+	@test -f $$(call close_results,$(1))/.lti_eco_key || { echo "lti_$(1) has no threshold ECO: run make $(1)-eco"; exit 1; }
+	@if [ -f $$(call close_results,$(1))/.lti_drive_key ] && [ "$$$$($$(call drive_key,$(1)))" = "$$$$(cat $$(call close_results,$(1))/.lti_drive_key)" ]; then \
+	  echo "$(1)-drive: $$(call close_results,$(1)) unchanged"; exit 0; fi; \
+	set -e; \
+	$$(call close_make,$(1),$$(FLOW_THREADS)) run $$(drive_options) $$($(1)_close_options) \
+	  RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_drive.tcl RUN_LOG_NAME_STEM=eco_drive; \
+	if [ -s $$(call close_results,$(1))/eco_drive.txt ]; then \
+	  test -f $$(call close_results,$(1))/5_1_grt.odb; \
+	  cp $$(call close_results,$(1))/6_final.sdc $$(call close_results,$(1))/5_1_grt.sdc; \
+	  for attempt in 1 2 3; do \
+	    $$(if $$(FLOW_ROUTE_LOCK),flock $$(FLOW_ROUTE_LOCK)) $$(call close_make,$(1),$$(ROUTE_THREADS)) do-5_2_route && break; \
+	    test $$$$attempt -lt 3; \
+	    $$(call close_make,$(1),$$(FLOW_THREADS)) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/close_unroute.tcl RUN_LOG_NAME_STEM=drive_unroute_$$$$attempt; \
+	  done; \
+	  $$(call close_make,$(1),$$(FLOW_THREADS)) do-5_3_fillcell do-5_route do-5_route.sdc; \
+	  $$(call close_make,$(1),$$(FLOW_THREADS)) do-finish; \
+	  $$(call close_make,$(1),$$(FLOW_THREADS)) do-gds; \
+	fi; \
+	$$(call drive_key,$(1)) > $$(call close_results,$(1))/.lti_drive_key
+endef
+$(foreach level,lane index top,$(eval $(call drive_level,$(level))))
 LANE_CLOSE := $(call close_results,lane)
 INDEX_CLOSE := $(call close_results,index)
 TOP_CLOSE := $(call close_results,top)
@@ -370,6 +410,7 @@ lane-partition index-partition: %-partition:
 	@$(call timed,$*-final,$(MAKE) $*-final)
 	@$(call timed,$*-close,$(MAKE) $*-close FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK))
 	@$(call timed,$*-eco,$(MAKE) $*-eco)
+	@$(call timed,$*-drive,$(MAKE) $*-drive FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK))
 	@$(call timed,$*-views,$(MAKE) $*-views $*-handoff VIEW_STAGE=6_final)
 
 .PHONY: signoff top-build partition-runs
@@ -389,6 +430,7 @@ top-build:
 	@$(call timed,top-final,$(MAKE) top-final)
 	@$(call timed,top-close,$(MAKE) top-close)
 	@$(call timed,top-eco,$(MAKE) top-eco)
+	@$(call timed,top-drive,$(MAKE) top-drive)
 	@$(call timed,top-views,$(MAKE) top-handoff top-views VIEW_STAGE=6_final)
 	@$(call timed,handoff,$(MAKE) handoff)
 

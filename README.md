@@ -200,6 +200,7 @@ simulation run side by side.
 | `make top-views VIEW_STAGE=6_final` | the block's own LEF and Liberty, the same way, for hand-off |
 | `make lane-close index-close top-close` | the closure stage on a routed level: net splits and sizing on its extraction (at the top also delay cells at the hold endpoints and a new route for nets left in a marker), incremental route, threshold swaps, the partitions' supply straps cut back from the edge and written as pin pieces, GDS (variant `close`, the final database) |
 | `make lane-eco index-eco top-eco` | threshold swaps on a closed level, with no wire moved (`flow/scripts/eco_vt.tcl`): the driver of a clock net with a pin over 59 ps of slew at SS, TT or FF goes to a faster threshold, and the launching register of an endpoint under 1 ps of hold to a slower one if setup from it keeps 10 ps; the flow's report and GDS stages then write the final database again. `make signoff` runs it after each closure |
+| `make lane-drive index-drive top-drive` | after the threshold ECO, each signal net with a load over 320 ps of slew on the closed layout's own extraction (SS, TT, FF) is mended (`flow/scripts/eco_drive.tcl`): a net of more than 24 loads is split into groups along x, each with a buffer at its centroid, and a smaller one has its driving buffer sized up; the added and resized cells are legalized alone, their nets routed again by the closure's route steps, and the final database and GDS written again; with no such net nothing changes. `make signoff` runs it after each threshold ECO |
 | `make top-grt` | the top's global route stage, which allows the overflow over the index and moves the guides of nets across it to M7 |
 | `make lane-handoff index-handoff top-handoff` | netlist, SPEF per corner, GDS and mode SDCs beside the views |
 | `make handoff` | the hand-off package of every level in `build/handoff`, with a `MANIFEST` of sha256 sums and the commit; fails unless every view comes from a final extracted database (`make handoff-check` shows it failing) |
