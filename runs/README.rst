@@ -586,7 +586,8 @@ top's port-register skew miss, and the tree stages run on it, are in :doc:`top_c
 second clean build, with both fixes and a third for the index's port-register skew, which signs
 off every level, is recorded in :doc:`clean_build_2`.
 The third clean build, from one commit with the parser fix, is in :doc:`clean_build_3` as far as it
-had run.
+had run. The fourth, from one commit with the drive ECO, on an empty build folder, is in
+:doc:`clean_build_4` as far as it had run.
 
 Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`.
 The mapping trials for the specification's cell limit are in :doc:`synthesis_mapping_1`, and the

@@ -1,0 +1,76 @@
+Fourth clean build (in progress)
+================================
+
+One ``make signoff`` at ``38c04ae`` (the drive ECO of the closed database, ``make LEVEL-drive``, on
+the present RTL), started at 01:17 UTC on an empty build folder on a new machine, so every level is
+built from synthesis. The checkout is not advanced while the build runs. This record gives the
+build as it stood when it was written (06:50 UTC). The build resumes from its stamps after a stop,
+but the machine's build folder does not always survive, and a stop in the middle of a detailed route
+runs that route again.
+
+Wall times from ``build/flow/wall_times.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - End (UTC)
+     - Minutes
+   * - lane-cts (synthesis to the clock tree)
+     - 01:16
+     - 01:54
+     - 38
+   * - index-cts (synthesis to the clock tree)
+     - 01:16
+     - 01:57
+     - 41
+   * - lane-route
+     - 01:54
+     - 04:59
+     - 185
+   * - lane-final
+     - 04:59
+     - 05:08
+     - 9
+   * - index-route (waits for the lane's route from 01:57)
+     - 01:57
+     - INDEX_ROUTE_END
+     - INDEX_ROUTE_MIN
+   * - lane-close
+     - 05:08
+     - LANE_CLOSE_END
+     -
+
+The synthesis-to-tree steps ran beside CI's run on a clean clone of the same commit (22 of 22 steps
+passed in 39.5 minutes), which is why they took 38 and 41 minutes against 20 and 21 in the second
+clean build.
+
+Lane
+----
+
+.. code-block:: text
+
+   global route      0 overflow; repair at global route on 1,539 setup endpoints, 2 hold buffers
+   detailed route    46,203 violations after the first pass, then 11,464, 9,862, 681, 124, 53,
+                     49, 49, 0; 2 h 40 min on eight threads, 31.8 GB
+   closure repair    extraction -45.5 ps at SS, hold +1.2 ps at FF; 15 cells added (the splits),
+                     setup repaired to +10.1 ps; 2 endpoints given delay cells, hold +2.7 ps
+                     (close_repair.log); 305 cells resized, 353 pins moved (close_eco.log)
+
+The detailed route's passes are those of :doc:`lti_lane_route_3` violation for violation, and the
+closure's repair reads the figures of the lane's closure in :doc:`partition_signoff_1` (-45.5 ps,
++10.1 ps, +2.7 ps), so the flow reproduced the lane's layout at eight threads on the new machine.
+LANE_MORE
+
+Index
+-----
+
+INDEX_MORE
+
+Not run yet
+-----------
+
+When this record was written, no closure had ended at either partition, so neither the threshold
+ECO, the drive ECO, the views, the top's build, any ``signoff run`` of this build, nor flat timing
+had run on it.

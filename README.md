@@ -10,15 +10,19 @@ the index and the top.
 
 ![Assembled top, 545.4 x 340.2 um, from the closed layouts of the second clean build (`make top-picture`): four lanes (orange) with their history macros, the index (light blue) with its 16 macros (dark blue), and the top's own cells (black) in the north strip, the crossbar band and the south strip](runs/lti_top_assembled.png)
 
-**Status.** Not signed off. No level of the present RTL has been closed or judged by a full
-`signoff run`, so the sign-off figures below are the second clean build's (`04881fd`), whose RTL
-and outlines predate the changes listed here. The specification's cell limits (44,000, 42,000 and
-20,000, of which sign-off allows one and a half times in synthesis) are missed by the lane and the
-index, with 78,001 and 81,949 synthesized cells against 66,000 and 63,000, both listed in
-`signoff/pending` ([lane](runs/lane_cell_reduction_1.rst), [index](runs/index_cell_reduction_1.rst),
-[synthesis trials](runs/synthesis_mapping_1.rst), [clock gates](runs/lti_lane_clock_gates_1.rst)).
-The top's crossbar stations were rewritten in the same way, and the top synthesizes to 21,405
-cells ([record](runs/top_cell_reduction_1.rst)).
+**Status.** Not signed off. No level of the present RTL has a closed layout that a full `signoff
+run` has judged, the top has no layout of it, and flat timing through the fixed script has not run
+on it. The present RTL and flow are being built from an empty build folder by one `make signoff`
+at `38c04ae` ([record](runs/clean_build_4.rst)); when this was written the lane had routed with no
+violation and was in its closure, and the index was in its detailed route. The sign-off figures
+below are therefore the second clean build's (`04881fd`), whose RTL and outlines predate the
+changes listed here. The specification's cell limits (44,000, 42,000 and 20,000, of which sign-off
+allows one and a half times in synthesis) are missed by the lane and the index, with 78,001 and
+81,949 synthesized cells against 66,000 and 63,000, both listed in `signoff/pending`
+([lane](runs/lane_cell_reduction_1.rst), [index](runs/index_cell_reduction_1.rst), [synthesis
+trials](runs/synthesis_mapping_1.rst), [clock gates](runs/lti_lane_clock_gates_1.rst)). The top's
+crossbar stations were rewritten in the same way, and the top synthesizes to 21,405 cells
+([record](runs/top_cell_reduction_1.rst)).
 
 The RTL has changed since the second build for these faults, each with a test that failed on the
 RTL before the change and passes on the present one:
@@ -41,29 +45,19 @@ with core_clk cut to 60 ps. The present RTL passes the bench, the four-state sim
 cases and the index's drop and random cases.
 
 Layout of the present RTL. With fewer cells the lane and the index filled 51.4% and 48.0% of their
-cores, under the floorplan window, so their outlines are now 128.52 x 194.40 um and 540.0 x 70.20
-um, and the top's crossbar band grows to 59.13 um. Both partitions were routed and closed with no
-router violation ([lane](runs/lti_lane_close_2.rst), [index](runs/lti_index_route_3.rst)), and
-`make signoff` ran their record runs on those closures ([record](runs/partition_signoff_1.rst)).
-Neither passes. The lane fails `electrical`: 34 pins at SS and 28 at FF over the 0.32 ns slew
-limit (0.341 ns worst), all loads of five placement buffers of 46 to 84 loads, at +13.2 ps of setup
-and +5.05 ps of hold. The index fails `slack`, with -0.8 ps of hold at FF on one scan input, and
-`clocks`, with 60.5 ps of clock slew at TT on three register clock pins against 60, at +22.2 ps of
-setup. The lane's closure now splits those nets. Its new closure's first incremental route
-stopped on DRT-1231 at two scan enable pins; the second, with all 327 of the lane's scan enable
-nets freed, routed with no violation, and after 135 threshold swaps the flow reads +20.1 ps of
-setup and +5.4 ps of hold (routed extraction -56.1 ps before them). A threshold ECO stage now
-follows each closure (`make LEVEL-eco`). On the lane it swapped three clock drivers to SLVT,
-whose nets had 28 clock pins over 59 ps (65.5 ps the worst; 59.3 ps after), with setup and hold
-unchanged. On the index it swapped 27 clock drivers to SLVT, after which the flow reads +23.8 ps
-of setup and +2.0 ps of hold. Both partitions' views were written again from these databases, and
-neither partition's record run has been repeated on them. The top's build on the
-closed partitions was stopped in its detailed route to give the lane's route its memory; the
-index's new views have changed the top's synthesis stamp, so the top is rebuilt from synthesis. So no level of the present RTL is signed off, the top has no layout of
-it, and flat timing through the fixed script has not run on it. `make signoff` resumes from the
-stamps: the top's build, the partitions' and the top's runs, flat
-timing and the build record. A third clean build, from `65beddf`, was stopped before its
-partitions closed ([record](runs/clean_build_3.rst)) and is superseded.
+cores, under the floorplan window, so their outlines are 128.52 x 194.40 um and 540.0 x 70.20 um,
+and the top's crossbar band is 59.13 um. Earlier closures of both partitions on this RTL routed
+with no router violation, and their record runs failed: the lane `electrical` (slew over 0.32 ns
+on the loads of five placement-buffer nets), the index `slack` (-0.8 ps of hold at FF) and `clocks`
+(60.5 ps of clock slew at TT against 60) ([record](runs/partition_signoff_1.rst)). The flow now
+answers each: the lane's closure splits those nets, a threshold ECO after each closure
+(`make LEVEL-eco`) swaps the drivers of clock nets over 59 ps and the launching registers of
+endpoints under 1 ps of hold, and a drive ECO after it (`make LEVEL-drive`) mends any signal net
+that the closed layout's own extraction reads over 320 ps. On the earlier lane closure these
+steps read +20.1 ps of setup and +5.4 ps of hold in the flow, with one 64-load net left at
+349.5 ps, which the drive ECO split there; no route of a drive ECO has finished yet. None of these answers has been judged by
+sign-off. Earlier builds of the present RTL are superseded ([third clean
+build](runs/clean_build_3.rst)).
 
 The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
 ([record](runs/clean_build_2.rst), [generated record](runs/clean_build.rst)) rebuilt every level
@@ -128,7 +122,7 @@ are in its [record](runs/clean_build_2.rst)) unless a row names another run: the
 `runs/signoff.csv`) and the release runs (`build/signoff/lti_*.release`), with extracted
 parasitics, at SS with 5% derates and 28 ps of setup uncertainty unless the row names a corner.
 That build's RTL predates the changes listed under Status, so its layout figures are not those of
-the present RTL, whose layouts are not built.
+the present RTL, whose layouts are being built ([record](runs/clean_build_4.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -175,9 +169,9 @@ and the index's drop, held-output and random cases, runs `signoff run --only
 lock,design,bench,coverage` at every level (mutants too at the top), the four-state simulation,
 the lane through placement with its constraint, macro and supply checks, `signoff run --early` at
 every level, the floorplan check, the lane's scan shift simulation, the flat scripts' fail case and
-the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `b5ee74e` with an empty `HOME`, passed 21 of 21 steps in 42
-minutes (46 on `cbe2df2`, the last change of code before it), the new steps being `make index-held-drop` and `make index-random`; its top-level
-mutant draw caught 28 of 30 and 20 of 20 (survivors 19 and 29). The lane's synthesis and placement and the four-state
+the sign-off stamp's case (`make signoff-stamp-check`). Its last run, on a clean clone of `38c04ae` with an empty `HOME`, passed 22 of 22 steps in 40
+minutes beside the flow's synthesis of two levels; its top-level mutant draw caught 28 of 30 and
+20 of 20 (survivors 19 and 29). The lane's synthesis and placement and the four-state
 simulation run side by side.
 
 | Target | What it does |
@@ -323,15 +317,21 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   streams meet 560 (workload 542, hotbank 513, workload seeds 2 and 5 at 536 and 539, hot banks 4
   and 5 at 529 and 512). The hot streams are outside sign-off's bench, which takes at most twelve
   runs, and outside CI; `make throughput-variants` and `make hot-streams` run them and fail.
-- Layout of the present RTL. Neither partition's closure passes its record run, and the top is not
-  built on them (Status, [record](runs/partition_signoff_1.rst)). Two of the top's changed paths
-  are unchecked in layout: the input port's `s_axis_tvalid` path, about 48 ps longer in logic with
-  the lane claim at the port ([record](runs/input_admission.rst)), and the crossbar stations' output
-  word, about one gate longer ([record](runs/top_cell_reduction_1.rst)). The port budgets were not
-  derived again for the new outlines. The index's threshold ECO counts 157 clock pins over 59 ps
-  after its swaps, with 161.75 ps the worst, where sign-off's clock slew check found three pins over
-  60 ps among the 13,966 that it reads: the ECO counts every load of a clock net, tree buffers
-  included, so it swapped more drivers than those three pins need.
+- Layout of the present RTL. No closure of the present RTL has passed a record run, and the
+  top is not built on it (Status, [record](runs/partition_signoff_1.rst), [build in
+  progress](runs/clean_build_4.rst)). Two of the top's changed paths are unchecked in layout: the
+  input port's `s_axis_tvalid` path, about 48 ps longer in logic with the lane claim at the port
+  ([record](runs/input_admission.rst)), and the crossbar stations' output word, about one gate
+  longer ([record](runs/top_cell_reduction_1.rst)). The port budgets were not derived again for
+  the new outlines. The index's threshold ECO counts 157 clock pins over 59 ps after its swaps on
+  its earlier closure, with 161.75 ps the worst, where sign-off's clock slew check found three
+  pins over 60 ps among the 13,966 that it reads: the ECO counts every load of a clock net, tree
+  buffers included, so it swaps more drivers than those pins need.
+- Build time. A clean build of every level takes longer than one working session on this
+  machine: the lane's detailed route alone took 2 h 40 min in the fourth clean build, and the
+  partitions' base routes, closure routes and drive-ECO routes take turns on one lock, since each
+  needs 30 to 36 GB of the machine's 47. A build folder that is lost with its machine is built
+  again from synthesis ([record](runs/clean_build_4.rst)).
 - Build. Neither finished clean build ran from one commit in one `make signoff` process. The second's clone
   was advanced while it ran, each time before the step that reads the change, and its `make signoff`
   was stopped three times (at a session's end, to redo the index's closure, and to start the
