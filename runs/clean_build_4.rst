@@ -4,7 +4,7 @@ Fourth clean build (in progress)
 One ``make signoff`` at ``38c04ae`` (the drive ECO of the closed database, ``make LEVEL-drive``, on
 the present RTL), started at 01:17 UTC on an empty build folder on a new machine, so every level is
 built from synthesis. The checkout is not advanced while the build runs. This record gives the
-build as it stood when it was written (06:50 UTC). The build resumes from its stamps after a stop,
+build as it stood when it was written (05:30 UTC). The build resumes from its stamps after a stop,
 but the machine's build folder does not always survive, and a stop in the middle of a detailed route
 runs that route again.
 
@@ -35,11 +35,11 @@ Wall times from ``build/flow/wall_times.txt``:
      - 9
    * - index-route (waits for the lane's route from 01:57)
      - 01:57
-     - INDEX_ROUTE_END
-     - INDEX_ROUTE_MIN
+     - running
+     - 
    * - lane-close
      - 05:08
-     - LANE_CLOSE_END
+     - running
      -
 
 The synthesis-to-tree steps ran beside CI's run on a clean clone of the same commit (22 of 22 steps
@@ -61,12 +61,13 @@ Lane
 The detailed route's passes are those of :doc:`lti_lane_route_3` violation for violation, and the
 closure's repair reads the figures of the lane's closure in :doc:`partition_signoff_1` (-45.5 ps,
 +10.1 ps, +2.7 ps), so the flow reproduced the lane's layout at eight threads on the new machine.
-LANE_MORE
+The closure's incremental route waits for the index's detailed route on the route lock.
 
 Index
 -----
 
-INDEX_MORE
+The index's route stage began when the lane's released the lock at 04:59; it was in its global
+route's repair when this was written.
 
 Not run yet
 -----------
