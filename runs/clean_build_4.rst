@@ -4,7 +4,7 @@ Fourth clean build (in progress)
 One ``make signoff`` at ``38c04ae`` (the drive ECO of the closed database, ``make LEVEL-drive``, on
 the present RTL), started at 01:17 UTC on an empty build folder on a new machine, so every level is
 built from synthesis. The checkout is not advanced while the build runs. This record gives the
-build as it stood when it was written (05:30 UTC). The build resumes from its stamps after a stop,
+build as it stood when it was written (08:27 UTC). The build resumes from its stamps after a stop,
 but the machine's build folder does not always survive, and a stop in the middle of a detailed route
 runs that route again.
 
@@ -35,10 +35,18 @@ Wall times from ``build/flow/wall_times.txt``:
      - 9
    * - index-route (waits for the lane's route from 01:57)
      - 01:57
-     - running
-     - 
+     - 08:15
+     - 378 (route stage from 04:59, 196)
    * - lane-close
      - 05:08
+     - running
+     -
+   * - index-final
+     - 08:15
+     - 08:24
+     - 9
+   * - index-close
+     - 08:24
      - running
      -
 
@@ -61,13 +69,20 @@ Lane
 The detailed route's passes are those of :doc:`lti_lane_route_3` violation for violation, and the
 closure's repair reads the figures of the lane's closure in :doc:`partition_signoff_1` (-45.5 ps,
 +10.1 ps, +2.7 ps), so the flow reproduced the lane's layout at eight threads on the new machine.
-The closure's incremental route waits for the index's detailed route on the route lock.
+The closure's incremental route waited for the index's detailed route on the route lock, and was
+routing when this was written.
 
 Index
 -----
 
-The index's route stage began when the lane's released the lock at 04:59; it was in its global
-route's repair when this was written.
+.. code-block:: text
+
+   detailed route    44,627 violations after the first pass, then 8,035, 6,896, 336, 34, 13, 13, 0
+                     2 h 29 min on eight threads, 34.3 GB
+
+The route stage began when the lane's released the lock at 04:59 (global route and its repair,
+then the detailed route). Its passes are those of :doc:`lti_index_route_3` violation for
+violation. Its closure began at 08:24 and was in its repair when this was written.
 
 Not run yet
 -----------

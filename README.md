@@ -13,8 +13,8 @@ the index and the top.
 **Status.** Not signed off. No level of the present RTL has a closed layout that a full `signoff
 run` has judged, the top has no layout of it, and flat timing through the fixed script has not run
 on it. The present RTL and flow are being built from an empty build folder by one `make signoff`
-at `38c04ae` ([record](runs/clean_build_4.rst)); when this was written the lane had routed with no
-violation and was in its closure, and the index was in its detailed route. The sign-off figures
+at `38c04ae` ([record](runs/clean_build_4.rst)); when this was written both partitions had routed with no
+violation and were in their closures. The sign-off figures
 below are therefore the second clean build's (`04881fd`), whose RTL and outlines predate the
 changes listed here. The specification's cell limits (44,000, 42,000 and 20,000, of which sign-off
 allows one and a half times in synthesis) are missed by the lane and the index, with 78,001 and
