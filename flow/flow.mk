@@ -398,7 +398,12 @@ check-floorplan:
 # The lane and the index are built side by side, but a partition's detailed route takes 31 to 36 GB, so
 # their route stages and closure routes take turns on one lock. Each step's start and end go to
 # build/flow/wall_times.txt, so that a stopped build resumes from its stamps with its times on record.
+# Since the lock lets one detailed route run at a time, a route stage takes 12 of the 15 cores (the fourth
+# clean build's at 8 took 2 h 40 min at the lane and 2 h 29 min at the index, with 7 cores idle), and leaves
+# the rest to the other partition's steps. A route repeats exactly only at the same thread count, so it is
+# pinned here.
 SIGNOFF_ROUTE_LOCK ?= $(FLOW_BUILD)/route.lock
+SIGNOFF_ROUTE_THREADS ?= 12
 WALL_TIMES := $(FLOW_BUILD)/wall_times.txt
 timed = mkdir -p $(FLOW_BUILD); echo "$$(date -u +%FT%TZ) start $(1)" >> $(WALL_TIMES); \
   $(2); step_status=$$?; echo "$$(date -u +%FT%TZ) end $(1) status $$step_status" >> $(WALL_TIMES); test $$step_status = 0
@@ -406,11 +411,11 @@ timed = mkdir -p $(FLOW_BUILD); echo "$$(date -u +%FT%TZ) start $(1)" >> $(WALL_
 .PHONY: lane-partition index-partition
 lane-partition index-partition: %-partition:
 	@$(call timed,$*-cts,$(MAKE) $*-cts)
-	@$(call timed,$*-route,flock $(SIGNOFF_ROUTE_LOCK) $(MAKE) $*-route)
+	@$(call timed,$*-route,flock $(SIGNOFF_ROUTE_LOCK) $(MAKE) $*-route FLOW_THREADS=$(SIGNOFF_ROUTE_THREADS))
 	@$(call timed,$*-final,$(MAKE) $*-final)
-	@$(call timed,$*-close,$(MAKE) $*-close FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK))
+	@$(call timed,$*-close,$(MAKE) $*-close FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS))
 	@$(call timed,$*-eco,$(MAKE) $*-eco)
-	@$(call timed,$*-drive,$(MAKE) $*-drive FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK))
+	@$(call timed,$*-drive,$(MAKE) $*-drive FLOW_ROUTE_LOCK=$(SIGNOFF_ROUTE_LOCK) ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS))
 	@$(call timed,$*-views,$(MAKE) $*-views $*-handoff VIEW_STAGE=6_final)
 
 .PHONY: signoff top-build partition-runs
