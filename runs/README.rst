@@ -587,7 +587,8 @@ second clean build, with both fixes and a third for the index's port-register sk
 off every level, is recorded in :doc:`clean_build_2`.
 The third clean build, from one commit with the parser fix, is in :doc:`clean_build_3` as far as it
 had run. The fourth, from one commit with the drive ECO, on an empty build folder, is in
-:doc:`clean_build_4` as far as it had run.
+:doc:`clean_build_4` as far as it had run before its machine was replaced. The fifth, which
+repeats it with 12 threads for each route, is in :doc:`clean_build_5` as far as it has run.
 
 Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`.
 The mapping trials for the specification's cell limit are in :doc:`synthesis_mapping_1`, and the

@@ -1,5 +1,8 @@
-Fourth clean build (in progress)
-================================
+Fourth clean build (lost)
+=========================
+
+The machine was replaced before this build ended, and its build folder went with it, so the
+closures below never finished. The fifth clean build (:doc:`clean_build_5`) repeats it.
 
 One ``make signoff`` at ``38c04ae`` (the drive ECO of the closed database, ``make LEVEL-drive``, on
 the present RTL), started at 01:17 UTC on an empty build folder on a new machine, so every level is

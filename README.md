@@ -13,8 +13,10 @@ the index and the top.
 **Status.** Not signed off. No level of the present RTL has a closed layout that a full `signoff
 run` has judged, the top has no layout of it, and flat timing through the fixed script has not run
 on it. The present RTL and flow are being built from an empty build folder by one `make signoff`
-at `38c04ae` ([record](runs/clean_build_4.rst)); when this was written both partitions had routed with no
-violation and were in their closures. The sign-off figures
+at `b838978` ([record](runs/clean_build_5.rst)); when this was written both partitions were closed,
+with their threshold and drive ECOs, views and hand-off written, and the top's build and the
+partitions' record runs had started. An earlier build of the same flow at `38c04ae` was lost with
+its machine before its closures ended ([record](runs/clean_build_4.rst)). The sign-off figures
 below are therefore the second clean build's (`04881fd`), whose RTL and outlines predate the
 changes listed here. The specification's cell limits (44,000, 42,000 and 20,000, of which sign-off
 allows one and a half times in synthesis) are missed by the lane and the index, with 78,001 and
@@ -55,8 +57,9 @@ answers each: the lane's closure splits those nets, a threshold ECO after each c
 endpoints under 1 ps of hold, and a drive ECO after it (`make LEVEL-drive`) mends any signal net
 that the closed layout's own extraction reads over 320 ps. On the earlier lane closure these
 steps read +20.1 ps of setup and +5.4 ps of hold in the flow, with one 64-load net left at
-349.5 ps, which the drive ECO split there; no route of a drive ECO has finished yet. None of these answers has been judged by
-sign-off. Earlier builds of the present RTL are superseded ([third clean
+349.5 ps. In the fifth clean build the lane's closure read the same figures, and its drive ECO split
+that net and routed it with no violation ([record](runs/clean_build_5.rst)). None of these answers
+has been judged by sign-off yet. Earlier builds of the present RTL are superseded ([third clean
 build](runs/clean_build_3.rst)).
 
 The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
@@ -122,7 +125,7 @@ are in its [record](runs/clean_build_2.rst)) unless a row names another run: the
 `runs/signoff.csv`) and the release runs (`build/signoff/lti_*.release`), with extracted
 parasitics, at SS with 5% derates and 28 ps of setup uncertainty unless the row names a corner.
 That build's RTL predates the changes listed under Status, so its layout figures are not those of
-the present RTL, whose layouts are being built ([record](runs/clean_build_4.rst)).
+the present RTL, whose layouts are being built ([record](runs/clean_build_5.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -319,7 +322,7 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   runs, and outside CI; `make throughput-variants` and `make hot-streams` run them and fail.
 - Layout of the present RTL. No closure of the present RTL has passed a record run, and the
   top is not built on it (Status, [record](runs/partition_signoff_1.rst), [build in
-  progress](runs/clean_build_4.rst)). Two of the top's changed paths are unchecked in layout: the
+  progress](runs/clean_build_5.rst)). Two of the top's changed paths are unchecked in layout: the
   input port's `s_axis_tvalid` path, about 48 ps longer in logic with the lane claim at the port
   ([record](runs/input_admission.rst)), and the crossbar stations' output word, about one gate
   longer ([record](runs/top_cell_reduction_1.rst)). The port budgets were not derived again for
@@ -327,11 +330,14 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   its earlier closure, with 161.75 ps the worst, where sign-off's clock slew check found three
   pins over 60 ps among the 13,966 that it reads: the ECO counts every load of a clock net, tree
   buffers included, so it swaps more drivers than those pins need.
-- Build time. A clean build of every level takes longer than one working session on this
-  machine: the lane's detailed route alone took 2 h 40 min in the fourth clean build, and the
-  partitions' base routes, closure routes and drive-ECO routes take turns on one lock, since each
-  needs 30 to 36 GB of the machine's 47. A build folder that is lost with its machine is built
-  again from synthesis ([record](runs/clean_build_4.rst)).
+- Build time. A clean build of every level with its sign-off runs takes longer than one working
+  session on this machine. The partitions' base routes, closure routes and drive-ECO routes take
+  turns on one lock, since each needs 32 to 36 GB of the machine's 47, so `make signoff` gives each
+  route 12 threads. In the fifth clean build both partitions reached their views 4 h 36 min after
+  the start (the lane's detailed route 57 min, the index's 46), where the fourth build's lane route
+  alone had taken 2 h 40 min on 8 threads on another machine. The top's build and the sign-off runs
+  follow. A build folder that is lost with its machine is built again from synthesis
+  ([record](runs/clean_build_5.rst), [lost build](runs/clean_build_4.rst)).
 - Build. Neither finished clean build ran from one commit in one `make signoff` process. The second's clone
   was advanced while it ran, each time before the step that reads the change, and its `make signoff`
   was stopped three times (at a session's end, to redo the index's closure, and to start the
