@@ -7,7 +7,7 @@ ended, so the build was started again on an empty build folder by one ``make sig
 ``make signoff`` itself: the partitions' route stages, closure routes and drive-ECO routes run on
 12 threads instead of 8. The route lock lets one detailed route run at a time, so 7 of the 15 cores
 stood idle through each route of the fourth build. The checkout is not advanced while the build
-runs. This record gives the build as it stood when it was written (20:40 UTC).
+runs. This record gives the build as it stood when it was written (20:45 UTC).
 
 Wall times from ``build/flow/wall_times.txt``:
 
@@ -116,9 +116,47 @@ The closed lane and index (``6_final.odb`` of each level's closure variant, draw
 ``flow/scripts/layout_image.tcl`` with ``LTI_ODB`` set to it, 600 and 1,200 pixels wide): the
 lane's four history macros in its north corners, the index's 16 macros along its length.
 
+The lane's record run
+---------------------
+
+``make signoff-lane`` (``signoff run signoff/lti_lane.toml -j 4 --record --out
+build/signoff/lti_lane.full``, signoff 1.6d) ran from 19:52 to 20:28, beside the top's tree and
+global route:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lti_lane (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Earlier closure (:doc:`partition_signoff_1`)
+     - This build
+   * - electrical, worst slew at SS / TT / FF
+     - fail, 28 to 34 pins over 0.32 ns (0.341 ns)
+     - pass, 0.3059 / 0.2923 / 0.2952 ns
+   * - setup at SS, hold at FF (mission)
+     - -
+     - +20.3 ps, +5.4 ps
+   * - clock skew, port-register skew, clock slew
+     - -
+     - 31.9 ps, 13.2 ps, 23.4 ps
+   * - ir drop
+     - -
+     - 0.454% (3.18 mV)
+   * - size
+     - open
+     - open, 78,001 logic cells (the row in ``signoff/pending``)
+
+So the lane of the present RTL passes every check that its layout decides, and is held open only
+by its synthesized cell count, the listed miss. The run wrote the lane's rows of
+``runs/signoff.csv``, which the lane's release run compares with. The file is not committed from
+this run, since the run did not pass.
+
 Not run yet
 -----------
 
-When this record was written, the top's build and the partitions' record runs had started
-(``make signoff`` runs them side by side from 19:52), and no ``signoff run`` of this build, no
-release run and no flat timing had ended.
+When this record was written (20:45 UTC), the index's record run (from 20:28) and the top's
+detailed route (from 20:20) were running, and no release run and no flat timing of this build had
+ended.

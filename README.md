@@ -14,8 +14,10 @@ the index and the top.
 run` has judged, the top has no layout of it, and flat timing through the fixed script has not run
 on it. The present RTL and flow are being built from an empty build folder by one `make signoff`
 at `b838978` ([record](runs/clean_build_5.rst)); when this was written both partitions were closed,
-with their threshold and drive ECOs, views and hand-off written, and the top's build and the
-partitions' record runs had started. An earlier build of the same flow at `38c04ae` was lost with
+with their threshold and drive ECOs, views and hand-off written. The lane's record run of that
+build passes every check but `size`, the listed cell-count miss (`SIGNOFF OPEN lti_lane: 27
+passed; open: size`), with +20.3 ps of setup at SS, +5.4 ps of hold at FF and no pin over the
+slew limit. The index's record run and the top's build were running. An earlier build of the same flow at `38c04ae` was lost with
 its machine before its closures ended ([record](runs/clean_build_4.rst)). The sign-off figures
 below are therefore the second clean build's (`04881fd`), whose RTL and outlines predate the
 changes listed here. The specification's cell limits (44,000, 42,000 and 20,000, of which sign-off
