@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 BENCH := $(sort $(wildcard tb/lti_tb*.sv))
 BENCH_BIN := build/bench/obj/Vlti_tb
 
-.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants hot-streams hot-probe index-release-drop index-held-drop index-random mutant-proofs scan-shift unit-sizes lock signoff-quick clean
+.PHONY: all ci cases model-test bench xcheck fuzz throughput-variants hot-streams hot-streams-free hot-probe index-release-drop index-held-drop index-random mutant-proofs scan-shift unit-sizes lock signoff-quick clean
 
 all: bench
 
@@ -88,6 +88,37 @@ hot-streams: $(BENCH_BIN)
 	done
 	$(PYTHON) scripts/hot_streams_table.py $(HOT_STREAMS_OUT) $(HOT_STREAM_KEYS) > $(HOT_STREAMS_OUT)/table.rst; \
 	  status=$$?; cat $(HOT_STREAMS_OUT)/table.rst; exit $$status
+
+# UNSELECTED HOT-BANK STREAMS
+# The streams of model/hot_streams_free.py: HOT_FREE_COUNT streams of each logical bank, each the first 64
+# blocks of its writer with none selected, counted only when its averages lie inside the hot-bank
+# workload's description. Each is timed by the bench as the hot stream. With HOT_FREE_DRIFT=N the
+# writer deals out its events' frequencies again every N lines on average; HOT_FREE_TARGET=LOW:HIGH
+# bounds the hot shares that the streams aim at, and HOT_FREE_TOKENS=N counts only streams of at least
+# N tokens a block. Outside CI; the tables go to
+# build/hotfree/table.rst (build/hotfree_dN with drift). One generator per bank runs at once, so this
+# takes 8 cores.
+HOT_FREE_COUNT ?= 32
+HOT_FREE_SEED ?= 100
+HOT_FREE_DRIFT ?= 0
+HOT_FREE_TARGET ?= 0.245:0.289
+HOT_FREE_TOKENS ?= 553
+HOT_FREE_OUT := build/hotfree$(if $(filter-out 0,$(HOT_FREE_DRIFT)),_d$(HOT_FREE_DRIFT))$(if \
+  $(filter-out 0.245:0.289,$(HOT_FREE_TARGET)),_t$(subst :,_,$(HOT_FREE_TARGET)))$(if $(filter-out 100,$(HOT_FREE_SEED)),_s$(HOT_FREE_SEED))$(if \
+  $(filter-out 553,$(HOT_FREE_TOKENS)),_k$(HOT_FREE_TOKENS))
+
+hot-streams-free: $(BENCH_BIN)
+	rm -rf $(HOT_FREE_OUT) && mkdir -p $(HOT_FREE_OUT)
+	for bank in 0 1 2 3 4 5 6 7; do \
+	  (cd model && $(PYTHON) hot_streams_free.py $(abspath $(HOT_FREE_OUT)) $$bank $(HOT_FREE_SEED) $(HOT_FREE_COUNT) $(HOT_FREE_DRIFT) $(HOT_FREE_TARGET) $(HOT_FREE_TOKENS) \
+	    > $(abspath $(HOT_FREE_OUT))/streams_$$bank.log) & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	for key in $$(sed -n 's/^STREAM \([fd][0-9]*s[0-9]*\) .*/\1/p' $(HOT_FREE_OUT)/streams_*.log); do \
+	  $(BENCH_BIN) +cases=$(HOT_FREE_OUT)/$$key +test=hotstream +period_ns=$(BENCH_PERIOD_NS) > $(HOT_FREE_OUT)/$$key.log 2>&1; \
+	done
+	$(PYTHON) scripts/hot_streams_free_table.py $(HOT_FREE_OUT) > $(HOT_FREE_OUT)/table.rst; \
+	  status=$$?; cat $(HOT_FREE_OUT)/table.rst; exit $$status
 
 # CYCLE ACCOUNTING ON THE HOT STREAM
 # The bench with tb/probe bound in, which counts every lane cycle by cause and prints one line per

@@ -15,6 +15,24 @@ import sys
 LIMIT = 560
 
 
+def bench_figures(folder, key):
+    """The hot stream's figures from FOLDER/KEY.log; exits when the log or a figure is missing, or the
+    bench failed other than on the hot stream's throughput."""
+    path = os.path.join(folder, f"{key}.log")
+    if not os.path.exists(path):
+        raise SystemExit(f"stream {key}: no bench log")
+    with open(path) as handle:
+        log = handle.read()
+    figures = dict(re.findall(r"^FIGURE hotstream_(cycles_per_block_header|cycles_per_block_output|"
+                              r"dropped_postings) (\d+)$", log, re.M))
+    if len(figures) != 3:
+        raise SystemExit(f"stream {key}: bench figures missing")
+    fails = re.findall(r"^BENCH FAIL test=hotstream t=\S+ ns: (.*)$", log, re.M)
+    if any("more than 560" not in fail for fail in fails) or not (fails or "BENCH PASS" in log):
+        raise SystemExit(f"stream {key}: bench failed other than on throughput: {fails[:2]}")
+    return figures
+
+
 def main(folder, keys):
     streams = {}
     with open(os.path.join(folder, "streams.log")) as handle:
@@ -28,15 +46,7 @@ def main(folder, keys):
     for key in keys:
         if key not in streams:
             raise SystemExit(f"stream {key}: no generator line")
-        with open(os.path.join(folder, f"{key}.log")) as handle:
-            log = handle.read()
-        figures = dict(re.findall(r"^FIGURE hotstream_(cycles_per_block_header|cycles_per_block_output|"
-                                  r"dropped_postings) (\d+)$", log, re.M))
-        if len(figures) != 3:
-            raise SystemExit(f"stream {key}: bench figures missing")
-        fails = re.findall(r"^BENCH FAIL test=hotstream t=\S+ ns: (.*)$", log, re.M)
-        if any("more than 560" not in fail for fail in fails) or not (fails or "BENCH PASS" in log):
-            raise SystemExit(f"stream {key}: bench failed other than on throughput: {fails[:2]}")
+        figures = bench_figures(folder, key)
         bank, seed, repeat, share, top, ratio, tokens = streams[key]
         rows.append((key, bank, seed, "72%" if float(repeat) else "-", share, top, ratio, tokens,
                      int(figures["cycles_per_block_header"]), int(figures["cycles_per_block_output"]),
