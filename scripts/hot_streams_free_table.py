@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Tables of the bench's figures on the unselected hot-bank streams of model/hot_streams_free.py.
 
-    hot_streams_free_table.py FOLDER
+    hot_streams_free_table.py FOLDER [FOLDER ...]
 
 Reads FOLDER/streams_BANK.log (STREAM lines from the generator) and FOLDER/KEY.log (the bench on each
-stream), and prints every stream, the worst stream of each hot bank, and the range. Exits 1 when a
+stream) of each run folder, and prints every stream, the worst stream of each hot bank, and the range
+over all of them. Exits 1 when a
 line is unparsed, a stream's bench log or figure is missing, a bench run ends other than by BENCH PASS
 or the hot stream's throughput failure, or a record was dropped; 2 when every figure is there but a
 stream takes more than 560 cycles per block; 0 otherwise.
@@ -36,31 +37,34 @@ def table(heads, rows):
     return "\n".join(lines)
 
 
-def main(folder):
-    logs = sorted(glob.glob(os.path.join(folder, "streams_*.log")))
-    if not logs:
-        raise SystemExit(f"no generator log in {folder}")
+def main(folders):
     streams = []
-    for path in logs:
-        with open(path) as handle:
-            for line in handle:
-                match = STREAM.match(line.strip())
-                if not match:
-                    raise SystemExit(f"{path}: unparsed generator line: {line.strip()}")
-                streams.append(match.groups())
+    for folder in folders:
+        logs = sorted(glob.glob(os.path.join(folder, "streams_*.log")))
+        if not logs:
+            raise SystemExit(f"no generator log in {folder}")
+        for path in logs:
+            with open(path) as handle:
+                for line in handle:
+                    match = STREAM.match(line.strip())
+                    if not match:
+                        raise SystemExit(f"{path}: unparsed generator line: {line.strip()}")
+                    streams.append((folder,) + match.groups())
     rows = []
-    for (key, bank, seed, setting, rate, share, share_low, share_high, hot_max, ratio, ratio_low, ratio_high,
-         tokens, tokens_low, tokens_high) in streams:
+    for (folder, key, bank, seed, setting, rate, share, share_low, share_high, hot_max, ratio, ratio_low,
+         ratio_high, tokens, tokens_low, tokens_high) in streams:
         figures = bench_figures(folder, key)
         if int(figures["dropped_postings"]):
             raise SystemExit(f"stream {key}: {figures['dropped_postings']} records dropped")
+        if len(folders) > 1:
+            key = f"{os.path.basename(os.path.normpath(folder))}/{key}"
         rows.append(dict(key=key, bank=int(bank), seed=int(seed), setting=setting, rate=rate,
                          share=f"{share} ({share_low} to {share_high})", hot_max=int(hot_max),
                          ratio=f"{ratio} ({ratio_low} to {ratio_high})",
                          tokens=f"{tokens} ({tokens_low} to {tokens_high})",
                          header=int(figures["cycles_per_block_header"]),
                          output=int(figures["cycles_per_block_output"])))
-    rows.sort(key=lambda row: (row["bank"], row["seed"]))
+    rows.sort(key=lambda row: (row["bank"], row["key"]))
     print(table(("Stream", "Setting", "Hot word rate", "Hot share % (blocks)", "Most hot records",
                  "Ratio (blocks)", "Tokens (blocks)", "Headers", "Output"),
                 [(row["key"], row["setting"], row["rate"], row["share"], row["hot_max"], row["ratio"],
@@ -88,6 +92,6 @@ def main(folder):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
+    if len(sys.argv) < 2:
         raise SystemExit(__doc__)
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main(sys.argv[1:]))
