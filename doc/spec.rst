@@ -491,9 +491,9 @@ normal case and lowers the cost of a record from 1.5 accesses (one write and hal
 under load. The busiest bank on the ``hotbank`` case needs 156 accesses in the 140 cycles that
 one block takes at four lanes and 560 cycles per block, which is 104 records and 52 reads. At one
 access per record the same load needs 104. It does not hold on hot-bank streams: there a block puts
-148 records on average, and up to 166, in its hot bank, more accesses than the 140 cycles even at
-one access per record, and those streams take 548 to 599 cycles per block at the headers and 561 to
-616 at the output (Verification).
+133 to 167 records in its hot bank on average over the stream, and single blocks up to 276, more
+accesses than the 140 cycles even at one access per record, and such streams are listed at up to
+650 cycles per block at the headers and at the output (Verification).
 
 The empty record is 0xFFFFFFFF. It decodes as an epoch timestamp (kind 3) at offset 4,095, and an
 epoch timestamp needs at least 10 bytes, so no real record can equal it.
@@ -719,9 +719,11 @@ listed under Verification.
 Without the XOR mapping, a stream whose frequent tokens share a logical bank (``req``, ``200`` and
 ``INFO`` have ``hash[2:0]`` = 3) sends 26% of all tokens to one bank, which holds every lane above
 580 cycles per block. With it, such streams still miss the first and last rows of the table: with
-24% to 29% of the tokens in one logical bank, the design takes 548 to 599 cycles per block at the
-headers and 561 to 616 at the output, on every hot bank (Verification). A block then puts 148
-records on average, and up to 166, in its hot bank, and on the committed hot stream the emitter's
+24% to 29% of the tokens in one logical bank on average over a stream whose blocks come as the
+writer gives them, the design is listed at up to 650 cycles per block at the headers and at the
+output, on every hot bank, an allowance above the 545 to 624 and 539 to 630 measured on 906 such
+streams (Verification). A block then puts 133 to 167 records in its hot bank on average over the
+stream, and single blocks up to 276, and on the committed hot stream the emitter's
 packets take about 140 cycles each plus a five-cycle gap, not the 89 of the output row, because the
 hot bank's posting port is shared with the inserts.
 
@@ -1733,14 +1735,23 @@ own, once.
 Two more kinds of run stay outside sign-off's bench, which takes at most twelve runs.
 
 * ``make throughput-variants`` runs other streams of the workload and hot-bank generators and the
-  hot stream (``hotstream``): 64 blocks of log text at 3.3:1 to 3.5:1 with 554 to 575 tokens and
-  24% to 29% of them in logical bank 4. The hot stream is timed from block 8 to block 56, once at
+  hot stream (``hotstream``): 64 blocks of log text, each selected at 3.3:1 to 3.5:1 with 554 to
+  575 tokens and 24% to 29% of them in logical bank 4. The hot stream is timed from block 8 to block 56, once at
   their headers and once at their last output beats, as cycles x 4 / 48, and fails above 560 at
   either.
-* ``make hot-streams`` times 48 such streams in the same way (``model/hot_streams.py``): every
-  logical bank is hot in six of them, at 24% to 29% of the tokens, and half of them repeat 72% of
-  their lines whole with a new time. They take 548 to 599 cycles per block at the headers and 561
-  to 616 at the output, the worst on bank 6, so the target is missed on every hot bank.
+* ``make hot-streams`` times 48 such streams in the same way (``model/hot_streams.py``), in which
+  every block was selected into that window: every logical bank is hot in six of them, and half of
+  them repeat 72% of their lines whole with a new time. They take 548 to 599 cycles per block at
+  the headers and 561 to 616 at the output.
+* ``make hot-streams-free`` times streams in which no block is selected
+  (``model/hot_streams_free.py``): each is the first 64 blocks of its writer, with 72% of the lines
+  repeating a recent line with a new time, and counts only when its averages lie inside 3.3:1 to
+  3.5:1, 553 to 575 tokens a block and 24% to 29% of the tokens in one logical bank. Over four runs
+  (906 streams, every logical bank hot in 96 or more, some with the writer's event mix drifting
+  and some aimed at the window's corner of most hot records) they took 545 to 624 cycles per block
+  at the headers and 539 to 630 at the output, the worst on bank 6, with no record dropped. The
+  target is missed on every hot bank, and the miss is listed at up to 650 at both, an allowance
+  above the largest measured, since the worst stream of a description depends on its writer.
 * The index alone is driven on its ports in ``make index-release-drop``, ``make index-held-drop``
   and ``make index-random``. The held-drop case must drop no more records with the output held
   than with it ready. The random case checks every drop against rule 3 and fails on 40,000
@@ -1787,13 +1798,15 @@ idle machine.
      - 298
      - reported, against about 260 needed
    * - ``hotstream_cycles_per_block_header``
-     - 48 hot-bank streams (``make hot-streams``)
-     - 548 to 599
-     - 560, a miss
+     - 906 hot-bank streams, no block selected (``make hot-streams-free``); 48 with every block
+       selected (``make hot-streams``)
+     - 545 to 624; 548 to 599 with every block selected
+     - 560, a miss, listed at up to 650
    * - ``hotstream_cycles_per_block_output``
-     - 48 hot-bank streams (``make hot-streams``)
-     - 561 to 616
-     - 560, a miss
+     - 906 hot-bank streams, no block selected (``make hot-streams-free``); 48 with every block
+       selected (``make hot-streams``)
+     - 539 to 630; 561 to 616 with every block selected
+     - 560, a miss, listed at up to 650
 
 The following are not covered, or only in part.
 

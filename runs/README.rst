@@ -568,7 +568,8 @@ remaining miss are in :doc:`page_pool_rule_2`.
 The trace of that miss and two more attempts on the lane and crossbar side are in
 :doc:`hot_stream_attempts`.
 The miss measured on 48 hot-bank streams, every logical bank hot in six, is in
-:doc:`hot_stream_range`.
+:doc:`hot_stream_range`, and on 906 streams in which no block was selected, described only by
+their averages, in :doc:`hot_stream_free`.
 A register write acknowledged at the first ``reg_clk`` edge of a core reset and then undone by it,
 with the fix in the register port's acknowledge synchronizer, is in :doc:`reg_ack_reset`.
 
@@ -588,7 +589,9 @@ off every level, is recorded in :doc:`clean_build_2`.
 The third clean build, from one commit with the parser fix, is in :doc:`clean_build_3` as far as it
 had run. The fourth, from one commit with the drive ECO, on an empty build folder, is in
 :doc:`clean_build_4` as far as it had run before its machine was replaced. The fifth, which
-repeats it with 12 threads for each route, is in :doc:`clean_build_5` as far as it has run.
+repeats it with 12 threads for each route, is in :doc:`clean_build_5` as far as it had run before
+its machine was replaced. The sixth, at the same RTL and flow on a new machine, is in
+:doc:`clean_build_6` as far as it has run.
 
 Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`.
 The mapping trials for the specification's cell limit are in :doc:`synthesis_mapping_1`, and the

@@ -1,0 +1,62 @@
+Sixth clean build (in progress)
+===============================
+
+The fifth clean build (:doc:`clean_build_5`) was lost with its machine after both partitions had
+closed and the lane's record run had ended, so the build was started again on an empty build folder
+on a new machine, by one ``make signoff`` at ``39e05ac`` at 22:32 UTC on 2026-12-30. That commit's
+RTL and flow are those of the fifth build's ``b838978``; the commits between them change records
+and documents only. The checkout's RTL, constraints and flow scripts and settings are not changed while the build
+runs. This record
+gives the build as it stood when it was written (03:00 UTC).
+
+Wall times from ``build/flow/wall_times.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane
+     - Index
+   * - synthesis to the clock tree
+     - 22:32 to 23:03 (31 min)
+     - 22:32 to 23:05 (33 min)
+   * - route stage (global route, its repair, detailed route)
+     - 23:03 to 01:53 (2 h 50 min; global route 17 min, detailed route 2 h 33 min)
+     - waited for the lane's until 01:53; global route 01:53 to 02:42 (49 min); detailed route
+       running
+   * - final report
+     - 01:53 to 02:08
+     -
+   * - closure
+     - from 02:08; its repair ended, its route waits for the index's detailed route
+     -
+
+The fifth build on another machine took 21 and 23 minutes to the tree, and 57 minutes for the
+lane's detailed route.
+
+Routes
+------
+
+The lane's detailed route repeats the fifth build's passes violation for violation (46,203,
+11,464, 9,862, 681, 124, 53, 49, 49, 0) at 12 threads, in 2 h 33 min with a peak of 32.7 GB (751%
+CPU), against 57 minutes and 32.6 GB there. The machine is another, and up to 24 generator and
+bench processes ran beside it at nice 10 (below), so the two causes of the longer time were not
+separated.
+
+The lane's closure repair (``close_repair.log``) gave the fifth build's figures again: 15 cells
+added, 2 hold endpoints with delay cells, 305 cells resized and 353 pins moved, 42 cells grown or
+added and 91 nets freed for the incremental route.
+
+Beside the build
+----------------
+
+The unselected hot-bank streams (:doc:`hot_stream_free`) were generated and timed beside the
+build's routes, on up to 24 processes at nice 10, so the route stages here shared the machine.
+
+Not run yet
+-----------
+
+When this record was written (03:00 UTC), the index's detailed route was running, the lane's
+closure route was waiting on the route lock, and nothing after them had run: no threshold or drive
+ECO, no views, no sign-off run of any level, nothing of the top, no release run and no flat timing.
+CI on a clean clone of ``9e68474`` (22 of 22 steps passed in 36.4 minutes) ran beside the routes.

@@ -10,26 +10,30 @@ the index and the top.
 
 ![Assembled top, 545.4 x 340.2 um, from the closed layouts of the second clean build (`make top-picture`): four lanes (orange) with their history macros, the index (light blue) with its 16 macros (dark blue), and the top's own cells (black) in the north strip, the crossbar band and the south strip](runs/lti_top_assembled.png)
 
-**Status.** Not signed off. No level of the present RTL has a closed layout that a full `signoff
-run` has judged, the top has no layout of it, and flat timing through the fixed script has not run
-on it. The present RTL and flow are being built from an empty build folder by one `make signoff`
-at `b838978` ([record](runs/clean_build_5.rst)); when this was written both partitions were closed,
-with their threshold and drive ECOs, views and hand-off written. The lane's record run of that
-build passes every check but `size`, the listed cell-count miss (`SIGNOFF OPEN lti_lane: 27
-passed; open: size`), with +20.3 ps of setup at SS, +5.4 ps of hold at FF and no pin over the
-slew limit. The index's record run and the top's build were running. An earlier build of the same flow at `38c04ae` was lost with
-its machine before its closures ended ([record](runs/clean_build_4.rst)). The sign-off figures
-below are therefore the second clean build's (`04881fd`), whose RTL and outlines predate the
-changes listed here. The specification's cell limits (44,000, 42,000 and 20,000, of which sign-off
-allows one and a half times in synthesis) are missed by the lane and the index, with 78,001 and
-81,949 synthesized cells against 66,000 and 63,000, both listed in `signoff/pending`
-([lane](runs/lane_cell_reduction_1.rst), [index](runs/index_cell_reduction_1.rst), [synthesis
-trials](runs/synthesis_mapping_1.rst), [clock gates](runs/lti_lane_clock_gates_1.rst)). The top's
-crossbar stations were rewritten in the same way, and the top synthesizes to 21,405 cells
-([record](runs/top_cell_reduction_1.rst)).
+**Status.** Not signed off. The last layout that signs off every level is the second clean
+build's, at `04881fd` (below). It predates the RTL mends listed here, so that layout still holds
+the faults they mend. No layout of the present RTL has been signed off: no full `signoff run` has
+judged its index or its top, none of its levels has a release run, and `make flat-timing` has not
+run on it. The present RTL and flow are being built from an empty build folder by one `make
+signoff` at `39e05ac` ([record](runs/clean_build_6.rst)); when this was written, the lane's detailed route had ended with no
+violation and its closure was running, and the index's detailed route was running. An earlier build of the
+same RTL and flow (`b838978`, [record](runs/clean_build_5.rst)) closed both partitions, and the lane's record
+run passed every check but `size` (`SIGNOFF OPEN lti_lane: 27 passed; open: size`, with +20.3 ps
+of setup at SS, +5.4 ps of hold at FF and a worst slew of 0.306 ns against 0.32); it was lost with
+its machine before the index's record run and the top's build ended.
 
-The RTL has changed since the second build for these faults, each with a test that failed on the
-RTL before the change and passes on the present one:
+Two targets are missed on the present RTL. The lane and the index synthesize to 78,001 and 81,949
+cells, buffers and ties aside, against the 66,000 and 63,000 that sign-off allows (one and a half
+times the specification's 44,000 and 42,000); both are listed in `signoff/pending`
+([lane](runs/lane_cell_reduction_1.rst), [index](runs/index_cell_reduction_1.rst), [synthesis
+trials](runs/synthesis_mapping_1.rst), [clock gates](runs/lti_lane_clock_gates_1.rst)). The top
+synthesizes to 21,405 cells against 30,000 ([record](runs/top_cell_reduction_1.rst)). The workload
+takes 542 cycles per block against 560, but hot-bank streams, described by their averages (24% to
+29% of the tokens in one logical bank), are listed at up to 650 cycles per block, a miss (Open
+items).
+
+The RTL mends since the second clean build, each with a test in the project's testbench that
+fails on the RTL before the mend and passes on the present one:
 
 - a lane hang on malformed blocks ([record](runs/parser_extension_hang.rst), `make fuzz`);
 - a register access acknowledged inside a core reset, which lost the write
@@ -40,29 +44,18 @@ RTL before the change and passes on the present one:
   slot's finish ([review](runs/page_pool_review.rst), [record](runs/page_pool_rule_2.rst),
   `make index-release-drop`, `make index-random`);
 - the page pool's rule 2, which shut younger blocks out of a bank while a finished block held eight
-  pages there ([record](runs/page_pool_rule_2.rst)). The workload now takes 542 cycles per block;
-  hot-bank streams take 548 to 599 at the headers and 561 to 616 at the last output beats, a miss
-  (Open items).
+  pages there ([record](runs/page_pool_rule_2.rst)).
 
-`make flat-timing` now fails on negative slack, which `make flat-check` shows on its small case
-with core_clk cut to 60 ps. The present RTL passes the bench, the four-state simulation, the fuzz
-cases and the index's drop and random cases.
+`make flat-timing` fails on negative slack, which `make flat-check` shows on its small case with
+core_clk cut to 60 ps. The present RTL passes the bench, the four-state simulation, the fuzz cases
+and the index's drop and random cases.
 
-Layout of the present RTL. With fewer cells the lane and the index filled 51.4% and 48.0% of their
-cores, under the floorplan window, so their outlines are 128.52 x 194.40 um and 540.0 x 70.20 um,
-and the top's crossbar band is 59.13 um. Earlier closures of both partitions on this RTL routed
-with no router violation, and their record runs failed: the lane `electrical` (slew over 0.32 ns
-on the loads of five placement-buffer nets), the index `slack` (-0.8 ps of hold at FF) and `clocks`
-(60.5 ps of clock slew at TT against 60) ([record](runs/partition_signoff_1.rst)). The flow now
-answers each: the lane's closure splits those nets, a threshold ECO after each closure
+Layout of the present RTL. The lane's and the index's outlines are 128.52 x 194.40 um and 540.0 x
+70.20 um, and the top's crossbar band is 59.13 um. After each partition's closure, a threshold ECO
 (`make LEVEL-eco`) swaps the drivers of clock nets over 59 ps and the launching registers of
-endpoints under 1 ps of hold, and a drive ECO after it (`make LEVEL-drive`) mends any signal net
-that the closed layout's own extraction reads over 320 ps. On the earlier lane closure these
-steps read +20.1 ps of setup and +5.4 ps of hold in the flow, with one 64-load net left at
-349.5 ps. In the fifth clean build the lane's closure read the same figures, and its drive ECO split
-that net and routed it with no violation ([record](runs/clean_build_5.rst)). None of these answers
-has been judged by sign-off yet. Earlier builds of the present RTL are superseded ([third clean
-build](runs/clean_build_3.rst)).
+endpoints under 1 ps of hold, and a drive ECO (`make LEVEL-drive`) mends any signal net that the
+closed layout's own extraction reads over 320 ps. Every closure and ECO script in `flow/scripts`
+runs in `make signoff`; none is left outside the build.
 
 The second clean build signed off every level. A clean build by `make signoff`, on a clean clone of `main` with an empty build folder
 ([record](runs/clean_build_2.rst), [generated record](runs/clean_build.rst)) rebuilt every level
@@ -131,7 +124,7 @@ the present RTL, whose layouts are being built ([record](runs/clean_build_5.rst)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per 4 KB block, sustained log workload | at most 560 | 542 on the present RTL (559 in the second clean build); other workload seeds and hot banks 512 to 539; 48 hot-bank streams of 64 blocks (24% to 29% of the tokens in one logical bank, every bank hot in six) 548 to 599 at the headers and 561 to 616 at the output, worst 599 and 616 on bank 6, a miss after three attempts ([range](runs/hot_stream_range.rst), [rule 2](runs/page_pool_rule_2.rst), [attempts 2 and 3](runs/hot_stream_attempts.rst)) | bench run `workload` in every sign-off run, which fails above 560; `make throughput-variants`; `make hot-streams` |
+| Cycles per 4 KB block, sustained log workload | at most 560 | 542 on the present RTL (559 in the second clean build); other workload seeds and hot banks 512 to 539; hot-bank streams of 64 blocks described by their averages (3.3:1 to 3.5:1, 553 to 575 tokens a block, 24% to 29% of the tokens in one logical bank, blocks as the writer gives them) listed at up to 650 at the headers and at the output, a miss after three attempts; 906 such streams, every logical bank hot in 96 or more, took 545 to 624 at the headers and 539 to 630 at the output ([unselected streams](runs/hot_stream_free.rst), [rule 2](runs/page_pool_rule_2.rst), [attempts 2 and 3](runs/hot_stream_attempts.rst)) | bench run `workload` in every sign-off run, which fails above 560; `make throughput-variants`; `make hot-streams-free` |
 | Dropped postings on the workload | 0 | 0 | bench run `workload` |
 | Bench runs passing | all | 16 of 16 at the top, 15 of 15 at each partition | sign-off `bench` |
 | Mutants, top-level draw | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 on the present RTL; both survivors proven equivalent by `make mutant-proofs`: 29 (aligner pick) and 19 (bit 1 of lane 1's slot count, only read as nonzero) | `signoff run --only mutants` (`build/signoff/top_mut3`), [mutant survivors](runs/mutant_survivors.rst) |
@@ -186,7 +179,8 @@ simulation run side by side.
 | `make bench` | builds the testbench in Verilator and runs sign-off's twelve bench runs with their plusargs from `design.json`, failing unless each ends with `BENCH PASS` (`BENCH_RUNS="workload errors"` picks runs, and a name that `design.json` lacks runs as `+test=NAME`) |
 | `make xcheck` | four-state simulation of the elaborated RTL in Icarus |
 | `make throughput-variants` | the bench on four other workload and hot-bank streams (`tests/cases/variants`) and on the 64-block hot stream (`tests/cases/hotstream`), each failing above 560 cycles per block; the hot stream misses, so the target fails; outside CI |
-| `make hot-streams` | 48 hot-bank streams of 64 blocks from `model/hot_streams.py` (every logical bank hot in six, 24% to 29% of the tokens, half with 72% of the lines repeated), each on the bench as the hot stream; writes `build/hotstreams/table.rst` and fails while any stream is over 560 cycles per block; 36 minutes at four threads beside a flow run, outside CI |
+| `make hot-streams` | 48 hot-bank streams of 64 blocks from `model/hot_streams.py`, every block selected into 3.3:1 to 3.5:1, 553 to 575 tokens and 24% to 29% hot (every logical bank hot in six, half with 72% of the lines repeated), each on the bench as the hot stream; writes `build/hotstreams/table.rst` and fails while any stream is over 560 cycles per block; 36 minutes at four threads beside a flow run, outside CI |
+| `make hot-streams-free` | hot-bank streams with no block selected from `model/hot_streams_free.py`: `HOT_FREE_COUNT` streams of each logical bank (32), each the writer's first 64 blocks, counted when the stream's averages lie inside 3.3:1 to 3.5:1, 553 to 575 tokens and 24% to 29% hot; `HOT_FREE_DRIFT`, `HOT_FREE_TARGET`, `HOT_FREE_SEED` and `HOT_FREE_TOKENS` set the event drift, the target shares, the first seed and a token floor; each stream on the bench as the hot stream; writes `table.rst` in its folder under `build/` and fails while any stream is over 560; 8 cores, outside CI |
 | `make hot-probe` | the hot stream with a cycle counter bound into the bench, which charges every lane cycle to text, a stall by loop, a decoder bubble by cause or idle time, and prints the averages of blocks 8 to 55; a trace aid, outside CI |
 | `make index-release-drop` | the index alone: a block waiting for a finished block's pages, with the output ready, held, and reopened only until the finished block's last beat; none may drop a record (both held runs dropped one before the bank counted a releasing block as holding pages) |
 | `make index-held-drop` | the index alone: two blocks past eight pages of one bank beside a finished block; the run with the output held must drop no more records than the run with it ready |
@@ -301,13 +295,18 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   and 61.0 ps beyond them, and the index's own paths leave 13.4 ps less room than the budget of
   `ins_lane`, where the top uses 153.6 ps less; flat timing passes at every boundary. The budgets
   were not set again, since that would rebuild every level.
-- Throughput on hot-bank streams (a miss). On 48 streams of 64 blocks of log text (3.3:1 to
-  3.5:1, 553 to 575 tokens a block, 24% to 29% of them in one logical bank, every bank hot in six
-  of them, half with 72% of the lines repeated; `make hot-streams`) the design takes 548 to 599
-  cycles per block timed at the headers of blocks 8 and 56, and 561 to 616 at their last output
-  beats, against 560; the worst is a bank-6 stream at 599 and 616, and every bank misses
-  ([record](runs/hot_stream_range.rst)). Streams of the same description from another generator
-  may fall outside this range. The page pool's rule 2 kept younger blocks out of a bank while a
+- Throughput on hot-bank streams (a miss). Streams of 64 blocks of log text whose averages are
+  3.3:1 to 3.5:1, 553 to 575 tokens a block and 24% to 29% of the tokens in one logical bank, with
+  the blocks as the writer gives them, are listed at up to 650 cycles per block, timed from the
+  headers of blocks 8 and 56 and from their last output beats, against 560. The 650 is an
+  allowance, not a measurement: on 906 such streams (`make hot-streams-free`, four runs, none with a
+  block selected, every logical bank hot in 96 or more) the design took 545 to 624 cycles per
+  block at the headers and 539 to 630 at the output, the worst on bank 6, no record dropped
+  ([record](runs/hot_stream_free.rst)). The worst stream of a description depends on the writer
+  and on how many streams are drawn, so the listed figure stands about 20 cycles above the largest
+  measured. On 48 streams in which every block was selected into the same window (`make
+  hot-streams`) the range was 548 to 599 and 561 to 616 ([record](runs/hot_stream_range.rst)).
+  The page pool's rule 2 kept younger blocks out of a bank while a
   finished, unsent block held pages there ([cause](runs/throughput_cause.rst)); the bank now lets
   a block below eight pages count the finished blocks' pages as free, and beyond eight keeps the
   strict rule, since the rule as first proposed dropped records under held output
@@ -317,11 +316,13 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   block hand-off in the lane, give 558 and 577 together ([record](runs/hot_stream_attempts.rst)).
   The trace of that stream finds the output figure set by the emitter: its packets leave back to
   back, about 140 cycles each because the hot bank's posting port is shared with the lanes'
-  inserts, plus a five-cycle gap. In these streams a block puts 148 records on average, and up to
-  166, in its hot bank, more than the 140 cycles that a block may take at 560. The other committed
+  inserts, plus a five-cycle gap. In such streams a block puts 133 to 167 records in its hot bank on
+  average over the stream, and single blocks up to 276, more than the 140 cycles that a block may
+  take at 560. The other committed
   streams meet 560 (workload 542, hotbank 513, workload seeds 2 and 5 at 536 and 539, hot banks 4
   and 5 at 529 and 512). The hot streams are outside sign-off's bench, which takes at most twelve
-  runs, and outside CI; `make throughput-variants` and `make hot-streams` run them and fail.
+  runs, and outside CI; `make throughput-variants`, `make hot-streams` and `make hot-streams-free`
+  run them and fail.
 - Layout of the present RTL. No closure of the present RTL has passed a record run, and the
   top is not built on it (Status, [record](runs/partition_signoff_1.rst), [build in
   progress](runs/clean_build_5.rst)). Two of the top's changed paths are unchecked in layout: the
@@ -384,7 +385,7 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
 - The six-cycle descriptor path is covered by assertions in the top's crossbar stations and in the
   index banks, not by the testbench, which may not reach inside the design.
 - The workload run has 18 cycles of margin (542 against 560). The hot-bank streams have none
-  (Open items).
+  (above).
 - The closures still stop at times on DRT-1231 (a pin without access point), and the closure's
   retry, which routes those nets again without their wires, handles it.
 - The top's drc covers only the windows that the deck draws. Sign-off lists antenna as not
