@@ -120,7 +120,7 @@ are in its [record](runs/clean_build_2.rst)) unless a row names another run: the
 `runs/signoff.csv`) and the release runs (`build/signoff/lti_*.release`), with extracted
 parasitics, at SS with 5% derates and 28 ps of setup uncertainty unless the row names a corner.
 That build's RTL predates the changes listed under Status, so its layout figures are not those of
-the present RTL, whose layouts are being built ([record](runs/clean_build_5.rst)).
+the present RTL, whose layouts are being built ([record](runs/clean_build_6.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -325,7 +325,7 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   run them and fail.
 - Layout of the present RTL. No closure of the present RTL has passed a record run, and the
   top is not built on it (Status, [record](runs/partition_signoff_1.rst), [build in
-  progress](runs/clean_build_5.rst)). Two of the top's changed paths are unchecked in layout: the
+  progress](runs/clean_build_6.rst)). Two of the top's changed paths are unchecked in layout: the
   input port's `s_axis_tvalid` path, about 48 ps longer in logic with the lane claim at the port
   ([record](runs/input_admission.rst)), and the crossbar stations' output word, about one gate
   longer ([record](runs/top_cell_reduction_1.rst)). The port budgets were not derived again for
@@ -334,13 +334,13 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   pins over 60 ps among the 13,966 that it reads: the ECO counts every load of a clock net, tree
   buffers included, so it swaps more drivers than those pins need.
 - Build time. A clean build of every level with its sign-off runs takes longer than one working
-  session on this machine. The partitions' base routes, closure routes and drive-ECO routes take
-  turns on one lock, since each needs 32 to 36 GB of the machine's 47, so `make signoff` gives each
-  route 12 threads. In the fifth clean build both partitions reached their views 4 h 36 min after
-  the start (the lane's detailed route 57 min, the index's 46), where the fourth build's lane route
-  alone had taken 2 h 40 min on 8 threads on another machine. The top's build and the sign-off runs
-  follow. A build folder that is lost with its machine is built again from synthesis
-  ([record](runs/clean_build_5.rst), [lost build](runs/clean_build_4.rst)).
+  session. The partitions' base routes, closure routes and drive-ECO routes take turns on one lock,
+  since each needs 32 to 36 GB of the machine's 47, so `make signoff` gives each route 12 threads.
+  The lane's detailed route took 57 minutes in the fifth clean build and 2 h 33 min in the sixth,
+  on other machines, the sixth with other work beside it; in the fifth both partitions reached
+  their views 4 h 36 min after the start. The top's build and the sign-off runs follow. A build
+  folder that is lost with its machine is built again from synthesis ([fifth
+  build](runs/clean_build_5.rst), [sixth build](runs/clean_build_6.rst)).
 - Build. Neither finished clean build ran from one commit in one `make signoff` process. The second's clone
   was advanced while it ran, each time before the step that reads the change, and its `make signoff`
   was stopped three times (at a session's end, to redo the index's closure, and to start the
