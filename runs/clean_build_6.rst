@@ -7,7 +7,7 @@ on a new machine, by one ``make signoff`` at ``39e05ac`` at 22:32 UTC on 2026-12
 RTL and flow are those of the fifth build's ``b838978``; the commits between them change records
 and documents only. The checkout's RTL, constraints and flow scripts and settings are not changed while the build
 runs. This record
-gives the build as it stood when it was written (03:00 UTC).
+gives the build as it stood when it was written (03:45 UTC).
 
 Wall times from ``build/flow/wall_times.txt``:
 
@@ -47,6 +47,9 @@ The lane's closure repair (``close_repair.log``) gave the fifth build's figures 
 added, 2 hold endpoints with delay cells, 305 cells resized and 353 pins moved, 42 cells grown or
 added and 91 nets freed for the incremental route.
 
+The index's detailed route ended its first pass with 44,627 violations, as in the fifth build, 25
+minutes after it started (peak 32.8 GB so far), and was in its second pass at 03:45.
+
 Beside the build
 ----------------
 
@@ -56,7 +59,9 @@ build's routes, on up to 24 processes at nice 10, so the route stages here share
 Not run yet
 -----------
 
-When this record was written (03:00 UTC), the index's detailed route was running, the lane's
+When this record was written (03:45 UTC), the index's detailed route was running, the lane's
 closure route was waiting on the route lock, and nothing after them had run: no threshold or drive
 ECO, no views, no sign-off run of any level, nothing of the top, no release run and no flat timing.
-CI on a clean clone of ``9e68474`` (22 of 22 steps passed in 36.4 minutes) ran beside the routes.
+CI on clean clones of ``9e68474`` and ``cc93b65`` (22 of 22 steps passed in 36.4 and 39.3
+minutes) ran beside the routes, at nice 10 and with their OOM score raised so that a shortage of
+memory would stop CI before the route.
