@@ -15,9 +15,8 @@ build's, at `04881fd` (below). It predates the RTL mends listed here, so that la
 the faults they mend. No layout of the present RTL has been signed off: no full `signoff run` has
 judged its index or its top, none of its levels has a release run, and `make flat-timing` has not
 run on it. The present RTL and flow are being built from an empty build folder by one `make
-signoff` at `39e05ac` ([record](runs/clean_build_6.rst)); when this was written (03:45 UTC), the lane's detailed route had
-ended with no violation and its closure's route was waiting for the index's detailed route, which
-was running; nothing of the top had run. An earlier build of the
+signoff` at `39e05ac` ([record](runs/clean_build_6.rst)); when this was written (04:45 UTC), both partitions' detailed routes
+had ended with no violation and both closures were running; nothing of the top had run. An earlier build of the
 same RTL and flow (`b838978`, [record](runs/clean_build_5.rst)) closed both partitions, and the lane's record
 run passed every check but `size` (`SIGNOFF OPEN lti_lane: 27 passed; open: size`, with +20.3 ps
 of setup at SS, +5.4 ps of hold at FF and a worst slew of 0.306 ns against 0.32); it was lost with
