@@ -137,6 +137,7 @@ foreach name $split_nets {
 # buffer (clknet_3_3_0_reg_clk), beside the west edge's pins, at up to 63.5 ps of clock slew at TT against
 # 60; the three other leaves of that buffer site, with 9 to 14 such pins, stayed under it.
 set clustered [dict create]
+set reached [dict create]
 if {[info exists ::env(LTI_CLOSE_CLOCK_CLUSTER)]} {
   set cluster [expr {$::env(LTI_CLOSE_CLOCK_CLUSTER) * [$block getDbUnitsPerMicron]}]
   foreach net [$block getNets] {
@@ -219,9 +220,133 @@ if {[info exists ::env(LTI_CLOSE_CLOCK_REACH)]} {
         incr count
       }
       lappend lines "pin [[$term getInst] getName] [[$term getMTerm] getName] $chain_net"
+      dict set reached "[[$term getInst] getName] [[$term getMTerm] getName]" 1
       utl::info FLW 256 "[[$term getInst] getName]/[[$term getMTerm] getName]: [format %.1f [expr {double($distance) / [$block getDbUnitsPerMicron]}]] um from [[$driver getInst] getName], $steps clock buffers"
     }
   }
+}
+
+# PORT REGISTERS ACROSS CORNERS
+# With LTI_CLOSE_PORT_SKEW set (in ps), the registers of LTI_CLOSE_PORT_CLOCK on port paths are brought nearer
+# their mean clock arrival at every corner of LTI_CLOSE_PORT_CORNERS, from the arrivals that close_port_arrivals.tcl wrote on
+# the routed base, one corner a session. The tree stage balances its leaves at the slow corner, on placement
+# parasitics. Where a leaf's path carries more wire than the others and fewer cells, it comes late at the
+# fast corner, whose cells take 0.6 times as long and whose wires do not. The top's input skid sits along the
+# north edge beside the clock port, but its leaves hang on a branch that runs 170 um down to the crossbar band
+# and back: routed, their paths carry 145 to 153 ps of wire at FF against 57 to 94 ps for the output skid's
+# along the south edge. Sign-off of the closed top of the present RTL read an input skid register 49.6 ps
+# after the port registers' mean at FF (47.15 allowed) while SS passed. Each leaf buffer that clocks port registers may take up to
+# LTI_CLOSE_PORT_MOST delay buffers (LTI_CLOSE_PORT_DELAY) ahead of its input, each counted at the step that
+# the same buffers of the tree stage give at each corner. One buffer at a time goes to the leaf where it
+# lowers most the sum of squares of the registers' distances from the mean beyond LTI_CLOSE_PORT_SKEW, over
+# every corner, until none is beyond or no buffer lowers the sum. (The largest distance alone stalls where
+# several leaves stand equally far.) The closure's repair and hold cells then see the new tree.
+if {[info exists ::env(LTI_CLOSE_PORT_SKEW)]} {
+  set port_corners [regexp -all -inline {\S+} $::env(LTI_CLOSE_PORT_CORNERS)]
+  set port_arrivals [dict create]
+  set port_steps [dict create]
+  set port_leaf [dict create]
+  set port_clock [dict create]
+  foreach corner $port_corners {
+    set path $::env(RESULTS_DIR)/port_arrivals_$corner.txt
+    if {![file exists $path]} { utl::error FLW 265 "$path is missing: close_port_arrivals.tcl has not run at $corner" }
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+      if {$line eq ""} continue
+      set fields [regexp -all -inline {\S+} $line]
+      switch [lindex $fields 0] {
+        register {
+          lassign $fields kind name clock arrival leaf
+          dict set port_arrivals $name $corner $arrival
+          dict set port_leaf $name $leaf
+          dict set port_clock $name $clock
+        }
+        step { dict set port_steps $corner [lindex $fields 1] }
+        default { utl::error FLW 266 "$path: unread line '$line'" }
+      }
+    }
+    close $handle
+    if {![dict exists $port_steps $corner]} { utl::error FLW 266 "$path has no delay step" }
+  }
+  set port_names {}
+  dict for {name arrivals} $port_arrivals {
+    if {[dict get $port_clock $name] ne $::env(LTI_CLOSE_PORT_CLOCK)} continue
+    if {[dict size $arrivals] != [llength $port_corners]} { utl::error FLW 266 "$name has no arrival at some corner of $port_corners" }
+    lappend port_names $name
+  }
+  if {![llength $port_names]} { utl::error FLW 266 "no register on a port path of $::env(LTI_CLOSE_PORT_CLOCK)" }
+  # The largest distance from the mean over every corner, and the sum of squares of each distance beyond the
+  # aim, with n delay buffers at each leaf
+  proc port_spread {names arrivals leaves steps corners counts aim} {
+    set worst 0.0
+    set excess 0.0
+    set figures {}
+    foreach corner $corners {
+      set step [dict get $steps $corner]
+      set values {}
+      foreach name $names {
+        set leaf [dict get $leaves $name]
+        set extra [expr {[dict exists $counts $leaf] ? [dict get $counts $leaf] * $step : 0.0}]
+        lappend values [expr {[dict get $arrivals $name $corner] + $extra}]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      foreach value $values {
+        set beyond [expr {abs($value - $mean) - $aim}]
+        if {$beyond > 0} { set excess [expr {$excess + $beyond * $beyond}] }
+      }
+      set early [expr {[tcl::mathfunc::min {*}$values] - $mean}]
+      set late [expr {[tcl::mathfunc::max {*}$values] - $mean}]
+      set worst [expr {max($worst, -$early, $late)}]
+      lappend figures "$corner [format %.1f $mean] [format %+.1f $early]/[format %+.1f $late]"
+    }
+    return [list $worst $excess [join $figures {, }]]
+  }
+  # A register that the two steps above put behind a clock buffer of its own is counted at its base arrival.
+  set moved_names [lmap name $port_names {expr {[dict exists $clustered "$name CLK"] || [dict exists $reached "$name CLK"] ? $name : [continue]}}]
+  if {[llength $moved_names]} {
+    utl::warn FLW 280 "[llength $moved_names] port registers took a clock buffer of their own above and are counted at their base arrival, first [lindex $moved_names 0]"
+  }
+  set port_leaves [lsort -unique [lmap name $port_names {dict get $port_leaf $name}]]
+  set counts [dict create]
+  set aim $::env(LTI_CLOSE_PORT_SKEW)
+  lassign [port_spread $port_names $port_arrivals $port_leaf $port_steps $port_corners $counts $aim] spread excess figures
+  utl::info FLW 267 "[llength $port_names] port registers of $::env(LTI_CLOSE_PORT_CLOCK) on [llength $port_leaves] leaves, mean and spread at $figures ps"
+  while {$excess > 0} {
+    set best ""
+    foreach leaf $port_leaves {
+      if {[dict exists $counts $leaf] && [dict get $counts $leaf] >= $::env(LTI_CLOSE_PORT_MOST)} continue
+      set trial $counts
+      dict incr trial $leaf
+      set value [lindex [port_spread $port_names $port_arrivals $port_leaf $port_steps $port_corners $trial $aim] 1]
+      if {$best eq "" || $value < [lindex $best 0]} { set best [list $value $leaf] }
+    }
+    if {$best eq "" || [lindex $best 0] >= $excess} break
+    dict incr counts [lindex $best 1]
+    lassign [port_spread $port_names $port_arrivals $port_leaf $port_steps $port_corners $counts $aim] spread excess figures
+  }
+  set port_buffers 0
+  dict for {leaf number} $counts {
+    set inst [$block findInst $leaf]
+    if {$inst eq "NULL"} { utl::error FLW 268 "port register leaf $leaf is not a cell of [$block getName]" }
+    set input ""
+    foreach term [$inst getITerms] {
+      if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} { set input $term }
+    }
+    if {$input eq ""} { utl::error FLW 268 "port register leaf $leaf has no clock input" }
+    lassign [$input getAvgXY] found x y
+    set chain_net [[$input getNet] getName]
+    for {set index 0} {$index < $number} {incr index} {
+      set cell close_skew_$count
+      lappend lines "cell $cell $::env(LTI_CLOSE_PORT_DELAY) $x $y R0 $chain_net ${cell}_net"
+      set chain_net ${cell}_net
+      lappend added $cell
+      incr count
+      incr port_buffers
+    }
+    lappend lines "pin $leaf [[$input getMTerm] getName] $chain_net"
+    utl::info FLW 269 "$leaf: $number delay buffers ahead of its input"
+  }
+  utl::info FLW 267 "$port_buffers delay buffers at [dict size $counts] leaves, port registers expected at $figures ps"
 }
 
 # Odb names escape their brackets, so the pins are split as words rather than read as a list.
