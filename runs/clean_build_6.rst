@@ -1,13 +1,16 @@
-Sixth clean build (in progress)
-===============================
+Sixth clean build (lost)
+========================
+
+The machine was replaced before this build ended, and its build folder went with it: the
+partitions' closures were running and nothing of the top had run. What follows gives the build
+as it stood when it was last written (04:45 UTC).
 
 The fifth clean build (:doc:`clean_build_5`) was lost with its machine after both partitions had
 closed and the lane's record run had ended, so the build was started again on an empty build folder
 on a new machine, by one ``make signoff`` at ``39e05ac`` at 22:32 UTC on 2026-12-30. That commit's
 RTL and flow are those of the fifth build's ``b838978``; the commits between them change records
-and documents only. The checkout's RTL, constraints and flow scripts and settings are not changed while the build
-runs. This record
-gives the build as it stood when it was written (04:45 UTC).
+and documents only. The checkout's RTL, constraints and flow scripts and settings were not changed
+while the build ran.
 
 Wall times from ``build/flow/wall_times.txt``:
 
