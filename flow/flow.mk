@@ -108,17 +108,20 @@ index_close_options = LTI_STRAP_LAYER=M6 LTI_STRAP_MARGIN=0.1 LTI_PIN_SEGMENT=5.
 # A register more than 70 um from its clock leaf gets clock buffers on the way, two or more clock pins more
 # than 35 um from their leaf share a clock buffer at their centroid, and a buffer or inverter within 10% of
 # the slew limit on a small net is sized up.
-# Before the repair, the registers of core_clk on port paths are brought nearer their mean clock arrival at SS,
-# TT and FF at once (close_port_arrivals.tcl at each corner alone, then close_repair.tcl): a leaf that clocks
-# them takes up to 4 of the tree stage's SLVT leaf delay buffers, one at a time where it lowers most the
-# registers' distances from the mean beyond 20 ps. Sign-off allows 47.15 ps (5% of the period).
+# Before the repair, the registers of core_clk on port paths are brought nearer the mean clock arrival of its
+# registers at SS, TT and FF at once (close_port_arrivals.tcl at each corner alone, then close_repair.tcl),
+# judged by their distances from it beyond 20 ps: one clock cell above late port registers, within 60 um of
+# the root's driver, is fed again from the root through up to 24 of the tree stage's SLVT leaf delay buffers
+# and one of its repeaters, and a leaf that clocks early ones takes up to 4 of the delay buffers. Sign-off
+# allows 47.15 ps (5% of the period).
 top_close_steps =
 top_close_port_corners = slow typical fast
 top_close_options = LTI_CLOSE_MARGIN=10 LTI_CLOSE_STRAPS=0 LTI_CLOSE_GRT_ARGS=-allow_congestion LTI_CLOSE_GUIDES=1 \
   LTI_CLOSE_DELAY=BUFx2_ASAP7_75t_R LTI_CLOSE_DELAY_PS=10 LTI_CLOSE_HOLD_MARGIN=10 \
   LTI_CLOSE_SPLIT_SLEW=1 LTI_CLOSE_FANOUT=24 LTI_CLOSE_BUFFER=BUFx6f_ASAP7_75t_L LTI_CLOSE_MARKER_NETS=1 \
   LTI_CLOSE_CLOCK_REACH=70 LTI_CLOSE_CLOCK_CLUSTER=35 LTI_CLOSE_CLOCK_BUFFER=BUFx12f_ASAP7_75t_SL LTI_CLOSE_SLEW_SIZE=1 \
-  LTI_CLOSE_PORT_CLOCK=core_clk LTI_CLOSE_PORT_SKEW=20 LTI_CLOSE_PORT_MOST=4 LTI_CLOSE_PORT_DELAY=BUFx4_ASAP7_75t_SL \
+  LTI_CLOSE_PORT_CLOCK=core_clk LTI_CLOSE_PORT_SKEW=20 LTI_CLOSE_PORT_MOST=4 LTI_CLOSE_PORT_FEED_MOST=24 LTI_CLOSE_PORT_FEED_REACH=60 \
+  LTI_CLOSE_PORT_FEED_BUFFER=BUFx12f_ASAP7_75t_SL LTI_CLOSE_PORT_DELAY=BUFx4_ASAP7_75t_SL \
   LTI_CLOSE_PORT_CORNERS="$(top_close_port_corners)"
 
 define close_level

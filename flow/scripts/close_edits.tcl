@@ -1,7 +1,8 @@
 # CLOSURE EDITS
 # Replays the list that close_repair.tcl wrote on another database of the same netlist. Added cells come
-# first, so that a later pin line can move a load onto the net of an added cell. Returns the nets that the
-# edits touched and the cells that grew or were added, which are the ones that may move.
+# first, so that a later pin line can move a load onto the net of an added cell, and removed cells last: a
+# cell is removed with its output net once its loads have moved away. Returns the nets that the edits
+# touched and the cells that grew or were added, which are the ones that may move.
 proc apply_close_edits {block path} {
   set db [ord::get_db]
   set touched [dict create]
@@ -45,6 +46,24 @@ proc apply_close_edits {block path} {
           }
         }
       }
+    } elseif {$kind eq "remove"} {
+      if {$inst eq "NULL"} { utl::error FLW 287 "$path: no cell [lindex $fields 1] to remove" }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$term getIoType] eq "OUTPUT"} {
+          foreach load [$net getITerms] {
+            if {$load ne $term} { utl::error FLW 287 "$path: [lindex $fields 1] still drives [[$load getInst] getName]" }
+          }
+          dict unset touched [$net getName]
+          $term disconnect
+          odb::dbNet_destroy $net
+        } else {
+          dict set touched [$net getName] 1
+          $term disconnect
+        }
+      }
+      odb::dbInst_destroy $inst
     } else {
       set term [$inst findITerm [lindex $fields 2]]
       set net [$block findNet [lindex $fields 3]]

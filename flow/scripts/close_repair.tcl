@@ -138,6 +138,7 @@ foreach name $split_nets {
 # 60; the three other leaves of that buffer site, with 9 to 14 such pins, stayed under it.
 set clustered [dict create]
 set reached [dict create]
+set removed_cells {}
 if {[info exists ::env(LTI_CLOSE_CLOCK_CLUSTER)]} {
   set cluster [expr {$::env(LTI_CLOSE_CLOCK_CLUSTER) * [$block getDbUnitsPerMicron]}]
   foreach net [$block getNets] {
@@ -228,25 +229,40 @@ if {[info exists ::env(LTI_CLOSE_CLOCK_REACH)]} {
 
 # PORT REGISTERS ACROSS CORNERS
 # With LTI_CLOSE_PORT_SKEW set (in ps), the registers of LTI_CLOSE_PORT_CLOCK on port paths are brought nearer
-# their mean clock arrival at every corner of LTI_CLOSE_PORT_CORNERS, from the arrivals that close_port_arrivals.tcl wrote on
-# the routed base, one corner a session. The tree stage balances its leaves at the slow corner, on placement
-# parasitics. Where a leaf's path carries more wire than the others and fewer cells, it comes late at the
-# fast corner, whose cells take 0.6 times as long and whose wires do not. The top's input skid sits along the
-# north edge beside the clock port, but its leaves hang on a branch that runs 170 um down to the crossbar band
-# and back: routed, their paths carry 145 to 153 ps of wire at FF against 57 to 94 ps for the output skid's
-# along the south edge. Sign-off of the closed top of the present RTL read an input skid register 49.6 ps
-# after the port registers' mean at FF (47.15 allowed) while SS passed. Each leaf buffer that clocks port registers may take up to
-# LTI_CLOSE_PORT_MOST delay buffers (LTI_CLOSE_PORT_DELAY) ahead of its input, each counted at the step that
-# the same buffers of the tree stage give at each corner. One buffer at a time goes to the leaf where it
-# lowers most the sum of squares of the registers' distances from the mean beyond LTI_CLOSE_PORT_SKEW, over
-# every corner, until none is beyond or no buffer lowers the sum. (The largest distance alone stalls where
-# several leaves stand equally far.) The closure's repair and hold cells then see the new tree.
+# the mean clock arrival of all its registers, at every corner of LTI_CLOSE_PORT_CORNERS at once, from the
+# arrivals that close_port_arrivals.tcl wrote on the routed base, one corner a session. The tree stage
+# balances its leaves at the slow corner, on placement parasitics. Where a branch carries more wire and fewer
+# cells than the rest, its registers come late at the fast corner, whose cells take 0.6 times as long and
+# whose wires do not. The top's input skid sits along the north edge beside the clock port, but the leaves of
+# most of its registers hang on a branch that runs 170 um down to the crossbar band and back: routed, their
+# paths carry 145 to 153 ps of wire at FF against 57 to 94 ps for the output skid's along the south edge, and
+# sign-off of the closed top of the present RTL read an input skid register 49.6 ps after the mean at FF
+# (47.15 allowed) while SS passed.
+# Two edits serve, each judged by the sum of squares of the port registers' distances from the mean beyond
+# LTI_CLOSE_PORT_SKEW over every corner, the mean moving with every register that an edit delays:
+# - late registers: one clock cell on the path of late port registers (up to their leaf), within
+#   LTI_CLOSE_PORT_FEED_REACH um of the driver of the net at the root of the tree, is fed again from that net
+#   through up to LTI_CLOSE_PORT_FEED_MOST delay buffers LTI_CLOSE_PORT_DELAY and one repeater
+#   LTI_CLOSE_PORT_FEED_BUFFER beside that driver, counted at the steps that the tree stage's leaf delay
+#   buffers and clock repeaters give at each corner; the cells left without loads above it are removed. The
+#   branch's long wires give way to cells, which speed up at FF as the rest of the tree does. The cell and
+#   the count that score best are taken, and only if they score better than no edit.
+# - early registers: a leaf buffer that clocks port registers takes up to LTI_CLOSE_PORT_MOST delay buffers
+#   ahead of its input, one at a time where it lowers the sum most, until no port register is beyond or no
+#   buffer lowers the sum.
+# A register that the clock cluster or reach steps above put behind a clock buffer of its own is counted at
+# its base arrival. The closure's repair and hold cells then see the new tree.
 if {[info exists ::env(LTI_CLOSE_PORT_SKEW)]} {
+  set port_clock_name $::env(LTI_CLOSE_PORT_CLOCK)
   set port_corners [regexp -all -inline {\S+} $::env(LTI_CLOSE_PORT_CORNERS)]
-  set port_arrivals [dict create]
+  set aim $::env(LTI_CLOSE_PORT_SKEW)
+  set reg_arrival [dict create]
+  set reg_leaf [dict create]
+  set port_names {}
+  set all_names {}
+  set buffer_arrival [dict create]
   set port_steps [dict create]
-  set port_leaf [dict create]
-  set port_clock [dict create]
+  set repeater_steps [dict create]
   foreach corner $port_corners {
     set path $::env(RESULTS_DIR)/port_arrivals_$corner.txt
     if {![file exists $path]} { utl::error FLW 265 "$path is missing: close_port_arrivals.tcl has not run at $corner" }
@@ -256,82 +272,225 @@ if {[info exists ::env(LTI_CLOSE_PORT_SKEW)]} {
       set fields [regexp -all -inline {\S+} $line]
       switch [lindex $fields 0] {
         register {
-          lassign $fields kind name clock arrival leaf
-          dict set port_arrivals $name $corner $arrival
-          dict set port_leaf $name $leaf
-          dict set port_clock $name $clock
+          lassign $fields kind name clock arrival leaf port
+          if {$clock ne $port_clock_name} continue
+          dict set reg_arrival $name $corner $arrival
+          dict set reg_leaf $name $leaf
+          if {$corner eq [lindex $port_corners 0]} {
+            lappend all_names $name
+            if {$port} { lappend port_names $name }
+          }
         }
+        buffer { dict set buffer_arrival [lindex $fields 1] $corner [lindex $fields 2] }
         step { dict set port_steps $corner [lindex $fields 1] }
+        repeater { dict set repeater_steps $corner [lindex $fields 1] }
         default { utl::error FLW 266 "$path: unread line '$line'" }
       }
     }
     close $handle
-    if {![dict exists $port_steps $corner]} { utl::error FLW 266 "$path has no delay step" }
+    if {![dict exists $port_steps $corner] || ![dict exists $repeater_steps $corner]} { utl::error FLW 266 "$path has no delay or repeater step" }
   }
-  set port_names {}
-  dict for {name arrivals} $port_arrivals {
-    if {[dict get $port_clock $name] ne $::env(LTI_CLOSE_PORT_CLOCK)} continue
-    if {[dict size $arrivals] != [llength $port_corners]} { utl::error FLW 266 "$name has no arrival at some corner of $port_corners" }
-    lappend port_names $name
+  foreach name $all_names {
+    if {[dict size [dict get $reg_arrival $name]] != [llength $port_corners]} {
+      utl::error FLW 266 "$name has no arrival at some corner of $port_corners"
+    }
   }
-  if {![llength $port_names]} { utl::error FLW 266 "no register on a port path of $::env(LTI_CLOSE_PORT_CLOCK)" }
-  # The largest distance from the mean over every corner, and the sum of squares of each distance beyond the
-  # aim, with n delay buffers at each leaf
-  proc port_spread {names arrivals leaves steps corners counts aim} {
-    set worst 0.0
+  if {![llength $port_names]} { utl::error FLW 266 "no register on a port path of $port_clock_name" }
+  set leaf_count [dict create]
+  foreach name $all_names { dict incr leaf_count [dict get $reg_leaf $name] }
+
+  # Score and figures with EXTRA (leaf -> corner -> ps) added to every register of a leaf
+  proc port_score {extra} {
+    upvar #0 port_names port_names all_names all_names reg_arrival reg_arrival reg_leaf reg_leaf \
+      leaf_count leaf_count port_corners port_corners aim aim
     set excess 0.0
+    set worst 0.0
     set figures {}
-    foreach corner $corners {
-      set step [dict get $steps $corner]
-      set values {}
-      foreach name $names {
-        set leaf [dict get $leaves $name]
-        set extra [expr {[dict exists $counts $leaf] ? [dict get $counts $leaf] * $step : 0.0}]
-        lappend values [expr {[dict get $arrivals $name $corner] + $extra}]
+    foreach corner $port_corners {
+      set sum 0.0
+      foreach name $all_names { set sum [expr {$sum + [dict get $reg_arrival $name $corner]}] }
+      dict for {leaf delays} $extra {
+        if {[dict exists $leaf_count $leaf] && [dict exists $delays $corner]} {
+          set sum [expr {$sum + [dict get $delays $corner] * [dict get $leaf_count $leaf]}]
+        }
       }
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      foreach value $values {
-        set beyond [expr {abs($value - $mean) - $aim}]
+      set mean [expr {$sum / [llength $all_names]}]
+      set early 0.0
+      set late 0.0
+      foreach name $port_names {
+        set leaf [dict get $reg_leaf $name]
+        set value [dict get $reg_arrival $name $corner]
+        if {[dict exists $extra $leaf $corner]} { set value [expr {$value + [dict get $extra $leaf $corner]}] }
+        set distance [expr {$value - $mean}]
+        set early [expr {min($early, $distance)}]
+        set late [expr {max($late, $distance)}]
+        set beyond [expr {abs($distance) - $aim}]
         if {$beyond > 0} { set excess [expr {$excess + $beyond * $beyond}] }
       }
-      set early [expr {[tcl::mathfunc::min {*}$values] - $mean}]
-      set late [expr {[tcl::mathfunc::max {*}$values] - $mean}]
       set worst [expr {max($worst, -$early, $late)}]
       lappend figures "$corner [format %.1f $mean] [format %+.1f $early]/[format %+.1f $late]"
     }
-    return [list $worst $excess [join $figures {, }]]
+    return [list $excess $worst [join $figures {, }]]
   }
-  # A register that the two steps above put behind a clock buffer of its own is counted at its base arrival.
+  # EXTRA plus a delay per corner on the leaves LEAVES
+  proc port_extra_add {extra leaves delays} {
+    foreach leaf $leaves {
+      dict for {corner delay} $delays {
+        set now [expr {[dict exists $extra $leaf $corner] ? [dict get $extra $leaf $corner] : 0.0}]
+        dict set extra $leaf $corner [expr {$now + $delay}]
+      }
+    }
+    return $extra
+  }
+
+  # The clock cell that drives an instance's clock input, or ""
+  proc clock_parent {inst} {
+    foreach term [$inst getITerms] {
+      if {[$term getIoType] ne "INPUT" || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "CLOCK"} continue
+      foreach driver [[$term getNet] getITerms] {
+        if {[$driver getIoType] eq "OUTPUT"} { return [$driver getInst] }
+      }
+    }
+    return ""
+  }
+  proc clock_input {inst} {
+    foreach term [$inst getITerms] {
+      if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} { return $term }
+    }
+    return ""
+  }
+  # The cells on the clock path above a leaf, the leaf first, up to the tree's root (the root excluded):
+  # the root is the last cell whose driver is a delay buffer ahead of the tree or no clock cell
+  set ancestors [dict create]
+  set tree_root ""
+  foreach leaf [dict keys $leaf_count] {
+    set chain {}
+    set inst [$block findInst $leaf]
+    while {$inst ne "" && $inst ne "NULL"} {
+      set parent [clock_parent $inst]
+      if {$parent eq "" || [string match lti_*_treedelay_* [$parent getName]] || ![dict exists $buffer_arrival [$parent getName]]} {
+        set tree_root [$inst getName]
+        break
+      }
+      lappend chain [$inst getName]
+      set inst $parent
+    }
+    dict set ancestors $leaf $chain
+  }
+
   set moved_names [lmap name $port_names {expr {[dict exists $clustered "$name CLK"] || [dict exists $reached "$name CLK"] ? $name : [continue]}}]
   if {[llength $moved_names]} {
     utl::warn FLW 280 "[llength $moved_names] port registers took a clock buffer of their own above and are counted at their base arrival, first [lindex $moved_names 0]"
   }
-  set port_leaves [lsort -unique [lmap name $port_names {dict get $port_leaf $name}]]
+  set extra [dict create]
+  lassign [port_score $extra] excess spread figures
+  utl::info FLW 267 "[llength $port_names] port registers of $port_clock_name, [llength $all_names] registers on [dict size $leaf_count] leaves, mean and port registers about it at $figures ps"
+
+  # LATE REGISTERS: one buffer fed again from the root of the tree
+  if {[info exists ::env(LTI_CLOSE_PORT_FEED_MOST)] && $tree_root ne "" && $excess > 0} {
+    set root_inst [$block findInst $tree_root]
+    set feed_term [clock_input $root_inst]
+    set feed_net [$feed_term getNet]
+    set feed_x ""
+    foreach term [$feed_net getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} { lassign [[$term getInst] getLocation] feed_x feed_y }
+    }
+    if {$feed_x eq ""} { lassign [$root_inst getLocation] feed_x feed_y }
+    set feed_reach [expr {$::env(LTI_CLOSE_PORT_FEED_REACH) * [$block getDbUnitsPerMicron]}]
+    # Distances from the mean now, to find the late registers
+    set late_leaves [dict create]
+    foreach corner $port_corners {
+      set sum 0.0
+      foreach name $all_names { set sum [expr {$sum + [dict get $reg_arrival $name $corner]}] }
+      set mean [expr {$sum / [llength $all_names]}]
+      foreach name $port_names {
+        if {[dict get $reg_arrival $name $corner] - $mean > $aim} { dict set late_leaves [dict get $reg_leaf $name] 1 }
+      }
+    }
+    set candidates [dict create]
+    dict for {leaf one} $late_leaves {
+      foreach name [dict get $ancestors $leaf] { dict set candidates $name 1 }
+    }
+    set best [list $excess "" 0]
+    dict for {candidate one} $candidates {
+      if {![dict exists $buffer_arrival $candidate]} continue
+      lassign [[clock_input [$block findInst $candidate]] getAvgXY] found x y
+      if {abs($x - $feed_x) + abs($y - $feed_y) > $feed_reach} continue
+      set below {}
+      dict for {leaf chain} $ancestors {
+        if {$candidate in $chain} { lappend below $leaf }
+      }
+      for {set number 0} {$number <= $::env(LTI_CLOSE_PORT_FEED_MOST)} {incr number} {
+        set delays [dict create]
+        foreach corner $port_corners {
+          dict set delays $corner [expr {[dict get $buffer_arrival $tree_root $corner] + $number * [dict get $port_steps $corner] + [dict get $repeater_steps $corner] - [dict get $buffer_arrival $candidate $corner]}]
+        }
+        set value [lindex [port_score [port_extra_add $extra $below $delays]] 0]
+        if {$value < [lindex $best 0]} { set best [list $value $candidate $number $below $delays] }
+      }
+    }
+    lassign $best value candidate number below delays
+    if {$candidate ne ""} {
+      set inst [$block findInst $candidate]
+      set input [clock_input $inst]
+      set old_parent [clock_parent $inst]
+      set chain_net [$feed_net getName]
+      for {set index 0} {$index <= $number} {incr index} {
+        set cell close_feed_$count
+        set master [expr {$index < $number ? $::env(LTI_CLOSE_PORT_DELAY) : $::env(LTI_CLOSE_PORT_FEED_BUFFER)}]
+        lappend lines "cell $cell $master $feed_x $feed_y R0 $chain_net ${cell}_net"
+        set chain_net ${cell}_net
+        lappend added $cell
+        incr count
+      }
+      lappend lines "pin $candidate [[$input getMTerm] getName] $chain_net"
+      # Cells above that are left without loads go, up to the root
+      set removed {}
+      set inst $old_parent
+      set from $candidate
+      while {$inst ne "" && [$inst getName] ne $tree_root} {
+        set output ""
+        foreach term [$inst getITerms] {
+          if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} { set output $term }
+        }
+        if {$output eq ""} break
+        set loads [lmap term [[$output getNet] getITerms] {expr {$term eq $output ? [continue] : [[$term getInst] getName]}}]
+        if {$loads ne [list $from]} break
+        lappend lines "remove [$inst getName]"
+        lappend removed [$inst getName]
+        lappend removed_cells [$inst getName]
+        set from [$inst getName]
+        set inst [clock_parent $inst]
+      }
+      set extra [port_extra_add $extra $below $delays]
+      lassign [port_score $extra] excess spread figures
+      utl::info FLW 288 "$candidate ([llength $below] leaves) fed from the tree's root through $number delay buffers and a repeater, [llength $removed] cells above it removed ([join $removed {, }]); expected at $figures ps"
+    } else {
+      utl::info FLW 288 "no clock buffer fed from the tree's root lowers the late port registers"
+    }
+  }
+
+  # EARLY REGISTERS: delay buffers ahead of leaves
+  set port_leaves [lsort -unique [lmap name $port_names {dict get $reg_leaf $name}]]
   set counts [dict create]
-  set aim $::env(LTI_CLOSE_PORT_SKEW)
-  lassign [port_spread $port_names $port_arrivals $port_leaf $port_steps $port_corners $counts $aim] spread excess figures
-  utl::info FLW 267 "[llength $port_names] port registers of $::env(LTI_CLOSE_PORT_CLOCK) on [llength $port_leaves] leaves, mean and spread at $figures ps"
   while {$excess > 0} {
-    set best ""
+    set trial_best ""
     foreach leaf $port_leaves {
       if {[dict exists $counts $leaf] && [dict get $counts $leaf] >= $::env(LTI_CLOSE_PORT_MOST)} continue
-      set trial $counts
-      dict incr trial $leaf
-      set value [lindex [port_spread $port_names $port_arrivals $port_leaf $port_steps $port_corners $trial $aim] 1]
-      if {$best eq "" || $value < [lindex $best 0]} { set best [list $value $leaf] }
+      set value [lindex [port_score [port_extra_add $extra [list $leaf] $port_steps]] 0]
+      if {$trial_best eq "" || $value < [lindex $trial_best 0]} { set trial_best [list $value $leaf] }
     }
-    if {$best eq "" || [lindex $best 0] >= $excess} break
-    dict incr counts [lindex $best 1]
-    lassign [port_spread $port_names $port_arrivals $port_leaf $port_steps $port_corners $counts $aim] spread excess figures
+    if {$trial_best eq "" || [lindex $trial_best 0] >= $excess} break
+    set leaf [lindex $trial_best 1]
+    dict incr counts $leaf
+    set extra [port_extra_add $extra [list $leaf] $port_steps]
+    lassign [port_score $extra] excess spread figures
   }
   set port_buffers 0
   dict for {leaf number} $counts {
     set inst [$block findInst $leaf]
     if {$inst eq "NULL"} { utl::error FLW 268 "port register leaf $leaf is not a cell of [$block getName]" }
-    set input ""
-    foreach term [$inst getITerms] {
-      if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} { set input $term }
-    }
+    set input [clock_input $inst]
     if {$input eq ""} { utl::error FLW 268 "port register leaf $leaf has no clock input" }
     lassign [$input getAvgXY] found x y
     set chain_net [[$input getNet] getName]
@@ -510,5 +669,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Removed cells last, in the order in which they were removed, each after its loads
+foreach name $removed_cells {
+  puts $edits "remove $name"
+}
 close $edits
-utl::info FLW 243 "$count cells resized, $moved pins moved to another net"
+utl::info FLW 243 "$count cells resized, $moved pins moved to another net, [llength $removed_cells] cells removed"
