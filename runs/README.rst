@@ -593,7 +593,7 @@ repeats it with 12 threads for each route, is in :doc:`clean_build_5` as far as 
 its machine was replaced. The sixth, at the same RTL and flow on a new machine, is in
 :doc:`clean_build_6` as far as it had run before its machine was replaced. The top's port-register
 skew at FF, which a ``make signoff`` of ``8d21f13`` failed, its cause, and the closure step that
-balances the port registers across corners, judged on a top built on the partitions' tree-stage
+feeds the late branch from the tree's root, judged on a top built on the partitions' tree-stage
 views, are in :doc:`lti_top_port_skew_1`.
 
 Cells and flops per unit, from a synthesis that keeps the hierarchy, are in :doc:`unit_sizes`.
