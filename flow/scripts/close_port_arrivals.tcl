@@ -11,8 +11,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 #                                                  clock arrival, the cell that drives its clock pin, and 1
 #                                                  where a path reaches it from an input port or leaves it
 #                                                  for an output port
-#   buffer INSTANCE ARRIVAL_PS                     every cell between a clock net and a clock net, with the
-#                                                  latest rising arrival at its clock input
+#   buffer INSTANCE INPUT_PS OUTPUT_PS             every cell between a clock net and a clock net, with the
+#                                                  latest rising arrivals at its clock input and output
 #   step DELAY_PS COUNT                            what one delay buffer adds here: the mean, over the tree
 #                                                  stage's leaf delay buffers, of the arrival from its input
 #                                                  to the next input
@@ -100,8 +100,9 @@ foreach inst [$block getInsts] {
   }
   if {$input eq "" || $output eq ""} continue
   set arrival [rise_arrival $inst $input]
-  if {$arrival eq ""} continue
-  puts $file "buffer [$inst getName] [format %.2f $arrival]"
+  set leaving [rise_arrival $inst $output]
+  if {$arrival eq "" || $leaving eq ""} continue
+  puts $file "buffer [$inst getName] [format %.2f $arrival] [format %.2f $leaving]"
   incr buffers
 }
 

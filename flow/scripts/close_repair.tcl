@@ -261,6 +261,7 @@ if {[info exists ::env(LTI_CLOSE_PORT_SKEW)]} {
   set port_names {}
   set all_names {}
   set buffer_arrival [dict create]
+  set buffer_leaving [dict create]
   set port_steps [dict create]
   set repeater_steps [dict create]
   foreach corner $port_corners {
@@ -281,7 +282,10 @@ if {[info exists ::env(LTI_CLOSE_PORT_SKEW)]} {
             if {$port} { lappend port_names $name }
           }
         }
-        buffer { dict set buffer_arrival [lindex $fields 1] $corner [lindex $fields 2] }
+        buffer {
+          dict set buffer_arrival [lindex $fields 1] $corner [lindex $fields 2]
+          dict set buffer_leaving [lindex $fields 1] $corner [lindex $fields 3]
+        }
         step { dict set port_steps $corner [lindex $fields 1] }
         repeater { dict set repeater_steps $corner [lindex $fields 1] }
         default { utl::error FLW 266 "$path: unread line '$line'" }
@@ -391,9 +395,15 @@ if {[info exists ::env(LTI_CLOSE_PORT_SKEW)]} {
     set root_inst [$block findInst $tree_root]
     set feed_term [clock_input $root_inst]
     set feed_net [$feed_term getNet]
+    # The chain starts beside the root net's driver, at the arrival that leaves it (the wire from there
+    # to the root's input, 86 um on the top built on tree-stage views, put the fed branch 20 ps early
+    # when the root's input arrival was counted); a net driven by the clock port starts at the root.
     set feed_x ""
+    set feed_arrival [dict get $buffer_arrival $tree_root]
     foreach term [$feed_net getITerms] {
-      if {[$term getIoType] eq "OUTPUT"} { lassign [[$term getInst] getLocation] feed_x feed_y }
+      if {[$term getIoType] ne "OUTPUT"} continue
+      lassign [[$term getInst] getLocation] feed_x feed_y
+      if {[dict exists $buffer_leaving [[$term getInst] getName]]} { set feed_arrival [dict get $buffer_leaving [[$term getInst] getName]] }
     }
     if {$feed_x eq ""} { lassign [$root_inst getLocation] feed_x feed_y }
     set feed_reach [expr {$::env(LTI_CLOSE_PORT_FEED_REACH) * [$block getDbUnitsPerMicron]}]
@@ -423,7 +433,7 @@ if {[info exists ::env(LTI_CLOSE_PORT_SKEW)]} {
       for {set number 0} {$number <= $::env(LTI_CLOSE_PORT_FEED_MOST)} {incr number} {
         set delays [dict create]
         foreach corner $port_corners {
-          dict set delays $corner [expr {[dict get $buffer_arrival $tree_root $corner] + $number * [dict get $port_steps $corner] + [dict get $repeater_steps $corner] - [dict get $buffer_arrival $candidate $corner]}]
+          dict set delays $corner [expr {[dict get $feed_arrival $corner] + $number * [dict get $port_steps $corner] + [dict get $repeater_steps $corner] - [dict get $buffer_arrival $candidate $corner]}]
         }
         set value [lindex [port_score [port_extra_add $extra $below $delays]] 0]
         if {$value < [lindex $best 0]} { set best [list $value $candidate $number $below $delays] }
