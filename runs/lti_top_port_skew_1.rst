@@ -29,7 +29,7 @@ built on views written from the partitions' tree stage:
   (``a60410a``, but for its FLW-0280 warning, which would have named no register here), each GDS
   written the same way and each stage's key written by its own make expression after that GDS;
 - ``make top-close top-eco 'GDS_ALLOW_EMPTY=fake.*|lti_lane|lti_index'`` with its second form
-  (``aa24a86``), on the same routed base.
+  (``aa24a86``), on the same routed base, and again with it as corrected in ``2bb1978``.
 
 So this top differs from a clean build's: its partitions' clock insertion and pin timing come from
 their tree stage (the base route read -43.6 ps of setup and -17.6 ps of hold on its extraction,
@@ -131,7 +131,7 @@ SS, TT and FF at once, before its repair (``flow/scripts/close_port_arrivals.tcl
   to that cell is counted only as far as the repeater step holds it (up to 60 um). Then a leaf of
   early port registers takes up to four delay buffers, one at a time where the sum falls most.
 
-On this base it fed ``wire10777``, which drives the ten leaves, from the root net through ten delay
+On this base the form of ``aa24a86`` fed ``wire10777``, which drives the ten leaves, from the root net through ten delay
 buffers and a repeater beside the last root delay buffer at the north edge, 43 um from it, removed
 ``wire10778`` and ``clkbuf_4_12_0_core_clk``, and gave five of the south strip's west leaves one
 delay buffer each (16 cells added, 2 removed):
@@ -147,22 +147,34 @@ delay buffer each (16 cells added, 2 removed):
      - -22.2 / +15.7 ps
      - -18.2 / +26.3 ps
      - -19.6 / +35.1 ps
-   * - the step's estimate
+   * - the step's estimate, ``aa24a86``
      - -18.4 / +15.8 ps
      - -17.3 / +12.9 ps
      - -18.1 / +11.5 ps
-   * - closed top, this session
+   * - closed top, this session, ``aa24a86``
      - -32.7 / +17.0 ps
      - -29.8 / +13.9 ps
      - -29.8 / +12.5 ps
+   * - the step's estimate, ``2bb1978``
+     - -19.9 / +16.6 ps
+     - -17.2 / +13.5 ps
+     - -17.8 / +12.2 ps
+   * - closed top, this session, ``2bb1978``
+     - -32.4 / +17.1 ps
+     - -29.2 / +14.0 ps
+     - -29.0 / +12.6 ps
    * - routed base, sign-off (worst)
      - 20.6 ps
      - 22.8 ps
      - 31.1 ps
-   * - closed top, sign-off (worst)
+   * - closed top, sign-off (worst), ``aa24a86``
      - 29.5 ps
      - 27.1 ps
      - 27.3 ps
+   * - closed top, sign-off (worst), ``2bb1978``
+     - 29.2 ps
+     - 26.5 ps
+     - 26.6 ps
 
 The late side went, and further than the step expected. It expected the ten leaves' port
 registers at -11.2 / +1.6, -9.7 / +3.0 and -10.3 / +3.1 ps about the mean at SS, TT and FF; the
@@ -170,10 +182,24 @@ closed top read them at -32.7 / -19.8, -29.8 / -17.0 and -29.8 / -16.3 ps, about
 every corner, and sign-off's worst register at every corner is now one of theirs
 (``u_input_skid.spare_data[59]``, early). Sign-off's ``clocks`` check passed with 16 of 16 items
 (``build/signoff/top_clocks_feed``): 29.5, 27.1 and 27.3 ps against 47.15 at SS, TT and FF, and
-30.0 ps of clock slew at TT. An error the same at every corner is a wire's: the step counts the
+30.0 ps of clock slew at TT. An error the same at every corner is a wire's: the step counted the
 feed at the input of the tree's first cell, ``wire10770``, 86 um down the die from the root delay
 buffer ``lti_core_clk_treedelay_4`` beside which it puts the chain, so the chain does not pass the
-wire between them that the step counted.
+wire between them (10.9, 10.8 and 11.0 ps at SS, TT and FF on the base). The delay buffers
+themselves follow the step: inside the tree stage's chains of leaf delay buffers one adds 23.3 and
+14.8 ps at SS and FF, against the 23.8 and 15.1 counted. The other 10 ps or so were not traced; the
+fed cell's input now has a short wire where it had 75 um behind ``wire10778``.
+
+The step now counts the feed at the output of the root net's driver (``2bb1978``). On the same
+base it keeps wire10777 with ten delay buffers and a repeater, expects the branch 11 ps earlier,
+and gives the leaf delay buffers to ``clkbuf_leaf_30`` and three south leaves, expecting the port
+registers within -19.9 / +16.6, -17.2 / +13.5 and -17.8 / +12.2 ps at SS, TT and FF. The closure and threshold
+ECO were run again with it (``build/signoff/top_clocks_feed2``): sign-off's ``clocks`` check
+passed 16 of 16 items, with the port registers within 29.2, 26.5 and 26.6 ps of the mean at SS, TT
+and FF (``u_input_skid.out_data[121]``, early, the worst at each), and this session read the ten
+leaves' port registers at -32.4 / -0.5 and -29.0 / -8.4 ps at SS and FF. The same count gave the
+same branch, so it still comes about 12 ps earlier than expected; the leaf delay buffer raised one
+leaf of it.
 
 What the step does not see: a port register that the closure's clock cluster or reach step puts
 behind a clock buffer of its own is counted at its base arrival (the step warns, FLW-0280; none

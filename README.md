@@ -22,9 +22,9 @@ again from the tree's root through delay cells, and delays leaves of early port 
 ([record](runs/lti_top_port_skew_1.rst)). That step has run only on a top built for the purpose
 on views of the partitions written at their tree stage, whose routed base passed already (31.1 ps
 at FF in sign-off's reading). There the step fed the branch and sign-off's `clocks` check passed,
-with the port registers within 29.5, 27.1 and 27.3 ps of the mean at SS, TT and FF, the branch's
-registers now the earliest: the step overshot by about 20 ps at every corner, since it counts the
-feed's arrival at the end of an 86 um wire that its chain does not pass. No full build with the step has run, so no layout of
+with the port registers within 29.2, 26.5 and 26.6 ps of the mean at SS, TT and FF, the branch's
+registers now the earliest: the branch came about 12 ps earlier than the step expected at every
+corner, a cause not traced. No full build with the step has run, so no layout of
 the present RTL has been signed off, none of its levels has a release run recorded here, and `make
 flat-timing` has not run on it. The sixth clean build ([record](runs/clean_build_6.rst)) was lost
 with its machine before the top's build. An earlier build of the same RTL and flow (`b838978`,
@@ -158,7 +158,7 @@ the present RTL, no full build of which is recorded here (Status).
 | Insertion delay inside a partition | at most 350 ps | lane 244.8 to 249.6 ps, index 340.8 ps at SS in flat timing (pass); mean register arrival alone at SS lane 242.5 ps, index 288.8 ps | sign-off `clocks`, `make flat-clocks` |
 | Insertion from the top's port | at most 590 ps | top 550.7 ps, lanes 521.3 to 576.0 ps, index 572.7 ps at SS (pass; 448.5 ps at most at TT, 380.1 at FF) | `make flat-clocks` |
 | Skew across the hierarchy | at most 100 ps | 82.4 ps at SS, 64.6 at TT, 59.8 at FF (passes) | `make flat-clocks` |
-| Port-register skew | 47.15 ps about the mean | lane 10.7 ps, index 42.1 ps at SS (31.7 at TT, 25.8 at FF), top 12.8 ps at SS (13.1 at TT, 13.9 at FF) (passes); on the present RTL the top read 49.6 ps at FF in a `make signoff` of `8d21f13` (a miss), and a top built on the partitions' tree-stage views read 29.5, 27.1 and 27.3 ps at SS, TT and FF with the closure's step that feeds the input skid's branch from the tree's root (20.6, 22.8 and 31.1 ps before it, a pass already; [record](runs/lti_top_port_skew_1.rst)) | sign-off `clocks` |
+| Port-register skew | 47.15 ps about the mean | lane 10.7 ps, index 42.1 ps at SS (31.7 at TT, 25.8 at FF), top 12.8 ps at SS (13.1 at TT, 13.9 at FF) (passes); on the present RTL the top read 49.6 ps at FF in a `make signoff` of `8d21f13` (a miss), and a top built on the partitions' tree-stage views read 29.2, 26.5 and 26.6 ps at SS, TT and FF with the closure's step that feeds the input skid's branch from the tree's root (20.6, 22.8 and 31.1 ps before it, a pass already; [record](runs/lti_top_port_skew_1.rst)) | sign-off `clocks` |
 | Clock slew at TT | 60 ps | lane 27.9, index 50.9, top 35.3 ps (passes) | sign-off `clocks` |
 | Routing | no overflow, no router marker | 0 router violations at every level; the top's global router counts the nets that must cross the index as overflow (1,755, [record](runs/lti_top_crossings_1.rst)), and its stage moves their guides to M7 (19 segments of 14 nets) | sign-off `routing`, [build record](runs/clean_build.rst) |
 | DRC and LVS | no class of error beyond a stock block's | every level passes DRC and LVS; the top's drc ran on the 385 of its 1,925 windows that the deck drew (251,445 markers in 19 rules that stock blocks break too, which sign-off does not judge), and its LVS traced the partitions to their pins | sign-off `drc`, `lvs` |
@@ -345,9 +345,8 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   the wire from the tree's root to the branch that it feeds again only as far as a repeater step
   holds it (60 um), feeds only one branch, and does not see the threshold and drive ECOs that
   follow the closure; it aims 20 ps about the mean to leave room for them. On the top built here
-  it put the fed branch about 20 ps earlier than it expected, at every corner, since it counts the
-  feed's arrival at the end of the wire below the root's last delay buffer, beside which it puts
-  its chain. Two of the top's changed paths are unchecked in layout: the
+  the fed branch came about 12 ps earlier than it expected at every corner, after a correction
+  for the wire below the root's last delay buffer; the rest was not traced. Two of the top's changed paths are unchecked in layout: the
   input port's `s_axis_tvalid` path, about 48 ps longer in logic with the lane claim at the port
   ([record](runs/input_admission.rst)), and the crossbar stations' output word, about one gate
   longer ([record](runs/top_cell_reduction_1.rst)). The port budgets were not derived again for
