@@ -187,8 +187,7 @@ feed at the input of the tree's first cell, ``wire10770``, 86 um down the die fr
 buffer ``lti_core_clk_treedelay_4`` beside which it puts the chain, so the chain does not pass the
 wire between them (10.9, 10.8 and 11.0 ps at SS, TT and FF on the base). The delay buffers
 themselves follow the step: inside the tree stage's chains of leaf delay buffers one adds 23.3 and
-14.8 ps at SS and FF, against the 23.8 and 15.1 counted. The other 10 ps or so were not traced; the
-fed cell's input now has a short wire where it had 75 um behind ``wire10778``.
+14.8 ps at SS and FF, against the 23.8 and 15.1 counted. The rest of the error is traced below.
 
 The step now counts the feed at the output of the root net's driver (``2bb1978``). On the same
 base it keeps wire10777 with ten delay buffers and a repeater, expects the branch 11 ps earlier,
@@ -200,6 +199,56 @@ and FF (``u_input_skid.out_data[121]``, early, the worst at each), and this sess
 leaves' port registers at -32.4 / -0.5 and -29.0 / -8.4 ps at SS and FF. The same count gave the
 same branch, so it still comes about 12 ps earlier than expected; the leaf delay buffer raised one
 leaf of it.
+
+Why the fed branch comes early
+------------------------------
+
+The step's own arrival files, written on the routed base (``close/port_arrivals_CORNER.txt``) and
+by the same script on the closed top (scratch, ``pa_feed2``), give each clock cell's input and
+output arrival, so the fed branch can be followed stage by stage. The root net's driver,
+``lti_core_clk_treedelay_4``, drives 5.7, 2.8 and 1.3 ps sooner at SS, TT and FF on the closed top
+(its net was routed again with the chain's first input on it), and ``wire10770`` below it, which
+leads to the rest of the tree, moves with it; so the table counts the fed cell's input from
+``wire10770``'s input, which is how the branch stands against the rest of the tree.
+
+.. list-table:: The fed branch on the closed top of ``2bb1978``, counted and read (ps)
+   :header-rows: 1
+
+   * - Part
+     - SS counted / read
+     - TT counted / read
+     - FF counted / read
+   * - ten delay buffers, from the root driver's output to the repeater's input
+     - 238.3 / 232.5
+     - 182.7 / 177.7
+     - 151.5 / 146.7
+   * - repeater and its 43 um to ``wire10777``
+     - 26.1 / 21.5
+     - 21.3 / 17.4
+     - 18.8 / 15.5
+   * - ``wire10777``'s input after ``wire10770``'s input
+     - 253.5 / 242.7
+     - 193.2 / 184.0
+     - 159.3 / 150.9
+   * - ``wire10777`` itself (base / closed)
+     - 23.6 / 21.0
+     - 17.8 / 16.0
+     - 14.9 / 13.5
+
+Three parts make the error, each at every corner:
+
+- A delay buffer of the chain adds 23.2, 17.7 and 14.6 ps, against the 23.8, 18.3 and 15.1 counted.
+  The count is the mean over the tree stage's 804 leaf delay buffers, each of which drives some wire
+  to the next; the chain's buffers stand at one place and drive none. Ten of them come 5 to 6 ps
+  early.
+- The repeater is counted at the mean of the tree stage's 62 repeaters, each to its latest load
+  with up to 60 um of wire. This one drives 43 um, and comes 3.3 to 4.6 ps early.
+- The fed cell now has a sharp input from the repeater beside it, where it had 75 um behind
+  ``wire10778``, and is 1.4 to 2.6 ps faster; the wires from it to its leaves read about 1 ps
+  less.
+
+Together they make 11 to 14 ps, the error seen. The step does not count the fed cell's own change,
+and counts its chain and repeater at the tree stage's means.
 
 What the step does not see: a port register that the closure's clock cluster or reach step puts
 behind a clock buffer of its own is counted at its base arrival (the step warns, FLW-0280; none

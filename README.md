@@ -23,8 +23,9 @@ again from the tree's root through delay cells, and delays leaves of early port 
 on views of the partitions written at their tree stage, whose routed base passed already (31.1 ps
 at FF in sign-off's reading). There the step fed the branch and sign-off's `clocks` check passed,
 with the port registers within 29.2, 26.5 and 26.6 ps of the mean at SS, TT and FF, the branch's
-registers now the earliest: the branch came about 12 ps earlier than the step expected at every
-corner, a cause not traced. No full build with the step has run, so no layout of
+registers now the earliest: the branch came 11 to 14 ps earlier than the step expected, since
+the step counts its chain of delay buffers and its repeater at the tree stage's means, whose
+stages drive more wire, and not the fed cell's sharper input. No full build with the step has run, so no layout of
 the present RTL has been signed off, none of its levels has a release run recorded here, and `make
 flat-timing` has not run on it. The sixth clean build ([record](runs/clean_build_6.rst)) was lost
 with its machine before the top's build. An earlier build of the same RTL and flow (`b838978`,
@@ -345,8 +346,9 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   the wire from the tree's root to the branch that it feeds again only as far as a repeater step
   holds it (60 um), feeds only one branch, and does not see the threshold and drive ECOs that
   follow the closure; it aims 20 ps about the mean to leave room for them. On the top built here
-  the fed branch came about 12 ps earlier than it expected at every corner, after a correction
-  for the wire below the root's last delay buffer; the rest was not traced. Two of the top's changed paths are unchecked in layout: the
+  the fed branch came 11 to 14 ps earlier than it expected, since it counts its chain of delay
+  buffers and its repeater at the tree stage's mean stage, which drives more wire than the
+  chain's, and does not count the fed cell's sharper input. Two of the top's changed paths are unchecked in layout: the
   input port's `s_axis_tvalid` path, about 48 ps longer in logic with the lane claim at the port
   ([record](runs/input_admission.rst)), and the crossbar stations' output word, about one gate
   longer ([record](runs/top_cell_reduction_1.rst)). The port budgets were not derived again for
