@@ -591,7 +591,9 @@ had run. The fourth, from one commit with the drive ECO, on an empty build folde
 :doc:`clean_build_4` as far as it had run before its machine was replaced. The fifth, which
 repeats it with 12 threads for each route, is in :doc:`clean_build_5` as far as it had run before
 its machine was replaced. The sixth, at the same RTL and flow on a new machine, is in
-:doc:`clean_build_6` as far as it had run before its machine was replaced. The top's port-register
+:doc:`clean_build_6` as far as it had run before its machine was replaced. The seventh, the first
+full build with the top closure's port-skew step and the RTL mends since the second, is in
+:doc:`clean_build_7` as far as it has run. The top's port-register
 skew at FF, which a ``make signoff`` of ``8d21f13`` failed, its cause, and the closure step that
 feeds the late branch from the tree's root, judged on a top built on the partitions' tree-stage
 views, are in :doc:`lti_top_port_skew_1`.

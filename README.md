@@ -19,20 +19,23 @@ input skid). Sign-off measures each port register against the mean arrival of al
 registers, and the input skid's leaves hang on a branch through the crossbar band whose wires do
 not speed up at FF as the rest of the tree's cells do. The top's closure now feeds that branch
 again from the tree's root through delay cells, and delays leaves of early port registers
-([record](runs/lti_top_port_skew_1.rst)). That step has run only on a top built for the purpose
-on views of the partitions written at their tree stage, whose routed base passed already (31.1 ps
-at FF in sign-off's reading). There the step fed the branch and sign-off's `clocks` check passed,
-with the port registers within 29.2, 26.5 and 26.6 ps of the mean at SS, TT and FF, the branch's
-registers now the earliest: the branch came 11 to 14 ps earlier than the step expected, since
-the step counts its chain of delay buffers and its repeater at the tree stage's means, whose
-stages drive more wire, and not the fed cell's sharper input. No full build with the step has run, so no layout of
-the present RTL has been signed off, none of its levels has a release run recorded here, and `make
-flat-timing` has not run on it. The sixth clean build ([record](runs/clean_build_6.rst)) was lost
-with its machine before the top's build. An earlier build of the same RTL and flow (`b838978`,
-[record](runs/clean_build_5.rst)) closed both partitions, and the lane's record run passed every
-check but `size` (`SIGNOFF OPEN lti_lane: 27 passed; open: size`, with +20.3 ps of setup at SS,
-+5.4 ps of hold at FF and a worst slew of 0.306 ns against 0.32); it was lost with its machine
-before the index's record run and the top's build ended.
+([record](runs/lti_top_port_skew_1.rst)).
+
+A seventh clean build, one `make signoff` of `9a3db14` (the present RTL, constraints and flow) on
+an empty build folder, is part-way ([record](runs/clean_build_7.rst)). Both partitions are closed,
+and their record and release runs pass every check but `size`, the cell-count rows of
+`signoff/pending` (lane: +20.3 ps of setup at SS and +5.4 ps of hold at FF; index: +21.7 and +2.8
+ps). The top's routed base fails sign-off's port-register skew at FF as the build of `8d21f13` did
+(48.5 ps against 47.15, on the same register), and after the closure's step and threshold ECO
+sign-off's `clocks` check passes 16 of 16 items, with the port registers within 22.3, 22.3 and 23.3
+ps of the mean at SS, TT and FF (read on a copy of the database before the drive ECO, which
+changes no clock net). The step's fed branch comes 11 to 14 ps earlier than it expects, since it
+counts its chain of delay buffers and its repeater at the tree stage's mean stage, which drives
+more wire, and not the fed cell's sharper input; the worst port register is now an early one of
+that branch. The top's record and release runs, `make flat-timing`, `make flat-clocks` and the
+other own scripts have not run on this build, so no layout of the present RTL is signed off yet.
+The fifth and sixth clean builds ([5](runs/clean_build_5.rst), [6](runs/clean_build_6.rst)) were
+lost with their machines before the top's build ended.
 
 Two targets are missed on the present RTL. The lane and the index synthesize to 78,001 and 81,949
 cells, buffers and ties aside, against the 66,000 and 63,000 that sign-off allows (one and a half
@@ -337,18 +340,23 @@ below are weaknesses that no sign-off check counts, listed so that they are not 
   and 5 at 529 and 512). The hot streams are outside sign-off's bench, which takes at most twelve
   runs, and outside CI; `make throughput-variants`, `make hot-streams` and `make hot-streams-free`
   run them and fail.
-- Layout of the present RTL. No record run of a closed layout of the present RTL is recorded
-  here (Status, [record](runs/partition_signoff_1.rst)). A `make signoff` of `8d21f13` failed only
-  the top's port-register skew at FF outside `signoff/pending` (49.6 ps against 47.15); the
-  closure's step that answers it has run on a top built on the partitions' tree-stage views only
-  ([record](runs/lti_top_port_skew_1.rst)). That step counts a port register that the closure's
+- Layout of the present RTL. The seventh clean build of the present RTL is part-way: both
+  partitions' record and release runs pass every check but `size`, and the top has not been judged
+  by its record or release run (Status, [record](runs/clean_build_7.rst)). A `make signoff` of
+  `8d21f13` failed only the top's port-register skew at FF outside `signoff/pending` (49.6 ps
+  against 47.15); the closure's step that answers it ([record](runs/lti_top_port_skew_1.rst)) has
+  passed sign-off's `clocks` check on the seventh build's top before its drive ECO, and on a top
+  built on the partitions' tree-stage views. The seventh build's drive ECO reads 20 of the top's
+  signal nets that it resized still over 320 ps of slew in the flow's estimate, most into
+  `u_lane3`'s configuration pins; sign-off's `electrical` check has not run on that top. That step counts a port register that the closure's
   clock cluster or reach step puts behind a clock buffer of its own at its base arrival, counts
   the wire from the tree's root to the branch that it feeds again only as far as a repeater step
   holds it (60 um), feeds only one branch, and does not see the threshold and drive ECOs that
   follow the closure; it aims 20 ps about the mean to leave room for them. On the top built here
   the fed branch came 11 to 14 ps earlier than it expected, since it counts its chain of delay
   buffers and its repeater at the tree stage's mean stage, which drives more wire than the
-  chain's, and does not count the fed cell's sharper input. Two of the top's changed paths are unchecked in layout: the
+  chain's, and does not count the fed cell's sharper input; on the seventh clean build's top the
+  step took sign-off's FF reading from 48.5 to 23.3 ps ([record](runs/clean_build_7.rst)). Two of the top's changed paths are unchecked in layout: the
   input port's `s_axis_tvalid` path, about 48 ps longer in logic with the lane claim at the port
   ([record](runs/input_admission.rst)), and the crossbar stations' output word, about one gate
   longer ([record](runs/top_cell_reduction_1.rst)). The port budgets were not derived again for
