@@ -8,7 +8,7 @@ holds yet: the register acknowledge inside a core reset (``fa56e76``), the input
 header that no lane could start (``dbe0714``, merged at ``fdd397e``), and the record dropped after
 a page release (``edac692``, ``b2e7903``). The checkout's RTL, constraints and flow were not
 changed while the build ran; the commits made beside it change records and documents only. This
-record gives the build as it stood when it was last written (18:25 UTC). The build resumes
+record gives the build as it stood when it was last written (18:27 UTC). The build resumes
 from its stamps after a stop, as long as its build folder survives, and a stop in the middle of a
 detailed route runs that route again.
 
@@ -155,8 +155,8 @@ The top's build started at 16:02 on the partitions' final views:
    * - drive ECO (its detailed route 19 min, peak 21.0 GB; violations after each pass 271, 25,
        24, 1, 1, 0)
      - 17:52 to 18:19
-   * - views and hand-off
-     - from 18:19, running when this was written
+   * - views, hand-off and package
+     - 18:19 to 18:20
 
 The closure's port-skew step (``close_repair.log``) read this routed base, at one corner a session
 on its extraction, as failing at FF, the pattern of the failing build of ``8d21f13``:
@@ -212,9 +212,8 @@ which judge the final database after the drive ECO, had not run when this was wr
 Not run yet
 -----------
 
-When this record was written (18:25 UTC), the top's views and hand-off were being written, and
-the package, the top's record and release runs, the project's own scripts on this build
-(the floorplan check, scan shift, the four-state simulation, ``make flat-timing`` and ``make
+When this record was written (18:27 UTC), the top's record run had started (18:20) and had not
+ended, and the top's release run, the project's own scripts on this build (the floorplan check, scan shift, the four-state simulation, ``make flat-timing`` and ``make
 flat-clocks``) and the build's generated record had not run. So no level of this build is signed
 off yet: the partitions fail their release runs on the cell-count rows alone, and the top has not
 been judged.
